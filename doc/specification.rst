@@ -1,0 +1,495 @@
+Yellowlegs-NBT specification
+============================
+
+Yellowlegs-NBT removes residual drifting tones from the 16 receive coils of the
+MRI receive chip. It sits between the reference canceller and the k-space
+writer. Up to 16 tones are tracked. For every coil and tone the block keeps a
+complex amplitude estimate, rebuilds the tone from it, and subtracts the sum of
+the rebuilt tones from the coil's samples. Each tone has one numerically
+controlled oscillator (NCO), steered by a third-order frequency- and
+phase-locked loop that combines the phase errors of all 16 coils.
+
+The block is built in IHP SG13G2 at 140 MHz as four hardened copies of the coil
+group (``nbt_coil_group``) under the top (``nbt_top``). Ports and registers are
+specified in the interface document (``doc/interface.rst``). The bit-exact
+reference model is ``model/nbt_model.py``. Where this document and the model
+differ, the document is corrected.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Macros
+   * - Coil group
+     - ``nbt_coil_group``
+     - 4 (``u_coil_group_0`` to ``u_coil_group_3``)
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (amplitude state, real and
+       imaginary), 1 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (amplitude history)
+   * - Top
+     - ``nbt_top``
+     - 1
+     - 3 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (phase, frequency, loop
+       integrator), 1 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (frequency history)
+
+Coil group g serves coils 4g to 4g+3. The planned sizes are 14,000 cells for
+each coil group and 17,500 for the top's own logic, about 74,000 in all.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. ``sat_n(v)`` limits v to the range of an
+n-bit signed number. ``low_n(v)`` keeps the low n bits of v (wrap-around).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - Sample x, residual r (I and Q)
+     - 16 + 16
+     - Q1.15
+   * - Phasors p (demodulation) and q (rebuild), cosine and sine
+     - 16 + 16
+     - Q1.15, magnitude 32767 or less
+   * - Demodulated sample d
+     - 32 + 32
+     - Q2.30, exact product
+   * - Amplitude estimate A
+     - 32 + 32
+     - Q2.30, same scale as d
+   * - Rebuilt tone y
+     - 19 + 19
+     - Q4.15
+   * - Prediction S
+     - 24 + 24
+     - Q9.15
+   * - Phase error e (gather)
+     - 24
+     - signed
+   * - Magnitude m (gather)
+     - 16
+     - unsigned
+   * - Tone phase theta, frequency w, drift rate rho
+     - 32
+     - 2^32 = one turn, wrap-around
+   * - Normalized error eps
+     - 24
+     - signed
+
+Frame and slot schedule
+-----------------------
+
+A frame is four 128-bit beats, one sample time of all 16 coils. Beat b carries
+coils 4b to 4b+3 and goes to coil group b. ``tlast`` marks the fourth beat.
+Within a beat, coil 4b+k occupies bits 32k+31 to 32k, with I in the low half
+and Q in the high half.
+
+Each frame's tracking work is an *update*. The top's frame sequencer starts
+the update of frame n once all four of its beats have been accepted and the
+update of frame n-1 has issued its last slot. An update lasts 64 slots of one
+cycle each. Slot s handles tone ``s / 4`` and coil ``s mod 4`` of every coil
+group, so all four coil groups run in lockstep and one phasor pair serves four
+consecutive slots. Each coil group has two tone engines (``ENGINES = 2``). The
+engine of slot s is ``s mod 2``. An engine is a pipelined complex multiplier
+that takes a demodulation on one cycle and a rebuild on the next, so two
+engines complete one coil-tone update every cycle and an update every 64
+cycles, 2.19 MS/s per coil at 140 MHz.
+
+The choice of two engines is forced by the state RAMs and the latency limit.
+One update reads and writes 64 bits of amplitude state. The two 32-bit
+two-port state RAMs give four port accesses each cycle, which is exactly one
+read and one write of 64 bits, so three engines could not be fed. With one
+engine an update takes 128 cycles. A beat can then wait for a prediction that
+is completed 128 + 11 cycles after its frame's update started, while it can be
+accepted no earlier than slot H (below), so an evenly paced source sees about
+114 cycles of latency, over the 80-cycle limit. The RTL rejects any value of
+``ENGINES`` other than 2 when it is elaborated.
+
+Coil group arithmetic
+---------------------
+
+For coil c and tone t in frame n, with ``k_t`` the tone's step shift, the coil
+group computes the following. Only tones that are enabled (``phasor_valid``
+set for the tone) are updated. A disabled tone keeps its amplitude state and
+adds nothing to the prediction.
+
+1. Read ``A = A_t,c[n]`` from the state RAMs (real word, imaginary word).
+2. Demodulate: ``d = x_c[n] * conj(p_t[n])``, that is
+   ``d_re = x_re p_re + x_im p_im`` and ``d_im = x_im p_re - x_re p_im``,
+   exact in 32 bits.
+3. Phase detector on the old estimate. With ``a = A >>> 14`` and
+   ``u = d >>> 14`` (18-bit components):
+   ``P = u_im a_re - u_re a_im`` (37 bits).
+   The magnitude estimate is ``mag = hi + (lo >> 2) + (lo >> 3)``, with hi and
+   lo the larger and smaller of ``|a_re|`` and ``|a_im|``. L is the position of
+   the leading one of mag (0 when mag is 0). The gather word carries
+   ``e = P >>> L`` (24 bits, never saturated) and ``m = mag >> 1`` (16 bits).
+4. Update: ``A' = A + ((d - A) >>> k_t)`` for each component, written back to
+   the state RAMs.
+5. Rebuild: with ``b = A' >>> 14`` (18 bits),
+   ``y_re = (b_re q_re - b_im q_im + 2^15) >>> 16`` and
+   ``y_im = (b_re q_im + b_im q_re + 2^15) >>> 16``.
+6. When the tone's notch is enabled, y is added to the coil's prediction for
+   the next frame, ``S_c[n+1]``. The first tone added in an update replaces
+   the old contents.
+
+The ranges are bounded without saturation: ``|d| < 1.52 * 2^30``, A stays
+between its old value and d, ``|e| < 2^18``, ``m < 2^16``, and
+``|y| < 2^17``. The factor ``a / 2^L`` lies between 1 and 2.2, so e is about
+``|A| sin(phi)`` times a factor between 1 and 2. This keeps a -60 dBFS tone's
+error well above the word's resolution, where ``|A|^2 sin(phi)`` would not be.
+
+The residual of coil c is ``r = sat_16(x - S_c)`` for I and Q, where S_c is
+the prediction of the most recently completed update. A beat that arrives
+while an update is running waits for that update to complete. The prediction
+for frame n+1 is complete about 11 cycles after the update of frame n issues
+its last slot.
+
+Tone loop
+---------
+
+The top combines the 16 gather words of a tone into
+``E_t = sum(e)`` (28 bits) and ``M_t = sum(m)`` (20 bits). With LM the
+position of the leading one of ``M_t`` (0 when it is 0), the normalized error
+is ``eps_t = sat_24((E_t * 2^12) >>> LM)``. This weights each coil's error by
+its amplitude. Note that eps carries a gain between about 2^13 and 2^15 per
+radian, depending on where the amplitudes lie within their octaves, and the
+loop gains are chosen with that margin.
+
+The loop is of third order, so that a tone drifting at a steady rate is
+tracked without a standing error. Each of the gains Kp, Ki, Kf and Kr is a
+5-bit shift g from the LOOP_GAIN register, and a term is
+``term(g, v) = low_32((v * 2^20) >>> g)`` for g from 1 to 31, and 0 for
+g = 0. For an enabled tone whose ``M_t`` is at least LOCK_THRESHOLD, the
+update at the end of the tone's slots is, with all old values on the right:
+
+* ``theta' = theta + w + term(Kp, eps)``
+* ``w' = w + rho + term(Ki, eps) + term(Kf, eps - eps_last)``
+* ``rho' = rho + term(Kr, eps)``
+* ``eps_last' = eps``
+
+An enabled tone whose ``M_t`` is below LOCK_THRESHOLD holds its loop, so a
+missing tone cannot pull its NCO away: ``theta' = theta + w``, and w, rho and
+eps_last keep their values. A disabled tone's loop words do not change. All
+sums wrap modulo 2^32.
+
+The phase RAM holds theta in word t, the frequency RAM holds w in word t, and
+the loop integrator RAM holds rho in word t and eps_last (sign-extended) in
+word 16 + t.
+
+Phasors
+-------
+
+Before tone t's slots of frame n, the phasor generator reads theta and w and
+broadcasts ``p_t[n] = P(theta)`` for demodulation and ``q_t[n+1] = P(theta +
+w)`` for the rebuild. The rebuild phasor is the NCO's open-loop advance. It
+differs from the next frame's demodulation phasor only by frame n's
+proportional term, which averages zero in lock, because w already holds the
+integrated correction. Re-reading the state at rebuild time would need a third
+state RAM access each cycle, which the two-port RAMs do not have.
+
+``P(phi)`` is a 16-iteration CORDIC in rotation mode, defined bit for bit as
+follows. The phase is taken as a signed 32-bit number z.
+
+1. Quadrant: if ``z >= 2^30``, start from ``(x, y) = (0, K)`` and
+   ``z = z - 2^30``. If ``z < -2^30``, start from ``(0, -K)`` and
+   ``z = z + 2^30``. Otherwise start from ``(K, 0)``. K = 318,367, which is
+   ``32767 * 16`` divided by the CORDIC gain of 1.6467602581 and rounded.
+2. For i from 0 to 15: with ``s = +1`` if ``z >= 0``, else -1,
+   ``x' = x - s (y >>> i)``, ``y' = y + s (x >>> i)``,
+   ``z' = z - s ATAN_i``, where ``ATAN_i = round(2^32 atan(2^-i) / (2 pi))``.
+   x and y are 21-bit signed, z is 32-bit signed.
+3. Output: ``cos = sat(x + 8 >>> 4)`` and ``sin = sat(y + 8 >>> 4)``, each
+   limited to -32767 to 32767.
+
+NCO and loop timing
+-------------------
+
+The loop round trip, from the demodulation of tone t in one frame to its next
+demodulation phasor, must stay within 64 cycles, since the next frame's slots
+for tone t start 64 cycles after this frame's at the earliest. The budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Phasor broadcast to the coil groups
+     - 2
+   * - State RAM read and capture
+     - 2
+   * - Demodulation
+     - 3
+   * - Phase detector and normalization
+     - 3
+   * - Gather transport
+     - 2
+   * - Combine 16 words (four slots)
+     - 6
+   * - Normalize and filter
+     - 4
+   * - Loop RAM write-back
+     - 3
+   * - Phasor generator (both phasors)
+     - 5
+   * - Lead before the tone's first slot
+     - 2
+   * - Total
+     - 32
+
+Because every round trip ends before the next use, a frame's results do not
+depend on how its beats were paced. Any implementation whose results follow
+from the sequence of frames alone matches the model.
+
+Latency and flow control
+------------------------
+
+Latency is counted from the cycle in which a beat is accepted at
+``s_axis_*`` to the cycle in which its residual is accepted at ``m_axis_*``,
+with ``m_axis_tready`` held high. It is at most 80 cycles for every beat and
+every arrival pattern.
+
+The worst case is a beat that arrives while an update is running, since it
+waits for that update's prediction. To bound the wait, the first beat of a
+frame is accepted only when the running update has reached slot H = 12 or no
+update is running. The prediction for the next frame is complete at slot
+64 + 11 of the running update, so a first beat waits at most 63 cycles. With
+the input register (1 cycle), transport to and from the coil groups (2 + 2),
+the coil group's pin registers and residual step (3) and output ordering
+(3), the largest latency is about 74 cycles. H also keeps one frame every 64
+cycles for a source that always has data and for one that sends a beat every
+16 cycles, whose fourth beat arrives at slot 12 + 48 = 60.
+
+``s_axis_tready`` is low for the first beat of a frame until all of these
+hold:
+
+* the core is out of reset and its initialization sweep has ended;
+* no complete frame is waiting for its update to start;
+* the running update, if any, has reached slot H;
+* after a short frame, every beat accepted so far has its residual back;
+* at most four beats are held between the input and the output (an eight-beat
+  output buffer then has room for the whole frame).
+
+Later beats of a frame are accepted whenever the core is ready. Residual beats
+leave in the order in which their samples were accepted, and none is lost
+while ``m_axis_tready`` is low. ``m_axis_tdata`` and ``m_axis_tlast`` do not
+change while ``m_axis_tvalid`` is high and ``m_axis_tready`` low.
+
+Framing
+-------
+
+``m_axis_tlast`` repeats the ``s_axis_tlast`` of the same beat.
+
+* A beat with ``tlast`` in position 3 ends a normal frame.
+* A fourth beat without ``tlast`` also ends the frame, which is updated as
+  normal, and the MISSING_LAST status flag is set.
+* A beat with ``tlast`` in position 0 to 2 ends a short frame. Its beats are
+  notched with the prediction held for the next full frame, no update starts
+  for it, the frame count does not advance, and the SHORT_FRAME flag is set.
+
+In every case the beat after a ``tlast`` goes to coil group 0, so a source
+that was cut off in mid-frame realigns at its next frame.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``nbt_ram_2p_256x32``, ``nbt_ram_1p_256x64``)
+that ties the BIST inputs off, the bit masks on, and ``A_DLY``/``B_DLY`` to 1.
+The macros' clock-to-output is 5.10 to 5.57 ns at the slow corner, against a
+7.142 ns period, so every read data bit is captured by a flop next to the
+macro with no logic in between. Their inputs need up to 1.03 ns of hold at the
+slow corner, so the macro clock must not arrive late and the address, data
+and enables take hold buffers.
+
+The two-port macros have no collision handling. No two-port RAM is read and
+written at one address in the same cycle. In the state RAMs each coil-tone
+word is read once and written a few cycles later in every update, so this
+holds by construction. In the top's loop RAMs a register read that meets the
+loop's write of the same word waits one cycle. An assertion in the two-port
+wrapper checks the rule in every simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Words used
+     - Accesses
+   * - Amplitude state, real and imaginary (coil group)
+     - 64, word ``4 t + c``
+     - one read (port A) and one write (port B) each slot
+   * - Amplitude history (coil group)
+     - 256, circular
+     - four writes per frame (the selected tone, coils 0 to 3, ``A'``),
+       register reads in free cycles, capture first
+   * - Phase, frequency, integrator (top)
+     - 16, 16, 32
+     - one read and one write per enabled tone per frame by the loop,
+       register accesses between
+   * - Frequency history (top)
+     - 256, circular
+     - one write per frame (the selected tone's ``w'`` and eps), register
+       reads in free cycles
+
+A reset cannot clear an SRAM. After the core reset ends, an initialization
+sweep writes every word of every RAM in 256 cycles: zeros everywhere, except
+frequency word t, which is loaded from NOMINAL_FREQUENCY[t]. The stream input
+and the core-side registers are not ready until every sweep has ended.
+
+Register accesses to the loop RAMs
+----------------------------------
+
+The loop reads tone t's words before the tone's slots and writes them back
+after its gather words are combined. A register write to PHASE, FREQUENCY,
+DRIFT or LAST_ERROR of tone t that arrives between that read and write-back
+is held and written in place of the loop's result for that word, and answered
+after the write-back. The other words of the tone take the loop's update,
+computed from the old values. A write at any other time, including while no
+frame runs and while the tone is disabled, is written at once and answered. A
+register read returns either the value before the frame's update or the value
+after it. A read that meets the loop's write of the same word waits one cycle,
+so a torn or colliding value is never returned.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.142 ns
+     - 40 ns
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 14.284 ns, core divided by two at the chip clock generator, rising
+       edges aligned
+     - 40 ns
+
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns in every mode. The
+two clocks are related, so transfers between them are timed paths without
+synchronizers. The core side cannot tell which of its two cycles starts an
+AXI cycle, so requests and answers between the domains use toggle handshakes.
+Configuration registers live in the AXI domain and are read by the core
+directly. The core samples them once at the start of every update, so an
+update uses one consistent configuration.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer
+(``nbt_reset_sync``) in its own domain. Registers that the other domain reads
+(the configuration registers, the handshake request and answer registers) are
+cleared through their data inputs by a reset whose assertion is also
+synchronized, so every change that the other domain sees is launched by a
+clock edge and timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 4 ``axi_clk`` cycles (57.2 ns)
+     - Clears the stream path, the frame sequencer, the loop, the coil groups
+       and the core-side handshake registers. In-flight beats are dropped.
+       Tracking state in the RAMs is reloaded by the sweep. An accepted
+       register access to a core-side resource is answered with SLVERR.
+       Configuration registers keep their values.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles (57.2 ns)
+     - Clears the AXI4-Lite port and every configuration register, so every
+       tone is disabled and samples pass with no notch. The core keeps its
+       tracking state and the stream keeps running.
+
+The minimum covers the two synchronizer stages and the handshake registers of
+the other side, in cycles of the slower clock. The AXI4-Lite port accepts no
+transfer while ``axi_rst_n`` is asserted or synchronized low, and the stream
+ports accept none while the core is in reset or sweeping. An access to a
+core-side resource is not accepted (its address handshake waits) until the
+core-ready flag is seen in the AXI domain. The record of an accepted access is
+kept in registers that only ``axi_rst_n`` clears, so every accepted access
+gets exactly one response.
+
+Modes, scan and clock gating
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+
+Full scan uses ``sg13g2_sdfrbp`` flops, in chains per clock domain of at most
+about 1,200 flops: two per coil group, and at the top one AXI chain and four
+core chains. The top has ``scan_in[12:0]`` and ``scan_out[12:0]``. Bits 2g and
+2g+1 belong to coil group g, bit 8 is the AXI chain, and bits 9 to 12 are the
+top's core chains. In test mode the reset synchronizers are bypassed, and the
+coil groups' ``rst_n`` comes straight from the bypassed output, not through a
+register at the group's pin, so no scan flop drives a reset during shift.
+
+Every clock gate is an ``nbt_clock_gate`` wrapper around ``sg13g2_slgcp_1``,
+enabled in test mode. Gated are: the coil group's update path between
+updates, the history captures, the AXI register banks, and the loop while no
+tone is enabled. A gate that serves register writes stays open while a
+request is pending.
+
+Floorplan
+---------
+
+The four coil groups stand in a row along the north of the die, group 0 at the
+west, and the top's logic runs in a strip along the south. Samples enter at
+the west end of the strip and residuals leave at its east end. AXI, clocks and
+resets come from the south, and every coil group faces the strip with its pin
+edge. ``core_clk`` enters at the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First cut
+   * - Coil group outline at 53% utilization
+     - about 0.88 x 1.34 mm
+   * - Top strip
+     - 3.68 x 0.48 mm, about 51% utilized
+   * - Die
+     - about 3.68 x 1.84 mm (2:1), 20 um from the die edge to the groups,
+       40 um channels between them
+
+The outline is derived again from the routed coil group's cell area at RTL
+freeze. Signals use Metal1 to Metal5 at both levels. The coil group's grid is
+on Metal5 and TopMetal1 with its supply pins on TopMetal1, and Metal5 straps
+cross the SRAM supply pins on Metal4. The top adds TopMetal2, which joins the
+coil groups' TopMetal1 pins. The 3% static IR-drop limit is shared as 1.5% per
+level.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner, while most sinks lie east. A
+trunk runs east along the strip to its middle and splits into balanced
+branches to the four coil-group clock pins (the middle of each group's south
+edge) and the strip's register clusters. Insertion delay is at most 5.1 ns
+from the pin, and skew at most 0.8 ns across all registers of the groups and
+the top, both measured flat. ``axi_clk`` has its own tree at the west end,
+balanced to the core tree's arrival at the registers that exchange data with
+it.
