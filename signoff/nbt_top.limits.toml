@@ -1,0 +1,74 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 35000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 14.284
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 6.4]
+output_ns = [0.0, 6.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 64
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 80
