@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked from the requirements and the plan alone. Each finding below is a
+failing case that they showed, with the fix that the specification now
+carries and the test or run that covers it. A second round of cases came
+from reading the fixed plan against the requirements. Those cases are marked
+R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A steady tone 2 kHz off its nominal frequency with the loop settled.
+       The offset sits in the loop integrator, and a rebuild phasor built
+       from theta + w misses it every frame, which limits the notch to 51 dB
+       at 1 kHz and 25 dB at 20 kHz of offset.
+     - high
+     - Third-order loop whose frequency word w holds the integrated
+       correction, so theta + w differs from the next demodulation phase
+       only by the proportional term.
+     - Model cases ``offset`` and ``ramp`` (bench runs ``test=offset`` and
+       ``test=ramp``, residuals compared exactly), and the model's
+       notch-depth run (``model/notch_depth.py``).
+   * - DR-2
+     - Frame n's fourth beat at cycle 0 and frame n+1's first beat at cycle
+       1. The first beat waits for a prediction complete at about cycle 76
+       and leaves at about 84, over the 80-cycle limit.
+     - high
+     - Residual per beat on arrival, first beat of a frame held until the
+       running update reaches slot 12, latency budgeted for any arrival
+       pattern.
+     - Bench run ``test=workload`` with back-to-back beats, beats every 16
+       cycles, an early first beat and a long gap inside a frame. It prints
+       ``FIGURE latency_cycles`` and ``FIGURE frame_cycles``.
+   * - DR-3
+     - A register write to tone 5's frequency word lands between the loop's
+       read and write-back and is lost while the bus answers OKAY. A
+       register read in the cycle the loop writes the same word collides on
+       the two-port macro.
+     - high
+     - Writes in that window replace the loop's result for the word and are
+       answered after the write-back, a read meeting the loop's write waits
+       one cycle, and every two-port wrapper asserts the collision rule.
+     - Bench run ``test=registers`` (writes and reads at every slot offset
+       during tracking), and the wrapper assertion in every run.
+   * - DR-4
+     - An odd number of register accesses leaves the toggles at 1, and a
+       core reset alone clears only its side, so a later request is never
+       seen, or the core replays the last request after its sweep. The AXI
+       port also accepted core-side accesses during a core reset.
+     - high
+     - Handshake registers on both sides cleared by either reset, core-side
+       accesses not accepted until the core-ready flag is seen in the AXI
+       domain, minimum reset lengths in the specification.
+     - Bench run ``test=resets``: each reset alone and both together, at the
+       minimum length, from a random start, at every cycle of a transfer
+       between the clocks, with an access in the first cycle after each
+       reset.
+   * - DR-5
+     - A 1010 pattern shifted through a registered ``rst_n`` at the coil
+       group's pin clears all of the group's flops on the first 0, so both
+       chains read back zeros.
+     - medium
+     - ``rst_n`` is not registered at the group's pin. The top's
+       synchronizer, bypassed in test mode, drives it.
+     - Scan shift simulation through every chain of every level.
+   * - DR-6
+     - A -6 dBFS and a -60 dBFS tone. Im(d conj A) of the weak tone is about
+       4 LSB of a 24-bit word, so its loop never moves, and coils are
+       weighted by the square of their amplitude.
+     - medium
+     - The coil group shifts the error by the leading one of abs(A) and
+       sends abs(A), and the top divides the summed error by the summed
+       magnitude.
+     - Model case ``strong_weak`` (bench run ``test=strong_weak``) and the
+       model's lock run.
+   * - DR-7
+     - With one engine (128-cycle update) beats paced every 32 cycles wait
+       about 114 cycles.
+     - medium
+     - ``ENGINES = 2`` is the only value that meets both throughput and
+       latency. The RTL rejects other values at elaboration.
+     - The derivation in the specification (section Frame and slot
+       schedule), and an elaboration check that fails on 1 and 3.
+   * - DR-8
+     - The registers of the plan need about 4,300 flops in the top, not
+       2,750.
+     - low
+     - Top restated at 4,300 flops and 525,000 um2, chain count chosen so
+       that no chain exceeds about 1,200 flops.
+     - Cell and flop counts at the first synthesis, in ``runs/``.
+   * - R2-1
+     - A write to a tone's loop word is held for the loop's write-back, but
+       no write-back comes while no frame runs or the loop's clock is
+       gated, so BVALID never rises and the register bus deadlocks.
+     - high
+     - A write is merged only inside the tone's read-to-write-back window
+       and is otherwise written at once. The gate of the write path stays
+       open while a request is pending.
+     - Bench run ``test=registers``: loop-word writes with no tone enabled
+       and no samples, and while the source pauses.
+   * - R2-2
+     - The k-space writer holds ``m_axis_tready`` low for 200 cycles while
+       frames keep arriving. Nothing stops the input, so residuals are
+       overwritten.
+     - high
+     - Eight-beat output buffer, and a frame's first beat is accepted only
+       while at most four beats are held.
+     - Bench run ``test=backpressure``.
+   * - R2-3
+     - A core reset while a core-side access is accepted clears both
+       handshake sides, so the master never gets RVALID or BVALID.
+     - high
+     - The record of an accepted access is kept in registers that only the
+       AXI reset clears, and a cancelled access is answered SLVERR.
+     - Bench run ``test=resets``.
+   * - R2-4
+     - ``axi_rst_n`` alone falls just before a ``core_clk`` edge and clears
+       tone enables and handshake registers that the running core samples,
+       and the loop's clock gate sees the change.
+     - medium
+     - Registers that the other domain reads are cleared through their data
+       inputs by a reset whose assertion is synchronized, so every change
+       is launched by a clock and timed.
+     - Static timing of those paths at sign-off, and bench run
+       ``test=resets`` for the visible outcome.
+   * - R2-5
+     - A core reset after beats 0 and 1 of a frame. The source goes on with
+       beats 2 and 3, which a cleared beat counter sends to groups 0 and 1,
+       and every later frame is misaligned.
+     - medium
+     - The beat after any ``tlast`` goes to coil group 0, and a short frame
+       is notched and starts no update.
+     - Bench run ``test=framing``, and the model case ``framing``.
