@@ -1,0 +1,49 @@
+include = "signoff/nbt_top.limits.toml"
+design = "designs/nbt_top.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/nbt_top/synth.v"
+def = "build/nbt_top/final.def"
+gds = "build/nbt_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nbt_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nbt_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "nbt_coil_group"
+lef = "build/nbt_coil_group/nbt_coil_group.lef"
+gds = "build/nbt_coil_group/final.gds"
+lib = { slow = "build/nbt_coil_group/nbt_coil_group_slow.lib", typical = "build/nbt_coil_group/nbt_coil_group_typ.lib", fast = "build/nbt_coil_group/nbt_coil_group_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement, while the RTL drives scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously at its pin and released through a two-stage synchronizer in the domain it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that no scan flop drives a reset, and the tester holds both resets inactive while it shifts"
+
+[power]
+mode = "func"
