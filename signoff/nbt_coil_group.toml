@@ -14,6 +14,22 @@ sdc = ["constraints/nbt_coil_group_func.sdc"]
 name = "shift"
 sdc = ["constraints/nbt_coil_group_shift.sdc"]
 
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

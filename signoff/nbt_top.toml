@@ -15,6 +15,14 @@ sdc = ["constraints/nbt_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/nbt_top_shift.sdc"]
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.571]
+output_ns = [0.0, 3.571]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
