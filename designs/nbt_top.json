@@ -3,29 +3,68 @@
   "files": [
     "rtl/nbt_clock_gate.v",
     "rtl/nbt_ram_2p_256x32.v",
-    "rtl/nbt_ram_1p_256x64.v"
+    "rtl/nbt_ram_1p_256x64.v",
+    "rtl/nbt_reset_sync.v",
+    "rtl/nbt_reset_control.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "axi_clk", "period_ns": 14.284, "target_ns": 14.284}
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "nbt_tb",
-    "files": ["tb/nbt_tb.sv"],
+    "files": [
+      "tb/nbt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nbt_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "nbt_coil_group"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "nbt_coil_group"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/nbt_top/config.mk", "sdc": ["constraints/nbt_top.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/nbt_top/config.mk",
+    "sdc": [
+      "constraints/nbt_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
