@@ -1,0 +1,62 @@
+CI_LEVEL ?= nbt_coil_group
+CI_PLACED_DEF ?= build/$(CI_LEVEL)/placed.def
+CI_TOP_NETLIST ?= build/nbt_top/synth.v
+CI_THREADS ?= 4
+CI_OUT := build/ci
+
+CI_STEPS := \
+	ci-function-nbt_coil_group \
+	ci-function-nbt_top \
+	ci-place \
+	ci-equivalence \
+	ci-early-nbt_coil_group \
+	ci-early-nbt_top \
+	ci-targets \
+	ci-targets-test
+
+.PHONY: ci $(CI_STEPS)
+
+# Every step runs even after a failure, so one landing shows all that is broken.
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+			result=PASS; passed=$$((passed + 1)); \
+		else \
+			result=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		echo "$$result $$step $$(( $$(date +%s) - start )) s"; \
+		if [ $$result = FAIL ]; then tail -n 30 $(CI_OUT)/$$step.log | sed 's/^/    /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# testbench and design descriptions
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
+
+# coil group through global placement, then equivalence of its netlist
+ci-place:
+	$(MAKE) place LEVEL=$(CI_LEVEL)
+
+ci-equivalence:
+	$(MAKE) equivalence LEVEL=$(CI_LEVEL)
+
+# constraints before routing
+ci-early-nbt_coil_group:
+	test -f $(CI_PLACED_DEF)
+	signoff run signoff/nbt_coil_group.toml --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_coil_group.early
+
+ci-early-nbt_top:
+	$(MAKE) synth LEVEL=nbt_top
+	test -f $(CI_TOP_NETLIST)
+	signoff run signoff/nbt_top.toml --early $(CI_TOP_NETLIST) -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top.early
+
+# floorplan and scan targets
+ci-targets:
+	python3 checks/floorplan_targets.py --level $(CI_LEVEL) --def $(CI_PLACED_DEF) --config flow/$(CI_LEVEL)/config.mk
+
+ci-targets-test:
+	bash checks/test_floorplan_targets.sh $(CI_PLACED_DEF) flow/$(CI_LEVEL)/config.mk
