@@ -1,7 +1,8 @@
 CI_LEVEL ?= nbt_coil_group
-CI_PLACED_DEF ?= build/$(CI_LEVEL)/placed.def
-CI_TOP_NETLIST ?= build/nbt_top/synth.v
+CI_PLACED_DEF ?= build/$(CI_LEVEL)/reports/3_place.def
+CI_TOP_NETLIST ?= build/nbt_top/synth/netlist.v
 CI_THREADS ?= 4
+CI_CONFIGS = flow/$(CI_LEVEL)/config.mk build/platform/ihp-sg13g2/config.mk
 CI_OUT := build/ci
 
 CI_STEPS := \
@@ -56,7 +57,7 @@ ci-early-nbt_top:
 
 # floorplan and scan targets
 ci-targets:
-	python3 checks/floorplan_targets.py --level $(CI_LEVEL) --def $(CI_PLACED_DEF) --config flow/$(CI_LEVEL)/config.mk
+	python3 checks/floorplan_targets.py --level $(CI_LEVEL) --def $(CI_PLACED_DEF) $(addprefix --config ,$(CI_CONFIGS))
 
 ci-targets-test:
-	bash checks/test_floorplan_targets.sh $(CI_PLACED_DEF) flow/$(CI_LEVEL)/config.mk
+	bash checks/test_floorplan_targets.sh $(CI_PLACED_DEF) $(CI_CONFIGS)

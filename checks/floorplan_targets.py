@@ -142,12 +142,14 @@ def read_def(path):
     return design
 
 
-def read_config(path):
+def read_config(paths):
+    # the level's settings win over the platform's, which only supply defaults
     settings = {}
-    for line in Path(path).read_text(errors="replace").splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(?:#.*)?$", line)
-        if match:
-            settings[match[1]] = match[2]
+    for path in paths:
+        for line in Path(path).read_text(errors="replace").splitlines():
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(?:#.*)?$", line)
+            if match:
+                settings.setdefault(match[1], match[2])
     return settings
 
 
@@ -204,44 +206,57 @@ def check_utilization(report, design, masters, site, target, stage):
                 f"{percent:.1f}% ({logic:.0f} um2 of cells x {growth}, {macros:.0f} um2 of macros, core {core:.0f} um2), band {low:.0f} to {high:.0f}%")
 
 
-def check_keepouts(report, design, masters, settings, target):
-    needed = target["keepout_um"]
-    stated = settings.get("MACRO_PLACE_HALO", "").split()
-    if stated:
-        needed = max([needed] + [float(value) for value in stated])
+def check_keepouts(report, design, masters, site, settings, target):
+    needed_x = needed_y = target["keepout_um"]
+    placer_halo = settings.get("MACRO_PLACE_HALO", "").split()
+    if placer_halo:
+        needed_x, needed_y = max(needed_x, float(placer_halo[0])), max(needed_y, float(placer_halo[-1]))
+    if settings.get("MACRO_ROWS_HALO_X"):
+        needed_x = max(needed_x, float(settings["MACRO_ROWS_HALO_X"]))
+    if settings.get("MACRO_ROWS_HALO_Y"):
+        needed_y = max(needed_y, float(settings["MACRO_ROWS_HALO_Y"]))
     macros = {name: one for name, one in design["components"].items() if masters[one["master"]]["class"].startswith("BLOCK")}
     if not macros:
         report.item("keepouts", False, "the DEF holds no macro")
         return
     cells = [box(one, masters) for one in design["components"].values()
              if one["at"] and masters[one["master"]]["class"].startswith("CORE") and masters[one["master"]]["class"] not in NOT_LOGIC]
+    rows = {}
+    for _, _, x, y, _, count, step in design["rows"]:
+        rows.setdefault(round(y, 3), []).append((x, x + count * step))
     for name, macro in sorted(macros.items()):
         if macro["at"] is None:
             report.item(f"keepouts/{name}", False, "the macro is not placed")
             continue
         outline = box(macro, masters)
-        ring = (outline[0] - needed, outline[1] - needed, outline[2] + needed, outline[3] + needed)
+        ring = (outline[0] - needed_x, outline[1] - needed_y, outline[2] + needed_x, outline[3] + needed_y)
         halo = macro["halo"]
-        declared = halo is not None and min(halo) >= needed - 1e-6
-        if not declared:
-            declared = covered(ring, outline, design["blockages"], design["die"])
+        kept = halo is not None and min(halo[0], halo[2]) >= needed_x - 1e-6 and min(halo[1], halo[3]) >= needed_y - 1e-6
+        if not kept:
+            kept = kept_out(ring, outline, design, rows, site[1])
         intruders = sum(1 for cell in cells if overlaps(cell, ring))
-        report.item(f"keepouts/{name}", declared and intruders == 0,
-                    f"halo {halo if halo else 'none'}, {len(design['blockages'])} placement blockages, {intruders} cells within {needed:g} um, at least {needed:g} um needed")
+        report.item(f"keepouts/{name}", kept and intruders == 0,
+                    f"halo {halo if halo else 'none in the DEF'}, {intruders} cells within {needed_x:g} x {needed_y:g} um, "
+                    + ("rows and blockages keep the ring free" if kept else "rows or no blockage leave room in the ring"))
 
 
-def covered(ring, outline, blockages, die):
-    # sample the ring every micron and accept it when every point inside the die lies in a blockage
-    x = ring[0]
-    while x <= ring[2]:
-        y = ring[1]
-        while y <= ring[3]:
+def kept_out(ring, outline, design, rows, row_height):
+    # sample the ring every micron: each point inside the die lies in a placement blockage or in no row
+    die, blockages = design["die"], design["blockages"]
+    step = 1.0
+    y = ring[1]
+    while y <= ring[3]:
+        spans = [span for bottom, found in rows.items() if bottom < y < bottom + row_height for span in found]
+        x = ring[0]
+        while x <= ring[2]:
             inside_die = die[0] < x < die[2] and die[1] < y < die[3]
             in_macro = outline[0] < x < outline[2] and outline[1] < y < outline[3]
-            if inside_die and not in_macro and not any(b[0] - 0.01 <= x <= b[2] + 0.01 and b[1] - 0.01 <= y <= b[3] + 0.01 for b in blockages):
+            in_row = any(left < x < right for left, right in spans)
+            blocked = any(b[0] - 0.01 <= x <= b[2] + 0.01 and b[1] - 0.01 <= y <= b[3] + 0.01 for b in blockages)
+            if inside_die and not in_macro and in_row and not blocked:
                 return False
-            y += 1.0
-        x += 1.0
+            x += step
+        y += step
     return True
 
 
@@ -417,7 +432,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     arguments = parser.parse_args()
@@ -432,7 +447,7 @@ def main():
             raise Unreadable(f"no LEF for {', '.join(unknown[:5])}")
         target = TARGETS[arguments.level]
         check_utilization(report, design, masters, site, target, arguments.stage)
-        check_keepouts(report, design, masters, settings, target)
+        check_keepouts(report, design, masters, site, settings, target)
         check_pins(report, design, target)
         check_macros(report, design, masters, target)
         check_chains(report, design, masters, target)

@@ -5,7 +5,12 @@ set -euo pipefail
 
 good_def=$1
 good_config=$2
-level=${3:-nbt_coil_group}
+shift 2
+defaults=()
+for config in "$@"; do
+    defaults+=(--config "$config")
+done
+level=${LEVEL:-nbt_coil_group}
 checker="$(dirname "$0")/floorplan_targets.py"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -19,7 +24,7 @@ missed=0
 expect_failure() {
     local name=$1 item=$2 def=$3 config=$4
     local output status=0
-    output=$(python3 "$checker" --level "$level" --def "$def" --config "$config" 2>&1) || status=$?
+    output=$(python3 "$checker" --level "$level" --def "$def" --config "$config" "${defaults[@]}" 2>&1) || status=$?
     local before=PASS
     if grep -q "^FAIL $item" "$work/baseline.txt"; then
         before=FAIL
@@ -33,7 +38,7 @@ expect_failure() {
     fi
 }
 
-python3 "$checker" --level "$level" --def "$good_def" --config "$good_config" > "$work/baseline.txt" || true
+python3 "$checker" --level "$level" --def "$good_def" --config "$good_config" "${defaults[@]}" > "$work/baseline.txt" || true
 grep -q "passed, .* failed" "$work/baseline.txt"
 
 # pin moved to the north edge
@@ -55,17 +60,24 @@ test -n "$victim"
 awk -v victim="$victim" '{ at = index($0, victim); if (at && !done) { $0 = substr($0, 1, at - 1) substr($0, at + length(victim)); done = 1 } print }' "$good_def" > "$work/chain.def"
 expect_failure chain_cut "chain" "$work/chain.def" "$good_config"
 
-# keep-outs removed
-sed -E 's/\+ HALO( SOFT)? [0-9]+ [0-9]+ [0-9]+ [0-9]+//; /^BLOCKAGES/,/^END BLOCKAGES/d' "$good_def" > "$work/keepout.def"
-expect_failure keepouts_removed keepouts "$work/keepout.def" "$good_config"
+# standard cell dropped beside the imaginary state RAM, inside its keep-out
+python3 - "$good_def" "$work/keepout.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+macro = re.search(r"^\s*-\s+\S*u_state_im\S*\s+\S+\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
+cell = re.search(r"^(\s*-\s+\S+\s+sg13g2_(?:sdf|buf|nand|nor|inv)\S*\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)", text, re.M)
+spot = f"( {int(macro[1]) - 5 * units} {macro[2]} )"
+open(sys.argv[2], "w").write(text[:cell.start()] + cell[1] + spot + text[cell.end():])
+PYTHON
+expect_failure cell_in_keepout keepouts "$work/keepout.def" "$good_config"
 
 # core rows halved, which doubles the utilization
 awk '/^ROW / { $8 = int($8 / 2) } { print }' "$good_def" > "$work/rows.def"
 expect_failure rows_halved utilization "$work/rows.def" "$good_config"
 
 # signals allowed onto TopMetal1
-sed -E 's/^(export +)?MAX_ROUTING_LAYER.*/export MAX_ROUTING_LAYER = TopMetal1/' "$good_config" > "$work/layers.mk"
-grep -q "MAX_ROUTING_LAYER = TopMetal1" "$work/layers.mk" || echo "export MAX_ROUTING_LAYER = TopMetal1" >> "$work/layers.mk"
+{ echo "export MAX_ROUTING_LAYER = TopMetal1"; grep -v MAX_ROUTING_LAYER "$good_config"; } > "$work/layers.mk"
 expect_failure signals_on_topmetal1 routing_layers/settings "$good_def" "$work/layers.mk"
 
 # inputs that cannot be read
