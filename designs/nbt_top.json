@@ -5,7 +5,9 @@
     "rtl/nbt_ram_2p_256x32.v",
     "rtl/nbt_ram_1p_256x64.v",
     "rtl/nbt_reset_sync.v",
-    "rtl/nbt_reset_control.v"
+    "rtl/nbt_reset_control.v",
+    "rtl/nbt_request_handshake.v",
+    "rtl/nbt_register_block.v"
   ],
   "inc": [],
   "clocks": [
