@@ -238,3 +238,55 @@ Exceptions
 No other false path, multicycle path or clock group is used. The reset of the
 coil group (``rst_n``) is not an exception, because its release comes from
 a register of the top.
+
+Floorplan and scan targets
+--------------------------
+
+``checks/floorplan_targets.py`` holds a placed DEF and the flow's settings
+(the level's ``config.mk``, then the generated platform's) to the targets
+below. It exits with 1 on any miss and with 2 on an input that it cannot
+read. ``checks/test_floorplan_targets.sh`` derives broken copies of a placed
+DEF and its settings and expects each to fail on the item that was broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Coil group
+     - Top
+   * - Utilization (cells, taps and macros over the core)
+     - 50 to 56%, cell area of a placed design counted with 15% growth
+     - not a target
+   * - Keep-out around each macro
+     - halo, placement blockage or cut rows, at least 10 um and at least the
+       flow's halo setting, with no cell inside
+     - same
+   * - Signal pin edges
+     - all south
+     - ``s_axis_*`` west, ``m_axis_*`` east, all others south, ``core_clk``
+       within 5% of the die width from the southwest corner
+   * - Macro orientation
+     - history R0, real state MX, imaginary state R0, stacked in this order
+       from north to south
+     - coil groups R0, SRAMs MX
+   * - Scan
+     - 2 chains
+     - 13 chains
+   * - Chain length
+     - at most 1,200 flops
+     - at most 1,200 flops
+   * - Chain ends
+     - ``scan_in[k]`` to ``scan_out[k]``, every scan flop on one chain, no
+       flop without scan, no chain ending on a synchronizer's first stage
+     - same
+   * - Routing layers
+     - signals from ``MIN_ROUTING_LAYER`` up to Metal5, supply pins on
+       TopMetal1
+     - signals up to Metal5, supply pins on TopMetal2
+
+The utilization band follows from the outline. The routed coil group is
+planned at 53%, of which 15% of the cell area is still to come from the clock
+tree and repair when the design is placed, so a placed design is counted with
+that growth. Three points either way move the core area by about 6%, which is
+about 80 um of the outline's height. A miss beyond that means that the
+outline must be resized.
