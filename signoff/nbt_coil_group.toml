@@ -2,9 +2,9 @@ include = "signoff/nbt_coil_group.limits.toml"
 design = "designs/nbt_coil_group.json"
 
 [files]
-synth = "build/nbt_coil_group/synth.v"
-def = "build/nbt_coil_group/final.def"
-gds = "build/nbt_coil_group/final.gds"
+synth = "build/nbt_coil_group/synth/netlist.v"
+def = "build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.def"
+gds = "build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ design = "designs/nbt_top.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/nbt_top/synth.v"
-def = "build/nbt_top/final.def"
-gds = "build/nbt_top/final.gds"
+synth = "build/nbt_top/synth/netlist.v"
+def = "build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base/6_final.def"
+gds = "build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,7 +32,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "nbt_coil_group"
 lef = "build/nbt_coil_group/nbt_coil_group.lef"
-gds = "build/nbt_coil_group/final.gds"
+gds = "build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds"
 lib = { slow = "build/nbt_coil_group/nbt_coil_group_slow.lib", typical = "build/nbt_coil_group/nbt_coil_group_typ.lib", fast = "build/nbt_coil_group/nbt_coil_group_fast.lib" }
 
 [[inserted]]
