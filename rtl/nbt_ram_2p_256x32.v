@@ -1,4 +1,6 @@
-module nbt_ram_2p_256x32 (
+module nbt_ram_2p_256x32 #(
+    parameter integer B_READS = 1
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -6,17 +8,18 @@ module nbt_ram_2p_256x32 (
     input  wire        a_write,
     input  wire [7:0]  a_address,
     input  wire [31:0] a_write_data,
-    output reg  [31:0] a_read_data,
+    output wire [31:0] a_read_data,
 
     input  wire        b_enable,
     input  wire        b_write,
     input  wire [7:0]  b_address,
     input  wire [31:0] b_write_data,
-    output reg  [31:0] b_read_data
+    output wire [31:0] b_read_data
 );
 
     wire [31:0] a_macro_data;
     wire [31:0] b_macro_data;
+    reg  [31:0] a_capture;
 
     // read enable follows the memory enable, so a write also passes its
     // data through to the read port of the same side
@@ -41,7 +44,7 @@ module nbt_ram_2p_256x32 (
         .B_CLK       (clk),
         .B_MEN       (b_enable),
         .B_WEN       (b_write),
-        .B_REN       (b_enable),
+        .B_REN       (B_READS != 0 && b_enable),
         .B_ADDR      (b_address),
         .B_DIN       (b_write_data),
         .B_DLY       (1'b1),
@@ -62,13 +65,34 @@ module nbt_ram_2p_256x32 (
     // these flops with no logic in front of them.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_read_data <= 32'd0;
-            b_read_data <= 32'd0;
+            a_capture <= 32'd0;
         end else begin
-            a_read_data <= a_macro_data;
-            b_read_data <= b_macro_data;
+            a_capture <= a_macro_data;
         end
     end
+
+    assign a_read_data = a_capture;
+
+    // A write-only port B has no read register.
+    generate
+        if (B_READS != 0) begin : port_b_read
+            reg [31:0] b_capture;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    b_capture <= 32'd0;
+                end else begin
+                    b_capture <= b_macro_data;
+                end
+            end
+
+            assign b_read_data = b_capture;
+        end else begin : port_b_write_only
+            wire unused_b_macro_data = ^b_macro_data;
+
+            assign b_read_data = 32'd0;
+        end
+    endgenerate
 
     // The macro has no collision handling, so the two ports must never
     // meet on one word while either of them writes.
