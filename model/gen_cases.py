@@ -205,12 +205,171 @@ def workload():
     return Case("workload", summary, config, stream(real, imaginary), checks)
 
 
-CASES = {"workload": workload}
+def offset():
+    frames = 800
+    nominal = [-500e3, 593.75e3]
+    tones = [Tone(nominal[0], dbfs(-9), offset=5e3), Tone(nominal[1], dbfs(-9), offset=20e3)]
+    real, imaginary = synthesize(frames, tones, noise=2.0, seed=3)
+    config = tone_setup(nominal, 0x3, 0x3, [6] * 16, history_tone=1, gains=(8, 12, 11, 18))
+    checks = status_words() + loop_words(range(2))
+    summary = "tones 5 kHz and 20 kHz above their nominal frequencies, locked"
+    return Case("offset", summary, config, stream(real, imaginary), checks)
+
+
+def ramp():
+    frames = 1000
+    tones = [Tone(250e3, coil_profile(dbfs(-8), 0.3, 20), ramp=40.0)]
+    real, imaginary = synthesize(frames, tones, noise=2.0, seed=4)
+    config = tone_setup([250e3], 0x1, 0x1, [4] * 16)
+    checks = status_words() + loop_words(range(1))
+    summary = "one tone ramping by 40 Hz per frame from its nominal frequency"
+    return Case("ramp", summary, config, stream(real, imaginary), checks)
+
+
+def strong_weak():
+    frames = 1000
+    strong = np.zeros(16)
+    weak = np.zeros(16)
+    strong[:8] = dbfs(-6) * np.linspace(1.0, 0.3, 8)
+    weak[8:] = dbfs(-60) * np.linspace(1.0, 0.3, 8)
+    nominal = [-420e3, 673.75e3]
+    tones = [Tone(nominal[0], strong, offset=2e3, start=500), Tone(nominal[1], weak, offset=-2e3)]
+    real, imaginary = synthesize(frames, tones, noise=1.0, seed=5)
+    config = tone_setup(nominal, 0x3, 0x3, [6] * 16, gains=(8, 12, 11, 18))
+    checks = status_words() + loop_words(range(2))
+    summary = ("a -60 dBFS tone on coils 8 to 15, joined at frame 500 by a -6 dBFS tone "
+               "on coils 0 to 7, both at unequal coil levels")
+    return Case("strong_weak", summary, config, stream(real, imaginary), checks)
+
+
+def framing():
+    frames = 400
+    tones = [Tone(330e3, coil_profile(dbfs(-10), 0.4, 30), offset=1e3)]
+    real, imaginary = synthesize(frames, tones, noise=2.0, seed=6)
+    config = tone_setup([330e3], 0x1, 0x1, [4] * 16, history_tone=0)
+
+    # short frames end on beats 0, 1 and 2, a missing tlast, then two
+    # short frames back to back and a missing tlast right after a short frame
+    events = {
+        100: dict(positions=1),
+        130: dict(positions=2),
+        160: dict(positions=3),
+        200: dict(positions=4, last=[0, 0, 0, 0]),
+        201: dict(positions=4, last=[0, 0, 0, 0]),
+        240: dict(positions=1),
+        241: dict(positions=2),
+        260: dict(positions=2),
+        261: dict(positions=4, last=[0, 0, 0, 0]),
+    }
+    beats = []
+    for frame in range(frames):
+        beats += frame_beats(real, imaginary, frame, **events.get(frame, {}))
+    checks = status_words() + loop_words(range(1)) + [FREQUENCY_HISTORY + 8 * i for i in range(8)]
+    summary = "short frames ending on beats 0, 1 and 2, missing tlast, recovery"
+    return Case("framing", summary, config, beats, checks)
+
+
+def registers():
+    frames = 80
+    nominal = [-640e3, -90e3, 410e3]
+    tones = [Tone(f, coil_profile(dbfs(-12), 0.3, 40 + t)) for t, f in enumerate(nominal)]
+    real, imaginary = synthesize(frames, tones, noise=2.0, seed=7)
+    config = tone_setup(nominal, 0x7, 0x5, [4, 5, 6] + [4] * 13, history_tone=1,
+                        gains=(8, 12, 11, 18), threshold=20000)
+    config += [
+        (AMPLITUDE_HISTORY_TONE + 0x0000, 0),
+        (AMPLITUDE_HISTORY_TONE + 0x1000, 1),
+        (AMPLITUDE_HISTORY_TONE + 0x2000, 2),
+        (AMPLITUDE_HISTORY_TONE + 0x3000, 1),
+        (AMPLITUDE_HISTORY_CONTROL + 0x3000, 1),
+        (AMPLITUDE_HISTORY_CONTROL + 0x2000, 0xFFFFFFFE),
+        # loop words of a disabled tone keep what is written
+        (PHASE + 4 * 9, 0x12345678),
+        (FREQUENCY + 4 * 9, 0x9ABCDEF0),
+        (DRIFT + 4 * 9, 0xFFFFFF00),
+        (LAST_ERROR + 4 * 9, 0xFFF80001),
+        # read-only words ignore writes
+        (ID, 0),
+        (STATUS, 0),
+        (FRAME_COUNT, 0x55),
+        (FREQUENCY_HISTORY_POINTER, 0x55),
+        (FREQUENCY_HISTORY + 8, 0x55),
+        (AMPLITUDE_HISTORY + 0x1008, 0x55),
+        (AMPLITUDE_HISTORY_POINTER + 0x1000, 0x55),
+        (FRAME_STATUS, 0x3),
+        (HISTORY_TONE + 0x4, 0x55),
+    ]
+    checks = [ID, STATUS, TONE_ENABLE, NOTCH_ENABLE, LOOP_GAIN, LOCK_THRESHOLD, HISTORY_TONE,
+              STEP_SHIFT_LOW, STEP_SHIFT_HIGH]
+    checks += [NOMINAL_FREQUENCY + 4 * t for t in range(16)]
+    checks += status_words() + loop_words(range(16))
+    checks += [FREQUENCY_HISTORY + 4 * i for i in range(512)]
+    for g in range(4):
+        base = 0x1000 * g
+        checks += [AMPLITUDE_HISTORY_TONE + base, AMPLITUDE_HISTORY_POINTER + base,
+                   AMPLITUDE_HISTORY_CONTROL + base]
+        checks += [AMPLITUDE_HISTORY + base + 4 * i for i in range(512)]
+    checks += [0x001C, 0x00C0, 0x110C, 0x2800, 0x480C, 0x7FFC, 0x8000, 0xFFFC]
+    summary = "histories, pointers, loop words and the register map read back after 80 frames"
+    return Case("registers", summary, config, stream(real, imaginary), checks)
+
+
+def saturation():
+    frames = 400
+    tones = [Tone(-260e3, dbfs(0), offset=500.0)]
+    real, imaginary = synthesize(frames, tones, noise=0.0, seed=8)
+
+    # The tone turns over at frame 200 so that the prediction and the
+    # sample add up to about twice full scale, then stops at frame 300.
+    real[200:300] = np.clip(-real[200:300], -32768, 32767)
+    imaginary[200:300] = np.clip(-imaginary[200:300], -32768, 32767)
+    real[300:], imaginary[300:] = 0, 0
+
+    # corner values on a few coils
+    for frame, value in ((120, -32768), (121, 32767), (250, -32768), (251, 32767), (320, -32768)):
+        real[frame, 0:16:3] = value
+        imaginary[frame, 0:16:3] = value
+    config = tone_setup([-260e3], 0x1, 0x1, [4] * 16)
+    checks = status_words() + loop_words(range(1))
+    summary = "full-scale tone inverted at frame 200 and stopped at 300, corner samples"
+    return Case("saturation", summary, config, stream(real, imaginary), checks)
+
+
+def idle():
+    frames = 600
+    nominal = [-700e3, -250e3, 150e3, 600e3]
+    tones = [Tone(nominal[0], coil_profile(dbfs(-12), 0.3, 50), offset=1e3),
+             Tone(nominal[1], coil_profile(dbfs(-20), 0.3, 51)),
+             Tone(nominal[3], coil_profile(dbfs(-12), 0.3, 53), offset=-1e3)]
+    real, imaginary = synthesize(frames, tones, noise=2.0, seed=9)
+    tone_map = [0, 1, 2, 3]
+
+    # tone 0 tracked without notch, tone 1 present but disabled,
+    # tone 2 enabled with no signal, tone 3 tracked and notched
+    config = tone_setup(nominal, 0xD, 0x9, [6] * 16, history_tone=2, gains=(8, 12, 11, 18),
+                        threshold=20000)
+    config += [(PHASE + 4 * 1, 0x40000000), (DRIFT + 4 * 1, 0x10)]
+    checks = status_words() + loop_words(tone_map)
+    checks += [FREQUENCY_HISTORY + 4 * i for i in range(8)]
+    summary = "tone tracked with its notch off, disabled tone, enabled tone with no signal"
+    return Case("idle", summary, config, stream(real, imaginary), checks)
+
+
+CASES = {
+    "workload": workload,
+    "offset": offset,
+    "ramp": ramp,
+    "strong_weak": strong_weak,
+    "framing": framing,
+    "registers": registers,
+    "saturation": saturation,
+    "idle": idle,
+}
 
 
 def write_readme(folder, cases):
     rows = ["   * - ``%s``\n     - %d\n     - %d\n     - %d\n     - %s\n" % (
-        case.name, len(case.beats) // 4, len(case.config), len(case.registers), case.summary)
+        case.name, len(case.beats), len(case.config), len(case.registers), case.summary)
         for case in cases]
     text = (
         "Generated test cases\n"
@@ -235,8 +394,8 @@ def main():
         case = CASES[name]().run()
         case.write(arguments.output)
         done.append(case)
-        print("%-12s %5d frames %4d writes %4d register checks" % (
-            name, len(case.beats) // 4, len(case.config), len(case.registers)))
+        print("%-12s %5d beats %4d writes %4d register checks" % (
+            name, len(case.beats), len(case.config), len(case.registers)))
     if [case.name for case in done] == list(CASES):
         write_readme(arguments.output, done)
 
