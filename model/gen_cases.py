@@ -378,7 +378,7 @@ def write_readme(folder, cases):
         "Do not edit them. Regenerate them after any change to the model or the generator.\n\n"
         ".. list-table::\n"
         "   :header-rows: 1\n\n"
-        "   * - Case\n     - Frames\n     - Writes\n     - Register checks\n     - Content\n"
+        "   * - Case\n     - Beats\n     - Writes\n     - Register checks\n     - Content\n"
         % COMMAND) + "".join(rows)
     (Path(folder) / "README.rst").write_text(text)
 
