@@ -243,6 +243,8 @@ class NbtModel:
         self.frequency = np.where(track, frequency, self.frequency)
         self.drift = np.where(track, drift, self.drift)
         self.last_error = np.where(track, epsilon & MASK32, self.last_error)
+        self.gather_error = error
+        self.gather_magnitude = magnitude
         self.epsilon = epsilon
         self.magnitude_sum = magnitude_sum
 
