@@ -1,0 +1,102 @@
+LEVEL ?= nbt_coil_group
+NUM_CORES := 8
+OR_SEED := 1
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(CURDIR)/build/platform/ihp-sg13g2
+export DESIGN_CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
+export NUM_CORES
+
+LEVEL_DIR := $(CURDIR)/build/$(LEVEL)
+SYNTH_DIR := $(LEVEL_DIR)/synth
+ORFS_DIR := $(LEVEL_DIR)/orfs
+RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(LEVEL)/base
+REPORTS := $(LEVEL_DIR)/reports
+
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
+
+include tools/tools.mk
+
+.PHONY: all platform synth floorplan place clean-level FORCE
+all: place
+
+# Each stage keeps a file of content hashes of its inputs, rewritten only when they change,
+# so that a stage reruns after a change of content and never after a mere touch.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F) of $(notdir $(@D))"; fi
+endef
+
+# technology set-up
+PLATFORM_STAMP := build/platform/inputs.sha256
+KIT_FILES := $(shell tclsh flow/platform.tcl --inputs)
+
+$(PLATFORM_STAMP): FORCE
+	$(call hash_inputs,flow/platform.tcl $(wildcard flow/cells/*.txt) $(KIT_FILES))
+
+$(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
+	tclsh flow/platform.tcl $(PLATFORM_DIR)
+
+platform: $(PLATFORM_DIR)/config.mk
+
+-include $(PLATFORM_DIR)/config.mk
+include $(DESIGN_CONFIG)
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: $(PLATFORM_DIR)/config.mk FORCE
+	$(call hash_inputs,$(RTL_FILES) $(SDC_FILES) $(PLATFORM_STAMP) $(DESIGN_CONFIG) tools/synth.tcl tools/tools.mk,"$(TOOL_VERSIONS)")
+
+$(SYNTH_DIR)/flow.sdc: $(SYNTH_DIR)/inputs.sha256
+	cat $(SDC_FILES) > $@
+
+$(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/flow.sdc
+	rm -rf $(SYNTH_DIR)/stages $@
+	VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_DIR)/flow.sdc SYNTH_DIR=$(SYNTH_DIR) \
+	  $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/netlist.v
+
+# layout through the flow's Makefile; do- targets run unconditionally, the stamps decide
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_ARGS) \
+	WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) \
+	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc
+
+FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl
+
+$(LEVEL_DIR)/floorplan.sha256: $(SYNTH_DIR)/netlist.v FORCE
+	$(call hash_inputs,$(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/flow.sdc $(PLATFORM_STAMP) $(DESIGN_CONFIG) $(FLOORPLAN_FILES) tools/tools.mk,"$(TOOL_VERSIONS)")
+
+$(LEVEL_DIR)/floorplan.done: $(LEVEL_DIR)/floorplan.sha256
+	rm -f $@ $(LEVEL_DIR)/place.done
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/netlist.v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+floorplan: $(LEVEL_DIR)/floorplan.done
+
+PLACE_FILES := flow/scan_stitch.tcl flow/report_place.tcl flow/picture.tcl
+
+$(LEVEL_DIR)/place.sha256: $(LEVEL_DIR)/floorplan.done FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/floorplan.sha256 $(PLACE_FILES),)
+
+$(LEVEL_DIR)/place.done: $(LEVEL_DIR)/place.sha256
+	rm -f $@
+	$(ORFS) do-place
+	mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) $(DEF_WRITER) flow/report_place.tcl > $(REPORTS)/place.log 2>&1 \
+	  || { tail -20 $(REPORTS)/place.log; exit 1; }
+	DEF=$(REPORTS)/3_place.def IMAGE=$(REPORTS)/3_place.png $(DRAW) flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
+	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
+	cat $(REPORTS)/place.rpt
+	touch $@
+
+place: $(LEVEL_DIR)/place.done
+
+clean-level:
+	rm -rf $(LEVEL_DIR)

@@ -1,0 +1,28 @@
+export DESIGN_NAME = nbt_coil_group
+export PLATFORM = ihp-sg13g2
+export LEVEL_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export SHARED_FLOW := $(abspath $(LEVEL_FLOW)/..)
+
+# synthesis
+export SYNTH_RESET_INPUTS = rst_n
+
+# corners
+export CORNERS = slow fast
+
+# floorplan, derived in the flow reference (Coil group floorplan)
+export DIE_AREA = 0 0 960.48 1500.66
+export CORE_AREA = 10.08 11.34 950.40 1489.32
+export IO_CONSTRAINTS = $(LEVEL_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export MACRO_ROWS_HALO_X = 20
+export MACRO_ROWS_HALO_Y = 20
+export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(SHARED_FLOW)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:2

@@ -1,0 +1,13 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# cells and macros without the supply grid, small enough to commit
+save_image -width 640 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(IMAGE)

@@ -1,0 +1,330 @@
+# usage: tclsh flow/platform.tcl OUTPUT_DIR
+#        tclsh flow/platform.tcl --inputs   (lists the kit files that it reads)
+
+if {[llength $argv] != 1} {
+  puts stderr "usage: tclsh flow/platform.tcl OUTPUT_DIR | --inputs"
+  exit 2
+}
+set flow_dir [file dirname [file normalize [info script]]]
+foreach name {PDK_ROOT FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    puts stderr "platform: $name is not set"
+    exit 1
+  }
+}
+set kit_views $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_rams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech
+
+proc fail {message} {
+  puts stderr "platform: $message"
+  exit 1
+}
+
+proc read_file {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# the text from the first match of opener to the next match of closer
+proc section {text opener closer} {
+  if {![regexp -indices -- $opener $text start]} {
+    return ""
+  }
+  set first [lindex $start 1]
+  if {![regexp -indices -start $first -- $closer $text end]} {
+    return ""
+  }
+  return [string range $text $first [lindex $end 0]]
+}
+
+proc write_file {path text} {
+  file mkdir [file dirname $path]
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# The SRAM views come from the kit's SRAM release. The flow's platform carries an older
+# Liberty of the 1P macro whose read-data pins have a max_capacitance of 6.4e-14 pF.
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+# kit file and its place in the platform
+set views {}
+foreach view {lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef gds/sg13g2_stdcell.gds cdl/sg13g2_stdcell.cdl
+              sg13g2.lyt sg13g2.lyp sg13g2.map fill.json} {
+  lappend views $kit_views/$view $view
+}
+dict for {role corner} $corners {
+  lappend views $kit_views/lib/sg13g2_stdcell_$corner.lib lib/sg13g2_stdcell_$corner.lib
+  lappend libraries($role) lib/sg13g2_stdcell_$corner.lib
+}
+foreach macro $macros {
+  foreach kind {lef gds cdl} {
+    lappend views $kit_rams/$kind/$macro.$kind $kind/$macro.$kind
+  }
+  dict for {role corner} $macro_corners {
+    lappend views $kit_rams/lib/${macro}_$corner.lib lib/${macro}_$corner.lib
+    lappend libraries($role) lib/${macro}_$corner.lib
+  }
+}
+lappend views $kit_tech/librelane/openrcx/IHP_rcx_patterns.rules rcx_patterns.rules
+set kit_config $kit_tech/librelane/config.tcl
+
+if {[lindex $argv 0] eq "--inputs"} {
+  foreach {source target} $views {
+    puts $source
+  }
+  puts $kit_config
+  exit 0
+}
+set output [file normalize [lindex $argv 0]]
+
+file delete -force $output
+file mkdir $output
+
+foreach {source target} $views {
+  if {![file readable $source]} {
+    fail "missing kit view $source"
+  }
+  file mkdir [file dirname $output/$target]
+  file copy -force $source $output/$target
+  file attributes $output/$target -permissions 0644
+}
+
+# cell grid
+set tech_lef [read_file $output/lef/sg13g2_tech.lef]
+set cell_lef [read_file $output/lef/sg13g2_stdcell.lef]
+set site [section $cell_lef {\nSITE\s+CoreSite\M} {\nEND\s+CoreSite\M}]
+if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $site -> site_width site_height]} {
+  fail "no CoreSite in the cell LEF"
+}
+
+proc layer_value {lef layer key} {
+  set body [section $lef "\nLAYER\\s+$layer\\M" "\nEND\\s+$layer\\M"]
+  if {$body eq ""} {
+    fail "no layer $layer in the technology LEF"
+  }
+  if {![regexp "\\s$key\\s+(\[^;\]+);" $body -> value]} {
+    fail "layer $layer has no $key"
+  }
+  return [string trim $value]
+}
+
+set row_pitch [layer_value $tech_lef Metal1 PITCH]
+set tracks_per_row [expr {$site_height / $row_pitch}]
+if {abs($tracks_per_row - round($tracks_per_row)) > 1e-6} {
+  fail "site height $site_height is no multiple of the Metal1 pitch $row_pitch"
+}
+
+# tracks on the cell grid for Metal1 to Metal5, the LEF's own for the thick metals
+set tracks ""
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  append tracks "make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $row_pitch\n"
+}
+foreach layer {TopMetal1 TopMetal2} {
+  set pitch [layer_value $tech_lef $layer PITCH]
+  set offset [layer_value $tech_lef $layer OFFSET]
+  append tracks "make_tracks $layer -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch\n"
+}
+write_file $output/make_tracks.tcl $tracks
+
+# layer RC from the kit's fitted table
+set kit_config [read_file $kit_config]
+set layer_rc ""
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  foreach quantity {res cap} {
+    if {![regexp "dict set ::env\\(LAYERS_RC\\) \"\\*\" $layer $quantity (\\S+)" $kit_config -> value]} {
+      fail "the kit's RC table has no $quantity for $layer"
+    }
+    set rc($layer,$quantity) $value
+  }
+}
+
+# The kit's table holds a placeholder capacitance for Metal1 (1e-10 pF/um), so Metal1
+# takes the parallel-plate and fringe value of the technology LEF at minimum width.
+set metal1_width [layer_value $tech_lef Metal1 WIDTH]
+set metal1_area [lindex [layer_value $tech_lef Metal1 "CAPACITANCE\\s+CPERSQDIST"] 0]
+set metal1_edge [layer_value $tech_lef Metal1 EDGECAPACITANCE]
+if {$rc(Metal1,cap) < 1e-6} {
+  set rc(Metal1,cap) [format %.4e [expr {$metal1_area * $metal1_width + 2 * $metal1_edge}]]
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  append layer_rc "set_layer_rc -layer $layer -resistance $rc($layer,res) -capacitance $rc($layer,cap)\n"
+}
+foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+  if {![regexp "dict set ::env\\(VIAS_R\\) \"\\*\" $via res (\\S+)" $kit_config -> value]} {
+    fail "the kit's RC table has no resistance for $via"
+  }
+  append layer_rc "set_layer_rc -via $via -resistance $value\n"
+}
+
+# estimates before routing: signals mostly on Metal2 and Metal3, the clock on Metal4 and Metal5
+proc mean_rc {layers quantity} {
+  set sum 0.0
+  foreach layer $layers {
+    set sum [expr {$sum + $::rc($layer,$quantity)}]
+  }
+  return [format %.4e [expr {$sum / [llength $layers]}]]
+}
+append layer_rc "set_wire_rc -signal -resistance [mean_rc {Metal2 Metal3} res] -capacitance [mean_rc {Metal2 Metal3} cap]\n"
+append layer_rc "set_wire_rc -clock -resistance [mean_rc {Metal4 Metal5} res] -capacitance [mean_rc {Metal4 Metal5} cap]\n"
+write_file $output/setRC.tcl $layer_rc
+
+# routing layers and global-route capacity
+write_file $output/fastroute.tcl [join {
+  "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+  "set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)"
+  ""
+} "\n"]
+
+# IHP has no tap or end cap cells, so rows are only cut around macros
+write_file $output/tapcell.tcl [join {
+  "cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)"
+  ""
+} "\n"]
+
+# cell lists
+set liberty [read_file $output/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set library_cells [regexp -all -inline {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $liberty]
+set cells {}
+foreach {match name} $library_cells {
+  lappend cells $name
+}
+
+proc read_list {path} {
+  set used {}
+  set barred {}
+  set number 0
+  foreach line [split [read_file $path] "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^([+-])\s+(\S+)\s*(.*)$} $line -> mark pattern rest]} {
+      fail "$path:$number: expected '+ CELL' or '- CELL reason'"
+    }
+    if {[llength [lsearch -all -glob $::cells $pattern]] == 0} {
+      fail "$path:$number: $pattern matches no cell of the library"
+    }
+    if {$mark eq "-"} {
+      if {[string length $rest] < 10} {
+        fail "$path:$number: $pattern is barred without a reason"
+      }
+      lappend barred $pattern
+    } else {
+      lappend used [list $pattern {*}$rest]
+    }
+  }
+  return [list $used $barred]
+}
+
+proc names {entries} {
+  set result {}
+  foreach entry $entries {
+    lappend result [lindex $entry 0]
+  }
+  return $result
+}
+
+lassign [read_list $flow_dir/cells/synthesis.txt] unused synthesis_barred
+lassign [read_list $flow_dir/cells/layout.txt] unused layout_barred
+lassign [read_list $flow_dir/cells/clock_tree.txt] clock_cells unused
+lassign [read_list $flow_dir/cells/hold.txt] hold_cells unused
+lassign [read_list $flow_dir/cells/tie.txt] tie_cells unused
+lassign [read_list $flow_dir/cells/fill.txt] fill_cells unused
+
+foreach entry $tie_cells {
+  lassign $entry cell pin
+  set body [section $liberty "\\scell\\s*\\(\\s*\"?$cell\"?\\s*\\)" {\n\s*cell\s*\(}]
+  set body [section $body "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" {\}}]
+  if {![regexp {function\s*:\s*"([01])"} $body -> level]} {
+    fail "tie cell $cell has no constant output $pin"
+  }
+  set tie($level) "$cell $pin"
+}
+if {![info exists tie(0)] || ![info exists tie(1)]} {
+  fail "the tie list needs one cell for 0 and one for 1"
+}
+foreach cell [concat [names $clock_cells] [names $hold_cells]] {
+  foreach pattern $layout_barred {
+    if {[string match $pattern $cell]} {
+      fail "$cell is listed for the clock tree or hold repair but barred from layout"
+    }
+  }
+}
+
+# platform settings
+set macro_lefs {}
+foreach macro $macros {
+  lappend macro_lefs "\$(PLATFORM_DIR)/lef/$macro.lef"
+  lappend macro_gds "\$(PLATFORM_DIR)/gds/$macro.gds"
+}
+proc in_platform {paths} {
+  set result {}
+  foreach path $paths {
+    lappend result "\$(PLATFORM_DIR)/$path"
+  }
+  return $result
+}
+
+set config [join [list \
+  "export PROCESS = ihp-sg13g2" \
+  "" \
+  "# views" \
+  "export TECH_LEF = \$(PLATFORM_DIR)/lef/sg13g2_tech.lef" \
+  "export SC_LEF = \$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+  "export ADDITIONAL_LEFS += [join $macro_lefs]" \
+  "export SLOW_LIB_FILES = [join [in_platform $libraries(slow)]]" \
+  "export TYP_LIB_FILES = [join [in_platform $libraries(typ)]]" \
+  "export FAST_LIB_FILES = [join [in_platform $libraries(fast)]]" \
+  "export LIB_FILES = \$(SLOW_LIB_FILES)" \
+  "export GDS_FILES = \$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds [join $macro_gds]" \
+  "export CDL_FILE = \$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl" \
+  "export GDS_ALLOW_EMPTY = RM_IHPSG13_\\dP_BITKIT_.*" \
+  "" \
+  "# cell lists" \
+  "export SYNTH_DONT_USE_CELLS = [join $synthesis_barred]" \
+  "export DONT_USE_CELLS = [join $layout_barred]" \
+  "export CTS_BUF_LIST = [join [names $clock_cells]]" \
+  "export HOLD_BUF_CELLS = [join [names $hold_cells]]" \
+  "export TIEHI_CELL_AND_PORT = $tie(1)" \
+  "export TIELO_CELL_AND_PORT = $tie(0)" \
+  "export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_1 A X" \
+  "export FILL_CELLS = [join [names $fill_cells]]" \
+  "" \
+  "# floorplan" \
+  "export PLACE_SITE = CoreSite" \
+  "export MAKE_TRACKS = \$(PLATFORM_DIR)/make_tracks.tcl" \
+  "export TAPCELL_TCL = \$(PLATFORM_DIR)/tapcell.tcl" \
+  "export MACRO_ROWS_HALO_X ?= 0" \
+  "export MACRO_ROWS_HALO_Y ?= 0" \
+  "export IO_PLACER_H = Metal3" \
+  "export IO_PLACER_V = Metal2" \
+  "" \
+  "# routing" \
+  "export MIN_ROUTING_LAYER ?= Metal2" \
+  "export MAX_ROUTING_LAYER ?= Metal5" \
+  "export ROUTING_LAYER_ADJUSTMENT ?= 0.3" \
+  "export FASTROUTE_TCL ?= \$(PLATFORM_DIR)/fastroute.tcl" \
+  "" \
+  "# extraction, GDS and power" \
+  "export SET_RC_TCL = \$(PLATFORM_DIR)/setRC.tcl" \
+  "export RCX_RULES = \$(PLATFORM_DIR)/rcx_patterns.rules" \
+  "export KLAYOUT_TECH_FILE = \$(PLATFORM_DIR)/sg13g2.lyt" \
+  "export FILL_CONFIG = \$(PLATFORM_DIR)/fill.json" \
+  "export PWR_NETS_VOLTAGES ?= VDD 1.2" \
+  "export GND_NETS_VOLTAGES ?= VSS 0.0" \
+  "export IR_DROP_LAYER ?= Metal1" \
+  "" \
+] "\n"]
+write_file $output/config.mk $config
+puts "platform: written to $output"
