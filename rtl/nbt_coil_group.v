@@ -136,7 +136,7 @@ module nbt_coil_group #(
     wire [7:0]  read_address;
     wire        write_enable;
     wire [7:0]  write_address;
-    wire        demod_engine;
+    wire        engine_phase;
     wire [3:0]  update_step;
     wire        rebuild_valid;
     wire [1:0]  rebuild_coil;
@@ -145,8 +145,8 @@ module nbt_coil_group #(
     wire [15:0] rebuild_im;
     wire        accumulate_valid;
     wire [1:0]  accumulate_coil;
-    wire [3:0]  active_tone;
-    wire        active_freeze;
+    wire [3:0]  capture_tone;
+    wire        capture_freeze;
 
     nbt_slot_sequencer u_sequencer (
         .clk              (core_clk),
@@ -159,8 +159,8 @@ module nbt_coil_group #(
         .word_notch       (word_notch),
         .word_rebuild_re  (word_rebuild_re),
         .word_rebuild_im  (word_rebuild_im),
-        .history_tone     (active_tone),
-        .history_freeze   (active_freeze),
+        .history_tone     (capture_tone),
+        .history_freeze   (capture_freeze),
         .sweep_done       (sweep_done),
         .sweep_address    (sweep_address),
         .update_start     (update_start),
@@ -171,7 +171,7 @@ module nbt_coil_group #(
         .read_address     (read_address),
         .write_enable     (write_enable),
         .write_address    (write_address),
-        .demod_engine     (demod_engine),
+        .engine_phase     (engine_phase),
         .update_step      (update_step),
         .rebuild_valid    (rebuild_valid),
         .rebuild_coil     (rebuild_coil),
@@ -241,9 +241,6 @@ module nbt_coil_group #(
     );
 
     // tone engines
-    // Slot s runs on engine s mod 2, which is the coil's low bit. An engine
-    // demodulates at issue and rebuilds five cycles later, so its two jobs
-    // always fall on alternate cycles.
     wire [34:0] engine_re [0:1];
     wire [34:0] engine_im [0:1];
 
@@ -253,12 +250,12 @@ module nbt_coil_group #(
             nbt_tone_engine u_engine (
                 .clk          (update_clk),
                 .rst_n        (rst_n),
-                .demod_load   (issue_valid && issue_coil[0] == engine),
+                .demod_load   (issue_valid && engine_phase == engine),
                 .demod_x_re   (issue_sample[15:0]),
                 .demod_x_im   (issue_sample[31:16]),
                 .demod_p_re   (word_demod_re),
                 .demod_p_im   (word_demod_im),
-                .rebuild_load (rebuild_valid && rebuild_coil[0] == engine),
+                .rebuild_load (rebuild_valid && engine_phase != engine),
                 .rebuild_b_re (amplitude_re[31:14]),
                 .rebuild_b_im (amplitude_im[31:14]),
                 .rebuild_q_re (rebuild_re),
@@ -270,10 +267,10 @@ module nbt_coil_group #(
     endgenerate
 
     // demodulated sample at stage 3, rebuilt tone at stage 8
-    wire [31:0] demod_re      = engine_re[demod_engine][31:0];
-    wire [31:0] demod_im      = engine_im[demod_engine][31:0];
-    wire [18:0] accumulate_re = engine_re[accumulate_coil[0]][34:16];
-    wire [18:0] accumulate_im = engine_im[accumulate_coil[0]][34:16];
+    wire [31:0] demod_re      = engine_re[~engine_phase][31:0];
+    wire [31:0] demod_im      = engine_im[~engine_phase][31:0];
+    wire [18:0] accumulate_re = engine_re[engine_phase][34:16];
+    wire [18:0] accumulate_im = engine_im[engine_phase][34:16];
 
     nbt_amplitude_update u_update (
         .clk          (update_clk),
@@ -343,8 +340,8 @@ module nbt_coil_group #(
         .sweep_done         (sweep_done),
         .sweep_address      (sweep_address),
         .update_start       (update_start),
-        .active_tone        (active_tone),
-        .active_freeze      (active_freeze),
+        .capture_tone       (capture_tone),
+        .capture_freeze     (capture_freeze),
         .capture_valid      (capture_valid),
         .capture_coil       (rebuild_coil),
         .capture_re         (amplitude_re),

@@ -14,8 +14,8 @@ module nbt_group_config (
     input  wire        sweep_done,
     input  wire [7:0]  sweep_address,
     input  wire        update_start,
-    output reg  [3:0]  active_tone,
-    output reg         active_freeze,
+    output wire [3:0]  capture_tone,
+    output wire        capture_freeze,
 
     input  wire        capture_valid,
     input  wire [1:0]  capture_coil,
@@ -88,6 +88,14 @@ module nbt_group_config (
     end
 
     // sampled once per update
+    // The first slot issues in the start cycle itself, so it takes the
+    // registers directly.
+    reg  [3:0] active_tone;
+    reg        active_freeze;
+
+    assign capture_tone   = update_start ? history_tone : active_tone;
+    assign capture_freeze = update_start ? history_freeze : active_freeze;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_tone   <= 4'd0;

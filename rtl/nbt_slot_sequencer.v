@@ -28,7 +28,7 @@ module nbt_slot_sequencer (
     output reg         write_enable,
     output reg  [7:0]  write_address,
 
-    output wire        demod_engine,
+    output reg         engine_phase,
     output wire [3:0]  update_step,
 
     output wire        rebuild_valid,
@@ -90,6 +90,19 @@ module nbt_slot_sequencer (
     end
 
     assign update_complete = token[7];
+
+    // engine alternation
+    // Engines take turns by cycle, not by slot, because the spacing of two
+    // updates can be odd. A demodulation issued on engine_phase comes back
+    // for its rebuild five cycles later, when the phase points at the other
+    // engine for new demodulations.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine_phase <= 1'b0;
+        end else begin
+            engine_phase <= ~engine_phase;
+        end
+    end
 
     // slot issue, four coils per phasor word
     reg        issue_busy;
@@ -193,7 +206,6 @@ module nbt_slot_sequencer (
     end
 
     // stage outputs
-    assign demod_engine     = slot_coil[3][0];
     assign update_step      = held_step[slot_tone[3][0]];
     assign rebuild_valid    = slot_valid[5];
     assign rebuild_coil     = slot_coil[5];
