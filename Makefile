@@ -18,8 +18,9 @@ RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
 include tools/tools.mk
+include ci.mk
 
-.PHONY: all platform synth floorplan place clean-level FORCE
+.PHONY: all platform synth floorplan place equivalence clean-level FORCE
 all: place
 
 # Each stage keeps a file of content hashes of its inputs, rewritten only when they change,
@@ -97,6 +98,10 @@ $(LEVEL_DIR)/place.done: $(LEVEL_DIR)/place.sha256
 	touch $@
 
 place: $(LEVEL_DIR)/place.done
+
+# proof of the placed netlist against the RTL
+equivalence: $(LEVEL_DIR)/place.done
+	$(EQUIVALENCE)
 
 clean-level:
 	rm -rf $(LEVEL_DIR)

@@ -5,6 +5,7 @@ export SHARED_FLOW := $(abspath $(LEVEL_FLOW)/..)
 
 # synthesis
 export SYNTH_RESET_INPUTS = rst_n
+export CLOCK_PORTS = core_clk
 
 # corners
 export CORNERS = slow fast
