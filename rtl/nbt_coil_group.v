@@ -137,6 +137,8 @@ module nbt_coil_group #(
     wire        write_enable;
     wire [7:0]  write_address;
     wire        engine_phase;
+    wire        demod_select;
+    wire        accumulate_select;
     wire [3:0]  update_step;
     wire        rebuild_valid;
     wire [1:0]  rebuild_coil;
@@ -149,38 +151,40 @@ module nbt_coil_group #(
     wire        capture_freeze;
 
     nbt_slot_sequencer u_sequencer (
-        .clk              (core_clk),
-        .update_clk       (update_clk),
-        .rst_n            (rst_n),
-        .word_valid       (word_valid),
-        .frame_start      (word_frame_start),
-        .word_tone        (word_tone),
-        .word_step        (word_step),
-        .word_notch       (word_notch),
-        .word_rebuild_re  (word_rebuild_re),
-        .word_rebuild_im  (word_rebuild_im),
-        .history_tone     (capture_tone),
-        .history_freeze   (capture_freeze),
-        .sweep_done       (sweep_done),
-        .sweep_address    (sweep_address),
-        .update_start     (update_start),
-        .update_complete  (update_complete),
-        .issue_valid      (issue_valid),
-        .issue_coil       (issue_coil),
-        .read_enable      (read_enable),
-        .read_address     (read_address),
-        .write_enable     (write_enable),
-        .write_address    (write_address),
-        .engine_phase     (engine_phase),
-        .update_step      (update_step),
-        .rebuild_valid    (rebuild_valid),
-        .rebuild_coil     (rebuild_coil),
-        .rebuild_tone     (rebuild_tone),
-        .rebuild_re       (rebuild_re),
-        .rebuild_im       (rebuild_im),
-        .capture_valid    (capture_valid),
-        .accumulate_valid (accumulate_valid),
-        .accumulate_coil  (accumulate_coil)
+        .clk               (core_clk),
+        .update_clk        (update_clk),
+        .rst_n             (rst_n),
+        .word_valid        (word_valid),
+        .frame_start       (word_frame_start),
+        .word_tone         (word_tone),
+        .word_step         (word_step),
+        .word_notch        (word_notch),
+        .word_rebuild_re   (word_rebuild_re),
+        .word_rebuild_im   (word_rebuild_im),
+        .history_tone      (capture_tone),
+        .history_freeze    (capture_freeze),
+        .sweep_done        (sweep_done),
+        .sweep_address     (sweep_address),
+        .update_start      (update_start),
+        .update_complete   (update_complete),
+        .issue_valid       (issue_valid),
+        .issue_coil        (issue_coil),
+        .read_enable       (read_enable),
+        .read_address      (read_address),
+        .write_enable      (write_enable),
+        .write_address     (write_address),
+        .engine_phase      (engine_phase),
+        .demod_select      (demod_select),
+        .accumulate_select (accumulate_select),
+        .update_step       (update_step),
+        .rebuild_valid     (rebuild_valid),
+        .rebuild_coil      (rebuild_coil),
+        .rebuild_tone      (rebuild_tone),
+        .rebuild_re        (rebuild_re),
+        .rebuild_im        (rebuild_im),
+        .capture_valid     (capture_valid),
+        .accumulate_valid  (accumulate_valid),
+        .accumulate_coil   (accumulate_coil)
     );
 
     // sample of the update
@@ -267,10 +271,10 @@ module nbt_coil_group #(
     endgenerate
 
     // demodulated sample at stage 3, rebuilt tone at stage 8
-    wire [31:0] demod_re      = engine_re[~engine_phase][31:0];
-    wire [31:0] demod_im      = engine_im[~engine_phase][31:0];
-    wire [18:0] accumulate_re = engine_re[engine_phase][34:16];
-    wire [18:0] accumulate_im = engine_im[engine_phase][34:16];
+    wire [31:0] demod_re      = demod_select ? engine_re[0][31:0] : engine_re[1][31:0];
+    wire [31:0] demod_im      = demod_select ? engine_im[0][31:0] : engine_im[1][31:0];
+    wire [18:0] accumulate_re = engine_re[accumulate_select][34:16];
+    wire [18:0] accumulate_im = engine_im[accumulate_select][34:16];
 
     nbt_amplitude_update u_update (
         .clk          (update_clk),

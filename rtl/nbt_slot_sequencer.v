@@ -29,6 +29,8 @@ module nbt_slot_sequencer (
     output reg  [7:0]  write_address,
 
     output reg         engine_phase,
+    output reg         demod_select,
+    output reg         accumulate_select,
     output wire [3:0]  update_step,
 
     output wire        rebuild_valid,
@@ -95,12 +97,18 @@ module nbt_slot_sequencer (
     // Engines take turns by cycle, not by slot, because the spacing of two
     // updates can be odd. A demodulation issued on engine_phase comes back
     // for its rebuild five cycles later, when the phase points at the other
-    // engine for new demodulations.
+    // engine for new demodulations. The result multiplexers have their own
+    // copies of the phase to keep the fanout off the multiplier inputs. The
+    // demodulation copy is read inverted, so every copy resets to zero.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            engine_phase <= 1'b0;
+            engine_phase      <= 1'b0;
+            demod_select      <= 1'b0;
+            accumulate_select <= 1'b0;
         end else begin
-            engine_phase <= ~engine_phase;
+            engine_phase      <= ~engine_phase;
+            demod_select      <= ~demod_select;
+            accumulate_select <= ~accumulate_select;
         end
     end
 
