@@ -1,0 +1,2038 @@
+`timescale 1ns/1ps
+
+module nbt_tb;
+
+  localparam int MAX_CONFIG = 1024;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_REGISTERS = 4096;
+  localparam int MAX_FRAMES = MAX_BEATS;
+  localparam int MAX_ERRORS = 20;
+  localparam int LATENCY_LIMIT = 80;
+  localparam int FRAME_LIMIT = 64;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int IDLE_CYCLES = 300;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_TONE_ENABLE = 16'h0008;
+  localparam logic [15:0] REG_NOTCH_ENABLE = 16'h000C;
+  localparam logic [15:0] REG_LOOP_GAIN = 16'h0010;
+  localparam logic [15:0] REG_LOCK_THRESHOLD = 16'h0014;
+  localparam logic [15:0] REG_HISTORY_TONE = 16'h0018;
+  localparam logic [15:0] REG_STEP_SHIFT_LOW = 16'h0020;
+  localparam logic [15:0] REG_STEP_SHIFT_HIGH = 16'h0024;
+  localparam logic [15:0] REG_NOMINAL_FREQUENCY = 16'h0080;
+  localparam logic [15:0] REG_PHASE = 16'h1000;
+  localparam logic [15:0] REG_FREQUENCY = 16'h1040;
+  localparam logic [15:0] REG_DRIFT = 16'h1080;
+  localparam logic [15:0] REG_LAST_ERROR = 16'h10C0;
+  localparam logic [15:0] REG_FREQUENCY_HISTORY_POINTER = 16'h1100;
+  localparam logic [15:0] REG_FRAME_COUNT = 16'h1104;
+  localparam logic [15:0] REG_FRAME_STATUS = 16'h1108;
+  localparam logic [15:0] REG_FREQUENCY_HISTORY = 16'h2000;
+  localparam logic [15:0] REG_AMPLITUDE_HISTORY = 16'h4000;
+  localparam logic [15:0] REG_AMPLITUDE_HISTORY_TONE = 16'h4800;
+  localparam logic [15:0] REG_AMPLITUDE_HISTORY_POINTER = 16'h4804;
+  localparam logic [15:0] REG_AMPLITUDE_HISTORY_CONTROL = 16'h4808;
+  localparam logic [31:0] ID_VALUE = 32'h4E42_5401;
+
+  localparam logic [1:0] CHECK_EXACT = 2'd0;
+  localparam logic [1:0] CHECK_SAMPLE = 2'd1;
+  localparam logic [1:0] CHECK_LAST = 2'd2;
+
+  localparam int PACE_ALWAYS = 0;
+  localparam int PACE_EVERY_16 = 1;
+  localparam int PACE_BURST_8 = 2;
+  localparam int PACE_GAP_INSIDE = 3;
+  localparam int PACE_EARLY_FIRST = 4;
+  localparam int PACE_RANDOM = 5;
+  localparam int PACE_WORKLOAD = 6;
+  localparam int PACE_MIX = 7;
+
+  localparam int WORD_PHASE = 0;
+  localparam int WORD_FREQUENCY = 1;
+  localparam int WORD_DRIFT = 2;
+  localparam int WORD_LAST_ERROR = 3;
+
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic [127:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  wire s_axis_tready;
+  wire [127:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  logic m_axis_tready;
+  logic [15:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_awvalid;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_arvalid;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready;
+  logic scan_en;
+  logic test_mode;
+  logic [12:0] scan_in;
+  wire [12:0] scan_out;
+
+  nbt_top dut (
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tready(m_axis_tready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic last;
+    logic [127:0] expect_data;
+    logic expect_last;
+    logic [1:0] check;
+    int gap;
+    int frame;
+    int index;
+  } beat_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic last;
+    logic [127:0] expect_data;
+    logic expect_last;
+    logic [1:0] check;
+    longint accepted;
+    int index;
+  } pending_t;
+
+  typedef struct packed {
+    logic [31:0] phase;
+    logic [31:0] frequency;
+    logic [31:0] drift;
+    logic [31:0] last_error;
+  } loop_t;
+
+  // run state
+  real period_ns;
+  string test_name;
+  string case_name;
+  longint cycle;
+  longint watchdog_limit;
+  int errors;
+  bit armed;
+
+  // case files
+  logic [31:0] case_counts [0:3];
+  logic [47:0] case_config [0:MAX_CONFIG-1];
+  logic [131:0] case_input [0:MAX_BEATS-1];
+  logic [131:0] case_expected [0:MAX_BEATS-1];
+  logic [47:0] case_registers [0:MAX_REGISTERS-1];
+  int config_count;
+  int beat_count;
+  int register_count;
+  int frame_count;
+  int frame_first [0:MAX_FRAMES-1];
+  int frame_length [0:MAX_FRAMES-1];
+
+  // stream source, sink and scoreboard
+  beat_t play_queue [$];
+  pending_t pending [$];
+  int source_idle;
+  bit source_accepted;
+  bit source_drop_on_reset;
+  bit stream_junk;
+  bit stream_junk_before;
+  int sink_ready_percent;
+  longint sink_block_until;
+  int frame_position;
+  int full_frames;
+  longint samples_accepted;
+  longint residuals_received;
+  longint residuals_compared;
+  longint last_ready_low;
+  longint max_latency;
+  longint core_reset_seen;
+  longint last_frame_end;
+  bit residual_stalled;
+  logic [127:0] stalled_data;
+  logic stalled_last;
+  longint frame_start [0:MAX_FRAMES-1];
+  loop_t loop_snapshot [0:15];
+  loop_t loop_before [0:15];
+  loop_t trial_words;
+  logic [31:0] trial_gains;
+  logic [7:0] frequency_pointer;
+  logic [7:0] amplitude_pointer [0:3];
+  int tracked_tone;
+  int landed_before;
+  int landed_after;
+  int frame_pace [0:MAX_FRAMES-1];
+  event frame_end;
+
+  // register port
+  bit axi_busy;
+  int response_ready_percent;
+  int open_write_addresses;
+  int open_write_data;
+  int open_reads;
+  bit write_stalled;
+  bit read_stalled;
+  logic [1:0] stalled_bresp;
+  logic [1:0] stalled_rresp;
+  logic [31:0] stalled_rdata;
+  realtime address_accept_time;
+  realtime reset_assert_time;
+  realtime reset_release_time;
+  bit access_aborted;
+  bit background_stop;
+  bit background_running;
+
+  // reporting
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns, core cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0 && play_queue.size() == 0 && pending.size() == 0) begin
+      $display("run %s: %0d samples accepted, %0d residuals received, %0d compared", test_name,
+               samples_accepted, residuals_received, residuals_compared);
+      $display("BENCH PASS");
+    end else begin
+      if (errors == 0)
+        $display("ERROR: %0d beats still queued and %0d residuals outstanding at the end", play_queue.size(), pending.size());
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic logic [127:0] random_data();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // clocks
+  initial begin
+    period_ns = 7.142;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      axi_clk = !axi_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // stream monitor and scoreboard
+  always @(posedge core_clk) begin
+    pending_t entry;
+    beat_t beat;
+    bit sample_taken;
+    bit residual_taken;
+    longint latency;
+
+    cycle = cycle + 1;
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog expired after %0d core cycles", watchdog_limit));
+      finish_run();
+    end
+
+    sample_taken = armed && core_rst_n && s_axis_tvalid && s_axis_tready;
+    residual_taken = armed && core_rst_n && m_axis_tvalid && m_axis_tready;
+
+    if (armed && !core_rst_n) begin
+      if (s_axis_tready)
+        fail("s_axis_tready high while core_rst_n is asserted");
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid high while core_rst_n is asserted");
+      pending.delete();
+      frame_position = 0;
+      full_frames = 0;
+      core_reset_seen = cycle;
+    end else if (armed && s_axis_tready && cycle - core_reset_seen <= SWEEP_CYCLES) begin
+      fail($sformatf("s_axis_tready high %0d cycles after core_rst_n, before the initialization sweep can have ended",
+                     cycle - core_reset_seen));
+    end
+
+    if (residual_stalled && core_rst_n) begin
+      if (!m_axis_tvalid || m_axis_tdata != stalled_data || m_axis_tlast != stalled_last)
+        fail("m_axis_tvalid, tdata or tlast changed while tvalid was high and tready low");
+    end
+    residual_stalled = armed && core_rst_n && m_axis_tvalid && !m_axis_tready;
+    stalled_data = m_axis_tdata;
+    stalled_last = m_axis_tlast;
+
+    if (residual_taken) begin
+      if (pending.size() == 0) begin
+        fail($sformatf("residual beat %0d %h with no sample outstanding", m_axis_tlast, m_axis_tdata));
+      end else begin
+        entry = pending.pop_front();
+        check_residual(entry);
+        latency = cycle - entry.accepted;
+        if (entry.accepted > last_ready_low) begin
+          if (latency > max_latency)
+            max_latency = latency;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("latency of beat %0d is %0d cycles, over %0d", entry.index, latency, LATENCY_LIMIT));
+        end
+        residuals_received++;
+      end
+    end
+    if (!m_axis_tready)
+      last_ready_low = cycle;
+
+    if (sample_taken) begin
+      if (play_queue.size() == 0) begin
+        fail("s_axis accepted a beat that the bench did not offer");
+      end else begin
+        beat = play_queue.pop_front();
+        if (frame_position == 0 && pending.size() > 4)
+          fail($sformatf("first beat of a frame accepted with %0d beats held", pending.size()));
+        entry.data = beat.data;
+        entry.last = beat.last;
+        entry.expect_data = beat.expect_data;
+        entry.expect_last = beat.expect_last;
+        entry.check = beat.check;
+        entry.accepted = cycle;
+        entry.index = beat.index;
+        pending.push_back(entry);
+        samples_accepted++;
+        if (frame_position == 0 && beat.frame >= 0 && beat.frame < MAX_FRAMES)
+          frame_start[beat.frame] = cycle;
+        if (beat.last || frame_position == 3) begin
+          if (frame_position == 3)
+            full_frames++;
+          frame_position = 0;
+          last_frame_end = cycle;
+          -> frame_end;
+        end else begin
+          frame_position++;
+        end
+      end
+      source_idle = 0;
+      source_accepted = 1'b1;
+    end
+
+    if (armed && pending.size() > 8)
+      fail($sformatf("%0d beats held between s_axis and m_axis, over eight", pending.size()));
+  end
+
+  function automatic void check_residual(input pending_t entry);
+    logic [128:0] expected;
+    logic [128:0] seen;
+    seen = {m_axis_tlast, m_axis_tdata};
+    case (entry.check)
+      CHECK_EXACT: expected = {entry.expect_last, entry.expect_data};
+      CHECK_SAMPLE: expected = {entry.last, entry.data};
+      default: expected = {entry.last, seen[127:0]};
+    endcase
+    residuals_compared++;
+    if (seen != expected)
+      fail($sformatf("residual mismatch on beat %0d (check %0d): expected %h, seen %h",
+                     entry.index, entry.check, expected, seen));
+  endfunction
+
+  // stream drivers, changed on the falling edge
+  always @(negedge core_clk) begin
+    if (stream_junk) begin
+      s_axis_tvalid = 1'($urandom_range(1));
+      s_axis_tlast = 1'($urandom_range(1));
+      s_axis_tdata = random_data();
+      m_axis_tready = 1'($urandom_range(1));
+    end else begin
+      if (stream_junk_before)
+        s_axis_tvalid = 1'b0;
+      if (!core_rst_n && source_drop_on_reset) begin
+        play_queue.delete();
+        s_axis_tvalid = 1'b0;
+        source_accepted = 1'b0;
+      end
+      if (source_accepted) begin
+        s_axis_tvalid = 1'b0;
+        source_accepted = 1'b0;
+      end
+      if (!s_axis_tvalid) begin
+        if (play_queue.size() > 0 && source_idle >= play_queue[0].gap) begin
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata = play_queue[0].data;
+          s_axis_tlast = play_queue[0].last;
+        end else begin
+          source_idle++;
+        end
+      end
+      m_axis_tready = cycle >= sink_block_until && $urandom_range(99) < sink_ready_percent;
+    end
+    stream_junk_before = stream_junk;
+    s_axi_bready = $urandom_range(99) < response_ready_percent;
+    s_axi_rready = $urandom_range(99) < response_ready_percent;
+  end
+
+  // register port monitor
+  always @(posedge axi_clk) begin
+    bit write_answer;
+    bit read_answer;
+    if (!axi_rst_n) begin
+      if (armed && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI4-Lite ready high while axi_rst_n is asserted");
+      if (armed && (s_axi_bvalid || s_axi_rvalid))
+        fail("AXI4-Lite response valid while axi_rst_n is asserted");
+      open_write_addresses = 0;
+      open_write_data = 0;
+      open_reads = 0;
+      write_stalled = 1'b0;
+      read_stalled = 1'b0;
+    end else if (armed) begin
+      if (write_stalled && (!s_axi_bvalid || s_axi_bresp != stalled_bresp))
+        fail("BVALID or BRESP changed before BREADY");
+      if (read_stalled && (!s_axi_rvalid || s_axi_rresp != stalled_rresp || s_axi_rdata != stalled_rdata))
+        fail("RVALID, RRESP or RDATA changed before RREADY");
+      write_answer = open_write_addresses > 0 && open_write_data > 0;
+      read_answer = open_reads > 0;
+      if (s_axi_bvalid && !write_answer)
+        fail("BVALID with no write address and data accepted");
+      if (s_axi_rvalid && !read_answer)
+        fail("RVALID with no read address accepted");
+      if (s_axi_bvalid && s_axi_bready && write_answer) begin
+        open_write_addresses--;
+        open_write_data--;
+      end
+      if (s_axi_rvalid && s_axi_rready && read_answer)
+        open_reads--;
+      if (s_axi_awvalid && s_axi_awready)
+        open_write_addresses++;
+      if (s_axi_wvalid && s_axi_wready)
+        open_write_data++;
+      if (s_axi_arvalid && s_axi_arready)
+        open_reads++;
+      write_stalled = s_axi_bvalid && !s_axi_bready;
+      read_stalled = s_axi_rvalid && !s_axi_rready;
+      stalled_bresp = s_axi_bresp;
+      stalled_rresp = s_axi_rresp;
+      stalled_rdata = s_axi_rdata;
+    end
+  end
+
+  // register access
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit done, input int limit = 600);
+    int waited;
+    bit accepted;
+    done = 1'b0;
+    accepted = 1'b0;
+    data = '0;
+    response = '0;
+    while (axi_busy)
+      @(posedge axi_clk);
+    axi_busy = 1'b1;
+    access_aborted = 1'b0;
+    address_accept_time = -1.0;
+    @(negedge core_clk);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) break;
+      if (s_axi_arready) begin
+        accepted = 1'b1;
+        address_accept_time = $realtime;
+        break;
+      end
+      if (++waited > limit) break;
+    end
+    @(negedge core_clk);
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    while (accepted && axi_rst_n) begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) break;
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        done = 1'b1;
+        break;
+      end
+      if (++waited > limit) break;
+    end
+    if (!axi_rst_n) begin
+      access_aborted = 1'b1;
+    end else if (!done) begin
+      fail($sformatf("read of %h: no %s within %0d AXI cycles", address, accepted ? "response" : "ARREADY", limit));
+    end
+    @(negedge core_clk);
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit done, input int limit = 600,
+                           input int address_delay = 0, input int data_delay = 0);
+    int waited;
+    bit address_done;
+    bit data_done;
+    done = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response = '0;
+    while (axi_busy)
+      @(posedge axi_clk);
+    axi_busy = 1'b1;
+    access_aborted = 1'b0;
+    address_accept_time = -1.0;
+    waited = 0;
+    @(negedge core_clk);
+    forever begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = !address_done && waited >= address_delay;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_wvalid = !data_done && waited >= data_delay;
+      @(posedge axi_clk);
+      if (!axi_rst_n) break;
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_done = 1'b1;
+        address_accept_time = $realtime;
+      end
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1'b1;
+      if (address_done && data_done) break;
+      if (++waited > limit + address_delay + data_delay) break;
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    waited = 0;
+    while (address_done && data_done && axi_rst_n) begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) break;
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        done = 1'b1;
+        break;
+      end
+      if (++waited > limit) break;
+    end
+    if (!axi_rst_n) begin
+      access_aborted = 1'b1;
+    end else if (!done) begin
+      fail($sformatf("write of %h: no %s within %0d AXI cycles", address,
+                     address_done && data_done ? "response" : "AWREADY and WREADY", limit));
+    end
+    @(negedge core_clk);
+    axi_busy = 1'b0;
+  endtask
+
+  // response that the register map gives an access
+  function automatic logic [1:0] map_response(input logic [15:0] address, input bit write, input logic [3:0] strobe);
+    bit read_only;
+    bit ram;
+    logic [15:0] offset;
+    read_only = 1'b0;
+    ram = 1'b0;
+    offset = address & 16'h0FFF;
+    if (address[1:0] != 2'b00)
+      return DECERR;
+    else if (address == REG_ID || address == REG_STATUS || address == REG_FREQUENCY_HISTORY_POINTER || address == REG_FRAME_COUNT)
+      read_only = 1'b1;
+    else if (address >= REG_TONE_ENABLE && address <= REG_HISTORY_TONE)
+      ;
+    else if (address == REG_STEP_SHIFT_LOW || address == REG_STEP_SHIFT_HIGH || address == REG_FRAME_STATUS)
+      ;
+    else if (address >= REG_NOMINAL_FREQUENCY && address < 16'h00C0)
+      ;
+    else if (address >= REG_PHASE && address < 16'h1100)
+      ram = 1'b1;
+    else if (address >= REG_FREQUENCY_HISTORY && address < 16'h2800)
+      read_only = 1'b1;
+    else if (address >= 16'h4000 && address < 16'h8000 && (offset < 16'h0800 || offset == 16'h0804))
+      read_only = 1'b1;
+    else if (address >= 16'h4000 && address < 16'h8000 && (offset == 16'h0800 || offset == 16'h0808))
+      ;
+    else
+      return DECERR;
+    if (write && read_only) return SLVERR;
+    if (write && ram && strobe != 4'hF) return SLVERR;
+    return OKAY;
+  endfunction
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    axi_read(address, data, response, done);
+    if (done && response != map_response(address, 1'b0, 4'hF))
+      fail($sformatf("read of %h answered %0d, expected %0d", address, response, map_response(address, 1'b0, 4'hF)));
+    else if (done && (data & mask) != (expected & mask))
+      fail($sformatf("read of %h returned %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic read_value(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit done;
+    axi_read(address, data, response, done);
+    if (done && response != OKAY)
+      fail($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                              input int limit = 600);
+    logic [1:0] response;
+    bit done;
+    axi_write(address, data, strobe, response, done, limit);
+    if (done && response != map_response(address, 1'b1, strobe))
+      fail($sformatf("write of %h to %h with strobes %b answered %0d, expected %0d", data, address, strobe, response,
+                     map_response(address, 1'b1, strobe)));
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    for (int tries = 0; tries < 400; tries++) begin
+      read_value(REG_STATUS, status);
+      if (status[0]) return;
+      repeat (4) @(posedge axi_clk);
+    end
+    fail("STATUS.CORE_READY not set after the core reset");
+  endtask
+
+  // resets, asserted a quarter cycle after a core edge
+  task automatic pulse_reset(input bit core, input bit axi, input int axi_cycles = 4);
+    reset_assert_time = $realtime;
+    reset_release_time = $realtime + 2.0 * period_ns * axi_cycles;
+    if (core) core_rst_n = 1'b0;
+    if (axi) axi_rst_n = 1'b0;
+    #(2.0 * period_ns * axi_cycles);
+    if (core) core_rst_n = 1'b1;
+    if (axi) axi_rst_n = 1'b1;
+  endtask
+
+  function automatic realtime sweep_end();
+    return reset_release_time + SWEEP_CYCLES * period_ns;
+  endfunction
+
+  // drop what the source has not offered yet
+  task automatic source_cut();
+    while (play_queue.size() > (s_axis_tvalid ? 1 : 0))
+      void'(play_queue.pop_back());
+  endtask
+
+  task automatic quarter_after_edge();
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // case files
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 4; i++)
+      case_counts[i] = '1;
+    for (int i = 0; i < MAX_CONFIG; i++)
+      case_config[i] = '1;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      case_input[i] = '1;
+      case_expected[i] = '1;
+    end
+    for (int i = 0; i < MAX_REGISTERS; i++)
+      case_registers[i] = '1;
+    $readmemh({folder, "counts.hex"}, case_counts);
+    for (int i = 0; i < 4; i++) begin
+      if (case_counts[i] == '1) begin
+        fail($sformatf("case %s: counts.hex missing or short", name));
+        finish_run();
+      end
+    end
+    config_count = int'(case_counts[0]);
+    beat_count = int'(case_counts[1]);
+    register_count = int'(case_counts[3]);
+    if (config_count > MAX_CONFIG || beat_count > MAX_BEATS || register_count > MAX_REGISTERS || beat_count == 0) begin
+      fail($sformatf("case %s: counts %0d %0d %0d beyond the bench's arrays", name, config_count, beat_count, register_count));
+      finish_run();
+    end
+    if (case_counts[2] != case_counts[1]) begin
+      fail($sformatf("case %s: %0d input beats but %0d expected residuals", name, case_counts[1], case_counts[2]));
+      finish_run();
+    end
+    $readmemh({folder, "config.hex"}, case_config);
+    $readmemh({folder, "input.hex"}, case_input);
+    $readmemh({folder, "expected.hex"}, case_expected);
+    $readmemh({folder, "registers.hex"}, case_registers);
+    for (int i = 0; i < config_count; i++)
+      if (case_config[i] == '1) fail($sformatf("case %s: config.hex line %0d missing", name, i + 1));
+    for (int i = 0; i < beat_count; i++) begin
+      if (case_input[i][131:129] != 0) fail($sformatf("case %s: input.hex line %0d missing or malformed", name, i + 1));
+      if (case_expected[i][131:129] != 0) fail($sformatf("case %s: expected.hex line %0d missing or malformed", name, i + 1));
+    end
+    if (beat_count < MAX_BEATS && (case_input[beat_count] != '1 || case_expected[beat_count] != '1))
+      fail($sformatf("case %s: beat files longer than counts.hex says", name));
+    for (int i = 0; i < register_count; i++)
+      if (case_registers[i] == '1) fail($sformatf("case %s: registers.hex line %0d missing", name, i + 1));
+    if (errors > 0) finish_run();
+
+    frame_count = 0;
+    for (int i = 0, position = 0; i < beat_count; i++) begin
+      if (position == 0) begin
+        frame_first[frame_count] = i;
+        frame_length[frame_count] = 0;
+        frame_count++;
+      end
+      frame_length[frame_count - 1]++;
+      if (case_input[i][128] || position == 3) position = 0;
+      else position++;
+    end
+    $display("case %s: %0d configuration writes, %0d beats in %0d frames, %0d register checks", name,
+             config_count, beat_count, frame_count, register_count);
+  endtask
+
+  task automatic apply_config(input logic [15:0] low = 16'h0000, input logic [15:0] high = 16'hFFFF);
+    for (int i = 0; i < config_count; i++)
+      if (case_config[i][47:32] >= low && case_config[i][47:32] <= high)
+        write_expect(case_config[i][47:32], case_config[i][31:0]);
+  endtask
+
+  task automatic check_case_registers(input logic [15:0] skip = 16'hFFFF);
+    for (int i = 0; i < register_count; i++)
+      if (case_registers[i][47:32] != skip)
+        read_expect(case_registers[i][47:32], case_registers[i][31:0]);
+  endtask
+
+  function automatic logic [31:0] config_value(input logic [15:0] address, input logic [31:0] otherwise);
+    logic [31:0] value;
+    value = otherwise;
+    for (int i = 0; i < config_count; i++)
+      if (case_config[i][47:32] == address)
+        value = case_config[i][31:0];
+    return value;
+  endfunction
+
+  function automatic logic [31:0] field_mask(input logic [15:0] address);
+    case (address)
+      REG_TONE_ENABLE, REG_NOTCH_ENABLE: return 32'h0000_FFFF;
+      REG_LOOP_GAIN: return 32'h1F1F_1F1F;
+      REG_LOCK_THRESHOLD: return 32'h000F_FFFF;
+      REG_HISTORY_TONE: return 32'h0000_000F;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // pacing
+  function automatic int pace_of_frame(input int pace, input int frame);
+    int block;
+    if (pace == PACE_WORKLOAD) begin
+      if (frame < 40) return PACE_ALWAYS;
+      block = ((frame - 40) / 8) % 6;
+      case (block)
+        0: return PACE_EVERY_16;
+        1: return PACE_BURST_8;
+        2: return PACE_GAP_INSIDE;
+        3: return PACE_EARLY_FIRST;
+        4: return PACE_RANDOM;
+        default: return PACE_ALWAYS;
+      endcase
+    end
+    if (pace == PACE_MIX) begin
+      block = (frame / 6) % 6;
+      case (block)
+        0: return PACE_ALWAYS;
+        1: return PACE_EVERY_16;
+        2: return PACE_RANDOM;
+        3: return PACE_BURST_8;
+        4: return PACE_EARLY_FIRST;
+        default: return PACE_GAP_INSIDE;
+      endcase
+    end
+    return pace;
+  endfunction
+
+  function automatic int gap_of_beat(input int pace, input int position, input int frame);
+    case (pace)
+      PACE_EVERY_16: return 15;
+      PACE_BURST_8: return position == 0 && frame % 2 == 0 ? 150 : 0;
+      PACE_GAP_INSIDE: return position == 2 ? 250 : 15;
+      PACE_EARLY_FIRST: return position == 0 ? 2 : 15;
+      PACE_RANDOM: return $urandom_range(99) < 5 ? 150 : $urandom_range(40);
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic push_beat(input logic [128:0] sample, input logic [128:0] expected, input logic [1:0] check,
+                           input int gap, input int frame, input int index);
+    beat_t beat;
+    beat.data = sample[127:0];
+    beat.last = sample[128];
+    beat.expect_data = expected[127:0];
+    beat.expect_last = expected[128];
+    beat.check = check;
+    beat.gap = gap;
+    beat.frame = frame;
+    beat.index = index;
+    play_queue.push_back(beat);
+  endtask
+
+  // frames first .. first+count-1 of the loaded case; frame serials count from serial_base
+  task automatic push_frames(input int first, input int count, input int pace, input logic [1:0] check,
+                             input int serial_base = -1);
+    int frame;
+    int serial;
+    int frame_pace_now;
+    for (int f = 0; f < count; f++) begin
+      frame = first + f;
+      serial = serial_base >= 0 ? serial_base + f : -1;
+      frame_pace_now = pace_of_frame(pace, frame);
+      if (serial >= 0 && serial < MAX_FRAMES)
+        frame_pace[serial] = frame_pace_now;
+      for (int b = 0; b < frame_length[frame]; b++)
+        push_beat(case_input[frame_first[frame] + b][128:0], case_expected[frame_first[frame] + b][128:0], check,
+                  gap_of_beat(frame_pace_now, b, frame), b == 0 ? serial : -1, frame_first[frame] + b);
+    end
+  endtask
+
+  task automatic push_random_frame(input logic [1:0] check, input int gap = 0);
+    logic [128:0] sample;
+    for (int b = 0; b < 4; b++) begin
+      sample = {b == 3, random_data()};
+      push_beat(sample, sample, check, gap, -1, -1);
+    end
+  endtask
+
+  task automatic wait_drain(input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (play_queue.size() > 0 || pending.size() > 0 || s_axis_tvalid) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("stream did not drain: %0d beats queued, %0d residuals outstanding", play_queue.size(), pending.size()));
+        finish_run();
+      end
+    end
+    wait_cycles(IDLE_CYCLES);
+  endtask
+
+  task automatic wait_accepted(input int remaining, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (play_queue.size() > remaining || (remaining == 0 && s_axis_tvalid)) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        fail("source beats not accepted in time");
+        finish_run();
+      end
+    end
+  endtask
+
+  // start of every run
+  task automatic power_up(input int axi_cycles);
+    repeat (axi_cycles) @(posedge axi_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic clean_start(input bit apply);
+    quarter_after_edge();
+    pulse_reset(1'b1, 1'b1);
+    wait_core_ready();
+    if (apply) apply_config();
+  endtask
+
+  // loop words
+  function automatic logic [15:0] loop_address(input int word, input int tone);
+    case (word)
+      WORD_PHASE: return REG_PHASE + 16'(4 * tone);
+      WORD_FREQUENCY: return REG_FREQUENCY + 16'(4 * tone);
+      WORD_DRIFT: return REG_DRIFT + 16'(4 * tone);
+      default: return REG_LAST_ERROR + 16'(4 * tone);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] gain_term(input logic [4:0] shift, input longint value);
+    longint scaled;
+    if (shift == 0) return 32'd0;
+    scaled = (value * 64'sd1048576) >>> shift;
+    return scaled[31:0];
+  endfunction
+
+  function automatic loop_t loop_step(input loop_t old, input longint error, input logic [31:0] gains);
+    loop_t next;
+    longint last_error;
+    last_error = longint'(signed'(old.last_error));
+    next.phase = old.phase + old.frequency + gain_term(gains[4:0], error);
+    next.frequency = old.frequency + old.drift + gain_term(gains[12:8], error) + gain_term(gains[20:16], error - last_error);
+    next.drift = old.drift + gain_term(gains[28:24], error);
+    next.last_error = error[31:0];
+    return next;
+  endfunction
+
+  function automatic logic [31:0] loop_word(input loop_t words, input int word);
+    case (word)
+      WORD_PHASE: return words.phase;
+      WORD_FREQUENCY: return words.frequency;
+      WORD_DRIFT: return words.drift;
+      default: return words.last_error;
+    endcase
+  endfunction
+
+  function automatic loop_t with_word(input loop_t words, input int word, input logic [31:0] value);
+    loop_t changed;
+    changed = words;
+    case (word)
+      WORD_PHASE: changed.phase = value;
+      WORD_FREQUENCY: changed.frequency = value;
+      WORD_DRIFT: changed.drift = value;
+      default: changed.last_error = value;
+    endcase
+    return changed;
+  endfunction
+
+  task automatic read_loop(input int tone, output loop_t words);
+    read_value(loop_address(WORD_PHASE, tone), words.phase);
+    read_value(loop_address(WORD_FREQUENCY, tone), words.frequency);
+    read_value(loop_address(WORD_DRIFT, tone), words.drift);
+    read_value(loop_address(WORD_LAST_ERROR, tone), words.last_error);
+  endtask
+
+  // background register traffic
+  task automatic background_reads(input bit watch_frame_count);
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [15:0] address;
+    previous = 0;
+    background_running = 1'b1;
+    while (!background_stop) begin
+      if (watch_frame_count) begin
+        read_value(REG_FRAME_COUNT, value);
+        if (value < previous)
+          fail($sformatf("FRAME_COUNT went back from %0d to %0d", previous, value));
+        if (value > full_frames)
+          fail($sformatf("FRAME_COUNT %0d ahead of the %0d frames accepted", value, full_frames));
+        previous = value;
+      end else begin
+        address = $urandom_range(1) ? REG_ID : REG_STATUS;
+        read_expect(address, address == REG_ID ? ID_VALUE : 32'd1);
+      end
+      wait_cycles(40 + $urandom_range(200));
+    end
+    background_running = 1'b0;
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1'b1;
+    while (background_running)
+      @(posedge core_clk);
+    background_stop = 1'b0;
+  endtask
+
+  task automatic tready_windows(input int low_cycles, input int spacing);
+    background_running = 1'b1;
+    while (!background_stop) begin
+      wait_cycles(spacing);
+      sink_block_until = cycle + low_cycles;
+    end
+    background_running = 1'b0;
+  endtask
+
+  task automatic print_figures();
+    longint total;
+    int intervals;
+    total = 0;
+    intervals = 0;
+    for (int f = 2; f < frame_count && f < MAX_FRAMES; f++) begin
+      if (frame_pace[f] == PACE_ALWAYS && frame_pace[f - 1] == PACE_ALWAYS && frame_pace[f - 2] == PACE_ALWAYS) begin
+        total += frame_start[f] - frame_start[f - 1];
+        intervals++;
+      end
+    end
+    if (intervals == 0) begin
+      fail("no frames from a source that always has data, so no frame_cycles figure");
+      return;
+    end
+    $display("FIGURE frame_cycles %0.2f", real'(total) / intervals);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (real'(total) / intervals > FRAME_LIMIT)
+      fail($sformatf("mean frame period %0.2f cycles over %0d", real'(total) / intervals, FRAME_LIMIT));
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    load_case(case_name);
+    clean_start(1'b1);
+    push_frames(0, frame_count, PACE_WORKLOAD, CHECK_EXACT, 0);
+    background_stop = 1'b0;
+    fork
+      background_reads(1'b1);
+    join_none
+    wait_drain();
+    stop_background();
+    check_case_registers();
+    read_expect(REG_FRAME_COUNT, full_frames);
+    print_figures();
+  endtask
+
+  task automatic run_case();
+    load_case(case_name);
+    clean_start(1'b1);
+    push_frames(0, frame_count, PACE_MIX, CHECK_EXACT);
+    while (play_queue.size() > beat_count / 2)
+      @(posedge core_clk);
+    sink_ready_percent = 70;
+    wait_drain();
+    sink_ready_percent = 100;
+    check_case_registers();
+  endtask
+
+  task automatic run_backpressure();
+    int half;
+    load_case(case_name);
+    clean_start(1'b1);
+    half = frame_count / 2;
+
+    // one frame per 64 cycles against 200 cycles of tready low
+    push_frames(0, half, PACE_EVERY_16, CHECK_EXACT);
+    background_stop = 1'b0;
+    fork
+      tready_windows(200, 600);
+    join_none
+    while (play_queue.size() > 0)
+      @(posedge core_clk);
+    stop_background();
+
+    // random tready against a source that always has data
+    sink_ready_percent = 50;
+    push_frames(half, frame_count - half, PACE_ALWAYS, CHECK_EXACT);
+    fork
+      tready_windows(200, 900);
+    join_none
+    while (play_queue.size() > 0)
+      @(posedge core_clk);
+    stop_background();
+    sink_ready_percent = 100;
+    wait_drain();
+    check_case_registers();
+  endtask
+
+  // the loaded case with missing tlast on some frames and short frames in front of others
+  task automatic push_framing_variants(input int count);
+    logic [128:0] sample;
+    logic [128:0] expected;
+    int first;
+    int short_length;
+    for (int f = 0; f < count; f++) begin
+      first = frame_first[f];
+      if (f % 7 == 3 && frame_length[f] == 4) begin
+        short_length = 1 + f % 3;
+        for (int b = 0; b < short_length; b++) begin
+          sample = case_input[first + b][128:0];
+          expected = case_expected[first + b][128:0];
+          sample[128] = b == short_length - 1;
+          expected[128] = sample[128];
+          push_beat(sample, expected, CHECK_EXACT, b == 0 ? 20 : 0, -1, first + b);
+        end
+      end
+      for (int b = 0; b < frame_length[f]; b++) begin
+        sample = case_input[first + b][128:0];
+        expected = case_expected[first + b][128:0];
+        if (f % 5 == 2 && b == 3) begin
+          sample[128] = 1'b0;
+          expected[128] = 1'b0;
+        end
+        push_beat(sample, expected, CHECK_EXACT, gap_of_beat(f % 2 ? PACE_ALWAYS : PACE_EVERY_16, b, f), -1, first + b);
+      end
+    end
+  endtask
+
+  // after a core reset alone: the sweep loaded FREQUENCY from NOMINAL_FREQUENCY, and the case expects the start state
+  task automatic restore_after_core_reset(input bit check_kept);
+    logic [15:0] address;
+    logic [31:0] nominal;
+    if (check_kept) begin
+      for (int i = 0; i < config_count; i++) begin
+        address = case_config[i][47:32];
+        if (address < 16'h1000 && map_response(address, 1'b1, 4'hF) == OKAY)
+          read_expect(address, config_value(address, 0), field_mask(address));
+      end
+    end
+    for (int t = 0; t < 16; t++) begin
+      nominal = config_value(REG_NOMINAL_FREQUENCY + 16'(4 * t), 0);
+      if (check_kept)
+        read_expect(loop_address(WORD_FREQUENCY, t), nominal);
+      if (nominal != 0)
+        write_expect(loop_address(WORD_FREQUENCY, t), 0);
+    end
+    read_expect(REG_FRAME_COUNT, 0);
+    read_expect(REG_FREQUENCY_HISTORY_POINTER, 0);
+    apply_config(16'h1000, 16'hFFFF);
+  endtask
+
+  task automatic run_framing();
+    int frames;
+    logic [31:0] status;
+
+    // the model's framing case
+    load_case(case_name);
+    clean_start(1'b1);
+    push_frames(0, frame_count, PACE_MIX, CHECK_EXACT);
+    wait_drain();
+    check_case_registers();
+
+    // short frames and missing tlast built from the workload case
+    load_case("workload");
+    frames = frame_count < 60 ? frame_count : 60;
+    clean_start(1'b1);
+    push_framing_variants(frames);
+    wait_drain();
+    read_expect(REG_FRAME_COUNT, frames);
+    read_expect(REG_FRAME_STATUS, 32'd3);
+    write_expect(REG_FRAME_STATUS, 32'd0);
+    read_expect(REG_FRAME_STATUS, 32'd3);
+    write_expect(REG_FRAME_STATUS, 32'd1);
+    read_expect(REG_FRAME_STATUS, 32'd2);
+    write_expect(REG_FRAME_STATUS, 32'd2);
+    read_expect(REG_FRAME_STATUS, 32'd0);
+
+    // core reset after two beats, then the rest of that frame and whole frames
+    clean_start(1'b1);
+    push_frames(0, 2, PACE_ALWAYS, CHECK_EXACT);
+    push_beat(case_input[frame_first[2]][128:0], case_expected[frame_first[2]][128:0], CHECK_EXACT, 0, -1, frame_first[2]);
+    push_beat(case_input[frame_first[2] + 1][128:0], case_expected[frame_first[2] + 1][128:0], CHECK_EXACT, 0, -1, frame_first[2] + 1);
+    wait_accepted(0);
+    quarter_after_edge();
+    fork
+      pulse_reset(1'b1, 1'b0);
+    join_none
+    wait_cycles(2);
+    for (int b = 2; b < 4; b++)
+      push_beat(case_input[frame_first[2] + b][128:0], 0, CHECK_SAMPLE, 0, -1, frame_first[2] + b);
+    wait_core_ready();
+    wait_drain();
+    read_value(REG_FRAME_STATUS, status);
+    if (status[0] != 1'b1)
+      fail($sformatf("FRAME_STATUS %h after a frame cut by a core reset, SHORT_FRAME expected", status));
+    write_expect(REG_FRAME_STATUS, 32'd3);
+    restore_after_core_reset(1'b1);
+    frames = frame_count < 24 ? frame_count : 24;
+    push_frames(0, frames, PACE_MIX, CHECK_EXACT);
+    wait_drain();
+    read_expect(REG_FRAME_COUNT, frames);
+    read_expect(REG_FRAME_STATUS, 32'd0);
+  endtask
+
+  // reset values, access rules and responses
+  task automatic check_reset_values();
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_STATUS, 32'd1);
+    for (logic [15:0] address = REG_TONE_ENABLE; address <= REG_STEP_SHIFT_HIGH; address += 4)
+      if (address != 16'h001C)
+        read_expect(address, 0);
+    for (int t = 0; t < 16; t++) begin
+      read_expect(REG_NOMINAL_FREQUENCY + 16'(4 * t), 0);
+      for (int w = 0; w < 4; w++)
+        read_expect(loop_address(w, t), 0);
+    end
+    read_expect(REG_FREQUENCY_HISTORY_POINTER, 0);
+    read_expect(REG_FRAME_COUNT, 0);
+    read_expect(REG_FRAME_STATUS, 0);
+    for (int i = 0; i < 256; i++)
+      read_expect(REG_FREQUENCY_HISTORY + 16'(8 * i) + 16'((i % 2) * 4), 0);
+    for (int g = 0; g < 4; g++) begin
+      for (int i = g; i < 256; i += 9)
+        read_expect(REG_AMPLITUDE_HISTORY + 16'(16'h1000 * g) + 16'(8 * i) + 16'((i % 2) * 4), 0);
+      read_expect(REG_AMPLITUDE_HISTORY + 16'(16'h1000 * g) + 16'(8 * 255) + 16'd4, 0);
+      read_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 0);
+      read_expect(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), 0);
+      read_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
+    end
+  endtask
+
+  task automatic check_access_rules();
+    logic [31:0] value;
+    logic [15:0] address;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    bit read_done;
+    bit write_done;
+    logic [15:0] unmapped [0:13];
+
+    // AXI-side registers, full writes and strobes
+    for (logic [15:0] a = REG_TONE_ENABLE; a <= REG_STEP_SHIFT_HIGH; a += 4) begin
+      if (a == 16'h001C) continue;
+      value = $urandom & field_mask(a);
+      write_expect(a, value);
+      read_expect(a, value);
+      write_expect(a, 32'hFFFF_FFFF);
+      read_expect(a, 32'hFFFF_FFFF, field_mask(a));
+      write_expect(a, 32'd0, 4'b0101);
+      read_expect(a, 32'hFF00_FF00 & field_mask(a), field_mask(a));
+      write_expect(a, 32'h1234_5678, 4'b1000);
+      read_expect(a, 32'h1200_FF00 & field_mask(a), field_mask(a));
+      write_expect(a, 32'd0);
+      read_expect(a, 32'd0);
+    end
+    for (int t = 0; t < 16; t++) begin
+      address = REG_NOMINAL_FREQUENCY + 16'(4 * t);
+      value = $urandom;
+      write_expect(address, value);
+      read_expect(address, value);
+      write_expect(address, ~value, 4'b0010);
+      read_expect(address, {value[31:16], ~value[15:8], value[7:0]});
+      write_expect(address, 0);
+    end
+
+    // loop words with no tone enabled and no samples must be answered in bounded time
+    for (int t = 0; t < 16; t++)
+      for (int w = 0; w < 4; w++)
+        write_expect(loop_address(w, t), 32'h0101_0101 * (4 * t + w + 1), 4'hF, 100);
+    for (int t = 0; t < 16; t++)
+      for (int w = 0; w < 4; w++) begin
+        read_expect(loop_address(w, t), 32'h0101_0101 * (4 * t + w + 1));
+        write_expect(loop_address(w, t), 0, 4'hF, 100);
+      end
+
+    // partial strobes on RAM-backed words
+    write_expect(loop_address(WORD_FREQUENCY, 3), 32'hCAFE_F00D);
+    for (int s = 1; s < 15; s++)
+      write_expect(loop_address(s % 4, 3), 32'hFFFF_FFFF, 4'(s));
+    read_expect(loop_address(WORD_FREQUENCY, 3), 32'hCAFE_F00D);
+    read_expect(loop_address(WORD_PHASE, 3), 0);
+    read_expect(loop_address(WORD_DRIFT, 3), 0);
+    read_expect(loop_address(WORD_LAST_ERROR, 3), 0);
+    write_expect(loop_address(WORD_FREQUENCY, 3), 0);
+
+    // coil group registers
+    for (int g = 0; g < 4; g++) begin
+      write_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 32'(5 + g));
+      read_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 32'(5 + g), 32'hF);
+      write_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 1);
+      read_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 1, 32'h1);
+    end
+    for (int g = 0; g < 4; g++) begin
+      write_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 0);
+      write_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
+      read_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 0);
+      read_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
+    end
+
+    // read-only registers
+    write_expect(REG_ID, 32'hFFFF_FFFF);
+    write_expect(REG_STATUS, 32'hFFFF_FFFF);
+    write_expect(REG_FREQUENCY_HISTORY_POINTER, 32'h55);
+    write_expect(REG_FRAME_COUNT, 32'h55);
+    write_expect(REG_FREQUENCY_HISTORY + 16'h0010, 32'h55);
+    write_expect(REG_FREQUENCY_HISTORY + 16'h07FC, 32'h55);
+    for (int g = 0; g < 4; g++) begin
+      write_expect(REG_AMPLITUDE_HISTORY + 16'(16'h1000 * g) + 16'h0008, 32'h55);
+      write_expect(REG_AMPLITUDE_HISTORY + 16'(16'h1000 * g) + 16'h07FC, 32'h55);
+      write_expect(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), 32'h55);
+    end
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_STATUS, 32'd1);
+    read_expect(REG_FREQUENCY_HISTORY_POINTER, 0);
+    read_expect(REG_FRAME_COUNT, 0);
+    read_expect(REG_FREQUENCY_HISTORY + 16'h0010, 0);
+    read_expect(REG_FREQUENCY_HISTORY + 16'h07FC, 0);
+    for (int g = 0; g < 4; g++) begin
+      read_expect(REG_AMPLITUDE_HISTORY + 16'(16'h1000 * g) + 16'h0008, 0);
+      read_expect(REG_AMPLITUDE_HISTORY + 16'(16'h1000 * g) + 16'h07FC, 0);
+      read_expect(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), 0);
+    end
+
+    // unmapped addresses
+    unmapped = '{16'h001C, 16'h0028, 16'h007C, 16'h00C0, 16'h0FFC, 16'h110C, 16'h1200, 16'h2800,
+                 16'h3000, 16'h480C, 16'h4C00, 16'h8000, 16'h8800, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], 0);
+      write_expect(unmapped[i], 32'hFFFF_FFFF);
+    end
+    read_expect(REG_TONE_ENABLE, 0);
+    read_expect(REG_NOMINAL_FREQUENCY + 16'h003C, 0);
+    read_expect(REG_FRAME_STATUS, 0);
+
+    // address and data in either order
+    axi_write(REG_HISTORY_TONE, 32'd9, 4'hF, write_response, write_done, 600, 6, 0);
+    if (!write_done || write_response != OKAY) fail("write with data before address not answered OKAY");
+    read_expect(REG_HISTORY_TONE, 32'd9);
+    axi_write(REG_HISTORY_TONE, 32'd4, 4'hF, write_response, write_done, 600, 0, 6);
+    if (!write_done || write_response != OKAY) fail("write with address before data not answered OKAY");
+    read_expect(REG_HISTORY_TONE, 32'd4);
+    axi_write(loop_address(WORD_DRIFT, 9), 32'h0BAD_CAFE, 4'hF, write_response, write_done, 600, 5, 0);
+    if (!write_done || write_response != OKAY) fail("core-side write with data first not answered OKAY");
+    read_expect(loop_address(WORD_DRIFT, 9), 32'h0BAD_CAFE);
+
+    // read and write presented together
+    read_done = 1'b0;
+    write_done = 1'b0;
+    axi_busy = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        s_axi_araddr = loop_address(WORD_DRIFT, 9);
+        s_axi_arvalid = 1'b1;
+        do @(posedge axi_clk); while (!s_axi_arready);
+        @(negedge core_clk);
+        s_axi_arvalid = 1'b0;
+        do @(posedge axi_clk); while (!(s_axi_rvalid && s_axi_rready));
+        read_done = 1'b1;
+        read_response = s_axi_rresp;
+        value = s_axi_rdata;
+      end
+      begin
+        bit address_taken;
+        bit data_taken;
+        @(negedge core_clk);
+        s_axi_awaddr = loop_address(WORD_DRIFT, 9);
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = 32'h1357_9BDF;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+        while (s_axi_awvalid || s_axi_wvalid) begin
+          @(posedge axi_clk);
+          address_taken = s_axi_awvalid && s_axi_awready;
+          data_taken = s_axi_wvalid && s_axi_wready;
+          @(negedge core_clk);
+          if (address_taken) s_axi_awvalid = 1'b0;
+          if (data_taken) s_axi_wvalid = 1'b0;
+        end
+        do @(posedge axi_clk); while (!(s_axi_bvalid && s_axi_bready));
+        write_done = 1'b1;
+        write_response = s_axi_bresp;
+      end
+    join
+    @(negedge core_clk);
+    axi_busy = 1'b0;
+    if (read_response != OKAY || write_response != OKAY)
+      fail("read and write presented together not both answered OKAY");
+    if (value != 32'h0BAD_CAFE && value != 32'h1357_9BDF)
+      fail($sformatf("read beside a write returned %h, neither the old nor the new value", value));
+    read_expect(loop_address(WORD_DRIFT, 9), 32'h1357_9BDF);
+    write_expect(loop_address(WORD_DRIFT, 9), 0);
+    write_expect(REG_HISTORY_TONE, 0);
+  endtask
+
+  // one update of the tracked tone with a register write and a read placed at a given offset
+  task automatic loop_trial(input int offset, input int write_word, input int read_kind, input bit write_first,
+                            input int frame);
+    logic [31:0] written;
+    logic [31:0] seen;
+    logic [31:0] history_before;
+    logic [31:0] history_after;
+    logic [31:0] pointer;
+    logic [31:0] error;
+    logic [15:0] history_address;
+    logic [15:0] read_address;
+    logic [1:0] response;
+    loop_t after;
+    loop_t written_first;
+    loop_t written_last;
+    int group;
+    int delta;
+    bit done;
+
+    group = offset % 4;
+    case (write_word)
+      WORD_PHASE: delta = (int'($urandom_range(65535)) - 32768) * 256;
+      WORD_FREQUENCY: delta = int'($urandom_range(8191)) - 4096;
+      WORD_DRIFT: delta = int'($urandom_range(255)) - 128;
+      default: delta = int'($urandom_range(511)) - 256;
+    endcase
+    if (delta == 0) delta = 1;
+    written = loop_word(trial_words, write_word) + 32'(delta);
+    if (write_word == WORD_LAST_ERROR)
+      written = {{8{written[23]}}, written[23:0]};
+
+    if (read_kind == 4)
+      history_address = REG_FREQUENCY_HISTORY + 16'(8 * frequency_pointer);
+    else
+      history_address = REG_AMPLITUDE_HISTORY + 16'(16'h1000 * group) + 16'(8 * amplitude_pointer[group]);
+    if (read_kind >= 4)
+      read_value(history_address, history_before);
+    read_address = read_kind >= 4 ? history_address : loop_address(read_kind, tracked_tone);
+
+    push_frames(frame, 1, offset % 2 ? PACE_ALWAYS : PACE_EARLY_FIRST, CHECK_LAST);
+    @(frame_end);
+    wait_cycles(offset);
+    if (write_first) begin
+      write_expect(loop_address(write_word, tracked_tone), written, 4'hF, 100);
+      axi_read(read_address, seen, response, done, 100);
+    end else begin
+      axi_read(read_address, seen, response, done, 100);
+      write_expect(loop_address(write_word, tracked_tone), written, 4'hF, 100);
+    end
+    if (done && response != OKAY)
+      fail($sformatf("read of %h during tracking answered %0d", read_address, response));
+    while (cycle < last_frame_end + 200)
+      @(posedge core_clk);
+
+    read_loop(tracked_tone, after);
+    read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
+    if (pointer[7:0] != frequency_pointer + 8'd1)
+      fail($sformatf("FREQUENCY_HISTORY_POINTER %0d after one update of the history tone, %0d before", pointer, frequency_pointer));
+    read_value(REG_FREQUENCY_HISTORY + 16'(8 * frequency_pointer) + 16'd4, error);
+    if (read_kind >= 4)
+      read_value(history_address, history_after);
+    read_value(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * group), pointer);
+    if (pointer[7:0] != amplitude_pointer[group] + 8'd4)
+      fail($sformatf("AMPLITUDE_HISTORY_POINTER[%0d] %0d after one update, %0d before", group, pointer, amplitude_pointer[group]));
+    for (int g = 0; g < 4; g++)
+      amplitude_pointer[g] += 8'd4;
+    frequency_pointer += 8'd1;
+
+    // the write either replaced the loop's result or came before the loop read the word
+    written_first = loop_step(with_word(trial_words, write_word, written), longint'(signed'(error)), trial_gains);
+    written_last = with_word(loop_step(trial_words, longint'(signed'(error)), trial_gains), write_word, written);
+    if (after == written_last) begin
+      landed_after++;
+    end else if (after == written_first) begin
+      landed_before++;
+    end else begin
+      fail($sformatf("tone %0d word %0d written %h at offset %0d: loop words %h, expected %h or %h",
+                     tracked_tone, write_word, written, offset, after, written_last, written_first));
+    end
+
+    if (done && read_kind < 4 && seen != loop_word(trial_words, read_kind) && seen != loop_word(after, read_kind))
+      fail($sformatf("read of tone %0d word %0d at offset %0d returned %h, neither %h before nor %h after the update",
+                     tracked_tone, read_kind, offset, seen, loop_word(trial_words, read_kind), loop_word(after, read_kind)));
+    if (done && read_kind >= 4 && seen != history_before && seen != history_after)
+      fail($sformatf("history read of %h at offset %0d returned %h, neither %h before nor %h after the capture",
+                     history_address, offset, seen, history_before, history_after));
+    trial_words = after;
+  endtask
+
+  task automatic run_registers();
+    logic [1:0] response;
+    logic [31:0] value;
+    logic [31:0] enables;
+    logic [31:0] pointer;
+    bit done;
+    int disabled_tone;
+    int frame;
+    int read_kind;
+
+    // a core-side read waits for the sweep, AXI-side registers answer during it
+    quarter_after_edge();
+    fork
+      pulse_reset(1'b1, 1'b1);
+    join_none
+    #(8.0 * period_ns + period_ns / 4.0);
+    read_expect(REG_STATUS, 32'd0);
+    read_expect(REG_ID, ID_VALUE);
+    axi_read(loop_address(WORD_PHASE, 0), value, response, done);
+    if (!done || response != OKAY || value != 0)
+      fail($sformatf("core-side read during the sweep answered %0d with %h", response, value));
+    if (address_accept_time < sweep_end())
+      fail($sformatf("core-side read accepted %0.1f ns after the core reset ended, before the sweep can have ended",
+                     address_accept_time - reset_release_time));
+    wait_core_ready();
+
+    check_reset_values();
+    check_access_rules();
+
+    // the registers case, history readback included
+    load_case(case_name);
+    clean_start(1'b1);
+    push_frames(0, frame_count, PACE_MIX, CHECK_EXACT);
+    wait_drain();
+    check_case_registers();
+
+    // frame status flags
+    write_expect(REG_FRAME_STATUS, 32'd3);
+    read_expect(REG_FRAME_STATUS, 0);
+    push_beat({1'b1, case_input[0][127:0]}, 0, CHECK_LAST, 0, -1, -1);
+    wait_drain();
+    read_expect(REG_FRAME_STATUS, 32'd1);
+    for (int b = 0; b < 4; b++)
+      push_beat({1'b0, case_input[b][127:0]}, 0, CHECK_LAST, 0, -1, -1);
+    wait_drain();
+    read_expect(REG_FRAME_STATUS, 32'd3);
+    write_expect(REG_FRAME_STATUS, 32'd1);
+    read_expect(REG_FRAME_STATUS, 32'd2);
+    write_expect(REG_FRAME_STATUS, 32'd2);
+    read_expect(REG_FRAME_STATUS, 32'd0);
+
+    // tracked tone: the case's highest enabled tone, with the loop always closed
+    read_value(REG_TONE_ENABLE, enables);
+    tracked_tone = 5;
+    for (int t = 0; t < 16; t++)
+      if (enables[t]) tracked_tone = t;
+    disabled_tone = tracked_tone == 0 ? 1 : tracked_tone - 1;
+    enables[tracked_tone] = 1'b1;
+    enables[disabled_tone] = 1'b0;
+    write_expect(REG_TONE_ENABLE, enables);
+    write_expect(REG_LOCK_THRESHOLD, 0);
+    write_expect(REG_HISTORY_TONE, tracked_tone);
+    for (int g = 0; g < 4; g++) begin
+      write_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), tracked_tone);
+      write_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
+    end
+    read_value(REG_LOOP_GAIN, trial_gains);
+
+    // loop words written while the source pauses inside a frame, and those of a disabled tone
+    push_beat(case_input[frame_first[0]][128:0], 0, CHECK_LAST, 0, -1, -1);
+    push_beat(case_input[frame_first[0] + 1][128:0], 0, CHECK_LAST, 0, -1, -1);
+    wait_drain();
+    read_loop(tracked_tone, trial_words);
+    write_expect(loop_address(WORD_FREQUENCY, tracked_tone), trial_words.frequency + 32'd77, 4'hF, 100);
+    read_expect(loop_address(WORD_FREQUENCY, tracked_tone), trial_words.frequency + 32'd77);
+    write_expect(loop_address(WORD_PHASE, disabled_tone), 32'h4000_0000, 4'hF, 100);
+    write_expect(loop_address(WORD_DRIFT, disabled_tone), 32'h0000_0123, 4'hF, 100);
+    push_beat(case_input[frame_first[0] + 2][128:0], 0, CHECK_LAST, 0, -1, -1);
+    push_beat(case_input[frame_first[0] + 3][128:0], 0, CHECK_LAST, 0, -1, -1);
+    push_frames(1, 3, PACE_ALWAYS, CHECK_LAST);
+    wait_drain();
+    read_expect(loop_address(WORD_PHASE, disabled_tone), 32'h4000_0000);
+    read_expect(loop_address(WORD_DRIFT, disabled_tone), 32'h0000_0123);
+
+    // every offset across an update, with the write before or after the read
+    read_loop(tracked_tone, trial_words);
+    read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
+    frequency_pointer = pointer[7:0];
+    for (int g = 0; g < 4; g++) begin
+      read_value(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), pointer);
+      amplitude_pointer[g] = pointer[7:0];
+    end
+    landed_before = 0;
+    landed_after = 0;
+    frame = 4;
+    for (int offset = 0; offset < 112; offset++) begin
+      while (frame_length[frame % frame_count] != 4)
+        frame++;
+      read_kind = (offset / 4 + offset) % 6;
+      if (read_kind == offset % 4)
+        read_kind = (read_kind + 1) % 6;
+      loop_trial(offset, offset % 4, read_kind, offset % 8 >= 4, frame % frame_count);
+      frame++;
+    end
+    $display("loop word writes during tracking: %0d before the loop's read, %0d merged or after", landed_before, landed_after);
+    if (landed_before == 0 || landed_after == 0)
+      fail("the offset sweep did not reach both sides of the loop's read");
+
+    // freeze stops amplitude captures
+    for (int g = 0; g < 4; g++)
+      write_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 1);
+    push_frames(frame % frame_count, 1, PACE_ALWAYS, CHECK_LAST);
+    wait_drain();
+    for (int g = 0; g < 4; g++)
+      read_expect(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), amplitude_pointer[g]);
+    read_expect(REG_FREQUENCY_HISTORY_POINTER, 32'(frequency_pointer + 8'd1));
+  endtask
+
+  // resets
+  task automatic drive_register_junk(input int count);
+    logic [15:0] address;
+    logic [1:0] response;
+    logic [31:0] data;
+    bit done;
+    logic [15:0] targets [0:11];
+    targets = '{REG_TONE_ENABLE, REG_NOTCH_ENABLE, REG_LOOP_GAIN, REG_LOCK_THRESHOLD, REG_HISTORY_TONE,
+                REG_STEP_SHIFT_LOW, REG_PHASE, REG_FREQUENCY, REG_FRAME_STATUS, REG_FREQUENCY_HISTORY,
+                REG_AMPLITUDE_HISTORY_TONE, REG_AMPLITUDE_HISTORY};
+    background_running = 1'b1;
+    response_ready_percent = 60;
+    for (int i = 0; i < count && !background_stop; i++) begin
+      address = targets[$urandom_range(11)] + 16'(4 * $urandom_range(15));
+      if ($urandom_range(1))
+        axi_write(address, $urandom, 4'($urandom_range(15)), response, done, 600, $urandom_range(3), $urandom_range(3));
+      else
+        axi_read(address, data, response, done);
+    end
+    response_ready_percent = 100;
+    background_running = 1'b0;
+  endtask
+
+  task automatic stream_junk_frames(input int count);
+    logic [128:0] sample;
+    for (int i = 0; i < count; i++) begin
+      sample = {1'($urandom_range(3) == 0), random_data()};
+      push_beat(sample, 0, CHECK_LAST, $urandom_range(20), -1, -1);
+    end
+  endtask
+
+  task automatic read_all_loops();
+    for (int t = 0; t < 16; t++)
+      read_loop(t, loop_snapshot[t]);
+  endtask
+
+  // register port back to its reset values and loop words to the case's start
+  task automatic clear_configuration();
+    for (logic [15:0] a = REG_TONE_ENABLE; a <= REG_STEP_SHIFT_HIGH; a += 4)
+      if (a != 16'h001C) write_expect(a, 0);
+    for (int t = 0; t < 16; t++) begin
+      write_expect(REG_NOMINAL_FREQUENCY + 16'(4 * t), 0);
+      write_expect(loop_address(WORD_FREQUENCY, t), 0);
+    end
+    for (int g = 0; g < 4; g++) begin
+      write_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 0);
+      write_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
+    end
+    write_expect(REG_FRAME_STATUS, 32'd3);
+  endtask
+
+  task automatic check_configuration_cleared();
+    for (logic [15:0] a = REG_TONE_ENABLE; a <= REG_STEP_SHIFT_HIGH; a += 4)
+      if (a != 16'h001C) read_expect(a, 0);
+    for (int t = 0; t < 16; t++)
+      read_expect(REG_NOMINAL_FREQUENCY + 16'(4 * t), 0);
+  endtask
+
+  task automatic fork_reset(input int delay, input bit core, input bit axi);
+    fork
+      begin
+        wait_cycles(delay);
+        #(period_ns / 4.0);
+        pulse_reset(core, axi);
+      end
+    join_none
+  endtask
+
+  // one core-side access against a reset of one or both domains, at every offset from the access's start
+  task automatic transfer_sweep(input bit core, input bit axi, input bit write, input int offsets, input int step);
+    logic [31:0] data;
+    logic [31:0] marker;
+    logic [1:0] response;
+    logic [15:0] address;
+    bit done;
+    realtime start;
+    for (int offset = 0; offset < offsets; offset += step) begin
+      address = loop_address(WORD_PHASE, offset % 16);
+      marker = 32'hA500_0000 + offset;
+      write_expect(address, marker);
+      wait_cycles(offset % 3);
+      start = $realtime;
+      fork_reset(offset, core, axi);
+      if (write)
+        axi_write(address, ~marker, 4'hF, response, done);
+      else
+        axi_read(address, data, response, done);
+      while ($realtime < start + (offset + 12) * period_ns)
+        @(posedge core_clk);
+
+      if (axi) begin
+        if (done && address_accept_time > reset_assert_time)
+          fail("access accepted during or after an AXI reset");
+        if (!done && !access_aborted)
+          fail("access neither answered nor cut by the AXI reset");
+      end else if (!done) begin
+        fail($sformatf("core reset %0d cycles into an access: no response", offset));
+      end else if (response != OKAY && response != SLVERR) begin
+        fail($sformatf("core reset %0d cycles into an access: response %0d", offset, response));
+      end else if (address_accept_time > reset_release_time && address_accept_time < sweep_end()) begin
+        fail($sformatf("core-side access accepted %0.1f ns after the core reset ended, during the sweep",
+                       address_accept_time - reset_release_time));
+      end else if (address_accept_time > reset_assert_time && address_accept_time < reset_release_time && response == OKAY) begin
+        fail("core-side access accepted during the core reset and answered OKAY");
+      end else if (!write && response == OKAY) begin
+        if (address_accept_time < reset_assert_time && data != marker)
+          fail($sformatf("read answered OKAY across a core reset returned %h, expected %h", data, marker));
+        if (address_accept_time > reset_release_time && data != 0)
+          fail($sformatf("read accepted after the sweep returned %h, expected 0", data));
+      end
+
+      if (core) begin
+        wait_core_ready();
+        read_value(address, data);
+        if (write && done && address_accept_time > reset_release_time) begin
+          if (data != ~marker)
+            fail($sformatf("write accepted after the core reset left %h, expected %h", data, ~marker));
+        end else if (data != 0) begin
+          fail($sformatf("PHASE word %h after the core reset and sweep, expected 0", data));
+        end
+      end else begin
+        read_value(address, data);
+        if (data != marker && !(write && data == ~marker))
+          fail($sformatf("PHASE word %h after an AXI reset during an access, expected %h or %h", data, marker, ~marker));
+      end
+
+      // the next access must be seen, and the cancelled one must not replay over it
+      write_expect(address, marker ^ 32'h00FF_0000);
+      wait_cycles(40);
+      read_expect(address, marker ^ 32'h00FF_0000);
+    end
+  endtask
+
+  task automatic access_after_release(input bit core, input bit axi);
+    logic [31:0] data;
+    logic [31:0] frames_before;
+    logic [1:0] response;
+    logic [128:0] sample;
+    bit done;
+    read_value(REG_FRAME_COUNT, frames_before);
+    quarter_after_edge();
+    pulse_reset(core, axi);
+    if (core) begin
+      sample = {1'b0, random_data()};
+      push_beat(sample, sample, CHECK_SAMPLE, 0, -1, -1);
+    end
+    axi_read(REG_ID, data, response, done);
+    if (!done || response != OKAY || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after the reset: response %0d, data %h", response, data));
+    axi_read(REG_FRAME_COUNT, data, response, done);
+    if (!done || response != OKAY || data != (core ? 0 : frames_before))
+      fail($sformatf("FRAME_COUNT read after the reset: response %0d, data %h", response, data));
+    if (core && address_accept_time < sweep_end())
+      fail("core-side read accepted before the sweep can have ended");
+    if (core) begin
+      for (int b = 1; b < 4; b++) begin
+        sample = {b == 3, random_data()};
+        push_beat(sample, sample, CHECK_SAMPLE, 0, -1, -1);
+      end
+    end
+    wait_drain();
+  endtask
+
+  task automatic run_resets();
+    int frames;
+    int resume;
+    int head;
+    longint accepted_before;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [128:0] sample;
+    realtime span;
+
+    // power-up from the simulator's start state with junk on every input during the reset
+    stream_junk = 1'b1;
+    fork
+      begin
+        while (stream_junk) begin
+          s_axi_awvalid = 1'($urandom_range(1));
+          s_axi_wvalid = 1'($urandom_range(1));
+          s_axi_arvalid = 1'($urandom_range(1));
+          s_axi_awaddr = 16'($urandom);
+          s_axi_araddr = 16'($urandom);
+          s_axi_wdata = $urandom;
+          s_axi_wstrb = 4'($urandom);
+          @(negedge core_clk);
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    join_none
+    repeat (3) @(posedge axi_clk);
+    stream_junk = 1'b0;
+    @(posedge axi_clk);
+    #(period_ns / 4.0);
+    reset_release_time = $realtime;
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+
+    // the first cycle after the reset: a stream beat, an AXI-side read, then a core-side read
+    sample = {1'b0, random_data()};
+    push_beat(sample, sample, CHECK_SAMPLE, 0, -1, -1);
+    axi_read(REG_ID, data, response, done);
+    if (!done || response != OKAY || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after power-up: response %0d, data %h", response, data));
+    axi_read(loop_address(WORD_LAST_ERROR, 15), data, response, done);
+    if (!done || response != OKAY || data != 0)
+      fail($sformatf("core-side read after power-up: response %0d, data %h", response, data));
+    if (address_accept_time < sweep_end())
+      fail("core-side read accepted before the sweep can have ended");
+    for (int b = 1; b < 4; b++) begin
+      sample = {b == 3, random_data()};
+      push_beat(sample, sample, CHECK_SAMPLE, 0, -1, -1);
+    end
+    wait_drain();
+
+    // the case with register traffic beside it
+    load_case(case_name);
+    frames = frame_count < 16 ? frame_count : 16;
+    wait_core_ready();
+    apply_config();
+    push_frames(0, frames, PACE_MIX, CHECK_EXACT);
+    sink_ready_percent = 75;
+    fork
+      background_reads(1'b0);
+    join_none
+    wait_drain();
+    stop_background();
+    sink_ready_percent = 100;
+
+    // core reset alone in mid-traffic keeps the configuration
+    source_drop_on_reset = 1'b1;
+    push_frames(0, frames, PACE_ALWAYS, CHECK_LAST);
+    wait_cycles(150 + $urandom_range(100));
+    quarter_after_edge();
+    pulse_reset(1'b1, 1'b0);
+    wait_core_ready();
+    source_drop_on_reset = 1'b0;
+    restore_after_core_reset(1'b1);
+    push_frames(0, frames, PACE_MIX, CHECK_EXACT);
+    wait_drain();
+    read_expect(REG_FRAME_COUNT, frames);
+
+    // AXI reset alone between beats 1 and 2 of a frame: tracking state kept, samples pass
+    resume = frames;
+    for (int b = 0; b < 2; b++)
+      push_beat(case_input[frame_first[resume] + b][128:0], case_expected[frame_first[resume] + b][128:0], CHECK_EXACT,
+                0, -1, frame_first[resume] + b);
+    wait_drain();
+    read_all_loops();
+    loop_before = loop_snapshot;
+    quarter_after_edge();
+    fork
+      pulse_reset(1'b0, 1'b1);
+    join_none
+    push_beat(case_input[frame_first[resume] + 2][128:0], case_expected[frame_first[resume] + 2][128:0], CHECK_EXACT,
+              0, -1, frame_first[resume] + 2);
+    wait_accepted(0, 6);
+    if (axi_rst_n)
+      fail("beat offered during the AXI reset not accepted while it lasted");
+    while (!axi_rst_n)
+      @(posedge core_clk);
+    push_beat(case_input[frame_first[resume] + 3][128:0], case_expected[frame_first[resume] + 3][128:0], CHECK_EXACT,
+              0, -1, frame_first[resume] + 3);
+    push_frames(resume + 1, 3, PACE_ALWAYS, CHECK_SAMPLE);
+    wait_drain();
+    read_all_loops();
+    for (int t = 0; t < 16; t++)
+      if (loop_snapshot[t] != loop_before[t])
+        fail($sformatf("tone %0d loop words changed across an AXI reset with every tone disabled: %h before, %h after",
+                       t, loop_before[t], loop_snapshot[t]));
+    check_configuration_cleared();
+    apply_config(16'h0000, 16'h0FFF);
+    push_frames(resume, 1, PACE_ALWAYS, CHECK_SAMPLE);
+    push_frames(resume + 1, frame_count - resume - 1 < 12 ? frame_count - resume - 1 : 12, PACE_MIX, CHECK_EXACT);
+    wait_drain();
+
+    // AXI reset alone while a source that always has data streams
+    push_frames(0, frames, PACE_ALWAYS, CHECK_LAST);
+    wait_cycles(200 + $urandom_range(64));
+    quarter_after_edge();
+    head = play_queue.size() > 0 ? play_queue[0].index : beat_count;
+    for (int i = 0; i < play_queue.size(); i++)
+      if (play_queue[i].index >= head + 12)
+        play_queue[i].check = CHECK_SAMPLE;
+    accepted_before = samples_accepted;
+    pulse_reset(1'b0, 1'b1);
+    wait_cycles(120);
+    if (samples_accepted - accepted_before < 6)
+      fail($sformatf("only %0d beats accepted in the 128 cycles after an AXI reset began", samples_accepted - accepted_before));
+    wait_drain();
+
+    // both resets in mid-traffic
+    source_drop_on_reset = 1'b1;
+    push_frames(0, frames, PACE_ALWAYS, CHECK_LAST);
+    wait_cycles(100 + $urandom_range(100));
+    quarter_after_edge();
+    pulse_reset(1'b1, 1'b1);
+    wait_core_ready();
+    source_drop_on_reset = 1'b0;
+    check_configuration_cleared();
+    apply_config();
+    push_frames(0, frames, PACE_MIX, CHECK_EXACT);
+    wait_drain();
+
+    // random register and stream traffic, then the core reset, the AXI reset, and both
+    for (int kind = 0; kind < 3; kind++) begin
+      source_drop_on_reset = 1'b1;
+      sink_ready_percent = 60;
+      stream_junk_frames(400);
+      background_stop = 1'b0;
+      fork
+        drive_register_junk(1000);
+      join_none
+      wait_cycles(400 + $urandom_range(400));
+      quarter_after_edge();
+      pulse_reset(kind != 1, kind != 0);
+      stop_background();
+      source_cut();
+      sink_ready_percent = 100;
+      wait_drain();
+      if (kind == 1) begin
+        check_configuration_cleared();
+        quarter_after_edge();
+        pulse_reset(1'b1, 1'b0);
+      end
+      wait_core_ready();
+      source_drop_on_reset = 1'b0;
+      clear_configuration();
+      read_expect(REG_FRAME_COUNT, 0);
+      for (int t = 0; t < 16; t++)
+        for (int w = 0; w < 4; w++)
+          read_expect(loop_address(w, t), 0);
+      apply_config();
+      push_frames(0, frames, PACE_MIX, CHECK_EXACT);
+      wait_drain();
+    end
+
+    // every cycle of a core-side read and write against each reset
+    axi_read(loop_address(WORD_PHASE, 1), data, response, done);
+    span = $realtime - address_accept_time;
+    axi_write(loop_address(WORD_PHASE, 1), data, 4'hF, response, done);
+    if ($realtime - address_accept_time > span)
+      span = $realtime - address_accept_time;
+    $display("core-side access takes %0.0f core cycles from address to response", span / period_ns);
+    frames = int'(span / period_ns) + 12;
+    transfer_sweep(1'b1, 1'b0, 1'b0, frames, 1);
+    transfer_sweep(1'b1, 1'b0, 1'b1, frames, 1);
+    transfer_sweep(1'b0, 1'b1, 1'b0, frames, 1);
+    transfer_sweep(1'b0, 1'b1, 1'b1, frames, 1);
+    transfer_sweep(1'b1, 1'b1, 1'b0, frames, 3);
+    transfer_sweep(1'b1, 1'b1, 1'b1, frames, 3);
+
+    // an access in the first cycle after each reset ends
+    access_after_release(1'b1, 1'b0);
+    access_after_release(1'b0, 1'b1);
+    access_after_release(1'b1, 1'b1);
+
+    // healthy afterwards
+    clean_start(1'b1);
+    push_frames(0, frame_count < 16 ? frame_count : 16, PACE_MIX, CHECK_EXACT);
+    wait_drain();
+  endtask
+
+  // main
+  initial begin
+    int seed;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    cycle = 0;
+    errors = 0;
+    armed = 1'b0;
+    watchdog_limit = 2_000_000;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    s_axi_awaddr = '0;
+    s_axi_awprot = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = '0;
+    s_axi_arprot = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    source_idle = 0;
+    source_accepted = 1'b0;
+    source_drop_on_reset = 1'b0;
+    stream_junk = 1'b0;
+    stream_junk_before = 1'b0;
+    sink_ready_percent = 100;
+    sink_block_until = 0;
+    frame_position = 0;
+    full_frames = 0;
+    samples_accepted = 0;
+    residuals_received = 0;
+    residuals_compared = 0;
+    last_ready_low = 0;
+    max_latency = 0;
+    core_reset_seen = 0;
+    last_frame_end = 0;
+    residual_stalled = 1'b0;
+    stalled_data = '0;
+    stalled_last = 1'b0;
+    axi_busy = 1'b0;
+    response_ready_percent = 100;
+    open_write_addresses = 0;
+    open_write_data = 0;
+    open_reads = 0;
+    write_stalled = 1'b0;
+    read_stalled = 1'b0;
+    stalled_bresp = '0;
+    stalled_rresp = '0;
+    stalled_rdata = '0;
+    address_accept_time = 0.0;
+    reset_assert_time = 0.0;
+    reset_release_time = 0.0;
+    access_aborted = 1'b0;
+    background_stop = 1'b0;
+    background_running = 1'b0;
+    config_count = 0;
+    beat_count = 0;
+    register_count = 0;
+    frame_count = 0;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_start[f] = 0;
+      frame_pace[f] = -1;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    // resets are asserted from time zero; outputs are judged once they have acted
+    @(posedge core_clk);
+    @(posedge core_clk);
+    armed = 1'b1;
+    if (test_name == "resets") begin
+      run_resets();
+    end else begin
+      power_up(8);
+      case (test_name)
+        "workload": run_workload();
+        "backpressure": run_backpressure();
+        "framing": run_framing();
+        "registers": run_registers();
+        default: run_case();
+      endcase
+    end
+    wait_drain();
+    finish_run();
+  end
+
+endmodule
