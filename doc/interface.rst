@@ -175,9 +175,10 @@ Register map
 All registers are 32 bits wide on word addresses. AXI-side registers are
 answered directly. Core-side registers are reached through a toggle handshake
 and are not accepted until STATUS.CORE_READY is set. Reset values are zero
-unless the table says otherwise. Writes honour ``s_axi_wstrb`` on AXI-side
-registers. A write to a RAM-backed word must have all four strobes set, or it
-is answered SLVERR and has no effect.
+unless the table says otherwise. Undefined bits read as zero, and address
+bits 1 and 0 are ignored. Writes honour ``s_axi_wstrb`` on AXI-side
+registers. A write to a core-side register must have all four strobes set, or
+it is answered SLVERR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +399,7 @@ but ``rst_n`` and the test ports is registered at the pin.
    * - ``phasor_demod_re``, ``phasor_demod_im``
      - in
      - 16, 16
-     - ``p_t[n]``
+     - ``p_t[n-1]``, the phasor of the residual's frame
    * - ``phasor_rebuild_re``, ``phasor_rebuild_im``
      - in
      - 16, 16
@@ -456,7 +457,8 @@ first. The cycles between carry no word. The group's slot 4t is a fixed number
 of cycles after the word of tone t arrives, equal in every group, so the four
 groups give their gather words in the same cycles. ``phasor_frame_start`` also
 moves the group's latest sample beat into the update, so the top sends it only
-after all four beats of the frame have reached the groups.
+after all four beats of the frame have reached the groups. The update
+demodulates the residual of the beat that the previous update took.
 
 .. list-table::
    :header-rows: 1

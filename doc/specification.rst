@@ -57,7 +57,7 @@ n-bit signed number. ``low_n(v)`` keeps the low n bits of v (wrap-around).
      - Q1.15
    * - Phasors p (demodulation) and q (rebuild), cosine and sine
      - 16 + 16
-     - Q1.15, magnitude 32767 or less
+     - Q1.15, each component 32767 or less in magnitude
    * - Demodulated sample d
      - 32 + 32
      - Q2.30, exact product
@@ -115,24 +115,38 @@ accepted no earlier than slot H (below), so an evenly paced source sees about
 Coil group arithmetic
 ---------------------
 
-For coil c and tone t in frame n, with ``k_t`` the tone's step shift, the coil
-group computes the following. Only tones that are enabled (``phasor_valid``
-set for the tone) are updated. A disabled tone keeps its amplitude state and
-adds nothing to the prediction.
+The estimates are updated from the residual, in the error-feedback (least
+mean squares) form, so each tone's estimate sees only what the predictions of
+all tones leave over. Tones that share coils then do not disturb each other.
+Demodulating the raw sample instead lets a strong tone's beat against a weak
+tone's phasor drive the weak tone's loop. In a reference model run two -9
+dBFS tones on the same coils were notched by only 42 dB that way, against
+83 dB in this form.
+
+The residual used is one frame old. The prediction for frame n is complete
+about 11 cycles after the update of frame n would need it, so update n
+demodulates the residual of the beat that update n-1 took, with the phasor of
+that frame. For coil c and tone t in update n, with ``k_t`` the tone's step
+shift, the coil group computes the following. Only tones that are enabled
+(``phasor_valid`` set for the tone) are updated. A disabled tone keeps its
+amplitude state and adds nothing to the prediction.
 
 1. Read ``A = A_t,c[n]`` from the state RAMs (real word, imaginary word).
-2. Demodulate: ``d = x_c[n] * conj(p_t[n])``, that is
-   ``d_re = x_re p_re + x_im p_im`` and ``d_im = x_im p_re - x_re p_im``,
-   exact in 32 bits.
+2. Demodulate: ``d = r_c[n-1] * conj(p_t[n-1])``, that is
+   ``d_re = r_re p_re + r_im p_im`` and ``d_im = r_im p_re - r_re p_im``,
+   exact in 32 bits. ``r_c[n-1]`` is the saturated residual that was sent out
+   for coil c's beat of frame n-1, the beat that update n-1 took. It is zero
+   for the first update after a core reset.
 3. Phase detector on the old estimate. With ``a = A >>> 14`` and
    ``u = d >>> 14`` (18-bit components):
    ``P = u_im a_re - u_re a_im`` (37 bits).
    The magnitude estimate is ``mag = hi + (lo >> 2) + (lo >> 3)``, with hi and
    lo the larger and smaller of ``|a_re|`` and ``|a_im|``. L is the position of
    the leading one of mag (0 when mag is 0). The gather word carries
-   ``e = P >>> L`` (24 bits, never saturated) and ``m = mag >> 1`` (16 bits).
-4. Update: ``A' = A + ((d - A) >>> k_t)`` for each component, written back to
-   the state RAMs.
+   ``e = P >>> L`` (24 bits, never saturated) and ``m = min(mag >> 1, 65535)``
+   (16 bits).
+4. Update: ``A' = sat_32(A + (d >>> k_t))`` for each component, written back
+   to the state RAMs.
 5. Rebuild: with ``b = A' >>> 14`` (18 bits),
    ``y_re = (b_re q_re - b_im q_im + 2^15) >>> 16`` and
    ``y_im = (b_re q_im + b_im q_re + 2^15) >>> 16``.
@@ -140,11 +154,11 @@ adds nothing to the prediction.
    the next frame, ``S_c[n+1]``. The first tone added in an update replaces
    the old contents.
 
-The ranges are bounded without saturation: ``|d| < 1.52 * 2^30``, A stays
-between its old value and d, ``|e| < 2^18``, ``m < 2^16``, and
-``|y| < 2^17``. The factor ``a / 2^L`` lies between 1 and 2.2, so e is about
-``|A| sin(phi)`` times a factor between 1 and 2. This keeps a -60 dBFS tone's
-error well above the word's resolution, where ``|A|^2 sin(phi)`` would not be.
+The ranges are bounded: ``|d| < 1.42 * 2^30``, A is saturated at 32 bits,
+``|a| < 2^17``, ``|e| < 2^19``, and ``|y| < 2^18``. The factor
+``|a| / 2^L`` lies between 1 and 2.2, so e is about ``|A| sin(phi)`` times a
+factor between 1 and 2. This keeps a -60 dBFS tone's error well above the
+word's resolution, where ``|A|^2 sin(phi)`` would not be.
 
 The residual of coil c is ``r = sat_16(x - S_c)`` for I and Q, where S_c is
 the prediction of the most recently completed update. A beat that arrives
@@ -177,22 +191,34 @@ update at the end of the tone's slots is, with all old values on the right:
 
 An enabled tone whose ``M_t`` is below LOCK_THRESHOLD holds its loop, so a
 missing tone cannot pull its NCO away: ``theta' = theta + w``, and w, rho and
-eps_last keep their values. A disabled tone's loop words do not change. All
-sums wrap modulo 2^32.
+eps_last keep their values. In both cases the old theta is kept as
+``theta_last' = theta`` for the next update's demodulation phasor. A disabled
+tone's loop words do not change. All sums wrap modulo 2^32, and the loop uses
+the low 24 bits of eps_last.
 
-The phase RAM holds theta in word t, the frequency RAM holds w in word t, and
-the loop integrator RAM holds rho in word t and eps_last (sign-extended) in
-word 16 + t.
+The phase RAM holds theta in word t and theta_last in word 16 + t, the
+frequency RAM holds w in word t, and the loop integrator RAM holds rho in
+word t and eps_last (sign-extended) in word 16 + t. A register write to
+PHASE[t] leaves theta_last unchanged.
+
+The update and the loop act on different frames, so a loop step uses the
+phase error of the frame before. The extra frame of delay is small against
+the loop bandwidths used (section Tone loop of the model document). When
+tones of very different levels are enabled together from a cold start, the
+strong tone's residual during its first frames can drive a weak tone's loop
+away before the strong tone is notched. Software enables a weak tone once the
+stronger tones on its coils are notched, or keeps its loop held with
+LOCK_THRESHOLD until then.
 
 Phasors
 -------
 
-Before tone t's slots of frame n, the phasor generator reads theta and w and
-broadcasts ``p_t[n] = P(theta)`` for demodulation and ``q_t[n+1] = P(theta +
-w)`` for the rebuild. The rebuild phasor is the NCO's open-loop advance. It
-differs from the next frame's demodulation phasor only by frame n's
-proportional term, which averages zero in lock, because w already holds the
-integrated correction. Re-reading the state at rebuild time would need a third
+Before tone t's slots of update n, the phasor generator reads theta,
+theta_last and w, and broadcasts ``p_t[n-1] = P(theta_last)`` for
+demodulation and ``q_t[n+1] = P(theta + w)`` for the rebuild. The rebuild
+phasor is the NCO's open-loop advance. It differs from the next frame's phase
+only by frame n's proportional term, which averages zero in lock, because w
+already holds the integrated correction. Re-reading the state at rebuild time would need a third
 state RAM access each cycle, which the two-port RAMs do not have.
 
 ``P(phi)`` is a 16-iteration CORDIC in rotation mode, defined bit for bit as
@@ -200,14 +226,15 @@ follows. The phase is taken as a signed 32-bit number z.
 
 1. Quadrant: if ``z >= 2^30``, start from ``(x, y) = (0, K)`` and
    ``z = z - 2^30``. If ``z < -2^30``, start from ``(0, -K)`` and
-   ``z = z + 2^30``. Otherwise start from ``(K, 0)``. K = 318,367, which is
-   ``32767 * 16`` divided by the CORDIC gain of 1.6467602581 and rounded.
+   ``z = z + 2^30``. Otherwise start from ``(K, 0)``. K = 318,366, which is
+   ``32767 * 16`` divided by the CORDIC gain of 1.6467602579 and rounded.
 2. For i from 0 to 15: with ``s = +1`` if ``z >= 0``, else -1,
    ``x' = x - s (y >>> i)``, ``y' = y + s (x >>> i)``,
    ``z' = z - s ATAN_i``, where ``ATAN_i = round(2^32 atan(2^-i) / (2 pi))``.
    x and y are 21-bit signed, z is 32-bit signed.
 3. Output: ``cos = sat(x + 8 >>> 4)`` and ``sin = sat(y + 8 >>> 4)``, each
-   limited to -32767 to 32767.
+   limited to -32767 to 32767. The magnitude of the pair can exceed 32767 by
+   about one LSB.
 
 NCO and loop timing
 -------------------
@@ -339,7 +366,9 @@ wrapper checks the rule in every simulation.
 
 A reset cannot clear an SRAM. After the core reset ends, an initialization
 sweep writes every word of every RAM in 256 cycles: zeros everywhere, except
-frequency word t, which is loaded from NOMINAL_FREQUENCY[t]. The stream input
+frequency word t, which is loaded from NOMINAL_FREQUENCY[t]. The coil groups'
+AMPLITUDE_HISTORY_TONE and AMPLITUDE_HISTORY_CONTROL are core registers and
+return to zero with the core reset. The stream input
 and the core-side registers are not ready until every sweep has ended.
 
 Register accesses to the loop RAMs
