@@ -140,3 +140,18 @@ R2.
      - The beat after any ``tlast`` goes to coil group 0, and a short frame
        is notched and starts no update.
      - Bench run ``test=framing``, and the model case ``framing``.
+   * - M-1
+     - Found by the reference model, after the plan was fixed. Two -9 dBFS
+       tones on the same coils. Each tone demodulates the raw sample, so the
+       other tone's beat reaches its phase detector at full level. The loops
+       settle about 345 Hz apart from the tones and notch only 42 dB, and a
+       -60 dBFS tone is captured by a -6 dBFS tone on other coils.
+     - high
+     - Amplitude estimates updated from the residual (error-feedback form),
+       one frame old because the prediction completes after the next update
+       starts, with the phasor of that frame. Tones enabled together from a
+       cold start at very different levels are still a hazard, which the
+       specification leaves to the enabling order.
+     - Model runs in ``model/notch_depth.py`` (two tones on shared coils,
+       strong and weak tones), and bench runs ``test=workload`` and
+       ``test=strong_weak``.
