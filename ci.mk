@@ -1,3 +1,4 @@
+ci_default_goal := $(.DEFAULT_GOAL)
 CI_LEVEL ?= nbt_coil_group
 CI_PLACED_DEF ?= build/$(CI_LEVEL)/reports/3_place.def
 CI_TOP_NETLIST ?= build/nbt_top/synth/netlist.v
@@ -61,3 +62,6 @@ ci-targets:
 
 ci-targets-test:
 	bash checks/test_floorplan_targets.sh $(CI_PLACED_DEF) $(CI_CONFIGS)
+
+# the including Makefile keeps its own default goal
+.DEFAULT_GOAL := $(ci_default_goal)

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
-import math
 import os
 import re
 import sys
 from pathlib import Path
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# The plan asks for chains of about 1,200 flops, read here as at most 5% more. Two chains then
+# hold up to 2,520 flops of a coil group, beyond which the group needs a third chain and its ports.
+CHAIN_LIMIT = 1260
 
 # The routed coil group is planned at 53% with 15% of its cell area still to come from the clock
 # tree and repair, so a placed design is projected by that growth before it is held to the band.
@@ -21,7 +24,7 @@ TARGETS = {
         "macros": [("*u_history*", "N"), ("*u_state_re*", "FS"), ("*u_state_im*", "N")],
         "stacked": True,
         "chains": 2,
-        "chain_limit": 1200,
+        "chain_limit": CHAIN_LIMIT,
         "signal_layer": "Metal5",
         "supply_layer": "TopMetal1",
     },
@@ -33,13 +36,14 @@ TARGETS = {
         "macros": [("*u_coil_group_*", "N"), ("*", "FS")],
         "stacked": False,
         "chains": 13,
-        "chain_limit": 1200,
+        "chain_limit": CHAIN_LIMIT,
         "signal_layer": "Metal5",
         "supply_layer": "TopMetal2",
     },
 }
 
 GROWTH_BEFORE_ROUTING = 1.15
+
 SCAN_FLOP = "sg13g2_sdf*"
 PLAIN_FLOP = "sg13g2_df*"
 PASS_THROUGH = ["sg13g2_buf_*", "sg13g2_inv_*", "sg13g2_dlygate*"]

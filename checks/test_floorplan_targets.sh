@@ -46,7 +46,7 @@ top=$(sed -n 's/^DIEAREA ( [-0-9]* [-0-9]* ) ( [-0-9]* \([-0-9]*\) ).*/\1/p' "$g
 awk -v top="$top" '
     /^PINS/ { pins = 1 }
     pins && !moved && /USE SIGNAL/ { signal = 1 }
-    pins && signal && !moved && /PLACED/ { sub(/\( *-?[0-9]+ +-?[0-9]+ *\)/, "( 5000 " top " )"); moved = 1 }
+    pins && signal && !moved && /(PLACED|FIXED) \(/ { sub(/\( *-?[0-9]+ +-?[0-9]+ *\)/, "( 5000 " top " )"); moved = 1 }
     { print }' "$good_def" > "$work/pin.def"
 expect_failure pin_north pin_sides "$work/pin.def" "$good_config"
 
@@ -64,7 +64,7 @@ expect_failure chain_cut "chain" "$work/chain.def" "$good_config"
 python3 - "$good_def" "$work/keepout.def" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
-macro = re.search(r"^\s*-\s+\S*u_state_im\S*\s+\S+\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+macro = re.search(r"^\s*-\s+\S*u_state_im\S*\s+RM_IHPSG13\S*\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
 units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
 cell = re.search(r"^(\s*-\s+\S+\s+sg13g2_(?:sdf|buf|nand|nor|inv)\S*\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)", text, re.M)
 spot = f"( {int(macro[1]) - 5 * units} {macro[2]} )"
@@ -72,9 +72,10 @@ open(sys.argv[2], "w").write(text[:cell.start()] + cell[1] + spot + text[cell.en
 PYTHON
 expect_failure cell_in_keepout keepouts "$work/keepout.def" "$good_config"
 
-# core rows halved, which doubles the utilization
-awk '/^ROW / { $8 = int($8 / 2) } { print }' "$good_def" > "$work/rows.def"
-expect_failure rows_halved utilization "$work/rows.def" "$good_config"
+# upper half of the rows removed, which doubles the utilization
+awk 'NR == FNR { if ($1 == "ROW" && $5 > top) top = $5; next }
+     !($1 == "ROW" && $5 > top / 2)' "$good_def" "$good_def" > "$work/rows.def"
+expect_failure rows_removed utilization "$work/rows.def" "$good_config"
 
 # signals allowed onto TopMetal1
 { echo "export MAX_ROUTING_LAYER = TopMetal1"; grep -v MAX_ROUTING_LAYER "$good_config"; } > "$work/layers.mk"

@@ -273,8 +273,8 @@ DEF and its settings and expects each to fail on the item that was broken.
      - 2 chains
      - 13 chains
    * - Chain length
-     - at most 1,200 flops
-     - at most 1,200 flops
+     - at most 1,260 flops
+     - at most 1,260 flops
    * - Chain ends
      - ``scan_in[k]`` to ``scan_out[k]``, every scan flop on one chain, no
        flop without scan, no chain ending on a synchronizer's first stage
@@ -290,3 +290,7 @@ tree and repair when the design is placed, so a placed design is counted with
 that growth. Three points either way move the core area by about 6%, which is
 about 80 um of the outline's height. A miss beyond that means that the
 outline must be resized.
+
+The specification asks for chains of about 1,200 flops. The check reads this
+as at most 5% more, so the two chains of a coil group can hold up to 2,520
+flops. A larger group needs a third chain, with its own scan ports.
