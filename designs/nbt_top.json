@@ -2,12 +2,30 @@
   "top": "nbt_top",
   "files": [
     "rtl/nbt_clock_gate.v",
-    "rtl/nbt_ram_2p_256x32.v",
+    "rtl/nbt_amplitude_update.v",
+    "rtl/nbt_group_config.v",
+    "rtl/nbt_phase_detector.v",
+    "rtl/nbt_prediction.v",
     "rtl/nbt_ram_1p_256x64.v",
+    "rtl/nbt_ram_2p_256x32.v",
+    "rtl/nbt_slot_sequencer.v",
+    "rtl/nbt_tone_engine.v",
+    "rtl/nbt_coil_group.v",
+    "rtl/nbt_core_registers.v",
+    "rtl/nbt_frame_sequencer.v",
+    "rtl/nbt_frequency_history.v",
+    "rtl/nbt_init_sweep.v",
+    "rtl/nbt_loop_combiner.v",
+    "rtl/nbt_loop_filter.v",
+    "rtl/nbt_loop_memory.v",
+    "rtl/nbt_phasor_generator.v",
+    "rtl/nbt_request_handshake.v",
+    "rtl/nbt_register_block.v",
     "rtl/nbt_reset_sync.v",
     "rtl/nbt_reset_control.v",
-    "rtl/nbt_request_handshake.v",
-    "rtl/nbt_register_block.v"
+    "rtl/nbt_stream_input.v",
+    "rtl/nbt_stream_output.v",
+    "rtl/nbt_top.v"
   ],
   "inc": [],
   "clocks": [
