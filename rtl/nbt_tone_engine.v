@@ -115,7 +115,9 @@ module nbt_tone_engine (
 
     // a demodulation and a rebuild must never load in the same cycle
     always @(posedge clk) begin
-        assert (!(demod_load && rebuild_load));
+        if (demod_load) begin
+            assert (!rebuild_load);
+        end
     end
 
 endmodule
