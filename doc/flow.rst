@@ -1,0 +1,218 @@
+Implementation flow
+===================
+
+The block is built by the top-level Makefile in stages, one level at a time. Synthesis
+writes a gate netlist, and the OpenROAD-flow-scripts Makefile (``$FLOW_HOME/Makefile``)
+takes it from the floorplan on, with ``flow/LEVEL/config.mk`` as its design configuration,
+a technology set-up generated under ``build/platform/ihp-sg13g2`` as its platform, and the
+hooks in ``flow/``. The tools behind each step are listed in ``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Result
+   * - ``make platform``
+     - The technology set-up in ``build/platform/ihp-sg13g2``.
+   * - ``make synth LEVEL=L``
+     - ``build/L/synth/netlist.v``, its log, cell report, run record and the
+       synthesis stages for the equivalence check.
+   * - ``make floorplan LEVEL=L``
+     - Outline, pins, macros, scan swap, rows and power grid, in
+       ``build/L/orfs/results/ihp-sg13g2/L/base/2_floorplan.odb``.
+   * - ``make place LEVEL=L``
+     - Global placement, scan stitch, repair of slew, capacitance and fanout,
+       detailed placement (``3_place.odb``), then ``build/L/reports/place.rpt``,
+       the paths and electrical reports, ``3_place.def`` and ``3_place.png``.
+   * - ``make equivalence LEVEL=L``
+     - Proof of the placed netlist against the RTL, with ``scan_en`` held at 0.
+
+``LEVEL`` is ``nbt_coil_group`` by default. The flow uses 8 threads, and ``OR_SEED`` is
+fixed, so a run repeats exactly. ``RTL_FILES`` and ``SDC_FILES`` may be given on the command
+line for a trial. By default the sources are every file in ``rtl/`` and the level's SDC,
+``constraints/L.sdc``, with ``constraints/L_scan.sdc`` after it where that exists.
+
+Each stage keeps a list of the SHA-256 sums of its inputs (``inputs.sha256`` in the
+platform and synthesis folders, ``floorplan.sha256`` and ``place.sha256`` in the level's
+folder). The list is rewritten only when a sum changes, and a stage reruns only then, so
+touching a file does nothing and a change of content restarts the first stage that reads
+it and every stage after it. The floorplan's list includes the netlist, the SDC, the
+platform's list, the level's configuration and scripts, and the tool versions, and the
+placement's list includes the floorplan's. A change to ``flow/L/config.mk`` therefore reruns
+the floorplan too.
+
+Technology set-up
+-----------------
+
+``flow/platform.tcl`` builds the platform from the installed kit each time its inputs
+change (``tclsh flow/platform.tcl --inputs`` lists the kit files it reads). It copies the
+views into the build folder, so the repository holds no kit file, and writes its own
+settings. It only removes cells from use and never changes a layer, rule or cell, so the
+kit's DRC and LVS decks apply unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Source and setting
+   * - Technology and cell LEF, cell GDS and CDL, Liberty
+     - The flow's IHP platform, which is also what sign-off reads.
+   * - RAM views (``RM_IHPSG13_1P_256x64_c2_bm_bist``, ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
+     - The kit's SRAM release. The flow's platform lacks the two-port macro, and its
+       copy of the single-port Liberty gives the read-data pins a max_capacitance of
+       6.4e-14 pF, which no wire meets.
+   * - Corners
+     - slow ``slow_1p08V_125C``, typical ``typ_1p20V_25C``, fast ``fast_1p32V_m40C``.
+       The RAMs' fast view is ``fast_1p32V_m55C``. Each corner's Liberty list holds the
+       cells first and the RAMs after them.
+   * - Tracks
+     - Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die origin, which is the
+       cell grid (the site is 0.48 x 3.78 um, nine tracks high). TopMetal1 and TopMetal2 on
+       the pitch and offset of the technology LEF. Core corners must lie on multiples of
+       0.48 um in x and 3.78 um in y.
+   * - Layer RC before routing
+     - The kit's fitted table for Metal1 to Metal5 and the vias. Its Metal1 capacitance is a
+       placeholder (1e-10 pF/um), which is replaced by the technology LEF's plate and fringe
+       value at minimum width, 6.88e-5 pF/um. Signal wires are estimated as the mean of
+       Metal2 and Metal3, clock wires as the mean of Metal4 and Metal5. The fit against
+       OpenRCX follows from the routed block.
+   * - Routing
+     - Metal2 to Metal5 for signals, a global-route capacity reduction of 0.3 on each.
+   * - Rows
+     - IHP has no tap or end cap cell. Rows are only cut around macros, by the level's
+       ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``.
+
+The generator fails on a missing view, a site that does not fit the Metal1 pitch, a layer
+without its RC, and any fault in the cell lists below.
+
+Cell lists
+----------
+
+The lists are text files in ``flow/cells``, one cell or pattern a line. ``+ CELL`` names a
+cell that is used, ``- CELL reason`` one that is barred, and every barred cell must carry
+its reason. A pattern that matches no cell of the library is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - File
+     - Platform variable
+     - Use
+   * - ``synthesis.txt``
+     - ``SYNTH_DONT_USE_CELLS``
+     - Cells barred from synthesis.
+   * - ``layout.txt``
+     - ``DONT_USE_CELLS``
+     - Cells barred from placement, repair and the clock tree.
+   * - ``clock_tree.txt``
+     - ``CTS_BUF_LIST``
+     - Buffers and inverters of the clock tree.
+   * - ``hold.txt``
+     - ``HOLD_BUF_CELLS``
+     - Cells for hold repair.
+   * - ``tie.txt``
+     - ``TIEHI_CELL_AND_PORT``, ``TIELO_CELL_AND_PORT``
+     - Tie cells. The constant of each is read from its Liberty function.
+   * - ``fill.txt``
+     - ``FILL_CELLS``
+     - Fill cells, without decap cells, which break rule M1.b.
+
+The synthesis list follows the lecture "Technology Mapping". Its section "Libreria di celle
+standard" limits the fan-in of the functions that a cover may use, because a wide gate with a
+deep transistor stack is slow. In this library that applies to ``sg13g2_nor4``, whose four
+series PMOS take 0.94 ns at the slow corner where ``sg13g2_nor2_1`` takes 0.48 ns (the middle
+of the delay table), so it is barred and the cover uses (A+B)+(C+D). Under the cost-based
+covering of the sections "Graph Covering" and "Tree Pattern Matching", a cell that another cell
+of equal or smaller area matches with more drive never enters a minimum-cost cover. The delay
+cells are barred on that ground and left to hold repair. The other barred cells have no place
+in synthesis: the scan flops and the clock gate, which only the scan swap and the
+``nbt_clock_gate`` wrapper bring in, the Q-only flops outside the ``sg13g2_sdfrbp`` family,
+latches, three-state drivers, the bus keeper, antenna, decap and fill cells, and
+``sg13g2_dfrbp_2``, which the kit's own lists bar.
+
+The layout list lets repair size the scan flops within their family, and keeps antenna,
+delay and lockup cells usable.
+
+Synthesis
+---------
+
+Synthesis reads the slow corner, the technology and cell LEF and the platform's layer RC,
+and times against the level's SDC. Registers keep their names and polarity, and constant
+or equal registers stay, so that sign-off can pair every register of the netlist with the
+RTL. Clock gates are the instances of the ``nbt_clock_gate`` wrapper and are kept. The
+level's configuration names its reset inputs (``SYNTH_RESET_INPUTS``) and, at the top, the
+hardened coil group as a black box (``SYNTH_BLACKBOXES``).
+
+Coil group floorplan
+--------------------
+
+The outline follows from the placed cell area and the top's shape. The coil group's
+placed cells cover 388,200 um2 (scan flops and placement buffers included). With 15% for the
+clock tree and repair, and the three RAMs' 285,714 um2, 53% utilization needs a core of
+1.38 mm2. The width sets the top's die, which is 20 um from each side to the groups, four
+groups and three 40 um channels wide (4W + 160 um), and 20 um, the group and the 480 um
+strip high (H + 500 um). A die of 2:1 needs 4W - 2H = 840 um, which with the core area gives
+the outline below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Die
+     - 960.48 x 1500.66 um (top die 4.00 x 2.00 mm)
+   * - Core
+     - (10.08, 11.34) to (950.40, 1489.32) um, 391 rows, 1.39 mm2
+   * - Utilization, placed
+     - 48.5%, and 52.7% with 15% growth
+   * - Macro halo and row cut
+     - 20 um on each side
+
+The three RAMs stack in the north, each with its pin edge (the south edge in R0) facing a
+logic band. From north to south: the history RAM (R0) against the core's north edge, a
+100 um band for the history capture and the real-part update, the real state RAM (MX, pins
+up), an 8.4 um gap, the imaginary state RAM (R0, pins down), and the main logic in the south.
+Macros are centred in x and snapped to the 0.48 by 0.42 um track grid. The strips beside the
+history RAM take no cells, as they lie far from every RAM pin and from the south. The RAMs
+block Metal1 to Metal3 and parts of Metal4, so signals cross them on Metal4 and Metal5.
+
+All 466 pins lie on the south edge on Metal4, grouped by interface from west to east: sample
+beat, phasor broadcast, scan inputs with ``scan_en`` and ``test_mode``, ``core_clk`` at the
+middle of the edge with ``rst_n`` beside it, scan outputs, amplitude gather, configuration,
+residual beat. This is the order of the strip below the groups, whose samples enter at the
+west end, whose loop sits at the middle and whose residuals leave at the east end.
+
+The power grid has the cell rails on Metal1 and TopMetal1 straps (3.28 um wide, 50.16 um
+pitch), which are the level's supply pins. Over the RAMs, whose supplies (VDD!, VDDARRAY!,
+VSS!) run upright on Metal4, horizontal Metal5 straps (2 um, 12.6 um pitch) cross every
+supply pin and rise to TopMetal1. Metal5 stays free for signals over the cells.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` runs after the floorplan and before the power grid. It replaces each
+``sg13g2_dfrbp`` by the ``sg13g2_sdfrbp`` of the same drive under the same name, puts SCE on
+``scan_en`` and leaves SCD open. It stops on any other flop.
+
+``flow/scan_stitch.tcl`` runs after the first global placement. ``SCAN_CHAINS`` gives the
+chains of each clock domain (``core_clk:2`` for the coil group), on ``scan_in[i]`` and
+``scan_out[i]`` in that order. Flops are grouped by the clock port behind their clock pin.
+Each chain takes a vertical slice of its domain, runs north through the slice's outer half
+in 20 um row bands and back south through the inner half, so it starts and ends near the
+scan ports. A chain never ends on a flop whose name matches ``SCAN_SYNC_PATTERNS`` (default
+``*sync*``). Each scan port gets a buffer of its own, the tie cells that held ``scan_out``
+low are removed, and the chains are listed in ``scan_chains.txt`` beside the database.
+
+Placement
+---------
+
+Global placement is timing driven, at a target density of 0.60, with the port buffers of
+the flow. Without timing-driven placement the coil group missed setup by 1.64 ns; with it,
+it meets setup at the slow corner before the clock tree.
