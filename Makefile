@@ -81,7 +81,7 @@ $(LEVEL_DIR)/floorplan.done: $(LEVEL_DIR)/floorplan.sha256
 
 floorplan: $(LEVEL_DIR)/floorplan.done
 
-PLACE_FILES := flow/scan_stitch.tcl flow/report_place.tcl flow/picture.tcl
+PLACE_FILES := flow/scan_stitch.tcl flow/report_place.tcl flow/picture.tcl flow/shrink_png.py
 
 $(LEVEL_DIR)/place.sha256: $(LEVEL_DIR)/floorplan.done FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/floorplan.sha256 $(PLACE_FILES),)
@@ -92,8 +92,9 @@ $(LEVEL_DIR)/place.done: $(LEVEL_DIR)/place.sha256
 	mkdir -p $(REPORTS)
 	RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) $(DEF_WRITER) flow/report_place.tcl > $(REPORTS)/place.log 2>&1 \
 	  || { tail -20 $(REPORTS)/place.log; exit 1; }
-	DEF=$(REPORTS)/3_place.def IMAGE=$(REPORTS)/3_place.png $(DRAW) flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
+	DEF=$(REPORTS)/3_place.def IMAGE=$(REPORTS)/3_place_full.png $(DRAW) flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
 	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
+	python3 flow/shrink_png.py $(REPORTS)/3_place_full.png $(REPORTS)/3_place.png
 	cat $(REPORTS)/place.rpt
 	touch $@
 

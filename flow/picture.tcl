@@ -6,7 +6,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(DEF)
 
 # cells and macros without the supply grid, small enough to commit
-save_image -width 640 \
+save_image -width 420 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \
