@@ -14,45 +14,50 @@ module nbt_amplitude_update (
 
     reg  [31:0] held_re;
     reg  [31:0] held_im;
-    reg  [32:0] difference_re;
-    reg  [32:0] difference_im;
-    reg  [3:0]  held_step;
+    reg  [31:0] scaled_re;
+    reg  [31:0] scaled_im;
 
-    // difference d - A
+    // d >>> k
+    wire signed [31:0] demod_re_signed = demod_re;
+    wire signed [31:0] demod_im_signed = demod_im;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_re       <= 32'd0;
-            held_im       <= 32'd0;
-            difference_re <= 33'd0;
-            difference_im <= 33'd0;
-            held_step     <= 4'd0;
+            held_re   <= 32'd0;
+            held_im   <= 32'd0;
+            scaled_re <= 32'd0;
+            scaled_im <= 32'd0;
         end else begin
-            held_re       <= state_re;
-            held_im       <= state_im;
-            difference_re <= {demod_re[31], demod_re} - {state_re[31], state_re};
-            difference_im <= {demod_im[31], demod_im} - {state_im[31], state_im};
-            held_step     <= step;
+            held_re   <= state_re;
+            held_im   <= state_im;
+            scaled_re <= demod_re_signed >>> step;
+            scaled_im <= demod_im_signed >>> step;
         end
     end
 
-    // step and add
-    // A' lies between A and d, so the sum always fits in 32 bits.
-    wire signed [32:0] difference_re_signed = difference_re;
-    wire signed [32:0] difference_im_signed = difference_im;
-    wire        [32:0] step_re = difference_re_signed >>> held_step;
-    wire        [32:0] step_im = difference_im_signed >>> held_step;
-    wire        [32:0] sum_re  = {held_re[31], held_re} + step_re;
-    wire        [32:0] sum_im  = {held_im[31], held_im} + step_im;
-    wire               unused_sum_sign = sum_re[32] ^ sum_im[32];
+    // A' = sat(A + (d >>> k))
+    wire [32:0] sum_re = {held_re[31], held_re} + {scaled_re[31], scaled_re};
+    wire [32:0] sum_im = {held_im[31], held_im} + {scaled_im[31], scaled_im};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             amplitude_re <= 32'd0;
             amplitude_im <= 32'd0;
         end else begin
-            amplitude_re <= sum_re[31:0];
-            amplitude_im <= sum_im[31:0];
+            amplitude_re <= saturate(sum_re);
+            amplitude_im <= saturate(sum_im);
         end
     end
+
+    function [31:0] saturate;
+        input [32:0] value;
+        begin
+            if (value[32] != value[31]) begin
+                saturate = {value[32], {31{~value[32]}}};
+            end else begin
+                saturate = value[31:0];
+            end
+        end
+    endfunction
 
 endmodule

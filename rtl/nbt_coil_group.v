@@ -187,20 +187,22 @@ module nbt_coil_group #(
         .accumulate_coil   (accumulate_coil)
     );
 
-    // sample of the update
-    // The frame start also carries tone 0, whose first slot takes coil 0
-    // straight from the arrival register while this copy is loaded.
+    // residual demodulated by the update
+    // Each update demodulates the residual of the beat that the previous
+    // update took. The frame start also carries tone 0, whose first slot
+    // takes coil 0 straight from the taken residual while this copy is loaded.
+    wire [127:0] taken_residual;
     reg  [127:0] update_data;
 
     always @(posedge update_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_data <= 128'd0;
         end else if (update_start) begin
-            update_data <= arrival_data;
+            update_data <= taken_residual;
         end
     end
 
-    wire [31:0] issue_sample = update_start ? arrival_data[31:0] : update_data[32 * issue_coil +: 32];
+    wire [31:0] issue_sample = update_start ? taken_residual[31:0] : update_data[32 * issue_coil +: 32];
 
     // amplitude state
     wire [31:0] amplitude_re;
@@ -320,7 +322,8 @@ module nbt_coil_group #(
         .accumulate_re    (accumulate_re),
         .accumulate_im    (accumulate_im),
         .residual_valid   (residual_valid),
-        .residual_data    (residual_data)
+        .residual_data    (residual_data),
+        .taken_residual   (taken_residual)
     );
 
     // configuration and amplitude history

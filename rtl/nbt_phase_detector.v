@@ -102,7 +102,7 @@ module nbt_phase_detector (
             gather_coil      <= slot_coil;
             gather_tone      <= slot_tone;
             gather_error     <= normalized[23:0];
-            gather_magnitude <= magnitude[16:1];
+            gather_magnitude <= (magnitude[18:17] != 2'd0) ? 16'hffff : magnitude[16:1];
         end
     end
 

@@ -16,7 +16,9 @@ module nbt_prediction (
     input  wire [18:0]  accumulate_im,
 
     output reg          residual_valid,
-    output reg  [127:0] residual_data
+    output reg  [127:0] residual_data,
+
+    output reg  [127:0] taken_residual
 );
 
     integer coil;
@@ -149,6 +151,27 @@ module nbt_prediction (
         end
     end
 
+    // residual of the beat that the latest update took
+    // The next update demodulates it. If that beat still waits when its
+    // update starts, the residual is taken when it leaves.
+    reg  taken_pending;
+
+    always @(posedge update_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            taken_residual <= 128'd0;
+            taken_pending  <= 1'b0;
+        end else if (emit && (update_start || taken_pending)) begin
+            taken_residual <= residual_next;
+            taken_pending  <= 1'b0;
+        end else if (update_start) begin
+            if (waiting) begin
+                taken_pending <= 1'b1;
+            end else begin
+                taken_residual <= residual_data;
+            end
+        end
+    end
+
     // hazards the top must exclude
     always @(posedge clk) begin
         if (beat_valid) begin
@@ -157,6 +180,7 @@ module nbt_prediction (
         if (update_start) begin
             assert (running != 2'b11);
             assert (!beat_valid);
+            assert (!taken_pending);
         end
         if (update_complete) begin
             assert (update_busy);
