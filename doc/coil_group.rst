@@ -5,7 +5,8 @@ The coil group (``nbt_coil_group``) tracks and notches the tones of four
 coils. It keeps the complex amplitude of every coil and tone in two two-port
 state RAMs, runs one coil-tone update per cycle on two tone engines, builds
 the next prediction of each coil in a double buffer and subtracts the current
-one from every sample beat. A single-port RAM records the amplitude history of
+one from every sample beat. Each update demodulates the residual of the beat
+that the previous update took. A single-port RAM records the amplitude history of
 one selected tone. Four copies stand under the top, and all of them run the
 same slot schedule in lockstep from the shared phasor broadcast. The
 arithmetic is the one given in the specification, section Coil group
@@ -28,7 +29,7 @@ Modules
      - Contents
    * - ``nbt_coil_group``
      -
-     - pin registers, the update's sample register, the RAMs and clock gates
+     - pin registers, the update's residual register, the RAMs and clock gates
    * - ``nbt_slot_sequencer``
      - ``u_sequencer``
      - initialization sweep, slot issue, slot pipeline, completion token,
@@ -38,13 +39,14 @@ Modules
      - pipelined complex multiplier, demodulation or rebuild
    * - ``nbt_amplitude_update``
      - ``u_update``
-     - ``A' = A + ((d - A) >>> k)``
+     - ``A' = sat_32(A + (d >>> k))``
    * - ``nbt_phase_detector``
      - ``u_detector``
      - e, m and the gather registers
    * - ``nbt_prediction``
      - ``u_prediction``
-     - update tracking, beat waiting, prediction buffers, residual registers
+     - update tracking, beat waiting, prediction buffers, residual registers,
+       taken residual
    * - ``nbt_group_config``
      - ``u_config``
      - configuration slave, history port, capture register and pointer
@@ -78,7 +80,7 @@ runs c cycles behind slot ``4 t``.
      - word registered
    * - Issue
      - 1 + c
-     - state RAM read address (port A), demodulation operands ``x_c`` and
+     - state RAM read address (port A), demodulation operands ``r_c`` and
        ``p_t`` into the engine, slot enters the pipeline
    * - Read
      - 2 + c
@@ -88,10 +90,10 @@ runs c cycles behind slot ``4 t``.
      - read data into the wrappers' registers, engine sums to d
    * - Update 1, detector 1
      - 4 + c
-     - ``d - A``, detector partial products, ``|a_re|`` and ``|a_im|``
+     - ``d >>> k``, detector partial products, ``|a_re|`` and ``|a_im|``
    * - Update 2, detector 2
      - 5 + c
-     - ``A'`` registered, P and the magnitude estimate
+     - ``A'`` added and saturated, P and the magnitude estimate
    * - Write-back
      - 6 + c
      - ``A'`` written on port B, ``e = P >>> L`` and ``m`` into the gather
@@ -123,9 +125,10 @@ the rebuild of slot 63 and the demodulation of the next update's slot 1 would
 otherwise land on one engine in the same cycle.
 
 The update starts in cycle 1 after ``phasor_frame_start``, also when tone 0 is
-disabled. In that cycle the arrival register is copied into the update's
-sample register. Slot 0 takes coil 0 straight from the arrival register.
-The history tone and FREEZE are sampled there as well. A configuration write
+disabled. In that cycle the taken residual, the residual of the beat that the
+previous update took, is copied into the update's residual register, and
+slot 0 takes coil 0 straight from the taken residual. The history tone and
+FREEZE are sampled in the same cycle. A configuration write
 whose request is on the pins in the cycle of the frame start or later is used
 from the next update.
 
@@ -143,6 +146,13 @@ use the current buffer. At completion the build buffer, including the last
 slot's sum, is copied into the current buffer and the build buffer is zeroed,
 so an update with no notched tone leaves a zero prediction. The residual is
 ``sat_16(x - S)`` for all four coils in one cycle.
+
+At the update start the latest beat becomes the taken beat, and its residual
+is loaded into the taken residual. When that beat still waits for the
+previous update, the residual is loaded as it leaves, at most 8 cycles after
+the update start.
+The group asserts that it has been loaded before the next update starts. The
+taken residual is zero after reset.
 
 The latest sample beat stays in the arrival register. A beat whose valid bit
 is on the pins in cycle b, with F the cycle of the latest frame start at or
@@ -220,8 +230,8 @@ Clock gates
    * - ``u_update_clock_gate``
      - from the update start until the completion of the last running update
      - engines, amplitude update, detector datapath and gather data, the
-       update's sample register, rebuild phasors, slot pipeline data,
-       prediction buffers
+       update's residual register, taken residual, rebuild phasors, slot
+       pipeline data, prediction buffers
    * - ``u_history_clock_gate``
      - in the capture cycles
      - history capture register
@@ -296,18 +306,19 @@ threads, before scan insertion and layout.
    * - Figure
      - Value
    * - Cells
-     - 22,923
+     - 22,929
    * - Registers
-     - 2,449
+     - 2,572
    * - Area, cells and macros
-     - 611,905 um2 (macros 285,714 um2)
+     - 616,415 um2 (macros 285,714 um2)
    * - Setup, layout estimate at the slow corner
-     - met with 0.12 ns to spare
+     - met with 0.04 ns to spare
 
 The plan assumed about 14,000 cells and 2,200 registers. The difference is in
 the ten multipliers (eight 18 x 16 in the engines, two 18 x 18 in the
-detector), which take about 119,000 um2 between them, so the outline must be
-sized from this area.
+detector), which take about 119,000 um2 between them, and in the taken
+residual, a second 128-bit register that the error-feedback update needs. The
+outline must be sized from this area.
 
 The RTL was checked in simulation against the reference model. A scratch
 testbench drives four coil groups cycle by cycle as the top does, and it uses
