@@ -14,7 +14,7 @@ COILS = 16
 GROUPS = 4
 HISTORY_WORDS = 256
 
-K_CORDIC = 318367
+K_CORDIC = 318366
 ATAN = [round(2**32 * math.atan(2.0**-i) / (2 * math.pi)) for i in range(16)]
 
 ID_VALUE = 0x4E425401
@@ -104,6 +104,10 @@ class NbtModel:
         self.position = 0
         self.samples_re = np.zeros(COILS, dtype=np.int64)
         self.samples_im = np.zeros(COILS, dtype=np.int64)
+        self.residual_re = np.zeros(COILS, dtype=np.int64)
+        self.residual_im = np.zeros(COILS, dtype=np.int64)
+        self.taken_re = np.zeros(COILS, dtype=np.int64)
+        self.taken_im = np.zeros(COILS, dtype=np.int64)
         self.prediction_re = np.zeros(COILS, dtype=np.int64)
         self.prediction_im = np.zeros(COILS, dtype=np.int64)
         self.frame_count = 0
@@ -113,6 +117,7 @@ class NbtModel:
         self.state_re = np.zeros((COILS, TONES), dtype=np.int64)
         self.state_im = np.zeros((COILS, TONES), dtype=np.int64)
         self.phase = np.zeros(TONES, dtype=np.int64)
+        self.last_phase = np.zeros(TONES, dtype=np.int64)
         self.frequency = np.array(self.nominal_frequency, dtype=np.int64)
         self.drift = np.zeros(TONES, dtype=np.int64)
         self.last_error = np.zeros(TONES, dtype=np.int64)
@@ -153,6 +158,8 @@ class NbtModel:
 
         self.samples_re[coils] = x_re
         self.samples_im[coils] = x_im
+        self.residual_re[coils] = r_re
+        self.residual_im[coils] = r_im
         if group == 3:
             if not last:
                 self.frame_status |= MISSING_LAST
@@ -178,15 +185,21 @@ class NbtModel:
         self.frame_count = (self.frame_count + 1) & MASK32
 
         # phasors
-        p_re, p_im = cordic(self.phase)
+        p_re, p_im = cordic(self.last_phase)
         q_re, q_im = cordic((self.phase + self.frequency) & MASK32)
         self.note_range("phasor", np.hypot(np.concatenate([p_re, q_re]), np.concatenate([p_im, q_im])))
 
+        # The update demodulates the residual of the beats that the previous
+        # update took, with that frame's phasor, because the prediction for
+        # this frame is not complete when the update starts.
+        r_re = self.taken_re[:, None]
+        r_im = self.taken_im[:, None]
+        self.taken_re = self.residual_re.copy()
+        self.taken_im = self.residual_im.copy()
+
         # demodulation, rows are coils and columns tones
-        x_re = self.samples_re[:, None]
-        x_im = self.samples_im[:, None]
-        d_re = x_re * p_re[None, :] + x_im * p_im[None, :]
-        d_im = x_im * p_re[None, :] - x_re * p_im[None, :]
+        d_re = r_re * p_re[None, :] + r_im * p_im[None, :]
+        d_im = r_im * p_re[None, :] - r_re * p_im[None, :]
         a_re_full = self.state_re
         a_im_full = self.state_im
 
@@ -200,11 +213,11 @@ class NbtModel:
         low = np.minimum(np.abs(a_re), np.abs(a_im))
         mag = high + (low >> 2) + (low >> 3)
         error = detector >> leading_one(mag, 19)
-        magnitude = mag >> 1
+        magnitude = np.minimum(mag >> 1, 65535)
 
         # amplitude update
-        new_re = a_re_full + ((d_re - a_re_full) >> k[None, :])
-        new_im = a_im_full + ((d_im - a_im_full) >> k[None, :])
+        new_re = saturate(a_re_full + (d_re >> k[None, :]), 32)
+        new_im = saturate(a_im_full + (d_im >> k[None, :]), 32)
 
         # rebuild
         b_re = new_re >> 14
@@ -217,6 +230,7 @@ class NbtModel:
         for name, value in (("d", np.concatenate([d_re, d_im])),
                             ("a", np.concatenate([new_re, new_im])),
                             ("u", np.concatenate([u_re, u_im])),
+                            ("mag", mag[:, enabled]),
                             ("e", error[:, enabled]), ("m", magnitude[:, enabled]),
                             ("y", np.concatenate([y_re, y_im])),
                             ("s", np.concatenate([self.prediction_re, self.prediction_im]))):
@@ -239,6 +253,7 @@ class NbtModel:
         frequency = (self.frequency + self.drift + term(ki, epsilon) + term(kf, epsilon - last)) & MASK32
         drift = (self.drift + term(kr, epsilon)) & MASK32
         held_phase = (self.phase + self.frequency) & MASK32
+        self.last_phase = np.where(enabled, self.phase, self.last_phase)
         self.phase = np.where(track, phase, np.where(enabled, held_phase, self.phase))
         self.frequency = np.where(track, frequency, self.frequency)
         self.drift = np.where(track, drift, self.drift)
@@ -296,26 +311,29 @@ class NbtModel:
             self.nominal_frequency[t] = (old & ~lanes) | (data & lanes)
             return OKAY
 
-        # core side, strobes are checked on RAM-backed words only
+        # core side
+        group, offset = self.group_address(address)
         if 0x1000 <= address < 0x1100:
-            if strobe != 0xF:
-                return SLVERR
+            kind = "loop"
+        elif address == 0x1108:
+            kind = "status"
+        elif address in (0x1100, 0x1104) or 0x2000 <= address < 0x2800:
+            kind = "read only"
+        elif group is None:
+            return DECERR
+        elif offset < 0x800 or offset == 0x804:
+            kind = "read only"
+        else:
+            kind = "group"
+        if kind == "read only" or strobe != 0xF:
+            return SLVERR
+
+        if kind == "loop":
             name = self.LOOP_WORDS[(address - 0x1000) // 0x40]
             getattr(self, name)[(address & 0x3F) // 4] = data
-            return OKAY
-        if address in (0x1100, 0x1104):
-            return SLVERR
-        if address == 0x1108:
+        elif kind == "status":
             self.frame_status &= ~data
-            return OKAY
-        if 0x2000 <= address < 0x2800:
-            return SLVERR
-        group, offset = self.group_address(address)
-        if group is None:
-            return DECERR
-        if offset < 0x800 or offset == 0x804:
-            return SLVERR
-        if offset == 0x800:
+        elif offset == 0x800:
             self.amplitude_history_tone[group] = data & 0xF
         else:
             self.amplitude_history_control[group] = data & 1
