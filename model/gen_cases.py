@@ -45,8 +45,8 @@ AMPLITUDE_HISTORY_POINTER = 0x4804
 AMPLITUDE_HISTORY_CONTROL = 0x4808
 
 # loop settings, shift values of Kp, Ki, Kf and Kr
-GAINS = (6, 8, 9, 12)
-TRACKING_GAINS = (9, 14, 12, 21)
+GAINS = (7, 10, 12, 15)
+SHARED_GAINS = (8, 12, 11, 18)
 THRESHOLD = 64
 
 
@@ -198,8 +198,7 @@ def workload():
              for t, (f, level) in enumerate(zip(hertz, levels))]
     real, imaginary = synthesize(frames, tones, noise=4.0, seed=2)
     mask = (1 << len(tones)) - 1
-    config = tone_setup(hertz, mask, mask, [7] * 16, history_tone=2, gains=TRACKING_GAINS,
-                        threshold=20000)
+    config = tone_setup(hertz, mask, mask, [4] * 16, history_tone=2, threshold=20000)
     checks = status_words() + loop_words(range(len(tones)))
     summary = "six drifting tones on every coil at unequal levels, noise, notches on"
     return Case("workload", summary, config, stream(real, imaginary), checks)
@@ -210,7 +209,7 @@ def offset():
     nominal = [-500e3, 593.75e3]
     tones = [Tone(nominal[0], dbfs(-9), offset=5e3), Tone(nominal[1], dbfs(-9), offset=20e3)]
     real, imaginary = synthesize(frames, tones, noise=2.0, seed=3)
-    config = tone_setup(nominal, 0x3, 0x3, [6] * 16, history_tone=1, gains=(8, 12, 11, 18))
+    config = tone_setup(nominal, 0x3, 0x3, [6] * 16, history_tone=1, gains=SHARED_GAINS)
     checks = status_words() + loop_words(range(2))
     summary = "tones 5 kHz and 20 kHz above their nominal frequencies, locked"
     return Case("offset", summary, config, stream(real, imaginary), checks)
@@ -232,10 +231,10 @@ def strong_weak():
     weak = np.zeros(16)
     strong[:8] = dbfs(-6) * np.linspace(1.0, 0.3, 8)
     weak[8:] = dbfs(-60) * np.linspace(1.0, 0.3, 8)
-    nominal = [-420e3, 673.75e3]
-    tones = [Tone(nominal[0], strong, offset=2e3, start=500), Tone(nominal[1], weak, offset=-2e3)]
+    nominal = [-420e3, 500e3]
+    tones = [Tone(nominal[0], strong, start=500), Tone(nominal[1], weak, offset=-2e3)]
     real, imaginary = synthesize(frames, tones, noise=1.0, seed=5)
-    config = tone_setup(nominal, 0x3, 0x3, [6] * 16, gains=(8, 12, 11, 18))
+    config = tone_setup(nominal, 0x3, 0x3, [4] * 16)
     checks = status_words() + loop_words(range(2))
     summary = ("a -60 dBFS tone on coils 8 to 15, joined at frame 500 by a -6 dBFS tone "
                "on coils 0 to 7, both at unequal coil levels")
@@ -243,7 +242,7 @@ def strong_weak():
 
 
 def framing():
-    frames = 400
+    frames = 460
     tones = [Tone(330e3, coil_profile(dbfs(-10), 0.4, 30), offset=1e3)]
     real, imaginary = synthesize(frames, tones, noise=2.0, seed=6)
     config = tone_setup([330e3], 0x1, 0x1, [4] * 16, history_tone=0)
@@ -275,7 +274,7 @@ def registers():
     tones = [Tone(f, coil_profile(dbfs(-12), 0.3, 40 + t)) for t, f in enumerate(nominal)]
     real, imaginary = synthesize(frames, tones, noise=2.0, seed=7)
     config = tone_setup(nominal, 0x7, 0x5, [4, 5, 6] + [4] * 13, history_tone=1,
-                        gains=(8, 12, 11, 18), threshold=20000)
+                        gains=SHARED_GAINS, threshold=20000)
     config += [
         (AMPLITUDE_HISTORY_TONE + 0x0000, 0),
         (AMPLITUDE_HISTORY_TONE + 0x1000, 1),
@@ -346,7 +345,7 @@ def idle():
 
     # tone 0 tracked without notch, tone 1 present but disabled,
     # tone 2 enabled with no signal, tone 3 tracked and notched
-    config = tone_setup(nominal, 0xD, 0x9, [6] * 16, history_tone=2, gains=(8, 12, 11, 18),
+    config = tone_setup(nominal, 0xD, 0x9, [6] * 16, history_tone=2, gains=SHARED_GAINS,
                         threshold=20000)
     config += [(PHASE + 4 * 1, 0x40000000), (DRIFT + 4 * 1, 0x10)]
     checks = status_words() + loop_words(tone_map)
