@@ -32,11 +32,11 @@ def reference_phasor(phase):
     """CORDIC restated with plain integers."""
     z = signed(phase, 32)
     if z >= 1 << 30:
-        x, y, z = 0, 318367, z - (1 << 30)
+        x, y, z = 0, 318366, z - (1 << 30)
     elif z < -(1 << 30):
-        x, y, z = 0, -318367, z + (1 << 30)
+        x, y, z = 0, -318366, z + (1 << 30)
     else:
-        x, y = 318367, 0
+        x, y = 318366, 0
     for i in range(16):
         step = round(2**32 * math.atan(2.0**-i) / (2 * math.pi))
         s = 1 if z >= 0 else -1
@@ -46,20 +46,20 @@ def reference_phasor(phase):
             max(-32767, min(32767, (y + 8) >> 4)))
 
 
-def reference_coil_tone(x, p, q, state, k):
+def reference_coil_tone(r, p, q, state, k):
     """One coil-tone update restated with plain integers."""
-    d = (x[0] * p[0] + x[1] * p[1], x[1] * p[0] - x[0] * p[1])
+    d = (r[0] * p[0] + r[1] * p[1], r[1] * p[0] - r[0] * p[1])
     a = (state[0] >> 14, state[1] >> 14)
     u = (d[0] >> 14, d[1] >> 14)
     detector = u[1] * a[0] - u[0] * a[1]
     high, low = max(abs(a[0]), abs(a[1])), min(abs(a[0]), abs(a[1]))
     mag = high + (low >> 2) + (low >> 3)
     error = detector >> leading_one(mag)
-    new = (state[0] + ((d[0] - state[0]) >> k), state[1] + ((d[1] - state[1]) >> k))
+    new = (saturate(state[0] + (d[0] >> k), 32), saturate(state[1] + (d[1] >> k), 32))
     b = (new[0] >> 14, new[1] >> 14)
     y = ((b[0] * q[0] - b[1] * q[1] + (1 << 15)) >> 16,
          (b[0] * q[1] + b[1] * q[0] + (1 << 15)) >> 16)
-    return error, mag >> 1, new, y
+    return error, min(mag >> 1, 65535), new, y
 
 
 def term(gain, value):
@@ -92,32 +92,56 @@ def test_update_against_plain_integers():
         model.write(0x1040 + 4 * t, rng.getrandbits(32))
         model.write(0x1080 + 4 * t, rng.getrandbits(32))
         model.write(0x10C0 + 4 * t, signed(rng.getrandbits(24), 24) & MASK32)
-    for frame in range(3):
-        scale = [32768, 3000, 40][frame]
-        state = [[(signed(rng.getrandbits(31), 31), signed(rng.getrandbits(31), 31)) if frame == 0
-                  else (int(model.state_re[c, t]), int(model.state_im[c, t]))
-                  for t in range(16)] for c in range(16)]
-        if frame == 0:
-            model.state_re = np.array([[s[0] for s in row] for row in state], dtype=np.int64)
-            model.state_im = np.array([[s[1] for s in row] for row in state], dtype=np.int64)
+    state = [[(signed(rng.getrandbits(31), 31), signed(rng.getrandbits(31), 31)) for t in range(16)]
+             for c in range(16)]
+    model.state_re = np.array([[s[0] for s in row] for row in state], dtype=np.int64)
+    model.state_im = np.array([[s[1] for s in row] for row in state], dtype=np.int64)
+
+    # the plain restatement keeps its own theta_last, prediction and residual
+    last_phase = [0] * 16
+    prediction = [[0, 0] for _ in range(16)]
+    taken = [(0, 0)] * 16
+    enable = 0xFFFF
+    for frame in range(6):
+        if frame == 3:
+            # tones 0 and 5 stop, and a PHASE write must leave theta_last alone
+            enable = 0xFFDE
+            model.write(0x0008, enable)
+            model.write(0x1000 + 4 * 7, rng.getrandbits(32))
+        scale = [32768, 32768, 3000, 40, 32768, 300][frame]
         samples = [(rng.randrange(-scale, scale), rng.randrange(-scale, scale)) for _ in range(16)]
         words = [(s[0] & 0xFFFF) | (s[1] & 0xFFFF) << 16 for s in samples]
         loop = [(int(model.phase[t]), int(model.frequency[t]), int(model.drift[t]),
                  signed(int(model.last_error[t]), 24)) for t in range(16)]
-        thresholds = model.lock_threshold
+        state = [[(int(model.state_re[c, t]), int(model.state_im[c, t])) for t in range(16)]
+                 for c in range(16)]
         shifts = model.step_shifts()
+
+        # residuals against the prediction of the previous update
+        residuals = []
         for b in range(4):
             data = sum(words[4 * b + i] << (32 * i) for i in range(4))
-            model.beat(b == 3, data)
+            _, out = model.beat(b == 3, data)
+            for i in range(4):
+                c = 4 * b + i
+                expected = (saturate(samples[c][0] - prediction[c][0], 16),
+                            saturate(samples[c][1] - prediction[c][1], 16))
+                word = (out >> (32 * i)) & MASK32
+                assert (signed(word, 16), signed(word >> 16, 16)) == expected, (frame, c)
+                residuals.append(expected)
 
         prediction = [[0, 0] for _ in range(16)]
         for t in range(16):
+            if not enable >> t & 1:
+                assert (model.phase[t], model.frequency[t]) == loop[t][:2]
+                assert all(model.state_re[c, t] == state[c][t][0] for c in range(16))
+                continue
             theta, w, rho, last = loop[t]
-            p = reference_phasor(theta)
+            p = reference_phasor(last_phase[t])
             q = reference_phasor((theta + w) & MASK32)
             error_sum = magnitude_sum = 0
             for c in range(16):
-                error, magnitude, new, y = reference_coil_tone(samples[c], p, q, state[c][t], int(shifts[t]))
+                error, magnitude, new, y = reference_coil_tone(taken[c], p, q, state[c][t], int(shifts[t]))
                 assert error == model.gather_error[c, t]
                 assert magnitude == model.gather_magnitude[c, t]
                 assert new == (model.state_re[c, t], model.state_im[c, t])
@@ -128,7 +152,7 @@ def test_update_against_plain_integers():
                     prediction[c][1] += y[1]
             epsilon = saturate((error_sum << 12) >> leading_one(magnitude_sum), 24)
             assert epsilon == model.epsilon[t]
-            if magnitude_sum >= thresholds:
+            if magnitude_sum >= model.lock_threshold:
                 kp, ki, kf, kr = model.gains()
                 expected = ((theta + w + term(kp, epsilon)) & MASK32,
                             (w + rho + term(ki, epsilon) + term(kf, epsilon - last)) & MASK32,
@@ -136,16 +160,22 @@ def test_update_against_plain_integers():
             else:
                 expected = ((theta + w) & MASK32, w, rho, last & MASK32)
             assert expected == (model.phase[t], model.frequency[t], model.drift[t], model.last_error[t])
+            last_phase[t] = theta
+        taken = residuals
         for c in range(16):
             assert prediction[c] == [model.prediction_re[c], model.prediction_im[c]]
 
 
 def stress_model():
-    """Full-scale corners, phase reversals and random data at every step shift."""
+    """Full-scale corners, phase reversals and random data at every step shift.
+
+    Tones 8 to 15 have their notch off, so their estimates integrate the
+    residual until they saturate.
+    """
     model = NbtModel()
     model.write(0x0008, 0xFFFF)
-    model.write(0x000C, 0xFFFF)
-    model.write(0x0010, gen_cases.gain_word(6, 8, 9, 12))
+    model.write(0x000C, 0x00FF)
+    model.write(0x0010, gen_cases.gain_word(7, 10, 12, 15))
     model.write(0x0020, 0x76543210)
     model.write(0x0024, 0xFEDCBA98)
     rng = np.random.default_rng(12)
@@ -168,11 +198,14 @@ def stress_model():
 
 def test_ranges():
     model = stress_model()
-    limits = {"d": 2**31, "a": 2**31, "u": 2**17, "e": 2**18, "m": 2**16, "y": 2**17,
-              "s": 2**23, "E": 2**27, "M": 2**20}
+    limits = {"d": 1.42 * 2**30, "a": 2**31, "u": 1.42 * 2**16, "mag": 2**18, "e": 2**19,
+              "m": 2**16, "y": 2**18, "s": 2**23, "E": 2**27, "M": 2**20}
     for name, limit in limits.items():
-        assert model.ranges[name] < limit, (name, model.ranges[name])
-    assert model.ranges["d"] > 2**30, "stress did not reach full scale"
+        assert model.ranges[name] < limit or (name == "a" and model.ranges[name] == limit), \
+            (name, model.ranges[name])
+    assert model.ranges["d"] > 1.41 * 2**30, "stress did not reach full scale"
+    assert model.ranges["a"] == 2**31, "stress did not saturate A"
+    assert model.ranges["m"] == 65535, "stress did not limit m"
     assert model.ranges["s"] >= 2**16, "stress did not load the prediction"
 
 
@@ -210,9 +243,24 @@ def test_register_map():
     assert model.read(0x001C) == (0, DECERR)
     assert model.read(0x480C) == (0, DECERR)
     assert model.write(0x1104, 1) == SLVERR
+
+    # every core-side write needs all four strobes
+    model.frame_status = 3
+    assert model.write(0x1108, 1, strobe=0xE) == SLVERR
+    assert model.read(0x1108) == (3, OKAY)
+    assert model.write(0x1108, 1) == OKAY
+    assert model.read(0x1108) == (2, OKAY)
+    assert model.write(0x5800, 5, strobe=0x1) == SLVERR
+    assert model.write(0x5808, 1, strobe=0x7) == SLVERR
+    assert model.read(0x5800) == (0, OKAY) and model.read(0x5808) == (0, OKAY)
+    assert model.write(0x580C, 1, strobe=0x1) == DECERR
+
+    # core reset clears the group registers and reloads w
+    assert model.write(0x5800, 5) == OKAY and model.write(0x5808, 1) == OKAY
     model.write(0x0080, 1234)
     model.core_reset()
     assert model.read(0x1040) == (1234, OKAY)
+    assert model.read(0x5800) == (0, OKAY) and model.read(0x5808) == (0, OKAY)
 
 
 def test_cases_up_to_date():
