@@ -360,6 +360,13 @@ module nbt_coil_group #(
         .history_read_data  (history_read_data)
     );
 
+    // the top holds beats back until the sweep has ended
+    always @(posedge core_clk) begin
+        if (sample_valid_pin) begin
+            assert (sweep_done);
+        end
+    end
+
     nbt_ram_1p_256x64 u_history (
         .clk        (core_clk),
         .rst_n      (rst_n),
