@@ -51,7 +51,16 @@
     ],
     "instance": "dut.u_coil_group_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offset",
+      "+test=ramp",
+      "+test=strong_weak",
+      "+test=saturation",
+      "+test=idle",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

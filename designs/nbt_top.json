@@ -62,7 +62,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offset",
+      "+test=ramp",
+      "+test=strong_weak",
+      "+test=saturation",
+      "+test=idle",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
