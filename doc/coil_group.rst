@@ -350,12 +350,20 @@ contents of the state RAMs.
    * - Four-state simulator, seeds 11 and 12 (with a reset)
      - 30, 80
      - pass, no unknown output
+   * - Synthesized netlist, four-state simulator with the kit's cell models,
+       seeds 2, 10 (back to back) and 8 (reset)
+     - 60 to 120
+     - pass
    * - Beat sent while another waits
      - 40
      - assertion fails as intended
 
-Four deliberate faults were each detected by the comparison: rounding
-constant, saturation value, magnitude estimate and leading-one position.
+Six deliberate faults were each detected by the comparison: rounding
+constant, residual saturation value, magnitude estimate, leading-one
+position, a taken residual loaded too early and a missing saturation of
+``A'``. In these runs ``A'`` saturated and m was clamped. Line and branch
+coverage of the coil group's RTL over three of the runs left no line or
+branch unreached.
 Across these runs 8,980 residuals were compared. The largest latency was 2
 cycles for a beat that does not wait and 62 for one that waits. In 7,372 cases
 a newer update started while a beat waited, and 356 history reads were
