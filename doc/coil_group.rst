@@ -128,9 +128,9 @@ The update starts in cycle 1 after ``phasor_frame_start``, also when tone 0 is
 disabled. In that cycle the taken residual, the residual of the beat that the
 previous update took, is copied into the update's residual register, and
 slot 0 takes coil 0 straight from the taken residual. The history tone and
-FREEZE are sampled in the same cycle. A configuration write
-whose request is on the pins in the cycle of the frame start or later is used
-from the next update.
+FREEZE are sampled in the same cycle, so a write is used by an update when the
+slave has taken it before that cycle. With no request ahead of it, that holds
+for a request on the pins before the cycle of the frame start.
 
 Completion is marked by a token that leaves the sequencer 63 cycles after the
 update starts, whether or not tone 15 is enabled, and follows the slot
@@ -150,9 +150,8 @@ so an update with no notched tone leaves a zero prediction. The residual is
 At the update start the latest beat becomes the taken beat, and its residual
 is loaded into the taken residual. When that beat still waits for the
 previous update, the residual is loaded as it leaves, at most 8 cycles after
-the update start.
-The group asserts that it has been loaded before the next update starts. The
-taken residual is zero after reset.
+the update start. The group asserts that it has been loaded before the next
+update starts. The taken residual is zero after reset.
 
 The latest sample beat stays in the arrival register. A beat whose valid bit
 is on the pins in cycle b, with F the cycle of the latest frame start at or
@@ -289,8 +288,11 @@ Assertions
        out of its fourth-cycle place or tone order, or a frame start comes
        while the previous update still issues slots
    * - ``nbt_prediction``
-     - a beat arrives while an earlier beat waits or with a frame start, or
-       an update starts while two are running
+     - a beat arrives while an earlier beat waits or with a frame start, an
+       update starts while two are running, or an update starts before the
+       previous taken residual has been loaded
+   * - ``nbt_coil_group``
+     - a beat arrives before the sweep has ended
    * - ``nbt_group_config``
      - a request arrives while another is still held in the pin register
 
@@ -318,7 +320,40 @@ The plan assumed about 14,000 cells and 2,200 registers. The difference is in
 the ten multipliers (eight 18 x 16 in the engines, two 18 x 18 in the
 detector), which take about 119,000 um2 between them, and in the taken
 residual, a second 128-bit register that the error-feedback update needs. The
-outline must be sized from this area.
+outline must be sized from this area. Synthesized alone, the submodules
+measure as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Registers
+     - Area (um2)
+   * - ``nbt_tone_engine``, each of two
+     - 5,445
+     - 348
+     - 67,877
+   * - ``nbt_prediction``
+     - 3,733
+     - 647
+     - 60,094
+   * - ``nbt_phase_detector``
+     - 3,697
+     - 246
+     - 45,845
+   * - ``nbt_amplitude_update``
+     - 899
+     - 192
+     - 16,421
+   * - ``nbt_slot_sequencer``
+     - 508
+     - 173
+     - 11,334
+   * - ``nbt_group_config``
+     - 409
+     - 154
+     - 9,861
 
 The RTL was checked in simulation against the reference model. A scratch
 testbench drives four coil groups cycle by cycle as the top does, and it uses
@@ -360,15 +395,16 @@ contents of the state RAMs.
 
 Six deliberate faults were each detected by the comparison: rounding
 constant, residual saturation value, magnitude estimate, leading-one
-position, a taken residual loaded too early and a missing saturation of
-``A'``. In these runs ``A'`` saturated and m was clamped. Line and branch
-coverage of the coil group's RTL over three of the runs left no line or
-branch unreached.
+position, a taken residual loaded from the previous beat and a missing
+saturation of ``A'``. In these runs ``A'`` saturated and m was clamped. Line
+and branch coverage of the coil group's RTL over three of the runs left no
+line or branch unreached.
+
 Across these runs 8,980 residuals were compared. The largest latency was 2
 cycles for a beat that does not wait and 62 for one that waits. In 7,372 cases
 a newer update started while a beat waited, and 356 history reads were
 delayed by a capture.
 
 Not checked here: the top's phasor generator and admission rules (the
-testbench stands in for them), scan shift, gate-level simulation and layout
+testbench stands in for them), scan shift, simulation with timing and layout
 timing.
