@@ -36,7 +36,7 @@ ci:
 	test $$failed -eq 0
 
 # testbench and design descriptions
-ci-function-%:
+ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
 
 # coil group through global placement, then equivalence of its netlist
