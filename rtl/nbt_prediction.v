@@ -75,11 +75,13 @@ module nbt_prediction (
 
     // prediction buffers
     // The update builds the next prediction in build_*, which is zeroed when
-    // it is handed over to current_* at completion.
+    // it is handed over to current_* at completion. current_* holds S limited
+    // to 17 bits: beyond +-65535 every residual saturates whatever the sample,
+    // so the limit changes no result.
     reg  [23:0] build_re   [0:3];
     reg  [23:0] build_im   [0:3];
-    reg  [23:0] current_re [0:3];
-    reg  [23:0] current_im [0:3];
+    reg  [16:0] current_re [0:3];
+    reg  [16:0] current_im [0:3];
 
     wire [23:0] sum_re = build_re[accumulate_coil] + {{5{accumulate_re[18]}}, accumulate_re};
     wire [23:0] sum_im = build_im[accumulate_coil] + {{5{accumulate_im[18]}}, accumulate_im};
@@ -89,8 +91,8 @@ module nbt_prediction (
             for (coil = 0; coil < 4; coil = coil + 1) begin
                 build_re[coil]   <= 24'd0;
                 build_im[coil]   <= 24'd0;
-                current_re[coil] <= 24'd0;
-                current_im[coil] <= 24'd0;
+                current_re[coil] <= 17'd0;
+                current_im[coil] <= 17'd0;
             end
         end else begin
             for (coil = 0; coil < 4; coil = coil + 1) begin
@@ -98,11 +100,11 @@ module nbt_prediction (
                     build_re[coil]   <= 24'd0;
                     build_im[coil]   <= 24'd0;
                     if (accumulate_valid && accumulate_coil == coil[1:0]) begin
-                        current_re[coil] <= sum_re;
-                        current_im[coil] <= sum_im;
+                        current_re[coil] <= limit(sum_re);
+                        current_im[coil] <= limit(sum_im);
                     end else begin
-                        current_re[coil] <= build_re[coil];
-                        current_im[coil] <= build_im[coil];
+                        current_re[coil] <= limit(build_re[coil]);
+                        current_im[coil] <= limit(build_im[coil]);
                     end
                 end else if (accumulate_valid && accumulate_coil == coil[1:0]) begin
                     build_re[coil] <= sum_re;
@@ -112,26 +114,37 @@ module nbt_prediction (
         end
     end
 
+    function [16:0] limit;
+        input [23:0] value;
+        begin
+            if (value[23:16] != {8{value[23]}}) begin
+                limit = {value[23], {16{~value[23]}}};
+            end else begin
+                limit = value[16:0];
+            end
+        end
+    endfunction
+
     // residual r = sat(x - S)
     reg  [127:0] residual_next;
-    reg  [24:0]  difference_re;
-    reg  [24:0]  difference_im;
+    reg  [17:0]  difference_re;
+    reg  [17:0]  difference_im;
 
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            difference_re = {{9{beat_data[32 * lane + 15]}}, beat_data[32 * lane +: 16]} - {current_re[lane][23], current_re[lane]};
-            difference_im = {{9{beat_data[32 * lane + 31]}}, beat_data[32 * lane + 16 +: 16]} - {current_im[lane][23], current_im[lane]};
+            difference_re = {{2{beat_data[32 * lane + 15]}}, beat_data[32 * lane +: 16]} - {current_re[lane][16], current_re[lane]};
+            difference_im = {{2{beat_data[32 * lane + 31]}}, beat_data[32 * lane + 16 +: 16]} - {current_im[lane][16], current_im[lane]};
             residual_next[32 * lane +: 16]      = saturate(difference_re);
             residual_next[32 * lane + 16 +: 16] = saturate(difference_im);
         end
     end
 
     function [15:0] saturate;
-        input [24:0] value;
+        input [17:0] value;
         begin
-            if (!value[24] && value[23:15] != 9'd0) begin
+            if (!value[17] && value[16:15] != 2'b00) begin
                 saturate = 16'h7fff;
-            end else if (value[24] && value[23:15] != 9'h1ff) begin
+            end else if (value[17] && value[16:15] != 2'b11) begin
                 saturate = 16'h8000;
             end else begin
                 saturate = value[15:0];
