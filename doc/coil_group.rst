@@ -145,7 +145,10 @@ The update of frame n builds ``S[n+1]`` in the build buffer while residuals
 use the current buffer. At completion the build buffer, including the last
 slot's sum, is copied into the current buffer and the build buffer is zeroed,
 so an update with no notched tone leaves a zero prediction. The residual is
-``sat_16(x - S)`` for all four coils in one cycle.
+``sat_16(x - S)`` for all four coils in one cycle. The current buffer holds S
+limited to 17 bits, because beyond 65,535 in magnitude the residual saturates
+for any sample, so the limit changes no result. The build buffer keeps the
+full 24 bits.
 
 At the update start the latest beat becomes the taken beat, and its residual
 is loaded into the taken residual. When that beat still waits for the
@@ -308,19 +311,20 @@ threads, before scan insertion and layout.
    * - Figure
      - Value
    * - Cells
-     - 22,929
+     - 22,734
    * - Registers
-     - 2,572
+     - 2,516
    * - Area, cells and macros
-     - 616,415 um2 (macros 285,714 um2)
+     - 610,848 um2 (macros 285,714 um2)
    * - Setup, layout estimate at the slow corner
-     - met with 0.04 ns to spare
+     - met with 0.08 ns to spare
 
 The plan assumed about 14,000 cells and 2,200 registers. The difference is in
 the ten multipliers (eight 18 x 16 in the engines, two 18 x 18 in the
 detector), which take about 119,000 um2 between them, and in the taken
 residual, a second 128-bit register that the error-feedback update needs. The
-outline must be sized from this area. Synthesized alone, the submodules
+outline must be sized from this area. With two scan chains of 1,258 registers
+each, the chains are within 2 of their limit of 1,260. Synthesized alone, the submodules
 measure as follows.
 
 .. list-table::
@@ -335,9 +339,9 @@ measure as follows.
      - 348
      - 67,877
    * - ``nbt_prediction``
-     - 3,733
-     - 647
-     - 60,094
+     - 3,397
+     - 591
+     - 56,060
    * - ``nbt_phase_detector``
      - 3,697
      - 246
