@@ -89,7 +89,7 @@ module nbt_phase_detector (
     wire signed [36:0] cross_product_signed = cross_product;
     wire        [36:0] normalized           = cross_product_signed >>> leading_one;
 
-    // e is below 2^18 by construction, so the upper bits are sign copies
+    // e is below 2^19 by construction, so the upper bits are sign copies
     wire unused_normalized = ^normalized[36:24];
 
     always @(posedge update_clk or negedge rst_n) begin

@@ -76,8 +76,8 @@ module nbt_prediction (
     // prediction buffers
     // The update builds the next prediction in build_*, which is zeroed when
     // it is handed over to current_* at completion. current_* holds S limited
-    // to 17 bits: beyond +-65535 every residual saturates whatever the sample,
-    // so the limit changes no result.
+    // to 17 bits, because beyond +-65535 every residual saturates whatever the
+    // sample.
     reg  [23:0] build_re   [0:3];
     reg  [23:0] build_im   [0:3];
     reg  [16:0] current_re [0:3];

@@ -94,12 +94,10 @@ module nbt_slot_sequencer (
     assign update_complete = token[7];
 
     // engine alternation
-    // Engines take turns by cycle, not by slot, because the spacing of two
-    // updates can be odd. A demodulation issued on engine_phase comes back
-    // for its rebuild five cycles later, when the phase points at the other
-    // engine for new demodulations. The result multiplexers have their own
-    // copies of the phase to keep the fanout off the multiplier inputs. The
-    // demodulation copy is read inverted, so every copy resets to zero.
+    // Engines take turns by cycle, not by slot, because two updates can start
+    // an odd number of cycles apart. A rebuild comes five cycles after its
+    // demodulation, so it always finds its engine free. The multiplexers get
+    // their own copies of the phase to keep the fanout off the multipliers.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             engine_phase      <= 1'b0;
