@@ -36,9 +36,9 @@ module nbt_frame_sequencer (
     output reg  [31:0] frame_count
 );
 
-    // Tone t's phasor pair reaches the end of the generator 20 cycles after
-    // its read, so the broadcast of tone 0 waits at issue count 20.
-    localparam [5:0] RELEASE_COUNT = 6'd20;
+    // Tone t's phasor pair reaches the end of the generator 21 cycles after
+    // its first read, so the broadcast of tone 0 waits at issue count 21.
+    localparam [5:0] RELEASE_COUNT = 6'd21;
 
     reg [5:0]  issue_count;
     reg        issue_running;
@@ -58,6 +58,7 @@ module nbt_frame_sequencer (
     reg        parity;
     reg [15:0] tone_parity;
     reg [6:0]  loop_hold_count;
+    reg [1:0]  grid;
 
     wire at_release;
     wire release_update;
@@ -66,13 +67,24 @@ module nbt_frame_sequencer (
     wire sample_config;
     wire word_cycle;
 
+    // Updates start only on a four-cycle grid, so the loop's reads and
+    // write-backs of all updates keep distinct cycles on the loop RAM ports.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grid <= 2'd0;
+        end else begin
+            grid <= grid + 2'd1;
+        end
+    end
+
     // issue side
     assign at_release = issue_running & issue_pending & (issue_count == RELEASE_COUNT);
-    assign release_update = at_release & frame_ready & ~flush_pending;
+    assign release_update = at_release & frame_ready & ~flush_pending & (grid == 2'd0);
     assign stall = at_release & ~release_update;
 
     // A restart keeps the count's phase within the tone, so pairs of the
-    // previous update that are still in the generator stay aligned.
+    // previous update that are still in the generator stay aligned. During a
+    // stall the generator holds only pairs of the update being restarted.
     assign restart = flush_pending & ((issue_count[1:0] == 2'd3) | stall);
 
     always @(posedge clk or negedge rst_n) begin
@@ -108,7 +120,7 @@ module nbt_frame_sequencer (
     end
 
     assign phasor_advance = issue_running & ~stall;
-    assign phasor_read = issue_running & ~stall & (issue_count[1:0] == 2'd0);
+    assign phasor_read = issue_running & ~stall & ~issue_count[1];
     assign phasor_read_tone = issue_count[5:2];
     assign phasor_phase = issue_count[1:0];
     assign frame_taken = release_update;

@@ -35,7 +35,7 @@ module nbt_frequency_history (
     // capture first, register reads in the free cycles
     assign read_now = access_waiting & ~sweep_active & ~capture_valid;
     assign clock_enable = sweep_active | capture_valid | access_start | access_waiting
-                        | (read_delay != 3'd0) | ram_enable;
+                        | (read_delay != 3'd0) | ram_enable | access_done;
 
     nbt_clock_gate u_clock_gate (
         .clk       (clk),

@@ -8,6 +8,7 @@ module nbt_loop_memory (
 
     input  wire         phasor_read_request,
     input  wire [3:0]   phasor_read_tone,
+    input  wire         phasor_read_current,
 
     input  wire         loop_read_request,
     input  wire [3:0]   loop_read_tone,
@@ -15,6 +16,9 @@ module nbt_loop_memory (
     output wire [31:0]  loop_frequency,
     output wire [31:0]  loop_drift,
     output wire [23:0]  loop_error,
+
+    input  wire         loop_last_valid,
+    input  wire [3:0]   loop_last_tone,
 
     input  wire         loop_write_valid,
     input  wire [3:0]   loop_write_tone,
@@ -84,8 +88,8 @@ module nbt_loop_memory (
     wire merge;
     wire [3:0] kind_select;
 
-    assign ports_free = ~sweep_active & ~loop_read_request & ~loop_write_valid;
-    assign phasor_meets = phasor_read_request & (phasor_read_tone == access_tone)
+    assign ports_free = ~sweep_active & ~loop_read_request & ~loop_write_valid & ~loop_last_valid;
+    assign phasor_meets = phasor_read_request & phasor_read_current & (phasor_read_tone == access_tone)
                         & ((access_kind == PHASE) | (access_kind == FREQUENCY));
     assign window_open = window[access_tone] & ~(loop_write_valid & (loop_write_tone == access_tone));
     assign write_now = (access_state == WAITING) & access_write & ~window_open & ports_free & ~phasor_meets;
@@ -153,6 +157,7 @@ module nbt_loop_memory (
             window <= 16'd0;
         end else begin
             assert (!(loop_read_request && loop_write_valid));
+            assert (!(loop_last_valid && (loop_read_request || loop_write_valid)));
             assert (!(loop_read_request && window[loop_read_tone]));
             assert (!(phasor_read_request && window[phasor_read_tone]));
             if (loop_write_valid) begin
@@ -222,6 +227,15 @@ module nbt_loop_memory (
             error_write <= 1'b1;
             error_address <= {4'd1, loop_write_tone};
             error_data <= (merge && kind_select[3]) ? access_data : {{8{loop_write_error[23]}}, loop_write_error};
+        end else if (loop_last_valid) begin
+            // theta_last takes the old theta, which the capture holds now
+            phase_enable <= 1'b1;
+            phase_write <= 1'b1;
+            phase_address <= {4'd1, loop_last_tone};
+            phase_data <= phase_read_data;
+            frequency_enable <= 1'b0;
+            drift_enable <= 1'b0;
+            error_enable <= 1'b0;
         end else if (loop_read_request) begin
             phase_enable <= 1'b1;
             phase_write <= 1'b0;

@@ -8,7 +8,8 @@ module nbt_phasor_generator (
     input  wire [3:0]  read_tone,
     input  wire [1:0]  phase,
 
-    output reg         read_enable,
+    output reg         phase_read_enable,
+    output reg         frequency_read_enable,
     output reg  [7:0]  read_address,
     input  wire [31:0] phase_data,
     input  wire [31:0] frequency_data,
@@ -31,7 +32,7 @@ module nbt_phasor_generator (
     output reg         phasor_notch_enable
 );
 
-    localparam signed [20:0] K = 21'sd318367;
+    localparam signed [20:0] K = 21'sd318366;
     localparam signed [30:0] ANGLE_0 = 31'sd536870912;
     localparam signed [29:0] ANGLE_1 = 30'sd316933406;
 
@@ -82,19 +83,22 @@ module nbt_phasor_generator (
         .gated_clk (gated_clk)
     );
 
-    // phase and frequency reads, port A
+    // port A reads, theta_last in phase 0, theta and w in phase 1
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_enable <= 1'b0;
+            phase_read_enable <= 1'b0;
+            frequency_read_enable <= 1'b0;
             read_address <= 8'd0;
         end else begin
-            read_enable <= read_request;
-            read_address <= {4'd0, read_tone};
+            phase_read_enable <= read_request;
+            frequency_read_enable <= read_request & phase[0];
+            read_address <= {3'd0, ~phase[0], read_tone};
         end
     end
 
-    // Both words of a tone arrive together in phase 3. The demodulation
-    // phase goes in at once and the rebuild phase theta + w one cycle later.
+    // theta_last arrives in phase 3 and goes in at once as the demodulation
+    // phase. theta and w arrive in phase 0, and their sum goes in one cycle
+    // later as the rebuild phase.
     reg  [31:0] advanced_phase;
     wire [31:0] start_phase;
 
@@ -266,7 +270,7 @@ module nbt_phasor_generator (
                 held_cosine <= cosine;
                 held_sine <= sine;
             end
-            if (phase == 2'd3) begin
+            if (phase == 2'd0) begin
                 word_demod_re <= held_cosine;
                 word_demod_im <= held_sine;
                 word_rebuild_re <= cosine;

@@ -245,7 +245,8 @@ module nbt_top #(
     );
 
     // phasor generator
-    wire        phasor_read_enable;
+    wire        phasor_phase_read_enable;
+    wire        phasor_frequency_read_enable;
     wire [7:0]  phasor_read_address;
     wire [31:0] phasor_phase_data;
     wire [31:0] phasor_frequency_data;
@@ -267,7 +268,8 @@ module nbt_top #(
         .read_request        (phasor_read),
         .read_tone           (phasor_read_tone),
         .phase               (phasor_phase),
-        .read_enable         (phasor_read_enable),
+        .phase_read_enable     (phasor_phase_read_enable),
+        .frequency_read_enable (phasor_frequency_read_enable),
         .read_address        (phasor_read_address),
         .phase_data          (phasor_phase_data),
         .frequency_data      (phasor_frequency_data),
@@ -568,6 +570,9 @@ module nbt_top #(
         .nominal_frequency    (nominal_frequency),
         .phasor_read_request  (phasor_read),
         .phasor_read_tone     (phasor_read_tone),
+        .phasor_read_current  (phasor_phase[0]),
+        .loop_last_valid      (error_valid),
+        .loop_last_tone       (error_tone),
         .loop_read_request    (loop_read_request),
         .loop_read_tone       (loop_read_tone),
         .loop_phase           (loop_phase),
@@ -620,7 +625,7 @@ module nbt_top #(
     nbt_ram_2p_256x32 u_phase_ram (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
-        .a_enable     (phasor_read_enable),
+        .a_enable     (phasor_phase_read_enable),
         .a_write      (1'b0),
         .a_address    (phasor_read_address),
         .a_write_data (32'd0),
@@ -635,7 +640,7 @@ module nbt_top #(
     nbt_ram_2p_256x32 u_frequency_ram (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
-        .a_enable     (phasor_read_enable),
+        .a_enable     (phasor_frequency_read_enable),
         .a_write      (1'b0),
         .a_address    (phasor_read_address),
         .a_write_data (32'd0),
