@@ -14,13 +14,20 @@ ORFS_DIR := $(LEVEL_DIR)/orfs
 RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(LEVEL)/base
 REPORTS := $(LEVEL_DIR)/reports
 
+# A make that runs for one level may call this one for another, so the settings that levels
+# add to start out empty here rather than from the caller's environment.
+ADDITIONAL_LEFS :=
+ADDITIONAL_SLOW_LIBS :=
+ADDITIONAL_TYP_LIBS :=
+ADDITIONAL_FAST_LIBS :=
+
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
 include tools/tools.mk
 include ci.mk
 
-.PHONY: all platform synth floorplan place equivalence clean-level FORCE
+.PHONY: all platform synth floorplan place views block-views equivalence clean-level FORCE
 all: place
 
 # Each stage keeps a file of content hashes of its inputs, rewritten only when they change,
@@ -46,9 +53,18 @@ platform: $(PLATFORM_DIR)/config.mk
 -include $(PLATFORM_DIR)/config.mk
 include $(DESIGN_CONFIG)
 
+# views of the hardened levels below this one, made by their own make
+BLOCK_VIEW_FILES := $(foreach block,$(BLOCK_LEVELS),$(CURDIR)/build/$(block)/$(block).lef \
+	$(foreach corner,slow typ fast,$(CURDIR)/build/$(block)/$(block)_$(corner).lib))
+
+block-views:
+	$(if $(BLOCK_LEVELS),,@)for block in $(BLOCK_LEVELS); do \
+	  env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory views LEVEL=$$block PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) || exit 1; \
+	done
+
 # synthesis
-$(SYNTH_DIR)/inputs.sha256: $(PLATFORM_DIR)/config.mk FORCE
-	$(call hash_inputs,$(RTL_FILES) $(SDC_FILES) $(PLATFORM_STAMP) $(DESIGN_CONFIG) tools/synth.tcl tools/tools.mk,"$(TOOL_VERSIONS)")
+$(SYNTH_DIR)/inputs.sha256: $(PLATFORM_DIR)/config.mk block-views FORCE
+	$(call hash_inputs,$(RTL_FILES) $(SDC_FILES) $(PLATFORM_STAMP) $(DESIGN_CONFIG) $(BLOCK_VIEW_FILES) tools/synth.tcl tools/tools.mk,"$(TOOL_VERSIONS)")
 
 $(SYNTH_DIR)/flow.sdc: $(SYNTH_DIR)/inputs.sha256
 	cat $(SDC_FILES) > $@
@@ -61,33 +77,36 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/flow.sdc
 
 synth: $(SYNTH_DIR)/netlist.v
 
-# layout through the flow's Makefile; do- targets run unconditionally, the stamps decide
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_ARGS) \
+# Layout through the flow's Makefile, which reads the platform and level settings itself, so
+# it starts from a clean environment. Its do- targets run unconditionally, the hashes decide.
+ORFS = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_ARGS) \
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc
 
 FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 
 $(LEVEL_DIR)/floorplan.sha256: $(SYNTH_DIR)/netlist.v FORCE
 	$(call hash_inputs,$(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/flow.sdc $(PLATFORM_STAMP) $(DESIGN_CONFIG) $(FLOORPLAN_FILES) tools/tools.mk,"$(TOOL_VERSIONS)")
 
-$(LEVEL_DIR)/floorplan.done: $(LEVEL_DIR)/floorplan.sha256
-	rm -f $@ $(LEVEL_DIR)/place.done
+$(FLOORPLAN_DB): $(LEVEL_DIR)/floorplan.sha256
+	rm -f $@ $(PLACED)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/netlist.v $(RESULTS)/1_2_yosys.v
 	cp $(SYNTH_DIR)/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
-	touch $@
 
-floorplan: $(LEVEL_DIR)/floorplan.done
+floorplan: $(FLOORPLAN_DB)
 
 PLACE_FILES := flow/scan_stitch.tcl flow/report_place.tcl flow/picture.tcl flow/shrink_png.py
+PLACED := $(REPORTS)/place.rpt $(REPORTS)/3_place.def $(REPORTS)/3_place.png
 
-$(LEVEL_DIR)/place.sha256: $(LEVEL_DIR)/floorplan.done FORCE
+$(LEVEL_DIR)/place.sha256: $(FLOORPLAN_DB) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/floorplan.sha256 $(PLACE_FILES),)
 
-$(LEVEL_DIR)/place.done: $(LEVEL_DIR)/place.sha256
-	rm -f $@
+$(PLACED) &: $(LEVEL_DIR)/place.sha256
+	rm -f $(PLACED) $(VIEW_FILES)
 	$(ORFS) do-place
 	mkdir -p $(REPORTS)
 	RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) $(DEF_WRITER) flow/report_place.tcl > $(REPORTS)/place.log 2>&1 \
@@ -96,13 +115,28 @@ $(LEVEL_DIR)/place.done: $(LEVEL_DIR)/place.sha256
 	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
 	python3 flow/shrink_png.py $(REPORTS)/3_place_full.png $(REPORTS)/3_place.png
 	cat $(REPORTS)/place.rpt
-	touch $@
 
-place: $(LEVEL_DIR)/place.done
+place: $(PLACED)
 
 # proof of the placed netlist against the RTL
-equivalence: $(LEVEL_DIR)/place.done
+equivalence: $(PLACED)
 	$(EQUIVALENCE)
+
+# LEF abstract and one timing view a corner, each corner in a session of its own so that no
+# view takes another corner's clock-to-output
+VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_DIR)/$(LEVEL)_$(corner).lib)
+
+$(LEVEL_DIR)/views.sha256: $(PLACED) FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/place.sha256 flow/abstract.tcl $(CURDIR)/constraints/$(LEVEL)_views.sdc,)
+
+$(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
+	rm -f $(VIEW_FILES)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/$(LEVEL)_views.sdc VIEWS=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) \
+	    $(DEF_WRITER) flow/abstract.tcl > $(LEVEL_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LEVEL_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+views: $(VIEW_FILES)
 
 clean-level:
 	rm -rf $(LEVEL_DIR)

@@ -283,9 +283,9 @@ set config [join [list \
   "export TECH_LEF = \$(PLATFORM_DIR)/lef/sg13g2_tech.lef" \
   "export SC_LEF = \$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
   "export ADDITIONAL_LEFS += [join $macro_lefs]" \
-  "export SLOW_LIB_FILES = [join [in_platform $libraries(slow)]]" \
-  "export TYP_LIB_FILES = [join [in_platform $libraries(typ)]]" \
-  "export FAST_LIB_FILES = [join [in_platform $libraries(fast)]]" \
+  "export SLOW_LIB_FILES = [join [in_platform $libraries(slow)]] \$(ADDITIONAL_SLOW_LIBS)" \
+  "export TYP_LIB_FILES = [join [in_platform $libraries(typ)]] \$(ADDITIONAL_TYP_LIBS)" \
+  "export FAST_LIB_FILES = [join [in_platform $libraries(fast)]] \$(ADDITIONAL_FAST_LIBS)" \
   "export LIB_FILES = \$(SLOW_LIB_FILES)" \
   "export GDS_FILES = \$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds [join $macro_gds]" \
   "export CDL_FILE = \$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl" \

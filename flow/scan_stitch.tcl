@@ -1,8 +1,8 @@
 # Chains by clock domain, as SCAN_CHAINS gives them ("core_clk:2" is two chains for the
-# flops behind core_clk), on scan_in[i] and scan_out[i] in that order. Each chain takes a
-# vertical slice of its domain's flops, runs north through the slice's outer half in
-# row bands and back south through the inner half, so that it starts and ends near the
-# scan ports on the south edge.
+# flops behind core_clk), on scan_in[i] and scan_out[i] in that order, from SCAN_FIRST_CHAIN
+# on. Each chain takes a vertical slice of its domain's flops, runs north through the slice's
+# outer half in row bands and back south through the inner half, so that it starts and ends
+# near the scan ports on the south edge.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -203,6 +203,9 @@ foreach inst [$block getInsts] {
 }
 
 set chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set chain $::env(SCAN_FIRST_CHAIN)
+}
 set log {}
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] clock count

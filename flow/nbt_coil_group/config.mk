@@ -2,8 +2,10 @@ export DESIGN_NAME = nbt_coil_group
 export PLATFORM = ihp-sg13g2
 export LEVEL_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 export SHARED_FLOW := $(abspath $(LEVEL_FLOW)/..)
+export BLOCK_LEVELS =
 
 # synthesis
+export SYNTH_BLACKBOXES =
 export SYNTH_RESET_INPUTS = rst_n
 export CLOCK_PORTS = core_clk
 
@@ -27,3 +29,4 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:2
+export SCAN_FIRST_CHAIN = 0

@@ -2,11 +2,38 @@ export DESIGN_NAME = nbt_top
 export PLATFORM = ihp-sg13g2
 export LEVEL_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 export SHARED_FLOW := $(abspath $(LEVEL_FLOW)/..)
+export BLOCK_LEVELS = nbt_coil_group
 
-# synthesis, with the hardened coil groups as black boxes
+# hardened coil groups, by the views of their placed layout until they are routed
+export COIL_GROUP_VIEWS := $(abspath $(LEVEL_FLOW)/../../build/nbt_coil_group)
+export ADDITIONAL_LEFS += $(COIL_GROUP_VIEWS)/nbt_coil_group.lef
+export ADDITIONAL_SLOW_LIBS = $(COIL_GROUP_VIEWS)/nbt_coil_group_slow.lib
+export ADDITIONAL_TYP_LIBS = $(COIL_GROUP_VIEWS)/nbt_coil_group_typ.lib
+export ADDITIONAL_FAST_LIBS = $(COIL_GROUP_VIEWS)/nbt_coil_group_fast.lib
+
+# synthesis
 export SYNTH_BLACKBOXES = nbt_coil_group
 export SYNTH_RESET_INPUTS = core_rst_n axi_rst_n
 export CLOCK_PORTS = core_clk axi_clk
 
 # corners
 export CORNERS = slow fast
+
+# floorplan, derived in the flow reference (Top floorplan)
+export DIE_AREA = 0 0 4001.76 2000.88
+export CORE_AREA = 10.08 11.34 3991.68 1988.28
+export IO_CONSTRAINTS = $(LEVEL_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export MACRO_ROWS_HALO_X = 20
+export MACRO_ROWS_HALO_Y = 20
+export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(SHARED_FLOW)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = axi_clk:1 core_clk:4
+export SCAN_FIRST_CHAIN = 8
