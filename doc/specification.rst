@@ -97,7 +97,8 @@ update of frame n-1 has issued its last slot. An update lasts 64 slots of one
 cycle each. Slot s handles tone ``s / 4`` and coil ``s mod 4`` of every coil
 group, so all four coil groups run in lockstep and one phasor pair serves four
 consecutive slots. Each coil group has two tone engines (``ENGINES = 2``). The
-engine of slot s is ``s mod 2``. An engine is a pipelined complex multiplier
+engines take slots in turn, alternating by cycle, so two updates that start
+an odd number of cycles apart never give one engine two jobs in a cycle. An engine is a pipelined complex multiplier
 that takes a demodulation on one cycle and a rebuild on the next, so two
 engines complete one coil-tone update every cycle and an update every 64
 cycles, 2.19 MS/s per coil at 140 MHz.
@@ -155,7 +156,7 @@ amplitude state and adds nothing to the prediction.
    the old contents.
 
 The ranges are bounded: ``|d| < 1.42 * 2^30``, A is saturated at 32 bits,
-``|a| < 2^17``, ``|e| < 2^19``, and ``|y| < 2^18``. The factor
+``|a| <= 2^17``, ``|e| < 2^19``, and ``|y| < 2^18``. The factor
 ``|a| / 2^L`` lies between 1 and 2.2, so e is about ``|A| sin(phi)`` times a
 factor between 1 and 2. This keeps a -60 dBFS tone's error well above the
 word's resolution, where ``|A|^2 sin(phi)`` would not be.
