@@ -168,6 +168,7 @@ module nbt_tb;
   longint watchdog_limit;
   int errors;
   bit armed;
+  bit finished;
 
   // case files
   logic [31:0] case_counts [0:3];
@@ -219,6 +220,20 @@ module nbt_tb;
 
   // register port
   bit axi_busy;
+  bit request_pending;
+  bit request_write;
+  bit request_check;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0] request_strobe;
+  logic [31:0] request_expected;
+  logic [31:0] request_mask;
+  int request_limit;
+  int request_address_delay;
+  int request_data_delay;
+  logic [31:0] reply_data;
+  logic [1:0] reply_response;
+  bit reply_done;
   int response_ready_percent;
   int open_write_addresses;
   int open_write_data;
@@ -237,15 +252,16 @@ module nbt_tb;
 
   // reporting
   function automatic void fail(input string message);
+    if (finished) return;
     errors++;
     $display("ERROR at %0.1f ns, core cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= MAX_ERRORS) begin
-      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
-      $finish;
-    end
+    if (errors >= MAX_ERRORS)
+      finish_run();
   endfunction
 
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
     if (errors == 0 && play_queue.size() == 0 && pending.size() == 0) begin
       $display("run %s: %0d samples accepted, %0d residuals received, %0d compared", test_name,
                samples_accepted, residuals_received, residuals_compared);
@@ -466,82 +482,76 @@ module nbt_tb;
     end
   end
 
-  // register access
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-                          output bit done, input int limit = 600);
+  // register master: one process owns the port, tasks post requests to it
+  task automatic serve_read();
     int waited;
     bit accepted;
-    done = 1'b0;
     accepted = 1'b0;
-    data = '0;
-    response = '0;
-    while (axi_busy)
-      @(posedge axi_clk);
-    axi_busy = 1'b1;
-    access_aborted = 1'b0;
+    reply_done = 1'b0;
+    reply_data = '0;
+    reply_response = '0;
     address_accept_time = -1.0;
     @(negedge core_clk);
-    s_axi_araddr = address;
+    s_axi_araddr = request_address;
     s_axi_arvalid = 1'b1;
     waited = 0;
     forever begin
       @(posedge axi_clk);
-      if (!axi_rst_n) break;
+      if (!axi_rst_n) begin
+        access_aborted = 1'b1;
+        break;
+      end
       if (s_axi_arready) begin
         accepted = 1'b1;
         address_accept_time = $realtime;
         break;
       end
-      if (++waited > limit) break;
+      if (++waited > request_limit) break;
     end
     @(negedge core_clk);
     s_axi_arvalid = 1'b0;
     waited = 0;
-    while (accepted && axi_rst_n) begin
+    while (accepted && !access_aborted) begin
       @(posedge axi_clk);
-      if (!axi_rst_n) break;
-      if (s_axi_rvalid && s_axi_rready) begin
-        data = s_axi_rdata;
-        response = s_axi_rresp;
-        done = 1'b1;
+      if (!axi_rst_n) begin
+        access_aborted = 1'b1;
         break;
       end
-      if (++waited > limit) break;
+      if (s_axi_rvalid && s_axi_rready) begin
+        reply_data = s_axi_rdata;
+        reply_response = s_axi_rresp;
+        reply_done = 1'b1;
+        break;
+      end
+      if (++waited > request_limit) break;
     end
-    if (!axi_rst_n) begin
-      access_aborted = 1'b1;
-    end else if (!done) begin
-      fail($sformatf("read of %h: no %s within %0d AXI cycles", address, accepted ? "response" : "ARREADY", limit));
-    end
-    @(negedge core_clk);
-    axi_busy = 1'b0;
+    if (!reply_done && !access_aborted)
+      fail($sformatf("read of %h: no %s within %0d AXI cycles", request_address, accepted ? "response" : "ARREADY", request_limit));
   endtask
 
-  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response, output bit done, input int limit = 600,
-                           input int address_delay = 0, input int data_delay = 0);
+  task automatic serve_write();
     int waited;
     bit address_done;
     bit data_done;
-    done = 1'b0;
     address_done = 1'b0;
     data_done = 1'b0;
-    response = '0;
-    while (axi_busy)
-      @(posedge axi_clk);
-    axi_busy = 1'b1;
-    access_aborted = 1'b0;
+    reply_done = 1'b0;
+    reply_data = '0;
+    reply_response = '0;
     address_accept_time = -1.0;
     waited = 0;
     @(negedge core_clk);
     forever begin
-      s_axi_awaddr = address;
-      s_axi_awvalid = !address_done && waited >= address_delay;
-      s_axi_wdata = data;
-      s_axi_wstrb = strobe;
-      s_axi_wvalid = !data_done && waited >= data_delay;
+      s_axi_awaddr = request_address;
+      s_axi_awvalid = !address_done && waited >= request_address_delay;
+      s_axi_wdata = request_data;
+      s_axi_wstrb = request_strobe;
+      s_axi_wvalid = !data_done && waited >= request_data_delay;
       @(posedge axi_clk);
-      if (!axi_rst_n) break;
+      if (!axi_rst_n) begin
+        access_aborted = 1'b1;
+        break;
+      end
       if (s_axi_awvalid && s_axi_awready) begin
         address_done = 1'b1;
         address_accept_time = $realtime;
@@ -549,44 +559,103 @@ module nbt_tb;
       if (s_axi_wvalid && s_axi_wready)
         data_done = 1'b1;
       if (address_done && data_done) break;
-      if (++waited > limit + address_delay + data_delay) break;
+      if (++waited > request_limit + request_address_delay + request_data_delay) break;
       @(negedge core_clk);
     end
     @(negedge core_clk);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     waited = 0;
-    while (address_done && data_done && axi_rst_n) begin
+    while (address_done && data_done && !access_aborted) begin
       @(posedge axi_clk);
-      if (!axi_rst_n) break;
-      if (s_axi_bvalid && s_axi_bready) begin
-        response = s_axi_bresp;
-        done = 1'b1;
+      if (!axi_rst_n) begin
+        access_aborted = 1'b1;
         break;
       end
-      if (++waited > limit) break;
+      if (s_axi_bvalid && s_axi_bready) begin
+        reply_response = s_axi_bresp;
+        reply_done = 1'b1;
+        break;
+      end
+      if (++waited > request_limit) break;
     end
-    if (!axi_rst_n) begin
-      access_aborted = 1'b1;
-    end else if (!done) begin
-      fail($sformatf("write of %h: no %s within %0d AXI cycles", address,
-                     address_done && data_done ? "response" : "AWREADY and WREADY", limit));
+    if (!reply_done && !access_aborted)
+      fail($sformatf("write of %h: no %s within %0d AXI cycles", request_address,
+                     address_done && data_done ? "response" : "AWREADY and WREADY", request_limit));
+  endtask
+
+  initial begin
+    request_pending = 1'b0;
+    forever begin
+      wait (request_pending);
+      access_aborted = 1'b0;
+      if (request_write)
+        serve_write();
+      else
+        serve_read();
+      if (reply_done && request_check) begin
+        if (request_write && reply_response != map_response(request_address, 1'b1, request_strobe))
+          fail($sformatf("write of %h to %h with strobes %b answered %0d, expected %0d", request_data, request_address,
+                         request_strobe, reply_response, map_response(request_address, 1'b1, request_strobe)));
+        else if (!request_write && reply_response != map_response(request_address, 1'b0, 4'hF))
+          fail($sformatf("read of %h answered %0d, expected %0d", request_address, reply_response,
+                         map_response(request_address, 1'b0, 4'hF)));
+        else if (!request_write && (reply_data & request_mask) != (request_expected & request_mask))
+          fail($sformatf("read of %h returned %h, expected %h (mask %h)", request_address, reply_data,
+                         request_expected, request_mask));
+      end
+      @(negedge core_clk);
+      request_pending = 1'b0;
     end
-    @(negedge core_clk);
+  end
+
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 input logic [3:0] strobe, input bit check, input logic [31:0] expected,
+                                 input logic [31:0] mask, input int limit, input int address_delay = 0,
+                                 input int data_delay = 0);
+    while (axi_busy)
+      @(posedge axi_clk);
+    axi_busy = 1'b1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    request_check = check;
+    request_expected = expected;
+    request_mask = mask;
+    request_limit = limit;
+    request_address_delay = address_delay;
+    request_data_delay = data_delay;
+    request_pending = 1'b1;
+    wait (!request_pending);
     axi_busy = 1'b0;
   endtask
 
-  // response that the register map gives an access
-  function automatic logic [1:0] map_response(input logic [15:0] address, input bit write, input logic [3:0] strobe);
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit done, input int limit = 600);
+    register_access(1'b0, address, 0, 4'hF, 1'b0, 0, 0, limit);
+    data = reply_data;
+    response = reply_response;
+    done = reply_done;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit done, input int limit = 600,
+                           input int address_delay = 0, input int data_delay = 0);
+    register_access(1'b1, address, data, strobe, 1'b0, 0, 0, limit, address_delay, data_delay);
+    response = reply_response;
+    done = reply_done;
+  endtask
+
+  // response that the register map gives an access; address bits 1 and 0 are ignored
+  function automatic logic [1:0] map_response(input logic [15:0] byte_address, input bit write, input logic [3:0] strobe);
     bit read_only;
-    bit ram;
+    logic [15:0] address;
     logic [15:0] offset;
     read_only = 1'b0;
-    ram = 1'b0;
+    address = byte_address & 16'hFFFC;
     offset = address & 16'h0FFF;
-    if (address[1:0] != 2'b00)
-      return DECERR;
-    else if (address == REG_ID || address == REG_STATUS || address == REG_FREQUENCY_HISTORY_POINTER || address == REG_FRAME_COUNT)
+    if (address == REG_ID || address == REG_STATUS || address == REG_FREQUENCY_HISTORY_POINTER || address == REG_FRAME_COUNT)
       read_only = 1'b1;
     else if (address >= REG_TONE_ENABLE && address <= REG_HISTORY_TONE)
       ;
@@ -595,7 +664,7 @@ module nbt_tb;
     else if (address >= REG_NOMINAL_FREQUENCY && address < 16'h00C0)
       ;
     else if (address >= REG_PHASE && address < 16'h1100)
-      ram = 1'b1;
+      ;
     else if (address >= REG_FREQUENCY_HISTORY && address < 16'h2800)
       read_only = 1'b1;
     else if (address >= 16'h4000 && address < 16'h8000 && (offset < 16'h0800 || offset == 16'h0804))
@@ -605,38 +674,23 @@ module nbt_tb;
     else
       return DECERR;
     if (write && read_only) return SLVERR;
-    if (write && ram && strobe != 4'hF) return SLVERR;
+    if (write && address >= 16'h1000 && strobe != 4'hF) return SLVERR;
     return OKAY;
   endfunction
 
   task automatic read_expect(input logic [15:0] address, input logic [31:0] expected,
                              input logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    logic [1:0] response;
-    bit done;
-    axi_read(address, data, response, done);
-    if (done && response != map_response(address, 1'b0, 4'hF))
-      fail($sformatf("read of %h answered %0d, expected %0d", address, response, map_response(address, 1'b0, 4'hF)));
-    else if (done && (data & mask) != (expected & mask))
-      fail($sformatf("read of %h returned %h, expected %h (mask %h)", address, data, expected, mask));
+    register_access(1'b0, address, 0, 4'hF, 1'b1, expected, mask, 600);
   endtask
 
   task automatic read_value(input logic [15:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    bit done;
-    axi_read(address, data, response, done);
-    if (done && response != OKAY)
-      fail($sformatf("read of %h answered %0d", address, response));
+    register_access(1'b0, address, 0, 4'hF, 1'b1, 0, 0, 600);
+    data = reply_data;
   endtask
 
   task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                               input int limit = 600);
-    logic [1:0] response;
-    bit done;
-    axi_write(address, data, strobe, response, done, limit);
-    if (done && response != map_response(address, 1'b1, strobe))
-      fail($sformatf("write of %h to %h with strobes %b answered %0d, expected %0d", data, address, strobe, response,
-                     map_response(address, 1'b1, strobe)));
+    register_access(1'b1, address, data, strobe, 1'b1, 0, 0, limit);
   endtask
 
   task automatic wait_core_ready();
@@ -665,10 +719,10 @@ module nbt_tb;
   endfunction
 
   // drop what the source has not offered yet
-  task automatic source_cut();
+  function automatic void source_cut();
     while (play_queue.size() > (s_axis_tvalid ? 1 : 0))
       void'(play_queue.pop_back());
-  endtask
+  endfunction
 
   task automatic quarter_after_edge();
     @(posedge core_clk);
@@ -680,9 +734,11 @@ module nbt_tb;
   endtask
 
   // case files
-  task automatic load_case(input string name);
+  function automatic void load_case(input string name);
     string folder;
+    int errors_before;
     folder = {"tests/cases/", name, "/"};
+    errors_before = errors;
     for (int i = 0; i < 4; i++)
       case_counts[i] = '1;
     for (int i = 0; i < MAX_CONFIG; i++)
@@ -725,7 +781,7 @@ module nbt_tb;
       fail($sformatf("case %s: beat files longer than counts.hex says", name));
     for (int i = 0; i < register_count; i++)
       if (case_registers[i] == '1) fail($sformatf("case %s: registers.hex line %0d missing", name, i + 1));
-    if (errors > 0) finish_run();
+    if (errors > errors_before) finish_run();
 
     frame_count = 0;
     for (int i = 0, position = 0; i < beat_count; i++) begin
@@ -740,7 +796,7 @@ module nbt_tb;
     end
     $display("case %s: %0d configuration writes, %0d beats in %0d frames, %0d register checks", name,
              config_count, beat_count, frame_count, register_count);
-  endtask
+  endfunction
 
   task automatic apply_config(input logic [15:0] low = 16'h0000, input logic [15:0] high = 16'hFFFF);
     for (int i = 0; i < config_count; i++)
@@ -763,14 +819,25 @@ module nbt_tb;
     return value;
   endfunction
 
-  function automatic logic [31:0] field_mask(input logic [15:0] address);
-    case (address)
+  function automatic logic [31:0] field_mask(input logic [15:0] byte_address);
+    logic [15:0] offset;
+    offset = byte_address & 16'h0FFC;
+    case (byte_address & 16'hFFFC)
+      REG_STATUS: return 32'h0000_0001;
       REG_TONE_ENABLE, REG_NOTCH_ENABLE: return 32'h0000_FFFF;
       REG_LOOP_GAIN: return 32'h1F1F_1F1F;
       REG_LOCK_THRESHOLD: return 32'h000F_FFFF;
       REG_HISTORY_TONE: return 32'h0000_000F;
-      default: return 32'hFFFF_FFFF;
+      REG_FREQUENCY_HISTORY_POINTER: return 32'h0000_00FF;
+      REG_FRAME_STATUS: return 32'h0000_0003;
+      default: ;
     endcase
+    if (byte_address >= 16'h4000 && byte_address < 16'h8000) begin
+      if (offset == 16'h0800) return 32'h0000_000F;
+      if (offset == 16'h0804) return 32'h0000_00FF;
+      if (offset == 16'h0808) return 32'h0000_0001;
+    end
+    return 32'hFFFF_FFFF;
   endfunction
 
   // pacing
@@ -813,7 +880,7 @@ module nbt_tb;
     endcase
   endfunction
 
-  task automatic push_beat(input logic [128:0] sample, input logic [128:0] expected, input logic [1:0] check,
+  function automatic void push_beat(input logic [128:0] sample, input logic [128:0] expected, input logic [1:0] check,
                            input int gap, input int frame, input int index);
     beat_t beat;
     beat.data = sample[127:0];
@@ -825,10 +892,10 @@ module nbt_tb;
     beat.frame = frame;
     beat.index = index;
     play_queue.push_back(beat);
-  endtask
+  endfunction
 
   // frames first .. first+count-1 of the loaded case; frame serials count from serial_base
-  task automatic push_frames(input int first, input int count, input int pace, input logic [1:0] check,
+  function automatic void push_frames(input int first, input int count, input int pace, input logic [1:0] check,
                              input int serial_base = -1);
     int frame;
     int serial;
@@ -843,15 +910,15 @@ module nbt_tb;
         push_beat(case_input[frame_first[frame] + b][128:0], case_expected[frame_first[frame] + b][128:0], check,
                   gap_of_beat(frame_pace_now, b, frame), b == 0 ? serial : -1, frame_first[frame] + b);
     end
-  endtask
+  endfunction
 
-  task automatic push_random_frame(input logic [1:0] check, input int gap = 0);
+  function automatic void push_random_frame(input logic [1:0] check, input int gap = 0);
     logic [128:0] sample;
     for (int b = 0; b < 4; b++) begin
       sample = {b == 3, random_data()};
       push_beat(sample, sample, check, gap, -1, -1);
     end
-  endtask
+  endfunction
 
   task automatic wait_drain(input int limit = 200000);
     int waited;
@@ -913,7 +980,7 @@ module nbt_tb;
   function automatic loop_t loop_step(input loop_t old, input longint error, input logic [31:0] gains);
     loop_t next;
     longint last_error;
-    last_error = longint'(signed'(old.last_error));
+    last_error = longint'(signed'(old.last_error[23:0]));
     next.phase = old.phase + old.frequency + gain_term(gains[4:0], error);
     next.frequency = old.frequency + old.drift + gain_term(gains[12:8], error) + gain_term(gains[20:16], error - last_error);
     next.drift = old.drift + gain_term(gains[28:24], error);
@@ -989,7 +1056,7 @@ module nbt_tb;
     background_running = 1'b0;
   endtask
 
-  task automatic print_figures();
+  function automatic void print_figures();
     longint total;
     int intervals;
     total = 0;
@@ -1008,7 +1075,7 @@ module nbt_tb;
     $display("FIGURE latency_cycles %0d", max_latency);
     if (real'(total) / intervals > FRAME_LIMIT)
       fail($sformatf("mean frame period %0.2f cycles over %0d", real'(total) / intervals, FRAME_LIMIT));
-  endtask
+  endfunction
 
   // runs
 
@@ -1070,7 +1137,7 @@ module nbt_tb;
   endtask
 
   // the loaded case with missing tlast on some frames and short frames in front of others
-  task automatic push_framing_variants(input int count);
+  function automatic void push_framing_variants(input int count);
     logic [128:0] sample;
     logic [128:0] expected;
     int first;
@@ -1097,7 +1164,7 @@ module nbt_tb;
         push_beat(sample, expected, CHECK_EXACT, gap_of_beat(f % 2 ? PACE_ALWAYS : PACE_EVERY_16, b, f), -1, first + b);
       end
     end
-  endtask
+  endfunction
 
   // after a core reset alone: the sweep loaded FREQUENCY from NOMINAL_FREQUENCY, and the case expects the start state
   task automatic restore_after_core_reset(input bit check_kept);
@@ -1119,6 +1186,11 @@ module nbt_tb;
     end
     read_expect(REG_FRAME_COUNT, 0);
     read_expect(REG_FREQUENCY_HISTORY_POINTER, 0);
+    for (int g = 0; g < 4; g++) begin
+      read_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 0);
+      read_expect(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), 0);
+      read_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
+    end
     apply_config(16'h1000, 16'hFFFF);
   endtask
 
@@ -1211,18 +1283,18 @@ module nbt_tb;
     bit write_done;
     logic [15:0] unmapped [0:13];
 
-    // AXI-side registers, full writes and strobes
+    // AXI-side registers, full writes and strobes; undefined bits read as zero
     for (logic [15:0] a = REG_TONE_ENABLE; a <= REG_STEP_SHIFT_HIGH; a += 4) begin
       if (a == 16'h001C) continue;
-      value = $urandom & field_mask(a);
+      value = $urandom;
       write_expect(a, value);
-      read_expect(a, value);
+      read_expect(a, value & field_mask(a));
       write_expect(a, 32'hFFFF_FFFF);
-      read_expect(a, 32'hFFFF_FFFF, field_mask(a));
+      read_expect(a, field_mask(a));
       write_expect(a, 32'd0, 4'b0101);
-      read_expect(a, 32'hFF00_FF00 & field_mask(a), field_mask(a));
+      read_expect(a, 32'hFF00_FF00 & field_mask(a));
       write_expect(a, 32'h1234_5678, 4'b1000);
-      read_expect(a, 32'h1200_FF00 & field_mask(a), field_mask(a));
+      read_expect(a, 32'h1200_FF00 & field_mask(a));
       write_expect(a, 32'd0);
       read_expect(a, 32'd0);
     end
@@ -1236,6 +1308,13 @@ module nbt_tb;
       write_expect(address, 0);
     end
 
+    // address bits 1 and 0 ignored
+    read_expect(REG_ID + 16'd2, ID_VALUE);
+    write_expect(REG_TONE_ENABLE + 16'd3, 32'h0000_A5A5);
+    read_expect(REG_TONE_ENABLE + 16'd1, 32'h0000_A5A5);
+    write_expect(REG_TONE_ENABLE + 16'd2, 32'd0);
+    read_expect(REG_TONE_ENABLE, 32'd0);
+
     // loop words with no tone enabled and no samples must be answered in bounded time
     for (int t = 0; t < 16; t++)
       for (int w = 0; w < 4; w++)
@@ -1246,28 +1325,35 @@ module nbt_tb;
         write_expect(loop_address(w, t), 0, 4'hF, 100);
       end
 
-    // partial strobes on RAM-backed words
+    // partial strobes on core-side registers
     write_expect(loop_address(WORD_FREQUENCY, 3), 32'hCAFE_F00D);
-    for (int s = 1; s < 15; s++)
-      write_expect(loop_address(s % 4, 3), 32'hFFFF_FFFF, 4'(s));
+    for (int strobe = 1; strobe < 15; strobe++)
+      write_expect(loop_address(strobe % 4, 3), 32'hFFFF_FFFF, 4'(strobe));
     read_expect(loop_address(WORD_FREQUENCY, 3), 32'hCAFE_F00D);
     read_expect(loop_address(WORD_PHASE, 3), 0);
     read_expect(loop_address(WORD_DRIFT, 3), 0);
     read_expect(loop_address(WORD_LAST_ERROR, 3), 0);
     write_expect(loop_address(WORD_FREQUENCY, 3), 0);
+    write_expect(REG_FRAME_STATUS, 32'hFFFF_FFFF, 4'b0001);
 
     // coil group registers
     for (int g = 0; g < 4; g++) begin
-      write_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 32'(5 + g));
-      read_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 32'(5 + g), 32'hF);
-      write_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 1);
-      read_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 1, 32'h1);
+      address = REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g);
+      write_expect(address, 32'(5 + g));
+      read_expect(address, 32'(5 + g));
+      write_expect(address, 32'hFFFF_FFFF, 4'b1110);
+      read_expect(address, 32'(5 + g));
+      write_expect(address + 16'd8, 32'hFFFF_FFFF);
+      read_expect(address + 16'd8, 32'd1);
     end
     for (int g = 0; g < 4; g++) begin
-      write_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 0);
-      write_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
-      read_expect(REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g), 0);
-      read_expect(REG_AMPLITUDE_HISTORY_CONTROL + 16'(16'h1000 * g), 0);
+      address = REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g);
+      write_expect(address, 32'hFFFF_FFFF);
+      read_expect(address, 32'hF);
+      write_expect(address, 0);
+      write_expect(address + 16'd8, 0);
+      read_expect(address, 0);
+      read_expect(address + 16'd8, 0);
     end
 
     // read-only registers
@@ -1551,13 +1637,15 @@ module nbt_tb;
     landed_after = 0;
     frame = 4;
     for (int offset = 0; offset < 112; offset++) begin
-      while (frame_length[frame % frame_count] != 4)
+      for (int word = 0; word < 4; word++) begin
+        while (frame_length[frame % frame_count] != 4)
+          frame++;
+        read_kind = (offset + 2 * word + 1) % 6;
+        if (read_kind == word)
+          read_kind = (read_kind + 1) % 6;
+        loop_trial(offset, word, read_kind, (offset + word) % 2 == 1, frame % frame_count);
         frame++;
-      read_kind = (offset / 4 + offset) % 6;
-      if (read_kind == offset % 4)
-        read_kind = (read_kind + 1) % 6;
-      loop_trial(offset, offset % 4, read_kind, offset % 8 >= 4, frame % frame_count);
-      frame++;
+      end
     end
     $display("loop word writes during tracking: %0d before the loop's read, %0d merged or after", landed_before, landed_after);
     if (landed_before == 0 || landed_after == 0)
@@ -1596,13 +1684,13 @@ module nbt_tb;
     background_running = 1'b0;
   endtask
 
-  task automatic stream_junk_frames(input int count);
+  function automatic void stream_junk_frames(input int count);
     logic [128:0] sample;
     for (int i = 0; i < count; i++) begin
       sample = {1'($urandom_range(3) == 0), random_data()};
       push_beat(sample, 0, CHECK_LAST, $urandom_range(20), -1, -1);
     end
-  endtask
+  endfunction
 
   task automatic read_all_loops();
     for (int t = 0; t < 16; t++)
@@ -1649,6 +1737,8 @@ module nbt_tb;
     logic [15:0] address;
     bit done;
     realtime start;
+    realtime accepted;
+    bit aborted;
     for (int offset = 0; offset < offsets; offset += step) begin
       address = loop_address(WORD_PHASE, offset % 16);
       marker = 32'hA500_0000 + offset;
@@ -1660,34 +1750,36 @@ module nbt_tb;
         axi_write(address, ~marker, 4'hF, response, done);
       else
         axi_read(address, data, response, done);
+      accepted = address_accept_time;
+      aborted = access_aborted;
       while ($realtime < start + (offset + 12) * period_ns)
         @(posedge core_clk);
 
       if (axi) begin
-        if (done && address_accept_time > reset_assert_time)
+        if (done && accepted > reset_assert_time)
           fail("access accepted during or after an AXI reset");
-        if (!done && !access_aborted)
+        if (!done && !aborted)
           fail("access neither answered nor cut by the AXI reset");
       end else if (!done) begin
         fail($sformatf("core reset %0d cycles into an access: no response", offset));
       end else if (response != OKAY && response != SLVERR) begin
         fail($sformatf("core reset %0d cycles into an access: response %0d", offset, response));
-      end else if (address_accept_time > reset_release_time && address_accept_time < sweep_end()) begin
+      end else if (accepted > reset_release_time && accepted < sweep_end()) begin
         fail($sformatf("core-side access accepted %0.1f ns after the core reset ended, during the sweep",
-                       address_accept_time - reset_release_time));
-      end else if (address_accept_time > reset_assert_time && address_accept_time < reset_release_time && response == OKAY) begin
+                       accepted - reset_release_time));
+      end else if (accepted > reset_assert_time && accepted < reset_release_time && response == OKAY) begin
         fail("core-side access accepted during the core reset and answered OKAY");
       end else if (!write && response == OKAY) begin
-        if (address_accept_time < reset_assert_time && data != marker)
+        if (accepted < reset_assert_time && data != marker)
           fail($sformatf("read answered OKAY across a core reset returned %h, expected %h", data, marker));
-        if (address_accept_time > reset_release_time && data != 0)
+        if (accepted > reset_release_time && data != 0)
           fail($sformatf("read accepted after the sweep returned %h, expected 0", data));
       end
 
       if (core) begin
         wait_core_ready();
         read_value(address, data);
-        if (write && done && address_accept_time > reset_release_time) begin
+        if (write && done && accepted > reset_release_time) begin
           if (data != ~marker)
             fail($sformatf("write accepted after the core reset left %h, expected %h", data, ~marker));
         end else if (data != 0) begin
@@ -1742,6 +1834,7 @@ module nbt_tb;
     int head;
     longint accepted_before;
     logic [31:0] data;
+    logic [31:0] pointer;
     logic [1:0] response;
     bit done;
     logic [128:0] sample;
@@ -1791,11 +1884,10 @@ module nbt_tb;
     end
     wait_drain();
 
-    // the case with register traffic beside it
+    // the case with register traffic beside it, from a core reset because an update demodulates the last taken residual
     load_case(case_name);
     frames = frame_count < 16 ? frame_count : 16;
-    wait_core_ready();
-    apply_config();
+    clean_start(1'b1);
     push_frames(0, frames, PACE_MIX, CHECK_EXACT);
     sink_ready_percent = 75;
     fork
@@ -1826,6 +1918,12 @@ module nbt_tb;
     wait_drain();
     read_all_loops();
     loop_before = loop_snapshot;
+    read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
+    frequency_pointer = pointer[7:0];
+    for (int g = 0; g < 4; g++) begin
+      read_value(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), pointer);
+      amplitude_pointer[g] = pointer[7:0];
+    end
     quarter_after_edge();
     fork
       pulse_reset(1'b0, 1'b1);
@@ -1846,11 +1944,12 @@ module nbt_tb;
       if (loop_snapshot[t] != loop_before[t])
         fail($sformatf("tone %0d loop words changed across an AXI reset with every tone disabled: %h before, %h after",
                        t, loop_before[t], loop_snapshot[t]));
+    read_expect(REG_FREQUENCY_HISTORY_POINTER, 32'(frequency_pointer));
+    for (int g = 0; g < 4; g++)
+      read_expect(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), 32'(amplitude_pointer[g]));
+    read_expect(REG_FRAME_COUNT, frames + 4);
     check_configuration_cleared();
     apply_config(16'h0000, 16'h0FFF);
-    push_frames(resume, 1, PACE_ALWAYS, CHECK_SAMPLE);
-    push_frames(resume + 1, frame_count - resume - 1 < 12 ? frame_count - resume - 1 : 12, PACE_MIX, CHECK_EXACT);
-    wait_drain();
 
     // AXI reset alone while a source that always has data streams
     push_frames(0, frames, PACE_ALWAYS, CHECK_LAST);
@@ -1947,6 +2046,7 @@ module nbt_tb;
     cycle = 0;
     errors = 0;
     armed = 1'b0;
+    finished = 1'b0;
     watchdog_limit = 2_000_000;
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
@@ -2011,7 +2111,8 @@ module nbt_tb;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name == "backpressure" || test_name == "resets" ? "workload" : test_name;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
