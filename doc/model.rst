@@ -28,13 +28,20 @@ Organization
 
 ``beat(last, data)`` computes the residual of each of the four coils in the
 beat from the prediction of the most recently completed update, then stores
-the samples. The fourth beat of a frame, with or without ``tlast``, starts the
-update at once. A beat with ``tlast`` in positions 0 to 2 ends a short frame
-without an update. The update is computed for all 16 coils and 16 tones at
-once with 64-bit integer arrays, one row per coil and one column per tone. It
-samples the configuration registers when it starts, as the block does.
-``read`` and ``write`` return the AXI response code with the data, and
-``ranges`` holds the largest magnitude seen of every intermediate quantity.
+the samples and their residuals. The fourth beat of a frame, with or without
+``tlast``, starts the update at once. A beat with ``tlast`` in positions 0 to
+2 ends a short frame without an update. The update is computed for all 16
+coils and 16 tones at once with 64-bit integer arrays, one row per coil and
+one column per tone. It samples the configuration registers when it starts,
+as the block does. ``read`` and ``write`` return the AXI response code with
+the data, and ``ranges`` holds the largest magnitude seen of every
+intermediate quantity.
+
+Each update demodulates the residuals of the beats that the previous update
+took, which the model keeps as ``taken_re`` and ``taken_im`` (zero after a
+core reset), with the phasor of ``last_phase``. That array is theta_last,
+word 16 + t of the phase RAM. It has no register address, so it is reached
+only through the model's attributes.
 
 ``core_reset`` performs the initialization sweep, which loads every
 frequency word from NOMINAL_FREQUENCY. Note that the testbench applies a
@@ -59,15 +66,18 @@ below. Each point is listed for the specification to settle.
        24 bits as a signed number
    * - Frequency history entry while the loop holds below LOCK_THRESHOLD
      - the entry holds the unchanged w and the eps computed in that update
-   * - Register bits that the register map does not define
-     - written as zero and read as zero
-   * - Byte address bits 1 and 0
-     - ignored
-   * - Strobes on core-side registers that are not RAM-backed (FRAME_STATUS,
-       AMPLITUDE_HISTORY_TONE, AMPLITUDE_HISTORY_CONTROL)
-     - ignored, the whole word is written
-   * - Coil-group registers after a core reset
-     - cleared, because the reset clears the coil groups
+   * - Write to an undefined address in a core-side window with some strobes
+       clear
+     - DECERR, because the address check comes before the strobe check
+   * - Write to a read-only core-side register with some strobes clear
+     - SLVERR
+   * - First update of a tone after it is enabled again
+     - demodulates the previous frame's residual with the theta_last of the
+       tone's last enabled update (zero after the sweep), because a disabled
+       tone's loop words do not change
+   * - Residual used by the first update after a short frame
+     - the residuals of the beats that the previous update took, so the
+       short frame's residuals are never used
 
 Regenerating the cases
 ----------------------
@@ -79,17 +89,23 @@ The cases are regenerated from the top of the checkout with::
 and the model is checked with ``python3 model/test_model.py`` (or
 ``python3 -m pytest model/test_model.py``). The check compares the CORDIC
 against ``math.cos`` and ``math.sin`` (within 3 LSB) and against a
-plain-integer restatement, compares three updates with random state, gains and
-step shifts against a plain-integer restatement of the coil-group and loop
-arithmetic, drives full-scale corner samples and phase reversals through the
-model and holds every intermediate to its range, checks that a locked -6 dBFS
-tone 5 kHz off its nominal frequency is notched by more than 60 dB, and
-regenerates the cases into a temporary folder and compares them byte for byte
-with ``tests/cases``. A case file with one changed digit makes the last check
-fail.
+plain-integer restatement. It runs six updates with random state, gains and
+step shifts against a plain-integer restatement of the residual, the
+coil-group arithmetic and the loop, which keeps its own theta_last,
+prediction and residuals. Two tones are switched off and a PHASE word is
+written in mid-run. It drives full-scale corner samples and phase reversals
+through the model with the notches of tones 8 to 15 off, so that their
+estimates integrate up to saturation, and holds every intermediate to its
+bound. It checks that a locked -6 dBFS tone 5 kHz off its nominal frequency
+is notched by more than 60 dB, checks the strobe rule and the core reset of
+the group registers, and regenerates the cases into a temporary folder and
+compares them byte for byte with ``tests/cases``. A case file with one
+changed digit makes the last check fail, and a CORDIC constant of 318,367
+makes the CORDIC, update and case checks fail.
 
 The largest magnitudes reached in the stress run are listed below with the
-bound that the specification gives.
+bound that the specification gives. A and m reach their limits, which the
+check requires so that the saturation is exercised.
 
 .. list-table::
    :header-rows: 1
@@ -98,35 +114,42 @@ bound that the specification gives.
      - Largest magnitude
      - Bound
    * - d (component)
-     - 1,518,501,888
+     - 1,518,469,120
+     - 1.42 * 2^30 (1,524,713,390)
+   * - A (component)
+     - 2^31, saturated
      - 2^31
-   * - e
-     - 196,506
+   * - mag
+     - 180,224
      - 2^18
+   * - e
+     - 189,032
+     - 2^19
    * - m
-     - 49,491
-     - 2^16
+     - 65,535, limited
+     - 65,535
    * - y (component)
-     - 43,733
-     - 2^17
+     - 92,678
+     - 2^18
    * - S (component)
-     - 147,294
+     - 176,848
      - 2^23
    * - E
-     - 2,985,200
+     - 2,580,288
      - 2^27
    * - M
-     - 791,840
+     - 1,048,560
      - 2^20
 
 Cases
 -----
 
 At one frame every 64 cycles, the longest cases (1,000 frames) take 64,000
-core cycles. Tones are synthesized in floating point
-with a coil-dependent phase and level, rounded to Q1.15 and limited to full
-scale. Noise is Gaussian, given as the standard deviation of each of I and Q
-in LSB.
+core cycles. Tones are synthesized in floating point with a coil-dependent
+phase and level, rounded to Q1.15 and limited to full scale. Noise is
+Gaussian, given as the standard deviation of each of I and Q in LSB. The
+residual column gives the residual power over the input power on the tone's
+coils in the last 100 frames of the case.
 
 .. list-table::
    :header-rows: 1
@@ -135,63 +158,88 @@ in LSB.
      - Beats
      - Stimulus
      - Settings (Kp, Ki, Kf, Kr, k, LOCK_THRESHOLD)
+     - Residual at the end
    * - ``workload``
      - 4,000
      - six tones from -910 to 880 kHz at -10 to -16 dBFS, each coil at 0.2 to
        1.0 of the level, frequency wander of 3 kHz over 700 to 1,150 frames,
        noise 4 LSB, every notch on
-     - 9, 14, 12, 21, 7, 20,000
+     - 7, 10, 12, 15, 4, 20,000
+     - -63 dB
    * - ``offset``
      - 3,200
-     - two -9 dBFS tones 5 kHz and 20 kHz above nominal, noise 2 LSB
+     - two -9 dBFS tones 5 kHz and 20 kHz above nominal on every coil, noise
+       2 LSB
      - 8, 12, 11, 18, 6, 64
+     - -75 dB
    * - ``ramp``
      - 4,000
      - one -8 dBFS tone ramping by 40 Hz per frame from nominal, noise 2 LSB
-     - 6, 8, 9, 12, 4, 64
+     - 7, 10, 12, 15, 4, 64
+     - -68 dB
    * - ``strong_weak``
      - 4,000
-     - a -60 dBFS tone on coils 8 to 15, joined at frame 500 by a -6 dBFS tone
-       on coils 0 to 7, levels falling to 0.3 across the coils, noise 1 LSB
-     - 8, 12, 11, 18, 6, 64
+     - a -60 dBFS tone at 498 kHz on coils 8 to 15, locked alone, joined at
+       frame 500 by a -6 dBFS tone at -420 kHz on coils 0 to 7, levels
+       falling to 0.3 across the coils, noise 1 LSB
+     - 7, 10, 12, 15, 4, 64
+     - -76 dB (strong), -23 dB (weak, noise floor)
    * - ``framing``
-     - 1,587
+     - 1,827
      - one tone, short frames ending on beats 0, 1 and 2, two short frames in
-       a row, frames without ``tlast`` alone, in a row and after a short frame
-     - 6, 8, 9, 12, 4, 64
+       a row, frames without ``tlast`` alone, in a row and after a short
+       frame, 200 frames after the last event
+     - 7, 10, 12, 15, 4, 64
+     - -68 dB
    * - ``registers``
      - 320
      - three tones for 80 frames, so that the amplitude histories wrap, one
        group frozen, loop words of a disabled tone written, writes to
        read-only registers, every history word and unmapped addresses read
      - 8, 12, 11, 18, 4 to 6, 20,000
+     - not locked (80 frames)
    * - ``saturation``
      - 1,600
      - a 0 dBFS tone, inverted at frame 200 and stopped at frame 300, and
        corner samples (-32768, 32767) on every third coil
-     - 6, 8, 9, 12, 4, 64
+     - 7, 10, 12, 15, 4, 64
+     - not applicable
    * - ``idle``
      - 2,400
      - tone 0 tracked with its notch off, tone 1 present at -20 dBFS but
        disabled, tone 2 enabled with no signal, tone 3 tracked and notched
      - 8, 12, 11, 18, 6, 20,000
+     - -11 dB (tones 0 and 1 are not notched)
 
 Every case checks STATUS, FRAME_COUNT, FRAME_STATUS, the frequency history
 pointer and the loop words of its tones after the last residual.
 
-Loop settings
--------------
+A short frame costs the tone one frame of phase (54 degrees at 330 kHz),
+because the samples keep running while the NCO does not advance. The loop
+takes about 100 frames to recover, so the framing case runs 200 frames past
+its last event.
+
+Tone loop
+---------
 
 A gain shift g adds ``eps * 2^(20-g)`` to a 32-bit phase or frequency word.
-With eps carrying G per radian of phase error (G between 2^13 and 2^15),
-the correction per radian is ``2 pi G 2^(20-g) / 2^32``, or about
-``2^(4.65-g)`` at G = 2^14. The amplitude update acts as a further
-proportional term of ``2^-k``, because A follows the phase of d. The
-linearized loop then has the characteristic polynomial
+With eps carrying G per radian of phase error (G between 2^13 and 2^15), the
+correction per radian is ``K = 2 pi G 2^(20-g) / 2^32``, or about
+``2^(4.65-g)`` at G = 2^14. A tone at -6 dBFS on every coil gives G close to
+2^13. The amplitude update adds a proportional path of ``2^-k``, because the
+estimate's phase follows the residual.
 
-    z (z-1)^3 + (Kp + 2^-k) z (z-1)^2 + Ki z (z-1) + Kf (z-1)^2 + Kr z
+Update n measures the residual of frame n-1, so the loop has one more frame
+of delay than a loop driven by the current sample. Linearized, with Kp, Ki,
+Kf and Kr the corrections per radian, the characteristic polynomial is
 
-and the settings were chosen from its largest root over the full range of G.
+    z^2 (z-1)^3 + 2^-k z (z-1)^2 + (Kp + Kf) (z-1)^2 + Ki z (z-1) + Kr z
+
+against ``z (z-1)^3 + (Kp + 2^-k) z (z-1)^2 + Ki z (z-1) + Kf (z-1)^2 + Kr z``
+without the extra delay. The settings were chosen from the largest root over
+the full range of G. A phase step of 0.02 rad written to a locked -6 dBFS
+tone on the fast set gives eps = -164 (G = 2^13) and an error that decays by
+about 0.94 per frame, as the polynomial predicts.
 
 .. list-table::
    :header-rows: 1
@@ -202,31 +250,45 @@ and the settings were chosen from its largest root over the full range of G.
      - Largest root at G = 2^13, 2^14, 2^15
      - Used for
    * - fast
-     - 6, 8, 9, 12
+     - 7, 10, 12, 15
      - 4
-     - 0.917, 0.881, 0.876
-     - one tone, acquisition from 20 kHz within about 100 frames
+     - 0.943, 0.940, 0.947
+     - single tones, the workload and strong and weak tones, acquisition
+       from 20 kHz within about 150 frames
    * - shared
      - 8, 12, 11, 18
      - 6
-     - 0.978, 0.971, 0.968
-     - two to four tones on the same coils
-   * - tracking
-     - 9, 14, 12, 21
-     - 7
-     - 0.989, 0.986, 0.984
-     - six tones of similar level
+     - 0.975, 0.967, 0.970
+     - two tones on the same coils, the idle and registers cases
+   * - previous fast set
+     - 6, 8, 9, 12
+     - 4
+     - 0.884, 1.018, 1.225
+     - no longer used, unstable above G = 2^14
 
-Several tones need the narrower sets, because each tone's demodulated sample
-contains every other tone. Their components enter the phase detector at the
-difference frequency with about the other tone's full amplitude, and a wide
-loop turns them into phase jitter. A larger k reduces the other tones'
-leakage into A (about ``2^-k / (2 sin(dw/2))`` for a spacing of dw radians per
-frame). LOCK_THRESHOLD is set to 20,000 where the tones start at their
-nominal frequencies. The loops then hold until A has built up, because at
-the start ``|d|`` is far larger than ``|A|`` and eps is amplified by their
-ratio. With a threshold of 64, the workload's weaker loops were pulled onto
-the strongest tone during this start.
+With the extra frame of delay the previous fast set is unstable for strong
+tones, and a tone 5 kHz or 20 kHz off its nominal frequency never locks on
+it. The fast set was found by searching all shifts for the smallest largest
+root over G from 2^13 to 2^15. No set with k from 4 to 7 has a worst root
+below 0.941. The frequency of the workload tones changes by up to 0.24 Hz per
+frame squared. A third-order loop follows this with a phase error of about
+the phase's third derivative over Kr, which is 1 to 2 mrad (-55 to -61 dB)
+with Kr = 15 and 64 times more with Kr = 21, so the workload runs on the fast
+set.
+
+Because each estimate is updated from the residual, a tone no longer sees
+the other tones through its own demodulation, and the narrower sets are not
+needed to keep tones on shared coils apart. The shared set is kept where a
+quieter loop is wanted. With the fast loop gains and k = 6, the estimate
+lags the phase during acquisition and a tone 5 kHz off its nominal frequency
+is not acquired, while k = 5 still acquires it in about 200 frames. LOCK_THRESHOLD is 20,000 where several tones start at their
+nominal frequencies, so that their loops hold until the estimates have built
+up, and 64 elsewhere.
+
+A tone that is tracked with its notch off is never removed from the
+residual, so its estimate integrates its own signal instead of settling. In
+the idle case the tracked but unnotched tone 0 and the notched tone 3 then
+wander by up to about 500 Hz around their true frequencies.
 
 Notch depth and lock
 --------------------
@@ -235,11 +297,11 @@ The figures below come from::
 
     python3 model/notch_depth.py
 
-which runs 6,000 frames per line (about one minute in all) and measures the
-last 2,000. Notch depth is the residual power over the input power on the
-tone's coils. The frequency error is the final frequency word against the
-tone's true frequency at the next frame. The offset and ramp runs have no
-noise, and the strong and weak runs have 1 LSB of noise.
+which runs 6,000 frames per line (about two minutes in all) and measures
+the last 2,000. Notch depth is the residual power over the input power on
+the tone's coils. The frequency error is the final frequency word against
+the tone's true frequency at the next frame. The offset, ramp and two-tone
+runs have no noise, and the strong and weak runs have 1 LSB of noise.
 
 .. list-table::
    :header-rows: 1
@@ -250,52 +312,89 @@ noise, and the strong and weak runs have 1 LSB of noise.
      - Frequency error
    * - -6 dBFS, 1 kHz off nominal
      - fast
-     - -80.3 dB
-     - -1.2 Hz
+     - -81.9 dB
+     - -1.8 Hz
    * - -6 dBFS, 5 kHz off nominal
      - fast
-     - -79.7 dB
-     - -1.7 Hz
+     - -82.2 dB
+     - -1.4 Hz
    * - -6 dBFS, 20 kHz off nominal
      - fast
-     - -79.6 dB
-     - 1.5 Hz
+     - -81.7 dB
+     - -1.7 Hz
    * - -6 dBFS, ramp of 10 Hz per frame
      - fast
-     - -79.9 dB
-     - -0.3 Hz
+     - -81.9 dB
+     - -1.7 Hz
    * - -6 dBFS, ramp of 40 Hz per frame
      - fast
-     - -79.9 dB
-     - -1.5 Hz
-   * - Two -9 dBFS tones 1.09 MHz apart, 5 and 20 kHz off nominal
+     - -81.5 dB
+     - -1.1 Hz
+   * - Two -9 dBFS tones on every coil, 1.09 MHz apart, 5 and 20 kHz off
+       nominal
      - shared
-     - -41.6 dB, -41.6 dB
-     - 344.6 Hz, -345.0 Hz
-   * - -6 dBFS alone on coils 0 to 7
-     - shared
-     - -75.9 dB
-     - -0.4 Hz
-   * - -60 dBFS alone on coils 8 to 15
-     - shared
-     - -23.0 dB (noise floor)
-     - -40.3 Hz
-   * - -6 and -60 dBFS together, as above
-     - shared
-     - 0.0 dB, 0.1 dB
-     - 2.3 Hz, -1,089,748.7 Hz
+     - -83.2 dB, -83.2 dB
+     - -0.4 Hz, 0.1 Hz
+   * - -6 dBFS alone on coils 0 to 7, 2 kHz off nominal
+     - fast
+     - -76.3 dB
+     - -2.2 Hz
+   * - -60 dBFS alone on coils 8 to 15, 2 kHz off nominal
+     - fast
+     - -23.1 dB (noise floor)
+     - 412 Hz
+   * - -6 dBFS enabled at the start, -60 dBFS enabled at frame 1,000
+     - fast
+     - -76.1 dB, -22.7 dB (noise floor)
+     - -1.1 Hz, -514 Hz
+   * - -6 and -60 dBFS enabled together from a cold start
+     - fast
+     - -75.0 dB, -0.4 dB
+     - 0.9 Hz, weak loop lost
+   * - ``workload`` case, frames 100 to 1,000
+     - fast
+     - -45.1 dB, from -64.0 to -40.2 dB per 100 frames
+     -
 
-A single tone is notched to about -80 dB for any offset and for a steady ramp,
-so the third-order loop leaves no standing error. The floor is set by the
-phasor accuracy and the 16-bit residual. A -60 dBFS tone alone locks, and its
-residual reaches the noise floor.
+A single tone is notched to about -82 dB for any offset and for a steady
+ramp, so the third-order loop leaves no standing error. The floor is set by
+the phasor accuracy and the 16-bit residual. Two tones on the same coils are
+notched as deeply as one. A -60 dBFS tone locks and its residual reaches the
+noise floor. Its frequency word jitters by a few hundred hertz on the fast
+set at this noise level, which the frequency error shows.
 
-Two tones on the same coils settle with opposite frequency errors of about
-345 Hz, which limits both notches to about -42 dB. A -60 dBFS tone does not
-stay locked when a -6 dBFS tone is present on other coils. The weak tone's
-loop combines all 16 coils, and on the strong tone's coils its phase error e
-scales with ``|d|``, which is the strong tone's amplitude, while its
-magnitude m is small. Its loop is pulled onto the strong tone, both tones
-then rebuild the strong tone, and neither is notched. The ``strong_weak``
-case records this behavior bit for bit: the weak tone locks alone in the first
-500 frames and is captured after the strong tone starts.
+A weak tone enabled after the strong tone is notched locks, as the
+specification requires of software. Enabled together from a cold start, the
+weak tone's loop is lost. Its loop combines all 16 coils, and on a coil
+where the weak estimate is small the phase error e is the size of the
+residual there, not of the weak tone. During the strong tone's first frames
+the residual on its coils is near full scale, eps saturates and the weak
+NCO is thrown by hundreds of kilohertz.
+
+The same happens when a strong tone switches on while a weak tone is locked.
+Whether the weak loop recovers depends on the frequencies and the noise.
+With the strong tone at -420 kHz joining at frame 500 and the weak tone 2 kHz
+below its nominal frequency, counted over four noise seeds in 1,200-frame
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weak tone nominal frequency
+     - Weak loop locked at the end
+   * - 500 kHz
+     - 4 of 4
+   * - 280 kHz
+     - 0 of 4
+   * - 673.75 kHz
+     - 1 of 4
+   * - -100 kHz
+     - 3 of 4
+
+The ``strong_weak`` case uses the 500 kHz pair, where the weak loop is thrown
+by about 10 kHz and locks again within 200 frames. With the shared set only
+3 of the 16 runs keep the weak loop.
+
+The workload's notch follows the wander of its six tones. It is about -64 dB
+where the frequencies change slowly and about -40 dB where they change
+fastest.
