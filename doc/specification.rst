@@ -147,7 +147,9 @@ amplitude state and adds nothing to the prediction.
    ``e = P >>> L`` (24 bits, never saturated) and ``m = min(mag >> 1, 65535)``
    (16 bits).
 4. Update: ``A' = sat_32(A + (d >>> k_t))`` for each component, written back
-   to the state RAMs.
+   to the state RAMs, when the tone's notch is enabled. A tone whose notch is
+   off stays in the residual, so its estimate follows the residual's own
+   component instead: ``A' = sat_32(A + ((d - A) >>> k_t))``.
 5. Rebuild: with ``b = A' >>> 14`` (18 bits),
    ``y_re = (b_re q_re - b_im q_im + 2^15) >>> 16`` and
    ``y_im = (b_re q_im + b_im q_re + 2^15) >>> 16``.
@@ -157,9 +159,11 @@ amplitude state and adds nothing to the prediction.
 
 The ranges are bounded: ``|d| < 1.42 * 2^30``, A is saturated at 32 bits,
 ``|a| <= 2^17``, ``|e| < 2^19``, and ``|y| < 2^18``. The factor
-``|a| / 2^L`` lies between 1 and 2.2, so e is about ``|A| sin(phi)`` times a
-factor between 1 and 2. This keeps a -60 dBFS tone's error well above the
-word's resolution, where ``|A|^2 sin(phi)`` would not be.
+``|a| / 2^L`` lies between about 0.94 and 2.2, so for a coil that carries
+the tone, e is about ``|A| sin(phi)`` times a factor between 1 and 2. This
+keeps a -60 dBFS tone's error well above the word's resolution, where
+``|A|^2 sin(phi)`` would not be. On a coil where the tone's estimate is small,
+e is of the order of that coil's leftover residual.
 
 The residual of coil c is ``r = sat_16(x - S_c)`` for I and Q, where S_c is
 the prediction of the most recently completed update. A beat that arrives
@@ -203,13 +207,19 @@ word t and eps_last (sign-extended) in word 16 + t. A register write to
 PHASE[t] leaves theta_last unchanged.
 
 The update and the loop act on different frames, so a loop step uses the
-phase error of the frame before. The extra frame of delay is small against
-the loop bandwidths used (section Tone loop of the model document). When
-tones of very different levels are enabled together from a cold start, the
-strong tone's residual during its first frames can drive a weak tone's loop
-away before the strong tone is notched. Software enables a weak tone once the
-stronger tones on its coils are notched, or keeps its loop held with
-LOCK_THRESHOLD until then.
+phase error of the frame before. The loop gains must allow for this extra
+frame of delay. The model document (section Tone loop) gives the loop's
+characteristic polynomial and the gain sets that were checked with it.
+
+Each loop combines all 16 coils, so a strong tone's residual while it is
+being acquired reaches a weak tone's loop through every coil, also through
+coils that do not carry the weak tone. LOCK_THRESHOLD cannot hold the weak
+loop then, because the leftover raises its summed magnitude. Software
+therefore enables tones in order of falling level and enables a weak tone
+only once the stronger tones are notched. A tone that is enabled again after
+being disabled starts from the theta_last that it kept, so its first update
+demodulates with a stale phase, and software writes PHASE and FREQUENCY
+before enabling it.
 
 Phasors
 -------
