@@ -5,8 +5,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros without the supply grid, small enough to commit
-save_image -width 420 \
+# cells and macros without the supply grid, at a scale where cells still show
+save_image -resolution 2.4 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \
