@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow from a clean export of the named commit, with any change
-named in its record. Slacks are in ns at the slow corner (setup) and the worse of both
-corners (hold), before the clock tree, so clocks are ideal and hold is not yet repaired.
-Area is the placed cell area without the RAMs, in um2. A dash marks a figure that the stage
-does not give.
+named in its record. Slacks are in ns at the slow corner, before the clock tree, so clocks are
+ideal and hold is not yet repaired (hold is the worse of both corners). Area is the placed
+cell area without macros, in um2. A dash marks a figure that the stage does not give. Figures
+of the top rest on the placed coil group's abstract and timing views, and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +54,31 @@ does not give.
      - \-
      - 26,064
      - 388,853
+   * - :doc:`place-4 <top_first_placement>`
+     - bb60b94
+     - nbt_coil_group
+     - placement
+     - 0.457
+     - 0.000
+     - -0.656
+     - \-
+     - \-
+     - 25,995
+     - 391,105
+   * - :doc:`place-5 <top_first_placement>`
+     - bb60b94
+     - nbt_top
+     - placement
+     - -3.038
+     - -1399.179
+     - -0.590
+     - \-
+     - \-
+     - 35,627
+     - 630,183
 
 .. image:: nbt_coil_group_place.png
-   :alt: Placed coil group, run place-1
+   :alt: Placed coil group, run place-4
+
+.. image:: nbt_top_place.png
+   :alt: Placed top, run place-5
