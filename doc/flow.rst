@@ -28,6 +28,10 @@ Stages
      - Global placement, scan stitch, repair of slew, capacitance and fanout,
        detailed placement (``3_place.odb``), then ``build/L/reports/place.rpt``,
        the paths and electrical reports, ``3_place.def`` and ``3_place.png``.
+   * - ``make views LEVEL=L``
+     - ``build/L/L.lef`` and ``build/L/L_slow.lib``, ``_typ.lib``, ``_fast.lib``, the
+       abstract and timing views of the placed level, each corner written in a session of
+       its own from ``constraints/L_views.sdc``.
    * - ``make equivalence LEVEL=L``
      - Proof of the placed netlist against the RTL, with ``scan_en`` held at 0.
 
@@ -35,6 +39,10 @@ Stages
 fixed, so a run repeats exactly. ``RTL_FILES`` and ``SDC_FILES`` may be given on the command
 line for a trial. By default the sources are every file in ``rtl/`` and the level's SDC,
 ``constraints/L.sdc``, with ``constraints/L_scan.sdc`` after it where that exists.
+
+A level that holds hardened blocks names them in ``BLOCK_LEVELS``. Its synthesis first makes
+their views, in a make of their own that starts from a clean environment, and reads them as
+its inputs, so the top is rebuilt when a coil group's views change.
 
 Each stage keeps a list of the SHA-256 sums of its inputs (``inputs.sha256`` in the
 platform and synthesis folders, ``floorplan.sha256`` and ``place.sha256`` in the level's
@@ -213,6 +221,45 @@ low are removed, and the chains are listed in ``scan_chains.txt`` beside the dat
 Placement
 ---------
 
-Global placement is timing driven, at a target density of 0.60, with the port buffers of
-the flow. Without timing-driven placement the coil group missed setup by 1.64 ns; with it,
-it meets setup at the slow corner before the clock tree.
+Global placement is timing driven, at a target density of 0.60 in the coil group and 0.65 at
+the top, with the port buffers of the flow. The run records give the reason for the setting.
+
+Top floorplan
+-------------
+
+The four coil groups stand in a row along the north, group 0 at the west, 20.16 um from the
+die edge with 39.84 um channels, all in R0 with their pin edge facing the strip. The channels
+and the margins lie within the groups' 20 um halos, so they hold no rows and stay plain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Die
+     - 4001.76 x 2000.88 um (2:1)
+   * - Core
+     - (10.08, 11.34) to (3991.68, 1988.28) um
+   * - Coil groups
+     - lower left corners at x = 20.16, 1020.48, 2020.80 and 3021.12 um, y = 480.06 um
+   * - Strip
+     - 3.98 x 0.45 mm of rows below the groups' halo
+
+The loop's RAMs (phase, frequency and integrator, two-port) lie along the south edge, MX so
+that their pins face the strip, centred under the middle of the die where the loop and the
+phasor generator sit, 40 um apart. The frequency history RAM follows east of them. The
+samples enter on the west edge and the residuals leave on the east edge on Metal3, both within
+the strip. AXI, clocks, resets and test come from the south on Metal4, west of the RAM row,
+with ``core_clk`` first at the southwest corner.
+
+The top's supply pins are horizontal TopMetal2 straps (6 um, 60 um pitch) over the whole
+die. They cross the coil groups' TopMetal1 straps, which are joined to them by a macro grid
+that only adds the vias. In the strip the cell rails join TopMetal1 straps whose pitch,
+41.68 um, is a 24th of the groups' pitch, so that one pair runs in the middle of every
+channel and joins the TopMetal2 straps over the groups to those of the strip. The RAMs get
+Metal5 straps as in the coil group. Until the coil group is routed the top reads its placed
+views, so the top's timing is an estimate.
+
+Scan at the top uses ``scan_in[8]`` for the AXI chain and ``scan_in[12:9]`` for the four core
+chains (``SCAN_FIRST_CHAIN`` 8). Bits 0 to 7 pass to the coil groups in the RTL.
