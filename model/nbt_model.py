@@ -216,8 +216,12 @@ class NbtModel:
         magnitude = np.minimum(mag >> 1, 65535)
 
         # amplitude update
-        new_re = saturate(a_re_full + (d_re >> k[None, :]), 32)
-        new_im = saturate(a_im_full + (d_im >> k[None, :]), 32)
+        # A tone whose notch is off is still in the residual, so its estimate
+        # steps towards d instead of adding it.
+        step_re = np.where(notch[None, :], d_re, d_re - a_re_full)
+        step_im = np.where(notch[None, :], d_im, d_im - a_im_full)
+        new_re = saturate(a_re_full + (step_re >> k[None, :]), 32)
+        new_im = saturate(a_im_full + (step_im >> k[None, :]), 32)
 
         # rebuild
         b_re = new_re >> 14
@@ -228,6 +232,7 @@ class NbtModel:
         self.prediction_im = np.sum(np.where(notch[None, :], y_im, 0), axis=1)
 
         for name, value in (("d", np.concatenate([d_re, d_im])),
+                            ("step", np.concatenate([step_re[:, enabled], step_im[:, enabled]])),
                             ("a", np.concatenate([new_re, new_im])),
                             ("u", np.concatenate([u_re, u_im])),
                             ("mag", mag[:, enabled]),

@@ -46,7 +46,7 @@ def reference_phasor(phase):
             max(-32767, min(32767, (y + 8) >> 4)))
 
 
-def reference_coil_tone(r, p, q, state, k):
+def reference_coil_tone(r, p, q, state, k, notch):
     """One coil-tone update restated with plain integers."""
     d = (r[0] * p[0] + r[1] * p[1], r[1] * p[0] - r[0] * p[1])
     a = (state[0] >> 14, state[1] >> 14)
@@ -55,7 +55,11 @@ def reference_coil_tone(r, p, q, state, k):
     high, low = max(abs(a[0]), abs(a[1])), min(abs(a[0]), abs(a[1]))
     mag = high + (low >> 2) + (low >> 3)
     error = detector >> leading_one(mag)
-    new = (saturate(state[0] + (d[0] >> k), 32), saturate(state[1] + (d[1] >> k), 32))
+    if notch:
+        step = d
+    else:
+        step = (d[0] - state[0], d[1] - state[1])
+    new = (saturate(state[0] + (step[0] >> k), 32), saturate(state[1] + (step[1] >> k), 32))
     b = (new[0] >> 14, new[1] >> 14)
     y = ((b[0] * q[0] - b[1] * q[1] + (1 << 15)) >> 16,
          (b[0] * q[1] + b[1] * q[0] + (1 << 15)) >> 16)
@@ -139,15 +143,17 @@ def test_update_against_plain_integers():
             theta, w, rho, last = loop[t]
             p = reference_phasor(last_phase[t])
             q = reference_phasor((theta + w) & MASK32)
+            notch = model.notch_enable >> t & 1
             error_sum = magnitude_sum = 0
             for c in range(16):
-                error, magnitude, new, y = reference_coil_tone(taken[c], p, q, state[c][t], int(shifts[t]))
+                error, magnitude, new, y = reference_coil_tone(taken[c], p, q, state[c][t],
+                                                               int(shifts[t]), notch)
                 assert error == model.gather_error[c, t]
                 assert magnitude == model.gather_magnitude[c, t]
                 assert new == (model.state_re[c, t], model.state_im[c, t])
                 error_sum += error
                 magnitude_sum += magnitude
-                if model.notch_enable >> t & 1:
+                if notch:
                     prediction[c][0] += y[0]
                     prediction[c][1] += y[1]
             epsilon = saturate((error_sum << 12) >> leading_one(magnitude_sum), 24)
@@ -169,18 +175,20 @@ def test_update_against_plain_integers():
 def stress_model():
     """Full-scale corners, phase reversals and random data at every step shift.
 
-    Tones 8 to 15 have their notch off, so their estimates integrate the
-    residual until they saturate.
+    The notches of the even and the odd tones are swapped half way, so that
+    estimates saturated with the notch on then step towards d with it off.
     """
     model = NbtModel()
     model.write(0x0008, 0xFFFF)
-    model.write(0x000C, 0x00FF)
+    model.write(0x000C, 0x5555)
     model.write(0x0010, gen_cases.gain_word(7, 10, 12, 15))
     model.write(0x0020, 0x76543210)
     model.write(0x0024, 0xFEDCBA98)
     rng = np.random.default_rng(12)
     corners = [-32768, 32767]
     for frame in range(600):
+        if frame == 300:
+            model.write(0x000C, 0xAAAA)
         if frame % 50 < 25:
             sign = 1 if (frame // 7) % 2 else -1
             real = np.full(16, -32768 if sign < 0 else 32767)
@@ -198,13 +206,14 @@ def stress_model():
 
 def test_ranges():
     model = stress_model()
-    limits = {"d": 1.42 * 2**30, "a": 2**31, "u": 1.42 * 2**16, "mag": 2**18, "e": 2**19,
-              "m": 2**16, "y": 2**18, "s": 2**23, "E": 2**27, "M": 2**20}
+    limits = {"d": 1.42 * 2**30, "step": 2**31 + 1.42 * 2**30, "a": 2**31, "u": 1.42 * 2**16,
+              "mag": 2**18, "e": 2**19, "m": 2**16, "y": 2**18, "s": 2**23, "E": 2**27, "M": 2**20}
     for name, limit in limits.items():
         assert model.ranges[name] < limit or (name == "a" and model.ranges[name] == limit), \
             (name, model.ranges[name])
     assert model.ranges["d"] > 1.41 * 2**30, "stress did not reach full scale"
     assert model.ranges["a"] == 2**31, "stress did not saturate A"
+    assert model.ranges["step"] > 2**31, "stress did not take d - A beyond 32 bits"
     assert model.ranges["m"] == 65535, "stress did not limit m"
     assert model.ranges["s"] >= 2**16, "stress did not load the prediction"
 
@@ -227,6 +236,28 @@ def test_notch_of_locked_tone():
                     word = (data >> (32 * k)) & MASK32
                     power_in += signed(word, 16) ** 2 + signed(word >> 16, 16) ** 2
     assert 10 * math.log10(power_out / power_in) < -60
+
+
+def test_estimate_of_unnotched_tone():
+    frames = 600
+    amplitudes = gen_cases.coil_profile(gen_cases.dbfs(-12), 0.3, 60)
+    tone = gen_cases.Tone(-300e3, amplitudes, offset=2e3)
+    real, imaginary = gen_cases.synthesize(frames, [tone], noise=2.0, seed=61)
+    model = NbtModel()
+    for address, data in gen_cases.tone_setup([-300e3], 1, 0, [4] * 16):
+        assert model.write(address, data) == OKAY
+    peaks = []
+    for frame in range(frames):
+        for last, data in gen_cases.frame_beats(real, imaginary, frame):
+            model.beat(last, data)
+        peaks.append(np.max(np.hypot(model.state_re[:, 0], model.state_im[:, 0])))
+
+    # a tone left in the residual is estimated at its own level, 32767 per LSB
+    estimate = np.hypot(model.state_re[:, 0], model.state_im[:, 0]) / 32767
+    assert np.all(np.abs(estimate / amplitudes - 1) < 0.01), estimate / amplitudes
+    assert max(peaks[400:]) < 1.02 * max(peaks[300:400])
+    hertz = signed(int(model.frequency[0]), 32) * gen_cases.FRAME_RATE / 2**32
+    assert abs(hertz - (-298e3)) < 50, hertz
 
 
 def test_register_map():
