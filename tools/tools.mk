@@ -33,7 +33,7 @@ define EQUIVALENCE
 	mkdir -p $(EQUIV_DIR)/in
 	RESULTS_DIR=$(RESULTS) NETLIST=$(EQUIV_DIR)/in/net.v $(DEF_WRITER) tools/equivalence_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(SYNTH_EXE) ref --top $(LEVEL) $(EQUIV_LIBS) $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
+	$(SYNTH_EXE) ref --threads $(NUM_CORES) --top $(LEVEL) $(EQUIV_LIBS) $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -49,6 +49,7 @@ define EQUIVALENCE
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(NUM_CORES)"; \
 	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
 endef
