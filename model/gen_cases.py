@@ -345,11 +345,20 @@ def idle():
 
     # tone 0 tracked without notch, tone 1 present but disabled,
     # tone 2 enabled with no signal, tone 3 tracked and notched
-    config = tone_setup(nominal, 0xD, 0x9, [6] * 16, history_tone=2, gains=SHARED_GAINS,
+    config = tone_setup(nominal, 0xD, 0x8, [6] * 16, history_tone=2, gains=SHARED_GAINS,
                         threshold=20000)
     config += [(PHASE + 4 * 1, 0x40000000), (DRIFT + 4 * 1, 0x10)]
     checks = status_words() + loop_words(tone_map)
     checks += [FREQUENCY_HISTORY + 4 * i for i in range(8)]
+
+    # Tone 0 adds nothing to the prediction, so its last estimates on all
+    # 16 coils are read from the amplitude histories, which capture tone 0
+    # after a core reset.
+    newest = (4 * frames - 4) % 256
+    for g in range(4):
+        base = AMPLITUDE_HISTORY + 0x1000 * g
+        checks.append(AMPLITUDE_HISTORY_POINTER + 0x1000 * g)
+        checks += [base + 8 * (newest + c) + 4 * i for c in range(4) for i in range(2)]
     summary = "tone tracked with its notch off, disabled tone, enabled tone with no signal"
     return Case("idle", summary, config, stream(real, imaginary), checks)
 
