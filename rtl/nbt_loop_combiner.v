@@ -38,6 +38,8 @@ module nbt_loop_combiner (
     endfunction
 
     // receive
+    // Data registers in this pipeline load every cycle, and the valid bits
+    // say which contents count.
     reg        receive_valid;
     reg [1:0]  receive_coil;
     reg [3:0]  receive_tone;
@@ -58,12 +60,10 @@ module nbt_loop_combiner (
             assert (!gather_valid[0] || gather_tone == {4{gather_tone[3:0]}});
 
             receive_valid <= gather_valid[0];
-            if (gather_valid[0]) begin
-                receive_coil <= gather_coil[1:0];
-                receive_tone <= gather_tone[3:0];
-                receive_error <= gather_error;
-                receive_magnitude <= gather_magnitude;
-            end
+            receive_coil <= gather_coil[1:0];
+            receive_tone <= gather_tone[3:0];
+            receive_error <= gather_error;
+            receive_magnitude <= gather_magnitude;
         end
     end
 
@@ -83,18 +83,16 @@ module nbt_loop_combiner (
             sum_magnitude <= 18'd0;
         end else begin
             sum_valid <= receive_valid;
-            if (receive_valid) begin
-                sum_coil <= receive_coil;
-                sum_tone <= receive_tone;
-                sum_error <= {{2{receive_error[23]}}, receive_error[23:0]}
-                           + {{2{receive_error[47]}}, receive_error[47:24]}
-                           + {{2{receive_error[71]}}, receive_error[71:48]}
-                           + {{2{receive_error[95]}}, receive_error[95:72]};
-                sum_magnitude <= {2'd0, receive_magnitude[15:0]}
-                               + {2'd0, receive_magnitude[31:16]}
-                               + {2'd0, receive_magnitude[47:32]}
-                               + {2'd0, receive_magnitude[63:48]};
-            end
+            sum_coil <= receive_coil;
+            sum_tone <= receive_tone;
+            sum_error <= {{2{receive_error[23]}}, receive_error[23:0]}
+                       + {{2{receive_error[47]}}, receive_error[47:24]}
+                       + {{2{receive_error[71]}}, receive_error[71:48]}
+                       + {{2{receive_error[95]}}, receive_error[95:72]};
+            sum_magnitude <= {2'd0, receive_magnitude[15:0]}
+                           + {2'd0, receive_magnitude[31:16]}
+                           + {2'd0, receive_magnitude[47:32]}
+                           + {2'd0, receive_magnitude[63:48]};
         end
     end
 
@@ -155,14 +153,12 @@ module nbt_loop_combiner (
             scale_history <= 1'b0;
         end else begin
             scale_valid <= total_valid;
-            if (total_valid) begin
-                scale_tone <= total_tone;
-                scale_error <= total_error;
-                scale_shift <= total_shift;
-                scale_lock <= total_magnitude >= config_threshold;
-                scale_shifts <= config_shifts;
-                scale_history <= config_history == total_tone;
-            end
+            scale_tone <= total_tone;
+            scale_error <= total_error;
+            scale_shift <= total_shift;
+            scale_lock <= total_magnitude >= config_threshold;
+            scale_shifts <= config_shifts;
+            scale_history <= config_history == total_tone;
         end
     end
 
@@ -184,19 +180,17 @@ module nbt_loop_combiner (
             error_history <= 1'b0;
         end else begin
             error_valid <= scale_valid;
-            if (scale_valid) begin
-                if (too_high) begin
-                    error <= 24'h7FFFFF;
-                end else if (too_low) begin
-                    error <= 24'h800000;
-                end else begin
-                    error <= scaled[23:0];
-                end
-                error_lock <= scale_lock;
-                error_tone <= scale_tone;
-                error_shifts <= scale_shifts;
-                error_history <= scale_history;
+            if (too_high) begin
+                error <= 24'h7FFFFF;
+            end else if (too_low) begin
+                error <= 24'h800000;
+            end else begin
+                error <= scaled[23:0];
             end
+            error_lock <= scale_lock;
+            error_tone <= scale_tone;
+            error_shifts <= scale_shifts;
+            error_history <= scale_history;
         end
     end
 

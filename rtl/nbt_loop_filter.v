@@ -79,22 +79,20 @@ module nbt_loop_filter (
             first_drift <= 32'd0;
         end else begin
             first_valid <= error_valid;
-            if (error_valid) begin
-                first_tone <= error_tone;
-                first_lock <= error_lock;
-                first_history <= error_history;
-                first_kf <= error_shifts[14:10];
-                first_error <= error;
-                first_difference <= error_wide - {old_error[23], old_error};
-                if (error_lock) begin
-                    first_phase <= old_phase + old_frequency + proportional;
-                    first_frequency <= old_frequency + old_drift + integral;
-                    first_drift <= old_drift + drift_step;
-                end else begin
-                    first_phase <= old_phase + old_frequency;
-                    first_frequency <= old_frequency;
-                    first_drift <= old_drift;
-                end
+            first_tone <= error_tone;
+            first_lock <= error_lock;
+            first_history <= error_history;
+            first_kf <= error_shifts[14:10];
+            first_error <= error;
+            first_difference <= error_wide - {old_error[23], old_error};
+            if (error_lock) begin
+                first_phase <= old_phase + old_frequency + proportional;
+                first_frequency <= old_frequency + old_drift + integral;
+                first_drift <= old_drift + drift_step;
+            end else begin
+                first_phase <= old_phase + old_frequency;
+                first_frequency <= old_frequency;
+                first_drift <= old_drift;
             end
         end
     end
@@ -120,16 +118,14 @@ module nbt_loop_filter (
             frequency_difference <= 32'd0;
         end else begin
             write_valid <= first_valid;
-            if (first_valid) begin
-                write_tone <= first_tone;
-                write_lock <= first_lock;
-                write_history <= first_history;
-                write_phase <= first_phase;
-                write_drift <= first_drift;
-                write_error <= first_error;
-                frequency_sum <= first_frequency;
-                frequency_difference <= first_lock ? difference_step : 32'd0;
-            end
+            write_tone <= first_tone;
+            write_lock <= first_lock;
+            write_history <= first_history;
+            write_phase <= first_phase;
+            write_drift <= first_drift;
+            write_error <= first_error;
+            frequency_sum <= first_frequency;
+            frequency_difference <= first_lock ? difference_step : 32'd0;
         end
     end
 

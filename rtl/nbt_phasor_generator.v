@@ -294,12 +294,12 @@ module nbt_phasor_generator (
         end else begin
             phasor_valid <= word_send & word_enable;
             phasor_frame_start <= word_frame_start;
+            phasor_demod_re <= word_demod_re;
+            phasor_demod_im <= word_demod_im;
+            phasor_rebuild_re <= word_rebuild_re;
+            phasor_rebuild_im <= word_rebuild_im;
             if (word_send) begin
                 phasor_tone <= word_tone;
-                phasor_demod_re <= word_demod_re;
-                phasor_demod_im <= word_demod_im;
-                phasor_rebuild_re <= word_rebuild_re;
-                phasor_rebuild_im <= word_rebuild_im;
                 phasor_step <= word_step;
                 phasor_notch_enable <= word_notch_enable;
             end

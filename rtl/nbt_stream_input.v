@@ -13,11 +13,12 @@ module nbt_stream_input (
     output reg          frame_ready,
 
     input  wire         beat_left,
+    input  wire         beat_left_parity,
     input  wire [2:0]   residuals_back,
 
     output reg  [3:0]   sample_valid,
     output reg  [127:0] sample_data,
-    output reg  [2:0]   sample_tag,
+    output reg          sample_parity,
     output reg          sample_last,
 
     output reg          short_frame_seen,
@@ -25,31 +26,34 @@ module nbt_stream_input (
 );
 
     reg [1:0]   position;
-    reg [2:0]   next_tag;
+    reg         frame_parity;
     reg         frame_pending;
     reg         short_pending;
-    reg [3:0]   held_beats;
+    reg [2:0]   held_even;
+    reg [2:0]   held_odd;
     reg [3:0]   beats_in_flight;
 
     reg         input_valid;
     reg [127:0] input_data;
     reg         input_last;
     reg [1:0]   input_group;
-    reg [2:0]   input_tag;
+    reg         input_parity;
     reg         input_frame_end;
     reg         sample_frame_end;
 
     wire accept;
     wire frame_end;
     wire admit;
-    wire [3:0] held_next;
     wire [3:0] in_flight_next;
 
     assign accept = s_axis_tvalid & s_axis_tready;
     assign frame_end = s_axis_tlast | (position == 2'd3);
 
-    // first beat of a frame
-    assign admit = ~frame_pending & slot_open & ~short_pending & (held_beats <= 4'd4);
+    // First beat of a frame. Frames alternate between the two halves of the
+    // output buffer, and a frame starts only when every beat of its half
+    // has left, which also keeps at most four beats held.
+    assign admit = ~frame_pending & slot_open & ~short_pending
+                 & (frame_parity ? (held_odd == 3'd0) : (held_even == 3'd0));
 
     // ready for the next cycle
     always @(posedge clk or negedge rst_n) begin
@@ -70,7 +74,7 @@ module nbt_stream_input (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position <= 2'd0;
-            next_tag <= 3'd0;
+            frame_parity <= 1'b0;
             frame_pending <= 1'b0;
             short_pending <= 1'b0;
             short_frame_seen <= 1'b0;
@@ -80,7 +84,7 @@ module nbt_stream_input (
             missing_last_seen <= accept & ~s_axis_tlast & (position == 2'd3);
             if (accept) begin
                 position <= frame_end ? 2'd0 : position + 2'd1;
-                next_tag <= next_tag + 3'd1;
+                frame_parity <= frame_parity ^ frame_end;
             end
             if (accept && position == 2'd3) begin
                 frame_pending <= 1'b1;
@@ -96,41 +100,40 @@ module nbt_stream_input (
     end
 
     // beat counts
-    assign held_next = held_beats + {3'd0, accept} - {3'd0, beat_left};
     assign in_flight_next = beats_in_flight + {3'd0, accept} - {1'b0, residuals_back};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_beats <= 4'd0;
+            held_even <= 3'd0;
+            held_odd <= 3'd0;
             beats_in_flight <= 4'd0;
         end else begin
-            held_beats <= held_next;
+            held_even <= held_even + {2'd0, accept & ~frame_parity} - {2'd0, beat_left & ~beat_left_parity};
+            held_odd <= held_odd + {2'd0, accept & frame_parity} - {2'd0, beat_left & beat_left_parity};
             beats_in_flight <= in_flight_next;
 
-            // the output buffer holds eight beats
-            assert (held_beats <= 4'd8);
+            // each half of the output buffer holds one frame
+            assert (held_even <= 3'd4 && held_odd <= 3'd4);
             assert (!(accept && position == 2'd0 && frame_pending));
         end
     end
 
-    // input register
+    // input register, qualified by its valid bit
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_data <= 128'd0;
             input_last <= 1'b0;
             input_group <= 2'd0;
-            input_tag <= 3'd0;
+            input_parity <= 1'b0;
             input_frame_end <= 1'b0;
         end else begin
             input_valid <= accept;
-            if (accept) begin
-                input_data <= s_axis_tdata;
-                input_last <= s_axis_tlast;
-                input_group <= position;
-                input_tag <= next_tag;
-                input_frame_end <= position == 2'd3;
-            end
+            input_data <= s_axis_tdata;
+            input_last <= s_axis_tlast;
+            input_group <= position;
+            input_parity <= frame_parity;
+            input_frame_end <= position == 2'd3;
         end
     end
 
@@ -139,7 +142,7 @@ module nbt_stream_input (
         if (!rst_n) begin
             sample_valid <= 4'd0;
             sample_data <= 128'd0;
-            sample_tag <= 3'd0;
+            sample_parity <= 1'b0;
             sample_last <= 1'b0;
             sample_frame_end <= 1'b0;
         end else begin
@@ -148,11 +151,9 @@ module nbt_stream_input (
             sample_valid[2] <= input_valid & (input_group == 2'd2);
             sample_valid[3] <= input_valid & (input_group == 2'd3);
             sample_frame_end <= input_valid & input_frame_end;
-            if (input_valid) begin
-                sample_data <= input_data;
-                sample_tag <= input_tag;
-                sample_last <= input_last;
-            end
+            sample_data <= input_data;
+            sample_parity <= input_parity;
+            sample_last <= input_last;
         end
     end
 

@@ -164,10 +164,11 @@ module nbt_top #(
     wire         frame_taken;
     wire         frame_ready;
     wire         beat_left;
+    wire         beat_left_parity;
     wire [2:0]   residuals_back;
     wire [3:0]   sample_valid;
     wire [127:0] sample_data;
-    wire [2:0]   sample_tag;
+    wire         sample_parity;
     wire         sample_last;
     wire         short_frame_seen;
     wire         missing_last_seen;
@@ -184,10 +185,11 @@ module nbt_top #(
         .frame_taken       (frame_taken),
         .frame_ready       (frame_ready),
         .beat_left         (beat_left),
+        .beat_left_parity  (beat_left_parity),
         .residuals_back    (residuals_back),
         .sample_valid      (sample_valid),
         .sample_data       (sample_data),
-        .sample_tag        (sample_tag),
+        .sample_parity     (sample_parity),
         .sample_last       (sample_last),
         .short_frame_seen  (short_frame_seen),
         .missing_last_seen (missing_last_seen)
@@ -755,8 +757,9 @@ module nbt_top #(
     nbt_stream_output u_stream_output (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
+        .test_mode      (test_mode),
         .sample_valid   (sample_valid),
-        .sample_tag     (sample_tag),
+        .sample_parity  (sample_parity),
         .sample_last    (sample_last),
         .residual_valid (residual_valid),
         .residual_data  (residual_data),
@@ -764,8 +767,9 @@ module nbt_top #(
         .m_axis_tvalid  (m_axis_tvalid),
         .m_axis_tlast   (m_axis_tlast),
         .m_axis_tready  (m_axis_tready),
-        .beat_left      (beat_left),
-        .residuals_back (residuals_back)
+        .beat_left        (beat_left),
+        .beat_left_parity (beat_left_parity),
+        .residuals_back   (residuals_back)
     );
 
 endmodule
