@@ -24,11 +24,11 @@ ADDITIONAL_FAST_LIBS :=
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
-include tools/tools.mk
-include ci.mk
-
 .PHONY: all platform synth floorplan place views block-views equivalence clean-level FORCE
 all: place
+
+include tools/tools.mk
+include ci.mk
 
 # Each stage keeps a file of content hashes of its inputs, rewritten only when they change,
 # so that a stage reruns after a change of content and never after a mere touch.

@@ -12,6 +12,9 @@ export CLOCK_PORTS = core_clk
 # corners
 export CORNERS = slow fast
 
+# reports of our own replace the flow's metrics
+export SKIP_REPORT_METRICS = 1
+
 # floorplan, derived in the flow reference (Coil group floorplan)
 export DIE_AREA = 0 0 960.48 1500.66
 export CORE_AREA = 10.08 11.34 950.40 1489.32

@@ -19,6 +19,9 @@ export CLOCK_PORTS = core_clk axi_clk
 # corners
 export CORNERS = slow fast
 
+# reports of our own replace the flow's metrics
+export SKIP_REPORT_METRICS = 1
+
 # floorplan, derived in the flow reference (Top floorplan)
 export DIE_AREA = 0 0 4001.76 2000.88
 export CORE_AREA = 10.08 11.34 3991.68 1988.28
