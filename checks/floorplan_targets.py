@@ -170,16 +170,42 @@ def overlaps(first, second):
 
 
 class Report:
-    def __init__(self):
-        self.failed = 0
-        self.passed = 0
+    def __init__(self, prefix, pending):
+        self.prefix = prefix
+        self.pending = dict.fromkeys(pending, 0)
+        self.failed = self.passed = self.open = 0
 
     def item(self, name, good, detail):
-        print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
+        listed = [key for key in self.pending if fnmatch.fnmatchcase(f"{self.prefix}/{name}", key)]
         if good:
+            verdict = "PASS"
             self.passed += 1
+        elif listed:
+            verdict = "OPEN"
+            self.open += 1
+            for key in listed:
+                self.pending[key] += 1
         else:
+            verdict = "FAIL"
             self.failed += 1
+        print(f"{verdict} {name}: {detail}")
+
+    def close(self):
+        for key, count in self.pending.items():
+            self.item(f"pending/{key}", count > 0, "the row covers a failing item" if count else "no failing item lies under this row, so it must be removed")
+
+
+def read_pending(path, level):
+    # own rows have a key without a colon, such as floorplan_targets/nbt_coil_group/chain/*
+    if not Path(path).exists():
+        return []
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        key = (line.split() or [""])[0]
+        parts = key.split("/")
+        if ":" not in key and len(parts) > 2 and parts[0] == "floorplan_targets" and fnmatch.fnmatchcase(level, parts[1]):
+            keys.append(key)
+    return keys
 
 
 def check_utilization(report, design, masters, site, target, stage):
@@ -439,9 +465,11 @@ def main():
     parser.add_argument("--config", required=True, action="append")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
-    report = Report()
+    prefix = f"floorplan_targets/{arguments.level}"
+    report = Report(prefix, read_pending(arguments.pending, arguments.level))
     try:
         masters, site = read_lef(kit_lefs() + arguments.lef)
         design = read_def(arguments.def_path)
@@ -456,9 +484,12 @@ def main():
         check_macros(report, design, masters, target)
         check_chains(report, design, masters, target)
         check_layers(report, design, settings, target)
+        report.close()
     except (OSError, Unreadable, KeyError, ValueError, IndexError) as error:
         print(f"FAIL unreadable: {type(error).__name__} {error}")
         return 2
+    if report.open:
+        print(f"{report.open} open items are on the pending list")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

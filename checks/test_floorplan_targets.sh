@@ -22,9 +22,9 @@ caught=0
 missed=0
 
 expect_failure() {
-    local name=$1 item=$2 def=$3 config=$4
+    local name=$1 item=$2 def=$3 config=$4 pending=${5:-$work/no_pending}
     local output status=0
-    output=$(python3 "$checker" --level "$level" --def "$def" --config "$config" "${defaults[@]}" 2>&1) || status=$?
+    output=$(python3 "$checker" --level "$level" --def "$def" --config "$config" "${defaults[@]}" --pending "$pending" 2>&1) || status=$?
     local before=PASS
     if grep -q "^FAIL $item" "$work/baseline.txt"; then
         before=FAIL
@@ -38,7 +38,7 @@ expect_failure() {
     fi
 }
 
-python3 "$checker" --level "$level" --def "$good_def" --config "$good_config" "${defaults[@]}" > "$work/baseline.txt" || true
+python3 "$checker" --level "$level" --def "$good_def" --config "$good_config" "${defaults[@]}" --pending "$work/no_pending" > "$work/baseline.txt" || true
 grep -q "passed, .* failed" "$work/baseline.txt"
 
 # pin moved to the north edge
@@ -80,6 +80,10 @@ expect_failure rows_removed utilization "$work/rows.def" "$good_config"
 # signals allowed onto TopMetal1
 { echo "export MAX_ROUTING_LAYER = TopMetal1"; grep -v MAX_ROUTING_LAYER "$good_config"; } > "$work/layers.mk"
 expect_failure signals_on_topmetal1 routing_layers/settings "$good_def" "$work/layers.mk"
+
+# pending row over an item that passes
+echo "floorplan_targets/$level/pin_sides  pins not yet on their edge" > "$work/stale_pending"
+expect_failure stale_pending_row pending/ "$good_def" "$good_config" "$work/stale_pending"
 
 # inputs that cannot be read
 head -n 200 "$good_def" > "$work/truncated.def"

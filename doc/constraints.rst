@@ -245,7 +245,9 @@ Floorplan and scan targets
 ``checks/floorplan_targets.py`` holds a placed DEF and the flow's settings
 (the level's ``config.mk``, then the generated platform's) to the targets
 below. It exits with 1 on any miss and with 2 on an input that it cannot
-read. ``checks/test_floorplan_targets.sh`` derives broken copies of a placed
+read. A miss that is listed in ``signoff/pending`` under a key such as
+``floorplan_targets/nbt_coil_group/chain/*`` is reported as open and does not
+fail the check, while a row that covers no failing item does. ``checks/test_floorplan_targets.sh`` derives broken copies of a placed
 DEF and its settings and expects each to fail on the item that was broken.
 
 .. list-table::
