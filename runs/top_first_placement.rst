@@ -56,6 +56,7 @@ remaining failures are the fan-out of ``m_axis_tready`` to the output stage's en
      - proved
      - proved (coil groups and RAMs compared at their pins)
 
-Not checked: the floorplan target check on the top, which stops at the coil group's LEF
-(``Unreadable no LEF for nbt_coil_group``) because the top's settings name it through a make
+The floorplan and scan target check passes on the top (38 of 38 items) when it is given the
+coil group's LEF with ``--lef``. Without it the check stops at
+``Unreadable no LEF for nbt_coil_group``, as the top's settings name that LEF through a make
 variable. Routing, the clock tree and sign-off were not run at either level.
