@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl; settings come from the environment that tools.mk exports
+# run as gatesyn tools/synth.tcl, with the settings that tools.mk and the Makefile export
 
 foreach name {DESIGN_NAME VERILOG_FILES SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF PLATFORM_DIR
               SYNTH_DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT NUM_CORES SYNTH_DIR} {

@@ -20,9 +20,9 @@ DRAW = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -no_init -no_splash -exit -threads
 # database to DEF, in the router
 DEF_WRITER = $(PNR_EXE) -no_init -no_splash -exit -threads $(NUM_CORES)
 
-# equivalence of the placed netlist with the RTL, scan held off and scan outputs left out;
+# Equivalence of the placed netlist with the RTL, scan held off and scan outputs left out.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
-# build folder with its inputs one level down
+# build folder with its inputs one level down.
 EQUIV_DIR = $(realpath $(CURDIR)/build)/$(LEVEL)/equivalence
 EQUIV_LIBS = $(foreach library,$(SLOW_LIB_FILES),--lib $(library))
 EQUIV_QUOTED = $(subst $(eval) ,$(comma) ,$(foreach library,$(SLOW_LIB_FILES),'$(library)'))
