@@ -1,5 +1,5 @@
-# timing view of one corner and the LEF abstract of a placed level; the views SDC leaves out
-# the input driver, which the level above counts in its own buffer
+# Timing view of one corner and the LEF abstract of a placed level. The views SDC leaves out
+# the input driver, which the level above counts in its own buffer.
 
 set corner $::env(VIEW_CORNER)
 define_corners $corner

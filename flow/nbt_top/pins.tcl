@@ -27,9 +27,8 @@ set ::group_gap 4
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($::dbu)}]
-set die_height [expr {[$die dy] / double($::dbu)}]
 
-# the strip ends 20 um below the coil groups' halo, which starts 20 um below their south edge
+# side pins stop 20 um short of the coil groups' halo, south pins short of the RAM row
 set strip_top 440.0
 set edge_clearance 30.0
 set ram_row_west 880.0
