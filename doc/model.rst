@@ -71,10 +71,6 @@ below. Each point is listed for the specification to settle.
      - DECERR, because the address check comes before the strobe check
    * - Write to a read-only core-side register with some strobes clear
      - SLVERR
-   * - First update of a tone after it is enabled again
-     - demodulates the previous frame's residual with the theta_last of the
-       tone's last enabled update (zero after the sweep), because a disabled
-       tone's loop words do not change
    * - Residual used by the first update after a short frame
      - the residuals of the beats that the previous update took, so the
        short frame's residuals are never used
@@ -92,20 +88,27 @@ against ``math.cos`` and ``math.sin`` (within 3 LSB) and against a
 plain-integer restatement. It runs six updates with random state, gains and
 step shifts against a plain-integer restatement of the residual, the
 coil-group arithmetic and the loop, which keeps its own theta_last,
-prediction and residuals. Two tones are switched off and a PHASE word is
-written in mid-run. It drives full-scale corner samples and phase reversals
-through the model with the notches of tones 8 to 15 off, so that their
-estimates integrate up to saturation, and holds every intermediate to its
-bound. It checks that a locked -6 dBFS tone 5 kHz off its nominal frequency
-is notched by more than 60 dB, checks the strobe rule and the core reset of
-the group registers, and regenerates the cases into a temporary folder and
-compares them byte for byte with ``tests/cases``. A case file with one
-changed digit makes the last check fail, and a CORDIC constant of 318,367
-makes the CORDIC, update and case checks fail.
+prediction and residuals. Six of the tones have their notch off, and two
+tones are switched off and a PHASE word is written in mid-run. It drives
+full-scale corner samples and phase reversals through the model and holds
+every intermediate to its bound. The even tones are notched for the first
+300 frames and the odd tones after, so that estimates that saturated with
+the notch on then step towards d with it off. It checks that a locked
+-6 dBFS tone 5 kHz off its nominal frequency is notched by more than 60 dB,
+and that a -12 dBFS tone tracked with its notch off is estimated within 1 %
+of 32,767 times its amplitude on every coil with its frequency word within 50 Hz. It checks
+the strobe rule and the core reset of the group registers, and regenerates
+the cases into a temporary folder and compares them byte for byte with
+``tests/cases``. A case file with one changed digit makes the last check
+fail, and a CORDIC constant of 318,367 makes the CORDIC, update and case
+checks fail.
 
 The largest magnitudes reached in the stress run are listed below with the
 bound that the specification gives. A and m reach their limits, which the
-check requires so that the saturation is exercised.
+check requires so that the saturation is exercised. The step ``d - A`` of a
+tone whose notch is off is bounded by ``2^31 + 1.42 * 2^30`` and needs 33
+bits with its sign, and the check requires it to pass 2^31. The saturation
+never acts on that step, because ``A'`` then lies between A and d.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +119,9 @@ check requires so that the saturation is exercised.
    * - d (component)
      - 1,518,469,120
      - 1.42 * 2^30 (1,524,713,390)
+   * - d - A, notch off (component)
+     - 3,007,070,619
+     - 2^31 + 1.42 * 2^30 (3,672,197,038)
    * - A (component)
      - 2^31, saturated
      - 2^31
@@ -123,19 +129,19 @@ check requires so that the saturation is exercised.
      - 180,224
      - 2^18
    * - e
-     - 189,032
+     - 196,491
      - 2^19
    * - m
      - 65,535, limited
      - 65,535
    * - y (component)
-     - 92,678
+     - 92,550
      - 2^18
    * - S (component)
-     - 176,848
+     - 118,850
      - 2^23
    * - E
-     - 2,580,288
+     - 2,508,416
      - 2^27
    * - M
      - 1,048,560
@@ -207,9 +213,11 @@ coils in the last 100 frames of the case.
    * - ``idle``
      - 2,400
      - tone 0 tracked with its notch off, tone 1 present at -20 dBFS but
-       disabled, tone 2 enabled with no signal, tone 3 tracked and notched
+       disabled, tone 2 enabled with no signal and its notch off, tone 3
+       tracked and notched, the final estimates of tone 0 read from the
+       amplitude histories
      - 8, 12, 11, 18, 6, 20,000
-     - -11 dB (tones 0 and 1 are not notched)
+     - -2.8 dB (tones 0 and 1 are not notched)
 
 Every case checks STATUS, FRAME_COUNT, FRAME_STATUS, the frequency history
 pointer and the loop words of its tones after the last residual.
@@ -285,10 +293,31 @@ is not acquired, while k = 5 still acquires it in about 200 frames. LOCK_THRESHO
 nominal frequencies, so that their loops hold until the estimates have built
 up, and 64 elsewhere.
 
-A tone that is tracked with its notch off is never removed from the
-residual, so its estimate integrates its own signal instead of settling. In
-the idle case the tracked but unnotched tone 0 and the notched tone 3 then
-wander by up to about 500 Hz around their true frequencies.
+A tone that is tracked with its notch off stays in the residual, and its
+estimate follows its own component there. In the idle case the estimate of
+tone 0 settles within 300 frames and ends within 2 % of 32,767 times the
+tone's amplitude on every coil. If d were added for this tone as for a notched one, the same
+estimate would grow by about 4 * 10^6 per frame and saturate at frame 518.
+The frequency words wander as listed below (largest error against the true
+frequency over frames 300 to 600).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update of tone 0
+     - Tone 0
+     - Tone 3
+   * - ``A + ((d - A) >>> k)``, as specified
+     - 556 Hz
+     - 2,592 Hz
+   * - ``A + (d >>> k)``, for comparison
+     - 103 Hz, estimate saturating
+     - 2,592 Hz
+
+Tone 3 wanders by a few kilohertz because tone 0 is left in the residual at
+the same level. With both tones notched the figures are 460 Hz and 253 Hz.
+Tone 2, with no signal and its notch off, is held by LOCK_THRESHOLD, and its
+estimate stays at the size of the other tones' leakage at its frequency.
 
 Notch depth and lock
 --------------------
