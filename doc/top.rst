@@ -82,11 +82,11 @@ fourth beat is full and waits for its update. A frame ended earlier is short.
 ``s_axis_tready`` is registered. It falls after every last beat of a frame and
 rises again for the first beat of the next one when all of these hold:
 
-* the core is out of reset and every initialization sweep has ended;
-* no full frame waits for its update to be released;
-* no update is being broadcast, or the broadcast has reached slot 12;
-* after a short frame, every accepted beat has its residual back;
-* no beat of the frame's half of the output buffer is still held.
+* the core is out of reset and every initialization sweep has ended
+* no full frame waits for its update to be released
+* no update is being broadcast, or the broadcast has reached slot 12
+* after a short frame, every accepted beat has its residual back
+* no beat of the frame's half of the output buffer is still held
 
 Frames use the two halves of the output buffer in turn, so the last rule
 keeps at most four beats held when a frame starts. With full frames it is the
@@ -172,10 +172,11 @@ each result is in its register.
      - leading one of M_t, lock threshold compared, loop settings of the
        tone's update selected
    * - 15
-     - eps_t; old theta, w, rho and eps_last in the RAM read registers
+     - eps_t, and the old theta, w, rho and eps_last in the RAM read
+       registers
    * - 16
-     - theta_last written with the old theta; theta + w + Kp term,
-       w + rho + Ki term, rho + Kr term, eps - eps_last
+     - theta_last written with the old theta, and theta + w + Kp term,
+       w + rho + Ki term, rho + Kr term and eps - eps_last
    * - 17
      - Kf term, w' and eps captured for the frequency history
    * - 18
