@@ -149,7 +149,9 @@ amplitude state and adds nothing to the prediction.
 4. Update: ``A' = sat_32(A + (d >>> k_t))`` for each component, written back
    to the state RAMs, when the tone's notch is enabled. A tone whose notch is
    off stays in the residual, so its estimate follows the residual's own
-   component instead: ``A' = sat_32(A + ((d - A) >>> k_t))``.
+   component instead: ``A' = sat_32(A + ((d - A) >>> k_t))``. Note that
+   ``d - A`` needs 33 bits. The notch enable is the one that the update
+   sampled at its start, the same that gates step 6.
 5. Rebuild: with ``b = A' >>> 14`` (18 bits),
    ``y_re = (b_re q_re - b_im q_im + 2^15) >>> 16`` and
    ``y_im = (b_re q_im + b_im q_re + 2^15) >>> 16``.
@@ -216,10 +218,15 @@ being acquired reaches a weak tone's loop through every coil, also through
 coils that do not carry the weak tone. LOCK_THRESHOLD cannot hold the weak
 loop then, because the leftover raises its summed magnitude. Software
 therefore enables tones in order of falling level and enables a weak tone
-only once the stronger tones are notched. A tone that is enabled again after
-being disabled starts from the theta_last that it kept, so its first update
-demodulates with a stale phase, and software writes PHASE and FREQUENCY
-before enabling it.
+only once the stronger tones are notched. A strong signal that appears later
+on a tone that is already tracked can still pull a weak loop away (section
+Tone loop of the model document gives the measured cases), so software
+watches the frequency history and writes FREQUENCY again to re-acquire a loop
+that has drifted. A tone that is enabled again after being disabled starts
+from the estimates and the theta_last that it kept, so its first update
+demodulates with a stale phase. That one update is accepted. Software writes
+PHASE and FREQUENCY before enabling it so that the loop starts near the
+tone.
 
 Phasors
 -------
@@ -508,15 +515,18 @@ edge. ``core_clk`` enters at the southwest corner.
    * - Item
      - First cut
    * - Coil group outline at 53% utilization
-     - about 0.88 x 1.34 mm
+     - 0.96 x 1.50 mm, from the placed cell area (section Outline of the
+       flow document)
    * - Top strip
-     - 3.68 x 0.48 mm, about 51% utilized
+     - 4.00 x 0.46 mm
    * - Die
-     - about 3.68 x 1.84 mm (2:1), 20 um from the die edge to the groups,
-       40 um channels between them
+     - 4.00 x 2.00 mm (2:1), 20 um from the die edge to the groups, 40 um
+       channels between them
 
-The outline is derived again from the routed coil group's cell area at RTL
-freeze. Signals use Metal1 to Metal5 at both levels. The coil group's grid is
+The plan's first cut was 0.88 x 1.34 mm for the coil group, from an estimate
+of 14,000 cells. The placed coil group has about 26,000 cells and 390,000 um2
+of cell area, so the outline was derived again from that area. It is derived
+once more from the routed coil group's cell area at RTL freeze. Signals use Metal1 to Metal5 at both levels. The coil group's grid is
 on Metal5 and TopMetal1 with its supply pins on TopMetal1, and Metal5 straps
 cross the SRAM supply pins on Metal4. The top adds TopMetal2, which joins the
 coil groups' TopMetal1 pins. The 3% static IR-drop limit is shared as 1.5% per
