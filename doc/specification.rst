@@ -515,8 +515,8 @@ edge. ``core_clk`` enters at the southwest corner.
    * - Item
      - First cut
    * - Coil group outline at 53% utilization
-     - 0.96 x 1.50 mm, from the placed cell area (section Outline of the
-       flow document)
+     - 0.96 x 1.50 mm, from the placed cell area (section Coil group floorplan
+       of the flow document)
    * - Top strip
      - 4.00 x 0.46 mm
    * - Die
