@@ -39,7 +39,7 @@ Modules
      - pipelined complex multiplier, demodulation or rebuild
    * - ``nbt_amplitude_update``
      - ``u_update``
-     - ``A' = sat_32(A + (d >>> k))``
+     - amplitude step and saturating add
    * - ``nbt_phase_detector``
      - ``u_detector``
      - e, m and the gather registers
@@ -90,7 +90,8 @@ runs c cycles behind slot ``4 t``.
      - read data into the wrappers' registers, engine sums to d
    * - Update 1, detector 1
      - 4 + c
-     - ``d >>> k``, detector partial products, ``|a_re|`` and ``|a_im|``
+     - step ``d`` or ``d - A`` shifted by k, detector partial products,
+       ``|a_re|`` and ``|a_im|``
    * - Update 2, detector 2
      - 5 + c
      - ``A'`` added and saturated, P and the magnitude estimate
@@ -112,6 +113,15 @@ runs c cycles behind slot ``4 t``.
 The multipliers are split into a signed high half and an unsigned low half of
 one operand, with the halves summed in the next stage, which keeps every stage
 within the 7.142 ns period at the slow corner.
+
+The notch enable of the phasor word follows the slot down the pipeline with
+its coil and tone. In the update 1 stage it selects the step: ``d`` for a
+notched tone and ``d - A`` for a tone whose notch is off, which is still in
+the residual and must settle on its own component instead of integrating it.
+The subtraction is placed ahead of the shift, so the update 2 stage keeps a
+single add and the saturation. The step is 33 bits wide, because ``d - A``
+exceeds 32 bits when A is saturated against d. In the accumulate stage the
+same bit decides whether y enters the build buffer.
 
 Port A reads a state word four stages before port B writes it back. The next
 access to the same word comes one update later, so the two ports never meet on
@@ -311,20 +321,21 @@ threads, before scan insertion and layout.
    * - Figure
      - Value
    * - Cells
-     - 22,734
+     - 23,080
    * - Registers
-     - 2,516
+     - 2,518
    * - Area, cells and macros
-     - 610,848 um2 (macros 285,714 um2)
+     - 615,653 um2 (macros 285,714 um2)
    * - Setup, layout estimate at the slow corner
-     - met with 0.08 ns to spare
+     - met with 0.06 ns to spare
 
 The plan assumed about 14,000 cells and 2,200 registers. The difference is in
 the ten multipliers (eight 18 x 16 in the engines, two 18 x 18 in the
 detector), which take about 119,000 um2 between them, and in the taken
 residual, a second 128-bit register that the error-feedback update needs. The
-outline must be sized from this area. With two scan chains of 1,258 registers
-each, the chains are within 2 of their limit of 1,260. Synthesized alone, the submodules
+outline must be sized from this area. With two scan chains of 1,259 registers
+each, the chains are within 1 of their limit of 1,260, so a further register
+needs a third chain or a register saved elsewhere. Synthesized alone, the submodules
 measure as follows.
 
 .. list-table::
@@ -347,9 +358,9 @@ measure as follows.
      - 246
      - 45,845
    * - ``nbt_amplitude_update``
-     - 899
-     - 192
-     - 16,421
+     - 1,247
+     - 194
+     - 20,934
    * - ``nbt_slot_sequencer``
      - 508
      - 173
@@ -386,28 +397,43 @@ contents of the state RAMs.
    * - ``test_mode`` set, gates open, seed 2
      - 200
      - pass, same results
-   * - Four-state simulator, seeds 11 and 12 (with a reset)
-     - 30, 80
+   * - Tone 0 tracked with its notch off, tone 1 present and disabled, tone 2
+       enabled with no signal, tone 3 notched, seeds 14, 15 (back to back)
+       and 16 (reset)
+     - 300, 400
+     - pass
+   * - Four-state simulator, seeds 11, 12 (with a reset) and 17 (tone with
+       its notch off)
+     - 30 to 80
      - pass, no unknown output
    * - Synthesized netlist, four-state simulator with the kit's cell models,
        seeds 2, 10 (back to back) and 8 (reset)
-     - 60 to 120
+     - 40 to 120
      - pass
    * - Beat sent while another waits
      - 40
      - assertion fails as intended
 
-Six deliberate faults were each detected by the comparison: rounding
+Eight deliberate faults were each detected by the comparison: rounding
 constant, residual saturation value, magnitude estimate, leading-one
-position, a taken residual loaded from the previous beat and a missing
-saturation of ``A'``. In these runs ``A'`` saturated and m was clamped. Line
-and branch coverage of the coil group's RTL over three of the runs left no
-line or branch unreached.
+position, a taken residual loaded from the previous beat, a missing
+saturation of ``A'``, the step ``d`` also for a tone whose notch is off, and
+the notch enable taken one stage early. In these runs ``A'`` saturated, m was
+clamped and ``d - A`` reached 3.55e9. Line and branch coverage of the coil
+group's RTL over four of the runs left no line or branch unreached.
 
-Across these runs 8,980 residuals were compared. The largest latency was 2
-cycles for a beat that does not wait and 62 for one that waits. In 7,372 cases
-a newer update started while a beat waited, and 356 history reads were
-delayed by a capture.
+In the back-to-back run with the notch of tone 0 off, the magnitude of every
+estimate ended between 0.94 and 1.08 times the tone's level on its coil for
+tone 0, and between 0.96 and 1.14 times for the notched tone 3.
+
+Across the runs in the first five rows 13,648 residuals were compared. The
+largest latency was 2 cycles for a beat that does not wait and 62 for one
+that waits. In 11,216 cases a newer update started while a beat waited, and
+469 history reads were delayed by a capture.
+
+Built for speed at the slow corner, with its operands taken from registers,
+the update 1 stage needs about 3.1 ns (2.2 ns for ``d >>> k`` alone) and the
+update 2 stage about 2.9 ns. Both leave more than 3.5 ns of the period.
 
 Not checked here: the top's phasor generator and admission rules (the
 testbench stands in for them), scan shift, simulation with timing and layout

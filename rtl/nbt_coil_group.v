@@ -140,6 +140,7 @@ module nbt_coil_group #(
     wire        demod_select;
     wire        accumulate_select;
     wire [3:0]  update_step;
+    wire        update_notch;
     wire        rebuild_valid;
     wire [1:0]  rebuild_coil;
     wire [3:0]  rebuild_tone;
@@ -177,6 +178,7 @@ module nbt_coil_group #(
         .demod_select      (demod_select),
         .accumulate_select (accumulate_select),
         .update_step       (update_step),
+        .update_notch      (update_notch),
         .rebuild_valid     (rebuild_valid),
         .rebuild_coil      (rebuild_coil),
         .rebuild_tone      (rebuild_tone),
@@ -286,6 +288,7 @@ module nbt_coil_group #(
         .demod_re     (demod_re),
         .demod_im     (demod_im),
         .step         (update_step),
+        .notch        (update_notch),
         .amplitude_re (amplitude_re),
         .amplitude_im (amplitude_im)
     );

@@ -32,6 +32,7 @@ module nbt_slot_sequencer (
     output reg         demod_select,
     output reg         accumulate_select,
     output wire [3:0]  update_step,
+    output wire        update_notch,
 
     output wire        rebuild_valid,
     output wire [1:0]  rebuild_coil,
@@ -213,6 +214,7 @@ module nbt_slot_sequencer (
 
     // stage outputs
     assign update_step      = held_step[slot_tone[3][0]];
+    assign update_notch     = slot_notch[3];
     assign rebuild_valid    = slot_valid[5];
     assign rebuild_coil     = slot_coil[5];
     assign rebuild_tone     = slot_tone[5];
