@@ -123,11 +123,13 @@ waits up to three cycles. The loop's reads and write-backs of every update
 then keep their own cycles modulo 4 on the loop RAM ports, also where the
 broadcasts of two updates overlap.
 
-A register write to PHASE or FREQUENCY before the release would leave a stale
-pair in the generator. It restarts the issue count at 0, in the next cycle
-whose count is 3 modulo 4 or at once while the count waits at 21, so the
-release comes 21 cycles later at the earliest. A write while the update is
-being broadcast takes effect from the next update that reads the tone.
+A register write to PHASE or FREQUENCY of a tone whose theta and w the
+generator has already read for an update that is not yet released would leave
+a stale pair in the generator. While the count waits at 21 these are tones 0
+to 4. Such a write restarts the issue count at 0, in the next cycle whose count
+is 3 modulo 4 or at once while the count waits, so the release comes 21 cycles
+later at the earliest. A write while the update is being broadcast takes
+effect from the next update that reads the tone.
 
 The broadcast register feeds a register in the strip, which drives the
 groups' phasor pins. A word goes out every fourth cycle from the release,

@@ -7,6 +7,7 @@ module nbt_frame_sequencer (
     output wire        frame_taken,
     output wire        slot_open,
     input  wire        phasor_flush,
+    input  wire [3:0]  phasor_flush_tone,
 
     input  wire [15:0] tone_enable,
     input  wire [15:0] notch_enable,
@@ -82,9 +83,11 @@ module nbt_frame_sequencer (
     assign release_update = at_release & frame_ready & ~flush_pending & (grid == 2'd0);
     assign stall = at_release & ~release_update;
 
-    // A restart keeps the count's phase within the tone, so pairs of the
-    // previous update that are still in the generator stay aligned. During a
-    // stall the generator holds only pairs of the update being restarted.
+    // A register write to a tone whose theta and w the generator has already
+    // read restarts the reads. The restart keeps the count's phase within the
+    // tone, so pairs of the previous update that are still in the generator
+    // stay aligned. During a stall the generator holds only pairs of the
+    // update being restarted.
     assign restart = flush_pending & ((issue_count[1:0] == 2'd3) | stall);
 
     always @(posedge clk or negedge rst_n) begin
@@ -113,7 +116,7 @@ module nbt_frame_sequencer (
 
             if (restart) begin
                 flush_pending <= 1'b0;
-            end else if (phasor_flush && issue_pending) begin
+            end else if (phasor_flush && issue_pending && issue_count > {phasor_flush_tone, 2'd1}) begin
                 flush_pending <= 1'b1;
             end
         end

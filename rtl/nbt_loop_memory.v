@@ -38,6 +38,7 @@ module nbt_loop_memory (
     output wire         access_busy,
 
     output wire         phasor_flush,
+    output wire [3:0]   phasor_flush_tone,
     output wire         ports_active,
 
     output reg          phase_enable,
@@ -97,9 +98,10 @@ module nbt_loop_memory (
     assign merge = (access_state == HELD) & loop_write_valid & (loop_write_tone == access_tone);
     assign kind_select = 4'b0001 << access_kind;
 
-    // A write to PHASE or FREQUENCY restarts the phasor reads of an update
-    // that has not been broadcast yet, so that it uses the new value.
+    // A write to PHASE or FREQUENCY can restart the phasor reads of an
+    // update that has not been broadcast yet, so that it uses the new value.
     assign phasor_flush = write_now & ~access_kind[1];
+    assign phasor_flush_tone = access_tone;
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -197,6 +197,7 @@ module nbt_top #(
 
     // frame sequencer
     wire        phasor_flush;
+    wire [3:0]  phasor_flush_tone;
     wire        phasor_advance;
     wire        phasor_read;
     wire [3:0]  phasor_read_tone;
@@ -222,6 +223,7 @@ module nbt_top #(
         .frame_taken         (frame_taken),
         .slot_open           (slot_open),
         .phasor_flush        (phasor_flush),
+        .phasor_flush_tone   (phasor_flush_tone),
         .tone_enable         (tone_enable),
         .notch_enable        (notch_enable),
         .loop_shifts         ({loop_gain[28:24], loop_gain[20:16], loop_gain[12:8], loop_gain[4:0]}),
@@ -597,6 +599,7 @@ module nbt_top #(
         .access_read_data     (loop_access_data),
         .access_busy          (loop_access_busy),
         .phasor_flush         (phasor_flush),
+        .phasor_flush_tone    (phasor_flush_tone),
         .ports_active         (loop_ports_active),
         .phase_enable         (phase_enable),
         .phase_write          (phase_write),
