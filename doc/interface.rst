@@ -148,7 +148,7 @@ has the same layout and carries the ``tlast`` of its sample beat.
      - Outcome
    * - First beat of a frame while the running update is before slot 12
      - ``s_axis_tready`` stays low until slot 12
-   * - First beat while four or more beats are held inside the block
+   * - First beat while more than four beats are held inside the block
      - ``s_axis_tready`` stays low until at most four are held
    * - First beat after a short frame
      - ``s_axis_tready`` stays low until every earlier residual has been

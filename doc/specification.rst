@@ -257,37 +257,32 @@ follows. The phase is taken as a signed 32-bit number z.
 NCO and loop timing
 -------------------
 
-The loop round trip, from the demodulation of tone t in one frame to its next
-demodulation phasor, must stay within 64 cycles, since the next frame's slots
-for tone t start 64 cycles after this frame's at the earliest. The budget is:
+The loop round trip, from a tone's demodulation phasor at the coil groups'
+pins to the next phasor that can use the loop's result, must stay within 64
+cycles, since the next update's slots for tone t start 64 cycles after this
+update's at the earliest. The design's figures are:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Phasor broadcast to the coil groups
-     - 2
-   * - State RAM read and capture
-     - 2
-   * - Demodulation
-     - 3
-   * - Phase detector and normalization
-     - 3
-   * - Gather transport
-     - 2
-   * - Combine 16 words (four slots)
-     - 6
-   * - Normalize and filter
-     - 4
-   * - Loop RAM write-back
-     - 3
-   * - Phasor generator (both phasors)
+   * - Coil group, phasor word to the gather word of coil 3
+     - 10
+   * - Combine and normalize
      - 5
-   * - Lead before the tone's first slot
-     - 2
-   * - Total
-     - 32
+   * - Filter and loop RAM write-back
+     - 3
+   * - Phasor generator, RAM read request to broadcast register
+     - 21
+   * - Broadcast register to the groups' pins
+     - 1
+   * - Round trip
+     - 40
+
+The plan gave the phasor generator 5 cycles. A 16-iteration CORDIC with two
+phases per tone does not fit that at 140 MHz in this library, and the
+round trip still leaves 24 cycles of margin.
 
 Because every round trip ends before the next use, a frame's results do not
 depend on how its beats were paced. Any implementation whose results follow
@@ -304,11 +299,13 @@ every arrival pattern.
 The worst case is a beat that arrives while an update is running, since it
 waits for that update's prediction. To bound the wait, the first beat of a
 frame is accepted only when the running update has reached slot H = 12 or no
-update is running. The prediction for the next frame is complete at slot
-64 + 11 of the running update, so a first beat waits at most 63 cycles. With
-the input register (1 cycle), transport to and from the coil groups (2 + 2),
-the coil group's pin registers and residual step (3) and output ordering
-(3), the largest latency is about 74 cycles. H also keeps one frame every 64
+update is running. Slot 0 is the cycle in which the update's first phasor
+word leaves the top's broadcast register. The prediction for the next frame
+is complete at slot 64 + 11 of the running update, so a first beat waits at
+most 63 cycles. With the input register (1 cycle), transport to and from the
+coil groups (2 + 2), the coil group's pin registers and residual step (3) and
+output ordering (3), the largest latency is about 74 cycles. The design
+measures 65. H also keeps one frame every 64
 cycles for a source that always has data and for one that sends a beat every
 16 cycles, whose fourth beat arrives at slot 12 + 48 = 60.
 
