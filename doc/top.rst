@@ -61,10 +61,9 @@ Modules
      - ``u_coil_group_0`` to ``u_coil_group_3``
      - coils 4g to 4g + 3
 
-``ENGINES`` is passed to the coil groups and must be 2. Any other value
-instantiates a module that does not exist
-(``nbt_top_supports_only_two_engines``), so elaboration stops with that
-name. Bits 2g and 2g + 1 of ``scan_in`` and ``scan_out`` belong to coil group
+The coil groups are instantiated with no parameter override, because a
+hardened block must match its own netlist, so they keep their default
+``ENGINES = 2`` and their own elaboration check. Bits 2g and 2g + 1 of ``scan_in`` and ``scan_out`` belong to coil group
 g. The top's own scan outputs, bits 8 to 12, are driven low in the RTL.
 
 Sample path

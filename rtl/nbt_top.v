@@ -1,6 +1,4 @@
-module nbt_top #(
-    parameter integer ENGINES = 2
-) (
+module nbt_top (
     input  wire         core_clk,
     input  wire         axi_clk,
     input  wire         core_rst_n,
@@ -41,14 +39,6 @@ module nbt_top #(
     input  wire [12:0]  scan_in,
     output wire [12:0]  scan_out
 );
-
-    // Two engines per group are the only count that meets both the
-    // throughput and the latency limit.
-    generate
-        if (ENGINES != 2) begin : engines_check
-            nbt_top_supports_only_two_engines u_engines_check ();
-        end
-    endgenerate
 
     // resets
     wire core_reset_n;
@@ -309,9 +299,7 @@ module nbt_top #(
     wire [3:0]   config_read_valid;
     wire [127:0] config_read_data;
 
-    nbt_coil_group #(
-        .ENGINES (ENGINES)
-    ) u_coil_group_0 (
+    nbt_coil_group u_coil_group_0 (
         .core_clk            (core_clk),
         .rst_n               (core_reset_n),
         .sample_valid        (sample_valid[0]),
@@ -345,9 +333,7 @@ module nbt_top #(
         .scan_out            (scan_out[1:0])
     );
 
-    nbt_coil_group #(
-        .ENGINES (ENGINES)
-    ) u_coil_group_1 (
+    nbt_coil_group u_coil_group_1 (
         .core_clk            (core_clk),
         .rst_n               (core_reset_n),
         .sample_valid        (sample_valid[1]),
@@ -381,9 +367,7 @@ module nbt_top #(
         .scan_out            (scan_out[3:2])
     );
 
-    nbt_coil_group #(
-        .ENGINES (ENGINES)
-    ) u_coil_group_2 (
+    nbt_coil_group u_coil_group_2 (
         .core_clk            (core_clk),
         .rst_n               (core_reset_n),
         .sample_valid        (sample_valid[2]),
@@ -417,9 +401,7 @@ module nbt_top #(
         .scan_out            (scan_out[5:4])
     );
 
-    nbt_coil_group #(
-        .ENGINES (ENGINES)
-    ) u_coil_group_3 (
+    nbt_coil_group u_coil_group_3 (
         .core_clk            (core_clk),
         .rst_n               (core_reset_n),
         .sample_valid        (sample_valid[3]),
