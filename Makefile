@@ -24,7 +24,7 @@ ADDITIONAL_FAST_LIBS :=
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
-.PHONY: all platform synth floorplan place views block-views equivalence clean-level FORCE
+.PHONY: all platform synth floorplan place cts grt route final views block-views equivalence clean-level FORCE
 all: place
 
 include tools/tools.mk
@@ -82,7 +82,7 @@ synth: $(SYNTH_DIR)/netlist.v
 ORFS = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_ARGS) \
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) \
-	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc
+	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc NBT_FLOW_SDC=$(SYNTH_DIR)/flow.sdc
 
 FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
@@ -106,7 +106,7 @@ $(LEVEL_DIR)/place.sha256: $(FLOORPLAN_DB) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/floorplan.sha256 $(PLACE_FILES),)
 
 $(PLACED) &: $(LEVEL_DIR)/place.sha256
-	rm -f $(PLACED) $(VIEW_FILES)
+	rm -f $(PLACED) $(CTS_DB)
 	$(ORFS) do-place
 	mkdir -p $(REPORTS)
 	RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) $(DEF_WRITER) flow/report_place.tcl > $(REPORTS)/place.log 2>&1 \
@@ -122,12 +122,70 @@ place: $(PLACED)
 equivalence: $(PLACED)
 	$(EQUIVALENCE)
 
-# LEF abstract and one timing view a corner, each corner in a session of its own so that no
-# view takes another corner's clock-to-output
+# clock tree, and setup and hold repair against the built tree
+CTS_DB := $(RESULTS)/4_cts.odb
+GRT := $(RESULTS)/5_1_grt.odb $(REPORTS)/grt.rpt
+ROUTE_DB := $(RESULTS)/5_route.odb
+FINAL := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds \
+	$(REPORTS)/final.rpt $(REPORTS)/6_final.png
+
+# Each stage hashes the values of the settings that it reads, so a change to one of them in
+# flow/LEVEL/route.mk restarts the flow at that stage.
+$(LEVEL_DIR)/cts.sha256: $(PLACED) FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/place.sha256 flow/clock_tree.tcl,"$(CTS_ARGS)" "$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)")
+
+$(CTS_DB): $(LEVEL_DIR)/cts.sha256
+	rm -f $@ $(GRT) $(ROUTE_DB) $(FINAL)
+	$(ORFS) do-cts
+
+cts: $(CTS_DB)
+
+# global route, with repair on its parasitics and antenna repair
+$(LEVEL_DIR)/grt.sha256: $(CTS_DB) FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/cts.sha256 flow/global_route.tcl flow/report_route.tcl,"$(MAX_REPAIR_ANTENNAS_ITER_GRT)")
+
+$(GRT) &: $(LEVEL_DIR)/grt.sha256
+	rm -f $(GRT) $(ROUTE_DB) $(FINAL)
+	$(ORFS) do-5_1_grt
+	mkdir -p $(REPORTS)
+	STAGE=grt RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/base ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
+	  $(DEF_WRITER) flow/report_route.tcl > $(REPORTS)/grt.log 2>&1 || { tail -20 $(REPORTS)/grt.log; exit 1; }
+	cat $(REPORTS)/grt.rpt
+
+grt: $(GRT)
+
+# detailed route with antenna repair, then fill cells
+$(LEVEL_DIR)/route.sha256: $(GRT) FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/grt.sha256,"$(MAX_REPAIR_ANTENNAS_ITER_DRT)" "$(FILL_CELLS)")
+
+$(ROUTE_DB): $(LEVEL_DIR)/route.sha256
+	rm -f $@ $(FINAL)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ROUTE_DB)
+
+# final netlist, DEF, extraction, GDS, figures and picture
+$(LEVEL_DIR)/final.sha256: $(ROUTE_DB) FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/route.sha256 flow/picture.tcl flow/shrink_png.py,)
+
+$(FINAL) &: $(LEVEL_DIR)/final.sha256
+	rm -f $(FINAL) $(VIEW_FILES)
+	$(ORFS) do-finish do-gds
+	STAGE=final RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/base ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
+	  $(DEF_WRITER) flow/report_route.tcl > $(REPORTS)/final.log 2>&1 || { tail -20 $(REPORTS)/final.log; exit 1; }
+	DEF=$(RESULTS)/6_final.def IMAGE=$(REPORTS)/6_final_full.png $(DRAW) flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
+	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
+	python3 flow/shrink_png.py $(REPORTS)/6_final_full.png $(REPORTS)/6_final.png
+	cat $(REPORTS)/final.rpt
+
+final: $(FINAL)
+
+# LEF abstract and one timing view a corner of the routed level, each corner in a session of
+# its own so that no view takes another corner's clock-to-output
 VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_DIR)/$(LEVEL)_$(corner).lib)
 
-$(LEVEL_DIR)/views.sha256: $(PLACED) FORCE
-	$(call hash_inputs,$(LEVEL_DIR)/place.sha256 flow/abstract.tcl $(CURDIR)/constraints/$(LEVEL)_views.sdc,)
+$(LEVEL_DIR)/views.sha256: $(FINAL) FORCE
+	$(call hash_inputs,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/abstract.tcl $(CURDIR)/constraints/$(LEVEL)_views.sdc,)
 
 $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	rm -f $(VIEW_FILES)

@@ -1,4 +1,4 @@
-# Timing view of one corner and the LEF abstract of a placed level. The views SDC leaves out
+# Timing view of one corner and the LEF abstract of the routed level. The views SDC leaves out
 # the input driver, which the level above counts in its own buffer.
 
 set corner $::env(VIEW_CORNER)
@@ -6,10 +6,10 @@ define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # the source latency stays with the level above
 set_clock_latency -source 0 [all_clocks]

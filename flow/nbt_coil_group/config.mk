@@ -33,3 +33,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:2
 export SCAN_FIRST_CHAIN = 0
+
+include $(LEVEL_FLOW)/route.mk
