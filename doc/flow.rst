@@ -28,10 +28,21 @@ Stages
      - Global placement, scan stitch, repair of slew, capacitance and fanout,
        detailed placement (``3_place.odb``), then ``build/L/reports/place.rpt``,
        the paths and electrical reports, ``3_place.def`` and ``3_place.png``.
+   * - ``make cts LEVEL=L``
+     - Clock tree, the constraints read again against it, setup and hold repair and
+       detailed placement (``4_cts.odb``).
+   * - ``make grt LEVEL=L``
+     - Global route with repair on its parasitics and antenna repair (``5_1_grt.odb``),
+       then ``build/L/reports/grt.rpt`` with its paths.
+   * - ``make route LEVEL=L``
+     - Detailed route with antenna repair, then fill cells (``5_route.odb``).
+   * - ``make final LEVEL=L``
+     - Netlist, ``6_final.def`` for sign-off, extraction (``6_final.spef``), the merged
+       ``6_final.gds``, ``build/L/reports/final.rpt`` with its paths and ``6_final.png``.
    * - ``make views LEVEL=L``
      - ``build/L/L.lef`` and ``build/L/L_slow.lib``, ``_typ.lib``, ``_fast.lib``, the
-       abstract and timing views of the placed level, each corner written in a session of
-       its own from ``constraints/L_views.sdc``.
+       abstract and timing views of the routed level, each corner written in a session of
+       its own from ``constraints/L_views.sdc`` with the extracted parasitics.
    * - ``make equivalence LEVEL=L``
      - Proof of the placed netlist against the RTL, with ``scan_en`` held at 0.
 
@@ -45,13 +56,16 @@ their views, in a make of their own that starts from a clean environment, and re
 its inputs, so the top is rebuilt when a coil group's views change.
 
 Each stage keeps a list of the SHA-256 sums of its inputs (``inputs.sha256`` in the
-platform and synthesis folders, ``floorplan.sha256`` and ``place.sha256`` in the level's
+platform and synthesis folders, ``floorplan.sha256``, ``place.sha256``, ``cts.sha256``,
+``grt.sha256``, ``route.sha256``, ``final.sha256`` and ``views.sha256`` in the level's
 folder). The list is rewritten only when a sum changes, and a stage reruns only then, so
 touching a file does nothing and a change of content restarts the first stage that reads
 it and every stage after it. The floorplan's list includes the netlist, the SDC, the
 platform's list, the level's configuration and scripts, and the tool versions, and the
 placement's list includes the floorplan's. A change to ``flow/L/config.mk`` therefore reruns
-the floorplan too.
+the floorplan too. The settings of the later stages stand in ``flow/L/route.mk``, and each of
+those stages lists the values of the settings that it reads, so a change there reruns the
+flow from the first stage that reads the setting.
 
 Technology set-up
 -----------------
@@ -223,6 +237,34 @@ Placement
 
 Global placement is timing driven, at a target density of 0.60 in the coil group and 0.65 at
 the top, with the port buffers of the flow. The run records give the reason for the setting.
+
+Clock tree and routing
+----------------------
+
+``core_clk`` is the coil group's only clock. Its tree is built by the router's tree builder
+from the pin at the middle of the south edge, with at most 8 sinks a leaf buffer (the
+library's fanout limit, which sign-off also holds on clock nets) and skew bounded at
+0.15 ns, because sign-off wants the registers on port paths within 2% of the period of the
+mean arrival. The RAM clock pins are sinks of the same tree, so they are balanced with the
+flops. A RAM clock that comes late would cost its read path, which uses up to 5.57 ns of
+the period, and the hold of its inputs, so ``grt.rpt`` and ``final.rpt`` give each RAM
+clock arrival beside the earliest, mean and latest register arrival.
+
+Port budgets count from the mean clock arrival at the registers, which the constraints can
+only find once the tree is built. The tree builder's own repair is therefore skipped
+(``SKIP_CTS_REPAIR_TIMING``), and ``flow/clock_tree.tcl`` reads the level's SDC again with
+``clock_tree_built`` set, repairs setup and hold and legalizes the new cells. Setup and hold
+are repaired to a margin of 0.1 ns, at both corners, both after the tree and at global
+route. The RAM inputs need up to 1.03 ns of hold at the slow corner, which the hold margin
+covers with delay cells.
+
+Global routing runs on Metal2 to Metal5. ``flow/global_route.tcl`` cuts the capacity of
+Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, because Metal2 carries the
+cell pins and Metal3 meets the RAM pin edges, and detailed routing slows down on a crowded
+Metal2. Antennas are repaired after global routing and again after detailed routing. Fill
+cells are the plain ``sg13g2_fill`` cells, without decap cells. The final stage writes the
+DEF that sign-off reads, extracts the parasitics with the kit's OpenRCX rules and merges
+the GDS with KLayout.
 
 Top floorplan
 -------------

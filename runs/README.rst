@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow from a clean export of the named commit, with any change
-named in its record. Slacks are in ns at the slow corner, before the clock tree, so clocks are
-ideal and hold is not yet repaired (hold is the worse of both corners). Area is the placed
-cell area without macros, in um2. A dash marks a figure that the stage does not give. Figures
-of the top rest on the placed coil group's abstract and timing views, and are estimates.
+named in its record. Slacks are in ns, setup at the slow corner and hold at the worse of both
+corners. Rows that end at placement give them before the clock tree, so clocks are ideal and
+hold is not yet repaired. Rows that reach routing give sign-off's figures on the extracted
+layout, the overflow at global route (gcell edges over their adjusted capacity) and the
+markers of the kit's DRC deck. Area is the placed cell area without macros and fill, in um2.
+A dash marks a figure that the stage does not give. Figures of the top rest on the placed
+coil group's abstract and timing views, and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +79,20 @@ of the top rest on the placed coil group's abstract and timing views, and are es
      - \-
      - 35,627
      - 630,183
+   * - :doc:`route-1 <coil_group_first_route>`
+     - 6e56b1a
+     - nbt_coil_group
+     - GDS, sign-off
+     - 0.456
+     - 0.000
+     - 0.045
+     - 2
+     - 0
+     - 27,554
+     - 408,378
+
+.. image:: nbt_coil_group_route.png
+   :alt: Routed coil group, run route-1
 
 .. image:: nbt_coil_group_place.png
    :alt: Placed coil group, run place-4
