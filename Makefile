@@ -181,17 +181,25 @@ $(FINAL) &: $(LEVEL_DIR)/final.sha256
 final: $(FINAL)
 
 # LEF abstract and one timing view a corner of the routed level, each corner in a session of
-# its own so that no view takes another corner's clock-to-output
+# its own so that no view takes another corner's clock-to-output. The kit's extraction rules
+# are nominal only, and sign-off reads the slow corner's wires at 1.12 and the fast corner's
+# at 0.88 times their capacitance, so each view reads a copy of the parasitics scaled alike.
 VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_DIR)/$(LEVEL)_$(corner).lib)
+VIEW_RC_SCALE := slow:1.12 typ:1.00 fast:0.88
 
 $(LEVEL_DIR)/views.sha256: $(FINAL) FORCE
-	$(call hash_inputs,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/abstract.tcl $(CURDIR)/constraints/$(LEVEL)_views.sdc,)
+	$(call hash_inputs,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/abstract.tcl flow/scale_spef.py \
+	  $(CURDIR)/constraints/$(LEVEL)_views.sdc,"$(VIEW_RC_SCALE)")
 
 $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	rm -f $(VIEW_FILES)
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/$(LEVEL)_views.sdc VIEWS=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) \
+	for entry in $(VIEW_RC_SCALE); do \
+	  corner=$${entry%%:*}; \
+	  python3 flow/scale_spef.py $(RESULTS)/6_final.spef $(LEVEL_DIR)/views_$$corner.spef $${entry##*:} || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$(LEVEL_DIR)/views_$$corner.spef VIEW_SDC=$(CURDIR)/constraints/$(LEVEL)_views.sdc \
+	    VIEWS=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) \
 	    $(DEF_WRITER) flow/abstract.tcl > $(LEVEL_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LEVEL_DIR)/views_$$corner.log; exit 1; }; \
+	  rm $(LEVEL_DIR)/views_$$corner.spef; \
 	done
 
 views: $(VIEW_FILES)

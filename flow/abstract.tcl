@@ -9,7 +9,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # the source latency stays with the level above
 set_clock_latency -source 0 [all_clocks]
