@@ -42,7 +42,8 @@ Stages
    * - ``make views LEVEL=L``
      - ``build/L/L.lef`` and ``build/L/L_slow.lib``, ``_typ.lib``, ``_fast.lib``, the
        abstract and timing views of the routed level, each corner written in a session of
-       its own from ``constraints/L_views.sdc`` with the extracted parasitics.
+       its own from ``constraints/L_views.sdc``. The extracted capacitance is scaled by 1.12
+       for the slow view and 0.88 for the fast one, as sign-off reads those corners.
    * - ``make equivalence LEVEL=L``
      - Proof of the placed netlist against the RTL, with ``scan_en`` held at 0.
 
