@@ -263,13 +263,13 @@ module nbt_tb;
     if (finished) return;
     finished = 1'b1;
     if (errors == 0 && play_queue.size() == 0 && pending.size() == 0) begin
-      $display("run %s: %0d samples accepted, %0d residuals received, %0d compared", test_name,
-               samples_accepted, residuals_received, residuals_compared);
+      $display("run %s: %0d core cycles, %0d samples accepted, %0d residuals received, %0d compared", test_name,
+               cycle, samples_accepted, residuals_received, residuals_compared);
       $display("BENCH PASS");
     end else begin
       if (errors == 0)
         $display("ERROR: %0d beats still queued and %0d residuals outstanding at the end", play_queue.size(), pending.size());
-      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in run %s after %0d core cycles", errors, test_name, cycle);
     end
     $finish;
   endfunction
@@ -402,7 +402,9 @@ module nbt_tb;
                      entry.index, entry.check, expected, seen));
   endfunction
 
-  // stream drivers, changed on the falling edge
+  // stream drivers
+  // Inputs change on the falling edge so that gated or buffered clocks in a
+  // netlist never race them.
   always @(negedge core_clk) begin
     if (stream_junk) begin
       s_axis_tvalid = 1'($urandom_range(1));
@@ -482,7 +484,9 @@ module nbt_tb;
     end
   end
 
-  // register master: one process owns the port, tasks post requests to it
+  // register master
+  // One process drives the port and the tasks only post requests to it, so the
+  // access code is built once instead of at every call.
   task automatic serve_read();
     int waited;
     bit accepted;
@@ -647,7 +651,7 @@ module nbt_tb;
     done = reply_done;
   endtask
 
-  // response that the register map gives an access; address bits 1 and 0 are ignored
+  // expected response from the map
   function automatic logic [1:0] map_response(input logic [15:0] byte_address, input bit write, input logic [3:0] strobe);
     bit read_only;
     logic [15:0] address;
@@ -703,7 +707,7 @@ module nbt_tb;
     fail("STATUS.CORE_READY not set after the core reset");
   endtask
 
-  // resets, asserted a quarter cycle after a core edge
+  // resets
   task automatic pulse_reset(input bit core, input bit axi, input int axi_cycles = 4);
     reset_assert_time = $realtime;
     reset_release_time = $realtime + 2.0 * period_ns * axi_cycles;
@@ -718,7 +722,7 @@ module nbt_tb;
     return reset_release_time + SWEEP_CYCLES * period_ns;
   endfunction
 
-  // drop what the source has not offered yet
+  // drop beats not yet offered
   function automatic void source_cut();
     while (play_queue.size() > (s_axis_tvalid ? 1 : 0))
       void'(play_queue.pop_back());
@@ -804,10 +808,9 @@ module nbt_tb;
         write_expect(case_config[i][47:32], case_config[i][31:0]);
   endtask
 
-  task automatic check_case_registers(input logic [15:0] skip = 16'hFFFF);
+  task automatic check_case_registers();
     for (int i = 0; i < register_count; i++)
-      if (case_registers[i][47:32] != skip)
-        read_expect(case_registers[i][47:32], case_registers[i][31:0]);
+      read_expect(case_registers[i][47:32], case_registers[i][31:0]);
   endtask
 
   function automatic logic [31:0] config_value(input logic [15:0] address, input logic [31:0] otherwise);
@@ -894,7 +897,7 @@ module nbt_tb;
     play_queue.push_back(beat);
   endfunction
 
-  // frames first .. first+count-1 of the loaded case; frame serials count from serial_base
+  // whole frames of the loaded case
   function automatic void push_frames(input int first, input int count, input int pace, input logic [1:0] check,
                              input int serial_base = -1);
     int frame;
@@ -909,14 +912,6 @@ module nbt_tb;
       for (int b = 0; b < frame_length[frame]; b++)
         push_beat(case_input[frame_first[frame] + b][128:0], case_expected[frame_first[frame] + b][128:0], check,
                   gap_of_beat(frame_pace_now, b, frame), b == 0 ? serial : -1, frame_first[frame] + b);
-    end
-  endfunction
-
-  function automatic void push_random_frame(input logic [1:0] check, input int gap = 0);
-    logic [128:0] sample;
-    for (int b = 0; b < 4; b++) begin
-      sample = {b == 3, random_data()};
-      push_beat(sample, sample, check, gap, -1, -1);
     end
   endfunction
 
@@ -1112,7 +1107,7 @@ module nbt_tb;
     clean_start(1'b1);
     half = frame_count / 2;
 
-    // one frame per 64 cycles against 200 cycles of tready low
+    // one frame per 64 cycles
     push_frames(0, half, PACE_EVERY_16, CHECK_EXACT);
     background_stop = 1'b0;
     fork
@@ -1122,7 +1117,7 @@ module nbt_tb;
       @(posedge core_clk);
     stop_background();
 
-    // random tready against a source that always has data
+    // random tready, full source
     sink_ready_percent = 50;
     push_frames(half, frame_count - half, PACE_ALWAYS, CHECK_EXACT);
     fork
@@ -1136,7 +1131,7 @@ module nbt_tb;
     check_case_registers();
   endtask
 
-  // the loaded case with missing tlast on some frames and short frames in front of others
+  // short frames and missing tlast
   function automatic void push_framing_variants(input int count);
     logic [128:0] sample;
     logic [128:0] expected;
@@ -1166,7 +1161,9 @@ module nbt_tb;
     end
   endfunction
 
-  // after a core reset alone: the sweep loaded FREQUENCY from NOMINAL_FREQUENCY, and the case expects the start state
+  // The sweep loads FREQUENCY from NOMINAL_FREQUENCY, while a case starts from
+  // the words that its own writes set, so FREQUENCY is cleared before the case's
+  // core-side writes are applied again.
   task automatic restore_after_core_reset(input bit check_kept);
     logic [15:0] address;
     logic [31:0] nominal;
@@ -1205,7 +1202,7 @@ module nbt_tb;
     wait_drain();
     check_case_registers();
 
-    // short frames and missing tlast built from the workload case
+    // framing variants of the workload
     load_case("workload");
     frames = frame_count < 60 ? frame_count : 60;
     clean_start(1'b1);
@@ -1220,7 +1217,7 @@ module nbt_tb;
     write_expect(REG_FRAME_STATUS, 32'd2);
     read_expect(REG_FRAME_STATUS, 32'd0);
 
-    // core reset after two beats, then the rest of that frame and whole frames
+    // core reset inside a frame
     clean_start(1'b1);
     push_frames(0, 2, PACE_ALWAYS, CHECK_EXACT);
     push_beat(case_input[frame_first[2]][128:0], case_expected[frame_first[2]][128:0], CHECK_EXACT, 0, -1, frame_first[2]);
@@ -1247,7 +1244,7 @@ module nbt_tb;
     read_expect(REG_FRAME_STATUS, 32'd0);
   endtask
 
-  // reset values, access rules and responses
+  // register map
   task automatic check_reset_values();
     read_expect(REG_ID, ID_VALUE);
     read_expect(REG_STATUS, 32'd1);
@@ -1279,11 +1276,10 @@ module nbt_tb;
     logic [15:0] address;
     logic [1:0] read_response;
     logic [1:0] write_response;
-    bit read_done;
     bit write_done;
     logic [15:0] unmapped [0:13];
 
-    // AXI-side registers, full writes and strobes; undefined bits read as zero
+    // AXI-side registers
     for (logic [15:0] a = REG_TONE_ENABLE; a <= REG_STEP_SHIFT_HIGH; a += 4) begin
       if (a == 16'h001C) continue;
       value = $urandom;
@@ -1315,7 +1311,7 @@ module nbt_tb;
     write_expect(REG_TONE_ENABLE + 16'd2, 32'd0);
     read_expect(REG_TONE_ENABLE, 32'd0);
 
-    // loop words with no tone enabled and no samples must be answered in bounded time
+    // loop words while idle
     for (int t = 0; t < 16; t++)
       for (int w = 0; w < 4; w++)
         write_expect(loop_address(w, t), 32'h0101_0101 * (4 * t + w + 1), 4'hF, 100);
@@ -1403,8 +1399,6 @@ module nbt_tb;
     read_expect(loop_address(WORD_DRIFT, 9), 32'h0BAD_CAFE);
 
     // read and write presented together
-    read_done = 1'b0;
-    write_done = 1'b0;
     axi_busy = 1'b1;
     fork
       begin
@@ -1415,7 +1409,6 @@ module nbt_tb;
         @(negedge core_clk);
         s_axi_arvalid = 1'b0;
         do @(posedge axi_clk); while (!(s_axi_rvalid && s_axi_rready));
-        read_done = 1'b1;
         read_response = s_axi_rresp;
         value = s_axi_rdata;
       end
@@ -1437,7 +1430,6 @@ module nbt_tb;
           if (data_taken) s_axi_wvalid = 1'b0;
         end
         do @(posedge axi_clk); while (!(s_axi_bvalid && s_axi_bready));
-        write_done = 1'b1;
         write_response = s_axi_bresp;
       end
     join
@@ -1452,7 +1444,7 @@ module nbt_tb;
     write_expect(REG_HISTORY_TONE, 0);
   endtask
 
-  // one update of the tracked tone with a register write and a read placed at a given offset
+  // loop-word trial
   task automatic loop_trial(input int offset, input int write_word, input int read_kind, input bit write_first,
                             input int frame);
     logic [31:0] written;
@@ -1520,7 +1512,8 @@ module nbt_tb;
       amplitude_pointer[g] += 8'd4;
     frequency_pointer += 8'd1;
 
-    // the write either replaced the loop's result or came before the loop read the word
+    // The write either replaced the loop's result or reached the RAM before the
+    // loop read the word.
     written_first = loop_step(with_word(trial_words, write_word, written), longint'(signed'(error)), trial_gains);
     written_last = with_word(loop_step(trial_words, longint'(signed'(error)), trial_gains), write_word, written);
     if (after == written_last) begin
@@ -1551,7 +1544,7 @@ module nbt_tb;
     int frame;
     int read_kind;
 
-    // a core-side read waits for the sweep, AXI-side registers answer during it
+    // accesses during the sweep
     quarter_after_edge();
     fork
       pulse_reset(1'b1, 1'b1);
@@ -1570,7 +1563,7 @@ module nbt_tb;
     check_reset_values();
     check_access_rules();
 
-    // the registers case, history readback included
+    // registers case
     load_case(case_name);
     clean_start(1'b1);
     push_frames(0, frame_count, PACE_MIX, CHECK_EXACT);
@@ -1592,7 +1585,9 @@ module nbt_tb;
     write_expect(REG_FRAME_STATUS, 32'd2);
     read_expect(REG_FRAME_STATUS, 32'd0);
 
-    // tracked tone: the case's highest enabled tone, with the loop always closed
+    // tracked tone
+    // LOCK_THRESHOLD is set to zero so that every update steps the loop and a
+    // trial has only the two outcomes checked below.
     read_value(REG_TONE_ENABLE, enables);
     tracked_tone = 5;
     for (int t = 0; t < 16; t++)
@@ -1609,7 +1604,7 @@ module nbt_tb;
     end
     read_value(REG_LOOP_GAIN, trial_gains);
 
-    // loop words written while the source pauses inside a frame, and those of a disabled tone
+    // writes while the source pauses
     push_beat(case_input[frame_first[0]][128:0], 0, CHECK_LAST, 0, -1, -1);
     push_beat(case_input[frame_first[0] + 1][128:0], 0, CHECK_LAST, 0, -1, -1);
     wait_drain();
@@ -1625,7 +1620,7 @@ module nbt_tb;
     read_expect(loop_address(WORD_PHASE, disabled_tone), 32'h4000_0000);
     read_expect(loop_address(WORD_DRIFT, disabled_tone), 32'h0000_0123);
 
-    // every offset across an update, with the write before or after the read
+    // offset sweep
     read_loop(tracked_tone, trial_words);
     read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
     frequency_pointer = pointer[7:0];
@@ -1697,7 +1692,7 @@ module nbt_tb;
       read_loop(t, loop_snapshot[t]);
   endtask
 
-  // register port back to its reset values and loop words to the case's start
+  // configuration back to reset values
   task automatic clear_configuration();
     for (logic [15:0] a = REG_TONE_ENABLE; a <= REG_STEP_SHIFT_HIGH; a += 4)
       if (a != 16'h001C) write_expect(a, 0);
@@ -1729,7 +1724,7 @@ module nbt_tb;
     join_none
   endtask
 
-  // one core-side access against a reset of one or both domains, at every offset from the access's start
+  // reset during a core-side access
   task automatic transfer_sweep(input bit core, input bit axi, input bit write, input int offsets, input int step);
     logic [31:0] data;
     logic [31:0] marker;
@@ -1791,7 +1786,7 @@ module nbt_tb;
           fail($sformatf("PHASE word %h after an AXI reset during an access, expected %h or %h", data, marker, ~marker));
       end
 
-      // the next access must be seen, and the cancelled one must not replay over it
+      // no replay of a cancelled access
       write_expect(address, marker ^ 32'h00FF_0000);
       wait_cycles(40);
       read_expect(address, marker ^ 32'h00FF_0000);
@@ -1840,7 +1835,7 @@ module nbt_tb;
     logic [128:0] sample;
     realtime span;
 
-    // power-up from the simulator's start state with junk on every input during the reset
+    // power-up with random inputs
     stream_junk = 1'b1;
     fork
       begin
@@ -1867,7 +1862,7 @@ module nbt_tb;
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
 
-    // the first cycle after the reset: a stream beat, an AXI-side read, then a core-side read
+    // accesses right after power-up
     sample = {1'b0, random_data()};
     push_beat(sample, sample, CHECK_SAMPLE, 0, -1, -1);
     axi_read(REG_ID, data, response, done);
@@ -1884,7 +1879,8 @@ module nbt_tb;
     end
     wait_drain();
 
-    // the case with register traffic beside it, from a core reset because an update demodulates the last taken residual
+    // A clean start is needed because every update demodulates the residual of
+    // the last beat taken, which the power-up frame has left behind.
     load_case(case_name);
     frames = frame_count < 16 ? frame_count : 16;
     clean_start(1'b1);
@@ -1897,7 +1893,7 @@ module nbt_tb;
     stop_background();
     sink_ready_percent = 100;
 
-    // core reset alone in mid-traffic keeps the configuration
+    // core reset in mid-traffic
     source_drop_on_reset = 1'b1;
     push_frames(0, frames, PACE_ALWAYS, CHECK_LAST);
     wait_cycles(150 + $urandom_range(100));
@@ -1910,7 +1906,7 @@ module nbt_tb;
     wait_drain();
     read_expect(REG_FRAME_COUNT, frames);
 
-    // AXI reset alone between beats 1 and 2 of a frame: tracking state kept, samples pass
+    // AXI reset inside a frame
     resume = frames;
     for (int b = 0; b < 2; b++)
       push_beat(case_input[frame_first[resume] + b][128:0], case_expected[frame_first[resume] + b][128:0], CHECK_EXACT,
@@ -1951,7 +1947,7 @@ module nbt_tb;
     check_configuration_cleared();
     apply_config(16'h0000, 16'h0FFF);
 
-    // AXI reset alone while a source that always has data streams
+    // AXI reset while streaming
     push_frames(0, frames, PACE_ALWAYS, CHECK_LAST);
     wait_cycles(200 + $urandom_range(64));
     quarter_after_edge();
@@ -1979,7 +1975,7 @@ module nbt_tb;
     push_frames(0, frames, PACE_MIX, CHECK_EXACT);
     wait_drain();
 
-    // random register and stream traffic, then the core reset, the AXI reset, and both
+    // random traffic, then each reset
     for (int kind = 0; kind < 3; kind++) begin
       source_drop_on_reset = 1'b1;
       sink_ready_percent = 60;
@@ -2012,7 +2008,7 @@ module nbt_tb;
       wait_drain();
     end
 
-    // every cycle of a core-side read and write against each reset
+    // reset at every cycle of an access
     axi_read(loop_address(WORD_PHASE, 1), data, response, done);
     span = $realtime - address_accept_time;
     axi_write(loop_address(WORD_PHASE, 1), data, 4'hF, response, done);
@@ -2027,12 +2023,12 @@ module nbt_tb;
     transfer_sweep(1'b1, 1'b1, 1'b0, frames, 3);
     transfer_sweep(1'b1, 1'b1, 1'b1, frames, 3);
 
-    // an access in the first cycle after each reset ends
+    // access right after each reset
     access_after_release(1'b1, 1'b0);
     access_after_release(1'b0, 1'b1);
     access_after_release(1'b1, 1'b1);
 
-    // healthy afterwards
+    // clean run afterwards
     clean_start(1'b1);
     push_frames(0, frame_count < 16 ? frame_count : 16, PACE_MIX, CHECK_EXACT);
     wait_drain();
@@ -2116,7 +2112,8 @@ module nbt_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    // resets are asserted from time zero; outputs are judged once they have acted
+    // Resets are asserted from time zero, and no output is judged until they have
+    // acted at two core edges.
     @(posedge core_clk);
     @(posedge core_clk);
     armed = 1'b1;
