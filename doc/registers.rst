@@ -48,13 +48,9 @@ presents them together.
    * - Write of a core-side read-only register or history entry
      - SLVERR
      - no request to the core
-   * - Write of PHASE, FREQUENCY, DRIFT or LAST_ERROR without all four strobes
+   * - Write of a core-side register without all four strobes
      - SLVERR
      - no request to the core
-   * - Write of FRAME_STATUS, AMPLITUDE_HISTORY_TONE or
-       AMPLITUDE_HISTORY_CONTROL with ``s_axi_wstrb[0]`` clear
-     - OKAY
-     - no request to the core, since every field lies in byte 0
    * - Any other core-side access
      - as the core answers
      - request to the core
@@ -62,9 +58,9 @@ presents them together.
      - SLVERR
      - read data zero
 
-An address with bit 1 or bit 0 set is not in the register map. Note that
-every address of a core-side register waits for CORE_READY, including those
-that are then answered SLVERR.
+Address bits 1 and 0 are ignored, and the core receives the word address with
+both bits zero. Note that every address of a core-side register waits for
+CORE_READY, including those that are then answered SLVERR.
 
 Configuration outputs
 ---------------------

@@ -8,8 +8,8 @@ module nbt_register_block (
     input  wire         core_handshake_reset_n,
     input  wire         test_mode,
 
-    input  wire [15:0]  s_axi_awaddr,
     /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]  s_axi_awaddr,
     input  wire [2:0]   s_axi_awprot,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire         s_axi_awvalid,
@@ -21,8 +21,8 @@ module nbt_register_block (
     output wire [1:0]   s_axi_bresp,
     output wire         s_axi_bvalid,
     input  wire         s_axi_bready,
-    input  wire [15:0]  s_axi_araddr,
     /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]  s_axi_araddr,
     input  wire [2:0]   s_axi_arprot,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire         s_axi_arvalid,
@@ -61,7 +61,6 @@ module nbt_register_block (
     localparam [2:0] CLASS_AXI_READ_WRITE = 3'd2;
     localparam [2:0] CLASS_CORE_READ_ONLY = 3'd3;
     localparam [2:0] CLASS_CORE_READ_WRITE = 3'd4;
-    localparam [2:0] CLASS_CORE_RAM = 3'd5;
 
     localparam [2:0] STATE_IDLE = 3'd0;
     localparam [2:0] STATE_READ = 3'd1;
@@ -70,9 +69,9 @@ module nbt_register_block (
     localparam [2:0] STATE_RESPOND = 3'd4;
 
     function [2:0] address_class;
-        input [15:0] address;
+        input [15:2] address;
         begin
-            casez (address)
+            casez ({address, 2'b00})
                 16'h0000,
                 16'h0004: address_class = CLASS_AXI_READ_ONLY;
                 16'h0008,
@@ -83,12 +82,12 @@ module nbt_register_block (
                 16'h0020,
                 16'h0024,
                 16'b0000_0000_10??_??00: address_class = CLASS_AXI_READ_WRITE;
-                16'b0001_0000_????_??00: address_class = CLASS_CORE_RAM;
                 16'h1100,
                 16'h1104,
                 16'b0010_0???_????_??00,
                 16'b01??_0???_????_??00,
                 16'b01??_1000_0000_0100: address_class = CLASS_CORE_READ_ONLY;
+                16'b0001_0000_????_??00,
                 16'h1108,
                 16'b01??_1000_0000_0000,
                 16'b01??_1000_0000_1000: address_class = CLASS_CORE_READ_WRITE;
@@ -100,7 +99,7 @@ module nbt_register_block (
     function core_side;
         input [2:0] class_value;
         begin
-            core_side = (class_value == CLASS_CORE_READ_ONLY) | (class_value == CLASS_CORE_READ_WRITE) | (class_value == CLASS_CORE_RAM);
+            core_side = (class_value == CLASS_CORE_READ_ONLY) | (class_value == CLASS_CORE_READ_WRITE);
         end
     endfunction
 
@@ -128,7 +127,7 @@ module nbt_register_block (
     // record of the access in service, cleared by the axi reset only
     reg  [2:0]  access_state;
     reg         access_write;
-    reg  [15:0] access_address;
+    reg  [15:2] access_address;
     reg  [2:0]  access_class;
     reg         access_cancelled;
     reg         write_data_held;
@@ -178,8 +177,9 @@ module nbt_register_block (
     reg  [2:0]  next_state;
 
     // address phase
-    assign read_class = address_class(s_axi_araddr);
-    assign write_class = address_class(s_axi_awaddr);
+    // address bits 1 and 0 are ignored
+    assign read_class = address_class(s_axi_araddr[15:2]);
+    assign write_class = address_class(s_axi_awaddr[15:2]);
     assign core_side_open = core_ready_seen & axi_handshake_reset_n;
     assign read_allowed = s_axi_arvalid & (~core_side(read_class) | core_side_open);
     assign write_allowed = s_axi_awvalid & (~core_side(write_class) | core_side_open);
@@ -194,12 +194,11 @@ module nbt_register_block (
     assign access_core_side = core_side(access_class);
     assign cancel_now = access_cancelled | ~axi_handshake_reset_n;
     assign write_ready = (access_state == STATE_WRITE) & write_data_held;
-    assign write_core_request = ((access_class == CLASS_CORE_RAM) & (write_strobe == 4'hF)) | ((access_class == CLASS_CORE_READ_WRITE) & write_strobe[0]);
+    assign write_core_request = (access_class == CLASS_CORE_READ_WRITE) & (write_strobe == 4'hF);
     assign write_local = write_ready & (access_class == CLASS_AXI_READ_WRITE);
     assign write_direct_response = (access_class == CLASS_UNMAPPED) ? RESPONSE_DECERR :
                                    (access_class == CLASS_AXI_READ_ONLY) ? RESPONSE_SLVERR :
-                                   (access_class == CLASS_CORE_READ_ONLY) ? RESPONSE_SLVERR :
-                                   (access_class == CLASS_CORE_RAM) ? RESPONSE_SLVERR :
+                                   access_core_side ? RESPONSE_SLVERR :
                                    RESPONSE_OKAY;
     assign issue_valid = ~cancel_now & (((access_state == STATE_READ) & access_core_side) | (write_ready & write_core_request));
 
@@ -241,7 +240,7 @@ module nbt_register_block (
         if (!axi_reset_n) begin
             access_state <= STATE_IDLE;
             access_write <= 1'b0;
-            access_address <= 16'd0;
+            access_address <= 14'd0;
             access_class <= CLASS_UNMAPPED;
             access_cancelled <= 1'b0;
             read_priority <= 1'b0;
@@ -252,12 +251,12 @@ module nbt_register_block (
             core_ready_seen <= core_ready;
             if (read_handshake) begin
                 access_write <= 1'b0;
-                access_address <= s_axi_araddr;
+                access_address <= s_axi_araddr[15:2];
                 access_class <= read_class;
                 read_priority <= 1'b0;
             end else if (write_handshake) begin
                 access_write <= 1'b1;
-                access_address <= s_axi_awaddr;
+                access_address <= s_axi_awaddr[15:2];
                 access_class <= write_class;
                 read_priority <= 1'b1;
             end
@@ -317,7 +316,7 @@ module nbt_register_block (
 
             if (write_ready & ~issue_valid) begin
                 bvalid_register <= 1'b1;
-                bresp_register <= access_core_side & cancel_now ? RESPONSE_SLVERR : write_direct_response;
+                bresp_register <= write_direct_response;
             end
 
             if ((access_state == STATE_CORE) & (answer_valid | ~axi_handshake_reset_n)) begin
@@ -433,7 +432,7 @@ module nbt_register_block (
         .axi_handshake_reset_n  (axi_handshake_reset_n),
         .issue_valid            (issue_valid),
         .issue_write            (access_write),
-        .issue_address          (access_address),
+        .issue_address          ({access_address, 2'b00}),
         .issue_data             (write_data),
         .answer_valid           (answer_valid),
         .answer_data            (answer_data),
