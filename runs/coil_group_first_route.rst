@@ -140,6 +140,11 @@ The failures and their causes stand in the pending list:
      - no row
      - ``runs/signoff.csv`` is written by a run with ``--record``.
 
+A second run on the same layout, with the pending rows in place and ``--record``, wrote the
+figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN nbt_coil_group (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, structure; not applicable: frozen, rebuilt, levels, goals, faults, record
+
 Not run: flat timing of the top with this group, the kit's density rules (sign-off leaves
 them out unless asked) and the stricter antenna deck. The group's LEF abstract carries the
 antenna areas of its pins, so the top's antenna check sees the gates behind them.
