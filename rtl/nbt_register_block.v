@@ -176,8 +176,7 @@ module nbt_register_block (
     reg  [31:0] control_read_data;
     reg  [2:0]  next_state;
 
-    // address phase
-    // address bits 1 and 0 are ignored
+    // address phase, bits 1 and 0 ignored
     assign read_class = address_class(s_axi_araddr[15:2]);
     assign write_class = address_class(s_axi_awaddr[15:2]);
     assign core_side_open = core_ready_seen & axi_handshake_reset_n;
