@@ -90,7 +90,7 @@ Checks in every run
        response for each accepted access within 600 ``axi_clk`` cycles
        (100 for the loop-word accesses of the registers run)
    * - Watchdog
-     - the run fails after 2,000,000 core cycles
+     - the run fails after 600,000 core cycles, 2.5 times the longest run
 
 Runs
 ----
@@ -213,7 +213,7 @@ The ten runs are ``workload``, ``offset``, ``ramp``, ``strong_weak``,
 Results
 -------
 
-The runs below were made on the RTL of commit ``1872e73``, built with the
+The runs below were made on the RTL of commit ``aca4aec``, built with the
 command above (44 s on four threads) and run with ``+period_ns=7.142``.
 
 .. list-table::
@@ -226,19 +226,19 @@ command above (44 s on four threads) and run with ``+period_ns=7.142``.
    * - ``workload``
      - pass, ``frame_cycles`` 64.00, ``latency_cycles`` 65
      - 116,250
-     - 0.81
+     - 0.87
    * - ``offset``
      - pass
      - 94,004
-     - 0.55
+     - 0.54
    * - ``ramp``
      - pass
      - 116,448
-     - 0.64
+     - 0.93
    * - ``strong_weak``
      - pass
      - 116,880
-     - 0.67
+     - 1.05
    * - ``saturation``
      - pass
      - 47,596
@@ -246,7 +246,7 @@ command above (44 s on four threads) and run with ``+period_ns=7.142``.
    * - ``idle``
      - pass
      - 71,128
-     - 0.41
+     - 0.70
    * - ``framing``
      - pass
      - 63,294
@@ -254,36 +254,30 @@ command above (44 s on four threads) and run with ``+period_ns=7.142``.
    * - ``backpressure``
      - pass
      - 74,458
-     - 0.43
+     - 0.61
    * - ``registers``
-     - fail, 9 errors
-     - 173,000
-     - 1.15
+     - pass
+     - 240,210
+     - 1.66
    * - ``resets``
      - pass
      - 64,746
-     - 0.35
+     - 0.34
 
-All ten runs take 5.6 s together. They give the same results with
-``+seed=2`` to ``+seed=4`` and from random and all-ones start states
-(``+verilator+rand+reset+2`` and ``+1``), and ``workload`` and ``resets`` pass
-at ``+period_ns=10``.
-
-The ``registers`` run fails because the register block does not yet follow
-two rules of the interface document (section Register map). Address bits 1
-and 0 are not ignored, and core-side registers that are not RAM-backed take
-writes without all four strobes::
+All ten runs take 7.3 s together. In the registers run's 448 loop-word
+trials, 33 writes reached the RAM before the loop read the word and 415 were
+merged or came after the write-back. The RTL of commit ``1872e73`` failed the
+registers run with 9 errors, because its register block did not yet ignore
+address bits 1 and 0 and took core-side writes without all four strobes::
 
     ERROR at 72209.2 ns, core cycle 10110: read of 0002 answered 3, expected 0
-    ERROR at 72266.3 ns, core cycle 10118: write of 0000a5a5 to 000b with strobes 1111 answered 3, expected 0
     ERROR at 95063.6 ns, core cycle 13310: write of ffffffff to 1108 with strobes 0001 answered 0, expected 2
-    ERROR at 95349.3 ns, core cycle 13350: write of ffffffff to 4800 with strobes 1110 answered 0, expected 2
 
-The same errors are given for ``0x0009``, ``0x000A`` and the three other
-coil groups. The rest of the run, the case's 2,673 register checks and the
-448 loop-word trials included, passes. In the trials 33 writes reached the RAM
-before the loop read the word and 415 were merged or came after the
-write-back.
+On that RTL the runs gave the same results with ``+seed=2`` to ``+seed=4``
+and from random and all-ones start states (``+verilator+rand+reset+2`` and
+``+1``), and ``workload`` and ``resets`` passed at ``+period_ns=10``. A copy
+of the testbench with the watchdog set to 50,000 cycles was seen to stop the
+workload run with ``BENCH FAIL``.
 
 Not run here: the runs on synthesized and routed netlists, coverage and the
 sign-off mutants, which sign-off runs on this testbench, and a four-state
@@ -331,6 +325,16 @@ caught when some run gives an error that the unchanged RTL does not give.
      - ``resets``, loop words changed and configuration not cleared
    * - Sign of the loop's integral term
      - residuals of every case
+   * - ``s_axis_tready`` set by the core reset
+     - every run, ``s_axis_tready`` high while ``core_rst_n`` is asserted
+   * - ``s_axis_tready`` raised during the initialization sweep
+     - every run, ready before the sweep can have ended
+   * - ``ARREADY`` set by the AXI reset
+     - every run, ready high while ``axi_rst_n`` is asserted
+   * - ``RVALID`` set by the AXI reset
+     - every run, response valid while ``axi_rst_n`` is asserted
+   * - ``BVALID`` dropped without ``BREADY``
+     - ``resets``, response changed before ready
    * - Cancellation flag of a core-side access tied off
      - not caught: the response path gives SLVERR on its own when the
        handshake reset is seen, so every access of the sweep was still

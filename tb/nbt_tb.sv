@@ -2043,7 +2043,7 @@ module nbt_tb;
     errors = 0;
     armed = 1'b0;
     finished = 1'b0;
-    watchdog_limit = 2_000_000;
+    watchdog_limit = 600_000;
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
     s_axis_tlast = 1'b0;
