@@ -273,9 +273,10 @@ address bits 1 and 0 and took core-side writes without all four strobes::
     ERROR at 72209.2 ns, core cycle 10110: read of 0002 answered 3, expected 0
     ERROR at 95063.6 ns, core cycle 13310: write of ffffffff to 1108 with strobes 0001 answered 0, expected 2
 
-On that RTL the runs gave the same results with ``+seed=2`` to ``+seed=4``
-and from random and all-ones start states (``+verilator+rand+reset+2`` and
-``+1``), and ``workload`` and ``resets`` passed at ``+period_ns=10``. A copy
+On the RTL of commit ``aca4aec`` every run also passes with ``+seed=2`` to
+``+seed=4`` and from random and all-ones start states
+(``+verilator+rand+reset+2`` and ``+1``), and ``workload``, ``framing``,
+``registers`` and ``resets`` pass at ``+period_ns=10``. A copy
 of the testbench with the watchdog set to 50,000 cycles was seen to stop the
 workload run with ``BENCH FAIL``.
 
