@@ -37,6 +37,14 @@ if {$nbt_sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # shift mode: reset synchronizers bypassed, clock gates open
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # test_mode is a static mode pin, so the flow holds it at its functional value. Left free,
+    # its bypass paths into every reset pin are timed at the core period, and placement repair
+    # strings the reset net across the strip for paths that only shift mode has, at 40 ns.
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en stays free so that hold repair reaches the shift paths. It only changes under the
+    # 40 ns shift clock, whose setup the shift mode checks, so the flow times its hold alone.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drive and load
