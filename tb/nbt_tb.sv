@@ -2037,6 +2037,13 @@ module nbt_tb;
   // main
   initial begin
     int seed;
+
+    // Start released and assert half a nanosecond later. The falling edge
+    // clears every asynchronously reset flop before the first clock edge,
+    // also from a random start state.
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    #0.5;
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
     cycle = 0;
