@@ -145,6 +145,40 @@ figures to ``runs/signoff.csv`` and ended::
 
    SIGNOFF OPEN nbt_coil_group (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, structure; not applicable: frozen, rebuilt, levels, goals, faults, record
 
+After the register block was changed to follow the register map (aca4aec), synthesis gave
+the same coil group netlist, so the layout stood, and a third run passed the bench, coverage
+and mutants. Gate-level simulation and the unread inputs remain open, and the rows of the
+checks that now pass were taken off the pending list.
+
+Layer RC and stage margins
+--------------------------
+
+The routed layout was timed at the slow corner once more with the wire estimates of the
+earlier stages, endpoint by endpoint against extraction. This was measured once by hand and
+is not yet a check of the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Total net capacitance
+     - 200 worst setup endpoints
+   * - Layer RC before routing (``setRC.tcl``) against nominal OpenRCX
+     - 478.0 against 455.0 pF (+5.1%)
+     - estimate lower by 0.177 ns on average, by 0.431 ns at worst
+   * - Global-route estimate against sign-off's slow extraction
+     - \-
+     - estimate higher by 0.103 ns on average, by 0.510 ns at worst
+
+The layer RC of the platform takes signal wires as the mean of Metal2 and Metal3, while the
+routed signal wire lies 21% on Metal2, 31% on Metal3, 29% on Metal4 and 19% on Metal5,
+whose capacitance per micron is less than half that of Metal3. The capacitance therefore
+misses the 5% bound of the requirements by 0.1 point, and single endpoints miss the 0.2 ns
+bound on slack, both on the pessimistic side. Over all
+10,463 endpoints the global-route estimate was at most 0.77 ns optimistic
+(``engines[1].u_engine.left_re[9]``, 1.894 ns at global route and 1.124 ns signed off), and
+no endpoint came near failing, since the least slack at global route was 0.622 ns.
+
 Not run: flat timing of the top with this group, the kit's density rules (sign-off leaves
 them out unless asked) and the stricter antenna deck. The group's LEF abstract carries the
 antenna areas of its pins, so the top's antenna check sees the gates behind them.
