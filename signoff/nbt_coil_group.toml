@@ -42,5 +42,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into two chains after global placement, while the RTL drives scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = [
+    "config_write_data[4]", "config_write_data[5]", "config_write_data[6]", "config_write_data[7]",
+    "config_write_data[8]", "config_write_data[9]", "config_write_data[10]",
+    "config_write_data[11]", "config_write_data[12]", "config_write_data[13]",
+    "config_write_data[14]", "config_write_data[15]", "config_write_data[16]",
+    "config_write_data[17]", "config_write_data[18]", "config_write_data[19]",
+    "config_write_data[20]", "config_write_data[21]", "config_write_data[22]",
+    "config_write_data[23]", "config_write_data[24]", "config_write_data[25]",
+    "config_write_data[26]", "config_write_data[27]", "config_write_data[28]",
+    "config_write_data[29]", "config_write_data[30]", "config_write_data[31]"
+]
+reason = "the group's writable words, AMPLITUDE_HISTORY_TONE and AMPLITUDE_HISTORY_CONTROL, hold bits 3:0 and bit 0, while the configuration port keeps the full 32-bit word of the register map"
+
 [power]
 mode = "func"
