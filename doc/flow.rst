@@ -245,8 +245,8 @@ Clock tree and routing
 ``core_clk`` is the coil group's only clock. Its tree is built by the router's tree builder
 from the pin at the middle of the south edge, with at most 8 sinks a leaf buffer (the
 library's fanout limit, which sign-off also holds on clock nets) and skew bounded at
-0.15 ns, because sign-off wants the registers on port paths within 2% of the period of the
-mean arrival. The RAM clock pins are sinks of the same tree, so they are balanced with the
+0.15 ns, which keeps the registers on port paths within 2% of the period of their mean
+arrival. The RAM clock pins are sinks of the same tree, so they are balanced with the
 flops. A RAM clock that comes late would cost its read path, which uses up to 5.57 ns of
 the period, and the hold of its inputs, so ``grt.rpt`` and ``final.rpt`` give each RAM
 clock arrival beside the earliest, mean and latest register arrival.
@@ -257,7 +257,9 @@ only find once the tree is built. The tree builder's own repair is therefore ski
 ``clock_tree_built`` set, repairs setup and hold and legalizes the new cells. Setup and hold
 are repaired to a margin of 0.1 ns, at both corners, both after the tree and at global
 route. The RAM inputs need up to 1.03 ns of hold at the slow corner, which the hold margin
-covers with delay cells.
+covers with delay cells. The repairs of the router can also buffer nets that switching
+neighbours might disturb, which no limit of the project asks for. In the coil group they
+found 9 such nets at global route, so the setting is left as it is.
 
 Global routing runs on Metal2 to Metal5. ``flow/global_route.tcl`` cuts the capacity of
 Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, because Metal2 carries the
