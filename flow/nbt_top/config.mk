@@ -42,3 +42,5 @@ export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = axi_clk:1 core_clk:4
 export SCAN_FIRST_CHAIN = 8
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/reset_tree.tcl
+
+include $(LEVEL_FLOW)/route.mk

@@ -1,8 +1,9 @@
 # The core reset leaves its synchronizer through the test bypass multiplexer and reaches every
 # core flop of the strip and the rst_n pins of the four coil groups. Timing-driven global
 # placement buffers this net as one deep tree, whose longest branches end at the coil groups,
-# which need their reset earliest. Its buffers are taken out here, the coil groups and the strip
-# get a branch each, and repair then buffers both branches by fanout.
+# which need their reset earliest. Its buffers are taken out here, and the net is rebuilt as two
+# branches from the multiplexer: a direct one to the coil groups and a balanced tree over the
+# strip, clustered by place.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -52,27 +53,71 @@ while {[llength $nets] > 0} {
 }
 puts "reset tree: removing [llength $buffers] buffers from [$root getName]"
 if {[llength $buffers] > 0} {
-  remove_buffers $buffers
+  remove_buffers {*}$buffers
 }
 
-# The multiplexer drives two buffers beside it, one for the coil groups and one for the strip.
-set location [$bypass getLocation]
-set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+# Loads are split by place, along the longer side, until no group holds more than eight,
+# which is the library's fanout limit.
+proc reset_clusters {loads} {
+  set count [llength $loads]
+  if {$count <= 8} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $loads]
+  set clusters [expr {($count + 7) / 8}]
+  set first [expr {round(double($count) * ($clusters / 2) / $clusters)}]
+  return [concat [reset_clusters [lrange $sorted 0 [expr {$first - 1}]]] \
+    [reset_clusters [lrange $sorted $first end]]]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 set group_pins [get_pins u_coil_group_*/rst_n]
 if {[llength $group_pins] != 4} {
   error "reset tree: expected four coil group rst_n pins, found [llength $group_pins]"
 }
-set strip_pins {}
+
+# strip branch, built from the flops up, buf_4 at the leaves and buf_8 above
+set loads {}
 foreach load [$root getITerms] {
   if {[$load isInputSignal] && ![string match u_coil_group_* [[$load getInst] getName]]} {
-    lappend strip_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    lappend loads [concat [centre_of [$load getInst]] [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
   }
 }
-# Both stay at their size, because repair would shrink them to the least that meets the slew
-# limit, and the coil groups' branch would then reach the far groups about 0.8 ns later.
+set strip_count [llength $loads]
+set tree {}
+set level 0
+while {[llength $loads] > 8} {
+  set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+  set next {}
+  foreach cluster [reset_clusters $loads] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $cluster {lindex $load 2}] \
+      -location [list $x $y] -buffer_name reset_tree_$level -net_name reset_tree_$level]
+    lappend tree $buffer
+    lappend next [list $x $y [get_pins [get_full_name $buffer]/A]]
+  }
+  puts "reset tree: level $level has [llength $next] $cell"
+  set loads $next
+  incr level
+}
+
+# The multiplexer drives two buffers beside it, one for the coil groups and one for the strip.
+# Every buffer of both branches keeps its size and place in the tree, because repair would
+# shrink them to the least that meets the slew limit and string the far loads behind the near.
+set location [centre_of $bypass]
 set group_driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group_pins -location $location \
   -buffer_name coil_group_reset -net_name coil_group_reset]
-set strip_driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $strip_pins -location $location \
-  -buffer_name strip_reset -net_name strip_reset]
-set_dont_touch [list $group_driver $strip_driver]
-puts "reset tree: [llength $group_pins] coil group pins and [llength $strip_pins] strip pins"
+set strip_driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $loads {lindex $load 2}] \
+  -location $location -buffer_name strip_reset -net_name strip_reset]
+set_dont_touch [concat $tree [list $group_driver $strip_driver]]
+puts "reset tree: [llength $group_pins] coil group pins, $strip_count strip pins under [llength $tree] buffers in $level levels"
