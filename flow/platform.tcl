@@ -287,7 +287,7 @@ set config [join [list \
   "export TYP_LIB_FILES = [join [in_platform $libraries(typ)]] \$(ADDITIONAL_TYP_LIBS)" \
   "export FAST_LIB_FILES = [join [in_platform $libraries(fast)]] \$(ADDITIONAL_FAST_LIBS)" \
   "export LIB_FILES = \$(SLOW_LIB_FILES)" \
-  "export GDS_FILES = \$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds [join $macro_gds]" \
+  "export GDS_FILES = \$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds [join $macro_gds] \$(ADDITIONAL_GDS)" \
   "export CDL_FILE = \$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl" \
   "export GDS_ALLOW_EMPTY = RM_IHPSG13_\\dP_BITKIT_.*" \
   "" \

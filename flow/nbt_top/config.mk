@@ -4,9 +4,10 @@ export LEVEL_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 export SHARED_FLOW := $(abspath $(LEVEL_FLOW)/..)
 export BLOCK_LEVELS = nbt_coil_group
 
-# hardened coil groups, by the views of their placed layout until they are routed
+# hardened coil groups, by the views of their routed layout
 export COIL_GROUP_VIEWS := $(abspath $(LEVEL_FLOW)/../../build/nbt_coil_group)
 export ADDITIONAL_LEFS += $(COIL_GROUP_VIEWS)/nbt_coil_group.lef
+export ADDITIONAL_GDS = $(COIL_GROUP_VIEWS)/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(COIL_GROUP_VIEWS)/nbt_coil_group_slow.lib
 export ADDITIONAL_TYP_LIBS = $(COIL_GROUP_VIEWS)/nbt_coil_group_typ.lib
 export ADDITIONAL_FAST_LIBS = $(COIL_GROUP_VIEWS)/nbt_coil_group_fast.lib

@@ -85,7 +85,10 @@ if {[llength $group_pins] != 4} {
   error "reset tree: expected four coil group rst_n pins, found [llength $group_pins]"
 }
 
-# strip branch, built from the flops up, buf_4 at the leaves and buf_8 above
+# Strip branch, built from the flops up. A leaf buffer stands at the middle of its flops. A
+# buffer higher up stands at the member of its group nearest the multiplexer, so that no branch
+# runs out past its loads and back, and the long nets of those levels get the stronger cells.
+set root_location [centre_of $bypass]
 set loads {}
 foreach load [$root getITerms] {
   if {[$load isInputSignal] && ![string match u_coil_group_* [[$load getInst] getName]]} {
@@ -96,11 +99,19 @@ set strip_count [llength $loads]
 set tree {}
 set level 0
 while {[llength $loads] > 8} {
-  set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+  set cell [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
   set next {}
   foreach cluster [reset_clusters $loads] {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / [llength $cluster]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+    if {$level == 0} {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+    } else {
+      set nearest [lindex [lsort -real -index 3 [lmap load $cluster {
+        list {*}[lrange $load 0 1] [lindex $load 2] [expr {abs([lindex $load 0] - [lindex $root_location 0])
+          + abs([lindex $load 1] - [lindex $root_location 1])}]
+      }]] 0]
+      lassign $nearest x y
+    }
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $cluster {lindex $load 2}] \
       -location [list $x $y] -buffer_name reset_tree_$level -net_name reset_tree_$level]
     lappend tree $buffer
@@ -114,7 +125,7 @@ while {[llength $loads] > 8} {
 # The multiplexer drives two buffers beside it, one for the coil groups and one for the strip.
 # Every buffer of both branches keeps its size and place in the tree, because repair would
 # shrink them to the least that meets the slew limit and string the far loads behind the near.
-set location [centre_of $bypass]
+set location $root_location
 set group_driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group_pins -location $location \
   -buffer_name coil_group_reset -net_name coil_group_reset]
 set strip_driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $loads {lindex $load 2}] \
