@@ -35,7 +35,9 @@ coils and 16 tones at once with 64-bit integer arrays, one row per coil and
 one column per tone. It samples the configuration registers when it starts,
 as the block does. ``read`` and ``write`` return the AXI response code with
 the data, and ``ranges`` holds the largest magnitude seen of every
-intermediate quantity.
+intermediate quantity. ``extremes`` holds the signed lowest and highest value
+per coil and component of A before its saturation, of S, and of the residual
+before its saturation.
 
 Each update demodulates the residuals of the beats that the previous update
 took, which the model keeps as ``taken_re`` and ``taken_im`` (zero after a
@@ -99,9 +101,13 @@ and that a -12 dBFS tone tracked with its notch off is estimated within 1 %
 of 32,767 times its amplitude on every coil with its frequency word within 50 Hz. It checks
 the strobe rule and the core reset of the group registers, and regenerates
 the cases into a temporary folder and compares them byte for byte with
-``tests/cases``. A case file with one changed digit makes the last check
-fail, and a CORDIC constant of 318,367 makes the CORDIC, update and case
-checks fail.
+``tests/cases``. It replays the committed ``saturation`` case from its files
+and requires, on every coil and for I and Q, that A passes both 32-bit limits
+before saturation, that S passes +65,535 and -65,536, and that the residual
+passes both 16-bit limits before saturation. A case file with one changed
+digit makes the case comparison fail, a CORDIC constant of 318,367 makes the
+CORDIC, update and case checks fail, and the earlier ``saturation`` case (one
+tone at step shift 4) fails the saturation check on the first coil.
 
 The largest magnitudes reached in the stress run are listed below with the
 bound that the specification gives. A and m reach their limits, which the
@@ -205,10 +211,13 @@ coils in the last 100 frames of the case.
      - 8, 12, 11, 18, 4 to 6, 20,000
      - not locked (80 frames)
    * - ``saturation``
-     - 1,600
-     - a 0 dBFS tone, inverted at frame 200 and stopped at frame 300, and
-       corner samples (-32768, 32767) on every third coil
-     - 7, 10, 12, 15, 4, 64
+     - 2,400
+     - tone 0 at -260 kHz and tones 1 and 2 at 420 kHz, all notched. A 0 dBFS
+       tone 500 Hz above tone 0, inverted at frame 200 and stopped at frame
+       300, no input up to frame 400, then a 0 dBFS tone at 420 kHz inverted
+       every 25 frames, and corner samples (-32768, 32767) on every third
+       coil
+     - 7, 10, 12, 15, 4 (tone 0), 0 and 1 (tones 1 and 2), 64
      - not applicable
    * - ``idle``
      - 2,400
@@ -221,6 +230,35 @@ coils in the last 100 frames of the case.
 
 Every case checks STATUS, FRAME_COUNT, FRAME_STATUS, the frequency history
 pointer and the loop words of its tones after the last residual.
+
+Tones 1 and 2 share a frequency, so their notch loops add to a gain of
+1.5 (step shifts 0 and 1), and they never settle. From frame 82 on, every
+coil has had A beyond both 32-bit limits, S beyond 65,535 and -65,536, the residual
+beyond both 16-bit limits, in I and in Q, and the swing goes on through the
+case with or without input, so no tone is notched and the case checks the
+arithmetic at its limits only. Each coil and component passes each limit of
+A in at least 30 frames and each limit of S in at least 34. The extreme
+values are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity (I and Q)
+     - Lowest
+     - Highest
+     - Nearest the limits on any coil
+   * - A before saturation
+     - -3,652,006,540
+     - 3,646,324,735
+     - -2,988,776,111 and 3,063,712,214
+   * - S
+     - -162,883
+     - 166,651
+     - -112,563 and 121,018
+   * - residual before saturation
+     - -165,358
+     - 157,446
+     - -122,317 and 112,857
 
 A short frame costs the tone one frame of phase (54 degrees at 330 kHz),
 because the samples keep running while the NCO does not advance. The loop

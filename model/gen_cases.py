@@ -314,23 +314,34 @@ def registers():
 
 
 def saturation():
-    frames = 400
-    tones = [Tone(-260e3, dbfs(0), offset=500.0)]
-    real, imaginary = synthesize(frames, tones, noise=0.0, seed=8)
+    frames = 600
+    nominal = [-260e3, 420e3, 420e3]
+    main = [Tone(nominal[0], dbfs(0), offset=500.0)]
+    pair = [Tone(nominal[1], dbfs(0))]
+    real, imaginary = synthesize(frames, main, seed=8)
+    pair_real, pair_imaginary = synthesize(frames, pair, seed=9)
 
-    # The tone turns over at frame 200 so that the prediction and the
-    # sample add up to about twice full scale, then stops at frame 300.
-    real[200:300] = np.clip(-real[200:300], -32768, 32767)
-    imaginary[200:300] = np.clip(-imaginary[200:300], -32768, 32767)
-    real[300:], imaginary[300:] = 0, 0
+    # The main tone turns over at frame 200 and stops at 300. From 400 a tone
+    # at the pair's frequency takes over, inverted every 25 frames.
+    real[200:300], imaginary[200:300] = -real[200:300], -imaginary[200:300]
+    real[300:400], imaginary[300:400] = 0, 0
+    sign = np.where(np.arange(frames) // 25 % 2, -1, 1)[:, None]
+    real[400:] = (sign * pair_real)[400:]
+    imaginary[400:] = (sign * pair_imaginary)[400:]
+    real, imaginary = np.clip(real, -32768, 32767), np.clip(imaginary, -32768, 32767)
 
     # corner values on a few coils
     for frame, value in ((120, -32768), (121, 32767), (250, -32768), (251, 32767), (320, -32768)):
         real[frame, 0:16:3] = value
         imaginary[frame, 0:16:3] = value
-    config = tone_setup([-260e3], 0x1, 0x1, [4] * 16)
-    checks = status_words() + loop_words(range(1))
-    summary = "full-scale tone inverted at frame 200 and stopped at 300, corner samples"
+
+    # Tones 1 and 2 share a frequency with step shifts 0 and 1. Their notch
+    # loop then has a gain of 1.5 and never settles, so the estimates run into
+    # both rails and the prediction beyond +-65535 on every coil.
+    config = tone_setup(nominal, 0x7, 0x7, [4, 0, 1] + [4] * 13, history_tone=1)
+    checks = status_words() + loop_words(range(3))
+    summary = ("full-scale tone inverted at frame 200 and stopped at 300, corner samples, "
+               "two tones at step shifts 0 and 1 whose notch loop cannot settle")
     return Case("saturation", summary, config, stream(real, imaginary), checks)
 
 

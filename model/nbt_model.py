@@ -84,6 +84,7 @@ def term(gain, value):
 class NbtModel:
     def __init__(self):
         self.ranges = {}
+        self.extremes = {}
         self.axi_reset()
         self.core_reset()
 
@@ -149,8 +150,11 @@ class NbtModel:
         x_re = np.array([signed(w, 16) for w in words], dtype=np.int64)
         x_im = np.array([signed(w >> 16, 16) for w in words], dtype=np.int64)
 
-        r_re = saturate(x_re - self.prediction_re[coils], 16)
-        r_im = saturate(x_im - self.prediction_im[coils], 16)
+        difference_re = x_re - self.prediction_re[coils]
+        difference_im = x_im - self.prediction_im[coils]
+        self.note_extremes("r", difference_re, difference_im, coils)
+        r_re = saturate(difference_re, 16)
+        r_im = saturate(difference_im, 16)
         residual = 0
         for k in range(4):
             word = (int(r_re[k]) & 0xFFFF) | ((int(r_im[k]) & 0xFFFF) << 16)
@@ -175,6 +179,17 @@ class NbtModel:
     def note_range(self, name, value):
         peak = int(np.max(np.abs(value))) if np.size(value) else 0
         self.ranges[name] = max(self.ranges.get(name, 0), peak)
+
+    def note_extremes(self, name, real, imaginary, coils=slice(None)):
+        """Signed low and high per component and coil, shaped (2, 16)."""
+        value = np.stack([real, imaginary])
+        value = value.reshape(2, value.shape[1], -1)
+        if not value.shape[2]:
+            return
+        low, high = self.extremes.setdefault(
+            name, (np.zeros((2, COILS), dtype=np.int64), np.zeros((2, COILS), dtype=np.int64)))
+        low[:, coils] = np.minimum(low[:, coils], value.min(axis=2))
+        high[:, coils] = np.maximum(high[:, coils], value.max(axis=2))
 
     def update(self):
         enabled = np.array([(self.tone_enable >> t) & 1 for t in range(TONES)], dtype=bool)
@@ -220,8 +235,10 @@ class NbtModel:
         # steps towards d instead of adding it.
         step_re = np.where(notch[None, :], d_re, d_re - a_re_full)
         step_im = np.where(notch[None, :], d_im, d_im - a_im_full)
-        new_re = saturate(a_re_full + (step_re >> k[None, :]), 32)
-        new_im = saturate(a_im_full + (step_im >> k[None, :]), 32)
+        sum_re = a_re_full + (step_re >> k[None, :])
+        sum_im = a_im_full + (step_im >> k[None, :])
+        new_re = saturate(sum_re, 32)
+        new_im = saturate(sum_im, 32)
 
         # rebuild
         b_re = new_re >> 14
@@ -240,6 +257,8 @@ class NbtModel:
                             ("y", np.concatenate([y_re, y_im])),
                             ("s", np.concatenate([self.prediction_re, self.prediction_im]))):
             self.note_range(name, value)
+        self.note_extremes("a", sum_re[:, enabled], sum_im[:, enabled])
+        self.note_extremes("s", self.prediction_re, self.prediction_im)
 
         self.state_re = np.where(enabled[None, :], new_re, self.state_re)
         self.state_im = np.where(enabled[None, :], new_im, self.state_im)

@@ -218,6 +218,33 @@ def test_ranges():
     assert model.ranges["s"] >= 2**16, "stress did not load the prediction"
 
 
+def replay(folder):
+    """Run a committed case through the model from its own files."""
+    model = NbtModel()
+    for line in (folder / "config.hex").read_text().split():
+        model.write(int(line[:4], 16), int(line[4:], 16))
+    for line in (folder / "input.hex").read_text().split():
+        model.beat(int(line[0], 16), int(line[1:], 16))
+    return model
+
+
+def test_saturation_case_limits(folder=CASES / "saturation"):
+    model = replay(folder)
+    limits = {
+        "a": (-2**31, 2**31 - 1),
+        "s": (-65536, 65535),
+        "r": (-32768, 32767),
+    }
+
+    # every coil and component must pass each limit both ways
+    for name, (low, high) in limits.items():
+        below, above = model.extremes[name]
+        for part, component in enumerate(("re", "im")):
+            for coil in range(16):
+                assert below[part, coil] < low, (name, component, coil, "low", int(below[part, coil]))
+                assert above[part, coil] > high, (name, component, coil, "high", int(above[part, coil]))
+
+
 def test_notch_of_locked_tone():
     frames = 400
     tone = gen_cases.Tone(300e3, gen_cases.dbfs(-6), offset=5e3)
