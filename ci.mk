@@ -2,7 +2,7 @@ ci_default_goal := $(.DEFAULT_GOAL)
 CI_LEVEL ?= nbt_coil_group
 CI_PLACED_DEF ?= build/$(CI_LEVEL)/reports/3_place.def
 CI_TOP_NETLIST ?= build/nbt_top/synth/netlist.v
-CI_THREADS ?= 4
+CI_THREADS ?= 8
 CI_CONFIGS = flow/$(CI_LEVEL)/config.mk build/platform/ihp-sg13g2/config.mk
 CI_OUT := build/ci
 
@@ -37,7 +37,7 @@ ci:
 
 # testbench and design descriptions
 ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:
