@@ -394,7 +394,7 @@ def check_chains(report, design, masters, target):
     chained = set()
     for start in inputs:
         index = start[8:-1]
-        net, seen, length, last, trouble = port_net[start], set(), 0, None, None
+        net, seen, length, last, trouble, through = port_net[start], set(), 0, None, None, []
         while True:
             following = next_elements(net, seen)
             if len(following) != 1:
@@ -412,6 +412,7 @@ def check_chains(report, design, masters, target):
                     trouble = f"stops inside {instance}"
                     break
                 last = name
+                through.append(instance)
                 continue
             if name in chained:
                 trouble = f"meets {name} a second time"
@@ -426,7 +427,10 @@ def check_chains(report, design, masters, target):
         good = trouble is None and length <= target["chain_limit"]
         if good and last and fnmatch.fnmatchcase(last, SYNCHRONIZER_FIRST_STAGE):
             good, trouble = False, f"ends on the synchronizer stage {last}"
-        report.item(f"chain/{index}", good, f"{length} flops, at most {target['chain_limit']}" + (f", {trouble}" if trouble else ""))
+        detail = f"{length} flops at this level, at most {target['chain_limit']}"
+        if through:
+            detail += f", through {', '.join(through)}, whose own chains are checked at their level"
+        report.item(f"chain/{index}", good, detail + (f", {trouble}" if trouble else ""))
     loose = sorted(scan_flops - chained)
     report.item("chain_members", not loose, f"{len(chained)} of {len(scan_flops)} scan flops on a chain"
                 + (f", not: {', '.join(loose[:3])}" if loose else ""))
