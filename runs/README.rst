@@ -82,7 +82,7 @@ coil group's abstract and timing views, and are estimates.
    * - :doc:`route-1 <coil_group_first_route>`
      - 6e56b1a
      - nbt_coil_group
-     - GDS, sign-off
+     - GDS, SIGNOFF PASS
      - 0.456
      - 0.000
      - 0.045
