@@ -164,13 +164,16 @@ $(ROUTE_DB): $(LEVEL_DIR)/route.sha256
 
 route: $(ROUTE_DB)
 
-# final netlist, DEF, extraction, GDS, figures and picture
+# Final netlist, DEF, extraction, GDS, figures and picture. The GDS dates are cleared, so that
+# a rebuild of the same layout gives the same file, which a level above checks against the
+# sign-off run of this level.
 $(LEVEL_DIR)/final.sha256: $(ROUTE_DB) FORCE
-	$(call hash_inputs,$(LEVEL_DIR)/route.sha256 flow/picture.tcl flow/shrink_png.py,)
+	$(call hash_inputs,$(LEVEL_DIR)/route.sha256 flow/picture.tcl flow/shrink_png.py flow/gds_dates.py,)
 
 $(FINAL) &: $(LEVEL_DIR)/final.sha256
 	rm -f $(FINAL) $(VIEW_FILES)
 	$(ORFS) do-finish do-gds
+	python3 flow/gds_dates.py $(RESULTS)/6_final.gds
 	STAGE=final RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/base ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
 	  $(DEF_WRITER) flow/report_route.tcl > $(REPORTS)/final.log 2>&1 || { tail -20 $(REPORTS)/final.log; exit 1; }
 	DEF=$(RESULTS)/6_final.def IMAGE=$(REPORTS)/6_final_full.png $(DRAW) flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
@@ -188,7 +191,7 @@ VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_D
 VIEW_RC_SCALE := slow:1.12 typ:1.00 fast:0.88
 
 $(LEVEL_DIR)/views.sha256: $(FINAL) FORCE
-	$(call hash_inputs,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/abstract.tcl flow/scale_spef.py \
+	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 flow/abstract.tcl flow/scale_spef.py \
 	  $(CURDIR)/constraints/$(LEVEL)_views.sdc,"$(VIEW_RC_SCALE)")
 
 $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
