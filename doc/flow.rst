@@ -267,7 +267,8 @@ cell pins and Metal3 meets the RAM pin edges, and detailed routing slows down on
 Metal2. Antennas are repaired after global routing and again after detailed routing. Fill
 cells are the plain ``sg13g2_fill`` cells, without decap cells. The final stage writes the
 DEF that sign-off reads, extracts the parasitics with the kit's OpenRCX rules and merges
-the GDS with KLayout.
+the GDS with KLayout. The dates in the GDS are then cleared, so that a rebuild of the same
+layout gives the same file, which the top's sign-off holds to the coil group's own run.
 
 Top floorplan
 -------------
