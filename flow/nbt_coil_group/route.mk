@@ -9,6 +9,8 @@ export POST_CTS_TCL = $(SHARED_FLOW)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 
 # repair after the tree and at global route
+# Extraction spends most of the hold margin: 0.1 ns here left 0.045 ns at a RAM input at
+# sign-off's fast corner.
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 
