@@ -38,13 +38,17 @@ if {$nbt_sdc_mode eq "func"} {
     # shift mode: reset synchronizers bypassed, clock gates open
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # test_mode is a static mode pin, so the flow holds it at its functional value. Left free,
-    # its bypass paths into every reset pin are timed at the core period, and placement repair
-    # strings the reset net across the strip for paths that only shift mode has, at 40 ns.
-    set_case_analysis 0 [get_ports test_mode]
+    # test_mode is a static mode pin that changes only between the modes, so the flow does not
+    # time its setup. Timed, its bypass paths into every reset pin bind at the core period, and
+    # placement repair strings the reset net across the strip for paths that only the shift mode
+    # has, at 40 ns. A case analysis would do the same, but repair then leaves its net unbuffered.
+    set_false_path -setup -from [get_ports test_mode]
     # scan_en stays free so that hold repair reaches the shift paths. It only changes under the
     # 40 ns shift clock, whose setup the shift mode checks, so the flow times its hold alone.
     set_false_path -setup -from [get_ports scan_en]
+    # Sign-off reads up to 20% more wire capacitance at the slow corner than the flow's
+    # estimate, so the flow keeps every net 20% under the library's 300 fF limit.
+    set_max_capacitance 0.24 [current_design]
 }
 
 # drive and load
