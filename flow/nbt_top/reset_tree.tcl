@@ -58,7 +58,7 @@ if {[llength $buffers] > 0} {
 
 # Loads are split by place, along the longer side, until no group holds more than eight,
 # which is the library's fanout limit.
-proc reset_clusters {loads} {
+proc place_clusters {loads} {
   set count [llength $loads]
   if {$count <= 8} {
     return [list $loads]
@@ -70,8 +70,8 @@ proc reset_clusters {loads} {
   set sorted [lsort -real -index $axis $loads]
   set clusters [expr {($count + 7) / 8}]
   set first [expr {round(double($count) * ($clusters / 2) / $clusters)}]
-  return [concat [reset_clusters [lrange $sorted 0 [expr {$first - 1}]]] \
-    [reset_clusters [lrange $sorted $first end]]]
+  return [concat [place_clusters [lrange $sorted 0 [expr {$first - 1}]]] \
+    [place_clusters [lrange $sorted $first end]]]
 }
 
 proc centre_of {inst} {
@@ -80,47 +80,60 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Tree over the given loads ({x y pin}), built from the loads up. A leaf buffer stands at the
+# middle of its loads. A buffer higher up stands at the member of its group nearest the root,
+# so that no branch runs out past its loads and back, and the long nets of those levels get the
+# stronger cells. It returns the buffers and the at most eight loads left for the root.
+proc build_tree {loads root_location prefix} {
+  set tree {}
+  set level 0
+  while {[llength $loads] > 8} {
+    set cell [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
+    set next {}
+    foreach cluster [place_clusters $loads] {
+      if {$level == 0} {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+      } else {
+        set nearest [lindex [lsort -real -index 3 [lmap load $cluster {
+          list {*}[lrange $load 0 1] [lindex $load 2] [expr {abs([lindex $load 0] - [lindex $root_location 0])
+            + abs([lindex $load 1] - [lindex $root_location 1])}]
+        }]] 0]
+        lassign $nearest x y
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $cluster {lindex $load 2}] \
+        -location [list $x $y] -buffer_name ${prefix}_$level -net_name ${prefix}_$level]
+      lappend tree $buffer
+      lappend next [list $x $y [get_pins [get_full_name $buffer]/A]]
+    }
+    puts "$prefix: level $level has [llength $next] $cell"
+    set loads $next
+    incr level
+  }
+  return [list $tree $loads]
+}
+
+# input pins of a net with their places, {x y pin}
+proc placed_loads {net {skip {}}} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![string match $skip [[$load getInst] getName]]} {
+      lappend loads [concat [centre_of [$load getInst]] [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    }
+  }
+  return $loads
+}
+
 set group_pins [get_pins u_coil_group_*/rst_n]
 if {[llength $group_pins] != 4} {
   error "reset tree: expected four coil group rst_n pins, found [llength $group_pins]"
 }
 
-# Strip branch, built from the flops up. A leaf buffer stands at the middle of its flops. A
-# buffer higher up stands at the member of its group nearest the multiplexer, so that no branch
-# runs out past its loads and back, and the long nets of those levels get the stronger cells.
+# strip branch
 set root_location [centre_of $bypass]
-set loads {}
-foreach load [$root getITerms] {
-  if {[$load isInputSignal] && ![string match u_coil_group_* [[$load getInst] getName]]} {
-    lappend loads [concat [centre_of [$load getInst]] [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
-  }
-}
+set loads [placed_loads $root u_coil_group_*]
 set strip_count [llength $loads]
-set tree {}
-set level 0
-while {[llength $loads] > 8} {
-  set cell [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
-  set next {}
-  foreach cluster [reset_clusters $loads] {
-    if {$level == 0} {
-      set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / [llength $cluster]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
-    } else {
-      set nearest [lindex [lsort -real -index 3 [lmap load $cluster {
-        list {*}[lrange $load 0 1] [lindex $load 2] [expr {abs([lindex $load 0] - [lindex $root_location 0])
-          + abs([lindex $load 1] - [lindex $root_location 1])}]
-      }]] 0]
-      lassign $nearest x y
-    }
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $cluster {lindex $load 2}] \
-      -location [list $x $y] -buffer_name reset_tree_$level -net_name reset_tree_$level]
-    lappend tree $buffer
-    lappend next [list $x $y [get_pins [get_full_name $buffer]/A]]
-  }
-  puts "reset tree: level $level has [llength $next] $cell"
-  set loads $next
-  incr level
-}
+lassign [build_tree $loads $root_location reset_tree] tree loads
 
 # The multiplexer drives two buffers beside it, one for the coil groups and one for the strip.
 # Every buffer of both branches keeps its size and place in the tree, because repair would
@@ -131,4 +144,4 @@ set group_driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group_pin
 set strip_driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $loads {lindex $load 2}] \
   -location $location -buffer_name strip_reset -net_name strip_reset]
 set_dont_touch [concat $tree [list $group_driver $strip_driver]]
-puts "reset tree: [llength $group_pins] coil group pins, $strip_count strip pins under [llength $tree] buffers in $level levels"
+puts "reset tree: [llength $group_pins] coil group pins, $strip_count strip pins under [llength $tree] buffers"

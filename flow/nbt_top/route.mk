@@ -5,13 +5,19 @@
 # Port budgets follow the built tree, so the repair runs in the hook once the constraints are
 # read again. The tree builder counts the coil groups' own insertion delay from their timing
 # views, so their clock pins are reached about that much earlier than the strip's registers.
+# The top's hook first brings axi_clk level with core_clk, then runs the shared repair.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SHARED_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(LEVEL_FLOW)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 
 # repair after the tree and at global route
-export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.1
+# The top's long nets read up to 0.7 ns better at global route than at sign-off's slow corner,
+# so setup is repaired to 0.6 ns.
+export SETUP_SLACK_MARGIN = 0.6
+export HOLD_SLACK_MARGIN = 0.15
+# Setup repair would take out port buffers on short input paths, and sign-off wants a buffer
+# at every port that switches.
+export SKIP_BUFFER_REMOVAL = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/global_route.tcl
