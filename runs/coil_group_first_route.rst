@@ -161,6 +161,14 @@ whole run on the same layout, at a6a353b, with an empty pending list, passed eve
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS nbt_coil_group: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+The platform then changed for the top's GDS merge, and the rebuild gave the same DEF,
+netlist and views but a GDS that differed in its dates alone. Since the top's sign-off holds
+the coil group's GDS to the file of the group's own run, the final stage now clears those
+dates, and a fifth whole run at e67d818 signed off that GDS (SHA-256 ``f5722cd7...``) with
+the same figures::
+
+   SIGNOFF PASS nbt_coil_group: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 Layer RC and stage margins
 --------------------------
 
