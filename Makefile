@@ -106,7 +106,7 @@ $(LEVEL_DIR)/place.sha256: $(FLOORPLAN_DB) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/floorplan.sha256 $(PLACE_FILES),)
 
 $(PLACED) &: $(LEVEL_DIR)/place.sha256
-	rm -f $(PLACED) $(CTS_DB)
+	rm -f $(PLACED)
 	$(ORFS) do-place
 	mkdir -p $(REPORTS)
 	RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) $(DEF_WRITER) flow/report_place.tcl > $(REPORTS)/place.log 2>&1 \
@@ -129,13 +129,15 @@ ROUTE_DB := $(RESULTS)/5_route.odb
 FINAL := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds \
 	$(REPORTS)/final.rpt $(REPORTS)/6_final.png
 
-# Each stage hashes the values of the settings that it reads, so a change to one of them in
-# flow/LEVEL/route.mk restarts the flow at that stage.
+# Each stage hashes the list of the stage before it and the values of the settings that it
+# reads, so a change to one of them in flow/LEVEL/route.mk restarts the flow at that stage and
+# reruns every later one. A recipe removes only its own outputs, because make would take a
+# later stage's outputs, removed behind its back, as still there.
 $(LEVEL_DIR)/cts.sha256: $(PLACED) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/place.sha256 flow/clock_tree.tcl,"$(CTS_ARGS)" "$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)")
 
 $(CTS_DB): $(LEVEL_DIR)/cts.sha256
-	rm -f $@ $(GRT) $(ROUTE_DB) $(FINAL)
+	rm -f $@
 	$(ORFS) do-cts
 
 cts: $(CTS_DB)
@@ -145,7 +147,7 @@ $(LEVEL_DIR)/grt.sha256: $(CTS_DB) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/cts.sha256 flow/global_route.tcl flow/report_route.tcl,"$(MAX_REPAIR_ANTENNAS_ITER_GRT)")
 
 $(GRT) &: $(LEVEL_DIR)/grt.sha256
-	rm -f $(GRT) $(ROUTE_DB) $(FINAL)
+	rm -f $(GRT)
 	$(ORFS) do-5_1_grt
 	mkdir -p $(REPORTS)
 	STAGE=grt RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/base ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
@@ -159,7 +161,7 @@ $(LEVEL_DIR)/route.sha256: $(GRT) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/grt.sha256,"$(MAX_REPAIR_ANTENNAS_ITER_DRT)" "$(FILL_CELLS)")
 
 $(ROUTE_DB): $(LEVEL_DIR)/route.sha256
-	rm -f $@ $(FINAL)
+	rm -f $@
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(ROUTE_DB)
@@ -171,7 +173,7 @@ $(LEVEL_DIR)/final.sha256: $(ROUTE_DB) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/route.sha256 flow/picture.tcl flow/shrink_png.py flow/gds_dates.py,)
 
 $(FINAL) &: $(LEVEL_DIR)/final.sha256
-	rm -f $(FINAL) $(VIEW_FILES)
+	rm -f $(FINAL)
 	$(ORFS) do-finish do-gds
 	python3 flow/gds_dates.py $(RESULTS)/6_final.gds
 	STAGE=final RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/base ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
