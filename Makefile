@@ -150,7 +150,7 @@ $(GRT) &: $(LEVEL_DIR)/grt.sha256
 	rm -f $(GRT)
 	$(ORFS) do-5_1_grt
 	mkdir -p $(REPORTS)
-	STAGE=grt RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/base ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
+	STAGE=grt RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
 	  $(DEF_WRITER) flow/report_route.tcl > $(REPORTS)/grt.log 2>&1 || { tail -20 $(REPORTS)/grt.log; exit 1; }
 	cat $(REPORTS)/grt.rpt
 
@@ -176,7 +176,7 @@ $(FINAL) &: $(LEVEL_DIR)/final.sha256
 	rm -f $(FINAL)
 	$(ORFS) do-finish do-gds
 	python3 flow/gds_dates.py $(RESULTS)/6_final.gds
-	STAGE=final RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/base ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
+	STAGE=final RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
 	  $(DEF_WRITER) flow/report_route.tcl > $(REPORTS)/final.log 2>&1 || { tail -20 $(REPORTS)/final.log; exit 1; }
 	DEF=$(RESULTS)/6_final.def IMAGE=$(REPORTS)/6_final_full.png $(DRAW) flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
 	  || { tail -20 $(REPORTS)/picture.log; exit 1; }

@@ -95,24 +95,24 @@ figure $report ram_read_setup_ws_ns [format %.3f [get_property [lindex $read_pat
 set write_paths [find_timing_paths -path_delay min -to $macros -sort_by_slack]
 figure $report ram_input_hold_ws_ns [format %.3f [get_property [lindex $write_paths 0] slack]]
 
-# Global-route overflow is the router's last count of gcell edges over their adjusted
-# capacity, after the incremental routes of the repairs, and 0 when it gives none.
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS)/${stage}_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS)/${stage}_hold_paths.rpt
+report_checks -path_delay max -from $macros -format full_clock_expanded > $::env(REPORTS)/${stage}_ram_read_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/${stage}_electrical.rpt
+
+# Overflow is the count of gcell edges over their adjusted capacity in the global routes as
+# saved, written afresh by an empty incremental route under the stage's layer adjustments.
 if {$stage eq "grt"} {
-  set log [open $::env(LOGS)/5_1_grt.log r]
-  set text [read $log]
-  close $log
-  if {![regexp {GRT-0096\] Final congestion report} $text]} {
-    error "no congestion report in 5_1_grt.log"
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
-  set overflow 0
-  foreach line [split $text "\n"] {
-    if {[regexp {GRT-9010\] (\d+) gcell edges exceed} $line -> edges]} {
-      set overflow $edges
-    } elseif {[regexp {GRT-0752\]} $line]} {
-      set overflow 0
-    }
-  }
-  figure $report overflow_edges $overflow
+  set congestion $::env(REPORTS)/grt_congestion.rpt
+  file delete $congestion
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $congestion
+  set markers [open $congestion r]
+  figure $report overflow_edges [regexp -all -line {^violation type:} [read $markers]]
+  close $markers
 } else {
   set drc [open $::env(ORFS_REPORTS)/5_route_drc.rpt r]
   figure $report drc_markers [regexp -all -line {^\s*violation type:} [read $drc]]
@@ -120,7 +120,3 @@ if {$stage eq "grt"} {
 }
 close $report
 
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS)/${stage}_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS)/${stage}_hold_paths.rpt
-report_checks -path_delay max -from $macros -format full_clock_expanded > $::env(REPORTS)/${stage}_ram_read_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/${stage}_electrical.rpt

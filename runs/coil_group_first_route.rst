@@ -11,9 +11,8 @@ Clock tree and repair
 ---------------------
 
 The tree for ``core_clk`` has 446 buffers and inverters, 8 sinks a leaf at most and nine
-levels. The tree builder reports it against the placement estimate::
-
-   [INFO CTS-0901]  Latency 1233.7 - 1329.3 ps, skew 95.6 ps, largest slew at a register 83.4 ps, wire 57624 um
+levels. On the placement estimate the tree builder gave a latency of 1.23 to 1.33 ns, a skew
+of 96 ps, a largest slew of 83 ps at a register and 57.6 mm of clock wire.
 
 The RAM clock pins are sinks of the same tree. After extraction they see the clock at 1.14 to
 1.18 ns at the slow corner, while the registers see it at 1.14 to 1.25 ns (mean 1.21 ns), so
@@ -35,9 +34,9 @@ Global route
 
 Global routing on Metal2 to Metal5 with the capacity cuts of the flow left 6 gcell edges over
 their adjusted capacity after the first route and 2 after the repairs, all with free tracks.
-The tightest area lies south of the imaginary state RAM::
-
-   [INFO GRT-9011] Tightest area (590.4, 360.0) (619.2, 388.8) um: 105% of what detailed routing can fill; 0.1% of the die is above 100%.
+The tightest area, (590.4, 360.0) to (619.2, 388.8) um in the main logic south of the
+imaginary state RAM, asks 105% of what detailed routing can fill, and 0.1% of the die lies
+above 100%.
 
 Metal2 ends at 35% and Metal3 at 27% of its derated capacity. Detailed routing closed with
 no violation, and antenna repair after it bridged 80 nets and added 2 diodes to the 16 of
