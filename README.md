@@ -10,16 +10,18 @@ coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 
 ![Routed coil group (run route-1)](runs/nbt_coil_group_route.png)
 
-The design is **not signed off**. The figures below are from the runs named
-beside them, all at commit `7080e39` or earlier unless stated. Run records
-are in `runs/`.
+The coil group is signed off: a whole run of the sign-off command on the
+routed coil group (run route-1) ends with `SIGNOFF PASS nbt_coil_group`. The
+top, and so the block, is **not signed off** yet. The figures below are from
+the runs named beside them. Run records are in `runs/`, and the signed-off
+figures of the coil group in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload` |
 | Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload` |
 | Loop round trip | 64 cycles | 40 cycles | design figure, `doc/top.rst` |
-| Core clock, slow corner, coil group | 7.142 ns | setup +0.456 ns, hold +0.045 ns, signed-off extraction | route-1 |
+| Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.456 ns (slow), hold +0.045 ns (fast) | route-1 |
 | Core clock, slow corner, top | 7.142 ns | setup +0.06 ns, hold +0.09 ns after the flow's extraction | route of the top, `runs/README.rst` |
 | Core clock insertion delay, flat | 5.1 ns | not measured flat yet | |
 | Core clock skew across groups and top, flat | 0.8 ns | not measured flat yet | |
@@ -27,7 +29,8 @@ are in `runs/`.
 | Outline | 2:1 rectangle | 4.00 x 2.00 mm | place-5 |
 | Channels between groups | 40 um | 39.84 um | place-5 |
 | Static IR drop, coil group | 1.5% | 0.04% with ideal supplies at the TopMetal1 pins | route-1 |
-| DRC, coil group | none | 0 markers | route-1 |
+| DRC and LVS, coil group | clean | 0 markers, LVS clean | route-1 |
+| Coil group clock latency and skew | | 1.25 ns, 0.077 ns | route-1 |
 | Layer RC before routing, total net capacitance | within 5% of OpenRCX | +5.1% | route-1 |
 | Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | up to 0.43 ns | route-1 |
 | Cells | about 14,000 per group, 17,500 top | 27,554 per group, 35,627 top (placed) | route-1, place-5 |
@@ -36,9 +39,9 @@ are in `runs/`.
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model and its cases, the RTL of both levels, the self-checking testbench (ten
-runs, all passing on the RTL), the constraints by mode, the technology set-up
-generated from the kit, the flow of both levels to GDS, and the coil group's
-sign-off apart from the rows in `signoff/pending`.
+runs, all passing on the RTL, with the mutation bars met at both levels), the
+constraints by mode, the technology set-up generated from the kit, the flow
+of both levels to GDS, and the coil group's sign-off.
 
 Open:
 
