@@ -1,13 +1,12 @@
 checks_default_goal := $(.DEFAULT_GOAL)
 CHECK_THREADS ?= 4
 CHECK_OUT := $(CURDIR)/build/own_checks
-LEVEL_RESULTS = $(CURDIR)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
+CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
 .PHONY: check-flat check-scan check-reset
 
 # flat timing across the hierarchy
-FLAT_TOP_RESULTS ?= $(call LEVEL_RESULTS,nbt_top)
-FLAT_GROUP_RESULTS ?= $(call LEVEL_RESULTS,nbt_coil_group)
 FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_top
 FLAT_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group
 FLAT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
@@ -23,8 +22,8 @@ check-flat:
 	FLAT_CORNER=$$corner FLAT_CORNER_NAME=$(lastword $(subst :, ,$(entry))) \
 	FLAT_LIBS="$(call flat_libs,$(firstword $(subst :, ,$(entry))))" \
 	FLAT_RC_SCALE=$(call flat_scale,$(firstword $(subst :, ,$(entry)))) \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_GROUP_NETLIST=$(FLAT_GROUP_RESULTS)/6_final.v \
-	FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_GROUP_RESULTS=$(FLAT_GROUP_RESULTS) \
+	FLAT_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v FLAT_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v \
+	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
 	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
 	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(CHECK_OUT)/flat/$$corner \
 	FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
@@ -34,6 +33,50 @@ check-flat:
 	  || { echo "flat timing $$corner: FAIL, no verdict in $(CHECK_OUT)/flat/$$corner/flat_timing.log"; status=1; }; \
 	grep -q "^flat timing $$corner: PASS" $(CHECK_OUT)/flat/$$corner/flat_timing.log || status=1;) \
 	exit $$status
+
+# scan shift through every chain
+SCAN_OUT := $(CHECK_OUT)/scan
+SCAN_CUT_INDEX ?= 1000
+SCAN_LIBS := $(PLATFORM_DIR)/lib
+SCAN_MODELS = $(SCAN_OUT)/cells.v $(SCAN_OUT)/macros.v $(CURDIR)/checks/clock_gate_model.v
+SCAN_GROUP_CHAINS = $(CHECK_GROUP_RESULTS)/scan_chains.txt
+SCAN_TOP_CHAINS = $(CHECK_TOP_RESULTS)/scan_chains.txt
+
+# Top bits 2g and 2g+1 pass straight to the chains of coil group g.
+scan_group_lengths = awk 'NR > 1 { printf "+length%d=%d ", $$1, $$3 }' $(SCAN_GROUP_CHAINS)
+scan_top_lengths = { awk 'NR > 1 { for (group = 0; group < 4; group++) printf "+length%d=%d ", 2 * group + $$1, $$3 }' $(SCAN_GROUP_CHAINS); \
+	awk 'NR > 1 { printf "+length%d=%d ", $$1, $$3 }' $(SCAN_TOP_CHAINS); }
+
+define scan_build
+	rm -rf $(SCAN_OUT)/$(1)
+	verilator --binary --timing -j $(CHECK_THREADS) --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD $(3) --top-module scan_shift_tb \
+	  -Mdir $(SCAN_OUT)/$(1) -o scan_shift $(SCAN_MODELS) $(2) $(CURDIR)/checks/scan_shift_tb.sv \
+	  > $(SCAN_OUT)/$(1).build.log 2>&1 || { tail -20 $(SCAN_OUT)/$(1).build.log; exit 1; }
+endef
+
+scan_run = ( $(SCAN_OUT)/$(1)/scan_shift +verilator+rand+reset+2 +verilator+seed+1 $$($($(2))) \
+	> $(SCAN_OUT)/$(1).log 2>&1; status=$$?; sed 's/^/$(1): /' $(SCAN_OUT)/$(1).log | grep -e chain -e reset -e "scan shift"; \
+	grep -q "^scan shift: PASS" $(SCAN_OUT)/$(1).log && exit $$status; exit 1 )
+
+check-scan:
+	mkdir -p $(SCAN_OUT)
+	test -s $(CHECK_GROUP_RESULTS)/6_final.v
+	test -s $(CHECK_TOP_RESULTS)/6_final.v
+	test -s $(SCAN_GROUP_CHAINS)
+	test -s $(SCAN_TOP_CHAINS)
+	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $(SCAN_OUT)/cells.v; \
+	  design -reset; read_liberty -lib $(SCAN_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  $(SCAN_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib; write_verilog -noattr -blackboxes $(SCAN_OUT)/macros.v"
+	$(call scan_build,group,$(CHECK_GROUP_RESULTS)/6_final.v)
+	$(call scan_run,group,scan_group_lengths)
+	python3 checks/cut_connection.py $(CHECK_GROUP_RESULTS)/6_final.v $(SCAN_OUT)/group_cut.v \
+	  --pin SCD --value "1'b0" --cell "sg13g2_sdfrbp*" --index $(SCAN_CUT_INDEX)
+	$(call scan_build,group_cut,$(SCAN_OUT)/group_cut.v)
+	if $(call scan_run,group_cut,scan_group_lengths); then echo "scan shift: FAIL, a cut chain passed"; exit 1; fi
+	grep -q "^scan shift: FAIL, 1 chains broken" $(SCAN_OUT)/group_cut.log
+	$(call scan_build,top,$(CHECK_GROUP_RESULTS)/6_final.v $(CHECK_TOP_RESULTS)/6_final.v,+define+SCAN_TOP)
+	$(call scan_run,top,scan_top_lengths)
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,19 @@
+// The cell models made from the Liberty leave out the clock gate, whose latch is a state table.
+module sg13g2_slgcp_1 (
+    input  wire CLK,
+    input  wire GATE,
+    input  wire SCE,
+    output wire GCLK
+);
+
+    reg enable;
+
+    always @(CLK or GATE or SCE) begin
+        if (!CLK) begin
+            enable = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+
+endmodule
