@@ -6,9 +6,12 @@ named in its record. Slacks are in ns, setup at the slow corner and hold at the 
 corners. Rows that end at placement give them before the clock tree, so clocks are ideal and
 hold is not yet repaired. Rows that reach routing give sign-off's figures on the extracted
 layout, the overflow at global route (gcell edges over their adjusted capacity) and the
-markers of the kit's DRC deck. Area is the placed cell area without macros and fill, in um2.
-A dash marks a figure that the stage does not give. Figures of the top rest on the placed
-coil group's abstract and timing views, and are estimates.
+markers of the kit's DRC deck. Where the stage reads "flow figures", sign-off was not run and
+the slacks are the flow's own after extraction, which read up to 0.6 ns better than sign-off
+at the top. The DRC count of a top run is the router's own until a whole sign-off runs on it.
+Area is the placed cell area without macros and fill, in um2. A dash marks a figure that the
+stage does not give. Figures of place-5 rest on the placed coil group's abstract and timing
+views and are estimates. Later top runs read the views of the routed coil group (route-1).
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +93,149 @@ coil group's abstract and timing views, and are estimates.
      - 0
      - 27,554
      - 408,378
+   * - :doc:`place-6 <top_reset_tree>`
+     - c3bbf37
+     - nbt_top
+     - placement
+     - -0.272
+     - -0.386
+     - -0.685
+     - \-
+     - \-
+     - 26,080
+     - 544,209
+   * - :doc:`place-7 <top_reset_tree>`
+     - 0856a5c
+     - nbt_top
+     - placement
+     - 0.446
+     - 0.000
+     - -0.681
+     - \-
+     - \-
+     - 26,010
+     - 543,734
+   * - :doc:`route-2 <top_first_route>`
+     - 458dbeb, GDS merge of 7080e39
+     - nbt_top
+     - GDS, flow figures
+     - -0.227
+     - -0.501
+     - 0.056
+     - 13,917
+     - 0
+     - 29,710
+     - 600,272
+   * - :doc:`grt-1 <top_first_route>`
+     - 458dbeb, placement density 0.58
+     - nbt_top
+     - global route
+     - -0.520
+     - -1.087
+     - 0.088
+     - 11,017
+     - \-
+     - 29,572
+     - 598,474
+   * - :doc:`route-3 <top_first_route>`
+     - 7080e39
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.596
+     - -1.186
+     - 0.045
+     - 11,878
+     - 0
+     - 30,042
+     - 607,976
+   * - :doc:`route-4 <top_first_route>`
+     - 7080e39, see record
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.238
+     - -0.404
+     - 0.077
+     - 10,652
+     - 0
+     - 30,606
+     - 604,103
+   * - :doc:`route-5 <top_first_route>`
+     - 7080e39, see record
+     - nbt_top
+     - GDS, sign-off slack
+     - 0.239
+     - 0.000
+     - 0.084
+     - 12,313
+     - 0
+     - 32,580
+     - 626,302
+   * - :doc:`route-6 <top_first_route>`
+     - 7080e39, see record
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.514
+     - -0.877
+     - -0.000
+     - 10,815
+     - 0
+     - 31,678
+     - 612,565
+   * - :doc:`route-7 <top_first_route>`
+     - 7080e39, see record
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.062
+     - -0.063
+     - 0.055
+     - 18,543
+     - 0
+     - 31,775
+     - 616,564
+   * - :doc:`route-8 <top_first_route>`
+     - 7080e39, see record
+     - nbt_top
+     - GDS, flow figures
+     - 0.553
+     - 0.000
+     - 0.069
+     - 19,140
+     - 0
+     - 33,296
+     - 624,580
+   * - :doc:`route-9 <top_first_route>`
+     - 7080e39, see record
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.049
+     - -0.049
+     - -0.007
+     - 19,850
+     - 0
+     - 33,277
+     - 623,794
+   * - :doc:`route-10 <top_first_route>`
+     - 643ab31
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.030
+     - -0.055
+     - 0.093
+     - 19,807
+     - 0
+     - 34,351
+     - 637,609
+   * - :doc:`route-11 <top_first_route>`
+     - 643ab31, see record
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.171
+     - -0.256
+     - 0.053
+     - 20,604
+     - 0
+     - 34,062
+     - 656,083
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run route-1
@@ -97,5 +243,8 @@ coil group's abstract and timing views, and are estimates.
 .. image:: nbt_coil_group_place.png
    :alt: Placed coil group, run place-4
 
+.. image:: nbt_top_route.png
+   :alt: Routed top, run route-10
+
 .. image:: nbt_top_place.png
-   :alt: Placed top, run place-5
+   :alt: Placed top, run route-10

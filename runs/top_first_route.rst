@@ -1,0 +1,105 @@
+First routes of the top (route-2 to route-11)
+=============================================
+
+Every run starts from the placement of place-7 with its settings changed as below, and reads
+the views of the routed coil group (route-1). Detailed routing ended with 0 violations in
+every run, in about ten seconds. Global routing always reported more than 10,000 gcell edges
+over their adjusted capacity, mostly on Metal3 in the middle third of the strip, and all of
+them with free tracks. Lowering the placement density to 0.58 (grt-1) took the count from
+13,917 to 11,017 but setup at global route from +0.46 to -0.52 ns, so the density stays at
+0.65.
+
+Route-2 was the first to reach GDS. The merge needed the coil group's GDS, which the platform's
+list could not take until it read ``ADDITIONAL_GDS`` as the stock platform does. The flow's
+own extraction showed recovery failing by 0.23 ns into the loop memory, because the strip
+reset tree placed every buffer at the middle of its loads, so a branch ran 1 mm out and back.
+From route-3 on, the buffers of the upper levels stand at the member nearest the synchronizer
+and use ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and recovery keeps 3.35 ns.
+
+Sign-off then missed setup by 0.60 ns (route-3) on the phasor broadcast into group 3::
+
+   u_phasor_generator.phasor_demod_im[1]$_DFF_PP0_/Q (sg13g2_sdfrbp_1)  0.71   3.15
+   rebuffer3730/Y (sg13g2_inv_1)        218 fF   1.38 ns slew          1.31   4.46
+   rebuffer10634/Y (sg13g2_inv_1)       190 fF   1.17 ns slew          1.69   6.14
+   u_coil_group_3/phasor_demod_im[1]                                          8.84
+   -0.5955   slack (VIOLATED)
+
+Two causes show in it. The broadcast registers stood at the west end (the phasor words at a
+median x of 520 um, the sample beat at 145 um), 3 mm from group 3. And repair drives such wires
+with size 1 cells at slews that meet the 2.5 ns limit in the flow's estimate, while sign-off
+reads up to 20% more wire capacitance at the slow corner and the same path 0.6 ns slower. The
+runs that followed changed one cause at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Sign-off result
+   * - route-4
+     - ``axi_clk`` brought level with ``core_clk`` by 7 buffers at its port (0.87 ns apart
+       before), slews repaired to 30% of the limit, setup margin 0.3 ns
+     - -0.238 ns on ``sample_data`` into group 3, hold cells 2,584 to 1,441
+   * - route-5
+     - slews to 20%, setup margin 0.6 ns
+     - setup +0.239 ns, but ``test_mode`` nets at 3.25 ns of slew and the port buffer of
+       ``s_axis_tvalid`` removed by setup repair; placed at -0.371 ns, over the target
+   * - route-6
+     - slews to 30%, case analysis on ``test_mode`` lifted for the resize step, port buffers
+       fixed at their size
+     - -0.514 ns on the register request into the core registers
+   * - route-7
+     - 180 broadcast registers fixed at the top of the strip, at x = 1,836 um
+     - -0.062 ns, ``test_mode`` slew 2.8 ns and three nets over 300 fF
+   * - route-8
+     - flow limit of 250 fF on every net, ``test_mode`` tree built by hand
+     - placed at -0.486 ns on ``m_axis_tready``, not signed off
+   * - route-9
+     - ``test_mode`` out of setup by a false path in place of the case analysis, so repair
+       buffers its net, and port buffers kept by skipping buffer removal
+     - -0.049 ns, hold -0.007 ns into the frequency history RAM, one net at 300.7 fF
+   * - route-10
+     - flow limit of 240 fF, hold margin 0.15 ns (commit 643ab31)
+     - -0.030 ns on 3 endpoints, hold +0.093 ns, electrical clean
+   * - route-11
+     - size 1 buffers and inverters barred from the top's repairs
+     - -0.171 ns and nets up to 388 fF, so the change was dropped
+
+Route-10 is the layout the repository builds. Its remaining failures are the residual gather
+from group 0 into the output buffer at the east end, again through size 1 repeaters::
+
+   u_coil_group_0/residual_data[98] to u_stream_output.group_tags[0].halves[0].stored_data[98]
+   -0.0305 ns; 3 of 11523 endpoints miss, by 0.05521 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - route-10
+   * - Placed setup WNS, slow
+     - 0.411
+     - 0.122
+   * - Sign-off setup WNS / TNS, slow
+     - -0.596 / -1.186
+     - -0.030 / -0.055
+   * - Sign-off hold WNS
+     - 0.045
+     - 0.093
+   * - Sign-off electrical
+     - pass
+     - pass
+   * - Hold cells
+     - 2,584
+     - 2,322
+   * - Cells / area (um2)
+     - 30,042 / 607,976
+     - 34,351 / 637,609
+
+The flat timing check on route-10 and the routed coil group reads setup -0.018 ns at the slow
+corner, hold +0.025 ns at the fast corner, a core clock insertion delay of 2.587 ns and a
+register skew of 0.378 ns across the groups and the top, within the 5.1 ns and 0.8 ns of the
+specification. That check took the coil group's parasitics from the flow's extraction scaled
+by 1.12, not from a sign-off run on the same files. Sign-off was run with ``--only
+slack,electrical`` on every route from route-3 on. The equivalence proof was run on place-7
+only.
