@@ -235,6 +235,29 @@ Exceptions
        the logic relies on is the synchronizer's own output, which is timed
        as recovery and removal on its clock.
 
+The flow's own copy of the top's constraints adds three settings that no
+sign-off mode reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Reason
+   * - ``set_false_path -setup`` from ``test_mode``
+     - ``test_mode`` changes only between the modes. Timed at the core
+       period, its bypass paths into every reset pin made placement repair
+       string the reset net across the strip for paths that exist only in
+       the shift mode, at 40 ns. A case analysis would also hide them, but
+       repair then leaves the net unbuffered.
+   * - ``set_false_path -setup`` from ``scan_en``
+     - ``scan_en`` changes only under the 40 ns shift clock, whose setup the
+       shift mode checks. Its hold stays timed, so that hold repair reaches
+       the shift paths.
+   * - ``set_max_capacitance 0.24``
+     - Sign-off reads up to 20% more wire capacitance at the slow corner than
+       the flow's estimate, so the flow keeps every net 20% under the
+       library's 300 fF limit.
+
 No other false path, multicycle path or clock group is used. The reset of the
 coil group (``rst_n``) is not an exception, because its release comes from
 a register of the top.
