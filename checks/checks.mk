@@ -1,6 +1,6 @@
 checks_default_goal := $(.DEFAULT_GOAL)
 CHECK_THREADS ?= 4
-CHECK_OUT := $(CURDIR)/build/own_checks
+CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
@@ -9,6 +9,7 @@ CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nb
 # flat timing across the hierarchy
 FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_top
 FLAT_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group
+FLAT_PARASITICS ?= auto
 FLAT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 FLAT_INSERTION_LIMIT := 5.1
 FLAT_SKEW_LIMIT := 0.8
@@ -26,7 +27,7 @@ check-flat:
 	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
 	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
 	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(CHECK_OUT)/flat/$$corner \
-	FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/flat_timing.tcl \
 	  > $(CHECK_OUT)/flat/$$corner/flat_timing.log 2>&1 || status=1; \
 	grep -h -e "^parasitics" -e "^unannotated" -e "_ns " -e "^flat timing" $(CHECK_OUT)/flat/$$corner/flat_timing.log \
@@ -69,14 +70,46 @@ check-scan:
 	  design -reset; read_liberty -lib $(SCAN_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
 	  $(SCAN_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib; write_verilog -noattr -blackboxes $(SCAN_OUT)/macros.v"
 	$(call scan_build,group,$(CHECK_GROUP_RESULTS)/6_final.v)
-	$(call scan_run,group,scan_group_lengths)
+	@$(call scan_run,group,scan_group_lengths)
+
+# A copy with one scan input tied low must fail, or the check has lost its sight of a break.
 	python3 checks/cut_connection.py $(CHECK_GROUP_RESULTS)/6_final.v $(SCAN_OUT)/group_cut.v \
 	  --pin SCD --value "1'b0" --cell "sg13g2_sdfrbp*" --index $(SCAN_CUT_INDEX)
 	$(call scan_build,group_cut,$(SCAN_OUT)/group_cut.v)
-	if $(call scan_run,group_cut,scan_group_lengths); then echo "scan shift: FAIL, a cut chain passed"; exit 1; fi
+	@if $(call scan_run,group_cut,scan_group_lengths); then echo "scan shift: FAIL, a cut chain passed"; exit 1; fi
 	grep -q "^scan shift: FAIL, 1 chains broken" $(SCAN_OUT)/group_cut.log
+
 	$(call scan_build,top,$(CHECK_GROUP_RESULTS)/6_final.v $(CHECK_TOP_RESULTS)/6_final.v,+define+SCAN_TOP)
-	$(call scan_run,top,scan_top_lengths)
+	@$(call scan_run,top,scan_top_lengths)
+
+# four-state reset
+RESET_OUT := $(CHECK_OUT)/reset
+RESET_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+RESET_GROUP_NETLIST ?= $(CHECK_GROUP_RESULTS)/6_final.v
+RESET_CUT_INSTANCE ?= *bvalid_register*
+RESET_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+	  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(model).v)
+
+reset_run = ( printf '%s\n' $(RESET_MODELS) $(RESET_GROUP_NETLIST) $(2) $(CURDIR)/checks/reset_unknowns_tb.sv > $(RESET_OUT)/$(1).f; \
+	$(CURDIR)/tools/four_state_sim.sh $(RESET_OUT)/$(1).f reset_unknowns_tb $(CHECK_THREADS) > $(RESET_OUT)/$(1).log 2>&1; status=$$?; \
+	sed 's/^/$(1): /' $(RESET_OUT)/$(1).log | grep "^$(1): unknown .* after release" | head -n 4; \
+	sed 's/^/$(1): /' $(RESET_OUT)/$(1).log | grep -e "control outputs" -e "reset unknowns"; \
+	grep -q "^reset unknowns: PASS" $(RESET_OUT)/$(1).log && exit $$status; exit 1 )
+
+check-reset:
+	mkdir -p $(RESET_OUT)
+	test -s $(RESET_TOP_NETLIST)
+	test -s $(RESET_GROUP_NETLIST)
+	ls $(RESET_MODELS) > /dev/null
+	@$(call reset_run,top,$(RESET_TOP_NETLIST))
+
+# A copy with the reset of one control flop tied off must fail.
+	python3 checks/cut_connection.py $(RESET_TOP_NETLIST) $(RESET_OUT)/top_cut.v \
+	  --pin RESET_B --value "1'b1" --instance "$(RESET_CUT_INSTANCE)"
+	@if $(call reset_run,top_cut,$(RESET_OUT)/top_cut.v); then echo "reset unknowns: FAIL, a cut reset passed"; exit 1; fi
+	grep -q "^reset unknowns: FAIL" $(RESET_OUT)/top_cut.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(checks_default_goal)

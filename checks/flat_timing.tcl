@@ -5,16 +5,23 @@ set skew_limit $::env(FLAT_SKEW_LIMIT)
 set groups {u_coil_group_0 u_coil_group_1 u_coil_group_2 u_coil_group_3}
 file mkdir $out
 
-# Sign-off's own extraction is read where it is newer than the level's final DEF. Otherwise the
-# flow's extraction is read with its capacitance scaled by the corner's factor, as sign-off does.
+# By default sign-off's own extraction is read where it is newer than the level's final DEF.
+# Otherwise the flow's extraction is read with its capacitance scaled by the corner's factor, as
+# sign-off does.
 proc parasitics {level results signoff corner scale out} {
     set own [file join $signoff parasitics $corner.spef]
     set def [file join $results 6_final.def]
     if {![file exists $def]} { error "$level: no final DEF in $results" }
-    if {[file exists $own] && [file mtime $own] >= [file mtime $def]} {
+    set choice $::env(FLAT_PARASITICS)
+    if {$choice eq "auto"} {
+        set choice [expr {[file exists $own] && [file mtime $own] >= [file mtime $def] ? "signoff" : "flow"}]
+    }
+    if {$choice eq "signoff"} {
+        if {![file exists $own]} { error "$level: no sign-off extraction $own" }
         puts "parasitics $level: sign-off extraction $own"
         return $own
     }
+    if {$choice ne "flow"} { error "FLAT_PARASITICS must be auto, signoff or flow, not $choice" }
     set flow [file join $results 6_final.spef]
     if {![file exists $flow]} { error "$level: no extraction in $results" }
     puts "parasitics $level: flow extraction $flow, capacitance scaled by $scale"
@@ -101,9 +108,8 @@ if {[catch {
     set hold_wns [worst_slack -min]
     set hold_tns [total_negative_slack -min]
     foreach {side name} {max setup_paths.rpt min hold_paths.rpt} {
-        with_output_to_variable text {
-            report_checks -path_delay $side -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3
-        }
+        with_output_to_variable text [list report_checks -path_delay $side -group_path_count 10 -sort_by_slack \
+            -fields {slew cap fanout} -digits 3]
         set file [open [file join $out $name] w]
         puts $file $text
         close $file
