@@ -1,0 +1,68 @@
+rc_default_goal := $(.DEFAULT_GOAL)
+RC_THREADS := 8
+RC_RESULTS ?= $(RESULTS)
+RC_OUT := $(CURDIR)/build/own_checks/rc/$(LEVEL)
+
+.PHONY: check-rc check-margins
+
+# written setup margins of the stages before routing, derived in the margin reference
+STAGE_MARGINS := place:1.00 cts:0.35 grt:0.55
+
+# requirement bounds on the layer RC before routing
+RC_CAP_LIMIT_PCT := 5
+RC_SLACK_LIMIT_NS := 0.2
+RC_ENDPOINTS := 200
+
+# the negative runs scale every capacitance of the layer RC by this
+RC_BAD_SCALE := 1.3
+
+RC_SLOW_SCALE = $(patsubst slow:%,%,$(filter slow:%,$(VIEW_RC_SCALE)))
+
+# one timing session: database, SDC, layer RC, parasitics, table
+define rc_slacks
+	SLACK_LIBS="$(SLOW_LIB_FILES)" SLACK_DB=$(1) SLACK_SDC=$(2) SLACK_RC=$(3) SLACK_PARASITICS=$(4) SLACK_OUT=$(5) \
+	  $(DEF_WRITER) checks/endpoint_slacks.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+endef
+
+# OpenRCX at nominal on the final DEF, as sign-off extracts, and a copy at sign-off's slow corner
+$(RC_OUT)/openrcx.spef: $(RC_RESULTS)/6_final.def
+	mkdir -p $(RC_OUT)
+	rm -f $@
+	RCX_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" RCX_DEF=$(RC_RESULTS)/6_final.def RCX_RULES=$(RCX_RULES) RCX_SPEF=$@ \
+	  openroad -no_init -no_splash -exit -threads $(RC_THREADS) checks/openrcx.tcl > $(RC_OUT)/openrcx.log 2>&1 \
+	  || { tail -20 $(RC_OUT)/openrcx.log; exit 1; }
+	test -s $@
+
+$(RC_OUT)/openrcx_slow.spef: $(RC_OUT)/openrcx.spef
+	test -n "$(RC_SLOW_SCALE)"
+	python3 flow/scale_spef.py $< $@ $(RC_SLOW_SCALE)
+
+# layer RC before routing against OpenRCX on the routed block
+check-rc: $(RC_OUT)/openrcx.spef
+	test -s $(RC_RESULTS)/6_final.odb
+	test -s $(RC_RESULTS)/6_final.sdc
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/openrcx.spef,$(RC_OUT)/extracted.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/estimate.txt)
+	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
+	  $(PLATFORM_DIR)/setRC.tcl > $(RC_OUT)/bad_setRC.tcl
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,placement,$(RC_OUT)/bad_estimate.txt)
+	@if python3 checks/rc_correlation.py $(RC_OUT)/bad_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/bad.rpt \
+	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) > /dev/null; then \
+	  echo "rc correlation: FAIL, layer RC with capacitance scaled by $(RC_BAD_SCALE) passed"; exit 1; fi
+	python3 checks/rc_correlation.py $(RC_OUT)/estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/rc_correlation.rpt \
+	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS)
+
+# stage margins against sign-off's slow corner on the routed block
+check-margins: $(RC_OUT)/openrcx_slow.spef
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/openrcx_slow.spef,$(RC_OUT)/final.txt)
+	$(call rc_slacks,$(RC_RESULTS)/3_place.odb,$(RC_RESULTS)/3_place.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/place.txt)
+	$(call rc_slacks,$(RC_RESULTS)/4_cts.odb,$(RC_RESULTS)/4_cts.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/cts.txt)
+	$(call rc_slacks,$(RC_RESULTS)/5_1_grt.odb,$(RC_RESULTS)/5_1_grt.sdc,$(PLATFORM_DIR)/setRC.tcl,global_routing,$(RC_OUT)/grt.txt)
+	@if python3 checks/stage_margins.py $(RC_OUT)/final.txt $(foreach entry,$(STAGE_MARGINS),$(firstword $(subst :, ,$(entry))):0:$(RC_OUT)/$(firstword $(subst :, ,$(entry))).txt) \
+	  --report $(RC_OUT)/bad_margins.rpt --endpoints $(RC_ENDPOINTS) > /dev/null; then \
+	  echo "stage margins: FAIL, margins of 0 passed"; exit 1; fi
+	python3 checks/stage_margins.py $(RC_OUT)/final.txt $(foreach entry,$(STAGE_MARGINS),$(firstword $(subst :, ,$(entry))):$(lastword $(subst :, ,$(entry))):$(RC_OUT)/$(firstword $(subst :, ,$(entry))).txt) \
+	  --report $(RC_OUT)/stage_margins.rpt --endpoints $(RC_ENDPOINTS)
+
+# the including Makefile keeps its own default goal
+.DEFAULT_GOAL := $(rc_default_goal)
