@@ -37,7 +37,7 @@ ci:
 
 # testbench and design descriptions
 ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:
