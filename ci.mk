@@ -35,7 +35,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# testbench and design descriptions
+# testbench, design descriptions, coverage and mutants
 ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
 
