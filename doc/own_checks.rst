@@ -1,0 +1,218 @@
+Scan, reset and flat timing checks
+==================================
+
+Three checks of the routed block lie outside what the sign-off command judges: that every scan
+chain shifts, that no control output is unknown after reset, and that the core clock and the
+paths between the levels meet their targets when the coil groups and the top are timed as one
+netlist. Each is a short script in ``checks/`` with a make target in ``checks/checks.mk``. A
+target exits non-zero on a missed limit, on an input that is missing or cannot be read, and
+when the broken copy that it makes of its own input is not caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Target
+     - Inputs
+     - Runs in
+     - Time, 4 threads
+   * - ``make check-scan``
+     - final netlists and ``scan_chains.txt`` of both levels
+     - Verilator
+     - 2 minutes
+   * - ``make check-reset``
+     - final netlists of both levels, the kit's cell and SRAM models
+     - the simulator
+     - 5 seconds
+   * - ``make check-flat``
+     - final netlists, DEFs and parasitics of both levels, the top's SDC
+     - OpenSTA (``sta``)
+     - 2 minutes
+
+The inputs are the flow's results of each level
+(``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base``). ``CHECK_TOP_RESULTS`` and
+``CHECK_GROUP_RESULTS`` name other folders, such as the export of a run, and ``CHECK_OUT``
+moves the outputs from ``build/own_checks``. ``CHECK_THREADS`` is 4.
+
+Scan shift
+----------
+
+The test is a shift simulation of the routed netlists in shift mode (``scan_en`` and
+``test_mode`` at 1, both clocks at 40 ns, resets inactive). The testbench
+``checks/scan_shift_tb.sv`` drives every chain at once for 4,200 cycles with three patterns of
+1,400 bits each, which is longer than any chain: 1100 repeated, 1010 repeated, and a single one
+followed by zeros. A chain passes when, from cycle n on, its ``scan_out`` equals its
+``scan_in`` of n cycles before, with n the length that the scan stitch wrote to
+``scan_chains.txt``, and when the single one leaves the chain exactly n cycles after it
+entered. The first n outputs come from the random start state and are not judged.
+
+Three runs are made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Expectation
+   * - ``group``
+     - the coil group alone, both chains pass
+   * - ``group_cut``
+     - a copy of the coil group netlist in which the scan input of one flop (the 1,000th
+       matching ``SCD`` pin, ``SCAN_CUT_INDEX``) is tied low, which must fail on exactly one
+       chain
+   * - ``top``
+     - the top with the four coil groups' netlist, all 13 chains pass. Bits 2g and 2g+1 pass
+       through the chains of coil group g, so their lengths come from the coil group's
+       ``scan_chains.txt``
+
+The 1010 pattern is the check of the rule in the specification (section Modes, scan and
+clock gating) that no scan flop drives a reset during shift. Neighbouring flops then always
+hold opposite values, so a flop that drove a reset would clear part of a chain. The top's
+testbench also counts every change of the four coil groups' ``rst_n`` pins while the chains
+shift, and any change fails the run.
+
+The cell models are written at run time from the typical Liberty by Yosys
+(``read_liberty``). That Liberty gives the clock gate ``sg13g2_slgcp_1`` as a state table,
+which the models leave out, so ``checks/clock_gate_model.v`` models it as a latch that is
+transparent while the clock is low and holds ``GATE | SCE``. The SRAMs are empty modules with
+their ports, since no chain passes through them. The simulation has no delays, so it shows the
+connection of every chain but not its hold timing, which sign-off checks in shift mode.
+
+Four-state reset
+----------------
+
+The test is a simulation of the routed top with the coil groups' routed netlist in four
+states, with the kit's cell and SRAM models and their timing left out, so that every register
+starts unknown. The testbench ``checks/reset_unknowns_tb.sv`` runs both clocks (7.142 ns and
+14.284 ns, rising edges aligned) in functional mode, asserts both resets together a quarter
+cycle after a rising edge for the specification's minimum of four ``axi_clk`` cycles, releases
+them and runs 400 core cycles. Every ready input (``m_axis_tready``, ``s_axi_bready``,
+``s_axi_rready``) is held low and every valid input is low, so that a flag which no reset
+cleared keeps its unknown value rather than being cleared by a handshake.
+
+The outputs judged are the control outputs of the top and those of each coil group, sampled
+on every falling core clock edge after release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Level
+     - Control outputs
+   * - Top
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+   * - Each coil group
+     - ``residual_valid``, ``gather_valid``, ``config_ready``, ``config_read_valid``
+
+A run passes when none of the 24 is unknown in any judged cycle, when at least one of them was
+unknown before reset (or the start was not unknown), and when ``s_axis_tready`` rises after the
+initialization sweep, which shows that the core left reset. A second run on a copy of the top
+netlist in which the reset pin of the ``s_axi_bvalid`` register is tied high
+(``RESET_CUT_INSTANCE``) must fail. ``RESET_TOP_NETLIST`` and ``RESET_GROUP_NETLIST`` select
+other netlists, such as the synthesized ones under ``build/LEVEL/synth``.
+
+The test covers both resets asserted together. A reset of one domain alone, resets in
+mid-traffic and an access in the first cycle after a reset are left to the top-level
+testbench.
+
+Flat timing
+-----------
+
+The timing run reads the final netlists of both levels into OpenSTA, links ``nbt_top`` with the
+coil group's netlist under ``u_coil_group_0`` to ``u_coil_group_3``, reads the top's parasitics
+and the coil group's four times (``read_spef -path``), and then the top's SDC in ``func`` mode
+with ``clock_tree_built`` set, so that the port budgets stand at the mean clock arrival as in
+sign-off. The slow corner (``slow_1p08V_125C``) and the fast corner (``fast_1p32V_m40C``) each
+run in a session of their own with the corner's cell and SRAM Liberty.
+
+Sign-off's own extraction of a level (``build/signoff/LEVEL/parasitics/CORNER.spef``) is read
+when it is at least as new as the level's final DEF. Otherwise the flow's extraction
+(``6_final.spef``) is read with its capacitance scaled by 1.12 at the slow corner and 0.88 at
+the fast corner, the factors that the views and sign-off use. The log names the source of
+each level. ``FLAT_PARASITICS`` set to ``signoff`` or ``flow`` forces one of them. A loaded
+net without parasitics fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Definition and limit
+   * - Setup WNS and TNS
+     - every path group, recovery included, with the SDC's 5% derates. WNS must not be
+       negative at either corner
+   * - Hold WNS and TNS
+     - as for setup, removal included. WNS must not be negative at either corner
+   * - Core clock insertion delay
+     - the latest late arrival of the rising ``core_clk`` edge at a register clock pin,
+       measured from the ``core_clk`` port. At most 5.1 ns (specification, section Clock
+       tree)
+   * - Core clock skew
+     - the latest minus the earliest late arrival at the clock pins of all 14,439 registers
+       of the top and the four coil groups. At most 0.8 ns
+
+The skew is taken from the arrivals at every register and not from ``report_clock_skew``,
+which pairs only registers that share a path and can read far more than the spread of
+arrivals. Both arrivals carry the late derate, so the figure is 5% above the spread without
+derates. SRAM clock pins are listed apart in ``figures.txt`` and are not part of the skew.
+Each corner's folder holds ``figures.txt`` (the figures and the earliest and latest arrival
+per partition), ``setup_paths.rpt``, ``hold_paths.rpt`` and ``core_clk_arrivals.txt``.
+
+Results
+-------
+
+The figures below are from the top's run route-10 with the routed coil group of run route-1,
+and sign-off's extraction of both levels. The run is described in
+``runs/own_checks.rst``. Flat timing fails at the slow corner on three endpoints, and the
+scan and reset checks pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Slow corner
+     - Fast corner
+   * - Setup WNS / TNS (ns)
+     - 0
+     - -0.037 / -0.068
+     - 2.212 / 0.000
+   * - Hold WNS / TNS (ns)
+     - 0
+     - 0.158 / 0.000
+     - 0.045 / 0.000
+   * - Core clock insertion delay (ns)
+     - 5.1
+     - 2.587
+     - 1.164
+   * - Core clock skew (ns)
+     - 0.8
+     - 0.320
+     - 0.136
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Stitched length
+     - Measured length
+     - Wrong bits
+   * - coil group, bits 0 and 1 (each group at the top)
+     - 1,259
+     - 1,259
+     - 0
+   * - top, bit 8 (``axi_clk``)
+     - 809
+     - 809
+     - 0
+   * - top, bit 9
+     - 1,091
+     - 1,091
+     - 0
+   * - top, bits 10 to 12
+     - 1,092
+     - 1,092
+     - 0

@@ -1,0 +1,128 @@
+Scan, reset and flat timing checks on route-10
+==============================================
+
+The three checks of ``checks/checks.mk`` were run on the top of run route-10 (commit 643ab31)
+with the routed coil group of run route-1, on 4 threads. The top in ``build/nbt_top`` was
+placed only, so the inputs were copied from the run's export into ``build/own_checks/inputs``
+together with sign-off's extraction of both levels (the coil group's from its whole sign-off
+run, the top's from its ``--only slack,electrical`` run), and the targets were pointed at
+them::
+
+   I=build/own_checks/inputs
+   make check-flat CHECK_TOP_RESULTS=$I/route-10/nbt_top CHECK_GROUP_RESULTS=$I/nbt_coil_group \
+     FLAT_PARASITICS=signoff FLAT_TOP_SIGNOFF=$I/route-10/signoff_top FLAT_GROUP_SIGNOFF=$I/signoff_group
+   make check-scan CHECK_TOP_RESULTS=$I/route-10/nbt_top CHECK_GROUP_RESULTS=$I/nbt_coil_group
+   make check-reset CHECK_TOP_RESULTS=$I/route-10/nbt_top CHECK_GROUP_RESULTS=$I/nbt_coil_group
+
+The scan check passed in 152 s and the reset check in 2 s. The flat timing check failed at the
+slow corner in 94 s for both corners.
+
+Flat timing
+-----------
+
+Setup misses by 37 ps on three endpoints at the slow corner, the same three that sign-off's
+run on the top alone reports::
+
+   -0.037 u_coil_group_0/u_prediction.residual_data[98]$_DFFE_PN0P_ -> u_stream_output.group_tags[0].halves[0].stored_data[98]$_DFF_PP0_
+   -0.018 u_init_sweep.sweep_done$_DFF_PP0_ -> u_loop_memory.frequency_data[31]$_DFFE_PP0P_
+   -0.013 u_coil_group_0/u_prediction.residual_data[98]$_DFFE_PN0P_ -> u_stream_output.group_tags[0].halves[1].stored_data[98]$_DFF_PP0_
+   flat timing slow: FAIL, setup WNS -0.037 ns
+
+Sign-off read these endpoints at -0.030, -0.018 and -0.007 ns with the coil group's timing
+view. Flat timing reads the two paths out of group 0 6 to 7 ps worse, since it times the
+group's own clock tree and output register in place of the view's arcs. The insertion delay
+and the skew are well within their limits at both corners.
+
+The same check on route-3, the first route that reached sign-off, shows the phasor broadcast
+that the later routes mended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner unless named
+     - route-3
+     - route-10
+   * - Setup WNS / TNS (ns)
+     - -0.620 / -1.291
+     - -0.037 / -0.068
+   * - Worst setup path
+     - ``u_phasor_generator.phasor_demod_im[1]`` to ``u_coil_group_3/word_demod_im[1]``
+     - ``u_coil_group_0/u_prediction.residual_data[98]`` to ``u_stream_output``
+   * - Hold WNS, fast corner (ns)
+     - 0.045
+     - 0.045
+   * - Core clock insertion delay (ns)
+     - 2.624
+     - 2.587
+   * - Core clock skew, 14,439 registers (ns)
+     - 0.322
+     - 0.320
+   * - Skew within the top / within each coil group (ns)
+     - 0.199 / 0.081
+     - 0.185 / 0.081
+
+The worst hold path at the fast corner is the same in both, the write address of a coil
+group's real state RAM (+0.045 ns), which the coil group's own sign-off also reports.
+
+The source of the parasitics decides the verdict on route-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup WNS slow
+     - Hold WNS fast
+     - Insertion slow
+     - Skew slow
+   * - Sign-off's extraction of both levels
+     - -0.037
+     - 0.045
+     - 2.587
+     - 0.320
+   * - The flow's extraction scaled by 1.12 and 0.88
+     - 0.009
+     - 0.025
+     - 2.446
+     - 0.327
+
+The flow's extraction reads 46 ps better setup and 20 ps worse hold. By default the check
+therefore reads sign-off's extraction of a level wherever it is at least as new as the level's
+final DEF, and says in its log which one it read.
+
+Faults of the checks found on broken inputs
+-------------------------------------------
+
+Each check was also run on inputs broken on purpose. Two of these runs showed faults of the
+checks themselves, which were fixed before the runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Broken input
+     - Before the fix
+     - After the fix
+   * - Coil group netlist with the scan input of ``u_detector.cross_im_high[4]`` tied low
+     - chain 1 wrong in 1,401 bits but reported with a measured length of 1,259, because the
+       testbench's per-chain counters were static and kept chain 0's values
+     - ``chain 1 stitched 1259 measured -1 wrong bits 1401``, one chain broken
+   * - Synthesized top with the reset of ``u_register_block.bvalid_register`` tied high
+     - passed, because ``s_axi_bready`` was high and the register's next state cleared it in
+       one cycle
+     - ``unknown s_axi_bvalid`` in all 400 cycles once every ready input is held low
+
+The other broken inputs were caught at once. The coil group's ``rst_n`` of group 0 was joined
+to the output of a top scan flop in a copy of the route-3 netlist, and the scan check read
+both of group 0's chains as broken with 2,102 changes of the reset pins. A truncated top SPEF
+stopped the flat timing check with a syntax error, and one cut at a net boundary left 14,664
+loaded nets without parasitics, which failed it. The scan and reset targets rebuild their own
+broken copy on every run and fail when it passes.
+
+Not run
+-------
+
+The flat timing check ran the ``func`` mode only, and neither the typical corner nor the
+``shift`` mode. The scan simulation has no delays, so hold in shift mode rests on sign-off.
+The reset check asserted both resets together and did not assert one alone. The top in the
+checkout's build folder was not routed at the time, so none of the targets was run on its
+default inputs.
