@@ -236,6 +236,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 34,062
      - 656,083
+   * - :doc:`flat-1 <own_checks>`
+     - 643ab31, route-10 with route-1
+     - nbt_top, flat
+     - GDS, flat timing with sign-off's extraction
+     - -0.037
+     - -0.068
+     - 0.045
+     - \-
+     - \-
+     - 144,567
+     - \-
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run route-1
