@@ -3,10 +3,10 @@ RC_THREADS := 8
 RC_RESULTS ?= $(RESULTS)
 RC_OUT := $(CURDIR)/build/own_checks/rc/$(LEVEL)
 
-.PHONY: check-rc check-margins
+.PHONY: check-rc check-margins rc-fit
 
 # written setup margins of the stages before routing, derived in the margin reference
-STAGE_MARGINS := place:1.00 cts:0.35 grt:0.55
+STAGE_MARGINS := place:1.20 cts:0.55 grt:0.25
 
 # requirement bounds on the layer RC before routing
 RC_CAP_LIMIT_PCT := 5
@@ -24,21 +24,25 @@ define rc_slacks
 	  $(DEF_WRITER) checks/endpoint_slacks.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
 endef
 
-# OpenRCX at nominal on the final DEF, as sign-off extracts, and a copy at sign-off's slow corner
-$(RC_OUT)/openrcx.spef: $(RC_RESULTS)/6_final.def
+# OpenRCX at nominal on the final DEF, as sign-off extracts, and a copy at sign-off's slow corner.
+# The layout is only read here, never made, so a stale or missing DEF cannot start a rebuild.
+define rc_extract
+	test -s $(RC_RESULTS)/6_final.def
 	mkdir -p $(RC_OUT)
-	rm -f $@
-	RCX_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" RCX_DEF=$(RC_RESULTS)/6_final.def RCX_RULES=$(RCX_RULES) RCX_SPEF=$@ \
-	  openroad -no_init -no_splash -exit -threads $(RC_THREADS) checks/openrcx.tcl > $(RC_OUT)/openrcx.log 2>&1 \
-	  || { tail -20 $(RC_OUT)/openrcx.log; exit 1; }
-	test -s $@
-
-$(RC_OUT)/openrcx_slow.spef: $(RC_OUT)/openrcx.spef
+	if [ ! $(RC_OUT)/openrcx.spef -nt $(RC_RESULTS)/6_final.def ]; then \
+	  rm -f $(RC_OUT)/openrcx.spef $(RC_OUT)/openrcx_slow.spef; \
+	  RCX_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" RCX_DEF=$(RC_RESULTS)/6_final.def RCX_RULES=$(RCX_RULES) \
+	    RCX_SPEF=$(RC_OUT)/openrcx.spef openroad -no_init -no_splash -exit -threads $(RC_THREADS) checks/openrcx.tcl \
+	    > $(RC_OUT)/openrcx.log 2>&1 || { tail -20 $(RC_OUT)/openrcx.log; exit 1; }; \
+	fi
+	test -s $(RC_OUT)/openrcx.spef
 	test -n "$(RC_SLOW_SCALE)"
-	python3 flow/scale_spef.py $< $@ $(RC_SLOW_SCALE)
+	python3 flow/scale_spef.py $(RC_OUT)/openrcx.spef $(RC_OUT)/openrcx_slow.spef $(RC_SLOW_SCALE)
+endef
 
 # layer RC before routing against OpenRCX on the routed block
-check-rc: $(RC_OUT)/openrcx.spef
+check-rc:
+	$(rc_extract)
 	test -s $(RC_RESULTS)/6_final.odb
 	test -s $(RC_RESULTS)/6_final.sdc
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/openrcx.spef,$(RC_OUT)/extracted.txt)
@@ -53,7 +57,8 @@ check-rc: $(RC_OUT)/openrcx.spef
 	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS)
 
 # stage margins against sign-off's slow corner on the routed block
-check-margins: $(RC_OUT)/openrcx_slow.spef
+check-margins:
+	$(rc_extract)
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/openrcx_slow.spef,$(RC_OUT)/final.txt)
 	$(call rc_slacks,$(RC_RESULTS)/3_place.odb,$(RC_RESULTS)/3_place.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/place.txt)
 	$(call rc_slacks,$(RC_RESULTS)/4_cts.odb,$(RC_RESULTS)/4_cts.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/cts.txt)
@@ -63,6 +68,14 @@ check-margins: $(RC_OUT)/openrcx_slow.spef
 	  echo "stage margins: FAIL, margins of 0 passed"; exit 1; fi
 	python3 checks/stage_margins.py $(RC_OUT)/final.txt $(foreach entry,$(STAGE_MARGINS),$(firstword $(subst :, ,$(entry))):$(lastword $(subst :, ,$(entry))):$(RC_OUT)/$(firstword $(subst :, ,$(entry))).txt) \
 	  --report $(RC_OUT)/stage_margins.rpt --endpoints $(RC_ENDPOINTS)
+
+# fit of the layer RC on the routed block, for flow/platform.tcl
+rc-fit:
+	$(rc_extract)
+	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_OUT=$(RC_OUT)/estimated_length.txt \
+	  $(DEF_WRITER) flow/rc_fit.tcl > $(RC_OUT)/rc_fit.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit.log; exit 1; }
+	python3 flow/rc_fit.py $(RC_RESULTS)/6_final.def $(RC_OUT)/openrcx.spef --estimate $(RC_OUT)/estimated_length.txt \
+	  --tcl $(RC_OUT)/fitted_setRC.tcl | tee $(RC_OUT)/rc_fit.rpt
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(rc_default_goal)
