@@ -19,7 +19,7 @@ when the broken copy that it makes of its own input is not caught.
    * - ``make check-scan``
      - final netlists and ``scan_chains.txt`` of both levels
      - Verilator
-     - 2 minutes
+     - 2.5 minutes
    * - ``make check-reset``
      - final netlists of both levels, the kit's cell and SRAM models
      - the simulator
@@ -126,11 +126,12 @@ with ``clock_tree_built`` set, so that the port budgets stand at the mean clock 
 sign-off. The slow corner (``slow_1p08V_125C``) and the fast corner (``fast_1p32V_m40C``) each
 run in a session of their own with the corner's cell and SRAM Liberty.
 
-Sign-off's own extraction of a level (``build/signoff/LEVEL/parasitics/CORNER.spef``) is read
-when it is at least as new as the level's final DEF. Otherwise the flow's extraction
-(``6_final.spef``) is read with its capacitance scaled by 1.12 at the slow corner and 0.88 at
-the fast corner, the factors that the views and sign-off use. The log names the source of
-each level. ``FLAT_PARASITICS`` set to ``signoff`` or ``flow`` forces one of them. A loaded
+The netlists are the flow's final netlists. Sign-off extracts from the same DEF, so its
+parasitics name the same nets. Sign-off's own extraction of a level
+(``build/signoff/LEVEL/parasitics/CORNER.spef``) is read when it is at least as new as the
+level's final DEF. Otherwise the flow's extraction (``6_final.spef``) is read with its
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, the factors that
+the views and sign-off use. The log names the source of each level. ``FLAT_PARASITICS`` set to ``signoff`` or ``flow`` forces one of them. A loaded
 net without parasitics fails the run.
 
 .. list-table::
