@@ -76,13 +76,11 @@ foreach macro $macros {
   }
 }
 lappend views $kit_tech/librelane/openrcx/IHP_rcx_patterns.rules rcx_patterns.rules
-set kit_config $kit_tech/librelane/config.tcl
 
 if {[lindex $argv 0] eq "--inputs"} {
   foreach {source target} $views {
     puts $source
   }
-  puts $kit_config
   exit 0
 }
 set output [file normalize [lindex $argv 0]]
@@ -136,46 +134,39 @@ foreach layer {TopMetal1 TopMetal2} {
 }
 write_file $output/make_tracks.tcl $tracks
 
-# layer RC from the kit's fitted table
-set kit_config [read_file $kit_config]
-set layer_rc ""
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  foreach quantity {res cap} {
-    if {![regexp "dict set ::env\\(LAYERS_RC\\) \"\\*\" $layer $quantity (\\S+)" $kit_config -> value]} {
-      fail "the kit's RC table has no $quantity for $layer"
-    }
-    set rc($layer,$quantity) $value
-  }
+# Layer RC fitted against OpenRCX on the routed coil group by flow/rc_fit.py: resistance in
+# kohm/um and capacitance in pF/um. The kit's own table gives Metal2 to Metal5 five times the
+# extracted wire resistance and its vias a tenth of the LEF's, so it is not used.
+set fitted_layers {
+  Metal2 4.396e-04 1.404e-04
+  Metal3 4.411e-04 1.604e-04
+  Metal4 4.339e-04 1.501e-04
+  Metal5 4.406e-04 1.356e-04
 }
 
-# The kit's table holds a placeholder capacitance for Metal1 (1e-10 pF/um), so Metal1
-# takes the parallel-plate and fringe value of the technology LEF at minimum width.
+# Metal1 carries no routed signal wire, so it takes the plate, fringe and sheet values of the
+# technology LEF at minimum width.
 set metal1_width [layer_value $tech_lef Metal1 WIDTH]
 set metal1_area [lindex [layer_value $tech_lef Metal1 "CAPACITANCE\\s+CPERSQDIST"] 0]
 set metal1_edge [layer_value $tech_lef Metal1 EDGECAPACITANCE]
-if {$rc(Metal1,cap) < 1e-6} {
-  set rc(Metal1,cap) [format %.4e [expr {$metal1_area * $metal1_width + 2 * $metal1_edge}]]
-}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  append layer_rc "set_layer_rc -layer $layer -resistance $rc($layer,res) -capacitance $rc($layer,cap)\n"
-}
-foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
-  if {![regexp "dict set ::env\\(VIAS_R\\) \"\\*\" $via res (\\S+)" $kit_config -> value]} {
-    fail "the kit's RC table has no resistance for $via"
-  }
-  append layer_rc "set_layer_rc -via $via -resistance $value\n"
+set metal1_sheet [lindex [layer_value $tech_lef Metal1 "RESISTANCE\\s+RPERSQ"] 0]
+set layer_rc ""
+append layer_rc [format "set_layer_rc -layer Metal1 -resistance %.4e -capacitance %.4e\n" \
+  [expr {$metal1_sheet / $metal1_width / 1000}] [expr {$metal1_area * $metal1_width + 2 * $metal1_edge}]]
+foreach {layer res cap} $fitted_layers {
+  append layer_rc "set_layer_rc -layer $layer -resistance $res -capacitance $cap\n"
 }
 
-# estimates before routing: signals mostly on Metal2 and Metal3, the clock on Metal4 and Metal5
-proc mean_rc {layers quantity} {
-  set sum 0.0
-  foreach layer $layers {
-    set sum [expr {$sum + $::rc($layer,$quantity)}]
-  }
-  return [format %.4e [expr {$sum / [llength $layers]}]]
+# via resistance per cut from the technology LEF in ohm, which the fit reproduces within 1%
+foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+  set ohms [layer_value $tech_lef $via RESISTANCE]
+  append layer_rc [format "set_layer_rc -via %s -resistance %.4e\n" $via [expr {$ohms / 1000.0}]]
 }
-append layer_rc "set_wire_rc -signal -resistance [mean_rc {Metal2 Metal3} res] -capacitance [mean_rc {Metal2 Metal3} cap]\n"
-append layer_rc "set_wire_rc -clock -resistance [mean_rc {Metal4 Metal5} res] -capacitance [mean_rc {Metal4 Metal5} cap]\n"
+
+# Estimates before routing take one RC per micron of estimated length, fitted on the same block,
+# which covers the routed layer mix, the vias and the detours.
+append layer_rc "set_wire_rc -signal -resistance 1.413e-03 -capacitance 1.520e-04\n"
+append layer_rc "set_wire_rc -clock -resistance 2.379e-03 -capacitance 1.281e-04\n"
 write_file $output/setRC.tcl $layer_rc
 
 # routing layers and global-route capacity
