@@ -82,6 +82,15 @@ check-scan:
 	$(call scan_build,top,$(CHECK_GROUP_RESULTS)/6_final.v $(CHECK_TOP_RESULTS)/6_final.v,+define+SCAN_TOP)
 	@$(call scan_run,top,scan_top_lengths)
 
+# A copy in which coil group 0 takes its rst_n from the first flop of a core chain must fail,
+# since a scan flop that drives a reset clears part of the chains while the 1010 pattern shifts.
+	source=$$(awk 'NR > 1 && $$2 == "core_clk" { gsub(/\\/, "", $$4); print $$4; exit }' $(SCAN_TOP_CHAINS)); \
+	python3 checks/cut_connection.py $(CHECK_TOP_RESULTS)/6_final.v $(SCAN_OUT)/top_reset_cut.v \
+	  --instance u_coil_group_0 --pin rst_n --net-of "$$source/Q"
+	$(call scan_build,top_reset_cut,$(CHECK_GROUP_RESULTS)/6_final.v $(SCAN_OUT)/top_reset_cut.v,+define+SCAN_TOP)
+	@if $(call scan_run,top_reset_cut,scan_top_lengths); then echo "scan shift: FAIL, a reset driven by a scan flop passed"; exit 1; fi
+	grep -q "^reset pin changes during shift [1-9]" $(SCAN_OUT)/top_reset_cut.log
+
 # four-state reset
 RESET_OUT := $(CHECK_OUT)/reset
 RESET_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v

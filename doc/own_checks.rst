@@ -19,7 +19,7 @@ when the broken copy that it makes of its own input is not caught.
    * - ``make check-scan``
      - final netlists and ``scan_chains.txt`` of both levels
      - Verilator
-     - 2.5 minutes
+     - 4 minutes
    * - ``make check-reset``
      - final netlists of both levels, the kit's cell and SRAM models
      - the simulator
@@ -46,7 +46,7 @@ followed by zeros. A chain passes when, from cycle n on, its ``scan_out`` equals
 ``scan_chains.txt``, and when the single one leaves the chain exactly n cycles after it
 entered. The first n outputs come from the random start state and are not judged.
 
-Three runs are made:
+Four runs are made:
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,9 @@ Three runs are made:
      - the top with the four coil groups' netlist, all 13 chains pass. Bits 2g and 2g+1 pass
        through the chains of coil group g, so their lengths come from the coil group's
        ``scan_chains.txt``
+   * - ``top_reset_cut``
+     - a copy of the top netlist in which ``u_coil_group_0`` takes its ``rst_n`` from the
+       first flop of the first core chain, which must fail with changes of the reset pin
 
 The 1010 pattern is the check of the rule in the specification (section Modes, scan and
 clock gating) that no scan flop drives a reset during shift. Neighbouring flops then always

@@ -14,7 +14,7 @@ them::
    make check-scan CHECK_TOP_RESULTS=$I/route-10/nbt_top CHECK_GROUP_RESULTS=$I/nbt_coil_group
    make check-reset CHECK_TOP_RESULTS=$I/route-10/nbt_top CHECK_GROUP_RESULTS=$I/nbt_coil_group
 
-The scan check passed in 152 s and the reset check in 2 s. The flat timing check failed at the
+The scan check passed in 230 s and the reset check in 2 s. The flat timing check failed at the
 slow corner in 94 s for both corners.
 
 Flat timing
@@ -111,9 +111,9 @@ checks themselves, which were fixed before the runs above.
        one cycle
      - ``unknown s_axi_bvalid`` in all 400 cycles once every ready input is held low
 
-The other broken inputs were caught at once. The coil group's ``rst_n`` of group 0 was joined
-to the output of a top scan flop in a copy of the route-3 netlist, and the scan check read
-both of group 0's chains as broken with 2,102 changes of the reset pins. A truncated top SPEF
+The other broken inputs were caught at once. With group 0's ``rst_n`` joined to the output
+of the first flop of chain 9, the scan check read both of group 0's chains as broken with
+2,102 changes of the reset pins. A truncated top SPEF
 stopped the flat timing check with a syntax error, and one cut at a net boundary left 14,664
 loaded nets without parasitics, which failed it. The scan and reset targets rebuild their own
 broken copy on every run and fail when it passes.
