@@ -109,8 +109,8 @@ on every falling core clock edge after release.
      - ``residual_valid``, ``gather_valid``, ``config_ready``, ``config_read_valid``
 
 A run passes when none of the 24 is unknown in any judged cycle, when at least one of them was
-unknown before reset (or the start was not unknown), and when ``s_axis_tready`` rises after the
-initialization sweep, which shows that the core left reset. A second run on a copy of the top
+unknown before reset, which shows that the run started from an unknown state, and when
+``s_axis_tready`` rises after the initialization sweep, which shows that the core left reset. A second run on a copy of the top
 netlist in which the reset pin of the ``s_axi_bvalid`` register is tied high
 (``RESET_CUT_INSTANCE``) must fail. ``RESET_TOP_NETLIST`` and ``RESET_GROUP_NETLIST`` select
 other netlists, such as the synthesized ones under ``build/LEVEL/synth``.
