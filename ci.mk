@@ -13,6 +13,7 @@ CI_STEPS := \
 	ci-equivalence \
 	ci-early-nbt_coil_group \
 	ci-early-nbt_top \
+	ci-reset \
 	ci-targets \
 	ci-targets-test
 
@@ -55,6 +56,10 @@ ci-early-nbt_top:
 	$(MAKE) synth LEVEL=nbt_top
 	test -f $(CI_TOP_NETLIST)
 	signoff run signoff/nbt_top.toml --early $(CI_TOP_NETLIST) -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top.early
+
+# no control output unknown after reset, on the synthesized netlists
+ci-reset:
+	$(MAKE) check-reset RESET_TOP_NETLIST=$(CURDIR)/$(CI_TOP_NETLIST) RESET_GROUP_NETLIST=$(CURDIR)/build/nbt_coil_group/synth/netlist.v
 
 # floorplan and scan targets
 ci-targets:
