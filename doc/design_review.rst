@@ -71,7 +71,9 @@ R2.
      - medium
      - ``rst_n`` is not registered at the group's pin. The top's
        synchronizer, bypassed in test mode, drives it.
-     - Scan shift simulation through every chain of every level.
+     - Scan shift simulation through every chain of every level (``make
+       check-scan``), with a 1010 pattern and a copy in which group 0's
+       ``rst_n`` comes from a scan flop, which must fail.
    * - DR-6
      - A -6 dBFS and a -60 dBFS tone. Im(d conj A) of the weak tone is about
        4 LSB of a 24-bit word, so its loop never moves, and coils are
