@@ -23,16 +23,20 @@ figures of the coil group in `runs/signoff.csv`.
 | Loop round trip | 64 cycles | 40 cycles | design figure, `doc/top.rst` |
 | Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.456 ns (slow), hold +0.045 ns (fast) | route-1 |
 | Core clock, slow corner, top | 7.142 ns | setup +0.06 ns, hold +0.09 ns after the flow's extraction | route of the top, `runs/README.rst` |
-| Core clock insertion delay, flat | 5.1 ns | not measured flat yet | |
-| Core clock skew across groups and top, flat | 0.8 ns | not measured flat yet | |
+| Core clock insertion delay, flat | 5.1 ns | 2.587 ns (slow), 1.164 ns (fast) | flat-1 |
+| Core clock skew across groups and top, flat | 0.8 ns | 0.320 ns over 14,439 registers (slow) | flat-1 |
+| Flat timing of both levels | no negative slack | setup -0.037 ns (slow), hold +0.045 ns (fast) | flat-1 |
+| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | own checks, `runs/own_checks.rst` |
+| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | own checks, `runs/own_checks.rst` |
 | Coil group utilization | 53% | 52.8% projected from placement | place-4 |
 | Outline | 2:1 rectangle | 4.00 x 2.00 mm | place-5 |
 | Channels between groups | 40 um | 39.84 um | place-5 |
 | Static IR drop, coil group | 1.5% | 0.04% with ideal supplies at the TopMetal1 pins | route-1 |
 | DRC and LVS, coil group | clean | 0 markers, LVS clean | route-1 |
 | Coil group clock latency and skew | | 1.25 ns, 0.077 ns | route-1 |
-| Layer RC before routing, total net capacitance | within 5% of OpenRCX | +5.1% | route-1 |
-| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | up to 0.43 ns | route-1 |
+| Layer RC before routing, total net capacitance | within 5% of OpenRCX | -1.53% after the fit | rc-fit-1 |
+| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | 13 endpoints over, worst 0.215 ns | rc-fit-1 |
+| Stage setup margins | no endpoint that met its margin at global route fails | holds (margins 1.20, 0.55, 0.25 ns) | rc-fit-1 |
 | Cells | about 14,000 per group, 17,500 top | 27,554 per group, 35,627 top (placed) | route-1, place-5 |
 
 ## What is closed and what is open
@@ -46,11 +50,14 @@ of both levels to GDS, and the coil group's sign-off.
 Open:
 
 - A full sign-off run of the top has not passed yet.
-- The layer RC before routing misses both correlation bounds, on the
-  pessimistic side. The per-stage margin table is not validated yet.
-- Flat timing across the hierarchy (insertion delay and skew), the scan shift
-  simulation through every chain and the four-state reset simulation are not
-  written yet.
+- The fitted layer RC misses the slack bound on 13 of the 200 worst
+  endpoints (recovery checks on the coil group's reset buffer chain).
+- Flat timing misses setup by 37 ps at the slow corner on three endpoints.
+- A core reset asserted in the very cycle that a core-side register answer
+  arrives can leave that answer's registers metastable for a cycle, because
+  the answer and its open flag are cleared asynchronously on the core side.
+  The access is still answered once, but the data of that answer is not
+  guaranteed.
 - The cell counts are about twice the plan's, because the ten multipliers of
   each coil group and the residual-driven update are larger than the plan
   assumed. Area is about 15% over the plan.
