@@ -248,6 +248,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 144,567
      - \-
 
+   * - :doc:`route-12 <top_first_route>`
+     - 643ab31, see record
+     - nbt_top
+     - GDS, sign-off slack
+     - -0.467
+     - -0.839
+     - 0.126
+     - 16,071
+     - 0
+     - 34,292
+     - 635,964
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run route-1
 

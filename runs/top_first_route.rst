@@ -1,4 +1,4 @@
-First routes of the top (route-2 to route-11)
+First routes of the top (route-2 to route-12)
 =============================================
 
 Every run starts from the placement of place-7 with its settings changed as below, and reads
@@ -64,6 +64,10 @@ runs that followed changed one cause at a time.
    * - route-11
      - size 1 buffers and inverters barred from the top's repairs
      - -0.171 ns and nets up to 388 fF, so the change was dropped
+   * - route-12
+     - each group's residual registers fixed halfway between its pins and the east edge
+     - -0.467 ns on the sweep into the loop memory, four nets over 300 fF, so the change was
+       dropped
 
 Route-10 is the layout the repository builds. Its remaining failures are the residual gather
 from group 0 into the output buffer at the east end, again through size 1 repeaters::

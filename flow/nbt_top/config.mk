@@ -48,5 +48,9 @@ export PRE_RESIZE_TCL = $(LEVEL_FLOW)/reset_tree.tcl
 # to the coil groups, and at the full limit repair drove them with sg13g2_inv_1 at 1.4 ns of
 # slew, which sign-off's slow-corner wires then made 0.6 ns slower than the flow's estimate.
 export SLEW_MARGIN = 70
+# Setup repair would take out port buffers on short input paths, and sign-off wants a buffer
+# at every port that switches. The stages after placement read this too, and it stands here
+# so that a change reruns them.
+export SKIP_BUFFER_REMOVAL = 1
 
 include $(LEVEL_FLOW)/route.mk

@@ -15,9 +15,6 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets -buf
 # so setup is repaired to 0.6 ns.
 export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.15
-# Setup repair would take out port buffers on short input paths, and sign-off wants a buffer
-# at every port that switches.
-export SKIP_BUFFER_REMOVAL = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/global_route.tcl
