@@ -247,7 +247,6 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - \-
      - 144,567
      - \-
-
    * - :doc:`route-12 <top_first_route>`
      - 643ab31, see record
      - nbt_top
@@ -259,6 +258,7 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 34,292
      - 635,964
+
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run route-1
 
