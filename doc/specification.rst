@@ -512,8 +512,9 @@ edge. ``core_clk`` enters at the southwest corner.
    * - Item
      - First cut
    * - Coil group outline at 53% utilization
-     - 0.96 x 1.50 mm, from the placed cell area (section Coil group floorplan
-       of the flow document)
+     - 0.96 x 1.42 mm from the routed cell area (below); the layouts so far
+       use 0.96 x 1.50 mm, from the placed cell area (section Coil group
+       floorplan of the flow document)
    * - Top strip
      - 4.00 x 0.46 mm
    * - Die
@@ -522,8 +523,19 @@ edge. ``core_clk`` enters at the southwest corner.
 
 The plan's first cut was 0.88 x 1.34 mm for the coil group, from an estimate
 of 14,000 cells. The placed coil group has about 26,000 cells and 390,000 um2
-of cell area, so the outline was derived again from that area. It is derived
-once more from the routed coil group's cell area at RTL freeze. Signals use Metal1 to Metal5 at both levels. The coil group's grid is
+of cell area, so the outline was derived again from that area.
+
+At RTL freeze the outline is derived from the routed coil group (run
+route-1). Its cells take 408,378 um2 and its three macros 285,714 um2, so 53%
+utilization needs a core of 694,092 / 0.53 = 1,309,600 um2. The core width of
+940.32 um is kept, because it holds the widest macro (784.48 um) with its
+halos and the logic band beside the pins, so the core is 1,392.7 um tall and
+the group's outline, with its 10 um core margins, is 0.96 x 1.42 mm
+(960.48 x 1,415.4 um). The die keeps four groups and three 40 um channels
+across (4 x 960.48 + 3 x 40 + 2 x 20 = 4,001.8 um) and is 2:1, so it stays
+4.00 x 2.00 mm (8,003,500 um2). The strip below the groups grows by the 85 um
+that the groups lose, to about 545 um. The routed layouts so far still use
+the 1.50 mm tall outline, at 49.9% utilization. Signals use Metal1 to Metal5 at both levels. The coil group's grid is
 on Metal5 and TopMetal1 with its supply pins on TopMetal1, and Metal5 straps
 cross the SRAM supply pins on Metal4. The top adds TopMetal2, which joins the
 coil groups' TopMetal1 pins. The 3% static IR-drop limit is shared as 1.5% per
