@@ -41,7 +41,8 @@ if {$nbt_sdc_mode eq "func"} {
     # test_mode is a static mode pin that changes only between the modes, so the flow does not
     # time its setup. Timed, its bypass paths into every reset pin bind at the core period, and
     # placement repair strings the reset net across the strip for paths that only the shift mode
-    # has, at 40 ns. A case analysis would do the same, but repair then leaves its net unbuffered.
+    # has, at 40 ns. A case analysis would remove these paths as well, but repair then leaves
+    # the net of test_mode unbuffered, which sign-off still holds to the slew limit.
     set_false_path -setup -from [get_ports test_mode]
     # scan_en stays free so that hold repair reaches the shift paths. It only changes under the
     # 40 ns shift clock, whose setup the shift mode checks, so the flow times its hold alone.
