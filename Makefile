@@ -197,7 +197,7 @@ VIEW_RC_SCALE := slow:1.12 typ:1.00 fast:0.88
 
 $(LEVEL_DIR)/views.sha256: $(FINAL) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 flow/abstract.tcl flow/scale_spef.py \
-	  $(CURDIR)/constraints/$(LEVEL)_views.sdc,"$(VIEW_RC_SCALE)")
+	  $(CURDIR)/constraints/$(LEVEL)_views.sdc $(CURDIR)/constraints/$(LEVEL).sdc,"$(VIEW_RC_SCALE)")
 
 $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	rm -f $(VIEW_FILES)
