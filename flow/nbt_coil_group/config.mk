@@ -33,5 +33,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:2
 export SCAN_FIRST_CHAIN = 0
+export PRE_RESIZE_TCL = $(LEVEL_FLOW)/reset_tree.tcl
+# Repair keeps slews under 40% of the library's 2.5 ns limit. At the full limit a size 1 gate
+# was left driving 536 um of the residual path along the south edge at 2 ns of slew, where the
+# coupling of the crowded Metal5 tracks cut the block's setup slack from 0.63 ns at global route
+# to 0.34 ns after extraction.
+export SLEW_MARGIN = 60
 
 include $(LEVEL_FLOW)/route.mk
