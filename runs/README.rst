@@ -258,9 +258,64 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 34,292
      - 635,964
+   * - :doc:`reset-1 <coil_group_reset_tree>`
+     - 199be03, see record
+     - nbt_coil_group
+     - GDS, flow figures
+     - 0.344
+     - 0.000
+     - 0.089
+     - 5
+     - 0
+     - 26,657
+     - 405,275
+   * - :doc:`reset-2 <coil_group_reset_tree>`
+     - f9372fa
+     - nbt_coil_group
+     - GDS, sign-off slack
+     - 0.516
+     - 0.000
+     - 0.058
+     - 2
+     - 0
+     - 26,740
+     - 406,019
+   * - :doc:`reset-3 <coil_group_reset_tree>`
+     - 199be03, see record
+     - nbt_coil_group
+     - GDS, flow figures
+     - 0.670
+     - 0.000
+     - 0.083
+     - 14
+     - 0
+     - 26,745
+     - 406,075
+   * - :doc:`reset-4 <coil_group_reset_tree>`
+     - 199be03, see record
+     - nbt_coil_group
+     - GDS, flow figures
+     - 0.436
+     - 0.000
+     - 0.089
+     - 4
+     - 0
+     - 27,422
+     - 411,386
+   * - :doc:`reset-5 <coil_group_reset_tree>`
+     - 199be03, see record
+     - nbt_coil_group
+     - GDS, flow figures
+     - 0.406
+     - 0.000
+     - 0.080
+     - 3
+     - 0
+     - 27,173
+     - 409,022
 
 .. image:: nbt_coil_group_route.png
-   :alt: Routed coil group, run route-1
+   :alt: Routed coil group, run reset-2
 
 .. image:: nbt_coil_group_place.png
    :alt: Placed coil group, run place-4
