@@ -53,5 +53,14 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that no scan flop drives a reset, and the tester holds both resets inactive while it shifts"
 
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+    "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]",
+    "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"
+]
+reason = "the register map has word addresses only, so address bits 1 and 0 are ignored, and the protection bits are accepted and ignored (the interface, section Register map)"
+
 [power]
 mode = "func"
