@@ -261,6 +261,16 @@ covers with delay cells. The repairs of the router can also buffer nets that swi
 neighbours might disturb, which no limit of the project asks for. In the coil group they
 found 9 such nets at global route, so the setting is left as it is.
 
+The reset of each level is distributed by a buffer tree of its own, because placement
+repair otherwise strings ``rst_n`` through a chain of some 17 buffers whose recovery paths
+the wire estimate reads 1.7 ns apart from extraction. In the coil group
+``flow/nbt_coil_group/reset_tree.tcl`` runs before placement repair, removes the buffers that
+global placement left on ``rst_n`` and builds a four-level tree clustered by place under a
+root at the port (315 ``sg13g2_buf_4`` leaves, 40 ``buf_8``, 5 ``buf_16``, fanout at most
+8), kept from repair. Repair then holds slews to 40% of the limit (``SLEW_MARGIN = 60``),
+since a size-1 gate on a long Metal5 net otherwise cost 0.3 ns of setup. The top builds its
+strip reset the same way (``flow/nbt_top/``).
+
 Global routing runs on Metal2 to Metal5. ``flow/global_route.tcl`` cuts the capacity of
 Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, because Metal2 carries the
 cell pins and Metal3 meets the RAM pin edges, and detailed routing slows down on a crowded
