@@ -105,5 +105,20 @@ corner, hold +0.025 ns at the fast corner, a core clock insertion delay of 2.587
 register skew of 0.378 ns across the groups and the top, within the 5.1 ns and 0.8 ns of the
 specification. That check took the coil group's parasitics from the flow's extraction scaled
 by 1.12, not from a sign-off run on the same files. Sign-off was run with ``--only
-slack,electrical`` on every route from route-3 on. The equivalence proof was run on place-7
-only.
+slack,electrical`` on every route from route-3 on, and whole on route-10.
+
+The whole run on route-10 passed design, size, grid, placement, bench, crossings, antenna,
+equiv, parasitics, electrical, corners, coverage, clocks, exceptions, constrained, sdc, power,
+macros, routing, ir, rtl, gatesim and mutants. It failed slack as above and structure on ten
+unread AXI4-Lite inputs (address bits 1 and 0 and the protection bits), which the top's
+configuration does not yet list with their reason. LVS stopped at the coil group, because the
+run's folder held no sign-off of the group's GDS::
+
+   error inside/nbt_coil_group: nothing shows that this macro is clean: give its SPICE as
+   netlist, or give its gds and sign that off first
+
+In a build from a clean checkout the group is signed off first, which this run did not repeat.
+The DRC check had not ended when this was written. Its back-end deck marked 4,096 ``metal1_pin_Offgrid`` shapes (the report's limit), all at
+y = 1,884.72 um inside the history RAM of each coil group. The top's own single-port RAM of the
+same kind is not marked, so the deck reads the RAMs inside the groups' GDS where it leaves the
+top's as black boxes.
