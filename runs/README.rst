@@ -272,7 +272,7 @@ views and are estimates. Later top runs read the views of the routed coil group 
    * - :doc:`reset-2 <coil_group_reset_tree>`
      - f9372fa
      - nbt_coil_group
-     - GDS, sign-off slack
+     - GDS, sign-off without drc and lvs
      - 0.516
      - 0.000
      - 0.058

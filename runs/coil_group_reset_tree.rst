@@ -220,3 +220,20 @@ the router warns that switching neighbours could disturb two nets of the reset t
 ``reset_tree_15500`` by 0.67 of the supply in its estimate. That net runs 0.4 mm north across
 the RAMs to the history band. Sign-off has no noise check, so this was not measured after
 routing.
+
+Sign-off of reset-2
+-------------------
+
+The committed layout reset-2 was judged by every group of the sign-off command but the decks,
+``signoff run signoff/nbt_coil_group.toml --only function,logic,timing,layout,project -j 4``,
+while a whole run of the top held the machine's memory in its DRC step. It ended::
+
+   PASS  slack        42 of 42 items passed, 325 s
+   PASS  gatesim      20 of 20 items passed, 631 s
+   PASS  mutants      2 of 2 items passed, 784 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: ... cell_area_um2=4.0602e+05 ... power_mw=23.637 period_ns=7.142 setup_slack_ns=0.5156 hold_slack_ns=0.057755 ...
+   SIGNOFF PARTIAL nbt_coil_group (not signed off): 27 passed; not applicable: frozen, rebuilt, levels, goals, faults; not run: drc, lvs
+
+DRC and LVS were not run on reset-2, so the layout is not signed off until a whole run
+passes. On route-1 both decks were clean.
