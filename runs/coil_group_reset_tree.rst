@@ -237,3 +237,13 @@ while a whole run of the top held the machine's memory in its DRC step. It ended
 
 DRC and LVS were not run on reset-2, so the layout is not signed off until a whole run
 passes. On route-1 both decks were clean.
+
+The decks were then run alone on the same GDS,
+``signoff run signoff/nbt_coil_group.toml --only drc,lvs -j 3``::
+
+   PASS  lvs          11 of 11 items passed, 290 s
+   PASS  drc          3 of 3 items passed, 671 s
+
+So every check of the sign-off command has passed on reset-2, in two partial runs. The
+layout counts as signed off only once one whole run gives SIGNOFF PASS, which ``make
+signoff`` does first.

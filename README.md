@@ -14,8 +14,9 @@ The block is **not signed off**. The coil group's layout of run route-1
 (commit 6e56b1a) gave `SIGNOFF PASS nbt_coil_group` in a whole run of the
 sign-off command (commit 180a4f0). Since then the technology set-up's layer
 RC was fitted against OpenRCX and the group's reset was rebuilt as a buffer
-tree, so the committed flow now builds layout reset-2, which passes sign-off's
-slack and electrical checks but has not had a whole run. The top's best
+tree, so the committed flow now builds layout reset-2. Every check of the
+sign-off command has passed on reset-2, but in two partial runs (all groups
+but the decks, then the decks alone), not yet in one whole run. The top's best
 layout, route-10, misses setup at the slow corner by 30 ps on three
 endpoints, and it was built on the coil group views of route-1. The figures
 below are from the runs named beside them, whose records are in `runs/`.
@@ -25,7 +26,7 @@ below are from the runs named beside them, whose records are in `runs/`.
 | Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload` |
 | Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload` |
 | Loop round trip | 64 cycles | 40 cycles | design figure, `doc/top.rst` |
-| Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.516 ns (slow), hold +0.058 ns (fast) | reset-2 (`--only slack,electrical`) |
+| Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.516 ns (slow), hold +0.058 ns (fast) | reset-2 |
 | Core clock, top, sign-off extraction | 7.142 ns | setup -0.030 ns on 3 endpoints (slow), hold +0.093 ns | route-10 |
 | Core clock insertion delay, flat | 5.1 ns | 2.587 ns (slow), 1.164 ns (fast) | flat-1 (route-10 with route-1) |
 | Core clock skew across groups and top, flat | 0.8 ns | 0.320 ns over 14,439 registers (slow) | flat-1 |
@@ -35,8 +36,8 @@ below are from the runs named beside them, whose records are in `runs/`.
 | Coil group utilization | 53% | 49.9% routed (outline at 53% derived, not laid out) | route-1 |
 | Outline | 2:1 rectangle | 4.00 x 2.00 mm | place-5 |
 | Channels between groups | 40 um | 39.84 um | place-5 |
-| Static IR drop, coil group | 1.5% | 0.04% with ideal supplies at the TopMetal1 pins | route-1 |
-| DRC and LVS, coil group | clean | 0 markers, LVS clean | route-1 |
+| Static IR drop, coil group | 1.5% | 0.046% with ideal supplies at the TopMetal1 pins | reset-2 |
+| DRC and LVS, coil group | clean | 0 markers, LVS clean | reset-2 |
 | DRC, top | clean | 0 router markers | route-10 |
 | Layer RC before routing, total net capacitance | within 5% of OpenRCX | -2.84% | reset-2 |
 | Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | 10 endpoints over, worst 0.360 ns | reset-2 |
@@ -54,8 +55,10 @@ with their views.
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
-- A whole sign-off run of the top has not passed, and none has run on the
-  coil group's layout reset-2.
+- A whole sign-off run of the top has not passed. Its run on route-10 failed
+  slack, LVS (the run's folder held no sign-off of the group's GDS) and
+  DRC (4,096 off-grid Metal1 pin markers inside each coil group's history
+  RAM, which the group's own clean run leaves as a black box).
 - The top misses setup by 30 ps at the slow corner on three endpoints, the
   residual of coil group 0 into the output buffer at the east end.
 - The fitted layer RC misses the slack bound on 10 of the 200 worst
