@@ -119,7 +119,7 @@ run's folder held no sign-off of the group's GDS::
 
 In a build from a clean checkout the group is signed off first, which this run did not repeat.
 The run was stopped after two hours in DRC, with two of its decks still running, so DRC,
-levels and the checks after them gave no verdict. The back-end deck, which had ended, marked 4,096 ``metal1_pin_Offgrid`` shapes (the report's limit), all at
-y = 1,884.72 um inside the history RAM of each coil group. The top's own single-port RAM of the
-same kind is not marked, so the deck reads the RAMs inside the groups' GDS where it leaves the
-top's as black boxes.
+levels and the checks after them gave no verdict. The back-end deck, which had ended, marked
+4,096 ``metal1_pin_Offgrid`` shapes (the report's limit), all at y = 1,884.72 um inside the
+history RAM of each coil group. The top's own single-port RAM of the same kind is not marked,
+so the deck reads the RAMs inside the groups' GDS where it leaves the top's as black boxes.
