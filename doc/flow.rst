@@ -319,3 +319,24 @@ views, so the top's timing is an estimate.
 
 Scan at the top uses ``scan_in[8]`` for the AXI chain and ``scan_in[12:9]`` for the four core
 chains (``SCAN_FIRST_CHAIN`` 8). Bits 0 to 7 pass to the coil groups in the RTL.
+
+Top placement and clock tree
+----------------------------
+
+Three hooks in ``flow/nbt_top/`` place what the data flow needs in fixed spots. The two
+stages of the core reset synchronizer and its test-mode bypass stand side by side in the
+middle of the strip (``reset_sync.tcl``), and the 246 registers that drive all four coil
+groups with the sample beats and the phasor words stand there too (``broadcast.tcl``), so
+that group 0 and group 3 are equally far from them. After global placement
+``reset_tree.tcl`` removes the buffers that the placer left on the core reset and builds it
+again as a direct branch to the four groups' ``rst_n`` pins and a tree clustered by place over
+the strip, at most 8 loads a buffer and four levels, which reaches the groups at 1.65 ns
+instead of 3.97 ns.
+
+``axi_clk`` has far fewer sinks than ``core_clk``, so its tree reached its registers about
+0.9 ns earlier. ``clock_tree.tcl`` chains clock buffers at the ``axi_clk`` port until the mean
+arrivals of the two clocks match, which halved the hold cells on the crossing paths. Repair at
+the top holds slews to 30% of the limit and nets to 240 fF, because sign-off reads up to 20%
+more wire capacitance at the slow corner than the flow's estimate, and repairs setup to a
+margin of 0.6 ns and hold to 0.15 ns. The flow-only settings of the top's constraints and
+their reasons are listed in the constraints document.
