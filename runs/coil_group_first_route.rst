@@ -172,7 +172,7 @@ Layer RC and stage margins
 --------------------------
 
 The routed layout was timed at the slow corner once more with the wire estimates of the
-earlier stages, endpoint by endpoint against extraction. This was measured once by hand and
+earlier stages, endpoint by endpoint against extraction. This was measured once, outside the project's checks, and
 is not yet a check of the project.
 
 .. list-table::

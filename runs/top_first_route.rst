@@ -52,7 +52,7 @@ runs that followed changed one cause at a time.
      - 180 broadcast registers fixed at the top of the strip, at x = 1,836 um
      - -0.062 ns, ``test_mode`` slew 2.8 ns and three nets over 300 fF
    * - route-8
-     - flow limit of 250 fF on every net, ``test_mode`` tree built by hand
+     - flow limit of 250 fF on every net, ``test_mode`` tree built by a script of the run
      - placed at -0.486 ns on ``m_axis_tready``, not signed off
    * - route-9
      - ``test_mode`` out of setup by a false path in place of the case analysis, so repair
