@@ -172,8 +172,8 @@ Layer RC and stage margins
 --------------------------
 
 The routed layout was timed at the slow corner once more with the wire estimates of the
-earlier stages, endpoint by endpoint against extraction. This was measured once, outside the project's checks, and
-is not yet a check of the project.
+earlier stages, endpoint by endpoint against extraction. This was measured once with a
+script of the run, before the project's own check of it (``make check-rc``) existed.
 
 .. list-table::
    :header-rows: 1
