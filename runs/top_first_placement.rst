@@ -8,9 +8,8 @@ first floorplan (place-5), so the top's figures are estimates until the group is
 
 The first synthesis of the top gave 27,578 cells of its own, against the plan's 17,500, and
 the block 119,270 cells with the four coil groups (22,923 each), against the plan's 74,000.
-The coil groups' ten multipliers and the residual-driven update, and the top's CORDIC and
-eight-beat output buffer, are larger than the plan's estimate, and no function was added or
-cut to reach a size. The top places 35,627 cells of its own, 630,183 um2, in the strip below
+In the coil group most of the difference is its ten multipliers, which the coil group
+document measures at about 119,000 um2. No function was added or cut to reach a size. The top places 35,627 cells of its own, 630,183 um2, in the strip below
 the groups. With the
 four RAMs (381,981 um2) that fills 57% of the strip's 1.79 mm2 of rows, and 63% with 15% for
 the clock tree and repair, against the 51% of the plan. Both supply nets are in one piece::
