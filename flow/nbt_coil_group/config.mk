@@ -16,8 +16,8 @@ export CORNERS = slow fast
 export SKIP_REPORT_METRICS = 1
 
 # floorplan, derived in the flow reference (Coil group floorplan)
-export DIE_AREA = 0 0 960.48 1500.66
-export CORE_AREA = 10.08 11.34 950.40 1489.32
+export DIE_AREA = 0 0 960.48 1415.40
+export CORE_AREA = 10.08 11.34 950.40 1404.06
 export IO_CONSTRAINTS = $(LEVEL_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
