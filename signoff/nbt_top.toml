@@ -1,6 +1,8 @@
 include = "signoff/nbt_top.limits.toml"
 design = "designs/nbt_top.json"
 related_clocks = [["core_clk", "axi_clk"]]
+# the deck and extraction steps of a 4 x 2 mm die with 140,000 cells outlast the default time-outs
+patience = 3
 
 [files]
 synth = "build/nbt_top/synth/netlist.v"
@@ -64,3 +66,8 @@ reason = "the register map has word addresses only, so address bits 1 and 0 are 
 
 [power]
 mode = "func"
+
+# A release of over 10,000 cells leaves the kit's extra rules out, and they run on one core for
+# hours at this die size, so the top is checked by the main rules as a release is.
+[decks]
+extra_rules = false
