@@ -6,7 +6,7 @@ RC_OUT := $(CURDIR)/build/own_checks/rc/$(LEVEL)
 .PHONY: check-rc check-margins rc-fit
 
 # written setup margins of the stages before routing, derived in the margin reference
-STAGE_MARGINS := place:1.20 cts:0.55 grt:0.25
+STAGE_MARGINS := place:1.20 cts:0.60 grt:0.50
 
 # requirement bounds on the layer RC before routing
 RC_CAP_LIMIT_PCT := 5

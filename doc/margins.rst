@@ -4,41 +4,42 @@ Setup margins by stage
 Each stage before routing times the coil group with its own wire estimate. The setup margin of
 a stage is the slack that an endpoint must show there to be sure of meeting setup after
 extraction at sign-off's slow corner (nominal OpenRCX with capacitance scaled by 1.12). The
-margins below are derived from the coil group rebuilt with the fitted layer RC (see Layer RC
-before routing).
+margins below are derived from three routed coil groups built with the fitted layer RC:
+rc-1 (repair's own reset buffers), reset-2 (reset tree, slew margin 60) and outline-1 (as
+reset-2 at the 53% outline, the layout that the repository builds).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Estimate
-     - Mean error
-     - Largest error
+     - Largest error, rc-1 / reset-2 / outline-1 (ns)
      - Margin (ns)
    * - Placement
      - placement estimate, ideal clock
-     - 0.167 ns optimistic
-     - 1.113 ns optimistic
+     - 1.113 / 0.757 / 0.441
      - 1.20
    * - After clock tree
      - placement estimate, propagated clock
-     - 0.174 ns optimistic
-     - 0.497 ns optimistic
-     - 0.55
+     - 0.497 / 0.526 / 0.385
+     - 0.60
    * - Global route
      - global-route estimate with the layer RC
-     - 0.028 ns optimistic
-     - 0.180 ns optimistic
-     - 0.25
+     - 0.180 / 0.409 / 0.285
+     - 0.50
 
-Errors are taken over the critical endpoints, which are the 200 worst at the stage together
-with the 200 worst after extraction (219 to 317 endpoints). Each margin is the largest error
-rounded up to the next 0.05 ns, and 0.05 ns more for the spread between layouts.
+Errors are optimistic (the estimate's slack less the extracted slack) and are taken over the
+critical endpoints, which are the 200 worst at the stage together with the 200 worst after
+extraction (219 to 317 endpoints). Each margin is the largest error of the three layouts
+rounded up to the next 0.05 ns, and 0.05 ns more for other layouts. The first derivation took
+rc-1 alone, and its global-route margin of 0.25 ns was exceeded by 17 endpoints of reset-2,
+which differs from rc-1 only in its reset buffering and repair slews.
 
-The largest errors before global routing sit on the recovery checks of the ``rst_n`` tree.
-The input delay of ``rst_n`` counts from the mean clock arrival, which placement takes as
-ideal, and repair rebuilds the tree after the clock tree and at global route, so those paths
-are timed on buffers that will not stay. Data paths are estimated far closer at every stage.
+In rc-1 the largest errors before global routing sit on the recovery checks of the ``rst_n``
+buffers, which repair rebuilds after the clock tree and at global route, so those paths are
+timed on buffers that will not stay. With the reset tree most of the largest errors
+are on the residual subtraction of ``u_prediction``, whose nets run up to 0.5 mm side by side
+on Metal5 along the south edge and couple more than the layer RC's mean wire does.
 
 The repair margin of the flow (0.1 ns at both repairs) is smaller than the global-route margin.
 A layout that only just meets the repair margin is therefore not assured of sign-off, and its
