@@ -175,13 +175,16 @@ hardened coil group as a black box (``SYNTH_BLACKBOXES``).
 Coil group floorplan
 --------------------
 
-The outline follows from the placed cell area and the top's shape. The coil group's
-placed cells cover 388,200 um2 (scan flops and placement buffers included). With 15% for the
-clock tree and repair, and the three RAMs' 285,714 um2, 53% utilization needs a core of
+The first outline followed from the placed cell area and the top's shape. The coil group's
+placed cells covered 388,200 um2 (scan flops and placement buffers included). With 15% for
+the clock tree and repair, and the three RAMs' 285,714 um2, 53% utilization needed a core of
 1.38 mm2. The width sets the top's die, which is 20 um from each side to the groups, four
-groups and three 40 um channels wide (4W + 160 um), and 20 um, the group and the 480 um
-strip high (H + 500 um). A die of 2:1 needs 4W - 2H = 840 um, which with the core area gives
-the outline below.
+groups and three 40 um channels wide (4W + 160 um), and 20 um, the group and the strip high.
+A die of 2:1 then needs a 960.48 um wide group, which was laid out 1,500.66 um tall.
+
+The outline in use is derived from the routed group's cell area in the specification
+(section Floorplan). It keeps the width and is 85 um lower, and the strip of the top grows by
+the same amount.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +193,11 @@ the outline below.
    * - Item
      - Value
    * - Die
-     - 960.48 x 1500.66 um (top die 4.00 x 2.00 mm)
+     - 960.48 x 1415.40 um (top die 4.00 x 2.00 mm)
    * - Core
-     - (10.08, 11.34) to (950.40, 1489.32) um, 391 rows, 1.39 mm2
+     - (10.08, 11.34) to (950.40, 1404.06) um, 1.31 mm2
    * - Utilization, placed
-     - 48.5%, and 52.7% with 15% growth
+     - 52.2% (run outline-1)
    * - Macro halo and row cut
      - 20 um on each side
 
@@ -298,9 +301,9 @@ and the margins lie within the groups' 20 um halos, so they hold no rows and sta
    * - Core
      - (10.08, 11.34) to (3991.68, 1988.28) um
    * - Coil groups
-     - lower left corners at x = 20.16, 1020.48, 2020.80 and 3021.12 um, y = 480.06 um
+     - lower left corners at x = 20.16, 1020.48, 2020.80 and 3021.12 um, y = 565.32 um
    * - Strip
-     - 3.98 x 0.45 mm of rows below the groups' halo
+     - 3.98 x 0.53 mm of rows below the groups' halo
 
 The loop's RAMs (phase, frequency and integrator, two-port) lie along the south edge, MX so
 that their pins face the strip, centred under the middle of the die where the loop and the
@@ -314,8 +317,8 @@ die. They cross the coil groups' TopMetal1 straps, which are joined to them by a
 that only adds the vias. In the strip the cell rails join TopMetal1 straps whose pitch,
 41.68 um, is a 24th of the groups' pitch, so that one pair runs in the middle of every
 channel and joins the TopMetal2 straps over the groups to those of the strip. The RAMs get
-Metal5 straps as in the coil group. Until the coil group is routed the top reads its placed
-views, so the top's timing is an estimate.
+Metal5 straps as in the coil group. The top reads the routed coil group's abstract and
+timing views, which its own make builds first.
 
 Scan at the top uses ``scan_in[8]`` for the AXI chain and ``scan_in[12:9]`` for the four core
 chains (``SCAN_FIRST_CHAIN`` 8). Bits 0 to 7 pass to the coil groups in the RTL.

@@ -512,11 +512,9 @@ edge. ``core_clk`` enters at the southwest corner.
    * - Item
      - First cut
    * - Coil group outline at 53% utilization
-     - 0.96 x 1.42 mm from the routed cell area (below); the layouts so far
-       use 0.96 x 1.50 mm, from the placed cell area (section Coil group
-       floorplan of the flow document)
+     - 0.96 x 1.42 mm from the routed cell area (below)
    * - Top strip
-     - 4.00 x 0.46 mm
+     - 4.00 x 0.55 mm
    * - Die
      - 4.00 x 2.00 mm (2:1), 20 um from the die edge to the groups, 40 um
        channels between them
@@ -534,8 +532,8 @@ the group's outline, with its 10 um core margins, is 0.96 x 1.42 mm
 (960.48 x 1,415.4 um). The die keeps four groups and three 40 um channels
 across (4 x 960.48 + 3 x 40 + 2 x 20 = 4,001.8 um) and is 2:1, so it stays
 4.00 x 2.00 mm (8,003,500 um2). The strip below the groups grows by the 85 um
-that the groups lose, to about 545 um. The routed layouts so far still use
-the 1.50 mm tall outline, at 49.9% utilization. Signals use Metal1 to Metal5 at both levels. The coil group's grid is
+that the groups lose, to about 545 um. The layouts use this outline, and
+the routed coil group fills 52.8% of its core (run outline-1). Signals use Metal1 to Metal5 at both levels. The coil group's grid is
 on Metal5 and TopMetal1 with its supply pins on TopMetal1, and Metal5 straps
 cross the SRAM supply pins on Metal4. The top adds TopMetal2, which joins the
 coil groups' TopMetal1 pins. The 3% static IR-drop limit is shared as 1.5% per
