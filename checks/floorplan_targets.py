@@ -12,9 +12,11 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 # hold up to 2,520 flops of a coil group, beyond which the group needs a third chain and its ports.
 CHAIN_LIMIT = 1260
 
-# The routed coil group is planned at 53% with 15% of its cell area still to come from the clock
-# tree and repair, so a placed design is projected by that growth before it is held to the band.
-# Three points either way is about 80 um of the outline's height, beyond which the outline is resized.
+# A placed design is projected by the cell area still to come from the clock tree, hold repair
+# and the repairs at global route before it is held to the band. The placed DEF already holds
+# placement repair, and the routed coil groups grew 2.5% (reset-2) and 2.2% (outline-1) from it,
+# so 5% is taken. Three points either way is about 80 um of the outline's height, beyond which
+# the outline is resized.
 TARGETS = {
     "nbt_coil_group": {
         "utilization": (50.0, 56.0),
@@ -42,7 +44,7 @@ TARGETS = {
     },
 }
 
-GROWTH_BEFORE_ROUTING = 1.15
+GROWTH_BEFORE_ROUTING = 1.05
 
 SCAN_FLOP = "sg13g2_sdf*"
 PLAIN_FLOP = "sg13g2_df*"

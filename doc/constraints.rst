@@ -280,7 +280,7 @@ DEF and its settings and expects each to fail on the item that was broken.
      - Coil group
      - Top
    * - Utilization (cells, taps and macros over the core)
-     - 50 to 56%, cell area of a placed design counted with 15% growth
+     - 50 to 56%, cell area of a placed design counted with 5% growth (2.2 to 2.5% measured to the routed group)
      - not a target
    * - Keep-out around each macro
      - halo, placement blockage or cut rows, at least 10 um and at least the
