@@ -313,9 +313,20 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 27,173
      - 409,022
+   * - :doc:`outline-1 <coil_group_outline>`
+     - 29a7be4
+     - nbt_coil_group
+     - GDS, whole sign-off (PASS)
+     - 0.623
+     - 0.000
+     - 0.082
+     - 5
+     - 0
+     - 26,624
+     - 405,332
 
 .. image:: nbt_coil_group_route.png
-   :alt: Routed coil group, run reset-2
+   :alt: Routed coil group, run outline-1
 
 .. image:: nbt_coil_group_place.png
    :alt: Placed coil group, run place-4

@@ -1,5 +1,5 @@
-Coil group outline (place-1, place-3)
-=====================================
+Coil group outline (place-1, place-3, outline-1)
+================================================
 
 The first synthesis of the coil group RTL gave 22,923 cells with 2,449 registers and
 326,191 um2 of cells (611,905 um2 with the RAMs), against the plan's 14,000 cells. After the
@@ -51,3 +51,63 @@ place-1 was proved equal to the RTL (``make equivalence``, 6 s), and early sign-
 (``signoff run --early`` on the placed DEF) passed its sdc, constrained and exceptions checks.
 The two scan chains hold 1,224 and 1,225 flops, above the plan's 1,200, because the RTL has
 2,449 flops against the planned 2,200.
+
+Outline at 53% (outline-1)
+--------------------------
+
+At RTL freeze the outline was derived again from the routed group's cell area (specification,
+section Floorplan), 0.96 x 1.42 mm in place of 0.96 x 1.50 mm. Outline-1 is reset-2 with
+only the outline changed (29a7be4). The core loses 85 um of height below the state RAMs, and
+the top's strip gains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - reset-2 (0.96 x 1.50 mm)
+     - outline-1 (0.96 x 1.42 mm)
+   * - Utilization, routed
+     - 49.9%
+     - 52.8%
+   * - Cells / cell area (um2)
+     - 26,740 / 406,019
+     - 26,624 / 405,332
+   * - Hold cells / clock tree cells
+     - 408 / 445
+     - 283 / 410
+   * - Setup WNS at global route / final (flow), slow (ns)
+     - 0.692 / 0.632
+     - 0.682 / 0.691
+   * - Sign-off setup / hold (ns)
+     - 0.516 / 0.058
+     - 0.623 / 0.082
+   * - Overflow at global route (gcell edges)
+     - 2
+     - 5
+   * - Layer RC check, 200 worst endpoints
+     - 10 over 0.2 ns, +0.360 ns at worst
+     - 0 over 0.2 ns, -0.191 ns at worst
+   * - Stage margin check
+     - 17 beyond the 0.25 ns global-route margin
+     - pass (margins of 1.20, 0.60 and 0.50 ns)
+
+The whole sign-off run on outline-1 (``signoff run signoff/nbt_coil_group.toml -j 8
+--record``, 11 minutes) ended::
+
+   PASS  drc          3 of 3 items passed, 653 s
+   PASS  ir           2 of 2 items passed, 398 s   (0.037% on VSS, ideal supplies at the TopMetal1 pins)
+   SIGNOFF PASS nbt_coil_group: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+and wrote the group's figures to ``runs/signoff.csv``.
+
+The layer RC check now passes because the 200 worst endpoints after extraction (0.70 to
+1.06 ns of slack) are the state RAM captures and the engines' products, which the layer RC
+estimates closely. The residual subtraction that failed in reset-2 now has 0.88 ns of slack
+or more and is estimated within 0.29 ns at global route. Over all 10,463 endpoints, 108 are
+still estimated more than 0.2 ns off, the largest -0.534 ns at the history clock gate's enable
+(2.3 ns of slack). The stage margins were derived again over rc-1, reset-2 and outline-1 (see
+the margin reference), since the 0.25 ns margin from rc-1 alone did not hold for reset-2.
+
+The floorplan target check projected the placed outline-1 with 15% growth to 56.7%, over
+its band, while the routed group fills 52.8%. The placed DEF already holds placement repair,
+and the routed groups grew 2.2 to 2.5% from it, so the check now projects by 5% (53.7%).
