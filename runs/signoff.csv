@@ -13,3 +13,18 @@ nbt_coil_group,setup_slack_ns,0.623265
 nbt_coil_group,synth_cells,22985
 nbt_coil_group,timed_endpoints,15886
 nbt_coil_group,wire_length_um,1.52498e+06
+nbt_top,bench_frame_cycles,64
+nbt_top,bench_latency_cycles,65
+nbt_top,cell_area_um2,635396
+nbt_top,core_area_um2,2.12211e+06
+nbt_top,die_area_um2,8.00704e+06
+nbt_top,excepted_endpoints,10572
+nbt_top,exceptions,6
+nbt_top,hold_slack_ns,0.077882
+nbt_top,max_delays_ns,47.142
+nbt_top,period_ns,7.142
+nbt_top,power_mw,123.586
+nbt_top,setup_slack_ns,0.394258
+nbt_top,synth_cells,20291
+nbt_top,timed_endpoints,32276
+nbt_top,wire_length_um,4.48221e+06
