@@ -11,7 +11,7 @@ the slacks are the flow's own after extraction, which read up to 0.6 ns better t
 at the top. The DRC count of a top run is the router's own until a whole sign-off runs on it.
 Area is the placed cell area without macros and fill, in um2. A dash marks a figure that the
 stage does not give. Figures of place-5 rest on the placed coil group's abstract and timing
-views and are estimates. Later top runs read the views of the routed coil group (route-1).
+views and are estimates. Later top runs read the views of the routed coil group (route-1, and outline-1 from route-13 on).
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +324,28 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 26,624
      - 405,332
+   * - :doc:`route-13 <top_first_route>`
+     - 88c7e45
+     - nbt_top
+     - GDS, whole sign-off (PASS)
+     - 0.394
+     - 0.000
+     - 0.078
+     - 3,216
+     - 0
+     - 34,477
+     - 635,396
+   * - :doc:`flat-2 <own_checks>`
+     - 88c7e45, route-13 with outline-1
+     - nbt_top, flat
+     - GDS, flat timing with sign-off's extraction
+     - 0.383
+     - 0.000
+     - 0.078
+     - \-
+     - \-
+     - 140,973
+     - \-
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-1
@@ -332,7 +354,7 @@ views and are estimates. Later top runs read the views of the routed coil group 
    :alt: Placed coil group, run place-4
 
 .. image:: nbt_top_route.png
-   :alt: Routed top, run route-10
+   :alt: Routed top, run route-13
 
 .. image:: nbt_top_place.png
-   :alt: Placed top, run route-10
+   :alt: Placed top, run route-13

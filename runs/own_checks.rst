@@ -1,5 +1,5 @@
-Scan, reset and flat timing checks on route-10
-==============================================
+Scan, reset and flat timing checks (flat-1, flat-2)
+===================================================
 
 The three checks of ``checks/checks.mk`` were run on the top of run route-10 (commit 643ab31)
 with the routed coil group of run route-1, on 4 threads. The top in ``build/nbt_top`` was
@@ -88,6 +88,52 @@ The source of the parasitics decides the verdict on route-10:
 The flow's extraction reads 46 ps better setup and 20 ps worse hold. By default the check
 therefore reads sign-off's extraction of a level wherever it is at least as new as the level's
 final DEF, and says in its log which one it read.
+
+On outline-1 and route-13 (flat-2)
+----------------------------------
+
+With both levels rebuilt in the checkout's build folder and signed off there, the three
+targets ran on their default inputs (``make check-flat check-scan check-reset``, commit
+88c7e45), and flat timing read sign-off's extraction of both levels. All three passed, and
+each broken copy that the scan and reset targets build failed as it must::
+
+   flat timing slow: PASS
+   flat timing fast: PASS
+   top: chain 8 stitched 809 measured 809 wrong bits 0
+   top: scan shift: PASS
+   top_reset_cut: scan shift: FAIL, 2 chains broken, 2101 reset pin changes
+   top: reset unknowns: PASS
+   top_cut: reset unknowns: FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner unless named
+     - flat-1 (route-10 with route-1)
+     - flat-2 (route-13 with outline-1)
+   * - Setup WNS / TNS (ns)
+     - -0.037 / -0.068
+     - +0.383 / 0.000
+   * - Worst setup path
+     - ``u_coil_group_0/u_prediction.residual_data[98]`` to ``u_stream_output``
+     - ``u_coil_group_0/u_config.config_read_valid`` to ``u_core_registers.response_data[4]``
+   * - Hold WNS, slow / fast (ns)
+     - \- / 0.045
+     - 0.186 / 0.078
+   * - Core clock insertion delay, slow / fast (ns)
+     - 2.587 / 1.164
+     - 2.305 / 1.067
+   * - Core clock skew, 14,439 registers, slow / fast (ns)
+     - 0.320 / \-
+     - 0.277 / 0.145
+   * - Skew within the top / within each coil group, slow (ns)
+     - 0.185 / 0.081
+     - 0.104 / 0.088
+
+The scan check read every chain back: two of 1,259 flops in each coil group, and at the top
+the eight group chains, the AXI chain of 809 flops and the four core chains of 1,091 and
+1,092 flops. The RAMs' clock pins arrive between 1.926 and 2.199 ns at the slow corner,
+within the registers' spread.
 
 Faults of the checks found on broken inputs
 -------------------------------------------

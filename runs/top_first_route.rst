@@ -1,5 +1,5 @@
-First routes of the top (route-2 to route-12)
-=============================================
+Routes of the top (route-2 to route-13)
+=======================================
 
 Every run starts from the placement of place-7 with its settings changed as below, and reads
 the views of the routed coil group (route-1). Detailed routing ended with 0 violations in
@@ -123,3 +123,60 @@ levels and the checks after them gave no verdict. The back-end deck, which had e
 4,096 ``metal1_pin_Offgrid`` shapes (the report's limit), all at y = 1,884.72 um inside the
 history RAM of each coil group. The top's own single-port RAM of the same kind is not marked,
 so the deck reads the RAMs inside the groups' GDS where it leaves the top's as black boxes.
+
+Route-13 on the coil group at 53%
+---------------------------------
+
+Route-13 is route-10's flow on the views of outline-1 (the coil group at 0.96 x 1.42 mm), so
+the groups stand 85 um higher and the strip has 0.53 mm of rows in place of 0.45 mm. Nothing
+else changed. Global routing reported 3,216 gcell edges over their adjusted capacity (19,807
+in route-10), most of them on the horizontal layers around the loop RAMs at the middle of the
+south edge, all with free tracks, and detailed routing ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-10
+     - route-13
+   * - Sign-off setup WNS / TNS, slow (ns)
+     - -0.030 / -0.055
+     - +0.394 / 0.000
+   * - Worst setup path
+     - ``u_coil_group_0/residual_data[98]`` to ``u_stream_output``
+     - ``u_coil_group_0/config_read_valid`` to ``u_core_registers.response_data[4]``
+   * - Sign-off hold WNS (ns)
+     - +0.093
+     - +0.078 (fast, ``u_frequency_history`` address)
+   * - Overflow at global route (gcell edges)
+     - 19,807
+     - 3,216
+   * - Cells / area (um2)
+     - 34,351 / 637,609
+     - 34,477 / 635,396
+
+The residual of group 0 into the output buffer, which limited route-10, is no longer among
+the ten worst paths of the flat timing check (all above +0.38 ns). Why the route came out
+better was not traced further. The whole sign-off run (``signoff run
+signoff/nbt_top.toml -j 8 --record``, 12 minutes, after the coil group's own whole run had
+passed in the same build folder) ended::
+
+   PASS  lvs          12 of 12 items passed, 505 s
+           note: black boxes, not checked inside: nbt_coil_group (passed in .../signoff/nbt_coil_group/report.json)
+   PASS  drc          3 of 3 items passed, 597 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS nbt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's configuration now leaves the kit's extra rules out, as the command does at a
+release of over 10,000 cells, and gives every tool three times the default time-out. In
+route-10 the extra rules had run on one core for two hours without ending. One of their
+decks had marked 4,096 off-grid ``metal1_pin`` shapes inside the groups' history RAMs. The
+cause lies in the kit's layout of ``RM_IHPSG13_1P_256x64_c2_bm_bist``, whose GDS alone holds
+256 Metal1 pin polygons off the 5 nm grid (the first at x = 349.911 um, y = 33.6 um in the
+cell), read with KLayout. The coil group's own run and the top's own RAM leave that macro as
+a black box, so only the copies inside the groups' GDS were read. The extra rules were not
+run on route-13.
+
+IR drop at the top reads 0.064% on VSS and 0.032% on VDD with ideal supplies at the
+TopMetal2 pins, and the coil group's own run 0.037%, well within 1.5% per level.
