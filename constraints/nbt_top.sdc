@@ -1,8 +1,11 @@
-# The sign-off modes set nbt_sdc_mode before sourcing this file. Read alone it gives the flow's
-# constraints: functional clocks with scan_en and test_mode left free, so that the shift paths
-# get hold repair as well.
+# The sign-off modes and the timing-view copy set nbt_sdc_mode and nbt_sdc_views before sourcing
+# this file. Read alone it gives the flow's constraints: functional clocks with scan_en and
+# test_mode left free, so that the shift paths get hold repair as well.
 if {![info exists nbt_sdc_mode]} {
     set nbt_sdc_mode flow
+}
+if {![info exists nbt_sdc_views]} {
+    set nbt_sdc_views 0
 }
 
 # clocks
@@ -53,7 +56,11 @@ if {$nbt_sdc_mode eq "func"} {
 }
 
 # drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views leave the driver out, since the chip counts its own buffer in front of each
+# pin and the clock port's driver would otherwise enter every arc.
+if {!$nbt_sdc_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # port budgets
