@@ -37,7 +37,9 @@ include checks/rc.mk
 # so that a stage reruns after a change of content and never after a mere touch.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(2); } > $@.new
+	@sha256sum $(1) > $@.sums
+	@{ sed 's|  $(CURDIR)/|  |' $@.sums; printf '%s\n' $(2); } > $@.new
+	@rm $@.sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F) of $(notdir $(@D))"; fi
 endef
 
