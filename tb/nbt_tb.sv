@@ -1534,7 +1534,66 @@ module nbt_tb;
     trial_words = after;
   endtask
 
+  // An AXI reset cancels only the answer. A write that the core has taken is
+  // still carried out, so the word must end as the write or the loop left it.
+  task automatic held_write_reset(input int offset, input int delay, input int frame, inout int cut_written);
+    logic [31:0] written;
+    logic [31:0] pointer;
+    logic [31:0] error;
+    logic [1:0] response;
+    loop_t previous;
+    loop_t after;
+    loop_t stepped;
+    loop_t written_first;
+    loop_t written_last;
+    bit done;
+
+    read_loop(tracked_tone, previous);
+    read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
+    frequency_pointer = pointer[7:0];
+    written = previous.phase + 32'h0123_4567;
+
+    push_frames(frame, 1, PACE_ALWAYS, CHECK_LAST);
+    @(frame_end);
+    wait_cycles(offset);
+    fork
+      axi_write(loop_address(WORD_PHASE, tracked_tone), written, 4'hF, response, done, 100);
+      begin
+        do @(posedge axi_clk); while (!(s_axi_awvalid && s_axi_awready));
+        wait_cycles(delay);
+        #(period_ns / 4.0);
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    while (cycle < last_frame_end + 200)
+      @(posedge core_clk);
+
+    // the reset can also disable the tone before its update samples the configuration
+    read_loop(tracked_tone, after);
+    read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
+    if (pointer[7:0] == frequency_pointer) begin
+      if (after != previous && after != with_word(previous, WORD_PHASE, written))
+        fail($sformatf("AXI reset %0d cycles into a write of PHASE[%0d] with no update: loop words %h, expected %h or %h",
+                       delay, tracked_tone, after, previous, with_word(previous, WORD_PHASE, written)));
+      return;
+    end
+    if (pointer[7:0] != frequency_pointer + 8'd1)
+      fail($sformatf("FREQUENCY_HISTORY_POINTER %0d after one update of the history tone, %0d before", pointer, frequency_pointer));
+
+    read_value(REG_FREQUENCY_HISTORY + 16'(8 * frequency_pointer) + 16'd4, error);
+    stepped = loop_step(previous, longint'(signed'(error)), trial_gains);
+    written_first = loop_step(with_word(previous, WORD_PHASE, written), longint'(signed'(error)), trial_gains);
+    written_last = with_word(stepped, WORD_PHASE, written);
+    if (after == written_last) begin
+      if (!done) cut_written++;
+    end else if (after != stepped && after != written_first) begin
+      fail($sformatf("AXI reset %0d cycles into a write of PHASE[%0d] at offset %0d: loop words %h, expected %h, %h or %h",
+                     delay, tracked_tone, offset, after, written_last, stepped, written_first));
+    end
+  endtask
+
   task automatic run_registers();
+    int cut_written;
     logic [1:0] response;
     logic [31:0] value;
     logic [31:0] enables;
@@ -1557,6 +1616,20 @@ module nbt_tb;
       fail($sformatf("core-side read during the sweep answered %0d with %h", response, value));
     if (address_accept_time < sweep_end())
       fail($sformatf("core-side read accepted %0.1f ns after the core reset ended, before the sweep can have ended",
+                     address_accept_time - reset_release_time));
+    wait_core_ready();
+
+    // a write to a read-only core-side word also waits for CORE_READY
+    quarter_after_edge();
+    fork
+      pulse_reset(1'b1, 1'b0);
+    join_none
+    #(8.0 * period_ns + period_ns / 4.0);
+    axi_write(REG_FRAME_COUNT, 32'h55, 4'hF, response, done);
+    if (!done || response != SLVERR)
+      fail($sformatf("write to FRAME_COUNT during the sweep answered %0d, expected %0d", response, SLVERR));
+    if (address_accept_time < sweep_end())
+      fail($sformatf("write to FRAME_COUNT accepted %0.1f ns after the core reset ended, before the sweep can have ended",
                      address_accept_time - reset_release_time));
     wait_core_ready();
 
@@ -1654,6 +1727,26 @@ module nbt_tb;
     for (int g = 0; g < 4; g++)
       read_expect(REG_AMPLITUDE_HISTORY_POINTER + 16'(16'h1000 * g), amplitude_pointer[g]);
     read_expect(REG_FREQUENCY_HISTORY_POINTER, 32'(frequency_pointer + 8'd1));
+    frame++;
+
+    // AXI reset while the core holds a loop-word write
+    // Offsets 12 to 27 after the last beat span the tracked tone's loop read and
+    // write-back in this case, and a reset one cycle after the address comes
+    // before the request leaves the AXI side.
+    cut_written = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      while (frame_length[frame % frame_count] != 4)
+        frame++;
+      held_write_reset(12 + trial, 1 + trial % 4, frame % frame_count, cut_written);
+      frame++;
+      apply_config(16'h0000, 16'h0FFF);
+      write_expect(REG_TONE_ENABLE, enables);
+      write_expect(REG_LOCK_THRESHOLD, 0);
+      write_expect(REG_HISTORY_TONE, tracked_tone);
+    end
+    $display("loop word writes cut by an AXI reset and still written: %0d of 16", cut_written);
+    if (cut_written == 0)
+      fail("no loop word write cut by an AXI reset reached the RAM");
   endtask
 
   // resets
