@@ -33,6 +33,9 @@ budgets and exceptions are written once.
    * - ``constraints/nbt_coil_group_views.sdc``
      - Liberty views of the coil group
      - as the flow, without ``set_driving_cell``
+   * - ``constraints/nbt_top_views.sdc``
+     - Liberty views of the top, for chip integration
+     - as the flow, without ``set_driving_cell``
 
 The flow leaves the test controls free because only then are the scan paths
 from one flop to the next timed in the flow, and hold repair reaches them.
@@ -205,7 +208,8 @@ The Liberty views of the coil group are written from
 ``constraints/nbt_coil_group_views.sdc``, which leaves out the driving cell.
 Otherwise the driver of the clock port would be counted into every arc of
 the view, and the top would see the group's hold times as better than they
-are.
+are. The top's own views, handed to chip integration, are written the same
+way from ``constraints/nbt_top_views.sdc``.
 
 Exceptions
 ----------
