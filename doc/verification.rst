@@ -142,7 +142,9 @@ design review document.
        tone. Case ``registers`` with its 2,673 register checks. FRAME_STATUS
        flags. Loop-word writes and reads at every cycle offset from 0 to 111
        after a frame's last beat, each word written at each offset, with
-       reads of the other words and of both histories. FREEZE.
+       reads of the other words and of both histories. FREEZE. A write to
+       FRAME_COUNT during the sweep, and AXI resets while the core holds a
+       loop-word write (section Sign-off mutants).
      - DR-3, R2-1
    * - ``resets``
      - Power-up with random values on every input during the reset, and a
@@ -373,3 +375,209 @@ Specification points settled by the testbench
 * The minimum reset length of 4 ``axi_clk`` cycles is 57.136 ns at the
   functional periods, where the specification rounds it to 57.2 ns. The
   testbench holds each reset for 8 core periods.
+
+Sign-off mutants
+----------------
+
+The sign-off mutant check plants one fault at a time in the RTL, as Yosys
+reads it, and repeats the ten runs. For the coil group the fault is placed in
+the module, so all four copies carry it, and it is judged at the top's ports
+by this testbench. For the top the fault sits in one instance. The whole runs
+of both levels met the bars but left the survivors listed below. The RTL is
+frozen, so each survivor was either answered with a check derived from the
+specification or traced through the RTL to show why no test at the top's
+ports can see it.
+
+Two checks were added to the ``registers`` run for this:
+
+* After its own core reset, a write to FRAME_COUNT is presented during the
+  sweep. It must not be accepted before the sweep can have ended and must be
+  answered SLVERR, because a core-side access waits for CORE_READY whatever
+  its access type.
+* In 16 trials, PHASE of the tracked tone is written 12 to 27 cycles after a
+  frame's last beat, and ``axi_rst_n`` is asserted 1 to 4 core cycles after
+  the write's address is accepted. The AXI reset cancels only the answer, so
+  the four loop words must end as the loop step left them, as the loop step
+  applied to the written word, or with the written PHASE in place of the
+  loop's result. If the reset has disabled the tone before its update, the
+  words must be unchanged or carry the written PHASE. At least one trial must
+  end with its answer cut and its value written. On the unchanged RTL 9 of
+  the 16 do.
+
+The offsets of the second check are tied to the registers case, whose
+tracked tone is tone 2. Its loop read and write-back fall 17 to 22 cycles
+after the last beat, and a reset one cycle after the address comes before the
+request has left the AXI side.
+
+.. list-table:: Coil group survivors
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Run that catches it, or why none can
+   * - 2
+     - ``word_frame_start`` is not reset
+     - None. ``update_start`` also needs ``sweep_done``, which the same reset
+       clears and which rises 256 cycles later, while ``word_frame_start`` is
+       reloaded from ``phasor_frame_start`` in every cycle. Equivalent at
+       every port.
+   * - 5
+     - SCE of the update clock gate is inverted, so the update clock runs in
+       every functional cycle
+     - None. Every register on the update clock either has an enable that is
+       false between updates or is a pipeline stage that a slot refills
+       before it is read. Only ``gather_error``, ``gather_magnitude`` and
+       ``gather_coil`` change, while ``gather_valid`` is low, and the top's
+       loop combiner accumulates only under ``gather_valid``. The fault costs
+       power only.
+   * - 19
+     - ``latest`` is not reset
+     - None. ``latest`` only says which of the two running bits belongs to the
+       newest update. ``running`` and ``waiting`` are reset, so any start
+       value gives the same behaviour with the two bits swapped. Equivalent
+       at every port.
+   * - 90
+     - ``taken_pending`` is set in waiting cycles without an update start
+       and held in the start cycle
+     - None at the top. The taken residual differs only when a waiting beat
+       is released in the cycle right after the next update starts. A release
+       comes 72 cycles after the start of the update that the beat waits
+       for, and the top starts updates at least 64 cycles apart on its
+       four-cycle grid, so the release falls 8, 4 or 0 cycles after the next
+       start. In every other case the flag is set in an earlier waiting cycle
+       and the same residual is taken at the release.
+   * - 94
+     - ``current_im`` of coil 2 loads in every update clock cycle except the
+       completion
+     - None. Coil 2's last accumulation (slot 62) comes one cycle before the
+       completion, so the value held through the completion is the complete
+       prediction. A waiting beat leaves in the cycle after the completion
+       and reads that value, and a beat that does not wait passes while the
+       update clock is stopped. Equivalent at every port.
+   * - 95
+     - ``issue_busy`` is not reset
+     - None at the top. A reset that finds ``issue_busy`` set leaves four
+       slots to be issued during the sweep. They give four ``gather_valid``
+       pulses and four state RAM reads while the update clock is stopped, so
+       ``gather_coil`` stays 0 and the loop combiner never completes a tone.
+       Visible only at the group's gather port.
+   * - 101, 103
+     - ``read_issued`` is never set
+     - None at the top. A history read is repeated until it is answered, and
+       the group gives up to four ``config_read_valid`` pulses with the same
+       data for one request. The top closes the group window at the first
+       pulse, and its next request reaches a group only after an AXI round
+       trip, well after the last pulse. Visible only at the group's
+       configuration port.
+   * - 107
+     - ``config_ready`` is not reset
+     - None. The register is cleared at the first core edge inside the reset,
+       and the group's reset, released through the top's synchronizer, spans
+       at least two edges. The top's request logic and core-ready flag are in
+       the same reset meanwhile.
+
+.. list-table:: Top survivors
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Run that catches it, or why none can
+   * - 17
+     - ``round_operand`` of engine 1 in coil group 0 is not reset
+     - None. Every operand load writes it, and each result that a slot uses
+       follows its own load by two cycles.
+   * - 27
+     - In coil group 1, a positive overflow of the completing sum limits
+       ``current_im`` of coil 0 to zero
+     - None. That path is taken only when coil 0 accumulates in the
+       completion cycle. Coil 0's last slot (60) accumulates three cycles
+       earlier, and the next update accumulates at the earliest one cycle
+       after the completion.
+   * - 28
+     - Engine 0 of coil group 1 loads demodulation operands in every phase-0
+       cycle
+     - None. Engine 0 rebuilds only in phase-1 cycles, so no rebuild is
+       displaced, and a load without a slot feeds only results that no slot
+       reads.
+   * - 29
+     - ``update_step`` of the frame sequencer is not reset
+     - None. It is reloaded from STEP_SHIFT in every cycle without a
+       broadcast, also during the core reset and the sweep, so it holds the
+       registers before the first phasor word.
+   * - 93
+     - A write to a read-only core-side register is accepted before
+       CORE_READY
+     - ``registers``, write to FRAME_COUNT during the sweep.
+   * - 94
+     - The update clock gate of coil group 0 is always enabled
+     - None, for the reason given for coil group mutant 5.
+   * - 96
+     - ``loop_hold_count`` counts down in every cycle and wraps
+     - None. The loop clock then stops for one cycle in 128 instead of
+       staying stopped. The loop's work for an update ends within the 127
+       cycles that the count keeps the clock open in both versions, and the
+       loop's registers act only on valid words. The fault costs power only.
+   * - 98
+     - ``frequency_read_enable`` of the phasor generator is not reset
+     - None. From an all-ones start the frequency RAM's port A reads word 0
+       through the whole sweep, because the generator's clock is stopped
+       until the sweep ends. The data is replaced before the first phasor.
+       The two-port wrapper's collision assertion would flag the read beside
+       the sweep's write of word 0, but the mutant netlist carries no
+       assertions and the SRAM model keeps the written word.
+   * - 103
+     - ``core_request_data`` follows the AXI side in every core cycle
+     - ``registers``, AXI reset while the core holds a loop-word write. The
+       handshake reset clears the AXI-side data, and the held write then
+       merges zero.
+   * - 110
+     - ``held_rebuild_re`` of coil group 3 reloads in every update clock
+       cycle
+     - None. The phasor word registers change only with ``phasor_valid``, so
+       the reload writes the value that the word has already written.
+
+.. list-table:: Mutant scores before and after the two checks
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - Coil group
+     - all
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - Coil group
+     - control
+     - 14 of 20 (70%)
+     - 14 of 20 (70%)
+   * - Top
+     - all
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - Top
+     - control
+     - 14 of 20 (70%)
+     - 16 of 20 (80%)
+
+The figures after come from ``signoff run`` with ``--only bench,mutants`` at
+both levels on this testbench and the frozen RTL. With mutant 103 the
+registers run stops at its first trial that holds the write::
+
+    ERROR at 1736927.3 ns, core cycle 243199: AXI reset 2 cycles into a write of PHASE[2] at offset 17: loop words 000000003f4ef294ffd195e4ffffcfd9, expected 8820e3063f4ef294ffd195e4ffffcfd9, c340acb33f4ef294ffd195e4ffffcfd9 or c463f21a3f4ef294ffd195e4ffffcfd9
+
+and with mutant 93 at the write during the sweep::
+
+    ERROR at 2378.3 ns, core cycle 333: write to FRAME_COUNT accepted 33.9 ns after the core reset ended, before the sweep can have ended
+
+On the unchanged RTL the registers run passes with ``+seed=1`` to ``+seed=3``
+and ``+seed=7``, from zero, all-ones and random start states. One random
+start (``+verilator+rand+reset+2`` with seed 7) stops at 4 ns on the
+assertion of ``nbt_prediction.v`` line 196, before the testbench acts, with
+the testbench before this change as well. The equivalence arguments in the
+tables were worked out from the RTL and were not proved formally. The
+survivors that are visible only at a coil group's own ports would need a
+bench of ``nbt_coil_group`` itself, which sign-off does not run. Gate-level
+runs of the changed testbench were not made here.
