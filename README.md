@@ -8,41 +8,40 @@ every coil's samples. It is built in IHP SG13G2 at 140 MHz as four hardened
 coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 16 SRAM macros in all.
 
-![Routed coil group (run reset-2)](runs/nbt_coil_group_route.png)
+![Routed coil group (run outline-1)](runs/nbt_coil_group_route.png)
 
-The block is **not signed off**. The coil group's layout of run route-1
-(commit 6e56b1a) gave `SIGNOFF PASS nbt_coil_group` in a whole run of the
-sign-off command (commit 180a4f0). Since then the technology set-up's layer
-RC was fitted against OpenRCX and the group's reset was rebuilt as a buffer
-tree, so the committed flow now builds layout reset-2. Every check of the
-sign-off command has passed on reset-2, but in two partial runs (all groups
-but the decks, then the decks alone), not yet in one whole run. The top's best
-layout, route-10, misses setup at the slow corner by 30 ps on three
-endpoints, and it was built on the coil group views of route-1. The figures
-below are from the runs named beside them, whose records are in `runs/`.
+Both levels are signed off: `SIGNOFF PASS nbt_coil_group` on layout outline-1 and
+`SIGNOFF PASS nbt_top` on layout route-13, which is built on outline-1's views, each in one
+whole run of the sign-off command in the same build folder (commit 88c7e45), and the
+project's own checks pass on the same layouts. `make signoff` from a clean checkout of commit
+2321909 rebuilt both levels to the same layouts and passed all seven of its steps (both
+sign-off runs and the flat timing, scan, reset, layer RC and margin checks) in 29 minutes. At the top the sign-off command ran the kit's
+main DRC rules and left its extra rules out, as it does at a release of over 10,000 cells
+(`[decks] extra_rules = false` in `signoff/nbt_top.toml`). The figures below are from the
+runs named beside them, whose records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload` |
 | Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload` |
 | Loop round trip | 64 cycles | 40 cycles | design figure, `doc/top.rst` |
-| Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.516 ns (slow), hold +0.058 ns (fast) | reset-2 |
-| Core clock, top, sign-off extraction | 7.142 ns | setup -0.030 ns on 3 endpoints (slow), hold +0.093 ns | route-10 |
-| Core clock insertion delay, flat | 5.1 ns | 2.587 ns (slow), 1.164 ns (fast) | flat-1 (route-10 with route-1) |
-| Core clock skew across groups and top, flat | 0.8 ns | 0.320 ns over 14,439 registers (slow) | flat-1 |
-| Flat timing of both levels | no negative slack | setup -0.037 ns (slow), hold +0.045 ns (fast) | flat-1 |
-| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | own checks on route-10 with route-1 |
-| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | own checks on route-10 with route-1 |
-| Coil group utilization | 53% | 49.9% routed (outline at 53% derived, not laid out) | route-1 |
-| Outline | 2:1 rectangle | 4.00 x 2.00 mm | place-5 |
-| Channels between groups | 40 um | 39.84 um | place-5 |
-| Static IR drop, coil group | 1.5% | 0.046% with ideal supplies at the TopMetal1 pins | reset-2 |
-| DRC and LVS, coil group | clean | 0 markers, LVS clean | reset-2 |
-| DRC, top | clean | 0 router markers | route-10 |
-| Layer RC before routing, total net capacitance | within 5% of OpenRCX | -2.84% | reset-2 |
-| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | 10 endpoints over, worst 0.360 ns | reset-2 |
-| Stage setup margins | no endpoint that met its margin at global route fails | none fails, but 17 estimates lie beyond the 0.25 ns margin | reset-2 |
-| Cells | about 14,000 per group, 17,500 top | 26,740 per group, 34,351 top | reset-2, route-10 |
+| Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.623 ns (slow), hold +0.082 ns (fast) | outline-1 |
+| Core clock, top, sign-off extraction | 7.142 ns | setup +0.394 ns (slow), hold +0.078 ns (fast) | route-13 |
+| Core clock insertion delay, flat | 5.1 ns | 2.305 ns (slow), 1.067 ns (fast) | flat-2 |
+| Core clock skew across groups and top, flat | 0.8 ns | 0.277 ns over 14,439 registers (slow) | flat-2 |
+| Flat timing of both levels | no negative slack | setup +0.383 ns (slow), hold +0.078 ns (fast) | flat-2 |
+| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | flat-2 (own checks) |
+| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | flat-2 (own checks) |
+| Coil group utilization | 53% | 52.8% routed | outline-1 |
+| Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 | route-13 |
+| Channels between groups | 40 um | 39.84 um | route-13 |
+| Static IR drop | 3%, 1.5% per level | coil group 0.037%, top 0.064%, ideal supplies at the top-layer pins | outline-1, route-13 |
+| DRC and LVS, coil group | clean | 0 markers, LVS clean | outline-1 |
+| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | route-13 |
+| Layer RC before routing, total net capacitance | within 5% of OpenRCX | -1.83% | outline-1 |
+| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | 0 endpoints over, worst -0.191 ns | outline-1 |
+| Stage setup margins | no endpoint that met its margin at global route fails | none fails (margins 1.20, 0.60, 0.50 ns) | outline-1 |
+| Cells | about 14,000 per group, 17,500 top | 26,624 per group, 34,477 top | outline-1, route-13 |
 
 ## What is closed and what is open
 
@@ -50,24 +49,28 @@ Closed: the specification and interface (`doc/`), the bit-exact reference
 model and its cases, the RTL of both levels (frozen at commit `628d1fb`),
 the self-checking testbench (ten runs, all passing on the RTL, with the
 coverage and mutation bars met at both levels), the constraints by mode, the
-technology set-up generated from the kit, and the flow of both levels to GDS
-with their views.
+technology set-up generated from the kit, the flow of both levels to GDS
+with their views, the sign-off of both levels and the project's own checks.
+`signoff/pending` is empty.
 
-Open (the sign-off misses stand in `signoff/pending` with their figures):
+Open, or met only in part:
 
-- A whole sign-off run of the top has not passed. Its run on route-10 failed
-  slack, LVS (the run's folder held no sign-off of the group's GDS) and
-  DRC (4,096 off-grid Metal1 pin markers inside each coil group's history
-  RAM, which the group's own clean run leaves as a black box).
-- The top misses setup by 30 ps at the slow corner on three endpoints, the
-  residual of coil group 0 into the output buffer at the east end.
-- The fitted layer RC misses the slack bound on 10 of the 200 worst
-  endpoints of the coil group, on the residual subtraction, whose long Metal5
-  nets couple more than the fit allows, and the global-route margin is
-  exceeded there as well.
-- Flat timing misses setup by 37 ps at the slow corner on three endpoints.
-- Coil group utilization is 49.9% against 53% until the derived outline is
-  laid out.
+- The kit's extra DRC rules were not run at the top. In an earlier top layout
+  (route-10) they marked off-grid Metal1 pin shapes inside each coil group's
+  history RAM, which come from the kit's own layout of that RAM (256 pin
+  polygons off the 5 nm grid in its GDS). The coil group's own run includes
+  the extra rules and treats the RAMs as black boxes.
+- Over all 10,463 endpoints of the coil group, 108 are estimated more than
+  0.2 ns off by the layer RC before routing (largest 0.534 ns, at 2.3 ns of
+  slack). The requirement binds the 200 worst, which all lie within it.
+- Some sign-off mutants survive at both levels, within the bars (coil group
+  27 of 30 and 14 of 20 control mutants caught, top 26 of 30 and 16 of 20).
+  The verification reference (section Sign-off mutants) gives for each the
+  reason that no test at the top's ports sees it. Four show only at a coil
+  group's own ports, which no testbench of the group alone exercises.
+- The hazard assertions of the prediction unit are not qualified by reset.
+  From a random start state (`+verilator+rand+reset+2`, seed 7) one fires in
+  the first clock cycle, before the reset has cleared the unit.
 - A core reset asserted in the very cycle that a core-side register answer
   arrives can leave that answer's registers metastable for a cycle, because
   the answer and its open flag are cleared asynchronously on the core side.
@@ -79,6 +82,8 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
 - A weak tone's loop can be pulled away by a strong tone that is being
   acquired on any coil. The specification asks software to enable tones in
   order of falling level (section Tone loop).
+- The static IR drop is computed with ideal supplies at each level's
+  top-layer supply pins, so the chip's own grid is not part of it.
 
 ## Building and testing
 
