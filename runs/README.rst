@@ -346,6 +346,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - \-
      - 140,973
      - \-
+   * - :doc:`signoff-1 <own_checks>`
+     - 23526e0
+     - both levels, ``make signoff``
+     - GDS, whole sign-off of both (PASS) and own checks (PASS)
+     - 0.394
+     - 0.000
+     - 0.078
+     - 3,216
+     - 0
+     - 140,973
+     - \-
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-1

@@ -135,6 +135,28 @@ the eight group chains, the AXI chain of 809 flops and the four core chains of 1
 1,092 flops. The RAMs' clock pins arrive between 1.926 and 2.199 ns at the slow corner,
 within the registers' spread.
 
+From a clean checkout (signoff-1)
+---------------------------------
+
+``make signoff`` was run in a fresh clone of commit 23526e0 with an empty build folder, on 8
+threads. It rebuilt both levels, signed off each in a whole run and ran the five own checks,
+in 30 minutes::
+
+   PASS signoff-nbt_coil_group
+       SIGNOFF PASS nbt_coil_group: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS signoff-nbt_top
+       SIGNOFF PASS nbt_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS check-flat
+   PASS check-scan
+   PASS check-reset
+   PASS check-rc
+   PASS check-margins
+   7 passed, 0 failed
+
+The record check of each level found its figures within 2% of ``runs/signoff.csv``, which
+outline-1 and route-13 wrote, and the own checks gave the figures of flat-2. A first such run
+at 2321909 had stopped at the top's timing views, whose SDC did not exist yet.
+
 Faults of the checks found on broken inputs
 -------------------------------------------
 

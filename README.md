@@ -14,8 +14,9 @@ Both levels are signed off: `SIGNOFF PASS nbt_coil_group` on layout outline-1 an
 `SIGNOFF PASS nbt_top` on layout route-13, which is built on outline-1's views, each in one
 whole run of the sign-off command in the same build folder (commit 88c7e45), and the
 project's own checks pass on the same layouts. `make signoff` from a clean checkout of commit
-2321909 rebuilt both levels to the same layouts and passed all seven of its steps (both
-sign-off runs and the flat timing, scan, reset, layer RC and margin checks) in 29 minutes. At the top the sign-off command ran the kit's
+23526e0 rebuilt both levels to the same layouts and passed all seven of its steps (both
+sign-off runs and the flat timing, scan, reset, layer RC and margin checks) in 30 minutes
+(run signoff-1). At the top the sign-off command ran the kit's
 main DRC rules and left its extra rules out, as it does at a release of over 10,000 cells
 (`[decks] extra_rules = false` in `signoff/nbt_top.toml`). The figures below are from the
 runs named beside them, whose records are in `runs/`.
