@@ -72,3 +72,10 @@ max = 64
 [[goal]]
 figure = "bench_latency_cycles"
 max = 80
+
+# Outline at RTL freeze: four coil groups at 53% utilization (960.48 x 1,415.40 um each), three
+# 40 um channels and 20 um margins give a width of 4,001.76 um, and the 2:1 rectangle is
+# 4,001.76 x 2,000.88 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8007100
