@@ -24,7 +24,7 @@ ADDITIONAL_FAST_LIBS :=
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
-.PHONY: all platform synth floorplan place cts grt route final views block-views equivalence clean-level FORCE
+.PHONY: all platform platform-manifest check-platform check-platform-test synth floorplan place cts grt route final views block-views equivalence clean-level FORCE
 all: place
 
 include tools/tools.mk
@@ -45,15 +45,57 @@ endef
 
 # technology set-up
 PLATFORM_STAMP := build/platform/inputs.sha256
+PLATFORM_MANIFEST := flow/platform.sha256
 KIT_FILES := $(shell tclsh flow/platform.tcl --inputs)
 
 $(PLATFORM_STAMP): FORCE
-	$(call hash_inputs,flow/platform.tcl $(wildcard flow/cells/*.txt) $(KIT_FILES))
+	$(call hash_inputs,flow/platform.tcl $(wildcard flow/cells/*.txt) $(PLATFORM_MANIFEST) $(KIT_FILES))
 
+# Every build uses only the set-up that the manifest names. On a difference config.mk is
+# removed, so no stage can run on the set-up and the next make generates it again.
 $(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
 	tclsh flow/platform.tcl $(PLATFORM_DIR)
+	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST) \
+	  || { rm -f $@; echo "platform: differs from $(PLATFORM_MANIFEST), run make platform-manifest after a deliberate change"; exit 1; }
 
 platform: $(PLATFORM_DIR)/config.mk
+
+# Regenerated apart from the build's own set-up, so that a file which depends on the output
+# folder shows as a difference.
+PLATFORM_CHECK_DIR := $(CURDIR)/build/platform_check
+
+platform-manifest:
+	rm -rf $(PLATFORM_CHECK_DIR)/manifest
+	tclsh flow/platform.tcl $(PLATFORM_CHECK_DIR)/manifest/ihp-sg13g2
+	python3 flow/platform_manifest.py write $(PLATFORM_CHECK_DIR)/manifest/ihp-sg13g2 $(PLATFORM_MANIFEST)
+
+check-platform:
+	rm -rf $(PLATFORM_CHECK_DIR)/check
+	tclsh flow/platform.tcl $(PLATFORM_CHECK_DIR)/check/ihp-sg13g2
+	python3 flow/platform_manifest.py check $(PLATFORM_CHECK_DIR)/check/ihp-sg13g2 $(PLATFORM_MANIFEST)
+
+# A good generation must pass, and a copy with one line of the layer RC changed, one with a
+# file removed and one with a file added must each fail on that file.
+PLATFORM_BAD_DIR := $(PLATFORM_CHECK_DIR)/bad/ihp-sg13g2
+
+define platform_must_fail
+	rm -rf $(PLATFORM_BAD_DIR)
+	mkdir -p $(dir $(PLATFORM_BAD_DIR))
+	cp -r $(PLATFORM_CHECK_DIR)/good/ihp-sg13g2 $(PLATFORM_BAD_DIR)
+	$(1)
+	! diff -rq $(PLATFORM_BAD_DIR) $(PLATFORM_CHECK_DIR)/good/ihp-sg13g2 > /dev/null
+	if python3 flow/platform_manifest.py check $(PLATFORM_BAD_DIR) $(PLATFORM_MANIFEST) > $(PLATFORM_CHECK_DIR)/bad.log; then \
+	  echo "check-platform-test: FAIL, the comparison passed with $(2)"; exit 1; fi
+	grep -x "$(2)" $(PLATFORM_CHECK_DIR)/bad.log
+endef
+
+check-platform-test:
+	rm -rf $(PLATFORM_CHECK_DIR)/good $(PLATFORM_CHECK_DIR)/bad
+	tclsh flow/platform.tcl $(PLATFORM_CHECK_DIR)/good/ihp-sg13g2
+	python3 flow/platform_manifest.py check $(PLATFORM_CHECK_DIR)/good/ihp-sg13g2 $(PLATFORM_MANIFEST)
+	$(call platform_must_fail,sed -i '/-layer Metal2 /s/-capacitance [^ ]*/-capacitance 1.500e-04/' $(PLATFORM_BAD_DIR)/setRC.tcl,changed setRC.tcl)
+	$(call platform_must_fail,rm $(PLATFORM_BAD_DIR)/lef/sg13g2_tech.lef,missing lef/sg13g2_tech.lef)
+	$(call platform_must_fail,cp $(PLATFORM_BAD_DIR)/setRC.tcl $(PLATFORM_BAD_DIR)/setRC_old.tcl,extra setRC_old.tcl)
 
 -include $(PLATFORM_DIR)/config.mk
 include $(DESIGN_CONFIG)
