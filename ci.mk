@@ -7,6 +7,8 @@ CI_CONFIGS = flow/$(CI_LEVEL)/config.mk build/platform/ihp-sg13g2/config.mk
 CI_OUT := build/ci
 
 CI_STEPS := \
+	ci-platform \
+	ci-platform-test \
 	ci-function-nbt_coil_group \
 	ci-function-nbt_top \
 	ci-place \
@@ -35,6 +37,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# technology set-up regenerated from the installed kit against its manifest
+ci-platform: check-platform
+
+ci-platform-test: check-platform-test
 
 # testbench, design descriptions, coverage and mutants
 ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
