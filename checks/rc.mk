@@ -5,7 +5,7 @@ RC_OUT := $(CURDIR)/build/own_checks/rc/$(LEVEL)
 
 .PHONY: check-rc check-margins rc-fit
 
-# written setup margins of the stages before routing, derived in the margin reference
+# written setup margins of the stages before routing, derived in the technology reference (section Stage margins)
 STAGE_MARGINS := place:1.20 cts:0.60 grt:0.50
 
 # requirement bounds on the layer RC before routing

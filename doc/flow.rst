@@ -17,7 +17,7 @@ Stages
    * - Command
      - Result
    * - ``make platform``
-     - The technology set-up in ``build/platform/ihp-sg13g2``.
+     - The technology set-up in ``build/platform/ihp-sg13g2``, compared with its manifest.
    * - ``make synth LEVEL=L``
      - ``build/L/synth/netlist.v``, its log, cell report, run record and the
        synthesis stages for the equivalence check.
@@ -71,96 +71,10 @@ flow from the first stage that reads the setting.
 Technology set-up
 -----------------
 
-``flow/platform.tcl`` builds the platform from the installed kit each time its inputs
-change (``tclsh flow/platform.tcl --inputs`` lists the kit files it reads). It copies the
-views into the build folder, so the repository holds no kit file, and writes its own
-settings. It only removes cells from use and never changes a layer, rule or cell, so the
-kit's DRC and LVS decks apply unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Source and setting
-   * - Technology and cell LEF, cell GDS and CDL, Liberty
-     - The flow's IHP platform, which is also what sign-off reads.
-   * - RAM views (``RM_IHPSG13_1P_256x64_c2_bm_bist``, ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - The kit's SRAM release. The flow's platform lacks the two-port macro, and its
-       copy of the single-port Liberty gives the read-data pins a max_capacitance of
-       6.4e-14 pF, which no wire meets.
-   * - Corners
-     - slow ``slow_1p08V_125C``, typical ``typ_1p20V_25C``, fast ``fast_1p32V_m40C``.
-       The RAMs' fast view is ``fast_1p32V_m55C``. Each corner's Liberty list holds the
-       cells first and the RAMs after them.
-   * - Tracks
-     - Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die origin, which is the
-       cell grid (the site is 0.48 x 3.78 um, nine tracks high). TopMetal1 and TopMetal2 on
-       the pitch and offset of the technology LEF. Core corners must lie on multiples of
-       0.48 um in x and 3.78 um in y.
-   * - Layer RC before routing
-     - The kit's fitted table for Metal1 to Metal5 and the vias. Its Metal1 capacitance is a
-       placeholder (1e-10 pF/um), which is replaced by the technology LEF's plate and fringe
-       value at minimum width, 6.88e-5 pF/um. Signal wires are estimated as the mean of
-       Metal2 and Metal3, clock wires as the mean of Metal4 and Metal5. The fit against
-       OpenRCX follows from the routed block.
-   * - Routing
-     - Metal2 to Metal5 for signals, a global-route capacity reduction of 0.3 on each.
-   * - Rows
-     - IHP has no tap or end cap cell. Rows are only cut around macros, by the level's
-       ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``.
-
-The generator fails on a missing view, a site that does not fit the Metal1 pitch, a layer
-without its RC, and any fault in the cell lists below.
-
-Cell lists
-----------
-
-The lists are text files in ``flow/cells``, one cell or pattern a line. ``+ CELL`` names a
-cell that is used, ``- CELL reason`` one that is barred, and every barred cell must carry
-its reason. A pattern that matches no cell of the library is an error.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 30 45
-
-   * - File
-     - Platform variable
-     - Use
-   * - ``synthesis.txt``
-     - ``SYNTH_DONT_USE_CELLS``
-     - Cells barred from synthesis.
-   * - ``layout.txt``
-     - ``DONT_USE_CELLS``
-     - Cells barred from placement, repair and the clock tree.
-   * - ``clock_tree.txt``
-     - ``CTS_BUF_LIST``
-     - Buffers and inverters of the clock tree.
-   * - ``hold.txt``
-     - ``HOLD_BUF_CELLS``
-     - Cells for hold repair.
-   * - ``tie.txt``
-     - ``TIEHI_CELL_AND_PORT``, ``TIELO_CELL_AND_PORT``
-     - Tie cells. The constant of each is read from its Liberty function.
-   * - ``fill.txt``
-     - ``FILL_CELLS``
-     - Fill cells, without decap cells, which break rule M1.b.
-
-The synthesis list follows the lecture "Technology Mapping". Its section "Libreria di celle
-standard" limits the fan-in of the functions that a cover may use, because a wide gate with a
-deep transistor stack is slow. In this library that applies to ``sg13g2_nor4``, whose four
-series PMOS take 0.94 ns at the slow corner where ``sg13g2_nor2_1`` takes 0.48 ns (the middle
-of the delay table), so it is barred and the cover uses (A+B)+(C+D). Under the cost-based
-covering of the sections "Graph Covering" and "Tree Pattern Matching", a cell that another cell
-of equal or smaller area matches with more drive never enters a minimum-cost cover. The delay
-cells are barred on that ground and left to hold repair. The other barred cells have no place
-in synthesis: the scan flops and the clock gate, which only the scan swap and the
-``nbt_clock_gate`` wrapper bring in, the Q-only flops outside the ``sg13g2_sdfrbp`` family,
-latches, three-state drivers, the bus keeper, antenna, decap and fill cells, and
-``sg13g2_dfrbp_2``, which the kit's own lists bar.
-
-The layout list lets repair size the scan flops within their family, and keeps antenna,
-delay and lockup cells usable.
+``flow/platform.tcl`` generates the platform from the installed kit whenever its inputs
+change, and the build stops unless the result equals the committed manifest. The kit files it
+reads, the corners, tracks, cell lists, layer RC and stage margins are described in
+:doc:`technology`.
 
 Synthesis
 ---------

@@ -106,7 +106,8 @@ estimates closely. The residual subtraction that failed in reset-2 now has 0.88 
 or more and is estimated within 0.29 ns at global route. Over all 10,463 endpoints, 108 are
 still estimated more than 0.2 ns off, the largest -0.534 ns at the history clock gate's enable
 (2.3 ns of slack). The stage margins were derived again over rc-1, reset-2 and outline-1 (see
-the margin reference), since the 0.25 ns margin from rc-1 alone did not hold for reset-2.
+the technology reference, section Stage margins), since the 0.25 ns margin from rc-1 alone did
+not hold for reset-2.
 
 The floorplan target check projected the placed outline-1 with 15% growth to 56.7%, over
 its band, while the routed group fills 52.8%. The placed DEF already holds placement repair,

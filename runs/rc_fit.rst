@@ -27,7 +27,7 @@ it at 1.52e-04 pF per estimated micron.
 Fix
 ---
 
-``make rc-fit`` fitted the values in the Layer RC before routing reference, and
+``make rc-fit`` fitted the values in the technology reference (section Layer RC), and
 ``flow/platform.tcl`` writes them in place of the kit's table. The coil group was rebuilt from
 synthesis with them in a separate clone, with its own build folder, by ``make final``.
 
@@ -86,7 +86,7 @@ The check on the rebuilt group still fails::
    rc correlation: FAIL, 13 endpoints off by more than 0.2 ns
 
 All 13 are recovery checks on the ``rst_n`` tree, estimated pessimistically. ``make
-check-margins`` passes on the rebuilt group with the margins of the margin reference (1.20, 0.55
+check-margins`` passes on the rebuilt group with the margins first derived on it (1.20, 0.55
 and 0.25 ns), and fails with margins of 0. On the signed-off layout the global-route estimate was
 0.510 ns optimistic, so those margins fail there, as they should for the old layer RC.
 

@@ -1,0 +1,594 @@
+Technology set-up
+=================
+
+The technology set-up is the OpenROAD-flow-scripts platform for IHP SG13G2 that every level of
+the block is built on. ``flow/platform.tcl`` generates it from the installed kit into
+``build/platform/ihp-sg13g2``. It copies the kit's views unchanged and writes the platform's
+settings, tracks, layer RC and cell lists. It only removes cells from use and tightens settings
+of the flow, and never changes a layer, rule or cell, so the kit's DRC and LVS decks apply
+unchanged. The set-up that a build may use is fixed by a committed manifest of the SHA-256 of
+every generated file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``flow/platform.tcl``
+     - The generator. ``tclsh flow/platform.tcl DIR`` writes the platform into ``DIR``, and
+       ``tclsh flow/platform.tcl --inputs`` lists the kit files that it reads.
+   * - ``flow/cells/*.txt``
+     - The cell lists for synthesis, layout, clock tree, hold repair, ties and fill.
+   * - ``flow/platform.sha256``
+     - The manifest, one line of SHA-256 and path for each of the 29 generated files.
+   * - ``flow/platform_manifest.py``
+     - Writes the manifest from a generated folder, and compares a folder with it.
+   * - ``flow/rc_fit.tcl``, ``flow/rc_fit.py``
+     - The fit of the layer RC against OpenRCX on a routed level.
+   * - ``checks/rc.mk``
+     - The targets ``rc-fit``, ``check-rc`` and ``check-margins``.
+
+Use in a block
+--------------
+
+A block on the same kit copies the files above, the section "technology set-up" of the
+Makefile with the ``hash_inputs`` function that it calls, and, for the layer RC and margin checks, ``checks/rc.mk`` with the scripts that it
+calls (``checks/openrcx.tcl``, ``checks/endpoint_slacks.tcl``, ``checks/rc_correlation.py``,
+``checks/stage_margins.py`` and ``flow/scale_spef.py``). The Makefile includes the generated
+``config.mk`` and then the level's own configuration.
+
+.. list-table:: Make variables
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Variable
+     - Default
+     - Use
+   * - ``PDK_ROOT``
+     - ``/opt/pdk``
+     - Root of the installed kit, with ``ihp-sg13g2`` below it.
+   * - ``FLOW_HOME``
+     - ``/opt/orfs/flow``
+     - OpenROAD-flow-scripts, whose ``platforms/ihp-sg13g2`` supplies the cell views.
+   * - ``PLATFORM_DIR``
+     - ``build/platform/ihp-sg13g2``
+     - The generated platform. The flow's Makefile gets it on its command line.
+   * - ``DESIGN_CONFIG``
+     - ``flow/$(LEVEL)/config.mk``
+     - The level's configuration, read after the platform.
+   * - ``LEVEL``
+     - ``nbt_coil_group``
+     - The level being built.
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make platform``
+     - Generates the platform when ``flow/platform.tcl``, a cell list, the manifest or a kit
+       file read by the generator changes, and compares it with the manifest.
+   * - ``make check-platform``
+     - Generates the platform into ``build/platform_check/check`` and compares it with the
+       manifest.
+   * - ``make check-platform-test``
+     - Feeds the comparison three broken copies of a good generation. Each must fail.
+   * - ``make platform-manifest``
+     - Writes the manifest again from a fresh generation.
+
+The platform sets the views, corners, cell lists, tracks, rows and extraction. A level's
+``config.mk`` sets the rest, as ``flow/nbt_coil_group/config.mk`` does.
+
+.. list-table:: Settings of a level
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Variable
+     - Setting
+   * - ``DESIGN_NAME``, ``PLATFORM``
+     - The top module, and ``ihp-sg13g2``.
+   * - ``CORNERS``
+     - ``slow fast``. The typical views are used only for the level's own timing views.
+   * - ``DIE_AREA``, ``CORE_AREA``
+     - Core corners on multiples of 0.48 um in x and 3.78 um in y (see Tracks and rows).
+   * - ``PDN_TCL``, ``IO_CONSTRAINTS``, ``MACRO_PLACEMENT_TCL``, ``MACRO_PLACE_HALO``
+     - The level's own scripts and halo. The platform writes no power grid.
+   * - ``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``
+     - The rows cut around each macro (platform default 0).
+   * - ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``, ``ROUTING_LAYER_ADJUSTMENT``, ``FASTROUTE_TCL``
+     - May be overridden. The platform gives Metal2, Metal5, 0.3 and its own ``fastroute.tcl``.
+   * - ``ADDITIONAL_LEFS``, ``ADDITIONAL_GDS``, ``ADDITIONAL_SLOW_LIBS``, ``ADDITIONAL_TYP_LIBS``, ``ADDITIONAL_FAST_LIBS``
+     - Views of hardened blocks below the level. The Makefile clears them before it reads the
+       platform, because a make for one level may start a make for another.
+   * - ``PWR_NETS_VOLTAGES``, ``GND_NETS_VOLTAGES``, ``IR_DROP_LAYER``
+     - May be overridden. The platform gives ``VDD 1.2``, ``VSS 0.0`` and Metal1.
+
+After a deliberate change to the generator or a cell list, or on a new release of the kit,
+``make platform-manifest`` writes the manifest again, and the manifest is committed with the
+change. Until then ``make platform`` fails.
+
+Kit views
+---------
+
+Each view is copied byte for byte. The cell views are those of the flow's IHP platform, which
+sign-off reads too. The RAM views come from the kit's SRAM release, because the flow's platform
+lacks the two-port macro and its single-port Liberty gives the read-data pins a
+max_capacitance of 6.4e-14 pF, which no wire meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Kit file
+     - Platform file
+   * - ``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef``, ``lef/sg13g2_stdcell.lef``
+     - ``lef/`` (same names)
+   * - ``$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds``, ``cdl/sg13g2_stdcell.cdl``
+     - ``gds/``, ``cdl/``
+   * - ``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_CORNER.lib``, three corners
+     - ``lib/``
+   * - ``$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt``, ``sg13g2.lyp``, ``sg13g2.map``, ``fill.json``
+     - top folder
+   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/{lef,gds,cdl}/MACRO.{lef,gds,cdl}``
+     - ``lef/``, ``gds/``, ``cdl/``
+   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/MACRO_CORNER.lib``, three corners
+     - ``lib/``
+   * - ``$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``
+     - ``rcx_patterns.rules``
+
+``MACRO`` is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` or ``RM_IHPSG13_2P_256x32_c2_bm_bist``.
+
+The generator writes five files of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``config.mk``
+     - The platform settings: views, Liberty lists by corner, cell lists, site, tracks, rows,
+       routing layers, extraction, KLayout technology, fill rules and supplies.
+   * - ``make_tracks.tcl``
+     - The routing tracks.
+   * - ``setRC.tcl``
+     - The layer RC.
+   * - ``fastroute.tcl``
+     - Routing layers and the global-route capacity reduction.
+   * - ``tapcell.tcl``
+     - The row cut around macros.
+
+The generator stops on a missing view, a site that is no multiple of the Metal1 pitch, a
+layer without its pitch or RC in the technology LEF, and any fault in a cell list.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 30 25
+
+   * - Corner
+     - Cells
+     - RAMs
+     - Used by
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - synthesis, layout, views
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - views, scan shift check
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - layout, views
+
+The SRAM release has no fast view at -40 C, so the RAMs take their -55 C view. Each corner's
+Liberty list holds the cells first and the RAMs after them, because the first library gives
+the units. The kit's extraction rules are nominal only. Sign-off reads the slow corner's wires
+at 1.12 and the fast corner's at 0.88 times their capacitance, and the timing views of a
+level are written from parasitics scaled alike.
+
+Tracks and rows
+---------------
+
+Metal1 to Metal5 carry tracks at 0.48 um in x and 0.42 um in y from the die origin, which are
+the LEF pitches of the vertical and the horizontal layers and the cell grid (the site
+``CoreSite`` is 0.48 x 3.78 um, nine tracks high). TopMetal1 and TopMetal2 take the pitch and
+offset of the technology LEF. Core corners must therefore lie on multiples of 0.48 um in x and
+3.78 um in y. IHP has no tap or end cap cell, so rows are only cut around macros.
+
+What the set-up tightens
+------------------------
+
+Against the flow's own IHP platform the set-up changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Item
+     - Flow's platform
+     - Set-up
+     - Reason
+   * - Fill cells
+     - ``sg13g2_fill_1``, ``_2``, ``sg13g2_decap_4``, ``_8``
+     - ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``
+     - The decap cells break rule M1.b of the kit's DRC deck beside other cells.
+   * - Cells barred from layout
+     - four
+     - 15 patterns (Cell lists)
+     - Repair must not bring in cells that the design does not use.
+   * - Cells barred from synthesis
+     - as for layout
+     - 20 patterns (Cell lists)
+     - Fan-in limit and cost-based covering, see Cell lists.
+   * - Clock tree and hold cells
+     - the flow's choice
+     - fixed lists
+     - Slew and corner spread on the clock tree, area on hold repair.
+   * - Global-route capacity
+     - reduced by 0.05
+     - reduced by 0.3
+     - The levels' global-route hook reduces Metal2 and Metal3 further, because they carry
+       the cell and RAM pins.
+   * - Layer RC
+     - table fitted on other designs, Metal1 at 1e-10 pF/um
+     - fitted on the routed coil group (Layer RC)
+     - The flow's table misses both bounds of the requirements on this block.
+   * - RAM views
+     - older copy, single-port only
+     - the kit's SRAM release
+     - See Kit views.
+
+Cell lists
+----------
+
+The lists are text files in ``flow/cells``, one cell or glob pattern a line. ``+ CELL`` names a
+cell that is used, ``- CELL reason`` one that is barred, and every barred cell must carry its
+reason. A pattern that matches no cell of the slow Liberty is an error, and so is a clock tree
+or hold cell that the layout list bars. A tie cell's constant is read from its Liberty
+function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - File
+     - Platform variable
+     - Cells used
+   * - ``synthesis.txt``
+     - ``SYNTH_DONT_USE_CELLS``
+     - every cell not barred
+   * - ``layout.txt``
+     - ``DONT_USE_CELLS``
+     - every cell not barred
+   * - ``clock_tree.txt``
+     - ``CTS_BUF_LIST``
+     - ``sg13g2_buf_2`` to ``_16``, ``sg13g2_inv_2`` to ``_16``
+   * - ``hold.txt``
+     - ``HOLD_BUF_CELLS``
+     - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``, ``sg13g2_buf_1``, ``_2``
+   * - ``tie.txt``
+     - ``TIEHI_CELL_AND_PORT``, ``TIELO_CELL_AND_PORT``
+     - ``sg13g2_tiehi`` (L_HI), ``sg13g2_tielo`` (L_LO)
+   * - ``fill.txt``
+     - ``FILL_CELLS``
+     - ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``
+
+Synthesis
+~~~~~~~~~
+
+The synthesis list follows the lecture "Technology Mapping". Its section "Libreria di celle
+standard" limits the fan-in of the functions that a cover may use, because a gate with a long
+transistor stack is slow, and splits a wide OR as (A+B)+(C+D). In this library the stack that
+costs most is the four series PMOS of ``sg13g2_nor4``, which is barred. Three-input NOR and
+four-input NAND gates stay, as their stacks are shorter or NMOS. Under the cost-based covering
+of the sections "Graph Covering" and "Tree Pattern Matching", a cell that another cell matches
+at no more area and with more drive never belongs in a minimum-cost cover, so the delay cells
+are barred and left to hold repair. The other entries keep out of synthesis what only a later
+step or a wrapper may place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Barred cell
+     - Reason
+   * - ``sg13g2_nor4_*``
+     - Four series PMOS take 0.94 ns at the slow corner against 0.48 ns for nor2_1, so the
+       fan-in limit of "Technology Mapping" (Libreria di celle standard) splits it as
+       (A+B)+(C+D).
+   * - ``sg13g2_dfrbp_2``
+     - Barred by the kit's own synthesis and layout lists.
+   * - ``sg13g2_dfrbpq_*``
+     - Q-only flop whose scan twin is not ``sg13g2_sdfrbp``, so the scan swap would have no
+       one-to-one target.
+   * - ``sg13g2_sdfrbp_*``
+     - Scan flops come only from the swap after the floorplan, and mapped here they would hide
+       a data mux in the scan input.
+   * - ``sg13g2_sdfrbpq_*``
+     - Scan flop outside the ``sg13g2_sdfrbp`` family used for full scan.
+   * - ``sg13g2_sdfbbp_1``
+     - Set-reset scan flop marked obsolete in the library release notes.
+   * - ``sg13g2_lgcp_1``
+     - Clock gate without a test enable, and clock gates come only from the
+       ``nbt_clock_gate`` wrapper.
+   * - ``sg13g2_slgcp_1``
+     - Instantiated by the ``nbt_clock_gate`` wrapper alone and never inferred.
+   * - ``sg13g2_dlhq_1``
+     - Latch, which the RTL does not have, so a latch inferred by mistake stops mapping.
+   * - ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``
+     - Latch, which the RTL does not have.
+   * - ``sg13g2_dllrq_1``
+     - Latch, which the RTL does not have (lockup latches are added in layout).
+   * - ``sg13g2_dlygate4sd*``
+     - Delay cell for hold repair, and in a minimum-cost cover ("Technology Mapping", Graph
+       Covering) a buffer of equal area drives more.
+   * - ``sg13g2_ebufn_*``, ``sg13g2_einvn_*``
+     - Three-state driver, and the design has no internal bus.
+   * - ``sg13g2_sighold``
+     - Bus keeper without a logic function.
+   * - ``sg13g2_antennanp``
+     - Antenna diode without a logic function.
+   * - ``sg13g2_decap_*``, ``sg13g2_fill_*``
+     - Physical cell without a logic function.
+
+Layout
+~~~~~~
+
+The layout list bars cells from placement, repair and the clock tree. It lets repair size the
+scan flops within their family, and keeps antenna, delay and lockup cells usable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Barred cell
+     - Reason
+   * - ``sg13g2_nor4_*``
+     - Same fan-in limit as in synthesis, so repair does not rebuild logic into the slow
+       four-stack.
+   * - ``sg13g2_dfrbp_2``
+     - Barred by the kit's own synthesis and layout lists.
+   * - ``sg13g2_dfrbpq_*``
+     - Outside the flop family that the scan swap handles.
+   * - ``sg13g2_sdfrbpq_*``
+     - Outside the ``sg13g2_sdfrbp`` scan family.
+   * - ``sg13g2_sdfbbp_1``
+     - Set-reset scan flop marked obsolete in the library release notes.
+   * - ``sg13g2_lgcp_1``
+     - Clock gate without a test enable.
+   * - ``sg13g2_slgcp_1``
+     - Placed by the RTL wrapper only, so repair neither adds nor resizes clock gates.
+   * - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``
+     - Latch that no step of the flow needs.
+   * - ``sg13g2_ebufn_*``
+     - Three-state driver that repair must not take for a buffer.
+   * - ``sg13g2_einvn_*``
+     - Three-state driver that repair must not take for an inverter.
+   * - ``sg13g2_sighold``
+     - Bus keeper without a logic function.
+   * - ``sg13g2_decap_*``
+     - Breaks rule M1.b beside other cells.
+
+Clock tree, hold and fill
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - List
+     - Barred cell
+     - Reason
+   * - clock tree
+     - ``sg13g2_buf_1``, ``sg13g2_inv_1``
+     - Too weak for the 150 ps clock-pin slew at a fan-out of 8.
+   * - clock tree
+     - ``sg13g2_dlygate4sd*``
+     - Delay cells spread more across corners than buffers and would add skew between the
+       slow and fast corners.
+   * - hold
+     - ``sg13g2_buf_4``, ``_8``, ``_16``
+     - More area than a delay cell for less delay.
+   * - fill
+     - ``sg13g2_decap_8``, ``sg13g2_decap_4``
+     - Breaks rule M1.b.
+
+Layer RC
+--------
+
+Placement, the clock tree and synthesis estimate wires from the layer RC in ``setRC.tcl``. The
+values are fitted against OpenRCX on the routed coil group, with the kit's extraction rules at
+nominal on the final DEF, as sign-off extracts. The requirements (section Flow bring-up) bound
+the estimate on the final routed block to 5% of total net capacitance and 0.2 ns of slack on
+the 200 worst setup endpoints.
+
+``make rc-fit`` runs the fit on a routed level. It extracts the final DEF with OpenRCX, reads
+the routed length of every net per layer and its via cuts per via layer from the DEF, and the
+total capacitance and summed resistance of every net from the extraction. The capacitance and
+resistance per micron of Metal2 to Metal5 and the resistance of each via layer are fitted by
+least squares over the signal nets, and serve the estimates on global routes, which know the
+layer of each wire. Placement estimates know no layer, so ``flow/rc_fit.tcl`` takes the
+estimated length of every net from a placement estimate at 1 pF and 1 kohm per micron, and
+one capacitance and one resistance per estimated micron are fitted through the origin, for
+signal and clock nets apart. That fit weights long nets most, since they carry the wire delay.
+
+Metal1 carries no routed signal wire, so it takes the plate, fringe and sheet values of the
+technology LEF at minimum width (6.88e-05 pF/um). The fitted via resistance is within 1% of
+the LEF's, so the set-up takes the LEF's values for all six via layers.
+
+.. list-table:: Fitted values, coil group of route-1 (29,286 signal and 449 clock nets)
+   :header-rows: 1
+
+   * - Layer
+     - Routed signal wire
+     - Resistance (kohm/um)
+     - Capacitance (pF/um)
+   * - Metal2
+     - 21.5%
+     - 4.396e-04
+     - 1.404e-04
+   * - Metal3
+     - 31.1%
+     - 4.411e-04
+     - 1.604e-04
+   * - Metal4
+     - 28.5%
+     - 4.339e-04
+     - 1.501e-04
+   * - Metal5
+     - 18.9%
+     - 4.406e-04
+     - 1.356e-04
+   * - Via1 to Via4
+     - 201,528 cuts
+     - 20 ohm a cut
+     -
+   * - Signal wire, per estimated micron
+     - 1,396 mm estimated, 1,433 mm routed
+     - 1.413e-03
+     - 1.520e-04
+   * - Clock wire, per estimated micron
+     - 55 mm estimated, 59 mm routed
+     - 2.379e-03
+     - 1.281e-04
+
+The signal wire resistance per estimated micron is three times that of the metal because the
+vias carry 85% of the summed net resistance. The flow's own table gives Metal2 to Metal5
+between 6.3e-04 and 2.5e-03 kohm/um and its vias 2 ohm a cut. A refit on the coil group
+rebuilt with the fitted values (rc-1) gave the signal wire 1.508e-04 pF/um and 1.416e-03
+kohm/um, within 1% of the values above.
+
+``make check-rc`` times the routed level at the slow corner with its SDC, once with the
+placement estimate of the set-up's layer RC and once with the OpenRCX extraction, and compares
+total net capacitance (wire and pins) and the setup slack of the 200 endpoints that are worst
+after extraction. It fails on a miss of either bound, on a missing file or endpoint, and when a
+copy of the layer RC with every capacitance scaled by 1.3 passes. A negative error is a
+pessimistic estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout and layer RC
+     - Total net capacitance, estimate against OpenRCX
+     - Slack error, 200 worst endpoints
+     - Over 0.2 ns
+   * - Coil group route-1, flow's table
+     - 478.0 against 449.9 pF (+6.25%)
+     - mean -0.228 ns, largest -0.500 ns
+     - 124
+   * - Coil group route-1, fitted
+     - 444.0 against 449.9 pF (-1.31%)
+     - mean -0.071 ns, largest -0.254 ns
+     - 8
+   * - Coil group rc-1, rebuilt with the fitted values
+     - 446.3 against 453.2 pF (-1.53%)
+     - mean -0.084 ns, largest -0.215 ns
+     - 13
+   * - Coil group outline-1, the signed-off layout
+     - 446.7 against 455.0 pF (-1.83%)
+     - mean -0.033 ns, largest -0.191 ns
+     - 0
+   * - **Top, fitted (fit being measured, figures to be entered)**
+     - **to be entered**
+     - **to be entered**
+     - **to be entered**
+
+On outline-1 both bounds hold. The 200 worst endpoints after extraction (0.70 to 1.06 ns of
+slack) are the state RAM captures and the engines' products, which the layer RC estimates
+closely. Over all 10,463 endpoints, 108 are still estimated more than 0.2 ns off, the largest
+-0.534 ns at the history clock gate's enable (2.3 ns of slack). In rc-1 every endpoint over
+the bound was a recovery check of the ``rst_n`` repair chain, whose short nets the placement
+estimate takes as longer than they are routed, while long nets detoured round the RAMs are
+estimated short by the same fit. One wire RC cannot take out both errors.
+
+Stage margins
+-------------
+
+Each stage before routing times the level with its own wire estimate. The setup margin of a
+stage is the slack that an endpoint must show there to be sure of meeting setup after
+extraction at sign-off's slow corner (nominal OpenRCX with capacitance scaled by 1.12). The
+margins are derived from three routed coil groups built with the fitted layer RC: rc-1
+(repair's own reset buffers), reset-2 (reset tree, slew margin 60) and outline-1 (reset-2 at
+the 53% outline, the layout that the repository builds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Estimate
+     - Largest error, rc-1 / reset-2 / outline-1 (ns)
+     - Margin (ns)
+   * - Placement
+     - placement estimate, ideal clock
+     - 1.113 / 0.757 / 0.441
+     - 1.20
+   * - After clock tree
+     - placement estimate, propagated clock
+     - 0.497 / 0.526 / 0.385
+     - 0.60
+   * - Global route
+     - global-route estimate with the layer RC
+     - 0.180 / 0.409 / 0.285
+     - 0.50
+
+Errors are optimistic (the estimate's slack less the extracted slack) and are taken over the
+critical endpoints, which are the 200 worst at the stage together with the 200 worst after
+extraction (219 to 317 endpoints). Each margin is the largest error of the three layouts
+rounded up to the next 0.05 ns, and 0.05 ns more for other layouts. A first derivation on
+rc-1 alone gave a global-route margin of 0.25 ns, which 17 endpoints of reset-2 exceeded,
+although reset-2 differs from rc-1 only in its reset buffering and repair slews.
+
+In rc-1 the largest errors before global routing sit on the recovery checks of the ``rst_n``
+buffers, which repair rebuilds after the clock tree and at global route, so those paths are
+timed on buffers that will not stay. With the reset tree most of the largest errors are on the
+residual subtraction of ``u_prediction``, whose nets run up to 0.5 mm side by side on Metal5
+along the south edge and couple more than the layer RC's mean wire does.
+
+The repair margin of the coil group (0.1 ns at both repairs) is smaller than its global-route
+margin. A layout that only just meets the repair margin is therefore not assured of sign-off,
+and its global-route report must be read against the margin above. The margins were derived
+on the coil group only. The top repairs setup to 0.6 ns.
+
+``make check-margins`` reads the placement, clock tree and global-route databases and the
+final layout of the level, and fails when, at any stage, an endpoint whose slack at the stage
+is at least the margin has negative slack after extraction, or a critical endpoint is estimated
+more optimistically than the margin. The second rule makes the check bite on a block with slack
+everywhere, where the first alone could never fail. The check also fails on a missing database
+or table, when fewer than 95% of the endpoints are timed at both stages, and when margins of 0
+pass. It passes on outline-1 at every stage.
+
+Manifest and its check
+----------------------
+
+``flow/platform.sha256`` lists the SHA-256 of every file that the generator writes, by path
+relative to the platform folder, and states in its first lines that
+``flow/platform_manifest.py`` writes it. ``make platform-manifest`` writes it from a fresh
+generation in ``build/platform_check/manifest``.
+
+The build uses only the set-up that the manifest names. Each time ``make platform`` generates
+the platform, it compares the result with the manifest, and on any changed, missing or extra
+file it removes ``config.mk`` and fails. Every stage of every level reads that file, so
+neither CI nor ``make signoff`` can build on a set-up that differs from the manifest, and the
+next make generates and compares again. The manifest is one of the generator's inputs, so a
+new manifest also starts a new generation and comparison.
+
+CI runs two steps. ``ci-platform`` (``make check-platform``) generates the set-up from the
+installed kit into a folder apart from the build's own and compares it with the manifest.
+``ci-platform-test`` (``make check-platform-test``) generates a good copy, which must pass, and
+three copies broken from it: one with the Metal2 capacitance of ``setRC.tcl`` changed, one
+without ``lef/sg13g2_tech.lef`` and one with an added file. The comparison must fail on each
+and name the file. Both steps take about a second.
+
+The generation is deterministic. No generated file holds a date, a host name or an absolute
+path. ``config.mk`` names its views through ``$(PLATFORM_DIR)``, the settings are formatted
+from the kit's own values, and the copied views are byte copies, so the dates inside them
+(``sg13g2.map`` carries two) are the kit's content and change only with the kit. The stamp of the generator's inputs (``build/platform/inputs.sha256``) holds the kit
+paths, but it is not part of the set-up. Generations into three folders under the build and
+one into a copy of ``flow/`` outside the checkout gave the same 29 sums.
