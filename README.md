@@ -92,11 +92,12 @@ The test command is
 
     make ci
 
-which runs the sign-off command's function checks (design, testbench,
-mutants) on both levels, the coil group's flow through global placement, the
-equivalence check of its placed netlist against the RTL, the early sign-off
-checks of both levels and the floorplan and scan target check. `.ci/run`
-installs what CI needs and calls it.
+which compares a fresh generation of the technology set-up with its
+committed manifest, runs the sign-off command's function checks (design,
+testbench, mutants) on both levels, the coil group's flow through global
+placement, the equivalence check of its placed netlist against the RTL, the
+early sign-off checks of both levels and the floorplan and scan target check.
+`.ci/run` installs what CI needs and calls it.
 
 `make signoff` rebuilds both levels to GDS with their views, runs a whole
 sign-off of each and the project's own checks (flat timing, scan shift,
@@ -107,8 +108,9 @@ the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under
 The stages of one level are run with `make synth|floorplan|place|cts|grt|
 route|final|views LEVEL=nbt_coil_group` (or `LEVEL=nbt_top`). Each stage
 saves a database under `build/LEVEL/` and restarts only when the content of
-its inputs changes. `doc/flow.rst` describes the stages, the technology
-set-up and the cell lists.
+its inputs changes. `doc/flow.rst` describes the stages, and
+`doc/technology.rst` the technology set-up with its cell lists, layer RC and
+stage margins, which a block on the same kit can take over.
 
 The build needs the IHP SG13G2 PDK (`$PDK_ROOT`), OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, KLayout, Magic, Netgen, Verilator, Python 3 with
