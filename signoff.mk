@@ -30,7 +30,10 @@ signoff:
 	test $$failed -eq 0
 
 # each level to GDS and its views, then a whole sign-off run
+# The platform folder is compared with the manifest again here, because make regenerates it
+# only when an input changes and would not see a file changed in place.
 signoff-nbt_coil_group signoff-nbt_top: signoff-%:
+	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
 	$(MAKE) final views LEVEL=$*
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
 

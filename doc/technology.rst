@@ -577,7 +577,9 @@ the platform, it compares the result with the manifest, and on any changed, miss
 file it removes ``config.mk`` and fails. Every stage of every level reads that file, so
 neither CI nor ``make signoff`` can build on a set-up that differs from the manifest, and the
 next make generates and compares again. The manifest is one of the generator's inputs, so a
-new manifest also starts a new generation and comparison.
+new manifest also starts a new generation and comparison. Make regenerates the platform only
+when an input changes, so ``make signoff`` compares the build's platform folder with the
+manifest once more before it builds each level, which catches a file changed in place.
 
 CI runs two steps. ``ci-platform`` (``make check-platform``) generates the set-up from the
 installed kit into a folder apart from the build's own and compares it with the manifest.
