@@ -49,7 +49,7 @@ PLATFORM_MANIFEST := flow/platform.sha256
 KIT_FILES := $(shell tclsh flow/platform.tcl --inputs)
 
 $(PLATFORM_STAMP): FORCE
-	$(call hash_inputs,flow/platform.tcl $(wildcard flow/cells/*.txt) $(PLATFORM_MANIFEST) $(KIT_FILES))
+	$(call hash_inputs,flow/platform.tcl $(wildcard flow/cells/*.txt) $(KIT_FILES))
 
 # Every build uses only the set-up that the manifest names. On a difference config.mk is
 # removed, so no stage can run on the set-up and the next make generates it again.

@@ -68,8 +68,8 @@ calls (``checks/openrcx.tcl``, ``checks/endpoint_slacks.tcl``, ``checks/rc_corre
    * - Target
      - Result
    * - ``make platform``
-     - Generates the platform when ``flow/platform.tcl``, a cell list, the manifest or a kit
-       file read by the generator changes, and compares it with the manifest.
+     - Generates the platform when ``flow/platform.tcl``, a cell list or a kit file read by
+       the generator changes, and compares it with the manifest.
    * - ``make check-platform``
      - Generates the platform into ``build/platform_check/check`` and compares it with the
        manifest.
@@ -576,10 +576,11 @@ The build uses only the set-up that the manifest names. Each time ``make platfor
 the platform, it compares the result with the manifest, and on any changed, missing or extra
 file it removes ``config.mk`` and fails. Every stage of every level reads that file, so
 neither CI nor ``make signoff`` can build on a set-up that differs from the manifest, and the
-next make generates and compares again. The manifest is one of the generator's inputs, so a
-new manifest also starts a new generation and comparison. Make regenerates the platform only
-when an input changes, so ``make signoff`` compares the build's platform folder with the
-manifest once more before it builds each level, which catches a file changed in place.
+next make generates and compares again. Make regenerates the platform only when an input
+changes, so ``make signoff`` compares the build's platform folder with the manifest once more
+before it builds each level, which catches a file changed in place and a manifest written
+since the last generation. The manifest is kept out of the stamp of the generator's inputs,
+which every stage hashes, so that a new manifest alone does not rebuild the levels.
 
 CI runs two steps. ``ci-platform`` (``make check-platform``) generates the set-up from the
 installed kit into a folder apart from the build's own and compares it with the manifest.
