@@ -33,9 +33,10 @@ Use in a block
 --------------
 
 A block on the same kit copies the files above, the section "technology set-up" of the
-Makefile with the ``hash_inputs`` function that it calls, and, for the layer RC and margin checks, ``checks/rc.mk`` with the scripts that it
-calls (``checks/openrcx.tcl``, ``checks/endpoint_slacks.tcl``, ``checks/rc_correlation.py``,
-``checks/stage_margins.py`` and ``flow/scale_spef.py``). The Makefile includes the generated
+Makefile with the ``hash_inputs`` function that it calls, and, for the layer RC and margin
+checks, ``checks/rc.mk`` with the scripts that it calls (``checks/openrcx.tcl``,
+``checks/endpoint_slacks.tcl``, ``checks/rc_correlation.py``, ``checks/stage_margins.py`` and
+``flow/scale_spef.py``). The Makefile includes the generated
 ``config.mk`` and then the level's own configuration.
 
 .. list-table:: Make variables
@@ -592,6 +593,7 @@ and name the file. Both steps take about a second.
 The generation is deterministic. No generated file holds a date, a host name or an absolute
 path. ``config.mk`` names its views through ``$(PLATFORM_DIR)``, the settings are formatted
 from the kit's own values, and the copied views are byte copies, so the dates inside them
-(``sg13g2.map`` carries two) are the kit's content and change only with the kit. The stamp of the generator's inputs (``build/platform/inputs.sha256``) holds the kit
-paths, but it is not part of the set-up. Generations into three folders under the build and
+(``sg13g2.map`` carries two) are the kit's content and change only with the kit. The stamp
+of the generator's inputs (``build/platform/inputs.sha256``) holds the kit paths, but it is
+not part of the set-up. Generations into three folders under the build and
 one into a copy of ``flow/`` outside the checkout gave the same 29 sums.
