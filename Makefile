@@ -24,10 +24,11 @@ ADDITIONAL_FAST_LIBS :=
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
-.PHONY: all platform synth floorplan place cts grt route final views block-views equivalence clean-level FORCE
+.PHONY: all platform synth unit-sizes floorplan place cts grt route final views block-views equivalence clean-level FORCE
 all: place
 
 include tools/tools.mk
+include tools/units.mk
 include ci.mk
 include signoff.mk
 include checks/checks.mk
@@ -81,6 +82,19 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/flow.sdc
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_DIR)/netlist.v
+
+# Cells and area by unit, from a synthesis run of its own that keeps the hierarchy. It reads
+# the views of the levels below as they stand and does not build them.
+UNITS_DIR := $(LEVEL_DIR)/units
+
+unit-sizes: $(PLATFORM_DIR)/config.mk
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	cat $(SDC_FILES) > $(UNITS_DIR)/flow.sdc
+	VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(UNITS_DIR)/flow.sdc UNITS_DIR=$(UNITS_DIR) \
+	  $(UNIT_SIZES) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	$(UNIT_TABLE) $(LEVEL) $(UNITS_DIR)/cells_by_module.rpt $(UNITS_DIR)/netlist.v > $(UNITS_DIR)/units.rst
+	cat $(UNITS_DIR)/units.rst
 
 # Layout through the flow's Makefile, which reads the platform and level settings itself, so
 # it starts from a clean environment. Its do- targets run unconditionally, the hashes decide.
