@@ -108,7 +108,7 @@ def main():
     for _, _, sums in rows:
         for key in own:
             own[key] -= sums[key]
-    rows.append(("pin registers and glue", f"``{level}``", own))
+    rows.append(("logic outside the units", f"``{level}``", own))
     whole = subtree(level, modules)
     counted = whole["cells"] + whole["macros"] + whole["blocks"]
     if counted != total:
