@@ -36,8 +36,215 @@ Levels and sizes
      - 3 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (phase, frequency, loop
        integrator), 1 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (frequency history)
 
-Coil group g serves coils 4g to 4g+3. The planned sizes are 14,000 cells for
-each coil group and 17,500 for the top's own logic, about 74,000 in all.
+Coil group g serves coils 4g to 4g+3.
+
+The plan estimated 14,000 cells for each coil group and 17,500 for the top's
+own logic, about 74,000 in all. The measured sizes are below. Cells are
+standard cells without fill, macros and coil groups, as the sign-off command
+counts them, and the area is the placed cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis (cells)
+     - Routed (cells)
+     - Routed cell area (um2)
+     - Flops
+     - Run
+   * - Coil group, each
+     - 22,985
+     - 26,624
+     - 405,332
+     - 2,518
+     - outline-1
+   * - Top, own logic
+     - 20,291
+     - 34,477
+     - 635,396
+     - 5,176
+     - route-13
+   * - Block
+     - 112,231
+     - 140,973
+     - 2,256,724
+     - 15,248
+     -
+
+The coil group's flop count is near the plan's 2,200. Its other logic is
+about 1.7 times the plan's 11,800 cells, mostly in the ten multipliers (eight
+18 x 16 in the tone engines and two 18 x 18 in the phase detector) and in the
+second 128-bit residual register that the error-feedback update needs. The
+top has 5,176 flops against the plan's 4,300, 809 of them on ``axi_clk``.
+From synthesis to routing the coil group grows by 16% and the top by 70%.
+The routed top of route-13 holds 10,803 buffers, most of them inserted by
+setup, slew and hold repair.
+
+The tables below give each unit's share from a synthesis run that keeps the
+hierarchy (run units-1, ``make unit-sizes``). That run optimises across the
+unit borders as the flow's flat run does and comes within 0.8% of its totals
+(23,094 against 22,985 cells in the coil group, 20,439 against 20,291 in the
+top). Its figures are before scan insertion, clock tree and repair, so a flop
+is counted at the area of ``sg13g2_dfrbp_1``.
+
+.. list-table:: Coil group units (run units-1)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Tone engine 0
+     - ``engines[0].u_engine``
+     - 5,871
+     - 348
+     - 71,992
+   * - Tone engine 1
+     - ``engines[1].u_engine``
+     - 5,836
+     - 348
+     - 71,684
+   * - Amplitude update
+     - ``u_update``
+     - 1,610
+     - 194
+     - 23,497
+   * - Phase detector
+     - ``u_detector``
+     - 3,940
+     - 246
+     - 48,286
+   * - Prediction
+     - ``u_prediction``
+     - 3,517
+     - 591
+     - 58,819
+   * - Slot sequencer
+     - ``u_sequencer``
+     - 329
+     - 177
+     - 10,833
+   * - Group configuration
+     - ``u_config``
+     - 374
+     - 154
+     - 10,113
+   * - RAM wrappers, state (two) and history
+     - ``u_state_re``, ``u_state_im``, ``u_history``
+     - 237
+     - 128
+     - 7,527
+   * - Clock gates
+     - ``u_update_clock_gate``, ``u_history_clock_gate``
+     - 4
+     - 0
+     - 80
+   * - Pin registers and other logic of ``nbt_coil_group``
+     -
+     - 1,376
+     - 332
+     - 26,759
+   * - Coil group
+     -
+     - 23,094
+     - 2,518
+     - 329,590
+
+.. list-table:: Top units (run units-1)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Stream input
+     - ``u_stream_input``
+     - 363
+     - 288
+     - 15,927
+   * - Stream output
+     - ``u_stream_output``
+     - 2,337
+     - 1,198
+     - 74,638
+   * - Frame sequencer
+     - ``u_frame_sequencer``
+     - 841
+     - 258
+     - 18,667
+   * - Loop combiner
+     - ``u_loop_combiner``
+     - 1,773
+     - 382
+     - 33,563
+   * - Loop filter
+     - ``u_loop_filter``
+     - 2,298
+     - 316
+     - 35,239
+   * - Loop memory
+     - ``u_loop_memory``
+     - 1,337
+     - 221
+     - 22,751
+   * - Phasor generator
+     - ``u_phasor_generator``
+     - 5,874
+     - 1,149
+     - 108,753
+   * - Register block
+     - ``u_register_block``
+     - 3,964
+     - 887
+     - 73,692
+   * - Core registers
+     - ``u_core_registers``
+     - 481
+     - 87
+     - 8,257
+   * - Frequency history
+     - ``u_history``
+     - 404
+     - 119
+     - 8,820
+   * - Reset control
+     - ``u_reset_control``
+     - 15
+     - 12
+     - 666
+   * - Initialization sweep
+     - ``u_init_sweep``
+     - 31
+     - 11
+     - 784
+   * - RAM wrappers, phase, frequency, integrator and frequency history
+     - ``u_phase_ram``, ``u_frequency_ram``, ``u_integrator_ram``,
+       ``u_frequency_history``
+     - 392
+     - 248
+     - 14,098
+   * - Loop clock gate
+     - ``u_loop_clock_gate``
+     - 5
+     - 0
+     - 67
+   * - Other logic of ``nbt_top``
+     -
+     - 324
+     - 0
+     - 2,868
+   * - Top
+     -
+     - 20,439
+     - 5,176
+     - 418,788
+
+The register block includes the request handshake and the clock gates of
+its two banks, and the reset control includes its six synchronizers. The
+phasor generator holds the broadcast registers that drive the four coil
+groups.
 
 Number formats
 --------------
@@ -510,7 +717,7 @@ edge. ``core_clk`` enters at the southwest corner.
    :header-rows: 1
 
    * - Item
-     - First cut
+     - Size
    * - Coil group outline at 53% utilization
      - 0.96 x 1.42 mm from the routed cell area (below)
    * - Top strip
@@ -521,7 +728,8 @@ edge. ``core_clk`` enters at the southwest corner.
 
 The plan's first cut was 0.88 x 1.34 mm for the coil group, from an estimate
 of 14,000 cells. The placed coil group has about 26,000 cells and 390,000 um2
-of cell area, so the outline was derived again from that area.
+of cell area (section Levels and sizes), so the outline was derived again
+from that area.
 
 At RTL freeze the outline is derived from the routed coil group (run
 route-1). Its cells take 408,378 um2 and its three macros 285,714 um2, so 53%

@@ -357,6 +357,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 140,973
      - \-
+   * - :doc:`units-1 <unit_sizes>`
+     - 24b7f74, hierarchy kept
+     - both levels
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23,094 and 20,439
+     - 329,590 and 418,788
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-1
