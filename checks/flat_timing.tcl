@@ -124,6 +124,7 @@ if {[catch {
     set low {}
     set high {}
     set count {}
+    set register_sum 0.0
     set file [open [file join $out core_clk_arrivals.txt] w]
     foreach pin $sinks {
         set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
@@ -133,6 +134,7 @@ if {[catch {
         set kind [expr {[get_property $cell is_memory] ? "ram" : "register"}]
         set where [partition $pin $groups]
         puts $file "$kind $where [get_full_name $pin] [format %.4f $latency]"
+        if {$kind eq "register"} { set register_sum [expr {$register_sum + $latency}] }
         foreach key [list "$kind $where" "$kind all"] {
             if {![dict exists $low $key]} {
                 dict set low $key $latency
@@ -156,6 +158,21 @@ if {[catch {
         lappend failures "core_clk skew [format %.3f $skew] ns over $skew_limit"
     }
 
+    # crossings between the clocks
+    set crossing {}
+    foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+        foreach {side name} {max setup min hold} {
+            set path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
+            if {![llength $path]} { error "no timed path from $from to $to" }
+            dict set crossing "$from $to $name" [get_property [lindex $path 0] slack]
+        }
+    }
+
+    # A later axi_clk edge at its pin costs the setup of paths into the core and the hold of paths
+    # out of it, an earlier one the other two.
+    set axi_late [expr {min([dict get $crossing "axi_clk core_clk setup"], [dict get $crossing "core_clk axi_clk hold"])}]
+    set axi_early [expr {min([dict get $crossing "core_clk axi_clk setup"], [dict get $crossing "axi_clk core_clk hold"])}]
+
     set file [open [file join $out figures.txt] w]
     foreach channel [list stdout $file] {
         puts $channel "corner $::env(FLAT_CORNER_NAME)"
@@ -165,6 +182,13 @@ if {[catch {
         puts $channel "hold_tns_ns [format %.3f $hold_tns]"
         puts $channel "core_clk_insertion_ns [format %.3f $insertion]"
         puts $channel "core_clk_skew_ns [format %.3f $skew]"
+        puts $channel "core_clk_mean_insertion_ns [format %.3f [expr {$register_sum / [dict get $count {register all}]}]]"
+        dict for {key slack} $crossing {
+            lassign $key from to name
+            puts $channel "crossing_${from}_to_${to}_${name}_ns [format %.3f $slack]"
+        }
+        puts $channel "axi_clk_late_tolerance_ns [format %.3f $axi_late]"
+        puts $channel "axi_clk_early_tolerance_ns [format %.3f $axi_early]"
         puts $channel [format "%-10s %-16s %6s %8s %8s %8s" kind partition sinks earliest latest spread]
         foreach key [lsort [dict keys $count]] {
             lassign $key kind where

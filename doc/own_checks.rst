@@ -155,6 +155,15 @@ net without parasitics fails the run.
    * - Core clock skew
      - the latest minus the earliest late arrival at the clock pins of all 14,439 registers
        of the top and the four coil groups. At most 0.8 ns
+   * - Core clock mean insertion delay
+     - the mean of the same arrivals, against which the chip balances its tree. No limit
+   * - Crossing slacks
+     - worst setup and hold slack of the paths from ``axi_clk`` to ``core_clk`` and back. The
+       run fails when either direction has no timed path. No limit
+   * - ``axi_clk`` late and early tolerance
+     - how far the ``axi_clk`` edge at its pin can lag or lead the ``core_clk`` edge before a
+       crossing path fails. Late is the lesser of the setup slack into ``core_clk`` and the hold
+       slack into ``axi_clk``, early the lesser of the other two. No limit
 
 The skew is taken from the arrivals at every register and not from ``report_clock_skew``,
 which pairs only registers that share a path and can read far more than the spread of
