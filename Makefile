@@ -24,7 +24,7 @@ ADDITIONAL_FAST_LIBS :=
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
-.PHONY: all platform synth unit-sizes floorplan place cts grt route final views block-views equivalence clean-level FORCE
+.PHONY: all platform synth unit-sizes pin-map floorplan place cts grt route final views block-views equivalence clean-level FORCE
 all: place
 
 include tools/tools.mk
@@ -227,6 +227,14 @@ $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	done
 
 views: $(VIEW_FILES)
+
+# Pin map of the top for the integration reference, from the top's LEF abstract. A failed run
+# leaves the committed map as it was.
+PIN_MAP_LEF ?= $(CURDIR)/build/nbt_top/nbt_top.lef
+
+pin-map:
+	python3 flow/pin_map.py $(PIN_MAP_LEF) nbt_top > doc/pin_map.inc.new || { rm -f doc/pin_map.inc.new; exit 1; }
+	mv doc/pin_map.inc.new doc/pin_map.inc
 
 clean-level:
 	rm -rf $(LEVEL_DIR)

@@ -46,6 +46,13 @@ Stages
        for the slow view and 0.88 for the fast one, as sign-off reads those corners.
    * - ``make equivalence LEVEL=L``
      - Proof of the placed netlist against the RTL, with ``scan_en`` held at 0.
+   * - ``make unit-sizes LEVEL=L``
+     - Cells, flops and area by unit in ``build/L/units/units.rst``, from a synthesis run
+       that keeps the hierarchy. The top reads the coil group's views where they stand
+       (``COIL_GROUP_VIEWS``) and does not build them.
+   * - ``make pin-map``
+     - ``doc/pin_map.inc``, the top's pin map for the integration reference, from the top's
+       LEF abstract (``PIN_MAP_LEF``).
 
 ``LEVEL`` is ``nbt_coil_group`` by default. The flow uses 8 threads, and ``OR_SEED`` is
 fixed, so a run repeats exactly. ``RTL_FILES`` and ``SDC_FILES`` may be given on the command
