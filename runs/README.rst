@@ -368,6 +368,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - \-
      - 23,094 and 20,439
      - 329,590 and 418,788
+   * - :doc:`flat-3 <own_checks>`
+     - 2d7915d, route-13 with outline-1
+     - nbt_top, flat
+     - GDS, flat timing with crossing figures
+     - 0.383
+     - 0.000
+     - 0.078
+     - \-
+     - \-
+     - 140,973
+     - \-
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-1

@@ -1,5 +1,5 @@
-Scan, reset and flat timing checks (flat-1, flat-2)
-===================================================
+Scan, reset and flat timing checks (flat-1, flat-2, flat-3)
+===========================================================
 
 The three checks of ``checks/checks.mk`` were run on the top of run route-10 (commit 643ab31)
 with the routed coil group of run route-1, on 4 threads. The top in ``build/nbt_top`` was
@@ -156,6 +156,54 @@ in 30 minutes::
 The record check of each level found its figures within 2% of ``runs/signoff.csv``, which
 outline-1 and route-13 wrote, and the own checks gave the figures of flat-2. A first such run
 at 2321909 had stopped at the top's timing views, whose SDC did not exist yet.
+
+Clock figures for chip integration (flat-3)
+-------------------------------------------
+
+The integration reference needs the mean ``core_clk`` arrival, against which the chip balances
+its tree, and how far the two clock edges may part at the pins. The flat timing check now also
+reports both, from the worst setup and hold slack of the paths between the clocks. It was run
+at commit 2d7915d on 2 threads, on the layouts and sign-off extractions of flat-2, with its
+outputs in a separate folder::
+
+   make check-flat CHECK_THREADS=2 CHECK_OUT=<own folder> CHECK_TOP_RESULTS=<route-13> \
+     CHECK_GROUP_RESULTS=<outline-1> FLAT_PARASITICS=signoff \
+     FLAT_TOP_SIGNOFF=<route-13 sign-off> FLAT_GROUP_SIGNOFF=<outline-1 sign-off>
+
+Both corners passed in 2 minutes, and every figure of flat-2 came out the same. The new lines::
+
+   core_clk_mean_insertion_ns 2.162                 core_clk_mean_insertion_ns 1.017
+   crossing_axi_clk_to_core_clk_setup_ns 1.422      crossing_axi_clk_to_core_clk_setup_ns 4.864
+   crossing_axi_clk_to_core_clk_hold_ns 1.091       crossing_axi_clk_to_core_clk_hold_ns 0.354
+   crossing_core_clk_to_axi_clk_setup_ns 3.405      crossing_core_clk_to_axi_clk_setup_ns 5.487
+   crossing_core_clk_to_axi_clk_hold_ns 0.408       crossing_core_clk_to_axi_clk_hold_ns 0.184
+   axi_clk_late_tolerance_ns 0.408                  axi_clk_late_tolerance_ns 0.184
+   axi_clk_early_tolerance_ns 1.091                 axi_clk_early_tolerance_ns 0.354
+
+The left column is the slow corner and the right the fast one. The fast corner binds both ways,
+on the hold of ``u_init_sweep.core_ready`` into ``u_register_block.core_ready_seen`` (lag) and
+on the hold of the request data into ``u_request_handshake.core_request_data`` (lead).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, fast corner
+     - flat-2
+     - flat-3
+   * - Setup WNS / hold WNS (ns)
+     - 2.229 / 0.078
+     - 2.229 / 0.078
+   * - Core clock mean insertion delay (ns)
+     - not reported
+     - 1.017
+   * - ``axi_clk`` may lag / lead ``core_clk`` at the pins (ns)
+     - not reported
+     - 0.184 / 0.354
+
+A copy of the functional SDC with the two clocks made asynchronous was run at the slow corner
+and stopped as it must (``flat timing slow: FAIL, no timed path from axi_clk to core_clk``).
+Not run: the typical corner and the ``shift`` mode, and no crossing figure was checked against
+a simulation with the clock edges moved apart.
 
 Faults of the checks found on broken inputs
 -------------------------------------------

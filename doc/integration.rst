@@ -1,0 +1,411 @@
+Yellowlegs-NBT integration
+==========================
+
+The block is placed on the chip as one hard macro, ``nbt_top``, of 4,001.76 x
+2,000.88 um. It contains the four coil groups and all 16 SRAMs, and it has one
+supply pair, two clocks, two resets, the two AXI4-Stream ports, the AXI4-Lite
+register port and 13 scan chains. ``make handoff`` collects its views under
+``build/handoff/nbt_top``. The ports and registers are specified in the
+interface document, and the figures below come from the runs named beside
+them, whose records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``nbt_top.gds``
+     - the routed top with the coil groups and SRAMs merged in
+   * - Abstract
+     - ``nbt_top.lef``
+     - pins and an obstruction on every layer from Metal1 to TopMetal2 over
+       the whole outline
+   * - Timing
+     - ``nbt_top_slow.lib``, ``nbt_top_typ.lib``, ``nbt_top_fast.lib``
+     - the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, written without an input driver
+   * - Netlist and parasitics
+     - ``nbt_top.v``, ``nbt_top.spef``
+     - the routed top, with the coil groups as instances of ``nbt_coil_group``,
+       whose own views are in ``build/handoff/nbt_coil_group``
+   * - Constraints
+     - ``nbt_top.sdc``, ``nbt_top_func.sdc``, ``nbt_top_shift.sdc``,
+       ``nbt_top_views.sdc``
+     - the flow's constraints, the two sign-off modes and the copy that the
+       timing views were written from
+
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 0.72 um into the outline, on Metal3 on
+the west and east edges and on Metal4 on the south edge. The north edge has no
+pins. Because the abstract blocks every layer over the block, the chip routes
+nothing across it. Positions are pin centres in um from the block's lower left
+corner, x on the south edge and y on the west and east edges. Bus bits rise in
+order from the first position to the last.
+
+The tables below are generated from the LEF abstract of the routed top (run
+route-13) by ``make pin-map`` and must not be edited by hand. They are
+regenerated whenever the layout changes.
+
+.. include:: pin_map.inc
+
+Supplies and power
+------------------
+
+``VDD`` and ``VSS`` are the only supplies. Each has 33 horizontal stripes on
+TopMetal2 that run across the core, and the top's grid, the SRAMs and the coil
+groups' TopMetal1 pins hang from them. TopMetal2 is the kit's top metal, so
+the chip's grid joins the stripes on that layer.
+
+The sign-off command gives power at the typical corner only, on the
+testbench's workload run, which lasts 830 us. Its activity comes from a simulation without cell delays, so glitch
+power is not included. The currents are the power divided by 1.2 V. No power
+or current is reported at the slow or fast corner, so leakage at 125 C in
+particular is not known.
+
+.. list-table:: Power at ``typ_1p20V_25C``
+   :header-rows: 1
+
+   * - Part
+     - Total (mW)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - SRAMs (mW)
+     - Current (mA)
+     - Run
+   * - Coil group, each
+     - 23.76
+     - 16.65
+     - 7.11
+     - 0.006
+     - 2.64
+     - 19.8
+     - outline-1
+   * - Top's own cells and SRAMs
+     - 28.56
+     - 20.94
+     - 7.61
+     - 0.009
+     - 2.48
+     - 23.8
+     - route-13
+   * - Block
+     - 123.59
+     -
+     -
+     -
+     -
+     - 103.0
+     - route-13
+
+The static IR drop of each level is computed with ideal supplies at its own
+top-layer supply pins, TopMetal1 for the coil group and TopMetal2 for the
+top. The top's figure includes the coil groups' current at their pins, and
+the two drops add.
+
+.. list-table:: Static IR drop at 1.2 V
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+     - Run
+   * - Coil group
+     - 0.033% (0.396 mV)
+     - 0.037% (0.441 mV)
+     - 1.5%
+     - outline-1
+   * - Top
+     - 0.032% (0.389 mV)
+     - 0.064% (0.763 mV)
+     - 1.5%
+     - route-13
+   * - Both levels
+     - 0.065%
+     - 0.100%
+     - 3%
+     -
+
+The specification's 3% limit per rail is shared as 1.5% for each level of
+the block, which on paper leaves nothing for the chip's grid. The measured
+drops are far smaller, so the chip's grid may drop up to 2.90% of 1.2 V
+(34.8 mV) on ``VSS`` and 2.93% (35.2 mV) on ``VDD`` at any point of the
+stripes, at 103 mA average current, before the total reaches 3%.
+
+Clocks
+------
+
+``core_clk`` and ``axi_clk`` enter on the south edge, ``core_clk`` 30 um from
+the southwest corner. Both are timed with a 50% duty cycle. The ``core_clk``
+arrivals below are measured flat from the pin to the 14,439 registers of the
+top and the four coil groups, with the 5% late derate (flat-2, and flat-3 for
+the mean). The sign-off run of the top alone, with the coil groups as timing
+views, gives its own mean arrival (route-13), from which its port budgets
+were counted. The chip's tree is balanced against the mean.
+
+.. list-table:: ``core_clk`` insertion delay from the pin (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest, flat
+     - Mean, flat
+     - Latest, flat
+     - Skew, flat
+     - SRAM clock pins, flat
+     - Mean, sign-off of the top
+   * - ``slow_1p08V_125C``
+     - 2.028
+     - 2.162
+     - 2.305
+     - 0.277
+     - 1.926 to 2.199
+     - 2.144
+   * - ``typ_1p20V_25C``
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 1.401
+   * - ``fast_1p32V_m40C``
+     - 0.922
+     - 1.017
+     - 1.067
+     - 0.145
+     - 0.895 to 1.018
+     - 0.980
+
+The limits are 5.1 ns of insertion delay and 0.8 ns of skew. At the slow
+corner the skew is 0.104 ns within the top and 0.088 ns within each coil
+group.
+
+``axi_clk`` must be ``core_clk`` divided by two at the chip's clock generator,
+with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. Either
+phase of the division is accepted. The block times the transfers between the
+clocks as synchronous paths with both edges at zero at the pins and has no
+synchronizers on them, so the chip's trees to the two pins must be balanced to
+each other. The block's own ``axi_clk`` tree arrives within 0.07 ns of the
+core tree (2.104 against 2.144 ns slow, route-13). The tolerance below is the
+worst slack of the crossing paths, which the chip's misalignment at the pins
+uses up.
+
+.. list-table:: ``axi_clk`` edge against the ``core_clk`` edge at the pins (ns)
+   :header-rows: 1
+
+   * - Corner
+     - May lag by
+     - May lead by
+     - Run
+   * - ``slow_1p08V_125C``
+     - 0.408
+     - 1.091
+     - flat-3
+   * - ``fast_1p32V_m40C``
+     - 0.184
+     - 0.354
+     - flat-3
+
+The fast corner binds, so ``axi_clk`` must reach its pin no more than
+0.184 ns after and no more than 0.354 ns before ``core_clk`` reaches its own.
+The lag is bounded by the hold of ``core_ready`` into the AXI domain, the lead
+by the hold of the request handshake into the core.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own clock
+domain. Both clocks must run while a reset is asserted, because the
+handshake between the domains is cleared through synchronizers clocked by
+each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 4 ``axi_clk`` cycles (57.2 ns)
+     - clears the stream path, the loop and the coil groups and starts the
+       initialization sweep when released. Configuration registers keep their
+       values.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles (57.2 ns)
+     - clears the register port and every configuration register, so every
+       tone is disabled and samples pass without a notch. The core keeps its
+       tracking state.
+
+The two resets can be asserted and released alone, together or in either
+order. At power-up both are held low for at least the minimum length with
+the clocks running. After ``core_rst_n`` is released the sweep writes every
+word of every SRAM in 256 cycles, loading each frequency word from
+NOMINAL_FREQUENCY. ``s_axis_tready`` rises with the 261st ``core_clk``
+rising edge after the release, counted from a release a quarter cycle after a
+rising edge (four-state reset check of flat-2, where it was high in the last
+139 of 400 cycles). STATUS.CORE_READY is seen in the AXI domain at the next
+``axi_clk`` edge. Until then the stream ports accept nothing and a core-side
+register access waits, while AXI-side registers answer at once.
+
+Port budgets
+------------
+
+The block was closed against the budgets below, each counted from the mean
+arrival of the port's clock at the block's registers. An input may take up
+to its budget from that edge to reach the pin and must not change before the
+edge (minimum delay 0 ns). An output leaves its budget to the chip, whose
+path from the pin to its capturing register, setup included, must fit in it,
+with a hold requirement of no more than 0 ns. Setup is held at the slow
+corner and hold at the fast corner, with 5% derates. Each input was driven by
+``sg13g2_buf_4`` and each output loaded with 10 fF. The timing views leave
+the driver out, so the chip times its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional in / out (ns)
+     - Shift in / out (ns)
+   * - ``s_axis_*``
+     - ``core_clk``
+     - 2.9 / 2.9
+     - 10 / 10
+   * - ``m_axis_*``
+     - ``core_clk``
+     - 3.6 / 3.6
+     - 10 / 10
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 6.4 / 6.4
+     - 10 / 10
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` except bit 8
+     - ``core_clk``
+     - 3.571 / 3.571
+     - 10 / 10
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``axi_clk``
+     - 7.142 / 7.142
+     - 10 / 10
+
+The raw resets have no budget. Their assertion reaches every synchronizer
+within one core period of the pin, and their release is not timed, since the
+synchronizers retime it.
+
+Scan
+----
+
+The block has 13 scan chains of ``sg13g2_sdfrbp`` flops. They shift in the
+``shift`` mode only, with ``scan_en`` and ``test_mode`` held at 1,
+``core_rst_n`` and ``axi_rst_n`` held high and both clocks at 40 ns (25 MHz)
+with their rising edges aligned. ``test_mode`` opens every clock gate and
+bypasses the reset synchronizers, so a reset pin that falls during shift
+clears flops at once. The lengths are those of the scan stitch of runs
+outline-1 and route-13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Clock
+     - Flops
+     - Holds
+   * - 0 to 7
+     - ``core_clk``
+     - 1,259 each
+     - coil group g on bits 2g and 2g+1
+   * - 8
+     - ``axi_clk``
+     - 809
+     - the register block
+   * - 9
+     - ``core_clk``
+     - 1,091
+     - top core logic
+   * - 10 to 12
+     - ``core_clk``
+     - 1,092 each
+     - top core logic
+
+The longest chain needs 1,259 shift cycles, 50.4 us at 25 MHz. Every chain
+was read back through its pins in a shift simulation of the routed netlists
+without delays (flat-2). The functional and shift modes are the only
+signed-off modes, so a capture cycle (``scan_en`` at 0 with ``test_mode`` at
+1) is not timed, and no test patterns are delivered with the block.
+
+Software start-up
+-----------------
+
+The sequence below brings the block from power-up to tracking. Register
+names are those of the interface document.
+
+1. Run both clocks and hold ``core_rst_n`` and ``axi_rst_n`` low for at least
+   57.2 ns.
+2. Release ``axi_rst_n`` and keep ``core_rst_n`` low.
+3. Write NOMINAL_FREQUENCY of every tone to be tracked, LOOP_GAIN,
+   LOCK_THRESHOLD, STEP_SHIFT_LOW, STEP_SHIFT_HIGH and HISTORY_TONE, with
+   TONE_ENABLE and NOTCH_ENABLE left at 0. The model document (section Tone
+   loop) gives gain sets that were checked.
+4. Release ``core_rst_n`` and read STATUS until CORE_READY is set. Samples
+   are accepted from then on and pass without a notch.
+5. Enable the tones one at a time in order of falling level, each with its
+   TONE_ENABLE bit and, for a notched tone, its NOTCH_ENABLE bit. A weak tone
+   is enabled only once every stronger tone is notched, because a strong tone
+   that is still being acquired pulls the weak tone's loop through every coil.
+6. While tracking, watch the frequency history of the tone that HISTORY_TONE
+   selects, and write FREQUENCY again to re-acquire a loop that has drifted.
+   Before a disabled tone is enabled again, write its PHASE and FREQUENCY so
+   that its loop starts near the tone.
+
+If both resets are released together, the sweep loads the frequency words
+from NOMINAL_FREQUENCY at zero, and each tone's FREQUENCY must be written
+after CORE_READY instead. A configuration write takes effect at the start of
+the next update. An AXI reset alone disables every tone, so the
+configuration must be written again. A core reset alone keeps the
+configuration and restarts every loop from its nominal frequency.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Effect at the chip
+   * - The kit's extra DRC rules were not run at the top. In an earlier top
+       layout they marked 256 off-grid Metal1 pin shapes inside each coil
+       group's history RAM, which come from the kit's own layout of that RAM.
+     - A chip DRC run with the extra rules can be expected to mark the same
+       shapes, which belong to the kit's RAM layout.
+   * - The static IR drop of each level assumes ideal supplies at its
+       supply pins.
+     - The chip's grid is not part of it (section Supplies and power).
+   * - A core reset asserted in the very cycle that a core-side register
+       answer arrives can leave that answer's registers metastable for a
+       cycle.
+     - The access is answered once, but its read data is not guaranteed.
+   * - A weak tone's loop can be pulled away by a strong tone that is being
+       acquired on any coil.
+     - Software follows the order of step 5 above.
+   * - The hazard assertions of the prediction unit are not qualified by
+       reset, and one fires in the first cycle from a random start state.
+     - A chip simulation of the RTL from a random start state can stop on
+       that assertion in its first cycle.
+   * - Over all 10,463 endpoints of the coil group, 108 are estimated more
+       than 0.2 ns off by the layer RC used before routing. The requirement
+       binds the 200 worst, which all lie within it.
+     - None, since sign-off times the extracted layout.
+   * - Some sign-off mutants survive at both levels, within the bars, and
+       four of them show only at a coil group's own ports.
+     - None at the top's ports.
+   * - The cell count is about twice the plan's and the area about 15% over
+       it.
+     - None, since the outline is the specification's.
+   * - Power is reported at the typical corner only, the typical corner was
+       not timed flat, and a scan capture cycle is not timed.
+     - The chip estimates these itself.

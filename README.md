@@ -129,5 +129,5 @@ equivalence tools and their versions are listed in `tools/README.rst`.
 | `tools/` | make include, synthesis script and notes on the tools |
 | `signoff/`, `designs/` | sign-off configurations, limits and pending list |
 | `checks/` | the project's own target checks |
-| `doc/` | specification, interface, design review and reference documents |
+| `doc/` | specification, interface, integration, design review and reference documents |
 | `runs/` | run table and run records |
