@@ -61,10 +61,10 @@ groups' TopMetal1 pins hang from them. TopMetal2 is the kit's top metal, so
 the chip's grid joins the stripes on that layer.
 
 The sign-off command gives power at the typical corner only, on the
-testbench's workload run, which lasts 830 us. Its activity comes from a simulation without cell delays, so glitch
-power is not included. The currents are the power divided by 1.2 V. No power
-or current is reported at the slow or fast corner, so leakage at 125 C in
-particular is not known.
+testbench's workload run, which lasts 830 us. Its activity comes from a
+simulation without cell delays, so glitch power is not included. The
+currents are the power divided by 1.2 V. No power or current is reported at
+the slow or fast corner, so leakage at 125 C in particular is not known.
 
 .. list-table:: Power at ``typ_1p20V_25C``
    :header-rows: 1
@@ -146,7 +146,7 @@ arrivals below are measured flat from the pin to the 14,439 registers of the
 top and the four coil groups, with the 5% late derate (flat-2, and flat-3 for
 the mean). The sign-off run of the top alone, with the coil groups as timing
 views, gives its own mean arrival (route-13), from which its port budgets
-were counted. The chip's tree is balanced against the mean.
+were counted. The chip balances its tree against the mean.
 
 .. list-table:: ``core_clk`` insertion delay from the pin (ns)
    :header-rows: 1
