@@ -1,6 +1,7 @@
 module nbt_core_registers (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         reset_sync_n,
 
     input  wire         request_valid,
     input  wire         request_write,
@@ -106,8 +107,10 @@ module nbt_core_registers (
     end
 
     // responses
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Cleared through the data inputs, because the request handshake takes
+    // its answer from these registers in the cycle after they load.
+    always @(posedge clk) begin
+        if (!reset_sync_n) begin
             response_valid <= 1'b0;
             response_data <= 32'd0;
             request_open <= 1'b0;
@@ -117,8 +120,10 @@ module nbt_core_registers (
                 request_open <= 1'b0;
             end
             if (request_valid) begin
-                assert (!request_open || response_valid);
-                assert (is_loop | is_local | is_history | is_group);
+                if (rst_n) begin
+                    assert (!request_open || response_valid);
+                    assert (is_loop | is_local | is_history | is_group);
+                end
                 request_open <= 1'b1;
             end
             if (request_valid && is_local) begin

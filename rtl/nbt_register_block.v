@@ -5,6 +5,7 @@ module nbt_register_block (
     input  wire         axi_handshake_reset_n,
     input  wire         core_clk,
     input  wire         core_reset_n,
+    input  wire         core_reset_sync_n,
     input  wire         core_handshake_reset_n,
     input  wire         test_mode,
 
@@ -437,6 +438,7 @@ module nbt_register_block (
         .answer_data            (answer_data),
         .core_clk               (core_clk),
         .core_reset_n           (core_reset_n),
+        .core_reset_sync_n      (core_reset_sync_n),
         .core_handshake_reset_n (core_handshake_reset_n),
         .core_request_valid     (core_request_valid),
         .core_request_write     (core_request_write),

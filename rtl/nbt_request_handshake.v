@@ -10,6 +10,7 @@ module nbt_request_handshake (
 
     input  wire        core_clk,
     input  wire        core_reset_n,
+    input  wire        core_reset_sync_n,
     input  wire        core_handshake_reset_n,
     output reg         core_request_valid,
     output reg         core_request_write,
@@ -67,10 +68,13 @@ module nbt_request_handshake (
     assign answer_data = answer_word;
 
     // request, core domain
+    // The core side clears through its data inputs under the core reset with
+    // synchronized assertion. An asynchronous clear here could change the
+    // inputs of the answer toggle just before an edge and leave it metastable.
     assign request_pending = core_handshake_reset_n & ~request_open & (request_toggle != request_seen);
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    always @(posedge core_clk) begin
+        if (!core_reset_sync_n) begin
             request_seen <= 1'b0;
             core_request_valid <= 1'b0;
             core_request_write <= 1'b0;
@@ -94,15 +98,21 @@ module nbt_request_handshake (
     // by the core. That answer is dropped, so the toggles stay in step.
     assign answer_accepted = core_response_valid & request_open;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    always @(posedge core_clk) begin
+        if (!core_reset_sync_n) begin
             request_open <= 1'b0;
             answer_discard <= 1'b0;
         end else begin
             request_open <= request_pending | (request_open & ~core_response_valid);
             answer_discard <= request_open & ~core_response_valid & (answer_discard | ~core_handshake_reset_n);
+        end
+    end
 
-            // one answer per request
+    // one answer per request
+    // The asynchronous core reset qualifies the check, because the registers
+    // above keep a random start state until the synchronized reset arrives.
+    always @(posedge core_clk) begin
+        if (core_reset_n && core_reset_sync_n) begin
             assert (!core_response_valid || request_open);
         end
     end

@@ -85,6 +85,7 @@ module nbt_top (
         .axi_handshake_reset_n  (axi_handshake_reset_n),
         .core_clk               (core_clk),
         .core_reset_n           (core_reset_n),
+        .core_reset_sync_n      (core_reset_sync_n),
         .core_handshake_reset_n (core_handshake_reset_n),
         .test_mode              (test_mode),
         .s_axi_awaddr           (s_axi_awaddr),
@@ -708,6 +709,7 @@ module nbt_top (
     nbt_core_registers u_core_registers (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
+        .reset_sync_n      (core_reset_sync_n),
         .request_valid     (core_request_valid),
         .request_write     (core_request_write),
         .request_address   (core_request_address[15:2]),
