@@ -365,7 +365,7 @@ module nbt_coil_group #(
 
     // the top holds beats back until the sweep has ended
     always @(posedge core_clk) begin
-        if (sample_valid_pin) begin
+        if (rst_n && sample_valid_pin) begin
             assert (sweep_done);
         end
     end

@@ -205,7 +205,7 @@ module nbt_group_config (
     end
 
     always @(posedge clk) begin
-        if (config_valid) begin
+        if (rst_n && config_valid) begin
             assert (!request_pending || take);
         end
     end

@@ -186,17 +186,21 @@ module nbt_prediction (
     end
 
     // hazards the top must exclude
+    // Checked only out of reset. A random start state can break any of them
+    // at the first edge, before the reset has cleared the unit.
     always @(posedge clk) begin
-        if (beat_valid) begin
-            assert (!waiting);
-        end
-        if (update_start) begin
-            assert (running != 2'b11);
-            assert (!beat_valid);
-            assert (!taken_pending);
-        end
-        if (update_complete) begin
-            assert (update_busy);
+        if (rst_n) begin
+            if (beat_valid) begin
+                assert (!waiting);
+            end
+            if (update_start) begin
+                assert (running != 2'b11);
+                assert (!beat_valid);
+                assert (!taken_pending);
+            end
+            if (update_complete) begin
+                assert (update_busy);
+            end
         end
     end
 

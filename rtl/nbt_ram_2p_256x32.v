@@ -95,9 +95,10 @@ module nbt_ram_2p_256x32 #(
     endgenerate
 
     // The macro has no collision handling, so the two ports must never
-    // meet on one word while either of them writes.
+    // meet on one word while either of them writes. Not checked in reset,
+    // where the enables can still hold a random start state.
     always @(posedge clk) begin
-        if (a_enable && b_enable && (a_write || b_write)) begin
+        if (rst_n && a_enable && b_enable && (a_write || b_write)) begin
             assert (a_address != b_address);
         end
     end

@@ -228,18 +228,20 @@ module nbt_slot_sequencer (
     // Words must come every fourth cycle in tone order from the frame start,
     // which the fixed completion time depends on.
     always @(posedge clk) begin
-        if (word_valid) begin
-            assert (sweep_done);
-            assert (!issue_busy);
-            if (frame_start) begin
-                assert (word_tone == 4'd0);
-            end else begin
-                assert (frame_active && frame_cycle[1:0] == 2'd0 && frame_cycle[5:2] == word_tone);
+        if (rst_n) begin
+            if (word_valid) begin
+                assert (sweep_done);
+                assert (!issue_busy);
+                if (frame_start) begin
+                    assert (word_tone == 4'd0);
+                end else begin
+                    assert (frame_active && frame_cycle[1:0] == 2'd0 && frame_cycle[5:2] == word_tone);
+                end
             end
-        end
-        if (frame_start) begin
-            assert (sweep_done);
-            assert (!frame_active);
+            if (frame_start) begin
+                assert (sweep_done);
+                assert (!frame_active);
+            end
         end
     end
 

@@ -115,7 +115,7 @@ module nbt_tone_engine (
 
     // a demodulation and a rebuild must never load in the same cycle
     always @(posedge clk) begin
-        if (demod_load) begin
+        if (rst_n && demod_load) begin
             assert (!rebuild_load);
         end
     end
