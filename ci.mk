@@ -9,6 +9,7 @@ CI_OUT := build/ci
 CI_STEPS := \
 	ci-function-nbt_coil_group \
 	ci-function-nbt_top \
+	ci-random-start \
 	ci-place \
 	ci-equivalence \
 	ci-early-nbt_coil_group \
@@ -39,6 +40,38 @@ ci:
 # testbench, design descriptions, coverage and mutants
 ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
+
+# top bench from random start states
+RANDOM_START_OUT := $(CI_OUT)/random_start
+RANDOM_START_SEEDS := 1 2 3 7
+RANDOM_START_RUN := +test=resets +period_ns=7.142
+RANDOM_START_SOURCES = $(shell python3 -c 'import json; design = json.load(open("designs/nbt_top.json")); print(" ".join(design["bench"]["files"] + design["files"]))')
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_stdcell/verilog/sg13g2_udp.v)
+
+ci-random-start:
+	rm -rf $(RANDOM_START_OUT)
+	mkdir -p $(RANDOM_START_OUT)
+	test -n "$(RANDOM_START_SOURCES)"
+	verilator --binary --timing -Wno-fatal -j $(CI_THREADS) --top-module nbt_tb -Mdir $(RANDOM_START_OUT)/obj -o nbt_tb \
+	  $(RANDOM_START_SOURCES) $(KIT_MODELS) > $(RANDOM_START_OUT)/build.log 2>&1 || { tail -20 $(RANDOM_START_OUT)/build.log; exit 1; }
+	@failed=0; \
+	for seed in $(RANDOM_START_SEEDS); do \
+		log=$(RANDOM_START_OUT)/seed_$$seed.log; \
+		timeout 300 $(RANDOM_START_OUT)/obj/nbt_tb $(RANDOM_START_RUN) +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then \
+			echo "seed $$seed: pass"; \
+		else \
+			echo "seed $$seed: FAIL (exit $$status)"; grep -m 5 -e "ERROR" -e "%Error" -e "BENCH FAIL" $$log; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:

@@ -1916,6 +1916,11 @@ module nbt_tb;
     wait_drain();
   endtask
 
+  // Two-state simulation gives no falling edge to a reset net that starts low,
+  // so asynchronous clears on a stopped clock would never act. Test mode passes
+  // the reset pins through until the first reset is asserted at 0.5 ns.
+  initial test_mode = 1'b1;
+
   task automatic run_resets();
     int frames;
     int resume;
