@@ -1916,6 +1916,119 @@ module nbt_tb;
     wait_drain();
   endtask
 
+  // core reset in the answer window of a core-side access
+  bit answer_reset_done;
+  int answer_okay;
+  int answer_slverr;
+  int answer_reset_value;
+
+  task automatic answer_window_trial(input bit write, input logic [15:0] address, input int offset);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] marker;
+    logic [1:0] response;
+    logic [128:0] sample;
+    string access;
+    bit local_register;
+    bit done;
+    int waited;
+
+    local_register = address >= REG_FREQUENCY_HISTORY_POINTER && address <= REG_FRAME_STATUS;
+    marker = 32'hC300_0000 + offset;
+    if (write)
+      access = $sformatf("a write to %h", address);
+    else
+      access = $sformatf("a read of %h", address);
+
+    // one frame first, so that FRAME_COUNT differs from its reset value
+    if (address == REG_FRAME_COUNT) begin
+      for (int b = 0; b < 4; b++) begin
+        sample = {b == 3, random_data()};
+        push_beat(sample, sample, CHECK_LAST, 0, -1, -1);
+      end
+      wait_drain();
+    end else if (!local_register) begin
+      write_expect(address, marker ^ 32'h00FF_FFFF);
+    end
+    read_value(address, old_value);
+
+    answer_reset_done = 1'b0;
+    fork
+      begin
+        waited = 0;
+        do begin
+          @(posedge axi_clk);
+          waited++;
+        end while (!(write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready) && waited < 600);
+        wait_cycles(offset);
+        #(period_ns * 0.9);
+        pulse_reset(1'b1, 1'b0);
+        answer_reset_done = 1'b1;
+      end
+    join_none
+    if (write)
+      axi_write(address, marker, 4'hF, response, done);
+    else
+      axi_read(address, data, response, done);
+    wait (answer_reset_done);
+
+    if (!done) begin
+      fail($sformatf("core reset %0d cycles after the address of %s: no response", offset, access));
+    end else if (response == SLVERR) begin
+      answer_slverr++;
+    end else if (response != OKAY) begin
+      fail($sformatf("core reset %0d cycles after the address of %s: response %0d", offset, access, response));
+    end else if (!write && data != old_value && !(local_register && data == 0)) begin
+      fail($sformatf("core reset %0d cycles after the address of %s: OKAY with %h, old value %h", offset, access, data, old_value));
+    end else begin
+      answer_okay++;
+      if (!write && data != old_value)
+        answer_reset_value++;
+    end
+
+    // the port works after the reset
+    wait_core_ready();
+    if (local_register) begin
+      read_expect(address, 0);
+      write_expect(REG_FRAME_STATUS, 32'h3);
+      read_expect(REG_FRAME_COUNT, 0);
+    end else begin
+      read_expect(address, 0);
+      write_expect(address, marker);
+      read_expect(address, marker);
+    end
+  endtask
+
+  task automatic answer_window_resets();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    bit write;
+    int cycles;
+    string label;
+    for (int kind = 0; kind < 4; kind++) begin
+      write = kind[0];
+      address = kind < 2 ? loop_address(WORD_PHASE, 6) : (write ? REG_FRAME_STATUS : REG_FRAME_COUNT);
+      if (write)
+        axi_write(address, 0, 4'hF, response, done);
+      else
+        axi_read(address, data, response, done);
+      cycles = int'(($realtime - address_accept_time) / period_ns) + 2;
+      answer_okay = 0;
+      answer_slverr = 0;
+      answer_reset_value = 0;
+      for (int offset = 0; offset < cycles; offset++)
+        answer_window_trial(write, address, offset);
+      if (write)
+        label = $sformatf("write to %h", address);
+      else
+        label = $sformatf("read of %h", address);
+      $display("core reset in the answer window of a %s: %0d trials, %0d OKAY (%0d with the reset value), %0d SLVERR",
+               label, cycles, answer_okay, answer_reset_value, answer_slverr);
+    end
+  endtask
+
   // Two-state simulation gives no falling edge to a reset net that starts low,
   // so asynchronous clears on a stopped clock would never act. Test mode passes
   // the reset pins through until the first reset is asserted at 0.5 ns.
@@ -2125,6 +2238,9 @@ module nbt_tb;
     access_after_release(1'b1, 1'b0);
     access_after_release(1'b0, 1'b1);
     access_after_release(1'b1, 1'b1);
+
+    // core reset in each cycle of an answer
+    answer_window_resets();
 
     // clean run afterwards
     clean_start(1'b1);
