@@ -67,6 +67,11 @@ reason = "the register map has word addresses only, so address bits 1 and 0 are 
 [power]
 mode = "func"
 
+# the loop round trip one cycle over a frame must break the bit-exact residuals
+[[fault]]
+patch = "tests/faults/broadcast_delay_25.patch"
+fails = "bench"
+
 # A release of over 10,000 cells leaves the kit's extra rules out, and they run on one core for
 # hours at this die size, so the top is checked by the main rules as a release is.
 [decks]
