@@ -127,13 +127,23 @@ R2.
    * - R2-4
      - ``axi_rst_n`` alone falls just before a ``core_clk`` edge and clears
        tone enables and handshake registers that the running core samples,
-       and the loop's clock gate sees the change.
+       and the loop's clock gate sees the change. In the same way
+       ``core_rst_n`` falls just before the edge that captures a core-side
+       register answer, and its asynchronous clear of the open flag and the
+       response registers changes the inputs of the answer toggle at that
+       edge.
      - medium
-     - Registers that the other domain reads are cleared through their data
-       inputs by a reset whose assertion is synchronized, so every change
-       is launched by a clock and timed.
+     - Registers that the other domain reads, and on the core side the
+       request, open and response registers that feed the answer toggle,
+       are cleared through their data inputs by a reset whose assertion is
+       synchronized, so every change is launched by a clock and timed.
      - Static timing of those paths at sign-off, and bench run
-       ``test=resets`` for the visible outcome.
+       ``test=resets``, which asserts ``core_rst_n`` in every core cycle
+       from the address of a core-side read or write to its response. The
+       zero-delay simulation shows the function, one answer with an allowed
+       outcome for every cycle, but it cannot show metastability. The hazard
+       is removed by the structure, because every clear of the answer path
+       is launched by a clock edge and checked by static timing.
    * - R2-5
      - A core reset after beats 0 and 1 of a frame. The source goes on with
        beats 2 and 3, which a cleared beat counter sends to groups 0 and 1,

@@ -348,7 +348,10 @@ address and data have both been accepted, in either order.
    * - Core-side access before CORE_READY
      - not accepted until CORE_READY is set
    * - Core reset while a core-side access is accepted
-     - answered SLVERR
+     - answered SLVERR, or OKAY if the answer left before the reset reached
+       the register path, which takes two ``core_clk`` cycles. An OKAY read
+       returns the old value, or zero for FRAME_COUNT, FRAME_STATUS and
+       FREQUENCY_HISTORY_POINTER if the reset cleared them first
    * - AXI reset
      - no response for accesses in progress, the port is idle afterwards
    * - Configuration write during an update

@@ -437,7 +437,11 @@ asynchronously and released through a two-stage synchronizer
 (the configuration registers, the handshake request and answer registers) are
 cleared through their data inputs by a reset whose assertion is also
 synchronized, so every change that the other domain sees is launched by a
-clock edge and timed.
+clock edge and timed. The same holds on the core side for every register
+that feeds the answer toggle: the core copy of the request, the open and
+discard flags and the response registers of the core-side registers. These
+registers therefore act for two more ``core_clk`` cycles after
+``core_rst_n`` falls, while the rest of the core is already cleared.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +454,11 @@ clock edge and timed.
      - Clears the stream path, the frame sequencer, the loop, the coil groups
        and the core-side handshake registers. In-flight beats are dropped.
        Tracking state in the RAMs is reloaded by the sweep. An accepted
-       register access to a core-side resource is answered with SLVERR.
-       Configuration registers keep their values.
+       register access to a core-side resource is answered with SLVERR,
+       unless its answer was formed before the reset or in the two cycles
+       that the synchronized clear takes. A read of FRAME_COUNT, FRAME_STATUS
+       or FREQUENCY_HISTORY_POINTER answered in those two cycles returns the
+       register's reset value. Configuration registers keep their values.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles (57.2 ns)
      - Clears the AXI4-Lite port and every configuration register, so every

@@ -318,8 +318,10 @@ The core counts as running when the sweep has ended and all four groups show
 ``config_ready``, which they raise at the end of their own sweeps. Only then
 does ``s_axis_tready`` rise. ``core_ready``, which the AXI domain reads, is
 set from the same condition and cleared through its data input by the
-synchronized core reset. All other registers of the top's core logic take
-the core reset asynchronously.
+synchronized core reset, as are the core side of the request handshake and
+the response registers of ``nbt_core_registers``, which feed the answer
+toggle. All other registers of the top's core logic take the core reset
+asynchronously.
 
 Clock gates
 -----------
