@@ -20,7 +20,11 @@ that period, with rising edges aligned. Inputs change on the falling edge of
 quarter of a core cycle after a rising edge and held for the specification's
 minimum of 4 ``axi_clk`` cycles (8 core cycles), unless a run says otherwise.
 Both resets are asserted from time zero, and no output is judged before two
-core edges have passed under reset.
+core edges have passed under reset. ``test_mode`` is held high until the
+resets are asserted at 0.5 ns, so that the bypassed synchronizers pass the
+falling edge to every internal reset net. In two-state simulation a net that
+starts low never falls, and flops behind a stopped clock gate would keep their
+random start values.
 
 The stream source plays beats from a queue, each with its own idle time
 before it is offered. The stream sink holds ``m_axis_tready`` high, drives it
@@ -153,9 +157,11 @@ design review document.
        frame, and while a source that always has data streams) and both
        resets in mid-traffic. Random register and stream traffic followed by
        each reset. Each reset asserted at every core cycle from the start of
-       a core-side read and write until after its response. An access in the
-       first cycle after each reset ends. The workload case exact after every
-       core reset.
+       a core-side read and write until after its response. A core reset
+       late in every core cycle from the address handshake of a read and a
+       write of PHASE, a read of FRAME_COUNT and a write of FRAME_STATUS to
+       their response. An access in the first cycle after each reset ends.
+       The workload case exact after every core reset.
      - DR-4, R2-3, R2-4
 
 Derived expectations
@@ -187,10 +193,11 @@ Derived expectations
    * - Register read during an update
      - the value before the update or after it, never another
    * - Core-side access and a core reset
-     - accepted before the reset: OKAY with the old data or SLVERR; accepted
-       during the reset: SLVERR; none accepted during the sweep; accepted
-       after the sweep: OKAY. The next write and read of the same word must
-       agree.
+     - accepted before the reset: OKAY with the old data or SLVERR, and for
+       FRAME_COUNT, FRAME_STATUS and FREQUENCY_HISTORY_POINTER also OKAY
+       with zero; accepted during the reset: SLVERR; none accepted during the
+       sweep; accepted after the sweep: OKAY. The next write and read of the
+       same word must agree.
 
 Building and running
 --------------------
@@ -285,6 +292,89 @@ workload run with ``BENCH FAIL``.
 Not run here: the runs on synthesized and routed netlists, coverage and the
 sign-off mutants, which sign-off runs on this testbench, and a four-state
 simulation.
+
+Random start states
+-------------------
+
+The CI step ``ci-random-start`` builds the testbench once with Verilator,
+from the sources of the top's design description, and runs ``test=resets``
+from random start states (``+verilator+rand+reset+2``) with seeds 1, 2, 3 and
+7. It fails when any run does not end with ``BENCH PASS`` or reports an
+assertion. The resets run covers power-up with random inputs, each reset in
+mid-traffic and the answer-window case, in about 86,000 core cycles.
+
+The hazard assertions of the RTL that sit in a plain clocked block are checked
+only while the unit's reset is released. Before that, a random start state
+can break them at the first edge. With seed 7 the assertion of
+``nbt_prediction.v`` (``!taken_pending`` at an update start) fired at 4 ns,
+and seeds 6, 16 and 31 hit the same pattern in ``nbt_coil_group.v`` and
+``nbt_slot_sequencer.v``. The two-port wrapper, the tone engine and the group
+configuration carry the same pattern and are qualified in the same way. The
+checks of the request handshake and the core-side registers are qualified by
+the asynchronous core reset as well, because their registers clear only when
+the synchronized reset arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Seeds 1, 2, 3
+     - Seed 7
+   * - Assertions and testbench as frozen (``make ci-random-start`` in a
+       copy)
+     - pass
+     - fails at 4 ns, ``nbt_prediction.v`` line 196
+   * - Assertions qualified, testbench as frozen (run by hand)
+     - pass
+     - fails at 1,118 ns, phase RAM collision
+   * - Prediction assertions as frozen, testbench changed
+       (``make ci-random-start`` in a copy)
+     - pass
+     - pass
+   * - Both changes (``make ci-random-start``)
+     - pass
+     - pass
+
+The second row shows a testbench fault that the first row hid. Flops behind
+a stopped clock gate (the phasor generator's port A registers) kept their
+random values through the sweep, because the internal reset net had started
+low and never fell. The testbench now lets every reset net fall once
+(section Testbench), which on its own also clears the prediction unit before
+the first edge, as the third row shows. The step took 73 s on two threads,
+most of it in the build.
+
+Loop round trip
+---------------
+
+The loop round trip (the specification, section NCO and loop timing) is
+checked by the fault ``broadcast_delay_25`` of the top's sign-off
+configuration. Its patch puts 25 registers between the phasor generator's
+word registers and the broadcast register, and moves the release count of
+the frame sequencer from 21 to 46. The broadcast keeps its place against the
+frames, so the coil groups, the loop, the latency and the throughput are
+unchanged, and only the time from a tone's RAM read to its broadcast grows.
+The round trip becomes 65 cycles, and the next update reads a tone's phase
+before the loop has written it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added delay
+     - Round trip
+     - Result
+   * - 24 cycles
+     - 64 cycles
+     - all ten runs pass, ``frame_cycles`` 64.00, ``latency_cycles`` 65
+   * - 25 cycles
+     - 65 cycles
+     - all ten runs fail
+
+With 25 cycles the first failure of nine runs is the loop memory's assertion
+that the phasor generator never reads a tone between the loop's read and
+write-back (``nbt_loop_memory.v`` line 164, at 3,617 ns in ``workload``).
+The registers run stops first on the phase RAM's collision assertion. The
+check therefore rests on the bench and its assertions, and the margin of the
+design is exactly the 24 cycles that the specification gives.
 
 Fault injection
 ---------------
@@ -574,9 +664,9 @@ and with mutant 93 at the write during the sweep::
 
 On the unchanged RTL the registers run passes with ``+seed=1`` to ``+seed=3``
 and ``+seed=7``, from zero, all-ones and random start states. One random
-start (``+verilator+rand+reset+2`` with seed 7) stops at 4 ns on the
-assertion of ``nbt_prediction.v`` line 196, before the testbench acts, with
-the testbench before this change as well. The equivalence arguments in the
+start (``+verilator+rand+reset+2`` with seed 7) stopped at 4 ns on the
+assertion of ``nbt_prediction.v`` line 196, before the testbench acts. That
+is answered in section Random start states. The equivalence arguments in the
 tables were worked out from the RTL and were not proved formally. The
 survivors that are visible only at a coil group's own ports would need a
 bench of ``nbt_coil_group`` itself, which sign-off does not run. Gate-level
