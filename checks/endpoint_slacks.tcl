@@ -54,13 +54,24 @@ if {[llength $paths] == 0} {
   fail "no constrained endpoint"
 }
 
+# An endpoint checked in more than one path group (a coil group's rst_n, or a data pin that
+# both clocks capture) is listed once, with its worst slack.
+set worst [dict create]
+foreach path $paths {
+  set name [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+    dict set worst $name $slack
+  }
+}
+
 set out [open $::env(SLACK_OUT) w]
 puts $out "nets $nets"
 puts $out [format "wire_cap_pf %.4f" [expr {$wire * 1e12}]]
 puts $out [format "pin_cap_pf %.4f" [expr {$pins * 1e12}]]
-puts $out "endpoints [llength $paths]"
-foreach path $paths {
-  puts $out [format "%.4f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+puts $out "endpoints [dict size $worst]"
+dict for {name slack} $worst {
+  puts $out [format "%.4f %s" $slack $name]
 }
 close $out
-puts "endpoint slacks: [llength $paths] endpoints from $parasitics written to $::env(SLACK_OUT)"
+puts "endpoint slacks: [dict size $worst] endpoints from $parasitics written to $::env(SLACK_OUT)"
