@@ -1,7 +1,10 @@
 rc_default_goal := $(.DEFAULT_GOAL)
-RC_THREADS := 8
+RC_THREADS ?= 8
 RC_RESULTS ?= $(RESULTS)
-RC_OUT := $(CURDIR)/build/own_checks/rc/$(LEVEL)
+RC_OUT ?= $(CURDIR)/build/own_checks/rc/$(LEVEL)
+
+# the layer RC under test, by default the set-up's own
+RC_LAYER_RC ?= $(SET_RC_TCL)
 
 .PHONY: check-rc check-margins rc-fit
 
@@ -45,10 +48,10 @@ check-rc:
 	$(rc_extract)
 	test -s $(RC_RESULTS)/6_final.odb
 	test -s $(RC_RESULTS)/6_final.sdc
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/openrcx.spef,$(RC_OUT)/extracted.txt)
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/estimate.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_OUT)/openrcx.spef,$(RC_OUT)/extracted.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/estimate.txt)
 	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
-	  $(PLATFORM_DIR)/setRC.tcl > $(RC_OUT)/bad_setRC.tcl
+	  $(RC_LAYER_RC) > $(RC_OUT)/bad_setRC.tcl
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,placement,$(RC_OUT)/bad_estimate.txt)
 	@if python3 checks/rc_correlation.py $(RC_OUT)/bad_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/bad.rpt \
 	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) > /dev/null; then \
@@ -59,10 +62,10 @@ check-rc:
 # stage margins against sign-off's slow corner on the routed block
 check-margins:
 	$(rc_extract)
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/openrcx_slow.spef,$(RC_OUT)/final.txt)
-	$(call rc_slacks,$(RC_RESULTS)/3_place.odb,$(RC_RESULTS)/3_place.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/place.txt)
-	$(call rc_slacks,$(RC_RESULTS)/4_cts.odb,$(RC_RESULTS)/4_cts.sdc,$(PLATFORM_DIR)/setRC.tcl,placement,$(RC_OUT)/cts.txt)
-	$(call rc_slacks,$(RC_RESULTS)/5_1_grt.odb,$(RC_RESULTS)/5_1_grt.sdc,$(PLATFORM_DIR)/setRC.tcl,global_routing,$(RC_OUT)/grt.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_OUT)/openrcx_slow.spef,$(RC_OUT)/final.txt)
+	$(call rc_slacks,$(RC_RESULTS)/3_place.odb,$(RC_RESULTS)/3_place.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/place.txt)
+	$(call rc_slacks,$(RC_RESULTS)/4_cts.odb,$(RC_RESULTS)/4_cts.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/cts.txt)
+	$(call rc_slacks,$(RC_RESULTS)/5_1_grt.odb,$(RC_RESULTS)/5_1_grt.sdc,$(RC_LAYER_RC),global_routing,$(RC_OUT)/grt.txt)
 	@if python3 checks/stage_margins.py $(RC_OUT)/final.txt $(foreach entry,$(STAGE_MARGINS),$(firstword $(subst :, ,$(entry))):0:$(RC_OUT)/$(firstword $(subst :, ,$(entry))).txt) \
 	  --report $(RC_OUT)/bad_margins.rpt --endpoints $(RC_ENDPOINTS) > /dev/null; then \
 	  echo "stage margins: FAIL, margins of 0 passed"; exit 1; fi
