@@ -8,8 +8,10 @@ SIGNOFF_STEPS := \
 	check-flat \
 	check-scan \
 	check-reset \
-	check-rc \
-	check-margins
+	check-rc-nbt_coil_group \
+	check-margins-nbt_coil_group \
+	check-rc-nbt_top \
+	check-margins-nbt_top
 
 .PHONY: signoff handoff $(SIGNOFF_STEPS)
 
@@ -33,6 +35,14 @@ signoff:
 signoff-nbt_coil_group signoff-nbt_top: signoff-%:
 	$(MAKE) final views LEVEL=$*
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
+
+# Both correlation results bind the routed block at each level. The top's groups are timed by
+# their Liberty views, which carry the group's own extracted parasitics.
+check-rc-nbt_coil_group check-rc-nbt_top: check-rc-%:
+	$(MAKE) --no-print-directory check-rc LEVEL=$*
+
+check-margins-nbt_coil_group check-margins-nbt_top: check-margins-%:
+	$(MAKE) --no-print-directory check-margins LEVEL=$*
 
 # views handed to chip integration
 handoff:
