@@ -111,4 +111,12 @@ estimate takes as longer than they are routed. Long nets detoured round the RAMs
 short by the same fit (up to +0.24 ns on the signed-off group), so one wire RC cannot take out
 both errors.
 
-The top was not measured, because its routed database does not exist yet.
+``make signoff`` runs both checks at both levels. At the top the coil groups are timed by their
+Liberty views, which carry the group's own extracted parasitics, so the top's check covers its
+own nets and endpoints.
+
+The values above do not hold at the top. On route-13 they read the top's total net capacitance
+18.35% low and ten of its 200 worst endpoints more than 0.2 ns optimistic, because the strip's
+buses fill Metal5 and its long nets are detoured. Within 5% of total net capacitance, the coil
+group needs about 1.42e-04 to 1.73e-04 pF per estimated micron and the top about 1.91e-04 to
+2.19e-04, so one wire RC cannot serve both levels.

@@ -101,3 +101,117 @@ folder is unchanged (its GDS is still ``f5722cd7...``). Both are rebuilt from th
 the next ``make`` of the level and must be signed off again then. The hold repair and the
 views of the rebuilt group were not compared with the top's needs. The top has no routed
 database yet, so neither check was run on it.
+
+Layer RC and stage margins on the routed top (route-13)
+=======================================================
+
+Both checks were run on the routed top of route-13 (``make check-rc-nbt_top
+check-margins-nbt_top``), with OpenRCX at nominal on its final DEF (38,056 nets). The coil
+groups are macros at the top and are timed by their slow Liberty view, which was written from
+the group's own extracted parasitics (outline-1), so the figures below cover the top's own nets
+and endpoints only. The layer RC is the set-up's present one, fitted on the coil group. Both
+checks fail::
+
+   total net capacitance: estimate 914.0 pF, extracted 1119.4 pF, -18.35%
+   wire capacitance: estimate 589.5 pF, extracted 794.9 pF, -25.84%
+   slack error on the 200 worst endpoints: mean +0.029 ns, largest +1.147 ns at u_core_registers.response_data[12]$_DFFE_PP0P_/D, 10 over 0.2 ns
+   grt: 233 critical endpoints, estimate optimistic by +0.025 ns on average, by +0.736 ns at worst (u_loop_combiner.receive_error[9]$_DFF_PP0_/D), 4 beyond the margin
+
+The requirement's own margin rule holds at every stage: no endpoint that met its margin fails
+setup after extraction. The check's second rule fails, with 8, 24 and 4 critical endpoints
+estimated more optimistically than the placement, clock tree and global-route margins. Of the
+ten endpoints beyond 0.2 ns, six are the configuration readback of the coil groups into
+``u_core_registers.response_data``, one is the broadcast ``phasor_valid`` of group 3 and three
+are scan paths.
+
+Cause
+-----
+
+The fit on the top (``make rc-fit LEVEL=nbt_top``) against the same fit on the coil group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Coil group (outline-1)
+     - Top (route-13)
+   * - Routed signal wire, Metal2 / Metal3 / Metal4 / Metal5
+     - 20 / 34 / 28 / 18%
+     - 10 / 31 / 18 / 41%
+   * - Metal3 / Metal5 capacitance (pF/um)
+     - 1.593e-04 / 1.331e-04
+     - 1.748e-04 / 1.827e-04
+   * - Routed against estimated length, signal nets
+     - 1.027
+     - 1.148
+   * - Signal wire per estimated micron (pF/um)
+     - 1.527e-04
+     - 2.063e-04
+   * - Signal wire per estimated micron (kohm/um)
+     - 1.397e-03
+     - 1.358e-03
+   * - Via resistance, Via1 to Via4 (ohm a cut)
+     - 20.1 to 20.3
+     - 20.1 to 20.2
+
+Vias and wire resistance agree between the levels. Two effects make the top's wire heavier.
+The strip carries the broadcast, gather, sample and residual buses side by side, 41% of its
+signal wire on Metal5, where the neighbours on both sides raise the capacitance per routed
+micron by 37% over the coil group's sparse Metal5. Long nets are also detoured. Nets of 200 to
+1,000 um estimated length are routed 18 to 21% longer than estimated (2 to 4% in the coil
+group), and 200 nets of over 100 um are routed at more than twice their estimate, 107 mm of
+extra wire in all. Most of them (165) lie along the north edge of the strip between x = 1,500
+and 3,000 um, in front of the pins of groups 1 and 2 and around the fixed broadcast registers. Net ``net12268``
+is one of them: driver and load both sit at y = 533 um, 247 um apart, and its route dips to
+y = 154 um, 1,029 um in all. The readback paths that miss the slack bound pass through several
+such nets driven by size 1 repeaters, whose extracted load is up to 2.6 times the estimate.
+
+No single wire RC can hold both levels. Within 5% of total net capacitance, the coil group needs
+about 1.42e-04 to 1.73e-04 pF per estimated micron and the top about 1.91e-04 to 2.19e-04.
+
+Candidate fit
+-------------
+
+The top's own fitted values were measured on the same layout without a rebuild
+(``RC_LAYER_RC`` set to the fitted file). They were not written into the set-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on route-13
+     - Set-up (coil group fit)
+     - Top's own fit
+   * - Total net capacitance, estimate against OpenRCX
+     - -18.35%
+     - +0.35%
+   * - Slack error, 200 worst endpoints
+     - +1.147 ns at worst, 10 over 0.2 ns
+     - +0.712 / -0.462 ns at worst, 44 over 0.2 ns
+   * - Critical endpoints beyond the margin, placement / clock tree / global route
+     - 8 / 24 / 4
+     - 2 / 3 / 0
+   * - Largest global-route optimism
+     - 0.736 ns
+     - 0.158 ns
+
+The top's own fit meets the capacitance bound and the global-route margin, but not the slack
+bound. Six readback and broadcast endpoints stay optimistic by up to 0.712 ns because of the
+detours, and 38 endpoints become pessimistic by up to 0.462 ns, 26 of them into ``m_axis_tdata``
+of the output ordering. A refit of the top's
+layer RC is needed for the capacitance. The slack bound also needs the detours at the north edge
+of the middle of the strip to be removed in the floorplan, since no placement estimate sees them.
+
+Checks
+------
+
+Both checks were seen to fail on bad input at the top. With every capacitance scaled by 1.3 the
+capacitance reads -2.55%, within its bound, but 41 endpoints are over 0.2 ns, so the run fails.
+Margins of 0 fail at every stage. In the same build the coil group of outline-1 passes both
+checks as before (-1.83%, largest slack error -0.191 ns, global-route optimism at most 0.285 ns).
+
+Not run
+-------
+
+The set-up was not changed, and neither level was rebuilt with a new layer RC. The candidate
+values rest on route-13 alone, and the detours will change with the top's floorplan, so they
+must be fitted again on the next routed top.
