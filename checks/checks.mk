@@ -4,7 +4,7 @@ CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
-.PHONY: check-flat check-scan check-reset
+.PHONY: check-flat check-scan check-reset top-cells top-interfaces
 
 # flat timing across the hierarchy
 FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_top
@@ -34,6 +34,15 @@ check-flat:
 	  || { echo "flat timing $$corner: FAIL, no verdict in $(CHECK_OUT)/flat/$$corner/flat_timing.log"; status=1; }; \
 	grep -q "^flat timing $$corner: PASS" $(CHECK_OUT)/flat/$$corner/flat_timing.log || status=1;) \
 	exit $$status
+
+# classes of the routed top's cells, its buses and where the stream input's registers sit
+CELLS_OUT := $(CHECK_OUT)/cells
+
+top-cells:
+	mkdir -p $(CELLS_OUT)
+	CELLS_DB=$(CHECK_TOP_RESULTS)/6_final.odb CELLS_SYNTH_NETLIST=$(CHECK_TOP_RESULTS)/1_2_yosys.v CELLS_OUT=$(CELLS_OUT) \
+	  $(DEF_WRITER) $(CURDIR)/flow/report_cells.tcl > $(CELLS_OUT)/report_cells.log 2>&1 || { tail -5 $(CELLS_OUT)/report_cells.log; exit 1; }
+	cat $(CELLS_OUT)/cells.rpt
 
 # scan shift through every chain
 SCAN_OUT := $(CHECK_OUT)/scan
