@@ -16,18 +16,21 @@ FLAT_SKEW_LIMIT := 0.8
 flat_libs = $(filter-out %/nbt_coil_group_$(1).lib,$(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)))
 flat_scale = $(patsubst $(1):%,%,$(filter $(1):%,$(VIEW_RC_SCALE)))
 
+# settings of one flat timing session: corner entry, output folder
+flat_env = FLAT_CORNER=$(firstword $(subst :, ,$(1))) FLAT_CORNER_NAME=$(lastword $(subst :, ,$(1))) \
+	FLAT_LIBS="$(call flat_libs,$(firstword $(subst :, ,$(1))))" \
+	FLAT_RC_SCALE=$(call flat_scale,$(firstword $(subst :, ,$(1)))) \
+	FLAT_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v FLAT_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v \
+	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
+	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
+	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(2) FLAT_PARASITICS=$(FLAT_PARASITICS)
+
 check-flat:
 	@status=0; \
 	$(foreach entry,$(FLAT_CORNERS),corner=$(firstword $(subst :, ,$(entry))); \
 	mkdir -p $(CHECK_OUT)/flat/$$corner; \
-	FLAT_CORNER=$$corner FLAT_CORNER_NAME=$(lastword $(subst :, ,$(entry))) \
-	FLAT_LIBS="$(call flat_libs,$(firstword $(subst :, ,$(entry))))" \
-	FLAT_RC_SCALE=$(call flat_scale,$(firstword $(subst :, ,$(entry)))) \
-	FLAT_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v FLAT_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v \
-	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
-	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
-	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(CHECK_OUT)/flat/$$corner \
-	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	$(call flat_env,$(entry),$(CHECK_OUT)/flat/$$corner) \
+	FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/flat_timing.tcl \
 	  > $(CHECK_OUT)/flat/$$corner/flat_timing.log 2>&1 || status=1; \
 	grep -h -e "^parasitics" -e "^unannotated" -e "_ns " -e "^flat timing" $(CHECK_OUT)/flat/$$corner/flat_timing.log \
@@ -43,6 +46,22 @@ top-cells:
 	CELLS_DB=$(CHECK_TOP_RESULTS)/6_final.odb CELLS_SYNTH_NETLIST=$(CHECK_TOP_RESULTS)/1_2_yosys.v CELLS_OUT=$(CELLS_OUT) \
 	  $(DEF_WRITER) $(CURDIR)/flow/report_cells.tcl > $(CELLS_OUT)/report_cells.log 2>&1 || { tail -5 $(CELLS_OUT)/report_cells.log; exit 1; }
 	cat $(CELLS_OUT)/cells.rpt
+
+# worst setup and hold slack of each interface of the top and of the coil groups' ports, flat
+INTERFACES_OUT := $(CHECK_OUT)/interfaces
+
+top-interfaces:
+	@status=0; \
+	$(foreach entry,$(FLAT_CORNERS),corner=$(firstword $(subst :, ,$(entry))); \
+	mkdir -p $(INTERFACES_OUT)/$$corner; \
+	$(call flat_env,$(entry),$(INTERFACES_OUT)/$$corner) \
+	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/interface_timing.tcl \
+	  > $(INTERFACES_OUT)/$$corner/interface_timing.log 2>&1 || status=1; \
+	grep -h -e "^parasitics" -e "^interface timing" $(INTERFACES_OUT)/$$corner/interface_timing.log \
+	  || { echo "interface timing $$corner: FAIL, no verdict in $(INTERFACES_OUT)/$$corner/interface_timing.log"; status=1; }; \
+	grep -q "^interface timing $$corner: done" $(INTERFACES_OUT)/$$corner/interface_timing.log || status=1; \
+	test $$status -ne 0 || cat $(INTERFACES_OUT)/$$corner/interfaces.txt;) \
+	exit $$status
 
 # scan shift through every chain
 SCAN_OUT := $(CHECK_OUT)/scan
