@@ -152,7 +152,8 @@ proc root_of {net} {
   }
 }
 
-# bus of each bit, by the top's ports and the coil groups' pins on its tree, first match wins
+# bus of each bit, by the top's ports, the coil groups' pins and the RAM pins on its tree, first
+# match wins
 set buses {
   sample_port     {port {s_axis_*}}
   sample_beat     {group {sample_*}}
@@ -163,6 +164,7 @@ set buses {
   residual_port   {port {m_axis_*}}
   axi             {port {s_axi_*}}
   test            {port {scan_* test_mode} group {scan_* test_mode}}
+  ram             {ram *}
 }
 proc bus_of {terminals} {
   foreach {bus rules} $::buses {
@@ -213,6 +215,8 @@ foreach net [$block getNets] {
       set pin [[$iterm getMTerm] getName]
       if {[string match u_coil_group_* [$inst getName]]} {
         lappend terminals [list group $pin]
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend terminals [list ram $pin]
       }
       if {[$iterm isInputSignal] && [is_repeater $inst]} {
         lappend repeaters $inst
@@ -294,6 +298,45 @@ foreach {bus rules} [concat $buses {strip {}}] {
   }
   line [format "%-14s %5d %6d %9d %5d %9.1f %9.0f  %s" $bus [llength [dict get $bits $bus]] $nets $repeaters $hold \
     [expr {[microns $wire] / 1000.0}] [microns [lindex $longest 4]] [lindex $longest 0]]
+}
+line ""
+
+# hold buffers by what they feed
+set hold_loads [dict create]
+foreach inst [dict keys $class_of_inst] {
+  if {[dict get $class_of_inst $inst] ne "hold"} {
+    continue
+  }
+  set loads {}
+  set pending [list [[$inst getFirstOutput] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [$net getBTerms]]} {
+      lappend loads port
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_repeater $load]} {
+        lappend pending [[$load getFirstOutput] getNet]
+      } elseif {[[$load getMaster] isBlock]} {
+        lappend loads macro
+      } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads scan_input
+      } elseif {[string match sg13g2_sdfrbp_* [[$load getMaster] getName]]} {
+        lappend loads register
+      } else {
+        lappend loads logic
+      }
+    }
+  }
+  dict incr hold_loads [join [lsort -unique $loads] +]
+}
+line [format "%-28s %7s" hold_buffers_feeding cells]
+foreach loads [lsort [dict keys $hold_loads]] {
+  line [format "%-28s %7d" $loads [dict get $hold_loads $loads]]
 }
 line ""
 
