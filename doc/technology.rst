@@ -509,6 +509,16 @@ the bound was a recovery check of the ``rst_n`` repair chain, whose short nets t
 estimate takes as longer than they are routed, while long nets detoured round the RAMs are
 estimated short by the same fit. One wire RC cannot take out both errors.
 
+``make signoff`` runs both checks at both levels. At the top the coil groups are timed by their
+Liberty views, which carry the group's own extracted parasitics, so the top's check covers its
+own nets and endpoints.
+
+The coil group's values do not hold at the top. On route-13 they read the top's total net
+capacitance 18.35% low and ten of its 200 worst endpoints more than 0.2 ns optimistic, because
+the strip's buses fill Metal5 and its long nets were detoured round a crowded middle. Within 5%
+of total net capacitance, the coil group needs about 1.42e-04 to 1.73e-04 pF per estimated
+micron and the top about 1.91e-04 to 2.19e-04, so one wire RC cannot serve both levels.
+
 Stage margins
 -------------
 
