@@ -16,7 +16,7 @@ read_lef $::env(TECH_LEF) $::env(SC_LEF)
 if {[info exists ::env(ADDITIONAL_LEFS)]} {
   read_lef {*}$::env(ADDITIONAL_LEFS)
 }
-flow_source $::env(PLATFORM_DIR)/setRC.tcl
+flow_source $::env(SET_RC_TCL)
 
 # sources
 read_slang -top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)

@@ -16,7 +16,7 @@ read_lef $::env(TECH_LEF) $::env(SC_LEF)
 if {[info exists ::env(ADDITIONAL_LEFS)]} {
   read_lef {*}$::env(ADDITIONAL_LEFS)
 }
-flow_source $::env(PLATFORM_DIR)/setRC.tcl
+flow_source $::env(SET_RC_TCL)
 
 # Every module keeps its place in the hierarchy, but logic is still optimised across the
 # borders, so the counts add up to nearly those of the flat run.
