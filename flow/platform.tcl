@@ -134,40 +134,56 @@ foreach layer {TopMetal1 TopMetal2} {
 }
 write_file $output/make_tracks.tcl $tracks
 
-# Layer RC fitted against OpenRCX on the routed coil group by flow/rc_fit.py: resistance in
-# kohm/um and capacitance in pF/um. The kit's own table gives Metal2 to Metal5 five times the
-# extracted wire resistance and its vias a tenth of the LEF's, so it is not used.
-set fitted_layers {
+# Layer RC fitted against OpenRCX by flow/rc_fit.py on each routed level: resistance in kohm/um
+# and capacitance in pF/um, per layer, then one pair per micron of estimated length for signal
+# and clock nets, which covers the routed layer mix, the vias and the detours. The kit's own
+# table gives Metal2 to Metal5 five times the extracted wire resistance and its vias a tenth of
+# the LEF's, so it is not used. The top gets values of its own, because its strip's buses fill
+# Metal5 between neighbours and run far longer than any coil group net.
+set fitted(setRC.tcl) {
   Metal2 4.396e-04 1.404e-04
   Metal3 4.411e-04 1.604e-04
   Metal4 4.339e-04 1.501e-04
   Metal5 4.406e-04 1.356e-04
+  signal 1.413e-03 1.520e-04
+  clock 2.379e-03 1.281e-04
+}
+set fitted(setRC_top.tcl) {
+  Metal2 4.415e-04 1.385e-04
+  Metal3 4.417e-04 1.748e-04
+  Metal4 4.414e-04 1.639e-04
+  Metal5 4.397e-04 1.827e-04
+  signal 1.358e-03 2.063e-04
+  clock 2.118e-03 1.509e-04
 }
 
 # Metal1 carries no routed signal wire, so it takes the plate, fringe and sheet values of the
-# technology LEF at minimum width.
+# technology LEF at minimum width. Via resistance per cut comes from the technology LEF in ohm,
+# which the fit reproduces within 1%.
 set metal1_width [layer_value $tech_lef Metal1 WIDTH]
 set metal1_area [lindex [layer_value $tech_lef Metal1 "CAPACITANCE\\s+CPERSQDIST"] 0]
 set metal1_edge [layer_value $tech_lef Metal1 EDGECAPACITANCE]
 set metal1_sheet [lindex [layer_value $tech_lef Metal1 "RESISTANCE\\s+RPERSQ"] 0]
-set layer_rc ""
-append layer_rc [format "set_layer_rc -layer Metal1 -resistance %.4e -capacitance %.4e\n" \
-  [expr {$metal1_sheet / $metal1_width / 1000}] [expr {$metal1_area * $metal1_width + 2 * $metal1_edge}]]
-foreach {layer res cap} $fitted_layers {
-  append layer_rc "set_layer_rc -layer $layer -resistance $res -capacitance $cap\n"
+foreach file [lsort [array names fitted]] {
+  set layer_rc ""
+  append layer_rc [format "set_layer_rc -layer Metal1 -resistance %.4e -capacitance %.4e\n" \
+    [expr {$metal1_sheet / $metal1_width / 1000}] [expr {$metal1_area * $metal1_width + 2 * $metal1_edge}]]
+  foreach {layer res cap} $fitted($file) {
+    if {[string match Metal* $layer]} {
+      append layer_rc "set_layer_rc -layer $layer -resistance $res -capacitance $cap\n"
+    }
+  }
+  foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    set ohms [layer_value $tech_lef $via RESISTANCE]
+    append layer_rc [format "set_layer_rc -via %s -resistance %.4e\n" $via [expr {$ohms / 1000.0}]]
+  }
+  foreach {kind res cap} $fitted($file) {
+    if {$kind in {signal clock}} {
+      append layer_rc "set_wire_rc -$kind -resistance $res -capacitance $cap\n"
+    }
+  }
+  write_file $output/$file $layer_rc
 }
-
-# via resistance per cut from the technology LEF in ohm, which the fit reproduces within 1%
-foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
-  set ohms [layer_value $tech_lef $via RESISTANCE]
-  append layer_rc [format "set_layer_rc -via %s -resistance %.4e\n" $via [expr {$ohms / 1000.0}]]
-}
-
-# Estimates before routing take one RC per micron of estimated length, fitted on the same block,
-# which covers the routed layer mix, the vias and the detours.
-append layer_rc "set_wire_rc -signal -resistance 1.413e-03 -capacitance 1.520e-04\n"
-append layer_rc "set_wire_rc -clock -resistance 2.379e-03 -capacitance 1.281e-04\n"
-write_file $output/setRC.tcl $layer_rc
 
 # routing layers and global-route capacity
 write_file $output/fastroute.tcl [join {
@@ -308,7 +324,7 @@ set config [join [list \
   "export FASTROUTE_TCL ?= \$(PLATFORM_DIR)/fastroute.tcl" \
   "" \
   "# extraction, GDS and power" \
-  "export SET_RC_TCL = \$(PLATFORM_DIR)/setRC.tcl" \
+  "export SET_RC_TCL ?= \$(PLATFORM_DIR)/setRC.tcl" \
   "export RCX_RULES = \$(PLATFORM_DIR)/rcx_patterns.rules" \
   "export KLAYOUT_TECH_FILE = \$(PLATFORM_DIR)/sg13g2.lyt" \
   "export FILL_CONFIG = \$(PLATFORM_DIR)/fill.json" \

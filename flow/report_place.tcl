@@ -8,7 +8,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

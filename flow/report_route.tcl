@@ -10,13 +10,13 @@ foreach corner $::env(CORNERS) {
 if {$stage eq "grt"} {
   read_db $::env(RESULTS_DIR)/5_1_grt.odb
   read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(SET_RC_TCL)
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 } else {
   read_db $::env(RESULTS_DIR)/6_final.odb
   read_sdc $::env(RESULTS_DIR)/6_final.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(SET_RC_TCL)
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/6_final.spef
 }
