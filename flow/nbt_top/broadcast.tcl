@@ -1,15 +1,83 @@
 # The sample beat and the phasor words leave one register each for all four coil groups. Left
 # to the placer, these registers settle near their sources at the west end, 3 mm from group 3,
-# and sign-off then misses setup into group 3 by up to 0.6 ns. They are fixed instead in a
-# block of rows at the top of the strip, centred where their loads' pins balance, so that each
-# group is reached over at most about 1.7 mm.
+# and sign-off then misses setup into group 3 by up to 0.6 ns. They are fixed instead in blocks
+# of rows at the top of the strip, each block half full so that its pins stay reachable.
+#
+# The phasor block is centred where its loads' pins balance. The sample block stands 2 mm west
+# of its farthest load instead, which a repeated line covers in about 1.3 ns at the slow corner.
+# Centred on its loads, it sat 0.5 mm further east, and the beat then crossed the crowded middle
+# of the strip three times on its way from the west pins to the block and back to groups 0 and 1.
+# The stream's input registers are fixed beside their pins on the west edge.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sample_reach [expr {2000 * $dbu}]
 
-# registers whose output reaches three or more coil groups directly
-set registers {}
-set pin_x {}
+# rows below the coil groups, from the top down
+set group_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[string match u_coil_group_* [$inst getName]]} {
+    set group_bottom [expr {min($group_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set ::strip_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $group_bottom} {
+    lappend ::strip_rows [list [$box yMin] $row]
+  }
+}
+set ::strip_rows [lsort -integer -decreasing -index 0 $::strip_rows]
+
+# About as wide as it is high, every register on its row's site grid and followed by a gap as
+# wide as itself.
+proc place_block {registers centre_x label} {
+  set width 0
+  foreach inst $registers {
+    incr width [expr {2 * [[$inst getMaster] getWidth]}]
+  }
+  set rows {}
+  foreach entry $::strip_rows {
+    set box [[lindex $entry 1] getBBox]
+    if {[$box xMin] <= $centre_x && $centre_x < [$box xMax]} {
+      lappend rows [lindex $entry 1]
+    }
+  }
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set row_count [expr {max(1, round(sqrt(double($width) / $row_height)))}]
+  set row_length [expr {$width / $row_count + 2 * [[[lindex $registers 0] getMaster] getWidth]}]
+  set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
+  set index 0
+  foreach row [lrange $rows 0 [expr {$row_count - 1}]] {
+    set site_width [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + (($centre_x - $row_length / 2 - $origin) / $site_width) * $site_width}]
+    set end [expr {$x + $row_length}]
+    while {$index < [llength $registers]} {
+      set inst [lindex $registers $index]
+      set inst_width [[$inst getMaster] getWidth]
+      if {$x + 2 * $inst_width > $end} {
+        break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [lindex [$row getOrigin] 1]
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + 2 * $inst_width}]
+      incr index
+    }
+  }
+  if {$index < [llength $registers]} {
+    error "broadcast: [expr {[llength $registers] - $index}] $label registers found no place"
+  }
+  puts [format "broadcast: %d %s registers fixed in %d rows at x = %.0f um" $index $label $row_count \
+    [expr {$centre_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
+# registers whose output reaches three or more coil groups directly, by the group pin they feed
+foreach kind {sample phasor} {
+  set registers($kind) {}
+  set pin_x($kind) {}
+}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
     continue
@@ -19,70 +87,64 @@ foreach inst [$block getInsts] {
     continue
   }
   set groups {}
+  set xs {}
+  set kind ""
   foreach load [$net getITerms] {
     set target [$load getInst]
     if {[string match u_coil_group_* [$target getName]]} {
       lappend groups [$target getName]
       set box [$load getBBox]
-      lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      set kind [expr {[string match sample_* [[$load getMTerm] getName]] ? "sample" : "phasor"}]
     }
   }
   if {[llength [lsort -unique $groups]] >= 3} {
-    lappend registers $inst
+    lappend registers($kind) $inst
+    lappend pin_x($kind) {*}$xs
   }
 }
-if {[llength $registers] == 0} {
-  error "broadcast: no register drives three coil groups"
+foreach kind {sample phasor} {
+  if {[llength $registers($kind)] == 0} {
+    error "broadcast: no $kind register drives three coil groups"
+  }
 }
-set centre_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
 
-# rows below the coil groups, from the top down
-set group_bottom [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-  if {[string match u_coil_group_* [$inst getName]]} {
-    set group_bottom [expr {min($group_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $group_bottom && [$box xMin] <= $centre_x && $centre_x < [$box xMax]} {
-    lappend rows [list [$box yMin] $row]
-  }
-}
-set rows [lsort -integer -decreasing -index 0 $rows]
+place_block $registers(phasor) [expr {[tcl::mathop::+ {*}$pin_x(phasor)] / [llength $pin_x(phasor)]}] phasor
+place_block $registers(sample) [expr {max(0, [tcl::mathfunc::max {*}$pin_x(sample)] - $sample_reach)}] sample
 
-# About as wide as it is high, every register on its row's site grid and followed by a gap as
-# wide as itself, so that the block is half full and its pins stay reachable.
-set width 0
-foreach inst $registers {
-  incr width [expr {2 * [[$inst getMaster] getWidth]}]
-}
-set row_height [[[lindex $rows 0 1] getSite] getHeight]
-set row_count [expr {max(1, round(sqrt(double($width) / $row_height)))}]
-set row_length [expr {$width / $row_count + 2 * [[[lindex $registers 0] getMaster] getWidth]}]
-set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
-set index 0
-foreach entry [lrange $rows 0 [expr {$row_count - 1}]] {
-  set row [lindex $entry 1]
-  set site_width [[$row getSite] getWidth]
-  set origin [lindex [$row getOrigin] 0]
-  set x [expr {$origin + (($centre_x - $row_length / 2 - $origin) / $site_width) * $site_width}]
-  set end [expr {$x + $row_length}]
-  while {$index < [llength $registers]} {
-    set inst [lindex $registers $index]
-    set inst_width [[$inst getMaster] getWidth]
-    if {$x + 2 * $inst_width > $end} {
-      break
+# stream input registers, each in the row nearest its pin, packed from the west end of the core
+set core_west [[$block getCoreArea] xMin]
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {![string match s_axis_t* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set pin_y [lindex [$bterm getFirstPinLocation] 2]
+  foreach load [[$bterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
+      continue
     }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [lindex [$row getOrigin] 1]
+    set nearest ""
+    foreach entry $::strip_rows {
+      set row [lindex $entry 1]
+      set distance [expr {abs([lindex [$row getOrigin] 1] - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $row
+        set nearest_distance $distance
+      }
+    }
+    if {![info exists cursor($nearest)]} {
+      set cursor($nearest) [expr {$core_west + 2 * [[$inst getMaster] getWidth]}]
+    }
+    $inst setOrient [$nearest getOrient]
+    $inst setLocation $cursor($nearest) [lindex [$nearest getOrigin] 1]
     $inst setPlacementStatus FIRM
-    set x [expr {$x + 2 * $inst_width}]
-    incr index
+    set cursor($nearest) [expr {$cursor($nearest) + 2 * [[$inst getMaster] getWidth]}]
+    incr placed
   }
 }
-if {$index < [llength $registers]} {
-  error "broadcast: [expr {[llength $registers] - $index}] registers found no place"
+if {$placed == 0} {
+  error "broadcast: no stream input register found at the west pins"
 }
-puts [format "broadcast: %d registers fixed in %d rows at x = %.0f um" $index $row_count [expr {$centre_x / double($dbu)}]]
+puts "broadcast: $placed stream input registers fixed beside their pins"

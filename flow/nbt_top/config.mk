@@ -17,8 +17,9 @@ export SYNTH_BLACKBOXES = nbt_coil_group
 export SYNTH_RESET_INPUTS = core_rst_n axi_rst_n
 export CLOCK_PORTS = core_clk axi_clk
 
-# corners
+# corners and the top's own layer RC
 export CORNERS = slow fast
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC_top.tcl
 
 # reports of our own replace the flow's metrics
 export SKIP_REPORT_METRICS = 1
@@ -29,8 +30,11 @@ export CORE_AREA = 10.08 11.34 3991.68 1988.28
 export IO_CONSTRAINTS = $(LEVEL_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
+# No rows within 60 um above the RAMs and below the coil groups: the RAM pins escape upwards
+# there, and the groups' 480 pins on each south edge turn into the strip's horizontal buses.
+# With 20 um, global routing overflowed along both edges.
 export MACRO_ROWS_HALO_X = 20
-export MACRO_ROWS_HALO_Y = 20
+export MACRO_ROWS_HALO_Y = 60
 export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(SHARED_FLOW)/scan_swap.tcl
 

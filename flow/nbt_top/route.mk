@@ -17,7 +17,7 @@ export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.15
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
