@@ -58,7 +58,7 @@ if {[catch {
           set pins [concat $pins [get_pins -quiet $scope/$pattern]]
         }
       }
-      set name [expr {$kind eq "group" ? "$interface [string range $scope end end]" : $interface}]
+      set name [expr {$kind eq "group" ? "${interface}_[string range $scope end end]" : $interface}]
       if {![llength $pins]} {
         lappend failures "$name matches no pin"
         continue

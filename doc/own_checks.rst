@@ -28,6 +28,14 @@ when the broken copy that it makes of its own input is not caught.
      - final netlists, DEFs and parasitics of both levels, the top's SDC
      - OpenSTA (``sta``)
      - 2 minutes
+   * - ``make top-cells``
+     - the top's final database and synthesized netlist
+     - the router
+     - 5 seconds
+   * - ``make top-interfaces``
+     - as ``check-flat``
+     - OpenSTA (``sta``)
+     - 2 minutes
 
 The inputs are the flow's results of each level
 (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base``). ``CHECK_TOP_RESULTS`` and
@@ -162,6 +170,92 @@ arrivals. Both arrivals carry the late derate, so the figure is 5% above the spr
 derates. SRAM clock pins are listed apart in ``figures.txt`` and are not part of the skew.
 Each corner's folder holds ``figures.txt`` (the figures and the earliest and latest arrival
 per partition), ``setup_paths.rpt``, ``hold_paths.rpt`` and ``core_clk_arrivals.txt``.
+
+Cell classes and interface timing
+---------------------------------
+
+Two reports describe the routed top without judging it. ``make top-cells`` reads the top's
+final database in the router and ``make top-interfaces`` reads the flat design as the flat
+timing check does, at both corners. Both exit non-zero on a missing or unreadable input, and
+neither prints a figure for a class, bus or interface that it cannot find. A run with a stale
+or absent layout therefore fails instead of reporting zeros.
+
+The cell report counts the routed cells without macros and fill against the synthesized
+netlist (``1_2_yosys.v``). A cell whose name is in that netlist is a synthesis cell. Added
+cells are told apart by the names that the flow and the level's own hooks give them, and a
+cell that matches no rule fails the run, so a new kind of added cell is noticed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Class
+     - Rule
+   * - ``tie``
+     - cell ``sg13g2_tie*``, from synthesis or copied per load in the floorplan
+   * - ``antenna``
+     - cell ``sg13g2_antenna*``
+   * - ``tap``
+     - cell of type ``CORE_WELLTAP``. IHP has none, so the count is 0
+   * - ``clock_tree``
+     - ``clkbuf_*``, ``clkload*``, ``axi_clock_delay*``
+   * - ``reset_tree``
+     - ``reset_root*``, ``reset_tree_*``, ``strip_reset*``, ``coil_group_reset*``
+   * - ``scan_port``, ``port_buffer``
+     - ``scan_in_buffer*``, ``scan_out_buffer*``, and ``input*``, ``output*``
+   * - ``hold``
+     - ``hold*``
+   * - ``design_repair``
+     - ``load_slew*``, ``max_cap*``, ``fanout*``, ``wire*``, ``max_length*``
+   * - ``timing_repair``
+     - ``rebuffer*``, ``split*``, ``remap*``, ``clone*``
+
+A bus bit is a tree of signal nets joined by added single-input cells (port buffers, hold
+buffers and repair cells), from the pin that drives it to the pins that end it. Its bus is
+the first of the following that its tree touches: the ``s_axis_*`` ports (``sample_port``), the
+coil groups' ``sample_*``, ``phasor_*``, ``gather_*``, ``config_*`` and ``residual_*`` pins,
+the ``m_axis_*`` and ``s_axi_*`` ports, the test ports and pins, and the pins of the top's
+RAMs. The remaining trees are counted as ``strip``. For each bus the report gives the bits,
+nets, repeaters, hold buffers, the routed wire of all its nets (from the router's wires) and
+its longest bit. Every named bus must match at least one bit. Hold buffers are also counted by
+what their trees feed (scan input, other register pin, macro pin, logic or port).
+
+The last table gives, for every register of ``u_stream_input`` by name without bit index, its
+bits, the spread of their centres measured from the west edge and from the south edge, the
+mean routed length of the bit trees at its D and Q pins, and the placement status (``FIRM``
+for registers fixed by a floorplan script). The ``s_axis`` pins are given above it. The
+report is ``cells/cells.rpt`` in ``CHECK_OUT``.
+
+The interface report gives the worst setup and the worst hold slack of every interface in
+``func`` mode, with the SDC's port budgets and derates. Top ports are start points when they
+are inputs and end points when they are outputs. The coil groups' pins are taken as through
+points in each group, so a group's row holds every path that crosses that group's pins. An
+interface whose patterns match no pin, or whose pins have no timed path, fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Interface
+     - Pins
+   * - ``samples_in``, ``s_axis_tready``
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` in, and ``s_axis_tready`` out
+   * - ``residual_out``, ``m_axis_tready``
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out, and ``m_axis_tready`` in
+   * - ``axi_in``, ``axi_out``
+     - the AXI4-Lite inputs and outputs
+   * - ``sample_beat_G``, ``residual_beat_G``
+     - ``sample_valid``, ``sample_data`` and ``residual_valid``, ``residual_data`` of group G
+   * - ``phasor_broadcast_G``, ``amplitude_gather_G``
+     - ``phasor_*`` and ``gather_*`` of group G
+   * - ``config_in_G``, ``config_out_G``
+     - ``config_valid``, ``config_write``, ``config_address``, ``config_write_data``, and
+       ``config_ready``, ``config_read_valid``, ``config_read_data`` of group G
+   * - ``group_reset_G``
+     - ``rst_n`` of group G (recovery and removal)
+
+The table is ``interfaces/CORNER/interfaces.txt`` in ``CHECK_OUT``. The parasitics are chosen
+as for flat timing, and the log names them.
 
 Results
 -------
