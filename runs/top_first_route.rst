@@ -180,3 +180,6 @@ run on route-13.
 
 IR drop at the top reads 0.064% on VSS and 0.032% on VDD with ideal supplies at the
 TopMetal2 pins, and the coil group's own run 0.037%, well within 1.5% per level.
+
+Where route-13's cells go and the slack of each of its interfaces are given in
+:doc:`top_cells` and :doc:`top_interfaces`.
