@@ -208,7 +208,7 @@ cell that matches no rule fails the run, so a new kind of added cell is noticed.
    * - ``design_repair``
      - ``load_slew*``, ``max_cap*``, ``fanout*``, ``wire*``, ``max_length*``
    * - ``timing_repair``
-     - ``rebuffer*``, ``split*``, ``remap*``, ``clone*``
+     - ``rebuffer*``, ``split*``, ``remap*``, ``clone*``, ``gate_clone*``
 
 A bus bit is a tree of signal nets joined by added single-input cells (port buffers, hold
 buffers and repair cells), from the pin that drives it to the pins that end it. Its bus is

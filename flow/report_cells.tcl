@@ -38,14 +38,14 @@ if {[dict size $synthesized] == 0} {
 # Added cells are told apart by the names that the tools and the level's own hooks give them.
 # Ties are counted by cell, since the floorplan gives every tie load a copy named after it.
 set classes {
-  tie          {master sg13g2_tie*}
-  antenna      {master sg13g2_antenna*}
-  tap          {type CORE_WELLTAP}
-  clock_tree   {name {clkbuf_* clkload* axi_clock_delay*}}
-  reset_tree   {name {reset_root* reset_tree_* strip_reset* coil_group_reset*}}
-  scan_port    {name {scan_in_buffer* scan_out_buffer*}}
-  port_buffer  {name {input* output*}}
-  hold         {name hold*}
+  tie           {master sg13g2_tie*}
+  antenna       {master sg13g2_antenna*}
+  tap           {type CORE_WELLTAP}
+  clock_tree    {name {clkbuf_* clkload* axi_clock_delay*}}
+  reset_tree    {name {reset_root* reset_tree_* strip_reset* coil_group_reset*}}
+  scan_port     {name {scan_in_buffer* scan_out_buffer*}}
+  port_buffer   {name {input* output*}}
+  hold          {name hold*}
   design_repair {name {load_slew* max_cap* fanout* wire* max_length*}}
   timing_repair {name {rebuffer* split* remap* clone* gate_clone*}}
 }
