@@ -216,3 +216,5 @@ views: $(VIEW_FILES)
 
 clean-level:
 	rm -rf $(LEVEL_DIR)
+
+include views.mk

@@ -1,6 +1,5 @@
 signoff_default_goal := $(.DEFAULT_GOAL)
 SIGNOFF_THREADS ?= 8
-HANDOFF_DIR := $(CURDIR)/build/handoff
 
 SIGNOFF_STEPS := \
 	signoff-nbt_coil_group \
@@ -11,7 +10,7 @@ SIGNOFF_STEPS := \
 	check-rc \
 	check-margins
 
-.PHONY: signoff handoff $(SIGNOFF_STEPS)
+.PHONY: signoff $(SIGNOFF_STEPS)
 
 # Every step runs even after a failure, since each failure is work for the next round.
 signoff:
@@ -33,21 +32,5 @@ signoff:
 signoff-nbt_coil_group signoff-nbt_top: signoff-%:
 	$(MAKE) final views LEVEL=$*
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
-
-# views handed to chip integration
-handoff:
-	$(MAKE) final views LEVEL=nbt_coil_group
-	$(MAKE) final views LEVEL=nbt_top
-	@for level in nbt_coil_group nbt_top; do \
-		results=build/$$level/orfs/results/ihp-sg13g2/$$level/base; \
-		mkdir -p $(HANDOFF_DIR)/$$level; \
-		cp $$results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-		cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-		cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-		cp build/$$level/$$level.lef $(HANDOFF_DIR)/$$level/; \
-		cp build/$$level/$$level\_slow.lib build/$$level/$$level\_typ.lib build/$$level/$$level\_fast.lib $(HANDOFF_DIR)/$$level/; \
-		cp constraints/$$level*.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	@ls -R $(HANDOFF_DIR)
 
 .DEFAULT_GOAL := $(signoff_default_goal)
