@@ -57,5 +57,18 @@ names = [
 ]
 reason = "the group's writable words, AMPLITUDE_HISTORY_TONE and AMPLITUDE_HISTORY_CONTROL, hold bits 3:0 and bit 0, while the configuration port keeps the full 32-bit word of the register map"
 
+# views handed on, committed and refreshed from a build by make update-views
+[[rebuilt]]
+committed = "views/nbt_coil_group.lef"
+built = "build/views/nbt_coil_group.lef"
+
+[[rebuilt]]
+committed = "views/nbt_coil_group_*.lib"
+built = "build/views/nbt_coil_group_*.lib"
+
+[[rebuilt]]
+committed = "views/nbt_coil_group.sdc"
+built = "build/views/nbt_coil_group.sdc"
+
 [power]
 mode = "func"

@@ -64,6 +64,19 @@ names = [
 ]
 reason = "the register map has word addresses only, so address bits 1 and 0 are ignored, and the protection bits are accepted and ignored (the interface, section Register map)"
 
+# views handed on, committed and refreshed from a build by make update-views
+[[rebuilt]]
+committed = "views/nbt_top.lef"
+built = "build/views/nbt_top.lef"
+
+[[rebuilt]]
+committed = "views/nbt_top_*.lib"
+built = "build/views/nbt_top_*.lib"
+
+[[rebuilt]]
+committed = "views/nbt_top.sdc"
+built = "build/views/nbt_top.sdc"
+
 [power]
 mode = "func"
 
