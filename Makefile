@@ -32,6 +32,7 @@ include ci.mk
 include signoff.mk
 include checks/checks.mk
 include checks/rc.mk
+include checks/model.mk
 
 # Each stage keeps a file of content hashes of its inputs, rewritten only when they change,
 # so that a stage reruns after a change of content and never after a mere touch.

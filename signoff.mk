@@ -5,6 +5,7 @@ SIGNOFF_STEPS := \
 	signoff-nbt_coil_group \
 	signoff-nbt_top \
 	check-flat \
+	check-model \
 	check-scan \
 	check-reset \
 	check-rc \
