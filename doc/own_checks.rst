@@ -1,10 +1,10 @@
 Scan, reset and flat timing checks
 ==================================
 
-Three checks of the routed block lie outside what the sign-off command judges: that every scan
-chain shifts, that no control output is unknown after reset, and that the core clock and the
+Four checks of the routed block lie outside what the sign-off command judges: that every scan
+chain shifts, that no control output is unknown after reset, that the core clock and the
 paths between the levels meet their targets when the coil groups and the top are timed as one
-netlist. Each is a short script in ``checks/`` with a make target in ``checks/checks.mk``. A
+netlist, and that the top's timing model agrees with that flat timing. Each is a short script in ``checks/`` with a make target in ``checks/checks.mk``. A
 target exits non-zero on a missed limit, on an input that is missing or cannot be read, and
 when the broken copy that it makes of its own input is not caught.
 
@@ -28,6 +28,10 @@ when the broken copy that it makes of its own input is not caught.
      - final netlists, DEFs and parasitics of both levels, the top's SDC
      - OpenSTA (``sta``)
      - 2 minutes
+   * - ``make check-model``
+     - as ``check-flat``, and the top's timing models in ``build/views``
+     - OpenSTA (``sta``)
+     - 5 minutes at 2 threads
 
 The inputs are the flow's results of each level
 (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base``). ``CHECK_TOP_RESULTS`` and
@@ -162,6 +166,105 @@ arrivals. Both arrivals carry the late derate, so the figure is 5% above the spr
 derates. SRAM clock pins are listed apart in ``figures.txt`` and are not part of the skew.
 Each corner's folder holds ``figures.txt`` (the figures and the earliest and latest arrival
 per partition), ``setup_paths.rpt``, ``hold_paths.rpt`` and ``core_clk_arrivals.txt``.
+
+Timing model against flat timing
+--------------------------------
+
+The check times the top twice at the slow and at the fast corner, each time in a session of
+its own (``checks/model_timing.tcl``). The flat session reads both levels' final netlists and
+parasitics as the flat timing check does. The model session reads the top's Liberty model of
+the corner from ``build/views``, instanced alone in a netlist that has the top's ports. Both
+get the same constraints: the functional clocks on their ports, propagated, without
+uncertainty, the 5% derates on cell and net delays, ``scan_en`` and ``test_mode`` at 0, the
+driver ``sg13g2_buf_4`` on every input but the clocks and resets, and 10 fF on every output.
+
+Every port of the four interfaces below is then given a delay of 0 against each clock in turn,
+and four figures are read from the worst path, all counted from the clock edge at the clock
+port: the setup and hold constraints of an input, and the latest and earliest clock-to-output
+delay of an output. ``checks/model_compare.py`` compares each figure of the model with the
+same figure of the flat netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Interface
+     - Ports
+   * - samples
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` in, ``s_axis_tready`` out
+   * - residual
+     - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out
+   * - registers
+     - every ``s_axi_*`` port, in and out
+   * - test
+     - ``scan_in``, ``scan_out``. The scan inputs keep their setup and hold arcs at the scan
+       flops with ``scan_en`` at 0 in both netlists, so they are compared like the others
+
+An error of the model is optimistic when the model gives a smaller setup, hold or latest
+output delay, or a later earliest output delay, than the flat netlist, and pessimistic
+otherwise. An optimistic error comes straight out of the chip's margin at the block's pins,
+so it is held to 25 ps, half the hold uncertainty of 50 ps. A chip path that just meets hold
+against the model then still keeps half of that uncertainty in flat timing. A pessimistic error
+only costs margin and is held to 50 ps, one hold uncertainty. A figure that the flat netlist
+has and the model lacks fails as well. ``MODEL_OPTIMISTIC_NS`` and ``MODEL_PESSIMISTIC_NS`` in
+``checks/model.mk`` hold the two limits.
+
+After both corners pass, the target writes a copy of the slow model in which the
+clock-to-output arc of ``m_axis_tvalid`` is 0.1 ns faster in both of its timing groups
+(``checks/model_arc.py``), and the comparison must then fail on that pin's latest output
+delay. Each corner's folder under ``build/own_checks/model`` holds ``figures.txt`` of both
+sessions and ``compare.rpt`` with every fault and the worst error of each interface and figure.
+
+The figures below are from ``make check-model`` on the layouts of run signoff-1 (coil group
+outline-1, top route-13), with the coil group's sign-off extraction and the top's flow
+extraction, since the top's sign-off extraction was older than its final DEF. Both corners
+passed with 796 figures each, and the changed arc failed as expected (optimistic by 100 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - Interface
+     - Corner
+     - Worst optimistic error (ps)
+     - Worst pessimistic error (ps)
+   * - samples
+     - slow
+     - 9.9, hold of ``s_axis_tdata[108]``
+     - 40.1, hold of ``s_axis_tvalid``
+   * - samples
+     - fast
+     - 6.3, hold of ``s_axis_tdata[108]``
+     - 17.8, hold of ``s_axis_tvalid``
+   * - residual
+     - slow
+     - 4.4, hold of ``m_axis_tready``
+     - 8.3, latest output of ``m_axis_tdata[25]``
+   * - residual
+     - fast
+     - 3.1, hold of ``m_axis_tready``
+     - 3.5, setup of ``m_axis_tready``
+   * - registers
+     - slow
+     - 9.2, hold of ``s_axi_awaddr[13]``
+     - 12.1, setup of ``s_axi_wdata[22]``
+   * - registers
+     - fast
+     - 7.1, hold of ``s_axi_wvalid``
+     - 9.0, setup of ``s_axi_awaddr[13]``
+   * - test
+     - slow
+     - 7.8, earliest output of ``scan_out[0]``
+     - 15.2, latest output of ``scan_out[4]``
+   * - test
+     - fast
+     - 2.9, hold of ``scan_in[3]``
+     - 4.2, latest output of ``scan_out[0]``
+
+The 40 ps hold of ``s_axis_tvalid`` is the only figure near a limit. Its cause was not
+investigated. The comparison holds only under the constraints above, and the rules that
+follow from them for a chip's timing are given in the integration reference, section Timing
+model. The shift mode and the typical model are not compared.
 
 Results
 -------
