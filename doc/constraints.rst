@@ -36,6 +36,9 @@ budgets and exceptions are written once.
    * - ``constraints/nbt_top_views.sdc``
      - Liberty views of the top, for chip integration
      - as the flow, without ``set_driving_cell``
+   * - ``views/nbt_top.sdc``, ``views/nbt_coil_group.sdc``
+     - chip integration, written by ``make views``
+     - ``func`` or ``shift``, port delays from the clock port
 
 The flow leaves the test controls free because only then are the scan paths
 from one flop to the next timed in the flow, and hold repair reaches them.

@@ -43,7 +43,14 @@ Stages
      - ``build/L/L.lef`` and ``build/L/L_slow.lib``, ``_typ.lib``, ``_fast.lib``, the
        abstract and timing views of the routed level, each corner written in a session of
        its own from ``constraints/L_views.sdc``. The extracted capacitance is scaled by 1.12
-       for the slow view and 0.88 for the fast one, as sign-off reads those corners.
+       for the slow view and 0.88 for the fast one, as sign-off reads those corners. The
+       copies for integration go to ``build/views``, with the level's integration SDC
+       ``build/views/L.sdc`` (integration reference, section Integration SDC).
+   * - ``make update-views``
+     - The views of both levels in ``build/views`` copied to the committed ``views/``.
+   * - ``make handoff``
+     - GDS, netlist, SPEF a corner and the views of both levels in ``build/handoff``,
+       checked against ``views/handoff.sha256``, which ``make handoff-manifest`` writes.
    * - ``make equivalence LEVEL=L``
      - Proof of the placed netlist against the RTL, with ``scan_en`` held at 0.
 

@@ -72,7 +72,8 @@ The block's budgets count from the mean clock arrival at its registers, which a 
 model alone cannot give. In the integration SDC each port delay therefore counts from the clock
 edge at the clock port, and the mean insertion delay of the chosen corner is added to every
 input delay and subtracted from every output delay. The file carries these latencies, measured
-on the routed top at each corner with the same derates and scaled extraction as the views.
+on the routed top at each corner in the functional mode, with the same derates and scaled
+extraction as the views.
 
 .. list-table::
    :header-rows: 1

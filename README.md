@@ -99,10 +99,12 @@ checks of both levels and the floorplan and scan target check. `.ci/run`
 installs what CI needs and calls it.
 
 `make signoff` rebuilds both levels to GDS with their views, runs a whole
-sign-off of each and the project's own checks (flat timing, scan shift,
-four-state reset, layer RC and stage margins), and `make handoff` collects
-the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under
-`build/handoff/`.
+sign-off of each and the project's own checks (flat timing, the top's timing
+model against flat timing, scan shift, four-state reset, layer RC and stage
+margins). `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
+of both levels under `build/handoff/` and checks them against the committed
+manifest. The abstracts, timing models and integration SDCs are committed in
+`views/`, and `doc/integration.rst` tells how to use them.
 
 The stages of one level are run with `make synth|floorplan|place|cts|grt|
 route|final|views LEVEL=nbt_coil_group` (or `LEVEL=nbt_top`). Each stage
@@ -130,4 +132,5 @@ equivalence tools and their versions are listed in `tools/README.rst`.
 | `signoff/`, `designs/` | sign-off configurations, limits and pending list |
 | `checks/` | the project's own target checks |
 | `doc/` | specification, interface, design review and reference documents |
+| `views/` | committed abstracts, timing models, integration SDCs and the hand-off manifest |
 | `runs/` | run table and run records |
