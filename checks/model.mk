@@ -13,9 +13,11 @@ MODEL_BAD_DELTA := -0.1
 
 .PHONY: check-model
 
-model_session = MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_OUT=$(3) MODEL_LIBERTY=$(4) \
+model_run = MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_OUT=$(3) MODEL_LIBERTY=$(4) MODEL_SDC=$(5) \
 	MODEL_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v sta -no_init -no_splash -threads $(CHECK_THREADS) \
-	-exit $(CURDIR)/checks/model_timing.tcl > $(3)/model_timing.log 2>&1 || { grep -v "^Warning" $(3)/model_timing.log | tail -5; exit 1; }
+	-exit $(CURDIR)/checks/model_timing.tcl > $(3)/model_timing.log 2>&1
+
+model_session = $(call model_run,$(1),$(2),$(3),$(4),$(5)) || { grep -v "^Warning" $(3)/model_timing.log | tail -5; exit 1; }
 
 model_compare = python3 checks/model_compare.py $(MODEL_OUT)/$(1)/flat/figures.txt $(2)/figures.txt --corner $(1) \
 	--optimistic-ns $(MODEL_OPTIMISTIC_NS) --pessimistic-ns $(MODEL_PESSIMISTIC_NS) --report $(2)/compare.rpt
@@ -34,7 +36,11 @@ check-model:
 	$(call model_session,flat,$$corner,$(MODEL_OUT)/$$corner/flat,); \
 	MODEL_LIBS="$(firstword $(call flat_libs,$(firstword $(subst :, ,$(entry)))))" \
 	$(call model_session,model,$$corner,$(MODEL_OUT)/$$corner/model,$(MODEL_VIEWS)/nbt_top_$$corner.lib); \
-	$(call model_compare,$$corner,$(MODEL_OUT)/$$corner/model) || status=1;) \
+	$(call model_compare,$$corner,$(MODEL_OUT)/$$corner/model) || status=1; \
+	mkdir -p $(MODEL_OUT)/$$corner/budget; \
+	MODEL_LIBS="$(firstword $(call flat_libs,$(firstword $(subst :, ,$(entry)))))" \
+	$(call model_session,budget,$$corner,$(MODEL_OUT)/$$corner/budget,$(MODEL_VIEWS)/nbt_top_$$corner.lib,$(MODEL_VIEWS)/nbt_top.sdc); \
+	grep "^model budgets" $(MODEL_OUT)/$$corner/budget/model_timing.log;) \
 	exit $$status
 
 # A slow model with one clock-to-output arc made 0.1 ns faster must fail on that pin.
@@ -47,6 +53,15 @@ check-model:
 	  echo "model check: FAIL, a model with a changed arc passed"; exit 1; fi
 	grep "^fault: $(MODEL_BAD_PIN) output_max" $(MODEL_OUT)/slow/bad_model/compare.rpt
 	@echo "model check: PASS, the changed arc of $(MODEL_BAD_PIN) was caught"
+
+# The integration SDC with the core clock's latency left out must miss its budgets at the slow corner.
+	mkdir -p $(MODEL_OUT)/slow/bad_budget
+	sed 's/^set nbt_latency(core_clk) .*/set nbt_latency(core_clk) 0.0/' $(MODEL_VIEWS)/nbt_top.sdc > $(MODEL_OUT)/slow/bad_budget/nbt_top.sdc
+	! cmp -s $(MODEL_VIEWS)/nbt_top.sdc $(MODEL_OUT)/slow/bad_budget/nbt_top.sdc
+	@if MODEL_LIBS="$(firstword $(call flat_libs,slow))" \
+	  $(call model_run,budget,slow,$(MODEL_OUT)/slow/bad_budget,$(MODEL_VIEWS)/nbt_top_slow.lib,$(MODEL_OUT)/slow/bad_budget/nbt_top.sdc); then \
+	  echo "model check: FAIL, budgets without the clock latency passed"; exit 1; fi
+	grep "^model timing budget slow: FAIL" $(MODEL_OUT)/slow/bad_budget/model_timing.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(model_default_goal)

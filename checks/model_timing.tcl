@@ -102,14 +102,32 @@ if {[catch {
         foreach group {u_coil_group_0 u_coil_group_1 u_coil_group_2 u_coil_group_3} {
             read_spef -path $group $group_spef
         }
-    } elseif {$view eq "model"} {
+    } elseif {$view in {model budget}} {
         read_liberty $::env(MODEL_LIBERTY)
         set wrapper [file join $::env(MODEL_OUT) nbt_top_model.v]
         write_wrapper $::env(MODEL_TOP_NETLIST) $wrapper
         read_verilog $wrapper
         link_design nbt_top_model
     } else {
-        error "MODEL_VIEW must be flat or model, not $view"
+        error "MODEL_VIEW must be flat, model or budget, not $view"
+    }
+
+    # the model against the port budgets of the integration SDC
+    if {$view eq "budget"} {
+        set nbt_sdc_mode func
+        set nbt_corner $corner
+        read_sdc $::env(MODEL_SDC)
+        set_propagated_clock [all_clocks]
+        set setup [worst_slack -max]
+        set hold [worst_slack -min]
+        puts [format "model budgets %s: setup slack %.3f ns, hold slack %.3f ns" $corner $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            report_checks -path_delay min_max -format end
+            puts "model timing budget $corner: FAIL, the model misses the integration SDC"
+            exit 1
+        }
+        puts "model timing budget $corner: PASS"
+        exit 0
     }
 
     # Both views get the same constraints. The inputs are driven as at sign-off, while the

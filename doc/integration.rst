@@ -95,7 +95,8 @@ extraction as the views.
 For example, the canceller may present a sample up to 2.9 + 2.144 = 5.044 ns after the
 ``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.980 ns after
 that edge at the fast corner. ``make views`` reads the file in both modes at all three corners
-against the routed netlist, and fails on a warning or on a missing clock. The coil group's
+against the routed netlist, and fails on a warning or on a missing clock. ``make check-model``
+times the slow and fast models against it in the ``func`` mode. The coil group's
 ``views/nbt_coil_group.sdc`` is made the same way.
 
 Hand-off

@@ -209,16 +209,25 @@ only costs margin and is held to 50 ps, one hold uncertainty. A figure that the 
 has and the model lacks fails as well. ``MODEL_OPTIMISTIC_NS`` and ``MODEL_PESSIMISTIC_NS`` in
 ``checks/model.mk`` hold the two limits.
 
+At each corner a third session reads the same model with the integration SDC of the top
+(``build/views/nbt_top.sdc``) in the ``func`` mode, and fails on a negative setup or hold
+slack. This shows that the budgets, moved to the clock port, still hold for a chip that times
+the block by its model.
+
 After both corners pass, the target writes a copy of the slow model in which the
 clock-to-output arc of ``m_axis_tvalid`` is 0.1 ns faster in both of its timing groups
 (``checks/model_arc.py``), and the comparison must then fail on that pin's latest output
-delay. Each corner's folder under ``build/own_checks/model`` holds ``figures.txt`` of both
+delay. A copy of the integration SDC in which the latency of ``core_clk`` is 0 must miss its
+budgets at the slow corner. Each corner's folder under ``build/own_checks/model`` holds ``figures.txt`` of both
 sessions and ``compare.rpt`` with every fault and the worst error of each interface and figure.
 
 The figures below are from ``make check-model`` on the layouts of run signoff-1 (coil group
 outline-1, top route-13), with the coil group's sign-off extraction and the top's flow
 extraction, since the top's sign-off extraction was older than its final DEF. Both corners
 passed with 796 figures each, and the changed arc failed as expected (optimistic by 100 ps).
+Against the integration SDC the models keep a worst setup and hold slack of 0.582 ns and
+0.471 ns at the slow corner, and of 2.196 ns and 0.133 ns at the fast corner. With the latency
+of ``core_clk`` set to 0 the slow model misses them by 1.562 ns (setup) and 1.485 ns (hold).
 
 .. list-table::
    :header-rows: 1
