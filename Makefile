@@ -33,6 +33,7 @@ include ci.mk
 include signoff.mk
 include checks/checks.mk
 include checks/rc.mk
+include checks/model.mk
 
 # Each stage keeps a file of content hashes of its inputs, rewritten only when they change,
 # so that a stage reruns after a change of content and never after a mere touch.
@@ -280,3 +281,5 @@ pin-map:
 
 clean-level:
 	rm -rf $(LEVEL_DIR)
+
+include views.mk

@@ -1,11 +1,11 @@
 signoff_default_goal := $(.DEFAULT_GOAL)
 SIGNOFF_THREADS ?= 8
-HANDOFF_DIR := $(CURDIR)/build/handoff
 
 SIGNOFF_STEPS := \
 	signoff-nbt_coil_group \
 	signoff-nbt_top \
 	check-flat \
+	check-model \
 	check-scan \
 	check-reset \
 	check-rc-nbt_coil_group \
@@ -13,7 +13,7 @@ SIGNOFF_STEPS := \
 	check-rc-nbt_top \
 	check-margins-nbt_top
 
-.PHONY: signoff handoff $(SIGNOFF_STEPS)
+.PHONY: signoff $(SIGNOFF_STEPS)
 
 # Every step runs even after a failure, since each failure is work for the next round.
 signoff:
@@ -46,21 +46,5 @@ check-rc-nbt_coil_group check-rc-nbt_top: check-rc-%:
 
 check-margins-nbt_coil_group check-margins-nbt_top: check-margins-%:
 	$(MAKE) --no-print-directory check-margins LEVEL=$*
-
-# views handed to chip integration
-handoff:
-	$(MAKE) final views LEVEL=nbt_coil_group
-	$(MAKE) final views LEVEL=nbt_top
-	@for level in nbt_coil_group nbt_top; do \
-		results=build/$$level/orfs/results/ihp-sg13g2/$$level/base; \
-		mkdir -p $(HANDOFF_DIR)/$$level; \
-		cp $$results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-		cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-		cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-		cp build/$$level/$$level.lef $(HANDOFF_DIR)/$$level/; \
-		cp build/$$level/$$level\_slow.lib build/$$level/$$level\_typ.lib build/$$level/$$level\_fast.lib $(HANDOFF_DIR)/$$level/; \
-		cp constraints/$$level*.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	@ls -R $(HANDOFF_DIR)
 
 .DEFAULT_GOAL := $(signoff_default_goal)
