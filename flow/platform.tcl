@@ -149,12 +149,12 @@ set fitted(setRC.tcl) {
   clock 2.379e-03 1.281e-04
 }
 set fitted(setRC_top.tcl) {
-  Metal2 4.415e-04 1.385e-04
-  Metal3 4.417e-04 1.748e-04
-  Metal4 4.414e-04 1.639e-04
-  Metal5 4.397e-04 1.827e-04
-  signal 1.358e-03 2.063e-04
-  clock 2.118e-03 1.509e-04
+  Metal2 4.318e-04 1.286e-04
+  Metal3 4.418e-04 1.966e-04
+  Metal4 4.324e-04 1.397e-04
+  Metal5 4.399e-04 1.934e-04
+  signal 1.267e-03 1.984e-04
+  clock 1.909e-03 1.462e-04
 }
 
 # Metal1 carries no routed signal wire, so it takes the plate, fringe and sheet values of the
