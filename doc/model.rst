@@ -50,6 +50,17 @@ frequency word from NOMINAL_FREQUENCY. Note that the testbench applies a
 case's configuration after CORE_READY, so the sweep has already run. Every
 case therefore writes FREQUENCY[t] together with NOMINAL_FREQUENCY[t].
 
+After each update the model keeps the broadcast phasors of all tones in
+``phasors`` (``p_re``, ``p_im``, ``q_re``, ``q_im``) and the new estimates
+``A'`` in ``amplitude``, beside ``gather_error`` and ``gather_magnitude``.
+The generator uses them to write the files of the coil group's own
+testbench. For the cases named in ``GROUP_RUNS`` it replays the first frames
+with the group's AMPLITUDE_HISTORY_TONE and FREEZE settings and writes, for
+one group, the phasor word of every enabled tone in every update, the 16
+gather words of each tone and the four history entries of each capture.
+It checks on the way that the group's residuals equal the case's
+``expected.hex``, which the group testbench reads for its residuals.
+
 Readings of the specification
 -----------------------------
 

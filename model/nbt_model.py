@@ -284,6 +284,8 @@ class NbtModel:
         self.last_error = np.where(track, epsilon & MASK32, self.last_error)
         self.gather_error = error
         self.gather_magnitude = magnitude
+        self.phasors = (p_re, p_im, q_re, q_im)
+        self.amplitude = (new_re, new_im)
         self.epsilon = epsilon
         self.magnitude_sum = magnitude_sum
 
