@@ -26,41 +26,23 @@
     "sync": false
   },
   "bench": {
-    "top": "nbt_tb",
+    "top": "nbt_coil_group_tb",
     "files": [
-      "rtl/nbt_core_registers.v",
-      "rtl/nbt_frame_sequencer.v",
-      "rtl/nbt_frequency_history.v",
-      "rtl/nbt_init_sweep.v",
-      "rtl/nbt_loop_combiner.v",
-      "rtl/nbt_loop_filter.v",
-      "rtl/nbt_loop_memory.v",
-      "rtl/nbt_phasor_generator.v",
-      "rtl/nbt_request_handshake.v",
-      "rtl/nbt_register_block.v",
-      "rtl/nbt_reset_sync.v",
-      "rtl/nbt_reset_control.v",
-      "rtl/nbt_stream_input.v",
-      "rtl/nbt_stream_output.v",
-      "rtl/nbt_top.v",
-      "tb/nbt_tb.sv"
+      "tb/nbt_coil_group_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_coil_group_0",
     "plusargs": [
       "+test=workload",
-      "+test=offset",
-      "+test=ramp",
       "+test=strong_weak",
       "+test=saturation",
       "+test=idle",
-      "+test=framing",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=resets"
+      "+test=tones",
+      "+test=release",
+      "+test=resets",
+      "+test=history"
     ]
   },
   "spec": "doc/specification.rst",
