@@ -4,7 +4,7 @@ Yellowlegs-NBT interface
 The block has two AXI4-Stream ports on ``core_clk``, one for samples in and one
 for residuals out, and an AXI4-Lite register port on ``axi_clk``. The coil
 group (``nbt_coil_group``) is a hardened partition whose ports are also listed
-here, because the top's testbench checks traffic on them.
+here, because the coil group's own testbench is written from them.
 
 Top ports
 ---------

@@ -9,7 +9,9 @@ cases in ``tests/cases``. Where a run leaves the states that the cases cover
 (resets in mid-traffic, register writes during tracking, reordered frames),
 the testbench derives its expectation from a rule of the specification,
 listed under Derived expectations. The coil groups are checked where they
-stand, through the residuals and histories that reach the top's ports.
+stand, through the residuals and histories that reach the top's ports, and
+the coil group also has a testbench of its own (section Coil group
+testbench).
 
 Testbench
 ---------
@@ -369,26 +371,171 @@ Specification points settled by the testbench
 * FRAME_COUNT counts updates in which every tone is disabled.
 * A write cut by the AXI reset may or may not take effect. The testbench
   accepts either, but a later write and read of the same word must agree.
-* The interface document says that the top's testbench checks traffic on
-  the coil group's ports. A testbench may not reach inside the design, so
-  these ports are checked only through their effect at the top's ports.
+* A testbench may not reach inside the design, so the top's testbench
+  checks the coil groups' ports only through their effect at the top's
+  ports. The coil group's own testbench checks them directly.
 * The minimum reset length of 4 ``axi_clk`` cycles is 57.136 ns at the
   functional periods, where the specification rounds it to 57.2 ns. The
   testbench holds each reset for 8 core periods.
+
+Coil group testbench
+--------------------
+
+``tb/nbt_coil_group_tb.sv`` (module ``nbt_coil_group_tb``) instantiates
+``nbt_coil_group`` once as ``dut`` and checks it at its own ports. It is the
+testbench of the coil group's design description, so sign-off takes the
+group's coverage, mutants and power activity from it. It drives the sample
+beats, the phasor broadcast and the configuration port as the top would, and
+holds ``scan_en``, ``test_mode`` and ``scan_in`` at zero.
+
+The expected values come from the reference model. For the cases
+``workload``, ``strong_weak``, ``saturation``, ``idle`` and ``tones`` the case
+generator also writes the phasor word of every enabled tone in every update,
+the gather words of one group and that group's history captures
+(``group_*.hex``, described in the case folder's README). The group's sample
+beats and residuals are lines 4n + g of the case's ``input.hex`` and
+``expected.hex``. A group's results depend only on the order of its beats
+and updates, so every pacing below gives the same values. A run that resets
+the group starts its case again from frame 0.
+
+The stimulus keeps to the rules of the interface document:
+
+* phasor words every fourth cycle, tone 0 with ``phasor_frame_start`` to
+  tone 15, ``phasor_valid`` only for enabled tones, and random values on
+  every field of a cycle without a word;
+* updates at least 64 cycles apart;
+* the beat of frame n after the frame start of update n - 1 and before that
+  of update n, never in a frame start cycle and never while the residual of
+  the previous beat is outstanding, with random data on ``sample_data``
+  between beats;
+* a configuration request only in a cycle with ``config_ready`` high, which
+  allows a second request in the cycle after the first.
+
+Each pass writes AMPLITUDE_HISTORY_TONE before its first update.
+
+.. list-table:: Checks in every run
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Residuals
+     - equal to the case, in the order of the beats, one for each beat. At
+       most 4 cycles after the beat, or at most 80 cycles after the latest
+       frame start for a beat that arrives within 76 cycles of it
+   * - Gather words
+     - coil, tone, e and m equal to the case, one for each enabled tone and
+       coil, in slot order. Every word comes the same number of cycles after
+       its phasor word plus its coil, at most 16
+   * - Configuration answers
+     - exactly one ``config_read_valid`` for each request, in order, within 24
+       cycles. Zero for a write and for an unused address, the written
+       AMPLITUDE_HISTORY_TONE and FREEZE, and the model's history entry and
+       pointer. Where a capture of the entry read falls between the request
+       and its answer, the contents before or after the capture
+   * - ``config_ready``
+     - low during the reset and for 256 cycles after it, high at most 260
+       cycles after it, and high whenever no request is open
+   * - Reset
+     - ``residual_valid``, ``gather_valid``, ``config_read_valid`` and
+       ``config_ready`` low while ``rst_n`` is low, and no residual, gather
+       word or answer after it that the new traffic does not ask for
+   * - Watchdog
+     - the run fails after 400,000 cycles
+
+The history of the selected tone is checked by reading every entry, the
+pointer, AMPLITUDE_HISTORY_TONE and AMPLITUDE_HISTORY_CONTROL at the end of
+each case. The ``workload``, ``resets`` and ``history`` runs also read
+history entries and the pointer while the updates run.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Run
+     - Stimulus
+     - Frames
+     - Cycles
+   * - ``workload``
+     - Case ``workload`` (six drifting tones), group 0, back-to-back updates
+       every 64 cycles with each beat at a random place in its window, FREEZE
+       set for frames 120 to 130. Prints ``FIGURE frame_cycles`` (mean cycles
+       between frame starts) and ``FIGURE latency_cycles`` (largest sample to
+       residual latency at the group's pins), and gives the power activity.
+     - 200
+     - 47,288
+   * - ``strong_weak``, ``saturation``, ``idle``, ``tones``
+     - The case of the same name with updates 64 cycles apart or more and
+       beats at random times. ``strong_weak`` uses group 2 (the -60 dBFS tone),
+       ``saturation`` drives A, S and the residual into both limits, ``idle``
+       has a tone with its notch off, a disabled tone and an enabled tone with
+       no signal, and ``tones`` has all 16 tones with odd and even step
+       shifts.
+     - 120, 120, 120, 60
+     - 24,562 to 18,170
+   * - ``release``
+     - Case ``workload``, each beat sent as early as allowed, so it waits for
+       the running update, and update spacing stepping through 64 to 80
+       cycles. A waiting beat is then released in each cycle from the next
+       update's start, including the cycle right after it. The run fails if
+       no such release is seen.
+     - 200
+     - 17,551
+   * - ``resets``
+     - Random values on every input during the power-up reset, then a
+       request and a beat in the first cycle of ``config_ready``. Twelve
+       resets in mid-update at twelve consecutive cycle offsets after tone
+       1's word, so every position within a tone's four slots is met, half of
+       them with random inputs during the reset and four with history reads
+       open. A reset while a beat waits and a read is open. After each reset
+       the registers and the first 32 history entries must read zero, and the
+       workload case replays exactly.
+     - 6 to 30 per pass
+     - 35,351
+   * - ``history``
+     - The whole history and the three registers after the sweep, every
+       tone written and read back, FREEZE set and cleared, the unused
+       addresses 0x203 and 0x3FF. Then case ``workload`` with reads of the
+       entries about to be captured, back to back or with a gap of up to 12
+       cycles after each answer, so that a repeated answer has no request to
+       hide behind.
+     - 140
+     - 26,900
+
+Measured at the group's pins on the frozen RTL, the gather word of slot
+4t + c comes 7 + c cycles after its phasor word, the largest latency of a
+waiting beat is 73 cycles after its own arrival (63 in the workload run),
+and the longest answer is 14 cycles (a history read held behind another). The workload run measures 64.00
+cycles per frame. In the ``history`` run 69 reads met a capture of their
+entry.
+
+The testbench is built as in section Building and running with
+``--top-module nbt_coil_group_tb``, ``tb/nbt_coil_group_tb.sv`` and the coil
+group's RTL files in place of the top's. The eight runs take 0.3 to 0.5 s
+together (sign-off's ``rtl_simulation_s`` figure), and every run also passes with
+``+seed=2`` and ``+seed=3``, from random and all-ones start states and at
+``+period_ns=10``. A one-bit change in line 149 of the workload case's
+``expected.hex`` (frame 37 of group 0) makes the ``workload`` run fail::
+
+    ERROR at 18908.4 ns, cycle 2648: residual of frame 37 is 00b4fc2dfecbfec0fd6704c9fd6204d6, expected 00b4fc2dfecbfec0fd6704c9fd6204d7
+
+A one-bit change in a gather word of the ``tones`` case, a missing
+``group.hex`` and a copy of the RTL whose positive residual limit is
+0x7FFE each make the run that uses them fail. Gate-level runs of this
+testbench were not made here.
 
 Sign-off mutants
 ----------------
 
 The sign-off mutant check plants one fault at a time in the RTL, as Yosys
-reads it, and repeats the ten runs. For the coil group the fault is placed in
-the module, so all four copies carry it, and it is judged at the top's ports
-by this testbench. For the top the fault sits in one instance. The whole runs
-of both levels met the bars but left the survivors listed below. The RTL is
-frozen, so each survivor was either answered with a check derived from the
-specification or traced through the RTL to show why no test at the top's
-ports can see it.
+reads it, and repeats the testbench runs. The coil group's mutants are judged
+at the group's own ports by the coil group testbench. The top's mutants are
+placed in one instance and judged by this testbench. Mutant numbers belong to
+one draw: the default draw is the one made without ``--seed``, and
+``--seed N`` makes another. The RTL is frozen, so each survivor was either
+answered with a check derived from the specification or traced through the
+RTL to show why no test at the ports can see it.
 
-Two checks were added to the ``registers`` run for this:
+Two checks were added to the ``registers`` run for the top:
 
 * After its own core reset, a write to FRAME_COUNT is presented during the
   sweep. It must not be accepted before the sweep can have ended and must be
@@ -409,73 +556,114 @@ tracked tone is tone 2. Its loop read and write-back fall 17 to 22 cycles
 after the last beat, and a reset one cycle after the address comes before the
 request has left the AXI side.
 
-.. list-table:: Coil group survivors
+.. list-table:: Coil group survivors, coil group testbench
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 10 8 30 52
 
-   * - Mutant
+   * - Draw
+     - Mutant
      - Change
-     - Run that catches it, or why none can
-   * - 2
+     - Why no test at the group's ports can see it
+   * - default
+     - 2
      - ``word_frame_start`` is not reset
-     - None. ``update_start`` also needs ``sweep_done``, which the same reset
+     - ``update_start`` also needs ``sweep_done``, which the same reset
        clears and which rises 256 cycles later, while ``word_frame_start`` is
-       reloaded from ``phasor_frame_start`` in every cycle. Equivalent at
-       every port.
-   * - 5
+       reloaded from ``phasor_frame_start`` in every cycle. Equivalent.
+   * - default
+     - 5
      - SCE of the update clock gate is inverted, so the update clock runs in
        every functional cycle
-     - None. Every register on the update clock either has an enable that is
-       false between updates or is a pipeline stage that a slot refills
-       before it is read. Only ``gather_error``, ``gather_magnitude`` and
-       ``gather_coil`` change, while ``gather_valid`` is low, and the top's
-       loop combiner accumulates only under ``gather_valid``. The fault costs
-       power only.
-   * - 19
+     - Every register on the update clock either has an enable that is false
+       between updates or is a pipeline stage that a slot refills before it is
+       read. Only ``gather_error``, ``gather_magnitude`` and ``gather_coil``
+       change, and only while ``gather_valid`` is low, where the interface
+       leaves them free. The fault costs power only.
+   * - default
+     - 19
      - ``latest`` is not reset
-     - None. ``latest`` only says which of the two running bits belongs to the
+     - ``latest`` only says which of the two running bits belongs to the
        newest update. ``running`` and ``waiting`` are reset, so any start
-       value gives the same behaviour with the two bits swapped. Equivalent
-       at every port.
-   * - 90
-     - ``taken_pending`` is set in waiting cycles without an update start
-       and held in the start cycle
-     - None at the top. The taken residual differs only when a waiting beat
-       is released in the cycle right after the next update starts. A release
-       comes 72 cycles after the start of the update that the beat waits
-       for, and the top starts updates at least 64 cycles apart on its
-       four-cycle grid, so the release falls 8, 4 or 0 cycles after the next
-       start. In every other case the flag is set in an earlier waiting cycle
-       and the same residual is taken at the release.
-   * - 94
+       value gives the same behaviour with the two bits swapped. Equivalent.
+   * - default
+     - 94
      - ``current_im`` of coil 2 loads in every update clock cycle except the
        completion
-     - None. Coil 2's last accumulation (slot 62) comes one cycle before the
+     - Coil 2's last accumulation (slot 62) comes one cycle before the
        completion, so the value held through the completion is the complete
        prediction. A waiting beat leaves in the cycle after the completion
        and reads that value, and a beat that does not wait passes while the
-       update clock is stopped. Equivalent at every port.
-   * - 95
-     - ``issue_busy`` is not reset
-     - None at the top. A reset that finds ``issue_busy`` set leaves four
-       slots to be issued during the sweep. They give four ``gather_valid``
-       pulses and four state RAM reads while the update clock is stopped, so
-       ``gather_coil`` stays 0 and the loop combiner never completes a tone.
-       Visible only at the group's gather port.
-   * - 101, 103
-     - ``read_issued`` is never set
-     - None at the top. A history read is repeated until it is answered, and
-       the group gives up to four ``config_read_valid`` pulses with the same
-       data for one request. The top closes the group window at the first
-       pulse, and its next request reaches a group only after an AXI round
-       trip, well after the last pulse. Visible only at the group's
-       configuration port.
-   * - 107
-     - ``config_ready`` is not reset
-     - None. The register is cleared at the first core edge inside the reset,
-       and the group's reset, released through the top's synchronizer, spans
-       at least two edges. The top's request logic and core-ready flag are in
-       the same reset meanwhile.
+       update clock is stopped. Equivalent.
+   * - 1, 2, 3
+     - 7, 16, 25 (1), 13 (2), 22 (3)
+     - ``cross_im_low`` of the detector, ``slot_tone``, ``held_im`` and
+       ``scaled_im`` of the amplitude update, ``rr_low`` of engine 1 are not
+       reset
+     - Each is loaded at every edge of the update clock, and every value that
+       a slot uses was loaded for that slot. A start value reaches the ports
+       only as gather data while ``gather_valid`` is low.
+   * - 1
+     - 12
+     - ``update_start || taken_pending`` stuck at 1, so every emitted
+       residual loads the taken residual while the update clock runs
+     - With the update clock running, a beat is emitted only when it is
+       released after the next update has started, which is the case that
+       loads it anyway. A beat that arrives while an update runs waits.
+       Equivalent.
+   * - 1
+     - 24
+     - The 17-bit limit of coil 1's ``current_im`` is inverted on the path
+       where the completion and an accumulation of coil 1 meet
+     - That path is never taken. Only coil 3 accumulates in the completion
+       cycle (slot 63), and the next update accumulates at the earliest one
+       cycle after it.
+   * - 1
+     - 92
+     - ``held_rebuild_re`` loads in every update clock cycle except the ones
+       that accept a word
+     - The pin registers hold the last word, so the rebuild phasor is
+       written one cycle later with the same value. Its first read comes five
+       cycles after the word and its last before the next word of the same
+       tone parity.
+   * - 1
+     - 97
+     - ``current_im`` of coil 0 loads in every update clock cycle except the
+       completion
+     - As for mutant 94 of the default draw, with coil 0's last accumulation
+       (slot 60) three cycles before the completion.
+   * - 1, 3
+     - 105
+     - At an update start the taken residual is not loaded (1), or it follows
+       ``residual_data`` in every update clock cycle without a waiting beat
+       (3)
+     - Between two starts the update clock runs in at least one cycle with no
+       beat waiting, which loads the residual of the beat that the update
+       took, and a beat that waits at the start is loaded when it leaves. The
+       value at the next start is the same. Equivalent.
+   * - 2
+     - 102
+     - At an update start the taken residual is loaded even when a beat waits
+     - ``taken_pending`` is still set, so the waiting beat's residual replaces
+       it when the beat leaves, at most 8 cycles after the start and before
+       the next update reads it. Equivalent.
+   * - 2
+     - 107
+     - ``held_step`` loads in every update clock cycle
+     - The phasor word registers change only with ``phasor_valid``, so the
+       reload writes the value that the word has already written.
+   * - 3
+     - 91
+     - Engine 1 also loads rebuild operands in the cycles in which engine 0
+       rebuilds
+     - A demodulation load takes priority, and a rebuild load without a slot
+       feeds only a result that no slot reads.
+
+The default draw's survivors 90, 95, 101, 103 and 107, which the top's
+testbench could not see, are caught by the coil group testbench: 90 by the
+``saturation`` run (the taken residual of a beat released right after the
+next update start), 95 and 107 by ``resets`` (``gather_valid`` and
+``config_ready`` high during or after a reset), and 101 and 103 by every run
+that reads the history (repeated ``config_read_valid`` for one request).
 
 .. list-table:: Top survivors
    :header-rows: 1
@@ -512,7 +700,7 @@ request has left the AXI side.
      - ``registers``, write to FRAME_COUNT during the sweep.
    * - 94
      - The update clock gate of coil group 0 is always enabled
-     - None, for the reason given for coil group mutant 5.
+     - None, for the reason given for coil group mutant 5 of the default draw.
    * - 96
      - ``loop_hold_count`` counts down in every cycle and wraps
      - None. The loop clock then stops for one cycle in 128 instead of
@@ -538,32 +726,79 @@ request has left the AXI side.
      - None. The phasor word registers change only with ``phasor_valid``, so
        the reload writes the value that the word has already written.
 
-.. list-table:: Mutant scores before and after the two checks
+.. list-table:: Mutant scores
    :header-rows: 1
 
    * - Level
      - Draw
-     - Before
-     - After
+     - Mutants
+     - Top testbench
+     - Coil group testbench
    * - Coil group
+     - default
      - all
      - 27 of 30 (90%)
      - 27 of 30 (90%)
    * - Coil group
+     - default
      - control
      - 14 of 20 (70%)
-     - 14 of 20 (70%)
-   * - Top
+     - 19 of 20 (95%)
+   * - Coil group
+     - seed 1
      - all
-     - 26 of 30 (86.7%)
-     - 26 of 30 (86.7%)
-   * - Top
+     - 24 of 30 (80%)
+     - 25 of 30 (83.3%)
+   * - Coil group
+     - seed 1
+     - control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - Coil group
+     - seed 2
+     - all
+     - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
+   * - Coil group
+     - seed 2
      - control
      - 14 of 20 (70%)
-     - 16 of 20 (80%)
+     - 18 of 20 (90%)
+   * - Coil group
+     - seed 3
+     - all
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - Coil group
+     - seed 3
+     - control
+     - 15 of 20 (75%)
+     - 18 of 20 (90%)
+   * - Top
+     - default
+     - all
+     - 26 of 30 (86.7%), 26 before the two checks
+     -
+   * - Top
+     - default
+     - control
+     - 16 of 20 (80%), 14 before the two checks
+     -
 
-The figures after come from ``signoff run`` with ``--only bench,mutants`` at
-both levels on this testbench and the frozen RTL. With mutant 103 the
+The coil group's figures with its own testbench come from
+``signoff run signoff/nbt_coil_group.toml --only
+lock,design,bench,coverage,mutants -j 3``, once without ``--seed`` and once
+with each of ``--seed 1`` to ``--seed 3``. Line and branch coverage of the
+coil group's RTL is 100% in each of these runs. Seed 1 falls
+under the bar of 26 of 30 with either testbench. All eight of its survivors are listed above as
+equivalent or as visible only in gather data while ``gather_valid`` is low,
+so no test at the group's ports can raise it. The bars are met in the
+default draw and in seeds 2 and 3. The figures with the top's testbench for
+seeds 1 to 3 come from the same command with ``--only design,bench,mutants``
+on a copy of the checkout at the commit before the coil group testbench.
+
+The top's figures come from ``signoff run`` with ``--only bench,mutants`` on
+this testbench and the frozen RTL. With mutant 103 the
 registers run stops at its first trial that holds the write::
 
     ERROR at 1736927.3 ns, core cycle 243199: AXI reset 2 cycles into a write of PHASE[2] at offset 17: loop words 000000003f4ef294ffd195e4ffffcfd9, expected 8820e3063f4ef294ffd195e4ffffcfd9, c340acb33f4ef294ffd195e4ffffcfd9 or c463f21a3f4ef294ffd195e4ffffcfd9
@@ -577,7 +812,5 @@ and ``+seed=7``, from zero, all-ones and random start states. One random
 start (``+verilator+rand+reset+2`` with seed 7) stops at 4 ns on the
 assertion of ``nbt_prediction.v`` line 196, before the testbench acts, with
 the testbench before this change as well. The equivalence arguments in the
-tables were worked out from the RTL and were not proved formally. The
-survivors that are visible only at a coil group's own ports would need a
-bench of ``nbt_coil_group`` itself, which sign-off does not run. Gate-level
-runs of the changed testbench were not made here.
+tables were worked out from the RTL and were not proved formally. Gate-level
+runs of the changed testbenches were not made here.

@@ -48,8 +48,9 @@ runs named beside them, whose records are in `runs/`.
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model and its cases, the RTL of both levels (frozen at commit `628d1fb`),
-the self-checking testbench (ten runs, all passing on the RTL, with the
-coverage and mutation bars met at both levels), the constraints by mode, the
+the self-checking testbenches of the top (ten runs) and of the coil group
+(eight runs), all passing on the RTL, with the coverage and mutation bars met
+at both levels in the default draw, the constraints by mode, the
 technology set-up generated from the kit, the flow of both levels to GDS
 with their views, the sign-off of both levels and the project's own checks.
 `signoff/pending` is empty.
@@ -64,11 +65,13 @@ Open, or met only in part:
 - Over all 10,463 endpoints of the coil group, 108 are estimated more than
   0.2 ns off by the layer RC before routing (largest 0.534 ns, at 2.3 ns of
   slack). The requirement binds the 200 worst, which all lie within it.
-- Some sign-off mutants survive at both levels, within the bars (coil group
-  27 of 30 and 14 of 20 control mutants caught, top 26 of 30 and 16 of 20).
+- Some sign-off mutants survive at both levels (default draw: coil group
+  27 of 30 and 19 of 20 control mutants caught, top 26 of 30 and 16 of 20).
   The verification reference (section Sign-off mutants) gives for each the
-  reason that no test at the top's ports sees it. Four show only at a coil
-  group's own ports, which no testbench of the group alone exercises.
+  reason that no test at the ports sees it. Of the coil group's other draws,
+  seeds 2 and 3 pass and seed 1 catches 25 of 30, under the bar of 26,
+  with every survivor equivalent or visible only in gather data while
+  `gather_valid` is low.
 - The hazard assertions of the prediction unit are not qualified by reset.
   From a random start state (`+verilator+rand+reset+2`, seed 7) one fires in
   the first clock cycle, before the reset has cleared the unit.
@@ -121,7 +124,7 @@ equivalence tools and their versions are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking testbenches of the top and of the coil group |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC by level and mode |
