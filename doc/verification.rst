@@ -520,8 +520,10 @@ together (sign-off's ``rtl_simulation_s`` figure), and every run also passes wit
 
 A one-bit change in a gather word of the ``tones`` case, a missing
 ``group.hex`` and a copy of the RTL whose positive residual limit is
-0x7FFE each make the run that uses them fail. Gate-level runs of this
-testbench were not made here.
+0x7FFE each make the run that uses them fail. On the synthesized and the
+routed netlists of layout outline-1, sign-off's gate-level check
+(``--only gatesim``) passes all eight runs from three random start states
+and from all ones.
 
 Sign-off mutants
 ----------------
@@ -813,4 +815,4 @@ start (``+verilator+rand+reset+2`` with seed 7) stops at 4 ns on the
 assertion of ``nbt_prediction.v`` line 196, before the testbench acts, with
 the testbench before this change as well. The equivalence arguments in the
 tables were worked out from the RTL and were not proved formally. Gate-level
-runs of the changed testbenches were not made here.
+runs of the changed top testbench were not made here.
