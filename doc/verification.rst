@@ -521,7 +521,7 @@ together (sign-off's ``rtl_simulation_s`` figure), and every run also passes wit
 A one-bit change in a gather word of the ``tones`` case, a missing
 ``group.hex`` and a copy of the RTL whose positive residual limit is
 0x7FFE each make the run that uses them fail. On the synthesized and the
-routed netlists of layout outline-1, sign-off's gate-level check
+routed coil group netlists of the current build, sign-off's gate-level check
 (``--only gatesim``) passes all eight runs from three random start states
 and from all ones.
 
