@@ -1592,6 +1592,138 @@ module nbt_tb;
     end
   endtask
 
+  // Each update keeps the LOCK_THRESHOLD that it sampled at its start, also in
+  // the loops of its last tones, which run after the next update has begun.
+  // With every loop gain at zero a locked update adds DRIFT to FREQUENCY and a
+  // held one leaves it, so the frequency history shows each update's choice.
+  task automatic threshold_trial(input int delay, inout int frame, input logic [31:0] drift);
+    logic [31:0] frequency;
+    logic [31:0] pointer;
+    logic [31:0] entry;
+    logic [1:0] response;
+    realtime ends [0:3];
+    realtime written;
+    realtime answered;
+    bit done;
+    bit held;
+    bit locked;
+
+    write_expect(REG_LOCK_THRESHOLD, 0);
+    read_value(loop_address(WORD_FREQUENCY, 15), frequency);
+    read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
+    for (int k = 0; k < 4; k++) begin
+      while (frame_length[frame % frame_count] != 4)
+        frame++;
+      push_frames(frame % frame_count, 1, PACE_ALWAYS, CHECK_LAST);
+      frame++;
+    end
+    for (int k = 0; k < 3; k++) begin
+      @(frame_end);
+      ends[k] = $realtime;
+    end
+    fork
+      begin
+        @(frame_end);
+        ends[3] = $realtime;
+      end
+      begin
+        wait_cycles(delay);
+        axi_write(REG_LOCK_THRESHOLD, 32'h000F_FFFF, 4'hF, response, done);
+        written = address_accept_time;
+        answered = $realtime;
+      end
+    join
+    if (!done || response != OKAY)
+      fail($sformatf("LOCK_THRESHOLD write during updates answered %0d (done %0d)", response, done));
+    while (cycle < last_frame_end + 200)
+      @(posedge core_clk);
+
+    // An update of a frame whose successor was complete before the write was
+    // accepted must lock, and one of a frame completed after the answer must hold.
+    held = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      read_value(REG_FREQUENCY_HISTORY + 16'(8 * 8'(pointer[7:0] + 8'(k))), entry);
+      locked = entry == frequency + drift;
+      if (!locked && entry != frequency)
+        fail($sformatf("threshold trial %0d, update %0d: FREQUENCY %h, expected %h locked or %h held",
+                       delay, k, entry, frequency + drift, frequency));
+      else if (locked && held)
+        fail($sformatf("threshold trial %0d, update %0d locked after a held update", delay, k));
+      else if (!locked && k < 3 && ends[k + 1] < written)
+        fail($sformatf("threshold trial %0d, update %0d held, but the next frame was complete %0.1f ns before the write was accepted",
+                       delay, k, written - ends[k + 1]));
+      else if (locked && ends[k] > answered)
+        fail($sformatf("threshold trial %0d, update %0d locked, but its frame was complete %0.1f ns after the write was answered",
+                       delay, k, ends[k] - answered));
+      held = held | !locked;
+      frequency = entry;
+    end
+    read_expect(REG_FREQUENCY_HISTORY_POINTER, 32'(8'(pointer[7:0] + 8'd4)));
+  endtask
+
+  task automatic threshold_during_updates();
+    logic [31:0] enables;
+    int frame;
+    read_value(REG_TONE_ENABLE, enables);
+    write_expect(REG_TONE_ENABLE, enables | 32'h0000_8000);
+    write_expect(REG_LOOP_GAIN, 0);
+    write_expect(REG_HISTORY_TONE, 15);
+    write_expect(loop_address(WORD_DRIFT, 15), 32'h0001_0000);
+    frame = 0;
+    for (int delay = 8; delay < 72; delay += 2)
+      threshold_trial(delay, frame, 32'h0001_0000);
+  endtask
+
+  // A history read that meets the capture waits for the next free cycle and is
+  // still answered. Requests reach the core only in every second core cycle, so
+  // the sweep is repeated after core resets released on either core edge of an
+  // AXI cycle, which moves the capture by one cycle against the requests.
+  task automatic history_read_sweep();
+    logic [31:0] enables;
+    logic [31:0] frequency;
+    logic [31:0] seen;
+    logic [31:0] stored;
+    logic [1:0] response;
+    bit done;
+    int frame;
+
+    read_value(REG_TONE_ENABLE, enables);
+    write_expect(REG_TONE_ENABLE, enables | 32'h0000_0001);
+    write_expect(REG_LOOP_GAIN, 0);
+    write_expect(REG_LOCK_THRESHOLD, 0);
+    write_expect(REG_HISTORY_TONE, 0);
+    frame = 0;
+    for (int late = 0; late < 2; late++) begin
+      @(posedge axi_clk);
+      if (late == 1)
+        @(posedge core_clk);
+      #(period_ns / 4.0);
+      pulse_reset(1'b1, 1'b0);
+      wait_core_ready();
+      write_expect(loop_address(WORD_DRIFT, 0), 32'h0000_1000);
+      read_value(loop_address(WORD_FREQUENCY, 0), frequency);
+      for (int offset = 0; offset < 64; offset++) begin
+        while (frame_length[frame % frame_count] != 4)
+          frame++;
+        push_frames(frame % frame_count, 1, PACE_ALWAYS, CHECK_LAST);
+        frame++;
+        @(frame_end);
+        wait_cycles(offset);
+        axi_read(REG_FREQUENCY_HISTORY + 16'(8 * offset), seen, response, done, 100);
+        while (cycle < last_frame_end + 120)
+          @(posedge core_clk);
+        frequency += 32'h0000_1000;
+        read_value(REG_FREQUENCY_HISTORY + 16'(8 * offset), stored);
+        if (stored != frequency)
+          fail($sformatf("frequency history entry %0d holds %h, expected %h", offset, stored, frequency));
+        if (done && (response != OKAY || (seen != 0 && seen != stored)))
+          fail($sformatf("history read %0d cycles after the last beat answered %0d with %h, expected 0 or %h",
+                         offset, response, seen, stored));
+      end
+      read_expect(REG_FREQUENCY_HISTORY_POINTER, 64);
+    end
+  endtask
+
   task automatic run_registers();
     int cut_written;
     logic [1:0] response;
@@ -1747,6 +1879,9 @@ module nbt_tb;
     $display("loop word writes cut by an AXI reset and still written: %0d of 16", cut_written);
     if (cut_written == 0)
       fail("no loop word write cut by an AXI reset reached the RAM");
+
+    threshold_during_updates();
+    history_read_sweep();
   endtask
 
   // resets
