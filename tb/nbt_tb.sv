@@ -1596,7 +1596,9 @@ module nbt_tb;
   // the loops of its last tones, which run after the next update has begun.
   // With every loop gain at zero a locked update adds DRIFT to FREQUENCY and a
   // held one leaves it, so the frequency history shows each update's choice.
+  // PHASE advances by FREQUENCY in both.
   task automatic threshold_trial(input int delay, inout int frame, input logic [31:0] drift);
+    logic [31:0] phase;
     logic [31:0] frequency;
     logic [31:0] pointer;
     logic [31:0] entry;
@@ -1609,6 +1611,7 @@ module nbt_tb;
     bit locked;
 
     write_expect(REG_LOCK_THRESHOLD, 0);
+    read_value(loop_address(WORD_PHASE, 15), phase);
     read_value(loop_address(WORD_FREQUENCY, 15), frequency);
     read_value(REG_FREQUENCY_HISTORY_POINTER, pointer);
     for (int k = 0; k < 4; k++) begin
@@ -1656,9 +1659,12 @@ module nbt_tb;
         fail($sformatf("threshold trial %0d, update %0d locked, but its frame was complete %0.1f ns after the write was answered",
                        delay, k, ends[k] - answered));
       held = held | !locked;
+      phase += frequency;
       frequency = entry;
     end
     read_expect(REG_FREQUENCY_HISTORY_POINTER, 32'(8'(pointer[7:0] + 8'd4)));
+    read_expect(loop_address(WORD_PHASE, 15), phase);
+    read_expect(loop_address(WORD_DRIFT, 15), drift);
   endtask
 
   task automatic threshold_during_updates();
@@ -1680,6 +1686,7 @@ module nbt_tb;
   // AXI cycle, which moves the capture by one cycle against the requests.
   task automatic history_read_sweep();
     logic [31:0] enables;
+    logic [31:0] phase;
     logic [31:0] frequency;
     logic [31:0] seen;
     logic [31:0] stored;
@@ -1701,6 +1708,7 @@ module nbt_tb;
       pulse_reset(1'b1, 1'b0);
       wait_core_ready();
       write_expect(loop_address(WORD_DRIFT, 0), 32'h0000_1000);
+      read_value(loop_address(WORD_PHASE, 0), phase);
       read_value(loop_address(WORD_FREQUENCY, 0), frequency);
       for (int offset = 0; offset < 64; offset++) begin
         while (frame_length[frame % frame_count] != 4)
@@ -1712,6 +1720,7 @@ module nbt_tb;
         axi_read(REG_FREQUENCY_HISTORY + 16'(8 * offset), seen, response, done, 100);
         while (cycle < last_frame_end + 120)
           @(posedge core_clk);
+        phase += frequency;
         frequency += 32'h0000_1000;
         read_value(REG_FREQUENCY_HISTORY + 16'(8 * offset), stored);
         if (stored != frequency)
@@ -1721,6 +1730,8 @@ module nbt_tb;
                          offset, response, seen, stored));
       end
       read_expect(REG_FREQUENCY_HISTORY_POINTER, 64);
+      read_expect(loop_address(WORD_PHASE, 0), phase);
+      read_expect(loop_address(WORD_DRIFT, 0), 32'h0000_1000);
     end
   endtask
 
