@@ -71,7 +71,8 @@
       "+test=framing",
       "+test=backpressure",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=phasor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from nbt_model import MASK32, NbtModel, signed  # noqa: E402
+from nbt_model import ATAN, MASK32, NbtModel, signed  # noqa: E402
 
 FRAME_RATE = 140e6 / 64
 FULL_SCALE = 32767
@@ -374,6 +374,65 @@ def idle():
     return Case("idle", summary, config, stream(real, imaginary), checks)
 
 
+def cordic_angles(phase):
+    """Residual angle z before each of the 16 rotations of the phasor CORDIC."""
+    z = signed(phase, 32)
+    if z >= 1 << 30:
+        z -= 1 << 30
+    elif z < -(1 << 30):
+        z += 1 << 30
+    angles = []
+    for i in range(16):
+        angles.append(z)
+        z -= ATAN[i] if z >= 0 else -ATAN[i]
+    return angles
+
+
+def boundary_phase(stage, value, rng):
+    """A phase word whose angle before the given rotation is exactly value."""
+    while True:
+        phase = int(rng.integers(0, 1 << 32))
+        for _ in range(4):
+            z = cordic_angles(phase)[stage]
+            if z == value:
+                return phase
+            phase = (phase + value - z) & MASK32
+
+
+def phasor():
+    frames = 200
+    rng = np.random.default_rng(60)
+
+    # Each tone passes two phases on a decision boundary of the CORDIC, one
+    # frame apart: the quadrant limits, or a residual angle of exactly -1 and
+    # then 0 before one of rotations 2 to 15. The tone's frequency word is the
+    # step between the two, and its own coil carries it at -3 dBFS.
+    pairs = [(0x3FFFFFFF, 0x40000000), (0xBFFFFFFF, 0xC0000000)]
+    pairs += [(boundary_phase(stage, -1, rng), boundary_phase(stage, 0, rng)) for stage in range(2, 16)]
+    config = [(LOOP_GAIN, 0), (LOCK_THRESHOLD, 0), (STEP_SHIFT_LOW, 0x44444444),
+              (STEP_SHIFT_HIGH, 0x44444444), (HISTORY_TONE, 0)]
+    n = np.arange(frames)
+    coil_phase = rng.uniform(0, 2 * np.pi, 16)
+    signal = np.zeros((frames, 16), dtype=complex)
+    for t, (first, second) in enumerate(pairs):
+        # With every gain at zero theta advances by w in each update, and the
+        # rebuild phase of update m is theta + (m + 1) w.
+        step = (second - first) & MASK32
+        hit = 100 + 5 * t
+        start = (first - (hit + 1) * step) & MASK32
+        config += [(NOMINAL_FREQUENCY + 4 * t, step), (FREQUENCY + 4 * t, step), (PHASE + 4 * t, start)]
+        words = (start + n * step) & MASK32
+        signal[:, t] = dbfs(-3) * np.exp(1j * (2 * np.pi * words / 2**32 + coil_phase[t]))
+    config += [(TONE_ENABLE, 0xFFFF), (NOTCH_ENABLE, 0xFFFF)]
+    signal += 2.0 * (rng.standard_normal(signal.shape) + 1j * rng.standard_normal(signal.shape))
+    real = np.clip(np.round(signal.real), -32768, 32767).astype(np.int64)
+    imaginary = np.clip(np.round(signal.imag), -32768, 32767).astype(np.int64)
+    checks = status_words() + loop_words(range(16)) + [FREQUENCY_HISTORY + 4 * i for i in range(8)]
+    summary = ("16 tones, one per coil, each passing two phases on a decision boundary of the "
+               "phasor CORDIC, loop gains zero")
+    return Case("phasor", summary, config, stream(real, imaginary), checks)
+
+
 CASES = {
     "workload": workload,
     "offset": offset,
@@ -383,6 +442,7 @@ CASES = {
     "registers": registers,
     "saturation": saturation,
     "idle": idle,
+    "phasor": phasor,
 }
 
 
