@@ -1735,6 +1735,22 @@ module nbt_tb;
     end
   endtask
 
+  // Reads of a coil group's registers leave them as written, whatever data the
+  // last write on the port carried.
+  task automatic group_register_reads();
+    logic [15:0] address;
+    for (int g = 0; g < 4; g++) begin
+      address = REG_AMPLITUDE_HISTORY_TONE + 16'(16'h1000 * g);
+      write_expect(address, 32'(9 + g));
+      write_expect(address + 16'd8, 32'd1);
+      write_expect(REG_HISTORY_TONE, 32'd6);
+      for (int i = 0; i < 2; i++) begin
+        read_expect(address, 32'(9 + g));
+        read_expect(address + 16'd8, 32'd1);
+      end
+    end
+  endtask
+
   task automatic run_registers();
     int cut_written;
     logic [1:0] response;
@@ -1893,6 +1909,7 @@ module nbt_tb;
 
     threshold_during_updates();
     history_read_sweep();
+    group_register_reads();
   endtask
 
   // resets
