@@ -227,6 +227,15 @@ coils in the last 100 frames of the case.
        amplitude histories
      - 8, 12, 11, 18, 6, 20,000
      - -2.8 dB (tones 0 and 1 are not notched)
+   * - ``phasor``
+     - 800
+     - 16 tones, tone t at -3 dBFS on coil t alone, noise 2 LSB. PHASE and
+       FREQUENCY are set so that the rebuild phase of each tone meets two
+       decision boundaries of the CORDIC in frames 100 + 5t and 101 + 5t:
+       the quadrant limits for tones 0 and 1, and a residual angle of exactly
+       -1 and then 0 before rotation t for tones 2 to 15
+     - 0, 0, 0, 0, 4, 0
+     - -23 dB
 
 Every case checks STATUS, FRAME_COUNT, FRAME_STATUS, the frequency history
 pointer and the loop words of its tones after the last residual.

@@ -90,7 +90,7 @@ Checks in every run
        response for each accepted access within 600 ``axi_clk`` cycles
        (100 for the loop-word accesses of the registers run)
    * - Watchdog
-     - the run fails after 600,000 core cycles, 2.5 times the longest run
+     - the run fails after 600,000 core cycles, about twice the longest run
 
 Runs
 ----
@@ -144,7 +144,10 @@ design review document.
        after a frame's last beat, each word written at each offset, with
        reads of the other words and of both histories. FREEZE. A write to
        FRAME_COUNT during the sweep, and AXI resets while the core holds a
-       loop-word write (section Sign-off mutants).
+       loop-word write. LOCK_THRESHOLD written while updates run back to
+       back, frequency history reads at every cycle offset around the
+       capture, and coil group register reads after a write of other data
+       (section Sign-off mutants).
      - DR-3, R2-1
    * - ``resets``
      - Power-up with random values on every input during the reset, and a
@@ -157,6 +160,10 @@ design review document.
        first cycle after each reset ends. The workload case exact after every
        core reset.
      - DR-4, R2-3, R2-4
+   * - ``phasor``
+     - Case ``phasor``, whose tones meet the CORDIC's decision boundaries, in
+       mixed pacing as the other cases. Residuals and registers exact.
+     - bit-exact phasors at their limits
 
 Derived expectations
 --------------------
@@ -208,9 +215,9 @@ RTL, the kit's SRAM models and the kit's cell model of the clock gate::
       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
     build/bench/nbt_tb +test=workload +period_ns=7.142
 
-The ten runs are ``workload``, ``offset``, ``ramp``, ``strong_weak``,
-``saturation``, ``idle``, ``framing``, ``backpressure``, ``registers`` and
-``resets``.
+The eleven runs are ``workload``, ``offset``, ``ramp``, ``strong_weak``,
+``saturation``, ``idle``, ``framing``, ``backpressure``, ``registers``,
+``resets`` and ``phasor``.
 
 Results
 -------
@@ -380,7 +387,7 @@ Sign-off mutants
 ----------------
 
 The sign-off mutant check plants one fault at a time in the RTL, as Yosys
-reads it, and repeats the ten runs. For the coil group the fault is placed in
+reads it, and repeats the runs. For the coil group the fault is placed in
 the module, so all four copies carry it, and it is judged at the top's ports
 by this testbench. For the top the fault sits in one instance. The whole runs
 of both levels met the bars but left the survivors listed below. The RTL is
@@ -477,107 +484,263 @@ request has left the AXI side.
        at least two edges. The top's request logic and core-ready flag are in
        the same reset meanwhile.
 
-.. list-table:: Top survivors
+The coil group scored 27 of 30 over all modules and 14 of 20 in control
+logic, before and after the two checks above, in ``signoff run`` with
+``--only bench,mutants`` on the frozen RTL. Both checks were seen to fail on
+mutants of an earlier top draw. One let ``core_request_data`` follow the AXI
+side in every core cycle::
+
+    ERROR at 1736927.3 ns, core cycle 243199: AXI reset 2 cycles into a write of PHASE[2] at offset 17: loop words 000000003f4ef294ffd195e4ffffcfd9, expected 8820e3063f4ef294ffd195e4ffffcfd9, c340acb33f4ef294ffd195e4ffffcfd9 or c463f21a3f4ef294ffd195e4ffffcfd9
+
+and one accepted a write to a read-only core-side register before
+CORE_READY::
+
+    ERROR at 2378.3 ns, core cycle 333: write to FRAME_COUNT accepted 33.9 ns after the core reset ended, before the sweep can have ended
+
+Top draws
+~~~~~~~~~
+
+The top was drawn three times by sign-off 1.6d, with ``--seed 1`` (the draw
+that sign-off and CI make), ``--seed 2`` and ``--seed 3``. Each draw ran in
+``signoff run signoff/nbt_top.toml --only lock,design,bench,coverage,mutants``
+with its own output folder. A mutant's number belongs to its draw. The draws
+before the changes ran on the testbench of commit ``936ee8b``, and those
+after on commit ``f6dd3a8``, with the same RTL.
+
+Five checks were added for the survivors:
+
+* ``registers``, threshold trials. Tone 15 is enabled as the history tone,
+  every loop gain is zero and DRIFT[15] is 0x00010000, so a locked update
+  adds DRIFT to FREQUENCY and a held one does not, and the frequency history
+  shows the choice of each update. Four frames are sent back to back, and
+  LOCK_THRESHOLD is changed from 0 to 0x000FFFFF at one of 32 delays, 8 to 70
+  cycles after the third frame's last beat. The update of a frame whose
+  successor was complete before the write's address was accepted must lock.
+  The update of a frame completed after the write was answered must hold,
+  and no update may lock after one that held.
+* ``registers``, history reads at the capture. Tone 0 is the history tone
+  with every gain zero. After a core reset, FREQUENCY_HISTORY[i] is read at
+  i cycles after the last beat of the frame whose update writes entry i, for
+  i from 0 to 63. The read must be answered within 100 AXI cycles with zero
+  or the captured value, and the entry must hold the value that the loop
+  gives. A request reaches the core only in every second core cycle, so the
+  sweep is made after two core resets, released on either core edge of an
+  AXI cycle, to meet the capture in both parities.
+* ``registers``, loop words with zero gains. After both of these, PHASE
+  must have advanced by FREQUENCY in every update, locked or held, and DRIFT
+  must be unchanged.
+* ``registers``, coil group register reads. In each coil group,
+  AMPLITUDE_HISTORY_TONE and AMPLITUDE_HISTORY_CONTROL are written, then
+  HISTORY_TONE with other data, and both group registers are read twice. A
+  read must not change them.
+* ``phasor``, a new run and case from the reference model, in which 16 tones
+  meet the CORDIC's decision boundaries (the model document, section
+  Cases). Residuals and registers are exact, so a phasor that turns one
+  rotation the wrong way at a boundary is seen.
+
+The registers run now takes 285,156 core cycles (1.46 s) and the phasor run
+26,090 (0.18 s), and all eleven runs take 6.0 s together. The registers and
+phasor runs also pass with ``+seed=2`` and ``+seed=3``, from random and
+all-ones start states (``+verilator+rand+reset+2`` and ``+1``), and the
+registers run at ``+period_ns=10``. From the random start
+``+verilator+rand+reset+2`` with seed 7 the registers run still stops at
+4 ns on the assertion of ``nbt_prediction.v`` line 196, before the testbench
+acts, as it did before these checks.
+
+.. list-table:: Top survivors, seed 1
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 10 30 60
 
    * - Mutant
      - Change
      - Run that catches it, or why none can
-   * - 17
-     - ``round_operand`` of engine 1 in coil group 0 is not reset
-     - None. Every operand load writes it, and each result that a slot uses
-       follows its own load by two cycles.
-   * - 27
-     - In coil group 1, a positive overflow of the completing sum limits
-       ``current_im`` of coil 0 to zero
-     - None. That path is taken only when coil 0 accumulates in the
-       completion cycle. Coil 0's last slot (60) accumulates three cycles
-       earlier, and the next update accumulates at the earliest one cycle
-       after the completion.
-   * - 28
-     - Engine 0 of coil group 1 loads demodulation operands in every phase-0
-       cycle
-     - None. Engine 0 rebuilds only in phase-1 cycles, so no rebuild is
-       displaced, and a load without a slot feeds only results that no slot
-       reads.
-   * - 29
-     - ``update_step`` of the frame sequencer is not reset
-     - None. It is reloaded from STEP_SHIFT in every cycle without a
-       broadcast, also during the core reset and the sweep, so it holds the
-       registers before the first phasor word.
-   * - 93
-     - A write to a read-only core-side register is accepted before
-       CORE_READY
-     - ``registers``, write to FRAME_COUNT during the sweep.
-   * - 94
-     - The update clock gate of coil group 0 is always enabled
-     - None, for the reason given for coil group mutant 5.
-   * - 96
-     - ``loop_hold_count`` counts down in every cycle and wraps
-     - None. The loop clock then stops for one cycle in 128 instead of
-       staying stopped. The loop's work for an update ends within the 127
-       cycles that the count keeps the clock open in both versions, and the
-       loop's registers act only on valid words. The fault costs power only.
-   * - 98
-     - ``frequency_read_enable`` of the phasor generator is not reset
-     - None. From an all-ones start the frequency RAM's port A reads word 0
-       through the whole sweep, because the generator's clock is stopped
-       until the sweep ends. The data is replaced before the first phasor.
-       The two-port wrapper's collision assertion would flag the read beside
-       the sweep's write of word 0, but the mutant netlist carries no
-       assertions and the SRAM model keeps the written word.
-   * - 103
-     - ``core_request_data`` follows the AXI side in every core cycle
-     - ``registers``, AXI reset while the core holds a loop-word write. The
-       handshake reset clears the AXI-side data, and the held write then
-       merges zero.
-   * - 110
-     - ``held_rebuild_re`` of coil group 3 reloads in every update clock
-       cycle
-     - None. The phasor word registers change only with ``phasor_valid``, so
-       the reload writes the value that the word has already written.
+   * - 0
+     - In coil group 2, engine 0 loads rebuild operands in every cycle of
+       its rebuild turn, also without a slot
+     - None. A demodulation load keeps priority, and every result is used
+       exactly three cycles after its own load, so a load without a slot
+       feeds only results that no slot reads.
+   * - 5
+     - ``error_valid`` of the loop combiner is not reset
+     - None. The sweep keeps the loop clock running through the core reset,
+       so the flop takes the cleared ``scale_valid`` at the first edge. The
+       loop filter and loop memory that read it are held in reset for at
+       least 8 cycles.
+   * - 9
+     - A frequency history read that meets a capture is dropped instead of
+       waiting
+     - ``registers``, history reads at the capture. The read is never
+       answered.
+   * - 14
+     - The phasor generator reads frequency word t again in phase 3 of
+       each tone
+     - None. The extra word reaches only the CORDIC inputs whose results are
+       never broadcast. With the kit's model, a read beside a write of the
+       same word returns the old word and leaves the RAM unchanged.
+   * - 91
+     - ``threshold_copy`` loads while an update runs instead of between
+       updates
+     - ``registers``, threshold trials. The last tones of the previous
+       update take the new threshold.
+   * - 106 (control)
+     - The configuration is sampled in every cycle of an update but the
+       last, instead of between updates
+     - ``registers``, threshold trials, as mutant 91.
 
-.. list-table:: Mutant scores before and after the two checks
+.. list-table:: Top survivors, seed 2
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Run that catches it, or why none can
+   * - 3
+     - Bit 0 of the residual angle after rotation 12 is stuck at 1 when the
+       rotation subtracts
+     - ``phasor``, residuals after the frames whose phases meet a boundary.
+   * - 7
+     - Coil group 3 answers a write with data 0x40 instead of zero
+     - None. The top answers a write with BRESP alone and drops the data of
+       the group's answer.
+   * - 14
+     - ``core_running`` is set while not every coil group is ready
+     - None at the top. The groups raise ``config_ready`` one cycle after
+       their sweeps end, which is when the top's sweep ends, so CORE_READY
+       and ``s_axis_tready`` rise one cycle earlier, after the last sweep
+       write. The specification gives no earliest cycle for either.
+   * - 19
+     - The update clock gate of coil group 1 is always open
+     - None, for the reason given for coil group mutant 5. The fault costs
+       power only.
+   * - 20
+     - The proportional term is 0x1000 instead of zero when Kp is 0
+     - ``phasor``, whose gains are zero, and ``registers``, loop words with
+       zero gains (PHASE).
+   * - 28
+     - ``held_rebuild_im`` of coil group 2 is not reset
+     - None. Each held word is written by its tone's phasor word before any
+       slot of that tone reads it.
+   * - 90 (control)
+     - In coil group 0 every beat takes the waiting path
+     - None at the top. A beat that arrives with no update running is
+       released one cycle later, with the same residual and in the same
+       order. The specification fixes no latency below 80 cycles. Visible at
+       the group's own ports.
+   * - 99 (control)
+     - The loop memory reports its ports active in every cycle, so the loop
+       clock never stops
+     - None. Every loop register loads under a valid bit or a request, or is
+       rewritten before it is read, and the clock already runs in every
+       cycle in which one of them can change. The fault costs power only.
+   * - 100 (control)
+     - The AXI side opens core-side accesses while its handshake reset is
+       asserted
+     - None within the specification. After ``core_rst_n`` falls, a
+       core-side access can be accepted for one AXI cycle longer, and it is
+       answered SLVERR as one accepted a cycle earlier is. The specification
+       does not bound how soon CORE_READY falls.
+
+.. list-table:: Top survivors, seed 3
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Run that catches it, or why none can
+   * - 13
+     - An operand of the bounds check that synthesis adds for the index of
+       ``gain_copy`` is stuck at 0
+     - None. In the mutant netlist the check compares a 2-bit signed value
+       with -2, which every value meets.
+   * - 14
+     - The zero test of Kr sees bit 4 set, so Kr = 0 adds eps times 2^20 to
+       DRIFT
+     - ``phasor``, whose gains are zero, and ``registers``, loop words with
+       zero gains (DRIFT, and FREQUENCY in the threshold trials).
+   * - 21
+     - ``a_capture`` of coil group 0's real state RAM is not reset
+     - None. The register loads the macro output in every cycle, so it
+       differs only during the reset and one cycle after it, long before the
+       first slot reads it after the sweep.
+   * - 28
+     - In coil group 3, a beat that arrives in the start cycle of an update
+       waits for the older update
+     - None. The top never sends a beat to a group in the start cycle of an
+       update, which the prediction unit asserts, so the changed path is
+       never taken.
+   * - 90 (control)
+     - Coil group 3 takes phasor words before its sweep has ended
+     - None. The groups' sweeps end in the same cycle as the top's, and the
+       top broadcasts no word before then.
+   * - 92 (control)
+     - A register write to PHASE or FREQUENCY is no longer held off the
+       cycle in which the phasor generator reads the same word
+     - Not answered. With the kit's model the generator still reads the old
+       word, but a write in the early reads of tones 0 to 5, while the
+       source pauses before a frame, then no longer restarts them. The next
+       update rebuilds with the old PHASE although the write was answered
+       before its frame. A check needs exact residuals for a write between
+       frames in that cycle, which the cases do not carry.
+   * - 99 (control)
+     - Every request that coil group 2 takes, reads too, writes
+       AMPLITUDE_HISTORY_TONE and FREEZE
+     - ``registers``, coil group register reads.
+   * - 104 (control)
+     - The output ordering does not move a group's second tag forward when a
+       residual leaves alone
+     - None found. The arm matters only when a group holds two beats, which
+       no run reaches (the coverage report lists those branches), and the
+       admission rules appear to prevent it.
+
+.. list-table:: Top mutant scores before and after the added checks
    :header-rows: 1
 
-   * - Level
+   * - Seed
      - Draw
      - Before
      - After
-   * - Coil group
-     - all
-     - 27 of 30 (90%)
-     - 27 of 30 (90%)
-   * - Coil group
-     - control
-     - 14 of 20 (70%)
-     - 14 of 20 (70%)
-   * - Top
+   * - 1
      - all
      - 26 of 30 (86.7%)
-     - 26 of 30 (86.7%)
-   * - Top
+     - 27 of 30 (90%)
+   * - 1
      - control
-     - 14 of 20 (70%)
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
+   * - 2
+     - all
+     - 24 of 30 (80%), under the bar
+     - 26 of 30 (86.7%)
+   * - 2
+     - control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - 3
+     - all
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - 3
+     - control
      - 16 of 20 (80%)
+     - 17 of 20 (85%)
 
-The figures after come from ``signoff run`` with ``--only bench,mutants`` at
-both levels on this testbench and the frozen RTL. With mutant 103 the
-registers run stops at its first trial that holds the write::
+The bars are 85% over all modules and 70% in control logic. Line and branch
+coverage were 98.7% and 97.9% before the checks and 98.9% and 98.0% after,
+against bars of 90%. Each new check was first seen to fail on
+its mutants by repeating the mutant's run command on a bench built with the
+changed testbench, for example::
 
-    ERROR at 1736927.3 ns, core cycle 243199: AXI reset 2 cycles into a write of PHASE[2] at offset 17: loop words 000000003f4ef294ffd195e4ffffcfd9, expected 8820e3063f4ef294ffd195e4ffffcfd9, c340acb33f4ef294ffd195e4ffffcfd9 or c463f21a3f4ef294ffd195e4ffffcfd9
+    ERROR at 1900289.8 ns, core cycle 266072: read of 2060: no response within 100 AXI cycles
+    ERROR at 1778222.3 ns, core cycle 248981: threshold trial 8, update 1 held, but the next frame was complete 78.6 ns before the write was accepted
+    ERROR at 1778804.4 ns, core cycle 249062: read of 103c returned 00052000, expected 00050000 (mask ffffffff)
+    ERROR at 145371.8 ns, core cycle 20355: residual mismatch on beat 687 (check 0): expected 1fda1f61501ecfee0ffb1003003240836, seen 1fda1f61501ebfedfffb1003003240836
+    ERROR at 2033588.1 ns, core cycle 284736: read of 6800 returned 00000006, expected 0000000b (mask ffffffff)
 
-and with mutant 93 at the write during the sweep::
+for seed-1 mutants 9 and 91, and seed-2 mutants 20 and 3, and seed-3
+mutant 99.
 
-    ERROR at 2378.3 ns, core cycle 333: write to FRAME_COUNT accepted 33.9 ns after the core reset ended, before the sweep can have ended
-
-On the unchanged RTL the registers run passes with ``+seed=1`` to ``+seed=3``
-and ``+seed=7``, from zero, all-ones and random start states. One random
-start (``+verilator+rand+reset+2`` with seed 7) stops at 4 ns on the
-assertion of ``nbt_prediction.v`` line 196, before the testbench acts, with
-the testbench before this change as well. The equivalence arguments in the
-tables were worked out from the RTL and were not proved formally. The
-survivors that are visible only at a coil group's own ports would need a
-bench of ``nbt_coil_group`` itself, which sign-off does not run. Gate-level
+The equivalence arguments in the tables were worked out by reading the RTL
+and were not proved formally. The survivors that are visible only at a coil
+group's own ports would need a bench of ``nbt_coil_group`` itself, which
+sign-off does not run. The coil group was not drawn again, and gate-level
 runs of the changed testbench were not made here.

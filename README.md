@@ -48,7 +48,7 @@ runs named beside them, whose records are in `runs/`.
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model and its cases, the RTL of both levels (frozen at commit `628d1fb`),
-the self-checking testbench (ten runs, all passing on the RTL, with the
+the self-checking testbench (eleven runs, all passing on the RTL, with the
 coverage and mutation bars met at both levels), the constraints by mode, the
 technology set-up generated from the kit, the flow of both levels to GDS
 with their views, the sign-off of both levels and the project's own checks.
@@ -65,10 +65,13 @@ Open, or met only in part:
   0.2 ns off by the layer RC before routing (largest 0.534 ns, at 2.3 ns of
   slack). The requirement binds the 200 worst, which all lie within it.
 - Some sign-off mutants survive at both levels, within the bars (coil group
-  27 of 30 and 14 of 20 control mutants caught, top 26 of 30 and 16 of 20).
-  The verification reference (section Sign-off mutants) gives for each the
-  reason that no test at the top's ports sees it. Four show only at a coil
-  group's own ports, which no testbench of the group alone exercises.
+  27 of 30 and 14 of 20 control mutants caught, top 27 of 30 and 20 of 20 in
+  its default draw, and at least 26 of 30 and 17 of 20 in the draws with
+  seeds 2 and 3). The verification reference (section Sign-off mutants)
+  gives for each the reason that no test at the top's ports sees it, except
+  one of the seed-3 draw, a PHASE write in the cycle of the phasor
+  generator's early read, which no check answers yet. Four show only at a
+  coil group's own ports, which no testbench of the group alone exercises.
 - The hazard assertions of the prediction unit are not qualified by reset.
   From a random start state (`+verilator+rand+reset+2`, seed 7) one fires in
   the first clock cycle, before the reset has cleared the unit.
