@@ -8,8 +8,13 @@ RC_LAYER_RC ?= $(SET_RC_TCL)
 
 .PHONY: check-rc check-margins rc-fit
 
-# written setup margins of the stages before routing, derived in the technology reference (section Stage margins)
-STAGE_MARGINS := place:1.20 cts:0.60 grt:0.50
+# Written setup margins of the stages before routing, per level, derived in the technology
+# reference (section Stage margins). The top's are wider before the tree, because its clock is
+# ideal there while the coil groups' clock pins are later reached 1.4 ns ahead of the strip's
+# registers, and its long buses are not yet repeated.
+STAGE_MARGINS_nbt_coil_group := place:1.20 cts:0.60 grt:0.50
+STAGE_MARGINS_nbt_top := place:3.30 cts:2.30 grt:0.80
+STAGE_MARGINS = $(STAGE_MARGINS_$(LEVEL))
 
 # requirement bounds on the layer RC before routing
 RC_CAP_LIMIT_PCT := 5

@@ -496,10 +496,18 @@ pessimistic estimate.
      - 446.7 against 455.0 pF (-1.83%)
      - mean -0.033 ns, largest -0.191 ns
      - 0
-   * - **Top, fitted (fit being measured, figures to be entered)**
-     - **to be entered**
-     - **to be entered**
-     - **to be entered**
+   * - Top route-13, the coil group's values
+     - 914.0 against 1119.4 pF (-18.35%)
+     - largest +1.147 ns
+     - 10
+   * - Top strip-1, new floorplan, top's values fitted on route-13
+     - 1161.5 against 1123.9 pF (+3.35%)
+     - mean -0.142 ns, largest -0.316 ns
+     - 76
+   * - Top strip-2, top's values refitted on strip-1, the layout that the repository builds
+     - 1101.6 against 1093.2 pF (+0.77%)
+     - mean -0.112 ns, largest -0.628 ns
+     - 57
 
 On outline-1 both bounds hold. The 200 worst endpoints after extraction (0.70 to 1.06 ns of
 slack) are the state RAM captures and the engines' products, which the layer RC estimates
@@ -518,6 +526,16 @@ capacitance 18.35% low and ten of its 200 worst endpoints more than 0.2 ns optim
 the strip's buses fill Metal5 and its long nets were detoured round a crowded middle. Within 5%
 of total net capacitance, the coil group needs about 1.42e-04 to 1.73e-04 pF per estimated
 micron and the top about 1.91e-04 to 2.19e-04, so one wire RC cannot serve both levels.
+
+The top therefore has values of its own (``setRC_top.tcl``, selected by ``SET_RC_TCL`` in the
+top's ``config.mk``), fitted first on route-13 and then on strip-1, the first top built with
+them and with the new floorplan. On strip-2 they hold the total net capacitance within 1%, but
+57 of the 200 worst endpoints are estimated more than 0.2 ns pessimistic, 53 of them the
+output data registers of ``u_stream_output`` behind ``m_axis_tready`` and two ``scan_out``
+ports driven from coil group 3. The per-micron resistance that the fit needs for the many
+short nets, whose via cuts carry most of their resistance, is about three times the metal's,
+and it overstates every segment of the long repeated nets. One resistance per estimated micron
+cannot serve both, so the slack bound at the top is not met and stands on the pending list.
 
 Stage margins
 -------------
@@ -566,6 +584,28 @@ The repair margin of the coil group (0.1 ns at both repairs) is smaller than its
 margin. A layout that only just meets the repair margin is therefore not assured of sign-off,
 and its global-route report must be read against the margin above. The margins were derived
 on the coil group only. The top repairs setup to 0.6 ns.
+
+The top has margins of its own, derived from route-13 timed with the coil group's layer RC and
+with the top's (fitted on route-13 itself), and from strip-2. Before the clock tree its clock is ideal, while the built tree
+reaches the coil groups' clock pins about 1.4 ns ahead of the strip's registers, and its long
+buses are not yet repeated, so paths into the groups and from the stream ports are estimated
+far more optimistically than any path of the coil group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Largest error, route-13 with the group's RC / with the top's RC / strip-2 (ns)
+     - Margin (ns)
+   * - Placement
+     - 3.219 / 2.808 / 3.201
+     - 3.30
+   * - After clock tree
+     - 2.261 / 1.617 / 1.797
+     - 2.30
+   * - Global route
+     - 0.736 / 0.158 / 0.401
+     - 0.80
 
 ``make check-margins`` reads the placement, clock tree and global-route databases and the
 final layout of the level, and fails when, at any stage, an endpoint whose slack at the stage
