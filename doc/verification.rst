@@ -374,9 +374,18 @@ before the loop has written it back.
 With 25 cycles the first failure of nine runs is the loop memory's assertion
 that the phasor generator never reads a tone between the loop's read and
 write-back (``nbt_loop_memory.v`` line 164, at 3,617 ns in ``workload``).
-The registers run stops first on the phase RAM's collision assertion. The
-check therefore rests on the bench and its assertions, and the margin of the
-design is exactly the 24 cycles that the specification gives.
+The registers run stops first on the phase RAM's collision assertion.
+
+The check rests on those assertions and not on the residuals. The same patch,
+built with the assertions left out (``--no-assert``), passes the workload,
+offset, ramp and strong_weak runs with every residual bit-exact, and so does
+a delay of 40 cycles in the workload and offset runs. The phasor generator
+builds the demodulation phase from the word ``theta_last`` that the loop's
+previous write-back left, so a read inside the loop's window still finds a
+value that the cases do not tell from the fresh one. Why the late value gives
+the same residuals over 1,000 frames was not worked out, so the round trip is
+shown by the window assertion, whose 64-cycle limit the specification
+derives, and not by a measured loss of notch depth.
 
 Fault injection
 ---------------
@@ -867,6 +876,72 @@ registers run at ``+period_ns=10``. From the random start
 ``+verilator+rand+reset+2`` with seed 7 the registers run still stops at
 4 ns on the assertion of ``nbt_prediction.v`` line 196, before the testbench
 acts, as it did before these checks.
+
+The default draw, which sign-off makes without ``--seed`` and CI repeats,
+catches 26 of 30 and 16 of 20 on the current testbench, with line and branch
+coverage of 98.9% and 98.2%. Its survivors are those below. Mutants 93 and
+103 were caught by the two checks of the ``registers`` run described above.
+
+.. list-table:: Top survivors, default draw
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Run that catches it, or why none can
+   * - 17
+     - ``round_operand`` of engine 1 in coil group 0 is not reset
+     - None. Every operand load writes it, and each result that a slot uses
+       follows its own load by two cycles.
+   * - 27
+     - In coil group 1, a positive overflow of the completing sum limits
+       ``current_im`` of coil 0 to zero
+     - None. That path is taken only when coil 0 accumulates in the
+       completion cycle. Coil 0's last slot (60) accumulates three cycles
+       earlier, and the next update accumulates at the earliest one cycle
+       after the completion.
+   * - 28
+     - Engine 0 of coil group 1 loads demodulation operands in every phase-0
+       cycle
+     - None. Engine 0 rebuilds only in phase-1 cycles, so no rebuild is
+       displaced, and a load without a slot feeds only results that no slot
+       reads.
+   * - 29
+     - ``update_step`` of the frame sequencer is not reset
+     - None. It is reloaded from STEP_SHIFT in every cycle without a
+       broadcast, also during the core reset and the sweep, so it holds the
+       registers before the first phasor word.
+   * - 93
+     - A write to a read-only core-side register is accepted before
+       CORE_READY
+     - ``registers``, write to FRAME_COUNT during the sweep.
+   * - 94
+     - The update clock gate of coil group 0 is always enabled
+     - None, for the reason given for coil group mutant 5 of the default draw.
+   * - 96
+     - ``loop_hold_count`` counts down in every cycle and wraps
+     - None. The loop clock then stops for one cycle in 128 instead of
+       staying stopped. The loop's work for an update ends within the 127
+       cycles that the count keeps the clock open in both versions, and the
+       loop's registers act only on valid words. The fault costs power only.
+   * - 98
+     - ``frequency_read_enable`` of the phasor generator is not reset
+     - None. From an all-ones start the frequency RAM's port A reads word 0
+       through the whole sweep, because the generator's clock is stopped
+       until the sweep ends. The data is replaced before the first phasor.
+       The two-port wrapper's collision assertion would flag the read beside
+       the sweep's write of word 0, but the mutant netlist carries no
+       assertions and the SRAM model keeps the written word.
+   * - 103
+     - ``core_request_data`` follows the AXI side in every core cycle
+     - ``registers``, AXI reset while the core holds a loop-word write. The
+       handshake reset clears the AXI-side data, and the held write then
+       merges zero.
+   * - 110
+     - ``held_rebuild_re`` of coil group 3 reloads in every update clock
+       cycle
+     - None. The phasor word registers change only with ``phasor_valid``, so
+       the reload writes the value that the word has already written.
 
 .. list-table:: Top survivors, seed 1
    :header-rows: 1
