@@ -830,8 +830,8 @@ on a copy of the checkout at the commit before the coil group testbench.
 Top draws
 ~~~~~~~~~
 
-The top was drawn three times by sign-off 1.6d, with ``--seed 1`` (the draw
-that sign-off and CI make), ``--seed 2`` and ``--seed 3``. Each draw ran in
+Besides the default draw, the top was drawn three times by sign-off 1.6d,
+with ``--seed 1``, ``--seed 2`` and ``--seed 3``. Each draw ran in
 ``signoff run signoff/nbt_top.toml --only lock,design,bench,coverage,mutants``
 with its own output folder. A mutant's number belongs to its draw. The draws
 before the changes ran on the testbench of commit ``936ee8b``, and those
