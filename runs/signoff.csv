@@ -1,6 +1,6 @@
 name,figure,value
 nbt_coil_group,bench_frame_cycles,64
-nbt_coil_group,bench_latency_cycles,65
+nbt_coil_group,bench_latency_cycles,63
 nbt_coil_group,cell_area_um2,405332
 nbt_coil_group,core_area_um2,1.30802e+06
 nbt_coil_group,die_area_um2,1.35946e+06
@@ -8,23 +8,23 @@ nbt_coil_group,excepted_endpoints,0
 nbt_coil_group,exceptions,4
 nbt_coil_group,hold_slack_ns,0.08236
 nbt_coil_group,period_ns,7.142
-nbt_coil_group,power_mw,23.7565
+nbt_coil_group,power_mw,17.1174
 nbt_coil_group,setup_slack_ns,0.623265
 nbt_coil_group,synth_cells,22985
 nbt_coil_group,timed_endpoints,15886
 nbt_coil_group,wire_length_um,1.52498e+06
 nbt_top,bench_frame_cycles,64
 nbt_top,bench_latency_cycles,65
-nbt_top,cell_area_um2,635396
-nbt_top,core_area_um2,2.12211e+06
+nbt_top,cell_area_um2,622000
+nbt_top,core_area_um2,1.95656e+06
 nbt_top,die_area_um2,8.00704e+06
-nbt_top,excepted_endpoints,10572
+nbt_top,excepted_endpoints,10470
 nbt_top,exceptions,6
-nbt_top,hold_slack_ns,0.077882
+nbt_top,hold_slack_ns,0.056057
 nbt_top,max_delays_ns,47.142
 nbt_top,period_ns,7.142
-nbt_top,power_mw,123.586
-nbt_top,setup_slack_ns,0.394258
-nbt_top,synth_cells,20291
-nbt_top,timed_endpoints,32276
-nbt_top,wire_length_um,4.48221e+06
+nbt_top,power_mw,96.6989
+nbt_top,setup_slack_ns,0.298497
+nbt_top,synth_cells,20452
+nbt_top,timed_endpoints,32106
+nbt_top,wire_length_um,4.31503e+06
