@@ -230,3 +230,53 @@ Classes rest on instance names. A cell that repair only resized keeps its synthe
 is counted as a synthesis cell. The stage counts and the positions of the frame sequencer and
 stream output above were read from route-13's databases outside the target, and a rerun does
 not give them.
+
+Strip-2
+-------
+
+``make top-cells`` on strip-2, the layout of release 1.0, after the floorplan change of the
+strip (the route record of strip-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-13
+     - strip-2
+   * - Cells after synthesis
+     - 20,291
+     - 20,452
+   * - Cells after routing
+     - 34,477
+     - 32,808
+   * - Timing repair
+     - 7,237
+     - 5,322
+   * - Design repair
+     - 3,199
+     - 3,266
+   * - Hold buffers
+     - 2,017
+     - 1,836
+   * - Ties
+     - 1,049
+     - 1,065
+   * - Clock tree
+     - 1,006
+     - 1,034
+   * - Reset tree
+     - 622
+     - 611
+   * - Port buffers
+     - 278
+     - 308
+   * - Antenna diodes
+     - 188
+     - 141
+
+The input registers of the stream (``input_data``, ``input_last``) now stand at x = 56 to
+92 um beside their pins, fixed by the floorplan, and the sample broadcast block at x = 1,241
+to 1,350 um. The stream's control registers still sit at x = 2.0 to 2.8 mm among the frame
+sequencer and the stream output, so ``s_axis_tready`` runs 2.3 mm to its pin and the
+``tvalid`` and ``tlast`` inputs 2.0 and 2.6 mm to their registers. The sample beat's repeaters
+fell to 1,047 with 493 mm of wire, and the residual beat carries 952 repeaters and 741 mm.

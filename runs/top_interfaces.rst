@@ -115,3 +115,85 @@ figures before and after the change (slow setup WNS 0.383 ns, fast hold WNS 0.07
 Only ``func`` mode was timed. The shift mode's port budgets (10 ns) are judged by sign-off at
 the top, not here. The coil groups' internal paths and the strip's own register paths are
 part of no row and are covered by the flat check's totals only.
+
+Strip-2
+-------
+
+The same command on strip-2, the layout of release 1.0, with sign-off's extraction of its
+whole run. Every slack is positive. The tightest interface is the samples input at the slow
+corner (0.308 ns, into ``frame_parity``), whose ``tvalid`` and ``tlast`` inputs run about
+2 mm to the stream's control registers (the route record of strip-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - Samples in
+     - 0.308
+     - 0.451
+     - 2.701
+     - 0.168
+   * - s_axis_tready
+     - 1.591
+     - 1.916
+     - 3.200
+     - 0.619
+   * - Residual out
+     - 1.465
+     - 0.640
+     - 2.652
+     - 0.226
+   * - m_axis_tready
+     - 0.645
+     - 0.595
+     - 2.232
+     - 0.196
+   * - AXI4-Lite in
+     - 4.191
+     - 0.420
+     - 6.332
+     - 0.131
+   * - AXI4-Lite out
+     - 6.084
+     - 0.529
+     - 7.113
+     - 0.181
+   * - Sample beat into the groups
+     - 0.470 (3)
+     - 0.804 (1)
+     - 4.729 (0)
+     - 0.253 (1)
+   * - Residual beat from the groups
+     - 0.493 (0)
+     - 0.777 (3)
+     - 4.693 (0)
+     - 0.260 (3)
+   * - Phasor broadcast
+     - 0.590 (3)
+     - 1.313 (2)
+     - 4.756 (0)
+     - 0.471 (2)
+   * - Amplitude gather
+     - 1.127 (0)
+     - 0.977 (1)
+     - 4.912 (0)
+     - 0.318 (1)
+   * - Configuration into the groups
+     - 0.708 (3)
+     - 1.337 (2)
+     - 4.853 (3)
+     - 0.450 (1)
+   * - Configuration answer from the groups
+     - 0.569 (0)
+     - 2.358 (2)
+     - 4.521 (3)
+     - 0.770 (2)
+   * - Group reset (recovery, removal)
+     - 1.458 (3)
+     - 1.908 (1)
+     - 4.908 (3)
+     - 0.730 (1)

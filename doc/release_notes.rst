@@ -1,0 +1,119 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Yellowlegs-NBT is commit ``104c17f``. It is the block that chip integration
+takes: the RTL and testbenches, the flow with its technology set-up, the routed and signed-off
+coil group (layout outline-1) and top (layout strip-2), and their views. Both levels pass the
+sign-off command in whole runs and in ``signoff run --release``, and ``make signoff`` and
+``make handoff`` from a clean checkout with an empty build folder (run release-1) give the
+same verdicts and views. The figures below name the run that made them. Records are in
+``runs/``.
+
+Content
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL of both levels, one module per file
+     - ``rtl/``
+   * - Testbenches of the top (eleven runs) and of the coil group (eight runs)
+     - ``tb/``, cases from the reference model in ``tests/cases/``
+   * - Bit-exact reference model and case generator
+     - ``model/``
+   * - Constraints by level and mode
+     - ``constraints/``
+   * - Flow of both levels, with floorplan, grid, scan, clock tree, routing and views
+     - ``flow/``, ``Makefile``, ``tools/``
+   * - Technology set-up for IHP SG13G2, its manifest and reference
+     - ``flow/platform.tcl``, ``flow/cells/``, ``flow/platform.sha256``,
+       the technology reference
+   * - Abstracts, timing models and integration SDCs of both levels, hand-off manifest
+     - ``views/``
+   * - Sign-off configurations and the pending list
+     - ``signoff/``, ``designs/``
+   * - Specification, interface, registers, integration, design review, verification
+     - ``doc/``
+
+Verification done
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Check
+     - Result
+     - Run
+   * - Sign-off command, coil group, whole run and release bars
+     - SIGNOFF PASS, setup +0.623 ns, hold +0.082 ns
+     - outline-1, release-1
+   * - Sign-off command, top, whole run and release bars
+     - SIGNOFF PASS, setup +0.298 ns, hold +0.056 ns
+     - strip-2, release-1
+   * - Testbench, coverage and mutants, default draw
+     - coil group 100% lines and branches, 27 of 30 and 19 of 20 caught; top 98.9% and
+       98.2%, 26 of 30 and 16 of 20
+     - sign-off runs of strip-2
+   * - Further mutant draws (``--seed`` 1 to 3)
+     - every draw meets both bars but the coil group's seed 1 (25 of 30)
+     - the verification reference
+   * - Random start states, four seeds, in CI
+     - pass
+     - ``make ci``
+   * - Flat timing, scan shift, four-state reset, timing model against flat timing
+     - pass
+     - release-1
+   * - Layer RC and stage margins, coil group
+     - pass
+     - release-1
+   * - Layer RC and stage margins, top
+     - margins pass; capacitance within 1%, slack bound missed (pending)
+     - release-1
+   * - The kit's extra DRC rules at the top
+     - pass on route-13 (88 minutes), markers only inside the coil groups' outlines
+     - the top's route record
+
+Verification not done
+---------------------
+
+* No gate-level simulation of the top's changed testbench beyond the sign-off command's own
+  gate-level check.
+* The survivors of the mutant draws are explained from the RTL, not proved equivalent.
+* The shift mode and the typical corner of the timing models are not compared with flat
+  timing.
+* The static IR drop assumes ideal supplies at each level's top-layer pins. The chip's grid is
+  not part of it (the integration reference, section Supplies and power).
+* The extra DRC rules were run on route-13, the top before the floorplan change, and on
+  strip-2 as far as that run got before this release (the top's route record).
+
+Limitations
+-----------
+
+* A weak tone's loop can be pulled away by a strong tone being acquired on any coil. Software
+  enables tones in order of falling level (the specification, section Tone loop).
+* The loop round trip is shown by the loop memory's window assertion. The residuals stay
+  bit-exact with the broadcast delayed by 25 and 40 cycles and assertions off (the
+  verification reference, section Loop round trip).
+* The cell counts are about twice the plan's, and area about 15% over (the specification,
+  section Levels and sizes).
+* The core-side answer's sources (loop, history and configuration answers, FRAME_COUNT and
+  FRAME_STATUS) are still cleared asynchronously, so the answer's valid flag has one core
+  period to settle before the AXI side samples it.
+* Global routing of the top leaves 73 gcell edges over their adjusted capacity by one track
+  each, with free tracks, and detailed routing ends clean.
+
+Pending
+-------
+
+``signoff/pending`` holds one row of the project's own checks and none of the sign-off
+command's:
+
+* ``rc_correlation_top``: the top's layer RC misses the slack bound on 57 of the 200 worst
+  endpoints, after three fits (the technology reference, section Layer RC).
