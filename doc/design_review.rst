@@ -167,3 +167,43 @@ R2.
      - Model runs in ``model/notch_depth.py`` (two tones on shared coils,
        strong and weak tones), and bench runs ``test=workload`` and
        ``test=strong_weak``.
+   * - R3-1
+     - From a random start state (seed 7) the prediction unit's hazard
+       assertion fires at the first clock edge, and the phase RAM's
+       collision assertion 1.1 us later, before any reset has cleared the
+       units, so a random-start run cannot pass.
+     - low
+     - Every hazard assertion is checked only out of reset. The testbench
+       makes each reset net fall once at time zero, because a two-state
+       simulator starts a net at its reset level without an edge.
+     - CI step ``ci-random-start``, bench run ``test=resets`` from four
+       random start states.
+   * - R3-2
+     - The 64-cycle loop round trip was a design count (40 cycles), not a
+       measurement. A broadcast 25 cycles late must break the loop.
+     - medium
+     - Fault ``broadcast_delay_25`` in the top's sign-off configuration.
+       It fails every bench run on the loop memory's window assertion, and
+       24 cycles pass. The residuals alone do not show the late loop (the
+       verification reference, section Loop round trip).
+     - Sign-off check ``faults`` of the top.
+   * - R3-3
+     - Global routing of the top overflowed 3,216 gcell edges in the middle
+       of the strip, where the sample beat crossed three times and half of
+       Metal3 was held back for pin access.
+     - medium
+     - Input registers at the west pins, the sample broadcast block 2 mm
+       west of its farthest load, 60 um row-free bands along the RAMs and
+       coil groups, and the Metal3 reserve only along the RAM pin edges.
+       73 edges over by one track remain after repair.
+     - Run strip-2 and its congestion pictures.
+   * - R3-4
+     - The layer RC fitted on the coil group reads the top's total net
+       capacitance 18% low, because the strip's buses fill Metal5 between
+       neighbours and run far longer than any group net.
+     - medium
+     - The top has its own layer RC and stage margins. Capacitance is then
+       within 1%, but the slack of 57 of the 200 worst endpoints is
+       estimated more than 0.2 ns pessimistic, which stays open.
+     - ``make check-rc`` and ``make check-margins`` at both levels in
+       ``make signoff``.

@@ -10,80 +10,90 @@ coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 
 ![Routed coil group (run outline-1)](runs/nbt_coil_group_route.png)
 
-Both levels are signed off: `SIGNOFF PASS nbt_coil_group` on layout outline-1 and
-`SIGNOFF PASS nbt_top` on layout route-13, which is built on outline-1's views, each in one
-whole run of the sign-off command in the same build folder (commit 88c7e45), and the
-project's own checks pass on the same layouts. `make signoff` from a clean checkout of commit
-23526e0 rebuilt both levels to the same layouts and passed all seven of its steps (both
-sign-off runs and the flat timing, scan, reset, layer RC and margin checks) in 30 minutes
-(run signoff-1). At the top the sign-off command ran the kit's
-main DRC rules and left its extra rules out, as it does at a release of over 10,000 cells
-(`[decks] extra_rules = false` in `signoff/nbt_top.toml`). The figures below are from the
-runs named beside them, whose records are in `runs/`.
+This is release 1.0 (commit `104c17f`). Both levels are signed off: `SIGNOFF PASS
+nbt_coil_group` on layout outline-1 and `SIGNOFF PASS nbt_top` on layout strip-2, which is
+built on outline-1's views, each in one whole run of the sign-off command and again with
+`signoff run --release`. `make signoff` and `make handoff` from a clean checkout of that
+commit with an empty build folder (run release-1) rebuilt both levels to the same layouts and
+views. Of the steps of `make signoff`, every one passes but the layer RC check of the top,
+whose slack bound is missed and listed in `signoff/pending` (below). At the top the sign-off
+command runs the kit's main DRC rules and leaves its extra rules out, as it does at a release
+of over 10,000 cells (`[decks] extra_rules = false` in `signoff/nbt_top.toml`). The figures
+below are from the runs named beside them, whose records are in `runs/`. The release notes
+are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload` |
-| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload` |
-| Loop round trip | 64 cycles | 40 cycles | design figure, `doc/top.rst` |
+| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload`, strip-2 |
+| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload`, strip-2 |
+| Loop round trip | 64 cycles | 40 cycles by design; a broadcast 25 cycles late (round trip 65) fails the bench on the loop memory's window assertion, 24 cycles late passes | fault `broadcast_delay_25`, bench runs, strip-2 |
 | Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.623 ns (slow), hold +0.082 ns (fast) | outline-1 |
-| Core clock, top, sign-off extraction | 7.142 ns | setup +0.394 ns (slow), hold +0.078 ns (fast) | route-13 |
-| Core clock insertion delay, flat | 5.1 ns | 2.305 ns (slow), 1.067 ns (fast) | flat-2 |
-| Core clock skew across groups and top, flat | 0.8 ns | 0.277 ns over 14,439 registers (slow) | flat-2 |
-| Flat timing of both levels | no negative slack | setup +0.383 ns (slow), hold +0.078 ns (fast) | flat-2 |
-| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | flat-2 (own checks) |
-| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | flat-2 (own checks) |
+| Core clock, top, sign-off extraction | 7.142 ns | setup +0.298 ns (slow), hold +0.056 ns (fast) | strip-2 |
+| Core clock insertion delay, flat | 5.1 ns | FLAT_INSERTION | release-1 |
+| Core clock skew across groups and top, flat | 0.8 ns | FLAT_SKEW | release-1 |
+| Flat timing of both levels | no negative slack | FLAT_SLACK | release-1 |
+| Scan chains | read back through every chain | SCAN_CHAINS | release-1 |
+| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | release-1 |
 | Coil group utilization | 53% | 52.8% routed | outline-1 |
-| Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 | route-13 |
-| Channels between groups | 40 um | 39.84 um | route-13 |
-| Static IR drop | 3%, 1.5% per level | coil group 0.037%, top 0.064%, ideal supplies at the top-layer pins | outline-1, route-13 |
+| Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-2 |
+| Channels between groups | 40 um | 39.84 um | strip-2 |
+| Static IR drop | 3%, 1.5% per level | coil group 0.044%, top 0.072%, ideal supplies at the top-layer pins | outline-1, strip-2 |
 | DRC and LVS, coil group | clean | 0 markers, LVS clean | outline-1 |
-| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | route-13 |
-| Layer RC before routing, total net capacitance | within 5% of OpenRCX | -1.83% | outline-1 |
-| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | 0 endpoints over, worst -0.191 ns | outline-1 |
-| Stage setup margins | no endpoint that met its margin at global route fails | none fails (margins 1.20, 0.60, 0.50 ns) | outline-1 |
-| Cells | about 14,000 per group, 17,500 top | 26,624 per group, 34,477 top | outline-1, route-13 |
+| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | strip-2 |
+| Global-route overflow, top | none | 73 gcell edges over their adjusted capacity by one track, all with free tracks (3,216 at route-13) | strip-2 |
+| Layer RC before routing, total net capacitance | within 5% of OpenRCX | coil group -1.83%, top +0.77% | outline-1, strip-2 |
+| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | coil group 0 over; top 57 over, worst -0.628 ns (open) | outline-1, strip-2 |
+| Stage setup margins | no endpoint that met its margin at global route fails | none fails at either level (coil group 1.20, 0.60, 0.50 ns; top 3.30, 2.30, 0.80 ns) | outline-1, strip-2 |
+| Cells | about 14,000 per group, 17,500 top | 26,624 per group, 32,808 top | outline-1, strip-2 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
-model and its cases, the RTL of both levels (frozen at commit `628d1fb`),
-the self-checking testbenches of the top (eleven runs) and of the coil group
-(eight runs), all passing on the RTL, with the coverage and mutation bars met
-at both levels in the default draw, the constraints by mode, the
-technology set-up generated from the kit, the flow of both levels to GDS
-with their views, the sign-off of both levels and the project's own checks.
-`signoff/pending` is empty.
+model and its cases, the RTL of both levels, the self-checking testbenches of
+the top (eleven runs) and of the coil group (eight runs), all passing on the
+RTL, with the coverage and mutation bars met at both levels in the default
+draw, the constraints by mode, the technology set-up generated from the kit
+and checked against its manifest, the flow of both levels to GDS with their
+views, the sign-off of both levels with the release bars, the committed views
+and hand-off, and the project's own checks but one. The RTL was frozen at
+`628d1fb` and changed since only where the design review's case R2-4 and a
+random-start run asked (the verification reference, sections Random start
+states and Sign-off mutants).
 
 Open, or met only in part:
 
-- The kit's extra DRC rules were not run at the top. In an earlier top layout
-  (route-10) they marked off-grid Metal1 pin shapes inside each coil group's
-  history RAM, which come from the kit's own layout of that RAM (256 pin
-  polygons off the 5 nm grid in its GDS). The coil group's own run includes
-  the extra rules and treats the RAMs as black boxes.
-- Over all 10,463 endpoints of the coil group, 108 are estimated more than
-  0.2 ns off by the layer RC before routing (largest 0.534 ns, at 2.3 ns of
-  slack). The requirement binds the 200 worst, which all lie within it.
+- The top's layer RC misses the slack bound: 57 of its 200 worst setup
+  endpoints are estimated more than 0.2 ns pessimistic, after three fits
+  (the technology reference, section Layer RC). Total net capacitance is
+  within 1%. This is the one row of `signoff/pending`.
+- Global routing of the top leaves 73 gcell edges over their adjusted
+  capacity by one track each, with free tracks left, after the repair that
+  follows it (the route record of strip-2). Detailed routing ends clean.
+- The loop round trip is shown by the loop memory's window assertion, not by
+  the residuals, which stay bit-exact with the broadcast 25 or 40 cycles late
+  and the assertions off. Why was not worked out (the verification
+  reference, section Loop round trip).
 - Some sign-off mutants survive at both levels. The verification reference
   (section Sign-off mutants) gives the scores of every draw and, for each
-  survivor, the reason that no test at the ports sees it.
-- The hazard assertions of the prediction unit are not qualified by reset.
-  From a random start state (`+verilator+rand+reset+2`, seed 7) one fires in
-  the first clock cycle, before the reset has cleared the unit.
-- A core reset asserted in the very cycle that a core-side register answer
-  arrives can leave that answer's registers metastable for a cycle, because
-  the answer and its open flag are cleared asynchronously on the core side.
-  The access is still answered once, but the data of that answer is not
-  guaranteed.
-- The cell counts are about twice the plan's, because the ten multipliers of
-  each coil group and the residual-driven update are larger than the plan
-  assumed. Area is about 15% over the plan.
+  survivor, the reason that no test at the ports sees it. The coil group's
+  draw with `--seed 1` catches 25 of 30, under the bar of 26, and the top's
+  seed-3 mutant 92 has no test yet.
+- The sources of a core-side register answer are still cleared
+  asynchronously by the core reset, so the answer's valid flag has one core
+  period to settle before the AXI side samples it.
+- The stream's control registers sit 2 to 2.8 mm from their west pins, so the
+  samples input has the least setup slack of the interfaces (+0.308 ns).
+- The cell counts are about twice the plan's (the specification, section
+  Levels and sizes).
 - A weak tone's loop can be pulled away by a strong tone that is being
   acquired on any coil. The specification asks software to enable tones in
   order of falling level (section Tone loop).
 - The static IR drop is computed with ideal supplies at each level's
   top-layer supply pins, so the chip's own grid is not part of it.
+- The kit's extra DRC rules at the top passed on route-13 in 88 minutes, with
+  three Metal3 area markers inside the coil groups' outlines that the command
+  counts as inside the hardened block; their run on strip-2 is recorded in
+  the route record of strip-2.
 
 ## Building and testing
 
