@@ -6,7 +6,7 @@ worked from the requirements and the plan alone. Each finding below is a
 failing case that they showed, with the fix that the specification now
 carries and the test or run that covers it. A second round of cases came
 from reading the fixed plan against the requirements. Those cases are marked
-R2.
+R2. Cases marked R3 came from the closure of the signed-off block.
 
 .. list-table::
    :header-rows: 1
