@@ -379,6 +379,39 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - \-
      - 140,973
      - \-
+   * - :doc:`strip-1 <top_strip>`
+     - aba4c67, layer RC of the top fitted on route-13
+     - nbt_top
+     - GDS, sign-off slack check only
+     - 0.461
+     - 0.000
+     - 0.118
+     - 107
+     - 0
+     - 32,826
+     - 625,054
+   * - :doc:`strip-2 <top_strip>`
+     - 104c17f
+     - nbt_top
+     - GDS, whole sign-off and release bars
+     - 0.298
+     - 0.000
+     - 0.056
+     - 73
+     - 0
+     - 32,808
+     - 622,000
+   * - :doc:`release-1 <own_checks>`
+     - 104c17f, clean checkout, empty build folder
+     - both, make signoff and make handoff
+     - GDS, sign-off of both levels and own checks
+     - RELEASE_WNS
+     - 0.000
+     - RELEASE_HOLD
+     - 73
+     - 0
+     - 26,624 and 32,808
+     - 405,332 and 622,000
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-1
@@ -387,7 +420,13 @@ views and are estimates. Later top runs read the views of the routed coil group 
    :alt: Placed coil group, run place-4
 
 .. image:: nbt_top_route.png
-   :alt: Routed top, run route-13
+   :alt: Routed top, run strip-2
 
 .. image:: nbt_top_place.png
-   :alt: Placed top, run route-13
+   :alt: Placed top, run strip-2
+
+.. image:: nbt_top_congestion_route13.png
+   :alt: Gcell edges over capacity at global route, route-13
+
+.. image:: nbt_top_congestion_strip2.png
+   :alt: Gcell edges over capacity at global route, strip-2
