@@ -166,7 +166,7 @@ groups' TopMetal1 pins hang from them. TopMetal2 is the kit's top metal, so
 the chip's grid joins the stripes on that layer.
 
 The sign-off command gives power at the typical corner only, on the
-testbench's workload run, which lasts 830 us. Its activity comes from a
+testbench's workload run. Its activity comes from a
 simulation without cell delays, so glitch power is not included. The
 currents are the power divided by 1.2 V. No power or current is reported at
 the slow or fast corner, so leakage at 125 C in particular is not known.
@@ -183,29 +183,32 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - Current (mA)
      - Run
    * - Coil group, each
-     - 23.76
-     - 16.65
-     - 7.11
+     - 17.12
+     - 11.75
+     - 5.36
      - 0.006
-     - 2.64
-     - 19.8
+     - 1.33
+     - 14.3
      - outline-1
-   * - Top's own cells and SRAMs
-     - 28.56
-     - 20.94
-     - 7.61
+   * - Top's own cells
+     -
+     - 20.77
+     - 7.45
      - 0.009
-     - 2.48
-     - 23.8
-     - route-13
+     -
+     -
+     - strip-2
    * - Block
-     - 123.59
+     - 96.70
      -
      -
      -
-     -
-     - 103.0
-     - route-13
+     - 70.96 with the coil groups
+     - 80.6
+     - strip-2
+
+The coil group's figures come from its own testbench's workload run, and the block's from
+the top's workload run, in which each coil group counts with its own run's power.
 
 The static IR drop of each level is computed with ideal supplies at its own
 top-layer supply pins, TopMetal1 for the coil group and TopMetal2 for the
@@ -221,26 +224,26 @@ the two drops add.
      - Limit
      - Run
    * - Coil group
-     - 0.033% (0.396 mV)
-     - 0.037% (0.441 mV)
+     - 0.044% (0.527 mV)
+     - 0.037% (0.449 mV)
      - 1.5%
      - outline-1
    * - Top
-     - 0.032% (0.389 mV)
-     - 0.064% (0.763 mV)
+     - 0.072% (0.859 mV)
+     - 0.036% (0.432 mV)
      - 1.5%
-     - route-13
+     - strip-2
    * - Both levels
-     - 0.065%
-     - 0.100%
+     - 0.116%
+     - 0.073%
      - 3%
      -
 
 The specification's 3% limit per rail is shared as 1.5% for each level of
 the block, which on paper leaves nothing for the chip's grid. The measured
-drops are far smaller, so the chip's grid may drop up to 2.90% of 1.2 V
-(34.8 mV) on ``VSS`` and 2.93% (35.2 mV) on ``VDD`` at any point of the
-stripes, at 103 mA average current, before the total reaches 3%.
+drops are far smaller, so the chip's grid may drop up to 2.88% of 1.2 V
+(34.6 mV) on ``VDD`` and 2.92% (35.1 mV) on ``VSS`` at any point of the
+stripes, at 81 mA average current, before the total reaches 3%.
 
 Clocks
 ------

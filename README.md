@@ -15,8 +15,9 @@ nbt_coil_group` on layout outline-1 and `SIGNOFF PASS nbt_top` on layout strip-2
 built on outline-1's views, each in one whole run of the sign-off command and again with
 `signoff run --release`. `make signoff` and `make handoff` from a clean checkout of that
 commit with an empty build folder (run release-1) rebuilt both levels to the same layouts and
-views. Of the steps of `make signoff`, every one passes but the layer RC check of the top,
-whose slack bound is missed and listed in `signoff/pending` (below). At the top the sign-off
+views. Of the steps of `make signoff`, every one passes but two of the project's own checks
+at the top, the layer RC's slack bound and the timing model against flat timing, which are
+listed in `signoff/pending` (below). At the top the sign-off
 command runs the kit's main DRC rules and leaves its extra rules out, as it does at a release
 of over 10,000 cells (`[decks] extra_rules = false` in `signoff/nbt_top.toml`). The figures
 below are from the runs named beside them, whose records are in `runs/`. The release notes
@@ -29,10 +30,10 @@ are in `doc/release_notes.rst`.
 | Loop round trip | 64 cycles | 40 cycles by design; a broadcast 25 cycles late (round trip 65) fails the bench on the loop memory's window assertion, 24 cycles late passes | fault `broadcast_delay_25`, bench runs, strip-2 |
 | Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.623 ns (slow), hold +0.082 ns (fast) | outline-1 |
 | Core clock, top, sign-off extraction | 7.142 ns | setup +0.298 ns (slow), hold +0.056 ns (fast) | strip-2 |
-| Core clock insertion delay, flat | 5.1 ns | FLAT_INSERTION | release-1 |
-| Core clock skew across groups and top, flat | 0.8 ns | FLAT_SKEW | release-1 |
-| Flat timing of both levels | no negative slack | FLAT_SLACK | release-1 |
-| Scan chains | read back through every chain | SCAN_CHAINS | release-1 |
+| Core clock insertion delay, flat | 5.1 ns | 2.246 ns (slow), 1.106 ns (fast) | release-1 |
+| Core clock skew across groups and top, flat | 0.8 ns | 0.231 ns over 14,439 registers (slow) | release-1 |
+| Flat timing of both levels | no negative slack | setup +0.308 ns (slow), hold +0.056 ns (fast) | release-1 |
+| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | release-1 |
 | Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | release-1 |
 | Coil group utilization | 53% | 52.8% routed | outline-1 |
 | Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-2 |
@@ -65,7 +66,13 @@ Open, or met only in part:
 - The top's layer RC misses the slack bound: 57 of its 200 worst setup
   endpoints are estimated more than 0.2 ns pessimistic, after three fits
   (the technology reference, section Layer RC). Total net capacitance is
-  within 1%. This is the one row of `signoff/pending`.
+  within 1%. This is a row of `signoff/pending`.
+- The top's timing model lies up to 33 ps optimistic (hold of `scan_in[2]`)
+  and 52 ps pessimistic (setup of `s_axi_wvalid`) against flat timing at
+  the slow corner, beyond the check's tolerances of 25 and 50 ps on six of
+  796 figures. The model is written from the flow's extraction and the flat
+  timing reads sign-off's own, which differ there. The fast corner passes.
+  This is the other row of `signoff/pending`.
 - Global routing of the top leaves 73 gcell edges over their adjusted
   capacity by one track each, with free tracks left, after the repair that
   follows it (the route record of strip-2). Detailed routing ends clean.
