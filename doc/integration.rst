@@ -87,16 +87,16 @@ extraction as the views.
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 2.144
-     - 1.401
-     - 0.980
+     - 2.030
+     - 1.352
+     - 0.963
    * - ``axi_clk``
-     - 2.110
-     - 1.335
-     - 0.916
+     - 1.863
+     - 1.177
+     - 0.804
 
-For example, the canceller may present a sample up to 2.9 + 2.144 = 5.044 ns after the
-``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.980 ns after
+For example, the canceller may present a sample up to 2.9 + 2.030 = 4.930 ns after the
+``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.963 ns after
 that edge at the fast corner. ``make views`` reads the file in both modes at all three corners
 against the routed netlist, and fails on a warning or on a missing clock. ``make check-model``
 times the slow and fast models against it in the ``func`` mode. The coil group's
@@ -152,7 +152,7 @@ corner, x on the south edge and y on the west and east edges. Bus bits rise in
 order from the first position to the last.
 
 The tables below are generated from the LEF abstract of the routed top (run
-route-13) by ``make pin-map`` and must not be edited by hand. They are
+strip-2) by ``make pin-map`` and must not be edited by hand. They are
 regenerated whenever the layout changes.
 
 .. include:: pin_map.inc
@@ -251,9 +251,8 @@ Clocks
 ``core_clk`` and ``axi_clk`` enter on the south edge, ``core_clk`` 30 um from
 the southwest corner. Both are timed with a 50% duty cycle. The ``core_clk``
 arrivals below are measured flat from the pin to the 14,439 registers of the
-top and the four coil groups, with the 5% late derate (flat-2, and flat-3 for
-the mean). The sign-off run of the top alone, with the coil groups as timing
-views, gives its own mean arrival (route-13), from which its port budgets
+top and the four coil groups, with the 5% late derate (release-1). The sign-off run of the top alone, with the coil groups as timing
+views, gives its own mean arrival (strip-2), from which its port budgets
 were counted. The chip balances its tree against the mean.
 
 .. list-table:: ``core_clk`` insertion delay from the pin (ns)
@@ -267,29 +266,29 @@ were counted. The chip balances its tree against the mean.
      - SRAM clock pins, flat
      - Mean, sign-off of the top
    * - ``slow_1p08V_125C``
-     - 2.028
-     - 2.162
-     - 2.305
-     - 0.277
-     - 1.926 to 2.199
-     - 2.144
+     - 2.014
+     - 2.123
+     - 2.246
+     - 0.231
+     - 1.937 to 2.185
+     - 2.030
    * - ``typ_1p20V_25C``
      - not timed
      - not timed
      - not timed
      - not timed
      - not timed
-     - 1.401
+     - 1.352
    * - ``fast_1p32V_m40C``
-     - 0.922
-     - 1.017
-     - 1.067
-     - 0.145
-     - 0.895 to 1.018
-     - 0.980
+     - 0.929
+     - 1.014
+     - 1.106
+     - 0.177
+     - 0.902 to 1.056
+     - 0.963
 
 The limits are 5.1 ns of insertion delay and 0.8 ns of skew. At the slow
-corner the skew is 0.104 ns within the top and 0.088 ns within each coil
+corner the skew is 0.231 ns within the top and 0.088 ns within each coil
 group.
 
 ``axi_clk`` must be ``core_clk`` divided by two at the chip's clock generator,
@@ -297,8 +296,8 @@ with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. Either
 phase of the division is accepted. The block times the transfers between the
 clocks as synchronous paths with both edges at zero at the pins and has no
 synchronizers on them, so the chip's trees to the two pins must be balanced to
-each other. The block's own ``axi_clk`` tree arrives within 0.07 ns of the
-core tree (2.104 against 2.144 ns slow, route-13). The tolerance below is the
+each other. The block's own ``axi_clk`` tree arrives within 0.17 ns of the
+core tree (1.863 against 2.030 ns slow, strip-2), which the crossing paths allow for. The tolerance below is the
 worst slack of the crossing paths, which the chip's misalignment at the pins
 uses up.
 
@@ -310,18 +309,18 @@ uses up.
      - May lead by
      - Run
    * - ``slow_1p08V_125C``
-     - 0.408
-     - 1.091
-     - flat-3
+     - 0.917
+     - 1.019
+     - release-1
    * - ``fast_1p32V_m40C``
-     - 0.184
-     - 0.354
-     - flat-3
+     - 0.404
+     - 0.316
+     - release-1
 
 The fast corner binds, so ``axi_clk`` must reach its pin no more than
-0.184 ns after and no more than 0.354 ns before ``core_clk`` reaches its own.
-The lag is bounded by the hold of ``core_ready`` into the AXI domain, the lead
-by the hold of the request handshake into the core.
+0.404 ns after and no more than 0.316 ns before ``core_clk`` reaches its own.
+Both limits are the hold slacks of the crossing paths at the fast corner, whose paths the
+flat check writes to ``hold_paths.rpt``.
 
 Resets
 ------
@@ -355,7 +354,7 @@ the clocks running. After ``core_rst_n`` is released the sweep writes every
 word of every SRAM in 256 cycles, loading each frequency word from
 NOMINAL_FREQUENCY. ``s_axis_tready`` rises with the 261st ``core_clk``
 rising edge after the release, counted from a release a quarter cycle after a
-rising edge (four-state reset check of flat-2, where it was high in the last
+rising edge (four-state reset check of release-1, where it was high in the last
 139 of 400 cycles). STATUS.CORE_READY is seen in the AXI domain at the next
 ``axi_clk`` edge. Until then the stream ports accept nothing and a core-side
 register access waits, while AXI-side registers answer at once.
@@ -414,7 +413,7 @@ The block has 13 scan chains of ``sg13g2_sdfrbp`` flops. They shift in the
 with their rising edges aligned. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers, so a reset pin that falls during shift
 clears flops at once. The lengths are those of the scan stitch of runs
-outline-1 and route-13.
+outline-1 and strip-2.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +441,7 @@ outline-1 and route-13.
 
 The longest chain needs 1,259 shift cycles, 50.4 us at 25 MHz. Every chain
 was read back through its pins in a shift simulation of the routed netlists
-without delays (flat-2). The functional and shift modes are the only
+without delays (release-1). The functional and shift modes are the only
 signed-off modes, so a capture cycle (``scan_en`` at 0 with ``test_mode`` at
 1) is not timed, and no test patterns are delivered with the block.
 
