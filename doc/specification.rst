@@ -59,15 +59,15 @@ counts them, and the area is the placed cell area without macros.
      - 2,518
      - outline-1
    * - Top, own logic
-     - 20,291
-     - 34,477
-     - 635,396
+     - 20,452
+     - 32,808
+     - 622,000
      - 5,176
-     - route-13
+     - strip-2
    * - Block
-     - 112,231
-     - 140,973
-     - 2,256,724
+     - 112,392
+     - 139,304
+     - 2,243,328
      - 15,248
      -
 
@@ -76,9 +76,11 @@ about 1.7 times the plan's 11,800 cells, mostly in the ten multipliers (eight
 18 x 16 in the tone engines and two 18 x 18 in the phase detector) and in the
 second 128-bit residual register that the error-feedback update needs. The
 top has 5,176 flops against the plan's 4,300, 809 of them on ``axi_clk``.
-From synthesis to routing the coil group grows by 16% and the top by 70%.
-The routed top of route-13 holds 10,803 buffers, most of them inserted by
-setup, slew and hold repair.
+From synthesis to routing the coil group grows by 16% and the top by 60%
+(70% at route-13, before the floorplan of the strip was changed). Of the
+13,593 cells added at the top of strip-2, 5,322 come from setup repair, 3,266
+from slew and capacitance repair and 1,836 are hold buffers (run record of
+the top's cells).
 
 The tables below give each unit's share from a synthesis run that keeps the
 hierarchy (run units-1, ``make unit-sizes``). That run optimises across the
