@@ -86,7 +86,8 @@ The tables below give each unit's share from a synthesis run that keeps the
 hierarchy (run units-1, ``make unit-sizes``). That run optimises across the
 unit borders as the flow's flat run does and comes within 0.8% of its totals
 (23,094 against 22,985 cells in the coil group, 20,439 against 20,291 in the
-top). Its figures are before scan insertion, clock tree and repair, so a flop
+top, on the RTL before the core-side answer registers were changed, which
+added 161 cells to the top). Its figures are before scan insertion, clock tree and repair, so a flop
 is counted at the area of ``sg13g2_dfrbp_1``.
 
 .. list-table:: Coil group units (run units-1)
