@@ -67,8 +67,11 @@ Verification done
    * - Random start states, four seeds, in CI
      - pass
      - ``make ci``
-   * - Flat timing, scan shift, four-state reset, timing model against flat timing
+   * - Flat timing, scan shift, four-state reset
      - pass
+     - release-1
+   * - The top's timing model against flat timing
+     - fast corner passes; slow corner 6 of 796 figures beyond the tolerances (pending)
      - release-1
    * - Layer RC and stage margins, coil group
      - pass
@@ -77,8 +80,9 @@ Verification done
      - margins pass; capacitance within 1%, slack bound missed (pending)
      - release-1
    * - The kit's extra DRC rules at the top
-     - pass on route-13 (88 minutes), markers only inside the coil groups' outlines
-     - the top's route record
+     - pass on route-13 (88 minutes), three Metal3 area markers only inside the coil groups'
+       outlines
+     - the record of release-1
 
 Verification not done
 ---------------------
@@ -90,8 +94,10 @@ Verification not done
   timing.
 * The static IR drop assumes ideal supplies at each level's top-layer pins. The chip's grid is
   not part of it (the integration reference, section Supplies and power).
-* The extra DRC rules were run on route-13, the top before the floorplan change, and on
-  strip-2 as far as that run got before this release (the top's route record).
+* The extra DRC rules were run on route-13, the top before the floorplan change. Their run
+  on strip-2 is recorded in the record of release-1 as far as it got. Three Metal3 area
+  markers of route-13 lie in the top's own cell inside the coil groups' outlines, which the
+  command counts as inside the hardened block, and were not examined further.
 
 Limitations
 -----------
@@ -112,8 +118,11 @@ Limitations
 Pending
 -------
 
-``signoff/pending`` holds one row of the project's own checks and none of the sign-off
+``signoff/pending`` holds two rows of the project's own checks and none of the sign-off
 command's:
 
 * ``rc_correlation_top``: the top's layer RC misses the slack bound on 57 of the 200 worst
   endpoints, after three fits (the technology reference, section Layer RC).
+* ``timing_model_top``: the top's slow timing model lies up to 33 ps optimistic and 52 ps
+  pessimistic against flat timing on sign-off's extraction, beyond the tolerances of 25 and
+  50 ps on six figures (the record of release-1).

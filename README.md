@@ -99,8 +99,8 @@ Open, or met only in part:
   top-layer supply pins, so the chip's own grid is not part of it.
 - The kit's extra DRC rules at the top passed on route-13 in 88 minutes, with
   three Metal3 area markers inside the coil groups' outlines that the command
-  counts as inside the hardened block; their run on strip-2 is recorded in
-  the route record of strip-2.
+  counts as inside the hardened block and which were not examined further
+  (run record of release-1, which also gives the run on strip-2).
 
 ## Building and testing
 
