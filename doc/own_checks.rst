@@ -381,10 +381,9 @@ model. The shift mode and the typical model are not compared.
 Results
 -------
 
-The figures below are from the top's run route-10 with the routed coil group of run route-1,
-and sign-off's extraction of both levels. The run is described in
-``runs/own_checks.rst``. Flat timing fails at the slow corner on three endpoints, and the
-scan and reset checks pass.
+The figures below are from run release-1 (top strip-2, coil group outline-1), with sign-off's
+extraction of both levels, and are recorded in ``runs/release_1.rst``. Flat timing, scan and
+reset pass.
 
 .. list-table::
    :header-rows: 1
@@ -396,20 +395,20 @@ scan and reset checks pass.
      - Fast corner
    * - Setup WNS / TNS (ns)
      - 0
-     - -0.037 / -0.068
-     - 2.212 / 0.000
+     - 0.308 / 0.000
+     - 2.232 / 0.000
    * - Hold WNS / TNS (ns)
      - 0
-     - 0.158 / 0.000
-     - 0.045 / 0.000
+     - 0.186 / 0.000
+     - 0.056 / 0.000
    * - Core clock insertion delay (ns)
      - 5.1
-     - 2.587
-     - 1.164
+     - 2.246
+     - 1.106
    * - Core clock skew (ns)
      - 0.8
-     - 0.320
-     - 0.136
+     - 0.231
+     - 0.177
 
 .. list-table::
    :header-rows: 1

@@ -405,9 +405,9 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 104c17f, clean checkout, empty build folder
      - both, make signoff and make handoff
      - GDS, sign-off of both levels and own checks
-     - RELEASE_WNS
+     - 0.298
      - 0.000
-     - RELEASE_HOLD
+     - 0.056
      - 73
      - 0
      - 26,624 and 32,808
