@@ -92,5 +92,19 @@ which the command counts as inside the hardened block::
    (2229.645, 566.06) - (2230.165, 566.26)
    (809.135, 567.315) - (809.425, 567.525)
 
-No marker lay inside the kit's RAMs. The same run on strip-2 is recorded below once it has
-ended.
+No marker lay inside the kit's RAMs.
+
+The same run on strip-2 started while the coil group's own sign-off folder was being
+rewritten, so the group's report was not found and the coil groups were checked inside
+rather than as a hardened block. Its back-end deck ended after 1,602 s with 4,096 markers of
+rule ``metal1_pin_Offgrid``, 1,024 in each coil group, and every one lies inside the kit's
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` of that group (``u_history.u_macro``, placed at
+(87.84, 1,283.52) um in the group, orientation N). In the RAM cell's own coordinates they are
+the points at y = 33.6 and 34.2 um, for x from 1.471 to 783.009 um, for example::
+
+   top (3835.791, 1883.04) = group 3 (814.671, 1317.72) = RAM (726.831, 34.2)
+   top (109.471, 1882.44)  = group 0 (89.311, 1317.12)  = RAM (1.471, 33.6)
+
+These are the off-grid Metal1 pin shapes of the kit's own GDS of that RAM, which the command
+leaves out when it treats the RAM, or the coil group, as a black box. The front-end and well
+decks found nothing. The extra rules of that run had not ended when this release landed.
