@@ -24,7 +24,7 @@ ADDITIONAL_FAST_LIBS :=
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
 
-.PHONY: all platform platform-manifest check-platform check-platform-test synth unit-sizes pin-map floorplan place cts grt route final views block-views equivalence clean-level FORCE
+.PHONY: all platform platform-manifest check-platform check-platform-test synth unit-sizes pin-map floorplan place cts grt route final extraction views block-views equivalence clean-level FORCE
 all: place
 
 include tools/tools.mk
@@ -149,8 +149,11 @@ ORFS = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory -f $(FLOW
 FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 
+# A hardened block's views enter every stage of the level above, and its timing repair reads
+# their Liberty, so they count from the floorplan on.
 $(LEVEL_DIR)/floorplan.sha256: $(SYNTH_DIR)/netlist.v FORCE
-	$(call hash_inputs,$(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/flow.sdc $(PLATFORM_STAMP) $(DESIGN_CONFIG) $(FLOORPLAN_FILES) tools/tools.mk,"$(TOOL_VERSIONS)")
+	$(call hash_inputs,$(SYNTH_DIR)/netlist.v $(SYNTH_DIR)/flow.sdc $(PLATFORM_STAMP) $(DESIGN_CONFIG) $(FLOORPLAN_FILES) tools/tools.mk \
+	  $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_TYP_LIBS) $(ADDITIONAL_FAST_LIBS) $(ADDITIONAL_GDS),"$(TOOL_VERSIONS)")
 
 $(FLOORPLAN_DB): $(LEVEL_DIR)/floorplan.sha256
 	rm -f $@ $(PLACED)
@@ -247,26 +250,42 @@ $(FINAL) &: $(LEVEL_DIR)/final.sha256
 
 final: $(FINAL)
 
-# LEF abstract and one timing view a corner of the routed level, each corner in a session of
-# its own so that no view takes another corner's clock-to-output. The kit's extraction rules
-# are nominal only, and sign-off reads the slow corner's wires at 1.12 and the fast corner's
-# at 0.88 times their capacitance, so each view reads a copy of the parasitics scaled alike.
-VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_DIR)/$(LEVEL)_$(corner).lib)
-VIEW_RC_SCALE := slow:1.12 typ:1.00 fast:0.88
+# Sign-off's own extraction of the routed level, one SPEF a corner. The views, the hand-off and
+# the own checks read these files, and make signoff holds the whole run's extraction to them,
+# so that every model describes the parasitics that sign-off timed.
+EXTRACTION_DIR := $(LEVEL_DIR)/extraction
+EXTRACTION_THREADS ?= 4
+SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+extraction_spef = $(EXTRACTION_DIR)/parasitics/$(patsubst $(1):%,%,$(filter $(1):%,$(SIGNOFF_CORNERS))).spef
+EXTRACTION_FILES := $(foreach corner,slow typ fast,$(call extraction_spef,$(corner)))
 
-$(LEVEL_DIR)/views.sha256: $(FINAL) FORCE
-	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 flow/abstract.tcl flow/scale_spef.py \
-	  $(CURDIR)/constraints/$(LEVEL)_views.sdc $(CURDIR)/constraints/$(LEVEL).sdc,"$(VIEW_RC_SCALE)")
+$(LEVEL_DIR)/extraction.sha256: $(FINAL) FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 $(CURDIR)/signoff/$(LEVEL).toml,"$$(signoff --version 2>&1)")
+
+$(EXTRACTION_FILES) &: $(LEVEL_DIR)/extraction.sha256
+	rm -rf $(EXTRACTION_DIR)
+	signoff run signoff/$(LEVEL).toml --only parasitics -j $(EXTRACTION_THREADS) --out $(EXTRACTION_DIR) \
+	  > $(LEVEL_DIR)/extraction.log 2>&1 || { tail -20 $(LEVEL_DIR)/extraction.log; exit 1; }
+	grep "^PASS  parasitics" $(LEVEL_DIR)/extraction.log
+	ls $(EXTRACTION_FILES) > /dev/null
+
+extraction: $(EXTRACTION_FILES)
+
+# LEF abstract and one timing view a corner of the routed level, each corner in a session of
+# its own so that no view takes another corner's clock-to-output.
+VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_DIR)/$(LEVEL)_$(corner).lib)
+
+$(LEVEL_DIR)/views.sha256: $(FINAL) $(EXTRACTION_FILES) FORCE
+	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 flow/abstract.tcl $(EXTRACTION_FILES) \
+	  $(CURDIR)/constraints/$(LEVEL)_views.sdc $(CURDIR)/constraints/$(LEVEL).sdc,)
 
 $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	rm -f $(VIEW_FILES)
-	for entry in $(VIEW_RC_SCALE); do \
-	  corner=$${entry%%:*}; \
-	  python3 flow/scale_spef.py $(RESULTS)/6_final.spef $(LEVEL_DIR)/views_$$corner.spef $${entry##*:} || exit 1; \
-	  VIEW_CORNER=$$corner VIEW_SPEF=$(LEVEL_DIR)/views_$$corner.spef VIEW_SDC=$(CURDIR)/constraints/$(LEVEL)_views.sdc \
+	for corner in slow typ fast; do \
+	  case $$corner in slow) spef=$(call extraction_spef,slow);; typ) spef=$(call extraction_spef,typ);; fast) spef=$(call extraction_spef,fast);; esac; \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_SDC=$(CURDIR)/constraints/$(LEVEL)_views.sdc \
 	    VIEWS=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) \
 	    $(DEF_WRITER) flow/abstract.tcl > $(LEVEL_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LEVEL_DIR)/views_$$corner.log; exit 1; }; \
-	  rm $(LEVEL_DIR)/views_$$corner.spef; \
 	done
 
 views: $(VIEW_FILES)

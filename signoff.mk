@@ -31,13 +31,16 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# each level to GDS and its views, then a whole sign-off run
+# each level to GDS and its views, then a whole sign-off run, whose extraction must be the one
+# that the views read
 # The platform folder is compared with the manifest again here, because make regenerates it
 # only when an input changes and would not see a file changed in place.
 signoff-nbt_coil_group signoff-nbt_top: signoff-%:
 	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
-	$(MAKE) final views LEVEL=$*
+	$(MAKE) final extraction views LEVEL=$*
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
+	python3 checks/same_extraction.py build/$*/extraction/parasitics build/signoff/$*/parasitics \
+	  --corners $(foreach entry,$(SIGNOFF_CORNERS),$(lastword $(subst :, ,$(entry))))
 
 # Both correlation results bind the routed block at each level. The top's groups are timed by
 # their Liberty views, which carry the group's own extracted parasitics.

@@ -4,26 +4,24 @@ CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
-.PHONY: check-flat check-scan check-reset top-cells top-interfaces
+.PHONY: check-flat check-scan check-reset top-cells top-interfaces extra-drc
 
 # flat timing across the hierarchy
-FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_top
-FLAT_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group
-FLAT_PARASITICS ?= auto
+# sign-off's extraction of each level, as its views read it
+FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/nbt_top/extraction
+FLAT_GROUP_SIGNOFF ?= $(CURDIR)/build/nbt_coil_group/extraction
 FLAT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 FLAT_INSERTION_LIMIT := 5.1
 FLAT_SKEW_LIMIT := 0.8
 flat_libs = $(filter-out %/nbt_coil_group_$(1).lib,$(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)))
-flat_scale = $(patsubst $(1):%,%,$(filter $(1):%,$(VIEW_RC_SCALE)))
 
 # settings of one flat timing session: corner entry, output folder
 flat_env = FLAT_CORNER=$(firstword $(subst :, ,$(1))) FLAT_CORNER_NAME=$(lastword $(subst :, ,$(1))) \
 	FLAT_LIBS="$(call flat_libs,$(firstword $(subst :, ,$(1))))" \
-	FLAT_RC_SCALE=$(call flat_scale,$(firstword $(subst :, ,$(1)))) \
 	FLAT_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v FLAT_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v \
 	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
 	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
-	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(2) FLAT_PARASITICS=$(FLAT_PARASITICS)
+	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(2)
 
 check-flat:
 	@status=0; \
@@ -147,6 +145,25 @@ check-reset:
 	  --pin RESET_B --value "1'b1" --instance "$(RESET_CUT_INSTANCE)"
 	@if $(call reset_run,top_cut,$(RESET_OUT)/top_cut.v); then echo "reset unknowns: FAIL, a cut reset passed"; exit 1; fi
 	grep -q "^reset unknowns: FAIL" $(RESET_OUT)/top_cut.log
+
+
+# The kit's extra DRC rules on the routed top, which a release of this size leaves out. The run
+# reads a copy of the coil group's sign-off report, so that a later run of the group cannot
+# empty it while the decks are still running.
+EXTRA_DRC_OUT := $(CURDIR)/build/extra_drc
+EXTRA_DRC_THREADS ?= 4
+EXTRA_DRC_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group
+
+extra-drc:
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(EXTRA_DRC_GROUP_SIGNOFF)/report.json
+	rm -rf $(EXTRA_DRC_OUT)/nbt_coil_group
+	mkdir -p $(EXTRA_DRC_OUT)
+	cp -r $(EXTRA_DRC_GROUP_SIGNOFF) $(EXTRA_DRC_OUT)/nbt_coil_group
+	python3 checks/extra_drc_config.py signoff/nbt_top.toml $(EXTRA_DRC_OUT)/nbt_top.toml \
+	  --group-report $(EXTRA_DRC_OUT)/nbt_coil_group/report.json
+	signoff run $(EXTRA_DRC_OUT)/nbt_top.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC_OUT)/nbt_top \
+	  | tee $(EXTRA_DRC_OUT)/nbt_top.log
+	grep -q "^PASS  drc" $(EXTRA_DRC_OUT)/nbt_top.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -2,43 +2,15 @@ set out $::env(FLAT_OUT)
 set groups {u_coil_group_0 u_coil_group_1 u_coil_group_2 u_coil_group_3}
 file mkdir $out
 
-# By default sign-off's own extraction is read where it is newer than the level's final DEF.
-# Otherwise the flow's extraction is read with its capacitance scaled by the corner's factor, as
-# sign-off does.
-proc parasitics {level results signoff corner scale out} {
+# sign-off's extraction of each level's final layout, as the views read it
+proc parasitics {level results signoff corner} {
     set own [file join $signoff parasitics $corner.spef]
     set def [file join $results 6_final.def]
     if {![file exists $def]} { error "$level: no final DEF in $results" }
-    set choice $::env(FLAT_PARASITICS)
-    if {$choice eq "auto"} {
-        set choice [expr {[file exists $own] && [file mtime $own] >= [file mtime $def] ? "signoff" : "flow"}]
-    }
-    if {$choice eq "signoff"} {
-        if {![file exists $own]} { error "$level: no sign-off extraction $own" }
-        puts "parasitics $level: sign-off extraction $own"
-        return $own
-    }
-    if {$choice ne "flow"} { error "FLAT_PARASITICS must be auto, signoff or flow, not $choice" }
-    set flow [file join $results 6_final.spef]
-    if {![file exists $flow]} { error "$level: no extraction in $results" }
-    puts "parasitics $level: flow extraction $flow, capacitance scaled by $scale"
-    set copy [file join $out $level.spef]
-    set source [open $flow r]
-    set target [open $copy w]
-    set found 0
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit name]} {
-            puts $target "*C_UNIT [expr {$unit * $scale}] $name"
-            set found 1
-            break
-        }
-        puts $target $line
-    }
-    if {!$found} { error "$level: no *C_UNIT line in $flow" }
-    fcopy $source $target
-    close $source
-    close $target
-    return $copy
+    if {![file exists $own]} { error "$level: no sign-off extraction $own" }
+    if {[file mtime $own] < [file mtime $def]} { error "$level: sign-off extraction $own is older than $def" }
+    puts "parasitics $level: sign-off extraction $own"
+    return $own
 }
 
 # loaded nets without parasitics
@@ -69,10 +41,8 @@ foreach group $groups {
     if {![llength [get_cells -quiet $group]]} { error "no instance $group in the top netlist" }
 }
 
-set top_spef [parasitics nbt_top $::env(FLAT_TOP_RESULTS) $::env(FLAT_TOP_SIGNOFF) \
-    $::env(FLAT_CORNER_NAME) $::env(FLAT_RC_SCALE) $out]
-set group_spef [parasitics nbt_coil_group $::env(FLAT_GROUP_RESULTS) $::env(FLAT_GROUP_SIGNOFF) \
-    $::env(FLAT_CORNER_NAME) $::env(FLAT_RC_SCALE) $out]
+set top_spef [parasitics nbt_top $::env(FLAT_TOP_RESULTS) $::env(FLAT_TOP_SIGNOFF) $::env(FLAT_CORNER_NAME)]
+set group_spef [parasitics nbt_coil_group $::env(FLAT_GROUP_RESULTS) $::env(FLAT_GROUP_SIGNOFF) $::env(FLAT_CORNER_NAME)]
 read_spef $top_spef
 foreach group $groups {
     read_spef -path $group $group_spef

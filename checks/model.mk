@@ -30,7 +30,6 @@ check-model:
 	$(foreach entry,$(MODEL_CORNERS),corner=$(firstword $(subst :, ,$(entry))); \
 	mkdir -p $(MODEL_OUT)/$$corner/flat $(MODEL_OUT)/$$corner/model; \
 	MODEL_LIBS="$(call flat_libs,$(firstword $(subst :, ,$(entry))))" MODEL_CORNER_NAME=$(lastword $(subst :, ,$(entry))) \
-	MODEL_RC_SCALE=$(call flat_scale,$(firstword $(subst :, ,$(entry)))) \
 	MODEL_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v MODEL_TOP_RESULTS=$(CHECK_TOP_RESULTS) \
 	MODEL_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) MODEL_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) MODEL_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
 	$(call model_session,flat,$$corner,$(MODEL_OUT)/$$corner/flat,); \

@@ -8,36 +8,15 @@ set interfaces {
     test {scan_in* scan_out*}
 }
 
-# Flow extraction with its capacitance scaled by the corner's factor, where sign-off has not
-# extracted the level's final DEF, as the flat timing check chooses.
-proc parasitics {level results signoff scale out} {
+# sign-off's extraction of the level's final layout, as the views read it
+proc parasitics {level results signoff} {
     set own [file join $signoff parasitics $::env(MODEL_CORNER_NAME).spef]
     set def [file join $results 6_final.def]
     if {![file exists $def]} { error "$level: no final DEF in $results" }
-    if {[file exists $own] && [file mtime $own] >= [file mtime $def]} {
-        puts "parasitics $level: sign-off extraction $own"
-        return $own
-    }
-    set flow [file join $results 6_final.spef]
-    if {![file exists $flow]} { error "$level: no extraction in $results" }
-    puts "parasitics $level: flow extraction $flow, capacitance scaled by $scale"
-    set copy [file join $out $level.spef]
-    set source [open $flow r]
-    set target [open $copy w]
-    set found 0
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit name]} {
-            puts $target "*C_UNIT [expr {$unit * $scale}] $name"
-            set found 1
-            break
-        }
-        puts $target $line
-    }
-    if {!$found} { error "$level: no *C_UNIT line in $flow" }
-    fcopy $source $target
-    close $source
-    close $target
-    return $copy
+    if {![file exists $own]} { error "$level: no sign-off extraction $own" }
+    if {[file mtime $own] < [file mtime $def]} { error "$level: sign-off extraction $own is older than $def" }
+    puts "parasitics $level: sign-off extraction $own"
+    return $own
 }
 
 # a netlist that holds the top's timing model in place of its logic
@@ -95,10 +74,8 @@ if {[catch {
         link_design nbt_top
         set groups [get_cells -quiet {u_coil_group_0 u_coil_group_1 u_coil_group_2 u_coil_group_3}]
         if {[llength $groups] != 4} { error "the top netlist holds [llength $groups] coil groups, not 4" }
-        read_spef [parasitics nbt_top $::env(MODEL_TOP_RESULTS) $::env(MODEL_TOP_SIGNOFF) \
-            $::env(MODEL_RC_SCALE) $::env(MODEL_OUT)]
-        set group_spef [parasitics nbt_coil_group $::env(MODEL_GROUP_RESULTS) $::env(MODEL_GROUP_SIGNOFF) \
-            $::env(MODEL_RC_SCALE) $::env(MODEL_OUT)]
+        read_spef [parasitics nbt_top $::env(MODEL_TOP_RESULTS) $::env(MODEL_TOP_SIGNOFF)]
+        set group_spef [parasitics nbt_coil_group $::env(MODEL_GROUP_RESULTS) $::env(MODEL_GROUP_SIGNOFF)]
         foreach group {u_coil_group_0 u_coil_group_1 u_coil_group_2 u_coil_group_3} {
             read_spef -path $group $group_spef
         }

@@ -24,50 +24,51 @@ RC_ENDPOINTS := 200
 # the negative runs scale every capacitance of the layer RC by this
 RC_BAD_SCALE := 1.3
 
-RC_SLOW_SCALE = $(patsubst slow:%,%,$(filter slow:%,$(VIEW_RC_SCALE)))
-
 # one timing session: database, SDC, layer RC, parasitics, table
 define rc_slacks
 	SLACK_LIBS="$(SLOW_LIB_FILES)" SLACK_DB=$(1) SLACK_SDC=$(2) SLACK_RC=$(3) SLACK_PARASITICS=$(4) SLACK_OUT=$(5) \
 	  $(DEF_WRITER) checks/endpoint_slacks.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
 endef
 
-# OpenRCX at nominal on the final DEF, as sign-off extracts, and a copy at sign-off's slow corner.
-# The layout is only read here, never made, so a stale or missing DEF cannot start a rebuild.
+# Sign-off's extraction of the final layout (OpenRCX) at nominal and at the slow corner, as the
+# views read it. The layout is only read here, never made, so a stale or missing extraction
+# cannot start a rebuild.
+RC_TYP_SPEF ?= $(call extraction_spef,typ)
+RC_SLOW_SPEF ?= $(call extraction_spef,slow)
+
 define rc_extract
 	test -s $(RC_RESULTS)/6_final.def
+	test -s $(RC_TYP_SPEF)
+	test -s $(RC_SLOW_SPEF)
+	test ! $(RC_RESULTS)/6_final.def -nt $(RC_TYP_SPEF)
 	mkdir -p $(RC_OUT)
-	if [ ! $(RC_OUT)/openrcx.spef -nt $(RC_RESULTS)/6_final.def ]; then \
-	  rm -f $(RC_OUT)/openrcx.spef $(RC_OUT)/openrcx_slow.spef; \
-	  RCX_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" RCX_DEF=$(RC_RESULTS)/6_final.def RCX_RULES=$(RCX_RULES) \
-	    RCX_SPEF=$(RC_OUT)/openrcx.spef openroad -no_init -no_splash -exit -threads $(RC_THREADS) checks/openrcx.tcl \
-	    > $(RC_OUT)/openrcx.log 2>&1 || { tail -20 $(RC_OUT)/openrcx.log; exit 1; }; \
-	fi
-	test -s $(RC_OUT)/openrcx.spef
-	test -n "$(RC_SLOW_SCALE)"
-	python3 flow/scale_spef.py $(RC_OUT)/openrcx.spef $(RC_OUT)/openrcx_slow.spef $(RC_SLOW_SCALE)
 endef
 
-# layer RC before routing against OpenRCX on the routed block
+# Layer RC before routing against OpenRCX on the routed block. The bound is held to the global
+# route estimate, on which the last repair before detailed routing times; the placement
+# estimate is reported beside it.
 check-rc:
 	$(rc_extract)
 	test -s $(RC_RESULTS)/6_final.odb
 	test -s $(RC_RESULTS)/6_final.sdc
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_OUT)/openrcx.spef,$(RC_OUT)/extracted.txt)
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/estimate.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_TYP_SPEF),$(RC_OUT)/extracted.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),global_routing,$(RC_OUT)/estimate.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/placement_estimate.txt)
 	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
 	  $(RC_LAYER_RC) > $(RC_OUT)/bad_setRC.tcl
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,placement,$(RC_OUT)/bad_estimate.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,global_routing,$(RC_OUT)/bad_estimate.txt)
 	@if python3 checks/rc_correlation.py $(RC_OUT)/bad_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/bad.rpt \
 	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) > /dev/null; then \
 	  echo "rc correlation: FAIL, layer RC with capacitance scaled by $(RC_BAD_SCALE) passed"; exit 1; fi
+	-python3 checks/rc_correlation.py $(RC_OUT)/placement_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/rc_correlation_placement.rpt \
+	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) --estimate-name placement
 	python3 checks/rc_correlation.py $(RC_OUT)/estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/rc_correlation.rpt \
-	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS)
+	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) --estimate-name "global route"
 
 # stage margins against sign-off's slow corner on the routed block
 check-margins:
 	$(rc_extract)
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_OUT)/openrcx_slow.spef,$(RC_OUT)/final.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_SLOW_SPEF),$(RC_OUT)/final.txt)
 	$(call rc_slacks,$(RC_RESULTS)/3_place.odb,$(RC_RESULTS)/3_place.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/place.txt)
 	$(call rc_slacks,$(RC_RESULTS)/4_cts.odb,$(RC_RESULTS)/4_cts.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/cts.txt)
 	$(call rc_slacks,$(RC_RESULTS)/5_1_grt.odb,$(RC_RESULTS)/5_1_grt.sdc,$(RC_LAYER_RC),global_routing,$(RC_OUT)/grt.txt)
@@ -82,7 +83,7 @@ rc-fit:
 	$(rc_extract)
 	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_OUT=$(RC_OUT)/estimated_length.txt \
 	  $(DEF_WRITER) flow/rc_fit.tcl > $(RC_OUT)/rc_fit.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit.log; exit 1; }
-	python3 flow/rc_fit.py $(RC_RESULTS)/6_final.def $(RC_OUT)/openrcx.spef --estimate $(RC_OUT)/estimated_length.txt \
+	python3 flow/rc_fit.py $(RC_RESULTS)/6_final.def $(RC_TYP_SPEF) --estimate $(RC_OUT)/estimated_length.txt \
 	  --tcl $(RC_OUT)/fitted_setRC.tcl | tee $(RC_OUT)/rc_fit.rpt
 
 # the including Makefile keeps its own default goal

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--cap-limit-pct", type=float, default=5.0)
     parser.add_argument("--slack-limit-ns", type=float, default=0.2)
     parser.add_argument("--endpoints", type=int, default=200)
+    parser.add_argument("--estimate-name", default="estimate")
     arguments = parser.parse_args()
 
     estimate, estimate_slacks = read_table(arguments.estimate)
@@ -59,7 +60,9 @@ def main():
     mean_error = sum(errors.values()) / len(errors)
     misses = [name for name in worst if abs(errors[name]) > arguments.slack_limit_ns]
 
+    label = arguments.estimate_name
     lines = [
+        f"{label} estimate",
         f"total net capacitance: estimate {estimate_total:.1f} pF, extracted {extracted_total:.1f} pF, {cap_error:+.2f}%",
         f"wire capacitance: estimate {estimate['wire_cap_pf']:.1f} pF, extracted {extracted['wire_cap_pf']:.1f} pF, {wire_error:+.2f}%",
         f"slack error on the {len(worst)} worst endpoints: mean {mean_error:+.3f} ns, largest {errors[largest]:+.3f} ns "
@@ -69,7 +72,7 @@ def main():
     for name in worst:
         table.append(f"{extracted_slacks[name]:10.3f} {estimate_slacks[name]:10.3f} {errors[name]:+8.3f}  {name}")
     passed = abs(cap_error) <= arguments.cap_limit_pct and not misses
-    verdict = "rc correlation: " + ("PASS" if passed else "FAIL")
+    verdict = f"rc correlation, {label} estimate: " + ("PASS" if passed else "FAIL")
     if abs(cap_error) > arguments.cap_limit_pct:
         verdict += f", capacitance off by {cap_error:+.2f}% (limit {arguments.cap_limit_pct}%)"
     if misses:
