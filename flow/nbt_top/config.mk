@@ -47,7 +47,7 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/broadcast.tcl
 export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = axi_clk:1 core_clk:4
 export SCAN_FIRST_CHAIN = 8
-export PRE_RESIZE_TCL = $(LEVEL_FLOW)/reset_tree.tcl
+export PRE_RESIZE_TCL = $(LEVEL_FLOW)/pre_resize.tcl
 # Repair keeps slews under 30% of the library's 2.5 ns limit. The strip's buses run up to 2 mm
 # to the coil groups, and at the full limit repair drove them with sg13g2_inv_1 at 1.4 ns of
 # slew, which sign-off's slow-corner wires then made 0.6 ns slower than the flow's estimate.
