@@ -37,10 +37,12 @@ module nbt_core_registers (
     input  wire [127:0] config_read_data
 );
 
-    reg [1:0] frame_status;
-    reg       group_waiting;
-    reg       group_open;
-    reg [1:0] group;
+    reg [1:0]  frame_status;
+    reg        group_waiting;
+    reg        group_open;
+    reg [1:0]  group;
+    reg        group_answer_valid;
+    reg [31:0] group_answer_data;
 
     // decode, the register block forwards only valid core-side addresses
     wire is_loop;
@@ -68,8 +70,8 @@ module nbt_core_registers (
     assign status_write = request_valid & is_local & request_write & (request_address[3:2] == 2'd2);
     assign status_set = {missing_last_seen, short_frame_seen};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (!reset_sync_n) begin
             frame_status <= 2'd0;
         end else if (status_write) begin
             frame_status <= (frame_status & ~request_data[1:0]) | status_set;
@@ -106,9 +108,24 @@ module nbt_core_registers (
         end
     end
 
+    // The groups clear their answer pins asynchronously, so the answer is
+    // registered here once more and cleared through the data inputs.
+    always @(posedge clk) begin
+        if (!reset_sync_n) begin
+            group_answer_valid <= 1'b0;
+            group_answer_data <= 32'd0;
+        end else begin
+            group_answer_valid <= group_open & config_read_valid[group];
+            if (group_open && config_read_valid[group]) begin
+                group_answer_data <= config_read_data[32 * group +: 32];
+            end
+        end
+    end
+
     // responses
     // Cleared through the data inputs, because the request handshake takes
-    // its answer from these registers in the cycle after they load.
+    // its answer from these registers in the cycle after they load. Every
+    // register that they load from is cleared in the same way.
     always @(posedge clk) begin
         if (!reset_sync_n) begin
             response_valid <= 1'b0;
@@ -139,9 +156,9 @@ module nbt_core_registers (
             end else if (history_done) begin
                 response_valid <= 1'b1;
                 response_data <= history_read_data;
-            end else if (group_open && config_read_valid[group]) begin
+            end else if (group_answer_valid) begin
                 response_valid <= 1'b1;
-                response_data <= config_read_data[32 * group +: 32];
+                response_data <= group_answer_data;
             end
         end
     end

@@ -1,6 +1,7 @@
 module nbt_frame_sequencer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        reset_sync_n,
     input  wire        sweep_done,
 
     input  wire        frame_ready,
@@ -214,8 +215,10 @@ module nbt_frame_sequencer (
     assign loop_active = loop_hold_count != 7'd0;
 
     // updates started
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Cleared through the data inputs, because the core-side registers
+    // forward the count to the AXI domain.
+    always @(posedge clk) begin
+        if (!reset_sync_n) begin
             frame_count <= 32'd0;
         end else if (release_update) begin
             frame_count <= frame_count + 32'd1;

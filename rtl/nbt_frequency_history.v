@@ -1,6 +1,7 @@
 module nbt_frequency_history (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        reset_sync_n,
     input  wire        test_mode,
 
     input  wire        sweep_active,
@@ -29,6 +30,7 @@ module nbt_frequency_history (
     reg [2:0]  read_delay;
 
     wire        read_now;
+    wire        read_finish;
     wire        clock_enable;
     wire        gated_clk;
 
@@ -50,7 +52,6 @@ module nbt_frequency_history (
             ram_write <= 1'b0;
             ram_address <= 8'd0;
             ram_write_data <= 64'd0;
-            pointer <= 8'd0;
         end else if (sweep_active) begin
             ram_enable <= 1'b1;
             ram_write <= 1'b1;
@@ -61,7 +62,6 @@ module nbt_frequency_history (
             ram_write <= 1'b1;
             ram_address <= pointer;
             ram_write_data <= {{8{capture_error[23]}}, capture_error, capture_frequency};
-            pointer <= pointer + 8'd1;
         end else begin
             ram_enable <= read_now;
             ram_write <= 1'b0;
@@ -74,10 +74,7 @@ module nbt_frequency_history (
         if (!rst_n) begin
             access_waiting <= 1'b0;
             read_delay <= 3'd0;
-            access_done <= 1'b0;
-            access_read_data <= 32'd0;
         end else begin
-            access_done <= 1'b0;
             if (access_start) begin
                 access_waiting <= 1'b1;
             end else if (read_now) begin
@@ -85,10 +82,28 @@ module nbt_frequency_history (
                 read_delay <= 3'd3;
             end else if (read_delay != 3'd0) begin
                 read_delay <= read_delay - 3'd1;
-                if (read_delay == 3'd1) begin
-                    access_done <= 1'b1;
-                    access_read_data <= access_half ? ram_read_data[63:32] : ram_read_data[31:0];
-                end
+            end
+        end
+    end
+
+    assign read_finish = ~access_start & ~read_now & (read_delay == 3'd1);
+
+    // pointer and register answer
+    // Cleared through the data inputs, because the core-side registers
+    // forward them to the AXI domain. The sweep keeps the gated clock running
+    // throughout a core reset, so the clear takes effect.
+    always @(posedge gated_clk) begin
+        if (!reset_sync_n) begin
+            pointer <= 8'd0;
+            access_done <= 1'b0;
+            access_read_data <= 32'd0;
+        end else begin
+            if (!sweep_active && capture_valid) begin
+                pointer <= pointer + 8'd1;
+            end
+            access_done <= read_finish;
+            if (read_finish) begin
+                access_read_data <= access_half ? ram_read_data[63:32] : ram_read_data[31:0];
             end
         end
     end

@@ -1,6 +1,7 @@
 module nbt_loop_memory (
     input  wire         gated_clk,
     input  wire         rst_n,
+    input  wire         reset_sync_n,
 
     input  wire         sweep_active,
     input  wire [7:0]   sweep_address,
@@ -87,6 +88,7 @@ module nbt_loop_memory (
     wire write_now;
     wire read_now;
     wire merge;
+    wire read_finish;
     wire [3:0] kind_select;
 
     assign ports_free = ~sweep_active & ~loop_read_request & ~loop_write_valid & ~loop_last_valid;
@@ -96,6 +98,7 @@ module nbt_loop_memory (
     assign write_now = (access_state == WAITING) & access_write & ~window_open & ports_free & ~phasor_meets;
     assign read_now = (access_state == WAITING) & ~access_write & ports_free;
     assign merge = (access_state == HELD) & loop_write_valid & (loop_write_tone == access_tone);
+    assign read_finish = (access_state == READING) & (read_delay == 2'd0);
     assign kind_select = 4'b0001 << access_kind;
 
     // A write to PHASE or FREQUENCY can restart the phasor reads of an
@@ -107,10 +110,7 @@ module nbt_loop_memory (
         if (!rst_n) begin
             access_state <= IDLE;
             read_delay <= 2'd0;
-            access_done <= 1'b0;
-            access_read_data <= 32'd0;
         end else begin
-            access_done <= 1'b0;
             case (access_state)
                 IDLE: begin
                     if (access_start) begin
@@ -122,7 +122,6 @@ module nbt_loop_memory (
                         access_state <= HELD;
                     end else if (write_now) begin
                         access_state <= IDLE;
-                        access_done <= 1'b1;
                     end else if (read_now) begin
                         access_state <= READING;
                         read_delay <= 2'd2;
@@ -131,7 +130,6 @@ module nbt_loop_memory (
                 HELD: begin
                     if (merge) begin
                         access_state <= IDLE;
-                        access_done <= 1'b1;
                     end
                 end
                 default: begin
@@ -139,15 +137,29 @@ module nbt_loop_memory (
                         read_delay <= read_delay - 2'd1;
                     end else begin
                         access_state <= IDLE;
-                        access_done <= 1'b1;
-                        case (access_kind)
-                            PHASE: access_read_data <= phase_read_data;
-                            FREQUENCY: access_read_data <= frequency_read_data;
-                            default: access_read_data <= drift_read_data;
-                        endcase
                     end
                 end
             endcase
+        end
+    end
+
+    // register answer
+    // Cleared through the data inputs, because the core-side registers
+    // forward it to the AXI domain. The sweep keeps the gated clock running
+    // throughout a core reset, so the clear takes effect.
+    always @(posedge gated_clk) begin
+        if (!reset_sync_n) begin
+            access_done <= 1'b0;
+            access_read_data <= 32'd0;
+        end else begin
+            access_done <= write_now | merge | read_finish;
+            if (read_finish) begin
+                case (access_kind)
+                    PHASE: access_read_data <= phase_read_data;
+                    FREQUENCY: access_read_data <= frequency_read_data;
+                    default: access_read_data <= drift_read_data;
+                endcase
+            end
         end
     end
 

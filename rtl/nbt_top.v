@@ -209,6 +209,7 @@ module nbt_top (
     nbt_frame_sequencer u_frame_sequencer (
         .clk                 (core_clk),
         .rst_n               (core_reset_n),
+        .reset_sync_n        (core_reset_sync_n),
         .sweep_done          (sweep_done),
         .frame_ready         (frame_ready),
         .frame_taken         (frame_taken),
@@ -552,6 +553,7 @@ module nbt_top (
     nbt_loop_memory u_loop_memory (
         .gated_clk            (loop_clk),
         .rst_n                (core_reset_n),
+        .reset_sync_n         (core_reset_sync_n),
         .sweep_active         (sweep_active),
         .sweep_address        (sweep_address),
         .nominal_frequency    (nominal_frequency),
@@ -676,6 +678,7 @@ module nbt_top (
     nbt_frequency_history u_history (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
+        .reset_sync_n      (core_reset_sync_n),
         .test_mode         (test_mode),
         .sweep_active      (sweep_active),
         .sweep_address     (sweep_address),
