@@ -2080,10 +2080,10 @@ module nbt_tb;
   endtask
 
   // core reset in the answer window of a core-side access
+  localparam logic [31:0] ANSWER_FREQUENCY = 32'h0123_4567;
   bit answer_reset_done;
   int answer_okay;
   int answer_slverr;
-  int answer_reset_value;
 
   task automatic answer_window_trial(input bit write, input logic [15:0] address, input int offset);
     logic [31:0] old_value;
@@ -2093,27 +2093,42 @@ module nbt_tb;
     logic [128:0] sample;
     string access;
     bit local_register;
+    bit history_register;
+    bit group_register;
     bit done;
     int waited;
 
     local_register = address >= REG_FREQUENCY_HISTORY_POINTER && address <= REG_FRAME_STATUS;
+    history_register = address == REG_FREQUENCY_HISTORY_POINTER || address == REG_FREQUENCY_HISTORY;
+    group_register = address >= REG_AMPLITUDE_HISTORY;
     marker = 32'hC300_0000 + offset;
     if (write)
       access = $sformatf("a write to %h", address);
     else
       access = $sformatf("a read of %h", address);
 
-    // one frame first, so that FRAME_COUNT differs from its reset value
-    if (address == REG_FRAME_COUNT) begin
+    // a value that differs from the reset value, so that a cleared source shows
+    if (address == REG_FRAME_COUNT || history_register) begin
+      if (history_register)
+        write_expect(loop_address(WORD_FREQUENCY, 0), ANSWER_FREQUENCY);
       for (int b = 0; b < 4; b++) begin
         sample = {b == 3, random_data()};
         push_beat(sample, sample, CHECK_LAST, 0, -1, -1);
       end
       wait_drain();
+      wait_cycles(150);
+    end else if (address == REG_FRAME_STATUS && !write) begin
+      sample = {1'b1, random_data()};
+      push_beat(sample, sample, CHECK_LAST, 0, -1, -1);
+      wait_drain();
+    end else if (group_register) begin
+      write_expect(address, 32'(offset % 15 + 1));
     end else if (!local_register) begin
       write_expect(address, marker ^ 32'h00FF_FFFF);
     end
     read_value(address, old_value);
+    if (!write && old_value == 0)
+      fail($sformatf("%s before the core reset reads zero, its reset value", access));
 
     answer_reset_done = 1'b0;
     fork
@@ -2135,18 +2150,18 @@ module nbt_tb;
       axi_read(address, data, response, done);
     wait (answer_reset_done);
 
+    // An OKAY read returns the value from before the reset, because every
+    // register that the answer is taken from is cleared with the answer path.
     if (!done) begin
       fail($sformatf("core reset %0d cycles after the address of %s: no response", offset, access));
     end else if (response == SLVERR) begin
       answer_slverr++;
     end else if (response != OKAY) begin
       fail($sformatf("core reset %0d cycles after the address of %s: response %0d", offset, access, response));
-    end else if (!write && data != old_value && !(local_register && data == 0)) begin
+    end else if (!write && data != old_value) begin
       fail($sformatf("core reset %0d cycles after the address of %s: OKAY with %h, old value %h", offset, access, data, old_value));
     end else begin
       answer_okay++;
-      if (!write && data != old_value)
-        answer_reset_value++;
     end
 
     // the port works after the reset
@@ -2155,14 +2170,18 @@ module nbt_tb;
       read_expect(address, 0);
       write_expect(REG_FRAME_STATUS, 32'h3);
       read_expect(REG_FRAME_COUNT, 0);
+    end else if (history_register) begin
+      read_expect(address, 0);
     end else begin
       read_expect(address, 0);
       write_expect(address, marker);
-      read_expect(address, marker);
+      read_expect(address, marker, field_mask(address));
     end
   endtask
 
   task automatic answer_window_resets();
+    logic [15:0] addresses [0:8];
+    bit writes [0:8];
     logic [15:0] address;
     logic [31:0] data;
     logic [1:0] response;
@@ -2170,9 +2189,20 @@ module nbt_tb;
     bit write;
     int cycles;
     string label;
-    for (int kind = 0; kind < 4; kind++) begin
-      write = kind[0];
-      address = kind < 2 ? loop_address(WORD_PHASE, 6) : (write ? REG_FRAME_STATUS : REG_FRAME_COUNT);
+    addresses = '{REG_PHASE + 16'h0018, REG_PHASE + 16'h0018, REG_FRAME_COUNT, REG_FRAME_STATUS, REG_FRAME_STATUS,
+                  REG_AMPLITUDE_HISTORY_TONE + 16'h1000, REG_AMPLITUDE_HISTORY_TONE + 16'h1000,
+                  REG_FREQUENCY_HISTORY_POINTER, REG_FREQUENCY_HISTORY};
+    writes = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+    for (int kind = 0; kind < 9; kind++) begin
+      write = writes[kind];
+      address = addresses[kind];
+
+      // tone 0 captured into the frequency history by every update
+      if (address == REG_FREQUENCY_HISTORY_POINTER) begin
+        write_expect(REG_NOMINAL_FREQUENCY, ANSWER_FREQUENCY);
+        write_expect(REG_TONE_ENABLE, 32'h0000_0001);
+      end
+
       if (write)
         axi_write(address, 0, 4'hF, response, done);
       else
@@ -2180,16 +2210,17 @@ module nbt_tb;
       cycles = int'(($realtime - address_accept_time) / period_ns) + 2;
       answer_okay = 0;
       answer_slverr = 0;
-      answer_reset_value = 0;
       for (int offset = 0; offset < cycles; offset++)
         answer_window_trial(write, address, offset);
       if (write)
         label = $sformatf("write to %h", address);
       else
         label = $sformatf("read of %h", address);
-      $display("core reset in the answer window of a %s: %0d trials, %0d OKAY (%0d with the reset value), %0d SLVERR",
-               label, cycles, answer_okay, answer_reset_value, answer_slverr);
+      $display("core reset in the answer window of a %s: %0d trials, %0d OKAY, %0d SLVERR",
+               label, cycles, answer_okay, answer_slverr);
     end
+    write_expect(REG_TONE_ENABLE, 0);
+    write_expect(REG_NOMINAL_FREQUENCY, 0);
   endtask
 
   // Two-state simulation gives no falling edge to a reset net that starts low,
