@@ -131,19 +131,33 @@ R2. Cases marked R3 came from the closure of the signed-off block.
        ``core_rst_n`` falls just before the edge that captures a core-side
        register answer, and its asynchronous clear of the open flag and the
        response registers changes the inputs of the answer toggle at that
-       edge.
+       edge. Cleared as they were in release 1.0, the registers that the
+       response is loaded from (FRAME_COUNT, FRAME_STATUS, the history
+       pointer, the loop and history read answers and the coil groups'
+       answer pins) still changed the response registers' inputs at that
+       edge, which left the answer toggle one core period to settle.
      - medium
      - Registers that the other domain reads, and on the core side the
-       request, open and response registers that feed the answer toggle,
-       are cleared through their data inputs by a reset whose assertion is
-       synchronized, so every change is launched by a clock and timed.
+       request, open and response registers that feed the answer toggle and
+       every register that a response is loaded from, are cleared through
+       their data inputs by a reset whose assertion is synchronized, so
+       every change is launched by a clock and timed. The coil groups'
+       answer is registered once more in the top, because the hardened
+       groups clear their pins asynchronously. A core reset can then change
+       only the inputs of a register that a response is loaded from, and
+       the response and answer registers follow it as the two stages of a
+       synchronizer before the AXI domain samples the answer.
      - Static timing of those paths at sign-off, and bench run
        ``test=resets``, which asserts ``core_rst_n`` in every core cycle
-       from the address of a core-side read or write to its response. The
-       zero-delay simulation shows the function, one answer with an allowed
-       outcome for every cycle, but it cannot show metastability. The hazard
-       is removed by the structure, because every clear of the answer path
-       is launched by a clock edge and checked by static timing.
+       from the address of a core-side read or write to its response, for
+       loop words, FRAME_COUNT, FRAME_STATUS, FREQUENCY_HISTORY_POINTER, a
+       frequency history entry and a coil group register, and requires an
+       OKAY read to return the value from before the reset. The RTL of
+       release 1.0 fails it with six reads that return zero. The zero-delay
+       simulation shows the function, one answer with an allowed outcome
+       for every cycle, but it cannot show metastability. The hazard is
+       removed by the structure, because no register that the answer or a
+       response is loaded from is cleared asynchronously.
    * - R2-5
      - A core reset after beats 0 and 1 of a frame. The source goes on with
        beats 2 and 3, which a cleared beat counter sends to groups 0 and 1,

@@ -492,10 +492,14 @@ Known limitations
    * - The static IR drop of each level assumes ideal supplies at its
        supply pins.
      - The chip's grid is not part of it (section Supplies and power).
-   * - A core reset asserted in the very cycle that a core-side register
-       answer arrives can leave that answer's registers metastable for a
-       cycle.
-     - The access is answered once, but its read data is not guaranteed.
+   * - A core reset asserted within the setup time of a change of a
+       register that a core-side answer is loaded from (FRAME_COUNT at an
+       update start, for example) can leave that register metastable. Two
+       register stages then follow before the AXI domain samples the
+       answer.
+     - The access is answered once. A read answered in the reset's first
+       two cycles can return a mix of the register's old and new bits
+       instead of the old value.
    * - A weak tone's loop can be pulled away by a strong tone that is being
        acquired on any coil.
      - Software follows the order of step 5 above.

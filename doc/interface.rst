@@ -350,8 +350,7 @@ address and data have both been accepted, in either order.
    * - Core reset while a core-side access is accepted
      - answered SLVERR, or OKAY if the answer left before the reset reached
        the register path, which takes two ``core_clk`` cycles. An OKAY read
-       returns the old value, or zero for FRAME_COUNT, FRAME_STATUS and
-       FREQUENCY_HISTORY_POINTER if the reset cleared them first
+       returns the value that the register held when the reset was asserted
    * - AXI reset
      - no response for accesses in progress, the port is idle afterwards
    * - Configuration write during an update

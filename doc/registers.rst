@@ -158,13 +158,14 @@ and rises only on a clock edge.
      - ``core_rst_n``
      - ``core_clk``
      - asynchronous
-     - every core register, the coil groups (``rst_n``), the core-side
-       request copy and the open-request flags of the handshake
+     - every other core register and the coil groups (``rst_n``)
    * - ``core_reset_sync_n``
      - ``core_rst_n``
      - ``core_clk``
      - synchronous
-     - core registers that the AXI domain reads, such as ``core_ready``
+     - core registers that the AXI domain reads, such as ``core_ready``, the
+       core-side request copy and open-request flags of the handshake, the
+       response registers and every register that a response is loaded from
    * - ``axi_reset_n``
      - ``axi_rst_n``
      - ``axi_clk``
@@ -257,4 +258,7 @@ should come from registers that the core reset does not change
 asynchronously, because the answer registers that capture them are read by
 the AXI domain. An answer that coincides with the assertion of a core reset
 can otherwise leave ``answer_toggle`` or ``answer_word`` metastable for up to
-one core cycle before the AXI domain samples them.
+one core cycle before the AXI domain samples them. The top's core clears the
+registers that its response registers are loaded from in the same way, so a
+register whose inputs a core reset can disturb is two core register stages
+ahead of the AXI domain.

@@ -649,9 +649,16 @@ cleared through their data inputs by a reset whose assertion is also
 synchronized, so every change that the other domain sees is launched by a
 clock edge and timed. The same holds on the core side for every register
 that feeds the answer toggle: the core copy of the request, the open and
-discard flags and the response registers of the core-side registers. These
+discard flags and the response registers of the core-side registers. It also
+holds for every register that a response is loaded from: FRAME_COUNT,
+FRAME_STATUS, the frequency history's pointer and read answer, the loop
+memory's read answer, and a copy of the coil groups' answer that the top
+registers because the groups clear their own pins asynchronously. These
 registers therefore act for two more ``core_clk`` cycles after
-``core_rst_n`` falls, while the rest of the core is already cleared.
+``core_rst_n`` falls, while the rest of the core is already cleared. A core
+reset can then disturb only the inputs of a register that a response is
+loaded from, which is two register stages (response and answer) ahead of
+the AXI domain's sample, as in a two-stage synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -666,9 +673,9 @@ registers therefore act for two more ``core_clk`` cycles after
        Tracking state in the RAMs is reloaded by the sweep. An accepted
        register access to a core-side resource is answered with SLVERR,
        unless its answer was formed before the reset or in the two cycles
-       that the synchronized clear takes. A read of FRAME_COUNT, FRAME_STATUS
-       or FREQUENCY_HISTORY_POINTER answered in those two cycles returns the
-       register's reset value. Configuration registers keep their values.
+       that the synchronized clear takes. A read answered in those two
+       cycles returns the value from before the reset. Configuration
+       registers keep their values.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles (57.2 ns)
      - Clears the AXI4-Lite port and every configuration register, so every

@@ -268,8 +268,10 @@ FRAME_STATUS and FREQUENCY_HISTORY_POINTER are answered in the next cycle. A
 write to FRAME_STATUS clears the bits set in its data, and an event in the same
 cycle sets its bit. A request to a coil-group window goes to that group on the
 shared configuration bus (``config_address`` is bits 11 to 2 of the address)
-as soon as the group's ``config_ready`` is high, and ``config_read_data`` of
-the answer goes back. Every request gets exactly one ``core_response_valid``.
+as soon as the group's ``config_ready`` is high. The group's answer
+(``config_read_valid`` and ``config_read_data``) is registered once more
+before it loads the response, because the group clears its pins
+asynchronously. Every request gets exactly one ``core_response_valid``.
 
 Output buffer
 -------------
@@ -320,8 +322,12 @@ does ``s_axis_tready`` rise. ``core_ready``, which the AXI domain reads, is
 set from the same condition and cleared through its data input by the
 synchronized core reset, as are the core side of the request handshake and
 the response registers of ``nbt_core_registers``, which feed the answer
-toggle. All other registers of the top's core logic take the core reset
-asynchronously.
+toggle. So are the registers that the responses are loaded from:
+FRAME_COUNT, FRAME_STATUS, the frequency history's pointer and read answer,
+the loop memory's read answer and the copy of a coil group's answer. The
+loop memory and the history sit behind clock gates, which the sweep keeps
+open throughout a core reset, so these clears take effect. All other
+registers of the top's core logic take the core reset asynchronously.
 
 Clock gates
 -----------

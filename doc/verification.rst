@@ -160,10 +160,13 @@ design review document.
        resets in mid-traffic. Random register and stream traffic followed by
        each reset. Each reset asserted at every core cycle from the start of
        a core-side read and write until after its response. A core reset
-       late in every core cycle from the address handshake of a read and a
-       write of PHASE, a read of FRAME_COUNT and a write of FRAME_STATUS to
-       their response. An access in the first cycle after each reset ends.
-       The workload case exact after every core reset.
+       late in every core cycle from the address handshake to the response
+       of a read and a write of PHASE, a read of FRAME_COUNT, a write and a
+       read of FRAME_STATUS, a read and a write of a coil group's
+       AMPLITUDE_HISTORY_TONE, and reads of FREQUENCY_HISTORY_POINTER and a
+       frequency history entry, each read set up to differ from its reset
+       value. An access in the first cycle after each reset ends. The
+       workload case exact after every core reset.
      - DR-4, R2-3, R2-4
 
 Derived expectations
@@ -195,9 +198,8 @@ Derived expectations
    * - Register read during an update
      - the value before the update or after it, never another
    * - Core-side access and a core reset
-     - accepted before the reset: OKAY with the old data or SLVERR, and for
-       FRAME_COUNT, FRAME_STATUS and FREQUENCY_HISTORY_POINTER also OKAY
-       with zero; accepted during the reset: SLVERR; none accepted during the
+     - accepted before the reset: OKAY with the old data or SLVERR;
+       accepted during the reset: SLVERR; none accepted during the
        sweep; accepted after the sweep: OKAY. The next write and read of the
        same word must agree.
 
@@ -303,7 +305,7 @@ from the sources of the top's design description, and runs ``test=resets``
 from random start states (``+verilator+rand+reset+2``) with seeds 1, 2, 3 and
 7. It fails when any run does not end with ``BENCH PASS`` or reports an
 assertion. The resets run covers power-up with random inputs, each reset in
-mid-traffic and the answer-window case, in about 86,000 core cycles.
+mid-traffic and the answer-window case, in about 132,000 core cycles.
 
 The hazard assertions of the RTL that sit in a plain clocked block are checked
 only while the unit's reset is released. Before that, a random start state
@@ -344,6 +346,80 @@ low and never fell. The testbench now lets every reset net fall once
 (section Testbench), which on its own also clears the prediction unit before
 the first edge, as the third row shows. The step took 73 s on two threads,
 most of it in the build.
+
+Answer window of a core reset
+-----------------------------
+
+The answer-window case of the resets run asserts ``core_rst_n`` 0.9 of a
+core period after each core edge from the address handshake of one access
+until two cycles after its response would come, with a new access for every
+offset. Every access must get one response, OKAY or SLVERR, an OKAY read must
+return the value that the register held before the reset, and the port must
+work after the sweep. The table gives the outcomes of the resets run in the
+sign-off command's bench check, on the RTL of commit ``5f8602a`` with the
+testbench of commit ``1428cca``. ``make ci-random-start`` gives the same
+counts from the random start state of seed 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Offsets
+     - OKAY
+     - SLVERR
+   * - Read of PHASE[6]
+     - 17
+     - 9
+     - 8
+   * - Write of PHASE[6]
+     - 12
+     - 7
+     - 5
+   * - Read of FRAME_COUNT
+     - 11
+     - 9
+     - 2
+   * - Write of FRAME_STATUS
+     - 11
+     - 9
+     - 2
+   * - Read of FRAME_STATUS
+     - 11
+     - 9
+     - 2
+   * - Read of AMPLITUDE_HISTORY_TONE[1]
+     - 17
+     - 9
+     - 8
+   * - Write of AMPLITUDE_HISTORY_TONE[1]
+     - 17
+     - 9
+     - 8
+   * - Read of FREQUENCY_HISTORY_POINTER
+     - 10
+     - 8
+     - 2
+   * - Read of FREQUENCY_HISTORY[0], frequency
+     - 17
+     - 9
+     - 8
+
+The same testbench on the RTL of release 1.0, whose sources of the answer
+are cleared asynchronously, fails the resets run with six errors, two each
+for FRAME_COUNT, FRAME_STATUS and FREQUENCY_HISTORY_POINTER, where a reset
+two or three cycles after the address clears the register before the
+response is loaded from it::
+
+    ERROR at 541087.9 ns, core cycle 75761: core reset 2 cycles after the address of a read of 1104: OKAY with 00000000, old value 00000001
+    ERROR at 756504.9 ns, core cycle 105923: core reset 2 cycles after the address of a read of 1100: OKAY with 00000000, old value 00000001
+
+A setup that leaves a read at its reset value is reported as an error too,
+because such a trial could not tell a cleared source from a kept one. With the
+TONE_ENABLE write of the history trials left out, the pointer trials fail in
+this way. The loop, history and coil-group answers of release 1.0 give
+SLVERR rather than a wrong OKAY at those offsets, so the run shows their
+change only as a function that still holds. Simulation cannot show
+metastability, which the structure removes (the design review, case R2-4).
 
 Loop round trip
 ---------------

@@ -85,9 +85,6 @@ Open, or met only in part:
   survivor, the reason that no test at the ports sees it. The coil group's
   draw with `--seed 1` catches 25 of 30, under the bar of 26, and the top's
   seed-3 mutant 92 has no test yet.
-- The sources of a core-side register answer are still cleared
-  asynchronously by the core reset, so the answer's valid flag has one core
-  period to settle before the AXI side samples it.
 - The stream's control registers sit 2 to 2.8 mm from their west pins, so the
   samples input has the least setup slack of the interfaces (+0.308 ns).
 - The cell counts are about twice the plan's (the specification, section
