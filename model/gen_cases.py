@@ -17,7 +17,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from nbt_model import ATAN, MASK32, NbtModel, signed  # noqa: E402
+from nbt_model import ATAN, MASK32, NbtModel, cordic, signed  # noqa: E402
 
 FRAME_RATE = 140e6 / 64
 FULL_SCALE = 32767
@@ -67,7 +67,7 @@ def dbfs(level):
 
 class Tone:
     def __init__(self, frequency, amplitudes, offset=0.0, ramp=0.0, wander=0.0, period=1.0,
-                 start=0):
+                 start=0, phase_steps=(), frequency_steps=()):
         self.frequency = frequency
         self.amplitudes = np.broadcast_to(np.asarray(amplitudes, dtype=float), (16,))
         self.offset = offset
@@ -75,14 +75,24 @@ class Tone:
         self.wander = wander
         self.period = period
         self.start = start
+        self.phase_steps = phase_steps
+        self.frequency_steps = frequency_steps
 
     def phase(self, frames):
-        """Phase in radians per frame, the tone running at nominal plus offset."""
+        """Phase in radians per frame, the tone running at nominal plus offset.
+
+        Steps are (frame, radians) and (frame, hertz), taking effect from that frame on.
+        """
         n = np.arange(frames)
         hertz = self.frequency + self.offset + self.ramp * n
         hertz = hertz + self.wander * np.sin(2 * np.pi * n / self.period)
+        for frame, step in self.frequency_steps:
+            hertz = hertz + np.where(n >= frame, step, 0.0)
         cycles = np.concatenate([[0.0], np.cumsum(hertz / FRAME_RATE)[:-1]])
-        return 2 * np.pi * cycles
+        phase = 2 * np.pi * cycles
+        for frame, step in self.phase_steps:
+            phase = phase + np.where(n >= frame, step, 0.0)
+        return phase
 
 
 def synthesize(frames, tones, noise=0.0, seed=1):
@@ -154,12 +164,13 @@ def status_words():
 
 
 class Case:
-    def __init__(self, name, summary, config, beats, checks):
+    def __init__(self, name, summary, config, beats, checks, confirm=None):
         self.name = name
         self.summary = summary
         self.config = config
         self.beats = beats
         self.checks = checks
+        self.confirm = confirm
 
     def run(self):
         model = NbtModel()
@@ -168,6 +179,8 @@ class Case:
         self.expected = [model.beat(last, data) for last, data in self.beats]
         self.registers = [(address, model.read(address)[0]) for address in self.checks]
         self.model = model
+        if self.confirm:
+            self.confirm(self)
         return self
 
     def write(self, folder):
@@ -453,6 +466,102 @@ def phasor():
     return Case("phasor", summary, config, stream(real, imaginary), checks)
 
 
+class LateRoundTripModel(NbtModel):
+    """The model with its phasors built from the loop words of the update before.
+
+    This is what the phasor generator broadcasts when it reads a tone's words
+    before the loop has written back the previous update of that tone. A round
+    trip one cycle over the limit leaves only the rebuild phase late, because
+    theta_last is written two cycles before theta and w.
+    """
+
+    def __init__(self, demodulation_late):
+        self.demodulation_late = demodulation_late
+        self.previous_phases = None
+        super().__init__()
+
+    def phasor_phases(self):
+        current = super().phasor_phases()
+        previous = self.previous_phases or current
+        self.previous_phases = current
+        return (previous[0] if self.demodulation_late else current[0]), previous[1]
+
+
+def frames_unchanged(case, model):
+    """Frames, from the third on, whose residuals the given model leaves as the case expects."""
+    for address, data in case.config:
+        model.write(address, data)
+    unchanged = []
+    frame = 0
+    for index, (last, data) in enumerate(case.beats):
+        if model.beat(last, data) != case.expected[index]:
+            frame = -1
+        if index % 4 == 3:
+            if frame >= 0 and index // 4 >= 2:
+                unchanged.append(index // 4)
+            frame = 0
+    return unchanged
+
+
+def confirm_round_trip(case):
+    """Every tone's loop update must show in the next update's rebuild phasor.
+
+    From the third frame on, each frame's residuals must differ from those of a
+    late rebuild phase and of late phasors. Every tone's rebuild phasor must
+    differ from the one of the update before, and in at least MOVED_SHARE of
+    the updates from frame LOCKED on, each tone's phase error terms of update n
+    must change its rebuild phasor of update n+1 against the open-loop advance.
+    """
+    for late in (False, True):
+        unchanged = frames_unchanged(case, LateRoundTripModel(late))
+        assert not unchanged, "%s: late phasors leave frames %s unchanged" % (case.name, unchanged[:10])
+
+    model = NbtModel()
+    for address, data in case.config:
+        model.write(address, data)
+    rebuild = []
+    moved = []
+    for frame in range(len(case.beats) // 4):
+        phase, frequency, drift = model.phase, model.frequency, model.drift
+        for last, data in case.beats[4 * frame: 4 * frame + 4]:
+            model.beat(last, data)
+        rebuild.append(model.phasors[2:])
+        advance = cordic((phase + 2 * frequency + drift) & MASK32)
+        steered = cordic((model.phase + model.frequency) & MASK32)
+        moved.append((advance[0] != steered[0]) | (advance[1] != steered[1]))
+    for frame in range(1, len(rebuild)):
+        same = (rebuild[frame][0] == rebuild[frame - 1][0]) & (rebuild[frame][1] == rebuild[frame - 1][1])
+        assert not same.any(), "%s: rebuild phasor of update %d repeats" % (case.name, frame)
+    share = np.mean(np.array(moved[LOCKED:]), axis=0)
+    assert share.min() >= MOVED_SHARE, "%s: loop terms moved a rebuild phasor in %.2f of updates" % (
+        case.name, share.min())
+    case.moved_share = share.min()
+
+
+LOCKED = 100
+MOVED_SHARE = 0.9
+
+
+def round_trip():
+    frames = 440
+    nominal = [-937.5e3 + 125e3 * t for t in range(16)]
+    tones = []
+    for t, hertz in enumerate(nominal):
+        sign = 1 if t % 2 else -1
+        tones.append(Tone(hertz, coil_profile(dbfs(-28.5), 0.3, 80 + t), offset=1.5e3 * sign,
+                          phase_steps=[(140 + 6 * t, sign * np.pi / 3)],
+                          frequency_steps=[(260 + 4 * t, -2e3 * sign)]))
+    real, imaginary = synthesize(frames, tones, noise=2.0, seed=12)
+
+    # The loops hold until the estimates have grown, at about 40% of M_t in lock.
+    config = tone_setup(nominal, 0xFFFF, 0xFFFF, [5] * 16, history_tone=9, gains=SHARED_GAINS,
+                        threshold=4000)
+    checks = status_words() + loop_words(range(16)) + [FREQUENCY_HISTORY + 4 * i for i in range(512)]
+    summary = ("16 tones 1.5 kHz off nominal on every coil, a 60 degree phase step and a 2 kHz "
+               "frequency step of each tone, staggered")
+    return Case("round_trip", summary, config, stream(real, imaginary), checks, confirm_round_trip)
+
+
 CASES = {
     "workload": workload,
     "offset": offset,
@@ -464,6 +573,7 @@ CASES = {
     "idle": idle,
     "tones": tones,
     "phasor": phasor,
+    "round_trip": round_trip,
 }
 
 

@@ -191,6 +191,10 @@ class NbtModel:
         low[:, coils] = np.minimum(low[:, coils], value.min(axis=2))
         high[:, coils] = np.maximum(high[:, coils], value.max(axis=2))
 
+    def phasor_phases(self):
+        """Demodulation and rebuild phase of every tone for the update about to start."""
+        return self.last_phase, (self.phase + self.frequency) & MASK32
+
     def update(self):
         enabled = np.array([(self.tone_enable >> t) & 1 for t in range(TONES)], dtype=bool)
         notch = np.array([(self.notch_enable >> t) & 1 for t in range(TONES)], dtype=bool)
@@ -200,8 +204,9 @@ class NbtModel:
         self.frame_count = (self.frame_count + 1) & MASK32
 
         # phasors
-        p_re, p_im = cordic(self.last_phase)
-        q_re, q_im = cordic((self.phase + self.frequency) & MASK32)
+        demodulation_phase, rebuild_phase = self.phasor_phases()
+        p_re, p_im = cordic(demodulation_phase)
+        q_re, q_im = cordic(rebuild_phase)
         self.note_range("phasor", np.hypot(np.concatenate([p_re, q_re]), np.concatenate([p_im, q_im])))
 
         # The update demodulates the residual of the beats that the previous
