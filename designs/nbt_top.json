@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=resets",
-      "+test=phasor"
+      "+test=phasor",
+      "+test=round_trip"
     ]
   },
   "spec": "doc/specification.rst",

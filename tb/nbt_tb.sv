@@ -1101,6 +1101,30 @@ module nbt_tb;
     check_case_registers();
   endtask
 
+  // Back-to-back updates, so each tone's next phasor leaves 64 cycles after
+  // the last one, the shortest time in which the loop must have written back.
+  task automatic run_round_trip();
+    longint total;
+    int intervals;
+    load_case(case_name);
+    clean_start(1'b1);
+    push_frames(0, frame_count, PACE_ALWAYS, CHECK_EXACT, 0);
+    wait_drain();
+    check_case_registers();
+    read_expect(REG_FRAME_COUNT, full_frames);
+
+    total = 0;
+    intervals = 0;
+    for (int f = 1; f < frame_count && f < MAX_FRAMES; f++) begin
+      total += frame_start[f] - frame_start[f - 1];
+      intervals++;
+    end
+    if (intervals == 0 || total > longint'(intervals) * FRAME_LIMIT)
+      fail($sformatf("updates not back to back: %0d cycles for %0d frames", total, intervals));
+    $display("round trip: %0d updates, %0.2f cycles apart, %0d residuals compared", full_frames,
+             real'(total) / intervals, residuals_compared);
+  endtask
+
   task automatic run_backpressure();
     int half;
     load_case(case_name);
@@ -2510,6 +2534,7 @@ module nbt_tb;
         "backpressure": run_backpressure();
         "framing": run_framing();
         "registers": run_registers();
+        "round_trip": run_round_trip();
         default: run_case();
       endcase
     end
