@@ -12,6 +12,7 @@ CI_STEPS := \
 	ci-function-nbt_coil_group \
 	ci-function-nbt_top \
 	ci-random-start \
+	ci-round-trip \
 	ci-place \
 	ci-equivalence \
 	ci-early-nbt_coil_group \
@@ -79,6 +80,10 @@ ci-random-start:
 		fi; \
 	done; \
 	exit $$failed
+
+# loop round trip by the residuals, broadcast 24 to 26 cycles late
+ci-round-trip:
+	$(MAKE) check-round-trip CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:

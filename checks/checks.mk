@@ -4,7 +4,7 @@ CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
-.PHONY: check-flat check-scan check-reset top-cells top-interfaces
+.PHONY: check-flat check-scan check-reset check-round-trip top-cells top-interfaces
 
 # flat timing across the hierarchy
 FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_top
@@ -147,6 +147,14 @@ check-reset:
 	  --pin RESET_B --value "1'b1" --instance "$(RESET_CUT_INSTANCE)"
 	@if $(call reset_run,top_cut,$(RESET_OUT)/top_cut.v); then echo "reset unknowns: FAIL, a cut reset passed"; exit 1; fi
 	grep -q "^reset unknowns: FAIL" $(RESET_OUT)/top_cut.log
+
+# loop round trip of 63 and 64 cycles, and one cycle over the limit, by the residuals alone
+ROUND_TRIP_EXPECT := pass:tests/faults/broadcast_delay_24.patch pass:tests/faults/broadcast_delay_25.patch \
+	fail:tests/faults/broadcast_delay_26.patch
+
+check-round-trip:
+	ROUND_TRIP_OUT=$(CHECK_OUT)/round_trip ROUND_TRIP_THREADS=$(CHECK_THREADS) \
+	  bash checks/round_trip.sh $(ROUND_TRIP_EXPECT)
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(checks_default_goal)

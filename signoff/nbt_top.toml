@@ -82,7 +82,7 @@ mode = "func"
 
 # the loop round trip one cycle over a frame must break the bit-exact residuals
 [[fault]]
-patch = "tests/faults/broadcast_delay_25.patch"
+patch = "tests/faults/broadcast_delay_26.patch"
 fails = "bench"
 
 # A release of over 10,000 cells leaves the kit's extra rules out, and they run on one core for
