@@ -180,13 +180,15 @@ R2. Cases marked R3 came from the closure of the signed-off block.
        random start states.
    * - R3-2
      - The 64-cycle loop round trip was a design count (40 cycles), not a
-       measurement. A broadcast 25 cycles late must break the loop.
+       measurement, and no run showed a late loop in its residuals.
      - medium
-     - Fault ``broadcast_delay_25`` in the top's sign-off configuration.
-       It fails every bench run on the loop memory's window assertion, and
-       24 cycles pass. The residuals alone do not show the late loop (the
-       verification reference, section Loop round trip).
-     - Sign-off check ``faults`` of the top.
+     - Round trip measured at 39 cycles, since the count held one cycle
+       twice. Case ``round_trip``, whose residuals stay exact with the
+       broadcast 24 and 25 cycles late and break at 26 with assertions off.
+       Fault ``broadcast_delay_26`` (65 cycles) in the top's sign-off
+       configuration (the verification reference, section Loop round trip).
+     - Bench run ``test=round_trip``, ``make check-round-trip`` (CI step
+       ``ci-round-trip``), sign-off check ``faults`` of the top.
    * - R3-3
      - Global routing of the top overflowed 3,216 gcell edges in the middle
        of the strip, where the sample beat crossed three times and half of

@@ -247,9 +247,29 @@ coils in the last 100 frames of the case.
        -1 and then 0 before rotation t for tones 2 to 15
      - 0, 0, 0, 0, 4, 0
      - -23 dB
+   * - ``round_trip``
+     - 1,760
+     - 16 tones from -937.5 to 937.5 kHz, each 1.5 kHz off nominal at
+       -28.5 dBFS with each coil at 0.3 to 1.0 of the level, a 60 degree
+       phase step of tone t at frame 140 + 6t and a 2 kHz frequency step at
+       frame 260 + 4t, noise 2 LSB, every notch on
+     - 8, 12, 11, 18, 5, 4,000
+     - -39 dB (-11 dB over frames 140 to 240)
 
 Every case checks STATUS, FRAME_COUNT, FRAME_STATUS, the frequency history
 pointer and the loop words of its tones after the last residual.
+
+The round_trip case also checks the whole frequency history, and its
+generator asserts that the case shows a late loop. ``LateRoundTripModel``
+takes the rebuild phase, or both phases, from the loop words of the update
+before, as a phasor generator does that reads a tone before the loop's
+write-back. With either, the residuals of every frame from the third on must
+differ from the case's. Each tone's rebuild phasor must differ from that of
+the update before, and from frame 100 on each tone's loop terms of update n
+must move its rebuild phasor of update n+1 against the open-loop advance
+``theta + 2 w + rho`` in at least 90% of the updates (97.6% in the case). The
+model's ``phasor_phases`` gives the two phases of an update, so that the late
+model can replace them.
 
 Tones 1 and 2 share a frequency, so their notch loops add to a gain of
 1.5 (step shifts 0 and 1), and they never settle. From frame 82 on, every

@@ -467,32 +467,43 @@ follows. The phase is taken as a signed 32-bit number z.
 NCO and loop timing
 -------------------
 
-The loop round trip, from a tone's demodulation phasor at the coil groups'
-pins to the next phasor that can use the loop's result, must stay within 64
-cycles, since the next update's slots for tone t start 64 cycles after this
-update's at the earliest. The design's figures are:
+The loop round trip, from the cycle in which a tone's phasor word is on the
+coil groups' pins to the first cycle in which a phasor word built from the
+loop's result can be there, must stay within 64 cycles, since the next
+update's slots for tone t start 64 cycles after this update's at the
+earliest. The design's figures are:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Coil group, phasor word to the gather word of coil 3
+   * - Coil group, phasor word on its pins to the gather word of coil 3 on
+       its pins
      - 10
    * - Combine and normalize
      - 5
-   * - Filter and loop RAM write-back
+   * - Filter, to the loop RAMs' input registers
      - 3
-   * - Phasor generator, RAM read request to broadcast register
-     - 21
-   * - Broadcast register to the groups' pins
+   * - Loop RAM write of theta' and w', and the phasor generator's read of
+       theta and w registered at the same edge
      - 1
+   * - Phasor generator, read of theta and w to the broadcast register,
+       which drives the pins
+     - 20
    * - Round trip
-     - 40
+     - 39
+
+A read registered at the edge at which the RAM writes reaches the macro one
+cycle after the write, so it returns the new word. The theta_last word is
+written two cycles before theta' and read one cycle before theta, so theta
+and w set the round trip.
 
 The plan gave the phasor generator 5 cycles. A 16-iteration CORDIC with two
-phases per tone does not fit that at 140 MHz in this library, and the
-round trip still leaves 24 cycles of margin.
+phases per tone does not fit that at 140 MHz in this library. With updates
+back to back, the generator registers the read of a tone's theta and w for
+the next update 25 cycles after the edge at which the loop writes them, so
+the round trip has 25 cycles of margin.
 
 Because every round trip ends before the next use, a frame's results do not
 depend on how its beats were paced. Any implementation whose results follow

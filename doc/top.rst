@@ -187,8 +187,8 @@ A tone below LOCK_THRESHOLD writes ``theta + w`` and its old w and rho, and
 leaves eps_last. A disabled tone sends no gather words, so its loop words are
 neither read nor written.
 
-The loop round trip is the time from a tone's demodulation phasor on the
-groups' pins to the next one that can use the loop's result.
+The loop round trip is the time from a tone's phasor word on the groups'
+pins to the first phasor word that can use the loop's result.
 
 .. list-table::
    :header-rows: 1
@@ -199,21 +199,26 @@ groups' pins to the next one that can use the loop's result.
      - 10
    * - Combine and normalize
      - 5
-   * - Filter and write-back
+   * - Filter, to the RAM input registers
      - 3
-   * - Phasor generator, read request to broadcast register
-     - 21
-   * - Broadcast register to the groups' pins
+   * - RAM write, with the generator's read of theta and w registered at the
+       same edge
      - 1
+   * - Phasor generator, read of theta and w to the broadcast register
+     - 20
    * - Round trip, shortest
-     - 40
+     - 39
    * - Next update's phasor of the tone, back to back
      - 64
 
-Back to back, the next update reads tone t's words 25 cycles after the
-write-back, so the loop has 24 cycles of margin against the 64-cycle limit.
-The loop memory asserts that no phasor read of a tone falls between its loop
-read and its write-back.
+Back to back, the generator registers the next update's read of tone t's
+theta and w 25 cycles after the edge that writes them back, so the loop has
+25 cycles of margin against the 64-cycle limit. theta_last is written two
+cycles before theta and read one cycle before it. The loop memory asserts
+that no phasor read request of a tone falls between its loop read and its
+write-back. That rule is exact for theta and w and two cycles early for
+theta_last, so it fires at a round trip of exactly 64 cycles although every
+word read is then correct.
 
 Loop RAMs and register accesses
 -------------------------------

@@ -165,6 +165,12 @@ design review document.
        their response. An access in the first cycle after each reset ends.
        The workload case exact after every core reset.
      - DR-4, R2-3, R2-4
+   * - ``round_trip``
+     - Case ``round_trip`` (16 tones, each with a phase and a frequency
+       step), frames back to back, ``m_axis_tready`` high. Residuals, the
+       loop words of every tone and the whole frequency history exact, and
+       at most 64 cycles between the first beats of frames on average.
+     - R3-2, loop round trip
 
 Derived expectations
 --------------------
@@ -217,9 +223,9 @@ RTL, the kit's SRAM models and the kit's cell model of the clock gate::
       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
     build/bench/nbt_tb +test=workload +period_ns=7.142
 
-The ten runs are ``workload``, ``offset``, ``ramp``, ``strong_weak``,
-``saturation``, ``idle``, ``framing``, ``backpressure``, ``registers`` and
-``resets``.
+The twelve runs are ``workload``, ``offset``, ``ramp``, ``strong_weak``,
+``saturation``, ``idle``, ``framing``, ``backpressure``, ``registers``,
+``resets``, ``phasor`` and ``round_trip``.
 
 Results
 -------
@@ -348,44 +354,130 @@ most of it in the build.
 Loop round trip
 ---------------
 
-The loop round trip (the specification, section NCO and loop timing) is
-checked by the fault ``broadcast_delay_25`` of the top's sign-off
-configuration. Its patch puts 25 registers between the phasor generator's
-word registers and the broadcast register, and moves the release count of
-the frame sequencer from 21 to 46. The broadcast keeps its place against the
-frames, so the coil groups, the loop, the latency and the throughput are
-unchanged, and only the time from a tone's RAM read to its broadcast grows.
-The round trip becomes 65 cycles, and the next update reads a tone's phase
-before the loop has written it back.
+The loop round trip is 39 cycles (the specification, section NCO and loop
+timing). With updates back to back, the phasor generator registers its read
+of a tone's theta and w for the next update 25 cycles after the edge at which
+the loop RAMs write them back, and a read registered at that edge itself
+still returns the new words.
+
+The run ``round_trip`` shows the round trip by the residuals. Its case has
+16 tones 1.5 kHz off their nominal frequencies on every coil at -28.5 dBFS
+each, with a 60 degree phase step of tone t at frame 140 + 6t and a 2 kHz
+frequency step at frame 260 + 4t, every notch on, shared loop gains with a
+step shift of 5 and LOCK_THRESHOLD 4,000. The run plays the 440 frames back
+to back and compares every residual, the loop words of all 16 tones and the
+256 entries of tone 9's frequency history. The case generator asserts that a
+late loop shows in the case. In a model whose rebuild phase, or both
+phases, come from the loop words of the update before, the residuals of
+every frame from the third on differ from the case. Every tone's rebuild
+phasor differs from that of the update before, and each tone's loop terms of
+update n move its rebuild phasor of update n+1 against the open-loop advance
+in at least 90% of the updates from frame 100 on (97.6% in the case). The
+generator's assertions were seen to fail on copies of the case with the loop
+gains at zero and with every notch off.
+
+The patches ``broadcast_delay_N`` in ``tests/faults`` put N registers between
+the phasor generator's word registers and the broadcast register and move the
+frame sequencer's release count from 21 to 21 + N. The broadcast keeps its
+place against the frames, so only the time from a tone's RAM reads to its
+broadcast grows, and the round trip becomes 39 + N cycles. The fault of the
+top's sign-off configuration is N = 26, which sign-off's ``faults`` check
+catches by the window assertion in the workload run.
+``make check-round-trip``, also the CI step ``ci-round-trip``, applies N =
+24, 25 and 26 to copies of the RTL under ``build/own_checks/round_trip``,
+builds the testbench with Verilator and ``--no-assert``, and expects the
+round_trip run to pass at 24 and 25 and to fail on residual mismatches alone
+at 26. It took 72 s on four threads, and it was seen to fail with the
+expectations of 25 and 26 swapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 39 39
+
+   * - N
+     - Round trip
+     - All twelve runs, assertions on
+     - All twelve runs, assertions off
+   * - 24
+     - 63
+     - pass
+     - pass
+   * - 25
+     - 64
+     - all fail, ten on the loop memory's window assertion, ``registers``
+       on the phase RAM's and ``phasor`` on the frequency RAM's collision
+       assertion
+     - all pass but ``phasor``, whose residuals break on the release count
+       (below)
+   * - 26
+     - 65
+     - all fail on the window assertion
+     - all fail on their residuals
+   * - 40
+     - 79
+     - all fail on their residuals
+     - all fail on their residuals
+
+These runs were made on the RTL of commit ``2b5721a``, which later commits
+leave unchanged, with the testbench and cases of commit ``aaf990d``, and the
+unpatched RTL passes all twelve. A trace of tone 2 in one update of the
+workload run (an earlier one for N = 26, whose run stops at its 20th error)
+gives the RAM edges, in core cycles, of the loop's write-back and of the
+generator's reads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Added delay
-     - Round trip
-     - Result
-   * - 24 cycles
-     - 64 cycles
-     - all ten runs pass, ``frame_cycles`` 64.00, ``latency_cycles`` 65
-   * - 25 cycles
-     - 65 cycles
-     - all ten runs fail
+   * - N
+     - theta_last written
+     - theta' and w' written
+     - theta_last read
+     - theta and w read
+   * - 0
+     - 1473
+     - 1475
+     - 1500
+     - 1501
+   * - 25
+     - 1473
+     - 1475
+     - 1475
+     - 1476
+   * - 26
+     - 577
+     - 579
+     - 578
+     - 579, with the write
 
-With 25 cycles the first failure of nine runs is the loop memory's assertion
-that the phasor generator never reads a tone between the loop's read and
-write-back (``nbt_loop_memory.v`` line 164, at 3,617 ns in ``workload``).
-The registers run stops first on the phase RAM's collision assertion.
+At N = 25 every read follows its write, and all 7,040 phasor words of the
+round_trip run equal the model's. At N = 26 the read of theta and w meets
+their write in one cycle, which the macro does not allow. The kit's model
+returns the old words, so the rebuild phasor is one update late while the
+demodulation phasor is still right. The 20 mismatching residuals of the
+26-cycle workload run equal those of the model with the rebuild phase one
+update late, and the 20 of the 40-cycle run those of the model with both
+phases late.
 
-The check rests on those assertions and not on the residuals. The same patch,
-built with the assertions left out (``--no-assert``), passes the workload,
-offset, ramp and strong_weak runs with every residual bit-exact, and so does
-a delay of 40 cycles in the workload and offset runs. The phasor generator
-builds the demodulation phase from the word ``theta_last`` that the loop's
-previous write-back left, so a read inside the loop's window still finds a
-value that the cases do not tell from the fresh one. Why the late value gives
-the same residuals over 1,000 frames was not worked out, so the round trip is
-shown by the window assertion, whose 64-cycle limit the specification
-derives, and not by a measured loss of notch depth.
+The earlier account of this section took N = 25 for a round trip of 65 cycles,
+because the specification's table then counted 40 cycles. It added a cycle
+from the broadcast register to the groups' pins, although the broadcast
+register drives those pins and the table's first row already counts from it.
+The residuals that stayed exact at N = 25 were therefore right. The exact
+residuals that it reported for N = 40 in the workload and offset runs were
+not reproduced. With 40 registers and a release count of 61 both runs fail at
+beat 8.
+
+The window assertion is exact for theta and w and two cycles early for
+theta_last, which is written two cycles before theta, so it fires at N = 25.
+At N = 40 the generator reads each tone before the loop's window opens, and
+only the residuals show the fault. The release count of 46 also stalls the
+generator, whenever a frame is late, in phase 2 of tone 11, where its held
+port A read of theta[11] and w[11] replaces theta_last[11] in the
+free-running read capture and meets register writes of PHASE[11] and
+FREQUENCY[11]. The phasor run, the only one that tracks tone 11 with pauses
+between frames, fails on that at N = 25. The design's release count of 21
+stalls in phase 1 of tone 5, where the held read is theta_last[5], which
+nothing writes during a stall.
 
 Fault injection
 ---------------

@@ -80,7 +80,9 @@ built = "build/views/nbt_top.sdc"
 [power]
 mode = "func"
 
-# the loop round trip one cycle over a frame must break the bit-exact residuals
+# A loop round trip one cycle over the limit (65 cycles) breaks the bit-exact residuals of every
+# run, as make check-round-trip shows with assertions off. Here the loop memory's window
+# assertion stops each run first.
 [[fault]]
 patch = "tests/faults/broadcast_delay_26.patch"
 fails = "bench"

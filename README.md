@@ -27,7 +27,7 @@ are in `doc/release_notes.rst`.
 |---|---|---|---|
 | Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload`, strip-2 |
 | Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload`, strip-2 |
-| Loop round trip | 64 cycles | 40 cycles by design; a broadcast 25 cycles late (round trip 65) fails the bench on the loop memory's window assertion, 24 cycles late passes | fault `broadcast_delay_25`, bench runs, strip-2 |
+| Loop round trip | 64 cycles | 39 cycles; with the broadcast 25 cycles late (round trip 64) the residuals stay exact, 26 cycles late (65) breaks them | bench `test=round_trip`, `make check-round-trip`, fault `broadcast_delay_26` |
 | Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.623 ns (slow), hold +0.082 ns (fast) | outline-1 |
 | Core clock, top, sign-off extraction | 7.142 ns | setup +0.298 ns (slow), hold +0.056 ns (fast) | strip-2 |
 | Core clock insertion delay, flat | 5.1 ns | 2.246 ns (slow), 1.106 ns (fast) | release-1 |
@@ -51,7 +51,7 @@ are in `doc/release_notes.rst`.
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model and its cases, the RTL of both levels, the self-checking testbenches of
-the top (eleven runs) and of the coil group (eight runs), all passing on the
+the top (twelve runs) and of the coil group (eight runs), all passing on the
 RTL, with the coverage and mutation bars met at both levels in the default
 draw, the constraints by mode, the technology set-up generated from the kit
 and checked against its manifest, the flow of both levels to GDS with their
@@ -76,10 +76,6 @@ Open, or met only in part:
 - Global routing of the top leaves 73 gcell edges over their adjusted
   capacity by one track each, with free tracks left, after the repair that
   follows it (the route record of strip-2). Detailed routing ends clean.
-- The loop round trip is shown by the loop memory's window assertion, not by
-  the residuals, which stay bit-exact with the broadcast 25 or 40 cycles late
-  and the assertions off. Why was not worked out (the verification
-  reference, section Loop round trip).
 - Some sign-off mutants survive at both levels. The verification reference
   (section Sign-off mutants) gives the scores of every draw and, for each
   survivor, the reason that no test at the ports sees it. The coil group's
