@@ -487,30 +487,32 @@ class LateRoundTripModel(NbtModel):
         return (previous[0] if self.demodulation_late else current[0]), previous[1]
 
 
+LOCKED = 100
+MOVED_SHARE = 0.9
+
+
 def frames_unchanged(case, model):
     """Frames, from the third on, whose residuals the given model leaves as the case expects."""
     for address, data in case.config:
         model.write(address, data)
     unchanged = []
-    frame = 0
+    changed = False
     for index, (last, data) in enumerate(case.beats):
-        if model.beat(last, data) != case.expected[index]:
-            frame = -1
+        changed |= model.beat(last, data) != case.expected[index]
         if index % 4 == 3:
-            if frame >= 0 and index // 4 >= 2:
+            if not changed and index // 4 >= 2:
                 unchanged.append(index // 4)
-            frame = 0
+            changed = False
     return unchanged
 
 
 def confirm_round_trip(case):
     """Every tone's loop update must show in the next update's rebuild phasor.
 
-    From the third frame on, each frame's residuals must differ from those of a
-    late rebuild phase and of late phasors. Every tone's rebuild phasor must
-    differ from the one of the update before, and in at least MOVED_SHARE of
-    the updates from frame LOCKED on, each tone's phase error terms of update n
-    must change its rebuild phasor of update n+1 against the open-loop advance.
+    Late phasors must change the residuals of every frame from the third on.
+    From frame LOCKED on, each tone's loop terms of update n must move its
+    rebuild phasor of update n+1 against the open-loop advance in at least
+    MOVED_SHARE of the updates.
     """
     for late in (False, True):
         unchanged = frames_unchanged(case, LateRoundTripModel(late))
@@ -532,14 +534,8 @@ def confirm_round_trip(case):
     for frame in range(1, len(rebuild)):
         same = (rebuild[frame][0] == rebuild[frame - 1][0]) & (rebuild[frame][1] == rebuild[frame - 1][1])
         assert not same.any(), "%s: rebuild phasor of update %d repeats" % (case.name, frame)
-    share = np.mean(np.array(moved[LOCKED:]), axis=0)
-    assert share.min() >= MOVED_SHARE, "%s: loop terms moved a rebuild phasor in %.2f of updates" % (
-        case.name, share.min())
-    case.moved_share = share.min()
-
-
-LOCKED = 100
-MOVED_SHARE = 0.9
+    share = np.mean(np.array(moved[LOCKED:]), axis=0).min()
+    assert share >= MOVED_SHARE, "%s: loop terms moved a rebuild phasor in %.3f of updates" % (case.name, share)
 
 
 def round_trip():
@@ -553,7 +549,7 @@ def round_trip():
                           frequency_steps=[(260 + 4 * t, -2e3 * sign)]))
     real, imaginary = synthesize(frames, tones, noise=2.0, seed=12)
 
-    # The loops hold until the estimates have grown, at about 40% of M_t in lock.
+    # LOCK_THRESHOLD at about 40% of M_t in lock holds the loops until the estimates have grown.
     config = tone_setup(nominal, 0xFFFF, 0xFFFF, [5] * 16, history_tone=9, gains=SHARED_GAINS,
                         threshold=4000)
     checks = status_words() + loop_words(range(16)) + [FREQUENCY_HISTORY + 4 * i for i in range(512)]
