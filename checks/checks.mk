@@ -4,7 +4,7 @@ CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
-.PHONY: check-flat check-scan check-reset top-cells top-interfaces extra-drc
+.PHONY: check-flat check-scan check-reset check-round-trip top-cells top-interfaces extra-drc
 
 # flat timing across the hierarchy
 # sign-off's extraction of each level, as its views read it
@@ -146,7 +146,6 @@ check-reset:
 	@if $(call reset_run,top_cut,$(RESET_OUT)/top_cut.v); then echo "reset unknowns: FAIL, a cut reset passed"; exit 1; fi
 	grep -q "^reset unknowns: FAIL" $(RESET_OUT)/top_cut.log
 
-
 # The kit's extra DRC rules on the routed top, which a release of this size leaves out. The run
 # reads a copy of the coil group's sign-off report, so that a later run of the group cannot
 # empty it while the decks are still running.
@@ -164,6 +163,14 @@ extra-drc:
 	signoff run $(EXTRA_DRC_OUT)/nbt_top.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC_OUT)/nbt_top \
 	  | tee $(EXTRA_DRC_OUT)/nbt_top.log
 	grep -q "^PASS  drc" $(EXTRA_DRC_OUT)/nbt_top.log
+
+# loop round trip of 63 and 64 cycles, and one cycle over the limit, by the residuals alone
+ROUND_TRIP_EXPECT := pass:tests/faults/broadcast_delay_24.patch pass:tests/faults/broadcast_delay_25.patch \
+	fail:tests/faults/broadcast_delay_26.patch
+
+check-round-trip:
+	ROUND_TRIP_OUT=$(CHECK_OUT)/round_trip ROUND_TRIP_THREADS=$(CHECK_THREADS) \
+	  bash checks/round_trip.sh $(ROUND_TRIP_EXPECT)
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(checks_default_goal)
