@@ -1101,6 +1101,89 @@ module nbt_tb;
     check_case_registers();
   endtask
 
+  task automatic wait_settled(input int idle);
+    wait_accepted(0);
+    while (pending.size() > 0)
+      @(posedge core_clk);
+    wait_cycles(idle);
+  endtask
+
+  // FREQUENCY[t] is raised by a step and PHASE[t] lowered by it between frames
+  // 1 and 2, so the rebuild phase theta + w of update 2, and with it the
+  // residuals of frame 3, stay those of the case only if update 2 reads both
+  // written words. The first two updates after a core reset see the cleared
+  // estimates, so they hold whenever LOCK_THRESHOLD is not zero. The loop then
+  // adds FREQUENCY to PHASE and leaves FREQUENCY, whichever side of the loop's
+  // read the FREQUENCY write falls.
+  task automatic early_read_trial(input int tone, input int delay, input logic [31:0] step);
+    logic [31:0] phase;
+    logic [31:0] frequency;
+    longint last_beat;
+    int errors_before;
+
+    errors_before = errors;
+    wait_core_ready();
+    apply_config(REG_PHASE, 16'h10FF);
+    push_frames(0, 1, PACE_ALWAYS, CHECK_EXACT);
+    wait_settled(100);
+    read_value(loop_address(WORD_PHASE, tone), phase);
+    read_value(loop_address(WORD_FREQUENCY, tone), frequency);
+
+    push_frames(1, 1, PACE_ALWAYS, CHECK_EXACT);
+    @(frame_end);
+    last_beat = cycle;
+    wait_cycles(6);
+    write_expect(loop_address(WORD_FREQUENCY, tone), frequency + step, 4'hF, 100);
+    while (cycle < last_beat + delay)
+      @(posedge core_clk);
+    write_expect(loop_address(WORD_PHASE, tone), phase + frequency - step, 4'hF, 100);
+    read_expect(loop_address(WORD_FREQUENCY, tone), frequency + step);
+    read_expect(loop_address(WORD_PHASE, tone), phase + frequency - step);
+    if (cycle > last_beat + 240)
+      fail($sformatf("early-read trial of tone %0d, PHASE write issued %0d cycles after the last beat: accesses ended after %0d",
+                     tone, delay, cycle - last_beat));
+
+    while (cycle < last_beat + 250)
+      @(posedge core_clk);
+    push_frames(2, 2, PACE_ALWAYS, CHECK_EXACT);
+    wait_settled(20);
+    if (errors > errors_before)
+      $display("errors above in the early-read trial of tone %0d, PHASE write issued %0d cycles after the last beat",
+               tone, delay);
+  endtask
+
+  // The next update reads theta and w of tones 0 to 5 while the source pauses,
+  // 44 to 64 cycles after a release. The delays carry the PHASE write from
+  // before these reads to the wait at count 21, and keep it clear of the
+  // tone's loop read in update 1. Requests reach the core only in every second
+  // core cycle, so the trials run after core resets released on either core
+  // edge of an AXI cycle.
+  task automatic early_read_writes();
+    int first;
+    if (config_value(REG_LOCK_THRESHOLD, 0) == 0)
+      fail("early-read trials need a case with a nonzero LOCK_THRESHOLD");
+    for (int late = 0; late < 2; late++) begin
+      for (int tone = 0; tone < 6; tone++) begin
+        first = 4 * tone + 20 > 30 ? 4 * tone + 20 : 30;
+        for (int delay = first; delay < 60; delay += 2) begin
+          @(posedge axi_clk);
+          if (late == 1)
+            @(posedge core_clk);
+          #(period_ns / 4.0);
+          pulse_reset(1'b1, 1'b0);
+          early_read_trial(tone, delay, 32'h4000_0000 + 32'($urandom_range(32'h00FF_FFFF)));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_phasor();
+    run_case();
+    load_case("workload");
+    clean_start(1'b1);
+    early_read_writes();
+  endtask
+
   task automatic run_backpressure();
     int half;
     load_case(case_name);
@@ -2510,6 +2593,7 @@ module nbt_tb;
         "backpressure": run_backpressure();
         "framing": run_framing();
         "registers": run_registers();
+        "phasor": run_phasor();
         default: run_case();
       endcase
     end
