@@ -340,6 +340,10 @@ address and data have both been accepted, in either order.
    * - Register write to a loop word while no frame runs or the tone is
        disabled
      - written at once and answered
+   * - Register write to PHASE or FREQUENCY of tone t answered before the
+       first beat of a frame is accepted
+     - that frame's update takes the word as the first row leaves it, also
+       where the update's phasor reads began before the write
    * - Register read and the loop's write of the same word
      - the read waits one cycle and returns the new value
    * - Register read of a history and a history capture
@@ -453,6 +457,11 @@ but ``rst_n`` and the test ports is registered at the pin.
      - in, out
      - 2, 2
      - scan chains
+
+``residual_data``, the gather word (``gather_coil``, ``gather_tone``,
+``gather_error``, ``gather_magnitude``) and ``config_read_data`` carry a value
+only in cycles in which their valid output is high. In other cycles they are
+undefined.
 
 The phasor words of one update arrive every fourth cycle, tone 0 to tone 15,
 in 16 consecutive groups of four cycles, with ``phasor_frame_start`` on the

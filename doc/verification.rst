@@ -194,6 +194,11 @@ Derived expectations
        applied to the written words; eps is read from the frequency history
    * - Register read during an update
      - the value before the update or after it, never another
+   * - After a core reset, FREQUENCY[t] raised and PHASE[t] lowered by one
+       step between frames 1 and 2, both answered before frame 2
+     - frames 0 to 3 exact against the case, because updates 0 and 1 hold
+       (their phase detector sees cleared estimates) and update 2 rebuilds
+       with the unchanged sum theta + w
    * - Core-side access and a core reset
      - accepted before the reset: OKAY with the old data or SLVERR, and for
        FRAME_COUNT, FRAME_STATUS and FREQUENCY_HISTORY_POINTER also OKAY
@@ -695,14 +700,24 @@ request has left the AXI side.
        prediction. A waiting beat leaves in the cycle after the completion
        and reads that value, and a beat that does not wait passes while the
        update clock is stopped. Equivalent.
-   * - 1, 2, 3
-     - 7, 16, 25 (1), 13 (2), 22 (3)
-     - ``cross_im_low`` of the detector, ``slot_tone``, ``held_im`` and
-       ``scaled_im`` of the amplitude update, ``rr_low`` of engine 1 are not
-       reset
+   * - 1, 3
+     - 7, 16 (1), 22 (3)
+     - ``cross_im_low`` of the detector, ``slot_tone`` of the slot sequencer
+       and ``rr_low`` of engine 1 are not reset
      - Each is loaded at every edge of the update clock, and every value that
        a slot uses was loaded for that slot. A start value reaches the ports
-       only as gather data while ``gather_valid`` is low.
+       only in the gather word while ``gather_valid`` is low, which the
+       interface leaves undefined (section Coil group ports). ``slot_tone``
+       also drives the state RAMs' write address while their write port is
+       idle.
+   * - 1, 2
+     - 25 (1), 13 (2)
+     - ``held_im`` and ``scaled_im`` of the amplitude update are not reset
+     - Both are loaded at every edge of the update clock. A start value
+       reaches only the amplitude of the second cycle of the first update
+       after a reset. No slot uses it, because the state RAMs' write port is
+       idle then and the engines and the history take the amplitude only in
+       the slots' own cycles. Equivalent at the ports.
    * - 1
      - 12
      - ``update_start || taken_pending`` stuck at 1, so every emitted
@@ -710,14 +725,15 @@ request has left the AXI side.
      - With the update clock running, a beat is emitted only when it is
        released after the next update has started, which is the case that
        loads it anyway. A beat that arrives while an update runs waits.
-       Equivalent.
+       Equivalent for every input sequence that the interface allows.
    * - 1
      - 24
      - The 17-bit limit of coil 1's ``current_im`` is inverted on the path
        where the completion and an accumulation of coil 1 meet
      - That path is never taken. Only coil 3 accumulates in the completion
-       cycle (slot 63), and the next update accumulates at the earliest one
-       cycle after it.
+       cycle (slot 63), and because ``phasor_frame_start`` comes at least 64
+       cycles after the previous one, the next update accumulates at the
+       earliest one cycle after the completion.
    * - 1
      - 92
      - ``held_rebuild_re`` loads in every update clock cycle except the ones
@@ -819,13 +835,30 @@ The coil group's figures with its own testbench come from
 ``signoff run signoff/nbt_coil_group.toml --only
 lock,design,bench,coverage,mutants -j 3``, once without ``--seed`` and once
 with each of ``--seed 1`` to ``--seed 3``. Line and branch coverage of the
-coil group's RTL is 100% in each of these runs. Seed 1 falls
-under the bar of 26 of 30 with either testbench. All eight of its survivors are listed above as
-equivalent or as visible only in gather data while ``gather_valid`` is low,
-so no test at the group's ports can raise it. The bars are met in the
+coil group's RTL is 100% in each of these runs. The bars are met in the
 default draw and in seeds 2 and 3. The figures with the top's testbench for
 seeds 1 to 3 come from the same command with ``--only design,bench,mutants``
 on a copy of the checkout at the commit before the coil group testbench.
+
+Seed 1 falls under the bar of 26 of 30 with either testbench. The draw was
+repeated with the same command and ``--seed 1`` on commits ``2b5721a`` and
+``f877b4e``, which carry the same coil group RTL and testbench. Both caught
+25 of 30 and 17 of 20, with the survivors 7, 12, 16, 24 and 25 over all
+modules and 92, 97 and 105 in control logic. Each of the five was traced
+through the RTL for an input sequence within the coil group's port rules that
+shows it in a valid output, and none was found:
+
+* 7 and 16 change only the gather word while ``gather_valid`` is low, which
+  the interface leaves undefined, and 16 also the state RAMs' idle write
+  address.
+* 25 changes only the amplitude in a cycle that no slot uses.
+* 12 and 24 change no output for any input sequence that the port rules
+  allow. The sign-off proof, which takes every input unconstrained, left
+  both undecided.
+
+No test at the group's ports can therefore raise the seed-1 score. The
+default draw, repeated on the same commit without ``--seed``, caught 27 of 30
+and 19 of 20 with the survivors 2, 5, 19 and 94 listed above.
 
 Top draws
 ~~~~~~~~~
@@ -877,9 +910,49 @@ registers run at ``+period_ns=10``. From the random start
 4 ns on the assertion of ``nbt_prediction.v`` line 196, before the testbench
 acts, as it did before these checks.
 
+A sixth check, added on commit ``f877b4e``, answers mutant 92 of seed 3:
+
+* ``phasor``, early-read trials. After the phasor case the run loads the
+  workload case and makes 162 trials, each after its own core reset. Frames
+  0 and 1 are sent, FREQUENCY[t] is raised by a step of about a quarter turn
+  6 cycles after the last beat of frame 1, and PHASE[t] is lowered by the
+  same step 30 to 58 cycles after that beat, for t from 0 to 5. Both words
+  are read back, and frames 2 and 3 follow 250 cycles after the beat. All
+  four frames must match the case (section Derived expectations). The PHASE
+  writes reach the core in every cycle from before the next update's first
+  theta and w read to the wait at count 21, and never before the tone's loop
+  read of update 1. The trials are made after core resets released on both
+  core edges of an AXI cycle, because a request reaches the core only in
+  every second core cycle.
+
+The rule that the trials check is stated in the interface document (section
+Ordering and collisions): a write to PHASE or FREQUENCY answered before a
+frame's first beat is used by that frame's update. The phasor run now takes
+169,763 core cycles (1.7 s), and all eleven runs take 10.8 s together on the
+bench built with the command of section Building and running. The phasor run
+also passes with ``+seed=2`` and ``+seed=3``, from random and all-ones start
+states and at ``+period_ns=10``. The two guards of the trials (a case with a
+nonzero LOCK_THRESHOLD, and the accesses of a trial ended within 240 cycles
+of the last beat) were seen to fail on a copy of the testbench that loads the
+phasor case and allows 40 cycles.
+
+On a copy of the RTL with mutant 92 applied by hand and built without
+assertions, 5 of the 162 trials fail, one for each of tones 0 to 4 and all
+with the core reset released a quarter cycle after a core edge that meets an
+AXI edge. They are the trials whose PHASE write reaches the core in the cycle
+of the tone's read (issued 40, 44, 48, 52 and 56 cycles after the last beat).
+Tone 5 is read only in the cycle of the release, after the frame has begun.
+With assertions, the two-port wrapper's collision assertion stops the run at
+the first of these writes. In the sign-off draw with ``--seed 3`` on commit
+``f877b4e`` the phasor run catches mutant 92 with::
+
+    ERROR at 225305.1 ns, core cycle 31547: residual mismatch on beat 12 (check 0): expected 00b030fead69deceffcdee63122691245, seen 00ac2148ad47ae1c4f97de7b31b681867
+    errors above in the early-read trial of tone 0, PHASE write issued 40 cycles after the last beat
+
 The default draw, which sign-off makes without ``--seed`` and CI repeats,
 catches 26 of 30 and 16 of 20 on the current testbench, with line and branch
-coverage of 98.9% and 98.2%. Its survivors are those below. Mutants 93 and
+coverage of 98.9% and 98.2%. The draw repeated on commit ``f877b4e`` gave
+the same scores and survivors. Its survivors are those below. Mutants 93 and
 103 were caught by the two checks of the ``registers`` run described above.
 
 .. list-table:: Top survivors, default draw
@@ -1071,12 +1144,11 @@ coverage of 98.9% and 98.2%. Its survivors are those below. Mutants 93 and
    * - 92 (control)
      - A register write to PHASE or FREQUENCY is no longer held off the
        cycle in which the phasor generator reads the same word
-     - Not answered. With the kit's model the generator still reads the old
-       word, but a write in the early reads of tones 0 to 5, while the
-       source pauses before a frame, then no longer restarts them. The next
-       update rebuilds with the old PHASE although the write was answered
-       before its frame. A check needs exact residuals for a write between
-       frames in that cycle, which the cases do not carry.
+     - ``phasor``, early-read trials. A PHASE write in the cycle of the
+       tone's theta and w read, while the source pauses before a frame,
+       neither waits nor restarts the reads. The kit's model returns the old
+       word, so the next update rebuilds with the old PHASE and frame 3
+       differs from the case.
    * - 99 (control)
      - Every request that coil group 2 takes, reads too, writes
        AMPLITUDE_HISTORY_TONE and FREEZE
@@ -1087,6 +1159,14 @@ coverage of 98.9% and 98.2%. Its survivors are those below. Mutants 93 and
      - None found. The arm matters only when a group holds two beats, which
        no run reaches (the coverage report lists those branches), and the
        admission rules appear to prevent it.
+   * - 105 (control)
+     - ``current_im`` of coil group 2 loads in every update clock cycle, from
+       the build or the completing sum, instead of at the completion only
+     - None. A beat that waits for an update leaves in the cycle after the
+       completion and reads the value loaded at the completion. The update
+       clock runs on after that only while a newer update runs, and every
+       beat that arrives then waits for that update's completion, which
+       loads ``current_im`` again. Equivalent under the admission rules.
 
 .. list-table:: Top mutant scores before and after the added checks
    :header-rows: 1
@@ -1120,9 +1200,43 @@ coverage of 98.9% and 98.2%. Its survivors are those below. Mutants 93 and
      - 16 of 20 (80%)
      - 17 of 20 (85%)
 
+The scores before and after the early-read trials come from ``signoff run
+signoff/nbt_top.toml --only lock,design,bench,coverage,mutants -j 3``, with
+``--seed 3`` or without a seed, on the testbench of each commit:
+
+.. list-table:: Top mutant scores before and after the early-read trials
+   :header-rows: 1
+
+   * - Draw
+     - Mutants
+     - Testbench of commit ``2b5721a``
+     - Testbench of commit ``f877b4e``
+   * - seed 3
+     - all
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - seed 3
+     - control
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+   * - default
+     - all
+     - not run
+     - 26 of 30 (86.7%)
+   * - default
+     - control
+     - not run
+     - 16 of 20 (80%)
+
+Line and branch coverage are 98.9% and 98.2% in each of these runs. Mutant
+105 of seed 3 survived both seed-3 draws on commits ``2b5721a`` and
+``f877b4e``. It was not among the survivors of the seed-3 draw on the
+testbench of commit ``f6dd3a8``, and why that draw caught it was not worked
+out.
+
 The bars are 85% over all modules and 70% in control logic. Line and branch
-coverage were 98.7% and 97.9% before the checks and 98.9% and 98.0% after,
-against bars of 90%. Each new check was first seen to fail on
+coverage were 98.7% and 97.9% before the first five checks and 98.9% and
+98.0% after, against bars of 90%. Each new check was first seen to fail on
 its mutants by repeating the mutant's run command on a bench built with the
 changed testbench, for example::
 

@@ -83,8 +83,9 @@ Open, or met only in part:
 - Some sign-off mutants survive at both levels. The verification reference
   (section Sign-off mutants) gives the scores of every draw and, for each
   survivor, the reason that no test at the ports sees it. The coil group's
-  draw with `--seed 1` catches 25 of 30, under the bar of 26, and the top's
-  seed-3 mutant 92 has no test yet.
+  draw with `--seed 1` catches 25 of 30, under the bar of 26. Its five
+  survivors change only gather data that the interface leaves undefined, or
+  no output at all under the group's port rules.
 - The sources of a core-side register answer are still cleared
   asynchronously by the core reset, so the answer's valid flag has one core
   period to settle before the AXI side samples it.
