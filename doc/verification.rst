@@ -919,9 +919,9 @@ A sixth check, added on commit ``f877b4e``, answers mutant 92 of seed 3:
   same step 30 to 58 cycles after that beat, for t from 0 to 5. Both words
   are read back, and frames 2 and 3 follow 250 cycles after the beat. All
   four frames must match the case (section Derived expectations). The PHASE
-  writes reach the core in every cycle from before the next update's first
-  theta and w read to the wait at count 21, and never before the tone's loop
-  read of update 1. The trials are made after core resets released on both
+  writes of tone t reach the core in every cycle from before the next
+  update's read of its theta and w up to the wait at count 21, and never
+  before its loop read in update 1. The trials are made after core resets released on both
   core edges of an AXI cycle, because a request reaches the core only in
   every second core cycle.
 
