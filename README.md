@@ -79,8 +79,9 @@ Open, or met only in part:
 - Some sign-off mutants survive at both levels. The verification reference
   (section Sign-off mutants) gives the scores of every draw and, for each
   survivor, the reason that no test at the ports sees it. The coil group's
-  draw with `--seed 1` catches 25 of 30, under the bar of 26, and the top's
-  seed-3 mutant 92 has no test yet.
+  draw with `--seed 1` catches 25 of 30, under the bar of 26. Its five
+  survivors change only gather data that the interface leaves undefined, or
+  no output at all under the group's port rules.
 - The stream's control registers sit 2 to 2.8 mm from their west pins, so the
   samples input has the least setup slack of the interfaces (+0.308 ns).
 - The cell counts are about twice the plan's (the specification, section
