@@ -135,11 +135,15 @@ foreach layer {TopMetal1 TopMetal2} {
 write_file $output/make_tracks.tcl $tracks
 
 # Layer RC fitted against OpenRCX by flow/rc_fit.py on each routed level: resistance in kohm/um
-# and capacitance in pF/um, per layer, then one pair per micron of estimated length for signal
-# and clock nets, which covers the routed layer mix, the vias and the detours. The kit's own
-# table gives Metal2 to Metal5 five times the extracted wire resistance and its vias a tenth of
-# the LEF's, so it is not used. The top gets values of its own, because its strip's buses fill
-# Metal5 between neighbours and run far longer than any coil group net.
+# and capacitance in pF/um, per layer for the global route estimate, then one pair per micron of
+# placement estimate for signal and clock nets, which covers the routed layer mix, the vias and
+# the detours. The coil group's layer values are fitted per routed micron. The top's are fitted
+# per micron of each net's global-route length on the layer, which runs a quarter over the
+# routed length on its Metal3 and Metal5, so that its global route estimate reads total
+# capacitance within 1% instead of 12% high. The kit's own table gives Metal2 to Metal5 five
+# times the extracted wire resistance and its vias a tenth of the LEF's, so it is not used. The
+# top gets values of its own, because its strip's buses fill Metal5 between neighbours and run
+# far longer than any coil group net.
 set fitted(setRC.tcl) {
   Metal2 4.396e-04 1.404e-04
   Metal3 4.411e-04 1.604e-04
@@ -149,10 +153,10 @@ set fitted(setRC.tcl) {
   clock 2.379e-03 1.281e-04
 }
 set fitted(setRC_top.tcl) {
-  Metal2 4.318e-04 1.286e-04
-  Metal3 4.418e-04 1.966e-04
-  Metal4 4.324e-04 1.397e-04
-  Metal5 4.399e-04 1.934e-04
+  Metal2 5.086e-04 1.335e-04
+  Metal3 3.530e-04 1.637e-04
+  Metal4 4.143e-04 1.365e-04
+  Metal5 3.449e-04 1.569e-04
   signal 1.267e-03 1.984e-04
   clock 1.909e-03 1.462e-04
 }

@@ -139,6 +139,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spef_file")
     parser.add_argument("--estimate", required=True, help="estimated length (um) of every net before routing")
+    parser.add_argument("--global-route", help="files PREFIX.LAYER with the global-route length (um) of every net on LAYER")
     parser.add_argument("--tcl", help="write the fitted set_layer_rc and set_wire_rc lines here")
     arguments = parser.parse_args()
 
@@ -217,6 +218,39 @@ def main():
         print(f"{use.lower()} wire: {len(names)} nets, routed {routed / 1e3:.1f} mm ({mix}), estimated {length.sum() / 1e3:.1f} mm")
         print(f"{use.lower()} wire: layer mix {mixed_cap:.4e} pF/um per routed micron, "
               f"fitted {wire_cap:.4e} pF/um and {wire_res:.4e} kohm/um per estimated micron")
+
+    # Per-layer values for the global route estimate, fitted against each net's global-route
+    # length on each layer, which runs longer than the routed length on Metal3 and Metal5. Via
+    # resistance stays the technology LEF's, counted on the routed cuts.
+    if arguments.global_route:
+        guide = {layer: read_estimate(f"{arguments.global_route}.{layer}") for layer in LAYERS}
+        names = [name for name, route in routes.items() if route[0] == "SIGNAL" and name in extracted
+                 and sum(guide[layer].get(name, 0.0) for layer in LAYERS) > 0.0]
+        if len(names) < 100:
+            fail(f"only {len(names)} signal nets have a global route and an extraction")
+        routed_layers = LAYERS[1:]
+        guide_lengths = numpy.array([[guide[layer].get(name, 0.0) for layer in routed_layers] for name in names])
+        cap = numpy.array([extracted[name][0] for name in names])
+        res = numpy.array([extracted[name][1] for name in names])
+        cuts = numpy.array([[routes[name][2][cut] for cut in CUTS] for name in names])
+        res_wire = res - cuts @ cut_res
+        guide_cap, *unused = numpy.linalg.lstsq(guide_lengths, cap, rcond=None)
+        guide_res, *unused = numpy.linalg.lstsq(guide_lengths, res_wire, rcond=None)
+        if (guide_cap <= 0).any() or (guide_res <= 0).any():
+            fail("the global-route fit gives a non-positive capacitance or resistance per micron")
+        total = guide_lengths.sum(axis=0)
+        routed_total = numpy.array([sum(routes[name][1][layer] for name in names) for layer in routed_layers])
+        print(f"global route: {len(names)} signal nets")
+        print(f"{'layer':8} {'guide_um':>12} {'routed_um':>12} {'cap_pF_um':>11} {'res_kohm_um':>12}")
+        for position, layer in enumerate(routed_layers):
+            print(f"{layer:8} {total[position]:12.0f} {routed_total[position]:12.0f} "
+                  f"{guide_cap[position]:11.4e} {guide_res[position] / 1e3:12.4e}")
+        fitted = guide_lengths @ guide_cap
+        print(f"global route: signal total cap {cap.sum():.2f} pF, fitted {fitted.sum():.2f} pF "
+              f"({100 * (fitted.sum() / cap.sum() - 1):+.2f}%)")
+        for position, layer in enumerate(routed_layers):
+            layer_cap[position + 1] = guide_cap[position]
+            layer_res[position + 1] = guide_res[position]
 
     if arguments.tcl:
         with open(arguments.tcl, "w") as handle:
