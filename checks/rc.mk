@@ -44,26 +44,27 @@ define rc_extract
 	mkdir -p $(RC_OUT)
 endef
 
-# Layer RC before routing against OpenRCX on the routed block. The bound is held to the global
-# route estimate, on which the last repair before detailed routing times; the placement
-# estimate is reported beside it.
+# Layer RC before routing against OpenRCX on the routed block. The bounds are held to the
+# placement estimate, which every stage before routing times on. The global route estimate,
+# whose error the global-route stage margin covers, is reported beside it.
 check-rc:
 	$(rc_extract)
 	test -s $(RC_RESULTS)/6_final.odb
 	test -s $(RC_RESULTS)/6_final.sdc
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_TYP_SPEF),$(RC_OUT)/extracted.txt)
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),global_routing,$(RC_OUT)/estimate.txt)
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/placement_estimate.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/estimate.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),global_routing,$(RC_OUT)/global_route_estimate.txt)
 	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
 	  $(RC_LAYER_RC) > $(RC_OUT)/bad_setRC.tcl
-	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,global_routing,$(RC_OUT)/bad_estimate.txt)
+	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,placement,$(RC_OUT)/bad_estimate.txt)
 	@if python3 checks/rc_correlation.py $(RC_OUT)/bad_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/bad.rpt \
 	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) > /dev/null; then \
 	  echo "rc correlation: FAIL, layer RC with capacitance scaled by $(RC_BAD_SCALE) passed"; exit 1; fi
-	-python3 checks/rc_correlation.py $(RC_OUT)/placement_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/rc_correlation_placement.rpt \
-	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) --estimate-name placement
+	-python3 checks/rc_correlation.py $(RC_OUT)/global_route_estimate.txt $(RC_OUT)/extracted.txt \
+	  --report $(RC_OUT)/rc_correlation_global_route.rpt --estimate-name "global route estimate, reported only" \
+	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS)
 	python3 checks/rc_correlation.py $(RC_OUT)/estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/rc_correlation.rpt \
-	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) --estimate-name "global route"
+	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) --estimate-name "placement estimate"
 
 # stage margins against sign-off's slow corner on the routed block
 check-margins:

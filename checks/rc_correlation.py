@@ -62,7 +62,7 @@ def main():
 
     label = arguments.estimate_name
     lines = [
-        f"{label} estimate",
+        f"{label}",
         f"total net capacitance: estimate {estimate_total:.1f} pF, extracted {extracted_total:.1f} pF, {cap_error:+.2f}%",
         f"wire capacitance: estimate {estimate['wire_cap_pf']:.1f} pF, extracted {extracted['wire_cap_pf']:.1f} pF, {wire_error:+.2f}%",
         f"slack error on the {len(worst)} worst endpoints: mean {mean_error:+.3f} ns, largest {errors[largest]:+.3f} ns "
@@ -72,7 +72,7 @@ def main():
     for name in worst:
         table.append(f"{extracted_slacks[name]:10.3f} {estimate_slacks[name]:10.3f} {errors[name]:+8.3f}  {name}")
     passed = abs(cap_error) <= arguments.cap_limit_pct and not misses
-    verdict = f"rc correlation, {label} estimate: " + ("PASS" if passed else "FAIL")
+    verdict = f"rc correlation, {label}: " + ("PASS" if passed else "FAIL")
     if abs(cap_error) > arguments.cap_limit_pct:
         verdict += f", capacitance off by {cap_error:+.2f}% (limit {arguments.cap_limit_pct}%)"
     if misses:
