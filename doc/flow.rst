@@ -39,11 +39,13 @@ Stages
    * - ``make final LEVEL=L``
      - Netlist, ``6_final.def`` for sign-off, extraction (``6_final.spef``), the merged
        ``6_final.gds``, ``build/L/reports/final.rpt`` with its paths and ``6_final.png``.
+   * - ``make extraction LEVEL=L``
+     - Sign-off's own extraction of the routed level at each corner
+       (``signoff run --only parasitics``), kept in ``build/L/extraction/parasitics``.
    * - ``make views LEVEL=L``
      - ``build/L/L.lef`` and ``build/L/L_slow.lib``, ``_typ.lib``, ``_fast.lib``, the
        abstract and timing views of the routed level, each corner written in a session of
-       its own from ``constraints/L_views.sdc``. The extracted capacitance is scaled by 1.12
-       for the slow view and 0.88 for the fast one, as sign-off reads those corners. The
+       its own from ``constraints/L_views.sdc`` and the corner's extraction above. The
        copies for integration go to ``build/views``, with the level's integration SDC
        ``build/views/L.sdc`` (integration reference, section Integration SDC).
    * - ``make update-views``
@@ -254,7 +256,7 @@ chains (``SCAN_FIRST_CHAIN`` 8). Bits 0 to 7 pass to the coil groups in the RTL.
 Top placement and clock tree
 ----------------------------
 
-Three hooks in ``flow/nbt_top/`` place what the data flow needs in fixed spots. The two
+Four hooks in ``flow/nbt_top/`` place what the data flow needs in fixed spots. The two
 stages of the core reset synchronizer and its test-mode bypass stand side by side in the
 middle of the strip (``reset_sync.tcl``), and the 246 registers that drive all four coil
 groups with the sample beats and the phasor words stand there too (``broadcast.tcl``), so
@@ -263,6 +265,11 @@ that group 0 and group 3 are equally far from them. After global placement
 again as a direct branch to the four groups' ``rst_n`` pins and a tree clustered by place over
 the strip, at most 8 loads a buffer and four levels, which reaches the groups at 1.65 ns
 instead of 3.97 ns.
+Before it, ``port_buffers.tcl`` fixes the buffer of every input port but the clocks in the
+nearest free row beside its pin and keeps buffer and port net from timing repair. The timing
+model lumps the wire from a pin to its first cell into a pin capacitance, and with the scan
+input buffers left beside the coil groups, up to 1.1 mm from their pins, the model read their
+hold up to 32 ps better than flat timing.
 
 ``axi_clk`` has far fewer sinks than ``core_clk``, so its tree reached its registers about
 0.9 ns earlier. ``clock_tree.tcl`` chains clock buffers at the ``axi_clk`` port until the mean

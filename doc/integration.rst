@@ -40,8 +40,10 @@ configuration of each level compares the committed views with those just built (
 Timing model
 ------------
 
-Each model is written from the routed netlist and the flow's extraction, with the wire
-capacitance scaled by 1.12 for the slow model and 0.88 for the fast one, and without an input
+Each model is written from the routed netlist and sign-off's own extraction of the routed
+layout at the model's corner (OpenRCX with the kit's rules, wire capacitance at 1.12 of
+nominal for the slow corner and 0.88 for the fast one), the extraction that sign-off times, and
+without an input
 driver. Its arcs count from the block's clock pins, so the clock insertion delay inside the
 block is part of every arc. The model was compared with flat timing of both levels under the
 following rules, which a chip's timing must keep:
@@ -55,9 +57,11 @@ following rules, which a chip's timing must keep:
   modes at the functional periods. Case analysis on these pins does not remove model arcs,
   and the ``scan_in`` arcs stay in functional timing, which is pessimistic only.
 
-Under these rules every figure of the model lies within 18 ps of flat timing at the slow and
-fast corners, except the hold constraint of ``s_axis_tvalid`` at the slow corner, which is
-40 ps pessimistic (own checks reference, section Timing model against flat timing).
+Under these rules every figure of the top's slow and fast models lies within 25 ps
+optimistic and 50 ps pessimistic of flat timing of both levels (own checks reference, section
+Timing model against flat timing). The top's input ports each have their buffer beside the
+pin, because a model lumps the wire between a pin and its first cell into a pin capacitance.
+A chip that drives a port through a long wire should time that wire itself.
 
 Integration SDC
 ---------------
@@ -75,8 +79,8 @@ The block's budgets count from the mean clock arrival at its registers, which a 
 model alone cannot give. In the integration SDC each port delay therefore counts from the clock
 edge at the clock port, and the mean insertion delay of the chosen corner is added to every
 input delay and subtracted from every output delay. The file carries these latencies, measured
-on the routed top at each corner in the functional mode, with the same derates and scaled
-extraction as the views.
+on the routed top at each corner in the functional mode, with the same derates and extraction
+as the views.
 
 .. list-table::
    :header-rows: 1
@@ -120,13 +124,14 @@ changed, and gathers one folder a level under ``build/handoff/``.
    * - ``LEVEL.v``
      - final netlist
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - the flow's extraction with the wire capacitance scaled by 1.12, 1.00 and 0.88
+     - sign-off's extraction at each corner (``make extraction``), with its date line cleared
    * - ``LEVEL.lef``, ``LEVEL_CORNER.lib``, ``LEVEL.sdc``
      - the views above
 
-The parasitics are those that the timing models were written from, so that every file of one
-hand-off rests on one extraction. Sign-off extracts again from the final DEF with the same
-rules and scale factors.
+The parasitics are those that the timing models were written from and that sign-off timed, so
+that every file of one hand-off rests on one extraction. ``make signoff`` checks after each
+level's whole sign-off run that the run's own extraction equals these files line by line, but
+for the date.
 
 Every file is then compared with ``views/handoff.sha256``, and a changed, missing or unlisted
 file fails the target. The same target runs ``checks/test_handoff_manifest.sh``, which must

@@ -142,11 +142,11 @@ sign-off. The slow corner (``slow_1p08V_125C``) and the fast corner (``fast_1p32
 run in a session of their own with the corner's cell and SRAM Liberty.
 
 The netlists are the flow's final netlists. Sign-off extracts from the same DEF, so its
-parasitics name the same nets. Sign-off's own extraction of a level
-(``build/signoff/LEVEL/parasitics/CORNER.spef``) is read when it is at least as new as the
-level's final DEF. Otherwise the flow's extraction (``6_final.spef``) is read with its
-capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, the factors that
-the views and sign-off use. The log names the source of each level. ``FLAT_PARASITICS`` set to ``signoff`` or ``flow`` forces one of them. A loaded
+parasitics name the same nets. Each level's parasitics are sign-off's own extraction of the
+corner, kept by ``make extraction`` in ``build/LEVEL/extraction/parasitics/CORNER.spef``, the
+files that the views are written from and that ``make signoff`` holds equal to the whole
+sign-off run's extraction. A missing file, or one older than the level's final DEF, fails the
+run, and the log names the files read. A loaded
 net without parasitics fails the run.
 
 .. list-table::
@@ -324,13 +324,12 @@ delay. A copy of the integration SDC in which the latency of ``core_clk`` is 0 m
 budgets at the slow corner. Each corner's folder under ``build/own_checks/model`` holds ``figures.txt`` of both
 sessions and ``compare.rpt`` with every fault and the worst error of each interface and figure.
 
-The figures below are from ``make check-model`` on the layouts of run signoff-1 (coil group
-outline-1, top route-13), with the coil group's sign-off extraction and the top's flow
-extraction, since the top's sign-off extraction was older than its final DEF. Both corners
-passed with 796 figures each, and the changed arc failed as expected (optimistic by 100 ps).
-Against the integration SDC the models keep a worst setup and hold slack of 0.582 ns and
-0.471 ns at the slow corner, and of 2.196 ns and 0.133 ns at the fast corner. With the latency
-of ``core_clk`` set to 0 the slow model misses them by 1.562 ns (setup) and 1.485 ns (hold).
+The figures below are from ``make check-model`` on the layouts of run release-1.1 (coil
+group outline-1, top strip-3), with sign-off's extraction of both levels, the one that the
+views are written from. Both corners passed with 796 figures each, and the changed arc failed
+as expected (optimistic by 101 ps). Against the integration SDC the models keep a worst setup
+and hold slack of 0.826 ns and 0.379 ns at the slow corner, and of 2.296 ns and 0.119 ns at the
+fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -342,48 +341,62 @@ of ``core_clk`` set to 0 the slow model misses them by 1.562 ns (setup) and 1.48
      - Worst pessimistic error (ps)
    * - samples
      - slow
-     - 9.9, hold of ``s_axis_tdata[108]``
-     - 40.1, hold of ``s_axis_tvalid``
+     - 0.5, setup of ``s_axis_tlast``
+     - 7.5, latest output of ``s_axis_tready``
    * - samples
      - fast
-     - 6.3, hold of ``s_axis_tdata[108]``
-     - 17.8, hold of ``s_axis_tvalid``
+     - 0.1, setup of ``s_axis_tdata[19]``
+     - 0.9, latest output of ``s_axis_tready``
    * - residual
      - slow
-     - 4.4, hold of ``m_axis_tready``
-     - 8.3, latest output of ``m_axis_tdata[25]``
+     - 1.3, earliest output of ``m_axis_tdata[1]``
+     - 7.0, latest output of ``m_axis_tdata[15]``
    * - residual
      - fast
-     - 3.1, hold of ``m_axis_tready``
-     - 3.5, setup of ``m_axis_tready``
+     - 1.0, setup of ``m_axis_tready``
+     - 1.0, latest output of ``m_axis_tdata[19]``
    * - registers
      - slow
-     - 9.2, hold of ``s_axi_awaddr[13]``
-     - 12.1, setup of ``s_axi_wdata[22]``
+     - 1.1, hold of ``s_axi_awaddr[15]``
+     - 8.1, hold of ``s_axi_wstrb[1]``
    * - registers
      - fast
-     - 7.1, hold of ``s_axi_wvalid``
-     - 9.0, setup of ``s_axi_awaddr[13]``
+     - 0.3, setup of ``s_axi_wdata[29]``
+     - 3.9, setup of ``s_axi_araddr[15]``
    * - test
      - slow
-     - 7.8, earliest output of ``scan_out[0]``
-     - 15.2, latest output of ``scan_out[4]``
+     - 5.5, hold of ``scan_in[4]``
+     - 9.2, latest output of ``scan_out[7]``
    * - test
      - fast
-     - 2.9, hold of ``scan_in[3]``
-     - 4.2, latest output of ``scan_out[0]``
+     - 4.3, hold of ``scan_in[7]``
+     - 4.7, setup of ``scan_in[7]``
 
-The 40 ps hold of ``s_axis_tvalid`` is the only figure near a limit. Its cause was not
-investigated. The comparison holds only under the constraints above, and the rules that
-follow from them for a chip's timing are given in the integration reference, section Timing
-model. The shift mode and the typical model are not compared.
+In release 1.0 the views were written from the flow's own extraction scaled by 1.12 and 0.88,
+while the flat side read sign-off's, and six slow figures lay outside the limits (up to 33 ps
+optimistic on the hold of ``scan_in[2]``, 52 ps pessimistic on the setup of
+``s_axi_wvalid``). Both extractions use the kit's rules at nominal and the same corner
+factors, but they part net by net: on the top, sign-off's keeps 400 pF of coupling
+capacitance against the flow's 567 pF (coupling under 0.1 fF is grounded), its total is 0.8%
+lower, and the resistance of single nets differs by up to 55% (``net434``: 49.2 ohm in the
+flow's extraction, 21.8 ohm in sign-off's). With both sides on sign-off's extraction, the
+faults of ``m_axis_tdata[70]``, ``s_axi_awaddr[9]`` and ``s_axi_wvalid`` went on the same
+layout (strip-2), and four hold figures, of ``scan_in[2]``, ``[3]``, ``[4]`` and ``[6]``, lay 26
+to 32 ps optimistic. Those are modelling errors, not parasitics. Each of these ports drove up to 1.1 mm
+of wire (150 fF) to a buffer beside its coil group. Flat timing sees that wire as a
+distributed RC, which shields the external driver, while the model holds it as a lumped pin
+capacitance, so the driver's delay in the model is longer and its hold looks better. With the
+coil group's Liberty view in place of its netlist the same path gives the same slack within
+1 ps, so the coil group's views do not share the fault. Since the input port buffers are fixed
+beside their pins (flow reference, section Top placement and clock tree), no figure of the
+model is more than 9.2 ps from flat timing.
 
 Results
 -------
 
-The figures below are from run release-1 (top strip-2, coil group outline-1), with sign-off's
-extraction of both levels, and are recorded in ``runs/release_1.rst``. Flat timing, scan and
-reset pass.
+The figures below are from run release-1.1 (top strip-3, coil group outline-1), with
+sign-off's extraction of both levels, and are recorded in ``runs/release_1_1.rst``. Flat
+timing, scan and reset pass.
 
 .. list-table::
    :header-rows: 1
@@ -395,20 +408,20 @@ reset pass.
      - Fast corner
    * - Setup WNS / TNS (ns)
      - 0
-     - 0.308 / 0.000
-     - 2.232 / 0.000
+     - 0.484 / 0.000
+     - 2.298 / 0.000
    * - Hold WNS / TNS (ns)
      - 0
      - 0.186 / 0.000
-     - 0.056 / 0.000
+     - 0.074 / 0.000
    * - Core clock insertion delay (ns)
      - 5.1
-     - 2.246
-     - 1.106
+     - 2.428
+     - 1.083
    * - Core clock skew (ns)
      - 0.8
-     - 0.231
-     - 0.177
+     - 0.334
+     - 0.183
 
 .. list-table::
    :header-rows: 1

@@ -34,9 +34,10 @@ Use in a block
 
 A block on the same kit copies the files above, the section "technology set-up" of the
 Makefile with the ``hash_inputs`` function that it calls, and, for the layer RC and margin
-checks, ``checks/rc.mk`` with the scripts that it calls (``checks/openrcx.tcl``,
-``checks/endpoint_slacks.tcl``, ``checks/rc_correlation.py``, ``checks/stage_margins.py`` and
-``flow/scale_spef.py``). The Makefile includes the generated
+checks, ``checks/rc.mk`` with the scripts that it calls (``checks/endpoint_slacks.tcl``,
+``checks/rc_correlation.py``, ``checks/stage_margins.py``, ``flow/rc_fit.tcl``,
+``flow/rc_fit_grt.tcl`` and ``flow/rc_fit.py``), and the extraction stage of the Makefile,
+which these read. The Makefile includes the generated
 ``config.mk`` and then the level's own configuration.
 
 .. list-table:: Make variables
@@ -191,8 +192,9 @@ Corners
 The SRAM release has no fast view at -40 C, so the RAMs take their -55 C view. Each corner's
 Liberty list holds the cells first and the RAMs after them, because the first library gives
 the units. The kit's extraction rules are nominal only. Sign-off reads the slow corner's wires
-at 1.12 and the fast corner's at 0.88 times their capacitance, and the timing views of a
-level are written from parasitics scaled alike.
+at 1.12 and the fast corner's at 0.88 times their capacitance. ``make extraction`` keeps
+sign-off's own extraction of each corner, and the timing views, the hand-off and the own
+checks read those files.
 
 Tracks and rows
 ---------------
@@ -405,12 +407,12 @@ Layer RC
 --------
 
 Placement, the clock tree and synthesis estimate wires from the layer RC in ``setRC.tcl``. The
-values are fitted against OpenRCX on the routed coil group, with the kit's extraction rules at
-nominal on the final DEF, as sign-off extracts. The requirements (section Flow bring-up) bound
+values are fitted against OpenRCX on the routed coil group, in sign-off's own extraction at
+nominal (``make extraction``). The requirements (section Flow bring-up) bound
 the estimate on the final routed block to 5% of total net capacitance and 0.2 ns of slack on
 the 200 worst setup endpoints.
 
-``make rc-fit`` runs the fit on a routed level. It extracts the final DEF with OpenRCX, reads
+``make rc-fit`` runs the fit on a routed level. It takes sign-off's extraction at nominal, reads
 the routed length of every net per layer and its via cuts per via layer from the DEF, and the
 total capacitance and summed resistance of every net from the extraction. The capacitance and
 resistance per micron of Metal2 to Metal5 and the resistance of each via layer are fitted by
@@ -467,10 +469,13 @@ rebuilt with the fitted values (rc-1) gave the signal wire 1.508e-04 pF/um and 1
 kohm/um, within 1% of the values above.
 
 ``make check-rc`` times the routed level at the slow corner with its SDC, once with the
-placement estimate of the set-up's layer RC and once with the OpenRCX extraction, and compares
+placement estimate of the set-up's layer RC, once with its global route estimate and once with
+the OpenRCX extraction, and compares
 total net capacitance (wire and pins) and the setup slack of the 200 endpoints that are worst
-after extraction. It fails on a miss of either bound, on a missing file or endpoint, and when a
-copy of the layer RC with every capacitance scaled by 1.3 passes. A negative error is a
+after extraction. It fails on a miss of either bound by the placement estimate, on a missing
+file or endpoint, and when a copy of the layer RC with every capacitance scaled by 1.3 passes.
+The global route estimate's figures are written beside (``rc_correlation_global_route.rpt``)
+and fail nothing. A negative error is a
 pessimistic estimate.
 
 .. list-table::
@@ -504,10 +509,14 @@ pessimistic estimate.
      - 1161.5 against 1123.9 pF (+3.35%)
      - mean -0.142 ns, largest -0.316 ns
      - 76
-   * - Top strip-2, top's values refitted on strip-1, the layout that the repository builds
+   * - Top strip-2, top's values refitted on strip-1
      - 1101.6 against 1093.2 pF (+0.77%)
      - mean -0.112 ns, largest -0.628 ns
      - 57
+   * - Top strip-3, the same values, the layout that the repository builds
+     - 1147.5 against 1157.0 pF (-0.81%)
+     - mean -0.072 ns, largest +0.905 ns
+     - 11
 
 On outline-1 both bounds hold. The 200 worst endpoints after extraction (0.70 to 1.06 ns of
 slack) are the state RAM captures and the engines' products, which the layer RC estimates
@@ -529,13 +538,108 @@ micron and the top about 1.91e-04 to 2.19e-04, so one wire RC cannot serve both 
 
 The top therefore has values of its own (``setRC_top.tcl``, selected by ``SET_RC_TCL`` in the
 top's ``config.mk``), fitted first on route-13 and then on strip-1, the first top built with
-them and with the new floorplan. On strip-2 they hold the total net capacitance within 1%, but
-57 of the 200 worst endpoints are estimated more than 0.2 ns pessimistic, 53 of them the
-output data registers of ``u_stream_output`` behind ``m_axis_tready`` and two ``scan_out``
-ports driven from coil group 3. The per-micron resistance that the fit needs for the many
-short nets, whose via cuts carry most of their resistance, is about three times the metal's,
-and it overstates every segment of the long repeated nets. One resistance per estimated micron
-cannot serve both, so the slack bound at the top is not met and stands on the pending list.
+them and with the new floorplan. On strip-2 they held the total net capacitance within 1%, but
+57 of the 200 worst endpoints were estimated more than 0.2 ns pessimistic, 53 of them the
+output data registers of ``u_stream_output`` behind ``m_axis_tready``. The per-micron
+resistance that the fit needs for the many short nets, whose via cuts carry most of their
+resistance, is about three times the metal's, and it overstates every segment of the long
+repeated nets.
+
+Global route estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+The global route estimate has the other form: a capacitance and a resistance per micron of
+each layer that a net's global route takes, and the LEF's resistance for each via, so that
+short nets pay for their vias and long nets for their metal alone. It is the estimate on which
+the last repair before detailed routing times. ``make check-rc`` reports it beside the
+placement estimate, on the same 200 endpoints and against the same bounds.
+
+On the top, the values fitted per routed micron read the total net capacitance of strip-3
+12.17% high at global route, because the global route of the top runs longer than the
+detailed route on its horizontal layers. ``flow/rc_fit_grt.tcl`` measures every net's
+global-route length on each layer (an estimate with 1 fF per micron on that layer alone), and
+``make rc-fit`` fits the top's per-layer values against OpenRCX on those lengths. The top's
+``setRC_top.tcl`` carries the result. The coil group keeps its values per routed micron. The
+same refit on the coil group changed its layout through the repair at global route, and on
+that layout its placement estimate missed the slack bound on 11 endpoints, so it was not
+taken.
+
+.. list-table:: Top strip-3, length and fitted values per layer (36,168 signal nets)
+   :header-rows: 1
+
+   * - Layer
+     - Global-route length (mm)
+     - Routed length (mm)
+     - Resistance (kohm/um)
+     - Capacitance (pF/um)
+   * - Metal2
+     - 459
+     - 485
+     - 5.086e-04
+     - 1.335e-04
+   * - Metal3
+     - 1,836
+     - 1,482
+     - 3.530e-04
+     - 1.637e-04
+   * - Metal4
+     - 718
+     - 699
+     - 4.143e-04
+     - 1.365e-04
+   * - Metal5
+     - 2,185
+     - 1,717
+     - 3.449e-04
+     - 1.569e-04
+
+.. list-table:: Both estimates on the final routed blocks (OpenRCX at nominal)
+   :header-rows: 1
+
+   * - Layout and estimate
+     - Total net capacitance
+     - Slack error, 200 worst endpoints
+     - Over 0.2 ns
+   * - Coil group outline-1, placement
+     - -1.83%
+     - mean -0.033 ns, largest -0.191 ns
+     - 0
+   * - Coil group outline-1, global route
+     - -0.92%
+     - mean -0.040 ns, largest -0.223 ns
+     - 1
+   * - Top strip-3, placement
+     - -0.81%
+     - mean -0.072 ns, largest +0.905 ns
+     - 11
+   * - Top strip-3, global route, values per routed micron
+     - +12.17%
+     - largest -0.518 ns
+     - 10
+   * - Top strip-3, global route, values per global-route micron
+     - -0.22%
+     - mean -0.012 ns, largest +0.297 ns
+     - 7
+
+The global route figure with the values per routed micron was taken on the top built before
+the refit (same RTL and floorplan), and the others on strip-3, which was built with the refit
+values.
+
+The bounds are held to the placement estimate. The requirement binds the layer RC used before
+routing, and placement, the clock tree and their repairs all time on it, while the error of
+the global route estimate is bounded by the global-route stage margin below, which
+``make check-margins`` holds on the routed block. On the coil group the placement estimate
+meets both bounds. On the top it meets the capacitance bound, and 11 endpoints miss the slack
+bound. Three of them are optimistic by 0.67 to 0.91 ns, on paths that leave or enter a coil
+group through a chain of ``sg13g2_buf_1`` and ``sg13g2_inv_1`` repeaters, whose nets the
+detailed route takes up to half as long again as their Steiner estimate round the crowded pin
+band under the groups. The other eight are ``m_axis_tdata`` registers, 0.20 to 0.23 ns
+pessimistic. The global route estimate with the top's refit values comes closest of the four
+attempts (7 over, largest +0.297 ns), since it sees those detours. What remains there is the
+clock tree: the estimate prices clock nets by the signal nets' layer values and puts clock
+pins 0.26 to 0.39 ns later than extraction does, by different amounts at launch and capture
+(on the path to ``u_phasor_generator.advanced_phase[26]``, 0.39 ns at launch and 0.29 ns at
+capture). The miss stands on the pending list.
 
 Stage margins
 -------------
@@ -586,7 +690,7 @@ and its global-route report must be read against the margin above. The margins w
 on the coil group only. The top repairs setup to 0.6 ns.
 
 The top has margins of its own, derived from route-13 timed with the coil group's layer RC and
-with the top's (fitted on route-13 itself), and from strip-2. Before the clock tree its clock is ideal, while the built tree
+with the top's (fitted on route-13 itself), from strip-2 and from strip-3. Before the clock tree its clock is ideal, while the built tree
 reaches the coil groups' clock pins about 1.4 ns ahead of the strip's registers, and its long
 buses are not yet repeated, so paths into the groups and from the stream ports are estimated
 far more optimistically than any path of the coil group.
@@ -595,16 +699,53 @@ far more optimistically than any path of the coil group.
    :header-rows: 1
 
    * - Stage
-     - Largest error, route-13 with the group's RC / with the top's RC / strip-2 (ns)
+     - Largest error, route-13 with the group's RC / with the top's RC / strip-2 / strip-3 (ns)
      - Margin (ns)
    * - Placement
-     - 3.219 / 2.808 / 3.201
-     - 3.30
+     - 3.219 / 2.808 / 3.201 / 3.479
+     - 3.55
    * - After clock tree
-     - 2.261 / 1.617 / 1.797
+     - 2.261 / 1.617 / 1.797 / 1.493
      - 2.30
    * - Global route
-     - 0.736 / 0.158 / 0.401
+     - 0.736 / 0.158 / 0.401 / 0.738
+     - 0.80
+
+The placement margin was 3.30 ns until strip-3, whose worst placement error is 3.479 ns at
+``u_coil_group_3/sample_data[79]`` (the sample beat, unrepeated and with an ideal clock at
+placement), and the same rule makes it 3.55 ns. On the layouts that the repository builds
+each margin covers the largest error of its own stage's estimate over the critical endpoints.
+
+.. list-table:: Margins against the largest error of their stage, layouts that the repository builds
+   :header-rows: 1
+
+   * - Level and stage
+     - Estimate
+     - Largest optimistic error (ns)
+     - Margin (ns)
+   * - Coil group outline-1, placement
+     - placement, ideal clock
+     - 0.441
+     - 1.20
+   * - Coil group outline-1, after clock tree
+     - placement, propagated clock
+     - 0.385
+     - 0.60
+   * - Coil group outline-1, global route
+     - global route
+     - 0.285
+     - 0.50
+   * - Top strip-3, placement
+     - placement, ideal clock
+     - 3.479
+     - 3.55
+   * - Top strip-3, after clock tree
+     - placement, propagated clock
+     - 1.493
+     - 2.30
+   * - Top strip-3, global route
+     - global route, values per global-route micron
+     - 0.738
      - 0.80
 
 ``make check-margins`` reads the placement, clock tree and global-route databases and the
@@ -613,7 +754,7 @@ is at least the margin has negative slack after extraction, or a critical endpoi
 more optimistically than the margin. The second rule makes the check bite on a block with slack
 everywhere, where the first alone could never fail. The check also fails on a missing database
 or table, when fewer than 95% of the endpoints are timed at both stages, and when margins of 0
-pass. It passes on outline-1 at every stage.
+pass. It passes on outline-1 and strip-3 at every stage.
 
 Manifest and its check
 ----------------------
