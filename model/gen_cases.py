@@ -558,6 +558,83 @@ def round_trip():
     return Case("round_trip", summary, config, stream(real, imaginary), checks, confirm_round_trip)
 
 
+class LimitedPredictionModel(NbtModel):
+    """The model with the positive limit of one coil's imaginary prediction at zero.
+
+    The prediction of a coil is completed by its last accumulation, that of
+    tone 15 on coil 3 of the group, and saturated there to 17 bits. This model
+    gives 0 instead of 65535 when that sum overflows upwards.
+    """
+
+    def __init__(self, coil):
+        self.limited_coil = coil
+        super().__init__()
+
+    def update(self):
+        super().update()
+        if self.prediction_im[self.limited_coil] > 65535:
+            self.prediction_im[self.limited_coil] = 0
+
+
+OVERDRIVE_FRAMES = 5
+
+
+def confirm_clipping(case):
+    """The imaginary prediction of coil 3 of every group must pass +65535 in several frames.
+
+    Tone 15 must be notched so that its accumulation completes the prediction.
+    A wrong positive limit on that coil must change the residuals of every
+    frame in which the prediction passes it.
+    """
+    model = NbtModel()
+    for address, data in case.config:
+        model.write(address, data)
+    assert model.tone_enable & model.notch_enable >> 15 & 1, "%s: tone 15 not notched" % case.name
+    over = {g: [] for g in range(4)}
+    for frame in range(len(case.beats) // 4):
+        for last, data in case.beats[4 * frame: 4 * frame + 4]:
+            model.beat(last, data)
+        for g in range(4):
+            if model.prediction_im[4 * g + 3] > 65535:
+                over[g].append(frame + 1)
+    for g in range(4):
+        frames = [frame for frame in over[g] if frame < len(case.beats) // 4]
+        assert len(frames) >= OVERDRIVE_FRAMES, "%s: coil %d passes +65535 in frames %s only" % (
+            case.name, 4 * g + 3, frames)
+        unchanged = set(frames_unchanged(case, LimitedPredictionModel(4 * g + 3)))
+        assert not unchanged & set(frames), "%s: limit of coil %d unseen in frames %s" % (
+            case.name, 4 * g + 3, sorted(unchanged & set(frames)))
+
+
+def clipping():
+    frames = 400
+    rng = np.random.default_rng(13)
+
+    # Tone t sits on bin t of 64 per frame, the bins drawn at random so that
+    # the sum spreads between the frames in which every tone is back at 90
+    # degrees. There the imaginary sum is 2.4 times full scale. The input
+    # clips, but the estimates follow the true amplitudes, so the prediction
+    # passes the 17-bit limit every 64 frames.
+    bins = np.sort(rng.choice(64, 16, replace=False))
+    cycles = (bins + 32) % 64 / 64 - 0.5
+    config = [(LOOP_GAIN, 0), (LOCK_THRESHOLD, 0), (STEP_SHIFT_LOW, 0x55555555),
+              (STEP_SHIFT_HIGH, 0x55555555), (HISTORY_TONE, 15)]
+    n = np.arange(frames)
+    signal = np.zeros(frames, dtype=complex)
+    for t, step in enumerate(cycles):
+        word = round(step * 2**32) & MASK32
+        config += [(NOMINAL_FREQUENCY + 4 * t, word), (FREQUENCY + 4 * t, word)]
+        signal += 0.15 * FULL_SCALE * np.exp(1j * (2 * np.pi * step * n + np.pi / 2))
+    config += [(TONE_ENABLE, 0xFFFF), (NOTCH_ENABLE, 0xFFFF)]
+    real = np.clip(np.round(signal.real), -32768, 32767).astype(np.int64)
+    imaginary = np.clip(np.round(signal.imag), -32768, 32767).astype(np.int64)
+    real, imaginary = np.repeat(real[:, None], 16, axis=1), np.repeat(imaginary[:, None], 16, axis=1)
+    checks = status_words() + loop_words(range(16)) + [FREQUENCY_HISTORY + 4 * i for i in range(8)]
+    summary = ("16 tones on every coil at 0.15 of full scale, back in phase every 64 frames, "
+               "clipped input and prediction beyond the 17-bit limit, loop gains zero")
+    return Case("clipping", summary, config, stream(real, imaginary), checks, confirm_clipping)
+
+
 CASES = {
     "workload": workload,
     "offset": offset,
@@ -570,6 +647,7 @@ CASES = {
     "tones": tones,
     "phasor": phasor,
     "round_trip": round_trip,
+    "clipping": clipping,
 }
 
 
