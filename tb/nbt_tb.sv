@@ -1201,6 +1201,13 @@ module nbt_tb;
     end
   endtask
 
+  // The clipping case runs here because the bench is at its limit of runs.
+  task automatic run_offset();
+    run_case();
+    case_name = "clipping";
+    run_case();
+  endtask
+
   task automatic run_phasor();
     run_case();
     load_case("workload");
@@ -2650,6 +2657,7 @@ module nbt_tb;
         "registers": run_registers();
         "round_trip": run_round_trip();
         "phasor": run_phasor();
+        "offset": run_offset();
         default: run_case();
       endcase
     end
