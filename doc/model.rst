@@ -255,6 +255,14 @@ coils in the last 100 frames of the case.
        frame 260 + 4t, noise 2 LSB, every notch on
      - 8, 12, 11, 18, 5, 4,000
      - -39 dB (-11 dB over frames 140 to 240)
+   * - ``clipping``
+     - 1,600
+     - 16 tones at 0.15 of full scale on every coil, each on its own bin of
+       1/64 cycle per frame (bins drawn at random) and at 90 degrees in frame
+       0, so that in every 64th frame the imaginary sum is 2.4 times full
+       scale and the input clips, no noise, every notch on
+     - 0, 0, 0, 0, 5, 0
+     - -11 dB
 
 Every case checks STATUS, FRAME_COUNT, FRAME_STATUS, the frequency history
 pointer and the loop words of its tones after the last residual.
@@ -270,6 +278,17 @@ must move its rebuild phasor of update n+1 against the open-loop advance
 ``theta + 2 w + rho`` in at least 90% of the updates (97.6% in the case). The
 model's ``phasor_phases`` gives the two phases of an update, so that the late
 model can replace them.
+
+The clipping case drives the imaginary prediction of every coil beyond
++65,535 while the input sits at full scale. The clipped frames hold the
+estimates about 3% below the tone amplitudes, so S reaches 70,908 in frame 64
+and 76,011 to 76,267 in frames 128, 192, 256, 320 and 384. The prediction of
+coil 3 of a group is completed by the accumulation of tone 15, so these
+frames take the 17-bit limit in the cycle of the completion. The generator
+asserts that tone 15 is notched, that coil 3 of each group passes +65,535 in
+at least five frames, and that ``LimitedPredictionModel``, which gives zero
+instead of 65,535 for that coil, changes the residuals of each of those
+frames.
 
 Tones 1 and 2 share a frequency, so their notch loops add to a gain of
 1.5 (step shifts 0 and 1), and they never settle. From frame 82 on, every
