@@ -124,8 +124,10 @@ design review document.
    * - ``offset``, ``ramp``, ``strong_weak``, ``saturation``, ``idle``
      - The case of the same name in mixed pacing, ``m_axis_tready`` high for
        the first half and at random 70% for the second. Residuals and
-       registers exact.
-     - DR-1, DR-6, full scale, disabled tones and notches
+       registers exact. The offset run then runs case ``clipping`` in the
+       same way, after its own resets.
+     - DR-1, DR-6, full scale, limit of the prediction, disabled tones and
+       notches
    * - ``framing``
      - Case ``framing``, exact. Then the workload case with short frames
        inserted and ``tlast`` left off fourth beats, exact, with FRAME_COUNT
@@ -1118,10 +1120,31 @@ the first of these writes. In the sign-off draw with ``--seed 3`` on commit
     errors above in the early-read trial of tone 0, PHASE write issued 40 cycles after the last beat
 
 The default draw, which sign-off makes without ``--seed`` and CI repeats,
-catches 26 of 30 and 16 of 20 on the current testbench, with line and branch
-coverage of 98.9% and 98.2%. The draw repeated on commit ``f877b4e`` gave
-the same scores and survivors. Its survivors are those below. Mutants 93 and
-103 were caught by the two checks of the ``registers`` run described above.
+depends on the RTL, and the survivors of earlier RTL no longer apply. On the
+current RTL it catches 25 of 30 and 15 of 20, under the bar of 26 of 30, with
+line and branch coverage of 98.9% and 98.3%, in ``signoff run
+signoff/nbt_top.toml --only lock,design,bench,coverage,mutants -j 4`` with
+the clipping case in the ``offset`` run. The score is the same as before the
+case was added. The survivors are listed below. Each is judged from a
+reading of the RTL only, and none was proved equivalent.
+
+The clipping case was written for mutant 27 and does not catch it. Synthesis
+reads the coil loop of ``nbt_prediction`` unrolled, so each coil has its own
+copy of the 17-bit limit of the completing sum, and the drawn mutant sits in
+the copy of coil 0. The case does catch the same fault in the copy of coil 3,
+whose last accumulation (tone 15, slot 63) falls in the completion cycle. The
+case (the model document, section Cases) drives S of every coil to 70,908
+and more in every 64th frame. On a copy of the RTL in which coil group 1's
+limit of the completing imaginary sum gives zero for a positive overflow on
+every coil, built as for the random start runs, the ``offset`` run fails at
+frame 64 of the clipping case on the residual of coil 7, and the unchanged
+RTL passes::
+
+    ERROR at 721874.1 ns, core cycle 101075: residual mismatch on beat 257 (check 0): expected 080000089800000898000008980000089, seen 07fff0089800000898000008980000089
+    BENCH FAIL: 20 errors in run offset after 103771 core cycles
+
+The offset run now takes 143,138 core cycles (1.1 s), and the twelve runs
+take 9.0 s together in the bench check of the same sign-off run.
 
 .. list-table:: Top survivors, default draw
    :header-rows: 1
@@ -1129,14 +1152,20 @@ the same scores and survivors. Its survivors are those below. Mutants 93 and
 
    * - Mutant
      - Change
-     - Run that catches it, or why none can
-   * - 17
+     - Run that catches it, or why none can (not proved)
+   * - 16
      - ``round_operand`` of engine 1 in coil group 0 is not reset
      - None. Every operand load writes it, and each result that a slot uses
        follows its own load by two cycles.
+   * - 19
+     - Bit 7 of the sweep address is inverted on its way to the frequency
+       history's RAM address
+     - None. The sweep still writes zero to each of the 256 entries, in
+       another order, and the sweep address reaches the RAM only during the
+       sweep.
    * - 27
-     - In coil group 1, a positive overflow of the completing sum limits
-       ``current_im`` of coil 0 to zero
+     - In coil group 1, a positive overflow of the completing imaginary sum
+       limits ``current_im`` of coil 0 to zero
      - None. That path is taken only when coil 0 accumulates in the
        completion cycle. Coil 0's last slot (60) accumulates three cycles
        earlier, and the next update accumulates at the earliest one cycle
@@ -1147,42 +1176,37 @@ the same scores and survivors. Its survivors are those below. Mutants 93 and
      - None. Engine 0 rebuilds only in phase-1 cycles, so no rebuild is
        displaced, and a load without a slot feeds only results that no slot
        reads.
-   * - 29
+   * - 30
      - ``update_step`` of the frame sequencer is not reset
      - None. It is reloaded from STEP_SHIFT in every cycle without a
        broadcast, also during the core reset and the sweep, so it holds the
        registers before the first phasor word.
-   * - 93
-     - A write to a read-only core-side register is accepted before
-       CORE_READY
-     - ``registers``, write to FRAME_COUNT during the sweep.
-   * - 94
+   * - 93 (control)
      - The update clock gate of coil group 0 is always enabled
      - None, for the reason given for coil group mutant 5 of the default draw.
-   * - 96
+       The fault costs power only.
+   * - 95 (control)
      - ``loop_hold_count`` counts down in every cycle and wraps
      - None. The loop clock then stops for one cycle in 128 instead of
        staying stopped. The loop's work for an update ends within the 127
        cycles that the count keeps the clock open in both versions, and the
        loop's registers act only on valid words. The fault costs power only.
-   * - 98
+   * - 97 (control)
      - ``frequency_read_enable`` of the phasor generator is not reset
      - None. From an all-ones start the frequency RAM's port A reads word 0
        through the whole sweep, because the generator's clock is stopped
        until the sweep ends. The data is replaced before the first phasor.
-       The two-port wrapper's collision assertion would flag the read beside
-       the sweep's write of word 0, but the mutant netlist carries no
-       assertions and the SRAM model keeps the written word.
-   * - 103
-     - ``core_request_data`` follows the AXI side in every core cycle
-     - ``registers``, AXI reset while the core holds a loop-word write. The
-       handshake reset clears the AXI-side data, and the held write then
-       merges zero.
-   * - 110
+   * - 109 (control)
      - ``held_rebuild_re`` of coil group 3 reloads in every update clock
        cycle
      - None. The phasor word registers change only with ``phasor_valid``, so
        the reload writes the value that the word has already written.
+   * - 111 (control)
+     - The loop memory reports a register access in every cycle, so the loop
+       clock never stops
+     - None. Every loop register loads under a valid bit or a request, and
+       the clock already runs in every cycle in which one of them can
+       change. The fault costs power only.
 
 .. list-table:: Top survivors, seed 1
    :header-rows: 1
