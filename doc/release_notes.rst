@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Yellowlegs-NBT is commit ``RELEASE_COMMIT``. It keeps the coil group's layout
+of release 1.0 (outline-1) and lays out the top again (strip-3). The coil group passes the
+sign-off command in a whole run and in ``signoff run --release``. The top passes every check
+but the mutant bar, which its default draw misses by one since the RTL change of the
+core-side answer sources moved the draw, so its whole run ends ``SIGNOFF OPEN`` and the top is
+not signed off in this release. ``make signoff`` and ``make handoff`` from a clean checkout
+with an empty build folder (run release-1.1) give the same verdicts, layouts and views. Records are in ``runs/release_1_1.rst``.
+
+Changes since release 1.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - Views, integration SDC latencies, hand-off SPEF and the own checks read sign-off's own
+       extraction (``make extraction``); ``make signoff`` holds the whole run's extraction to it
+     - one extraction for everything handed on
+     - outline-1, strip-3
+   * - The top's input port buffers are fixed beside their pins
+     - the top's timing model within 9.2 ps of flat timing at both corners (was 52 ps)
+     - strip-3
+   * - The top's per-layer RC for the global route estimate fitted per micron of global-route
+       length; ``make check-rc`` reports the global route estimate beside the placement one
+     - the top's global route estimate of total net capacitance from +12.17% to -0.22%
+     - strip-3
+   * - The top's placement margin 3.55 ns (was 3.30 ns), by the derivation rule
+     - covers the worst placement error of strip-3 (3.479 ns)
+     - strip-3
+   * - The core-side answer's sources are cleared through their data inputs by the
+       synchronized core reset, and the coil groups' answer is registered once more in the top
+       (design review, case R2-4)
+     - no register that a response is loaded from is cleared asynchronously
+     - bench ``test=resets``, ``crossings``
+   * - Loop round trip measured as 39 cycles; new bench run ``round_trip`` and check
+       ``make check-round-trip`` (in CI); the sign-off fault is now ``broadcast_delay_26``
+     - residuals exact at 24 and 25 cycles of added delay, broken at 26
+     - ``make check-round-trip``
+   * - Phasor run: early-read trials of PHASE and FREQUENCY writes
+     - the top's seed-3 mutant 92 is caught
+     - ``--seed 3`` draw
+   * - Clipping case, run in the ``offset`` run: 16 tones in phase every 64 frames drive the
+       imaginary prediction past its 17-bit limit
+     - the limit of the completing sum is tested on coil 3; the drawn mutant 27 sits on coil
+       0's copy, which no schedule reaches, and survives
+     - default draw
+   * - ``make extra-drc`` runs the kit's extra DRC rules at the top with a copy of the coil
+       group's report
+     - passes on strip-2 and strip-3
+     - the record of release 1.1
+
+Open in release 1.1
+-------------------
+
+* ``signoff/pending`` holds one row of the sign-off command's and one of the project's own
+  checks. ``nbt_top:mutants:all``: the top's default draw catches 25 of 30 (bar 26), with
+  five survivors read as unreachable at its ports, none proved, so the top's sign-off is open.
+  ``rc_correlation_top``: the top's placement estimate misses the slack bound on 11
+  of the 200 worst endpoints, after four attempts, and meets the capacitance bound (the
+  technology reference, section Layer RC).
+* Global routing of the top leaves 151 gcell edges over their adjusted capacity (73 on
+  strip-2); detailed routing ends clean.
+* The coil group's mutant draw with ``--seed 1`` catches 25 of 30, under the bar of 26; its
+  survivors change only values that the interface marks invalid, or none.
+* A core-side register read answered in the first two cycles of a core reset can return a mix
+  of old and new bits.
+* Release 1.0 stated that the residuals stay bit-exact with the broadcast 40 cycles late. That
+  did not reproduce: at 40 cycles the workload and offset runs fail at beat 8 (the
+  verification reference, section Loop round trip).
+* The limitations of release 1.0 below stand where not changed above.
+
 Release 1.0
 -----------
 

@@ -149,3 +149,54 @@ strip-3 is given below.
 The 4,096 off-grid Metal1 pins of the kit's history RAM that the run on strip-2 of release 1.0
 found, with the coil groups checked inside, are recorded in ``runs/release_1.rst`` with their
 coordinates and stay the kit's own.
+
+RTL and testbench
+-----------------
+
+The core-side answer's sources (FRAME_COUNT, FRAME_STATUS, the frequency history's pointer and
+answer, the loop memory's answer) are now cleared through their data inputs by the
+synchronized core reset, and the coil groups' answer, which the groups clear at their pins
+asynchronously, is registered once more in the top (design review, case R2-4). The resets run
+resets the core in every cycle of the answer window of reads of FRAME_STATUS, the history
+pointer, a history entry and a coil group's AMPLITUDE_HISTORY_TONE and of a write of the
+latter, and every OKAY read must return the value from before the reset. The RTL of release
+1.0 fails it with six errors. ``crossings`` passes in the whole runs.
+
+The loop round trip was measured as 39 cycles, not 40: the specification's count took the
+broadcast register to the pins twice. With the broadcast 25 cycles late the round trip is
+exactly 64 cycles and every residual stays exact, as the requirement allows. The new bench run
+``round_trip`` (16 tones with phase and frequency steps, back-to-back updates) and
+``make check-round-trip``, a step of ``make ci``, build the bench without assertions on each
+patch::
+
+   broadcast_delay_24: pass as expected, round trip: 440 updates, 63.90 cycles apart, 1760 residuals compared
+   broadcast_delay_25: pass as expected, round trip: 440 updates, 63.90 cycles apart, 1760 residuals compared
+   broadcast_delay_26: fail as expected, 20 residual mismatches reported
+   round trip: PASS
+
+The sign-off fault is now ``broadcast_delay_26``, which fails the bench. The verification
+reference, section Loop round trip, gives the traces and the runs at 24, 25, 26 and 40 cycles
+with and without assertions.
+
+The phasor run gained early-read trials of PHASE and FREQUENCY writes, which catch the top's
+seed-3 mutant 92 (16 to 17 of 20 in control logic in that draw). The coil group's ``--seed 1``
+draw stays at 25 of 30: its five survivors change only gather data while ``gather_valid`` is
+low, or no output under the group's port rules. The interface now says that the coil group's
+output data are undefined while their valid is low.
+
+The change of the answer sources moved the top's default draw, which now catches 25 of 30
+(bar 26) and 15 of 20::
+
+   FAIL  mutants      1 of 2 items passed, 1197 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Its survivors 16, 19, 27, 28 and 30 read as unreachable at the ports. The clipping case was
+written for 27 and catches the same fault only in coil 3's copy of the limit, since synthesis
+unrolls the coil loop and the drawn copy is coil 0's, whose last accumulation never meets the
+completion of an update. The miss stands in ``signoff/pending``.
+
+The extra-rule DRC of strip-3, with a copy of the coil group's whole-run report of outline-1,
+passed after 2,850 s with every deck's report empty::
+
+   PASS  drc          3 of 3 items passed, 2850 s
+         note: black boxes, not checked inside: nbt_coil_group (passed in build/extra_drc/nbt_coil_group/report.json)

@@ -10,72 +10,81 @@ coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 
 ![Routed coil group (run outline-1)](runs/nbt_coil_group_route.png)
 
-This is release 1.0 (commit `104c17f`). Both levels are signed off: `SIGNOFF PASS
-nbt_coil_group` on layout outline-1 and `SIGNOFF PASS nbt_top` on layout strip-2, which is
-built on outline-1's views, each in one whole run of the sign-off command and again with
-`signoff run --release`. `make signoff` and `make handoff` from a clean checkout of that
-commit with an empty build folder (run release-1) rebuilt both levels to the same layouts and
-views. Of the steps of `make signoff`, every one passes but two of the project's own checks
-at the top, the layer RC's slack bound and the timing model against flat timing, which are
-listed in `signoff/pending` (below). At the top the sign-off
-command runs the kit's main DRC rules and leaves its extra rules out, as it does at a release
-of over 10,000 cells (`[decks] extra_rules = false` in `signoff/nbt_top.toml`). The figures
-below are from the runs named beside them, whose records are in `runs/`. The release notes
-are in `doc/release_notes.rst`.
+This is release 1.1 (see the release notes for its commit). The coil group is signed off:
+`SIGNOFF PASS nbt_coil_group` on layout outline-1, the coil group of release 1.0, in a whole
+run of the sign-off command and again with `signoff run --release`. The top is not signed off
+in this release: on layout strip-3, built on outline-1's views, every check of the sign-off
+command passes but the mutant bar, which the top's default draw misses by one (25 of 30, bar
+26) since the RTL change of the core-side answer sources moved the draw, so the whole run ends
+`SIGNOFF OPEN nbt_top` with that row in `signoff/pending`. `make signoff` and `make handoff`
+from a clean checkout with an empty build folder (run release-1.1) rebuilt both levels to the
+same layouts and views. Of the project's own checks, every one passes but the top's layer RC
+slack bound, the other row of `signoff/pending` (below). The views and the hand-off SPEF are
+written from sign-off's own extraction. At the top the sign-off command runs the kit's main
+DRC rules and leaves its extra rules out, as it does at a release of over 10,000 cells
+(`[decks] extra_rules = false` in `signoff/nbt_top.toml`); `make extra-drc` runs them apart.
+The figures below are from the runs named beside them, whose records are in `runs/`. The
+release notes are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload`, strip-2 |
-| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload`, strip-2 |
+| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload`, strip-3 |
+| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload`, strip-3 |
 | Loop round trip | 64 cycles | 39 cycles; with the broadcast 25 cycles late (round trip 64) the residuals stay exact, 26 cycles late (65) breaks them | bench `test=round_trip`, `make check-round-trip`, fault `broadcast_delay_26` |
 | Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.623 ns (slow), hold +0.082 ns (fast) | outline-1 |
-| Core clock, top, sign-off extraction | 7.142 ns | setup +0.298 ns (slow), hold +0.056 ns (fast) | strip-2 |
-| Core clock insertion delay, flat | 5.1 ns | 2.246 ns (slow), 1.106 ns (fast) | release-1 |
-| Core clock skew across groups and top, flat | 0.8 ns | 0.231 ns over 14,439 registers (slow) | release-1 |
-| Flat timing of both levels | no negative slack | setup +0.308 ns (slow), hold +0.056 ns (fast) | release-1 |
-| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | release-1 |
-| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | release-1 |
+| Core clock, top, sign-off extraction | 7.142 ns | setup +0.484 ns (slow), hold +0.074 ns (fast) | strip-3 |
+| Core clock insertion delay, flat | 5.1 ns | 2.428 ns (slow), 1.083 ns (fast) | release-1.1 |
+| Core clock skew across groups and top, flat | 0.8 ns | 0.334 ns (slow) | release-1.1 |
+| Flat timing of both levels | no negative slack | setup +0.484 ns (slow), hold +0.074 ns (fast) | release-1.1 |
+| Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 5.5 ps and 9.2 ps at worst, 796 figures a corner | release-1.1 |
+| Scan chains | read back through every chain | every chain read back | release-1.1 |
+| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | release-1.1 |
 | Coil group utilization | 53% | 52.8% routed | outline-1 |
-| Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-2 |
-| Channels between groups | 40 um | 39.84 um | strip-2 |
-| Static IR drop | 3%, 1.5% per level | coil group 0.044%, top 0.072%, ideal supplies at the top-layer pins | outline-1, strip-2 |
+| Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-3 |
+| Channels between groups | 40 um | 39.84 um | strip-3 |
+| Static IR drop | 3%, 1.5% per level | coil group 0.044%, top 0.042%, ideal supplies at the top-layer pins | outline-1, strip-3 |
 | DRC and LVS, coil group | clean | 0 markers, LVS clean | outline-1 |
-| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | strip-2 |
-| Global-route overflow, top | none | 73 gcell edges over their adjusted capacity by one track, all with free tracks (3,216 at route-13) | strip-2 |
-| Layer RC before routing, total net capacitance | within 5% of OpenRCX | coil group -1.83%, top +0.77% | outline-1, strip-2 |
-| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | coil group 0 over; top 57 over, worst -0.628 ns (open) | outline-1, strip-2 |
-| Stage setup margins | no endpoint that met its margin at global route fails | none fails at either level (coil group 1.20, 0.60, 0.50 ns; top 3.30, 2.30, 0.80 ns) | outline-1, strip-2 |
-| Cells | about 14,000 per group, 17,500 top | 26,624 per group, 32,808 top | outline-1, strip-2 |
+| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | strip-3 |
+| Global-route overflow, top | none | 151 gcell edges over their adjusted capacity (73 on strip-2) | strip-3 |
+| Layer RC before routing, total net capacitance | within 5% of OpenRCX | coil group -1.83%, top -0.81% | outline-1, strip-3 |
+| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | coil group 0 over; top 11 over, worst +0.905 ns (open) | outline-1, strip-3 |
+| Stage setup margins | no endpoint that met its margin at global route fails | none fails at either level (coil group 1.20, 0.60, 0.50 ns; top 3.55, 2.30, 0.80 ns) | outline-1, strip-3 |
+| Cells | about 14,000 per group, 17,500 top | 26,624 per group, 33,486 top | outline-1, strip-3 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model and its cases, the RTL of both levels, the self-checking testbenches of
 the top (twelve runs) and of the coil group (eight runs), all passing on the
-RTL, with the coverage and mutation bars met at both levels in the default
-draw, the constraints by mode, the technology set-up generated from the kit
+RTL, with the coverage bars met at both levels and the mutation bars met in
+the coil group's default draw, the constraints by mode, the technology set-up generated from the kit
 and checked against its manifest, the flow of both levels to GDS with their
-views, the sign-off of both levels with the release bars, the committed views
-and hand-off, and the project's own checks but one. The RTL was frozen at
+views, the sign-off of the coil group with the release bars and of the top
+but for its mutant bar, the committed views
+and hand-off, and the project's own checks but one. The views and hand-off
+rest on sign-off's own extraction, and the top's timing model lies within
+10 ps of flat timing at both corners. The kit's extra DRC rules at the top
+pass (`make extra-drc`, runs/release_1_1.rst). The RTL was frozen at
 `628d1fb` and changed since only where the design review's case R2-4 and a
 random-start run asked (the verification reference, sections Random start
 states and Sign-off mutants).
 
 Open, or met only in part:
 
-- The top's layer RC misses the slack bound: 57 of its 200 worst setup
-  endpoints are estimated more than 0.2 ns pessimistic, after three fits
-  (the technology reference, section Layer RC). Total net capacitance is
-  within 1%. This is a row of `signoff/pending`.
-- The top's timing model lies up to 33 ps optimistic (hold of `scan_in[2]`)
-  and 52 ps pessimistic (setup of `s_axi_wvalid`) against flat timing at
-  the slow corner, beyond the check's tolerances of 25 and 50 ps on six of
-  796 figures. The model is written from the flow's extraction and the flat
-  timing reads sign-off's own, which differ there. The fast corner passes.
-  This is the other row of `signoff/pending`.
-- Global routing of the top leaves 73 gcell edges over their adjusted
-  capacity by one track each, with free tracks left, after the repair that
-  follows it (the route record of strip-2). Detailed routing ends clean.
+- The top's default mutant draw catches 25 of 30, one under the bar, since
+  the change of the core-side answer sources moved the draw. Its five
+  survivors read as unreachable at the top's ports, none proved (the
+  verification reference, section Sign-off mutants). This is a row of
+  `signoff/pending`, and the top's sign-off is open on it.
+- The top's layer RC misses the slack bound: with the placement estimate, to
+  which the bound is held, 11 of its 200 worst setup endpoints are more than
+  0.2 ns off (3 optimistic, up to 0.905 ns, on repeater chains to and from the
+  coil groups), after four attempts. Total net capacitance is within 1%. The
+  global route estimate, reported beside it, has 7 over (the technology
+  reference, section Layer RC). This is the other row of `signoff/pending`.
+- Global routing of the top leaves 151 gcell edges over their adjusted
+  capacity after the repair that follows it, against 73 on strip-2. Detailed
+  routing ends clean. The cause of the rise was not examined.
 - Some sign-off mutants survive at both levels. The verification reference
   (section Sign-off mutants) gives the scores of every draw and, for each
   survivor, the reason that no test at the ports sees it. The coil group's
@@ -83,7 +92,7 @@ Open, or met only in part:
   survivors change only gather data that the interface leaves undefined, or
   no output at all under the group's port rules.
 - The stream's control registers sit 2 to 2.8 mm from their west pins, so the
-  samples input has the least setup slack of the interfaces (+0.308 ns).
+  samples input keeps the least setup slack of the interfaces.
 - The cell counts are about twice the plan's (the specification, section
   Levels and sizes).
 - A weak tone's loop can be pulled away by a strong tone that is being
@@ -91,10 +100,8 @@ Open, or met only in part:
   order of falling level (section Tone loop).
 - The static IR drop is computed with ideal supplies at each level's
   top-layer supply pins, so the chip's own grid is not part of it.
-- The kit's extra DRC rules at the top passed on route-13 in 88 minutes, with
-  three Metal3 area markers inside the coil groups' outlines that the command
-  counts as inside the hardened block and which were not examined further
-  (run record of release-1, which also gives the run on strip-2).
+- A core-side register read answered in the first two cycles of a core reset
+  can return a mix of old and new bits (the integration reference).
 
 ## Building and testing
 
@@ -106,7 +113,8 @@ which compares a fresh generation of the technology set-up with its
 committed manifest, runs the sign-off command's function checks (design,
 testbench, mutants) on both levels, the coil group's flow through global
 placement, the equivalence check of its placed netlist against the RTL, the
-early sign-off checks of both levels and the floorplan and scan target check.
+early sign-off checks of both levels, the loop round-trip check (`make
+check-round-trip`) and the floorplan and scan target check.
 `.ci/run` installs what CI needs and calls it.
 
 `make signoff` rebuilds both levels to GDS with their views, runs a whole
@@ -118,7 +126,7 @@ manifest. The abstracts, timing models and integration SDCs are committed in
 `views/`, and `doc/integration.rst` tells how to use them.
 
 The stages of one level are run with `make synth|floorplan|place|cts|grt|
-route|final|views LEVEL=nbt_coil_group` (or `LEVEL=nbt_top`). Each stage
+route|final|extraction|views LEVEL=nbt_coil_group` (or `LEVEL=nbt_top`). Each stage
 saves a database under `build/LEVEL/` and restarts only when the content of
 its inputs changes. `doc/flow.rst` describes the stages, and
 `doc/technology.rst` the technology set-up with its cell lists, layer RC and
