@@ -413,6 +413,29 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 26,624 and 32,808
      - 405,332 and 622,000
 
+   * - :doc:`strip-3 <release_1_1>`
+     - 2b15b09
+     - nbt_top
+     - GDS, whole sign-off (open on the mutant bar only)
+     - 0.484
+     - 0.000
+     - 0.074
+     - 151
+     - 0
+     - 33,486
+     - 632,318
+   * - :doc:`release-1.1 <release_1_1>`
+     - CLEAN_COMMIT, clean checkout, empty build folder
+     - both, make signoff and make handoff
+     - CLEAN_STAGE
+     - 0.484
+     - 0.000
+     - 0.074
+     - 151
+     - 0
+     - 26,624 and 33,486
+     - 405,332 and 632,318
+
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-1
 
@@ -420,10 +443,10 @@ views and are estimates. Later top runs read the views of the routed coil group 
    :alt: Placed coil group, run place-4
 
 .. image:: nbt_top_route.png
-   :alt: Routed top, run strip-2
+   :alt: Routed top, run strip-3
 
 .. image:: nbt_top_place.png
-   :alt: Placed top, run strip-2
+   :alt: Placed top, run strip-3
 
 .. image:: nbt_top_congestion_route13.png
    :alt: Gcell edges over capacity at global route, route-13
