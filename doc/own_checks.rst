@@ -439,11 +439,7 @@ timing, scan and reset pass.
      - 809
      - 809
      - 0
-   * - top, bit 9
-     - 1,091
-     - 1,091
-     - 0
-   * - top, bits 10 to 12
-     - 1,092
-     - 1,092
+   * - top, bits 9 to 12
+     - 1,100
+     - 1,100
      - 0

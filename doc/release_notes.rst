@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of Yellowlegs-NBT is commit ``RELEASE_COMMIT``. It keeps the coil group's layout
+Release 1.1 of Yellowlegs-NBT is commit ``275a591``. It keeps the coil group's layout
 of release 1.0 (outline-1) and lays out the top again (strip-3). The coil group passes the
 sign-off command in a whole run and in ``signoff run --release``. The top passes every check
 but the mutant bar, which its default draw misses by one since the RTL change of the

@@ -425,9 +425,9 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 33,486
      - 632,318
    * - :doc:`release-1.1 <release_1_1>`
-     - CLEAN_COMMIT, clean checkout, empty build folder
+     - 275a591, clean checkout, empty build folder
      - both, make signoff and make handoff
-     - CLEAN_STAGE
+     - GDS, sign-off of both levels (top open on the mutant bar) and own checks
      - 0.484
      - 0.000
      - 0.074

@@ -200,3 +200,60 @@ passed after 2,850 s with every deck's report empty::
 
    PASS  drc          3 of 3 items passed, 2850 s
          note: black boxes, not checked inside: nbt_coil_group (passed in build/extra_drc/nbt_coil_group/report.json)
+
+Sign-off runs
+-------------
+
+Each level ran once whole with ``--record`` and once with ``--release`` in the project's
+build folder, each with its own output folder::
+
+   signoff run signoff/nbt_coil_group.toml -j 6 --record
+   signoff run signoff/nbt_top.toml -j 8 --record
+   signoff run signoff/nbt_coil_group.toml --release -j 6 --out build/release/nbt_coil_group
+   signoff run signoff/nbt_top.toml --release -j 8 --out build/release/nbt_top
+
+::
+
+   SIGNOFF PASS nbt_coil_group: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF OPEN nbt_top (not signed off): 31 passed; open: mutants; not applicable: frozen, record
+   SIGNOFF PASS nbt_coil_group: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL nbt_top (not signed off): 32 passed; failed: mutants; not applicable: frozen
+
+The top's release run fails on the mutant item that the whole run leaves open, since the
+release bars allow no open item. Every other check of both levels passes, ``crossings``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` included. The top's whole run gives setup
++0.484 ns at the slow corner, hold +0.074 ns at the fast corner, 97.7 mW and a static drop of
+0.042%.
+
+Clean checkout (release-1.1)
+----------------------------
+
+``make signoff`` and ``make handoff`` ran from a clean clone of commit ``275a591``, with an empty
+build folder and an empty ``HOME``, in 49 minutes on 8 threads. Both levels came out with the
+same GDS as in the project's build (coil group ``4ad5f7af...``, top ``b7de6726...``), and the
+hand-off matched the committed manifest::
+
+   PASS signoff-nbt_coil_group
+   PASS signoff-nbt_top
+   PASS check-flat
+   PASS check-model
+   PASS check-scan
+   PASS check-reset
+   PASS check-rc-nbt_coil_group
+   PASS check-margins-nbt_coil_group
+   FAIL check-rc-nbt_top
+   PASS check-margins-nbt_top
+
+   SIGNOFF PASS nbt_coil_group: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN nbt_top (not signed off): 32 passed; open: mutants; not applicable: frozen
+   same extraction: PASS, 3 corners equal but for the date
+   handoff: PASS, 20 files equal views/handoff.sha256
+
+The step of the top's sign-off passes because the command exits 0 on an open verdict; the top
+is not signed off. The one failing step is the pending row ``rc_correlation_top``. Flat timing
+gives setup +0.484 ns (slow) and hold +0.074 ns (fast), core clock insertion 2.428 and
+1.083 ns and skew 0.334 ns; the scan shift reads back all 13 chains (1,259, 809 and 1,100
+flops); the model check passes at both corners.
+
+CI (``make ci``) passed 13 of 13 steps from a clean clone of commit ``2b15b09`` in 20
+minutes on 6 threads; the commits after it change only documents and run records.

@@ -10,7 +10,7 @@ coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 
 ![Routed coil group (run outline-1)](runs/nbt_coil_group_route.png)
 
-This is release 1.1 (see the release notes for its commit). The coil group is signed off:
+This is release 1.1 (commit `275a591`). The coil group is signed off:
 `SIGNOFF PASS nbt_coil_group` on layout outline-1, the coil group of release 1.0, in a whole
 run of the sign-off command and again with `signoff run --release`. The top is not signed off
 in this release: on layout strip-3, built on outline-1's views, every check of the sign-off
@@ -37,7 +37,7 @@ release notes are in `doc/release_notes.rst`.
 | Core clock skew across groups and top, flat | 0.8 ns | 0.334 ns (slow) | release-1.1 |
 | Flat timing of both levels | no negative slack | setup +0.484 ns (slow), hold +0.074 ns (fast) | release-1.1 |
 | Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 5.5 ps and 9.2 ps at worst, 796 figures a corner | release-1.1 |
-| Scan chains | read back through every chain | every chain read back | release-1.1 |
+| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | release-1.1 |
 | Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | release-1.1 |
 | Coil group utilization | 53% | 52.8% routed | outline-1 |
 | Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-3 |
