@@ -249,8 +249,11 @@ hand-off matched the committed manifest::
    same extraction: PASS, 3 corners equal but for the date
    handoff: PASS, 20 files equal views/handoff.sha256
 
-The step of the top's sign-off passes because the command exits 0 on an open verdict; the top
-is not signed off. The one failing step is the pending row ``rc_correlation_top``. Flat timing
+The step of the top's sign-off was printed as ``PASS`` because the command exits 0 on an open
+verdict, and the total read 9 of 10. That was wrong: the top is not signed off, so 8 of the 10
+steps passed, one was open (the top's sign-off, on the mutant bar) and one failed (the layer RC
+bound, the pending row ``rc_correlation_top``). ``make signoff`` now passes a level's step only
+on ``SIGNOFF PASS`` and shows an open verdict as ``OPEN``, counted against the total. Flat timing
 gives setup +0.484 ns (slow) and hold +0.074 ns (fast), core clock insertion 2.428 and
 1.083 ns and skew 0.334 ns; the scan shift reads back all 13 chains (1,259, 809 and 1,100
 flops); the model check passes at both corners.

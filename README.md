@@ -120,7 +120,8 @@ check-round-trip`) and the floorplan and scan target check.
 `make signoff` rebuilds both levels to GDS with their views, runs a whole
 sign-off of each and the project's own checks (flat timing, the top's timing
 model against flat timing, scan shift, four-state reset, layer RC and stage
-margins). `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
+margins). A level's step passes only on `SIGNOFF PASS`; an open verdict is
+shown as `OPEN` and counts against the total. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both levels under `build/handoff/` and checks them against the committed
 manifest. The abstracts, timing models and integration SDCs are committed in
 `views/`, and `doc/integration.rst` tells how to use them.
