@@ -329,6 +329,8 @@ set config [join [list \
   "" \
   "# extraction, GDS and power" \
   "export SET_RC_TCL ?= \$(PLATFORM_DIR)/setRC.tcl" \
+  "# the flow's stages read the layer RC from here, and take setRC.tcl without it" \
+  "export LAYER_PARASITICS_FILE = \$(SET_RC_TCL)" \
   "export RCX_RULES = \$(PLATFORM_DIR)/rcx_patterns.rules" \
   "export KLAYOUT_TECH_FILE = \$(PLATFORM_DIR)/sg13g2.lyt" \
   "export FILL_CONFIG = \$(PLATFORM_DIR)/fill.json" \
