@@ -82,13 +82,15 @@ check-margins:
 # fit of the layer RC on the routed block, for flow/platform.tcl
 rc-fit:
 	$(rc_extract)
-	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_OUT=$(RC_OUT)/estimated_length.txt \
-	  $(DEF_WRITER) flow/rc_fit.tcl > $(RC_OUT)/rc_fit.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit.log; exit 1; }
+	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_RC=$(RC_LAYER_RC) \
+	  FIT_OUT=$(RC_OUT)/estimated_length.txt $(DEF_WRITER) flow/rc_fit.tcl > $(RC_OUT)/rc_fit.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit.log; exit 1; }
 	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_OUT=$(RC_OUT)/global_route_length \
 	  $(DEF_WRITER) flow/rc_fit_grt.tcl > $(RC_OUT)/rc_fit_grt.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit_grt.log; exit 1; }
 	python3 flow/rc_fit.py $(RC_RESULTS)/6_final.def $(RC_TYP_SPEF) --estimate $(RC_OUT)/estimated_length.txt \
+	  --estimate-wire $(RC_OUT)/estimated_length.txt.wire \
+	  --estimate-spef $(RC_OUT)/estimated_length.txt.spef $(RC_OUT)/estimated_length.txt.double.spef \
 	  --global-route $(RC_OUT)/global_route_length \
-	  --tcl $(RC_OUT)/fitted_setRC.tcl | tee $(RC_OUT)/rc_fit.rpt
+	  --tcl $(RC_OUT)/fitted_setRC.tcl --clock-tcl $(RC_OUT)/fitted_setRC_clock | tee $(RC_OUT)/rc_fit.rpt
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(rc_default_goal)

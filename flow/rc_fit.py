@@ -140,7 +140,11 @@ def main():
     parser.add_argument("spef_file")
     parser.add_argument("--estimate", required=True, help="estimated length (um) of every net before routing")
     parser.add_argument("--global-route", help="files PREFIX.LAYER with the global-route length (um) of every net on LAYER")
+    parser.add_argument("--estimate-wire", help="estimated length (um) of every net with the wire values doubled")
+    parser.add_argument("--estimate-spef", nargs=2, metavar=("ONE", "TWO"),
+                        help="SPEF files of the estimate at 1 and at 2 kohm per micron on every layer and wire")
     parser.add_argument("--tcl", help="write the fitted set_layer_rc and set_wire_rc lines here")
+    parser.add_argument("--clock-tcl", help="write the clock nets' values to PREFIX_place.tcl and PREFIX_grt.tcl")
     arguments = parser.parse_args()
 
     routes = read_def(arguments.def_file)
@@ -200,24 +204,24 @@ def main():
     # Wire RC for estimates before routing, fitted by least squares against the estimated length
     # of each net, so that it covers the routed layer mix, the vias and the detours alike.
     wire_rc = {}
-    for use in ("SIGNAL", "CLOCK"):
-        names = [name for name, route in routes.items()
-                 if route[0] == use and name in extracted and estimated.get(name, 0.0) > 0.0]
-        if not names:
-            fail(f"no {use.lower()} net has both an estimate and an extraction")
-        length = numpy.array([estimated[name] for name in names])
-        cap = numpy.array([extracted[name][0] for name in names])
-        res = numpy.array([extracted[name][1] for name in names])
-        wire_cap = float(length @ cap / (length @ length))
-        wire_res = float(length @ res / (length @ length)) / 1e3
-        wire_rc[use] = (wire_res, wire_cap)
-        routed = sum(sum(routes[name][1].values()) for name in names)
-        share = {layer: sum(routes[name][1][layer] for name in names) / routed for layer in LAYERS}
-        mix = " ".join(f"{layer} {100 * share[layer]:.0f}%" for layer in LAYERS)
-        mixed_cap = sum(share[layer] * layer_cap[position] for position, layer in enumerate(LAYERS))
-        print(f"{use.lower()} wire: {len(names)} nets, routed {routed / 1e3:.1f} mm ({mix}), estimated {length.sum() / 1e3:.1f} mm")
-        print(f"{use.lower()} wire: layer mix {mixed_cap:.4e} pF/um per routed micron, "
-              f"fitted {wire_cap:.4e} pF/um and {wire_res:.4e} kohm/um per estimated micron")
+    use = "SIGNAL"
+    names = [name for name, route in routes.items()
+             if route[0] == use and name in extracted and estimated.get(name, 0.0) > 0.0]
+    if not names:
+        fail(f"no {use.lower()} net has both an estimate and an extraction")
+    length = numpy.array([estimated[name] for name in names])
+    cap = numpy.array([extracted[name][0] for name in names])
+    res = numpy.array([extracted[name][1] for name in names])
+    wire_cap = float(length @ cap / (length @ length))
+    wire_res = float(length @ res / (length @ length)) / 1e3
+    wire_rc[use] = (wire_res, wire_cap)
+    routed = sum(sum(routes[name][1].values()) for name in names)
+    share = {layer: sum(routes[name][1][layer] for name in names) / routed for layer in LAYERS}
+    mix = " ".join(f"{layer} {100 * share[layer]:.0f}%" for layer in LAYERS)
+    mixed_cap = sum(share[layer] * layer_cap[position] for position, layer in enumerate(LAYERS))
+    print(f"{use.lower()} wire: {len(names)} nets, routed {routed / 1e3:.1f} mm ({mix}), estimated {length.sum() / 1e3:.1f} mm")
+    print(f"{use.lower()} wire: layer mix {mixed_cap:.4e} pF/um per routed micron, "
+          f"fitted {wire_cap:.4e} pF/um and {wire_res:.4e} kohm/um per estimated micron")
 
     # Per-layer values for the global route estimate, fitted against each net's global-route
     # length on each layer, which runs longer than the routed length on Metal3 and Metal5. Via
@@ -252,16 +256,101 @@ def main():
             layer_cap[position + 1] = guide_cap[position]
             layer_res[position + 1] = guide_res[position]
 
-    if arguments.tcl:
-        with open(arguments.tcl, "w") as handle:
-            for position, layer in enumerate(LAYERS):
-                handle.write(f"set_layer_rc -layer {layer} -resistance {layer_res[position] / 1e3:.4e} "
-                             f"-capacitance {layer_cap[position]:.4e}\n")
+    clock = fit_clock(arguments, routes, extracted, estimated, cut_res) if arguments.clock_tcl else None
+
+    def write_layer_rc(path, layers, cap, res, wires):
+        with open(path, "w") as handle:
+            for position, layer in enumerate(layers):
+                handle.write(f"set_layer_rc -layer {layer} -resistance {res[position] / 1e3:.4e} "
+                             f"-capacitance {cap[position]:.4e}\n")
             for position, cut in enumerate(CUTS):
                 handle.write(f"set_layer_rc -via {cut} -resistance {cut_res[position] / 1e3:.4e}\n")
-            for use in ("SIGNAL", "CLOCK"):
-                res, cap = wire_rc[use]
-                handle.write(f"set_wire_rc -{use.lower()} -resistance {res:.4e} -capacitance {cap:.4e}\n")
+            for use, (res_um, cap_um) in wires:
+                handle.write(f"set_wire_rc -{use} -resistance {res_um:.4e} -capacitance {cap_um:.4e}\n")
+
+    if arguments.tcl:
+        wires = [("signal", wire_rc["SIGNAL"])]
+        if clock:
+            wires.append(("clock", clock["trunk"]))
+        write_layer_rc(arguments.tcl, LAYERS, layer_cap, layer_res, wires)
+    if clock:
+        wires = [("signal", clock["leaf"]), ("clock", clock["trunk"])]
+        trunk_res, trunk_cap = clock["trunk"]
+        write_layer_rc(f"{arguments.clock_tcl}_place.tcl", LAYERS, [trunk_cap] * len(LAYERS),
+                       [trunk_res * 1e3] * len(LAYERS), wires)
+        grt_cap = numpy.concatenate(([layer_cap[0]], clock["layer_cap"]))
+        grt_res = numpy.concatenate(([layer_res[0]], clock["layer_res"]))
+        write_layer_rc(f"{arguments.clock_tcl}_grt.tcl", LAYERS, grt_cap, grt_res, wires)
+
+
+# Clock nets get values of their own. On a placement the estimate prices the upper levels of the
+# tree (trunks) by the layer values and the nets at the register clock pins (leaves) by the wire
+# values, so each kind is fitted per estimated micron apart. On global routes every clock net
+# is priced per layer, and the layer values are fitted as for the signal nets.
+def fit_clock(arguments, routes, extracted, estimated, cut_res):
+    if not arguments.estimate_wire or not arguments.estimate_spef or not arguments.global_route:
+        fail("the clock fit needs --estimate-wire, --estimate-spef and --global-route")
+    doubled = read_estimate(arguments.estimate_wire)
+    one, two = (read_spef(path) for path in arguments.estimate_spef)
+    names = [name for name, route in routes.items() if route[0] == "CLOCK" and name in extracted
+             and estimated.get(name, 0.0) > 0.0 and name in doubled and name in one and name in two]
+    if not names:
+        fail("no clock net has an estimate and an extraction")
+    kinds = {"trunk": [], "leaf": []}
+    for name in names:
+        kinds["trunk" if doubled[name] < 1.5 * estimated[name] else "leaf"].append(name)
+    result = {}
+    for kind, members in kinds.items():
+        if not members:
+            fail(f"no clock net is priced as a {kind} of the tree")
+        length = numpy.array([estimated[name] for name in members])
+        cap = numpy.array([extracted[name][0] for name in members])
+        res = numpy.array([extracted[name][1] for name in members])
+        cuts = numpy.array([[routes[name][2][cut] for cut in CUTS] for name in members])
+
+        # The estimate's resistance is its own vias plus the wire value times a length of its
+        # own, which need not be the capacitance's, both read from the two estimates. The wire
+        # value is fitted to the extracted metal alone, without the routed cuts, because fitted
+        # to the whole resistance it spreads the via stacks at the pins along the wire and makes
+        # the clock pins late.
+        wire = numpy.array([two[name][1] - one[name][1] for name in members])
+        vias = numpy.array([one[name][1] for name in members]) - wire
+        metal = res - cuts @ cut_res
+        wire_cap = float(length @ cap / (length @ length))
+        wire_res = float(wire @ metal / (wire @ wire))
+        if wire_cap <= 0.0 or wire_res <= 0.0:
+            fail(f"the {kind} fit gives a non-positive capacitance or resistance per micron")
+        result[kind] = (wire_res, wire_cap)
+        routed = sum(sum(routes[name][1].values()) for name in members)
+        print(f"clock {kind}: {len(members)} nets, routed {routed / 1e3:.1f} mm, estimated {length.sum() / 1e3:.1f} mm, "
+              f"extracted {res.sum() / 1e3:.1f} kohm, of which cuts {(cuts @ cut_res).sum() / 1e3:.1f} kohm, "
+              f"estimate's vias {vias.sum() / 1e3:.1f} kohm")
+        print(f"clock {kind}: fitted {wire_cap:.4e} pF/um and {wire_res:.4e} kohm/um per estimated micron, "
+              f"total cap {cap.sum():.2f} pF, fitted {wire_cap * length.sum():.2f} pF, "
+              f"total res fitted {(wire_res * wire + vias).sum() / 1e3:.1f} kohm")
+
+    routed_layers = LAYERS[1:]
+    guide = {layer: read_estimate(f"{arguments.global_route}.{layer}") for layer in LAYERS}
+    names = [name for name, route in routes.items() if route[0] == "CLOCK" and name in extracted
+             and sum(guide[layer].get(name, 0.0) for layer in LAYERS) > 0.0]
+    guide_lengths = numpy.array([[guide[layer].get(name, 0.0) for layer in routed_layers] for name in names])
+    cap = numpy.array([extracted[name][0] for name in names])
+    res = numpy.array([extracted[name][1] for name in names])
+    cuts = numpy.array([[routes[name][2][cut] for cut in CUTS] for name in names])
+    guide_cap, *unused = numpy.linalg.lstsq(guide_lengths, cap, rcond=None)
+    guide_res, *unused = numpy.linalg.lstsq(guide_lengths, res - cuts @ cut_res, rcond=None)
+    if (guide_cap <= 0).any() or (guide_res <= 0).any():
+        fail("the clock global-route fit gives a non-positive capacitance or resistance per micron")
+    print(f"clock global route: {len(names)} nets")
+    print(f"{'layer':8} {'guide_um':>12} {'cap_pF_um':>11} {'res_kohm_um':>12}")
+    for position, layer in enumerate(routed_layers):
+        print(f"{layer:8} {guide_lengths[:, position].sum():12.0f} {guide_cap[position]:11.4e} {guide_res[position] / 1e3:12.4e}")
+    fitted = guide_lengths @ guide_cap
+    print(f"clock global route: total cap {cap.sum():.2f} pF, fitted {fitted.sum():.2f} pF "
+          f"({100 * (fitted.sum() / cap.sum() - 1):+.2f}%)")
+    result["layer_cap"] = guide_cap
+    result["layer_res"] = guide_res
+    return result
 
 
 if __name__ == "__main__":
