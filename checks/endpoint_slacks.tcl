@@ -21,12 +21,12 @@ read_db $::env(SLACK_DB)
 read_sdc $::env(SLACK_SDC)
 source $::env(SLACK_RC)
 
-# The SDC of each stage says whether its clock is ideal, which it is up to placement.
+# The SDC of each stage says whether its clock is ideal, which it is up to placement. The
+# estimates price the clock nets at their own values, as the stages do.
+source [file dirname [info script]]/../flow/clock_parasitics.tcl
 set parasitics $::env(SLACK_PARASITICS)
-if {$parasitics eq "placement"} {
-  estimate_parasitics -placement
-} elseif {$parasitics eq "global_routing"} {
-  estimate_parasitics -global_routing
+if {$parasitics in {placement global_routing}} {
+  estimate_wire_parasitics $parasitics $::env(SLACK_RC)
 } else {
   if {![file readable $parasitics]} {
     fail "cannot read $parasitics"

@@ -46,7 +46,8 @@ endef
 
 # Layer RC before routing against OpenRCX on the routed block. The bounds are held to the
 # placement estimate, which every stage before routing times on. The global route estimate,
-# whose error the global-route stage margin covers, is reported beside it.
+# whose error the global-route stage margin covers, is reported beside it. Both price the clock
+# nets at the layer RC's clock files, as the stages do, and the negative run scales those too.
 check-rc:
 	$(rc_extract)
 	test -s $(RC_RESULTS)/6_final.odb
@@ -54,8 +55,10 @@ check-rc:
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_TYP_SPEF),$(RC_OUT)/extracted.txt)
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/estimate.txt)
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),global_routing,$(RC_OUT)/global_route_estimate.txt)
-	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
-	  $(RC_LAYER_RC) > $(RC_OUT)/bad_setRC.tcl
+	for part in "" _clock_place _clock_grt; do \
+	  awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
+	    $(basename $(RC_LAYER_RC))$$part.tcl > $(RC_OUT)/bad_setRC$$part.tcl || exit 1; \
+	done
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,placement,$(RC_OUT)/bad_estimate.txt)
 	@if python3 checks/rc_correlation.py $(RC_OUT)/bad_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/bad.rpt \
 	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) > /dev/null; then \

@@ -136,21 +136,20 @@ write_file $output/make_tracks.tcl $tracks
 
 # Layer RC fitted against OpenRCX by flow/rc_fit.py on each routed level: resistance in kohm/um
 # and capacitance in pF/um, per layer for the global route estimate, then one pair per micron of
-# placement estimate for signal and clock nets, which covers the routed layer mix, the vias and
-# the detours. The coil group's layer values are fitted per routed micron. The top's are fitted
-# per micron of each net's global-route length on the layer, which runs a quarter over the
-# routed length on its Metal3 and Metal5, so that its global route estimate reads total
-# capacitance within 1% instead of 12% high. The kit's own table gives Metal2 to Metal5 five
-# times the extracted wire resistance and its vias a tenth of the LEF's, so it is not used. The
-# top gets values of its own, because its strip's buses fill Metal5 between neighbours and run
-# far longer than any coil group net.
+# placement estimate for signal nets, which covers the routed layer mix, the vias and the
+# detours. The coil group's layer values are fitted per routed micron. The top's are fitted per
+# micron of each net's global-route length on the layer, which runs a quarter over the routed
+# length on its Metal3 and Metal5, so that its global route estimate reads total capacitance
+# within 1% instead of 12% high. The kit's own table gives Metal2 to Metal5 five times the
+# extracted wire resistance and its vias a tenth of the LEF's, so it is not used. The top gets
+# values of its own, because its strip's buses fill Metal5 between neighbours and run far
+# longer than any coil group net.
 set fitted(setRC.tcl) {
   Metal2 4.396e-04 1.404e-04
   Metal3 4.411e-04 1.604e-04
   Metal4 4.339e-04 1.501e-04
   Metal5 4.406e-04 1.356e-04
   signal 1.413e-03 1.520e-04
-  clock 2.379e-03 1.281e-04
 }
 set fitted(setRC_top.tcl) {
   Metal2 5.086e-04 1.335e-04
@@ -158,7 +157,31 @@ set fitted(setRC_top.tcl) {
   Metal4 4.143e-04 1.365e-04
   Metal5 3.449e-04 1.569e-04
   signal 1.267e-03 1.984e-04
-  clock 1.909e-03 1.462e-04
+}
+
+# Clock nets, fitted on the clock nets alone by the same script on outline-1 and strip-3
+# (make rc-fit): per micron of global route on each layer, and per micron of placement estimate
+# for the upper levels of the tree (trunk), which the placement estimate prices by the layer
+# values, and for the nets at the register clock pins (leaf), which it prices by the wire
+# values. On strip-3 the clock nets read a third less capacitance per micron than the signal
+# nets on Metal3 and Metal5, where the signal buses run side by side, and the upper levels of
+# the tree keep the wider spacing of their non-default rule. flow/clock_parasitics.tcl reads
+# the files written from these.
+set clock_fitted(setRC.tcl) {
+  Metal2 5.526e-04 1.567e-04
+  Metal3 4.067e-04 1.221e-04
+  Metal4 4.303e-04 1.132e-04
+  Metal5 5.252e-04 1.344e-04
+  trunk 4.478e-04 1.353e-04
+  leaf 4.550e-04 1.294e-04
+}
+set clock_fitted(setRC_top.tcl) {
+  Metal2 4.568e-04 1.514e-04
+  Metal3 3.696e-04 1.078e-04
+  Metal4 4.412e-04 1.528e-04
+  Metal5 3.872e-04 1.003e-04
+  trunk 4.526e-04 1.466e-04
+  leaf 4.493e-04 1.346e-04
 }
 
 # Metal1 carries no routed signal wire, so it takes the plate, fringe and sheet values of the
@@ -168,25 +191,54 @@ set metal1_width [layer_value $tech_lef Metal1 WIDTH]
 set metal1_area [lindex [layer_value $tech_lef Metal1 "CAPACITANCE\\s+CPERSQDIST"] 0]
 set metal1_edge [layer_value $tech_lef Metal1 EDGECAPACITANCE]
 set metal1_sheet [lindex [layer_value $tech_lef Metal1 "RESISTANCE\\s+RPERSQ"] 0]
-foreach file [lsort [array names fitted]] {
-  set layer_rc ""
-  append layer_rc [format "set_layer_rc -layer Metal1 -resistance %.4e -capacitance %.4e\n" \
-    [expr {$metal1_sheet / $metal1_width / 1000}] [expr {$metal1_area * $metal1_width + 2 * $metal1_edge}]]
-  foreach {layer res cap} $fitted($file) {
-    if {[string match Metal* $layer]} {
-      append layer_rc "set_layer_rc -layer $layer -resistance $res -capacitance $cap\n"
-    }
+set metal1_rc [list [format %.4e [expr {$metal1_sheet / $metal1_width / 1000}]] \
+  [format %.4e [expr {$metal1_area * $metal1_width + 2 * $metal1_edge}]]]
+
+# one layer RC file from layer values, a pair for each wire kind and the LEF's vias
+proc write_layer_rc {path layers wires} {
+  set text ""
+  foreach {layer res cap} $layers {
+    append text "set_layer_rc -layer $layer -resistance $res -capacitance $cap\n"
   }
   foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
-    set ohms [layer_value $tech_lef $via RESISTANCE]
-    append layer_rc [format "set_layer_rc -via %s -resistance %.4e\n" $via [expr {$ohms / 1000.0}]]
+    set ohms [layer_value $::tech_lef $via RESISTANCE]
+    append text [format "set_layer_rc -via %s -resistance %.4e\n" $via [expr {$ohms / 1000.0}]]
   }
-  foreach {kind res cap} $fitted($file) {
-    if {$kind in {signal clock}} {
-      append layer_rc "set_wire_rc -$kind -resistance $res -capacitance $cap\n"
-    }
+  foreach {kind res cap} $wires {
+    append text "set_wire_rc -$kind -resistance $res -capacitance $cap\n"
   }
-  write_file $output/$file $layer_rc
+  write_file $path $text
+}
+
+# The signal file serves every estimate of the stages. A plain estimate takes set_wire_rc -clock
+# for the upper clock nets in OpenROAD's own pricing, so the trunk values stand there too.
+foreach file [lsort [array names fitted]] {
+  set signal [dict create]
+  foreach {name res cap} $fitted($file) {
+    dict set signal $name [list $res $cap]
+  }
+  set clock [dict create]
+  foreach {name res cap} $clock_fitted($file) {
+    dict set clock $name [list $res $cap]
+  }
+  set layers [list Metal1 {*}$metal1_rc]
+  set clock_layers [list Metal1 {*}$metal1_rc]
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    lappend layers $layer {*}[dict get $signal $layer]
+    lappend clock_layers $layer {*}[dict get $clock $layer]
+  }
+  set trunk [dict get $clock trunk]
+  set leaf [dict get $clock leaf]
+  write_layer_rc $output/$file $layers [list signal {*}[dict get $signal signal] clock {*}$trunk]
+
+  # On a placement the trunks are priced by the layer values, so every layer takes theirs.
+  set root [file rootname $file]
+  set trunk_layers {}
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend trunk_layers $layer {*}$trunk
+  }
+  write_layer_rc $output/${root}_clock_place.tcl $trunk_layers [list signal {*}$leaf clock {*}$trunk]
+  write_layer_rc $output/${root}_clock_grt.tcl $clock_layers [list signal {*}$leaf clock {*}$trunk]
 }
 
 # routing layers and global-route capacity
