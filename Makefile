@@ -199,7 +199,7 @@ FINAL := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $
 # reruns every later one. A recipe removes only its own outputs, because make would take a
 # later stage's outputs, removed behind its back, as still there.
 $(LEVEL_DIR)/cts.sha256: $(PLACED) FORCE
-	$(call hash_inputs,$(LEVEL_DIR)/place.sha256 flow/clock_tree.tcl,"$(CTS_ARGS)" "$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)")
+	$(call hash_inputs,$(LEVEL_DIR)/place.sha256 flow/clock_tree.tcl flow/clock_parasitics.tcl,"$(CTS_ARGS)" "$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)")
 
 $(CTS_DB): $(LEVEL_DIR)/cts.sha256
 	rm -f $@
@@ -209,7 +209,7 @@ cts: $(CTS_DB)
 
 # global route, with repair on its parasitics and antenna repair
 $(LEVEL_DIR)/grt.sha256: $(CTS_DB) FORCE
-	$(call hash_inputs,$(LEVEL_DIR)/cts.sha256 flow/global_route.tcl flow/report_route.tcl,"$(MAX_REPAIR_ANTENNAS_ITER_GRT)")
+	$(call hash_inputs,$(LEVEL_DIR)/cts.sha256 flow/global_route.tcl flow/clock_parasitics.tcl flow/report_route.tcl,"$(MAX_REPAIR_ANTENNAS_ITER_GRT)")
 
 $(GRT) &: $(LEVEL_DIR)/grt.sha256
 	rm -f $(GRT)

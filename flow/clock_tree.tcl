@@ -3,7 +3,8 @@
 set ::clock_tree_built 1
 read_sdc $::env(NBT_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source $::env(SHARED_FLOW)/clock_parasitics.tcl
+estimate_wire_parasitics placement $::env(LAYER_PARASITICS_FILE)
 
 # setup and hold repair
 repair_timing_helper
@@ -11,6 +12,6 @@ repair_timing_helper
 # legalize the repair buffers
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_wire_parasitics placement $::env(LAYER_PARASITICS_FILE)
 report_worst_slack -max
 report_worst_slack -min

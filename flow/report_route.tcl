@@ -12,7 +12,8 @@ if {$stage eq "grt"} {
   read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
   source $::env(SET_RC_TCL)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
+  source $::env(SHARED_FLOW)/clock_parasitics.tcl
+  estimate_wire_parasitics global_routing $::env(SET_RC_TCL)
 } else {
   read_db $::env(RESULTS_DIR)/6_final.odb
   read_sdc $::env(RESULTS_DIR)/6_final.sdc

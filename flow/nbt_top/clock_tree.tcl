@@ -5,7 +5,8 @@
 # trees, so the two keep step across corners, which delay cells would not.
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source $::env(SHARED_FLOW)/clock_parasitics.tcl
+estimate_wire_parasitics placement $::env(LAYER_PARASITICS_FILE)
 
 # mean late arrival at the strip's own registers, without RAMs and coil groups
 proc mean_register_arrival {clock} {
@@ -40,7 +41,7 @@ while {$gap > 0.05 && $added < 40} {
   insert_buffer -net [get_nets [$port_net getName]] -buffer_cell sg13g2_buf_4 -location $location \
     -buffer_name axi_clock_delay -net_name axi_clock_delay
   incr added
-  estimate_parasitics -placement
+  estimate_wire_parasitics placement $::env(LAYER_PARASITICS_FILE)
   set last $gap
   set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival axi_clk]}]
   if {$gap < -0.1} {
