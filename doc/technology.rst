@@ -676,7 +676,9 @@ critical endpoints, which are the 200 worst at the stage together with the 200 w
 extraction (219 to 317 endpoints). Each margin is the largest error of the three layouts
 rounded up to the next 0.05 ns, and 0.05 ns more for other layouts. A first derivation on
 rc-1 alone gave a global-route margin of 0.25 ns, which 17 endpoints of reset-2 exceeded,
-although reset-2 differs from rc-1 only in its reset buffering and repair slews.
+although reset-2 differs from rc-1 only in its reset buffering and repair slews. Timed with the
+clock nets' own values, outline-1's largest errors are 0.441, 0.390 and 0.288 ns, so the
+margins stand.
 
 In rc-1 the largest errors before global routing sit on the recovery checks of the ``rst_n``
 buffers, which repair rebuilds after the clock tree and at global route, so those paths are
@@ -699,24 +701,28 @@ far more optimistically than any path of the coil group.
    :header-rows: 1
 
    * - Stage
-     - Largest error, route-13 with the group's RC / with the top's RC / strip-2 / strip-3 (ns)
+     - Largest error, route-13 with the group's RC / with the top's RC / strip-2 / strip-3 / strip-3 with the clock values (ns)
      - Margin (ns)
    * - Placement
-     - 3.219 / 2.808 / 3.201 / 3.479
+     - 3.219 / 2.808 / 3.201 / 3.479 / 3.479
      - 3.55
    * - After clock tree
-     - 2.261 / 1.617 / 1.797 / 1.493
+     - 2.261 / 1.617 / 1.797 / 1.493 / 1.515
      - 2.30
    * - Global route
-     - 0.736 / 0.158 / 0.401 / 0.738
-     - 0.80
+     - 0.736 / 0.158 / 0.401 / 0.738 / 0.787
+     - 0.85
 
 The placement margin was 3.30 ns until strip-3, whose worst placement error is 3.479 ns at
 ``u_coil_group_3/sample_data[79]`` (the sample beat, unrepeated and with an ideal clock at
-placement), and the same rule makes it 3.55 ns. On the layouts that the repository builds
-each margin covers the largest error of its own stage's estimate over the critical endpoints.
+placement), and the same rule makes it 3.55 ns. The global-route margin was 0.80 ns until the
+clock nets got their own values, with which strip-3's largest global-route error is 0.787 ns
+at ``u_coil_group_3/sample_data[79]``, so the rule makes it 0.85 ns. These errors were taken
+on layouts built before the clock values, and the next routed top must be held to the margins
+again. On the layouts that the repository builds each margin covers the largest error of its
+own stage's estimate over the critical endpoints.
 
-.. list-table:: Margins against the largest error of their stage, layouts that the repository builds
+.. list-table:: Margins against the largest error of their stage, layouts that the repository builds, clock nets at their own values
    :header-rows: 1
 
    * - Level and stage
@@ -729,11 +735,11 @@ each margin covers the largest error of its own stage's estimate over the critic
      - 1.20
    * - Coil group outline-1, after clock tree
      - placement, propagated clock
-     - 0.385
+     - 0.390
      - 0.60
    * - Coil group outline-1, global route
      - global route
-     - 0.285
+     - 0.288
      - 0.50
    * - Top strip-3, placement
      - placement, ideal clock
@@ -741,12 +747,12 @@ each margin covers the largest error of its own stage's estimate over the critic
      - 3.55
    * - Top strip-3, after clock tree
      - placement, propagated clock
-     - 1.493
+     - 1.515
      - 2.30
    * - Top strip-3, global route
      - global route, values per global-route micron
-     - 0.738
-     - 0.80
+     - 0.787
+     - 0.85
 
 ``make check-margins`` reads the placement, clock tree and global-route databases and the
 final layout of the level, and fails when, at any stage, an endpoint whose slack at the stage

@@ -48,7 +48,7 @@ release notes are in `doc/release_notes.rst`.
 | Global-route overflow, top | none | 151 gcell edges over their adjusted capacity (73 on strip-2) | strip-3 |
 | Layer RC before routing, total net capacitance | within 5% of OpenRCX | coil group -1.83%, top -0.81% | outline-1, strip-3 |
 | Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | coil group 0 over; top 11 over, worst +0.905 ns (open) | outline-1, strip-3 |
-| Stage setup margins | no endpoint that met its margin at global route fails | none fails at either level (coil group 1.20, 0.60, 0.50 ns; top 3.55, 2.30, 0.80 ns) | outline-1, strip-3 |
+| Stage setup margins | no endpoint that met its margin at global route fails | none fails at either level (coil group 1.20, 0.60, 0.50 ns; top 3.55, 2.30, 0.85 ns) | outline-1, strip-3 |
 | Cells | about 14,000 per group, 17,500 top | 26,624 per group, 33,486 top | outline-1, strip-3 |
 
 ## What is closed and what is open
