@@ -21,11 +21,13 @@ every generated file.
    * - ``flow/cells/*.txt``
      - The cell lists for synthesis, layout, clock tree, hold repair, ties and fill.
    * - ``flow/platform.sha256``
-     - The manifest, one line of SHA-256 and path for each of the 29 generated files.
+     - The manifest, one line of SHA-256 and path for each of the 34 generated files.
    * - ``flow/platform_manifest.py``
      - Writes the manifest from a generated folder, and compares a folder with it.
    * - ``flow/rc_fit.tcl``, ``flow/rc_fit.py``
      - The fit of the layer RC against OpenRCX on a routed level.
+   * - ``flow/clock_parasitics.tcl``
+     - The estimate that prices the clock nets at their own values (Layer RC, Clock nets).
    * - ``checks/rc.mk``
      - The targets ``rc-fit``, ``check-rc`` and ``check-margins``.
 
@@ -36,8 +38,10 @@ A block on the same kit copies the files above, the section "technology set-up" 
 Makefile with the ``hash_inputs`` function that it calls, and, for the layer RC and margin
 checks, ``checks/rc.mk`` with the scripts that it calls (``checks/endpoint_slacks.tcl``,
 ``checks/rc_correlation.py``, ``checks/stage_margins.py``, ``flow/rc_fit.tcl``,
-``flow/rc_fit_grt.tcl`` and ``flow/rc_fit.py``), and the extraction stage of the Makefile,
-which these read. The Makefile includes the generated
+``flow/rc_fit_grt.tcl``, ``flow/rc_fit.py`` and ``flow/clock_parasitics.tcl``), and the
+extraction stage of the Makefile, which these read. The clock tree and global-route hooks of
+the level call ``flow/clock_parasitics.tcl`` as ``flow/clock_tree.tcl`` and
+``flow/global_route.tcl`` do. The Makefile includes the generated
 ``config.mk`` and then the level's own configuration.
 
 .. list-table:: Make variables
@@ -101,6 +105,10 @@ The platform sets the views, corners, cell lists, tracks, rows and extraction. A
      - The rows cut around each macro (platform default 0).
    * - ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``, ``ROUTING_LAYER_ADJUSTMENT``, ``FASTROUTE_TCL``
      - May be overridden. The platform gives Metal2, Metal5, 0.3 and its own ``fastroute.tcl``.
+   * - ``SET_RC_TCL``
+     - The layer RC, ``setRC.tcl`` by default. The platform passes it on as
+       ``LAYER_PARASITICS_FILE``, which the flow's stages read, and its clock files must stand
+       beside it (Layer RC).
    * - ``ADDITIONAL_LEFS``, ``ADDITIONAL_GDS``, ``ADDITIONAL_SLOW_LIBS``, ``ADDITIONAL_TYP_LIBS``, ``ADDITIONAL_FAST_LIBS``
      - Views of hardened blocks below the level. The Makefile clears them before it reads the
        platform, because a make for one level may start a make for another.
@@ -406,11 +414,17 @@ Clock tree, hold and fill
 Layer RC
 --------
 
-Placement, the clock tree and synthesis estimate wires from the layer RC in ``setRC.tcl``. The
-values are fitted against OpenRCX on the routed coil group, in sign-off's own extraction at
-nominal (``make extraction``). The requirements (section Flow bring-up) bound
-the estimate on the final routed block to 5% of total net capacitance and 0.2 ns of slack on
-the 200 worst setup endpoints.
+Placement, the clock tree and synthesis estimate wires from the layer RC of the level,
+``setRC.tcl`` or the top's ``setRC_top.tcl``, which ``SET_RC_TCL`` names. The values are fitted
+against OpenRCX on the routed level, in sign-off's own extraction at nominal (``make
+extraction``). The requirements (section Flow bring-up) bound the estimate on the final routed
+block to 5% of total net capacitance and 0.2 ns of slack on the 200 worst setup endpoints.
+
+The flow's stages read the layer RC from ``LAYER_PARASITICS_FILE`` and take the platform's
+``setRC.tcl`` when it is not set, so the platform sets it from ``SET_RC_TCL``. Until it did,
+every stage of the top, strip-3 included, timed on the coil group's values, which read
+strip-3's total net capacitance 17.27% low at placement, while synthesis and the checks read
+``setRC_top.tcl``.
 
 ``make rc-fit`` runs the fit on a routed level. It takes sign-off's extraction at nominal, reads
 the routed length of every net per layer and its via cuts per via layer from the DEF, and the
@@ -419,8 +433,9 @@ resistance per micron of Metal2 to Metal5 and the resistance of each via layer a
 least squares over the signal nets, and serve the estimates on global routes, which know the
 layer of each wire. Placement estimates know no layer, so ``flow/rc_fit.tcl`` takes the
 estimated length of every net from a placement estimate at 1 pF and 1 kohm per micron, and
-one capacitance and one resistance per estimated micron are fitted through the origin, for
-signal and clock nets apart. That fit weights long nets most, since they carry the wire delay.
+one capacitance and one resistance per estimated micron are fitted through the origin over the
+signal nets. That fit weights long nets most, since they carry the wire delay. The clock nets
+have values of their own (Clock nets, below).
 
 Metal1 carries no routed signal wire, so it takes the plate, fringe and sheet values of the
 technology LEF at minimum width (6.88e-05 pF/um). The fitted via resistance is within 1% of
@@ -457,10 +472,6 @@ the LEF's, so the set-up takes the LEF's values for all six via layers.
      - 1,396 mm estimated, 1,433 mm routed
      - 1.413e-03
      - 1.520e-04
-   * - Clock wire, per estimated micron
-     - 55 mm estimated, 59 mm routed
-     - 2.379e-03
-     - 1.281e-04
 
 The signal wire resistance per estimated micron is three times that of the metal because the
 vias carry 85% of the summed net resistance. The flow's own table gives Metal2 to Metal5
@@ -622,24 +633,175 @@ taken.
      - 7
 
 The global route figure with the values per routed micron was taken on the top built before
-the refit (same RTL and floorplan), and the others on strip-3, which was built with the refit
-values.
+the refit (same RTL and floorplan), and the others on strip-3. The stages of both timed on the
+coil group's values (above). The rows of this table price the clock nets at the signal values,
+and the rows with the clock nets' own values follow in the next section.
 
 The bounds are held to the placement estimate. The requirement binds the layer RC used before
 routing, and placement, the clock tree and their repairs all time on it, while the error of
 the global route estimate is bounded by the global-route stage margin below, which
 ``make check-margins`` holds on the routed block. On the coil group the placement estimate
-meets both bounds. On the top it meets the capacitance bound, and 11 endpoints miss the slack
-bound. Three of them are optimistic by 0.67 to 0.91 ns, on paths that leave or enter a coil
-group through a chain of ``sg13g2_buf_1`` and ``sg13g2_inv_1`` repeaters, whose nets the
-detailed route takes up to half as long again as their Steiner estimate round the crowded pin
-band under the groups. The other eight are ``m_axis_tdata`` registers, 0.20 to 0.23 ns
-pessimistic. The global route estimate with the top's refit values comes closest of the four
-attempts (7 over, largest +0.297 ns), since it sees those detours. What remains there is the
-clock tree: the estimate prices clock nets by the signal nets' layer values and puts clock
-pins 0.26 to 0.39 ns later than extraction does, by different amounts at launch and capture
-(on the path to ``u_phasor_generator.advanced_phase[26]``, 0.39 ns at launch and 0.29 ns at
-capture). The miss stands on the pending list.
+meets both bounds. On the top it meets the capacitance bound, and with the clock nets' own
+values 19 endpoints miss the slack bound (11 with the signal values). Four of them are
+optimistic by 0.67 to 0.89 ns, on paths that leave or enter a coil group through a chain of
+``sg13g2_buf_1`` and ``sg13g2_inv_1`` repeaters, whose nets the detailed route takes up to half
+as long again as their Steiner estimate round the crowded pin band under the groups. The other
+15 are ``m_axis_tdata`` registers, 0.20 to 0.25 ns pessimistic. Eight of these were within the
+bound while the signal values put the clock pins up to 0.15 ns late, which moved their capture
+later. The global route estimate comes closest (3 over, all optimistic, largest +0.314 ns),
+since it sees the detours. The miss stands on the pending list.
+
+Clock nets
+~~~~~~~~~~
+
+The clock nets have values of their own, fitted on the clock nets alone. They carry less
+capacitance per micron than the signal nets. The upper levels of the tree (trunks, 266 of the
+top's 968 clock nets) are routed with the wider spacing of the tree's non-default rule, and on
+Metal3 and Metal5, where the strip's buses run side by side, the clock nets read a third less
+than the signal nets. On strip-3, priced at the signal values, the global route estimate read
+the capacitance of the nets at the register clock pins (leaves) 17% high and that of the
+trunks 25% high, and put the clock pins of the ``core_clk`` registers 0.29 to 0.45 ns later
+than extraction.
+
+The estimates price clock nets as follows, which was measured on strip-3 by changing one value
+at a time. ``set_wire_rc -clock`` prices no clock net on global routes, and in the router none
+on a placement either. In the router the tree's non-default rule changes neither estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Estimate
+     - Leaves
+     - Trunks
+   * - Placement
+     - ``set_wire_rc -signal``
+     - the values of Metal2 and Metal3 in the router, ``set_wire_rc -clock`` in OpenROAD
+   * - Global route
+     - the values of each layer on the global route
+     - the values of each layer on the global route
+
+Neither estimate has clock values per layer, so ``estimate_wire_parasitics`` in
+``flow/clock_parasitics.tcl`` estimates twice, first with the clock file and then with the
+layer RC itself, and reads the first estimate back for the nets of type ``CLOCK`` alone (one
+SPEF file per scene). The clock nets keep it until a repair changes one of them or the next
+estimate. Each layer RC file has two clock files beside it, written by ``flow/platform.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Values
+   * - ``setRC_clock_place.tcl``, ``setRC_top_clock_place.tcl``
+     - Every layer and ``set_wire_rc -clock`` at the trunk values, ``set_wire_rc -signal`` at
+       the leaf values.
+   * - ``setRC_clock_grt.tcl``, ``setRC_top_clock_grt.tcl``
+     - The clock nets' values per layer, and the wire values as above.
+
+The repair after the clock tree, the ``axi_clk`` balance of the top and the global-route
+report call it directly. At global route the repairs time on the estimates that the flow's own
+script makes, so the level's global-route hook takes over ``estimate_parasitics
+-global_routing`` for the stage. Before the tree the clock is ideal and has no wire estimate.
+``make check-rc`` and ``make check-margins`` estimate the same way, and their negative run
+scales the clock files too. The layer RC file's own ``set_wire_rc -clock`` takes the trunk
+values, which a plain estimate in OpenROAD gives to the trunks.
+
+``make rc-fit`` fits the clock values. The values per layer are fitted as for the signal nets,
+on the global-route length of each clock net. For the placement estimate, ``flow/rc_fit.tcl``
+tells trunks from leaves by doubling the wire values alone, which moves the leaves only, and
+reads the length that the estimate gives the resistance, and its own vias, from two estimates
+at 1 and 2 kohm per micron. The capacitance of each kind is fitted per estimated micron through
+the origin. The resistance is fitted to the extracted metal alone, the routed cuts taken off at
+the fitted via resistance, because the estimate adds vias of its own. Fitted to the whole
+resistance, the trunks took 8.39e-04 kohm/um and the placement estimate put strip-3's clock
+pins up to 0.24 ns late. The earlier clock wire values of the set-up (2.379e-03 kohm/um and
+1.281e-04 pF/um on the coil group) priced no clock net in the router.
+
+.. list-table:: Clock values, coil group outline-1 (413 clock nets) and top strip-3 (968)
+   :header-rows: 1
+
+   * - Value
+     - Coil group (kohm/um)
+     - Coil group (pF/um)
+     - Top (kohm/um)
+     - Top (pF/um)
+   * - Metal2, per global-route micron
+     - 5.526e-04
+     - 1.567e-04
+     - 4.568e-04
+     - 1.514e-04
+   * - Metal3
+     - 4.067e-04
+     - 1.221e-04
+     - 3.696e-04
+     - 1.078e-04
+   * - Metal4
+     - 4.303e-04
+     - 1.132e-04
+     - 4.412e-04
+     - 1.528e-04
+   * - Metal5
+     - 5.252e-04
+     - 1.344e-04
+     - 3.872e-04
+     - 1.003e-04
+   * - Trunk, per estimated micron
+     - 4.478e-04
+     - 1.353e-04
+     - 4.526e-04
+     - 1.466e-04
+   * - Leaf, per estimated micron
+     - 4.550e-04
+     - 1.294e-04
+     - 4.493e-04
+     - 1.346e-04
+
+On the top the values per layer read the clock nets' total capacitance 0.86% low on global
+routes, and on the coil group 0.47% high. The figures below are ``make check-rc`` on the
+routed layouts, with the clock pins of the ``core_clk`` registers timed at the slow corner in
+each estimate and after extraction (estimate less extraction, positive when the estimate is
+late). The layouts were built before the clock values existed.
+
+.. list-table:: Both estimates with the clock nets' own values (OpenRCX at nominal)
+   :header-rows: 1
+
+   * - Layout and estimate
+     - Total net capacitance
+     - Slack error, 200 worst endpoints
+     - Over 0.2 ns
+     - Clock pins, signal values
+     - Clock pins, clock values
+   * - Coil group outline-1, placement
+     - -2.04%
+     - mean -0.031 ns, largest -0.189 ns
+     - 0
+     - +0.038 to +0.084 ns
+     - -0.014 to +0.025 ns
+   * - Coil group outline-1, global route
+     - -1.13%
+     - mean -0.033 ns, largest -0.199 ns
+     - 0
+     - +0.059 to +0.116 ns
+     - -0.004 to +0.029 ns
+   * - Top strip-3, placement
+     - -1.25%
+     - mean -0.041 ns, largest +0.890 ns
+     - 19
+     - +0.020 to +0.153 ns
+     - -0.055 to +0.100 ns
+   * - Top strip-3, global route
+     - -0.58%
+     - mean -0.002 ns, largest +0.314 ns
+     - 3
+     - +0.290 to +0.451 ns
+     - -0.007 to +0.066 ns
+
+At the top the clock pins of the four coil groups moved from +0.200 to +0.257 ns to -0.004 to
++0.025 ns on global routes, and from +0.073 to +0.098 ns to +0.022 to +0.035 ns on a placement.
+The coil group takes the clock values too, since they bring its global route estimate within
+the slack bound (1 endpoint over, -0.223 ns, with the signal values) and its placement estimate
+stays within both bounds.
 
 Stage margins
 -------------

@@ -215,3 +215,131 @@ Not run
 The set-up was not changed, and neither level was rebuilt with a new layer RC. The candidate
 values rest on route-13 alone, and the detours will change with the top's floorplan, so they
 must be fitted again on the next routed top.
+
+Clock nets' own layer RC on strip-3 and outline-1
+=================================================
+
+The global route estimate of strip-3 put the clock pins of the ``core_clk`` registers 0.29 to
+0.45 ns later than sign-off's extraction, because it priced the clock nets at the signal nets'
+values per layer. The clock nets now have values of their own, fitted with ``make rc-fit`` on
+the clock nets of strip-3 and outline-1, and both estimates read them (the technology
+reference, section Layer RC, Clock nets). Neither level was rebuilt. The checks were run on the
+routed layouts of release 1.1 in a separate build folder, with the set-up's values and with the
+clock values.
+
+Cause
+-----
+
+The estimates were measured on strip-3 by changing one value at a time. On global routes every
+clock net is priced by the layer values, and ``set_wire_rc -clock`` changes no net. On a
+placement the nets at the register clock pins take ``set_wire_rc -signal``, and the upper
+levels of the tree take the values of Metal2 and Metal3 in the router (``set_wire_rc -clock``
+in OpenROAD itself, read on the DEF). The clock wire values that the set-up carried therefore
+priced nothing. In the router the tree's non-default rule changes neither estimate.
+
+.. list-table:: Clock nets of strip-3, estimate against OpenRCX at nominal, signal values
+   :header-rows: 1
+
+   * - Nets
+     - Extracted
+     - Placement estimate
+     - Global route estimate
+   * - 695 leaves, capacitance
+     - 10.32 pF
+     - +38.1%
+     - +17.0%
+   * - 695 leaves, resistance
+     - 280 kohm
+     - -25.4%
+     - +9.0%
+   * - 273 trunks, capacitance
+     - 8.93 pF
+     - +4.8%
+     - +25.1%
+   * - 273 trunks, resistance
+     - 116 kohm
+     - +12.4%
+     - +2.7%
+
+The same measurement found that the flow's stages read the layer RC from
+``LAYER_PARASITICS_FILE`` and else from ``setRC.tcl``, never from ``SET_RC_TCL``. Every stage
+of the top, strip-3 included, timed on the coil group's values, which ``make check-rc`` on
+strip-3 reads as::
+
+   total net capacitance: estimate 957.1 pF, extracted 1157.0 pF, -17.27%
+   slack error on the 200 worst endpoints: mean -0.011 ns, largest +1.552 ns at u_loop_combiner.receive_error[19]$_DFF_PP0_/D, 6 over 0.2 ns
+
+Fix
+---
+
+The platform sets ``LAYER_PARASITICS_FILE`` from ``SET_RC_TCL``. ``flow/rc_fit.py`` fits the
+clock values per layer of global route, and per estimated micron for trunks and leaves apart,
+with the wire resistance fitted to the extracted metal without the routed cuts. A first fit to
+the whole resistance gave the trunks 8.39e-04 kohm/um and put strip-3's clock pins 0.04 to
+0.24 ns late on a placement, with 28 endpoints over 0.2 ns. ``flow/clock_parasitics.tcl``
+estimates at the clock values, then at the signal values, and reads the first estimate back
+for the clock nets. The clock tree hooks, the global-route hook and the checks use it. With
+the set-up's files in place of the clock files, the checks give the figures of release 1.1
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signal values
+     - Clock values
+   * - outline-1, placement: capacitance, over 0.2 ns, largest
+     - -1.83%, 0, -0.191 ns
+     - -2.04%, 0, -0.189 ns
+   * - outline-1, global route: capacitance, over 0.2 ns, largest
+     - -0.92%, 1, -0.223 ns
+     - -1.13%, 0, -0.199 ns
+   * - outline-1, clock pins, placement / global route
+     - +0.038 to +0.084 / +0.059 to +0.116 ns
+     - -0.014 to +0.025 / -0.004 to +0.029 ns
+   * - strip-3, placement: capacitance, over 0.2 ns, largest
+     - -0.81%, 11, +0.905 ns
+     - -1.25%, 19, +0.890 ns
+   * - strip-3, global route: capacitance, over 0.2 ns, largest
+     - -0.22%, 7, +0.297 ns
+     - -0.58%, 3, +0.314 ns
+   * - strip-3, clock pins of ``core_clk`` registers, placement / global route
+     - +0.020 to +0.153 / +0.290 to +0.451 ns
+     - -0.055 to +0.100 / -0.007 to +0.066 ns
+   * - strip-3, clock pins of the coil groups, placement / global route
+     - +0.073 to +0.098 / +0.200 to +0.257 ns
+     - +0.022 to +0.035 / -0.004 to +0.025 ns
+   * - strip-3, ``axi_clk`` registers, placement / global route
+     - +0.040 to +0.071 / +0.071 to +0.148 ns
+     - +0.007 to +0.033 / -0.002 to +0.032 ns
+   * - Largest stage errors, outline-1 (placement, clock tree, global route)
+     - 0.441, 0.385, 0.285 ns
+     - 0.441, 0.390, 0.288 ns
+   * - Largest stage errors, strip-3
+     - 3.479, 1.493, 0.738 ns
+     - 3.479, 1.515, 0.787 ns
+
+Clock pins are the estimate's arrival less the extracted one at the slow corner. ``make
+check-rc`` on strip-3 with the clock values ends::
+
+   slack error on the 200 worst endpoints: mean -0.041 ns, largest +0.890 ns at u_loop_combiner.receive_error[19]$_DFF_PP0_/D, 19 over 0.2 ns
+   rc correlation, placement estimate: FAIL, 19 endpoints off by more than 0.2 ns
+
+Of the 19, four are the optimistic repeater paths to and from the coil groups (0.67 to
+0.89 ns), and 15 are ``m_axis_tdata`` registers, 0.20 to 0.25 ns pessimistic, eight more than
+with the signal values, whose late clock pins had moved their capture later. The global route
+estimate keeps three optimistic endpoints over 0.2 ns, two ``stored_data[118]`` registers of
+the output ordering (+0.21 ns) and ``u_coil_group_3/sample_data[79]`` (+0.314 ns). By the
+derivation rule of the stage margins, strip-3's global-route error of 0.787 ns raises the
+top's global-route margin from 0.80 to 0.85 ns. ``make check-margins`` passes at both levels
+with the margins of the set-up, and the negative runs of both checks fail as they should.
+
+Not run
+-------
+
+Neither level was rebuilt with the clock values or with the top's own layer RC in its stages,
+so the figures above time layouts whose repairs ran on other values. The flow's clock tree and
+global-route steps were run once on outline-1's placement and once on strip-3's, in a scratch
+folder, to see the hooks read the clock estimate back for both scenes at every estimate. Their
+layouts were not routed or signed off. The coil group's values per layer of global route were
+fitted on outline-1, whose signal values are still those per routed micron of route-1.
