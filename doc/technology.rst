@@ -758,10 +758,11 @@ pins up to 0.24 ns late. The earlier clock wire values of the set-up (2.379e-03 
      - 1.346e-04
 
 On the top the values per layer read the clock nets' total capacitance 0.86% low on global
-routes, and on the coil group 0.47% high. The figures below are ``make check-rc`` on the
-routed layouts, with the clock pins of the ``core_clk`` registers timed at the slow corner in
-each estimate and after extraction (estimate less extraction, positive when the estimate is
-late). The layouts were built before the clock values existed.
+routes, and on the coil group 0.47% high. The capacitance and slack figures below are ``make
+check-rc`` on the routed layouts, which were built before the clock values existed. The clock
+pin figures are the arrival at the clock pins of the ``core_clk`` registers at the slow corner,
+timed apart from the check on the same layouts with the same estimates and extraction
+(estimate less extraction, positive when the estimate is late).
 
 .. list-table:: Both estimates with the clock nets' own values (OpenRCX at nominal)
    :header-rows: 1

@@ -319,7 +319,8 @@ exactly.
      - 3.479, 1.493, 0.738 ns
      - 3.479, 1.515, 0.787 ns
 
-Clock pins are the estimate's arrival less the extracted one at the slow corner. ``make
+Clock pins are the estimate's arrival less the extracted one at the slow corner, timed apart
+from the check with the same estimates. ``make
 check-rc`` on strip-3 with the clock values ends::
 
    slack error on the 200 worst endpoints: mean -0.041 ns, largest +0.890 ns at u_loop_combiner.receive_error[19]$_DFF_PP0_/D, 19 over 0.2 ns
