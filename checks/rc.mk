@@ -13,7 +13,7 @@ RC_LAYER_RC ?= $(SET_RC_TCL)
 # ideal there while the coil groups' clock pins are later reached 1.4 ns ahead of the strip's
 # registers, and its long buses are not yet repeated.
 STAGE_MARGINS_nbt_coil_group := place:1.20 cts:0.60 grt:0.50
-STAGE_MARGINS_nbt_top := place:3.55 cts:2.30 grt:0.80
+STAGE_MARGINS_nbt_top := place:3.55 cts:2.30 grt:0.85
 STAGE_MARGINS = $(STAGE_MARGINS_$(LEVEL))
 
 # requirement bounds on the layer RC before routing
@@ -46,7 +46,8 @@ endef
 
 # Layer RC before routing against OpenRCX on the routed block. The bounds are held to the
 # placement estimate, which every stage before routing times on. The global route estimate,
-# whose error the global-route stage margin covers, is reported beside it.
+# whose error the global-route stage margin covers, is reported beside it. Both price the clock
+# nets at the layer RC's clock files, as the stages do, and the negative run scales those too.
 check-rc:
 	$(rc_extract)
 	test -s $(RC_RESULTS)/6_final.odb
@@ -54,8 +55,10 @@ check-rc:
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),$(RC_TYP_SPEF),$(RC_OUT)/extracted.txt)
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),placement,$(RC_OUT)/estimate.txt)
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_LAYER_RC),global_routing,$(RC_OUT)/global_route_estimate.txt)
-	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
-	  $(RC_LAYER_RC) > $(RC_OUT)/bad_setRC.tcl
+	for part in "" _clock_place _clock_grt; do \
+	  awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) *= $(RC_BAD_SCALE); print }' \
+	    $(basename $(RC_LAYER_RC))$$part.tcl > $(RC_OUT)/bad_setRC$$part.tcl || exit 1; \
+	done
 	$(call rc_slacks,$(RC_RESULTS)/6_final.odb,$(RC_RESULTS)/6_final.sdc,$(RC_OUT)/bad_setRC.tcl,placement,$(RC_OUT)/bad_estimate.txt)
 	@if python3 checks/rc_correlation.py $(RC_OUT)/bad_estimate.txt $(RC_OUT)/extracted.txt --report $(RC_OUT)/bad.rpt \
 	  --cap-limit-pct $(RC_CAP_LIMIT_PCT) --slack-limit-ns $(RC_SLACK_LIMIT_NS) --endpoints $(RC_ENDPOINTS) > /dev/null; then \
@@ -82,13 +85,15 @@ check-margins:
 # fit of the layer RC on the routed block, for flow/platform.tcl
 rc-fit:
 	$(rc_extract)
-	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_OUT=$(RC_OUT)/estimated_length.txt \
-	  $(DEF_WRITER) flow/rc_fit.tcl > $(RC_OUT)/rc_fit.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit.log; exit 1; }
+	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_RC=$(RC_LAYER_RC) \
+	  FIT_OUT=$(RC_OUT)/estimated_length.txt $(DEF_WRITER) flow/rc_fit.tcl > $(RC_OUT)/rc_fit.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit.log; exit 1; }
 	FIT_LIBS="$(SLOW_LIB_FILES)" FIT_DB=$(RC_RESULTS)/6_final.odb FIT_SDC=$(RC_RESULTS)/6_final.sdc FIT_OUT=$(RC_OUT)/global_route_length \
 	  $(DEF_WRITER) flow/rc_fit_grt.tcl > $(RC_OUT)/rc_fit_grt.log 2>&1 || { tail -5 $(RC_OUT)/rc_fit_grt.log; exit 1; }
 	python3 flow/rc_fit.py $(RC_RESULTS)/6_final.def $(RC_TYP_SPEF) --estimate $(RC_OUT)/estimated_length.txt \
+	  --estimate-wire $(RC_OUT)/estimated_length.txt.wire \
+	  --estimate-spef $(RC_OUT)/estimated_length.txt.spef $(RC_OUT)/estimated_length.txt.double.spef \
 	  --global-route $(RC_OUT)/global_route_length \
-	  --tcl $(RC_OUT)/fitted_setRC.tcl | tee $(RC_OUT)/rc_fit.rpt
+	  --tcl $(RC_OUT)/fitted_setRC.tcl --clock-tcl $(RC_OUT)/fitted_setRC_clock | tee $(RC_OUT)/rc_fit.rpt
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(rc_default_goal)
