@@ -111,9 +111,15 @@ if {$stage eq "grt"} {
   file delete $congestion
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $congestion
-  set markers [open $congestion r]
-  figure $report overflow_edges [regexp -all -line {^violation type:} [read $markers]]
-  close $markers
+
+  # the router writes the report only when some edge is over
+  if {[file exists $congestion]} {
+    set markers [open $congestion r]
+    figure $report overflow_edges [regexp -all -line {^violation type:} [read $markers]]
+    close $markers
+  } else {
+    figure $report overflow_edges 0
+  }
 } else {
   set drc [open $::env(ORFS_REPORTS)/5_route_drc.rpt r]
   figure $report drc_markers [regexp -all -line {^\s*violation type:} [read $drc]]

@@ -12,7 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -spacing 3.28 -pitch 50.16 -offset 12.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each row's rails join each TopMetal1 strap through one via stack. Across the whole strap
+# width (eight cuts) its pads on Metal2 to Metal5 closed the vertical tracks under every strap
+# pair, a fifth of them, and global routing overflowed along the straps. Two cuts carry a
+# row's share of the current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # The RAM supplies run upright on Metal4 (VDD!, VDDARRAY!, VSS!), so horizontal Metal5
 # straps cross them and rise to TopMetal1.

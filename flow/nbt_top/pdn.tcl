@@ -15,7 +15,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -spacing 3.28 -pitch 41.68 -offset 26.92
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 6.0 -pitch 60.0 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each row's rails join each TopMetal1 strap through one via stack. Across the whole strap
+# width (eight cuts) its pads on Metal2 to Metal5 closed the vertical tracks under every strap
+# pair, a quarter of them, and global routing overflowed along the straps. Two cuts carry a
+# row's share of the current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The coil groups' supply pins are their TopMetal1 straps, which the TopMetal2 straps cross.
