@@ -69,6 +69,19 @@ proc place_block {registers centre_x label} {
   if {$index < [llength $registers]} {
     error "broadcast: [expr {[llength $registers] - $index}] $label registers found no place"
   }
+
+  # The placer filled the block's gaps and its rim with other cells, and its fanout then
+  # overflowed global routing around it. Half density over the block, which its registers
+  # already take, and over a 20 um rim keeps them out.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x_low [expr {($centre_x - $row_length / 2) / double($dbu)}]
+  set x_high [expr {($centre_x + $row_length / 2) / double($dbu)}]
+  set y_high [expr {[[[lindex $rows 0] getBBox] yMax] / double($dbu)}]
+  set y_low [expr {[[[lindex $rows [expr {$row_count - 1}]] getBBox] yMin] / double($dbu)}]
+  create_blockage -region [list $x_low $y_low $x_high $y_high] -max_density 50
+  create_blockage -region [list [expr {$x_low - 20.0}] [expr {$y_low - 20.0}] $x_low $y_high] -max_density 50
+  create_blockage -region [list $x_high [expr {$y_low - 20.0}] [expr {$x_high + 20.0}] $y_high] -max_density 50
+  create_blockage -region [list $x_low [expr {$y_low - 20.0}] $x_high $y_low] -max_density 50
   puts [format "broadcast: %d %s registers fixed in %d rows at x = %.0f um" $index $label $row_count \
     [expr {$centre_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
@@ -148,3 +161,13 @@ if {$placed == 0} {
   error "broadcast: no stream input register found at the west pins"
 }
 puts "broadcast: $placed stream input registers fixed beside their pins"
+
+# Pin band: the top 20 um of rows under the coil groups, where the buffers of the groups' pins
+# gather, at half density.
+set band_top 0
+foreach entry $::strip_rows {
+  set band_top [expr {max($band_top, [[[lindex $entry 1] getBBox] yMax])}]
+}
+set core [$block getCoreArea]
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$band_top / double($dbu) - 20.0}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$band_top / double($dbu)}]] -max_density 50

@@ -39,7 +39,10 @@ export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(SHARED_FLOW)/scan_swap.tcl
 
 # placement
-export PLACE_DENSITY = 0.65
+# At 0.65 the middle of the strip filled to 70 to 94% once the repairs after placement had
+# added their buffers, while its two ends stayed empty, and global routing overflowed there.
+# At 0.50 the wires grew longer and the overflow came back.
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_FLOW)/reset_sync.tcl
@@ -51,7 +54,11 @@ export PRE_RESIZE_TCL = $(LEVEL_FLOW)/pre_resize.tcl
 # Repair keeps slews under 30% of the library's 2.5 ns limit. The strip's buses run up to 2 mm
 # to the coil groups, and at the full limit repair drove them with sg13g2_inv_1 at 1.4 ns of
 # slew, which sign-off's slow-corner wires then made 0.6 ns slower than the flow's estimate.
-export SLEW_MARGIN = 70
+# Placement repairs to 24%, so that the longer global routes still meet the 30% at which the
+# global-route repair works (flow/nbt_top/global_route.tcl): with one margin for both, that
+# repair found about 2,300 nets over and added 1,000 buffers, whose incremental routes left
+# most of the overflow.
+export SLEW_MARGIN = 76
 # Setup repair would take out port buffers on short input paths, and sign-off wants a buffer
 # at every port that switches. The stages after placement read this too, and it stands here
 # so that a change reruns them.

@@ -12,3 +12,6 @@ foreach inst [[ord::get_db_block] getInsts] {
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 40.0}]] -layer Metal3 -adjustment 0.5
   }
 }
+
+# repair at global route to 30% of the slew limit, against 24% before it (config.mk)
+set ::env(SLEW_MARGIN) 70

@@ -18,6 +18,7 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/reroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
