@@ -8,7 +8,7 @@ if {![info exists nbt_sdc_mode]} {
 if {![info exists nbt_corner]} {
     set nbt_corner slow
 }
-set nbt_latency(core_clk) [dict get {slow 1.177 typ 0.753 fast 0.517} $nbt_corner]
+set nbt_latency(core_clk) [dict get {slow 1.093 typ 0.692 fast 0.466} $nbt_corner]
 
 if {![info exists nbt_sdc_mode]} {
     set nbt_sdc_mode flow
