@@ -12,7 +12,7 @@ RC_LAYER_RC ?= $(SET_RC_TCL)
 # reference (section Stage margins). The top's are wider before the tree, because its clock is
 # ideal there while the coil groups' clock pins are later reached 1.4 ns ahead of the strip's
 # registers, and its long buses are not yet repeated.
-STAGE_MARGINS_nbt_coil_group := place:1.20 cts:0.60 grt:0.50
+STAGE_MARGINS_nbt_coil_group := place:1.20 cts:0.70 grt:0.55
 STAGE_MARGINS_nbt_top := place:3.55 cts:2.30 grt:0.85
 STAGE_MARGINS = $(STAGE_MARGINS_$(LEVEL))
 
