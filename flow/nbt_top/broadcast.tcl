@@ -3,15 +3,17 @@
 # and sign-off then misses setup into group 3 by up to 0.6 ns. They are fixed instead in blocks
 # of rows at the top of the strip, each block half full so that its pins stay reachable.
 #
-# The phasor block is centred where its loads' pins balance. The sample block stands 2 mm west
-# of its farthest load instead, which a repeated line covers in about 1.3 ns at the slow corner.
-# Centred on its loads, it sat 0.5 mm further east, and the beat then crossed the crowded middle
-# of the strip three times on its way from the west pins to the block and back to groups 0 and 1.
+# The phasor block is centred where its loads' pins balance. The sample block stands 2.3 mm
+# west of its farthest load instead. Centred on its loads, it sat 0.8 mm further east, and the
+# beat then crossed the crowded middle of the strip three times on its way from the west pins
+# to the block and back to groups 0 and 1. At 2 mm both the beat into the block and the beat
+# back to groups 0 and 1 crossed x = 1.2 mm, where 1,335 nets crossed the strip and global
+# routing overflowed; at 2.3 mm it is 1,214.
 # The stream's input registers are fixed beside their pins on the west edge.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set sample_reach [expr {2000 * $dbu}]
+set sample_reach [expr {2300 * $dbu}]
 
 # rows below the coil groups, from the top down
 set group_bottom [[$block getDieArea] yMax]
