@@ -8,8 +8,8 @@ if {![info exists nbt_sdc_mode]} {
 if {![info exists nbt_corner]} {
     set nbt_corner slow
 }
-set nbt_latency(axi_clk) [dict get {slow 2.158 typ 1.360 fast 0.929} $nbt_corner]
-set nbt_latency(core_clk) [dict get {slow 2.284 typ 1.510 fast 1.070} $nbt_corner]
+set nbt_latency(axi_clk) [dict get {slow 1.922 typ 1.213 fast 0.827} $nbt_corner]
+set nbt_latency(core_clk) [dict get {slow 1.948 typ 1.287 fast 0.909} $nbt_corner]
 
 if {![info exists nbt_sdc_mode]} {
     set nbt_sdc_mode flow
