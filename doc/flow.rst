@@ -146,7 +146,9 @@ residual beat. This is the order of the strip below the groups, whose samples en
 west end, whose loop sits at the middle and whose residuals leave at the east end.
 
 The power grid has the cell rails on Metal1 and TopMetal1 straps (3.28 um wide, 50.16 um
-pitch), which are the level's supply pins. Over the RAMs, whose supplies (VDD!, VDDARRAY!,
+pitch), which are the level's supply pins. Each rail joins each strap through a stack of
+two-cut vias. Eight cuts, the strap's full width, closed every vertical Metal2 and Metal4
+track under a strap pair and left global routing three edges over there. Over the RAMs, whose supplies (VDD!, VDDARRAY!,
 VSS!) run upright on Metal4, horizontal Metal5 straps (2 um, 12.6 um pitch) cross every
 supply pin and rise to TopMetal1. Metal5 stays free for signals over the cells.
 
@@ -169,8 +171,10 @@ low are removed, and the chains are listed in ``scan_chains.txt`` beside the dat
 Placement
 ---------
 
-Global placement is timing driven, at a target density of 0.60 in the coil group and 0.65 at
-the top, with the port buffers of the flow. The run records give the reason for the setting.
+Global placement is timing driven, at a target density of 0.60 in the coil group and 0.55 at
+the top, with the port buffers of the flow. At 0.65 the middle of the top's strip filled to 70
+to 94% once the repairs after placement had added their buffers, and global routing
+overflowed there (``runs/top_congestion.rst``).
 
 Clock tree and routing
 ----------------------
@@ -246,7 +250,8 @@ The top's supply pins are horizontal TopMetal2 straps (6 um, 60 um pitch) over t
 die. They cross the coil groups' TopMetal1 straps, which are joined to them by a macro grid
 that only adds the vias. In the strip the cell rails join TopMetal1 straps whose pitch,
 41.68 um, is a 24th of the groups' pitch, so that one pair runs in the middle of every
-channel and joins the TopMetal2 straps over the groups to those of the strip. The RAMs get
+channel and joins the TopMetal2 straps over the groups to those of the strip, each rail
+through two-cut via stacks as in the coil group. The RAMs get
 Metal5 straps as in the coil group. The top reads the routed coil group's abstract and
 timing views, which its own make builds first.
 
@@ -260,7 +265,8 @@ Four hooks in ``flow/nbt_top/`` place what the data flow needs in fixed spots. T
 stages of the core reset synchronizer and its test-mode bypass stand side by side in the
 middle of the strip (``reset_sync.tcl``), and the 246 registers that drive all four coil
 groups with the sample beats and the phasor words stand there too (``broadcast.tcl``), so
-that group 0 and group 3 are equally far from them. After global placement
+that group 0 and group 3 are equally far from the phasor words; the sample beat's block
+stands further west, as above. After global placement
 ``reset_tree.tcl`` removes the buffers that the placer left on the core reset and builds it
 again as a direct branch to the four groups' ``rst_n`` pins and a tree clustered by place over
 the strip, at most 8 loads a buffer and four levels, which reaches the groups at 1.65 ns
@@ -274,7 +280,17 @@ hold up to 32 ps better than flat timing.
 ``axi_clk`` has far fewer sinks than ``core_clk``, so its tree reached its registers about
 0.9 ns earlier. ``clock_tree.tcl`` chains clock buffers at the ``axi_clk`` port until the mean
 arrivals of the two clocks match, which halved the hold cells on the crossing paths. Repair at
-the top holds slews to 30% of the limit and nets to 240 fF, because sign-off reads up to 20%
-more wire capacitance at the slow corner than the flow's estimate, and repairs setup to a
-margin of 0.6 ns and hold to 0.15 ns. The flow-only settings of the top's constraints and
+the top holds slews to 24% of the limit up to the clock tree and 30% at global route, and
+nets to 240 fF, because sign-off reads up to 20% more wire capacitance at the slow corner than
+the flow's estimate and the longer global routes would otherwise send some 2,300 nets back to
+repair, and it repairs setup to a margin of 0.6 ns and hold to 0.15 ns. The repairs at global
+route add 1,000 to 1,500 cells, which the flow routes incrementally, so the top's global-route
+stage ends with a full route of the repaired netlist (``reroute.tcl``), whose guides the
+detailed route takes. The incremental routes had left two to five times its overflow.
+
+For global placement only, ``broadcast.tcl`` also caps the density at half over the two
+broadcast blocks, whose gaps the placer had filled with other cells, over a 20 um rim around
+them, and over the top 20 um of rows under the coil groups, where the buffers of the groups'
+pins gather. ``pre_resize.tcl`` removes these caps before the repairs. The sample block stands
+2.3 mm from its farthest load, west of the strip's busiest column. The flow-only settings of the top's constraints and
 their reasons are listed in the constraints document.

@@ -804,6 +804,49 @@ The coil group takes the clock values too, since they bring its global route est
 the slack bound (1 endpoint over, -0.223 ns, with the signal values) and its placement estimate
 stays within both bounds.
 
+The layouts of this release were built with the clock values in every stage: outline-2 (the
+coil group with two-cut grid vias) and strip-5 (the top built against global-route overflow,
+``runs/top_congestion.rst``). ``make check-rc`` on them gives:
+
+.. list-table:: Both estimates with the clock nets' own values, outline-2 and strip-5
+   :header-rows: 1
+
+   * - Layout and estimate
+     - Total net capacitance
+     - Slack error, 200 worst endpoints
+     - Over 0.2 ns
+   * - Coil group outline-2, placement
+     - -1.98%
+     - mean -0.092 ns, largest +0.418 ns
+     - 77
+   * - Coil group outline-2, global route
+     - -1.48%
+     - mean -0.054 ns, largest +0.291 ns
+     - 4
+   * - Top strip-5, placement
+     - +0.77%
+     - mean -0.113 ns, largest -0.334 ns
+     - 64
+   * - Top strip-5, global route
+     - +0.08%
+     - mean -0.030 ns, largest -0.235 ns
+     - 1
+
+Total capacitance holds at both levels. The slack bound fails at both. On the top the detoured
+repeater chains to and from the coil groups, which strip-3's optimistic misses came from, are
+gone: every endpoint over 0.2 ns is pessimistic, 61 of the 64 being the ``m_axis_tdata``
+output registers. The global route estimate misses on one endpoint, by 0.235 ns. Their paths start at ``m_axis_tready``, whose enable reaches the 128 output
+registers through a repeated tree. On strip-4, the layout before strip-5 with the same tree,
+the placement estimate priced that tree 0.14 to 0.21 ns slower than extraction on the worst of
+them, while both clock arrivals agreed within 0.07 ns. On the coil group 64 of the 77
+are ``u_prediction.current_im`` registers, 0.31 to 0.35 ns pessimistic, behind one
+``sg13g2_buf_1`` fanout buffer whose net the estimate prices 0.2 ns slower than extraction,
+and 11 are ``u_prediction.taken_residual``, up to 0.42 ns optimistic. Outline-1 had held both
+bounds with the same values. Both misses are in the signal estimate of large repeated nets
+and not in the clock, so no fourth form was tried. The best figures of the three forms at the
+top are 11 endpoints over at placement (strip-3, values per global-route micron) and 1 over on
+global routes (strip-5, clock values).
+
 Stage margins
 -------------
 
@@ -841,7 +884,9 @@ rounded up to the next 0.05 ns, and 0.05 ns more for other layouts. A first deri
 rc-1 alone gave a global-route margin of 0.25 ns, which 17 endpoints of reset-2 exceeded,
 although reset-2 differs from rc-1 only in its reset buffering and repair slews. Timed with the
 clock nets' own values, outline-1's largest errors are 0.441, 0.390 and 0.288 ns, so the
-margins stand.
+margins stood. Outline-2, built with the clock values, has 0.687, 0.609 and 0.464 ns, at
+``u_prediction.residual_data[21]`` and ``taken_residual[112]``, so by the same rule the margin
+after the clock tree is 0.70 ns and at global route 0.55 ns; the placement margin stands.
 
 In rc-1 the largest errors before global routing sit on the recovery checks of the ``rst_n``
 buffers, which repair rebuilds after the clock tree and at global route, so those paths are
@@ -880,9 +925,9 @@ The placement margin was 3.30 ns until strip-3, whose worst placement error is 3
 ``u_coil_group_3/sample_data[79]`` (the sample beat, unrepeated and with an ideal clock at
 placement), and the same rule makes it 3.55 ns. The global-route margin was 0.80 ns until the
 clock nets got their own values, with which strip-3's largest global-route error is 0.787 ns
-at ``u_coil_group_3/sample_data[79]``, so the rule makes it 0.85 ns. These errors were taken
-on layouts built before the clock values, and the next routed top must be held to the margins
-again. On the layouts that the repository builds each margin covers the largest error of its
+at ``u_coil_group_3/sample_data[79]``, so the rule makes it 0.85 ns. Strip-5, the top of this
+release and the first built with the clock values, has 1.331, 1.052 and 0.627 ns, within all
+three margins. On the layouts that the repository builds each margin covers the largest error of its
 own stage's estimate over the critical endpoints.
 
 .. list-table:: Margins against the largest error of their stage, layouts that the repository builds, clock nets at their own values
@@ -892,29 +937,29 @@ own stage's estimate over the critical endpoints.
      - Estimate
      - Largest optimistic error (ns)
      - Margin (ns)
-   * - Coil group outline-1, placement
+   * - Coil group outline-2, placement
      - placement, ideal clock
-     - 0.441
+     - 0.687
      - 1.20
-   * - Coil group outline-1, after clock tree
+   * - Coil group outline-2, after clock tree
      - placement, propagated clock
-     - 0.390
-     - 0.60
-   * - Coil group outline-1, global route
+     - 0.609
+     - 0.70
+   * - Coil group outline-2, global route
      - global route
-     - 0.288
-     - 0.50
-   * - Top strip-3, placement
+     - 0.464
+     - 0.55
+   * - Top strip-5, placement
      - placement, ideal clock
-     - 3.479
+     - 1.331
      - 3.55
-   * - Top strip-3, after clock tree
+   * - Top strip-5, after clock tree
      - placement, propagated clock
-     - 1.515
+     - 1.052
      - 2.30
-   * - Top strip-3, global route
+   * - Top strip-5, global route
      - global route, values per global-route micron
-     - 0.787
+     - 0.627
      - 0.85
 
 ``make check-margins`` reads the placement, clock tree and global-route databases and the
@@ -923,7 +968,7 @@ is at least the margin has negative slack after extraction, or a critical endpoi
 more optimistically than the margin. The second rule makes the check bite on a block with slack
 everywhere, where the first alone could never fail. The check also fails on a missing database
 or table, when fewer than 95% of the endpoints are timed at both stages, and when margins of 0
-pass. It passes on outline-1 and strip-3 at every stage.
+pass. It passes on outline-2 and strip-5 at every stage.
 
 Manifest and its check
 ----------------------
