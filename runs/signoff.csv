@@ -15,16 +15,16 @@ nbt_coil_group,timed_endpoints,15886
 nbt_coil_group,wire_length_um,1.52498e+06
 nbt_top,bench_frame_cycles,64
 nbt_top,bench_latency_cycles,65
-nbt_top,cell_area_um2,632318
+nbt_top,cell_area_um2,652765
 nbt_top,core_area_um2,1.95656e+06
 nbt_top,die_area_um2,8.00704e+06
 nbt_top,excepted_endpoints,10536
 nbt_top,exceptions,6
-nbt_top,hold_slack_ns,0.074464
+nbt_top,hold_slack_ns,0.154958
 nbt_top,max_delays_ns,47.142
 nbt_top,period_ns,7.142
-nbt_top,power_mw,97.6967
-nbt_top,setup_slack_ns,0.483861
-nbt_top,synth_cells,20687
+nbt_top,power_mw,99.5827
+nbt_top,setup_slack_ns,0.588067
+nbt_top,synth_cells,20758
 nbt_top,timed_endpoints,32022
-nbt_top,wire_length_um,4.53916e+06
+nbt_top,wire_length_um,4.53869e+06
