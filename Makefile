@@ -29,6 +29,7 @@ all: place
 
 include tools/tools.mk
 include tools/units.mk
+include tools/prove.mk
 include ci.mk
 include signoff.mk
 include checks/checks.mk
