@@ -188,26 +188,54 @@ def add_lemma(path):
         if len(words) == 4 and words[:2] == ["//", "substitute"]:
             substitutes.append((words[2], words[3]))
 
+    # cut each substituted net from its driver, a cell pin or an alias
     original = {}
     for port, net in substitutes:
         wire = miter.wire(name("\\" + net))
         if wire is None:
             raise RuntimeError("the lemma names no net " + net)
-        target = ys.SigSpec(wire)
-        driven = ys.SigSpec(miter.addWire(name("\\proof_driver_" + port), wire.width))
-        drivers = 0
+        targets = [bit_key(bit) for bit in ys.SigSpec(wire).to_sigbit_vector()]
+        driven = miter.addWire(name("\\proof_driver_" + port), wire.width)
+        driven_bits = ys.SigSpec(driven).to_sigbit_vector()
+        found = [None] * wire.width
         for cell in list(miter.cells_.values()):
-            for pin in [key for key in cell.connections_.keys()]:
-                if cell.output(pin):
-                    signal = cell.getPort(pin)
-                    bits = [bit_key(bit) for bit in signal.to_sigbit_vector()]
-                    if any(bit_key(bit) in bits for bit in target.to_sigbit_vector()):
-                        signal.replace(target, driven)
-                        cell.setPort(pin, signal)
-                        drivers += 1
-        if drivers == 0:
-            raise RuntimeError("no cell drives " + net + " itself")
-        original[net] = driven
+            for pin in list(cell.connections_.keys()):
+                if not cell.output(pin):
+                    continue
+                signal = cell.getPort(pin)
+                bits = signal.to_sigbit_vector()
+                changed = False
+                rebuilt = ys.SigSpec()
+                for bit in bits:
+                    key = bit_key(bit)
+                    if key in targets:
+                        index = targets.index(key)
+                        rebuilt.append(ys.SigSpec(driven_bits[index], 1))
+                        found[index] = ys.SigSpec(driven_bits[index], 1)
+                        changed = True
+                    else:
+                        rebuilt.append(ys.SigSpec(bit, 1))
+                if changed:
+                    cell.setPort(pin, rebuilt)
+        kept = []
+        for left, right in miter.connections():
+            keep_left, keep_right = ys.SigSpec(), ys.SigSpec()
+            for a, b in zip(left.to_sigbit_vector(), right.to_sigbit_vector()):
+                key = bit_key(a)
+                if key in targets:
+                    found[targets.index(key)] = ys.SigSpec(b, 1)
+                else:
+                    keep_left.append(ys.SigSpec(a, 1))
+                    keep_right.append(ys.SigSpec(b, 1))
+            if keep_left.size():
+                kept.append((keep_left, keep_right))
+        miter.new_connections(kept)
+        if any(bit is None for bit in found):
+            raise RuntimeError("no driver found for all of " + net)
+        source = ys.SigSpec()
+        for bit in found:
+            source.append(bit)
+        original[net] = source
 
     cell = miter.addCell(name("\\proof_lemma"), name("\\lemma"))
     for port, net in connects:
