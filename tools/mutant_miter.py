@@ -178,6 +178,7 @@ def add_lemma(path):
     '// substitute PORT NET' lets the lemma's output PORT drive NET, whose
     driver then feeds the lemma's inputs on NET alone."""
     run(f"read_verilog -sv {path}")
+    run("proc")
     miter = design.module(name("\\miter"))
     connects = []
     substitutes = []
@@ -255,6 +256,14 @@ def add_lemma(path):
     run("hierarchy -top miter")
     run("flatten")
 
+
+# functional mode: scan and the test bypasses stay off
+miter = design.module(name("\\miter"))
+for port in ("test_mode", "scan_en"):
+    wire = miter.wire(name("\\in_" + port))
+    wire.port_input = False
+    miter.connect(ys.SigSpec(wire), const(0, 1))
+miter.fixup_ports()
 
 if os.environ.get("PROOF_LEMMA"):
     add_lemma(os.environ["PROOF_LEMMA"])
