@@ -1125,8 +1125,13 @@ current RTL it catches 25 of 30 and 15 of 20, under the bar of 26 of 30, with
 line and branch coverage of 98.9% and 98.3%, in ``signoff run
 signoff/nbt_top.toml --only lock,design,bench,coverage,mutants -j 4`` with
 the clipping case in the ``offset`` run. The score is the same as before the
-case was added. The survivors are listed below. Each is judged from a
-reading of the RTL only, and none was proved equivalent.
+case was added. The survivors are listed below. No top-level output, valid
+or not, was found that any of the five changes in any cycle under the port
+rules, resets in mid-traffic, short frames, back-pressure and register writes
+during updates included, so no check was added to the testbench for them.
+Survivor 30 is proved equal to the RTL at the top's ports (section Survivor
+proofs). The other four are judged from a reading of the RTL, and their
+proofs did not end.
 
 The clipping case was written for mutant 27 and does not catch it. Synthesis
 reads the coil loop of ``nbt_prediction`` unrolled, so each coil has its own
@@ -1152,35 +1157,43 @@ take 9.0 s together in the bench check of the same sign-off run.
 
    * - Mutant
      - Change
-     - Run that catches it, or why none can (not proved)
+     - Run that catches it, or why none can
    * - 16
      - ``round_operand`` of engine 1 in coil group 0 is not reset
      - None. Every operand load writes it, and each result that a slot uses
-       follows its own load by two cycles.
+       follows its own load by two cycles. After a core reset the stale bit
+       adds 0x8000 to engine 1's results in the first two cycles of the first
+       update, which reach the amplitude update, the state RAMs' idle write
+       data and the gather word while ``gather_valid`` is low, and end in the
+       loop combiner's data registers, which load under a valid bit. No
+       top-level output. Not proved.
    * - 19
      - Bit 7 of the sweep address is inverted on its way to the frequency
        history's RAM address
      - None. The sweep still writes zero to each of the 256 entries, in
        another order, and the sweep address reaches the RAM only during the
-       sweep.
+       sweep. A core reset restarts the sweep, and no register read reaches
+       the RAM before it ends. No top-level output. Not proved.
    * - 27
      - In coil group 1, a positive overflow of the completing imaginary sum
        limits ``current_im`` of coil 0 to zero
      - None. That path is taken only when coil 0 accumulates in the
        completion cycle. Coil 0's last slot (60) accumulates three cycles
        earlier, and the next update accumulates at the earliest one cycle
-       after the completion.
+       after the completion. No register changes. Not proved.
    * - 28
      - Engine 0 of coil group 1 loads demodulation operands in every phase-0
        cycle
      - None. Engine 0 rebuilds only in phase-1 cycles, so no rebuild is
        displaced, and a load without a slot feeds only results that no slot
-       reads.
+       reads. Those results reach the same places as those of mutant 16. No
+       top-level output. Not proved.
    * - 30
      - ``update_step`` of the frame sequencer is not reset
      - None. It is reloaded from STEP_SHIFT in every cycle without a
        broadcast, also during the core reset and the sweep, so it holds the
-       registers before the first phasor word.
+       registers before the first phasor word. Proved equal at the top's
+       ports.
    * - 93 (control)
      - The update clock gate of coil group 0 is always enabled
      - None, for the reason given for coil group mutant 5 of the default draw.
@@ -1442,5 +1455,114 @@ for seed-1 mutants 9 and 91, and seed-2 mutants 20 and 3, and seed-3
 mutant 99.
 
 The equivalence arguments in the tables were worked out by reading the RTL
-and were not proved formally. Gate-level
-runs of the changed top testbench were not made here.
+and were not proved formally, except for survivor 30 of the default draw
+(section Survivor proofs). Gate-level runs of the changed top testbench were
+not made here.
+
+Survivor proofs
+~~~~~~~~~~~~~~~
+
+``make prove-mutants`` compares the top's RTL with a copy in which one
+survivor of the default draw is applied, at the top's ports. Each survivor is
+a patch of the RTL in ``tests/mutants``, written from its line in the draw's
+list. A survivor inside one coil group or one engine gets a parameter that
+only that instance sets, so the other instances keep the RTL. Mutant 99 of the
+same draw, which the ``round_trip`` and ``registers`` runs catch
+(``arready_register`` stuck at 0), is the case that the check must see fail.
+
+Both designs are read by the reference writer of synthesis and joined into
+one sequential miter on ``core_clk``:
+
+* A register behind a latch clock gate takes the gate's enable as it stood
+  before the rising edge, and a register on ``axi_clk`` takes an enable that
+  is high at every second ``core_clk`` edge, which is how the two clocks meet
+  at the pins.
+* Each RAM macro is one black box for both designs. Its read data is an input
+  that both share, and its other pins are compared, each only where the
+  kit's behavioural model reads it: address and read enable while the macro
+  is enabled, write data and mask while it writes.
+* Every register starts at zero, which holds the design in reset through its
+  reset synchronizers. ``test_mode`` and ``scan_en`` are held at 0, as in
+  functional mode, and every other input is free in every cycle, both resets
+  included, so resets shorter than the specification's minimum are covered
+  too.
+* The property is that every output of the top is equal in every cycle.
+
+The miter is solved with ABC's ``dprove``. A survivor passes only when the
+networks are proved equivalent, and a difference, an undecided end or the
+time-out of 1,800 s per step fails it. Where the two designs part in states
+that no output shows, a lemma in ``tests/mutants`` states a condition on nets
+of both designs that must hold in every reachable state, and may drive a net
+of the mutant with a value that equals the net's own wherever the lemma holds.
+The lemma is proved first, by property-directed reachability after latch and
+signal correspondence, and the miter is then solved with the substituted net.
+Because the lemma holds in every reachable state, the substituted net never
+differs from its original, and the two miters run alike.
+
+.. list-table:: Survivor proofs, default draw
+   :header-rows: 1
+   :widths: 8 42 30 20
+
+   * - Mutant
+     - Lemma
+     - Result
+     - Time of the step
+   * - 30
+     - The two copies of ``update_step`` are equal while ``issue_running``
+       or ``broadcast_active`` is high. The mutant's copy is read as the
+       RTL's while either is high.
+     - Equivalent. Lemma proved at frame 3, miter proved by latch
+       correspondence after retiming in 22 s. Also equivalent with
+       ``test_mode`` and ``scan_en`` free.
+     - 136 s
+   * - 27
+     - No accumulation of coil 0 meets a completion in coil group 1, in
+       either design. The mutant's completion is read with that path cut.
+     - Not proved. The lemma was undecided after 2,056 s, property-directed
+       reachability having reached frame 81 on the lemma's 964 registers
+       (with ``test_mode`` free).
+     - stopped
+   * - 16, 28
+     - None
+     - Not proved. ``dprove`` had not ended after 50 minutes, and signal
+       correspondence over 13 frames kept 22,944 of 23,051 registers apart
+       (390 s, mutant 28). The stale values pass through registers that load
+       in every cycle before a valid bit masks them, so the two designs part
+       in reachable states that no output shows.
+     - stopped
+   * - 19
+     - None
+     - Not proved. With the RAMs as black boxes the miter differs at the
+       frequency history's RAM address in frame 1, which is the mutant's own
+       change, and a proof needs the kit's model of that RAM.
+     - 92 s to the difference
+   * - 99
+     - None
+     - Differs. Output ``s_axi_arready`` parts in frame 2, and the solver's
+       trace is written.
+     - 97 s
+
+The lemma of mutant 27 rests on the rule that updates start at least 64
+cycles apart. A strengthened lemma that stated the rule through the issue and
+broadcast counts was refuted by bounded model checking in frame 283 (with
+``test_mode`` free), and a check of the RTL's own rule (no release while a broadcast runs, except at its
+last count) fails in frame 306, also with ``axi_rst_n`` held high after the
+start. In that trace a PHASE write to tone 4 sets ``flush_pending`` in the
+cycle of a release, the issue count restarts during the broadcast, and the
+next frame's beats let a second update be released 24 cycles into the first.
+The trace was not replayed in simulation, and the frame sequencer's
+assertion on this rule was not seen to fire in any testbench run.
+
+The unchanged RTL against itself is proved equivalent in 23 s by the same
+solver. A weakened lemma for mutant 30, which claims the two copies of
+``update_step`` equal in every cycle, is refuted in frame 9, inside a core
+reset, and the step fails. The runs were made on this machine with one solver
+thread each.
+
+The equivalence checker of the flow was run first, in its reset mode with
+free registers, both resets held for 8 cycles, ``test_mode`` and ``scan_en``
+held at 0 and the RAMs as library cells compared at their pins
+(``tools/mutant_eqcheck.sh``). It gave no answer: for mutants 30 and 27 the
+search for a relation used up its share after 790 s and 700 s of an 1,800 s
+budget, and for mutant 19 with the kit's RAM models after 1,317 s. It found
+mutant 99's difference at ``s_axi_arready`` in 10 s, with a trace.
