@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: mutant_eqcheck.sh NUMBER equivalent|differs WORK_DIR BUDGET_S THREADS boxes|models
+# usage: mutant_equivalence.sh NUMBER equivalent|differs WORK_DIR BUDGET_S THREADS boxes|models
 set -u
 
 number=$1
