@@ -1562,7 +1562,7 @@ thread each.
 The equivalence checker of the flow was run first, in its reset mode with
 free registers, both resets held for 8 cycles, ``test_mode`` and ``scan_en``
 held at 0 and the RAMs as library cells compared at their pins
-(``tools/mutant_eqcheck.sh``). It gave no answer: for mutants 30 and 27 the
+(``tools/mutant_equivalence.sh``). It gave no answer: for mutants 30 and 27 the
 search for a relation used up its share after 790 s and 700 s of an 1,800 s
 budget, and for mutant 19 with the kit's RAM models after 1,317 s. It found
 mutant 99's difference at ``s_axi_arready`` in 10 s, with a trace.
