@@ -223,3 +223,27 @@ R2. Cases marked R3 came from the closure of the signed-off block.
        estimated more than 0.2 ns pessimistic, which stays open.
      - ``make check-rc`` and ``make check-margins`` at both levels in
        ``make signoff``.
+   * - R3-5
+     - A PHASE or FREQUENCY write to a tone whose words the pending update
+       has read, arriving in the very cycle that releases the update, sets
+       ``flush_pending`` from ``issue_pending`` before the release clears it.
+       The reads then restart during the broadcast, and with the next frame
+       held a second update is released about 24 cycles into the first
+       (bounded model check of the frame sequencer, frame 306).
+     - high
+     - Not fixed in release 1.2, whose RTL stays as released. The flush must
+       be refused in the cycle of a release, so that the write lands after
+       the read as the interface allows.
+     - None yet. The trace was not replayed in simulation, and no bench run
+       times a write to the release cycle.
+   * - R3-6
+     - Global routing of the top ended 151 gcell edges over on strip-3, in
+       columns under the TopMetal1 straps and around the broadcast blocks.
+     - medium
+     - Two-cut grid via stacks, placement density 0.55, density caps over
+       the broadcast blocks and the pin band for global placement, slews
+       repaired with more margin before global route, a full route of the
+       repaired netlist, and the sample block west of the busiest column. 2
+       edges over by one track remain where the strip's demand peaks.
+     - Runs strip-3 to strip-5 (``runs/top_congestion.rst``) and their
+       congestion pictures.

@@ -127,7 +127,7 @@ the same amount.
    * - Core
      - (10.08, 11.34) to (950.40, 1404.06) um, 1.31 mm2
    * - Utilization, placed
-     - 52.2% (run outline-1)
+     - 52.2% (runs outline-1 and outline-2)
    * - Macro halo and row cut
      - 20 um on each side
 

@@ -324,12 +324,11 @@ delay. A copy of the integration SDC in which the latency of ``core_clk`` is 0 m
 budgets at the slow corner. Each corner's folder under ``build/own_checks/model`` holds ``figures.txt`` of both
 sessions and ``compare.rpt`` with every fault and the worst error of each interface and figure.
 
-The figures below are from ``make check-model`` on the layouts of run release-1.1 (coil
-group outline-1, top strip-3), with sign-off's extraction of both levels, the one that the
-views are written from. Both corners passed with 796 figures each, and the changed arc failed
-as expected (optimistic by 101 ps). Against the integration SDC the models keep a worst setup
-and hold slack of 0.826 ns and 0.379 ns at the slow corner, and of 2.296 ns and 0.119 ns at the
-fast corner.
+The figures below are from ``make check-model`` on the layouts of release 1.2 (coil group
+outline-2, top strip-5), with sign-off's extraction of both levels, the one that the views are
+written from. Both corners passed with 796 figures each, and the changed arc failed as
+expected. Against the integration SDC the models keep a worst setup and hold slack of
+0.642 ns and 0.445 ns at the slow corner, and of 2.239 ns and 0.134 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -341,36 +340,36 @@ fast corner.
      - Worst pessimistic error (ps)
    * - samples
      - slow
-     - 0.5, setup of ``s_axis_tlast``
-     - 7.5, latest output of ``s_axis_tready``
+     - 0.6, hold of ``s_axis_tvalid``
+     - 5.6, latest output of ``s_axis_tready``
    * - samples
      - fast
-     - 0.1, setup of ``s_axis_tdata[19]``
-     - 0.9, latest output of ``s_axis_tready``
+     - 0.1, setup of ``s_axis_tdata[10]``
+     - 1.3, earliest output of ``s_axis_tready``
    * - residual
      - slow
-     - 1.3, earliest output of ``m_axis_tdata[1]``
-     - 7.0, latest output of ``m_axis_tdata[15]``
+     - 7.0, hold of ``m_axis_tready``
+     - 7.9, setup of ``m_axis_tready``
    * - residual
      - fast
-     - 1.0, setup of ``m_axis_tready``
-     - 1.0, latest output of ``m_axis_tdata[19]``
+     - 6.3, hold of ``m_axis_tready``
+     - 6.8, setup of ``m_axis_tready``
    * - registers
      - slow
-     - 1.1, hold of ``s_axi_awaddr[15]``
-     - 8.1, hold of ``s_axi_wstrb[1]``
+     - 0.7, earliest output of ``s_axi_arready``
+     - 8.1, hold of ``s_axi_wdata[17]``
    * - registers
      - fast
-     - 0.3, setup of ``s_axi_wdata[29]``
-     - 3.9, setup of ``s_axi_araddr[15]``
+     - 0.3, hold of ``s_axi_awaddr[5]``
+     - 3.3, setup of ``s_axi_araddr[10]``
    * - test
      - slow
-     - 5.5, hold of ``scan_in[4]``
-     - 9.2, latest output of ``scan_out[7]``
+     - 14.0, hold of ``scan_in[7]``
+     - 16.0, setup of ``scan_in[7]``
    * - test
      - fast
-     - 4.3, hold of ``scan_in[7]``
-     - 4.7, setup of ``scan_in[7]``
+     - 10.8, hold of ``scan_in[4]``
+     - 12.2, setup of ``scan_in[4]``
 
 In release 1.0 the views were written from the flow's own extraction scaled by 1.12 and 0.88,
 while the flat side read sign-off's, and six slow figures lay outside the limits (up to 33 ps
@@ -389,13 +388,13 @@ capacitance, so the driver's delay in the model is longer and its hold looks bet
 coil group's Liberty view in place of its netlist the same path gives the same slack within
 1 ps, so the coil group's views do not share the fault. Since the input port buffers are fixed
 beside their pins (flow reference, section Top placement and clock tree), no figure of the
-model is more than 9.2 ps from flat timing.
+model was more than 9.2 ps from flat timing on strip-3, and none is more than 16 ps on strip-5.
 
 Results
 -------
 
-The figures below are from run release-1.1 (top strip-3, coil group outline-1), with
-sign-off's extraction of both levels, and are recorded in ``runs/release_1_1.rst``. Flat
+The figures below are from the layouts of release 1.2 (top strip-5, coil group outline-2),
+with sign-off's extraction of both levels, and are recorded in ``runs/release_1_2.rst``. Flat
 timing, scan and reset pass.
 
 .. list-table::
@@ -408,20 +407,20 @@ timing, scan and reset pass.
      - Fast corner
    * - Setup WNS / TNS (ns)
      - 0
-     - 0.484 / 0.000
-     - 2.298 / 0.000
+     - 0.299 / 0.000
+     - 2.216 / 0.000
    * - Hold WNS / TNS (ns)
      - 0
-     - 0.186 / 0.000
-     - 0.074 / 0.000
+     - 0.352 / 0.000
+     - 0.132 / 0.000
    * - Core clock insertion delay (ns)
      - 5.1
-     - 2.428
-     - 1.083
+     - 2.135
+     - 1.038
    * - Core clock skew (ns)
      - 0.8
-     - 0.334
-     - 0.183
+     - 0.238
+     - 0.172
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Yellowlegs-NBT lays out both levels again: the coil group as outline-2 and the
+top as strip-5. The coil group passes the sign-off command in a whole run and in ``signoff run
+--release``. The top passes every check but the mutant bar, so its whole run ends ``SIGNOFF
+OPEN`` and the top is not signed off in this release. Records are in ``runs/release_1_2.rst``
+and ``runs/top_congestion.rst``.
+
+Changes since release 1.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - ``make signoff`` passes a level's step only on ``SIGNOFF PASS`` and shows an open verdict
+       as ``OPEN``, counted against the total
+     - the record of release 1.1, which read 9 of 10, is corrected to 8 passed, 1 open and
+       1 failed
+     - release-1.2
+   * - The flow's stages read the level's own layer RC (``LAYER_PARASITICS_FILE``); until now
+       every stage of the top timed on the coil group's values
+     - the stages and the checks time on the same values
+     - strip-5
+   * - Clock nets priced at their own resistance and capacitance in both estimates, fitted
+       against OpenRCX on the clock nets of strip-3 and outline-1
+     - clock pins on global routes within -0.007 to +0.066 ns of extraction at the top (was
+       +0.29 to +0.45 ns)
+     - strip-3, strip-5
+   * - Two-cut via stacks from the rails to TopMetal1, at both levels
+     - the vertical tracks under the strap pairs open again; the coil group's global route
+       ends without overflow
+     - outline-2, strip-5
+   * - Top: placement density 0.55, slews repaired to 24% before global route and 30% at it,
+       a full route of the repaired netlist, half density over the broadcast blocks, their rim
+       and the pin band in global placement, the sample block 2.3 mm from its farthest load
+     - global-route overflow of the top from 151 to 2 gcell edges at setup slack +0.566 ns
+       (was +0.492 ns)
+     - strip-5
+   * - ``make prove-mutants``: the top against a copy with one survivor applied, at the top's
+       ports from reset, outside CI
+     - survivor 30 proved equal in 136 s; caught mutant 99 differs with a trace
+     - default draw
+   * - Coil group stage margins after the tree and at global route 0.70 and 0.55 ns (were 0.60
+       and 0.50), by the derivation rule on outline-2
+     - each margin covers its stage's largest error at both levels
+     - outline-2, strip-5
+
+Open in release 1.2
+-------------------
+
+* ``signoff/pending`` holds one row of the sign-off command's and two of the project's own
+  checks. ``nbt_top:mutants:all``: the top's default draw catches 25 of 30 (bar 26), so the
+  top's sign-off is open. ``rc_correlation_top``: on strip-5 the placement estimate misses the
+  slack bound on 64 of the 200 worst endpoints, all pessimistic, and the global route estimate
+  on 1. ``rc_correlation_coil_group``: on outline-2 the placement estimate misses it on 77.
+  Total net capacitance is within 2% at both levels.
+* The top's survivors 16, 19, 27 and 28 are neither caught nor proved. Survivor 30 is proved
+  equal at the top's ports by ``make prove-mutants`` (the verification reference, section
+  Survivor proofs).
+* A loop-word write that reaches the core in the cycle of a release can start a second update
+  inside the first one's broadcast (design review, case R3-5). Found by a bounded model check,
+  not replayed in simulation, not fixed.
+* The top's global route ends with 2 gcell edges over their adjusted capacity, each by one
+  track, where the demand of the strip peaks. Detailed routing was started with them and ends
+  clean.
+* The coil group's setup slack at sign-off fell from +0.623 ns (outline-1) to +0.299 ns on
+  outline-2.
+* The limitations of release 1.1 below stand where not changed above.
+
 Release 1.1
 -----------
 

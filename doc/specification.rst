@@ -54,30 +54,31 @@ counts them, and the area is the placed cell area without macros.
      - Run
    * - Coil group, each
      - 22,985
-     - 26,624
-     - 405,332
+     - 27,769
+     - 416,207
      - 2,518
-     - outline-1
+     - outline-2
    * - Top, own logic
-     - 20,452
-     - 32,808
-     - 622,000
-     - 5,176
-     - strip-2
+     - 20,758
+     - 36,172
+     - 652,765
+     - 5,209
+     - strip-5
    * - Block
-     - 112,392
-     - 139,304
-     - 2,243,328
-     - 15,248
+     - 112,698
+     - 147,248
+     - 2,317,593
+     - 15,281
      -
 
 The coil group's flop count is near the plan's 2,200. Its other logic is
 about 1.7 times the plan's 11,800 cells, mostly in the ten multipliers (eight
 18 x 16 in the tone engines and two 18 x 18 in the phase detector) and in the
 second 128-bit residual register that the error-feedback update needs. The
-top has 5,176 flops against the plan's 4,300, 809 of them on ``axi_clk``.
-From synthesis to routing the coil group grows by 16% and the top by 60%
-(70% at route-13, before the floorplan of the strip was changed). Of the
+top has 5,209 flops against the plan's 4,300, 809 of them on ``axi_clk``.
+From synthesis to routing the coil group grows by 21% and the top by 74%
+(60% on strip-2, before the top's stages timed on its own layer RC and clock
+values, which added about 2,200 hold buffers). Of the
 13,593 cells added at the top of strip-2, 5,322 come from setup repair, 3,266
 from slew and capacitance repair and 1,836 are hold buffers (run record of
 the top's cells).
@@ -769,7 +770,7 @@ the group's outline, with its 10 um core margins, is 0.96 x 1.42 mm
 across (4 x 960.48 + 3 x 40 + 2 x 20 = 4,001.8 um) and is 2:1, so it stays
 4.00 x 2.00 mm (8,003,500 um2). The strip below the groups grows by the 85 um
 that the groups lose, to about 545 um. The layouts use this outline, and
-the routed coil group fills 52.8% of its core (run outline-1). Signals use Metal1 to Metal5 at both levels. The coil group's grid is
+the routed coil group fills 53.7% of its core (run outline-2). Signals use Metal1 to Metal5 at both levels. The coil group's grid is
 on Metal5 and TopMetal1 with its supply pins on TopMetal1, and Metal5 straps
 cross the SRAM supply pins on Metal4. The top adds TopMetal2, which joins the
 coil groups' TopMetal1 pins. The 3% static IR-drop limit is shared as 1.5% per

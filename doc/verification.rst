@@ -1551,7 +1551,12 @@ start. In that trace a PHASE write to tone 4 sets ``flush_pending`` in the
 cycle of a release, the issue count restarts during the broadcast, and the
 next frame's beats let a second update be released 24 cycles into the first.
 The trace was not replayed in simulation, and the frame sequencer's
-assertion on this rule was not seen to fire in any testbench run.
+assertion on this rule was not seen to fire in any testbench run. The RTL
+shows the same mechanism: ``flush_pending`` is set from ``issue_pending`` as
+it stands before the release clears it, so a write to a tone already read
+that arrives in the cycle of the release restarts the reads of the update
+just released. The flush would have to be refused in that cycle. The RTL of
+release 1.2 is not changed, and the hazard is design review case R3-5.
 
 The unchanged RTL against itself is proved equivalent in 23 s by the same
 solver. A weakened lemma for mutant 30, which claims the two copies of

@@ -436,20 +436,60 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 26,624 and 33,486
      - 405,332 and 632,318
 
+   * - :doc:`outline-2 <release_1_2>`
+     - 194a4f9
+     - nbt_coil_group
+     - GDS, whole sign-off (PASS)
+     - 0.299
+     - 0.000
+     - 0.132
+     - 0
+     - 0
+     - 27,769
+     - 416,207
+   * - :doc:`strip-4 <top_congestion>`
+     - 95420d3
+     - nbt_top
+     - GDS, flow figures
+     - 0.622
+     - 0.000
+     - 0.159
+     - 4
+     - 0
+     - 36,212
+     - 652,923
+   * - :doc:`strip-5 <release_1_2>`
+     - 09e0773
+     - nbt_top
+     - GDS, whole sign-off (open on the mutant bar only)
+     - 0.588
+     - 0.000
+     - 0.155
+     - 2
+     - 0
+     - 36,172
+     - 652,765
+
 .. image:: nbt_coil_group_route.png
-   :alt: Routed coil group, run outline-1
+   :alt: Routed coil group, run outline-2
 
 .. image:: nbt_coil_group_place.png
-   :alt: Placed coil group, run place-4
+   :alt: Placed coil group, run outline-2
 
 .. image:: nbt_top_route.png
-   :alt: Routed top, run strip-3
+   :alt: Routed top, run strip-5
 
 .. image:: nbt_top_place.png
-   :alt: Placed top, run strip-3
+   :alt: Placed top, run strip-5
 
 .. image:: nbt_top_congestion_route13.png
    :alt: Gcell edges over capacity at global route, route-13
 
 .. image:: nbt_top_congestion_strip2.png
    :alt: Gcell edges over capacity at global route, strip-2
+
+.. image:: nbt_top_congestion_strip3.png
+   :alt: Gcell edges over capacity at global route, strip-3
+
+.. image:: nbt_top_congestion_strip5.png
+   :alt: Gcell edges over capacity at global route, strip-5

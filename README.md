@@ -8,48 +8,45 @@ every coil's samples. It is built in IHP SG13G2 at 140 MHz as four hardened
 coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 16 SRAM macros in all.
 
-![Routed coil group (run outline-1)](runs/nbt_coil_group_route.png)
+![Routed coil group (run outline-2)](runs/nbt_coil_group_route.png)
 
-This is release 1.1 (commit `275a591`). The coil group is signed off:
-`SIGNOFF PASS nbt_coil_group` on layout outline-1, the coil group of release 1.0, in a whole
-run of the sign-off command and again with `signoff run --release`. The top is not signed off
-in this release: on layout strip-3, built on outline-1's views, every check of the sign-off
-command passes but the mutant bar, which the top's default draw misses by one (25 of 30, bar
-26) since the RTL change of the core-side answer sources moved the draw, so the whole run ends
-`SIGNOFF OPEN nbt_top` with that row in `signoff/pending`. `make signoff` and `make handoff`
-from a clean checkout with an empty build folder (run release-1.1) rebuilt both levels to the
-same layouts and views. Of the project's own checks, every one passes but the top's layer RC
-slack bound, the other row of `signoff/pending` (below). The views and the hand-off SPEF are
-written from sign-off's own extraction. At the top the sign-off command runs the kit's main
-DRC rules and leaves its extra rules out, as it does at a release of over 10,000 cells
-(`[decks] extra_rules = false` in `signoff/nbt_top.toml`); `make extra-drc` runs them apart.
-The figures below are from the runs named beside them, whose records are in `runs/`. The
-release notes are in `doc/release_notes.rst`.
+This is release 1.2. The coil group is signed off: `SIGNOFF PASS nbt_coil_group` on layout
+outline-2 in a whole run of the sign-off command and again with `signoff run --release`. The
+top is not signed off in this release: on layout strip-5, built on outline-2's views, every
+check of the sign-off command passes but the mutant bar, which the top's default draw misses
+by one (25 of 30, bar 26), so the whole run ends `SIGNOFF OPEN nbt_top` with that row in
+`signoff/pending`. Of the project's own checks, every one passes but the layer RC slack bound
+at both levels, the other two rows of `signoff/pending` (below). The views and the hand-off
+SPEF are written from sign-off's own extraction. At the top the sign-off command runs the
+kit's main DRC rules and leaves its extra rules out, as it does at a release of over 10,000
+cells (`[decks] extra_rules = false` in `signoff/nbt_top.toml`); `make extra-drc` runs them
+apart. The figures below are from the runs named beside them, whose records are in `runs/`.
+The release notes are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload`, strip-3 |
-| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload`, strip-3 |
+| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload`, strip-5 |
+| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload`, strip-5 |
 | Loop round trip | 64 cycles | 39 cycles; with the broadcast 25 cycles late (round trip 64) the residuals stay exact, 26 cycles late (65) breaks them | bench `test=round_trip`, `make check-round-trip`, fault `broadcast_delay_26` |
-| Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.623 ns (slow), hold +0.082 ns (fast) | outline-1 |
-| Core clock, top, sign-off extraction | 7.142 ns | setup +0.484 ns (slow), hold +0.074 ns (fast) | strip-3 |
-| Core clock insertion delay, flat | 5.1 ns | 2.428 ns (slow), 1.083 ns (fast) | release-1.1 |
-| Core clock skew across groups and top, flat | 0.8 ns | 0.334 ns (slow) | release-1.1 |
-| Flat timing of both levels | no negative slack | setup +0.484 ns (slow), hold +0.074 ns (fast) | release-1.1 |
-| Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 5.5 ps and 9.2 ps at worst, 796 figures a corner | release-1.1 |
-| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | release-1.1 |
-| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | release-1.1 |
-| Coil group utilization | 53% | 52.8% routed | outline-1 |
-| Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-3 |
-| Channels between groups | 40 um | 39.84 um | strip-3 |
-| Static IR drop | 3%, 1.5% per level | coil group 0.044%, top 0.042%, ideal supplies at the top-layer pins | outline-1, strip-3 |
-| DRC and LVS, coil group | clean | 0 markers, LVS clean | outline-1 |
-| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | strip-3 |
-| Global-route overflow, top | none | 151 gcell edges over their adjusted capacity (73 on strip-2) | strip-3 |
-| Layer RC before routing, total net capacitance | within 5% of OpenRCX | coil group -1.83%, top -0.81% | outline-1, strip-3 |
-| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | coil group 0 over; top 11 over, worst +0.905 ns (open) | outline-1, strip-3 |
-| Stage setup margins | no endpoint that met its margin at global route fails | none fails at either level (coil group 1.20, 0.60, 0.50 ns; top 3.55, 2.30, 0.85 ns) | outline-1, strip-3 |
-| Cells | about 14,000 per group, 17,500 top | 26,624 per group, 33,486 top | outline-1, strip-3 |
+| Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.299 ns (slow), hold +0.132 ns (fast) | outline-2 |
+| Core clock, top, sign-off extraction | 7.142 ns | setup +0.588 ns (slow), hold +0.155 ns (fast) | strip-5 |
+| Core clock insertion delay, flat | 5.1 ns | 2.135 ns (slow), 1.038 ns (fast) | strip-5 |
+| Core clock skew across groups and top, flat | 0.8 ns | 0.238 ns (slow) | strip-5 |
+| Flat timing of both levels | no negative slack | setup +0.299 ns (slow), hold +0.132 ns (fast) | strip-5 |
+| Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 14 ps and 16 ps at worst, 796 figures a corner | strip-5 |
+| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | strip-5 |
+| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | strip-5 |
+| Coil group utilization | 53% | 53.7% routed | outline-2 |
+| Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-5 |
+| Channels between groups | 40 um | 39.84 um | strip-5 |
+| Static IR drop | 3%, 1.5% per level | coil group 0.103%, top 0.097%, ideal supplies at the top-layer pins | outline-2, strip-5 |
+| DRC and LVS, coil group | clean | 0 markers, LVS clean | outline-2 |
+| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | strip-5 |
+| Global-route overflow | none | coil group none; top 2 gcell edges over their adjusted capacity by one track (151 on strip-3) | outline-2, strip-5 |
+| Layer RC before routing, total net capacitance | within 5% of OpenRCX | coil group -1.98%, top +0.77% | outline-2, strip-5 |
+| Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | coil group 77 over, top 64 over, all pessimistic at the top (open); global route estimate 4 and 1 over | outline-2, strip-5 |
+| Stage setup margins | no endpoint that met its margin at global route fails | none fails at either level (coil group 1.20, 0.70, 0.55 ns; top 3.55, 2.30, 0.85 ns) | outline-2, strip-5 |
+| Cells | about 14,000 per group, 17,500 top | 27,769 per group, 36,172 top | outline-2, strip-5 |
 
 ## What is closed and what is open
 
@@ -61,10 +58,11 @@ the coil group's default draw, the constraints by mode, the technology set-up ge
 and checked against its manifest, the flow of both levels to GDS with their
 views, the sign-off of the coil group with the release bars and of the top
 but for its mutant bar, the committed views
-and hand-off, and the project's own checks but one. The views and hand-off
-rest on sign-off's own extraction, and the top's timing model lies within
-10 ps of flat timing at both corners. The kit's extra DRC rules at the top
-pass (`make extra-drc`, runs/release_1_1.rst). The RTL was frozen at
+and hand-off, and the project's own checks but the two layer RC bounds. The
+views and hand-off rest on sign-off's own extraction, and the top's timing
+model lies within 16 ps of flat timing at both corners. The kit's extra DRC
+rules at the top passed on strip-2 and strip-3 (`make extra-drc`,
+runs/release_1_1.rst) and were not run on strip-5. The RTL was frozen at
 `628d1fb` and changed since only where the design review's case R2-4 and a
 random-start run asked (the verification reference, sections Random start
 states and Sign-off mutants).
@@ -72,19 +70,35 @@ states and Sign-off mutants).
 Open, or met only in part:
 
 - The top's default mutant draw catches 25 of 30, one under the bar, since
-  the change of the core-side answer sources moved the draw. Its five
-  survivors read as unreachable at the top's ports, none proved (the
-  verification reference, section Sign-off mutants). This is a row of
-  `signoff/pending`, and the top's sign-off is open on it.
-- The top's layer RC misses the slack bound: with the placement estimate, to
-  which the bound is held, 11 of its 200 worst setup endpoints are more than
-  0.2 ns off (3 optimistic, up to 0.905 ns, on repeater chains to and from the
-  coil groups), after four attempts. Total net capacitance is within 1%. The
-  global route estimate, reported beside it, has 7 over (the technology
-  reference, section Layer RC). This is the other row of `signoff/pending`.
-- Global routing of the top leaves 151 gcell edges over their adjusted
-  capacity after the repair that follows it, against 73 on strip-2. Detailed
-  routing ends clean. The cause of the rise was not examined.
+  the change of the core-side answer sources moved the draw. No top-level
+  output was found that any of its five survivors changes. The project's own
+  proof at the top's ports (`make prove-mutants`, outside CI) proves survivor
+  30 equal in 136 s and fails on caught mutant 99 with a trace. The proofs of
+  16, 19, 27 and 28 did not end. The sign-off command's own proofs stop at
+  20 s of CPU on the top whatever `patience` says. This is a row of
+  `signoff/pending`, and the top's sign-off is open on it (the verification
+  reference, section Survivor proofs).
+- A PHASE or FREQUENCY write that reaches the core in the very cycle that
+  releases an update, to a tone that update has already read, restarts the
+  phasor reads during the broadcast, and with the next frame waiting a second
+  update starts about 24 cycles into the first. A bounded model check of the
+  frame sequencer found it. It was not replayed in simulation and is not
+  fixed in this release (design review, case R3-5).
+- The layer RC misses the slack bound at both levels. With the placement
+  estimate, to which the bound is held, 64 of the top's 200 worst setup
+  endpoints are more than 0.2 ns off on strip-5, all pessimistic, 61 of them
+  the `m_axis_tdata` registers behind the repeated `m_axis_tready` enable, and
+  77 of the coil group's on outline-2. The global route estimate, reported
+  beside it, has 1 and 4 over. Total net capacitance is within 2% at both
+  levels. Three forms of the layer RC were tried at the top (the technology
+  reference, section Layer RC). These are the other two rows of
+  `signoff/pending`.
+- The top's global route ends with 2 gcell edges over their adjusted capacity,
+  each by one track, where the demand of the strip peaks (151 on strip-3).
+  Detailed routing was started with them and ends clean
+  (`runs/top_congestion.rst`).
+- The coil group's setup slack at sign-off is +0.299 ns on outline-2, against
+  +0.623 ns on outline-1.
 - Some sign-off mutants survive at both levels. The verification reference
   (section Sign-off mutants) gives the scores of every draw and, for each
   survivor, the reason that no test at the ports sees it. The coil group's
