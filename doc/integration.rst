@@ -79,8 +79,8 @@ The block's budgets count from the mean clock arrival at its registers, which a 
 model alone cannot give. In the integration SDC each port delay therefore counts from the clock
 edge at the clock port, and the mean insertion delay of the chosen corner is added to every
 input delay and subtracted from every output delay. The file carries these latencies, measured
-on the routed top at each corner in the functional mode, with the same derates and extraction
-as the views.
+on the routed top of strip-5 at each corner in the functional mode, with the same derates and
+extraction as the views.
 
 .. list-table::
    :header-rows: 1
@@ -91,16 +91,16 @@ as the views.
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 2.030
-     - 1.352
-     - 0.963
+     - 1.948
+     - 1.287
+     - 0.909
    * - ``axi_clk``
-     - 1.863
-     - 1.177
-     - 0.804
+     - 1.922
+     - 1.213
+     - 0.827
 
-For example, the canceller may present a sample up to 2.9 + 2.030 = 4.930 ns after the
-``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.963 ns after
+For example, the canceller may present a sample up to 2.9 + 1.948 = 4.848 ns after the
+``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.909 ns after
 that edge at the fast corner. ``make views`` reads the file in both modes at all three corners
 against the routed netlist, and fails on a warning or on a missing clock. ``make check-model``
 times the slow and fast models against it in the ``func`` mode. The coil group's
@@ -157,7 +157,7 @@ corner, x on the south edge and y on the west and east edges. Bus bits rise in
 order from the first position to the last.
 
 The tables below are generated from the LEF abstract of the routed top (run
-strip-2) by ``make pin-map`` and must not be edited by hand. They are
+strip-5) by ``make pin-map`` and must not be edited by hand. They are
 regenerated whenever the layout changes.
 
 .. include:: pin_map.inc
@@ -168,7 +168,8 @@ Supplies and power
 ``VDD`` and ``VSS`` are the only supplies. Each has 33 horizontal stripes on
 TopMetal2 that run across the core, and the top's grid, the SRAMs and the coil
 groups' TopMetal1 pins hang from them. TopMetal2 is the kit's top metal, so
-the chip's grid joins the stripes on that layer.
+the chip's grid joins the stripes on that layer. At both levels each Metal1
+rail joins each TopMetal1 strap through a two-cut via stack.
 
 The sign-off command gives power at the typical corner only, on the
 testbench's workload run. Its activity comes from a
@@ -188,29 +189,29 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - Current (mA)
      - Run
    * - Coil group, each
-     - 17.12
-     - 11.75
-     - 5.36
+     - 17.54
+     - 11.95
+     - 5.59
      - 0.006
      - 1.33
-     - 14.3
-     - outline-1
+     - 14.6
+     - outline-2
    * - Top's own cells
      -
-     - 20.77
-     - 7.45
-     - 0.009
+     - 21.58
+     - 7.83
+     - 0.010
      -
      -
-     - strip-2
+     - strip-5
    * - Block
-     - 96.70
+     - 99.58
      -
      -
      -
-     - 70.96 with the coil groups
-     - 80.6
-     - strip-2
+     - 72.65 with the coil groups
+     - 83.0
+     - strip-5
 
 The coil group's figures come from its own testbench's workload run, and the block's from
 the top's workload run, in which each coil group counts with its own run's power.
@@ -229,36 +230,37 @@ the two drops add.
      - Limit
      - Run
    * - Coil group
-     - 0.044% (0.527 mV)
-     - 0.037% (0.449 mV)
+     - 0.103% (1.23 mV)
+     - 0.101% (1.21 mV)
      - 1.5%
-     - outline-1
+     - outline-2
    * - Top
-     - 0.072% (0.859 mV)
-     - 0.036% (0.432 mV)
+     - 0.078% (0.934 mV)
+     - 0.097% (1.17 mV)
      - 1.5%
-     - strip-2
+     - strip-5
    * - Both levels
-     - 0.116%
-     - 0.073%
+     - 0.181%
+     - 0.198%
      - 3%
      -
 
 The specification's 3% limit per rail is shared as 1.5% for each level of
 the block, which on paper leaves nothing for the chip's grid. The measured
-drops are far smaller, so the chip's grid may drop up to 2.88% of 1.2 V
-(34.6 mV) on ``VDD`` and 2.92% (35.1 mV) on ``VSS`` at any point of the
-stripes, at 81 mA average current, before the total reaches 3%.
+drops are far smaller, so the chip's grid may drop up to 2.82% of 1.2 V
+(33.8 mV) on ``VDD`` and 2.80% (33.6 mV) on ``VSS`` at any point of the
+stripes, at 83 mA average current, before the total reaches 3%.
 
 Clocks
 ------
 
 ``core_clk`` and ``axi_clk`` enter on the south edge, ``core_clk`` 30 um from
 the southwest corner. Both are timed with a 50% duty cycle. The ``core_clk``
-arrivals below are measured flat from the pin to the 14,439 registers of the
-top and the four coil groups, with the 5% late derate (release-1). The sign-off run of the top alone, with the coil groups as timing
-views, gives its own mean arrival (strip-2), from which its port budgets
-were counted. The chip balances its tree against the mean.
+arrivals below are measured flat from the pin to the 14,472 registers of the
+top and the four coil groups, with the 5% late derate (strip-5 with the
+coil groups of outline-2). The sign-off run of the top alone, with the coil
+groups as timing views, gives its own mean arrival (strip-5), from which its
+port budgets were counted. The chip balances its tree against the mean.
 
 .. list-table:: ``core_clk`` insertion delay from the pin (ns)
    :header-rows: 1
@@ -271,29 +273,29 @@ were counted. The chip balances its tree against the mean.
      - SRAM clock pins, flat
      - Mean, sign-off of the top
    * - ``slow_1p08V_125C``
-     - 2.014
-     - 2.123
-     - 2.246
-     - 0.231
-     - 1.937 to 2.185
-     - 2.030
+     - 1.897
+     - 1.992
+     - 2.135
+     - 0.238
+     - 1.881 to 2.071
+     - 1.948
    * - ``typ_1p20V_25C``
      - not timed
      - not timed
      - not timed
      - not timed
      - not timed
-     - 1.352
+     - 1.287
    * - ``fast_1p32V_m40C``
-     - 0.929
-     - 1.014
-     - 1.106
-     - 0.177
-     - 0.902 to 1.056
-     - 0.963
+     - 0.866
+     - 0.937
+     - 1.038
+     - 0.172
+     - 0.858 to 1.001
+     - 0.909
 
 The limits are 5.1 ns of insertion delay and 0.8 ns of skew. At the slow
-corner the skew is 0.231 ns within the top and 0.088 ns within each coil
+corner the skew is 0.200 ns within the top and 0.117 ns within each coil
 group.
 
 ``axi_clk`` must be ``core_clk`` divided by two at the chip's clock generator,
@@ -301,8 +303,8 @@ with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. Either
 phase of the division is accepted. The block times the transfers between the
 clocks as synchronous paths with both edges at zero at the pins and has no
 synchronizers on them, so the chip's trees to the two pins must be balanced to
-each other. The block's own ``axi_clk`` tree arrives within 0.17 ns of the
-core tree (1.863 against 2.030 ns slow, strip-2), which the crossing paths allow for. The tolerance below is the
+each other. The block's own ``axi_clk`` tree arrives within 0.026 ns of the
+core tree (1.922 against 1.948 ns slow, strip-5), which the crossing paths allow for. The tolerance below is the
 worst slack of the crossing paths, which the chip's misalignment at the pins
 uses up.
 
@@ -314,16 +316,16 @@ uses up.
      - May lead by
      - Run
    * - ``slow_1p08V_125C``
-     - 0.917
-     - 1.019
-     - release-1
+     - 0.460
+     - 0.815
+     - strip-5
    * - ``fast_1p32V_m40C``
-     - 0.404
-     - 0.316
-     - release-1
+     - 0.218
+     - 0.215
+     - strip-5
 
 The fast corner binds, so ``axi_clk`` must reach its pin no more than
-0.404 ns after and no more than 0.316 ns before ``core_clk`` reaches its own.
+0.218 ns after and no more than 0.215 ns before ``core_clk`` reaches its own.
 Both limits are the hold slacks of the crossing paths at the fast corner, whose paths the
 flat check writes to ``hold_paths.rpt``.
 
@@ -418,7 +420,7 @@ The block has 13 scan chains of ``sg13g2_sdfrbp`` flops. They shift in the
 with their rising edges aligned. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers, so a reset pin that falls during shift
 clears flops at once. The lengths are those of the scan stitch of runs
-outline-1 and strip-2.
+outline-2 and strip-5.
 
 .. list-table::
    :header-rows: 1
@@ -435,13 +437,9 @@ outline-1 and strip-2.
      - ``axi_clk``
      - 809
      - the register block
-   * - 9
+   * - 9 to 12
      - ``core_clk``
-     - 1,091
-     - top core logic
-   * - 10 to 12
-     - ``core_clk``
-     - 1,092 each
+     - 1,100 each
      - top core logic
 
 The longest chain needs 1,259 shift cycles, 50.4 us at 25 MHz. Every chain
