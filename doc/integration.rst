@@ -361,7 +361,7 @@ the clocks running. After ``core_rst_n`` is released the sweep writes every
 word of every SRAM in 256 cycles, loading each frequency word from
 NOMINAL_FREQUENCY. ``s_axis_tready`` rises with the 261st ``core_clk``
 rising edge after the release, counted from a release a quarter cycle after a
-rising edge (four-state reset check of release-1, where it was high in the last
+rising edge (four-state reset check of strip-5, where it was high in the last
 139 of 400 cycles). STATUS.CORE_READY is seen in the AXI domain at the next
 ``axi_clk`` edge. Until then the stream ports accept nothing and a core-side
 register access waits, while AXI-side registers answer at once.
@@ -444,7 +444,7 @@ outline-2 and strip-5.
 
 The longest chain needs 1,259 shift cycles, 50.4 us at 25 MHz. Every chain
 was read back through its pins in a shift simulation of the routed netlists
-without delays (release-1). The functional and shift modes are the only
+without delays (strip-5 with the coil groups of outline-2). The functional and shift modes are the only
 signed-off modes, so a capture cycle (``scan_en`` at 0 with ``test_mode`` at
 1) is not timed, and no test patterns are delivered with the block.
 
