@@ -4,11 +4,12 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Yellowlegs-NBT lays out both levels again: the coil group as outline-2 and the
+Release 1.2 of Yellowlegs-NBT is commit ``73442c2``. It lays out both levels again: the coil group as outline-2 and the
 top as strip-5. The coil group passes the sign-off command in a whole run and in ``signoff run
 --release``. The top passes every check but the mutant bar, so its whole run ends ``SIGNOFF
-OPEN`` and the top is not signed off in this release. Records are in ``runs/release_1_2.rst``
-and ``runs/top_congestion.rst``.
+OPEN`` and the top is not signed off in this release. ``make signoff`` and ``make handoff``
+from a clean checkout with an empty build folder (run release-1.2) give the same verdicts,
+layouts and views. Records are in ``runs/release_1_2.rst`` and ``runs/top_congestion.rst``.
 
 Changes since release 1.1
 -------------------------

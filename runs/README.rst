@@ -470,6 +470,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 36,172
      - 652,765
 
+   * - :doc:`release-1.2 <release_1_2>`
+     - 73442c2, clean checkout, empty build folder
+     - both, make signoff and make handoff
+     - GDS, sign-off of both levels (top open on the mutant bar) and own checks
+     - 0.588
+     - 0.000
+     - 0.155
+     - 2
+     - 0
+     - 27,769 and 36,172
+     - 416,207 and 652,765
+
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-2
 

@@ -10,13 +10,15 @@ coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 
 ![Routed coil group (run outline-2)](runs/nbt_coil_group_route.png)
 
-This is release 1.2. The coil group is signed off: `SIGNOFF PASS nbt_coil_group` on layout
+This is release 1.2 (commit `73442c2`). The coil group is signed off: `SIGNOFF PASS nbt_coil_group` on layout
 outline-2 in a whole run of the sign-off command and again with `signoff run --release`. The
 top is not signed off in this release: on layout strip-5, built on outline-2's views, every
 check of the sign-off command passes but the mutant bar, which the top's default draw misses
 by one (25 of 30, bar 26), so the whole run ends `SIGNOFF OPEN nbt_top` with that row in
-`signoff/pending`. Of the project's own checks, every one passes but the layer RC slack bound
-at both levels, the other two rows of `signoff/pending` (below). The views and the hand-off
+`signoff/pending`. `make signoff` and `make handoff` from a clean checkout with an empty
+build folder (run release-1.2) rebuilt both levels to the same layouts and views. Of the
+project's own checks, every one passes but the layer RC slack bound at both levels, the other
+two rows of `signoff/pending` (below). The views and the hand-off
 SPEF are written from sign-off's own extraction. At the top the sign-off command runs the
 kit's main DRC rules and leaves its extra rules out, as it does at a release of over 10,000
 cells (`[decks] extra_rules = false` in `signoff/nbt_top.toml`); `make extra-drc` runs them
@@ -134,8 +136,10 @@ check-round-trip`) and the floorplan and scan target check.
 `make signoff` rebuilds both levels to GDS with their views, runs a whole
 sign-off of each and the project's own checks (flat timing, the top's timing
 model against flat timing, scan shift, four-state reset, layer RC and stage
-margins). A level's step passes only on `SIGNOFF PASS`; an open verdict is
-shown as `OPEN` and counts against the total. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
+margins). A level's step passes only on `SIGNOFF PASS`. An open verdict is
+shown as `OPEN` and counts against the total. `make prove-mutants`, outside
+CI, proves the top's surviving mutants at its ports (the verification
+reference, section Survivor proofs). `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both levels under `build/handoff/` and checks them against the committed
 manifest. The abstracts, timing models and integration SDCs are committed in
 `views/`, and `doc/integration.rst` tells how to use them.
@@ -161,6 +165,7 @@ equivalence tools and their versions are listed in `tools/README.rst`.
 | `tb/` | the self-checking testbenches of the top and of the coil group |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
+| `tests/mutants/` | the top's surviving mutants as patches of the RTL, with their lemmas |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up, cell lists, floorplan, grid, scan, tree and routing scripts |
 | `tools/` | make include, synthesis script and notes on the tools |
