@@ -303,3 +303,5 @@ clean-level:
 	rm -rf $(LEVEL_DIR)
 
 include views.mk
+include tools/eco.mk
+include eco.mk
