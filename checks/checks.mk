@@ -146,23 +146,25 @@ check-reset:
 	@if $(call reset_run,top_cut,$(RESET_OUT)/top_cut.v); then echo "reset unknowns: FAIL, a cut reset passed"; exit 1; fi
 	grep -q "^reset unknowns: FAIL" $(RESET_OUT)/top_cut.log
 
-# The kit's extra DRC rules on the routed top, which a release of this size leaves out. The run
+# The kit's extra DRC rules on the routed top that is handed off (EXTRA_DRC_TOP names its
+# configuration), which a release of this size leaves out. The run
 # reads a copy of the coil group's sign-off report, so that a later run of the group cannot
 # empty it while the decks are still running.
 EXTRA_DRC_OUT := $(CURDIR)/build/extra_drc
 EXTRA_DRC_THREADS ?= 4
 EXTRA_DRC_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group
+EXTRA_DRC_TOP ?= nbt_top_eco1
 
 extra-drc:
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(EXTRA_DRC_GROUP_SIGNOFF)/report.json
 	rm -rf $(EXTRA_DRC_OUT)/nbt_coil_group
 	mkdir -p $(EXTRA_DRC_OUT)
 	cp -r $(EXTRA_DRC_GROUP_SIGNOFF) $(EXTRA_DRC_OUT)/nbt_coil_group
-	python3 checks/extra_drc_config.py signoff/nbt_top.toml $(EXTRA_DRC_OUT)/nbt_top.toml \
+	python3 checks/extra_drc_config.py signoff/$(EXTRA_DRC_TOP).toml $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).toml \
 	  --group-report $(EXTRA_DRC_OUT)/nbt_coil_group/report.json
-	signoff run $(EXTRA_DRC_OUT)/nbt_top.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC_OUT)/nbt_top \
-	  | tee $(EXTRA_DRC_OUT)/nbt_top.log
-	grep -q "^PASS  drc" $(EXTRA_DRC_OUT)/nbt_top.log
+	signoff run $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP) \
+	  | tee $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).log
+	grep -q "^PASS  drc" $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).log
 
 # loop round trip of 63 and 64 cycles, and one cycle over the limit, by the residuals alone
 ROUND_TRIP_EXPECT := pass:tests/faults/broadcast_delay_24.patch pass:tests/faults/broadcast_delay_25.patch \

@@ -8,8 +8,41 @@ patience = 3
 # functional ECO 1 on strip-5's routed database (make eco)
 [files]
 synth = "build/nbt_top_eco1/synth/netlist.v"
-def = "build/nbt_top_eco1/final/6_final.def"
-gds = "build/nbt_top_eco1/final/6_final.gds"
+def = "build/nbt_top_eco1/orfs/results/ihp-sg13g2/nbt_top/eco1/6_final.def"
+gds = "build/nbt_top_eco1/orfs/results/ihp-sg13g2/nbt_top/eco1/6_final.gds"
+
+# The ECO starts from strip-5's routed database, and only the changed register's cone and the
+# gates that it leaves dead may differ.
+[frozen]
+start = "build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_23247_", "_23283_", "_34347_"]
+reason = "_23247_, _23283_ and _34347_ drove only the old next state of u_frame_sequencer.flush_pending, which the patch replaces, so the ECO removes them"
+
+# Targets of the ECO, from the size of the patch before the whole run: the new next state of
+# u_frame_sequencer.flush_pending is a cone of 4 gates fed by 4 nets of the layout and 5 register
+# outputs, and it leaves 3 gates dead. No other cell moves or changes size. The nets rerouted are
+# the cone's 4 new nets, the 9 nets that feed it, the register's own output and the nets that
+# lose a pin to a removed gate, about 20. Fill cells are not counted.
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 25
 
 [[mode]]
 name = "func"
