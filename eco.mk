@@ -121,10 +121,10 @@ eco-fill: $(ECO_RESULTS)/5_route.odb
 
 # final netlist, DEF, GDS, figures and picture, by the flow's own last stages
 ECO_FINAL := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
-	$(ECO_REPORTS)/final.rpt $(ECO_REPORTS)/6_final.png $(ECO_REPORTS)/changes.rpt
+	$(ECO_REPORTS)/final.rpt $(ECO_REPORTS)/6_final.png $(ECO_REPORTS)/6_final_eco.png $(ECO_REPORTS)/changes.rpt
 
 $(ECO_DIR)/final.sha256: $(ECO_RESULTS)/5_route.odb FORCE
-	$(call hash_inputs,$(ECO_DIR)/fill.sha256 flow/picture.tcl flow/shrink_png.py flow/gds_dates.py flow/eco_changes.py,)
+	$(call hash_inputs,$(ECO_DIR)/fill.sha256 flow/picture.tcl flow/shrink_png.py flow/gds_dates.py flow/eco_changes.py flow/eco/picture.tcl,)
 
 $(ECO_FINAL) &: $(ECO_DIR)/final.sha256
 	rm -f $(ECO_FINAL)
@@ -135,6 +135,8 @@ $(ECO_FINAL) &: $(ECO_DIR)/final.sha256
 	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(ECO_REPORTS)/6_final_full.png $(DRAW) flow/picture.tcl > $(ECO_REPORTS)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_REPORTS)/picture.log; exit 1; }
 	python3 flow/shrink_png.py $(ECO_REPORTS)/6_final_full.png $(ECO_REPORTS)/6_final.png
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(ECO_REPORTS)/6_final_eco.png ECO_PREFIX=eco1_ $(DRAW) flow/eco/picture.tcl \
+	  > $(ECO_REPORTS)/picture_eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/picture_eco.log; exit 1; }
 	python3 flow/eco_changes.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def > $(ECO_REPORTS)/changes.rpt
 	cat $(ECO_REPORTS)/final.rpt $(ECO_REPORTS)/changes.rpt
 
