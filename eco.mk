@@ -12,7 +12,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_STEPS_DIR := $(ECO_DIR)/steps
 ECO_START_RESULTS := $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 
-.PHONY: eco eco-source eco-synth eco-layout eco-final eco-views
+.PHONY: eco eco-source eco-synth eco-layout eco-final eco-views check-eco-case
 
 # patched copy, rebuilt when a patch or a copied file changes
 ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null))
@@ -33,6 +33,15 @@ $(ECO_SOURCE)/ready: $(ECO_DIR)/source.sha256
 	touch $@
 
 eco-source: $(ECO_SOURCE)/ready
+
+# The write that meets a release in the phasor run's release-write trials must stop the frozen
+# RTL with the case patch alone, by the frame sequencer's assertion and, without assertions,
+# by the trials' residuals, and must pass on the patched copy.
+ECO_CASE_PATCH := $(CURDIR)/eco/2_release_write_case.patch
+
+check-eco-case: $(ECO_SOURCE)/ready
+	ECO_CASE_OUT=$(CHECK_OUT)/eco_case ECO_CASE_THREADS=$(CHECK_THREADS) \
+	  bash checks/eco_case.sh $(ECO_CASE_PATCH) $(ECO_SOURCE)
 
 # synthesis of the patched copy, with the frozen top's constraints and settings
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
