@@ -13,6 +13,7 @@ CI_STEPS := \
 	ci-function-nbt_top \
 	ci-random-start \
 	ci-round-trip \
+	ci-eco-case \
 	ci-place \
 	ci-equivalence \
 	ci-early-nbt_coil_group \
@@ -84,6 +85,10 @@ ci-random-start:
 # loop round trip by the residuals, broadcast 24 to 26 cycles late
 ci-round-trip:
 	$(MAKE) check-round-trip CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+# a loop-word write in the cycle of a release, on the frozen RTL and on the ECO's patched copy
+ci-eco-case:
+	$(MAKE) check-eco-case CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:
