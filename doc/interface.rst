@@ -344,6 +344,20 @@ address and data have both been accepted, in either order.
        first beat of a frame is accepted
      - that frame's update takes the word as the first row leaves it, also
        where the update's phasor reads began before the write
+   * - Register write to PHASE or FREQUENCY of tone t and the release of the
+       update of frame n, which comes 12 ``core_clk`` cycles before
+       ``s_axis_tready`` rises after the frame's last beat (with
+       ``m_axis_tready`` high)
+     - With ``BVALID`` rising 9 or more cycles before that rise of
+       ``s_axis_tready``, the update of frame n takes the word. If it has
+       already read the tone, its phasor reads restart and the release comes
+       at least 21 cycles after the write. With ``BVALID`` rising 7 or fewer
+       cycles before it, or later, the update of frame n runs to its end
+       unchanged with the phasors that it has read, and no other update is
+       released during its broadcast. Its loop step of tone t starts from the
+       written word, so the update of frame n+1 is the first whose phasors
+       show the write. At 8 cycles either outcome can occur. A write that
+       arrives after the tone's loop read is held as the first row says.
    * - Register read and the loop's write of the same word
      - the read waits one cycle and returns the new value
    * - Register read of a history and a history capture
