@@ -231,11 +231,23 @@ R2. Cases marked R3 came from the closure of the signed-off block.
        held a second update is released about 24 cycles into the first
        (bounded model check of the frame sequencer, frame 306).
      - high
-     - Not fixed in release 1.2, whose RTL stays as released. The flush must
-       be refused in the cycle of a release, so that the write lands after
-       the read as the interface allows.
-     - None yet. The trace was not replayed in simulation, and no bench run
-       times a write to the release cycle.
+     - ECO 1 of the top refuses the flush in the cycle of a release
+       (``eco/1_frame_sequencer.patch``). The update runs to its end with
+       the old phasors and its loop step takes the word, as the interface
+       document states (section Ordering and collisions). The RTL of release
+       1.2 stays as released.
+     - Release-write trials of bench run ``test=phasor``, added by
+       ``eco/2_release_write_case.patch``: a PHASE and a FREQUENCY write
+       swept over the release of update 3 with back-to-back frames, each
+       trial matched exactly to one of the model's two outcomes. On the
+       frozen RTL with that patch alone the frame sequencer's assertion
+       fires in the trial whose write reaches the core in the release
+       cycle, and without assertions a residual of frame 4 matches neither
+       outcome. With both patches the 44 trials pass, 20 with the word taken
+       by the update and 24 by its loop step (``make check-eco-case``, CI
+       step ``ci-eco-case``). All twelve runs of the patched copy pass in
+       ``signoff run signoff/nbt_top_eco1.toml --only lock,design,bench``,
+       the phasor run in 216,770 core cycles.
    * - R3-6
      - Global routing of the top ended 151 gcell edges over on strip-3, in
        columns under the TopMetal1 straps and around the broadcast blocks.
