@@ -11,6 +11,7 @@ CI_STEPS := \
 	ci-platform-test \
 	ci-function-nbt_coil_group \
 	ci-function-nbt_top \
+	ci-function-nbt_top_eco1 \
 	ci-random-start \
 	ci-round-trip \
 	ci-eco-case \
@@ -49,6 +50,11 @@ ci-platform-test: check-platform-test
 # testbench, design descriptions, coverage and mutants
 ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
+
+# the same on the ECO's patched copy, whose mutants are drawn from it
+ci-function-nbt_top_eco1:
+	$(MAKE) eco-source LEVEL=nbt_top
+	signoff run signoff/nbt_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top_eco1
 
 # top bench from random start states
 RANDOM_START_OUT := $(CI_OUT)/random_start

@@ -12,7 +12,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_STEPS_DIR := $(ECO_DIR)/steps
 ECO_START_RESULTS := $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 
-.PHONY: eco eco-source eco-synth eco-edit eco-route eco-antenna eco-fill eco-final eco-extraction eco-views update-eco-views check-eco-case
+.PHONY: eco eco-source eco-synth eco-edit eco-route eco-antenna eco-fill eco-final eco-extraction eco-views update-eco-views handoff-eco check-eco-case
 
 # patched copy, rebuilt when a patch or a copied file changes
 ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null))
@@ -218,5 +218,14 @@ eco: $(ECO_VIEW_FILES)
 update-eco-views: $(ECO_VIEW_FILES)
 	mkdir -p $(COMMITTED_VIEWS)/eco1
 	cp $(ECO_VIEW_FILES) $(COMMITTED_VIEWS)/eco1/
+
+# the ECO's top in the hand-off, as handoff-level collects a level
+handoff-eco: $(ECO_FINAL) $(ECO_EXTRACTION_FILES) $(ECO_VIEW_FILES)
+	rm -rf $(HANDOFF_DIR)/nbt_top
+	mkdir -p $(HANDOFF_DIR)/nbt_top
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/nbt_top/nbt_top.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/nbt_top/nbt_top.v
+	$(foreach corner,slow typ fast,sed 's/^\*DATE .*/*DATE ""/' $(call eco_spef,$(corner)) > $(HANDOFF_DIR)/nbt_top/nbt_top_$(corner).spef &&) true
+	cp $(ECO_VIEW_FILES) $(HANDOFF_DIR)/nbt_top/
 
 .DEFAULT_GOAL := $(eco_default_goal)

@@ -63,8 +63,10 @@ handoff-level: final views $(EXTRACTION_FILES)
 	$(foreach corner,$(VIEW_CORNERS),sed 's/^\*DATE .*/*DATE ""/' $(call extraction_spef,$(corner)) > $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(corner).spef &&) true
 	cp $(call built_views,$(LEVEL)) $(HANDOFF_DIR)/$(LEVEL)/
 
+# The top handed off is ECO 1 on strip-5 (eco.mk), under the top's own name.
 handoff-files:
-	$(foreach level,$(VIEW_LEVELS),$(MAKE) handoff-level LEVEL=$(level) &&) true
+	$(MAKE) handoff-level LEVEL=nbt_coil_group
+	$(MAKE) handoff-eco LEVEL=nbt_top
 
 handoff: handoff-files
 	python3 flow/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
