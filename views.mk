@@ -63,10 +63,14 @@ handoff-level: final views $(EXTRACTION_FILES)
 	$(foreach corner,$(VIEW_CORNERS),sed 's/^\*DATE .*/*DATE ""/' $(call extraction_spef,$(corner)) > $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(corner).spef &&) true
 	cp $(call built_views,$(LEVEL)) $(HANDOFF_DIR)/$(LEVEL)/
 
-# The top handed off is ECO 1 on strip-5 (eco.mk), under the top's own name.
+# The top handed off is ECO 1 on strip-5 (eco.mk), under the top's own name. Each level's make
+# starts from a clean environment, since a level's settings are exported and would change the
+# other level's stage inputs.
+HANDOFF_MAKE = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+
 handoff-files:
-	$(MAKE) handoff-level LEVEL=nbt_coil_group
-	$(MAKE) handoff-eco LEVEL=nbt_top
+	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group
+	$(HANDOFF_MAKE) handoff-eco LEVEL=nbt_top
 
 handoff: handoff-files
 	python3 flow/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_MANIFEST)

@@ -294,3 +294,70 @@ them, and over the top 20 um of rows under the coil groups, where the buffers of
 pins gather. ``pre_resize.tcl`` removes these caps before the repairs. The sample block stands
 2.3 mm from its farthest load, west of the strip's busiest column. The flow-only settings of the top's constraints and
 their reasons are listed in the constraints document.
+
+Functional ECO of the top
+-------------------------
+
+A functional change to the laid-out top is made as an ECO on its routed database, so that
+the frozen RTL, bench and layout scripts stay as they are and ``make`` still rebuilds the
+frozen top. The RTL and bench changes are patches in ``eco/``, applied in name order to a copy
+of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases`` under ``build/nbt_top_eco1/source``
+(``make eco-source LEVEL=nbt_top``). Where a patch changes the reference model,
+``eco/cases.sh`` generates the cases again in the copy and fails if any case of the frozen
+design changes. ECO 1 has two patches: ``1_frame_sequencer.patch`` (the fix of design review
+case R3-5) and ``2_release_write_case.patch`` (the bench case and the model's outcome of the
+collision).
+
+``make eco LEVEL=nbt_top`` runs the steps below, each from the database that the step before
+saved, in the flow's own set-up as its variant ``eco1``. Each step reruns only when the
+content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Step
+     - Work
+     - Result
+   * - ``eco-synth``
+     - synthesis of the patched copy with the frozen top's constraints
+     - ``build/nbt_top_eco1/synth/netlist.v``
+   * - cones
+     - ``flow/eco_cones.py`` pairs every register, macro and block pin and port of both
+       netlists by name and compares their inputs, by a random simulation and, where the
+       cones differ in structure, by a SAT solver. The cone of each changed input is copied
+       from the patched netlist up to the first net whose function a gate of the layout
+       already computes (proved by the solver), or to register outputs and ports
+     - ``edits.tcl``, ``cones.rpt``
+   * - ``eco-edit``
+     - on strip-5's ``6_final.odb``: the new cells and nets (``eco_1_cones.odb``), gates
+       left without a load removed (``eco_2_sweep.odb``), fill removed and the new cells
+       legalized beside the pins they join with every other cell locked, failing if any
+       other cell moves (``eco_3_place.odb``), the touched nets' wires removed and routed
+       again in an incremental global route (``eco_4_grt.odb``)
+     - databases of each step
+   * - ``eco-route``
+     - detailed route of the nets without wires, the others kept
+     - ``eco_5_route.odb``
+   * - ``eco-antenna``
+     - antenna check, repair and detailed route, up to five rounds
+     - ``eco_6_antenna.odb``
+   * - ``eco-fill``
+     - fill cells in the gaps, supply connections, placement check
+     - ``5_route.odb``
+   * - ``eco-final``
+     - the flow's final stages (report, GDS merge), the figures, the layout pictures and
+       the changes against strip-5 (``flow/eco_changes.py``)
+     - ``6_final.*``, ``changes.rpt``
+   * - ``eco-extraction``, ``eco-views``
+     - sign-off's extraction, the LEF, a timing view a corner and the integration SDC, as for
+       a level
+     - ``build/views/eco1``
+
+The cone step handles a patch that changes the next state of existing registers. A patch that
+adds or removes a register stops it, with the register named, since new flops would also need
+a place on a scan chain. ECO 1 adds none, so the scan chains are strip-5's, and the shift
+simulation reads them back on the ECO's netlist. The ECO's sign-off configuration,
+``signoff/nbt_top_eco1.toml``, includes the top's locked limits unchanged, holds the ports,
+pins, pin order, outline, placement and clock tree to strip-5's routed layout in ``[frozen]``
+and sets the ECO's own targets, written from the patch's size before its first whole run.
