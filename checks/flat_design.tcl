@@ -13,22 +13,37 @@ proc parasitics {level results signoff corner} {
     return $own
 }
 
-# loaded nets without parasitics
+# Nets that carry a load but no parasitics, found from the drivers without parasitics. A driver
+# is a pin or an input port, and its loads include output ports. Unconnected outputs are skipped.
 proc unannotated {} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     set missing {}
+    set idle 0
     foreach line [split $text \n] {
-        set name [lindex $line 0]
-        if {$name eq "" || [string match "Found*" $name]} continue
-        set pins [get_pins -quiet $name]
-        if {![llength $pins]} continue
-        set net [get_nets -quiet -of_objects $pins]
-        if {![llength $net]} continue
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        if {[llength $loads]} { lappend missing [get_full_name $net] }
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} { error "no pin $name of the parasitics report" }
+        set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
+        if {$net eq "NULL"} {
+            incr idle
+            continue
+        }
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads]} {
+            lappend missing [get_full_name $net]
+        } else {
+            incr idle
+        }
     }
-    return $missing
+    puts "unannotated drivers without loads: $idle"
+    return [lsort -unique $missing]
 }
+
+# Every message while the inputs are read means that a part of them was left out, so the
+# messages are counted from a log of the reading.
+log_begin [file join $out inputs.log]
 
 foreach library $::env(FLAT_LIBS) {
     read_liberty $library
@@ -51,5 +66,14 @@ foreach group $groups {
 # The SDC places its port budgets at the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+
+log_end
+set input_messages {}
+set file [open [file join $out inputs.log]]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(Warning|Error)} $line]} { lappend input_messages $line }
+}
+close $file
+puts "input messages: [llength $input_messages]"
 
 set missing [unannotated]

@@ -14,6 +14,9 @@ set failures {}
 if {[catch {
 
     source [file join [file dirname [info script]] flat_design.tcl]
+    if {[llength $input_messages]} {
+        lappend failures "[llength $input_messages] messages while reading the inputs, first: [lindex $input_messages 0]"
+    }
     puts "unannotated loaded nets: [llength $missing]"
     if {[llength $missing]} {
         lappend failures "[llength $missing] loaded nets without parasitics, first [lindex $missing 0]"

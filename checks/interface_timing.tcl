@@ -41,6 +41,9 @@ set failures {}
 if {[catch {
 
   source [file join [file dirname [info script]] flat_design.tcl]
+  if {[llength $input_messages]} {
+    error "[llength $input_messages] messages while reading the inputs, first: [lindex $input_messages 0]"
+  }
   if {[llength $missing]} {
     error "[llength $missing] loaded nets without parasitics, first [lindex $missing 0]"
   }
