@@ -4,7 +4,7 @@ CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
-.PHONY: check-flat check-scan check-reset check-round-trip top-cells top-interfaces extra-drc
+.PHONY: check-flat check-flat-faults check-scan check-reset check-round-trip top-cells top-interfaces extra-drc
 
 # flat timing across the hierarchy
 # sign-off's extraction of each level, as its views read it
@@ -23,18 +23,43 @@ flat_env = FLAT_CORNER=$(firstword $(subst :, ,$(1))) FLAT_CORNER_NAME=$(lastwor
 	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
 	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(2)
 
+# one flat timing session: corner entry, output folder, settings that replace the defaults
+flat_run = $(call flat_env,$(1),$(2)) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) $(3) \
+	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/flat_timing.tcl > $(2)/flat_timing.log 2>&1
+
 check-flat:
 	@status=0; \
 	$(foreach entry,$(FLAT_CORNERS),corner=$(firstword $(subst :, ,$(entry))); \
 	mkdir -p $(CHECK_OUT)/flat/$$corner; \
-	$(call flat_env,$(entry),$(CHECK_OUT)/flat/$$corner) \
-	FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
-	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/flat_timing.tcl \
-	  > $(CHECK_OUT)/flat/$$corner/flat_timing.log 2>&1 || status=1; \
+	$(call flat_run,$(entry),$(CHECK_OUT)/flat/$$corner) || status=1; \
 	grep -h -e "^parasitics" -e "^diodes" -e "^input messages" -e "^unannotated" -e "_ns " -e "^flat timing" $(CHECK_OUT)/flat/$$corner/flat_timing.log \
 	  || { echo "flat timing $$corner: FAIL, no verdict in $(CHECK_OUT)/flat/$$corner/flat_timing.log"; status=1; }; \
 	grep -q "^flat timing $$corner: PASS" $(CHECK_OUT)/flat/$$corner/flat_timing.log || status=1;) \
 	exit $$status
+
+# A top SPEF without the net of scan_in[7] and an SDC with one port name misspelled must each
+# fail the flat check at the slow corner.
+FLAT_FAULTS_OUT := $(CHECK_OUT)/flat_faults
+FLAT_FAULT_NET := scan_in[7]
+FLAT_FAULT_PORT := m_axis_tready
+FLAT_FAULT_MISSPELLED := m_axis_tredy
+
+check-flat-faults:
+	rm -rf $(FLAT_FAULTS_OUT)
+	mkdir -p $(FLAT_FAULTS_OUT)/no_net/extraction/parasitics $(FLAT_FAULTS_OUT)/misspelled/constraints
+	python3 checks/spef_without_net.py $(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  $(FLAT_FAULTS_OUT)/no_net/extraction/parasitics/slow_1p08V_125C.spef --net "$(FLAT_FAULT_NET)"
+	@if $(call flat_run,slow:slow_1p08V_125C,$(FLAT_FAULTS_OUT)/no_net,FLAT_TOP_SIGNOFF=$(FLAT_FAULTS_OUT)/no_net/extraction); then \
+	  echo "flat faults: FAIL, a top SPEF without $(FLAT_FAULT_NET) passed"; exit 1; fi
+	grep -F "flat timing slow: FAIL, 1 loaded nets without parasitics, first $(FLAT_FAULT_NET)" $(FLAT_FAULTS_OUT)/no_net/flat_timing.log
+
+	cp constraints/nbt_top_func.sdc $(FLAT_FAULTS_OUT)/misspelled/constraints/
+	sed 's/get_ports $(FLAT_FAULT_PORT)\]/get_ports $(FLAT_FAULT_MISSPELLED)]/' constraints/nbt_top.sdc > $(FLAT_FAULTS_OUT)/misspelled/constraints/nbt_top.sdc
+	! cmp -s constraints/nbt_top.sdc $(FLAT_FAULTS_OUT)/misspelled/constraints/nbt_top.sdc
+	@if $(call flat_run,slow:slow_1p08V_125C,$(FLAT_FAULTS_OUT)/misspelled,FLAT_SDC=$(FLAT_FAULTS_OUT)/misspelled/constraints/nbt_top_func.sdc); then \
+	  echo "flat faults: FAIL, an SDC with a misspelled port passed"; exit 1; fi
+	grep "^flat timing slow: FAIL, [0-9]* messages while reading the inputs, first: .*$(FLAT_FAULT_MISSPELLED)" $(FLAT_FAULTS_OUT)/misspelled/flat_timing.log
+	@echo "flat faults: PASS, both broken inputs failed the flat check"
 
 # classes of the routed top's cells, its buses and where the stream input's registers sit
 CELLS_OUT := $(CHECK_OUT)/cells
