@@ -28,6 +28,10 @@ when the broken copy that it makes of its own input is not caught.
      - final netlists, DEFs and parasitics of both levels, the top's SDC
      - OpenSTA (``sta``)
      - 2 minutes
+   * - ``make check-flat-faults``
+     - as ``check-flat``, slow corner only
+     - OpenSTA (``sta``)
+     - 2 minutes
    * - ``make top-cells``
      - the top's final database and synthesized netlist
      - the router
@@ -146,8 +150,20 @@ parasitics name the same nets. Each level's parasitics are sign-off's own extrac
 corner, kept by ``make extraction`` in ``build/LEVEL/extraction/parasitics/CORNER.spef``, the
 files that the views are written from and that ``make signoff`` holds equal to the whole
 sign-off run's extraction. A missing file, or one older than the level's final DEF, fails the
-run, and the log names the files read. A loaded
-net without parasitics fails the run.
+run, and the log names the files read.
+
+The final netlists leave out the antenna diodes, which the router places and the DEF keeps,
+while the extraction keeps each diode as a load on its net. Before a level's parasitics are
+read, every instance of a cell without outputs that they connect and the netlist lacks is
+added on its net, and the log gives the count for the top and for each coil group. Any
+warning or error while the libraries, netlists, parasitics and SDC are read fails the run,
+and ``inputs.log`` in the corner's folder keeps these messages. A driver without parasitics
+fails the run when its net has a load. Input ports count as drivers and output ports as
+loads, and an unconnected output is only counted.
+
+``make check-flat-faults`` runs the slow corner on two broken inputs and fails unless each
+fails the check for its own reason: the top's parasitics without the net of ``scan_in[7]``,
+and the SDC with the port ``m_axis_tready`` misspelled.
 
 .. list-table::
    :header-rows: 1
