@@ -481,6 +481,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 27,769 and 36,172
      - 416,207 and 652,765
+   * - :doc:`flat-4 <flat_warnings>`
+     - 4aad51c, strip-5 with outline-2
+     - nbt_top, flat
+     - GDS, flat timing with every input read
+     - 0.299
+     - 0.000
+     - 0.132
+     - \-
+     - \-
+     - 147,248
+     - \-
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-2
