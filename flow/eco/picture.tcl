@@ -5,7 +5,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF)
 
-# area round the cells that the ECO added, which are highlighted
+# cells round those that the ECO added, with the wires of their nets alone
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set boxes {}
@@ -27,8 +27,25 @@ foreach {x0 y0 x1 y1} $boxes {
 }
 set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / $dbu}] [expr {([tcl::mathfunc::min {*}$ys] - $margin) / $dbu}] \
   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / $dbu}] [expr {([tcl::mathfunc::max {*}$ys] + $margin) / $dbu}]]
-select -type Inst -name "$::env(ECO_PREFIX)*" -highlight 0
+# Only the nets of the new cells keep their wires, in this session alone.
+set shown {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(ECO_PREFIX)* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend shown [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $shown [$net getName]] < 0 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 save_image -area $area -resolution 0.05 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Misc/Instances/Pins false} \
   $::env(IMAGE)
