@@ -28,3 +28,18 @@ nbt_top,setup_slack_ns,0.588067
 nbt_top,synth_cells,20758
 nbt_top,timed_endpoints,32022
 nbt_top,wire_length_um,4.53869e+06
+nbt_top_eco1,bench_frame_cycles,64
+nbt_top_eco1,bench_latency_cycles,65
+nbt_top_eco1,cell_area_um2,652779
+nbt_top_eco1,core_area_um2,1.95656e+06
+nbt_top_eco1,die_area_um2,8.00704e+06
+nbt_top_eco1,excepted_endpoints,10536
+nbt_top_eco1,exceptions,6
+nbt_top_eco1,hold_slack_ns,0.154954
+nbt_top_eco1,max_delays_ns,47.142
+nbt_top_eco1,period_ns,7.142
+nbt_top_eco1,power_mw,99.5836
+nbt_top_eco1,setup_slack_ns,0.588012
+nbt_top_eco1,synth_cells,20674
+nbt_top_eco1,timed_endpoints,32022
+nbt_top_eco1,wire_length_um,4.53911e+06
