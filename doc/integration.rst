@@ -9,6 +9,13 @@ register port and 13 scan chains. ``make handoff`` collects its views under
 interface document, and the figures below come from the runs named beside
 them, whose records are in ``runs/``.
 
+The top handed off is ECO 1 on the routed top of strip-5 (run eco1), which adds four gates
+to the frame sequencer and removes three. Its integration SDC is the file that strip-5 gave,
+its sign-off power and IR drop, its flat clock arrivals and crossing tolerances at both
+corners, its scan chains and its reset behaviour were measured again on ECO 1 and agree with
+the strip-5 figures below to the digits shown. Its timing views differ from strip-5's by less
+than 0.2 ps.
+
 Views
 -----
 
@@ -18,14 +25,16 @@ Views
 
    * - File
      - Contents
-   * - ``views/nbt_top.lef``
+   * - ``views/eco1/nbt_top.lef``
      - Abstract. Signal pins on Metal3 (west and east edges) and Metal4 (south edge), ``VDD``
        and ``VSS`` on TopMetal2, obstructions on Metal1 to TopMetal2 over the whole block.
-   * - ``views/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``views/eco1/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing model, one corner a file: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
        fast (1.32 V, -40 C).
-   * - ``views/nbt_top.sdc``
+   * - ``views/eco1/nbt_top.sdc``
      - Integration SDC, described below.
+   * - ``views/nbt_top.*``
+     - The same views of strip-5, the frozen top from which ECO 1 starts.
    * - ``views/nbt_coil_group.*``
      - The same views of the coil group, whose supply pins are on TopMetal1. The top reads
        them as a hardened block.
@@ -33,7 +42,8 @@ Views
      - SHA-256 of every file of the full hand-off.
 
 The LEF and Liberty files are the flow's views of the routed level (``make views``), with the
-first line replaced by one that names the target and the level that made them. The sign-off
+first line replaced by one that names the target and the level that made them (``make eco-views``
+for ECO 1). The sign-off
 configuration of each level compares the committed views with those just built (the
 ``[[rebuilt]]`` entries), so a new layout whose views were not refreshed fails sign-off.
 

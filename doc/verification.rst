@@ -1558,6 +1558,19 @@ that arrives in the cycle of the release restarts the reads of the update
 just released. The flush would have to be refused in that cycle. The RTL of
 release 1.2 is not changed, and the hazard is design review case R3-5.
 
+ECO 1 of the top refuses the flush in that cycle (``eco/1_frame_sequencer.patch``). Its
+bench patch (``eco/2_release_write_case.patch``) adds release-write trials to the phasor run of
+the patched copy: a PHASE write to tone 4 and a FREQUENCY write to tone 0, each swept over
+the release of update 3 of a back-to-back stream in steps of one AXI cycle, after core resets
+released on both core edges of an AXI cycle (44 trials). Each trial's residuals must match one
+of two outcomes that the reference model gives, the word taken by the update or by its loop
+step, in that order of delay. On the RTL of release 1.2 with the bench patch alone the trial
+whose write reaches the core in the release cycle stops the run with the frame sequencer's
+assertion (line 138), and with assertions off a residual of frame 4 matches neither outcome
+and a beat waits 89 cycles. On the patched copy 20 trials end with the word taken by the
+update and 24 by its loop step. ``make check-eco-case`` (CI step ``ci-eco-case``) builds and
+runs the three cases. The phasor run of the patched copy takes 216,770 core cycles (1.5 s).
+
 The unchanged RTL against itself is proved equivalent in 23 s by the same
 solver. A weakened lemma for mutant 30, which claims the two copies of
 ``update_step`` equal in every cycle, is refuted in frame 9, inside a core
