@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Yellowlegs-NBT hands off the top as ECO 1 on the routed top of release 1.2
+(strip-5). The ECO fixes design review case R3-5, a loop-word write in the cycle of a release
+that could start a second update inside the first one's broadcast. The frozen RTL, bench and
+layout scripts are those of release 1.2, and ``make`` still rebuilds strip-5 to the same GDS.
+The fix and its bench case are patches in ``eco/`` applied to a copy, and the ECO is a scripted
+stage on strip-5's routed database with its own sign-off configuration
+(``signoff/nbt_top_eco1.toml``). The coil group is unchanged (outline-2). Records are in
+``runs/eco1.rst``, ``runs/flat_warnings.rst`` and ``runs/release_1_3.rst``.
+
+Changes since release 1.2
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - Release-write trials in the phasor run (``eco/2_release_write_case.patch``), and the
+       reference model's outcome of a write that lands after an update's phasor reads
+     - the collision of case R3-5 shown at the ports: on the frozen RTL the frame sequencer's
+       assertion fires, and without assertions a residual matches neither outcome
+     - eco1, ``make check-eco-case``
+   * - The frame sequencer refuses the phasor flush in the cycle of a release
+       (``eco/1_frame_sequencer.patch``); the interface document states the outcome
+     - the 44 trials pass on the patched copy, with all twelve runs of the bench
+     - eco1
+   * - ECO steps on the routed top (``make eco LEVEL=nbt_top``): changed cones found against
+       the frozen synthesis, dead gates swept, new cells placed with every other cell locked,
+       incremental routing, antenna repair, fill, extraction and views
+     - 4 cells added, 3 removed, none moved or resized, 21 nets rerouted; setup +0.588 ns and
+       hold +0.155 ns as on strip-5
+     - eco1
+   * - ``make signoff`` also applies the ECO and signs it off, and runs the own checks on it;
+       ``make handoff`` takes the top from the ECO; CI runs the patched copy's function checks
+       and ``ci-eco-case``
+     - the handed-off top is the one that the own checks and the hand-off manifest describe
+     - release-1.3
+   * - Flat timing fails on any message while its inputs are read, adds the antenna diodes
+       that the routed netlists leave out before each SPEF is read, and checks ports as
+       drivers and loads
+     - 5,773 warnings a log to none, with the same figures (setup +0.299 ns, hold +0.132 ns)
+     - flat-4
+   * - ``make extra-drc`` runs on the handed-off top
+     - the kit's extra rules pass on ECO 1 (862 rules, 2,453 s)
+     - eco1
+
+Open in release 1.3
+-------------------
+
+* ``signoff/pending`` holds the mutant rows of the frozen top and of ECO 1's top and the two
+  layer RC rows of release 1.2. The patched copy's draw is the frozen RTL's, 25 of 30 (bar 26),
+  so neither top is signed off. This was the third attempt on the bar (the verification
+  reference, section Survivor proofs).
+* The layer RC rows, the top's global-route overflow of 2 gcell edges, the coil group's setup
+  slack on outline-2 and the limitations of release 1.2 below stand.
+* The timing model check reads the flat design without the antenna diodes, and the hand-off
+  netlists leave them out while the hand-off SPEF holds them (333 entries that a reader drops).
+
 Release 1.2
 -----------
 

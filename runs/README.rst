@@ -492,6 +492,20 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - \-
      - 147,248
      - \-
+   * - :doc:`eco1 <eco1>`
+     - d85b97f, ECO 1 on strip-5
+     - nbt_top
+     - GDS, whole sign-off (fails on the mutant bar only, no pending row yet)
+     - 0.588
+     - 0.000
+     - 0.155
+     - \-
+     - 0
+     - 36,173
+     - 652,779
+
+.. image:: nbt_top_eco1_detail.png
+   :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
 
 .. image:: nbt_coil_group_route.png
    :alt: Routed coil group, run outline-2
