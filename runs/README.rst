@@ -503,6 +503,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 36,173
      - 652,779
+   * - :doc:`release-1.3 <release_1_3>`
+     - f8cfa80, clean checkout, empty build folder
+     - both and ECO 1, make signoff and make handoff
+     - GDS, sign-off of the coil group, strip-5 and ECO 1 (both tops open on the mutant bar),
+       own checks on ECO 1
+     - 0.588
+     - 0.000
+     - 0.155
+     - 2
+     - 0
+     - 27,769 and 36,173
+     - 416,207 and 652,779
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1

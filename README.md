@@ -10,40 +10,46 @@ coil groups (`nbt_coil_group`, 4 coils each) under the top (`nbt_top`), with
 
 ![Routed coil group (run outline-2)](runs/nbt_coil_group_route.png)
 
-This is release 1.2 (commit `73442c2`). The coil group is signed off: `SIGNOFF PASS nbt_coil_group` on layout
-outline-2 in a whole run of the sign-off command and again with `signoff run --release`. The
-top is not signed off in this release: on layout strip-5, built on outline-2's views, every
-check of the sign-off command passes but the mutant bar, which the top's default draw misses
-by one (25 of 30, bar 26), so the whole run ends `SIGNOFF OPEN nbt_top` with that row in
-`signoff/pending`. `make signoff` and `make handoff` from a clean checkout with an empty
-build folder (run release-1.2) rebuilt both levels to the same layouts and views. Of the
-project's own checks, every one passes but the layer RC slack bound at both levels, the other
-two rows of `signoff/pending` (below). The views and the hand-off
-SPEF are written from sign-off's own extraction. At the top the sign-off command runs the
-kit's main DRC rules and leaves its extra rules out, as it does at a release of over 10,000
-cells (`[decks] extra_rules = false` in `signoff/nbt_top.toml`); `make extra-drc` runs them
-apart. The figures below are from the runs named beside them, whose records are in `runs/`.
-The release notes are in `doc/release_notes.rst`.
+This is release 1.3. Its figures come from commit `f8cfa80` and the runs named beside them.
+The coil group is signed off: `SIGNOFF PASS nbt_coil_group` on layout outline-2 in a whole run
+of the sign-off command and again with `signoff run --release`. The top that is handed off is
+ECO 1 (run eco1): a scripted change on the routed database of strip-5, the top of release 1.2,
+that fixes design review case R3-5 in the frame sequencer with 4 cells added, 3 removed and 21
+nets rerouted (GDS `f3508bbe...`). The frozen RTL, bench and layout scripts are those of
+release 1.2, `make` still rebuilds strip-5 to GDS `2519149a...`, and the fix is applied from
+`eco/` to a copy. Neither top is signed off: every check of the sign-off command passes on
+strip-5 and on ECO 1 but the mutant bar, which the top's default draw misses by one (25 of 30,
+bar 26), so their whole runs end `SIGNOFF OPEN` with those rows in `signoff/pending`. `make
+signoff` and `make handoff` from a clean checkout with an empty build folder (run
+release-1.3) rebuilt both levels and ECO 1 to the same layouts and views. Of the project's own
+checks, every one passes but the layer RC slack bound at both levels, the other two rows of
+`signoff/pending` (below). The views and the hand-off SPEF are written from sign-off's own
+extraction. At the top the sign-off command runs the kit's main DRC rules and leaves its extra
+rules out, as it does at a release of over 10,000 cells (`[decks] extra_rules = false`);
+`make extra-drc` runs them apart and passed on ECO 1. The release notes are in
+`doc/release_notes.rst` and the run records in `runs/`.
+
+![Routed top, ECO 1 on strip-5 (run eco1)](runs/nbt_top_eco1_route.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload`, strip-5 |
-| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload`, strip-5 |
+| Throughput | one frame per 64 cycles | 64.00 cycles per frame | bench `test=workload` on the RTL and on ECO 1's copy, release-1.3 |
+| Sample to residual latency | 80 cycles | 65 cycles | bench `test=workload` on the RTL and on ECO 1's copy, release-1.3 |
 | Loop round trip | 64 cycles | 39 cycles; with the broadcast 25 cycles late (round trip 64) the residuals stay exact, 26 cycles late (65) breaks them | bench `test=round_trip`, `make check-round-trip`, fault `broadcast_delay_26` |
 | Core clock, coil group, sign-off extraction | 7.142 ns | setup +0.299 ns (slow), hold +0.132 ns (fast) | outline-2 |
-| Core clock, top, sign-off extraction | 7.142 ns | setup +0.588 ns (slow), hold +0.155 ns (fast) | strip-5 |
-| Core clock insertion delay, flat | 5.1 ns | 2.135 ns (slow), 1.038 ns (fast) | strip-5 |
-| Core clock skew across groups and top, flat | 0.8 ns | 0.238 ns (slow) | strip-5 |
-| Flat timing of both levels | no negative slack | setup +0.299 ns (slow), hold +0.132 ns (fast) | strip-5 |
-| Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 14 ps and 16 ps at worst, 796 figures a corner | strip-5 |
-| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | strip-5 |
-| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | strip-5 |
+| Core clock, top, sign-off extraction | 7.142 ns | setup +0.588 ns (slow), hold +0.155 ns (fast), on both | strip-5, eco1 |
+| Core clock insertion delay, flat | 5.1 ns | 2.135 ns (slow), 1.038 ns (fast) | eco1 |
+| Core clock skew across groups and top, flat | 0.8 ns | 0.238 ns (slow) | eco1 |
+| Flat timing of both levels | no negative slack | setup +0.299 ns (slow), hold +0.132 ns (fast) | eco1 |
+| Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 14 ps and 16 ps at worst, 796 figures a corner | eco1 |
+| Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | eco1 |
+| Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | eco1 |
 | Coil group utilization | 53% | 53.7% routed | outline-2 |
 | Outline | 2:1 rectangle | 4.00 x 2.00 mm, 8,007,042 um2 (limit 8,007,100) | strip-5 |
 | Channels between groups | 40 um | 39.84 um | strip-5 |
-| Static IR drop | 3%, 1.5% per level | coil group 0.103%, top 0.097%, ideal supplies at the top-layer pins | outline-2, strip-5 |
+| Static IR drop | 3%, 1.5% per level | coil group 0.103%, top 0.097%, ideal supplies at the top-layer pins | outline-2, eco1 |
 | DRC and LVS, coil group | clean | 0 markers, LVS clean | outline-2 |
-| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean | strip-5 |
+| DRC and LVS, top | clean | 0 markers with the kit's main rules, LVS clean, on both; the extra rules pass on ECO 1 | strip-5, eco1 |
 | Global-route overflow | none | coil group none; top 2 gcell edges over their adjusted capacity by one track (151 on strip-3) | outline-2, strip-5 |
 | Layer RC before routing, total net capacitance | within 5% of OpenRCX | coil group -1.98%, top +0.77% | outline-2, strip-5 |
 | Layer RC before routing, 200 worst setup endpoints | within 0.2 ns | coil group 77 over, top 64 over, all pessimistic at the top (open); global route estimate 4 and 1 over | outline-2, strip-5 |
@@ -58,16 +64,23 @@ the top (twelve runs) and of the coil group (eight runs), all passing on the
 RTL, with the coverage bars met at both levels and the mutation bars met in
 the coil group's default draw, the constraints by mode, the technology set-up generated from the kit
 and checked against its manifest, the flow of both levels to GDS with their
-views, the sign-off of the coil group with the release bars and of the top
-but for its mutant bar, the committed views
+views, the ECO stage on the routed top (`make eco LEVEL=nbt_top`), the
+sign-off of the coil group with the release bars and of the frozen top and
+ECO 1 but for their mutant bar, the committed views
 and hand-off, and the project's own checks but the two layer RC bounds. The
 views and hand-off rest on sign-off's own extraction, and the top's timing
 model lies within 16 ps of flat timing at both corners. The kit's extra DRC
 rules at the top passed on strip-2 and strip-3 (`make extra-drc`,
-runs/release_1_1.rst) and were not run on strip-5. The RTL was frozen at
-`628d1fb` and changed since only where the design review's case R2-4 and a
-random-start run asked (the verification reference, sections Random start
-states and Sign-off mutants).
+runs/release_1_1.rst) and on ECO 1 (runs/eco1.rst), and were not run on
+strip-5. The RTL was frozen at `628d1fb` and changed since only where the
+design review's case R2-4 and a random-start run asked (the verification
+reference, sections Random start states and Sign-off mutants). Design review
+case R3-5, a PHASE or FREQUENCY write that reaches the core in the cycle of a
+release, is shown at the ports by the release-write trials of the top's
+phasor run, which stop the frozen RTL by the frame sequencer's assertion, and
+is closed by ECO 1, on whose patched copy all twelve runs of the top's bench
+pass (`make check-eco-case`, runs/eco1.rst). The interface reference states
+the outcome of that collision (section Ordering and collisions).
 
 Open, or met only in part:
 
@@ -80,12 +93,6 @@ Open, or met only in part:
   20 s of CPU on the top whatever `patience` says. This is a row of
   `signoff/pending`, and the top's sign-off is open on it (the verification
   reference, section Survivor proofs).
-- A PHASE or FREQUENCY write that reaches the core in the very cycle that
-  releases an update, to a tone that update has already read, restarts the
-  phasor reads during the broadcast, and with the next frame waiting a second
-  update starts about 24 cycles into the first. A bounded model check of the
-  frame sequencer found it. It was not replayed in simulation and is not
-  fixed in this release (design review, case R3-5).
 - The layer RC misses the slack bound at both levels. With the placement
   estimate, to which the bound is held, 64 of the top's 200 worst setup
   endpoints are more than 0.2 ns off on strip-5, all pessimistic, 61 of them
@@ -99,6 +106,10 @@ Open, or met only in part:
   each by one track, where the demand of the strip peaks (151 on strip-3).
   Detailed routing was started with them and ends clean
   (`runs/top_congestion.rst`).
+- The timing model check reads the flat design without the antenna diodes
+  that flat timing now adds, and the hand-off netlists leave them out while
+  the hand-off SPEF holds them (333 entries that a reader drops, listed in
+  `runs/flat_warnings.rst`).
 - The coil group's setup slack at sign-off is +0.299 ns on outline-2, against
   +0.623 ns on outline-1.
 - Some sign-off mutants survive at both levels. The verification reference
@@ -129,23 +140,28 @@ which compares a fresh generation of the technology set-up with its
 committed manifest, runs the sign-off command's function checks (design,
 testbench, mutants) on both levels, the coil group's flow through global
 placement, the equivalence check of its placed netlist against the RTL, the
-early sign-off checks of both levels, the loop round-trip check (`make
+early sign-off checks of both levels, the same function checks on ECO 1's
+patched copy of the RTL and bench, the release-write case on the frozen RTL
+and on the copy (`make check-eco-case`), the loop round-trip check (`make
 check-round-trip`) and the floorplan and scan target check.
 `.ci/run` installs what CI needs and calls it.
 
-`make signoff` rebuilds both levels to GDS with their views, runs a whole
-sign-off of each and the project's own checks (flat timing, the top's timing
-model against flat timing, scan shift, four-state reset, layer RC and stage
-margins). A level's step passes only on `SIGNOFF PASS`. An open verdict is
+`make signoff` rebuilds both levels to GDS with their views, applies ECO 1
+to the routed top, runs a whole sign-off of the coil group, the frozen top
+and ECO 1's top, and the project's own checks (flat timing, the top's timing
+model against flat timing, scan shift and four-state reset on ECO 1, layer RC
+and stage margins), and its summary names the top that is handed off. A level's step passes only on `SIGNOFF PASS`. An open verdict is
 shown as `OPEN` and counts against the total. `make prove-mutants`, outside
 CI, proves the top's surviving mutants at its ports (the verification
 reference, section Survivor proofs). `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
-of both levels under `build/handoff/` and checks them against the committed
+of the coil group and of ECO 1's top under `build/handoff/` and checks them against the committed
 manifest. The abstracts, timing models and integration SDCs are committed in
 `views/`, and `doc/integration.rst` tells how to use them.
 
 The stages of one level are run with `make synth|floorplan|place|cts|grt|
-route|final|extraction|views LEVEL=nbt_coil_group` (or `LEVEL=nbt_top`). Each stage
+route|final|extraction|views LEVEL=nbt_coil_group` (or `LEVEL=nbt_top`), and
+the ECO's steps on strip-5 with `make eco-source|eco-synth|eco-edit|eco-route|
+eco-antenna|eco-fill|eco-final|eco-extraction|eco-views LEVEL=nbt_top`. Each stage
 saves a database under `build/LEVEL/` and restarts only when the content of
 its inputs changes. `doc/flow.rst` describes the stages, and
 `doc/technology.rst` the technology set-up with its cell lists, layer RC and
@@ -153,7 +169,7 @@ stage margins, which a block on the same kit can take over.
 
 The build needs the IHP SG13G2 PDK (`$PDK_ROOT`), OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, KLayout, Magic, Netgen, Verilator, Python 3 with
-NumPy, and the project's sign-off command `signoff`, whose verdict is the
+NumPy and python-sat (for the ECO's cone comparison), and the project's sign-off command `signoff`, whose verdict is the
 sign-off of this block. The synthesis, place-and-route, simulation and
 equivalence tools and their versions are listed in `tools/README.rst`.
 
@@ -165,6 +181,7 @@ equivalence tools and their versions are listed in `tools/README.rst`.
 | `tb/` | the self-checking testbenches of the top and of the coil group |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
+| `eco/` | ECO 1's patches of the RTL and bench, applied to a copy, and the copy's case and fault |
 | `tests/mutants/` | the top's surviving mutants as patches of the RTL, with their lemmas |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up, cell lists, floorplan, grid, scan, tree and routing scripts |
