@@ -51,14 +51,21 @@ Changes since release 1.2
    * - ``make extra-drc`` runs on the handed-off top
      - the kit's extra rules pass on ECO 1 (862 rules, 2,453 s)
      - eco1
+   * - ``make prove-units``: the top's survivors at the ports of their units, with the
+       properties they assume proved on the patched copy, RAM models and bridges to the top's
+       outputs, outside CI
+     - survivor 27 proved (100 s), 30 proved at its unit but its bridge undecided, 16, 19 and
+       28 undecided; the phasor order holds on the patched copy and fails on the frozen RTL
+     - release-1.3
 
 Open in release 1.3
 -------------------
 
 * ``signoff/pending`` holds the mutant rows of the frozen top and of ECO 1's top and the two
   layer RC rows of release 1.2. The patched copy's draw is the frozen RTL's, 25 of 30 (bar 26),
-  so neither top is signed off. This was the third attempt on the bar (the verification
-  reference, section Survivor proofs).
+  so neither top is signed off. This was the third and last attempt on the bar: 27 is proved
+  at its unit's ports, 30 rests on release 1.2's proof, and 16, 19 and 28 are neither caught
+  nor proved (the verification reference, section Unit proofs of ECO 1's draw).
 * The layer RC rows, the top's global-route overflow of 2 gcell edges, the coil group's setup
   slack on outline-2 and the limitations of release 1.2 below stand.
 * The timing model check reads the flat design without the antenna diodes, and the hand-off

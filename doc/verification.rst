@@ -1584,3 +1584,111 @@ held at 0 and the RAMs as library cells compared at their pins
 search for a relation used up its share after 790 s and 700 s of an 1,800 s
 budget, and for mutant 19 with the kit's RAM models after 1,317 s. It found
 mutant 99's difference at ``s_axi_arready`` in 10 s, with a trace.
+
+Unit proofs of ECO 1's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw on ECO 1's patched copy has the survivors of the frozen RTL's draw (16, 19,
+27, 28 and 30), and no output of the top was found that any of them changes, so no bench check
+was added. ``make prove-units`` (outside CI) proves each survivor at the ports of the unit that
+holds it instead of at the top's. A spec in ``tests/mutants/units`` names the unit, the
+mutant's patch, and the property modules that the proof uses:
+
+* An assumption restricts the unit's inputs. Each one is proved on the unmutated patched copy
+  by a proof of its own: the phasor order (a reset is followed by the 256-cycle sweep, and
+  frame starts come at least 64 cycles apart with the tones in order) on a module that joins
+  the init sweep, frame sequencer and phasor generator as the top does, and the sweep order of
+  the history RAM's address on the top itself.
+* A check narrows what is compared, for example a word only in the cycle its valid bit is
+  high. Such a proof needs a bridge: a proof on the unmutated top that its outputs ignore the
+  word outside those cycles, with the word replaced by free inputs there.
+* An invariant or a lemma is proved first and then assumed or substituted, as in the
+  whole-top proofs above.
+* A RAM that the survivor reaches is replaced by a model of one tracked word, as the kit's
+  behavioural model reads and writes it.
+
+The runs below were made up to five side by side, each with a budget of
+1,200 s a step. Every register starts at zero, and ``test_mode`` and ``scan_en`` are held at 0.
+
+.. list-table:: Unit proofs, default draw of ECO 1's patched copy
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - Proof
+     - Unit and properties
+     - Result
+     - Time
+   * - order
+     - Phasor order, on the three broadcast units of the patched copy
+     - Holds. On the frozen RTL it fails in frame 329, which is design review case R3-5
+     - 6 s (5 s)
+   * - sweep
+     - Sweep order, on the top
+     - Holds
+     - 2 s
+   * - 27
+     - Coil group, every output in every cycle, phasor order assumed, lemma that no
+       accumulation meets a completion
+     - Equivalent
+     - 100 s
+   * - 8 (caught)
+     - Setup of 27
+     - Differs in frame 257 of the reduced miter, but ``bmc3`` found no trace on the full
+       miter within the budget, so the step fails
+     - 1,317 s
+   * - 30
+     - Frame sequencer, ``word_step`` compared only when sent
+     - Equivalent
+     - 2 s
+   * - 1 (caught)
+     - Setup of 30
+     - Differs, with a trace
+     - 2 s
+   * - step
+     - Bridge of 30: the top's outputs ignore ``word_step`` while no word is sent
+     - Undecided, 29,459 registers left after signal correspondence
+     - 1,289 s
+   * - 16, 28
+     - Coil group, gather words compared while valid, phasor order assumed, the update clock
+       invariant
+     - Undecided
+     - 1,229 s each
+   * - 103 (caught)
+     - Setup of 16 and 28
+     - not ended when this section was written
+     - \-
+   * - gather_0, gather_1
+     - Bridges of 16, 27 and 28: the top's outputs ignore a group's gather word while its
+       valid bit is low
+     - Not built. Synthesis merges the four groups' equal ``gather_valid``, ``gather_coil``
+       and ``gather_tone`` registers into group 0's, so the nets that the specs name do not
+       exist and the miter step fails
+     - \-
+   * - 19
+     - History unit with the RAM model, sweep order assumed
+     - Undecided
+     - 1,201 s
+   * - 101 (caught)
+     - Setup of 19
+     - Differs, with a trace
+     - 2 s
+
+Survivor 27 is proved at the top's ports: the coil group's outputs are equal in every cycle
+whenever its phasor inputs follow the order that the patched copy is proved to give. Its
+proof rests on ECO 1, since the frozen RTL breaks the order. The module that joins the three
+broadcast units repeats the top's connections, which was checked by reading and not by a
+tool. Survivor 30 is proved at the frame sequencer's ports, but its bridge did not end, so at
+the top it rests on the whole-top proof of release 1.2, which was made on the frozen RTL and
+was not repeated on the patched copy. Survivors 16, 19 and 28 are neither caught nor proved.
+Their stale values pass through registers that a valid bit masks later, and signal
+correspondence keeps too many registers apart for ``pdr`` to end. Mutants 1, 8, 101 and 103
+are caught by the bench. Mutant 1 is from the draw's first 30, and 8 was written for 27's
+setup from the same part, while 101 and 103 are from the draw's control part. The fail-check
+of 27's setup found the difference but no trace, so ``make prove-units`` reports it as a
+failure.
+
+This is the third attempt on the top's mutant bar, after new bench cases in release 1.1 and
+the whole-top proofs of release 1.2. Its best result is the draw's 25 of 30 caught, with 27
+proved here and 30 proved in release 1.2, so three survivors stay open and the pending rows of
+both tops stay plain. The sign-off command's own proofs stop at 20 s of CPU on the top
+whatever ``patience`` says.

@@ -92,3 +92,64 @@ eco1: flat setup +0.299 ns (slow) and hold +0.132 ns (fast), insertion 2.135 and
 0.238 ns, the timing model within 14 and 16 ps at 796 figures a corner, all 13 scan chains read
 back and no control output unknown after reset. Their broken-input copies failed as they
 should.
+
+Release run of ECO 1
+--------------------
+
+After the whole run, ``signoff run signoff/nbt_top_eco1.toml --release -j 8 --out
+build/release/nbt_top_eco1`` on the same build folder::
+
+   SIGNOFF FAIL nbt_top_eco1 (not signed off): 33 passed; failed: mutants
+
+It fails on the mutant item that the whole run leaves open, since the release bars allow no
+open item. Every other check passed, ``frozen``, ``goals``, ``rebuilt``, ``faults`` and
+``record`` included.
+
+Mutant bar, third attempt
+-------------------------
+
+``make prove-units`` was run on the patched copy of this commit's ECO source, up to five
+proofs side by side, with 1,200 s a step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Time
+   * - order (phasor order, patched copy)
+     - holds; fails in frame 329 on the frozen RTL
+     - 6 s, 5 s
+   * - sweep
+     - holds
+     - 2 s
+   * - 27
+     - equivalent
+     - 100 s
+   * - 8, caught, setup of 27
+     - difference in frame 257 without a trace, step fails
+     - 1,317 s
+   * - 30
+     - equivalent at the frame sequencer
+     - 2 s
+   * - 1, caught, setup of 30
+     - differs, with a trace
+     - 2 s
+   * - step, bridge of 30
+     - undecided
+     - 1,289 s
+   * - 16, 28
+     - undecided
+     - 1,229 s each
+   * - 19
+     - undecided
+     - 1,201 s
+   * - 101, caught, setup of 19
+     - differs, with a trace
+     - 2 s
+   * - gather_0, gather_1, bridges of 16, 27 and 28
+     - miter not built, the named nets are merged by synthesis
+     - \-
+
+Survivor 27 is proved at the top's ports through its coil group. The pending rows of both
+tops stay plain (the verification reference, section Unit proofs of ECO 1's draw).

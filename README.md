@@ -84,15 +84,19 @@ the outcome of that collision (section Ordering and collisions).
 
 Open, or met only in part:
 
-- The top's default mutant draw catches 25 of 30, one under the bar, since
-  the change of the core-side answer sources moved the draw. No top-level
-  output was found that any of its five survivors changes. The project's own
-  proof at the top's ports (`make prove-mutants`, outside CI) proves survivor
-  30 equal in 136 s and fails on caught mutant 99 with a trace. The proofs of
-  16, 19, 27 and 28 did not end. The sign-off command's own proofs stop at
-  20 s of CPU on the top whatever `patience` says. This is a row of
-  `signoff/pending`, and the top's sign-off is open on it (the verification
-  reference, section Survivor proofs).
+- The top's default mutant draw catches 25 of 30, one under the bar, on the
+  frozen RTL and on ECO 1's patched copy alike. No top-level output was found
+  that any of its five survivors changes. This release made the third and
+  last attempt on the bar, with proofs at the ports of the units that hold
+  the survivors (`make prove-units`, outside CI): survivor 27 is proved at the
+  coil group's ports under a phasor order that is proved on the patched copy,
+  survivor 30 at the frame sequencer's ports, though its bridge to the top's
+  outputs did not end and at the top it rests on the whole-top proof of
+  release 1.2 (`make prove-mutants`). The proofs of 16, 19 and 28 did not end
+  within 1,200 s. The sign-off command's own proofs stop at 20 s of CPU on the
+  top whatever `patience` says. These are two rows of `signoff/pending`, and
+  both tops' sign-off is open on them (the verification reference, sections
+  Survivor proofs and Unit proofs of ECO 1's draw).
 - The layer RC misses the slack bound at both levels. With the placement
   estimate, to which the bound is held, 64 of the top's 200 worst setup
   endpoints are more than 0.2 ns off on strip-5, all pessimistic, 61 of them
@@ -152,8 +156,10 @@ and ECO 1's top, and the project's own checks (flat timing, the top's timing
 model against flat timing, scan shift and four-state reset on ECO 1, layer RC
 and stage margins), and its summary names the top that is handed off. A level's step passes only on `SIGNOFF PASS`. An open verdict is
 shown as `OPEN` and counts against the total. `make prove-mutants`, outside
-CI, proves the top's surviving mutants at its ports (the verification
-reference, section Survivor proofs). `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
+CI, tries to prove the top's surviving mutants equal at its ports (the
+verification reference, section Survivor proofs), and `make prove-units` at
+their units' ports (section Unit proofs of ECO 1's draw). Both fail while any
+proof is undecided. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of the coil group and of ECO 1's top under `build/handoff/` and checks them against the committed
 manifest. The abstracts, timing models and integration SDCs are committed in
 `views/`, and `doc/integration.rst` tells how to use them.
