@@ -1658,7 +1658,7 @@ The runs below were made up to five side by side, each with a budget of
      - not ended when this section was written
      - \-
    * - gather_0, gather_1
-     - Bridges of 16, 27 and 28: the top's outputs ignore a group's gather word while its
+     - Bridges of 16 and 28: the top's outputs ignore a group's gather word while its
        valid bit is low
      - Not built. Synthesis merges the four groups' equal ``gather_valid``, ``gather_coil``
        and ``gather_tone`` registers into group 0's, so the nets that the specs name do not

@@ -147,7 +147,7 @@ proofs side by side, with 1,200 s a step:
    * - 101, caught, setup of 19
      - differs, with a trace
      - 2 s
-   * - gather_0, gather_1, bridges of 16, 27 and 28
+   * - gather_0, gather_1, bridges of 16 and 28
      - miter not built, the named nets are merged by synthesis
      - \-
 
