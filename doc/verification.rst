@@ -1655,8 +1655,9 @@ The runs below were made up to five side by side, each with a budget of
      - 1,229 s each
    * - 103 (caught)
      - Setup of 16 and 28
-     - not ended when this section was written
-     - \-
+     - Differs in frame 259 of the reduced miter (1,030 s of ``pdr``), but ``bmc3`` found no
+       trace on the full miter within the budget, so the step fails
+     - 2,259 s
    * - gather_0, gather_1
      - Bridges of 16 and 28: the top's outputs ignore a group's gather word while its
        valid bit is low
@@ -1683,9 +1684,9 @@ was not repeated on the patched copy. Survivors 16, 19 and 28 are neither caught
 Their stale values pass through registers that a valid bit masks later, and signal
 correspondence keeps too many registers apart for ``pdr`` to end. Mutants 1, 8, 101 and 103
 are caught by the bench. Mutant 1 is from the draw's first 30, and 8 was written for 27's
-setup from the same part, while 101 and 103 are from the draw's control part. The fail-check
-of 27's setup found the difference but no trace, so ``make prove-units`` reports it as a
-failure.
+setup from the same part, while 101 and 103 are from the draw's control part. The fail-checks
+of 27's setup and of 16 and 28's found the difference but no trace, so ``make prove-units``
+reports them as failures.
 
 This is the third attempt on the top's mutant bar, after new bench cases in release 1.1 and
 the whole-top proofs of release 1.2. Its best result is the draw's 25 of 30 caught, with 27

@@ -141,6 +141,9 @@ proofs side by side, with 1,200 s a step:
    * - 16, 28
      - undecided
      - 1,229 s each
+   * - 103, caught, setup of 16 and 28
+     - difference in frame 259 without a trace, step fails
+     - 2,259 s
    * - 19
      - undecided
      - 1,201 s
