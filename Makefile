@@ -5,10 +5,17 @@ OR_SEED := 1
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(CURDIR)/build/platform/ihp-sg13g2
-export DESIGN_CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
 export NUM_CORES
 
-LEVEL_DIR := $(CURDIR)/build/$(LEVEL)
+# A layout of a level other than its released one is named by LAYOUT. It builds in a folder of
+# its own, from flow/LEVEL/LAYOUT.mk, which includes the level's config.mk and changes what the
+# layout changes, with scripts of its own in flow/LEVEL/LAYOUT/.
+LAYOUT ?=
+export DESIGN_CONFIG := $(CURDIR)/flow/$(LEVEL)/$(if $(LAYOUT),$(LAYOUT).mk,config.mk)
+LAYOUT_FILES := $(if $(LAYOUT),$(CURDIR)/flow/$(LEVEL)/config.mk $(wildcard $(CURDIR)/flow/$(LEVEL)/$(LAYOUT)/*.tcl))
+SIGNOFF_CONFIG := signoff/$(LEVEL)$(if $(LAYOUT),_$(subst -,,$(LAYOUT))).toml
+
+LEVEL_DIR := $(CURDIR)/build/$(LEVEL)$(if $(LAYOUT),-$(LAYOUT))
 SYNTH_DIR := $(LEVEL_DIR)/synth
 ORFS_DIR := $(LEVEL_DIR)/orfs
 RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(LEVEL)/base
@@ -104,17 +111,17 @@ check-platform-test:
 include $(DESIGN_CONFIG)
 
 # views of the hardened levels below this one, made by their own make
-BLOCK_VIEW_FILES := $(foreach block,$(BLOCK_LEVELS),$(CURDIR)/build/$(block)/$(block).lef \
-	$(foreach corner,slow typ fast,$(CURDIR)/build/$(block)/$(block)_$(corner).lib))
+BLOCK_VIEW_FILES := $(foreach block,$(BLOCK_LEVELS),$(CURDIR)/build/$(block)$(if $(BLOCK_LAYOUT),-$(BLOCK_LAYOUT))/$(block).lef \
+	$(foreach corner,slow typ fast,$(CURDIR)/build/$(block)$(if $(BLOCK_LAYOUT),-$(BLOCK_LAYOUT))/$(block)_$(corner).lib))
 
 block-views:
 	$(if $(BLOCK_LEVELS),,@)for block in $(BLOCK_LEVELS); do \
-	  env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory views LEVEL=$$block PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) || exit 1; \
+	  env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory views LEVEL=$$block LAYOUT=$(BLOCK_LAYOUT) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) || exit 1; \
 	done
 
 # synthesis
-$(SYNTH_DIR)/inputs.sha256: $(PLATFORM_DIR)/config.mk block-views FORCE
-	$(call hash_inputs,$(RTL_FILES) $(SDC_FILES) $(PLATFORM_STAMP) $(DESIGN_CONFIG) $(BLOCK_VIEW_FILES) tools/synth.tcl tools/tools.mk,"$(TOOL_VERSIONS)")
+$(SYNTH_DIR)/inputs.sha256: $(PLATFORM_DIR)/config.mk block-views $(RTL_READY) FORCE
+	$(call hash_inputs,$(RTL_FILES) $(SDC_FILES) $(PLATFORM_STAMP) $(DESIGN_CONFIG) $(LAYOUT_FILES) $(BLOCK_VIEW_FILES) tools/synth.tcl tools/tools.mk,"$(TOOL_VERSIONS)")
 
 $(SYNTH_DIR)/flow.sdc: $(SYNTH_DIR)/inputs.sha256
 	cat $(SDC_FILES) > $@
@@ -147,7 +154,7 @@ ORFS = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory -f $(FLOW
 	WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc NBT_FLOW_SDC=$(SYNTH_DIR)/flow.sdc
 
-FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl
+FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl $(LAYOUT_FILES)
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 
 # A hardened block's views enter every stage of the level above, and its timing repair reads
@@ -261,11 +268,11 @@ extraction_spef = $(EXTRACTION_DIR)/parasitics/$(patsubst $(1):%,%,$(filter $(1)
 EXTRACTION_FILES := $(foreach corner,slow typ fast,$(call extraction_spef,$(corner)))
 
 $(LEVEL_DIR)/extraction.sha256: $(FINAL) FORCE
-	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 $(CURDIR)/signoff/$(LEVEL).toml,"$$(signoff --version 2>&1)")
+	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 $(CURDIR)/$(SIGNOFF_CONFIG),"$$(signoff --version 2>&1)")
 
 $(EXTRACTION_FILES) &: $(LEVEL_DIR)/extraction.sha256
 	rm -rf $(EXTRACTION_DIR)
-	signoff run signoff/$(LEVEL).toml --only parasitics -j $(EXTRACTION_THREADS) --out $(EXTRACTION_DIR) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(EXTRACTION_THREADS) --out $(EXTRACTION_DIR) \
 	  > $(LEVEL_DIR)/extraction.log 2>&1 || { tail -20 $(LEVEL_DIR)/extraction.log; exit 1; }
 	grep "^PASS  parasitics" $(LEVEL_DIR)/extraction.log
 	ls $(EXTRACTION_FILES) > /dev/null

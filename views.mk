@@ -2,7 +2,7 @@ VIEW_LEVELS := nbt_coil_group nbt_top
 VIEW_CORNERS := slow typ fast
 VIEW_THREADS ?= 4
 COMMITTED_VIEWS := $(CURDIR)/views
-BUILT_VIEWS := $(CURDIR)/build/views
+BUILT_VIEWS := $(CURDIR)/build/views$(if $(LAYOUT),/$(LAYOUT))
 HANDOFF_DIR := $(CURDIR)/build/handoff
 HANDOFF_MANIFEST := $(COMMITTED_VIEWS)/handoff.sha256
 

@@ -43,11 +43,13 @@ set classes {
   tap           {type CORE_WELLTAP}
   clock_tree    {name {clkbuf_* clkload* axi_clock_delay*}}
   reset_tree    {name {reset_root* reset_tree_* strip_reset* coil_group_reset*}}
+  scan_en_tree  {name {scan_enable_tree* scan_enable_delay*}}
   scan_port     {name {scan_in_buffer* scan_out_buffer*}}
   port_buffer   {name {input* output*}}
   hold          {name hold*}
   design_repair {name {load_slew* max_cap* fanout* wire* max_length*}}
   timing_repair {name {rebuffer* split* remap* clone* gate_clone*}}
+  eco           {name eco*}
 }
 proc class_of {inst} {
   set master [$inst getMaster]
