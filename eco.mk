@@ -151,6 +151,12 @@ $(ECO_FINAL) &: $(ECO_DIR)/final.sha256
 
 eco-final: $(ECO_FINAL)
 
+# hand-off netlist with every connected cell, by the rule of the levels
+ECO_CONNECTED_NETLIST := $(ECO_RESULTS)/6_final_connected.v
+$(eval $(call connected_netlist_rule,$(ECO_DIR),$(ECO_RESULTS),$(ECO_FINAL)))
+
+eco-final: $(ECO_CONNECTED_NETLIST)
+
 # sign-off's own extraction of the ECO's layout, one SPEF a corner
 ECO_EXTRACTION_DIR := $(ECO_DIR)/extraction
 eco_spef = $(ECO_EXTRACTION_DIR)/parasitics/$(patsubst $(1):%,%,$(filter $(1):%,$(SIGNOFF_CORNERS))).spef
@@ -212,7 +218,7 @@ eco-extraction: $(ECO_EXTRACTION_FILES)
 eco-views: $(ECO_VIEW_FILES)
 
 # the whole ECO, from the patched copy to its views
-eco: $(ECO_VIEW_FILES)
+eco: $(ECO_VIEW_FILES) $(ECO_CONNECTED_NETLIST)
 
 # refresh the ECO's committed views from this build
 update-eco-views: $(ECO_VIEW_FILES)
@@ -220,11 +226,11 @@ update-eco-views: $(ECO_VIEW_FILES)
 	cp $(ECO_VIEW_FILES) $(COMMITTED_VIEWS)/eco1/
 
 # the ECO's top in the hand-off, as handoff-level collects a level
-handoff-eco: $(ECO_FINAL) $(ECO_EXTRACTION_FILES) $(ECO_VIEW_FILES)
+handoff-eco: $(ECO_FINAL) $(ECO_EXTRACTION_FILES) $(ECO_VIEW_FILES) $(ECO_CONNECTED_NETLIST)
 	rm -rf $(HANDOFF_DIR)/nbt_top
 	mkdir -p $(HANDOFF_DIR)/nbt_top
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/nbt_top/nbt_top.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/nbt_top/nbt_top.v
+	cp $(ECO_CONNECTED_NETLIST) $(HANDOFF_DIR)/nbt_top/nbt_top.v
 	$(foreach corner,slow typ fast,sed 's/^\*DATE .*/*DATE ""/' $(call eco_spef,$(corner)) > $(HANDOFF_DIR)/nbt_top/nbt_top_$(corner).spef &&) true
 	cp $(ECO_VIEW_FILES) $(HANDOFF_DIR)/nbt_top/
 

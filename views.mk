@@ -53,13 +53,37 @@ update-views:
 	$(foreach level,$(VIEW_LEVELS),$(MAKE) views LEVEL=$(level) &&) true
 	cp $(foreach level,$(VIEW_LEVELS),$(call built_views,$(level))) $(COMMITTED_VIEWS)/
 
+# Netlist of a routed database with every instance that has a signal pin on a net. The flow's
+# final netlist leaves out every physical-only cell, the antenna diodes among them, although
+# the extraction keeps each diode as a load of its net. Arguments: the level's build folder,
+# its results folder and the targets of its final stage.
+NETLIST_THREADS ?= 4
+
+define connected_netlist_rule
+$(1)/connected.sha256: $(3) FORCE
+	$$(call hash_inputs,$(1)/final.sha256 flow/connected_netlist.tcl,)
+
+$(2)/6_final_connected.v: NUM_CORES := $(NETLIST_THREADS)
+$(2)/6_final_connected.v: $(1)/connected.sha256
+	rm -f $$@
+	RESULTS_DIR=$(2) NETLIST=$$@.new $$(DEF_WRITER) $(CURDIR)/flow/connected_netlist.tcl > $(1)/connected_netlist.log 2>&1 \
+	  || { tail -20 $(1)/connected_netlist.log; exit 1; }
+	grep "^netlist:" $(1)/connected_netlist.log
+	mv $$@.new $$@
+endef
+
+CONNECTED_NETLIST := $(RESULTS)/6_final_connected.v
+$(eval $(call connected_netlist_rule,$(LEVEL_DIR),$(RESULTS),$(FINAL)))
+
+final: $(CONNECTED_NETLIST)
+
 # hand-off to chip integration: GDS, netlist, SPEF a corner, LEF, Liberty and SDC of each level,
 # the SPEF being sign-off's with its date cleared so that a rebuild gives the same file
-handoff-level: final views $(EXTRACTION_FILES)
+handoff-level: final views $(EXTRACTION_FILES) $(CONNECTED_NETLIST)
 	rm -rf $(HANDOFF_DIR)/$(LEVEL)
 	mkdir -p $(HANDOFF_DIR)/$(LEVEL)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v
+	cp $(CONNECTED_NETLIST) $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v
 	$(foreach corner,$(VIEW_CORNERS),sed 's/^\*DATE .*/*DATE ""/' $(call extraction_spef,$(corner)) > $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(corner).spef &&) true
 	cp $(call built_views,$(LEVEL)) $(HANDOFF_DIR)/$(LEVEL)/
 
