@@ -99,6 +99,55 @@ handoff-files:
 handoff: handoff-files
 	python3 flow/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
 	bash checks/test_handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_MANIFEST) $(CURDIR)/build/handoff_test
+	$(MAKE) --no-print-directory check-handoff-netlist
+
+# Each level's hand-off netlist read with its hand-off SPEF at every corner, against the DEF of
+# the layout whose GDS was handed off. The check runs on the hand-off as it stands and does
+# not collect it.
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_NETLIST ?= $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v
+HANDOFF_CHECK_OUT ?= $(CHECK_OUT)/handoff_netlist
+handoff_libs = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter typ,$(1)),$(TYP_LIB_FILES),$(FAST_LIB_FILES)))
+
+# one corner of one level: corner, output folder
+handoff_netlist_run = mkdir -p $(2) && HANDOFF_LEVEL=$(LEVEL) HANDOFF_CORNER=$(1) HANDOFF_OUT=$(2) \
+	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(1).spef HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def \
+	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/handoff_netlist.tcl > $(2)/handoff_netlist.log 2>&1
+
+.PHONY: check-handoff-netlist check-handoff-netlist-faults check-handoff-level check-handoff-level-faults
+
+check-handoff-level:
+	cmp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).gds
+	@status=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_netlist_run,$(corner),$(HANDOFF_CHECK_OUT)/$(LEVEL)/$(corner)) || status=1; \
+	grep -h -e "^input messages" -e "^spef " -e "^unmatched" -e "^layout " -e "^netlist " -e "^handoff netlist" $(HANDOFF_CHECK_OUT)/$(LEVEL)/$(corner)/handoff_netlist.log; \
+	grep -q "^handoff netlist $(LEVEL) $(corner): PASS" $(HANDOFF_CHECK_OUT)/$(LEVEL)/$(corner)/handoff_netlist.log || status=1;) \
+	exit $$status
+
+check-handoff-netlist:
+	@status=0; \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_coil_group || status=1; \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top HANDOFF_RESULTS=$(ECO_RESULTS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "handoff netlist: PASS"; else echo "handoff netlist: FAIL"; fi; \
+	exit $$status
+
+# The flow's own final netlists, which release 1.3 handed off, leave out the antenna diodes
+# and must fail at every corner of both levels on the diodes' SPEF entries and instances.
+HANDOFF_FAULTS_OUT := $(CHECK_OUT)/handoff_netlist_faults
+
+check-handoff-level-faults: HANDOFF_NETLIST = $(HANDOFF_RESULTS)/6_final.v
+check-handoff-level-faults:
+	@$(foreach corner,$(VIEW_CORNERS),if $(call handoff_netlist_run,$(corner),$(HANDOFF_FAULTS_OUT)/$(LEVEL)/$(corner)); then \
+	  echo "handoff netlist faults: FAIL, $(HANDOFF_NETLIST) passed at $(corner)"; exit 1; fi; \
+	grep "^handoff netlist $(LEVEL) $(corner): FAIL" $(HANDOFF_FAULTS_OUT)/$(LEVEL)/$(corner)/handoff_netlist.log \
+	  | grep "SPEF entries not in the netlist, first pin ANTENNA_" \
+	  | grep "connected instances of the layout missing from the netlist, first ANTENNA_[0-9]* (sg13g2_antennanp)" || exit 1;)
+
+check-handoff-netlist-faults:
+	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_coil_group
+	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_top HANDOFF_RESULTS=$(ECO_RESULTS)
+	@echo "handoff netlist faults: PASS, the final netlists of the flow failed at every corner of both levels"
 
 handoff-manifest: handoff-files
 	python3 flow/handoff_manifest.py write $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
