@@ -15,10 +15,11 @@ FLAT_INSERTION_LIMIT := 5.1
 FLAT_SKEW_LIMIT := 0.8
 flat_libs = $(filter-out %/nbt_coil_group_$(1).lib,$(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)))
 
-# settings of one flat timing session: corner entry, output folder
+# Settings of one flat timing session: corner entry, output folder. The netlists are those
+# handed off, which hold the antenna diodes that the extraction connects.
 flat_env = FLAT_CORNER=$(firstword $(subst :, ,$(1))) FLAT_CORNER_NAME=$(lastword $(subst :, ,$(1))) \
 	FLAT_LIBS="$(call flat_libs,$(firstword $(subst :, ,$(1))))" \
-	FLAT_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v FLAT_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v \
+	FLAT_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final_connected.v FLAT_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final_connected.v \
 	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
 	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
 	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(2)
@@ -32,7 +33,7 @@ check-flat:
 	$(foreach entry,$(FLAT_CORNERS),corner=$(firstword $(subst :, ,$(entry))); \
 	mkdir -p $(CHECK_OUT)/flat/$$corner; \
 	$(call flat_run,$(entry),$(CHECK_OUT)/flat/$$corner) || status=1; \
-	grep -h -e "^parasitics" -e "^diodes" -e "^input messages" -e "^unannotated" -e "_ns " -e "^flat timing" $(CHECK_OUT)/flat/$$corner/flat_timing.log \
+	grep -h -e "^parasitics" -e "^input messages" -e "^unannotated" -e "_ns " -e "^flat timing" $(CHECK_OUT)/flat/$$corner/flat_timing.log \
 	  || { echo "flat timing $$corner: FAIL, no verdict in $(CHECK_OUT)/flat/$$corner/flat_timing.log"; status=1; }; \
 	grep -q "^flat timing $$corner: PASS" $(CHECK_OUT)/flat/$$corner/flat_timing.log || status=1;) \
 	exit $$status

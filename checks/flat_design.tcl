@@ -13,56 +13,6 @@ proc parasitics {level results signoff corner} {
     return $own
 }
 
-# The routed netlists leave out the antenna diodes, while the extraction keeps each diode as a
-# load of its net. Every instance of a cell without outputs that the SPEF connects and the netlist
-# lacks is added before the SPEF is read, so that its node and its pin capacitance are counted.
-proc spef_name {names token} {
-    if {[dict exists $names $token]} { set token [dict get $names $token] }
-    regsub -all {\\([^][/])} $token {\1}
-}
-
-proc diode_connections {spef} {
-    set file [open $spef]
-    set names {}
-    set without_outputs {}
-    set found {}
-    set net ""
-    while {[gets $file line] >= 0} {
-        if {[string match {\*D_NET *} $line]} {
-            set net [lindex [split $line] 1]
-        } elseif {$net eq ""} {
-            if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} { dict set names $index $name }
-        } elseif {[string match {\*I *} $line]} {
-            lassign [split $line] - node - - cell
-            if {![dict exists $without_outputs $cell]} {
-                set lib_cell [sta::find_liberty_cell $cell]
-                dict set without_outputs $cell [expr {$lib_cell ne "NULL"
-                    && ![llength [get_lib_pins -quiet -of_objects $lib_cell -filter "direction == output"]]}]
-            }
-            if {[dict get $without_outputs $cell]} {
-                lassign [split $node :] instance pin
-                lappend found [list [spef_name $names $instance] $pin $cell [spef_name $names $net]]
-            }
-        }
-    }
-    close $file
-    return $found
-}
-
-proc add_diodes {connections scope level} {
-    set prefix [expr {$scope eq "" ? "" : "$scope/"}]
-    set added 0
-    foreach connection $connections {
-        lassign $connection instance pin cell net
-        if {[sta::find_instance $prefix$instance] ne "NULL"} continue
-        if {[sta::find_net $prefix$net] eq "NULL"} { error "$level: no net $prefix$net for $prefix$instance" }
-        make_instance $prefix$instance $cell
-        connect_pin $prefix$net $prefix$instance/$pin
-        incr added
-    }
-    puts "diodes [expr {$scope eq "" ? $level : $scope}]: $added added from the extraction"
-}
-
 # Nets that carry a load but no parasitics, found from the drivers without parasitics. A driver
 # is a pin or an input port, and its loads include output ports. Unconnected outputs are skipped.
 proc unannotated {} {
@@ -108,11 +58,6 @@ foreach group $groups {
 
 set top_spef [parasitics nbt_top $::env(FLAT_TOP_RESULTS) $::env(FLAT_TOP_SIGNOFF) $::env(FLAT_CORNER_NAME)]
 set group_spef [parasitics nbt_coil_group $::env(FLAT_GROUP_RESULTS) $::env(FLAT_GROUP_SIGNOFF) $::env(FLAT_CORNER_NAME)]
-add_diodes [diode_connections $top_spef] "" nbt_top
-set group_diodes [diode_connections $group_spef]
-foreach group $groups {
-    add_diodes $group_diodes $group nbt_coil_group
-}
 
 read_spef $top_spef
 foreach group $groups {

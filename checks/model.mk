@@ -14,7 +14,7 @@ MODEL_BAD_DELTA := -0.1
 .PHONY: check-model
 
 model_run = MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_OUT=$(3) MODEL_LIBERTY=$(4) MODEL_SDC=$(5) \
-	MODEL_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v sta -no_init -no_splash -threads $(CHECK_THREADS) \
+	MODEL_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final_connected.v sta -no_init -no_splash -threads $(CHECK_THREADS) \
 	-exit $(CURDIR)/checks/model_timing.tcl > $(3)/model_timing.log 2>&1
 
 model_session = $(call model_run,$(1),$(2),$(3),$(4),$(5)) || { grep -v "^Warning" $(3)/model_timing.log | tail -5; exit 1; }
@@ -23,14 +23,14 @@ model_compare = python3 checks/model_compare.py $(MODEL_OUT)/$(1)/flat/figures.t
 	--optimistic-ns $(MODEL_OPTIMISTIC_NS) --pessimistic-ns $(MODEL_PESSIMISTIC_NS) --report $(2)/compare.rpt
 
 check-model:
-	test -s $(CHECK_TOP_RESULTS)/6_final.v
-	test -s $(CHECK_GROUP_RESULTS)/6_final.v
+	test -s $(CHECK_TOP_RESULTS)/6_final_connected.v
+	test -s $(CHECK_GROUP_RESULTS)/6_final_connected.v
 	$(foreach entry,$(MODEL_CORNERS),test -s $(MODEL_VIEWS)/nbt_top_$(firstword $(subst :, ,$(entry))).lib;)
 	@status=0; \
 	$(foreach entry,$(MODEL_CORNERS),corner=$(firstword $(subst :, ,$(entry))); \
 	mkdir -p $(MODEL_OUT)/$$corner/flat $(MODEL_OUT)/$$corner/model; \
 	MODEL_LIBS="$(call flat_libs,$(firstword $(subst :, ,$(entry))))" MODEL_CORNER_NAME=$(lastword $(subst :, ,$(entry))) \
-	MODEL_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v MODEL_TOP_RESULTS=$(CHECK_TOP_RESULTS) \
+	MODEL_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final_connected.v MODEL_TOP_RESULTS=$(CHECK_TOP_RESULTS) \
 	MODEL_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) MODEL_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) MODEL_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
 	$(call model_session,flat,$$corner,$(MODEL_OUT)/$$corner/flat,); \
 	MODEL_LIBS="$(firstword $(call flat_libs,$(firstword $(subst :, ,$(entry)))))" \
@@ -61,6 +61,19 @@ check-model:
 	  $(call model_run,budget,slow,$(MODEL_OUT)/slow/bad_budget,$(MODEL_VIEWS)/nbt_top_slow.lib,$(MODEL_OUT)/slow/bad_budget/nbt_top.sdc); then \
 	  echo "model check: FAIL, budgets without the clock latency passed"; exit 1; fi
 	grep "^model timing budget slow: FAIL" $(MODEL_OUT)/slow/bad_budget/model_timing.log
+
+# The flat design read with the flow's own final netlists, which leave out the antenna diodes,
+# must fail on the diodes' SPEF entries.
+	mkdir -p $(MODEL_OUT)/slow/no_diodes
+	@if MODEL_VIEW=flat MODEL_CORNER=slow MODEL_CORNER_NAME=slow_1p08V_125C MODEL_OUT=$(MODEL_OUT)/slow/no_diodes \
+	  MODEL_LIBS="$(call flat_libs,slow)" MODEL_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v MODEL_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final.v \
+	  MODEL_TOP_RESULTS=$(CHECK_TOP_RESULTS) MODEL_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
+	  MODEL_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) MODEL_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/model_timing.tcl \
+	  > $(MODEL_OUT)/slow/no_diodes/model_timing.log 2>&1; then \
+	  echo "model check: FAIL, the flat design without the antenna diodes was read without a message"; exit 1; fi
+	grep "^model timing flat slow: FAIL, [0-9]* messages while reading the flat design, first: .*ANTENNA_" \
+	  $(MODEL_OUT)/slow/no_diodes/model_timing.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(model_default_goal)

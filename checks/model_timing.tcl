@@ -69,6 +69,10 @@ if {[catch {
         read_liberty $library
     }
     if {$view eq "flat"} {
+        # A message while the netlists and parasitics are read means that part of them was
+        # dropped, such as the SPEF entries of cells that a netlist leaves out.
+        set log [file join $::env(MODEL_OUT) inputs.log]
+        log_begin $log
         read_verilog $::env(MODEL_GROUP_NETLIST)
         read_verilog $::env(MODEL_TOP_NETLIST)
         link_design nbt_top
@@ -79,6 +83,12 @@ if {[catch {
         foreach group {u_coil_group_0 u_coil_group_1 u_coil_group_2 u_coil_group_3} {
             read_spef -path $group $group_spef
         }
+        log_end
+        set file [open $log]
+        set messages [lsearch -all -inline -regexp [split [read $file] \n] {^(Warning|Error)}]
+        close $file
+        puts "input messages: [llength $messages]"
+        if {[llength $messages]} { error "[llength $messages] messages while reading the flat design, first: [lindex $messages 0]" }
     } elseif {$view in {model budget}} {
         read_liberty $::env(MODEL_LIBERTY)
         set wrapper [file join $::env(MODEL_OUT) nbt_top_model.v]

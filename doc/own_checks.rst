@@ -25,7 +25,7 @@ when the broken copy that it makes of its own input is not caught.
      - the simulator
      - 5 seconds
    * - ``make check-flat``
-     - final netlists, DEFs and parasitics of both levels, the top's SDC
+     - hand-off netlists, DEFs and parasitics of both levels, the top's SDC
      - OpenSTA (``sta``)
      - 2 minutes
    * - ``make check-flat-faults``
@@ -138,28 +138,28 @@ testbench.
 Flat timing
 -----------
 
-The timing run reads the final netlists of both levels into OpenSTA, links ``nbt_top`` with the
-coil group's netlist under ``u_coil_group_0`` to ``u_coil_group_3``, reads the top's parasitics
-and the coil group's four times (``read_spef -path``), and then the top's SDC in ``func`` mode
-with ``clock_tree_built`` set, so that the port budgets stand at the mean clock arrival as in
-sign-off. The slow corner (``slow_1p08V_125C``) and the fast corner (``fast_1p32V_m40C``) each
-run in a session of their own with the corner's cell and SRAM Liberty.
+The timing run reads the hand-off netlists of both levels into OpenSTA, links ``nbt_top`` with
+the coil group's netlist under ``u_coil_group_0`` to ``u_coil_group_3``, reads the top's
+parasitics and the coil group's four times (``read_spef -path``), and then the top's SDC in
+``func`` mode with ``clock_tree_built`` set, so that the port budgets stand at the mean clock
+arrival as in sign-off. The slow corner (``slow_1p08V_125C``) and the fast corner
+(``fast_1p32V_m40C``) each run in a session of their own with the corner's cell and SRAM
+Liberty.
 
-The netlists are the flow's final netlists. Sign-off extracts from the same DEF, so its
-parasitics name the same nets. Each level's parasitics are sign-off's own extraction of the
+The netlists are written from each level's final database with every instance that has a
+signal pin on a net, the antenna diodes among them (``6_final_connected.v``, the integration
+reference, section Hand-off). Sign-off extracts from the same DEF, so its parasitics name the
+same nets and instances. Each level's parasitics are sign-off's own extraction of the
 corner, kept by ``make extraction`` in ``build/LEVEL/extraction/parasitics/CORNER.spef``, the
 files that the views are written from and that ``make signoff`` holds equal to the whole
 sign-off run's extraction. A missing file, or one older than the level's final DEF, fails the
 run, and the log names the files read.
 
-The final netlists leave out the antenna diodes, which the router places and the DEF keeps,
-while the extraction keeps each diode as a load on its net. Before a level's parasitics are
-read, every instance of a cell without outputs that they connect and the netlist lacks is
-added on its net, and the log gives the count for the top and for each coil group. Any
-warning or error while the libraries, netlists, parasitics and SDC are read fails the run,
-and ``inputs.log`` in the corner's folder keeps these messages. A driver without parasitics
-fails the run when its net has a load. Input ports count as drivers and output ports as
-loads, and an unconnected output is only counted.
+Any warning or error while the libraries, netlists, parasitics and SDC are read fails the run,
+and ``inputs.log`` in the corner's folder keeps these messages. A netlist without the diodes
+fails on their SPEF entries, which OpenSTA reports and drops (333 a corner in run flat-4). A
+driver without parasitics fails the run when its net has a load. Input ports count as drivers
+and output ports as loads, and an unconnected output is only counted.
 
 ``make check-flat-faults`` runs the slow corner on two broken inputs and fails unless each
 fails the check for its own reason: the top's parasitics without the net of ``scan_in[7]``,
@@ -289,13 +289,14 @@ as for flat timing, and the log names them.
 Timing model against flat timing
 --------------------------------
 
-The check times the top twice at the slow and at the fast corner, each time in a session of
-its own (``checks/model_timing.tcl``). The flat session reads both levels' final netlists and
-parasitics as the flat timing check does. The model session reads the top's Liberty model of
-the corner from ``build/views``, instanced alone in a netlist that has the top's ports. Both
-get the same constraints: the functional clocks on their ports, propagated, without
-uncertainty, the 5% derates on cell and net delays, ``scan_en`` and ``test_mode`` at 0, the
-driver ``sg13g2_buf_4`` on every input but the clocks and resets, and 10 fF on every output.
+The check times the top twice at the slow and at the fast corner, each time in a session of its
+own (``checks/model_timing.tcl``). The flat session reads both levels' hand-off netlists and
+parasitics as the flat timing check does, and fails on any message while they are read. The
+model session reads the top's Liberty model of the corner from ``build/views``, instanced alone
+in a netlist that has the top's ports. Both get the same constraints: the functional clocks on
+their ports, propagated, without uncertainty, the 5% derates on cell and net delays,
+``scan_en`` and ``test_mode`` at 0, the driver ``sg13g2_buf_4`` on every input but the clocks
+and resets, and 10 fF on every output.
 
 Every port of the four interfaces below is then given a delay of 0 against each clock in turn,
 and four figures are read from the worst path, all counted from the clock edge at the clock
@@ -335,10 +336,12 @@ the block by its model.
 
 After both corners pass, the target writes a copy of the slow model in which the
 clock-to-output arc of ``m_axis_tvalid`` is 0.1 ns faster in both of its timing groups
-(``checks/model_arc.py``), and the comparison must then fail on that pin's latest output
-delay. A copy of the integration SDC in which the latency of ``core_clk`` is 0 must miss its
-budgets at the slow corner. Each corner's folder under ``build/own_checks/model`` holds ``figures.txt`` of both
-sessions and ``compare.rpt`` with every fault and the worst error of each interface and figure.
+(``checks/model_arc.py``), and the comparison must then fail on that pin's latest output delay.
+A copy of the integration SDC in which the latency of ``core_clk`` is 0 must miss its budgets
+at the slow corner, and a flat session at the slow corner with the flow's own final netlists,
+which lack the antenna diodes, must fail on the diodes' SPEF entries. Each corner's folder
+under ``build/own_checks/model`` holds ``figures.txt`` of both sessions and ``compare.rpt``
+with every fault and the worst error of each interface and figure.
 
 The figures below are from ``make check-model`` on the layouts of release 1.2 (coil group
 outline-2, top strip-5), with sign-off's extraction of both levels, the one that the views are
