@@ -132,7 +132,7 @@ changed, and gathers one folder a level under ``build/handoff/``.
      - merged GDS of the flow, with its dates cleared so that a rebuild of the same layout
        gives the same file
    * - ``LEVEL.v``
-     - final netlist
+     - netlist of the final layout with every cell that has a signal pin on a net (below)
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - sign-off's extraction at each corner (``make extraction``), with its date line cleared
    * - ``LEVEL.lef``, ``LEVEL_CORNER.lib``, ``LEVEL.sdc``
@@ -143,10 +143,48 @@ that every file of one hand-off rests on one extraction. ``make signoff`` checks
 level's whole sign-off run that the run's own extraction equals these files line by line, but
 for the date.
 
+The netlist is written from the level's final database by ``flow/connected_netlist.tcl``
+(``make final``, and ``make eco`` for ECO 1). It contains every instance of the layout that
+has a signal pin on a net: the logic, the macros and coil groups, the tie cells and the
+antenna diodes (``sg13g2_antennanp``) that the router placed. The diodes have no output and
+change no logic, but each is a load of its net in the SPEF. Fill cells have no signal pin and
+are left out, as tap and decap cells would be, of which the layouts have none. The flow's
+own final netlist (``6_final.v`` in the results folder) leaves out the diodes with the other
+physical-only cells, so a reader of the SPEF with that netlist drops the diodes' entries.
+
+.. list-table:: Hand-off netlists
+   :header-rows: 1
+
+   * - Level
+     - Instances in the DEF
+     - In the netlist
+     - Antenna diodes
+     - Fill left out
+     - Run
+   * - ``nbt_coil_group``
+     - 76,116
+     - 27,772
+     - 6
+     - 48,344
+     - outline-2
+   * - ``nbt_top``
+     - 103,814
+     - 36,181
+     - 41
+     - 67,633
+     - eco1
+
 Every file is then compared with ``views/handoff.sha256``, and a changed, missing or unlisted
 file fails the target. The same target runs ``checks/test_handoff_manifest.sh``, which must
 see the comparison fail on a copy of the hand-off with one SDC changed by a single space and
-on one with that SDC missing. After new final layouts the committed files are refreshed by
+on one with that SDC missing. Last, ``make check-handoff-netlist`` reads each level's netlist
+with its SPEF in OpenSTA at every corner, after comparing the GDS with the one written beside
+the level's final DEF. It fails on any message while they are read, on a net or connection of
+the SPEF that the netlist lacks, on an instance of the DEF with a connected signal pin that
+the netlist lacks or holds as another cell, and on a netlist instance that the DEF lacks or
+leaves unconnected. ``make check-handoff-netlist-faults`` runs the same check on the flow's
+own final netlists and passes only when every corner of both levels fails on the diodes.
+After new final layouts the committed files are refreshed by
 
 ::
 

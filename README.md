@@ -41,7 +41,7 @@ rules out, as it does at a release of over 10,000 cells (`[decks] extra_rules = 
 | Core clock insertion delay, flat | 5.1 ns | 2.135 ns (slow), 1.038 ns (fast) | eco1 |
 | Core clock skew across groups and top, flat | 0.8 ns | 0.238 ns (slow) | eco1 |
 | Flat timing of both levels | no negative slack | setup +0.299 ns (slow), hold +0.132 ns (fast) | eco1 |
-| Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 14 ps and 16 ps at worst, 796 figures a corner | eco1 |
+| Timing model of the top against flat timing | 25 ps optimistic, 50 ps pessimistic | 12 ps and 14 ps at worst, 796 figures a corner | handoff-netlist |
 | Scan chains | read back through every chain | 13 chains of 809 to 1,259 flops read back | eco1 |
 | Control outputs after reset | none unknown | none unknown (four-state, routed netlists) | eco1 |
 | Coil group utilization | 53% | 53.7% routed | outline-2 |
@@ -69,7 +69,7 @@ sign-off of the coil group with the release bars and of the frozen top and
 ECO 1 but for their mutant bar, the committed views
 and hand-off, and the project's own checks but the two layer RC bounds. The
 views and hand-off rest on sign-off's own extraction, and the top's timing
-model lies within 16 ps of flat timing at both corners. The kit's extra DRC
+model lies within 14 ps of flat timing at both corners. The kit's extra DRC
 rules at the top passed on strip-2 and strip-3 (`make extra-drc`,
 runs/release_1_1.rst) and on ECO 1 (runs/eco1.rst), and were not run on
 strip-5. The RTL was frozen at `628d1fb` and changed since only where the
@@ -110,10 +110,6 @@ Open, or met only in part:
   each by one track, where the demand of the strip peaks (151 on strip-3).
   Detailed routing was started with them and ends clean
   (`runs/top_congestion.rst`).
-- The timing model check reads the flat design without the antenna diodes
-  that flat timing now adds, and the hand-off netlists leave them out while
-  the hand-off SPEF holds them (333 entries that a reader drops, listed in
-  `runs/flat_warnings.rst`).
 - The coil group's setup slack at sign-off is +0.299 ns on outline-2, against
   +0.623 ns on outline-1.
 - Some sign-off mutants survive at both levels. The verification reference
@@ -160,8 +156,9 @@ CI, tries to prove the top's surviving mutants equal at its ports (the
 verification reference, section Survivor proofs), and `make prove-units` at
 their units' ports (section Unit proofs of ECO 1's draw). Both fail while any
 proof is undecided. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
-of the coil group and of ECO 1's top under `build/handoff/` and checks them against the committed
-manifest. The abstracts, timing models and integration SDCs are committed in
+of the coil group and of ECO 1's top under `build/handoff/`, checks them against the committed
+manifest, and reads each level's netlist with its SPEF at every corner (`make
+check-handoff-netlist`). The abstracts, timing models and integration SDCs are committed in
 `views/`, and `doc/integration.rst` tells how to use them.
 
 The stages of one level are run with `make synth|floorplan|place|cts|grt|
