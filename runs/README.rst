@@ -515,6 +515,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 27,769 and 36,173
      - 416,207 and 652,779
+   * - :doc:`handoff-netlist <handoff_netlist>`
+     - 328648e, ECO 1 with outline-2
+     - both, hand-off, flat
+     - GDS, hand-off netlists read with their SPEF, flat timing and timing model
+     - 0.299
+     - 0.000
+     - 0.132
+     - \-
+     - \-
+     - 27,769 and 36,173
+     - 416,207 and 652,779
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
