@@ -4,7 +4,8 @@ CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
-.PHONY: check-flat check-flat-faults check-scan check-reset check-round-trip top-cells top-interfaces extra-drc
+.PHONY: check-flat check-flat-faults check-scan check-reset check-round-trip top-cells top-cells-stages top-hold top-trees top-power \
+	top-interfaces extra-drc
 
 # flat timing across the hierarchy
 # sign-off's extraction of each level, as its views read it
@@ -63,12 +64,62 @@ check-flat-faults:
 
 # classes of the routed top's cells, its buses and where the stream input's registers sit
 CELLS_OUT := $(CHECK_OUT)/cells
+# An ECO's results hold no synthesis netlist, so its cells are counted against the frozen one.
+CELLS_SYNTH_NETLIST ?= $(CHECK_TOP_RESULTS)/1_2_yosys.v
 
 top-cells:
 	mkdir -p $(CELLS_OUT)
-	CELLS_DB=$(CHECK_TOP_RESULTS)/6_final.odb CELLS_SYNTH_NETLIST=$(CHECK_TOP_RESULTS)/1_2_yosys.v CELLS_OUT=$(CELLS_OUT) \
+	CELLS_DB=$(CHECK_TOP_RESULTS)/6_final.odb CELLS_SYNTH_NETLIST=$(CELLS_SYNTH_NETLIST) CELLS_OUT=$(CELLS_OUT) \
 	  $(DEF_WRITER) $(CURDIR)/flow/report_cells.tcl > $(CELLS_OUT)/report_cells.log 2>&1 || { tail -5 $(CELLS_OUT)/report_cells.log; exit 1; }
 	cat $(CELLS_OUT)/cells.rpt
+
+# the same classes at each stage of the top's flow
+CELLS_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_1_cts 4_cts 5_1_grt 5_route 6_final
+
+top-cells-stages:
+	@status=0; \
+	for stage in $(CELLS_STAGES); do \
+	  mkdir -p $(CELLS_OUT)/$$stage; \
+	  CELLS_DB=$(CHECK_TOP_RESULTS)/$$stage.odb CELLS_SYNTH_NETLIST=$(CELLS_SYNTH_NETLIST) CELLS_OUT=$(CELLS_OUT)/$$stage \
+	    $(DEF_WRITER) $(CURDIR)/flow/report_cells.tcl > $(CELLS_OUT)/$$stage/report_cells.log 2>&1 \
+	    || { echo "$$stage: $$(tail -1 $(CELLS_OUT)/$$stage/report_cells.log)"; status=1; continue; }; \
+	  echo "$$stage $$(awk '$$1 == "cells_routed" { print $$2 }' $(CELLS_OUT)/$$stage/cells.rpt) cells"; \
+	done; exit $$status
+
+# hold buffers by path class, with sign-off's extraction at both corners and the flow's
+# constraints, against sign-off's hold slack at the fast corner
+HOLD_OUT := $(CHECK_OUT)/hold
+HOLD_SIGNOFF ?= $(CURDIR)/build/signoff/$(LEVEL)
+hold_libs = $(filter-out %/nbt_coil_group_$(1).lib,$(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))) \
+	$(CURDIR)/build/nbt_coil_group/nbt_coil_group_$(1).lib
+
+top-hold:
+	@status=0; \
+	$(foreach entry,$(FLAT_CORNERS),corner=$(firstword $(subst :, ,$(entry))); mkdir -p $(HOLD_OUT)/$$corner; \
+	HOLD_DB=$(CHECK_TOP_RESULTS)/6_final.odb HOLD_LIBS="$(call hold_libs,$(firstword $(subst :, ,$(entry))))" \
+	  HOLD_SDC=$(CURDIR)/constraints/nbt_top.sdc HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(entry))).spef \
+	  HOLD_OUT=$(HOLD_OUT)/$$corner $(DEF_WRITER) $(CURDIR)/flow/report_hold.tcl > $(HOLD_OUT)/$$corner/report_hold.log 2>&1 \
+	  || { tail -1 $(HOLD_OUT)/$$corner/report_hold.log; status=1; };) \
+	test $$status -eq 0
+	python3 flow/hold_classes.py $(HOLD_OUT)/fast/hold_buffers.tsv $(HOLD_OUT)/slow/hold_buffers.tsv \
+	  --func $(HOLD_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv --shift $(HOLD_SIGNOFF)/timing/shift/fast_1p32V_m40C/sta.tsv \
+	  | tee $(HOLD_OUT)/classes.txt
+
+# scan_en, reset and tie trees of the routed top
+top-trees:
+	mkdir -p $(CHECK_OUT)/trees
+	TREES_DB=$(CHECK_TOP_RESULTS)/6_final.odb $(DEF_WRITER) $(CURDIR)/flow/report_trees.tcl > $(CHECK_OUT)/trees/trees.log 2>&1 \
+	  || { tail -1 $(CHECK_OUT)/trees/trees.log; exit 1; }
+	grep -e "^scan_en:" -e "^core_reset:" -e "^core reset root" -e "^tie" $(CHECK_OUT)/trees/trees.log
+
+# power of the top and of the coil group by group, from their sign-off power runs
+POWER_SIGNOFF_TOP ?= $(CURDIR)/build/signoff/$(LEVEL)
+POWER_SIGNOFF_GROUP ?= $(CURDIR)/build/signoff/nbt_coil_group
+
+top-power:
+	mkdir -p $(CHECK_OUT)/power
+	python3 flow/power_groups.py $(POWER_SIGNOFF_TOP)/power $(POWER_SIGNOFF_TOP)/activity/activity.tcl | tee $(CHECK_OUT)/power/top.txt
+	python3 flow/power_groups.py $(POWER_SIGNOFF_GROUP)/power $(POWER_SIGNOFF_GROUP)/activity/activity.tcl | tee $(CHECK_OUT)/power/coil_group.txt
 
 # worst setup and hold slack of each interface of the top and of the coil groups' ports, flat
 INTERFACES_OUT := $(CHECK_OUT)/interfaces

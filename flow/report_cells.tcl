@@ -48,6 +48,7 @@ set classes {
   hold          {name hold*}
   design_repair {name {load_slew* max_cap* fanout* wire* max_length*}}
   timing_repair {name {rebuffer* split* remap* clone* gate_clone*}}
+  eco           {name eco*}
 }
 proc class_of {inst} {
   set master [$inst getMaster]
@@ -187,6 +188,7 @@ proc bus_of {terminals} {
 
 set visited [dict create]
 set bits [dict create]
+set repeater_names [dict create]
 set tree_wire [dict create]
 foreach net [$block getNets] {
   set type [$net getSigType]
@@ -244,6 +246,12 @@ foreach net [$block getNets] {
     }
   }
   dict set tree_wire $root $wire
+  foreach inst $repeaters {
+    if {![regexp {^[a-z_]+?(?=\d|$)} [$inst getName] prefix]} {
+      set prefix [$inst getName]
+    }
+    dict incr repeater_names "$bus [dict get $class_of_inst $inst] $prefix"
+  }
   dict lappend bits $bus [list [string map {\\ ""} [$root getName]] [llength $nets] [expr {[llength $repeaters] - $hold}] $hold $wire]
 }
 
@@ -298,6 +306,13 @@ foreach {bus rules} [concat $buses {strip {}}] {
   }
   line [format "%-14s %5d %6d %9d %5d %9.1f %9.0f  %s" $bus [llength [dict get $bits $bus]] $nets $repeaters $hold \
     [expr {[microns $wire] / 1000.0}] [microns [lindex $longest 4]] [lindex $longest 0]]
+}
+line ""
+
+# repeaters by bus and by the name that the adding step gave them
+line [format "%-14s %-14s %-12s %9s" bus class name repeaters]
+foreach key [lsort [dict keys $repeater_names]] {
+  line [format "%-14s %-14s %-12s %9d" {*}$key [dict get $repeater_names $key]]
 }
 line ""
 
