@@ -1,9 +1,13 @@
 ci_default_goal := $(.DEFAULT_GOAL)
+# The flow runs on the layouts that are handed off (signoff.mk).
 CI_LEVEL ?= nbt_coil_group
-CI_PLACED_DEF ?= build/$(CI_LEVEL)/reports/3_place.def
-CI_TOP_NETLIST ?= build/nbt_top/synth/netlist.v
+CI_LAYOUT ?= $(HANDOFF_GROUP_LAYOUT)
+CI_TOP_LAYOUT ?= $(HANDOFF_TOP_LAYOUT)
+CI_PLACED_DEF ?= build/$(CI_LEVEL)-$(CI_LAYOUT)/reports/3_place.def
+CI_TOP_NETLIST ?= build/nbt_top-$(CI_TOP_LAYOUT)/synth/netlist.v
+CI_GROUP_NETLIST ?= build/$(CI_LEVEL)-$(CI_LAYOUT)/synth/netlist.v
 CI_THREADS ?= 8
-CI_CONFIGS = flow/$(CI_LEVEL)/config.mk build/platform/ihp-sg13g2/config.mk
+CI_CONFIGS = flow/$(CI_LEVEL)/config.mk flow/$(CI_LEVEL)/$(CI_LAYOUT).mk build/platform/ihp-sg13g2/config.mk
 CI_OUT := build/ci
 
 CI_STEPS := \
@@ -98,24 +102,26 @@ ci-eco-case:
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:
-	$(MAKE) place LEVEL=$(CI_LEVEL)
+	$(MAKE) place LEVEL=$(CI_LEVEL) LAYOUT=$(CI_LAYOUT)
 
 ci-equivalence:
-	$(MAKE) equivalence LEVEL=$(CI_LEVEL)
+	$(MAKE) equivalence LEVEL=$(CI_LEVEL) LAYOUT=$(CI_LAYOUT)
 
 # constraints before routing
 ci-early-nbt_coil_group:
 	test -f $(CI_PLACED_DEF)
-	signoff run signoff/nbt_coil_group.toml --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_coil_group.early
+	signoff run signoff/$(CI_LEVEL)_$(subst -,,$(CI_LAYOUT)).toml --early $(CI_PLACED_DEF) -j $(CI_THREADS) \
+	  --out $(CI_OUT)/signoff/$(CI_LEVEL)_$(subst -,,$(CI_LAYOUT)).early
 
 ci-early-nbt_top:
-	$(MAKE) synth LEVEL=nbt_top
+	$(MAKE) synth LEVEL=nbt_top LAYOUT=$(CI_TOP_LAYOUT)
 	test -f $(CI_TOP_NETLIST)
-	signoff run signoff/nbt_top.toml --early $(CI_TOP_NETLIST) -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top.early
+	signoff run signoff/nbt_top_$(subst -,,$(CI_TOP_LAYOUT)).toml --early $(CI_TOP_NETLIST) -j $(CI_THREADS) \
+	  --out $(CI_OUT)/signoff/nbt_top_$(subst -,,$(CI_TOP_LAYOUT)).early
 
 # no control output unknown after reset, on the synthesized netlists
 ci-reset:
-	$(MAKE) check-reset RESET_TOP_NETLIST=$(CURDIR)/$(CI_TOP_NETLIST) RESET_GROUP_NETLIST=$(CURDIR)/build/nbt_coil_group/synth/netlist.v
+	$(MAKE) check-reset RESET_TOP_NETLIST=$(CURDIR)/$(CI_TOP_NETLIST) RESET_GROUP_NETLIST=$(CURDIR)/$(CI_GROUP_NETLIST)
 
 # floorplan and scan targets
 ci-targets:

@@ -1,24 +1,26 @@
 signoff_default_goal := $(.DEFAULT_GOAL)
 SIGNOFF_THREADS ?= 8
 
-# The top handed off is ECO 1 on strip-5. The frozen top is still built and signed off, since
-# the ECO starts from its routed database, and the checks downstream of the top run on the ECO.
-HANDED_OFF_TOP := nbt_top_eco1
+# Handed off are the coil group of layout outline-3 and the top of strip-6, which is laid out
+# from ECO 1's patched copy of the RTL on outline-3. Outline-2, strip-5 and ECO 1, the layouts
+# of release 1.3, are rebuilt and held to their GDS digests.
+HANDOFF_GROUP_LAYOUT := outline-3
+HANDOFF_TOP_LAYOUT := strip-6
 
 SIGNOFF_STEPS := \
-	signoff-nbt_coil_group \
-	signoff-nbt_top \
-	signoff-nbt_top_eco1 \
-	check-flat-eco1 \
-	check-model-eco1 \
-	check-scan-eco1 \
-	check-reset-eco1 \
-	check-rc-nbt_coil_group \
-	check-margins-nbt_coil_group \
-	check-rc-nbt_top \
-	check-margins-nbt_top
+	signoff-outline-3 \
+	signoff-strip-6 \
+	check-flat-strip-6 \
+	check-model-strip-6 \
+	check-scan-strip-6 \
+	check-reset-strip-6 \
+	check-rc-outline-3 \
+	check-margins-outline-3 \
+	check-rc-strip-6 \
+	check-margins-strip-6 \
+	released-layouts
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff released-layouts $(SIGNOFF_STEPS)
 
 # Every step runs even after a failure, since each failure is work for the next round. A level
 # whose run ends SIGNOFF OPEN is shown as OPEN and counts against the total like a failure.
@@ -38,54 +40,70 @@ signoff:
 		tail -n 3 $$log | sed 's/^/    /'; \
 	done; \
 	echo "$$passed passed, $$opened open, $$failed failed"; \
-	echo "handed off: nbt_coil_group and $(HANDED_OFF_TOP)"; \
+	echo "handed off: nbt_coil_group $(HANDOFF_GROUP_LAYOUT) and nbt_top $(HANDOFF_TOP_LAYOUT)"; \
 	test $$opened -eq 0 && test $$failed -eq 0
 
-# each level to GDS and its views, then a whole sign-off run, whose extraction must be the one
+# A layout's level, build folder and sign-off name: outline-N is a coil group, strip-N a top.
+layout_level = $(if $(filter outline-%,$(1)),nbt_coil_group,nbt_top)
+layout_dir = build/$(call layout_level,$(1))-$(1)
+layout_name = $(call layout_level,$(1))_$(subst -,,$(1))
+
+# Each make of a level starts from a clean environment, since a level's settings are exported
+# and would change the other level's stage inputs.
+LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+
+# each layout to GDS and its views, then a whole sign-off run, whose extraction must be the one
 # that the views read. The command exits 0 on an open verdict, so the step passes only on the
 # verdict line SIGNOFF PASS.
 # The platform folder is compared with the manifest again here, because make regenerates it
 # only when an input changes and would not see a file changed in place.
-signoff-nbt_coil_group signoff-nbt_top: signoff-%:
+signoff-outline-3 signoff-strip-6: signoff-%:
 	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
-	$(MAKE) final extraction views LEVEL=$*
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) > build/$*/signoff_run.log 2>&1 || \
-	  { tail -n 40 build/$*/signoff_run.log; exit 1; }
-	cat build/$*/signoff_run.log
-	python3 checks/same_extraction.py build/$*/extraction/parasitics build/signoff/$*/parasitics \
+	$(LEVEL_MAKE) final extraction views LEVEL=$(call layout_level,$*) LAYOUT=$*
+	signoff run signoff/$(call layout_name,$*).toml -j $(SIGNOFF_THREADS) > $(call layout_dir,$*)/signoff_run.log 2>&1 || \
+	  { tail -n 40 $(call layout_dir,$*)/signoff_run.log; exit 1; }
+	cat $(call layout_dir,$*)/signoff_run.log
+	python3 checks/same_extraction.py $(call layout_dir,$*)/extraction/parasitics build/signoff/$(call layout_name,$*)/parasitics \
 	  --corners $(foreach entry,$(SIGNOFF_CORNERS),$(lastword $(subst :, ,$(entry))))
-	@verdict=$$(grep '^SIGNOFF ' build/$*/signoff_run.log | tail -n 1); \
+	@verdict=$$(grep '^SIGNOFF ' $(call layout_dir,$*)/signoff_run.log | tail -n 1); \
 	echo "verdict: $${verdict:-none}"; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac
 
-# the ECO of the top, from the patched copy through its views, and its own whole run
-signoff-nbt_top_eco1:
-	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
-	$(MAKE) eco LEVEL=nbt_top
-	signoff run signoff/nbt_top_eco1.toml -j $(SIGNOFF_THREADS) > build/nbt_top_eco1/signoff_run.log 2>&1 || \
-	  { tail -n 40 build/nbt_top_eco1/signoff_run.log; exit 1; }
-	cat build/nbt_top_eco1/signoff_run.log
-	python3 checks/same_extraction.py build/nbt_top_eco1/extraction/parasitics build/signoff/nbt_top_eco1/parasitics \
-	  --corners $(foreach entry,$(SIGNOFF_CORNERS),$(lastword $(subst :, ,$(entry))))
-	@verdict=$$(grep '^SIGNOFF ' build/nbt_top_eco1/signoff_run.log | tail -n 1); \
-	echo "verdict: $${verdict:-none}"; \
-	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac
+# flat timing, timing model, scan shift and four-state reset on the top handed off
+TOP_CHECK_SETTINGS = LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) \
+	CHECK_TOP_RESULTS=$(CURDIR)/$(call layout_dir,$(HANDOFF_TOP_LAYOUT))/orfs/results/ihp-sg13g2/nbt_top/base \
+	CHECK_GROUP_RESULTS=$(CURDIR)/$(call layout_dir,$(HANDOFF_GROUP_LAYOUT))/orfs/results/ihp-sg13g2/nbt_coil_group/base \
+	FLAT_TOP_SIGNOFF=$(CURDIR)/$(call layout_dir,$(HANDOFF_TOP_LAYOUT))/extraction \
+	FLAT_GROUP_SIGNOFF=$(CURDIR)/$(call layout_dir,$(HANDOFF_GROUP_LAYOUT))/extraction \
+	MODEL_VIEWS=$(CURDIR)/build/views/$(HANDOFF_TOP_LAYOUT) CHECK_OUT=$(CURDIR)/build/own_checks_$(subst -,,$(HANDOFF_TOP_LAYOUT))
 
-# flat timing, timing model, scan shift and four-state reset on the ECO's top
-ECO_CHECK_SETTINGS = LEVEL=nbt_top CHECK_TOP_RESULTS=$(CURDIR)/build/nbt_top_eco1/orfs/results/ihp-sg13g2/nbt_top/eco1 \
-	FLAT_TOP_SIGNOFF=$(CURDIR)/build/nbt_top_eco1/extraction MODEL_VIEWS=$(CURDIR)/build/views/eco1 \
-	CHECK_OUT=$(CURDIR)/build/own_checks_eco1
-
-check-flat-eco1 check-model-eco1 check-scan-eco1 check-reset-eco1: check-%-eco1:
-	$(MAKE) --no-print-directory eco LEVEL=nbt_top
-	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_SETTINGS)
+check-flat-strip-6 check-model-strip-6 check-scan-strip-6 check-reset-strip-6: check-%-strip-6:
+	$(LEVEL_MAKE) final extraction views LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
+	$(LEVEL_MAKE) check-$* $(TOP_CHECK_SETTINGS)
 
 # Both correlation results bind the routed block at each level. The top's groups are timed by
 # their Liberty views, which carry the group's own extracted parasitics.
-check-rc-nbt_coil_group check-rc-nbt_top: check-rc-%:
-	$(MAKE) --no-print-directory check-rc LEVEL=$*
+check-rc-outline-3 check-rc-strip-6: check-rc-%:
+	$(LEVEL_MAKE) check-rc LEVEL=$(call layout_level,$*) LAYOUT=$*
 
-check-margins-nbt_coil_group check-margins-nbt_top: check-margins-%:
-	$(MAKE) --no-print-directory check-margins LEVEL=$*
+check-margins-outline-3 check-margins-strip-6: check-margins-%:
+	$(LEVEL_MAKE) check-margins LEVEL=$(call layout_level,$*) LAYOUT=$*
+
+# The layouts of release 1.3 rebuilt from their own scripts, each GDS held to the digest in
+# views/released_gds.sha256. A copy of that list with one digest changed must fail.
+RELEASED_GDS := $(CURDIR)/views/released_gds.sha256
+
+released-layouts:
+	$(LEVEL_MAKE) final LEVEL=nbt_coil_group
+	$(LEVEL_MAKE) final LEVEL=nbt_top
+	$(LEVEL_MAKE) eco LEVEL=nbt_top
+	cd build && sha256sum --check $(RELEASED_GDS)
+	mkdir -p build/own_checks/released
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASED_GDS) \
+	  > build/own_checks/released/changed.sha256
+	! cmp -s $(RELEASED_GDS) build/own_checks/released/changed.sha256
+	if cd build && sha256sum --check --quiet $(CURDIR)/build/own_checks/released/changed.sha256 > /dev/null 2>&1; then \
+	  echo "released layouts: FAIL, a changed digest passed"; exit 1; fi
+	@echo "released layouts: PASS, 3 GDS at their digests"
 
 .DEFAULT_GOAL := $(signoff_default_goal)

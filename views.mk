@@ -87,14 +87,14 @@ handoff-level: final views $(EXTRACTION_FILES) $(CONNECTED_NETLIST)
 	$(foreach corner,$(VIEW_CORNERS),sed 's/^\*DATE .*/*DATE ""/' $(call extraction_spef,$(corner)) > $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(corner).spef &&) true
 	cp $(call built_views,$(LEVEL)) $(HANDOFF_DIR)/$(LEVEL)/
 
-# The top handed off is ECO 1 on strip-5 (eco.mk), under the top's own name. Each level's make
-# starts from a clean environment, since a level's settings are exported and would change the
-# other level's stage inputs.
+# The layouts handed off are named in signoff.mk, each under its level's own name. Each
+# level's make starts from a clean environment, since a level's settings are exported and would
+# change the other level's stage inputs.
 HANDOFF_MAKE = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
 handoff-files:
-	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group
-	$(HANDOFF_MAKE) handoff-eco LEVEL=nbt_top
+	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT)
+	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
 
 handoff: handoff-files
 	python3 flow/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
@@ -127,8 +127,8 @@ check-handoff-level:
 
 check-handoff-netlist:
 	@status=0; \
-	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_coil_group || status=1; \
-	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top HANDOFF_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT) || status=1; \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) || status=1; \
 	if [ $$status -eq 0 ]; then echo "handoff netlist: PASS"; else echo "handoff netlist: FAIL"; fi; \
 	exit $$status
 
@@ -145,8 +145,8 @@ check-handoff-level-faults:
 	  | grep "connected instances of the layout missing from the netlist, first ANTENNA_[0-9]* (sg13g2_antennanp)" || exit 1;)
 
 check-handoff-netlist-faults:
-	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_coil_group
-	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_top HANDOFF_RESULTS=$(ECO_RESULTS)
+	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT)
+	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
 	@echo "handoff netlist faults: PASS, the final netlists of the flow failed at every corner of both levels"
 
 handoff-manifest: handoff-files

@@ -1,7 +1,7 @@
 rc_default_goal := $(.DEFAULT_GOAL)
 RC_THREADS ?= 8
 RC_RESULTS ?= $(RESULTS)
-RC_OUT ?= $(CURDIR)/build/own_checks/rc/$(LEVEL)
+RC_OUT ?= $(CURDIR)/build/own_checks/rc/$(LEVEL)$(if $(LAYOUT),-$(LAYOUT))
 
 # the layer RC under test, by default the set-up's own
 RC_LAYER_RC ?= $(SET_RC_TCL)
