@@ -13,6 +13,20 @@ nbt_coil_group,setup_slack_ns,0.299027
 nbt_coil_group,synth_cells,22985
 nbt_coil_group,timed_endpoints,15886
 nbt_coil_group,wire_length_um,1.51282e+06
+nbt_coil_group_outline3,bench_frame_cycles,64
+nbt_coil_group_outline3,bench_latency_cycles,63
+nbt_coil_group_outline3,cell_area_um2,412524
+nbt_coil_group_outline3,core_area_um2,1.30802e+06
+nbt_coil_group_outline3,die_area_um2,1.35946e+06
+nbt_coil_group_outline3,excepted_endpoints,0
+nbt_coil_group_outline3,exceptions,4
+nbt_coil_group_outline3,hold_slack_ns,0.135664
+nbt_coil_group_outline3,period_ns,7.142
+nbt_coil_group_outline3,power_mw,16.7248
+nbt_coil_group_outline3,setup_slack_ns,0.618122
+nbt_coil_group_outline3,synth_cells,22985
+nbt_coil_group_outline3,timed_endpoints,15886
+nbt_coil_group_outline3,wire_length_um,1.50186e+06
 nbt_top,bench_frame_cycles,64
 nbt_top,bench_latency_cycles,65
 nbt_top,cell_area_um2,652765
