@@ -23,7 +23,11 @@ def main():
     entry = '[[macro]]\nname = "nbt_coil_group"\n'
     if text.count(entry) != 1:
         sys.exit(f"{args.config}: expected one [[macro]] entry of nbt_coil_group")
-    text = text.replace(entry, entry + f'report = "{args.group_report}"\n')
+    start = text.index(entry)
+    end = text.find("\n\n", start)
+    block = text[start:end if end >= 0 else len(text)]
+    kept = "\n".join(line for line in block.split("\n") if not line.startswith("report = "))
+    text = text.replace(block, kept.replace(entry, entry + f'report = "{args.group_report}"\n'))
 
     open(args.output, "w").write(text)
 
