@@ -16,3 +16,4 @@ export COIL_GROUP_VIEWS := $(STRIP_GROUP_VIEWS)
 # scan chains ordered along the clock tree's leaves, then the level's own tree hook
 export POST_CTS_TCL = $(LEVEL_FLOW)/strip-6/clock_tree.tcl
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/strip-6/pre_resize.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/strip-6/global_route.tcl
