@@ -57,3 +57,18 @@ nbt_top_eco1,setup_slack_ns,0.588012
 nbt_top_eco1,synth_cells,20674
 nbt_top_eco1,timed_endpoints,32022
 nbt_top_eco1,wire_length_um,4.53911e+06
+nbt_top_strip6,bench_frame_cycles,64
+nbt_top_strip6,bench_latency_cycles,65
+nbt_top_strip6,cell_area_um2,636276
+nbt_top_strip6,core_area_um2,1.95656e+06
+nbt_top_strip6,die_area_um2,8.00704e+06
+nbt_top_strip6,excepted_endpoints,10536
+nbt_top_strip6,exceptions,6
+nbt_top_strip6,hold_slack_ns,0.139917
+nbt_top_strip6,max_delays_ns,47.142
+nbt_top_strip6,period_ns,7.142
+nbt_top_strip6,power_mw,96.5006
+nbt_top_strip6,setup_slack_ns,0.502954
+nbt_top_strip6,synth_cells,20712
+nbt_top_strip6,timed_endpoints,32022
+nbt_top_strip6,wire_length_um,4.52368e+06
