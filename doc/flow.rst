@@ -46,13 +46,16 @@ Stages
      - ``build/L/L.lef`` and ``build/L/L_slow.lib``, ``_typ.lib``, ``_fast.lib``, the
        abstract and timing views of the routed level, each corner written in a session of
        its own from ``constraints/L_views.sdc`` and the corner's extraction above. The
-       copies for integration go to ``build/views``, with the level's integration SDC
-       ``build/views/L.sdc`` (integration reference, section Integration SDC).
+       copies for integration go to ``build/views``, or ``build/views/LAYOUT`` for a layout
+       named by ``LAYOUT`` (Layouts), with the level's integration SDC ``L.sdc``
+       (integration reference, section Integration SDC).
    * - ``make update-views``
-     - The views of both levels in ``build/views`` copied to the committed ``views/``.
+     - The views of both released layouts in ``build/views`` copied to the committed
+       ``views/``.
    * - ``make handoff``
-     - GDS, netlist, SPEF a corner and the views of both levels in ``build/handoff``,
-       checked against ``views/handoff.sha256``, which ``make handoff-manifest`` writes.
+     - GDS, netlist, SPEF a corner and the views of the two layouts handed off in
+       ``build/handoff``, checked against ``views/handoff.sha256``, which ``make
+       handoff-manifest`` writes.
    * - ``make equivalence LEVEL=L``
      - Proof of the placed netlist against the RTL, with ``scan_en`` held at 0.
    * - ``make unit-sizes LEVEL=L``
@@ -83,6 +86,78 @@ placement's list includes the floorplan's. A change to ``flow/L/config.mk`` ther
 the floorplan too. The settings of the later stages stand in ``flow/L/route.mk``, and each of
 those stages lists the values of the settings that it reads, so a change there reruns the
 flow from the first stage that reads the setting.
+
+Layouts
+-------
+
+Each level has a released layout, which ``flow/L/config.mk`` describes and which builds in
+``build/L``. Another layout of the same level is named by ``LAYOUT``, ``outline-N`` for the
+coil group and ``strip-N`` for the top. ``make STAGE LEVEL=L LAYOUT=name`` reads
+``flow/L/name.mk`` in place of the level's configuration. That file includes ``config.mk`` and
+sets only what the layout changes, and the layout's own scripts stand in ``flow/L/name/``.
+The layout builds in ``build/L-name``, writes its integration views to ``build/views/name`` and
+is signed off with ``signoff/L_name.toml``, whose name drops the hyphen
+(``signoff/nbt_coil_group_outline3.toml``). Its configuration, the level's ``config.mk`` and
+its own scripts are inputs of its synthesis and floorplan, and no released layout lists them,
+so the released layouts keep their stage inputs and rebuild to the same GDS. The committed
+views of a layout stand in ``views/name``, and its sign-off configuration compares them with
+``build/views/name``. ``make update-views`` copies the released layouts' views only, so a
+layout's views are copied from ``build/views/name`` by hand.
+
+The repository builds five layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 26 20
+
+   * - Layout
+     - Level
+     - Built by
+     - Build folder, sign-off configuration
+     - Use
+   * - outline-2
+     - coil group
+     - ``make final LEVEL=nbt_coil_group``
+     - ``build/nbt_coil_group``, ``signoff/nbt_coil_group.toml``
+     - release 1.3, rebuilt to its GDS digest
+   * - strip-5
+     - top
+     - ``make final LEVEL=nbt_top``
+     - ``build/nbt_top``, ``signoff/nbt_top.toml``
+     - frozen top of release 1.2 and start of ECO 1, rebuilt to its GDS digest
+   * - ECO 1
+     - top
+     - ``make eco LEVEL=nbt_top``
+     - ``build/nbt_top_eco1``, ``signoff/nbt_top_eco1.toml``
+     - top of release 1.3, rebuilt to its GDS digest
+   * - outline-3
+     - coil group
+     - ``make final LEVEL=nbt_coil_group LAYOUT=outline-3``
+     - ``build/nbt_coil_group-outline-3``, ``signoff/nbt_coil_group_outline3.toml``
+     - handed off
+   * - strip-6
+     - top
+     - ``make final LEVEL=nbt_top LAYOUT=strip-6``
+     - ``build/nbt_top-strip-6``, ``signoff/nbt_top_strip6.toml``
+     - handed off
+
+Outline-3 is outline-2 with two repair settings changed (Placement, Clock tree and routing).
+Strip-6 is laid out from ECO 1's patched copy of the RTL (``build/nbt_top_eco1/source/rtl``),
+which its synthesis has ``make eco-source`` write first, so the fix of design review case R3-5
+is in its netlist from synthesis on and no ECO step is needed. It keeps strip-5's outline,
+pins, floorplan and settings, reads the views of outline-3's coil group (``BLOCK_LAYOUT``),
+and changes the ``scan_en`` tree, the tie cells, the order of the top's scan chains and the
+RAM clock pins (Top placement and clock tree). Its sign-off configuration reads the design
+description of the patched copy, as ECO 1's does.
+
+``signoff.mk`` names the layouts handed off (``HANDOFF_GROUP_LAYOUT`` and
+``HANDOFF_TOP_LAYOUT``). ``make handoff`` collects outline-3 and strip-6 under the levels' own
+names. ``make signoff`` builds both to their views, runs a whole sign-off of each and the
+project's own checks on them, and then rebuilds outline-2, strip-5 and ECO 1 and holds each
+GDS to its digest in ``views/released_gds.sha256`` (own checks reference, section Released
+layouts). CI places outline-3, proves its placed netlist against the RTL, checks the floorplan
+and scan targets on it, and runs the early sign-off checks on outline-3's placement and on
+strip-6's synthesized netlist.
 
 Technology set-up
 -----------------
@@ -167,6 +242,8 @@ in 20 um row bands and back south through the inner half, so it starts and ends 
 scan ports. A chain never ends on a flop whose name matches ``SCAN_SYNC_PATTERNS`` (default
 ``*sync*``). Each scan port gets a buffer of its own, the tie cells that held ``scan_out``
 low are removed, and the chains are listed in ``scan_chains.txt`` beside the database.
+Strip-6 reorders the top's chains along the clock tree once the tree is built (Top placement
+and clock tree).
 
 Placement
 ---------
@@ -175,6 +252,16 @@ Global placement is timing driven, at a target density of 0.60 in the coil group
 the top, with the port buffers of the flow. At 0.65 the middle of the top's strip filled to 70
 to 94% once the repairs after placement had added their buffers, and global routing
 overflowed there (``runs/top_congestion.rst``).
+
+Placement repair splits every net over the library's fanout limit of 8 into a tree of
+buffers, and takes the least buffer that meets the slew limit. On outline-2 each of its 337
+fan-out buffers was an ``sg13g2_buf_1``, 284 of them with more than four loads, which cost
+0.25 to 0.3 ns a stage on the worst paths, and no later repair sized them again. Outline-3
+therefore bars ``sg13g2_buf_1`` from that repair, in its hook before the repair
+(``flow/nbt_coil_group/outline-3/pre_resize.tcl``, after the reset tree). The bar is set by
+the hook and not by the constraints, so the database does not keep it and hold repair after
+the tree still uses the cell. Outline-3's routed layout has 298 fan-out buffers of
+``sg13g2_buf_2``, 2 of ``buf_4``, 4 of ``buf_8`` and 1 of ``buf_16``.
 
 Clock tree and routing
 ----------------------
@@ -197,6 +284,19 @@ route. The RAM inputs need up to 1.03 ns of hold at the slow corner, which the h
 covers with delay cells. The repairs of the router can also buffer nets that switching
 neighbours might disturb, which no limit of the project asks for. In the coil group they
 found 9 such nets at global route, so the setting is left as it is.
+
+Outline-3 repairs setup to 0.7 ns, the stage margin after the tree (technology reference,
+section Stage margins). The hooks price the clock nets from a parasitics file of their own,
+and with part of the parasitics read from a file ``repair_timing`` was seen to skip the pass
+that sizes all cells together and to stop once every endpoint meets its margin. On outline-2
+it found no violation at 0.31 ns and changed nothing, after the tree and at global route, so
+the weak fan-out buffers of placement reached sign-off. At 0.7 ns it resized 61 cells after
+the tree and 22 at global route on outline-3, and sign-off's extraction gives +0.618 ns of
+setup slack at the slow corner against +0.299 ns on outline-2 (run record Outline-3: the coil
+group's fan-out buffers). Both repairs report endpoints left under 0.7 ns, which is expected of
+a margin that is not a limit. The value is set in ``flow/nbt_coil_group/outline-3.mk`` and not
+in ``route.mk``, because the floorplan's repair reads the same variable, and the floorplan
+reruns on a change of the configuration but not on a value of ``route.mk``.
 
 The reset of each level is distributed by a buffer tree of its own, because placement
 repair otherwise strings ``rst_n`` through a chain of some 17 buffers whose recovery paths
@@ -294,6 +394,99 @@ them, and over the top 20 um of rows under the coil groups, where the buffers of
 pins gather. ``pre_resize.tcl`` removes these caps before the repairs. The sample block stands
 2.3 mm from its farthest load, west of the strip's busiest column. The flow-only settings of the top's constraints and
 their reasons are listed in the constraints document.
+
+Strip-6
+~~~~~~~
+
+Strip-6 adds steps of its own to the top's hooks, with its scripts in ``flow/nbt_top/strip-6/``.
+Its hook before placement repair (``pre_resize.tcl``) runs the level's own hook, then builds
+the ``scan_en`` tree and shares the tie cells. Its hook after the clock tree
+(``clock_tree.tcl``) reorders the top's scan chains, balances ``axi_clk`` as the level's hook
+does, moves the RAM clock pins up the tree, delays ``scan_en`` at its root where hold asks
+for it, and then runs the shared repair.
+
+``scan_en`` reaches 5,209 scan enable pins and the four coil groups' ``scan_en`` pins. It has
+no setup check in the flow's constraints, so only its slew, load and fanout limits ask for
+repeaters, and on ECO 1 placement and its repair had strung it through 1,158 repeaters in 37
+levels, 960 of them ``sg13g2_buf_1`` and ``sg13g2_inv_1`` (run record What the top's growth is
+made of, section scan_en, reset and tie trees). ``scan_enable_tree.tcl`` removes the buffers
+and inverters that global placement left on the net and builds it again from its port buffer
+as a tree clustered by place, at most 8 loads a buffer, with ``sg13g2_buf_4`` at the leaves
+and ``buf_8`` and ``buf_16`` above. The tree is kept from repair. ``scan_en`` is constrained
+from the mean clock arrival and the tree is shallow, so its hold at the scan enable pins is
+short by about the same amount at every leaf. ``scan_enable_delay.tcl`` therefore adds delay
+cells at the root until the worst hold slack at those pins meets the hold margin of 0.15 ns,
+which gives the delay once where hold repair would give each leaf net its own.
+
+The floorplan gives every constant input a tie cell of its own, most of them on the reset pins
+of flops without a reset. ``tie_sharing.tcl`` lets loads of one constant that lie within a
+60 um box share one tie cell, up to 8 loads a cell, so that no tie net grows long. Repair would
+give most loads a cell of their own again, so the shared nets are kept from it.
+
+Scan chains are stitched by place before the clock tree exists. On strip-5 more than half of
+their hops ran between two leaf nets of the tree, and on ECO 1, which keeps strip-5's chains,
+2,532 of the 3,814 hold buffers sat on scan hops (run record What the top's growth is made of,
+section Hold buffers by path class). Across two leaves the hold check of a hop loses the early
+and late derates of both clock branches below their common buffer, about 0.07 ns at the fast
+corner, while a hop within one leaf gets its whole clock path back as credit. ``scan_order.tcl`` reorders each of
+the top's chains after the tree. A chain keeps its flops, its ends and its ports. Its flops
+are grouped by leaf net, and the leaves follow the tree depth first, each branch taken where
+the stitched chain first reached it, so that neighbouring leaves share a buffer as low in the
+tree as the chain allows. A chain still never ends on a synchronizer flop, and
+``scan_chains.txt`` is written again. The coil groups' chains are not reordered.
+
+The RAMs need up to 1.03 ns of hold on their inputs at the slow corner, and with their clock
+pins on leaves of the register tree every address, data and enable bit took delay cells, 448
+hold buffers on strip-5. ``ram_clock.tcl`` moves each of the top's RAM clock pins up the
+tree, to the highest buffer whose output is at most 0.5 ns ahead of the pin at the slow
+corner. That much hold becomes setup on the RAM input paths, which had 4.32 ns of setup slack
+on strip-5, and the read data, whose path takes up to 5.57 ns of the period, leaves that much
+earlier. The coil groups' RAM clocks stay balanced with their flops.
+
+.. list-table:: Strip-5 and strip-6 (flow figures from the hook logs and ``final.rpt``, slow corner unless named)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - strip-5
+     - strip-6
+   * - ``scan_en`` repeaters
+     - 1,158 in 37 levels (ECO 1)
+     - 747 buffers in 4 levels (652, 82, 11, 2), 935 removed
+   * - ``scan_en`` delay cells at the root
+     - no such step
+     - none needed, worst hold slack 0.576 ns after the tree
+   * - Tie cells, routed
+     - 1,094
+     - 440, from 1,908
+   * - Top core chains, leaf nets a chain
+     - not counted
+     - 151 to 160, with 26 to 35 hops between leaves of different parents
+   * - RAM clock pins
+     - 1.940 to 1.984 ns, mean register arrival 1.977 ns
+     - 1.556 to 1.573 ns, mean register arrival 2.038 ns
+   * - Worst RAM read setup slack, worst RAM input hold slack
+     - 0.614 ns, 0.216 ns
+     - 0.962 ns, 0.161 ns
+   * - Cells, routed, without macros and fill
+     - 36,172
+     - 33,323
+   * - Hold buffers
+     - 3,814
+     - 1,443
+   * - Clock tree cells
+     - 1,014
+     - 971
+   * - Setup slack (slow) and hold slack (fast), sign-off's extraction
+     - +0.588 ns, +0.155 ns
+     - +0.503 ns, +0.140 ns
+
+In flat timing with outline-3's coil groups, strip-6's worst setup endpoint at the slow corner
+is ``u_loop_memory.frequency_data[2]`` (+0.503 ns), on a path from the register block's request
+address. Strip-5's worst was the phase RAM's read capture (+0.588 ns).
+
+The trials behind each of these steps are in the run record Strip-6: the top laid out again
+against its growth.
 
 Functional ECO of the top
 -------------------------

@@ -9,12 +9,13 @@ register port and 13 scan chains. ``make handoff`` collects its views under
 interface document, and the figures below come from the runs named beside
 them, whose records are in ``runs/``.
 
-The top handed off is ECO 1 on the routed top of strip-5 (run eco1), which adds four gates
-to the frame sequencer and removes three. Its integration SDC is the file that strip-5 gave,
-its sign-off power and IR drop, its flat clock arrivals and crossing tolerances at both
-corners, its scan chains and its reset behaviour were measured again on ECO 1 and agree with
-the strip-5 figures below to the digits shown. Its timing views differ from strip-5's by less
-than 0.2 ps.
+The top handed off is strip-6. It is laid out on the outline, pins and floorplan of strip-5
+from the RTL of ECO 1, which carries the fix of design review case R3-5 in the frame sequencer,
+and it holds four coil groups of layout outline-3 (flow reference, section Layouts). Its pins are
+those of strip-5 and ECO 1, shape for shape, so the pin map below stands. Its timing views,
+integration SDC, clock arrivals, crossing tolerances, scan chains and reset behaviour below
+were measured on strip-6 with outline-3. The release before handed off ECO 1 on strip-5 with
+the coil group of outline-2, whose views stay in ``views/`` beside the new ones.
 
 Views
 -----
@@ -25,25 +26,27 @@ Views
 
    * - File
      - Contents
-   * - ``views/eco1/nbt_top.lef``
+   * - ``views/strip-6/nbt_top.lef``
      - Abstract. Signal pins on Metal3 (west and east edges) and Metal4 (south edge), ``VDD``
        and ``VSS`` on TopMetal2, obstructions on Metal1 to TopMetal2 over the whole block.
-   * - ``views/eco1/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``views/strip-6/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing model, one corner a file: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
        fast (1.32 V, -40 C).
-   * - ``views/eco1/nbt_top.sdc``
+   * - ``views/strip-6/nbt_top.sdc``
      - Integration SDC, described below.
-   * - ``views/nbt_top.*``
-     - The same views of strip-5, the frozen top from which ECO 1 starts.
-   * - ``views/nbt_coil_group.*``
-     - The same views of the coil group, whose supply pins are on TopMetal1. The top reads
-       them as a hardened block.
+   * - ``views/outline-3/nbt_coil_group.*``
+     - The same views of the coil group of outline-3, whose supply pins are on TopMetal1.
+       Strip-6 reads them as a hardened block.
+   * - ``views/eco1/nbt_top.*``, ``views/nbt_top.*``, ``views/nbt_coil_group.*``
+     - The views of release 1.3: ECO 1, strip-5 from which ECO 1 starts, and the coil group
+       of outline-2.
    * - ``views/handoff.sha256``
      - SHA-256 of every file of the full hand-off.
 
-The LEF and Liberty files are the flow's views of the routed level (``make views``), with the
-first line replaced by one that names the target and the level that made them (``make eco-views``
-for ECO 1). The sign-off
+The LEF and Liberty files are the flow's views of the routed level (``make views``, with
+``LAYOUT=strip-6`` or ``LAYOUT=outline-3`` for the layouts handed off), with the first line
+replaced by one that names the target and the level that made them (``make eco-views`` for
+ECO 1). The sign-off
 configuration of each level compares the committed views with those just built (the
 ``[[rebuilt]]`` entries), so a new layout whose views were not refreshed fails sign-off.
 
@@ -68,15 +71,15 @@ following rules, which a chip's timing must keep:
   and the ``scan_in`` arcs stay in functional timing, which is pessimistic only.
 
 Under these rules every figure of the top's slow and fast models lies within 25 ps
-optimistic and 50 ps pessimistic of flat timing of both levels (own checks reference, section
-Timing model against flat timing). The top's input ports each have their buffer beside the
+optimistic and 50 ps pessimistic of flat timing of both levels, and on strip-6 within 13.9 ps
+(own checks reference, section Timing model against flat timing). The top's input ports each have their buffer beside the
 pin, because a model lumps the wire between a pin and its first cell into a pin capacitance.
 A chip that drives a port through a long wire should time that wire itself.
 
 Integration SDC
 ---------------
 
-``views/nbt_top.sdc`` holds the clocks ``core_clk`` (7.142 ns) and ``axi_clk`` (14.284 ns,
+``views/strip-6/nbt_top.sdc`` holds the clocks ``core_clk`` (7.142 ns) and ``axi_clk`` (14.284 ns,
 ``core_clk`` divided by two with rising edges aligned), each created on its own port, their
 uncertainties and derates, the modes ``func`` and ``shift`` by case analysis on ``scan_en``
 and ``test_mode``, the driver and load, the port budgets and the two reset exceptions.
@@ -89,7 +92,7 @@ The block's budgets count from the mean clock arrival at its registers, which a 
 model alone cannot give. In the integration SDC each port delay therefore counts from the clock
 edge at the clock port, and the mean insertion delay of the chosen corner is added to every
 input delay and subtracted from every output delay. The file carries these latencies, measured
-on the routed top of strip-5 at each corner in the functional mode, with the same derates and
+on the routed top of strip-6 at each corner in the functional mode, with the same derates and
 extraction as the views.
 
 .. list-table::
@@ -101,20 +104,21 @@ extraction as the views.
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 1.948
-     - 1.287
-     - 0.909
+     - 2.005
+     - 1.325
+     - 0.937
    * - ``axi_clk``
-     - 1.922
-     - 1.213
-     - 0.827
+     - 1.982
+     - 1.258
+     - 0.866
 
-For example, the canceller may present a sample up to 2.9 + 1.948 = 4.848 ns after the
-``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.909 ns after
+For example, the canceller may present a sample up to 2.9 + 2.005 = 4.905 ns after the
+``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.937 ns after
 that edge at the fast corner. ``make views`` reads the file in both modes at all three corners
 against the routed netlist, and fails on a warning or on a missing clock. ``make check-model``
 times the slow and fast models against it in the ``func`` mode. The coil group's
-``views/nbt_coil_group.sdc`` is made the same way.
+``views/outline-3/nbt_coil_group.sdc`` is made the same way, with a ``core_clk`` latency of
+1.119, 0.711 and 0.477 ns at the slow, typical and fast corner.
 
 Hand-off
 --------
@@ -162,17 +166,17 @@ physical-only cells, so a reader of the SPEF with that netlist drops the diodes'
      - Fill left out
      - Run
    * - ``nbt_coil_group``
-     - 76,116
-     - 27,772
-     - 6
-     - 48,344
-     - outline-2
+     - 75,893
+     - 27,381
+     - 4
+     - 48,512
+     - outline-3
    * - ``nbt_top``
-     - 103,814
-     - 36,181
-     - 41
-     - 67,633
-     - eco1
+     - 100,664
+     - 33,331
+     - 21
+     - 67,333
+     - strip-6
 
 Every file is then compared with ``views/handoff.sha256``, and a changed, missing or unlisted
 file fails the target. The same target runs ``checks/test_handoff_manifest.sh``, which must
@@ -184,15 +188,17 @@ the SPEF that the netlist lacks, on an instance of the DEF with a connected sign
 the netlist lacks or holds as another cell, and on a netlist instance that the DEF lacks or
 leaves unconnected. ``make check-handoff-netlist-faults`` runs the same check on the flow's
 own final netlists and passes only when every corner of both levels fails on the diodes.
-After new final layouts the committed files are refreshed by
+After new final layouts the views of the layouts handed off are copied from
+``build/views/strip-6`` and ``build/views/outline-3`` to ``views/strip-6`` and
+``views/outline-3`` (``make update-views`` copies those of the released layouts only), and
+then
 
 ::
 
-    make update-views
     make handoff-manifest
     make handoff
 
-and the files in ``views/`` are committed.
+refresh the manifest and check the hand-off, and the files in ``views/`` are committed.
 
 Pins
 ----
@@ -206,7 +212,8 @@ order from the first position to the last.
 
 The tables below are generated from the LEF abstract of the routed top (run
 strip-5) by ``make pin-map`` and must not be edited by hand. They are
-regenerated whenever the layout changes.
+regenerated whenever the layout changes. The abstracts of ECO 1 and strip-6
+have the same pin shapes, pin by pin.
 
 .. include:: pin_map.inc
 
@@ -244,6 +251,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - 1.33
      - 14.6
      - outline-2
+   * - Coil group, each
+     - 16.72
+     - 11.53
+     - 5.19
+     - 0.006
+     - 1.33
+     - 13.9
+     - outline-3
    * - Top's own cells
      -
      - 21.58
@@ -252,6 +267,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      -
      -
      - strip-5
+   * - Top's own cells
+     -
+     - 21.63
+     - 7.96
+     - 0.009
+     -
+     -
+     - strip-6
    * - Block
      - 99.58
      -
@@ -260,6 +283,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - 72.65 with the coil groups
      - 83.0
      - strip-5
+   * - Block
+     - 96.50
+     -
+     -
+     -
+     - 69.38 with the coil groups
+     - 80.4
+     - strip-6
 
 The coil group's figures come from its own testbench's workload run, and the block's from
 the top's workload run, in which each coil group counts with its own run's power.
@@ -282,22 +313,39 @@ the two drops add.
      - 0.101% (1.21 mV)
      - 1.5%
      - outline-2
+   * - Coil group
+     - 0.070% (0.837 mV)
+     - 0.075% (0.895 mV)
+     - 1.5%
+     - outline-3
    * - Top
      - 0.078% (0.934 mV)
      - 0.097% (1.17 mV)
      - 1.5%
      - strip-5
+   * - Top
+     - 0.072% (0.865 mV)
+     - 0.089% (1.07 mV)
+     - 1.5%
+     - strip-6
    * - Both levels
      - 0.181%
      - 0.198%
      - 3%
-     -
+     - outline-2 and strip-5
+   * - Both levels
+     - 0.142%
+     - 0.164%
+     - 3%
+     - outline-3 and strip-6
 
 The specification's 3% limit per rail is shared as 1.5% for each level of
 the block, which on paper leaves nothing for the chip's grid. The measured
-drops are far smaller, so the chip's grid may drop up to 2.82% of 1.2 V
-(33.8 mV) on ``VDD`` and 2.80% (33.6 mV) on ``VSS`` at any point of the
-stripes, at 83 mA average current, before the total reaches 3%.
+drops are far smaller, so with outline-3 and strip-6 the chip's grid may drop
+up to 2.86% of 1.2 V (34.3 mV) on ``VDD`` and 2.84% (34.0 mV) on ``VSS`` at
+any point of the stripes, at 80.4 mA average current, before the total
+reaches 3%. With outline-2 and strip-5 the same allowance was 2.82% and
+2.80% at 83 mA.
 
 Clocks
 ------
@@ -305,10 +353,11 @@ Clocks
 ``core_clk`` and ``axi_clk`` enter on the south edge, ``core_clk`` 30 um from
 the southwest corner. Both are timed with a 50% duty cycle. The ``core_clk``
 arrivals below are measured flat from the pin to the 14,472 registers of the
-top and the four coil groups, with the 5% late derate (strip-5 with the
-coil groups of outline-2). The sign-off run of the top alone, with the coil
-groups as timing views, gives its own mean arrival (strip-5), from which its
-port budgets were counted. The chip balances its tree against the mean.
+top and the four coil groups, with the 5% late derate (strip-6 with the
+coil groups of outline-3). The timing of the top alone, with the coil groups
+as timing views, gives its own mean arrival (strip-6, the latencies of the
+integration SDC), from which its port budgets were counted. The chip balances
+its tree against the mean.
 
 .. list-table:: ``core_clk`` insertion delay from the pin (ns)
    :header-rows: 1
@@ -319,40 +368,44 @@ port budgets were counted. The chip balances its tree against the mean.
      - Latest, flat
      - Skew, flat
      - SRAM clock pins, flat
-     - Mean, sign-off of the top
+     - Mean, top alone
    * - ``slow_1p08V_125C``
-     - 1.897
-     - 1.992
-     - 2.135
-     - 0.238
-     - 1.881 to 2.071
-     - 1.948
+     - 1.975
+     - 2.083
+     - 2.228
+     - 0.253
+     - 1.614 to 2.045
+     - 2.005
    * - ``typ_1p20V_25C``
      - not timed
      - not timed
      - not timed
      - not timed
      - not timed
-     - 1.287
+     - 1.325
    * - ``fast_1p32V_m40C``
-     - 0.866
+     - 0.893
+     - 0.971
+     - 1.027
+     - 0.134
+     - 0.759 to 0.990
      - 0.937
-     - 1.038
-     - 0.172
-     - 0.858 to 1.001
-     - 0.909
 
 The limits are 5.1 ns of insertion delay and 0.8 ns of skew. At the slow
-corner the skew is 0.200 ns within the top and 0.117 ns within each coil
-group.
+corner the skew is 0.253 ns within the top and 0.112 ns within each coil
+group. The top's own four RAMs take their clock from higher up the tree, so
+that their input hold needs fewer delay cells (flow reference, section Top
+placement and clock tree). Their seven clock pins are reached at 1.614 to
+1.649 ns at the slow corner, 0.33 to 0.36 ns before the earliest register, and those
+of the coil groups' RAMs at 1.964 to 2.045 ns.
 
 ``axi_clk`` must be ``core_clk`` divided by two at the chip's clock generator,
 with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. Either
 phase of the division is accepted. The block times the transfers between the
 clocks as synchronous paths with both edges at zero at the pins and has no
 synchronizers on them, so the chip's trees to the two pins must be balanced to
-each other. The block's own ``axi_clk`` tree arrives within 0.026 ns of the
-core tree (1.922 against 1.948 ns slow, strip-5), which the crossing paths allow for. The tolerance below is the
+each other. The block's own ``axi_clk`` tree arrives within 0.023 ns of the
+core tree (1.982 against 2.005 ns slow, strip-6), which the crossing paths allow for. The tolerance below is the
 worst slack of the crossing paths, which the chip's misalignment at the pins
 uses up.
 
@@ -364,16 +417,16 @@ uses up.
      - May lead by
      - Run
    * - ``slow_1p08V_125C``
-     - 0.460
-     - 0.815
-     - strip-5
+     - 0.528
+     - 0.902
+     - strip-6
    * - ``fast_1p32V_m40C``
-     - 0.218
-     - 0.215
-     - strip-5
+     - 0.208
+     - 0.221
+     - strip-6
 
 The fast corner binds, so ``axi_clk`` must reach its pin no more than
-0.218 ns after and no more than 0.215 ns before ``core_clk`` reaches its own.
+0.208 ns after and no more than 0.221 ns before ``core_clk`` reaches its own.
 Both limits are the hold slacks of the crossing paths at the fast corner, whose paths the
 flat check writes to ``hold_paths.rpt``.
 
@@ -409,7 +462,7 @@ the clocks running. After ``core_rst_n`` is released the sweep writes every
 word of every SRAM in 256 cycles, loading each frequency word from
 NOMINAL_FREQUENCY. ``s_axis_tready`` rises with the 261st ``core_clk``
 rising edge after the release, counted from a release a quarter cycle after a
-rising edge (four-state reset check of strip-5, where it was high in the last
+rising edge (four-state reset check of strip-6, where it was high in the last
 139 of 400 cycles). STATUS.CORE_READY is seen in the AXI domain at the next
 ``axi_clk`` edge. Until then the stream ports accept nothing and a core-side
 register access waits, while AXI-side registers answer at once.
@@ -468,7 +521,8 @@ The block has 13 scan chains of ``sg13g2_sdfrbp`` flops. They shift in the
 with their rising edges aligned. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers, so a reset pin that falls during shift
 clears flops at once. The lengths are those of the scan stitch of runs
-outline-2 and strip-5.
+outline-3 and strip-6. Strip-6 reorders each chain of the top along the
+clock tree after the stitch, which keeps the chain's flops and length.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +546,7 @@ outline-2 and strip-5.
 
 The longest chain needs 1,259 shift cycles, 50.4 us at 25 MHz. Every chain
 was read back through its pins in a shift simulation of the routed netlists
-without delays (strip-5 with the coil groups of outline-2). The functional and shift modes are the only
+without delays (strip-6 with the coil groups of outline-3). The functional and shift modes are the only
 signed-off modes, so a capture cycle (``scan_en`` at 0 with ``test_mode`` at
 1) is not timed, and no test patterns are delivered with the block.
 
@@ -535,9 +589,11 @@ Known limitations
 
    * - Limitation
      - Effect at the chip
-   * - The kit's extra DRC rules were not run at the top. In an earlier top
-       layout they marked 256 off-grid Metal1 pin shapes inside each coil
-       group's history RAM, which come from the kit's own layout of that RAM.
+   * - The top's sign-off runs the kit's main DRC rules and leaves the extra
+       rules out. The extra rules passed on ECO 1, and their result on strip-6
+       is PENDING (run not finished). In an earlier top layout they marked 256
+       off-grid Metal1 pin shapes inside each coil group's history RAM, which
+       come from the kit's own layout of that RAM.
      - A chip DRC run with the extra rules can be expected to mark the same
        shapes, which belong to the kit's RAM layout.
    * - The static IR drop of each level assumes ideal supplies at its
@@ -558,9 +614,9 @@ Known limitations
        reset, and one fires in the first cycle from a random start state.
      - A chip simulation of the RTL from a random start state can stop on
        that assertion in its first cycle.
-   * - Over all 10,463 endpoints of the coil group, 108 are estimated more
-       than 0.2 ns off by the layer RC used before routing. The requirement
-       binds the 200 worst, which all lie within it.
+   * - The layer RC used before routing estimates 21 of the top's 200 worst
+       setup endpoints more than 0.2 ns off (strip-6). The coil group's 200
+       worst all lie within 0.2 ns (outline-3).
      - None, since sign-off times the extracted layout.
    * - Some sign-off mutants survive at both levels, within the bars, and
        four of them show only at a coil group's own ports.

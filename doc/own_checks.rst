@@ -41,7 +41,7 @@ when the broken copy that it makes of its own input is not caught.
      - OpenSTA (``sta``)
      - 2 minutes
    * - ``make check-model``
-     - as ``check-flat``, and the top's timing models in ``build/views``
+     - as ``check-flat``, and the top's timing models in ``MODEL_VIEWS`` (``build/views``)
      - OpenSTA (``sta``)
      - 5 minutes at 2 threads
 
@@ -49,6 +49,18 @@ The inputs are the flow's results of each level
 (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base``). ``CHECK_TOP_RESULTS`` and
 ``CHECK_GROUP_RESULTS`` name other folders, such as the export of a run, and ``CHECK_OUT``
 moves the outputs from ``build/own_checks``. ``CHECK_THREADS`` is 4.
+
+``make signoff`` runs the checks on the layouts handed off, the top of strip-6 with the coil
+groups of outline-3 (flow reference, section Layouts), in its steps ``check-flat-strip-6``,
+``check-model-strip-6``, ``check-scan-strip-6`` and ``check-reset-strip-6``. Each step first
+brings strip-6 up to date to its views and then calls the check with the results folders of
+both layouts, their extractions (``FLAT_TOP_SIGNOFF``, ``FLAT_GROUP_SIGNOFF``), strip-6's
+timing models in ``build/views/strip-6`` (``MODEL_VIEWS``) and the outputs in
+``build/own_checks_strip6``. The layer RC and stage margin checks (technology reference,
+sections Layer RC and Stage margins) run on outline-3 and on strip-6, in the steps
+``check-rc-outline-3``, ``check-margins-outline-3``, ``check-rc-strip-6`` and
+``check-margins-strip-6``, with their reports in ``build/own_checks/rc/LEVEL-LAYOUT``. The
+released layouts are held to their GDS digests in the last step (Released layouts).
 
 Scan shift
 ----------
@@ -181,7 +193,7 @@ and the SDC with the port ``m_axis_tready`` misspelled.
        measured from the ``core_clk`` port. At most 5.1 ns (specification, section Clock
        tree)
    * - Core clock skew
-     - the latest minus the earliest late arrival at the clock pins of all 14,439 registers
+     - the latest minus the earliest late arrival at the clock pins of all 14,472 registers
        of the top and the four coil groups. At most 0.8 ns
    * - Core clock mean insertion delay
      - the mean of the same arrivals, against which the chip balances its tree. No limit
@@ -343,11 +355,16 @@ which lack the antenna diodes, must fail on the diodes' SPEF entries. Each corne
 under ``build/own_checks/model`` holds ``figures.txt`` of both sessions and ``compare.rpt``
 with every fault and the worst error of each interface and figure.
 
-The figures below are from ``make check-model`` on the layouts of release 1.2 (coil group
-outline-2, top strip-5), with sign-off's extraction of both levels, the one that the views are
-written from. Both corners passed with 796 figures each, and the changed arc failed as
-expected. Against the integration SDC the models keep a worst setup and hold slack of
-0.642 ns and 0.445 ns at the slow corner, and of 2.239 ns and 0.134 ns at the fast corner.
+The figures below are from the model check on the layouts handed off, strip-6 with the coil
+groups of outline-3 (``build/own_checks_strip6/model``), with sign-off's extraction of both
+levels, the one that the views are written from. Both corners passed with 796 figures each.
+The changed arc failed on the latest and earliest output delay of ``m_axis_tvalid``, the
+integration SDC without the ``core_clk`` latency missed its budgets (``scan_out[7]``,
+-1.04 ns), and the flat session with the flow's final netlists failed on 147 messages. Against
+the integration SDC the models keep a worst setup and hold slack of 0.865 ns and 0.489 ns at
+the slow corner, and of 2.294 ns and 0.164 ns at the fast corner. On the layouts of release 1.2
+(coil group outline-2, top strip-5) the worst error was 16.0 ps, pessimistic on the setup of
+``scan_in[7]``.
 
 .. list-table::
    :header-rows: 1
@@ -359,36 +376,36 @@ expected. Against the integration SDC the models keep a worst setup and hold sla
      - Worst pessimistic error (ps)
    * - samples
      - slow
-     - 0.6, hold of ``s_axis_tvalid``
-     - 5.6, latest output of ``s_axis_tready``
+     - 0.3, setup of ``s_axis_tdata[15]``
+     - 4.9, latest output of ``s_axis_tready``
    * - samples
      - fast
-     - 0.1, setup of ``s_axis_tdata[10]``
+     - 0.2, hold of ``s_axis_tdata[115]``
      - 1.3, earliest output of ``s_axis_tready``
    * - residual
      - slow
-     - 7.0, hold of ``m_axis_tready``
-     - 7.9, setup of ``m_axis_tready``
+     - 1.7, hold of ``m_axis_tready``
+     - 6.2, latest output of ``m_axis_tdata[8]``
    * - residual
      - fast
-     - 6.3, hold of ``m_axis_tready``
-     - 6.8, setup of ``m_axis_tready``
+     - 0.9, hold of ``m_axis_tready``
+     - 1.5, latest output of ``m_axis_tdata[43]``
    * - registers
      - slow
-     - 0.7, earliest output of ``s_axi_arready``
-     - 8.1, hold of ``s_axi_wdata[17]``
+     - 0.8, earliest output of ``s_axi_wready``
+     - 12.4, setup of ``s_axi_araddr[10]``
    * - registers
      - fast
-     - 0.3, hold of ``s_axi_awaddr[5]``
-     - 3.3, setup of ``s_axi_araddr[10]``
+     - 0.2, setup of ``s_axi_wdata[9]``
+     - 8.1, setup of ``s_axi_araddr[10]``
    * - test
      - slow
-     - 14.0, hold of ``scan_in[7]``
-     - 16.0, setup of ``scan_in[7]``
+     - 5.3, setup of ``scan_in[7]``
+     - 13.9, latest output of ``scan_out[6]``
    * - test
      - fast
-     - 10.8, hold of ``scan_in[4]``
-     - 12.2, setup of ``scan_in[4]``
+     - 3.3, setup of ``scan_in[7]``
+     - 4.3, latest output of ``scan_out[7]``
 
 In release 1.0 the views were written from the flow's own extraction scaled by 1.12 and 0.88,
 while the flat side read sign-off's, and six slow figures lay outside the limits (up to 33 ps
@@ -407,39 +424,93 @@ capacitance, so the driver's delay in the model is longer and its hold looks bet
 coil group's Liberty view in place of its netlist the same path gives the same slack within
 1 ps, so the coil group's views do not share the fault. Since the input port buffers are fixed
 beside their pins (flow reference, section Top placement and clock tree), no figure of the
-model was more than 9.2 ps from flat timing on strip-3, and none is more than 16 ps on strip-5.
+model was more than 9.2 ps from flat timing on strip-3, none more than 16 ps on strip-5, and
+none is more than 13.9 ps on strip-6.
+
+Released layouts
+----------------
+
+The layouts of release 1.3 stay buildable from their own scripts while later layouts are handed
+off: the coil group's outline-2, the frozen top strip-5 and ECO 1 on strip-5. The last step of
+``make signoff``, ``make released-layouts``, rebuilds the three with ``make final
+LEVEL=nbt_coil_group``, ``make final LEVEL=nbt_top`` and ``make eco LEVEL=nbt_top``, each of
+which reruns only the stages whose inputs changed, and checks each merged GDS against its
+SHA-256 in ``views/released_gds.sha256`` (``sha256sum --check`` in ``build``). The flow clears
+the dates in a GDS, so a rebuild of an unchanged layout gives the same digest, and a change to
+a stage input of a released layout that alters its GDS fails the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Layout
+     - GDS, under ``build``
+     - SHA-256
+   * - outline-2
+     - ``nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds``
+     - ``893cc37e...``
+   * - strip-5
+     - ``nbt_top/orfs/results/ihp-sg13g2/nbt_top/base/6_final.gds``
+     - ``2519149a...``
+   * - ECO 1
+     - ``nbt_top_eco1/orfs/results/ihp-sg13g2/nbt_top/eco1/6_final.gds``
+     - ``f3508bbe...``
+
+The step then writes a copy of the list in which the first hex digit of the first digest is
+changed (``build/own_checks/released/changed.sha256``), checks that the copy differs from the
+list, and fails unless the comparison rejects the copy. It passes with ``released layouts:
+PASS, 3 GDS at their digests``.
 
 Results
 -------
 
-The figures below are from the layouts of release 1.2 (top strip-5, coil group outline-2),
-with sign-off's extraction of both levels, and are recorded in ``runs/release_1_2.rst``. Flat
-timing, scan and reset pass.
+The figures below are from the layouts handed off, the top of strip-6 with the coil groups of
+outline-3 (``build/own_checks_strip6``), beside those of release 1.2 (top strip-5, coil group
+outline-2, run record Release 1.2), all with sign-off's extraction of both levels. Flat timing,
+scan and reset pass on both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 8 15 15 15 15
 
    * - Figure
      - Limit
-     - Slow corner
-     - Fast corner
+     - strip-6, slow
+     - strip-6, fast
+     - strip-5, slow
+     - strip-5, fast
    * - Setup WNS / TNS (ns)
      - 0
+     - 0.503 / 0.000
+     - 2.256 / 0.000
      - 0.299 / 0.000
      - 2.216 / 0.000
    * - Hold WNS / TNS (ns)
      - 0
+     - 0.337 / 0.000
+     - 0.136 / 0.000
      - 0.352 / 0.000
      - 0.132 / 0.000
    * - Core clock insertion delay (ns)
      - 5.1
+     - 2.228
+     - 1.027
      - 2.135
      - 1.038
    * - Core clock skew (ns)
      - 0.8
+     - 0.253
+     - 0.134
      - 0.238
      - 0.172
+
+With strip-5 the worst setup slack was outline-2's own (+0.299 ns). With strip-6 the worst
+path lies in the top, at ``u_loop_memory.frequency_data[2]``, since outline-3 has +0.618 ns.
+The chains of strip-6 have the lengths of strip-5's, because its scan order changes the order
+of the top's chains and not their flops. The four-state reset run on strip-6 saw 21 of the 24 control outputs unknown before reset and none
+after, with ``s_axis_tready`` high in the last 139 of the 400 cycles. The broken copies failed
+as they should: the cut coil group chain, the top with a coil group reset driven from a chain
+(2,101 reset pin changes) and the top with the ``s_axi_bvalid`` reset tied off.
 
 .. list-table::
    :header-rows: 1

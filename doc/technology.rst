@@ -62,10 +62,14 @@ the level call ``flow/clock_parasitics.tcl`` as ``flow/clock_tree.tcl`` and
      - The generated platform. The flow's Makefile gets it on its command line.
    * - ``DESIGN_CONFIG``
      - ``flow/$(LEVEL)/config.mk``
-     - The level's configuration, read after the platform.
+     - The level's configuration, read after the platform, or ``flow/$(LEVEL)/$(LAYOUT).mk``
+       when ``LAYOUT`` is set.
    * - ``LEVEL``
      - ``nbt_coil_group``
      - The level being built.
+   * - ``LAYOUT``
+     - empty
+     - A layout of the level other than its released one (flow reference, section Layouts).
 
 .. list-table:: Make targets
    :header-rows: 1
@@ -410,6 +414,13 @@ Clock tree, hold and fill
    * - fill
      - ``sg13g2_decap_8``, ``sg13g2_decap_4``
      - Breaks rule M1.b.
+
+The coil group's layout outline-3 bars ``sg13g2_buf_1`` from placement repair, in a hook of
+that layout, so that the fan-out trees of placement start at ``sg13g2_buf_2`` (flow reference,
+section Placement). This is a setting of one layout and one step. The cell lists do not change,
+and every other step and level still uses the cell. The layout list could not take the bar,
+because ``sg13g2_buf_1`` is a hold cell and the generator stops on a hold cell that the layout
+list bars, and a bar there would also reach the top and hold repair.
 
 Layer RC
 --------
@@ -804,11 +815,12 @@ The coil group takes the clock values too, since they bring its global route est
 the slack bound (1 endpoint over, -0.223 ns, with the signal values) and its placement estimate
 stays within both bounds.
 
-The layouts of this release were built with the clock values in every stage: outline-2 (the
-coil group with two-cut grid vias) and strip-5 (the top built against global-route overflow,
-``runs/top_congestion.rst``). ``make check-rc`` on them gives:
+The layouts built since then take the clock values in every stage: outline-2 (the coil group
+with two-cut grid vias), strip-5 (the top built against global-route overflow,
+``runs/top_congestion.rst``), and outline-3 and strip-6, the layouts handed off (flow
+reference, section Layouts). ``make check-rc`` on them gives:
 
-.. list-table:: Both estimates with the clock nets' own values, outline-2 and strip-5
+.. list-table:: Both estimates with the clock nets' own values, outline-2, strip-5, outline-3 and strip-6
    :header-rows: 1
 
    * - Layout and estimate
@@ -831,21 +843,49 @@ coil group with two-cut grid vias) and strip-5 (the top built against global-rou
      - +0.08%
      - mean -0.030 ns, largest -0.235 ns
      - 1
+   * - Coil group outline-3, placement
+     - -0.87%
+     - mean -0.053 ns, largest -0.172 ns
+     - 0
+   * - Coil group outline-3, global route
+     - -0.11%
+     - mean -0.055 ns, largest -0.188 ns
+     - 0
+   * - Top strip-6, placement
+     - +0.98%
+     - mean -0.092 ns, largest +0.772 ns
+     - 21
+   * - Top strip-6, global route
+     - +0.02%
+     - mean -0.034 ns, largest -0.467 ns
+     - 5
 
-Total capacitance holds at both levels. The slack bound fails at both. On the top the detoured
+On outline-2 and strip-5 total capacitance holds at both levels and the slack bound fails at
+both. On the top the detoured
 repeater chains to and from the coil groups, which strip-3's optimistic misses came from, are
 gone: every endpoint over 0.2 ns is pessimistic, 61 of the 64 being the ``m_axis_tdata``
 output registers. The global route estimate misses on one endpoint, by 0.235 ns. Their paths start at ``m_axis_tready``, whose enable reaches the 128 output
 registers through a repeated tree. On strip-4, the layout before strip-5 with the same tree,
 the placement estimate priced that tree 0.14 to 0.21 ns slower than extraction on the worst of
 them, while both clock arrivals agreed within 0.07 ns. On the coil group 64 of the 77
-are ``u_prediction.current_im`` registers, 0.31 to 0.35 ns pessimistic, behind one
+are ``u_prediction.current_im`` registers, 0.29 to 0.35 ns pessimistic, behind one
 ``sg13g2_buf_1`` fanout buffer whose net the estimate prices 0.2 ns slower than extraction,
 and 11 are ``u_prediction.taken_residual``, up to 0.42 ns optimistic. Outline-1 had held both
 bounds with the same values. Both misses are in the signal estimate of large repeated nets
 and not in the clock, so no fourth form was tried. The best figures of the three forms at the
 top are 11 endpoints over at placement (strip-3, values per global-route micron) and 1 over on
 global routes (strip-5, clock values).
+
+Outline-3 meets both bounds with both estimates. Its placement repair no longer builds fan-out
+trees of ``sg13g2_buf_1``, and the 28 ``current_im`` endpoints among its 200 worst are
+estimated 0.11 to 0.16 ns pessimistic, against 0.29 to 0.35 ns on outline-2. Strip-6 holds
+the capacitance bound, and 21 of its 200 worst endpoints miss the slack bound at placement.
+Thirteen are pessimistic by 0.20 to 0.27 ns (six phasor rotation outputs, five
+``m_axis_tdata`` registers and two loop filter registers), and eight optimistic: two
+``sample_data`` pins of coil group 3 by 0.75 and 0.77 ns, two ``u_stream_output`` registers by
+0.53 ns and four ``u_core_registers`` registers by 0.33 to 0.41 ns. On global routes 5 are over,
+the largest 0.467 ns pessimistic at ``u_core_registers.config_valid[3]``. The causes of
+strip-6's misses were not examined, and the miss stands on the pending list.
 
 Stage margins
 -------------
@@ -894,10 +934,16 @@ timed on buffers that will not stay. With the reset tree most of the largest err
 residual subtraction of ``u_prediction``, whose nets run up to 0.5 mm side by side on Metal5
 along the south edge and couple more than the layer RC's mean wire does.
 
-The repair margin of the coil group (0.1 ns at both repairs) is smaller than its global-route
-margin. A layout that only just meets the repair margin is therefore not assured of sign-off,
-and its global-route report must be read against the margin above. The margins were derived
-on the coil group only. The top repairs setup to 0.6 ns.
+The repair margin of the coil group's released layout, outline-2 (0.1 ns at both repairs), is
+smaller than its global-route margin. A layout that only just meets the repair margin is
+therefore not assured of sign-off, and its global-route report must be read against the
+margin above. Outline-3 repairs setup to 0.70 ns after the tree and at global route, the
+margin of the stage after the clock tree, on whose estimate the first of the two repairs works
+(flow reference, section Clock tree and routing). That lies above the global-route margin of 0.55 ns, so an endpoint that the repair
+at global route brings to its margin is assured of sign-off. The repair leaves some endpoints
+under 0.70 ns where it finds no change to make, and these are read against the global-route
+margin as before. The margins above were derived on the coil group only. The top repairs setup
+to 0.6 ns.
 
 The top has margins of its own, derived from route-13 timed with the coil group's layer RC and
 with the top's (fitted on route-13 itself), from strip-2 and from strip-3. Before the clock tree its clock is ideal, while the built tree
@@ -925,10 +971,10 @@ The placement margin was 3.30 ns until strip-3, whose worst placement error is 3
 ``u_coil_group_3/sample_data[79]`` (the sample beat, unrepeated and with an ideal clock at
 placement), and the same rule makes it 3.55 ns. The global-route margin was 0.80 ns until the
 clock nets got their own values, with which strip-3's largest global-route error is 0.787 ns
-at ``u_coil_group_3/sample_data[79]``, so the rule makes it 0.85 ns. Strip-5, the top of this
-release and the first built with the clock values, has 1.331, 1.052 and 0.627 ns, within all
-three margins. On the layouts that the repository builds each margin covers the largest error of its
-own stage's estimate over the critical endpoints.
+at ``u_coil_group_3/sample_data[79]``, so the rule makes it 0.85 ns. Strip-5, the first top
+built with the clock values, has 1.331, 1.052 and 0.627 ns, and strip-6 has 1.507, 1.234 and
+0.740 ns, within all three margins. On the layouts that the repository builds each margin
+covers the largest error of its own stage's estimate over the critical endpoints.
 
 .. list-table:: Margins against the largest error of their stage, layouts that the repository builds, clock nets at their own values
    :header-rows: 1
@@ -961,6 +1007,30 @@ own stage's estimate over the critical endpoints.
      - global route, values per global-route micron
      - 0.627
      - 0.85
+   * - Coil group outline-3, placement
+     - placement, ideal clock
+     - 0.491
+     - 1.20
+   * - Coil group outline-3, after clock tree
+     - placement, propagated clock
+     - 0.411
+     - 0.70
+   * - Coil group outline-3, global route
+     - global route
+     - 0.212
+     - 0.55
+   * - Top strip-6, placement
+     - placement, ideal clock
+     - 1.507
+     - 3.55
+   * - Top strip-6, after clock tree
+     - placement, propagated clock
+     - 1.234
+     - 2.30
+   * - Top strip-6, global route
+     - global route, values per global-route micron
+     - 0.740
+     - 0.85
 
 ``make check-margins`` reads the placement, clock tree and global-route databases and the
 final layout of the level, and fails when, at any stage, an endpoint whose slack at the stage
@@ -968,7 +1038,10 @@ is at least the margin has negative slack after extraction, or a critical endpoi
 more optimistically than the margin. The second rule makes the check bite on a block with slack
 everywhere, where the first alone could never fail. The check also fails on a missing database
 or table, when fewer than 95% of the endpoints are timed at both stages, and when margins of 0
-pass. It passes on outline-2 and strip-5 at every stage.
+pass. It passes on outline-2, strip-5, outline-3 and strip-6 at every stage. The largest
+errors of outline-3 lie at ``u_prediction.taken_residual[51]`` at every stage, and those of
+strip-6 at the ``sample_data`` pins of coil group 3 (bit 8 before routing, bit 83 at global
+route).
 
 Manifest and its check
 ----------------------

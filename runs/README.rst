@@ -526,6 +526,39 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - \-
      - 27,769 and 36,173
      - 416,207 and 652,779
+   * - :doc:`outline-3 <coil_group_fanout>`
+     - a064b64
+     - nbt_coil_group
+     - GDS, whole sign-off (PASS)
+     - 0.618
+     - 0.000
+     - 0.136
+     - 0
+     - 0
+     - 27,378
+     - 412,524
+   * - :doc:`strip-6 <strip6>`
+     - a064b64, on outline-3
+     - nbt_top
+     - GDS, whole sign-off (failed: one antenna net into a coil group, mutant bar)
+     - 0.503
+     - 0.000
+     - 0.140
+     - 7
+     - 0
+     - 33,323
+     - 636,276
+   * - :doc:`strip-6 <strip6>`
+     - b0bf09d, on outline-3
+     - nbt_top
+     - GDS, whole sign-off (OPEN: mutant bar)
+     - 0.503
+     - 0.000
+     - 0.140
+     - 7
+     - 0
+     - 33,323
+     - 636,276
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
