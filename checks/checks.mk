@@ -229,8 +229,8 @@ check-reset:
 # empty it while the decks are still running.
 EXTRA_DRC_OUT := $(CURDIR)/build/extra_drc
 EXTRA_DRC_THREADS ?= 4
-EXTRA_DRC_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group
-EXTRA_DRC_TOP ?= nbt_top_eco1
+EXTRA_DRC_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group_$(subst -,,$(HANDOFF_GROUP_LAYOUT))
+EXTRA_DRC_TOP ?= nbt_top_$(subst -,,$(HANDOFF_TOP_LAYOUT))
 
 extra-drc:
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(EXTRA_DRC_GROUP_SIGNOFF)/report.json
