@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Yellowlegs-NBT hands off two new layouts: the coil group as outline-3 and the
+top as strip-6, laid out from ECO 1's patched copy of the RTL on outline-3. Outline-3 is
+signed off in a whole run and with ``signoff run --release``. Strip-6 passes every check of
+the sign-off command but the mutant bar, whose draw is ECO 1's, so its whole run ends
+``SIGNOFF OPEN`` and the top is not signed off. The layouts of release 1.3 stay buildable:
+``make`` rebuilds outline-2, strip-5 and ECO 1 to their GDS, which ``make signoff`` holds to
+``views/released_gds.sha256``. Records are in ``runs/top_growth.rst``,
+``runs/coil_group_fanout.rst``, ``runs/strip6.rst``, ``runs/handoff_netlist.rst`` and
+``runs/release_1_4.rst``.
+
+Changes since release 1.3
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - A record of the top's growth on ECO 1: cells by class and stage, hold buffers by path
+       class, repair cells by cause, the ``scan_en``, reset and tie trees, power by group
+       (``make top-cells-stages``, ``top-hold``, ``top-trees``, ``top-power``)
+     - two thirds of the 3,814 hold buffers on scan hops between clock leaves, 448 on RAM
+       inputs, ``scan_en`` a chain of 1,158 repeaters in 37 levels
+     - growth
+   * - Layouts beside the released ones: ``make ... LAYOUT=name`` builds
+       ``flow/LEVEL/name.mk`` in a folder of its own with its own views and sign-off
+       configuration
+     - outline-2, strip-5 and ECO 1 keep their stage inputs and rebuild to the same GDS
+     - release-1.4
+   * - Outline-3: the coil group's placement repair builds its fan-out trees from
+       ``sg13g2_buf_2`` up, and its repair after the tree works to the tree's stage margin
+       (0.70 ns)
+     - setup +0.618 ns against +0.299 ns on outline-2, no ``buf_1`` fan-out buffer left, layer
+       RC within both bounds (0 of 200 over, was 77), 16.7 mW against 17.5 mW
+     - outline-3
+   * - Strip-6: ``scan_en`` rebuilt as a placed tree, ties shared within 60 um, scan chains
+       reordered along the clock tree's leaves, RAM clock pins moved up the tree by up to
+       0.5 ns, and the coil groups' input gate area counted on every layer in antenna repair
+     - 33,323 cells and 1,443 hold buffers against 36,173 and 3,814 on ECO 1, 96.5 mW against
+       99.6 mW, setup +0.503 ns and hold +0.140 ns
+     - strip-6
+   * - Hand-off netlists written from the routed database with every instance that has a
+       connected pin; ``make check-handoff-netlist`` reads each with its SPEF at every corner
+     - the antenna diodes are handed off with the SPEF that holds them; release 1.3's netlists
+       fail the check, the new ones pass; the timing model check reads no message
+     - handoff-netlist
+   * - ``make signoff`` signs off outline-3 and strip-6, runs the own checks on them and holds
+       the three released layouts to their digests; ``make handoff`` and CI take the layouts
+       handed off
+     - the hand-off, the own checks and CI describe the same layouts
+     - release-1.4
+
+Open in release 1.4
+-------------------
+
+* ``signoff/pending`` holds the mutant rows of the three tops (strip-5, ECO 1, strip-6), all
+  with the draw of 25 of 30 (bar 26) whose third and last attempt was made in release 1.3,
+  and the top's layer RC row: 21 of strip-6's 200 worst endpoints over 0.2 ns with the
+  placement estimate.
+* The top's global route ends with 7 gcell edges over their adjusted capacity by one track (2
+  on strip-5). Detailed routing ends clean.
+* The aims of 30,000 cells and 1,000 hold buffers at the top were not reached (33,323 and
+  1,443); runs/strip6.rst says what holds the rest.
+* The limitations of release 1.2 below stand.
+
 Release 1.3
 -----------
 

@@ -259,6 +259,9 @@ off: 13 pessimistic (``m_axis_tdata``, phasor rotation and loop filter registers
 route estimate reads +0.02% with 5 over. The stage margins pass. Flat timing, the timing model,
 scan shift (13 chains) and the four-state reset check pass.
 
-Strip-6 is not signed off: its mutant bar is open, as on ECO 1. The release run
-(``--release``) is (release run: pending). The kit's extra DRC rules on strip-6's GDS
-(``make extra-drc``): (extra rules: pending).
+Strip-6 is not signed off: its mutant bar is open, as on ECO 1. The release run (``signoff run
+signoff/nbt_top_strip6.toml --release -j 8 --out build/release/nbt_top_strip6``) ends
+``SIGNOFF FAIL nbt_top_strip6 (not signed off): 32 passed; failed: mutants; not applicable:
+frozen``, since the release bars allow no open item. The kit's extra DRC rules passed on strip-6's GDS
+(``make extra-drc EXTRA_DRC_TOP=nbt_top_strip6``, 2,438 s), with outline-3's whole-run
+report for the coil groups.
