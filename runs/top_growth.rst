@@ -612,10 +612,19 @@ different buffers. The hold figures come from one worst path per buffer, and a b
 also serves other endpoints is counted once, in the class of that path. The buffer delay is
 read from single-pin arrivals. The make targets were run on the release's files
 by pointing ``CHECK_TOP_RESULTS``, ``HOLD_SIGNOFF`` and ``POWER_SIGNOFF_*`` at them, with the coil
-group's timing views copied into the worktree's build, for example::
+group's timing views copied into the build folder, for example::
 
    make top-hold LEVEL=nbt_top NUM_CORES=4 CHECK_TOP_RESULTS=.../nbt_top_eco1/orfs/results/ihp-sg13g2/nbt_top/eco1 \
      HOLD_SIGNOFF=.../signoff/nbt_top_eco1
 
 ``top-hold`` took 4 s and ``top-cells-stages`` 5 s for nine databases. No fix above was run, and no figure was taken with
 the hold buffers removed.
+
+What followed
+-------------
+
+The next layout, strip-6 (the record Strip-6: the top laid out again against its growth),
+took up the fixes above for the scan hops, the RAM pins and the ``scan_en`` tree, and shared
+the ties as well. Ties draw no power, but one cell for up to eight nearby loads left 654 fewer
+of them. That record's trials show what each change gained. Balancing
+``axi_clk`` to the crossing registers was tried there and left the layout as it was.
