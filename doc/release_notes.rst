@@ -12,7 +12,9 @@ the sign-off command but the mutant bar, whose draw is ECO 1's, so its whole run
 ``make`` rebuilds outline-2, strip-5 and ECO 1 to their GDS, which ``make signoff`` holds to
 ``views/released_gds.sha256``. Records are in ``runs/top_growth.rst``,
 ``runs/coil_group_fanout.rst``, ``runs/strip6.rst``, ``runs/handoff_netlist.rst`` and
-``runs/release_1_4.rst``.
+``runs/release_1_4.rst``. ``make signoff`` and ``make handoff`` from a clean checkout of
+``3e340a5`` with an empty build folder (run release-1.4) gave 9 steps passed, 1 open (strip-6's
+mutant bar) and 1 failed (the top's layer RC row), and the hand-off matched its manifest.
 
 Changes since release 1.3
 -------------------------

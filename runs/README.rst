@@ -515,6 +515,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 27,769 and 36,173
      - 416,207 and 652,779
+   * - :doc:`release-1.4 <release_1_4>`
+     - 3e340a5, clean checkout, empty build folder
+     - outline-3, strip-6 and the three released layouts, make signoff and make handoff
+     - GDS, sign-off of outline-3 (PASS) and strip-6 (open on the mutant bar), own checks on
+       strip-6, released layouts at their digests
+     - 0.503
+     - 0.000
+     - 0.140
+     - 7
+     - 0
+     - 27,378 and 33,323
+     - 412,524 and 636,276
    * - :doc:`handoff-netlist <handoff_netlist>`
      - 328648e, ECO 1 with outline-2
      - both, hand-off, flat

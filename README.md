@@ -27,8 +27,10 @@ so its whole run ends `SIGNOFF OPEN` with that row in `signoff/pending`. The lay
 `2519149a...` and `f3508bbe...` (`views/released_gds.sha256`), and the new layouts build in
 folders of their own (`make final LEVEL=... LAYOUT=outline-3|strip-6`). The hand-off netlists now
 hold every cell with a connected pin, the antenna diodes among them, and are read with the
-hand-off SPEF without a dropped entry (runs/handoff_netlist.rst). The release notes are in
-`doc/release_notes.rst` and the run records in `runs/`.
+hand-off SPEF without a dropped entry (runs/handoff_netlist.rst). `make signoff` and `make handoff` from a clean checkout with an empty build folder (run
+release-1.4) gave these verdicts, rebuilt the five layouts to the same GDS and found the
+hand-off equal to its manifest. The release notes are in `doc/release_notes.rst` and the run
+records in `runs/`.
 
 ![Routed top, strip-6 (run strip-6)](runs/nbt_top_strip6_route.png)
 
