@@ -488,6 +488,93 @@ address. Strip-5's worst was the phase RAM's read capture (+0.588 ns).
 The trials behind each of these steps are in the run record Strip-6: the top laid out again
 against its growth.
 
+Spare cells
+-----------
+
+A layout that is to be mended in its metal layers alone after tape-out holds spare cells. They
+are ordinary cells of the library, placed and supplied like the rest, whose inputs are tied
+and whose outputs are open, so that a later fix can rewire them without a new base mask.
+Outline-4 and strip-7 are the first layouts that hold them. ``flow/spare_cells.tcl`` adds them
+in the hook before placement repair, once global placement has spread the logic, and the
+layout's hook after the clock tree protects the spare flops.
+
+Kinds
+~~~~~
+
+The kinds follow the logic that late fixes have needed in this design. ECO 1's cone was built
+from ``sg13g2_a21oi_1``, ``and4_1`` and ``nor2b_1`` (run record ECO 1 of the top). The cases of the
+design review add the register-side decodes and write merges (DR-3), toggle handshakes
+(DR-4) and enables of the slot schedule (R3-5), which need NAND, NOR and AND-OR forms, an
+exclusive OR, a multiplexer and, where a state bit must be added, a flop. One group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cells
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``
+     - 2 each
+     - any function, and inverted inputs of the others
+   * - ``sg13g2_nand2b_1``, ``nor2b_1``, ``and2_1``, ``or2_1``, ``nand3_1``, ``nor3_1``,
+       ``and4_1``
+     - 1 each
+     - enables and address decodes
+   * - ``sg13g2_a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``mux2_1``
+     - 1 each
+     - selects, merges and forced values
+   * - ``sg13g2_xor2_1``
+     - 1
+     - toggles and parity
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater or a hold delay on a rewired net
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a state or pipeline bit
+
+A group is 20 cells and 249 um2. Its inputs are tied by tie cells of its own, at most eight
+inputs a tie cell as the library's fanout limit allows, which takes six ``sg13g2_tielo`` and
+one ``sg13g2_tiehi`` (51 um2). At the top, the tie sharing of strip-6 then joins them with the
+layout's other ties that lie close by.
+
+The spare flop's clock pin is on the ``core_clk`` tree, where the tree builder balances it as
+a sink like any register, so an ECO that uses it changes neither the tree nor its skew. Its
+``RESET_B`` is tied high and ``D``, ``SCD`` and ``SCE`` are tied low, and it is on no scan
+chain, because a chain through an unused flop would have to be cut and closed again by the
+ECO. A flop taken into use is therefore not scanned, and an ECO that needs it reset moves its
+``RESET_B`` from the tie to the nearest net of the level's reset tree.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The budget is 1.5% of the level's standard-cell area for the spare logic, with the ties on
+top. Outline-3 has 412,524 um2, which gives 24 groups (5,966 um2, 1.45%), and strip-6 has
+636,276 um2, which gives 38 groups (9,448 um2, 1.48%). With the ties the spares take about
+1.75% at both levels.
+
+The groups go where the logic is. The placed standard cells of the level are split into as
+many parts as there are groups, each part by cell count and cut across its longer side, and
+each group stands at the median point of its part. The groups therefore follow the cell
+density along the data flow: in the coil group across the logic band south of the RAMs and
+in the band under the history RAM, and at the top along the strip. Every logic cell then has
+a spare of each kind within 250 um (Manhattan), where a Metal2 or Metal3 wire of that length
+adds about 0.1 ns at the slow corner, which a fix off the critical paths can take.
+``make check-spares LEVEL=L LAYOUT=name`` measures this on the routed layout.
+
+Names and protection
+~~~~~~~~~~~~~~~~~~~~
+
+Spares are named ``spare_G_KIND_N`` (group G, kind without the library prefix, copy N) and
+their ties ``spare_G_tieloN`` and ``spare_G_tiehiN``. The spare cells, their ties and the tie
+nets are marked ``dont_touch`` when they are made, so that no repair, sizing or buffer
+removal touches them. The spare flops are marked after the tree is built, because the tree
+builder cannot connect a protected sink. The hand-off netlist keeps every instance with a
+connected pin, and a spare's inputs are connected, so it keeps the spares. The sweep of an
+ECO that removes gates left without a load (``flow/eco/edit.tcl``) skips ``spare_*``, so that a
+spare which a later fix frees again stays in place.
+
 Functional ECO of the top
 -------------------------
 

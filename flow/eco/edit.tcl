@@ -142,6 +142,9 @@ while {[llength $candidates] > 0} {
     if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
       continue
     }
+    if {[string match spare_* [$driver getName]]} {
+      continue
+    }
     set dead 1
     foreach iterm [$driver getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_load [$iterm getNet]]} {

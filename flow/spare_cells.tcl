@@ -1,0 +1,156 @@
+# Spare cells by the rule of the flow reference (section Spare cells). The level's placed logic
+# is split by place into SPARE_GROUPS parts of equal cell count, and one group of spares stands
+# at the middle of each part, so the groups follow the logic and its density. Detailed
+# placement legalizes them with the rest.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set group_count $::env(SPARE_GROUPS)
+
+# one group: kind and copies
+set spare_kinds {
+  sg13g2_sdfrbp_1 1
+  sg13g2_inv_1 2
+  sg13g2_buf_2 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_nand2b_1 1
+  sg13g2_nor2b_1 1
+  sg13g2_and2_1 1
+  sg13g2_or2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_nand3_1 1
+  sg13g2_nor3_1 1
+  sg13g2_and4_1 1
+  sg13g2_xor2_1 1
+  sg13g2_mux2_1 1
+}
+
+# A spare flop waits on a leaf of the core clock tree, so that an ECO which uses it changes
+# neither the tree nor its balance. Its reset input is tied inactive and its other inputs low,
+# and it is on no scan chain.
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+if {$clock_net eq "NULL"} {
+  error "spare cells: no net on clock port $::env(SPARE_CLOCK)"
+}
+
+# logic cell centres
+set points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $points] < $group_count * 8} {
+  error "spare cells: [llength $points] placed cells for $group_count groups"
+}
+
+# parts of equal count, cut across the longer side; each part gives its median point
+proc spare_sites {points parts} {
+  if {$parts == 1} {
+    set middle [expr {[llength $points] / 2}]
+    set x [lindex [lsort -integer -index 0 $points] $middle 0]
+    set y [lindex [lsort -integer -index 1 $points] $middle 1]
+    return [list [list $x $y]]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first_parts / $parts)}]
+  return [concat [spare_sites [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+    [spare_sites [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+proc spare_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "spare cells: no master $name"
+  }
+  return $master
+}
+
+proc place_spare {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A tie output takes at most eight inputs, the library's fanout limit.
+proc tie_net {group kind} {
+  upvar #0 spare_tie_loads loads spare_tie_nets nets spare_tie_site site
+  set key $group,$kind
+  if {![info exists loads($key)] || $loads($key) == 8} {
+    set block [ord::get_db_block]
+    set count [expr {[info exists nets($key)] ? [llength $nets($key)] : 0}]
+    set name spare_${group}_$kind$count
+    set tie [odb::dbInst_create $block [spare_master sg13g2_$kind] $name]
+    place_spare $tie {*}$site($group)
+    set net [odb::dbNet_create $block $name]
+    [$tie findITerm [expr {$kind eq "tiehi" ? "L_HI" : "L_LO"}]] connect $net
+    lappend nets($key) $net
+    set loads($key) 0
+  }
+  incr loads($key)
+  return [lindex $nets($key) end]
+}
+
+set sites [spare_sites $points $group_count]
+array unset ::spare_tie_loads
+array unset ::spare_tie_nets
+array unset ::spare_tie_site
+set created 0
+set area 0.0
+set group 0
+foreach site $sites {
+  set ::spare_tie_site($group) $site
+  foreach {kind copies} $spare_kinds {
+    set master [spare_master $kind]
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set name spare_${group}_[string range $kind 7 end]_$copy
+      set inst [odb::dbInst_create $block $master $name]
+      place_spare $inst {*}$site
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        switch [[$iterm getMTerm] getName] {
+          CLK { $iterm connect $clock_net }
+          RESET_B { $iterm connect [tie_net $group tiehi] }
+          default { $iterm connect [tie_net $group tielo] }
+        }
+      }
+      incr created
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  puts [format "spare cells: group %d at (%.1f, %.1f) um" $group \
+    [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]]
+  incr group
+}
+# Spares, their ties and tie nets are kept from repair. Flops stay free until the tree is
+# built, since the tree builder can't connect a protected sink, and the level's hook after the
+# tree protects them.
+set ties 0
+foreach key [array names ::spare_tie_nets] {
+  foreach net $::spare_tie_nets($key) {
+    $net setDoNotTouch 1
+    incr ties
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts [format "spare cells: %d cells in %d groups, %.0f um2, with %d tie cells" $created $group $area $ties]
