@@ -154,7 +154,8 @@ ORFS = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory -f $(FLOW
 	WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc NBT_FLOW_SDC=$(SYNTH_DIR)/flow.sdc
 
-FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl $(LAYOUT_FILES)
+# A layout may name shared flow scripts of its own in LAYOUT_SHARED_FILES.
+FLOORPLAN_FILES := $(wildcard flow/$(LEVEL)/*.tcl) flow/scan_swap.tcl $(LAYOUT_FILES) $(LAYOUT_SHARED_FILES)
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 
 # A hardened block's views enter every stage of the level above, and its timing repair reads
@@ -285,7 +286,7 @@ VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_D
 
 $(LEVEL_DIR)/views.sha256: $(FINAL) $(EXTRACTION_FILES) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 flow/abstract.tcl $(EXTRACTION_FILES) \
-	  $(CURDIR)/constraints/$(LEVEL)_views.sdc $(CURDIR)/constraints/$(LEVEL).sdc,)
+	  $(CURDIR)/constraints/$(LEVEL)_views.sdc $(CURDIR)/constraints/$(LEVEL).sdc $(if $(ABSTRACT_GATE_LAYERS),flow/abstract_antenna.py),)
 
 $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	rm -f $(VIEW_FILES)
@@ -295,6 +296,8 @@ $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	    VIEWS=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) \
 	    $(DEF_WRITER) flow/abstract.tcl > $(LEVEL_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LEVEL_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	$(if $(ABSTRACT_GATE_LAYERS),python3 flow/abstract_antenna.py $(LEVEL_DIR)/$(LEVEL).lef $(RESULTS)/6_final.def \
+	  || { rm -f $(VIEW_FILES); exit 1; })
 
 views: $(VIEW_FILES)
 

@@ -1,0 +1,15 @@
+# Outline-4: outline-3 with spare cells (the flow reference, section Spare cells), on the same
+# outline, pins and macro places, and an abstract that gives each input pin's gate area on
+# every layer of the group's own wiring of that pin.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export PRE_RESIZE_TCL = $(LEVEL_FLOW)/outline-4/pre_resize.tcl
+export POST_CTS_TCL = $(LEVEL_FLOW)/outline-4/clock_tree.tcl
+export SETUP_SLACK_MARGIN = 0.7
+
+# 24 groups of 249 um2 are 1.45% of outline-3's 412,524 um2 of standard cells.
+export SPARE_GROUPS = 24
+export SPARE_CLOCK = core_clk
+LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl
+
+ABSTRACT_GATE_LAYERS = 1
