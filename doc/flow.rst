@@ -536,8 +536,8 @@ exclusive OR, a multiplexer and, where a state bit must be added, a flop. One gr
 
 A group is 20 cells and 249 um2. Its inputs are tied by tie cells of its own, at most eight
 inputs a tie cell as the library's fanout limit allows, which takes six ``sg13g2_tielo`` and
-one ``sg13g2_tiehi`` (51 um2). At the top, the tie sharing of strip-6 then joins them with the
-layout's other ties that lie close by.
+one ``sg13g2_tiehi`` (51 um2). At the top the spares are added after strip-6's tie sharing,
+which cannot rewire a protected cell, so their ties stay their own.
 
 The spare flop's clock pin is on the ``core_clk`` tree, where the tree builder balances it as
 a sink like any register, so an ECO that uses it changes neither the tree nor its skew. Its
@@ -567,7 +567,7 @@ Names and protection
 ~~~~~~~~~~~~~~~~~~~~
 
 Spares are named ``spare_G_KIND_N`` (group G, kind without the library prefix, copy N) and
-their ties ``spare_G_tieloN`` and ``spare_G_tiehiN``. The spare cells, their ties and the tie
+their ties ``spare_G_tieloN`` and ``spare_G_tiehiN`` on nets of the same name with ``_net`` added. The spare cells, their ties and the tie
 nets are marked ``dont_touch`` when they are made, so that no repair, sizing or buffer
 removal touches them. The spare flops are marked after the tree is built, because the tree
 builder cannot connect a protected sink. The hand-off netlist keeps every instance with a

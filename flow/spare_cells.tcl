@@ -96,7 +96,8 @@ proc tie_net {group kind} {
     set name spare_${group}_$kind$count
     set tie [odb::dbInst_create $block [spare_master sg13g2_$kind] $name]
     place_spare $tie {*}$site($group)
-    set net [odb::dbNet_create $block $name]
+    # The net's name differs from its cell's, which a SPEF reader would confuse with a pin.
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm [expr {$kind eq "tiehi" ? "L_HI" : "L_LO"}]] connect $net
     lappend nets($key) $net
     set loads($key) 0

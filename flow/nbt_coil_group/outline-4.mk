@@ -10,6 +10,6 @@ export SETUP_SLACK_MARGIN = 0.7
 # 24 groups of 249 um2 are 1.45% of outline-3's 412,524 um2 of standard cells.
 export SPARE_GROUPS = 24
 export SPARE_CLOCK = core_clk
-LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl
+LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(SHARED_FLOW)/spare_flops.tcl
 
 ABSTRACT_GATE_LAYERS = 1

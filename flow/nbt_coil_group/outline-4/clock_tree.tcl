@@ -1,16 +1,2 @@
-# Spare flops are sinks of the built tree now, so they are kept from repair like the other
-# spares, then the shared repair runs.
-set spare_flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [$clock getSigType] ne "CLOCK"} {
-      error "spare flops: [$inst getName] is not on a clock net"
-    }
-    $inst setDoNotTouch 1
-    incr spare_flops
-  }
-}
-puts "spare flops: $spare_flops kept from repair"
-
+source $::env(SHARED_FLOW)/spare_flops.tcl
 source $::env(SHARED_FLOW)/clock_tree.tcl

@@ -1,0 +1,24 @@
+# Strip-7: strip-6 with spare cells (the flow reference, section Spare cells), on the coil
+# groups of outline-4, whose abstract gives the gate area of each input on every layer of its
+# wiring, so the top needs no gate-area step of its own.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# RTL of ECO 1's patched copy, made by eco.mk
+ECO_SOURCE_RTL := $(abspath $(LEVEL_FLOW)/../../build/nbt_top_eco1/source/rtl)
+RTL_FILES = $(patsubst $(abspath $(LEVEL_FLOW)/../../rtl)/%,$(ECO_SOURCE_RTL)/%,$(sort $(wildcard $(abspath $(LEVEL_FLOW)/../../rtl)/*.v)))
+RTL_READY = $(abspath $(ECO_SOURCE_RTL)/../ready)
+
+# coil groups of layout outline-4
+export BLOCK_LAYOUT = outline-4
+STRIP_GROUP_VIEWS := $(abspath $(LEVEL_FLOW)/../../build/nbt_coil_group$(if $(BLOCK_LAYOUT),-$(BLOCK_LAYOUT)))
+export ADDITIONAL_LEFS := $(subst $(COIL_GROUP_VIEWS)/,$(STRIP_GROUP_VIEWS)/,$(ADDITIONAL_LEFS))
+export COIL_GROUP_VIEWS := $(STRIP_GROUP_VIEWS)
+
+# strip-6's hooks, with the spares after the tie sharing and their flops kept after the tree
+export POST_CTS_TCL = $(LEVEL_FLOW)/strip-7/clock_tree.tcl
+export PRE_RESIZE_TCL = $(LEVEL_FLOW)/strip-7/pre_resize.tcl
+LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(SHARED_FLOW)/spare_flops.tcl $(wildcard $(LEVEL_FLOW)/strip-6/*.tcl)
+
+# 38 groups of 249 um2 are 1.48% of strip-6's 636,276 um2 of standard cells.
+export SPARE_GROUPS = 38
+export SPARE_CLOCK = core_clk
