@@ -44,6 +44,10 @@ when the broken copy that it makes of its own input is not caught.
      - as ``check-flat``, and the top's timing models in ``MODEL_VIEWS`` (``build/views``)
      - OpenSTA (``sta``)
      - 5 minutes at 2 threads
+   * - ``make check-spares``
+     - routed DEF of the level, the set-up's cell LEF
+     - Python with NumPy
+     - 2 seconds
 
 The inputs are the flow's results of each level
 (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base``). ``CHECK_TOP_RESULTS`` and
@@ -426,6 +430,32 @@ coil group's Liberty view in place of its netlist the same path gives the same s
 beside their pins (flow reference, section Top placement and clock tree), no figure of the
 model was more than 9.2 ps from flat timing on strip-3, none more than 16 ps on strip-5, and
 none is more than 13.9 ps on strip-6.
+
+Spare cells
+-----------
+
+Spare cells are standard cells whose instance names begin with ``spare_``. They are placed in
+clusters along the logic, so that a late fix can be made in the metal layers alone. The kind of
+a spare is its cell (``sg13g2_nand2_1``, ``sg13g2_sdfrbp_1``). Ties named ``spare_*``
+(``sg13g2_tiehi``, ``sg13g2_tielo``) feed the spares' inputs and are not a kind.
+
+``make check-spares`` reads the components of the level's routed DEF (``SPARES_DEF``, by
+default ``6_final.def`` in the level's results) and the cell sizes from the set-up's cell LEF.
+Every placed standard cell is a logic cell except spares, spare ties, fill, decap, antenna
+diodes, ties, the SRAM macros and the coil groups. For each kind the report gives the number
+of spares, the median, 95th percentile and largest distance from a logic cell to the nearest
+spare of that kind, and the logic cell that is farthest. Distances are Manhattan, from cell
+centre to cell centre. The report also gives the area of the spares and their ties as a share
+of the standard-cell area without fill and decap. It is written to
+``build/LEVEL-LAYOUT/reports/spares.rpt``.
+
+The check fails when the DEF holds no spare, when the DEF or the LEF cannot be read, when a
+component entry cannot be parsed or has no placement, when the entries read differ from the
+count that the section declares, and when a cell has no size in the LEF. With
+``SPARE_REACH_UM`` set, a kind whose farthest logic cell lies beyond that distance fails it as
+well. No layout handed off has spares yet, so outline-3 and strip-6 both fail with ``spare
+distance: FAIL, no spare_* cell in ...``. The strip-6 DEF (100,664 components) is checked in
+about 1.5 seconds.
 
 Released layouts
 ----------------
