@@ -6,12 +6,15 @@ import re
 import sys
 from pathlib import Path
 
+# Spare ties are counted with the spares, ahead of the other ties.
 CLASSES = [
+    ("spare", "name", ["spare_*"]),
     ("tie", "master", ["sg13g2_tie*"]),
     ("antenna", "master", ["sg13g2_antenna*"]),
     ("fill", "master", ["sg13g2_fill_*", "sg13g2_decap_*"]),
     ("clock_tree", "name", ["clkbuf_*", "clkload*", "axi_clock_delay*"]),
     ("reset_tree", "name", ["reset_root*", "reset_tree_*", "strip_reset*", "coil_group_reset*"]),
+    ("scan_en_tree", "name", ["scan_enable_tree*", "scan_enable_delay*"]),
     ("scan_port", "name", ["scan_in_buffer*", "scan_out_buffer*"]),
     ("port_buffer", "name", ["input*", "output*"]),
     ("hold", "name", ["hold*"]),
