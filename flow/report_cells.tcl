@@ -38,6 +38,7 @@ if {[dict size $synthesized] == 0} {
 # Added cells are told apart by the names that the tools and the level's own hooks give them.
 # Ties are counted by cell, since the floorplan gives every tie load a copy named after it.
 set classes {
+  spare         {name spare_*}
   tie           {master sg13g2_tie*}
   antenna       {master sg13g2_antenna*}
   tap           {type CORE_WELLTAP}
