@@ -42,6 +42,7 @@ include signoff.mk
 include checks/checks.mk
 include checks/rc.mk
 include checks/model.mk
+include checks/masks.mk
 
 # Each stage keeps a file of content hashes of its inputs, rewritten only when they change,
 # so that a stage reruns after a change of content and never after a mere touch.

@@ -44,6 +44,10 @@ when the broken copy that it makes of its own input is not caught.
      - as ``check-flat``, and the top's timing models in ``MODEL_VIEWS`` (``build/views``)
      - OpenSTA (``sta``)
      - 5 minutes at 2 threads
+   * - ``make check-masks``
+     - two GDS files of one top, before and after a metal-only ECO
+     - KLayout's Python module (``PYTHON_EXE``)
+     - 30 seconds for the top
 
 The inputs are the flow's results of each level
 (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base``). ``CHECK_TOP_RESULTS`` and
@@ -460,6 +464,53 @@ The step then writes a copy of the list in which the first hex digit of the firs
 changed (``build/own_checks/released/changed.sha256``), checks that the copy differs from the
 list, and fails unless the comparison rejects the copy. It passes with ``released layouts:
 PASS, 3 GDS at their digests``.
+
+Masks of a metal-only ECO
+-------------------------
+
+A metal-only ECO may change metal and via layers only, so that the base layers of the frozen
+layout can be reused. ``make check-masks MASKS_BEFORE=... MASKS_AFTER=...`` compares the GDS
+before the ECO with the GDS after it, layer by layer, and writes ``eco_masks.rpt`` to
+``MASKS_OUT`` (``build/own_checks/masks``). ``MASKS_TOP`` names the top cell when the GDS
+before holds more than one.
+
+The layer names and numbers are read from the kit's KLayout layer properties when the check
+runs. The kit lists its layers from the substrate up, which gives three classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Class
+     - Layers
+     - Verdict on a difference
+   * - base
+     - every layer whose name the kit lists before Metal1 (wells, active, poly, implants, Cont)
+     - fail
+   * - metal
+     - Metal1 to TopMetal2 with the vias and MIM layers between them
+     - pass
+   * - other
+     - passivation, marker and optional-module layers listed after TopMetal2
+     - fail
+
+The comparison follows the hierarchy instead of flattening the 4 x 2 mm top. Each cell that
+both files place through unchanged instances is compared twice: its instance list (master,
+placement, orientation, array) and its own shapes per layer, as sorted lists of polygons and
+texts. An instance that is added, removed or moved marks every layer that its master holds
+at any depth, and a changed cell definition marks the layers on which it changed. The report
+gives, for each layer that differs, its kit name, GDS layer and datatype, class, the flat shape
+counts before and after, and the number of flat shapes that differ. It ends with ``eco masks:
+PASS, N layers differ, no base layer`` or a ``FAIL`` line that names the layers. A GDS that
+cannot be read, a top cell missing from either file, a layer that the kit does not list and a
+missing layer table each fail.
+
+``make check-masks-test`` writes a small top of kit cells (``MASKS_TEST_GDS`` names another
+GDS to start from), and copies of it with one change each. The unchanged copy must pass with
+no layer differing and a Metal2 rectangle added in the top must pass with Metal2 alone. An
+Activ rectangle in the top, a GatPoly rectangle in a placed cell, one instance moved by a
+site, a shape on layer 240, the top cell renamed, a truncated file and a run without the layer
+table must each fail with their own message.
 
 Results
 -------
