@@ -107,6 +107,36 @@ proc tie_net {group kind} {
 }
 
 set sites [spare_sites $points $group_count]
+
+# A thin band of logic far from the rest, such as the band under the coil group's history RAM,
+# gets no part of its own, so groups are added at the logic cell farthest from every group
+# until each cell is within the reach, less 50 um for legalization and the cells that repair
+# adds later.
+set reach [expr {($::env(SPARE_REACH_UM) - 50.0) * $dbu}]
+set added 0
+while 1 {
+  set farthest -1
+  foreach point $points {
+    lassign $point x y
+    set nearest Inf
+    foreach site $sites {
+      set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set far_point $point
+    }
+  }
+  if {$farthest <= $reach} {
+    break
+  }
+  lappend sites $far_point
+  incr added
+}
+puts "spare cells: $group_count groups by logic, $added more for the reach of $::env(SPARE_REACH_UM) um"
 array unset ::spare_tie_loads
 array unset ::spare_tie_nets
 array unset ::spare_tie_site

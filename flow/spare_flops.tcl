@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr spare_flops
   }
 }
-if {$spare_flops != $::env(SPARE_GROUPS)} {
-  error "spare flops: $spare_flops found for $::env(SPARE_GROUPS) groups"
+if {$spare_flops < $::env(SPARE_GROUPS)} {
+  error "spare flops: $spare_flops found for at least $::env(SPARE_GROUPS) groups"
 }
 puts "spare flops: $spare_flops kept from repair"

@@ -19,6 +19,7 @@ export POST_CTS_TCL = $(LEVEL_FLOW)/strip-7/clock_tree.tcl
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/strip-7/pre_resize.tcl
 LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(SHARED_FLOW)/spare_flops.tcl $(wildcard $(LEVEL_FLOW)/strip-6/*.tcl)
 
-# 38 groups of 249 um2 are 1.48% of strip-6's 636,276 um2 of standard cells.
-export SPARE_GROUPS = 38
+# 28 groups by logic, and those that the reach adds, at 249 um2 a group and 51 um2 of ties.
+export SPARE_GROUPS = 28
 export SPARE_CLOCK = core_clk
+export SPARE_REACH_UM = 300
