@@ -29,13 +29,9 @@ set spare_kinds {
   sg13g2_mux2_1 1
 }
 
-# A spare flop waits on a leaf of the core clock tree, so that an ECO which uses it changes
-# neither the tree nor its balance. Its reset input is tied inactive and its other inputs low,
-# and it is on no scan chain.
-set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
-if {$clock_net eq "NULL"} {
-  error "spare cells: no net on clock port $::env(SPARE_CLOCK)"
-}
+# A spare flop's clock is tied low like its data and scan inputs, since on a leaf of the tree
+# the spare flops and the branches to them cost outline-4 0.6 mW (3.5%). Its reset input is
+# tied inactive, and it is on no scan chain.
 
 # logic cell centres
 set points {}
@@ -156,7 +152,6 @@ foreach site $sites {
           continue
         }
         switch [[$iterm getMTerm] getName] {
-          CLK { $iterm connect $clock_net }
           RESET_B { $iterm connect [tie_net $group tiehi] }
           default { $iterm connect [tie_net $group tielo] }
         }
@@ -169,9 +164,7 @@ foreach site $sites {
     [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]]
   incr group
 }
-# Spares, their ties and tie nets are kept from repair. Flops stay free until the tree is
-# built, since the tree builder can't connect a protected sink, and the level's hook after the
-# tree protects them.
+# spares, their ties and tie nets kept from repair
 set ties 0
 foreach key [array names ::spare_tie_nets] {
   foreach net $::spare_tie_nets($key) {
@@ -180,7 +173,7 @@ foreach key [array names ::spare_tie_nets] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

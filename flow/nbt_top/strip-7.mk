@@ -14,12 +14,11 @@ STRIP_GROUP_VIEWS := $(abspath $(LEVEL_FLOW)/../../build/nbt_coil_group$(if $(BL
 export ADDITIONAL_LEFS := $(subst $(COIL_GROUP_VIEWS)/,$(STRIP_GROUP_VIEWS)/,$(ADDITIONAL_LEFS))
 export COIL_GROUP_VIEWS := $(STRIP_GROUP_VIEWS)
 
-# strip-6's hooks, with the spares after the tie sharing and their flops kept after the tree
-export POST_CTS_TCL = $(LEVEL_FLOW)/strip-7/clock_tree.tcl
+# strip-6's hooks, with the spares after the tie sharing
+export POST_CTS_TCL = $(LEVEL_FLOW)/strip-6/clock_tree.tcl
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/strip-7/pre_resize.tcl
-LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(SHARED_FLOW)/spare_flops.tcl $(wildcard $(LEVEL_FLOW)/strip-6/*.tcl)
+LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(wildcard $(LEVEL_FLOW)/strip-6/*.tcl)
 
 # 28 groups by logic, and those that the reach adds, at 249 um2 a group and 51 um2 of ties.
 export SPARE_GROUPS = 28
-export SPARE_CLOCK = core_clk
 export SPARE_REACH_UM = 300
