@@ -192,7 +192,8 @@ it is answered SLVERR and has no effect.
      - ID
      - RO
      - AXI
-     - 0x4E42_5401
+     - bits 31:8 block code 0x4E4254, bits 7:4 metal revision, bits 3:0
+       base-layer revision
    * - 0x0004
      - STATUS
      - RO
@@ -312,6 +313,11 @@ it is answered SLVERR and has no effect.
 Any other address is answered DECERR, with read data zero. A write to a
 read-only register is answered SLVERR and has no effect. A core-side access
 that a core reset cancels after it was accepted is answered SLVERR.
+
+The base-layer revision is 1. The metal revision is 0 on the base layout and
+is counted up by each revision that changes metal layers only, so the base
+layout reads ID as 0x4E42_5401 and the first metal revision (ECO 2) reads
+0x4E42_5411.
 
 The amplitude history of a coil group receives four entries per update of its
 tone (coils 0 to 3 in order), at the pointer, which then advances by four. The
