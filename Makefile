@@ -312,3 +312,4 @@ clean-level:
 include views.mk
 include tools/eco.mk
 include eco.mk
+include eco2.mk
