@@ -571,6 +571,17 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 33,323
      - 636,276
+   * - :doc:`strip-7 <strip7_trees>`
+     - ab1dc6a, on outline-3
+     - nbt_top
+     - GDS, flow figures
+     - 0.770
+     - 0.000
+     - 0.158
+     - 4
+     - 0
+     - 33,912
+     - 648,105
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
