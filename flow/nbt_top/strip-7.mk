@@ -1,6 +1,8 @@
-# Strip-7: strip-6 with spare cells (the flow reference, section Spare cells), on the coil
-# groups of outline-4, whose abstract gives the gate area of each input on every layer of its
-# wiring, so the top needs no gate-area step of its own.
+# Strip-7: strip-6 with spare cells (the flow reference, section Spare cells) and with the core
+# reset and scan_en trees built within the fanout rule of the repair after placement
+# (flow/nbt_top/strip-7/tree_clusters.tcl), on the coil groups of outline-4, whose abstract gives
+# the gate area of each input on every layer of its wiring, so the top needs no gate-area step
+# of its own.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # RTL of ECO 1's patched copy, made by eco.mk
@@ -14,10 +16,11 @@ STRIP_GROUP_VIEWS := $(abspath $(LEVEL_FLOW)/../../build/nbt_coil_group$(if $(BL
 export ADDITIONAL_LEFS := $(subst $(COIL_GROUP_VIEWS)/,$(STRIP_GROUP_VIEWS)/,$(ADDITIONAL_LEFS))
 export COIL_GROUP_VIEWS := $(STRIP_GROUP_VIEWS)
 
-# strip-6's hooks, with the spares after the tie sharing
-export POST_CTS_TCL = $(LEVEL_FLOW)/strip-6/clock_tree.tcl
+# scan chains ordered along the clock tree's leaves, then the level's own tree hook; the spares
+# after the tie sharing
+export POST_CTS_TCL = $(LEVEL_FLOW)/strip-7/clock_tree.tcl
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/strip-7/pre_resize.tcl
-LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(wildcard $(LEVEL_FLOW)/strip-6/*.tcl)
+LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl
 
 # 28 groups by logic, and those that the reach adds, at 249 um2 a group and 51 um2 of ties.
 export SPARE_GROUPS = 28
