@@ -61,9 +61,9 @@ $(ECO2_SYNTH_DIR)/netlist.v: $(ECO2_SYNTH_DIR)/inputs.sha256
 eco2-synth: $(ECO2_SYNTH_DIR)/netlist.v
 
 # Changed cones against the synthesis of the layout, then mapped onto its unused spares. The
-# layout is strip-7 unless ECO2_LAYOUT names another of the top. The reach of 150 um from the
-# changed register keeps a spare's wires there and back near 50 fF, a few tenths of a
-# nanosecond on a spare of drive 1.
+# layout is strip-7 unless ECO2_LAYOUT names another of the top. A spare may stand up to 150 um
+# from the centre of the pins that its cell connects to, which keeps its wires there and back
+# near 50 fF, a few tenths of a nanosecond on a spare of drive 1.
 ECO2_LAYOUT ?= strip-7
 ECO2_SPARE_REACH_UM ?= 150
 ECO2_LAYOUT_DIR = $(CURDIR)/build/nbt_top-$(ECO2_LAYOUT)
@@ -84,12 +84,13 @@ $(ECO2_MAP_DIR)/cones.tcl: $(ECO2_MAP_DIR)/cones.sha256
 eco2-cones: $(ECO2_MAP_DIR)/cones.tcl
 
 $(ECO2_MAP_DIR)/spares.sha256: $(ECO2_MAP_DIR)/cones.tcl FORCE
-	$(call hash_inputs,$(ECO2_MAP_DIR)/cones.sha256 $(ECO2_MAP_DIR)/cones.tcl flow/eco_spares.py,"reach $(ECO2_SPARE_REACH_UM)")
+	$(call hash_inputs,$(ECO2_MAP_DIR)/cones.sha256 $(ECO2_MAP_DIR)/cones.tcl $(ECO2_LAYOUT_RESULTS)/6_final.v flow/eco_spares.py,"reach $(ECO2_SPARE_REACH_UM)")
 
 $(ECO2_MAP_DIR)/edits.tcl: $(ECO2_MAP_DIR)/spares.sha256
 	rm -f $@
 	python3 flow/eco_spares.py map --cones $(ECO2_MAP_DIR)/cones.tcl --cones-report $(ECO2_MAP_DIR)/cones.rpt \
 	  --liberty $(SLOW_LIB_FILES) --lef $(SC_LEF) --layout-def $(ECO2_LAYOUT_RESULTS)/6_final.def \
+	  --layout-netlist $(ECO2_LAYOUT_RESULTS)/6_final.v --patched $(ECO2_SYNTH_DIR)/netlist.v \
 	  --reach-um $(ECO2_SPARE_REACH_UM) --prefix eco2_ --edits $@.new --report $(ECO2_MAP_DIR)/spares.rpt \
 	  > $(ECO2_MAP_DIR)/spares.log 2>&1 || { grep -e "^eco spares" -e "changed" $(ECO2_MAP_DIR)/spares.log || tail -20 $(ECO2_MAP_DIR)/spares.log; exit 1; }
 	mv $@.new $@

@@ -2,8 +2,9 @@
 
 The changed cones come from flow/eco_cones.py. Every new cell of a cone is taken by an unused
 spare (an instance named spare_*, output unconnected) of the same Liberty function up to input
-order and of any drive strength, the nearest first to the changed register. The edits only
-disconnect and connect pins and create nets, so no cell is added, removed, moved or resized.
+order and of any drive strength. The cells are served from the changed register down, each by
+the spare nearest to what it connects to. The edits only disconnect and connect pins and create
+nets, so no cell is added, removed, moved or resized.
 """
 
 import argparse
@@ -17,8 +18,9 @@ from pysat.solvers import Solver
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_cones import Design, Netlist, compile_function, read_liberty, register_key  # noqa: E402
 
-# The flow marks tie nets do-not-touch, and the database refuses a pin moved on such a net, so
-# the mark is lifted for the one connection and put back.
+# The flow marks spares and tie nets do-not-touch, and the database refuses to move a pin of
+# such a cell or on such a net, so both marks are lifted for the one connection and put back.
+# A spare that is taken into use keeps its mark, so that no later repair resizes it.
 EDIT_PROCS = """proc eco_iterm {instance pin} {
   set inst [$::eco_block findInst $instance]
   if {$inst eq "NULL"} {
@@ -48,11 +50,15 @@ proc eco_new_net {name} {
 
 proc eco_disconnect {instance pin} {
   set iterm [eco_iterm $instance $pin]
+  set inst [$iterm getInst]
   set net [$iterm getNet]
-  set keep [$net isDoNotTouch]
+  set keep_inst [$inst isDoNotTouch]
+  set keep_net [$net isDoNotTouch]
+  $inst setDoNotTouch 0
   $net setDoNotTouch 0
   $iterm disconnect
-  $net setDoNotTouch $keep
+  $net setDoNotTouch $keep_net
+  $inst setDoNotTouch $keep_inst
 }
 
 proc eco_connect {instance pin name} {
@@ -60,11 +66,15 @@ proc eco_connect {instance pin name} {
   if {[$iterm getNet] ne "NULL"} {
     error "eco: $instance/$pin is connected"
   }
+  set inst [$iterm getInst]
   set net [eco_net $name]
-  set keep [$net isDoNotTouch]
+  set keep_inst [$inst isDoNotTouch]
+  set keep_net [$net isDoNotTouch]
+  $inst setDoNotTouch 0
   $net setDoNotTouch 0
   $iterm connect $net
-  $net setDoNotTouch $keep
+  $net setDoNotTouch $keep_net
+  $inst setDoNotTouch $keep_inst
 }
 
 """
@@ -336,7 +346,7 @@ def map_spares(arguments):
     lines.append("unused spares: %d, spares already in use: %d" % (sum(unused.values()), used))
     for master in sorted(unused):
         lines.append("  %s %d" % (master, unused[master]))
-    lines.append("reach from the changed register: %g um" % arguments.reach_um)
+    lines.append("reach from the centre of a cell's connections: %g um" % arguments.reach_um)
     if not unused and not used:
         failures.append("the layout holds no spare cell (spare_*)")
 
@@ -369,31 +379,112 @@ def map_spares(arguments):
     if len(order) != len(cells):
         raise ValueError("%d cone cells feed no changed sink" % (len(cells) - len(order)))
 
-    # nearest unused spare of the same function
+    # The cone's inputs are nets of the layout's synthesis, found in the layout by the name of
+    # their driver. Timing repair can change what a named gate computes (an inverter put in as a
+    # rebuffer turns its output around), so each input is checked on the layout's own netlist
+    # against the patched synthesis, and one that differs is taken from a layout net of its
+    # function instead.
+    routed = Design(Netlist(arguments.layout_netlist), library)
+    patched = Design(Netlist(arguments.patched), library)
+    def_names = {name.replace("\\", ""): name for name in layout.nets}
+    index = None
+    moved = []
+    for cell in order:
+        gate_pins = patched.gates[cell["origin"]][1]
+        for pin in library[cell["master"]]["inputs"]:
+            reference = cell["pins"].get(pin)
+            if reference is None or reference[0] != "pin":
+                continue
+            instance = layout.instance(reference[1], reference[2], library)
+            net = layout.pin_net.get((instance, reference[2]))
+            wanted = gate_pins[pin][0]
+            bit = net.replace("\\", "") if net else None
+            if bit in routed.driver and (routed.simulate({bit: bit})[bit] == patched.simulate({wanted: wanted})[wanted]).all() \
+                    and equal_by_sat(routed, bit, patched, wanted):
+                continue
+            if index is None:
+                driven = {name: name for name in routed.driver}
+                values = routed.simulate(driven)
+                index = {}
+                for name in driven:
+                    index.setdefault(values[name].tobytes(), []).append(name)
+            signature = patched.simulate({wanted: wanted})[wanted].tobytes()
+            found = [name for name in index.get(signature, [])[:16] if name in def_names
+                     and equal_by_sat(routed, name, patched, wanted)]
+            if not found:
+                failures.append("input %s of %s (%s/%s in the layout's synthesis) has no net of its function in the layout"
+                                % (pin, cell["origin"], reference[1], reference[2]))
+                continue
+            drivers = {}
+            for name in found:
+                for other, other_pin in layout.nets[def_names[name]]:
+                    view = library.get(layout.components.get(other, {}).get("master"))
+                    if view and other_pin in view["outputs"]:
+                        drivers[name] = other
+            found = [name for name in found if name in drivers]
+            if not found:
+                failures.append("input %s of %s has nets of its function in the layout, none with a driver" % (pin, cell["origin"]))
+                continue
+            best = min(found, key=lambda name: (layout.distance(drivers[name], instance), name))
+            cell["pins"][pin] = ["layout", def_names[best], drivers[best]]
+            moved.append("  %s/%s: %s/%s computes another function in the layout, taken from net %s of %s" % (
+                cell["origin"], pin, reference[1], reference[2], best, drivers[best].replace("\\", "")))
+    lines.append("cone inputs that the layout's repair changed: %d" % len(moved))
+    lines += moved
+
+    # The cells are served from the changed register down, each by the unused spare of its
+    # function nearest to the centre of what it connects to: layout pins, the changed register
+    # and the spares already taken by its neighbours in the cone. The sources of a cone can lie
+    # far from its register, so the register alone would be a poor anchor for the cells that
+    # they feed.
+    sink_nets = {sink["source"][1]: layout.instance(sink["instance"], sink["pin"], library)
+                 for sink in sinks if sink["source"][0] == "net"}
+
+    def anchor_of(cell):
+        points = []
+        for reference in cell["pins"].values():
+            if reference[0] == "pin":
+                points.append(layout.instance(reference[1], reference[2], library))
+            elif reference[0] == "layout":
+                points.append(reference[2])
+            elif reference[0] == "net":
+                if reference[1] in sink_nets:
+                    points.append(sink_nets[reference[1]])
+                points += [taken[other["name"]] for other in order
+                           if other is not cell and other["name"] in taken and reference in other["pins"].values()]
+        if not points:
+            points = [register[cell["name"]]]
+        x = sum(layout.components[name]["x"] for name in points) / len(points)
+        y = sum(layout.components[name]["y"] for name in points) / len(points)
+        return x, y
+
+    def distance(name, point):
+        return abs(layout.components[name]["x"] - point[0]) + abs(layout.components[name]["y"] - point[1])
+
     taken = {}
-    lines.append("cone cells on spares:")
+    distances = []
+    lines.append("cone cells on spares, from the changed register down:")
     for cell in order:
         view = library[cell["master"]]
-        anchor = register[cell["name"]]
-        place = "%s at (%.1f, %.1f) um" % (anchor.replace("\\", ""), layout.components[anchor]["x"],
-                                           layout.components[anchor]["y"])
+        anchor = anchor_of(cell)
+        place = "(%.1f, %.1f) um in the cone of %s" % (anchor[0], anchor[1], register[cell["name"]].replace("\\", ""))
         candidates = [name for name in spares.get(function_key(view), []) if name not in taken.values()]
         if not candidates:
-            failures.append("no unused spare of the function of %s for %s near %s"
-                            % (cell["master"], cell["origin"], place))
+            failures.append("no unused spare of the function of %s for %s near %s" % (cell["master"], cell["origin"], place))
             continue
-        nearest = min(candidates, key=lambda name: (layout.distance(name, anchor), name))
-        distance = layout.distance(nearest, anchor)
-        if distance > arguments.reach_um:
+        nearest = min(candidates, key=lambda name: (distance(name, anchor), name))
+        if distance(nearest, anchor) > arguments.reach_um:
             failures.append("nearest unused spare of the function of %s for %s near %s is %s, %.1f um away, "
                             "beyond the reach of %g um" % (cell["master"], cell["origin"], place,
-                                                           nearest.replace("\\", ""), distance, arguments.reach_um))
+                                                           nearest.replace("\\", ""), distance(nearest, anchor),
+                                                           arguments.reach_um))
             continue
         taken[cell["name"]] = nearest
+        distances.append(distance(nearest, anchor))
         spare = layout.components[nearest]
-        lines.append("  %s %s -> %s %s at (%.1f, %.1f) um, %.1f um from %s" % (
+        lines.append("  %s %s -> %s %s at (%.1f, %.1f) um, %.1f um from the centre of its connections (%.1f, %.1f) um" % (
             cell["origin"], cell["master"], nearest.replace("\\", ""), spare["master"], spare["x"], spare["y"],
-            distance, anchor.replace("\\", "")))
+            distance(nearest, anchor), anchor[0], anchor[1]))
 
     if failures:
         for failure in failures:
@@ -402,7 +493,7 @@ def map_spares(arguments):
                              for f in failures if f.startswith("no unused spare")))
         if missing:
             lines.append("eco spares: FAIL, kinds without an unused spare: %s" % ", ".join(missing))
-        lines.append("eco spares: FAIL, %d of %d cone cells have no unused spare within the reach" % (len(order) - len(taken), len(order)))
+        lines.append("eco spares: FAIL, cone cells without an unused spare within the reach: %d of %d" % (len(order) - len(taken), len(order)))
         write_report(arguments.report, lines)
         sys.exit(1)
 
@@ -430,6 +521,8 @@ def map_spares(arguments):
                     commands.append("eco_connect %s %s %s" % (tcl_word(instance), pin, tcl_word(name)))
                     layout.pin_net[(instance, pin)] = name
             return name
+        if kind == "layout":
+            return reference[1]
         if kind == "port":
             name = layout.port_net.get(reference[1])
             if name is None:
@@ -442,6 +535,18 @@ def map_spares(arguments):
                 raise ValueError("tie %s has no net in the layout" % tie)
             return name
         raise ValueError("source %s of the cone not understood" % reference)
+
+    # new connections, driver to load, for the length that the edits add
+    links = []
+
+    def driver_of(reference):
+        if reference[0] == "pin":
+            return layout.instance(reference[1], reference[2], library)
+        if reference[0] == "layout":
+            return reference[2]
+        if reference[0] == "net" and reference[1] in by_net:
+            return taken[by_net[reference[1]]["name"]]
+        return None
 
     reconnected = 0
     for cell in order:
@@ -462,6 +567,8 @@ def map_spares(arguments):
             commands.append("eco_connect %s %s %s" % (tcl_word(spare), spare_pin, tcl_word(net)))
             touched.add(net)
             reconnected += 1
+            if driver_of(cell["pins"][gate_pin]):
+                links.append((driver_of(cell["pins"][gate_pin]), spare))
         gate_output, _ = logic_function(gate_view)
         net = layout_net(cell["pins"][gate_output], spare)
         commands.append("eco_connect %s %s %s" % (tcl_word(spare), spare_output, tcl_word(net)))
@@ -499,6 +606,8 @@ def map_spares(arguments):
         commands.append("eco_connect %s %s %s" % (tcl_word(entry[0]), entry[1], tcl_word(net)))
         touched.add(net)
         reconnected += 1
+        if driver_of(sink["source"]):
+            links.append((driver_of(sink["source"]), entry[0]))
         via = "" if entry[0] == instance else ", through %s %s" % (
             entry[0].replace("\\", ""), layout.components[entry[0]]["master"])
         lines.append("  %s/%s: %s replaced by %s at %s/%s%s" % (
@@ -523,8 +632,13 @@ def map_spares(arguments):
         output.write("}\n")
 
     lines.append("new nets: %d, pins connected: %d, nets touched: %d" % (len(new_nets), reconnected, len(touched)))
-    lines.append("eco spares: PASS, %d cone cells on spares, largest distance %.1f um" % (
-        len(order), max((layout.distance(taken[c["name"]], register[c["name"]]) for c in order), default=0.0)))
+    if links:
+        longest = max(links, key=lambda link: layout.distance(*link))
+        lines.append("new connections, driver to load: %d, %.0f um in all, longest %.0f um (%s to %s)" % (
+            len(links), sum(layout.distance(*link) for link in links), layout.distance(*longest),
+            longest[0].replace("\\", ""), longest[1].replace("\\", "")))
+    lines.append("eco spares: PASS, %d cone cells on spares, largest distance from a cell's connections %.1f um"
+                 % (len(order), max(distances, default=0.0)))
     write_report(arguments.report, lines)
 
 
@@ -625,6 +739,8 @@ def main():
     mapping.add_argument("--liberty", nargs="+", required=True)
     mapping.add_argument("--lef", nargs="+", required=True, help="cell LEF, for the cell centres")
     mapping.add_argument("--layout-def", required=True)
+    mapping.add_argument("--layout-netlist", required=True, help="routed netlist of the layout")
+    mapping.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     mapping.add_argument("--reach-um", type=float, required=True)
     mapping.add_argument("--prefix", default="eco2_")
     mapping.add_argument("--edits", required=True)
