@@ -61,11 +61,13 @@ $(ECO2_SYNTH_DIR)/netlist.v: $(ECO2_SYNTH_DIR)/inputs.sha256
 eco2-synth: $(ECO2_SYNTH_DIR)/netlist.v
 
 # Changed cones against the synthesis of the layout, then mapped onto its unused spares. The
-# layout is strip-7 unless ECO2_LAYOUT names another of the top. A spare may stand up to 150 um
-# from the centre of the pins that its cell connects to, which keeps its wires there and back
-# near 50 fF, a few tenths of a nanosecond on a spare of drive 1.
+# layout is strip-7 unless ECO2_LAYOUT names another of the top. A spare may stand up to 200 um
+# from the centre of the pins that its cell connects to. Strip-7's spare clusters lie a median
+# 154 um apart and hold one spare of most kinds, so a cone that needs a kind more often than one
+# cluster holds must reach the next one. Wires of 400 um (about 60 fF) leave the slew of a
+# drive-1 spare near 1 ns, within the Liberty's 2.5 ns and the SDC's 0.24 pF.
 ECO2_LAYOUT ?= strip-7
-ECO2_SPARE_REACH_UM ?= 150
+ECO2_SPARE_REACH_UM ?= 200
 ECO2_LAYOUT_DIR = $(CURDIR)/build/nbt_top-$(ECO2_LAYOUT)
 ECO2_LAYOUT_RESULTS = $(ECO2_LAYOUT_DIR)/orfs/results/ihp-sg13g2/nbt_top/base
 ECO2_MAP_DIR = $(ECO2_DIR)/$(ECO2_LAYOUT)
