@@ -119,4 +119,87 @@ $(ECO2_MAP_DIR)/verify.rpt: $(ECO2_MAP_DIR)/connect.sha256
 
 eco2-connect: $(ECO2_MAP_DIR)/verify.rpt
 
+# The layout steps run in the flow's own set-up as the variant eco2 of the layout, each reading
+# the database that the step before saved, so make runs them with LAYOUT set to that layout.
+# The layout is not rebuilt here.
+ECO2_ORFS_DIR := $(ECO2_DIR)/orfs
+ECO2_RESULTS := $(ECO2_ORFS_DIR)/results/ihp-sg13g2/nbt_top/eco2
+ECO2_REPORTS := $(ECO2_DIR)/reports
+ECO2_ORFS = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_ARGS) \
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(ECO2_ORFS_DIR) FLOW_VARIANT=eco2 NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) \
+	SYNTH_NETLIST_FILES=$(ECO2_SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc NBT_FLOW_SDC=$(SYNTH_DIR)/flow.sdc
+
+.PHONY: eco2 eco2-edit eco2-route eco2-antenna eco2-final eco2-masks eco2-extraction eco2-views
+
+# spares rewired on strip-7's routed database, then the touched nets routed again globally
+$(ECO2_DIR)/edit.sha256: $(ECO2_MAP_DIR)/verify.rpt FORCE
+	$(if $(filter $(ECO2_LAYOUT),$(LAYOUT)),,$(error the layout steps of ECO 2 run with LAYOUT=$(ECO2_LAYOUT)))
+	$(call hash_inputs,$(ECO2_MAP_DIR)/connect.sha256 flow/eco2/edit.tcl $(ECO2_LAYOUT_DIR)/final.sha256,)
+
+$(ECO2_RESULTS)/eco_2_grt.odb: $(ECO2_DIR)/edit.sha256
+	rm -rf $(ECO2_RESULTS) $(ECO2_ORFS_DIR)/logs $(ECO2_ORFS_DIR)/reports
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
+	cp $(ECO2_LAYOUT_RESULTS)/6_final.odb $(ECO2_RESULTS)/0_start.odb
+	cp $(ECO2_LAYOUT_RESULTS)/6_final.sdc $(ECO2_RESULTS)/0_start.sdc
+	cp $(ECO2_LAYOUT_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/scan_chains.txt
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2/edit.tcl ECO_EDITS=$(ECO2_MAP_DIR)/edits.tcl \
+	  RUN_LOG_NAME_STEM=eco_edit > $(ECO2_REPORTS)/edit.log 2>&1 || { tail -30 $(ECO2_REPORTS)/edit.log; exit 1; }
+	grep -e "^eco " $(ECO2_REPORTS)/edit.log
+	sed -n 's/^  used \([^ ]*\) .*/\1/p' $(ECO2_REPORTS)/edit.log > $(ECO2_REPORTS)/used_spares.txt
+	test -s $(ECO2_REPORTS)/used_spares.txt
+
+eco2-edit: $(ECO2_RESULTS)/eco_2_grt.odb
+
+$(ECO2_DIR)/route.sha256: $(ECO2_RESULTS)/eco_2_grt.odb FORCE
+	$(call hash_inputs,$(ECO2_DIR)/edit.sha256 flow/eco2/route.tcl,)
+
+$(ECO2_RESULTS)/eco_3_route.odb: $(ECO2_DIR)/route.sha256
+	rm -f $@
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2/route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  > $(ECO2_REPORTS)/route.log 2>&1 || { tail -30 $(ECO2_REPORTS)/route.log; exit 1; }
+	grep -e "^eco " -e "DRT-0199" $(ECO2_REPORTS)/route.log
+
+eco2-route: $(ECO2_RESULTS)/eco_3_route.odb
+
+# antenna repair by layer hops, without a diode
+$(ECO2_DIR)/antenna.sha256: $(ECO2_RESULTS)/eco_3_route.odb FORCE
+	$(call hash_inputs,$(ECO2_DIR)/route.sha256 flow/eco2/antenna.tcl,)
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_DIR)/antenna.sha256
+	rm -f $@
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2/antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
+	  > $(ECO2_REPORTS)/antenna.log 2>&1 || { tail -30 $(ECO2_REPORTS)/antenna.log; exit 1; }
+	grep -e "^eco " -e "ANT-" $(ECO2_REPORTS)/antenna.log
+
+eco2-antenna: $(ECO2_RESULTS)/5_route.odb
+
+# final netlist, DEF, GDS, figures, pictures and the changes against strip-7
+ECO2_FINAL := $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.v $(ECO2_RESULTS)/6_final.gds \
+	$(ECO2_REPORTS)/final.rpt $(ECO2_REPORTS)/6_final.png $(ECO2_REPORTS)/6_final_eco.png $(ECO2_REPORTS)/changes.rpt
+
+$(ECO2_DIR)/final.sha256: $(ECO2_RESULTS)/5_route.odb FORCE
+	$(call hash_inputs,$(ECO2_DIR)/antenna.sha256 flow/picture.tcl flow/shrink_png.py flow/gds_dates.py flow/eco_changes.py flow/eco2/picture.tcl,)
+
+$(ECO2_FINAL) &: $(ECO2_DIR)/final.sha256
+	rm -f $(ECO2_FINAL)
+	$(ECO2_ORFS) do-finish do-gds > $(ECO2_REPORTS)/finish.log 2>&1 || { tail -30 $(ECO2_REPORTS)/finish.log; exit 1; }
+	python3 flow/gds_dates.py $(ECO2_RESULTS)/6_final.gds
+	STAGE=final RESULTS_DIR=$(ECO2_RESULTS) REPORTS=$(ECO2_REPORTS) ORFS_REPORTS=$(ECO2_ORFS_DIR)/reports/ihp-sg13g2/nbt_top/eco2 \
+	  $(DEF_WRITER) flow/report_route.tcl > $(ECO2_REPORTS)/final.log 2>&1 || { tail -20 $(ECO2_REPORTS)/final.log; exit 1; }
+	DEF=$(ECO2_RESULTS)/6_final.def IMAGE=$(ECO2_REPORTS)/6_final_full.png $(DRAW) flow/picture.tcl > $(ECO2_REPORTS)/picture.log 2>&1 \
+	  || { tail -20 $(ECO2_REPORTS)/picture.log; exit 1; }
+	python3 flow/shrink_png.py $(ECO2_REPORTS)/6_final_full.png $(ECO2_REPORTS)/6_final.png
+	DEF=$(ECO2_RESULTS)/6_final.def IMAGE=$(ECO2_REPORTS)/6_final_eco.png ECO_USED=$(ECO2_REPORTS)/used_spares.txt $(DRAW) flow/eco2/picture.tcl \
+	  > $(ECO2_REPORTS)/picture_eco.log 2>&1 || { tail -20 $(ECO2_REPORTS)/picture_eco.log; exit 1; }
+	python3 flow/eco_changes.py $(ECO2_LAYOUT_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def > $(ECO2_REPORTS)/changes.rpt
+	cat $(ECO2_REPORTS)/final.rpt $(ECO2_REPORTS)/changes.rpt
+
+eco2-final: $(ECO2_FINAL)
+
+# the layers that ECO 2 changes, none of them a base layer
+eco2-masks: $(ECO2_FINAL)
+	$(MAKE) --no-print-directory check-masks MASKS_BEFORE=$(ECO2_LAYOUT_RESULTS)/6_final.gds MASKS_AFTER=$(ECO2_RESULTS)/6_final.gds \
+	  MASKS_OUT=$(ECO2_DIR)/masks
+
 .DEFAULT_GOAL := $(eco2_default_goal)

@@ -495,8 +495,7 @@ A layout that is to be mended in its metal layers alone after tape-out holds spa
 are ordinary cells of the library, placed and supplied like the rest, whose inputs are tied
 and whose outputs are open, so that a later fix can rewire them without a new base mask.
 Outline-4 and strip-7 are the first layouts that hold them. ``flow/spare_cells.tcl`` adds them
-in the hook before placement repair, once global placement has spread the logic, and the
-layout's hook after the clock tree protects the spare flops.
+in the hook before placement repair, once global placement has spread the logic.
 
 Kinds
 ~~~~~
@@ -521,9 +520,12 @@ exclusive OR, a multiplexer and, where a state bit must be added, a flop. One gr
        ``and4_1``
      - 1 each
      - enables and address decodes
-   * - ``sg13g2_a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``mux2_1``
-     - 1 each
-     - selects, merges and forced values
+   * - ``sg13g2_a21oi_1``, ``o21ai_1``, ``a22oi_1``
+     - 3 each
+     - read multiplexers, selects, merges and forced values
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select between two nets
    * - ``sg13g2_xor2_1``
      - 1
      - toggles and parity
@@ -534,34 +536,64 @@ exclusive OR, a multiplexer and, where a state bit must be added, a flop. One gr
      - 1
      - a state or pipeline bit
 
-A group is 20 cells and 249 um2. Its inputs are tied by tie cells of its own, at most eight
-inputs a tie cell as the library's fanout limit allows, which takes six ``sg13g2_tielo`` and
-one ``sg13g2_tiehi`` (51 um2). At the top the spares are added after strip-6's tie sharing,
+The AND-OR forms come three to a group because a fix of a read multiplexer or a select takes
+them in numbers. ECO 2's cone, the next state of one read data bit, is three ``a22oi``, three
+``o21ai`` and three other gates, and with one of each AND-OR form to a group its first mapping
+on strip-7 found the second and third 174 um away (run record ECO 2). A group is 26 cells
+and 307 um2. Its inputs are tied by tie cells of its own, at most eight inputs a tie cell as
+the library's fanout limit allows, which takes nine ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+(73 um2). At the top the spares are added after strip-6's tie sharing,
 which cannot rewire a protected cell, so their ties stay their own.
 
-The spare flop's clock pin is on the ``core_clk`` tree, where the tree builder balances it as
-a sink like any register, so an ECO that uses it changes neither the tree nor its skew. Its
-``RESET_B`` is tied high and ``D``, ``SCD`` and ``SCE`` are tied low, and it is on no scan
-chain, because a chain through an unused flop would have to be cut and closed again by the
-ECO. A flop taken into use is therefore not scanned, and an ECO that needs it reset moves its
-``RESET_B`` from the tie to the nearest net of the level's reset tree.
+The spare flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B`` high, and it
+is on no scan chain, because a chain through an unused flop would have to be cut and closed
+again by the ECO. On outline-4's first build the spare flops stood on leaves of the
+``core_clk`` tree, and they and the branches to them took 0.6 mW (3.5% of the group), so their
+clocks are tied. An ECO that uses one moves its ``CLK`` from the tie to the nearest leaf net of
+the ``core_clk`` tree, which adds a sink to that leaf and shifts its arrival by a few
+picoseconds, and its ``RESET_B`` to the nearest net of the level's reset tree where the new
+state needs a reset. A flop taken into use is not scanned.
 
 Count and places
 ~~~~~~~~~~~~~~~~
 
-The budget is 1.5% of the level's standard-cell area for the spare logic, with the ties on
-top. Outline-3 has 412,524 um2, which gives 24 groups (5,966 um2, 1.45%), and strip-6 has
-636,276 um2, which gives 38 groups (9,448 um2, 1.48%). With the ties the spares take about
-1.75% at both levels.
+The budget is about 1.5% of the level's standard-cell area for the spare logic, with the ties
+on top. The placed standard cells of the level are split into parts of equal cell count,
+each cut across its longer side, and a group stands at the median point of each part, so the
+groups follow the cell density along the data flow: in the coil group across the logic band
+south of the RAMs, and at the top along the strip. A thin band of logic far from the rest,
+such as the band under the coil group's history RAM or the port buffers at the die's edges,
+gets no part of its own, so groups are then added at the logic cell farthest from every group
+until each placed cell is within 250 um of one. That leaves 50 um of the reach below for
+legalization and for the cells that repair adds after the spares.
 
-The groups go where the logic is. The placed standard cells of the level are split into as
-many parts as there are groups, each part by cell count and cut across its longer side, and
-each group stands at the median point of its part. The groups therefore follow the cell
-density along the data flow: in the coil group across the logic band south of the RAMs and
-in the band under the history RAM, and at the top along the strip. Every logic cell then has
-a spare of each kind within 250 um (Manhattan), where a Metal2 or Metal3 wire of that length
-adds about 0.1 ns at the slow corner, which a fix off the critical paths can take.
-``make check-spares LEVEL=L LAYOUT=name`` measures this on the routed layout.
+Every logic cell must have a spare of each kind within 300 um (Manhattan). A Metal2 or Metal3
+wire of that length adds about 0.12 ns at the slow corner, which a fix off the critical paths
+can take. ``make check-spares LEVEL=L LAYOUT=name`` measures the distances on the routed
+layout and fails beyond 300 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Layout
+     - Standard cells of the layout before
+     - Groups by logic
+     - Groups for the reach
+     - Spare logic
+     - With ties
+   * - outline-4
+     - 412,524 um2 (outline-3)
+     - 20
+     - 6
+     - 6,463 um2, 1.57%
+     - 7,784 um2, 1.89%
+   * - strip-7
+     - 636,276 um2 (strip-6)
+     - 28
+     - STRIP7_ADDED
+     - STRIP7_LOGIC
+     - STRIP7_TIES
 
 Names and protection
 ~~~~~~~~~~~~~~~~~~~~
@@ -569,8 +601,7 @@ Names and protection
 Spares are named ``spare_G_KIND_N`` (group G, kind without the library prefix, copy N) and
 their ties ``spare_G_tieloN`` and ``spare_G_tiehiN`` on nets of the same name with ``_net`` added. The spare cells, their ties and the tie
 nets are marked ``dont_touch`` when they are made, so that no repair, sizing or buffer
-removal touches them. The spare flops are marked after the tree is built, because the tree
-builder cannot connect a protected sink. The hand-off netlist keeps every instance with a
+removal touches them. The hand-off netlist keeps every instance with a
 connected pin, and a spare's inputs are connected, so it keeps the spares. The sweep of an
 ECO that removes gates left without a load (``flow/eco/edit.tcl``) skips ``spare_*``, so that a
 spare which a later fix frees again stays in place.

@@ -19,9 +19,9 @@ set spare_kinds {
   sg13g2_nor2b_1 1
   sg13g2_and2_1 1
   sg13g2_or2_1 1
-  sg13g2_a21oi_1 1
-  sg13g2_o21ai_1 1
-  sg13g2_a22oi_1 1
+  sg13g2_a21oi_1 3
+  sg13g2_o21ai_1 3
+  sg13g2_a22oi_1 3
   sg13g2_nand3_1 1
   sg13g2_nor3_1 1
   sg13g2_and4_1 1

@@ -6,8 +6,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/outline-4/pre_resize.tcl
 export SETUP_SLACK_MARGIN = 0.7
 
-# 20 groups by logic, and those that the reach adds, at 249 um2 a group and 51 um2 of ties.
-export SPARE_GROUPS = 20
+# 14 groups by logic, and those that the reach adds, at 307 um2 a group and 73 um2 of ties.
+export SPARE_GROUPS = 14
 export SPARE_REACH_UM = 300
 LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl
 

@@ -22,6 +22,7 @@ export POST_CTS_TCL = $(LEVEL_FLOW)/strip-7/clock_tree.tcl
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/strip-7/pre_resize.tcl
 LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl
 
-# 28 groups by logic, and those that the reach adds, at 249 um2 a group and 51 um2 of ties.
-export SPARE_GROUPS = 28
-export SPARE_REACH_UM = 300
+# 24 groups by logic, and those that the reach adds, at 307 um2 a group and 73 um2 of ties. The
+# strip is 4 mm long, so the reach is 400 um, which a wire covers in about 0.16 ns.
+export SPARE_GROUPS = 24
+export SPARE_REACH_UM = 400

@@ -8,7 +8,7 @@ if {![info exists nbt_sdc_mode]} {
 if {![info exists nbt_corner]} {
     set nbt_corner slow
 }
-set nbt_latency(core_clk) [dict get {slow 1.081 typ 0.686 fast 0.466} $nbt_corner]
+set nbt_latency(core_clk) [dict get {slow 1.198 typ 0.768 fast 0.520} $nbt_corner]
 
 if {![info exists nbt_sdc_mode]} {
     set nbt_sdc_mode flow
