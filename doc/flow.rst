@@ -562,38 +562,40 @@ on top. The placed standard cells of the level are split into parts of equal cel
 each cut across its longer side, and a group stands at the median point of each part, so the
 groups follow the cell density along the data flow: in the coil group across the logic band
 south of the RAMs, and at the top along the strip. A thin band of logic far from the rest,
-such as the band under the coil group's history RAM or the port buffers at the die's edges,
-gets no part of its own, so groups are then added at the logic cell farthest from every group
-until each placed cell is within 250 um of one. That leaves 50 um of the reach below for
-legalization and for the cells that repair adds after the spares.
+such as the band under the coil group's history RAM, the repeaters in the channels between
+the coil groups or the port buffers at the die's edges, gets no part of its own, so groups are
+then added at the logic cell farthest from every group until each placed cell is within the
+level's reach less 50 um. The 50 um are left for legalization and for the cells that repair
+adds after the spares.
 
-Every logic cell must have a spare of each kind within 300 um (Manhattan). A Metal2 or Metal3
-wire of that length adds about 0.12 ns at the slow corner, which a fix off the critical paths
-can take. ``make check-spares LEVEL=L LAYOUT=name`` measures the distances on the routed
-layout and fails beyond 300 um.
+Every logic cell must have a spare of each kind within the reach (Manhattan): 300 um in the
+coil group and 400 um along the top's 4 mm strip, where a Metal2 or Metal3 wire adds about
+0.12 and 0.16 ns at the slow corner, which a fix off the critical paths can take.
+``make check-spares LEVEL=L LAYOUT=name`` measures the distances on the routed layout and
+fails beyond the reach.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 16 16 16 16
+   :widths: 14 14 14 14 22 22
 
    * - Layout
-     - Standard cells of the layout before
+     - Reach
      - Groups by logic
      - Groups for the reach
-     - Spare logic
+     - Spare logic, share of the layout's cell area
      - With ties
    * - outline-4
-     - 412,524 um2 (outline-3)
-     - 20
-     - 6
-     - 6,463 um2, 1.57%
-     - 7,784 um2, 1.89%
+     - 300 um
+     - 14
+     - 9
+     - 598 cells, 7,053 um2, 1.67%
+     - 8,722 um2, 2.07%
    * - strip-7
-     - 636,276 um2 (strip-6)
-     - 28
-     - STRIP7_ADDED
-     - STRIP7_LOGIC
-     - STRIP7_TIES
+     - 400 um
+     - 24
+     - 8
+     - 832 cells, 9,812 um2, 1.50%
+     - 12,135 um2, 1.85%
 
 Names and protection
 ~~~~~~~~~~~~~~~~~~~~
