@@ -11,6 +11,38 @@ synth = "build/nbt_top_eco2/synth/netlist.v"
 def = "build/nbt_top_eco2/orfs/results/ihp-sg13g2/nbt_top/eco2/6_final.def"
 gds = "build/nbt_top_eco2/orfs/results/ihp-sg13g2/nbt_top/eco2/6_final.gds"
 
+# The ECO starts from strip-7's routed database and may change metal alone: every cell keeps
+# its master, place and orientation, fill included, and the ports, pins, outline and clock tree
+# stay as they are.
+[frozen]
+start = "build/nbt_top-strip-7/orfs/results/ihp-sg13g2/nbt_top/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# Targets of the ECO from the size of the change, before the whole run: the ID cone is 9 cells
+# on spares, fed by 13 nets of the layout and 7 register outputs, and its edits touch 41 nets
+# (9 new nets, 31 nets that gain or lose a pin, 1 net left without a load). No cell is added,
+# removed, resized or moved. Up to 9 neighbours that the detailed router moves aside are
+# allowed on top of the 41.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nbt_top_func.sdc"]
@@ -35,10 +67,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "nbt_coil_group"
-lef = "build/nbt_coil_group-outline-3/nbt_coil_group.lef"
-gds = "build/nbt_coil_group-outline-3/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds"
-lib = { slow = "build/nbt_coil_group-outline-3/nbt_coil_group_slow.lib", typical = "build/nbt_coil_group-outline-3/nbt_coil_group_typ.lib", fast = "build/nbt_coil_group-outline-3/nbt_coil_group_fast.lib" }
-report = "build/signoff/nbt_coil_group_outline3/report.json"
+lef = "build/nbt_coil_group-outline-4/nbt_coil_group.lef"
+gds = "build/nbt_coil_group-outline-4/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds"
+lib = { slow = "build/nbt_coil_group-outline-4/nbt_coil_group_slow.lib", typical = "build/nbt_coil_group-outline-4/nbt_coil_group_typ.lib", fast = "build/nbt_coil_group-outline-4/nbt_coil_group_fast.lib" }
+report = "build/signoff/nbt_coil_group_outline4/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
