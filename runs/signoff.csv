@@ -27,6 +27,20 @@ nbt_coil_group_outline3,setup_slack_ns,0.618122
 nbt_coil_group_outline3,synth_cells,22985
 nbt_coil_group_outline3,timed_endpoints,15886
 nbt_coil_group_outline3,wire_length_um,1.50186e+06
+nbt_coil_group_outline4,bench_frame_cycles,64
+nbt_coil_group_outline4,bench_latency_cycles,63
+nbt_coil_group_outline4,cell_area_um2,421115
+nbt_coil_group_outline4,core_area_um2,1.30802e+06
+nbt_coil_group_outline4,die_area_um2,1.35946e+06
+nbt_coil_group_outline4,excepted_endpoints,0
+nbt_coil_group_outline4,exceptions,4
+nbt_coil_group_outline4,hold_slack_ns,0.105487
+nbt_coil_group_outline4,period_ns,7.142
+nbt_coil_group_outline4,power_mw,16.8772
+nbt_coil_group_outline4,setup_slack_ns,0.6054
+nbt_coil_group_outline4,synth_cells,22985
+nbt_coil_group_outline4,timed_endpoints,15886
+nbt_coil_group_outline4,wire_length_um,1.50535e+06
 nbt_top,bench_frame_cycles,64
 nbt_top,bench_latency_cycles,65
 nbt_top,cell_area_um2,652765
