@@ -16,9 +16,11 @@ CI_STEPS := \
 	ci-function-nbt_coil_group \
 	ci-function-nbt_top \
 	ci-function-nbt_top_eco1 \
+	ci-function-nbt_top_eco2 \
 	ci-random-start \
 	ci-round-trip \
 	ci-eco-case \
+	ci-eco2-case \
 	ci-place \
 	ci-equivalence \
 	ci-early-nbt_coil_group \
@@ -60,6 +62,11 @@ ci-function-nbt_top_eco1:
 	$(MAKE) eco-source LEVEL=nbt_top
 	signoff run signoff/nbt_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top_eco1
 
+# the same on ECO 2's patched copy, the RTL of the top handed off
+ci-function-nbt_top_eco2:
+	$(MAKE) eco2-source LEVEL=nbt_top
+	signoff run signoff/nbt_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top_eco2
+
 # top bench from random start states
 RANDOM_START_OUT := $(CI_OUT)/random_start
 RANDOM_START_SEEDS := 1 2 3 7
@@ -99,6 +106,10 @@ ci-round-trip:
 # a loop-word write in the cycle of a release, on the frozen RTL and on the ECO's patched copy
 ci-eco-case:
 	$(MAKE) check-eco-case CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+# ECO 2's ID reads fail on ECO 1's copy and pass on ECO 2's
+ci-eco2-case:
+	$(MAKE) check-eco2-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:

@@ -1,23 +1,28 @@
 signoff_default_goal := $(.DEFAULT_GOAL)
 SIGNOFF_THREADS ?= 8
 
-# Handed off are the coil group of layout outline-3 and the top of strip-6, which is laid out
-# from ECO 1's patched copy of the RTL on outline-3. Outline-2, strip-5 and ECO 1, the layouts
-# of release 1.3, are rebuilt and held to their GDS digests.
-HANDOFF_GROUP_LAYOUT := outline-3
-HANDOFF_TOP_LAYOUT := strip-6
+# Handed off are the coil group of layout outline-4 and the top of ECO 2, the metal revision made
+# on the routed strip-7 from its spare cells. Strip-7 is laid out from ECO 1's patched copy of
+# the RTL on outline-4. Outline-2, strip-5 and ECO 1 (release 1.3) and outline-3 and strip-6
+# (release 1.4) are rebuilt and held to their GDS digests.
+HANDOFF_GROUP_LAYOUT := outline-4
+HANDOFF_TOP_LAYOUT := strip-7
+HANDOFF_TOP_ECO := eco2
 
 SIGNOFF_STEPS := \
-	signoff-outline-3 \
-	signoff-strip-6 \
-	check-flat-strip-6 \
-	check-model-strip-6 \
-	check-scan-strip-6 \
-	check-reset-strip-6 \
-	check-rc-outline-3 \
-	check-margins-outline-3 \
-	check-rc-strip-6 \
-	check-margins-strip-6 \
+	signoff-outline-4 \
+	signoff-eco2 \
+	check-flat-eco2 \
+	check-model-eco2 \
+	check-scan-eco2 \
+	check-reset-eco2 \
+	check-masks-eco2 \
+	check-rc-outline-4 \
+	check-margins-outline-4 \
+	check-rc-strip-7 \
+	check-margins-strip-7 \
+	check-spares-outline-4 \
+	check-spares-strip-7 \
 	released-layouts
 
 .PHONY: signoff released-layouts $(SIGNOFF_STEPS)
@@ -40,7 +45,7 @@ signoff:
 		tail -n 3 $$log | sed 's/^/    /'; \
 	done; \
 	echo "$$passed passed, $$opened open, $$failed failed"; \
-	echo "handed off: nbt_coil_group $(HANDOFF_GROUP_LAYOUT) and nbt_top $(HANDOFF_TOP_LAYOUT)"; \
+	echo "handed off: nbt_coil_group $(HANDOFF_GROUP_LAYOUT) and nbt_top $(HANDOFF_TOP_ECO) on $(HANDOFF_TOP_LAYOUT)"; \
 	test $$opened -eq 0 && test $$failed -eq 0
 
 # A layout's level, build folder and sign-off name: outline-N is a coil group, strip-N a top.
@@ -57,7 +62,7 @@ LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory PDK
 # verdict line SIGNOFF PASS.
 # The platform folder is compared with the manifest again here, because make regenerates it
 # only when an input changes and would not see a file changed in place.
-signoff-outline-3 signoff-strip-6: signoff-%:
+signoff-outline-4: signoff-%:
 	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
 	$(LEVEL_MAKE) final extraction views LEVEL=$(call layout_level,$*) LAYOUT=$*
 	signoff run signoff/$(call layout_name,$*).toml -j $(SIGNOFF_THREADS) > $(call layout_dir,$*)/signoff_run.log 2>&1 || \
@@ -69,27 +74,50 @@ signoff-outline-3 signoff-strip-6: signoff-%:
 	echo "verdict: $${verdict:-none}"; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac
 
-# flat timing, timing model, scan shift and four-state reset on the top handed off
-TOP_CHECK_SETTINGS = LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) \
-	CHECK_TOP_RESULTS=$(CURDIR)/$(call layout_dir,$(HANDOFF_TOP_LAYOUT))/orfs/results/ihp-sg13g2/nbt_top/base \
-	CHECK_GROUP_RESULTS=$(CURDIR)/$(call layout_dir,$(HANDOFF_GROUP_LAYOUT))/orfs/results/ihp-sg13g2/nbt_coil_group/base \
-	FLAT_TOP_SIGNOFF=$(CURDIR)/$(call layout_dir,$(HANDOFF_TOP_LAYOUT))/extraction \
-	FLAT_GROUP_SIGNOFF=$(CURDIR)/$(call layout_dir,$(HANDOFF_GROUP_LAYOUT))/extraction \
-	MODEL_VIEWS=$(CURDIR)/build/views/$(HANDOFF_TOP_LAYOUT) CHECK_OUT=$(CURDIR)/build/own_checks_$(subst -,,$(HANDOFF_TOP_LAYOUT))
+# ECO 2 from the patched copy to its views and masks, on strip-7 and its coil groups, then its
+# whole run, whose extraction must be the one that its views read
+signoff-eco2:
+	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
+	$(LEVEL_MAKE) eco2 LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
+	signoff run signoff/nbt_top_eco2.toml -j $(SIGNOFF_THREADS) > build/nbt_top_eco2/signoff_run.log 2>&1 || \
+	  { tail -n 40 build/nbt_top_eco2/signoff_run.log; exit 1; }
+	cat build/nbt_top_eco2/signoff_run.log
+	python3 checks/same_extraction.py build/nbt_top_eco2/extraction/parasitics build/signoff/nbt_top_eco2/parasitics \
+	  --corners $(foreach entry,$(SIGNOFF_CORNERS),$(lastword $(subst :, ,$(entry))))
+	@verdict=$$(grep '^SIGNOFF ' build/nbt_top_eco2/signoff_run.log | tail -n 1); \
+	echo "verdict: $${verdict:-none}"; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac
 
-check-flat-strip-6 check-model-strip-6 check-scan-strip-6 check-reset-strip-6: check-%-strip-6:
-	$(LEVEL_MAKE) final extraction views LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
+# flat timing, timing model, scan shift and four-state reset on the top handed off
+ECO2_TOP_RESULTS := $(CURDIR)/build/nbt_top_eco2/orfs/results/ihp-sg13g2/nbt_top/eco2
+TOP_CHECK_SETTINGS = LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) \
+	CHECK_TOP_RESULTS=$(ECO2_TOP_RESULTS) \
+	CHECK_GROUP_RESULTS=$(CURDIR)/$(call layout_dir,$(HANDOFF_GROUP_LAYOUT))/orfs/results/ihp-sg13g2/nbt_coil_group/base \
+	FLAT_TOP_SIGNOFF=$(CURDIR)/build/nbt_top_eco2/extraction \
+	FLAT_GROUP_SIGNOFF=$(CURDIR)/$(call layout_dir,$(HANDOFF_GROUP_LAYOUT))/extraction \
+	MODEL_VIEWS=$(CURDIR)/build/views/eco2 CHECK_OUT=$(CURDIR)/build/own_checks_eco2
+
+check-flat-eco2 check-model-eco2 check-scan-eco2 check-reset-eco2: check-%-eco2:
+	$(LEVEL_MAKE) eco2 LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
 	$(LEVEL_MAKE) check-$* $(TOP_CHECK_SETTINGS)
+
+# the layers that ECO 2 changes against strip-7, none of them a base layer
+check-masks-eco2:
+	$(LEVEL_MAKE) eco2-masks LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
+
+# every logic cell within the reach of a spare of each kind, on the routed layouts
+check-spares-outline-4 check-spares-strip-7: check-spares-%:
+	$(LEVEL_MAKE) check-spares LEVEL=$(call layout_level,$*) LAYOUT=$*
 
 # Both correlation results bind the routed block at each level. The top's groups are timed by
 # their Liberty views, which carry the group's own extracted parasitics.
-check-rc-outline-3 check-rc-strip-6: check-rc-%:
+check-rc-outline-4 check-rc-strip-7: check-rc-%:
 	$(LEVEL_MAKE) check-rc LEVEL=$(call layout_level,$*) LAYOUT=$*
 
-check-margins-outline-3 check-margins-strip-6: check-margins-%:
+check-margins-outline-4 check-margins-strip-7: check-margins-%:
 	$(LEVEL_MAKE) check-margins LEVEL=$(call layout_level,$*) LAYOUT=$*
 
-# The layouts of release 1.3 rebuilt from their own scripts, each GDS held to the digest in
+# The layouts of releases 1.3 and 1.4 rebuilt from their own scripts, each GDS held to the digest in
 # views/released_gds.sha256. A copy of that list with one digest changed must fail.
 RELEASED_GDS := $(CURDIR)/views/released_gds.sha256
 
@@ -97,6 +125,8 @@ released-layouts:
 	$(LEVEL_MAKE) final LEVEL=nbt_coil_group
 	$(LEVEL_MAKE) final LEVEL=nbt_top
 	$(LEVEL_MAKE) eco LEVEL=nbt_top
+	$(LEVEL_MAKE) final LEVEL=nbt_coil_group LAYOUT=outline-3
+	$(LEVEL_MAKE) final LEVEL=nbt_top LAYOUT=strip-6
 	cd build && sha256sum --check $(RELEASED_GDS)
 	mkdir -p build/own_checks/released
 	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASED_GDS) \
@@ -104,6 +134,6 @@ released-layouts:
 	! cmp -s $(RELEASED_GDS) build/own_checks/released/changed.sha256
 	if cd build && sha256sum --check --quiet $(CURDIR)/build/own_checks/released/changed.sha256 > /dev/null 2>&1; then \
 	  echo "released layouts: FAIL, a changed digest passed"; exit 1; fi
-	@echo "released layouts: PASS, 3 GDS at their digests"
+	@echo "released layouts: PASS, $$(wc -l < $(RELEASED_GDS)) GDS at their digests"
 
 .DEFAULT_GOAL := $(signoff_default_goal)

@@ -94,7 +94,7 @@ HANDOFF_MAKE = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory P
 
 handoff-files:
 	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT)
-	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
+	$(HANDOFF_MAKE) $(if $(HANDOFF_TOP_ECO),handoff-$(HANDOFF_TOP_ECO),handoff-level) LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
 
 handoff: handoff-files
 	python3 flow/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
@@ -117,6 +117,9 @@ handoff_netlist_run = mkdir -p $(2) && HANDOFF_LEVEL=$(LEVEL) HANDOFF_CORNER=$(1
 
 .PHONY: check-handoff-netlist check-handoff-netlist-faults check-handoff-level check-handoff-level-faults
 
+# A top handed off from an ECO is read against the ECO's own results.
+HANDOFF_TOP_RESULTS = $(if $(HANDOFF_TOP_ECO),HANDOFF_RESULTS=$(CURDIR)/build/nbt_top_$(HANDOFF_TOP_ECO)/orfs/results/ihp-sg13g2/nbt_top/$(HANDOFF_TOP_ECO))
+
 check-handoff-level:
 	cmp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).gds
 	@status=0; \
@@ -128,7 +131,7 @@ check-handoff-level:
 check-handoff-netlist:
 	@status=0; \
 	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT) || status=1; \
-	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) || status=1; \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_RESULTS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "handoff netlist: PASS"; else echo "handoff netlist: FAIL"; fi; \
 	exit $$status
 
@@ -146,7 +149,7 @@ check-handoff-level-faults:
 
 check-handoff-netlist-faults:
 	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT)
-	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
+	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_RESULTS)
 	@echo "handoff netlist faults: PASS, the final netlists of the flow failed at every corner of both levels"
 
 handoff-manifest: handoff-files

@@ -230,7 +230,7 @@ check-reset:
 EXTRA_DRC_OUT := $(CURDIR)/build/extra_drc
 EXTRA_DRC_THREADS ?= 4
 EXTRA_DRC_GROUP_SIGNOFF ?= $(CURDIR)/build/signoff/nbt_coil_group_$(subst -,,$(HANDOFF_GROUP_LAYOUT))
-EXTRA_DRC_TOP ?= nbt_top_$(subst -,,$(HANDOFF_TOP_LAYOUT))
+EXTRA_DRC_TOP ?= nbt_top_$(or $(HANDOFF_TOP_ECO),$(subst -,,$(HANDOFF_TOP_LAYOUT)))
 
 extra-drc:
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(EXTRA_DRC_GROUP_SIGNOFF)/report.json

@@ -71,6 +71,21 @@ nbt_top_eco1,setup_slack_ns,0.588012
 nbt_top_eco1,synth_cells,20674
 nbt_top_eco1,timed_endpoints,32022
 nbt_top_eco1,wire_length_um,4.53911e+06
+nbt_top_eco2,bench_frame_cycles,64
+nbt_top_eco2,bench_latency_cycles,65
+nbt_top_eco2,cell_area_um2,655064
+nbt_top_eco2,core_area_um2,1.95656e+06
+nbt_top_eco2,die_area_um2,8.00704e+06
+nbt_top_eco2,excepted_endpoints,10538
+nbt_top_eco2,exceptions,6
+nbt_top_eco2,hold_slack_ns,0.154347
+nbt_top_eco2,max_delays_ns,47.142
+nbt_top_eco2,period_ns,7.142
+nbt_top_eco2,power_mw,98.1264
+nbt_top_eco2,setup_slack_ns,0.594476
+nbt_top_eco2,synth_cells,21247
+nbt_top_eco2,timed_endpoints,32023
+nbt_top_eco2,wire_length_um,4.56546e+06
 nbt_top_strip6,bench_frame_cycles,64
 nbt_top_strip6,bench_latency_cycles,65
 nbt_top_strip6,cell_area_um2,636276
@@ -86,3 +101,18 @@ nbt_top_strip6,setup_slack_ns,0.502954
 nbt_top_strip6,synth_cells,20712
 nbt_top_strip6,timed_endpoints,32022
 nbt_top_strip6,wire_length_um,4.52368e+06
+nbt_top_strip7,bench_frame_cycles,64
+nbt_top_strip7,bench_latency_cycles,65
+nbt_top_strip7,cell_area_um2,655064
+nbt_top_strip7,core_area_um2,1.95656e+06
+nbt_top_strip7,die_area_um2,8.00704e+06
+nbt_top_strip7,excepted_endpoints,10536
+nbt_top_strip7,exceptions,6
+nbt_top_strip7,hold_slack_ns,0.154392
+nbt_top_strip7,max_delays_ns,47.142
+nbt_top_strip7,period_ns,7.142
+nbt_top_strip7,power_mw,98.1246
+nbt_top_strip7,setup_slack_ns,0.594476
+nbt_top_strip7,synth_cells,20624
+nbt_top_strip7,timed_endpoints,32022
+nbt_top_strip7,wire_length_um,4.56022e+06

@@ -119,7 +119,7 @@ mode = "func"
 # run, as make check-round-trip shows with assertions off. Here the loop memory's window
 # assertion stops each run first.
 [[fault]]
-patch = "eco/faults/broadcast_delay_26.patch"
+patch = "eco/faults/broadcast_delay_26_eco2.patch"
 fails = "bench"
 
 # A release of over 10,000 cells leaves the kit's extra rules out, and they run on one core for
