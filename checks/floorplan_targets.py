@@ -221,7 +221,7 @@ def check_utilization(report, design, masters, site, target, stage):
     right = max(row[2] + row[5] * row[6] for row in design["rows"])
     top = max(row[3] for row in design["rows"]) + site[1]
     core = (right - left) * (top - bottom)
-    logic = macros = 0.0
+    logic = macros = spares = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
@@ -231,11 +231,14 @@ def check_utilization(report, design, masters, site, target, stage):
             macros += area
         elif master["class"].startswith("CORE") and master["class"] not in NOT_LOGIC and "decap" not in component["master"]:
             logic += area
+            if name.startswith("spare_"):
+                spares += area
     growth = GROWTH_BEFORE_ROUTING if stage == "placed" else 1.0
     percent = 100.0 * (logic * growth + macros) / core
     low, high = target["utilization"]
     report.item("utilization", low <= percent <= high,
-                f"{percent:.1f}% ({logic:.0f} um2 of cells x {growth}, {macros:.0f} um2 of macros, core {core:.0f} um2), band {low:.0f} to {high:.0f}%")
+                f"{percent:.1f}% ({logic:.0f} um2 of cells with {spares:.0f} um2 of spares and their ties, x {growth}, "
+                f"{macros:.0f} um2 of macros, core {core:.0f} um2), band {low:.0f} to {high:.0f}%")
 
 
 def check_keepouts(report, design, masters, site, settings, target):
@@ -433,7 +436,11 @@ def check_chains(report, design, masters, target):
         if through:
             detail += f", through {', '.join(through)}, whose own chains are checked at their level"
         report.item(f"chain/{index}", good, detail + (f", {trouble}" if trouble else ""))
-    loose = sorted(scan_flops - chained)
+    # Spare flops stay off the chains by the spare rule (the flow reference, section Spare cells).
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    if spare_flops:
+        print(f"note chain_members: {len(spare_flops)} spare flops off the chains")
+    loose = sorted(scan_flops - chained - spare_flops)
     report.item("chain_members", not loose, f"{len(chained)} of {len(scan_flops)} scan flops on a chain"
                 + (f", not: {', '.join(loose[:3])}" if loose else ""))
 
