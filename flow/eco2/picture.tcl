@@ -44,7 +44,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-save_image -area $area -resolution 0.05 \
+save_image -area $area -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Clock false} \
