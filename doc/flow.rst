@@ -104,7 +104,7 @@ views of a layout stand in ``views/name``, and its sign-off configuration compar
 ``build/views/name``. ``make update-views`` copies the released layouts' views only, so a
 layout's views are copied from ``build/views/name`` by hand.
 
-The repository builds five layouts.
+The repository builds seven layouts and two ECOs.
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +139,33 @@ The repository builds five layouts.
      - top
      - ``make final LEVEL=nbt_top LAYOUT=strip-6``
      - ``build/nbt_top-strip-6``, ``signoff/nbt_top_strip6.toml``
+     - release 1.4, rebuilt to its GDS digest
+   * - outline-4
+     - coil group
+     - ``make final LEVEL=nbt_coil_group LAYOUT=outline-4``
+     - ``build/nbt_coil_group-outline-4``, ``signoff/nbt_coil_group_outline4.toml``
+     - handed off
+   * - strip-7
+     - top
+     - ``make final LEVEL=nbt_top LAYOUT=strip-7``
+     - ``build/nbt_top-strip-7``, ``signoff/nbt_top_strip7.toml``
+     - start of ECO 2
+   * - ECO 2
+     - top
+     - ``make eco2 LEVEL=nbt_top LAYOUT=strip-7``
+     - ``build/nbt_top_eco2``, ``signoff/nbt_top_eco2.toml``
      - handed off
 
 Outline-3 is outline-2 with two repair settings changed (Placement, Clock tree and routing).
+Outline-4 is outline-3 with spare cells (section Spare cells), and its abstract gives each
+input pin's gate area on every metal layer of the group's wiring of that pin
+(``flow/abstract_antenna.py``), where the abstract writer names the highest layer alone.
+Strip-7 is strip-6 with spare cells, on outline-4's coil groups, with its reset and
+``scan_en`` trees built within the fanout rule of the repair after placement
+(``flow/nbt_top/strip-7/tree_clusters.tcl``: at most 6 loads between tree buffers, and at a
+leaf 8 loads only under 22 fF of estimated wire, beyond which that repair splits a net of 7
+or 8 loads under the library's fanout limit of 8). It needs no gate-area step before global
+route, since outline-4's abstract carries the gate areas.
 Strip-6 is laid out from ECO 1's patched copy of the RTL (``build/nbt_top_eco1/source/rtl``),
 which its synthesis has ``make eco-source`` write first, so the fix of design review case R3-5
 is in its netlist from synthesis on and no ECO step is needed. It keeps strip-5's outline,
@@ -150,14 +174,15 @@ and changes the ``scan_en`` tree, the tie cells, the order of the top's scan cha
 RAM clock pins (Top placement and clock tree). Its sign-off configuration reads the design
 description of the patched copy, as ECO 1's does.
 
-``signoff.mk`` names the layouts handed off (``HANDOFF_GROUP_LAYOUT`` and
-``HANDOFF_TOP_LAYOUT``). ``make handoff`` collects outline-3 and strip-6 under the levels' own
-names. ``make signoff`` builds both to their views, runs a whole sign-off of each and the
-project's own checks on them, and then rebuilds outline-2, strip-5 and ECO 1 and holds each
-GDS to its digest in ``views/released_gds.sha256`` (own checks reference, section Released
-layouts). CI places outline-3, proves its placed netlist against the RTL, checks the floorplan
-and scan targets on it, and runs the early sign-off checks on outline-3's placement and on
-strip-6's synthesized netlist.
+``signoff.mk`` names what is handed off: the coil group's layout (``HANDOFF_GROUP_LAYOUT``,
+outline-4), the top's layout (``HANDOFF_TOP_LAYOUT``, strip-7) and the ECO made on it
+(``HANDOFF_TOP_ECO``, ECO 2). ``make handoff`` collects outline-4 and ECO 2's top under the
+levels' own names. ``make signoff`` builds both to their views, runs a whole sign-off of each
+and the project's own checks on them, and then rebuilds outline-2, strip-5, ECO 1, outline-3
+and strip-6 and holds each GDS to its digest in ``views/released_gds.sha256`` (own checks
+reference, section Released layouts). CI places outline-4, proves its placed netlist against
+the RTL, checks the floorplan and scan targets on it, and runs the early sign-off checks on
+outline-4's placement and on strip-7's synthesized netlist.
 
 Technology set-up
 -----------------
@@ -674,3 +699,67 @@ simulation reads them back on the ECO's netlist. The ECO's sign-off configuratio
 ``signoff/nbt_top_eco1.toml``, includes the top's locked limits unchanged, holds the ports,
 pins, pin order, outline, placement and clock tree to strip-5's routed layout in ``[frozen]``
 and sets the ECO's own targets, written from the patch's size before its first whole run.
+
+Metal-only ECO of the top
+-------------------------
+
+A change after tape-out is made in the metal layers alone, from the spare cells of the routed
+top. ECO 2 is the first: it sets the ID register to the first metal revision. Its patches
+stand in ``eco/eco2/`` and are applied to a copy of ECO 1's patched copy, which is strip-7's
+RTL, under ``build/nbt_top_eco2/source``. ``make eco2 LEVEL=nbt_top LAYOUT=strip-7`` runs the
+steps below on strip-7's routed database, each from what the step before saved, in the flow's
+own set-up as its variant ``eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Step
+     - Work
+     - Result
+   * - ``eco2-synth``
+     - synthesis of the patched copy with strip-7's constraints, without the logic cells whose
+       function no spare kind has, so that a changed cone is built from spare kinds
+     - ``build/nbt_top_eco2/synth/netlist.v``
+   * - ``eco2-cones``
+     - ``flow/eco_cones.py`` against strip-7's synthesis, as for ECO 1
+     - ``cones.rpt``
+   * - ``eco2-spares``
+     - ``flow/eco_spares.py`` checks every cone input on the routed netlist, then gives each
+       cone cell the unused spare of the same function (any input order and drive) nearest
+       the centre of the pins that it joins, within 200 um, from the changed register down.
+       It fails and names the kind and the place where no spare is within reach. The edits
+       only move pins and create nets
+     - ``edits.tcl``, ``spares.rpt``
+   * - ``eco2-connect``
+     - the edits on a copy of the database, and a proof that the edited netlist changes the
+       changed sinks alone, each into the patched synthesis
+     - ``verify.rpt``
+   * - ``eco2-edit``
+     - on strip-7's ``6_final.odb``: the edits, nets left without a load removed, every
+       cell's master, place and orientation compared with the start (the step fails on any
+       difference), and the touched nets routed again in an incremental global route
+     - ``eco_2_grt.odb``
+   * - ``eco2-route``
+     - detailed route of the nets without wires
+     - ``eco_3_route.odb``
+   * - ``eco2-antenna``
+     - antenna check and repair by layer hops alone (``repair_antennas -jumper_only``), up to
+       five rounds, failing if a cell is added
+     - ``5_route.odb``
+   * - ``eco2-final``
+     - the flow's final stages, figures, pictures, the changes against strip-7 and the hand-off
+       netlist; fill is not touched
+     - ``6_final.*``, ``changes.rpt``
+   * - ``eco2-masks``
+     - ``checks/eco_masks.py`` compares strip-7's GDS with ECO 2's layer by layer and fails if
+       a base layer differs
+     - ``masks/eco_masks.rpt``
+   * - ``eco2-extraction``, ``eco2-views``
+     - sign-off's extraction, the LEF, a timing view a corner and the integration SDC
+     - ``build/views/eco2``
+
+``signoff/nbt_top_eco2.toml`` includes the top's locked limits unchanged, holds the base
+layers, ports, pins, pin order, outline and clock tree to strip-7's routed DEF in
+``[frozen]``, and sets the ECO's goals of no cell added, removed, resized or moved and at most
+50 nets rerouted, written from the size of the change before its first whole run.

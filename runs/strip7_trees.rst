@@ -142,6 +142,17 @@ No change that ends global route without overflow was found. One that could do s
 route for the residual beats of groups 0 and 1 low in the strip, in the empty band and on
 Metal5 over the RAMs, with their repeaters placed there. That band holds about 110 free
 tracks and the RAMs about 135, against 256 nets. It was not written. Sign-off, extraction,
-the own checks and the equivalence proof were not run on strip-7, which has no sign-off
-configuration yet. Why the setup repair after the tree buffers so much more on some layouts
-than on others was not traced.
+the own checks and the equivalence proof were not run on the trial layout of this record.
+Why the setup repair after the tree buffers so much more on some layouts than on others was
+not traced.
+
+Strip-7 as built
+----------------
+
+The trial above read outline-3's coil groups and held no spares. Strip-7 as it was built and
+signed off (commit ``565b89a``) adds the spares and reads outline-4 (run record Spare cells of
+outline-4 and strip-7). Its repair after placement found 150 fanout violations against
+strip-6's 529, and no fan-out buffer of the routed layout hangs on a net of the ``scan_en`` or
+reset tree (strip-6: 232 and 171, counted from the nets of both routed DEFs). Its global route
+ends with 5 edges over capacity.
+The overflow stays open.
