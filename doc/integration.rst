@@ -9,13 +9,17 @@ register port and 13 scan chains. ``make handoff`` collects its views under
 interface document, and the figures below come from the runs named beside
 them, whose records are in ``runs/``.
 
-The top handed off is strip-6. It is laid out on the outline, pins and floorplan of strip-5
-from the RTL of ECO 1, which carries the fix of design review case R3-5 in the frame sequencer,
-and it holds four coil groups of layout outline-3 (flow reference, section Layouts). Its pins are
-those of strip-5 and ECO 1, shape for shape, so the pin map below stands. Its timing views,
-integration SDC, clock arrivals, crossing tolerances, scan chains and reset behaviour below
-were measured on strip-6 with outline-3. The release before handed off ECO 1 on strip-5 with
-the coil group of outline-2, whose views stay in ``views/`` beside the new ones.
+The top handed off is ECO 2, the block's first metal revision, made in the metal layers of
+strip-7 from its spare cells (section Spare cells and metal revisions). Strip-7 is laid out on
+the outline, pins and floorplan of strip-5 from the RTL of ECO 1, which carries the fix of
+design review case R3-5 in the frame sequencer, and it holds four coil groups of layout
+outline-4 (flow reference, section Layouts). ECO 2 changes only the ID register's metal
+revision field. Its pins are those of strip-5, shape for shape, so the pin map below stands.
+Its views, power and IR drop below were made from ECO 2 and outline-4. Where a section still
+gives figures of strip-6 with outline-3, the layouts of release 1.4, it says so, and those
+figures were not measured again on ECO 2. The releases before handed off strip-6 with
+outline-3 and ECO 1 on strip-5 with outline-2, whose views stay in ``views/`` beside the new
+ones.
 
 Views
 -----
@@ -26,17 +30,22 @@ Views
 
    * - File
      - Contents
-   * - ``views/strip-6/nbt_top.lef``
+   * - ``views/eco2/nbt_top.lef``
      - Abstract. Signal pins on Metal3 (west and east edges) and Metal4 (south edge), ``VDD``
        and ``VSS`` on TopMetal2, obstructions on Metal1 to TopMetal2 over the whole block.
-   * - ``views/strip-6/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``views/eco2/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing model, one corner a file: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
        fast (1.32 V, -40 C).
-   * - ``views/strip-6/nbt_top.sdc``
+   * - ``views/eco2/nbt_top.sdc``
      - Integration SDC, described below.
-   * - ``views/outline-3/nbt_coil_group.*``
-     - The same views of the coil group of outline-3, whose supply pins are on TopMetal1.
-       Strip-6 reads them as a hardened block.
+   * - ``views/outline-4/nbt_coil_group.*``
+     - The same views of the coil group of outline-4, whose supply pins are on TopMetal1.
+       Strip-7 and ECO 2 read them as a hardened block. The abstract gives each input pin's
+       gate area on every metal layer of the group's wiring of that pin.
+   * - ``views/strip-7/nbt_top.*``
+     - The views of strip-7, from which ECO 2 starts.
+   * - ``views/strip-6/nbt_top.*``, ``views/outline-3/nbt_coil_group.*``
+     - The views of release 1.4.
    * - ``views/eco1/nbt_top.*``, ``views/nbt_top.*``, ``views/nbt_coil_group.*``
      - The views of release 1.3: ECO 1, strip-5 from which ECO 1 starts, and the coil group
        of outline-2.
@@ -44,9 +53,9 @@ Views
      - SHA-256 of every file of the full hand-off.
 
 The LEF and Liberty files are the flow's views of the routed level (``make views``, with
-``LAYOUT=strip-6`` or ``LAYOUT=outline-3`` for the layouts handed off), with the first line
-replaced by one that names the target and the level that made them (``make eco-views`` for
-ECO 1). The sign-off
+``LAYOUT=outline-4`` for the coil group handed off), with the first line replaced by one that
+names the target and the level that made them (``make eco2-views LEVEL=nbt_top
+LAYOUT=strip-7`` for ECO 2, ``make eco-views`` for ECO 1). The sign-off
 configuration of each level compares the committed views with those just built (the
 ``[[rebuilt]]`` entries), so a new layout whose views were not refreshed fails sign-off.
 
@@ -148,7 +157,7 @@ level's whole sign-off run that the run's own extraction equals these files line
 for the date.
 
 The netlist is written from the level's final database by ``flow/connected_netlist.tcl``
-(``make final``, and ``make eco`` for ECO 1). It contains every instance of the layout that
+(``make final``, ``make eco`` for ECO 1 and ``make eco2`` for ECO 2). It contains every instance of the layout that
 has a signal pin on a net: the logic, the macros and coil groups, the tie cells and the
 antenna diodes (``sg13g2_antennanp``) that the router placed. The diodes have no output and
 change no logic, but each is a load of its net in the SPEF. Fill cells have no signal pin and
@@ -166,17 +175,19 @@ physical-only cells, so a reader of the SPEF with that netlist drops the diodes'
      - Fill left out
      - Run
    * - ``nbt_coil_group``
-     - 75,893
-     - 27,381
-     - 4
-     - 48,512
-     - outline-3
+     - 75,949
+     - 28,202
+     - 5
+     - 47,747
+     - outline-4
    * - ``nbt_top``
-     - 100,664
-     - 33,331
-     - 21
-     - 67,333
-     - strip-6
+     - 100,924
+     - 34,577
+     - 25
+     - 66,347
+     - ECO 2
+
+The spare cells are in the netlists, since their inputs are tied and so connected.
 
 Every file is then compared with ``views/handoff.sha256``, and a changed, missing or unlisted
 file fails the target. The same target runs ``checks/test_handoff_manifest.sh``, which must
@@ -189,9 +200,8 @@ the netlist lacks or holds as another cell, and on a netlist instance that the D
 leaves unconnected. ``make check-handoff-netlist-faults`` runs the same check on the flow's
 own final netlists and passes only when every corner of both levels fails on the diodes.
 After new final layouts the views of the layouts handed off are copied from
-``build/views/strip-6`` and ``build/views/outline-3`` to ``views/strip-6`` and
-``views/outline-3`` (``make update-views`` copies those of the released layouts only), and
-then
+``build/views/eco2`` and ``build/views/outline-4`` to ``views/eco2`` and ``views/outline-4``
+(``make update-views`` copies those of the released layouts only), and then
 
 ::
 
@@ -259,6 +269,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - 1.33
      - 13.9
      - outline-3
+   * - Coil group, each
+     - 16.88
+     - 11.64
+     - 5.23
+     - 0.006
+     - 1.33
+     - 14.1
+     - outline-4
    * - Top's own cells
      -
      - 21.58
@@ -275,6 +293,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      -
      -
      - strip-6
+   * - Top's own cells
+     -
+     - 22.43
+     - 8.17
+     - 0.010
+     -
+     -
+     - ECO 2
    * - Block
      - 99.58
      -
@@ -291,6 +317,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - 69.38 with the coil groups
      - 80.4
      - strip-6
+   * - Block
+     - 98.13
+     -
+     -
+     -
+     - 69.99 with the coil groups
+     - 81.8
+     - ECO 2
 
 The coil group's figures come from its own testbench's workload run, and the block's from
 the top's workload run, in which each coil group counts with its own run's power.
@@ -318,6 +352,11 @@ the two drops add.
      - 0.075% (0.895 mV)
      - 1.5%
      - outline-3
+   * - Coil group
+     - 0.080% (0.96 mV)
+     - 0.076% (0.912 mV)
+     - 1.5%
+     - outline-4
    * - Top
      - 0.078% (0.934 mV)
      - 0.097% (1.17 mV)
@@ -328,6 +367,11 @@ the two drops add.
      - 0.089% (1.07 mV)
      - 1.5%
      - strip-6
+   * - Top
+     - 0.094% (1.13 mV)
+     - 0.080% (0.957 mV)
+     - 1.5%
+     - ECO 2
    * - Both levels
      - 0.181%
      - 0.198%
@@ -338,14 +382,19 @@ the two drops add.
      - 0.164%
      - 3%
      - outline-3 and strip-6
+   * - Both levels
+     - 0.174%
+     - 0.156%
+     - 3%
+     - outline-4 and ECO 2
 
 The specification's 3% limit per rail is shared as 1.5% for each level of
 the block, which on paper leaves nothing for the chip's grid. The measured
-drops are far smaller, so with outline-3 and strip-6 the chip's grid may drop
-up to 2.86% of 1.2 V (34.3 mV) on ``VDD`` and 2.84% (34.0 mV) on ``VSS`` at
-any point of the stripes, at 80.4 mA average current, before the total
-reaches 3%. With outline-2 and strip-5 the same allowance was 2.82% and
-2.80% at 83 mA.
+drops are far smaller, so with outline-4 and ECO 2 the chip's grid may drop
+up to 2.83% of 1.2 V (33.9 mV) on ``VDD`` and 2.84% (34.1 mV) on ``VSS`` at
+any point of the stripes, at 81.8 mA average current, before the total
+reaches 3%. With outline-3 and strip-6 the same allowance was 2.86% and
+2.84% at 80.4 mA, and with outline-2 and strip-5 2.82% and 2.80% at 83 mA.
 
 Clocks
 ------
@@ -581,6 +630,52 @@ the next update. An AXI reset alone disables every tone, so the
 configuration must be written again. A core reset alone keeps the
 configuration and restarts every loop from its nominal frequency.
 
+Spare cells and metal revisions
+-------------------------------
+
+Both levels hold spare cells, so that a later fix can be made in the metal layers alone. The
+rule is in the flow reference, section Spare cells. A group holds one ``sg13g2_sdfrbp_1``, two
+each of ``inv_1``, ``nand2_1`` and ``nor2_1``, three each of ``a21oi_1``, ``o21ai_1`` and
+``a22oi_1``, and one each of ``buf_2``, ``nand2b_1``, ``nor2b_1``, ``and2_1``, ``or2_1``,
+``nand3_1``, ``nor3_1``, ``and4_1``, ``xor2_1`` and ``mux2_1``, with its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Places
+     - Every logic cell within
+   * - Coil group (outline-4), each
+     - 23
+     - 598
+     - across the logic band south of the RAMs, the band under the history RAM and the
+       groups' pin rows
+     - 300 um of each kind (largest 272 um)
+   * - Top (strip-7, ECO 2)
+     - 32
+     - 832, of which ECO 2 uses 9
+     - along the strip, in the channels between the coil groups and beside the port
+       buffers at the die's edges
+     - 400 um of each kind (largest 385 um)
+
+Spares are named ``spare_G_KIND_N`` (group, cell kind, copy), their inputs are tied and their
+outputs open, and the hand-off netlists hold them. The spare flop's clock, data and scan
+inputs are tied low and its reset high, and it is on no scan chain. A later ECO reaches them
+as ECO 2 does (flow reference, section Metal-only ECO of the top): a synthesis of the patched
+RTL restricted to the spare functions, the changed cones found against the layout's own
+synthesis, each cone cell mapped onto the nearest unused spare of its function, and the
+rewiring proved against the patched synthesis before it is routed. A fix inside a coil group
+would be made on the group's own layout and reach the top through its GDS. The spares in use
+after ECO 2 are listed in ``build/nbt_top_eco2/reports/edit.log``.
+
+ECO 2 changes these masks against strip-7 (``make eco2-masks``, run record ECO 2 of the top):
+Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. No base layer (wells,
+active, poly, implants, contacts) and no TopMetal layer changes. The ID register reads
+0x4E42_5411 on ECO 2 and 0x4E42_5401 on every earlier layout (the interface, section
+Register map).
+
 Known limitations
 -----------------
 
@@ -590,12 +685,12 @@ Known limitations
    * - Limitation
      - Effect at the chip
    * - The top's sign-off runs the kit's main DRC rules and leaves the extra
-       rules out. The extra rules passed on ECO 1, and their result on strip-6
-       is PENDING (run not finished). In an earlier top layout they marked 256
-       off-grid Metal1 pin shapes inside each coil group's history RAM, which
-       come from the kit's own layout of that RAM.
-     - A chip DRC run with the extra rules can be expected to mark the same
-       shapes, which belong to the kit's RAM layout.
+       rules out. The extra rules were run apart and passed on ECO 1, strip-6
+       (2,438 s), strip-7 (2,545 s) and ECO 2 (2,418 s). In an earlier top
+       layout they marked 256 off-grid Metal1 pin shapes inside each coil
+       group's history RAM, which come from the kit's own layout of that RAM.
+     - A chip DRC run with the extra rules can be expected to pass, or to mark
+       only shapes of the kit's RAM layout.
    * - The static IR drop of each level assumes ideal supplies at its
        supply pins.
      - The chip's grid is not part of it (section Supplies and power).
@@ -610,17 +705,23 @@ Known limitations
    * - A weak tone's loop can be pulled away by a strong tone that is being
        acquired on any coil.
      - Software follows the order of step 5 above.
-   * - The hazard assertions of the prediction unit are not qualified by
-       reset, and one fires in the first cycle from a random start state.
-     - A chip simulation of the RTL from a random start state can stop on
-       that assertion in its first cycle.
-   * - The layer RC used before routing estimates 21 of the top's 200 worst
-       setup endpoints more than 0.2 ns off (strip-6). The coil group's 200
-       worst all lie within 0.2 ns (outline-3).
+   * - The hazard assertions of the prediction unit are checked only while
+       the group's ``rst_n`` is high, so a random start state cannot fire
+       them before the reset has cleared the unit. They still fire if a
+       simulation starts from a random state with the reset released.
+     - A chip simulation of the RTL must assert ``core_rst_n`` from its first
+       cycle.
+   * - The layer RC used before routing estimates 33 of the top's 200 worst
+       setup endpoints more than 0.2 ns off (strip-7), and 2 of the coil
+       group's (outline-4).
      - None, since sign-off times the extracted layout.
-   * - Some sign-off mutants survive at both levels, within the bars, and
-       four of them show only at a coil group's own ports.
-     - None at the top's ports.
+   * - A spare flop taken into use by a later ECO is not scanned.
+     - Its state is not observable by scan test.
+   * - Some sign-off mutants survive. The coil group's meet their bar. The
+       top's draw on ECO 2's copy catches 25 of 30 against a bar of 26, with
+       five survivors that no bench run tells apart and no proof has decided.
+     - A fault of the kind these mutants make could pass the block's own
+       testbench.
    * - The cell count is about twice the plan's and the area about 15% over
        it.
      - None, since the outline is the specification's.
