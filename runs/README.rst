@@ -582,6 +582,63 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 33,912
      - 648,105
+   * - :doc:`outline-4 <spares>`
+     - 5d0492e
+     - nbt_coil_group
+     - GDS, whole sign-off (failed: power goal, 17.33 against 17.0 mW, with the spare flops on
+       the clock tree)
+     - 0.631
+     - 0.000
+     - 0.132
+     - 0
+     - 0
+     - \-
+     - 420,590
+   * - :doc:`outline-4 <spares>`
+     - 565b89a
+     - nbt_coil_group
+     - GDS, whole sign-off (PASS) with ``--record`` and with ``--release``
+     - 0.605
+     - 0.000
+     - 0.105
+     - 0
+     - 0
+     - 28,199
+     - 421,115
+   * - :doc:`strip-7 <spares>`
+     - 565b89a, on outline-4
+     - nbt_top
+     - GDS, whole sign-off (failed: mutant bar, power goal 98.12 against 97.5 mW)
+     - 0.594
+     - 0.000
+     - 0.154
+     - 5
+     - 0
+     - 34,569
+     - 655,064
+   * - :doc:`eco2 <eco2>`
+     - 138b64e, on strip-7
+     - nbt_top
+     - GDS, whole sign-off (failed: mutant bar, and the round-trip fault planted in ECO 1's
+       copy)
+     - 0.594
+     - 0.000
+     - 0.154
+     - \-
+     - 0
+     - 34,569
+     - 655,064
+   * - :doc:`eco2 <eco2>`
+     - ff23d90, on strip-7
+     - nbt_top
+     - GDS, whole sign-off (OPEN: mutant bar) with ``--record``
+     - 0.594
+     - 0.000
+     - 0.154
+     - \-
+     - 0
+     - 34,569
+     - 655,064
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
