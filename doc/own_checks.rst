@@ -1,10 +1,13 @@
 Scan, reset and flat timing checks
 ==================================
 
-Four checks of the routed block lie outside what the sign-off command judges: that every scan
+Six checks of the routed block lie outside what the sign-off command judges: that every scan
 chain shifts, that no control output is unknown after reset, that the core clock and the
 paths between the levels meet their targets when the coil groups and the top are timed as one
-netlist, and that the top's timing model agrees with that flat timing. Each is a short script in ``checks/`` with a make target in ``checks/checks.mk``. A
+netlist, that the top's timing model agrees with that flat timing, that every logic cell has
+a spare of each kind within reach, and that a metal-only ECO changes no base layer. Each is a
+short script in ``checks/`` with a make target in ``checks/checks.mk``, ``checks/spares.mk`` or
+``checks/masks.mk``. A
 target exits non-zero on a missed limit, on an input that is missing or cannot be read, and
 when the broken copy that it makes of its own input is not caught.
 
