@@ -1571,6 +1571,14 @@ and a beat waits 89 cycles. On the patched copy 20 trials end with the word take
 update and 24 by its loop step. ``make check-eco-case`` (CI step ``ci-eco-case``) builds and
 runs the three cases. The phasor run of the patched copy takes 216,770 core cycles (1.5 s).
 
+ECO 2 sets the ID register's metal revision field to 1 (0x4E42_5411) on a copy of ECO 1's
+copy. Its bench patch (``eco/eco2/2_metal_revision_case.patch``) expects that value in every
+ID read of the bench. ``make check-eco2-case LEVEL=nbt_top`` (CI step ``ci-eco2-case``) runs
+the registers run with the bench patch on ECO 1's copy, where the first of its four ID reads
+fails (``read of 0000 returned 4e425401, expected 4e425411``), and on ECO 2's copy, where it
+passes. All twelve runs pass on ECO 2's copy. The copy's model cases are generated again by
+``eco/eco2/cases.sh``, which fails if any case but the ID reads differs from ECO 1's.
+
 The unchanged RTL against itself is proved equivalent in 23 s by the same
 solver. A weakened lemma for mutant 30, which claims the two copies of
 ``update_step`` equal in every cycle, is refuted in frame 9, inside a core
