@@ -74,7 +74,8 @@ ECO2_MAP_DIR = $(ECO2_DIR)/$(ECO2_LAYOUT)
 
 .PHONY: eco2-cones eco2-spares eco2-connect
 
-$(ECO2_MAP_DIR)/cones.sha256: $(ECO2_SYNTH_DIR)/netlist.v FORCE
+# The layout's own synthesis and routed layout are built first when make runs for that layout.
+$(ECO2_MAP_DIR)/cones.sha256: $(ECO2_SYNTH_DIR)/netlist.v $(if $(filter $(ECO2_LAYOUT),$(LAYOUT)),$(FINAL)) FORCE
 	$(call hash_inputs,$(ECO2_SYNTH_DIR)/netlist.v $(ECO2_LAYOUT_DIR)/synth/netlist.v $(ECO2_LAYOUT_RESULTS)/6_final.def flow/eco_cones.py,)
 
 $(ECO2_MAP_DIR)/cones.tcl: $(ECO2_MAP_DIR)/cones.sha256

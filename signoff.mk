@@ -107,14 +107,17 @@ check-masks-eco2:
 
 # every logic cell within the reach of a spare of each kind, on the routed layouts
 check-spares-outline-4 check-spares-strip-7: check-spares-%:
+	$(LEVEL_MAKE) final LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-spares LEVEL=$(call layout_level,$*) LAYOUT=$*
 
 # Both correlation results bind the routed block at each level. The top's groups are timed by
 # their Liberty views, which carry the group's own extracted parasitics.
 check-rc-outline-4 check-rc-strip-7: check-rc-%:
+	$(LEVEL_MAKE) final extraction LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-rc LEVEL=$(call layout_level,$*) LAYOUT=$*
 
 check-margins-outline-4 check-margins-strip-7: check-margins-%:
+	$(LEVEL_MAKE) final extraction LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-margins LEVEL=$(call layout_level,$*) LAYOUT=$*
 
 # The layouts of releases 1.3 and 1.4 rebuilt from their own scripts, each GDS held to the digest in
