@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Yellowlegs-NBT designs spare cells into both levels and proves the metal-only
+path with ECO 2. It hands off the coil group as outline-4 and the top as ECO 2, the block's
+first metal revision, made on the routed strip-7 from its spare cells. Outline-4 is signed off
+in a whole run and with ``signoff run --release``. ECO 2 passes every check of the sign-off
+command but the mutant bar, whose new draw catches 25 of 30 with the survivors of ECO 1's, so
+its whole run ends ``SIGNOFF OPEN`` and the top is not signed off. Outline-3 and strip-6 of
+release 1.4 and the layouts of release 1.3 stay buildable to their GDS digests. Records are in
+``runs/spares.rst``, ``runs/strip7_trees.rst``, ``runs/eco2.rst`` and ``runs/release_1_5.rst``.
+
+Changes since release 1.4
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - A spare cell rule in the flow reference (section Spare cells): groups of 26 cells with
+       a scan flop and three of each AND-OR form, placed at the medians of equal-count parts
+       of the placed logic and added where a logic cell is beyond the reach, inputs tied,
+       outputs open, kept from repair; ``make check-spares`` measures the distances
+     - outline-4: 23 groups, every logic cell within 300 um of each kind; strip-7: 32
+       groups, within 400 um; a layout without spares fails the check
+     - spares
+   * - Outline-4: outline-3 with spares, and an abstract with each input's gate area on every
+       layer of the group's wiring
+     - SIGNOFF PASS with ``--record`` and ``--release``, setup +0.605, hold +0.105 ns,
+       16.88 mW; strip-7 needs no gate-area step of its own
+     - outline-4
+   * - Strip-7: strip-6 with spares on outline-4, its reset and ``scan_en`` trees built within
+       the fanout rule of the repair after placement
+     - no fan-out buffer on the trees (strip-6: 403), setup +0.594, hold +0.154 ns; 98.12 mW
+       against its goal of 97.5 mW (pending); global route 5 edges over (strip-6: 7)
+     - strip-7
+   * - ECO 2: the ID register's metal revision field (0x4E42_5411) on strip-7 from nine
+       spares, by ``make eco2``: a synthesis restricted to spare functions, the changed cone
+       mapped onto spares and proved, metal-only layout steps, and ``make check-masks``
+     - only the ID cone changes; no cell added, removed, resized or moved, 42 nets
+       rerouted; Metal1 to Metal5 and Via1 to Via4 change, no base layer; the kit's extra DRC
+       rules pass on its GDS
+     - eco2
+   * - The hand-off, ``make signoff`` and CI take outline-4 and ECO 2; CI adds ECO 2's bench
+       and ID case
+     - the hand-off, the own checks and CI describe the same layouts
+     - release-1.5
+
 Release 1.4
 -----------
 
