@@ -55,7 +55,7 @@ layout_name = $(call layout_level,$(1))_$(subst -,,$(1))
 
 # Each make of a level starts from a clean environment, since a level's settings are exported
 # and would change the other level's stage inputs.
-LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" PYTHON_EXE="$$PYTHON_EXE" $(MAKE) --no-print-directory PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
 # each layout to GDS and its views, then a whole sign-off run, whose extraction must be the one
 # that the views read. The command exits 0 on an open verdict, so the step passes only on the
