@@ -639,6 +639,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 34,569
      - 655,064
+   * - :doc:`release-1.5 <release_1_5>`
+     - 853e76b to 3a64381
+     - both, make signoff and make handoff
+     - GDS, sign-off of outline-4 (PASS) and ECO 2 (open on the mutant bar), own checks on
+       ECO 2, released layouts at their digests
+     - 0.594
+     - 0.000
+     - 0.154
+     - 5
+     - 0
+     - 28,199 and 34,569
+     - 421,115 and 655,064
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1

@@ -77,6 +77,9 @@ The nine spares used are in groups 6, 8 and 9: ``spare_6_nand2b_1_0``, ``spare_6
 applies the edits to a copy of the database and compares the netlists before and after, so
 it is independent of the mapping.
 
+The picture below is ``make eco2-final``'s detail picture of the clean build of ``3a64381``,
+reduced to a palette by ``flow/shrink_png.py``.
+
 .. image:: nbt_top_eco2_detail.png
    :width: 600
 
