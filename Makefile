@@ -29,7 +29,9 @@ ADDITIONAL_TYP_LIBS :=
 ADDITIONAL_FAST_LIBS :=
 
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
-SDC_FILES ?= $(CURDIR)/constraints/$(LEVEL).sdc $(wildcard $(CURDIR)/constraints/$(LEVEL)_scan.sdc)
+# A speed grade's layout names its own constraints, constraints/SDC_NAME.sdc and its mode files.
+SDC_NAME ?= $(LEVEL)
+SDC_FILES ?= $(CURDIR)/constraints/$(SDC_NAME).sdc $(wildcard $(CURDIR)/constraints/$(SDC_NAME)_scan.sdc)
 
 .PHONY: all platform platform-manifest check-platform check-platform-test synth unit-sizes pin-map floorplan place cts grt route final extraction views block-views equivalence clean-level FORCE
 all: place
@@ -288,13 +290,13 @@ VIEW_FILES := $(LEVEL_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(LEVEL_D
 
 $(LEVEL_DIR)/views.sha256: $(FINAL) $(EXTRACTION_FILES) FORCE
 	$(call hash_inputs,$(LEVEL_DIR)/final.sha256 flow/abstract.tcl $(EXTRACTION_FILES) \
-	  $(CURDIR)/constraints/$(LEVEL)_views.sdc $(CURDIR)/constraints/$(LEVEL).sdc $(if $(ABSTRACT_GATE_LAYERS),flow/abstract_antenna.py),)
+	  $(CURDIR)/constraints/$(SDC_NAME)_views.sdc $(CURDIR)/constraints/$(SDC_NAME).sdc $(if $(ABSTRACT_GATE_LAYERS),flow/abstract_antenna.py),)
 
 $(VIEW_FILES) &: $(LEVEL_DIR)/views.sha256
 	rm -f $(VIEW_FILES)
 	for corner in slow typ fast; do \
 	  case $$corner in slow) spef=$(call extraction_spef,slow);; typ) spef=$(call extraction_spef,typ);; fast) spef=$(call extraction_spef,fast);; esac; \
-	  VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_SDC=$(CURDIR)/constraints/$(LEVEL)_views.sdc \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_SDC=$(CURDIR)/constraints/$(SDC_NAME)_views.sdc \
 	    VIEWS=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) \
 	    $(DEF_WRITER) flow/abstract.tcl > $(LEVEL_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LEVEL_DIR)/views_$$corner.log; exit 1; }; \
 	done

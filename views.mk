@@ -27,16 +27,16 @@ $(BUILT_VIEWS)/$(LEVEL)_%.lib: $(LEVEL_DIR)/$(LEVEL)_%.lib
 INTEGRATION_DIR := $(LEVEL_DIR)/integration
 
 $(BUILT_VIEWS)/$(LEVEL).sdc: $(RESULTS)/6_final.v $(EXTRACTION_FILES) \
-  constraints/$(LEVEL).sdc constraints/$(LEVEL)_func.sdc flow/clock_latency.tcl flow/integration_sdc.py flow/read_integration_sdc.tcl
+  constraints/$(SDC_NAME).sdc constraints/$(SDC_NAME)_func.sdc flow/clock_latency.tcl flow/integration_sdc.py flow/read_integration_sdc.tcl
 	mkdir -p $(@D) $(INTEGRATION_DIR)
 	LATENCY_SLOW_LIBS="$(SLOW_LIB_FILES)" LATENCY_TYP_LIBS="$(TYP_LIB_FILES)" LATENCY_FAST_LIBS="$(FAST_LIB_FILES)" \
 	  LATENCY_SPEF_SLOW=$(call extraction_spef,slow) LATENCY_SPEF_TYP=$(call extraction_spef,typ) LATENCY_SPEF_FAST=$(call extraction_spef,fast) \
-	  LATENCY_NETLIST=$(RESULTS)/6_final.v LATENCY_DESIGN=$(LEVEL) LATENCY_SDC=$(CURDIR)/constraints/$(LEVEL)_func.sdc \
+	  LATENCY_NETLIST=$(RESULTS)/6_final.v LATENCY_DESIGN=$(LEVEL) LATENCY_SDC=$(CURDIR)/constraints/$(SDC_NAME)_func.sdc \
 	  LATENCY_OUT=$(INTEGRATION_DIR)/latency.txt \
 	  sta -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/clock_latency.tcl > $(INTEGRATION_DIR)/latency.log 2>&1 \
 	  || { tail -20 $(INTEGRATION_DIR)/latency.log; exit 1; }
 	cat $(INTEGRATION_DIR)/latency.txt
-	python3 flow/integration_sdc.py constraints/$(LEVEL).sdc $(INTEGRATION_DIR)/latency.txt $(INTEGRATION_DIR)/$(LEVEL).sdc --level $(LEVEL)
+	python3 flow/integration_sdc.py constraints/$(SDC_NAME).sdc $(INTEGRATION_DIR)/latency.txt $(INTEGRATION_DIR)/$(LEVEL).sdc --level $(LEVEL)
 	for mode in func shift; do \
 	  for corner in $(VIEW_CORNERS); do \
 	    READ_MODE=$$mode READ_CORNER=$$corner READ_LIBS="$(SLOW_LIB_FILES)" READ_NETLIST=$(RESULTS)/6_final.v READ_DESIGN=$(LEVEL) \
