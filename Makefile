@@ -320,3 +320,4 @@ include views.mk
 include tools/eco.mk
 include eco.mk
 include eco2.mk
+include grade.mk
