@@ -13,15 +13,16 @@ def = "build/nbt_top-g160/orfs/results/ihp-sg13g2/nbt_top/base/6_final.def"
 gds = "build/nbt_top-g160/orfs/results/ihp-sg13g2/nbt_top/base/6_final.gds"
 
 # Goals predicted from strip-7 and ECO 2 before the grade's first layout: strip-7's 34,569
-# placed cells with about 2% more repair at the tighter clock, and its 98.12 mW scaled by 160/140
-# for the clock, with the grade's coil groups.
+# placed cells with the 516 buffers of the residual route of groups 0 and 1 and about 2% more
+# repair at the tighter clock, and its 98.12 mW scaled by 160/140 for the clock, with the
+# grade's coil groups.
 [[goal]]
 figure = "placed_cells"
-max = 35500
+max = 36000
 
 [[goal]]
 figure = "power_mw"
-max = 113.0
+max = 113.5
 
 [[mode]]
 name = "func"

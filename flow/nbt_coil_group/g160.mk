@@ -18,3 +18,8 @@ export SPARE_REACH_UM = 300
 LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(SHARED_FLOW)/ram_capture.tcl $(SHARED_FLOW)/ram_clock.tcl
 
 ABSTRACT_GATE_LAYERS = 1
+
+# RTL of the grade's patched copy, made by grade.mk, whose coil group is that of rtl/
+G160_SOURCE_RTL := $(abspath $(LEVEL_FLOW)/../../build/g160/source/rtl)
+RTL_FILES = $(patsubst $(abspath $(LEVEL_FLOW)/../../rtl)/%,$(G160_SOURCE_RTL)/%,$(sort $(wildcard $(abspath $(LEVEL_FLOW)/../../rtl)/*.v)))
+RTL_READY = $(abspath $(G160_SOURCE_RTL)/../ready)
