@@ -66,13 +66,14 @@ ECO_ORFS = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) --no-print-directory -f $(
 	WORK_HOME=$(ECO_ORFS_DIR) FLOW_VARIANT=eco1 NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) \
 	SYNTH_NETLIST_FILES=$(ECO_SYNTH_DIR)/netlist.v SDC_FILE=$(SYNTH_DIR)/flow.sdc NBT_FLOW_SDC=$(SYNTH_DIR)/flow.sdc
 
-# changed logic, found against the frozen top's synthesis
+# changed logic, found against the frozen top's synthesis, with the nets taken from strip-5
+# checked on its routed netlist
 $(ECO_DIR)/cones.sha256: $(ECO_SYNTH_DIR)/netlist.v $(FINAL) FORCE
-	$(call hash_inputs,$(ECO_SYNTH_DIR)/netlist.v $(SYNTH_DIR)/netlist.v $(RESULTS)/6_final.def flow/eco_cones.py,)
+	$(call hash_inputs,$(ECO_SYNTH_DIR)/netlist.v $(SYNTH_DIR)/netlist.v $(RESULTS)/6_final.def $(RESULTS)/6_final.v flow/eco_cones.py,)
 
 $(ECO_DIR)/edits.tcl: $(ECO_DIR)/cones.sha256
 	python3 flow/eco_cones.py --frozen $(SYNTH_DIR)/netlist.v --patched $(ECO_SYNTH_DIR)/netlist.v \
-	  --liberty $(SLOW_LIB_FILES) --layout-def $(RESULTS)/6_final.def \
+	  --liberty $(SLOW_LIB_FILES) --layout-def $(RESULTS)/6_final.def --layout-netlist $(RESULTS)/6_final.v \
 	  --edits $@.new --report $(ECO_DIR)/cones.rpt > $(ECO_DIR)/cones.log 2>&1 || { tail -20 $(ECO_DIR)/cones.log; exit 1; }
 	mv $@.new $@
 

@@ -76,11 +76,13 @@ ECO2_MAP_DIR = $(ECO2_DIR)/$(ECO2_LAYOUT)
 
 # The layout's own synthesis and routed layout are built first when make runs for that layout.
 $(ECO2_MAP_DIR)/cones.sha256: $(ECO2_SYNTH_DIR)/netlist.v $(if $(filter $(ECO2_LAYOUT),$(LAYOUT)),$(FINAL)) FORCE
-	$(call hash_inputs,$(ECO2_SYNTH_DIR)/netlist.v $(ECO2_LAYOUT_DIR)/synth/netlist.v $(ECO2_LAYOUT_RESULTS)/6_final.def flow/eco_cones.py,)
+	$(call hash_inputs,$(ECO2_SYNTH_DIR)/netlist.v $(ECO2_LAYOUT_DIR)/synth/netlist.v $(ECO2_LAYOUT_RESULTS)/6_final.def \
+	  $(ECO2_LAYOUT_RESULTS)/6_final.v flow/eco_cones.py,)
 
 $(ECO2_MAP_DIR)/cones.tcl: $(ECO2_MAP_DIR)/cones.sha256
 	python3 flow/eco_cones.py --frozen $(ECO2_LAYOUT_DIR)/synth/netlist.v --patched $(ECO2_SYNTH_DIR)/netlist.v \
-	  --liberty $(SLOW_LIB_FILES) --layout-def $(ECO2_LAYOUT_RESULTS)/6_final.def --prefix eco2_ \
+	  --liberty $(SLOW_LIB_FILES) --layout-def $(ECO2_LAYOUT_RESULTS)/6_final.def \
+	  --layout-netlist $(ECO2_LAYOUT_RESULTS)/6_final.v --prefix eco2_ \
 	  --edits $@.new --report $(ECO2_MAP_DIR)/cones.rpt > $(ECO2_MAP_DIR)/cones.log 2>&1 || { tail -20 $(ECO2_MAP_DIR)/cones.log; exit 1; }
 	mv $@.new $@
 

@@ -6,7 +6,8 @@ an output port, is changed when its value differs in a random simulation of both
 where the cones differ in structure and simulation finds no difference, when a SAT solver finds
 source values that set it apart. Its fan-in cone in the patched
 netlist, up to those sources, is written out as new cells and nets for the layout, where the
-old cone stays until the sweep removes what no longer drives anything.
+old cone stays until the sweep removes what no longer drives anything. Nets that the layout
+already computes are taken from it, each checked on the layout's routed netlist.
 """
 
 import argparse
@@ -438,6 +439,24 @@ class Design:
                 stack.extend(pins.get(pin, []))
 
 
+def equal_by_sat(first, first_bit, second, second_bit):
+    """True where two bits of two designs compute the same function of their common sources."""
+    with Solver(name="g4") as solver:
+        first_variables = {}
+        second_variables = {}
+        sources = {}
+        encoded = []
+        for clause in first.clauses(first_bit, first_variables, sources, encoded):
+            solver.add_clause(clause)
+        for clause in second.clauses(second_bit, second_variables, sources, encoded):
+            solver.add_clause(clause)
+        x = first_variables[first_bit]
+        y = second_variables[second_bit]
+        solver.add_clause([x, y])
+        solver.add_clause([-x, -y])
+        return not solver.solve()
+
+
 def tcl_quote(text):
     return "{" + text + "}"
 
@@ -449,9 +468,12 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--layout-def", help="DEF of the layout, whose gates may serve the new logic")
+    parser.add_argument("--layout-netlist", help="routed netlist of the layout, on which every net taken from it is checked")
     parser.add_argument("--edits", required=True, help="Tcl list of the edits, read by the cone step")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if arguments.layout_def and not arguments.layout_netlist:
+        parser.error("--layout-def needs --layout-netlist, since no net is taken from the layout unchecked")
 
     library = read_liberty(arguments.liberty)
     frozen = Design(Netlist(arguments.frozen), library)
@@ -484,21 +506,8 @@ def main():
     restructured = [key for key in sorted(patched_sinks) if key not in changed
                     and frozen.structure(frozen_sinks[key], frozen_memo) != patched.structure(patched_sinks[key], patched_memo)]
     for key in restructured:
-        with Solver(name="g4") as solver:
-            frozen_variables = {}
-            patched_variables = {}
-            sources = {}
-            encoded = []
-            for clause in frozen.clauses(frozen_sinks[key], frozen_variables, sources, encoded):
-                solver.add_clause(clause)
-            for clause in patched.clauses(patched_sinks[key], patched_variables, sources, encoded):
-                solver.add_clause(clause)
-            x = frozen_variables[frozen_sinks[key]]
-            y = patched_variables[patched_sinks[key]]
-            solver.add_clause([x, y])
-            solver.add_clause([-x, -y])
-            if solver.solve():
-                changed.add(key)
+        if not equal_by_sat(frozen, frozen_sinks[key], patched, patched_sinks[key]):
+            changed.add(key)
     changed = sorted(changed)
     lines.append("sinks that differ in simulation: %d" % simulated)
     lines.append("sinks whose cones differ in structure and simulate alike: %d, set apart by SAT: %d"
@@ -506,7 +515,10 @@ def main():
 
     # The patched cones are copied only as far as they differ: a net whose function some gate of
     # the frozen netlist already computes, and whose gate is still in the layout by its name, is
-    # taken from there.
+    # taken from there. Repair after placement can change what a named gate computes (an
+    # inverter that a rebuffer takes into its tree turns its output net around), so the net is
+    # taken only where the routed netlist computes the same function on it. Otherwise a net of
+    # the routed netlist with that function is taken, or the patched gate is copied.
     layout_instances = set()
     if arguments.layout_def:
         in_components = False
@@ -524,21 +536,56 @@ def main():
     for bit in frozen_outputs:
         by_signature.setdefault(frozen_values[bit].tobytes(), []).append(bit)
 
-    def same_function(patched_bit, frozen_bit):
-        with Solver(name="g4") as solver:
-            frozen_variables = {}
-            patched_variables = {}
-            sources = {}
-            encoded = []
-            for clause in frozen.clauses(frozen_bit, frozen_variables, sources, encoded):
-                solver.add_clause(clause)
-            for clause in patched.clauses(patched_bit, patched_variables, sources, encoded):
-                solver.add_clause(clause)
-            x = frozen_variables[frozen_bit]
-            y = patched_variables[patched_bit]
-            solver.add_clause([x, y])
-            solver.add_clause([-x, -y])
-            return not solver.solve()
+    routed = Design(Netlist(arguments.layout_netlist), library) if arguments.layout_def else None
+
+    def routed_output(instance, pin, index):
+        cell, pins = routed.netlist.instances.get(instance, (None, {}))
+        bits = pins.get(pin, [])
+        if cell is None or pin not in library.get(cell, {}).get("outputs", {}) or index >= len(bits):
+            return None
+        return bits[index]
+
+    def routed_same(patched_bit, routed_bit):
+        if routed_bit is None or routed_bit not in routed.driver:
+            return False
+        if not np.array_equal(routed.simulate({routed_bit: routed_bit})[routed_bit],
+                              patched.simulate({patched_bit: patched_bit})[patched_bit]):
+            return False
+        return equal_by_sat(routed, routed_bit, patched, patched_bit)
+
+    routed_index = {}
+
+    def routed_match(patched_bit):
+        """Driver and pin of a net of the routed netlist that computes a patched bit, or None."""
+        if not routed_index:
+            driven = {bit: bit for bit, driver in routed.driver.items()
+                      if driver[0] in routed.gates and driver[0] in layout_instances}
+            values = routed.simulate(driven)
+            for bit in driven:
+                routed_index.setdefault(values[bit].tobytes(), []).append(bit)
+        signature = patched.simulate({patched_bit: patched_bit})[patched_bit].tobytes()
+        for bit in routed_index.get(signature, [])[:16]:
+            if equal_by_sat(routed, bit, patched, patched_bit):
+                return routed.driver[bit][:2]
+        return None
+
+    checked = set()
+    refused = {}
+
+    def layout_match(bit):
+        signature = patched.simulate({bit: bit})[bit].tobytes()
+        for frozen_bit in by_signature.get(signature, [])[:8]:
+            if not equal_by_sat(frozen, frozen_bit, patched, bit):
+                continue
+            gate, pin, index = frozen.driver[frozen_bit]
+            net = routed_output(gate, pin, index)
+            checked.add((gate, pin))
+            if routed_same(bit, net):
+                return gate, pin
+            refused.setdefault(bit, []).append((gate, pin, net))
+        if bit in refused:
+            return routed_match(bit)
+        return None
 
     gates = set()
     sources = {}
@@ -560,8 +607,7 @@ def main():
             stack.append(driver[1])
             continue
         if bit not in sink_bits:
-            signature = patched.simulate({bit: bit})[bit].tobytes()
-            match = next((f for f in by_signature.get(signature, [])[:8] if same_function(bit, f)), None)
+            match = layout_match(bit)
             if match is not None:
                 reused[bit] = match
                 continue
@@ -570,6 +616,32 @@ def main():
         cell, pins = patched.gates[gate]
         for pin in library[cell]["inputs"]:
             stack.extend(pins.get(pin, []))
+
+    # Register, macro and block outputs and ports keep their names, so the cone's sources are
+    # found in the routed netlist by name and checked there too.
+    failures = []
+    if routed is not None:
+        by_key = {}
+        for name in routed.netlist.instances:
+            by_key.setdefault(register_key(name), []).append(name)
+        for bit, name in sorted(sources.items()):
+            if name.startswith("port:"):
+                if name[5:] not in routed.netlist.inputs:
+                    failures.append("input port %s is not in the routed netlist" % name[5:])
+                continue
+            if not name.startswith("pin:"):
+                continue
+            instance, pin, index = name[4:].rsplit("/", 2)
+            found = [other for other in ([instance] if instance in routed.netlist.instances else by_key.get(instance, []))
+                     if other in routed.boundary and pin in library.get(routed.boundary[other][0], {}).get("outputs", {})]
+            if len(found) != 1:
+                failures.append("source %s: %d instances of that name with an output %s in the routed netlist"
+                                % (name, len(found), pin))
+                continue
+            checked.add((found[0], pin))
+            net = routed_output(found[0], pin, int(index))
+            if net is not None and not routed_same(bit, net):
+                failures.append("source %s: net %s computes another function in the routed netlist" % (name, net))
 
     # new net for every bit that a new gate drives
     new_net = {}
@@ -586,7 +658,7 @@ def main():
         if bit in new_net:
             return ["net", new_net[bit]]
         if bit in reused:
-            gate, pin, _ = frozen.driver[reused[bit]]
+            gate, pin = reused[bit]
             return ["pin", gate, pin]
         name = sources.get(bit) or patched.source_name(bit)
         if name.startswith("1'b"):
@@ -617,12 +689,13 @@ def main():
             return "{" + " ".join(tcl(x) for x in item) + "}"
         return tcl_quote(item)
 
-    with open(arguments.edits, "w") as output:
-        output.write("# generated by flow/eco_cones.py from %s\n" % arguments.patched)
-        output.write("set eco_edits {\n")
-        for edit in edits:
-            output.write("    %s\n" % tcl(edit))
-        output.write("}\n")
+    if not failures:
+        with open(arguments.edits, "w") as output:
+            output.write("# generated by flow/eco_cones.py from %s\n" % arguments.patched)
+            output.write("set eco_edits {\n")
+            for edit in edits:
+                output.write("    %s\n" % tcl(edit))
+            output.write("}\n")
 
     lines.append("sinks compared: %d, patterns: %d" % (len(patched_sinks), WORDS * 64))
     lines.append("changed sinks: %d" % len(changed))
@@ -636,12 +709,28 @@ def main():
         lines.append("  %s %d" % (cell, cells[cell]))
     lines.append("nets taken from gates of the layout: %d" % len(reused))
     for bit in sorted(reused):
-        lines.append("  reused %s/%s" % frozen.driver[reused[bit]][:2])
+        lines.append("  reused %s/%s" % reused[bit])
     lines.append("cone sources: %d" % len(set(sources.values())))
     for name in sorted(set(sources.values())):
         lines.append("  source %s" % name)
+    if routed is not None:
+        lines.append("routed netlist: %s" % arguments.layout_netlist)
+        lines.append("layout pins checked on it: %d, gate outputs refused: %d"
+                     % (len(checked), sum(len(items) for items in refused.values())))
+        for bit in sorted(refused):
+            if bit in reused:
+                outcome = "taken from %s/%s" % reused[bit]
+            else:
+                outcome = "gate %s copied" % patched.driver[bit][0]
+            for gate, pin, net in refused[bit]:
+                reason = "its net %s computes another function" % net if net else "no such output in the routed netlist"
+                lines.append("  refused %s/%s for %s: %s, %s" % (gate, pin, bit, reason, outcome))
+    for failure in failures:
+        lines.append("eco cones: FAIL, %s" % failure)
     open(arguments.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
