@@ -77,6 +77,41 @@ $(ECO_DIR)/edits.tcl: $(ECO_DIR)/cones.sha256
 	  --edits $@.new --report $(ECO_DIR)/cones.rpt > $(ECO_DIR)/cones.log 2>&1 || { tail -20 $(ECO_DIR)/cones.log; exit 1; }
 	mv $@.new $@
 
+# The cone step on a layout whose repair turned a gate's output around: strip-7's repair put an
+# inverter before gate _23433_. A copy of ECO 1's patched synthesis with _23799_ changed from
+# nand2 to and2 (the next state of error_address[4] inverted) has a cone that needs the function
+# of _23433_ in strip-7's synthesis. The step must refuse _23433_/Y, and the routed netlist with
+# the edits must equal the copy. Strip-7's synthesized netlist given as ECO_REUSE_CHECKED_NETLIST
+# stands for a step without the routed check and must fail. ECO 1's synthesis is not made here,
+# since its inputs name the synthesis of the layout that make runs for.
+ECO_REUSE_LAYOUT := strip-7
+ECO_REUSE_GATE := _23799_
+ECO_REUSE_CELL := sg13g2_and2_1
+ECO_REUSE_FLIPPED := _23433_
+ECO_REUSE_OUT = $(CHECK_OUT)/eco_reuse
+ECO_REUSE_RESULTS = $(CURDIR)/build/nbt_top-$(ECO_REUSE_LAYOUT)/orfs/results/ihp-sg13g2/nbt_top/base
+ECO_REUSE_CHECKED_NETLIST ?= $(ECO_REUSE_RESULTS)/6_final.v
+
+.PHONY: check-eco-reuse
+
+check-eco-reuse: $(if $(filter $(ECO_REUSE_LAYOUT),$(LAYOUT)),$(FINAL))
+	$(if $(filter $(ECO_REUSE_LAYOUT),$(LAYOUT)),,$(error check-eco-reuse runs with LEVEL=nbt_top LAYOUT=$(ECO_REUSE_LAYOUT)))
+	@test -s $(ECO_SYNTH_DIR)/netlist.v || { echo "eco reuse: FAIL, no synthesis of ECO 1's copy in $(ECO_SYNTH_DIR)"; exit 1; }
+	rm -rf $(ECO_REUSE_OUT)
+	mkdir -p $(ECO_REUSE_OUT)
+	python3 checks/eco_reuse.py complement --netlist $(ECO_SYNTH_DIR)/netlist.v --gate $(ECO_REUSE_GATE) --cell $(ECO_REUSE_CELL) \
+	  --liberty $(SLOW_LIB_FILES) --out $(ECO_REUSE_OUT)/patched.v
+	python3 flow/eco_cones.py --frozen $(SYNTH_DIR)/netlist.v --patched $(ECO_REUSE_OUT)/patched.v \
+	  --liberty $(SLOW_LIB_FILES) --layout-def $(ECO_REUSE_RESULTS)/6_final.def --layout-netlist $(ECO_REUSE_CHECKED_NETLIST) \
+	  --edits $(ECO_REUSE_OUT)/edits.tcl --report $(ECO_REUSE_OUT)/cones.rpt > $(ECO_REUSE_OUT)/cones.log 2>&1 \
+	  || { tail -20 $(ECO_REUSE_OUT)/cones.log; exit 1; }
+	grep -e "^  changed " -e "^  reused " -e "^layout pins checked" -e "^  refused " $(ECO_REUSE_OUT)/cones.rpt
+	python3 checks/eco_reuse.py verify --routed $(ECO_REUSE_RESULTS)/6_final.v --patched $(ECO_REUSE_OUT)/patched.v \
+	  --edits $(ECO_REUSE_OUT)/edits.tcl --liberty $(SLOW_LIB_FILES) --report $(ECO_REUSE_OUT)/verify.rpt
+	@grep -q "^  refused $(ECO_REUSE_FLIPPED)/" $(ECO_REUSE_OUT)/cones.rpt \
+	  || { echo "eco reuse: FAIL, the cone step did not refuse $(ECO_REUSE_FLIPPED), which strip-7's repair turned around"; exit 1; }
+	@echo "eco reuse: PASS, $(ECO_REUSE_FLIPPED) refused and the edited routed netlist equals the patched copy"
+
 # edits on strip-5's routed database: cones, sweep, placement and global route
 # The patch adds no register, so the scan chains are strip-5's, and the shift simulation reads
 # them back on the ECO's netlist.
