@@ -665,7 +665,8 @@ content of its inputs changes.
        netlists by name and compares their inputs, by a random simulation and, where the
        cones differ in structure, by a SAT solver. The cone of each changed input is copied
        from the patched netlist up to the first net whose function a gate of the layout
-       already computes (proved by the solver), or to register outputs and ports
+       already computes on strip-5's routed netlist (proved by the solver), or to register
+       outputs and ports
      - ``edits.tcl``, ``cones.rpt``
    * - ``eco-edit``
      - on strip-5's ``6_final.odb``: the new cells and nets (``eco_1_cones.odb``), gates
@@ -691,6 +692,21 @@ content of its inputs changes.
      - sign-off's extraction, the LEF, a timing view a corner and the integration SDC, as for
        a level
      - ``build/views/eco1``
+
+A net is taken from the layout only where the layout's routed netlist (``6_final.v``) computes
+its function. The step first looks for a gate of the layout's synthesis that computes the net
+and whose name is still in the DEF. Repair after placement keeps such names while it
+rebuilds their nets, and on strip-7 it left 99 inverters whose output nets carry the inverse
+of what synthesis gave them. The net on the gate's pin in the routed netlist is therefore compared
+with the patched net by simulation and proved equal by the solver over the sources that both
+netlists share (registers, ports, macro and block pins). A gate that fails is refused, and the
+net is taken from another routed net of the same function where one exists, or else the
+patched gate is copied. ``cones.rpt`` lists every refusal. The cone's register, macro, block
+and port sources are looked up by name in the routed netlist as well, and one that is missing
+there stops the step. ``make check-eco-reuse LEVEL=nbt_top LAYOUT=strip-7`` runs the step on a
+case that needs one of strip-7's inverted gates and proves the routed netlist with the edits
+equal to the patched netlist at the changed register (run record Nets taken from the layout by
+the functional ECO step).
 
 The cone step handles a patch that changes the next state of existing registers. A patch that
 adds or removes a register stops it, with the register named, since new flops would also need
@@ -722,7 +738,7 @@ own set-up as its variant ``eco2``.
        function no spare kind has, so that a changed cone is built from spare kinds
      - ``build/nbt_top_eco2/synth/netlist.v``
    * - ``eco2-cones``
-     - ``flow/eco_cones.py`` against strip-7's synthesis, as for ECO 1
+     - ``flow/eco_cones.py`` against strip-7's synthesis and routed netlist, as for ECO 1
      - ``cones.rpt``
    * - ``eco2-spares``
      - ``flow/eco_spares.py`` checks every cone input on the routed netlist, then gives each

@@ -651,6 +651,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 28,199 and 34,569
      - 421,115 and 655,064
+   * - :doc:`eco-reuse <eco_reuse>`
+     - 5e16a68
+     - nbt_top
+     - cone step checked on strip-7's routed netlist, ECO 1 and ECO 2 rebuilt to GDS at their
+       digests (layouts unchanged)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
