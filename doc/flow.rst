@@ -695,18 +695,18 @@ content of its inputs changes.
 
 A net is taken from the layout only where the layout's routed netlist (``6_final.v``) computes
 its function. The step first looks for a gate of the layout's synthesis that computes the net
-and whose name is still in the DEF. Repair after placement keeps such names while it
-rebuilds their nets, and on strip-7 it left 99 inverters whose output nets carry the inverse
-of what synthesis gave them. The net on the gate's pin in the routed netlist is therefore compared
-with the patched net by simulation and proved equal by the solver over the sources that both
-netlists share (registers, ports, macro and block pins). A gate that fails is refused, and the
-net is taken from another routed net of the same function where one exists, or else the
-patched gate is copied. ``cones.rpt`` lists every refusal. The cone's register, macro, block
-and port sources are looked up by name in the routed netlist as well, and one that is missing
-there stops the step. ``make check-eco-reuse LEVEL=nbt_top LAYOUT=strip-7`` runs the step on a
-case that needs one of strip-7's inverted gates and proves the routed netlist with the edits
-equal to the patched netlist at the changed register (run record Nets taken from the layout by
-the functional ECO step).
+and whose name is still in the DEF. Repair after placement keeps such names while it rebuilds
+their nets, and on strip-7 it left 99 inverters whose output nets carry the inverse of what
+synthesis gave them. The net on the gate's pin in the routed netlist is therefore compared with
+the patched net by simulation and proved equal by the solver over the sources common to both
+netlists (registers, ports, macro and block pins). A gate that fails is refused, and the net is
+taken from another routed net of the same function where one exists, or else the patched gate
+is copied. ``cones.rpt`` lists every refusal. The cone's register, macro, block and port
+sources are looked up by name in the routed netlist as well, and one that is missing there
+stops the step. ``make check-eco-reuse LEVEL=nbt_top LAYOUT=strip-7`` runs the step on a case
+that needs one of strip-7's inverted gates and proves the routed netlist with the edits equal
+to the patched netlist at the changed register (run record Nets taken from the layout by the
+functional ECO step).
 
 The cone step handles a patch that changes the next state of existing registers. A patch that
 adds or removes a register stops it, with the register named, since new flops would also need

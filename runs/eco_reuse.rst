@@ -18,7 +18,7 @@ The spare mapper of ECO 2 already checks each cone input on the routed netlist. 
 now reads the layout's ``6_final.v`` as well (``--layout-netlist``, which ``--layout-def``
 requires). A gate found by name and function in the layout's synthesis is used only where the
 net on its pin in the routed netlist is proved equal to the patched net, by signature and by
-the SAT solver over the shared sources. A refused gate is replaced by a net of the routed
+the SAT solver over the common sources. A refused gate is replaced by a net of the routed
 netlist of the same function, or else the patched gate is copied, and ``cones.rpt`` gives a
 ``refused`` line for it. Register, macro, block and port sources are found by name in the
 routed netlist and checked there. A source that is missing stops the step without an edits
