@@ -1,15 +1,17 @@
 signoff_default_goal := $(.DEFAULT_GOAL)
 SIGNOFF_THREADS ?= 8
 
-# Handed off are the coil group of layout outline-4 and the top of ECO 2, the metal revision made
-# on the routed strip-7 from its spare cells. Strip-7 is laid out from ECO 1's patched copy of
-# the RTL on outline-4. Outline-2, strip-5 and ECO 1 (release 1.3) and outline-3 and strip-6
-# (release 1.4) are rebuilt and held to their GDS digests.
+# Two speed grades are handed off. At 140 MHz, the coil group of layout outline-4 and the top of
+# ECO 2, the metal revision made on the routed strip-7 from its spare cells. Strip-7 is laid out
+# from ECO 1's patched copy of the RTL on outline-4. At 160 MHz (grade g160), the coil group and
+# top of layout g160, laid out from the grade's patched copy. Outline-2, strip-5 and ECO 1
+# (release 1.3), outline-3 and strip-6 (release 1.4) and the 140 MHz layouts are rebuilt and
+# held to their GDS digests.
 HANDOFF_GROUP_LAYOUT := outline-4
 HANDOFF_TOP_LAYOUT := strip-7
 HANDOFF_TOP_ECO := eco2
 
-SIGNOFF_STEPS := \
+SIGNOFF_STEPS_140 := \
 	signoff-outline-4 \
 	signoff-eco2 \
 	check-flat-eco2 \
@@ -22,16 +24,36 @@ SIGNOFF_STEPS := \
 	check-rc-strip-7 \
 	check-margins-strip-7 \
 	check-spares-outline-4 \
-	check-spares-strip-7 \
-	released-layouts
+	check-spares-strip-7
 
-.PHONY: signoff released-layouts $(SIGNOFF_STEPS)
+SIGNOFF_STEPS_G160 := \
+	signoff-nbt_coil_group-g160 \
+	signoff-nbt_top-g160 \
+	check-flat-g160 \
+	check-model-g160 \
+	check-scan-g160 \
+	check-reset-g160 \
+	check-interfaces-g160 \
+	check-rc-nbt_coil_group-g160 \
+	check-margins-nbt_coil_group-g160 \
+	check-rc-nbt_top-g160 \
+	check-margins-nbt_top-g160 \
+	check-spares-nbt_coil_group-g160 \
+	check-spares-nbt_top-g160
+
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_140) $(SIGNOFF_STEPS_G160) released-layouts
+
+.PHONY: signoff signoff-140 signoff-g160 released-layouts $(SIGNOFF_STEPS)
 
 # Every step runs even after a failure, since each failure is work for the next round. A level
 # whose run ends SIGNOFF OPEN is shown as OPEN and counts against the total like a failure.
-signoff:
+# signoff-140 and signoff-g160 run one grade's steps and the released layouts.
+signoff-140: SIGNOFF_STEPS := $(SIGNOFF_STEPS_140) released-layouts
+signoff-g160: SIGNOFF_STEPS := $(SIGNOFF_STEPS_G160) released-layouts
+
+signoff signoff-140 signoff-g160:
 	@mkdir -p build/signoff_steps
-	@passed=0; opened=0; failed=0; \
+	@start=$$(date +%s); passed=0; opened=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		log=build/signoff_steps/$$step.log; \
 		if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
@@ -44,8 +66,8 @@ signoff:
 		echo "$$result $$step"; \
 		tail -n 3 $$log | sed 's/^/    /'; \
 	done; \
-	echo "$$passed passed, $$opened open, $$failed failed"; \
-	echo "handed off: nbt_coil_group $(HANDOFF_GROUP_LAYOUT) and nbt_top $(HANDOFF_TOP_ECO) on $(HANDOFF_TOP_LAYOUT)"; \
+	echo "$$passed passed, $$opened open, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	echo "handed off: nbt_coil_group $(HANDOFF_GROUP_LAYOUT) and nbt_top $(HANDOFF_TOP_ECO) on $(HANDOFF_TOP_LAYOUT) (140 MHz), nbt_coil_group and nbt_top g160 (160 MHz)"; \
 	test $$opened -eq 0 && test $$failed -eq 0
 
 # A layout's level, build folder and sign-off name: outline-N is a coil group, strip-N a top.
@@ -119,6 +141,40 @@ check-rc-outline-4 check-rc-strip-7: check-rc-%:
 check-margins-outline-4 check-margins-strip-7: check-margins-%:
 	$(LEVEL_MAKE) final extraction LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-margins LEVEL=$(call layout_level,$*) LAYOUT=$*
+
+# Grade g160: each level to GDS and its views, then a whole sign-off run whose extraction must
+# be the one that the views read. The top's make builds the grade's coil group first.
+signoff-nbt_coil_group-g160 signoff-nbt_top-g160: signoff-%-g160:
+	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
+	$(LEVEL_MAKE) final extraction views LEVEL=$* LAYOUT=g160
+	signoff run signoff/$*_g160.toml -j $(SIGNOFF_THREADS) > build/$*-g160/signoff_run.log 2>&1 || \
+	  { tail -n 40 build/$*-g160/signoff_run.log; exit 1; }
+	cat build/$*-g160/signoff_run.log
+	python3 checks/same_extraction.py build/$*-g160/extraction/parasitics build/signoff/$*_g160/parasitics \
+	  --corners $(foreach entry,$(SIGNOFF_CORNERS),$(lastword $(subst :, ,$(entry))))
+	@verdict=$$(grep '^SIGNOFF ' build/$*-g160/signoff_run.log | tail -n 1); \
+	echo "verdict: $${verdict:-none}"; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac
+
+# flat timing, timing model, scan shift, four-state reset and interface timing on the grade's top
+G160_CHECK_SETTINGS = LEVEL=nbt_top LAYOUT=g160 \
+	CHECK_TOP_RESULTS=$(CURDIR)/build/nbt_top-g160/orfs/results/ihp-sg13g2/nbt_top/base \
+	CHECK_GROUP_RESULTS=$(CURDIR)/build/nbt_coil_group-g160/orfs/results/ihp-sg13g2/nbt_coil_group/base \
+	FLAT_TOP_SIGNOFF=$(CURDIR)/build/nbt_top-g160/extraction \
+	FLAT_GROUP_SIGNOFF=$(CURDIR)/build/nbt_coil_group-g160/extraction \
+	MODEL_VIEWS=$(CURDIR)/build/views/g160 CHECK_OUT=$(CURDIR)/build/own_checks_g160
+
+check-flat-g160 check-model-g160 check-scan-g160 check-reset-g160 check-interfaces-g160: check-%-g160:
+	$(LEVEL_MAKE) final extraction views LEVEL=nbt_top LAYOUT=g160
+	$(LEVEL_MAKE) $(if $(filter interfaces,$*),top-interfaces,check-$*) $(G160_CHECK_SETTINGS)
+
+check-rc-nbt_coil_group-g160 check-rc-nbt_top-g160 check-margins-nbt_coil_group-g160 check-margins-nbt_top-g160: check-%-g160:
+	$(LEVEL_MAKE) final extraction LEVEL=$(lastword $(subst -, ,$*)) LAYOUT=g160
+	$(LEVEL_MAKE) check-$(firstword $(subst -, ,$*)) LEVEL=$(lastword $(subst -, ,$*)) LAYOUT=g160
+
+check-spares-nbt_coil_group-g160 check-spares-nbt_top-g160: check-spares-%-g160:
+	$(LEVEL_MAKE) final LEVEL=$* LAYOUT=g160
+	$(LEVEL_MAKE) check-spares LEVEL=$* LAYOUT=g160
 
 # The layouts of releases 1.3 and 1.4 rebuilt from their own scripts, each GDS held to the digest in
 # views/released_gds.sha256. A copy of that list with one digest changed must fail.

@@ -23,7 +23,7 @@ flat_env = FLAT_CORNER=$(firstword $(subst :, ,$(1))) FLAT_CORNER_NAME=$(lastwor
 	FLAT_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final_connected.v FLAT_GROUP_NETLIST=$(CHECK_GROUP_RESULTS)/6_final_connected.v \
 	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_GROUP_RESULTS=$(CHECK_GROUP_RESULTS) \
 	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_GROUP_SIGNOFF=$(FLAT_GROUP_SIGNOFF) \
-	FLAT_SDC=$(CURDIR)/constraints/nbt_top_func.sdc FLAT_OUT=$(2)
+	FLAT_SDC=$(CURDIR)/constraints/$(SDC_NAME)_func.sdc FLAT_OUT=$(2)
 
 # one flat timing session: corner entry, output folder, settings that replace the defaults
 flat_run = $(call flat_env,$(1),$(2)) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) $(3) \
@@ -98,7 +98,7 @@ top-hold:
 	@status=0; \
 	$(foreach entry,$(FLAT_CORNERS),corner=$(firstword $(subst :, ,$(entry))); mkdir -p $(HOLD_OUT)/$$corner; \
 	HOLD_DB=$(CHECK_TOP_RESULTS)/6_final.odb HOLD_LIBS="$(call hold_libs,$(firstword $(subst :, ,$(entry))))" \
-	  HOLD_SDC=$(CURDIR)/constraints/nbt_top.sdc HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(entry))).spef \
+	  HOLD_SDC=$(CURDIR)/constraints/$(SDC_NAME).sdc HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(entry))).spef \
 	  HOLD_OUT=$(HOLD_OUT)/$$corner $(DEF_WRITER) $(CURDIR)/flow/report_hold.tcl > $(HOLD_OUT)/$$corner/report_hold.log 2>&1 \
 	  || { tail -1 $(HOLD_OUT)/$$corner/report_hold.log; status=1; };) \
 	test $$status -eq 0

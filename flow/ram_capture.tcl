@@ -76,36 +76,46 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set out_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set out_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set width [[$register getMaster] getWidth]
 
     # rows by distance from the pin, the distance along x outside a row counted too
     set rows {}
     foreach row [$block getRows] {
       set box [$row getBBox]
-      set dx [expr {$pin_x < [$box xMin] ? [$box xMin] - $pin_x : ($pin_x > [$box xMax] ? $pin_x - [$box xMax] : 0)}]
-      set dy [expr {min(abs([$box yMin] - $pin_y), abs([$box yMax] - $pin_y))}]
+      set dx [expr {$out_x < [$box xMin] ? [$box xMin] - $out_x : ($out_x > [$box xMax] ? $out_x - [$box xMax] : 0)}]
+      set dy [expr {min(abs([$box yMin] - $out_y), abs([$box yMax] - $out_y))}]
       lappend rows [list [expr {$dx + $dy}] $row]
     }
-    set placed 0
+    # the free site nearest the pin over every row near enough to hold a nearer one
+    set best ""
     foreach entry [lsort -integer -index 0 $rows] {
-      set row [lindex $entry 1]
-      set x [capture_site $row $pin_x $width]
+      lassign $entry row_distance row
+      if {$best ne "" && $row_distance >= [lindex $best 0]} {
+        break
+      }
+      set x [capture_site $row $out_x $width]
       if {$x eq ""} {
         continue
       }
       set row_y [lindex [$row getOrigin] 1]
+      set distance [expr {abs($x + $width / 2 - $out_x) + abs($row_y - $out_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $row $x]
+      }
+    }
+    set placed 0
+    if {$best ne ""} {
+      lassign $best distance row x
       $register setOrient [$row getOrient]
-      $register setLocation $x $row_y
+      $register setLocation $x [lindex [$row getOrigin] 1]
       $register setPlacementStatus FIRM
       set box [$register getBBox]
       lappend ::capture_held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set distance [expr {(abs($x + $width / 2 - $pin_x) + abs($row_y - $pin_y)) / double($dbu)}]
-      set farthest [expr {max($farthest, $distance)}]
+      set farthest [expr {max($farthest, $distance / double($dbu))}]
       incr fixed
       set placed 1
-      break
     }
     if {!$placed} {
       error "ram capture: no free site for [$register getName]"

@@ -5,6 +5,10 @@
 # and hold into the RAM, which wants up to 1.03 ns, grows by the same amount. Strip-7 measured
 # the advance against the RAM's own leaf, which left no advance where the capture registers
 # hung on an earlier branch (the run record of grade g160's timing).
+#
+# A tree buffer smaller than size 8 that takes a RAM clock pin and its wire is sized up to 16.
+# On strip-7 two buf_2 drivers with 360 to 400 um of added wire made their 282 registers the
+# latest of the block and raised the flat skew from 0.25 to 0.45 ns (runs/top_tree_trace.rst).
 
 set ::ram_clock_advance 0.5
 set block [ord::get_db_block]
@@ -99,6 +103,11 @@ foreach inst [$block getInsts] {
     if {$target ne [$pin getNet]} {
       $pin disconnect
       $pin connect $target
+      set driver [[ram_clock_driver $target] getInst]
+      if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind size] && $size < 8} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+        puts "ram clock: [$driver getName] sized up to sg13g2_${kind}_16"
+      }
       incr moved
       estimate_wire_parasitics placement $::env(LAYER_PARASITICS_FILE)
       puts [format "ram clock: %s/%s on %s, %.3f ns before its capture registers" [$inst getName] ${port}_CLK \

@@ -20,10 +20,10 @@ export COIL_GROUP_VIEWS := $(STRIP_GROUP_VIEWS)
 # data registers and the residual route of groups 0 and 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/g160/pre_place.tcl
 
-# strip-7's trees and spares, and its hook after the tree with the RAM clocks moved ahead of
-# their capture registers
+# strip-7's trees and spares, the reset tree rid of inverter pairs as well, and its hook after
+# the tree with the RAM clocks moved ahead of their capture registers
 export POST_CTS_TCL = $(LEVEL_FLOW)/g160/clock_tree.tcl
-export PRE_RESIZE_TCL = $(LEVEL_FLOW)/strip-7/pre_resize.tcl
+export PRE_RESIZE_TCL = $(LEVEL_FLOW)/g160/pre_resize.tcl
 LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(SHARED_FLOW)/ram_capture.tcl $(SHARED_FLOW)/ram_clock.tcl \
 	$(wildcard $(LEVEL_FLOW)/strip-7/*.tcl)
 

@@ -81,6 +81,15 @@ proc place_waypoint {inst x y} {
 }
 set ::block $block
 
+proc waypoint_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "residual route: [$net getName] has no driver"
+}
+
 # the lowest rows over the loop RAMs, and the east end of the loop RAMs
 set ram_top 0
 set ram_east 0
@@ -121,18 +130,30 @@ set index 0
 foreach entry $nets {
   lassign $entry iterm net
   set pin [$iterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set name [$net getName]
+  set residual_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set load ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isInputSignal]} {
+      set load $candidate
+    }
+  }
+  if {$load eq ""} {
+    error "residual route: [$net getName] has no load"
+  }
 
-  set west_net [insert_buffer -net [get_nets $name] -buffer_cell $waypoint_cell -buffer_name residual_west \
-    -net_name residual_west]
-  set west [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == input"]]]]
-  place_waypoint $west $pin_x $low_row
+  # each buffer ends up driving the original loads, whichever side the new net is made on
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $waypoint_cell -buffer_name residual_west \
+    -net_name residual_west
+  set west [[waypoint_driver [$load getNet]] getInst]
+  place_waypoint $west $residual_x $low_row
 
   set east_x [expr {$ram_east + round(400.0 * $dbu * $index / $count)}]
-  set east_name [[[$west findITerm X] getNet] getName]
-  insert_buffer -net [get_nets $east_name] -buffer_cell $waypoint_cell -buffer_name residual_east -net_name residual_east
-  set east [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $east_name] -filter "direction == input"]]]]
+  insert_buffer -net [get_nets [[$load getNet] getName]] -buffer_cell $waypoint_cell -buffer_name residual_east \
+    -net_name residual_east
+  set east [[waypoint_driver [$load getNet]] getInst]
+  if {$east eq $west} {
+    error "residual route: no second buffer on [$net getName]"
+  }
   place_waypoint $east $east_x $low_row
   incr index
 }

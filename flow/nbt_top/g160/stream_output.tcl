@@ -36,23 +36,32 @@ foreach bterm [$block getBTerms] {
   }
   set inst [$driver getInst]
   set pin_y [lindex [$bterm getFirstPinLocation] 2]
-  set nearest ""
+  set width [[$inst getMaster] getWidth]
+
+  # the row nearest the pin that still has room at its east end
+  set candidates {}
   foreach row $output_rows {
-    set distance [expr {abs([lindex [$row getOrigin] 1] - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
+    lappend candidates [list [expr {abs([lindex [$row getOrigin] 1] - $pin_y)}] $row]
+  }
+  set nearest ""
+  foreach entry [lsort -integer -index 0 $candidates] {
+    set row [lindex $entry 1]
+    if {![info exists output_cursor($row)]} {
+      set site [[$row getSite] getWidth]
+      set output_cursor($row) [expr {([[$row getBBox] xMax] - 3 * $width) / $site * $site}]
+    }
+    if {$output_cursor($row) - 2 * $width >= [[$row getBBox] xMin] + 100 * $width} {
       set nearest $row
-      set nearest_distance $distance
+      break
     }
   }
-  set width [[$inst getMaster] getWidth]
-  if {![info exists cursor($nearest)]} {
-    set site [[$nearest getSite] getWidth]
-    set cursor($nearest) [expr {([[$nearest getBBox] xMax] - 3 * $width) / $site * $site}]
+  if {$nearest eq ""} {
+    error "stream output: no row with room for [$inst getName]"
   }
   $inst setOrient [$nearest getOrient]
-  $inst setLocation $cursor($nearest) [lindex [$nearest getOrigin] 1]
+  $inst setLocation $output_cursor($nearest) [lindex [$nearest getOrigin] 1]
   $inst setPlacementStatus FIRM
-  set cursor($nearest) [expr {$cursor($nearest) - 2 * $width}]
+  set output_cursor($nearest) [expr {$output_cursor($nearest) - 2 * $width}]
   incr placed
 }
 if {$placed == 0} {
