@@ -12,7 +12,8 @@ base=$2
 patched=$3
 out=${ECO_CASE_OUT:-build/eco2_case}
 threads=${ECO_CASE_THREADS:-4}
-run="+test=registers +period_ns=7.142"
+label=${ECO_CASE_NAME:-eco2 case}
+run="+test=registers +period_ns=${ECO_CASE_PERIOD_NS:-7.142}"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
@@ -31,7 +32,7 @@ id_value() {
 base_id=$(id_value "$base")
 patched_id=$(id_value "$patched")
 if [ ${#base_id} -ne 8 ] || [ ${#patched_id} -ne 8 ] || [ "$base_id" = "$patched_id" ]; then
-    echo "eco2 case: FAIL, ID values of the benches not found or equal ('$base_id', '$patched_id')"
+    echo "$label: FAIL, ID values of the benches not found or equal ('$base_id', '$patched_id')"
     exit 1
 fi
 
@@ -111,8 +112,8 @@ bench base "$frozen" id
 bench patched "$patched" pass
 
 if [ $failed -eq 0 ]; then
-    echo "eco2 case: PASS"
+    echo "$label: PASS"
 else
-    echo "eco2 case: FAIL"
+    echo "$label: FAIL"
 fi
 exit $failed
