@@ -17,10 +17,15 @@ CI_STEPS := \
 	ci-function-nbt_top \
 	ci-function-nbt_top_eco1 \
 	ci-function-nbt_top_eco2 \
+	ci-function-nbt_coil_group_g160 \
+	ci-function-nbt_top_g160 \
 	ci-random-start \
+	ci-g160-random-start \
 	ci-round-trip \
+	ci-g160-round-trip \
 	ci-eco-case \
 	ci-eco2-case \
+	ci-g160-case \
 	ci-place \
 	ci-equivalence \
 	ci-early-nbt_coil_group \
@@ -67,11 +72,17 @@ ci-function-nbt_top_eco2:
 	$(MAKE) eco2-source LEVEL=nbt_top
 	signoff run signoff/nbt_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top_eco2
 
+# the same on grade g160's patched copy, which both levels are built from
+ci-function-nbt_coil_group_g160 ci-function-nbt_top_g160: ci-function-%:
+	$(MAKE) g160-source LEVEL=nbt_top
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
+
 # top bench from random start states
 RANDOM_START_OUT := $(CI_OUT)/random_start
 RANDOM_START_SEEDS := 1 2 3 7
 RANDOM_START_RUN := +test=resets +period_ns=7.142
-RANDOM_START_SOURCES = $(shell python3 -c 'import json; design = json.load(open("designs/nbt_top.json")); print(" ".join(design["bench"]["files"] + design["files"]))')
+RANDOM_START_DESIGN := designs/nbt_top.json
+RANDOM_START_SOURCES = $(shell python3 -c 'import json; design = json.load(open("$(RANDOM_START_DESIGN)")); print(" ".join(design["bench"]["files"] + design["files"]))')
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 	sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -99,9 +110,18 @@ ci-random-start:
 	done; \
 	exit $$failed
 
+# the same on grade g160's copy at its clock, with the copy's cases
+ci-g160-random-start:
+	$(MAKE) g160-source LEVEL=nbt_top
+	$(MAKE) ci-random-start RANDOM_START_DESIGN=designs/nbt_top_g160.json RANDOM_START_OUT=$(RANDOM_START_OUT)_g160 \
+	  RANDOM_START_RUN="+test=resets +period_ns=$(G160_PERIOD_NS) +cases=$(G160_SOURCE)/tests/cases"
+
 # loop round trip by the residuals, broadcast 24 to 26 cycles late
 ci-round-trip:
 	$(MAKE) check-round-trip CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+ci-g160-round-trip:
+	$(MAKE) check-g160-round-trip LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # a loop-word write in the cycle of a release, on the frozen RTL and on the ECO's patched copy
 ci-eco-case:
@@ -110,6 +130,10 @@ ci-eco-case:
 # ECO 2's ID reads fail on ECO 1's copy and pass on ECO 2's
 ci-eco2-case:
 	$(MAKE) check-eco2-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+# the grade's ID reads fail on ECO 2's copy and pass on the grade's
+ci-g160-case:
+	$(MAKE) check-g160-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:

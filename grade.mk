@@ -7,7 +7,7 @@ G160_DIR := $(CURDIR)/build/g160
 G160_SOURCE := $(G160_DIR)/source
 G160_PATCHES := $(sort $(wildcard $(CURDIR)/eco/g160/*.patch))
 
-.PHONY: g160-source check-g160-case
+.PHONY: g160-source check-g160-case check-g160-round-trip
 
 # patched copy, rebuilt when ECO 2's copy, a patch or the cases rule changes
 $(G160_DIR)/source.sha256: $(ECO2_SOURCE)/ready FORCE
@@ -35,5 +35,10 @@ G160_PERIOD_NS := 6.25
 check-g160-case: $(G160_SOURCE)/ready
 	ECO_CASE_OUT=$(CHECK_OUT)/g160_case ECO_CASE_THREADS=$(CHECK_THREADS) ECO_CASE_NAME="g160 case" \
 	  ECO_CASE_PERIOD_NS=$(G160_PERIOD_NS) bash checks/eco2_case.sh $(G160_CASE_PATCH) $(ECO2_SOURCE) $(G160_SOURCE)
+
+# loop round trip on the grade's copy, with the broadcast delays of check-round-trip
+check-g160-round-trip: $(G160_SOURCE)/ready
+	ROUND_TRIP_OUT=$(CHECK_OUT)/g160_round_trip ROUND_TRIP_THREADS=$(CHECK_THREADS) ROUND_TRIP_NAME="g160 round trip" \
+	  ROUND_TRIP_SOURCE=$(G160_SOURCE) ROUND_TRIP_PERIOD_NS=$(G160_PERIOD_NS) bash checks/round_trip.sh $(ROUND_TRIP_EXPECT)
 
 .DEFAULT_GOAL := $(grade_default_goal)

@@ -9,7 +9,14 @@ fi
 cd "$(dirname "$0")/.."
 out=${ROUND_TRIP_OUT:-build/round_trip}
 threads=${ROUND_TRIP_THREADS:-4}
-run="+test=round_trip +period_ns=7.142"
+label=${ROUND_TRIP_NAME:-round trip}
+source=${ROUND_TRIP_SOURCE:-.}
+run="+test=round_trip +period_ns=${ROUND_TRIP_PERIOD_NS:-7.142}"
+
+# a patched copy's bench reads the cases of its own model
+if [ "$source" != . ]; then
+    run="$run +cases=$source/tests/cases"
+fi
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
@@ -41,7 +48,7 @@ for entry in "$@"; do
     fi
 
     mkdir -p "$work"
-    cp -r rtl "$work/rtl"
+    cp -r "$source/rtl" "$work/rtl"
     if ! patch -s -p1 -d "$work" < "$patch_file" > "$work/patch.log" 2>&1; then
         echo "$name: FAIL, the patch does not apply (see $work/patch.log)"
         failed=1
@@ -51,7 +58,7 @@ for entry in "$@"; do
     for file in "${sources[@]}"; do
         case $file in
             rtl/*) files+=("$work/$file") ;;
-            *) files+=("$file") ;;
+            *) files+=("$source/$file") ;;
         esac
     done
 
@@ -88,8 +95,8 @@ for entry in "$@"; do
 done
 
 if [ $failed -eq 0 ]; then
-    echo "round trip: PASS"
+    echo "$label: PASS"
 else
-    echo "round trip: FAIL"
+    echo "$label: FAIL"
 fi
 exit $failed
