@@ -97,10 +97,10 @@ built = "build/views/g160/nbt_top.sdc"
 mode = "func"
 
 # A loop round trip one cycle over the limit (65 cycles) breaks the bit-exact residuals of every
-# run, as make check-round-trip shows with assertions off. Here the loop memory's window
+# run, as make check-g160-round-trip shows with assertions off. Here the loop memory's window
 # assertion stops each run first.
 [[fault]]
-patch = "eco/faults/broadcast_delay_26_eco2.patch"
+patch = "eco/faults/broadcast_delay_26_g160.patch"
 fails = "bench"
 
 # A release of over 10,000 cells leaves the kit's extra rules out, and they run on one core for
