@@ -314,10 +314,32 @@ Any other address is answered DECERR, with read data zero. A write to a
 read-only register is answered SLVERR and has no effect. A core-side access
 that a core reset cancels after it was accepted is answered SLVERR.
 
-The base-layer revision is 1. The metal revision is 0 on the base layout and
-is counted up by each revision that changes metal layers only, so the base
-layout reads ID as 0x4E42_5401 and the first metal revision (ECO 2) reads
-0x4E42_5411.
+On the 140 MHz grade the base-layer revision is 1. The metal revision is 0 on
+the base layout and is counted up by each revision that changes metal layers
+only, so the base layout reads ID as 0x4E42_5401 and the first metal revision
+(ECO 2) reads 0x4E42_5411.
+
+Speed grade g160 is a new base layout with ECO 2's function, so it reads ID as
+0x4E42_5402 (base-layer revision 2, metal revision 0). Software tells the
+grades apart by bits 3:0 alone, which are 1 on the 140 MHz grade and 2 on
+grade g160, because a metal revision of either grade changes bits 7:4 only.
+The register map and every other register are the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Core clock
+     - ID
+   * - 140 MHz grade, base layout
+     - 140 MHz
+     - 0x4E42_5401
+   * - 140 MHz grade, ECO 2
+     - 140 MHz
+     - 0x4E42_5411
+   * - Grade g160, base layout
+     - 160 MHz
+     - 0x4E42_5402
 
 The amplitude history of a coil group receives four entries per update of its
 tone (coils 0 to 3 in order), at the pointer, which then advances by four. The

@@ -9,8 +9,9 @@ the rebuilt tones from the coil's samples. Each tone has one numerically
 controlled oscillator (NCO), steered by a third-order frequency- and
 phase-locked loop that combines the phase errors of all 16 coils.
 
-The block is built in IHP SG13G2 at 140 MHz as four hardened copies of the coil
-group (``nbt_coil_group``) under the top (``nbt_top``). Ports and registers are
+The block is built in IHP SG13G2 at 140 MHz, and at 160 MHz in grade g160
+(section Speed grades), as four hardened copies of the coil group
+(``nbt_coil_group``) under the top (``nbt_top``). Ports and registers are
 specified in the interface document (``doc/interface.rst``). The bit-exact
 reference model is ``model/nbt_model.py``. Where this document and the model
 differ, the document is corrected.
@@ -787,3 +788,65 @@ from the pin, and skew at most 0.8 ns across all registers of the groups and
 the top, both measured flat. ``axi_clk`` has its own tree at the west end,
 balanced to the core tree's arrival at the registers that exchange data with
 it.
+
+Speed grades
+------------
+
+The block is built in two speed grades. Grade g160 runs ``core_clk`` at
+6.25 ns (160 MHz) in ``func``, and ``axi_clk`` at 12.5 ns, divided by two from
+the core clock at the chip clock generator with rising edges aligned, as in
+the 140 MHz grade. Its function is that of the 140 MHz grade as revised by
+ECO 2, and its register map is the same. It is a new base layout, so its ID
+register reads base-layer revision 2 (interface, section Register map).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 140 MHz grade
+     - Grade g160
+   * - ``core_clk`` in ``func``
+     - 7.142 ns (140 MHz)
+     - 6.25 ns (160 MHz)
+   * - ``axi_clk`` in ``func``
+     - 14.284 ns (70 MHz)
+     - 12.5 ns (80 MHz)
+   * - Samples per coil (core clock / 64)
+     - 2.19 MS/s
+     - 2.5 MS/s
+   * - Minimum length of each reset (4 ``axi_clk`` cycles)
+     - 57.2 ns
+     - 50 ns
+   * - ID register
+     - 0x4E42_5401, 0x4E42_5411 after ECO 2
+     - 0x4E42_5402
+   * - Sample input path left inside the block (period less 2.9 ns and 0.21 ns)
+     - 4.03 ns
+     - 3.14 ns
+   * - Residual output path left inside the block (period less 3.6 ns and 0.21 ns)
+     - 3.33 ns
+     - 2.44 ns
+   * - AXI path left inside the block (period less 6.4 ns and 0.21 ns)
+     - 7.67 ns
+     - 5.89 ns
+   * - Test port budgets (half the period of their clock)
+     - 3.571 ns, 7.142 ns on the AXI chain
+     - 3.125 ns, 6.25 ns on the AXI chain
+
+An update still takes 64 cycles, so each coil is served at 160 MHz / 64 =
+2.5 MS/s against 2.19 MS/s in the 140 MHz grade. The 80-cycle latency and the
+64-cycle loop round trip are limits in cycles and hold unchanged, which makes
+them 500 ns and 400 ns in grade g160.
+
+Everything else is the same in both grades: the function, the register map,
+the outline, the pins and their edges, the modes with scan shift at 25 MHz
+(40 ns), the setup and hold uncertainties, the on-chip variation derates, the
+stage margins of the flow, the port delays in nanoseconds, a core clock
+insertion delay of at most 5.1 ns with a skew of at most 0.8 ns, 53%
+partition utilization, 40 um channels between the coil groups, and the spare
+cells with their rule. The port delays stay in nanoseconds because they are
+the delays of the reference canceller's outputs, of the k-space buffer's
+inputs and of the wires between them and the block, and a faster block does
+not shorten any of these. The coil group's pin budget of 3.0 ns is the top's
+route across the strip, which stays as well, so the group keeps
+6.25 - 0.21 - 3.0 = 3.04 ns inside for a boundary path.
