@@ -1579,6 +1579,20 @@ fails (``read of 0000 returned 4e425401, expected 4e425411``), and on ECO 2's co
 passes. All twelve runs pass on ECO 2's copy. The copy's model cases are generated again by
 ``eco/eco2/cases.sh``, which fails if any case but the ID reads differs from ECO 1's.
 
+Grade g160 sets the ID register's base-layer revision to 2 and its metal revision to 0
+(0x4E42_5402) on a copy of ECO 2's copy. Its bench patch
+(``eco/g160/2_base_revision_case.patch``) expects that value. ``make check-g160-case
+LEVEL=nbt_top`` (CI step ``ci-g160-case``) runs the registers run at 6.25 ns with the bench
+patch on ECO 2's copy, where the first of its four ID reads fails (``read of 0000 returned
+4e425411, expected 4e425402``), and on the grade's copy, where it passes. Given a copy with the
+bench patch alone in place of the grade's copy, the check fails on it with the same four reads
+(run once by hand). All twelve runs pass on the grade's copy at 6.25 ns, and so do the resets
+run from four random start states (CI step ``ci-g160-random-start``) and the round-trip check
+(``make check-g160-round-trip``, CI step ``ci-g160-round-trip``), whose broadcast 26 cycles
+late gives 20 residual mismatches as on the frozen RTL. The grade's top draw catches 25 of 30
+mutants (survivors 16, 19, 27, 28 and 30) and 15 of 20 in control logic, and the grade's coil
+group draw 27 of 30 and 19 of 20.
+
 The unchanged RTL against itself is proved equivalent in 23 s by the same
 solver. A weakened lemma for mutant 30, which claims the two copies of
 ``update_step`` equal in every cycle, is refuted in frame 9, inside a core
