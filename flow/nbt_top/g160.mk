@@ -16,13 +16,14 @@ STRIP_GROUP_VIEWS := $(abspath $(LEVEL_FLOW)/../../build/nbt_coil_group$(if $(BL
 export ADDITIONAL_LEFS := $(subst $(COIL_GROUP_VIEWS)/,$(STRIP_GROUP_VIEWS)/,$(ADDITIONAL_LEFS))
 export COIL_GROUP_VIEWS := $(STRIP_GROUP_VIEWS)
 
-# fixed before global placement: strip-7's registers, the stream output registers, the read
-# data registers and the residual route of groups 0 and 1
+# fixed before global placement: strip-7's registers, the stream output registers and the read
+# data registers
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/g160/pre_place.tcl
 
 # strip-7's trees and spares, the reset tree rid of inverter pairs as well, and its hook after
 # the tree with the RAM clocks moved ahead of their capture registers
 export POST_CTS_TCL = $(LEVEL_FLOW)/g160/clock_tree.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/g160/global_route.tcl
 export PRE_RESIZE_TCL = $(LEVEL_FLOW)/g160/pre_resize.tcl
 LAYOUT_SHARED_FILES = $(SHARED_FLOW)/spare_cells.tcl $(SHARED_FLOW)/ram_capture.tcl $(SHARED_FLOW)/ram_clock.tcl \
 	$(wildcard $(LEVEL_FLOW)/strip-7/*.tcl)

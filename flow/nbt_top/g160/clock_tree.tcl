@@ -1,6 +1,7 @@
 # The grade's hook after the tree, as strip-7's: the scan chains reordered along the tree, then
 # the level's balance of axi_clk (as in flow/nbt_top/clock_tree.tcl), the RAM clocks moved up
-# the tree, the root delay of scan_en, and the shared repair.
+# the tree, the stream output registers' clock delayed, the root delay of scan_en, and the
+# shared repair.
 source $::env(LEVEL_FLOW)/strip-7/scan_order.tcl
 
 # The tree builder gives axi_clk a short tree of its own at the west end, which reaches its
@@ -59,5 +60,7 @@ while {$gap > 0.05 && $added < 40} {
 puts [format "axi clock balance: %d buffers, axi_clk %.3f ns ahead of core_clk" $added $gap]
 
 source $::env(SHARED_FLOW)/ram_clock.tcl
+source $::env(LEVEL_FLOW)/g160/output_skew.tcl
 source $::env(LEVEL_FLOW)/strip-7/scan_enable_delay.tcl
+source $::env(LEVEL_FLOW)/g160/repair_cells.tcl
 source $::env(SHARED_FLOW)/clock_tree.tcl

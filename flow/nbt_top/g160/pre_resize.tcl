@@ -5,6 +5,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+source $::env(LEVEL_FLOW)/g160/repair_cells.tcl
 source $::env(LEVEL_FLOW)/port_buffers.tcl
 source $::env(LEVEL_FLOW)/g160/reset_tree.tcl
 source $::env(LEVEL_FLOW)/strip-7/scan_enable_tree.tcl
