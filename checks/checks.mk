@@ -5,7 +5,7 @@ CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/bas
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
 .PHONY: check-flat check-flat-faults check-scan check-reset check-round-trip top-cells top-cells-stages top-hold top-trees top-power \
-	top-interfaces extra-drc
+	top-interfaces extra-drc extra-drc-group
 
 # flat timing across the hierarchy
 # sign-off's extraction of each level, as its views read it
@@ -242,6 +242,18 @@ extra-drc:
 	signoff run $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP) \
 	  | tee $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).log
 	grep -q "^PASS  drc" $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).log
+
+# The kit's extra DRC rules on a routed coil group (EXTRA_DRC_GROUP names its configuration),
+# which its release run leaves out as it does the top's.
+EXTRA_DRC_GROUP ?= nbt_coil_group_$(subst -,,$(HANDOFF_GROUP_LAYOUT))
+
+extra-drc-group:
+	mkdir -p $(EXTRA_DRC_OUT)
+	! grep -q "^\[decks\]" signoff/$(EXTRA_DRC_GROUP).toml
+	{ cat signoff/$(EXTRA_DRC_GROUP).toml; printf '\n[decks]\nextra_rules = true\n'; } > $(EXTRA_DRC_OUT)/$(EXTRA_DRC_GROUP).toml
+	signoff run $(EXTRA_DRC_OUT)/$(EXTRA_DRC_GROUP).toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC_OUT)/$(EXTRA_DRC_GROUP) \
+	  | tee $(EXTRA_DRC_OUT)/$(EXTRA_DRC_GROUP).log
+	grep -q "^PASS  drc" $(EXTRA_DRC_OUT)/$(EXTRA_DRC_GROUP).log
 
 # loop round trip of 63 and 64 cycles, and one cycle over the limit, by the residuals alone
 ROUND_TRIP_EXPECT := pass:tests/faults/broadcast_delay_24.patch pass:tests/faults/broadcast_delay_25.patch \

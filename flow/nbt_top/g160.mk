@@ -16,6 +16,9 @@ STRIP_GROUP_VIEWS := $(abspath $(LEVEL_FLOW)/../../build/nbt_coil_group$(if $(BL
 export ADDITIONAL_LEFS := $(subst $(COIL_GROUP_VIEWS)/,$(STRIP_GROUP_VIEWS)/,$(ADDITIONAL_LEFS))
 export COIL_GROUP_VIEWS := $(STRIP_GROUP_VIEWS)
 
+# half the strip's TopMetal1 strap pairs, for the horizontal tracks that their via stacks take
+export PDN_TCL = $(LEVEL_FLOW)/g160/pdn.tcl
+
 # fixed before global placement: strip-7's registers, the stream output registers and the read
 # data registers
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/g160/pre_place.tcl
