@@ -21,6 +21,7 @@ foreach row [$block getRows] {
 }
 
 set placed 0
+set farthest 0
 foreach bterm [$block getBTerms] {
   if {![string match m_axis_t* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -38,21 +39,20 @@ foreach bterm [$block getBTerms] {
   set pin_y [lindex [$bterm getFirstPinLocation] 2]
   set width [[$inst getMaster] getWidth]
 
-  # the row nearest the pin that still has room at its east end
-  set candidates {}
-  foreach row $output_rows {
-    lappend candidates [list [expr {abs([lindex [$row getOrigin] 1] - $pin_y)}] $row]
-  }
+  # the row whose next free place at its east end is nearest the pin
   set nearest ""
-  foreach entry [lsort -integer -index 0 $candidates] {
-    set row [lindex $entry 1]
+  foreach row $output_rows {
     if {![info exists output_cursor($row)]} {
       set site [[$row getSite] getWidth]
       set output_cursor($row) [expr {([[$row getBBox] xMax] - 3 * $width) / $site * $site}]
     }
-    if {$output_cursor($row) - 2 * $width >= [[$row getBBox] xMin] + 100 * $width} {
+    if {$output_cursor($row) < [[$row getBBox] xMin] + 100 * $width} {
+      continue
+    }
+    set cost [expr {abs([lindex [$row getOrigin] 1] - $pin_y) + $core_east - $output_cursor($row)}]
+    if {$nearest eq "" || $cost < $nearest_cost} {
       set nearest $row
-      break
+      set nearest_cost $cost
     }
   }
   if {$nearest eq ""} {
@@ -62,9 +62,11 @@ foreach bterm [$block getBTerms] {
   $inst setLocation $output_cursor($nearest) [lindex [$nearest getOrigin] 1]
   $inst setPlacementStatus FIRM
   set output_cursor($nearest) [expr {$output_cursor($nearest) - 2 * $width}]
+  set farthest [expr {max($farthest, $nearest_cost)}]
   incr placed
 }
 if {$placed == 0} {
   error "stream output: no output register found at the east pins"
 }
-puts "stream output: $placed output registers fixed beside their pins"
+puts [format "stream output: %d output registers fixed beside their pins, the farthest %.1f um away" $placed \
+  [expr {$farthest / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
