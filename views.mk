@@ -8,7 +8,7 @@ HANDOFF_MANIFEST := $(COMMITTED_VIEWS)/handoff.sha256
 
 built_views = $(BUILT_VIEWS)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILT_VIEWS)/$(1)_$(corner).lib) $(BUILT_VIEWS)/$(1).sdc
 
-.PHONY: update-views handoff handoff-files handoff-level handoff-manifest
+.PHONY: update-views handoff handoff-files handoff-g160-files handoff-level handoff-manifest
 
 views: $(call built_views,$(LEVEL))
 
@@ -96,10 +96,20 @@ handoff-files:
 	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT)
 	$(HANDOFF_MAKE) $(if $(HANDOFF_TOP_ECO),handoff-$(HANDOFF_TOP_ECO),handoff-level) LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
 
-handoff: handoff-files
+# Grade g160 is handed off apart, both levels of its layout g160, against a manifest of its own.
+HANDOFF_G160_DIR := $(CURDIR)/build/handoff_g160
+HANDOFF_G160_MANIFEST := $(COMMITTED_VIEWS)/handoff_g160.sha256
+
+handoff-g160-files:
+	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR)
+	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_top LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR)
+
+handoff: handoff-files handoff-g160-files
 	python3 flow/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
+	python3 flow/handoff_manifest.py check $(HANDOFF_G160_DIR) $(HANDOFF_G160_MANIFEST)
 	bash checks/test_handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_MANIFEST) $(CURDIR)/build/handoff_test
 	$(MAKE) --no-print-directory check-handoff-netlist
+	$(MAKE) --no-print-directory check-handoff-netlist-g160
 
 # Each level's hand-off netlist read with its hand-off SPEF at every corner, against the DEF of
 # the layout whose GDS was handed off. The check runs on the hand-off as it stands and does
@@ -115,7 +125,7 @@ handoff_netlist_run = mkdir -p $(2) && HANDOFF_LEVEL=$(LEVEL) HANDOFF_CORNER=$(1
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(1).spef HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def \
 	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/handoff_netlist.tcl > $(2)/handoff_netlist.log 2>&1
 
-.PHONY: check-handoff-netlist check-handoff-netlist-faults check-handoff-level check-handoff-level-faults
+.PHONY: check-handoff-netlist check-handoff-netlist-g160 check-handoff-netlist-faults check-handoff-level check-handoff-level-faults
 
 # A top handed off from an ECO is read against the ECO's own results.
 HANDOFF_TOP_RESULTS = $(if $(HANDOFF_TOP_ECO),HANDOFF_RESULTS=$(CURDIR)/build/nbt_top_$(HANDOFF_TOP_ECO)/orfs/results/ihp-sg13g2/nbt_top/$(HANDOFF_TOP_ECO))
@@ -126,6 +136,15 @@ check-handoff-level:
 	$(foreach corner,$(VIEW_CORNERS),$(call handoff_netlist_run,$(corner),$(HANDOFF_CHECK_OUT)/$(LEVEL)/$(corner)) || status=1; \
 	grep -h -e "^input messages" -e "^spef " -e "^unmatched" -e "^layout " -e "^netlist " -e "^handoff netlist" $(HANDOFF_CHECK_OUT)/$(LEVEL)/$(corner)/handoff_netlist.log; \
 	grep -q "^handoff netlist $(LEVEL) $(corner): PASS" $(HANDOFF_CHECK_OUT)/$(LEVEL)/$(corner)/handoff_netlist.log || status=1;) \
+	exit $$status
+
+check-handoff-netlist-g160:
+	@status=0; \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_coil_group LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR) \
+	  HANDOFF_CHECK_OUT=$(CHECK_OUT)/handoff_netlist_g160 || status=1; \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR) \
+	  HANDOFF_CHECK_OUT=$(CHECK_OUT)/handoff_netlist_g160 || status=1; \
+	if [ $$status -eq 0 ]; then echo "handoff netlist g160: PASS"; else echo "handoff netlist g160: FAIL"; fi; \
 	exit $$status
 
 check-handoff-netlist:
@@ -152,5 +171,6 @@ check-handoff-netlist-faults:
 	$(HANDOFF_MAKE) check-handoff-level-faults LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_RESULTS)
 	@echo "handoff netlist faults: PASS, the final netlists of the flow failed at every corner of both levels"
 
-handoff-manifest: handoff-files
+handoff-manifest: handoff-files handoff-g160-files
 	python3 flow/handoff_manifest.py write $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
+	python3 flow/handoff_manifest.py write $(HANDOFF_G160_DIR) $(HANDOFF_G160_MANIFEST)

@@ -13,6 +13,20 @@ nbt_coil_group,setup_slack_ns,0.299027
 nbt_coil_group,synth_cells,22985
 nbt_coil_group,timed_endpoints,15886
 nbt_coil_group,wire_length_um,1.51282e+06
+nbt_coil_group_g160,bench_frame_cycles,64
+nbt_coil_group_g160,bench_latency_cycles,63
+nbt_coil_group_g160,cell_area_um2,424472
+nbt_coil_group_g160,core_area_um2,1.30802e+06
+nbt_coil_group_g160,die_area_um2,1.35946e+06
+nbt_coil_group_g160,excepted_endpoints,0
+nbt_coil_group_g160,exceptions,4
+nbt_coil_group_g160,hold_slack_ns,0.117305
+nbt_coil_group_g160,period_ns,6.25
+nbt_coil_group_g160,power_mw,19.3404
+nbt_coil_group_g160,setup_slack_ns,0.43924
+nbt_coil_group_g160,synth_cells,23552
+nbt_coil_group_g160,timed_endpoints,15886
+nbt_coil_group_g160,wire_length_um,1.53437e+06
 nbt_coil_group_outline3,bench_frame_cycles,64
 nbt_coil_group_outline3,bench_latency_cycles,63
 nbt_coil_group_outline3,cell_area_um2,412524
