@@ -165,6 +165,7 @@ G160_CHECK_SETTINGS = LEVEL=nbt_top LAYOUT=g160 \
 	MODEL_VIEWS=$(CURDIR)/build/views/g160 CHECK_OUT=$(CURDIR)/build/own_checks_g160
 
 check-flat-g160 check-model-g160 check-scan-g160 check-reset-g160 check-interfaces-g160: check-%-g160:
+	$(LEVEL_MAKE) final extraction views LEVEL=nbt_coil_group LAYOUT=g160
 	$(LEVEL_MAKE) final extraction views LEVEL=nbt_top LAYOUT=g160
 	$(LEVEL_MAKE) $(if $(filter interfaces,$*),top-interfaces,check-$*) $(G160_CHECK_SETTINGS)
 
