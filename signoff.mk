@@ -177,7 +177,7 @@ check-spares-nbt_coil_group-g160 check-spares-nbt_top-g160: check-spares-%-g160:
 	$(LEVEL_MAKE) final LEVEL=$* LAYOUT=g160
 	$(LEVEL_MAKE) check-spares LEVEL=$* LAYOUT=g160
 
-# The layouts of releases 1.3 and 1.4 rebuilt from their own scripts, each GDS held to the digest in
+# The layouts of releases 1.3 to 1.5 rebuilt from their own scripts, each GDS held to the digest in
 # views/released_gds.sha256. A copy of that list with one digest changed must fail.
 RELEASED_GDS := $(CURDIR)/views/released_gds.sha256
 
@@ -187,6 +187,8 @@ released-layouts:
 	$(LEVEL_MAKE) eco LEVEL=nbt_top
 	$(LEVEL_MAKE) final LEVEL=nbt_coil_group LAYOUT=outline-3
 	$(LEVEL_MAKE) final LEVEL=nbt_top LAYOUT=strip-6
+	$(LEVEL_MAKE) final LEVEL=nbt_coil_group LAYOUT=outline-4
+	$(LEVEL_MAKE) eco2-final LEVEL=nbt_top LAYOUT=strip-7
 	cd build && sha256sum --check $(RELEASED_GDS)
 	mkdir -p build/own_checks/released
 	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASED_GDS) \
