@@ -26,6 +26,7 @@ CI_STEPS := \
 	ci-eco-case \
 	ci-eco2-case \
 	ci-g160-case \
+	ci-grade-constraints \
 	ci-place \
 	ci-equivalence \
 	ci-early-nbt_coil_group \
@@ -134,6 +135,9 @@ ci-eco2-case:
 # the grade's ID reads fail on ECO 2's copy and pass on the grade's
 ci-g160-case:
 	$(MAKE) check-g160-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+ci-grade-constraints:
+	$(MAKE) check-grade-constraints CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # coil group through global placement, then equivalence of its netlist
 ci-place:

@@ -5,7 +5,7 @@ CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/bas
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
 .PHONY: check-flat check-flat-faults check-scan check-reset check-round-trip top-cells top-cells-stages top-hold top-trees top-power \
-	top-interfaces extra-drc extra-drc-group
+	top-interfaces extra-drc extra-drc-group check-grade-constraints
 
 # flat timing across the hierarchy
 # sign-off's extraction of each level, as its views read it
@@ -242,6 +242,20 @@ extra-drc:
 	signoff run $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP) \
 	  | tee $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).log
 	grep -q "^PASS  drc" $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP).log
+
+# Each grade's constraints against the 140 MHz ones they were copied from, and a copy of the
+# top's with its setup uncertainty changed, which must fail.
+GRADE_CHECK_OUT := $(CHECK_OUT)/grade_constraints
+
+check-grade-constraints:
+	bash checks/grade_constraints.sh constraints/nbt_top.sdc constraints/nbt_top_g160.sdc 6.25 12.5
+	bash checks/grade_constraints.sh constraints/nbt_coil_group.sdc constraints/nbt_coil_group_g160.sdc 6.25 12.5
+	mkdir -p $(GRADE_CHECK_OUT)
+	sed 's/^set_clock_uncertainty -setup 0.21 /set_clock_uncertainty -setup 0.20 /' constraints/nbt_top_g160.sdc > $(GRADE_CHECK_OUT)/changed.sdc
+	! cmp -s constraints/nbt_top_g160.sdc $(GRADE_CHECK_OUT)/changed.sdc
+	@if bash checks/grade_constraints.sh constraints/nbt_top.sdc $(GRADE_CHECK_OUT)/changed.sdc 6.25 12.5 > $(GRADE_CHECK_OUT)/changed.log; then \
+	  echo "grade constraints: FAIL, a copy with a changed uncertainty passed"; exit 1; fi
+	@echo "grade constraints: PASS, both grades' files differ from the 140 MHz ones in their periods alone"
 
 # The kit's extra DRC rules on a routed coil group (EXTRA_DRC_GROUP names its configuration),
 # which its release run leaves out as it does the top's.
