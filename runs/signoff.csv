@@ -100,6 +100,21 @@ nbt_top_eco2,setup_slack_ns,0.594476
 nbt_top_eco2,synth_cells,21247
 nbt_top_eco2,timed_endpoints,32023
 nbt_top_eco2,wire_length_um,4.56546e+06
+nbt_top_g160,bench_frame_cycles,64
+nbt_top_g160,bench_latency_cycles,65
+nbt_top_g160,cell_area_um2,670936
+nbt_top_g160,core_area_um2,1.95656e+06
+nbt_top_g160,die_area_um2,8.00704e+06
+nbt_top_g160,excepted_endpoints,10536
+nbt_top_g160,exceptions,6
+nbt_top_g160,hold_slack_ns,0.128357
+nbt_top_g160,max_delays_ns,46.25
+nbt_top_g160,period_ns,6.25
+nbt_top_g160,power_mw,111.772
+nbt_top_g160,setup_slack_ns,0.196946
+nbt_top_g160,synth_cells,20822
+nbt_top_g160,timed_endpoints,32022
+nbt_top_g160,wire_length_um,4.75822e+06
 nbt_top_strip6,bench_frame_cycles,64
 nbt_top_strip6,bench_latency_cycles,65
 nbt_top_strip6,cell_area_um2,636276
