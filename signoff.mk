@@ -24,7 +24,8 @@ SIGNOFF_STEPS_140 := \
 	check-rc-strip-7 \
 	check-margins-strip-7 \
 	check-spares-outline-4 \
-	check-spares-strip-7
+	check-spares-strip-7 \
+	check-eco-reuse-strip-7
 
 SIGNOFF_STEPS_G160 := \
 	signoff-nbt_coil_group-g160 \
@@ -141,6 +142,12 @@ check-rc-outline-4 check-rc-strip-7: check-rc-%:
 check-margins-outline-4 check-margins-strip-7: check-margins-%:
 	$(LEVEL_MAKE) final extraction LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-margins LEVEL=$(call layout_level,$*) LAYOUT=$*
+
+# The functional ECO step's check of reused nets on a layout whose repair turned a gate around,
+# with a one-gate change of ECO 1's patched synthesis (runs/eco_reuse.rst)
+check-eco-reuse-strip-7:
+	$(LEVEL_MAKE) eco-synth LEVEL=nbt_top
+	$(LEVEL_MAKE) check-eco-reuse LEVEL=nbt_top LAYOUT=strip-7
 
 # Grade g160: each level to GDS and its views, then a whole sign-off run whose extraction must
 # be the one that the views read. The top's make builds the grade's coil group first.

@@ -259,3 +259,14 @@ R2. Cases marked R3 came from the closure of the signed-off block.
        edges over by one track remain where the strip's demand peaks.
      - Runs strip-3 to strip-5 (``runs/top_congestion.rst``) and their
        congestion pictures.
+   * - R4-1
+     - Grade g160 changes the RTL in one place, the ID register's revision fields (base-layer
+       revision 2, metal revision 0), and was read for hazards at reset, scan shift, read
+       back-pressure and tone changes. No failing case was found. The constant reaches only the
+       address-0 leg of the read multiplexer, never a register bank, and ID is an AXI-side
+       register answered while the core is in reset.
+     - none
+     - None needed. No timing change went into the RTL (the run record of grade g160's timing).
+     - ``make check-g160-case``: the grade's bench patch fails on ECO 2's copy at each of its
+       4 ID reads and passes on the grade's copy. All 12 runs of the top's bench and all 8 of
+       the coil group's pass on the grade's copy at 6.25 ns.

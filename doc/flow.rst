@@ -154,7 +154,17 @@ The repository builds seven layouts and two ECOs.
      - top
      - ``make eco2 LEVEL=nbt_top LAYOUT=strip-7``
      - ``build/nbt_top_eco2``, ``signoff/nbt_top_eco2.toml``
-     - handed off
+     - handed off, 140 MHz grade
+   * - g160
+     - coil group
+     - ``make final LEVEL=nbt_coil_group LAYOUT=g160``
+     - ``build/nbt_coil_group-g160``, ``signoff/nbt_coil_group_g160.toml``
+     - handed off, grade g160
+   * - g160
+     - top
+     - ``make final LEVEL=nbt_top LAYOUT=g160``
+     - ``build/nbt_top-g160``, ``signoff/nbt_top_g160.toml``
+     - handed off, grade g160
 
 Outline-3 is outline-2 with two repair settings changed (Placement, Clock tree and routing).
 Outline-4 is outline-3 with spare cells (section Spare cells), and its abstract gives each
@@ -166,6 +176,18 @@ Strip-7 is strip-6 with spare cells, on outline-4's coil groups, with its reset 
 leaf 8 loads only under 22 fF of estimated wire, beyond which that repair splits a net of 7
 or 8 loads under the library's fanout limit of 8). It needs no gate-area step before global
 route, since outline-4's abstract carries the gate areas.
+The two g160 layouts are grade g160 (the specification, section Speed grades), laid out from
+the grade's patched copy (``build/g160/source/rtl``, ``make g160-source``) with the grade's
+constraints (``SDC_NAME``, ``constraints/*_g160*.sdc``). The coil group is outline-4 with its
+read data registers fixed beside the RAM pins before global placement
+(``flow/ram_capture.tcl``) and the RAM clock pins moved up the tree ahead of them
+(``flow/ram_clock.tcl``). The top is strip-7 on the grade's coil groups with the same two
+steps, the stream output registers fixed at their east pins (``g160/stream_output.tcl``) and
+clocked 0.25 ns after the mean register (``g160/output_skew.tcl``), no size 1 buffers or
+inverters in any repair (``g160/repair_cells.tcl``), a reset tree step that also removes the
+inverter pairs of timing-driven placement, and half the strip's TopMetal1 strap pairs
+(``g160/pdn.tcl``). The reasons are in the grade's run records (``runs/g160_timing.rst``,
+``runs/g160_layouts.rst``).
 Strip-6 is laid out from ECO 1's patched copy of the RTL (``build/nbt_top_eco1/source/rtl``),
 which its synthesis has ``make eco-source`` write first, so the fix of design review case R3-5
 is in its netlist from synthesis on and no ECO step is needed. It keeps strip-5's outline,
@@ -174,12 +196,14 @@ and changes the ``scan_en`` tree, the tie cells, the order of the top's scan cha
 RAM clock pins (Top placement and clock tree). Its sign-off configuration reads the design
 description of the patched copy, as ECO 1's does.
 
-``signoff.mk`` names what is handed off: the coil group's layout (``HANDOFF_GROUP_LAYOUT``,
-outline-4), the top's layout (``HANDOFF_TOP_LAYOUT``, strip-7) and the ECO made on it
-(``HANDOFF_TOP_ECO``, ECO 2). ``make handoff`` collects outline-4 and ECO 2's top under the
-levels' own names. ``make signoff`` builds both to their views, runs a whole sign-off of each
-and the project's own checks on them, and then rebuilds outline-2, strip-5, ECO 1, outline-3
-and strip-6 and holds each GDS to its digest in ``views/released_gds.sha256`` (own checks
+``signoff.mk`` names what is handed off at 140 MHz: the coil group's layout
+(``HANDOFF_GROUP_LAYOUT``, outline-4), the top's layout (``HANDOFF_TOP_LAYOUT``, strip-7) and
+the ECO made on it (``HANDOFF_TOP_ECO``, ECO 2). Grade g160 hands off both levels of layout
+g160. ``make handoff`` collects outline-4 and ECO 2's top under the levels' own names in
+``build/handoff/``, and grade g160 in ``build/handoff_g160/``. ``make signoff`` builds every
+handed-off layout to its views, runs a whole sign-off of each and the project's own checks on
+them, and then rebuilds outline-2, strip-5, ECO 1, outline-3, strip-6, outline-4, strip-7
+and ECO 2 and holds each GDS to its digest in ``views/released_gds.sha256`` (own checks
 reference, section Released layouts). CI places outline-4, proves its placed netlist against
 the RTL, checks the floorplan and scan targets on it, and runs the early sign-off checks on
 outline-4's placement and on strip-7's synthesized netlist.

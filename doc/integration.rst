@@ -59,6 +59,65 @@ LAYOUT=strip-7`` for ECO 2, ``make eco-views`` for ECO 1). The sign-off
 configuration of each level compares the committed views with those just built (the
 ``[[rebuilt]]`` entries), so a new layout whose views were not refreshed fails sign-off.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, register map, pins and outline
+(the specification, section Speed grades). The 140 MHz grade is ECO 2 with outline-4 above.
+Grade g160 runs ``core_clk`` at 6.25 ns and ``axi_clk`` at 12.5 ns and is a layout of its
+own, g160 at both levels, with its views in ``views/g160/`` and its hand-off under
+``build/handoff_g160/`` (``make handoff``, manifest ``views/handoff_g160.sha256``). The pin
+shapes of both levels are those of the 140 MHz grade, pin for pin, so one chip floorplan takes
+either grade.
+
+Software tells the grades apart by the ID register: the 140 MHz grade reads 0x4E42_5411 and
+grade g160 reads 0x4E42_5402, base-layer revision 2 (the interface, section Register map).
+The chip's timing tells them apart by the views: each grade's integration SDC sets its own
+periods, and its timing models hold the arcs of its own layout. The views of one grade must
+not be used with the netlist or GDS of the other.
+
+.. list-table:: Grade g160 against the 140 MHz grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 140 MHz (ECO 2, outline-4)
+     - g160
+   * - Setup slack at sign-off, top / coil group (ns)
+     - +0.594 / +0.605
+     - +0.197 / +0.439
+   * - Hold slack at sign-off, top / coil group (ns)
+     - +0.154 / +0.105
+     - +0.128 / +0.117
+   * - Flat setup and hold slack, slow / fast (ns)
+     - +0.595 / +0.105
+     - +0.285 / +0.117
+   * - ``core_clk`` insertion delay, flat, slow (ns)
+     - 2.136 to 2.585
+     - 1.909 to 2.378
+   * - Skew, flat, slow (ns)
+     - 0.450
+     - 0.469, of which 0.25 ns on purpose (below)
+   * - Timing model against flat timing, worst (ps)
+     - 8
+     - 9.3 pessimistic, 2.6 optimistic
+   * - Power at ``typ_1p20V_25C``, whole block / each coil group (mW)
+     - 98.12 / 16.88
+     - 111.77 / 19.34
+   * - Static IR drop, top / coil group
+     - 0.094% / 0.080%
+     - 0.216% / 0.128%
+
+Power grows with the clock, by 160/140 in the switching and internal parts, since the
+workload is the same number of updates per frame. Three things of grade g160's top differ from
+the 140 MHz grade where a chip could see them. Its 130 stream output registers are clocked
+0.25 ns after the mean register arrival, for the ``m_axis_tready`` paths, so the skew at
+those ports is larger, within the 0.5 ns that the port budgets allow, and the port budgets
+still count from the mean arrival. Its strip has half the TopMetal1 strap pairs of strip-7
+(pitch 83.36 um), so its own IR drop is higher. Its RAMs' read data registers stand beside the
+RAM pins and the RAM clocks arrive 0.3 to 0.5 ns before them, which leaves more hold to the
+RAM inputs inside the block and none at the block's pins.
+
 Timing model
 ------------
 
@@ -686,7 +745,8 @@ Known limitations
      - Effect at the chip
    * - The top's sign-off runs the kit's main DRC rules and leaves the extra
        rules out. The extra rules were run apart and passed on ECO 1, strip-6
-       (2,438 s), strip-7 (2,545 s) and ECO 2 (2,418 s). In an earlier top
+       (2,438 s), strip-7 (2,545 s), ECO 2 (2,418 s) and grade g160's coil
+       group (530 s) and top. In an earlier top
        layout they marked 256 off-grid Metal1 pin shapes inside each coil
        group's history RAM, which come from the kit's own layout of that RAM.
      - A chip DRC run with the extra rules can be expected to pass, or to mark
@@ -713,12 +773,12 @@ Known limitations
        cycle.
    * - The layer RC used before routing estimates 33 of the top's 200 worst
        setup endpoints more than 0.2 ns off (strip-7), and 2 of the coil
-       group's (outline-4).
+       group's (outline-4). Grade g160's layouts have none over.
      - None, since sign-off times the extracted layout.
    * - A spare flop taken into use by a later ECO is not scanned.
      - Its state is not observable by scan test.
    * - Some sign-off mutants survive. The coil group's meet their bar. The
-       top's draw on ECO 2's copy catches 25 of 30 against a bar of 26, with
+       top's draws on ECO 2's and grade g160's copies catch 25 of 30 against a bar of 26, with
        five survivors that no bench run tells apart and no proof has decided.
      - A fault of the kind these mutants make could pass the block's own
        testbench.

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of Yellowlegs-NBT adds speed grade g160, the same block at a 160 MHz core clock
+(2.5 MS/s per coil) and an 80 MHz AXI clock, on the same outline, pins and macro places. Its
+coil group and top are new layouts, g160, from the grade's patched copy of ECO 2's RTL, whose
+only change is the ID register (0x4E42_5402, base-layer revision 2). The grade's coil group is
+signed off with ``--record`` and ``--release``. Its top passes every check of the sign-off
+command but the top's mutant bar, as ECO 2 does, so it is not signed off. The 140 MHz grade
+(outline-4 and ECO 2) stays handed off, and every layout of releases 1.3 to 1.5 stays
+buildable to its GDS digest. Records are in ``runs/g160_timing.rst``,
+``runs/g160_layouts.rst``, ``runs/top_tree_trace.rst``, ``runs/eco_reuse.rst`` and
+``runs/release_1_6.rst``.
+
+Changes since release 1.5
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - Outline-4 and ECO 2 timed at the grade's clocks, the failing endpoints sorted by class,
+       and a plan with no RTL change for timing
+     - coil group -0.287 ns (134 cone and 19 RAM endpoints), top -0.298 ns (93 endpoints in
+       six classes), each traced to its cause
+     - g160-probe
+   * - The grade's constraints, copies of the 140 MHz files with the grade's periods, held to
+       them by ``make check-grade-constraints``; the grade's patched copy (``make
+       g160-source``) with its ID and bench case (``make check-g160-case``)
+     - all bench runs of both levels pass at 6.25 ns, the loop round trip is 39 cycles, the
+       latency 65 cycles
+     - g160
+   * - Read data registers fixed beside their RAM pins, RAM clocks moved ahead of them with
+       weak drivers sized up, at both levels
+     - RAM read paths pass at 6.25 ns; the top's flat skew without the delayed output
+       registers 0.304 ns (ECO 2: 0.450), insertion 2.378 ns (2.585)
+     - g160
+   * - Grade g160's top: stream output registers at their east pins and clocked 0.25 ns late,
+       no size 1 repair cells, half the strip's TopMetal1 strap pairs
+     - setup 0.197 ns, hold 0.128 ns; global route 8 edges over (open)
+     - g160
+   * - The functional ECO step checks every net that it takes from the layout on the routed
+       netlist (``make check-eco-reuse``)
+     - a gate that repair turned around is refused; ECO 1's and ECO 2's edits unchanged
+     - eco-reuse
+   * - ``make signoff`` signs off both grades and rebuilds eight released layouts;
+       ``make handoff`` collects both grades
+     - one run from an empty build folder (the release record gives its time)
+     - release-1.6
+
 Release 1.5
 -----------
 

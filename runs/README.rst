@@ -663,6 +663,116 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - \-
      - \-
      - \-
+   * - :doc:`g160-probe <g160_timing>`
+     - 106bea5, outline-4 and ECO 2
+     - both
+     - timing of the 140 MHz layouts at 6.25 ns (``--only timing``)
+     - -0.287 / -0.298
+     - -13.740 / -8.319
+     - 0.105 / 0.154
+     - \-
+     - \-
+     - 28,199 and 34,569
+     - \-
+   * - :doc:`g160 <g160_layouts>`
+     - ef177dc
+     - nbt_coil_group
+     - GDS, whole sign-off with ``--record`` (failed on the committed views, not yet made)
+     - 0.439
+     - 0.000
+     - 0.117
+     - 0
+     - 0
+     - 28,835
+     - 424,472
+   * - :doc:`g160 <g160_layouts>`
+     - 3a5f3de
+     - nbt_coil_group
+     - GDS, whole sign-off (PASS) with ``--record``
+     - 0.439
+     - 0.000
+     - 0.117
+     - 0
+     - 0
+     - 28,835
+     - 424,472
+   * - :doc:`g160 <g160_layouts>`
+     - ef177dc, layout 1
+     - nbt_top
+     - GDS, sign-off timing (residual route of groups 0 and 1)
+     - -0.243
+     - -8.186
+     - 0.158
+     - 32
+     - 0
+     - 35,696
+     - \-
+   * - :doc:`g160 <g160_layouts>`
+     - ef177dc, trial
+     - nbt_top
+     - GDS, flow figures (layout 1 without the residual route)
+     - \-
+     - \-
+     - \-
+     - 10
+     - 0
+     - 35,621
+     - \-
+   * - :doc:`g160 <g160_layouts>`
+     - 93a39fa, layout 2
+     - nbt_top
+     - GDS, flow figures
+     - 0.009
+     - 0.000
+     - 0.046
+     - 27
+     - 0
+     - 36,102
+     - \-
+   * - :doc:`g160 <g160_layouts>`
+     - 17f22a9, layout 3
+     - nbt_top
+     - GDS, sign-off timing
+     - -0.014
+     - -0.014
+     - 0.150
+     - 5
+     - 0
+     - 36,222
+     - \-
+   * - :doc:`g160 <g160_layouts>`
+     - 17f22a9, trial
+     - nbt_top
+     - GDS, sign-off timing (a quarter of the strap pairs)
+     - 0.021
+     - 0.000
+     - 0.054
+     - 7
+     - 0
+     - 35,652
+     - \-
+   * - :doc:`g160 <g160_layouts>`
+     - 5748a39, layout 4
+     - nbt_top
+     - GDS, sign-off timing (failed: one net at 303 fF)
+     - 0.014
+     - 0.000
+     - 0.157
+     - 7
+     - 0
+     - 35,931
+     - \-
+   * - :doc:`g160 <g160_layouts>`
+     - 31d5124, layout 5
+     - nbt_top
+     - GDS, whole sign-off (OPEN: mutant bar) with ``--record``
+     - 0.197
+     - 0.000
+     - 0.128
+     - 8
+     - 0
+     - 33,947
+     - 670,936
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
