@@ -467,14 +467,14 @@ about 1.5 seconds.
 Released layouts
 ----------------
 
-The layouts of release 1.3 stay buildable from their own scripts while later layouts are handed
-off: the coil group's outline-2, the frozen top strip-5 and ECO 1 on strip-5. The last step of
-``make signoff``, ``make released-layouts``, rebuilds the three with ``make final
-LEVEL=nbt_coil_group``, ``make final LEVEL=nbt_top`` and ``make eco LEVEL=nbt_top``, each of
-which reruns only the stages whose inputs changed, and checks each merged GDS against its
-SHA-256 in ``views/released_gds.sha256`` (``sha256sum --check`` in ``build``). The flow clears
-the dates in a GDS, so a rebuild of an unchanged layout gives the same digest, and a change to
-a stage input of a released layout that alters its GDS fails the step.
+The layouts of earlier releases stay buildable from their own scripts while later layouts are
+handed off. The step ``make released-layouts`` of ``make signoff`` rebuilds them with ``make
+final`` of each level and layout, ``make eco LEVEL=nbt_top`` and ``make eco2-final
+LEVEL=nbt_top LAYOUT=strip-7``, each of which reruns only the stages whose inputs changed, and
+checks each merged GDS against its SHA-256 in ``views/released_gds.sha256`` (``sha256sum
+--check`` in ``build``). The flow clears the dates in a GDS, so a rebuild of an unchanged
+layout gives the same digest, and a change to a stage input of a released layout that alters
+its GDS fails the step.
 
 .. list-table::
    :header-rows: 1
@@ -492,11 +492,36 @@ a stage input of a released layout that alters its GDS fails the step.
    * - ECO 1
      - ``nbt_top_eco1/orfs/results/ihp-sg13g2/nbt_top/eco1/6_final.gds``
      - ``f3508bbe...``
+   * - outline-3
+     - ``nbt_coil_group-outline-3/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds``
+     - ``99bd8cd0...``
+   * - strip-6
+     - ``nbt_top-strip-6/orfs/results/ihp-sg13g2/nbt_top/base/6_final.gds``
+     - ``8d788fbc...``
+   * - outline-4
+     - ``nbt_coil_group-outline-4/orfs/results/ihp-sg13g2/nbt_coil_group/base/6_final.gds``
+     - ``e07bebf1...``
+   * - strip-7
+     - ``nbt_top-strip-7/orfs/results/ihp-sg13g2/nbt_top/base/6_final.gds``
+     - ``a487ecde...``
+   * - ECO 2
+     - ``nbt_top_eco2/orfs/results/ihp-sg13g2/nbt_top/eco2/6_final.gds``
+     - ``c822bae0...``
 
 The step then writes a copy of the list in which the first hex digit of the first digest is
 changed (``build/own_checks/released/changed.sha256``), checks that the copy differs from the
 list, and fails unless the comparison rejects the copy. It passes with ``released layouts:
-PASS, 3 GDS at their digests``.
+PASS, 8 GDS at their digests``.
+
+Grade constraints
+-----------------
+
+Grade g160's constraint files are copies of the 140 MHz ones with the grade's periods, kept
+apart so that the released layouts and views are rebuilt from unchanged files. ``make
+check-grade-constraints`` (CI step ``ci-grade-constraints``) drops the copy's opening comment,
+puts the 140 MHz periods back and requires the result to equal the 140 MHz file, for the top
+and the coil group, and requires a copy of the top's file with its setup uncertainty changed
+to fail.
 
 Masks of a metal-only ECO
 -------------------------
@@ -616,3 +641,37 @@ as they should: the cut coil group chain, the top with a coil group reset driven
      - 1,100
      - 1,100
      - 0
+
+Grade g160's top with its coil groups (``build/own_checks_g160``, ``make check-flat-g160`` and
+the other ``-g160`` targets of ``signoff.mk``) passed every check with its own constraints at
+6.25 ns. Its stream output registers are clocked 0.25 ns after the mean register on purpose
+(the integration reference, section Speed grades), which the skew below includes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - g160, slow
+     - g160, fast
+   * - Setup WNS (ns)
+     - 0
+     - 0.285
+     - 1.562
+   * - Hold WNS (ns)
+     - 0
+     - 0.351
+     - 0.117
+   * - Core clock insertion delay (ns)
+     - 5.1
+     - 2.378
+     - 1.105
+   * - Core clock skew (ns), without the stream output registers
+     - 0.8
+     - 0.469 (0.304)
+     - 0.242 (0.145)
+   * - Timing model against flat, worst optimistic / pessimistic (ps)
+     - 25 / 50
+     - 2.6 / 9.3
+     - 1.7 / 6.5
