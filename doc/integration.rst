@@ -746,7 +746,7 @@ Known limitations
    * - The top's sign-off runs the kit's main DRC rules and leaves the extra
        rules out. The extra rules were run apart and passed on ECO 1, strip-6
        (2,438 s), strip-7 (2,545 s), ECO 2 (2,418 s) and grade g160's coil
-       group (530 s) and top. In an earlier top
+       group (530 s) and top (1,974 s). In an earlier top
        layout they marked 256 off-grid Metal1 pin shapes inside each coil
        group's history RAM, which come from the kit's own layout of that RAM.
      - A chip DRC run with the extra rules can be expected to pass, or to mark

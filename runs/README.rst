@@ -688,7 +688,7 @@ views and are estimates. Later top runs read the views of the routed coil group 
    * - :doc:`g160 <g160_layouts>`
      - 3a5f3de
      - nbt_coil_group
-     - GDS, whole sign-off (PASS) with ``--record``
+     - GDS, whole sign-off (PASS) with ``--record`` and with ``--release``
      - 0.439
      - 0.000
      - 0.117
@@ -765,7 +765,8 @@ views and are estimates. Later top runs read the views of the routed coil group 
    * - :doc:`g160 <g160_layouts>`
      - 31d5124, layout 5
      - nbt_top
-     - GDS, whole sign-off (OPEN: mutant bar) with ``--record``
+     - GDS, whole sign-off (OPEN: mutant bar) with ``--record``, and with ``--release``
+       (failed: mutant bar alone)
      - 0.197
      - 0.000
      - 0.128

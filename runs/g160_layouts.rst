@@ -115,7 +115,11 @@ Whole runs with ``--record`` (own output folders), on the layouts of commit ``31
             setup_slack_ns=0.19695 hold_slack_ns=0.12836
 
 The top's mutant draw on the grade's copy catches 25 of 30 (bar 26) with ECO 2's survivors,
-a row of ``signoff/pending``. The worst setup paths at the slow corner:
+a row of ``signoff/pending``. With ``signoff run --release`` (own output folders) the coil
+group passed and the top failed on that bar alone::
+
+   SIGNOFF PASS nbt_coil_group_g160: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL nbt_top_g160 (not signed off): 32 passed; failed: mutants; not applicable: frozen The worst setup paths at the slow corner:
 
 .. csv-table::
    :header: "Level", "Slack (ns)", "From", "To"
@@ -130,7 +134,10 @@ hold +0.117 ns), the timing model within 9.3 ps of flat timing at 796 figures a 
 shift through all 13 chains, four-state reset, interface timing by class at both corners,
 layer RC (coil group: total capacitance -1.25%, top +1.55%, no endpoint of either over
 0.2 ns), stage margins, and spare distances (276 and 370 um against reaches of 300 and
-400 um). The kit's extra DRC rules passed on the coil group's GDS in 530 s.
+400 um). The kit's extra DRC rules passed on the coil group's GDS in 530 s (``make
+extra-drc-group EXTRA_DRC_GROUP=nbt_coil_group_g160``) and on the top's in 1,974 s (``make
+extra-drc EXTRA_DRC_TOP=nbt_top_g160`` with the grade's coil group report), 862 rules, no
+marker.
 
 .. image:: nbt_coil_group_g160_route.png
    :alt: Routed coil group of grade g160, run g160
