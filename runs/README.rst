@@ -774,6 +774,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 33,947
      - 670,936
+   * - :doc:`release-1.6 <release_1_6>`
+     - 89b3946
+     - both, make signoff and make handoff
+     - GDS of both grades and the released layouts, sign-off of outline-4 and grade g160's
+       coil group (PASS), ECO 2 and grade g160's top (open on the mutant bar), own checks
+     - 0.197
+     - 0.000
+     - 0.128
+     - 8
+     - 0
+     - 28,835 and 33,947
+     - 424,472 and 670,936
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1

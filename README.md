@@ -136,8 +136,11 @@ Open, or met only in part:
 - Grade g160's flat skew of 0.469 ns (slow) holds 0.25 ns given on purpose to
   the stream output registers for the `m_axis_tready` paths; without them it
   is 0.304 ns against ECO 2's 0.450 ns.
-- CI takes longer than the 20 minutes aimed at (the release record gives its
-  time).
+- CI took 48 minutes from a clean clone of `89b3946` while `make signoff` shared
+  the machine, over the 20 minutes aimed at. `make signoff` took 102 minutes
+  in one run from an empty build folder (runs/release_1_6.rst): 24 steps
+  passed, the two tops' mutant bars open, and the 140 MHz grade's two layer RC
+  rows failed as listed in `signoff/pending`.
 - Some sign-off mutants survive at both levels. The verification reference
   (section Sign-off mutants) gives the scores of every draw and, for each
   survivor, the reason that no test at the ports sees it.
