@@ -321,3 +321,4 @@ include tools/eco.mk
 include eco.mk
 include eco2.mk
 include grade.mk
+include mend.mk
