@@ -278,7 +278,8 @@ it is answered SLVERR and has no effect.
      - FREQUENCY_HISTORY[i], frequency
      - RO
      - core
-     - w' of the history tone in entry i
+     - w' of the loop for the history tone in entry i, also when a held
+       register write replaces it in the RAM
    * - 0x2004 + 8i
      - FREQUENCY_HISTORY[i], error
      - RO
@@ -298,7 +299,8 @@ it is answered SLVERR and has no effect.
      - AMPLITUDE_HISTORY_TONE[g]
      - RW
      - coil group g
-     - bits 3:0, tone captured into the group's amplitude history
+     - bits 3:0, tone captured into the group's amplitude history, used
+       from the next update that starts
    * - 0x4804 + 0x1000 g
      - AMPLITUDE_HISTORY_POINTER[g]
      - RO
@@ -308,7 +310,7 @@ it is answered SLVERR and has no effect.
      - AMPLITUDE_HISTORY_CONTROL[g]
      - RW
      - coil group g
-     - bit 0 FREEZE, no capture while set
+     - bit 0 FREEZE, no capture by an update that starts after it is set
 
 Any other address is answered DECERR, with read data zero. A write to a
 read-only register is answered SLVERR and has no effect. A core-side access
@@ -362,9 +364,12 @@ address and data have both been accepted, in either order.
    * - Register write to PHASE, FREQUENCY, DRIFT or LAST_ERROR of tone t and
        the loop's update of tone t
      - Written in place of the loop's result for that word if it arrives
-       between the loop's read and write-back, and answered after the
-       write-back. Otherwise written at once. The written value is what the
-       RAM holds afterwards.
+       between the loop's read in cycle R + 4t + 13 and its write-back in
+       cycle R + 4t + 18, with R the release of the update, 12 cycles before
+       ``s_axis_tready`` rises after the frame's last beat, and answered after
+       the write-back. Otherwise written at once, and before the read it is
+       the loop's starting word. The written value is what the RAM holds
+       afterwards.
    * - Register write to a loop word while no frame runs or the tone is
        disabled
      - written at once and answered

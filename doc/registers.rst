@@ -11,18 +11,20 @@ modules are instantiated once in ``nbt_top``.
 Accesses
 --------
 
-The port serves one access at a time. While no access is in service, the
-block looks at ``s_axi_arvalid`` and ``s_axi_awvalid``, decodes the address
-on the bus and raises ``s_axi_arready`` or ``s_axi_awready`` for one cycle in
-the next cycle. The ready signals are registered, so an address is accepted
-at the earliest one cycle after its valid rises. When a read and a write are
-both presented, they are served alternately. An address of a core-side
-register is not accepted while STATUS.CORE_READY is clear or a core reset is
-in progress. An access to an AXI-side register or to an unmapped address is
-accepted meanwhile.
+The port serves one access at a time. An access is in service from its address
+handshake until its response handshake. While no access is in service, the
+block looks at ``s_axi_arvalid`` and ``s_axi_awvalid``, decodes the address on
+the bus and raises ``s_axi_arready`` or ``s_axi_awready`` for one cycle in the
+next cycle. The ready signals are registered, so an address is accepted at the
+earliest one cycle after its valid rises. When a read and a write are both
+presented, they are served alternately. An address of a core-side register is
+not accepted while STATUS.CORE_READY is clear or a core reset is in progress.
+An access to an AXI-side register or to an unmapped address is accepted
+meanwhile.
 
 Write data is accepted on its own channel whenever no write data is held, in
-either order with its address. A write is executed once both are held. An
+either order with its address. Write data is held from its acceptance until
+the response of its write is taken. A write is executed once both are held. An
 AXI-side access is answered in the cycle after it is executed, so ``RVALID``
 or ``BVALID`` rises three cycles after the valid signals when the master
 presents them together.
@@ -200,8 +202,9 @@ answers SLVERR as soon as ``axi_handshake_reset_n`` is asserted while the
 access waits for the core, and an access that was accepted but not yet issued
 is marked cancelled and answered SLVERR when it is executed. The record of the
 access in service is cleared only by ``axi_reset_n``, so every accepted access
-gets exactly one response. CORE_READY falls some cycles after the core reset
-starts, and an access accepted in that interval is cancelled in the same way.
+gets exactly one response. Within three ``axi_clk`` cycles after ``core_rst_n``
+falls, STATUS.CORE_READY reads 0 and no core-side address is accepted, and an
+access accepted before then is cancelled in the same way.
 
 An AXI reset alone clears the port, which drops the access in service without
 a response, and the configuration, which disables every tone. The core keeps

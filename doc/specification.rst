@@ -604,7 +604,8 @@ wrapper checks the rule in every simulation.
 
 A reset cannot clear an SRAM. After the core reset ends, an initialization
 sweep writes every word of every RAM in 256 cycles: zeros everywhere, except
-frequency word t, which is loaded from NOMINAL_FREQUENCY[t]. The coil groups'
+frequency word t. The sweep loads frequency word t in its cycle t, from
+NOMINAL_FREQUENCY[t] as it stands in that cycle. The coil groups'
 AMPLITUDE_HISTORY_TONE and AMPLITUDE_HISTORY_CONTROL are core registers and
 return to zero with the core reset. The stream input
 and the core-side registers are not ready until every sweep has ended.
@@ -612,13 +613,16 @@ and the core-side registers are not ready until every sweep has ended.
 Register accesses to the loop RAMs
 ----------------------------------
 
-The loop reads tone t's words before the tone's slots and writes them back
-after its gather words are combined. A register write to PHASE, FREQUENCY,
-DRIFT or LAST_ERROR of tone t that arrives between that read and write-back
-is held and written in place of the loop's result for that word, and answered
-after the write-back. The other words of the tone take the loop's update,
-computed from the old values. A write at any other time, including while no
-frame runs and while the tone is disabled, is written at once and answered. A
+The loop issues the read of tone t's words in cycle R + 4t + 13 and writes
+them back in cycle R + 4t + 18, where R is the cycle of the update's release,
+12 cycles before ``s_axis_tready`` rises after the frame's last beat. A
+register write to PHASE, FREQUENCY, DRIFT or LAST_ERROR of tone t that
+arrives between that read and write-back is held and written in place of the
+loop's result for that word, and answered after the write-back. The other
+words of the tone take the loop's update, computed from the old values. A
+write at any other time, including while no frame runs and while the tone is
+disabled, is written at once and answered, and one that arrives before the
+read, during the tone's slots too, is the loop's starting word. A
 register read returns either the value before the frame's update or the value
 after it. A read that meets the loop's write of the same word waits one cycle,
 so a torn or colliding value is never returned.
