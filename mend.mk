@@ -11,7 +11,7 @@ mend_base = $(if $(filter 140,$(1)),$(ECO2_SOURCE),$(G160_SOURCE))
 mend_base_sums = $(if $(filter 140,$(1)),$(ECO2_DIR)/source.sha256,$(G160_DIR)/source.sha256)
 mend_patches = $(MEND_PATCHES) $(sort $(wildcard $(CURDIR)/eco/mend/$(1)/*.patch))
 
-.PHONY: mend-source check-mend-case
+.PHONY: mend-source check-mend-case check-mend-id-case check-mend-round-trip check-mend-g160-round-trip
 
 define mend_copy_rule
 # patched copy of grade $(1), rebuilt when its base copy, a patch or the cases rule changes
@@ -34,5 +34,58 @@ mend-source: $(MEND_DIR)/$(1)/source/ready
 endef
 
 $(foreach grade,$(MEND_GRADES),$(eval $(call mend_copy_rule,$(grade))))
+
+# loop round trip on each mended copy, with the broadcast delays of check-round-trip
+check-mend-round-trip check-mend-g160-round-trip: check-mend-%round-trip:
+	$(eval round_trip_grade := $(if $(filter g160-,$*),g160,140))
+	ROUND_TRIP_OUT=$(CHECK_OUT)/mend_round_trip_$(round_trip_grade) ROUND_TRIP_THREADS=$(CHECK_THREADS) \
+	  ROUND_TRIP_NAME="mend $(round_trip_grade) round trip" ROUND_TRIP_SOURCE=$(MEND_DIR)/$(round_trip_grade)/source \
+	  ROUND_TRIP_PERIOD_NS=$(if $(filter g160,$(round_trip_grade)),$(G160_PERIOD_NS),7.142) \
+	  bash checks/round_trip.sh $(ROUND_TRIP_EXPECT)
+
+check-mend-round-trip check-mend-g160-round-trip: $(foreach grade,$(MEND_GRADES),$(MEND_DIR)/$(grade)/source/ready)
+
+# The new ID reads must stop the registers run on each base copy with the ID case patch alone,
+# and pass on the mended copy, at the grade's clock.
+check-mend-id-case: $(foreach grade,$(MEND_GRADES),$(MEND_DIR)/$(grade)/source/ready)
+	ECO_CASE_OUT=$(CHECK_OUT)/mend_id_case_140 ECO_CASE_THREADS=$(CHECK_THREADS) ECO_CASE_NAME="mend 140 ID case" \
+	  bash checks/eco2_case.sh eco/mend/140/2_base_revision_case.patch $(ECO2_SOURCE) $(MEND_DIR)/140/source
+	ECO_CASE_OUT=$(CHECK_OUT)/mend_id_case_g160 ECO_CASE_THREADS=$(CHECK_THREADS) ECO_CASE_NAME="mend g160 ID case" \
+	  ECO_CASE_PERIOD_NS=$(G160_PERIOD_NS) bash checks/eco2_case.sh eco/mend/g160/2_base_revision_case.patch $(G160_SOURCE) $(MEND_DIR)/g160/source
+
+# Clears into registers that the other clock domain reads, or into their clock gates' enables,
+# from registers that their own domain's reset clears asynchronously. The synthesized tops laid
+# out before the mend must fail and those of the mended copies pass.
+CLEARS_CELL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+clears_run = mkdir -p $(CHECK_OUT)/reset_clears/$(1) && CLEARS_NETLIST=$(CURDIR)/build/nbt_top-$(1)/synth/netlist.v \
+	CLEARS_LIBS="$(CLEARS_CELL_LIBS) $(CURDIR)/build/nbt_coil_group-$(2)/nbt_coil_group_slow.lib" \
+	CLEARS_SDC=$(CURDIR)/constraints/$(3)_func.sdc CLEARS_REPORT=$(CHECK_OUT)/reset_clears/$(1)/reset_clears.rpt \
+	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CURDIR)/checks/reset_clears.tcl > $(CHECK_OUT)/reset_clears/$(1)/reset_clears.log 2>&1
+
+.PHONY: check-reset-clears check-reset-clears-140 check-reset-clears-g160
+
+check-reset-clears: check-reset-clears-140 check-reset-clears-g160
+
+check-reset-clears-140 check-reset-clears-g160: check-reset-clears-%:
+	$(eval clears_before := $(if $(filter g160,$*),g160,strip-7))
+	$(eval clears_after := $(if $(filter g160,$*),g160-strip-8,strip-8))
+	$(eval clears_group := $(if $(filter g160,$*),g160,outline-4))
+	$(eval clears_sdc := $(if $(filter g160,$*),nbt_top_g160,nbt_top))
+	$(LEVEL_MAKE) synth LEVEL=nbt_top LAYOUT=$(clears_before)
+	$(LEVEL_MAKE) synth LEVEL=nbt_top LAYOUT=$(clears_after)
+	@if $(call clears_run,$(clears_before),$(clears_group),$(clears_sdc)); then \
+	  echo "reset clears $*: FAIL, $(clears_before) from before the mend passed"; exit 1; fi
+	@grep -q "^reset clears: FAIL, [0-9]* paths" $(CHECK_OUT)/reset_clears/$(clears_before)/reset_clears.log \
+	  || { echo "reset clears $*: FAIL, $(clears_before) did not fail on its paths"; tail -n 5 $(CHECK_OUT)/reset_clears/$(clears_before)/reset_clears.log; exit 1; }
+	@echo "$(clears_before): $$(grep -m 1 "^reset clears:" $(CHECK_OUT)/reset_clears/$(clears_before)/reset_clears.log), as expected"
+	@grep "^group:" $(CHECK_OUT)/reset_clears/$(clears_before)/reset_clears.log
+	@$(call clears_run,$(clears_after),$(clears_group),$(clears_sdc)) \
+	  || { echo "reset clears $*: FAIL on $(clears_after)"; grep -e "^unclassified" -e "^violation" -e "^failure" -e "^reset clears" \
+	       $(CHECK_OUT)/reset_clears/$(clears_after)/reset_clears.log | head -n 20; exit 1; }
+	@grep -e "^registers" -e "^clock gates" $(CHECK_OUT)/reset_clears/$(clears_after)/reset_clears.log
+	@echo "$(clears_after): $$(tail -n 1 $(CHECK_OUT)/reset_clears/$(clears_after)/reset_clears.log)"
+	@echo "reset clears $*: PASS"
 
 .DEFAULT_GOAL := $(mend_default_goal)
