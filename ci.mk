@@ -14,18 +14,16 @@ CI_STEPS := \
 	ci-platform \
 	ci-platform-test \
 	ci-function-nbt_coil_group \
-	ci-function-nbt_top \
-	ci-function-nbt_top_eco1 \
-	ci-function-nbt_top_eco2 \
 	ci-function-nbt_coil_group_g160 \
-	ci-function-nbt_top_g160 \
+	ci-function-nbt_top_strip8 \
+	ci-function-nbt_top_g160strip8 \
 	ci-random-start \
 	ci-g160-random-start \
 	ci-round-trip \
 	ci-g160-round-trip \
-	ci-eco-case \
-	ci-eco2-case \
-	ci-g160-case \
+	ci-mend-case \
+	ci-mend-id-case \
+	ci-reset-clears \
 	ci-grade-constraints \
 	ci-place \
 	ci-equivalence \
@@ -59,30 +57,24 @@ ci-platform: check-platform
 
 ci-platform-test: check-platform-test
 
-# testbench, design descriptions, coverage and mutants
-ci-function-nbt_coil_group ci-function-nbt_top: ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
+# testbench, design descriptions, coverage and mutants, on the coil group's RTL at 140 MHz and on
+# the copies that the layouts handed off are built from
+ci-function-nbt_coil_group:
+	signoff run signoff/nbt_coil_group.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_coil_group
 
-# the same on the ECO's patched copy, whose mutants are drawn from it
-ci-function-nbt_top_eco1:
-	$(MAKE) eco-source LEVEL=nbt_top
-	signoff run signoff/nbt_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top_eco1
-
-# the same on ECO 2's patched copy, the RTL of the top handed off
-ci-function-nbt_top_eco2:
-	$(MAKE) eco2-source LEVEL=nbt_top
-	signoff run signoff/nbt_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_top_eco2
-
-# the same on grade g160's patched copy, which both levels are built from
-ci-function-nbt_coil_group_g160 ci-function-nbt_top_g160: ci-function-%:
+ci-function-nbt_coil_group_g160:
 	$(MAKE) g160-source LEVEL=nbt_top
+	signoff run signoff/nbt_coil_group_g160.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_coil_group_g160
+
+ci-function-nbt_top_strip8 ci-function-nbt_top_g160strip8: ci-function-%:
+	$(MAKE) mend-source LEVEL=nbt_top
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
 
 # top bench from random start states
 RANDOM_START_OUT := $(CI_OUT)/random_start
 RANDOM_START_SEEDS := 1 2 3 7
-RANDOM_START_RUN := +test=resets +period_ns=7.142
-RANDOM_START_DESIGN := designs/nbt_top.json
+RANDOM_START_RUN := +test=resets +period_ns=7.142 +cases=$(MEND_DIR)/140/source/tests/cases
+RANDOM_START_DESIGN := designs/nbt_top_strip8.json
 RANDOM_START_SOURCES = $(shell python3 -c 'import json; design = json.load(open("$(RANDOM_START_DESIGN)")); print(" ".join(design["bench"]["files"] + design["files"]))')
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 	sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -93,6 +85,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 	sg13g2_stdcell/verilog/sg13g2_udp.v)
 
 ci-random-start:
+	$(MAKE) mend-source LEVEL=nbt_top
 	rm -rf $(RANDOM_START_OUT)
 	mkdir -p $(RANDOM_START_OUT)
 	test -n "$(RANDOM_START_SOURCES)"
@@ -111,30 +104,27 @@ ci-random-start:
 	done; \
 	exit $$failed
 
-# the same on grade g160's copy at its clock, with the copy's cases
+# the same on grade g160's mended copy at its clock, with the copy's cases
 ci-g160-random-start:
-	$(MAKE) g160-source LEVEL=nbt_top
-	$(MAKE) ci-random-start RANDOM_START_DESIGN=designs/nbt_top_g160.json RANDOM_START_OUT=$(RANDOM_START_OUT)_g160 \
-	  RANDOM_START_RUN="+test=resets +period_ns=$(G160_PERIOD_NS) +cases=$(G160_SOURCE)/tests/cases"
+	$(MAKE) ci-random-start RANDOM_START_DESIGN=designs/nbt_top_g160strip8.json RANDOM_START_OUT=$(RANDOM_START_OUT)_g160 \
+	  RANDOM_START_RUN="+test=resets +period_ns=$(G160_PERIOD_NS) +cases=$(MEND_DIR)/g160/source/tests/cases"
 
-# loop round trip by the residuals, broadcast 24 to 26 cycles late
-ci-round-trip:
-	$(MAKE) check-round-trip CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+# loop round trip by the residuals, broadcast 24 to 26 cycles late, on both mended copies
+ci-round-trip ci-g160-round-trip: ci-%:
+	$(MAKE) check-mend-$* LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
-ci-g160-round-trip:
-	$(MAKE) check-g160-round-trip LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+# the stream case fails on the copies handed off before the mend and passes on the mended ones
+ci-mend-case:
+	$(MAKE) check-mend-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
-# a loop-word write in the cycle of a release, on the frozen RTL and on the ECO's patched copy
-ci-eco-case:
-	$(MAKE) check-eco-case CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+# the new ID reads fail on the copies handed off before and pass on the mended ones
+ci-mend-id-case:
+	$(MAKE) check-mend-id-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
-# ECO 2's ID reads fail on ECO 1's copy and pass on ECO 2's
-ci-eco2-case:
-	$(MAKE) check-eco2-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
-
-# the grade's ID reads fail on ECO 2's copy and pass on the grade's
-ci-g160-case:
-	$(MAKE) check-g160-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+# clears into registers that the other clock domain reads, on the synthesized tops before and
+# after the mend
+ci-reset-clears:
+	$(MAKE) check-reset-clears CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 ci-grade-constraints:
 	$(MAKE) check-grade-constraints CHECK_OUT=$(CURDIR)/$(CI_OUT)

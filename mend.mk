@@ -35,6 +35,16 @@ endef
 
 $(foreach grade,$(MEND_GRADES),$(eval $(call mend_copy_rule,$(grade))))
 
+# The stream case fails on each copy handed off before the mend, with the case patch alone, and
+# passes on the mended copy, at the grade's clock.
+MEND_CASE_PATCH := $(CURDIR)/eco/mend/3_stream_release_case.patch
+
+check-mend-case: $(foreach grade,$(MEND_GRADES),$(MEND_DIR)/$(grade)/source/ready)
+	MEND_CASE_OUT=$(CHECK_OUT)/mend_case_140 MEND_CASE_THREADS=$(CHECK_THREADS) MEND_CASE_NAME="mend 140 case" \
+	  bash checks/mend_case.sh $(MEND_CASE_PATCH) $(ECO2_SOURCE) $(MEND_DIR)/140/source 7.142
+	MEND_CASE_OUT=$(CHECK_OUT)/mend_case_g160 MEND_CASE_THREADS=$(CHECK_THREADS) MEND_CASE_NAME="mend g160 case" \
+	  bash checks/mend_case.sh $(MEND_CASE_PATCH) $(G160_SOURCE) $(MEND_DIR)/g160/source $(G160_PERIOD_NS)
+
 # loop round trip on each mended copy, with the broadcast delays of check-round-trip
 check-mend-round-trip check-mend-g160-round-trip: check-mend-%round-trip:
 	$(eval round_trip_grade := $(if $(filter g160-,$*),g160,140))

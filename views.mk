@@ -96,13 +96,14 @@ handoff-files:
 	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group LAYOUT=$(HANDOFF_GROUP_LAYOUT)
 	$(HANDOFF_MAKE) $(if $(HANDOFF_TOP_ECO),handoff-$(HANDOFF_TOP_ECO),handoff-level) LEVEL=nbt_top LAYOUT=$(HANDOFF_TOP_LAYOUT)
 
-# Grade g160 is handed off apart, both levels of its layout g160, against a manifest of its own.
+# Grade g160 is handed off apart, its coil group of layout g160 and its top, against a manifest of
+# its own.
 HANDOFF_G160_DIR := $(CURDIR)/build/handoff_g160
 HANDOFF_G160_MANIFEST := $(COMMITTED_VIEWS)/handoff_g160.sha256
 
 handoff-g160-files:
 	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_coil_group LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR)
-	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_top LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR)
+	$(HANDOFF_MAKE) handoff-level LEVEL=nbt_top LAYOUT=$(HANDOFF_G160_TOP_LAYOUT) HANDOFF_DIR=$(HANDOFF_G160_DIR)
 
 handoff: handoff-files handoff-g160-files
 	python3 flow/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
@@ -142,7 +143,7 @@ check-handoff-netlist-g160:
 	@status=0; \
 	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_coil_group LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR) \
 	  HANDOFF_CHECK_OUT=$(CHECK_OUT)/handoff_netlist_g160 || status=1; \
-	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top LAYOUT=g160 HANDOFF_DIR=$(HANDOFF_G160_DIR) \
+	$(HANDOFF_MAKE) check-handoff-level LEVEL=nbt_top LAYOUT=$(HANDOFF_G160_TOP_LAYOUT) HANDOFF_DIR=$(HANDOFF_G160_DIR) \
 	  HANDOFF_CHECK_OUT=$(CHECK_OUT)/handoff_netlist_g160 || status=1; \
 	if [ $$status -eq 0 ]; then echo "handoff netlist g160: PASS"; else echo "handoff netlist g160: FAIL"; fi; \
 	exit $$status

@@ -8,8 +8,8 @@ if {![info exists nbt_sdc_mode]} {
 if {![info exists nbt_corner]} {
     set nbt_corner slow
 }
-set nbt_latency(axi_clk) [dict get {slow 1.879 typ 1.198 fast 0.829} $nbt_corner]
-set nbt_latency(core_clk) [dict get {slow 2.006 typ 1.339 fast 0.951} $nbt_corner]
+set nbt_latency(axi_clk) [dict get {slow 1.976 typ 1.245 fast 0.847} $nbt_corner]
+set nbt_latency(core_clk) [dict get {slow 2.039 typ 1.339 fast 0.937} $nbt_corner]
 
 if {![info exists nbt_sdc_mode]} {
     set nbt_sdc_mode flow

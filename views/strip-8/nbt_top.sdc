@@ -8,8 +8,8 @@ if {![info exists nbt_sdc_mode]} {
 if {![info exists nbt_corner]} {
     set nbt_corner slow
 }
-set nbt_latency(axi_clk) [dict get {slow 1.973 typ 1.250 fast 0.853} $nbt_corner]
-set nbt_latency(core_clk) [dict get {slow 2.102 typ 1.390 fast 0.983} $nbt_corner]
+set nbt_latency(axi_clk) [dict get {slow 2.078 typ 1.305 fast 0.884} $nbt_corner]
+set nbt_latency(core_clk) [dict get {slow 2.183 typ 1.442 fast 1.013} $nbt_corner]
 
 if {![info exists nbt_sdc_mode]} {
     set nbt_sdc_mode flow
