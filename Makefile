@@ -248,12 +248,13 @@ route: $(ROUTE_DB)
 # a rebuild of the same layout gives the same file, which a level above checks against the
 # sign-off run of this level.
 $(LEVEL_DIR)/final.sha256: $(ROUTE_DB) FORCE
-	$(call hash_inputs,$(LEVEL_DIR)/route.sha256 flow/picture.tcl flow/shrink_png.py flow/gds_dates.py,)
+	$(call hash_inputs,$(LEVEL_DIR)/route.sha256 flow/picture.tcl flow/shrink_png.py flow/gds_dates.py $(if $(DEF_WIRE_ORDER),flow/def_wire_order.py),)
 
 $(FINAL) &: $(LEVEL_DIR)/final.sha256
 	rm -f $(FINAL)
 	$(ORFS) do-finish do-gds
 	python3 flow/gds_dates.py $(RESULTS)/6_final.gds
+	$(if $(DEF_WIRE_ORDER),python3 flow/def_wire_order.py $(RESULTS)/6_final.def)
 	STAGE=final RESULTS_DIR=$(RESULTS) REPORTS=$(REPORTS) ORFS_REPORTS=$(ORFS_DIR)/reports/ihp-sg13g2/$(LEVEL)/base \
 	  $(DEF_WRITER) flow/report_route.tcl > $(REPORTS)/final.log 2>&1 || { tail -20 $(REPORTS)/final.log; exit 1; }
 	DEF=$(RESULTS)/6_final.def IMAGE=$(REPORTS)/6_final_full.png $(DRAW) flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
@@ -266,7 +267,6 @@ final: $(FINAL)
 # Sign-off's own extraction of the routed level, one SPEF a corner. The views, the hand-off and
 # the own checks read these files, and make signoff holds the whole run's extraction to them,
 # so that every model describes the parasitics that sign-off timed.
-# An open verdict of the check stands only for items of signoff/pending.
 EXTRACTION_DIR := $(LEVEL_DIR)/extraction
 EXTRACTION_THREADS ?= 4
 SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -280,7 +280,7 @@ $(EXTRACTION_FILES) &: $(LEVEL_DIR)/extraction.sha256
 	rm -rf $(EXTRACTION_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(EXTRACTION_THREADS) --out $(EXTRACTION_DIR) \
 	  > $(LEVEL_DIR)/extraction.log 2>&1 || { tail -20 $(LEVEL_DIR)/extraction.log; exit 1; }
-	grep -E "^(PASS|OPEN)  parasitics" $(LEVEL_DIR)/extraction.log
+	grep "^PASS  parasitics" $(LEVEL_DIR)/extraction.log
 	ls $(EXTRACTION_FILES) > /dev/null
 
 extraction: $(EXTRACTION_FILES)

@@ -32,7 +32,6 @@ SIGNOFF_STEPS_G160 := \
 	check-scan-g160-strip-8 \
 	check-reset-g160-strip-8 \
 	check-interfaces-g160-strip-8 \
-	check-parasitics-g160-strip-8 \
 	check-reset-clears-g160 \
 	check-rc-nbt_coil_group-g160 \
 	check-margins-nbt_coil_group-g160 \
@@ -129,21 +128,6 @@ $(TOP_CHECK_STEPS):
 	$(LEVEL_MAKE) final extraction views LEVEL=nbt_coil_group LAYOUT=$(call top_group_layout,$(check_top))
 	$(LEVEL_MAKE) final extraction views LEVEL=nbt_top LAYOUT=$(check_top)
 	$(LEVEL_MAKE) $(if $(filter interfaces,$(check_name)),top-interfaces,check-$(check_name)) $(call top_check_settings,$(check_top))
-
-# The sign-off command reads the top of g160-strip-8 from its DEF, whose reader splits nets that
-# the router's database holds in one piece (signoff/pending). Each net that its extraction
-# reports split must be one network in the flow's own extraction of that database, and
-# split in the command's.
-check-parasitics-g160-strip-8:
-	$(LEVEL_MAKE) final extraction LEVEL=nbt_top LAYOUT=g160-strip-8
-	@nets=$$(sed -n 's/.*slow_1p08V_125C: .* have no or partial parasitics [^:]*: \([^[]*\).*/\1/p' build/nbt_top-g160-strip-8/extraction.log \
-	  | tr ',' ' '); \
-	if [ -z "$$nets" ]; then echo "split nets: none reported, the pending row of g160-strip-8's parasitics must go"; exit 1; fi; \
-	echo "split nets: $$nets"; \
-	python3 checks/spef_connected.py build/nbt_top-g160-strip-8/orfs/results/ihp-sg13g2/nbt_top/base/6_final.spef $$nets || exit 1; \
-	if python3 checks/spef_connected.py build/nbt_top-g160-strip-8/extraction/parasitics/slow_1p08V_125C.spef $$nets; then \
-	  echo "split nets: FAIL, the command's extraction holds them whole"; exit 1; fi; \
-	echo "split nets: PASS, whole in the router's database and split in the command's extraction"
 
 # every logic cell within the reach of a spare of each kind, on the routed layouts
 check-spares-outline-4 check-spares-strip-8 check-spares-g160-strip-8: check-spares-%:

@@ -7,3 +7,8 @@ RTL_FILES = $(patsubst $(abspath $(LEVEL_FLOW)/../../rtl)/%,$(MEND_SOURCE_RTL)/%
 RTL_READY = $(abspath $(MEND_SOURCE_RTL)/../ready)
 
 LAYOUT_SHARED_FILES += $(LEVEL_FLOW)/g160.mk $(wildcard $(LEVEL_FLOW)/g160/*.tcl)
+
+# The sign-off command reads the routed top from its DEF. Its reader split one spare tie net of
+# this layout, whose statements the router had listed by layer, so the final DEF is written again
+# with each net's statements in the order of its wiring (flow/def_wire_order.py).
+export DEF_WIRE_ORDER = 1
