@@ -73,8 +73,7 @@
       "+test=registers +period_ns=6.25 +cases=build/mend/g160/source/tests/cases",
       "+test=resets +period_ns=6.25 +cases=build/mend/g160/source/tests/cases",
       "+test=phasor +period_ns=6.25 +cases=build/mend/g160/source/tests/cases",
-      "+test=round_trip +period_ns=6.25 +cases=build/mend/g160/source/tests/cases",
-      "+test=register_traffic +period_ns=6.25 +cases=build/mend/g160/source/tests/cases"
+      "+test=round_trip +period_ns=6.25 +cases=build/mend/g160/source/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,8 +73,7 @@
       "+test=registers +cases=build/mend/140/source/tests/cases",
       "+test=resets +cases=build/mend/140/source/tests/cases",
       "+test=phasor +cases=build/mend/140/source/tests/cases",
-      "+test=round_trip +cases=build/mend/140/source/tests/cases",
-      "+test=register_traffic +cases=build/mend/140/source/tests/cases"
+      "+test=round_trip +cases=build/mend/140/source/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -128,3 +128,19 @@
          .ports_active         (loop_ports_active),
          .phase_enable         (phase_enable),
          .phase_write          (phase_write),
+--- a/model/nbt_model.py
++++ b/model/nbt_model.py
+@@ -1,8 +1,11 @@
+ """Bit-exact reference model of Yellowlegs-NBT.
+ 
+ The model is fed with register writes and sample beats in the order in which
+-the block accepts them. Every beat returns its residual beat at once, because
+-the results depend only on the sequence of beats and never on their pacing.
++the block takes them into its updates. A PHASE or FREQUENCY write belongs
++before the first update that reads the tone's theta and w after the write is
++executed, which the block decides by the cycle (the interface, section
++Ordering and collisions). Every beat returns its residual beat at once, because
++the results depend only on that sequence and never on the pacing of the beats.
+ """
+ 
+ import math
