@@ -6,7 +6,9 @@ worked from the requirements and the plan alone. Each finding below is a
 failing case that they showed, with the fix that the specification now
 carries and the test or run that covers it. A second round of cases came
 from reading the fixed plan against the requirements. Those cases are marked
-R2. Cases marked R3 came from the closure of the signed-off block.
+R2. Cases marked R3 came from the closure of the signed-off block, R4 from the
+RTL change of grade g160, and R5 from reading the RTL of the handed-off tops
+and its mend.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +272,37 @@ R2. Cases marked R3 came from the closure of the signed-off block.
      - ``make check-g160-case``: the grade's bench patch fails on ECO 2's copy at each of its
        4 ID reads and passes on the grade's copy. All 12 runs of the top's bench and all 8 of
        the coil group's pass on the grade's copy at 6.25 ns.
+   * - R5-1
+     - Streaming at the full rate, the AXI master writes PHASE[0] 20 cycles after each
+       answer. Each write lands after the pending update has read tone 0 and restarts its
+       phasor reads, which puts the release 21 cycles later, so the stream stops: one update
+       in 3,000 cycles with 4-cycle waits. 32 back-to-back PHASE and FREQUENCY writes delay
+       the frames of a full-rate source by 60 to 108 cycles.
+     - high
+     - The restart is removed. Only the frame holds off a release, and a write that lands
+       after the update's read of the tone is shown from the next update. The interface
+       gives each tone's read cycle and the BVALID leads that decide.
+     - Offset run with register traffic and the phasor run's trials on the mended copies,
+       ``make check-mend-case`` (both fail on the copies handed off before).
+   * - R5-2
+     - ``axi_rst_n`` falls just before the ``axi_clk`` edge that issues a held write. The
+       access record and write data, cleared from the pin, change inside the setup window
+       of the request registers and of the configuration banks, which the core reads, so
+       the core can take a mixed request or see a word that was never written.
+     - medium
+     - The record and the write data clear on the AXI reset with synchronized assertion,
+       and ``core_running``, which ``core_ready`` loads from, clears through its data input.
+     - ``make check-reset-clears``: 9,791 paths on strip-7 and layout g160, none on strip-8
+       and g160-strip-8.
+   * - R5-3
+     - With R5-2's fix alone, the pin's reset still clears the ready registers, whose
+       handshake terms load the record. A fall just before the edge that completes a
+       handshake lets each record flop take or miss it, and the record, now cleared two
+       edges later, can issue the mixed access whole.
+     - low
+     - The record follows copies of the three ready registers that clear with it. The
+       ready outputs keep the pin's reset, so the port takes nothing while ``axi_rst_n`` is
+       asserted.
+     - Found by reading the mended RTL, since a zero-delay simulation cannot show a tear.
+       The bench's resets run, which fails on a ready output high while ``axi_rst_n`` is
+       asserted, passes on the mended copies, also from random start states.

@@ -104,7 +104,9 @@ views of a layout stand in ``views/name``, and its sign-off configuration compar
 ``build/views/name``. ``make update-views`` copies the released layouts' views only, so a
 layout's views are copied from ``build/views/name`` by hand.
 
-The repository builds seven layouts and two ECOs.
+The repository holds nine layouts and two ECOs. Make signoff builds the four that are
+handed off. The others and the ECO steps were last built at commit ``de88e37``, where make
+signoff rebuilt each of them to its GDS digest in ``views/released_gds.sha256``.
 
 .. list-table::
    :header-rows: 1
@@ -119,42 +121,42 @@ The repository builds seven layouts and two ECOs.
      - coil group
      - ``make final LEVEL=nbt_coil_group``
      - ``build/nbt_coil_group``, ``signoff/nbt_coil_group.toml``
-     - release 1.3, rebuilt to its GDS digest
+     - release 1.3
    * - strip-5
      - top
      - ``make final LEVEL=nbt_top``
      - ``build/nbt_top``, ``signoff/nbt_top.toml``
-     - frozen top of release 1.2 and start of ECO 1, rebuilt to its GDS digest
+     - frozen top of release 1.2 and start of ECO 1
    * - ECO 1
      - top
      - ``make eco LEVEL=nbt_top``
      - ``build/nbt_top_eco1``, ``signoff/nbt_top_eco1.toml``
-     - top of release 1.3, rebuilt to its GDS digest
+     - top of release 1.3
    * - outline-3
      - coil group
      - ``make final LEVEL=nbt_coil_group LAYOUT=outline-3``
      - ``build/nbt_coil_group-outline-3``, ``signoff/nbt_coil_group_outline3.toml``
-     - handed off
+     - release 1.4
    * - strip-6
      - top
      - ``make final LEVEL=nbt_top LAYOUT=strip-6``
      - ``build/nbt_top-strip-6``, ``signoff/nbt_top_strip6.toml``
-     - release 1.4, rebuilt to its GDS digest
+     - release 1.4
    * - outline-4
      - coil group
      - ``make final LEVEL=nbt_coil_group LAYOUT=outline-4``
      - ``build/nbt_coil_group-outline-4``, ``signoff/nbt_coil_group_outline4.toml``
-     - handed off
+     - handed off, 140 MHz grade
    * - strip-7
      - top
      - ``make final LEVEL=nbt_top LAYOUT=strip-7``
      - ``build/nbt_top-strip-7``, ``signoff/nbt_top_strip7.toml``
-     - start of ECO 2
+     - start of ECO 2, and the check of reset clears before the mend
    * - ECO 2
      - top
      - ``make eco2 LEVEL=nbt_top LAYOUT=strip-7``
      - ``build/nbt_top_eco2``, ``signoff/nbt_top_eco2.toml``
-     - handed off, 140 MHz grade
+     - releases 1.5 and 1.6, 140 MHz grade
    * - g160
      - coil group
      - ``make final LEVEL=nbt_coil_group LAYOUT=g160``
@@ -164,6 +166,16 @@ The repository builds seven layouts and two ECOs.
      - top
      - ``make final LEVEL=nbt_top LAYOUT=g160``
      - ``build/nbt_top-g160``, ``signoff/nbt_top_g160.toml``
+     - release 1.6, grade g160, and the check of reset clears before the mend
+   * - strip-8
+     - top
+     - ``make final LEVEL=nbt_top LAYOUT=strip-8``
+     - ``build/nbt_top-strip-8``, ``signoff/nbt_top_strip8.toml``
+     - handed off, 140 MHz grade
+   * - g160-strip-8
+     - top
+     - ``make final LEVEL=nbt_top LAYOUT=g160-strip-8``
+     - ``build/nbt_top-g160-strip-8``, ``signoff/nbt_top_g160strip8.toml``
      - handed off, grade g160
 
 Outline-3 is outline-2 with two repair settings changed (Placement, Clock tree and routing).
@@ -188,6 +200,12 @@ inverters in any repair (``g160/repair_cells.tcl``), a reset tree step that also
 inverter pairs of timing-driven placement, and half the strip's TopMetal1 strap pairs
 (``g160/pdn.tcl``). The reasons are in the grade's run records (``runs/g160_timing.rst``,
 ``runs/g160_layouts.rst``).
+Strip-8 and g160-strip-8 are the tops of the mended copies (``make mend-source``,
+``build/mend/140/source`` and ``build/mend/g160/source``): ECO 2's copy and the grade's copy
+with the patches of ``eco/mend/`` and the grade's ID patch of ``eco/mend/140/`` or
+``eco/mend/g160/``. Strip-8 includes ``strip-7.mk`` and g160-strip-8 includes ``g160.mk``, and
+each changes only the RTL that it reads, so each keeps the floorplan, trees, spares and repair
+of the top that it replaces.
 Strip-6 is laid out from ECO 1's patched copy of the RTL (``build/nbt_top_eco1/source/rtl``),
 which its synthesis has ``make eco-source`` write first, so the fix of design review case R3-5
 is in its netlist from synthesis on and no ECO step is needed. It keeps strip-5's outline,
@@ -196,17 +214,15 @@ and changes the ``scan_en`` tree, the tie cells, the order of the top's scan cha
 RAM clock pins (Top placement and clock tree). Its sign-off configuration reads the design
 description of the patched copy, as ECO 1's does.
 
-``signoff.mk`` names what is handed off at 140 MHz: the coil group's layout
-(``HANDOFF_GROUP_LAYOUT``, outline-4), the top's layout (``HANDOFF_TOP_LAYOUT``, strip-7) and
-the ECO made on it (``HANDOFF_TOP_ECO``, ECO 2). Grade g160 hands off both levels of layout
-g160. ``make handoff`` collects outline-4 and ECO 2's top under the levels' own names in
-``build/handoff/``, and grade g160 in ``build/handoff_g160/``. ``make signoff`` builds every
-handed-off layout to its views, runs a whole sign-off of each and the project's own checks on
-them, and then rebuilds outline-2, strip-5, ECO 1, outline-3, strip-6, outline-4, strip-7
-and ECO 2 and holds each GDS to its digest in ``views/released_gds.sha256`` (own checks
-reference, section Released layouts). CI places outline-4, proves its placed netlist against
-the RTL, checks the floorplan and scan targets on it, and runs the early sign-off checks on
-outline-4's placement and on strip-7's synthesized netlist.
+``signoff.mk`` names what is handed off: at 140 MHz the coil group's layout
+(``HANDOFF_GROUP_LAYOUT``, outline-4) and the top's (``HANDOFF_TOP_LAYOUT``, strip-8), and at
+grade g160 the coil group of layout g160 and the top g160-strip-8
+(``HANDOFF_G160_TOP_LAYOUT``). ``make handoff`` collects outline-4 and strip-8 under the levels'
+own names in ``build/handoff/``, and grade g160 in ``build/handoff_g160/``. ``make signoff``
+builds every handed-off layout to its views, runs a whole sign-off of each and the project's
+own checks on them. CI places outline-4, proves its placed netlist against the RTL, checks the
+floorplan and scan targets on it, and runs the early sign-off checks on outline-4's placement
+and on strip-8's synthesized netlist.
 
 Technology set-up
 -----------------
@@ -659,6 +675,11 @@ spare which a later fix frees again stays in place.
 
 Functional ECO of the top
 -------------------------
+
+The tops handed off now are new layouts of the mended copies, which need no ECO step. The
+steps of ECO 1 and ECO 2 below stay in ``eco.mk`` and ``eco2.mk``, outside ``make signoff``
+and CI, and were last run at commit ``de88e37``. Their copies remain the start of the mended
+copies.
 
 A functional change to the laid-out top is made as an ECO on its routed database, so that
 the frozen RTL, bench and layout scripts stay as they are and ``make`` still rebuilds the

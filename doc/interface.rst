@@ -316,16 +316,14 @@ Any other address is answered DECERR, with read data zero. A write to a
 read-only register is answered SLVERR and has no effect. A core-side access
 that a core reset cancels after it was accepted is answered SLVERR.
 
-On the 140 MHz grade the base-layer revision is 1. The metal revision is 0 on
-the base layout and is counted up by each revision that changes metal layers
-only, so the base layout reads ID as 0x4E42_5401 and the first metal revision
-(ECO 2) reads 0x4E42_5411.
-
-Speed grade g160 is a new base layout with ECO 2's function, so it reads ID as
-0x4E42_5402 (base-layer revision 2, metal revision 0). Software tells the
-grades apart by bits 3:0 alone, which are 1 on the 140 MHz grade and 2 on
-grade g160, because a metal revision of either grade changes bits 7:4 only.
-The register map and every other register are the same in both grades.
+Each new base layout of either grade takes the next base-layer revision, and
+its metal revision is 0. The metal revision is counted up by each revision
+that changes metal layers only. Software tells the grades apart by bits 3:0
+alone, since a metal revision changes bits 7:4 only: base-layer revisions 1
+and 3 are the 140 MHz grade, 2 and 4 grade g160. The register map and every
+other register are the same in every layout. Base-layer revisions 3 and 4
+hold the repaired stream release and AXI reset (section Ordering and
+collisions).
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +340,12 @@ The register map and every other register are the same in both grades.
    * - Grade g160, base layout
      - 160 MHz
      - 0x4E42_5402
+   * - 140 MHz grade, strip-8
+     - 140 MHz
+     - 0x4E42_5403
+   * - Grade g160, strip-8
+     - 160 MHz
+     - 0x4E42_5404
 
 The amplitude history of a coil group receives four entries per update of its
 tone (coils 0 to 3 in order), at the pointer, which then advances by four. The
@@ -373,24 +377,27 @@ address and data have both been accepted, in either order.
    * - Register write to a loop word while no frame runs or the tone is
        disabled
      - written at once and answered
-   * - Register write to PHASE or FREQUENCY of tone t answered before the
-       first beat of a frame is accepted
-     - that frame's update takes the word as the first row leaves it, also
-       where the update's phasor reads began before the write
-   * - Register write to PHASE or FREQUENCY of tone t and the release of the
-       update of frame n, which comes 12 ``core_clk`` cycles before
-       ``s_axis_tready`` rises after the frame's last beat (with
-       ``m_axis_tready`` high)
-     - With ``BVALID`` rising 9 or more cycles before that rise of
-       ``s_axis_tready``, the update of frame n takes the word. If it has
-       already read the tone, its phasor reads restart and the release comes
-       at least 21 cycles after the write. With ``BVALID`` rising 7 or fewer
-       cycles before it, or later, the update of frame n runs to its end
-       unchanged with the phasors that it has read, and no other update is
-       released during its broadcast. Its loop step of tone t starts from the
-       written word, so the update of frame n+1 is the first whose phasors
-       show the write. At 8 cycles either outcome can occur. A write that
-       arrives after the tone's loop read is held as the first row says.
+   * - Register write to PHASE or FREQUENCY of tone t and the phasor reads of
+       the update of frame n
+     - The update shows the write in its phasors if the write is executed
+       before the update reads theta and w of the tone. Tones 5 to 15 are read
+       4t - 20 cycles after the update's release, and tones 0 to 4 are read
+       4t + 44 cycles after the previous update's release, also when the
+       update then waits for its frame. A write executed later is first shown
+       by the update of frame n+1, since the loop step of frame n starts from
+       the written word (first row). No register write delays a release.
+   * - The same, in port events. The release of the update of frame n comes
+       12 ``core_clk`` cycles before ``s_axis_tready`` rises after the frame's
+       last beat (with ``m_axis_tready`` high)
+     - With frames back to back, the update of frame n shows the write when
+       ``BVALID`` rises 29 - 4t or more cycles before that rise, and the update
+       of frame n+1 is the first when it rises 24 - 4t or fewer cycles before
+       it (a negative count is a rise after it). While the source pauses, tones
+       0 to 4 are shown by the update of frame n when ``BVALID`` rises at most
+       4t + 34 cycles after the ``s_axis_tready`` rise that follows frame n-1's
+       last beat, and first by the update of frame n+1 from 4t + 38 cycles. In
+       the cycles between, the core edge of the AXI cycle that takes the
+       request decides
    * - Register read and the loop's write of the same word
      - the read waits one cycle and returns the new value
    * - Register read of a history and a history capture
@@ -403,7 +410,9 @@ address and data have both been accepted, in either order.
        the register path, which takes two ``core_clk`` cycles. An OKAY read
        returns the value that the register held when the reset was asserted
    * - AXI reset
-     - no response for accesses in progress, the port is idle afterwards
+     - no response for accesses in progress, the port is idle afterwards. A
+       core-side write accepted before ``axi_rst_n`` falls, or presented in
+       the two ``axi_clk`` cycles after, can still take effect
    * - Configuration write during an update
      - used from the next update, which samples the configuration at its
        start

@@ -5,7 +5,9 @@ Six checks of the routed block lie outside what the sign-off command judges: tha
 chain shifts, that no control output is unknown after reset, that the core clock and the
 paths between the levels meet their targets when the coil groups and the top are timed as one
 netlist, that the top's timing model agrees with that flat timing, that every logic cell has
-a spare of each kind within reach, and that a metal-only ECO changes no base layer. Each is a
+a spare of each kind within reach, and that a metal-only ECO changes no base layer. One more
+reads the synthesized top: that no register read by the other clock domain loads from a
+register cleared straight from a reset pin. Each is a
 short script in ``checks/`` with a make target in ``checks/checks.mk``, ``checks/spares.mk`` or
 ``checks/masks.mk``. A
 target exits non-zero on a missed limit, on an input that is missing or cannot be read, and
@@ -55,6 +57,11 @@ when the broken copy that it makes of its own input is not caught.
      - two GDS files of one top, before and after a metal-only ECO
      - KLayout's Python module (``PYTHON_EXE``)
      - 30 seconds for the top
+   * - ``make check-reset-clears``
+     - synthesized tops before and after the mend of release 1.7, the slow Liberty, the
+       top's functional SDC
+     - OpenSTA (``sta``)
+     - 5 seconds a netlist
 
 The inputs are the flow's results of each level
 (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base``). ``CHECK_TOP_RESULTS`` and
@@ -464,17 +471,45 @@ well. No layout handed off has spares yet, so outline-3 and strip-6 both fail wi
 distance: FAIL, no spare_* cell in ...``. The strip-6 DEF (100,664 components) is checked in
 about 1.5 seconds.
 
+Reset clears
+------------
+
+Registers that the other clock domain reads must change only on a clock edge (the
+specification, section Resets), and so must every register of their own domain that feeds
+their data inputs or the enables of their clock gates. ``checks/reset_clears.tcl`` reads a
+synthesized top into OpenSTA with the functional SDC (``test_mode`` and ``scan_en`` at 0), so
+the synchronizers' test bypasses are cut. A register is read by the other domain when its
+output reaches a data pin of a register, or the enable of a clock gate, of the other clock.
+Each clear pin is traced back to ports and registers: a clear that a port reaches, through
+logic or through the clear of another register, is asserted asynchronously, and one driven
+only by registers with synchronous or no clears changes on a clock edge. The check lists,
+one line each, every asynchronously cleared register of the same clock that reaches the data
+input or the gate enable of a register read by the other domain, and every such register
+cleared asynchronously itself, with group counts. It fails on any path, on a clear it cannot
+classify (floating, held at its asserting value, or reached from a cell that is neither port
+nor register), on a register with no or two clocks, on a cell in a clock path that is neither
+buffer, inverter nor clock gate, on a direction with no register read at all, and on any
+message while the inputs are read.
+
+``make check-reset-clears`` synthesizes the tops laid out before the mend (strip-7 and g160)
+and after it (strip-8 and g160-strip-8). It passes only when the first fail on their paths and
+the second pass. Before the mend both list 9,791 paths from 61 asynchronously cleared
+registers of the register block (the access record, the write data and ``core_ready_seen``)
+into the request registers, the configuration registers and the two bank clock gates, and
+``core_running`` into ``core_ready``. After it both pass, with 34 core registers read by the AXI
+side, 701 AXI registers read by the core and 13 clock gates. The check reads synthesized
+netlists only. In a netlist with scan, the scan data pins would count as data inputs.
+
 Released layouts
 ----------------
 
-The layouts of earlier releases stay buildable from their own scripts while later layouts are
-handed off. The step ``make released-layouts`` of ``make signoff`` rebuilds them with ``make
-final`` of each level and layout, ``make eco LEVEL=nbt_top`` and ``make eco2-final
-LEVEL=nbt_top LAYOUT=strip-7``, each of which reruns only the stages whose inputs changed, and
-checks each merged GDS against its SHA-256 in ``views/released_gds.sha256`` (``sha256sum
---check`` in ``build``). The flow clears the dates in a GDS, so a rebuild of an unchanged
-layout gives the same digest, and a change to a stage input of a released layout that alters
-its GDS fails the step.
+The layouts of releases 1.3 to 1.6 build from their own scripts at commit ``de88e37``. There
+the step ``make released-layouts`` of ``make signoff`` rebuilds them with ``make final`` of
+each level and layout, ``make eco LEVEL=nbt_top`` and ``make eco2-final LEVEL=nbt_top
+LAYOUT=strip-7``, and checks each merged GDS against its SHA-256 in
+``views/released_gds.sha256`` (``sha256sum --check`` in ``build``). The flow clears the dates in
+a GDS, so a rebuild of an unchanged layout gives the same digest. Release 1.7 hands off new
+tops and runs the step no more, since its tops need none of the ECO steps.
 
 .. list-table::
    :header-rows: 1

@@ -165,19 +165,23 @@ and rises only on a clock edge.
      - ``core_rst_n``
      - ``core_clk``
      - synchronous
-     - core registers that the AXI domain reads, such as ``core_ready``, the
-       core-side request copy and open-request flags of the handshake, the
-       response registers and every register that a response is loaded from
+     - core registers that the AXI domain reads, such as ``core_ready`` and
+       ``core_running``, which it loads from, the core-side request copy and
+       open-request flags of the handshake, the response registers and every
+       register that a response is loaded from
    * - ``axi_reset_n``
      - ``axi_rst_n``
      - ``axi_clk``
      - asynchronous
-     - the port registers and the record of the access in service
+     - the port's ready and response registers
    * - ``axi_reset_sync_n``
      - ``axi_rst_n``
      - ``axi_clk``
      - synchronous
-     - the configuration registers
+     - the configuration registers through their data inputs, and the record
+       of the access in service, the write data and the record's copies of the
+       ready registers at their asynchronous clear, because the request
+       registers and the configuration registers load from them
    * - ``axi_handshake_reset_n``
      - ``core_rst_n`` and ``axi_rst_n``
      - ``axi_clk``
@@ -201,14 +205,20 @@ A core reset cancels a core-side access that has been accepted. The AXI side
 answers SLVERR as soon as ``axi_handshake_reset_n`` is asserted while the
 access waits for the core, and an access that was accepted but not yet issued
 is marked cancelled and answered SLVERR when it is executed. The record of the
-access in service is cleared only by ``axi_reset_n``, so every accepted access
+access in service is cleared only by the AXI reset, so every accepted access
 gets exactly one response. Within three ``axi_clk`` cycles after ``core_rst_n``
 falls, STATUS.CORE_READY reads 0 and no core-side address is accepted, and an
 access accepted before then is cancelled in the same way.
 
 An AXI reset alone clears the port, which drops the access in service without
 a response, and the configuration, which disables every tone. The core keeps
-running. A request that the core had already taken is still answered by the
+running. The ready and response registers clear when ``axi_rst_n`` falls, and
+the access record, the write data and copies of the three ready registers,
+which the record follows, two ``axi_clk`` edges later with
+``axi_reset_sync_n``. Every change of the request registers and the banks is
+then launched by a clock edge, and none of their inputs sees the pin's clear.
+In those two cycles an access that the master presents can still be taken by
+the record and issued, so a core-side write can take effect unanswered. A request that the core had already taken is still answered by the
 core. Because the handshake reset came while the request was open, that
 answer is discarded on the core side, and the next request is taken after
 it.

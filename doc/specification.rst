@@ -509,7 +509,11 @@ the round trip has 25 cycles of margin.
 
 Because every round trip ends before the next use, a frame's results do not
 depend on how its beats were paced. Any implementation whose results follow
-from the sequence of frames alone matches the model.
+from the sequence of frames alone matches the model. A PHASE or FREQUENCY
+write is shown from the first update that reads the tone after the write,
+which for tones 0 to 4 is read before the update's release (the interface,
+section Ordering and collisions), so the model takes each such write before
+that update.
 
 Latency and flow control
 ------------------------
@@ -675,7 +679,16 @@ registers therefore act for two more ``core_clk`` cycles after
 ``core_rst_n`` falls, while the rest of the core is already cleared. A core
 reset can then disturb only the inputs of a register that a response is
 loaded from, which is two register stages (response and answer) ahead of
-the AXI domain's sample, as in a two-stage synchronizer.
+the AXI domain's sample, as in a two-stage synchronizer. The core-ready flag
+loads from the core-running flag, which is cleared in the same way.
+
+On the AXI side the same rule reaches one stage back. The record of the
+access in service and the write data feed the request registers and the
+configuration registers, so they are cleared by the AXI reset whose assertion
+is synchronized, at their asynchronous clear but on an ``axi_clk`` edge. Only
+the port's ready and response registers clear as soon as ``axi_rst_n``
+falls, and the record follows copies of the ready registers that clear with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +710,9 @@ the AXI domain's sample, as in a two-stage synchronizer.
      - 4 ``axi_clk`` cycles (57.2 ns)
      - Clears the AXI4-Lite port and every configuration register, so every
        tone is disabled and samples pass with no notch. The core keeps its
-       tracking state and the stream keeps running.
+       tracking state and the stream keeps running. In the two ``axi_clk``
+       cycles before the synchronized clear, a core-side write that the
+       master presents can still reach the core, unanswered.
 
 The minimum covers the two synchronizer stages and the handshake registers of
 the other side, in cycles of the slower clock. The AXI4-Lite port accepts no
@@ -705,7 +720,7 @@ transfer while ``axi_rst_n`` is asserted or synchronized low, and the stream
 ports accept none while the core is in reset or sweeping. An access to a
 core-side resource is not accepted (its address handshake waits) until the
 core-ready flag is seen in the AXI domain. The record of an accepted access is
-kept in registers that only ``axi_rst_n`` clears, so every accepted access
+kept in registers that only the AXI reset clears, so every accepted access
 gets exactly one response.
 
 Modes, scan and clock gating
@@ -822,8 +837,8 @@ register reads base-layer revision 2 (interface, section Register map).
      - 57.2 ns
      - 50 ns
    * - ID register
-     - 0x4E42_5401, 0x4E42_5411 after ECO 2
-     - 0x4E42_5402
+     - 0x4E42_5401, 0x4E42_5411 after ECO 2, 0x4E42_5403 from strip-8
+     - 0x4E42_5402, 0x4E42_5404 from strip-8
    * - Sample input path left inside the block (period less 2.9 ns and 0.21 ns)
      - 4.03 ns
      - 3.14 ns

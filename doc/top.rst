@@ -122,13 +122,14 @@ waits up to three cycles. The loop's reads and write-backs of every update
 then keep their own cycles modulo 4 on the loop RAM ports, also where the
 broadcasts of two updates overlap.
 
-A register write to PHASE or FREQUENCY of a tone whose theta and w the
-generator has already read for an update that is not yet released would leave
-a stale pair in the generator. While the count waits at 21 these are tones 0
-to 4. Such a write restarts the issue count at 0, in the next cycle whose count
-is 3 modulo 4 or at once while the count waits, so the release comes 21 cycles
-later at the earliest. A write while the update is being broadcast takes
-effect from the next update that reads the tone.
+Only the frame holds off a release. A register write to PHASE or FREQUENCY of
+tone t reaches an update's phasors when it is executed before the update reads
+theta and w of the tone in count 4t + 1. For tones 0 to 4 that read comes
+before the update's release, 4t + 44 cycles after the release before it,
+whether or not the count then waits at 21. For tones 5 to 15 it comes 4t - 20
+cycles after the update's own release. A later write leaves the pair in the
+generator as it was read, and the update's loop step of the tone starts from
+the written word, so the next update is the first whose phasors show it.
 
 The broadcast register feeds a register in the strip, which drives the
 groups' phasor pins. A word goes out every fourth cycle from the release,

@@ -1593,6 +1593,35 @@ late gives 20 residual mismatches as on the frozen RTL. The grade's top draw cat
 mutants (survivors 16, 19, 27, 28 and 30) and 15 of 20 in control logic, and the grade's coil
 group draw 27 of 30 and 19 of 20.
 
+The mended copies (``make mend-source``) are ECO 2's copy and the grade's copy with the patches
+of ``eco/mend/``: the frame sequencer without the restart of the phasor reads, the register
+block's record and write data cleared by the AXI reset with synchronized assertion, and each
+grade's new base-layer revision of ID (0x4E42_5403 and 0x4E42_5404). Their bench patch
+(``eco/mend/3_stream_release_case.patch``) adds register traffic to the offset run, on the
+clipping case after core resets released on either core edge of an AXI cycle: PHASE[0] and
+FREQUENCY[0] to [4] written again 20 and 4 cycles after each answer for 3,000 cycles, and
+FREQUENCY of every tone twice back to back from two points of the frame, with words that keep
+the function, so the residuals are compared exactly, and then PHASE and FREQUENCY of every
+tone back to back with new phases, where the run checks the rate, the answers and the loop
+words. Every frame of the always-valid source must start 64 cycles after the one before. The
+patch also changes the early-read and release-write trials of the phasor run to the mended
+rule (the interface, section Ordering and collisions): a write is shown by an update only if
+it lands before the update's read of the tone, and each trial expects the outcome that its
+``BVALID`` cycle gives. ``make check-mend-case LEVEL=nbt_top`` (CI step ``ci-mend-case``) runs
+``+test=register_traffic`` and the phasor run with the bench patch alone on ECO 2's copy and on
+the grade's copy, where both fail (41 updates in 3,026 cycles with frames up to 352 cycles late,
+and residual mismatches in the early-read trials), and on the mended copies, where both pass.
+Given a base copy in place of a mended one, or a mended copy without the bench patch, the
+check fails (run once by hand). ``make check-mend-id-case`` does the same for the new ID with
+the registers run. All twelve runs pass on both mended copies at their clocks, and so do the
+resets run from four random start states and the round-trip check
+(``make check-mend-round-trip``, ``make check-mend-g160-round-trip``).
+
+The AXI reset's clear into the core request cannot be shown by a zero-delay simulation. It is
+checked on the synthesized netlists by ``make check-reset-clears`` (own checks reference,
+section Reset clears), which lists 9,791 paths on the tops laid out before the mend and none
+on those after it.
+
 The unchanged RTL against itself is proved equivalent in 23 s by the same
 solver. A weakened lemma for mutant 30, which claims the two copies of
 ``update_step`` equal in every cycle, is refuted in frame 9, inside a core
