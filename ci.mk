@@ -73,7 +73,7 @@ ci-function-nbt_top_strip8 ci-function-nbt_top_g160strip8: ci-function-%:
 # top bench from random start states
 RANDOM_START_OUT := $(CI_OUT)/random_start
 RANDOM_START_SEEDS := 1 2 3 7
-RANDOM_START_RUN := +test=resets +period_ns=7.142 +cases=$(MEND_DIR)/140/source/tests/cases
+RANDOM_START_RUN = +test=resets +period_ns=7.142 +cases=$(MEND_DIR)/140/source/tests/cases
 RANDOM_START_DESIGN := designs/nbt_top_strip8.json
 RANDOM_START_SOURCES = $(shell python3 -c 'import json; design = json.load(open("$(RANDOM_START_DESIGN)")); print(" ".join(design["bench"]["files"] + design["files"]))')
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \

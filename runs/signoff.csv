@@ -145,3 +145,18 @@ nbt_top_strip7,setup_slack_ns,0.594476
 nbt_top_strip7,synth_cells,20624
 nbt_top_strip7,timed_endpoints,32022
 nbt_top_strip7,wire_length_um,4.56022e+06
+nbt_top_strip8,bench_frame_cycles,64
+nbt_top_strip8,bench_latency_cycles,65
+nbt_top_strip8,cell_area_um2,657970
+nbt_top_strip8,core_area_um2,1.95656e+06
+nbt_top_strip8,die_area_um2,8.00704e+06
+nbt_top_strip8,excepted_endpoints,10544
+nbt_top_strip8,exceptions,6
+nbt_top_strip8,hold_slack_ns,0.154772
+nbt_top_strip8,max_delays_ns,47.142
+nbt_top_strip8,period_ns,7.142
+nbt_top_strip8,power_mw,97.4079
+nbt_top_strip8,setup_slack_ns,0.438701
+nbt_top_strip8,synth_cells,20727
+nbt_top_strip8,timed_endpoints,32032
+nbt_top_strip8,wire_length_um,4.59745e+06
