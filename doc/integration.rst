@@ -9,17 +9,15 @@ register port and 13 scan chains. ``make handoff`` collects its views under
 interface document, and the figures below come from the runs named beside
 them, whose records are in ``runs/``.
 
-The top handed off is ECO 2, the block's first metal revision, made in the metal layers of
-strip-7 from its spare cells (section Spare cells and metal revisions). Strip-7 is laid out on
-the outline, pins and floorplan of strip-5 from the RTL of ECO 1, which carries the fix of
-design review case R3-5 in the frame sequencer, and it holds four coil groups of layout
-outline-4 (flow reference, section Layouts). ECO 2 changes only the ID register's metal
-revision field. Its pins are those of strip-5, shape for shape, so the pin map below stands.
-Its views, power and IR drop below were made from ECO 2 and outline-4. Where a section still
-gives figures of strip-6 with outline-3, the layouts of release 1.4, it says so, and those
-figures were not measured again on ECO 2. The releases before handed off strip-6 with
-outline-3 and ECO 1 on strip-5 with outline-2, whose views stay in ``views/`` beside the new
-ones.
+The top handed off at 140 MHz is strip-8, laid out with strip-7's floorplan, trees and
+settings on four coil groups of layout outline-4 from the mended RTL of release 1.7, which
+lets no register write hold off the stream and clears the AXI side's access record on a
+clock edge (flow reference, section Layouts). Its pins are those of strip-5, shape for shape,
+so the pin map below stands. Its views, clocks and power below were made from strip-8 and
+outline-4. Where a section still gives figures of an earlier top (strip-6, ECO 2), it names
+it, and those figures were not measured again. The releases before handed off ECO 2 on
+strip-7, strip-6 with outline-3 and ECO 1 on strip-5 with outline-2, whose views stay in
+``views/`` beside the new ones.
 
 Views
 -----
@@ -30,20 +28,23 @@ Views
 
    * - File
      - Contents
-   * - ``views/eco2/nbt_top.lef``
+   * - ``views/strip-8/nbt_top.lef``
      - Abstract. Signal pins on Metal3 (west and east edges) and Metal4 (south edge), ``VDD``
        and ``VSS`` on TopMetal2, obstructions on Metal1 to TopMetal2 over the whole block.
-   * - ``views/eco2/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``views/strip-8/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing model, one corner a file: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
        fast (1.32 V, -40 C).
-   * - ``views/eco2/nbt_top.sdc``
+   * - ``views/strip-8/nbt_top.sdc``
      - Integration SDC, described below.
    * - ``views/outline-4/nbt_coil_group.*``
      - The same views of the coil group of outline-4, whose supply pins are on TopMetal1.
-       Strip-7 and ECO 2 read them as a hardened block. The abstract gives each input pin's
-       gate area on every metal layer of the group's wiring of that pin.
-   * - ``views/strip-7/nbt_top.*``
-     - The views of strip-7, from which ECO 2 starts.
+       Strip-8 reads them as a hardened block. The abstract gives each input pin's gate area
+       on every metal layer of the group's wiring of that pin.
+   * - ``views/g160-strip-8/nbt_top.*``, ``views/g160/nbt_coil_group.*``
+     - The views of grade g160 (section Speed grades).
+   * - ``views/eco2/nbt_top.*``, ``views/strip-7/nbt_top.*``, ``views/g160/nbt_top.*``
+     - The views of releases 1.5 and 1.6: ECO 2, strip-7 from which it starts, and the top of
+       layout g160.
    * - ``views/strip-6/nbt_top.*``, ``views/outline-3/nbt_coil_group.*``
      - The views of release 1.4.
    * - ``views/eco1/nbt_top.*``, ``views/nbt_top.*``, ``views/nbt_coil_group.*``
@@ -53,9 +54,9 @@ Views
      - SHA-256 of every file of the full hand-off.
 
 The LEF and Liberty files are the flow's views of the routed level (``make views``, with
-``LAYOUT=outline-4`` for the coil group handed off), with the first line replaced by one that
-names the target and the level that made them (``make eco2-views LEVEL=nbt_top
-LAYOUT=strip-7`` for ECO 2, ``make eco-views`` for ECO 1). The sign-off
+``LAYOUT=outline-4`` for the coil group and ``LAYOUT=strip-8`` for the top handed off), with
+the first line replaced by one that names the target and the level that made them. The
+sign-off
 configuration of each level compares the committed views with those just built (the
 ``[[rebuilt]]`` entries), so a new layout whose views were not refreshed fails sign-off.
 
@@ -63,57 +64,59 @@ Speed grades
 ------------
 
 The block comes in two speed grades with the same function, register map, pins and outline
-(the specification, section Speed grades). The 140 MHz grade is ECO 2 with outline-4 above.
-Grade g160 runs ``core_clk`` at 6.25 ns and ``axi_clk`` at 12.5 ns and is a layout of its
-own, g160 at both levels, with its views in ``views/g160/`` and its hand-off under
-``build/handoff_g160/`` (``make handoff``, manifest ``views/handoff_g160.sha256``). The pin
-shapes of both levels are those of the 140 MHz grade, pin for pin, so one chip floorplan takes
-either grade.
+(the specification, section Speed grades). The 140 MHz grade is strip-8 with outline-4 above.
+Grade g160 runs ``core_clk`` at 6.25 ns and ``axi_clk`` at 12.5 ns. Its top is g160-strip-8,
+laid out with the settings of layout g160 from the grade's mended RTL, on four coil groups of
+layout g160, with its views in ``views/g160-strip-8/`` and ``views/g160/`` and its hand-off
+under ``build/handoff_g160/`` (``make handoff``, manifest ``views/handoff_g160.sha256``). The
+pin shapes of both levels are those of the 140 MHz grade, pin for pin, so one chip floorplan
+takes either grade.
 
-Software tells the grades apart by the ID register: the 140 MHz grade reads 0x4E42_5411 and
-grade g160 reads 0x4E42_5402, base-layer revision 2 (the interface, section Register map).
-The chip's timing tells them apart by the views: each grade's integration SDC sets its own
-periods, and its timing models hold the arcs of its own layout. The views of one grade must
-not be used with the netlist or GDS of the other.
+Software tells the grades apart by the ID register: strip-8 reads 0x4E42_5403 and
+g160-strip-8 reads 0x4E42_5404, base-layer revisions 3 and 4, and the earlier layouts read
+0x4E42_5401 or 0x4E42_5411 (140 MHz) and 0x4E42_5402 (g160) (the interface, section Register
+map). The chip's timing tells them apart by the views: each grade's integration SDC sets its
+own periods, and its timing models hold the arcs of its own layout. The views of one grade
+must not be used with the netlist or GDS of the other.
 
-.. list-table:: Grade g160 against the 140 MHz grade
+.. list-table:: The two tops handed off
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - 140 MHz (ECO 2, outline-4)
-     - g160
+     - 140 MHz (strip-8, outline-4)
+     - g160 (g160-strip-8, g160)
    * - Setup slack at sign-off, top / coil group (ns)
-     - +0.594 / +0.605
-     - +0.197 / +0.439
+     - @@S140 / +0.605
+     - @@SG160 / +0.439
    * - Hold slack at sign-off, top / coil group (ns)
-     - +0.154 / +0.105
-     - +0.128 / +0.117
+     - @@H140 / +0.105
+     - @@HG160 / +0.117
    * - Flat setup and hold slack, slow / fast (ns)
-     - +0.595 / +0.105
-     - +0.285 / +0.117
+     - +0.470 / +0.105
+     - +0.213 / +0.117
    * - ``core_clk`` insertion delay, flat, slow (ns)
-     - 2.136 to 2.585
-     - 1.909 to 2.378
+     - 2.134 to 2.427
+     - 1.971 to 2.515
    * - Skew, flat, slow (ns)
-     - 0.450
-     - 0.469, of which 0.25 ns on purpose (below)
+     - 0.293
+     - 0.545, of which 0.25 ns on purpose (below)
    * - Timing model against flat timing, worst (ps)
-     - 8
-     - 9.3 pessimistic, 2.6 optimistic
+     - 11.5
+     - 10.5
    * - Power at ``typ_1p20V_25C``, whole block / each coil group (mW)
-     - 98.12 / 16.88
-     - 111.77 / 19.34
+     - @@P140 / 16.88
+     - @@PG160 / 19.34
    * - Static IR drop, top / coil group
-     - 0.094% / 0.080%
-     - 0.216% / 0.128%
+     - @@IR140 / 0.080%
+     - @@IRG160 / 0.128%
 
 Power grows with the clock, by 160/140 in the switching and internal parts, since the
 workload is the same number of updates per frame. Three things of grade g160's top differ from
-the 140 MHz grade where a chip could see them. Its 130 stream output registers are clocked
+the 140 MHz grade where a chip could see them, as they did on layout g160. Its 130 stream output registers are clocked
 0.25 ns after the mean register arrival, for the ``m_axis_tready`` paths, so the skew at
 those ports is larger, within the 0.5 ns that the port budgets allow, and the port budgets
-still count from the mean arrival. Its strip has half the TopMetal1 strap pairs of strip-7
+still count from the mean arrival. Its strip has half the TopMetal1 strap pairs of strip-8
 (pitch 83.36 um), so its own IR drop is higher. Its RAMs' read data registers stand beside the
 RAM pins and the RAM clocks arrive 0.3 to 0.5 ns before them, which leaves more hold to the
 RAM inputs inside the block and none at the block's pins.
@@ -139,54 +142,68 @@ following rules, which a chip's timing must keep:
   and the ``scan_in`` arcs stay in functional timing, which is pessimistic only.
 
 Under these rules every figure of the top's slow and fast models lies within 25 ps
-optimistic and 50 ps pessimistic of flat timing of both levels, and on strip-6 within 13.9 ps
-(own checks reference, section Timing model against flat timing). The top's input ports each have their buffer beside the
+optimistic and 50 ps pessimistic of flat timing of both levels, on strip-8 within 11.5 ps and
+on g160-strip-8 within 10.5 ps (own checks reference, section Timing model against flat
+timing). The top's input ports each have their buffer beside the
 pin, because a model lumps the wire between a pin and its first cell into a pin capacitance.
 A chip that drives a port through a long wire should time that wire itself.
 
 Integration SDC
 ---------------
 
-``views/strip-6/nbt_top.sdc`` holds the clocks ``core_clk`` (7.142 ns) and ``axi_clk`` (14.284 ns,
+``views/strip-8/nbt_top.sdc`` holds the clocks ``core_clk`` (7.142 ns) and ``axi_clk`` (14.284 ns,
 ``core_clk`` divided by two with rising edges aligned), each created on its own port, their
 uncertainties and derates, the modes ``func`` and ``shift`` by case analysis on ``scan_en``
 and ``test_mode``, the driver and load, the port budgets and the two reset exceptions.
-``make views`` writes it from ``constraints/nbt_top.sdc`` and changes only the reference of
-the port delays, so the constraints reference applies to it as it stands. Before the file is
-read, ``nbt_sdc_mode`` must be set to ``func`` or ``shift`` and ``nbt_corner`` to ``slow``,
-``typ`` or ``fast``. Clocks are to be propagated.
+``views/g160-strip-8/nbt_top.sdc`` is the same at 6.25 and 12.5 ns. ``make views`` writes each
+from its grade's ``constraints/`` file and changes only the reference of the port delays, so
+the constraints reference applies to it as it stands. Before the file is read,
+``nbt_sdc_mode`` must be set to ``func`` or ``shift`` and ``nbt_corner`` to ``slow``, ``typ`` or
+``fast``. Clocks are to be propagated.
 
 The block's budgets count from the mean clock arrival at its registers, which a netlist or a
 model alone cannot give. In the integration SDC each port delay therefore counts from the clock
 edge at the clock port, and the mean insertion delay of the chosen corner is added to every
-input delay and subtracted from every output delay. The file carries these latencies, measured
-on the routed top of strip-6 at each corner in the functional mode, with the same derates and
+input delay and subtracted from every output delay. Each file carries its own top's latencies,
+measured on the routed top at each corner in the functional mode, with the same derates and
 extraction as the views.
 
-.. list-table::
+.. list-table:: Latencies in the integration SDCs (ns)
    :header-rows: 1
-   :widths: 25 25 25 25
 
-   * - Clock
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
-   * - ``core_clk``
-     - 2.005
-     - 1.325
+   * - Top and view file
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - strip-8, ``views/strip-8/nbt_top.sdc``
+     - ``core_clk``
+     - 2.183
+     - 1.442
+     - 1.013
+   * - strip-8, ``views/strip-8/nbt_top.sdc``
+     - ``axi_clk``
+     - 2.078
+     - 1.305
+     - 0.884
+   * - g160-strip-8, ``views/g160-strip-8/nbt_top.sdc``
+     - ``core_clk``
+     - 2.039
+     - 1.339
      - 0.937
-   * - ``axi_clk``
-     - 1.982
-     - 1.258
-     - 0.866
+   * - g160-strip-8, ``views/g160-strip-8/nbt_top.sdc``
+     - ``axi_clk``
+     - 1.976
+     - 1.245
+     - 0.847
 
-For example, the canceller may present a sample up to 2.9 + 2.005 = 4.905 ns after the
-``core_clk`` edge at the block's pin at the slow corner, and must hold it until 0.937 ns after
-that edge at the fast corner. ``make views`` reads the file in both modes at all three corners
-against the routed netlist, and fails on a warning or on a missing clock. ``make check-model``
-times the slow and fast models against it in the ``func`` mode. The coil group's
-``views/outline-3/nbt_coil_group.sdc`` is made the same way, with a ``core_clk`` latency of
-1.119, 0.711 and 0.477 ns at the slow, typical and fast corner.
+For example, the canceller may present a sample to strip-8 up to 2.9 + 2.183 = 5.083 ns after
+the ``core_clk`` edge at the block's pin at the slow corner, and must hold it until 1.013 ns
+after that edge at the fast corner. ``make views`` reads each file in both modes at all three
+corners against the routed netlist, and fails on a warning or on a missing clock. ``make
+check-model`` times the slow and fast models against it in the ``func`` mode. The coil
+group's ``views/outline-4/nbt_coil_group.sdc`` and ``views/g160/nbt_coil_group.sdc`` are made
+the same way.
 
 Hand-off
 --------
@@ -216,7 +233,7 @@ level's whole sign-off run that the run's own extraction equals these files line
 for the date.
 
 The netlist is written from the level's final database by ``flow/connected_netlist.tcl``
-(``make final``, ``make eco`` for ECO 1 and ``make eco2`` for ECO 2). It contains every instance of the layout that
+(``make final``). It contains every instance of the layout that
 has a signal pin on a net: the logic, the macros and coil groups, the tie cells and the
 antenna diodes (``sg13g2_antennanp``) that the router placed. The diodes have no output and
 change no logic, but each is a load of its net in the SPEF. Fill cells have no signal pin and
@@ -240,11 +257,17 @@ physical-only cells, so a reader of the SPEF with that netlist drops the diodes'
      - 47,747
      - outline-4
    * - ``nbt_top``
-     - 100,924
-     - 34,577
+     - 101,268
+     - 34,847
      - 25
-     - 66,347
-     - ECO 2
+     - 66,421
+     - strip-8
+   * - ``nbt_top``
+     - 98,377
+     - 33,872
+     - 51
+     - 64,505
+     - g160-strip-8
 
 The spare cells are in the netlists, since their inputs are tied and so connected.
 
@@ -259,8 +282,8 @@ the netlist lacks or holds as another cell, and on a netlist instance that the D
 leaves unconnected. ``make check-handoff-netlist-faults`` runs the same check on the flow's
 own final netlists and passes only when every corner of both levels fails on the diodes.
 After new final layouts the views of the layouts handed off are copied from
-``build/views/eco2`` and ``build/views/outline-4`` to ``views/eco2`` and ``views/outline-4``
-(``make update-views`` copies those of the released layouts only), and then
+``build/views/LAYOUT`` to ``views/LAYOUT`` for outline-4, strip-8, g160 and g160-strip-8
+(``make update-views`` copies those of the first released layouts only), and then
 
 ::
 
@@ -360,6 +383,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      -
      -
      - ECO 2
+   * - Top's own cells
+     -
+     - 21.70
+     - 8.19
+     - 0.010
+     -
+     -
+     - strip-8
    * - Block
      - 99.58
      -
@@ -384,6 +415,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - 69.99 with the coil groups
      - 81.8
      - ECO 2
+   * - Block
+     - 97.41
+     -
+     -
+     -
+     - 69.99 with the coil groups
+     - 81.2
+     - strip-8
 
 The coil group's figures come from its own testbench's workload run, and the block's from
 the top's workload run, in which each coil group counts with its own run's power.
@@ -431,6 +470,11 @@ the two drops add.
      - 0.080% (0.957 mV)
      - 1.5%
      - ECO 2
+   * - Top
+     - 0.070% (0.836 mV)
+     - 0.069% (0.827 mV)
+     - 1.5%
+     - strip-8
    * - Both levels
      - 0.181%
      - 0.198%
@@ -446,97 +490,114 @@ the two drops add.
      - 0.156%
      - 3%
      - outline-4 and ECO 2
+   * - Both levels
+     - 0.150%
+     - 0.145%
+     - 3%
+     - outline-4 and strip-8
 
 The specification's 3% limit per rail is shared as 1.5% for each level of
 the block, which on paper leaves nothing for the chip's grid. The measured
-drops are far smaller, so with outline-4 and ECO 2 the chip's grid may drop
-up to 2.83% of 1.2 V (33.9 mV) on ``VDD`` and 2.84% (34.1 mV) on ``VSS`` at
-any point of the stripes, at 81.8 mA average current, before the total
-reaches 3%. With outline-3 and strip-6 the same allowance was 2.86% and
-2.84% at 80.4 mA, and with outline-2 and strip-5 2.82% and 2.80% at 83 mA.
+drops are far smaller, so with outline-4 and strip-8 the chip's grid may drop
+up to 2.85% of 1.2 V (34.2 mV) on ``VDD`` and 2.86% (34.3 mV) on ``VSS`` at
+any point of the stripes, at 81.2 mA average current, before the total
+reaches 3%. With outline-4 and ECO 2 the same allowance was 2.83% and 2.84%
+at 81.8 mA. Grade g160's figures are in section Speed grades.
 
 Clocks
 ------
 
 ``core_clk`` and ``axi_clk`` enter on the south edge, ``core_clk`` 30 um from
 the southwest corner. Both are timed with a 50% duty cycle. The ``core_clk``
-arrivals below are measured flat from the pin to the 14,472 registers of the
-top and the four coil groups, with the 5% late derate (strip-6 with the
-coil groups of outline-3). The timing of the top alone, with the coil groups
-as timing views, gives its own mean arrival (strip-6, the latencies of the
-integration SDC), from which its port budgets were counted. The chip balances
-its tree against the mean.
+arrivals below are measured flat from the pin to the 14,471 registers of the
+top and the four coil groups, with the 5% late derate (``make check-flat`` on
+each top handed off). The timing of the top alone, with the coil groups as
+timing views, gives its own mean arrival (the latencies of the integration
+SDC), from which its port budgets were counted. The chip balances its tree
+against the mean.
 
 .. list-table:: ``core_clk`` insertion delay from the pin (ns)
    :header-rows: 1
 
-   * - Corner
+   * - Top, corner
      - Earliest, flat
      - Mean, flat
      - Latest, flat
      - Skew, flat
      - SRAM clock pins, flat
      - Mean, top alone
-   * - ``slow_1p08V_125C``
-     - 1.975
+   * - strip-8, ``slow_1p08V_125C``
+     - 2.134
+     - 2.223
+     - 2.427
+     - 0.293
+     - 1.824 to 2.198
+     - 2.183
+   * - strip-8, ``fast_1p32V_m40C``
+     - 0.996
+     - 1.053
+     - 1.107
+     - 0.111
+     - 0.857 to 1.092
+     - 1.013
+   * - g160-strip-8, ``slow_1p08V_125C``
+     - 1.971
      - 2.083
-     - 2.228
-     - 0.253
-     - 1.614 to 2.045
-     - 2.005
-   * - ``typ_1p20V_25C``
-     - not timed
-     - not timed
-     - not timed
-     - not timed
-     - not timed
-     - 1.325
-   * - ``fast_1p32V_m40C``
-     - 0.893
-     - 0.971
-     - 1.027
-     - 0.134
-     - 0.759 to 0.990
+     - 2.515
+     - 0.545
+     - 1.506 to 1.847
+     - 2.039
+   * - g160-strip-8, ``fast_1p32V_m40C``
+     - 0.897
+     - 0.967
+     - 1.136
+     - 0.239
+     - 0.706 to 0.869
      - 0.937
 
-The limits are 5.1 ns of insertion delay and 0.8 ns of skew. At the slow
-corner the skew is 0.253 ns within the top and 0.112 ns within each coil
-group. The top's own four RAMs take their clock from higher up the tree, so
-that their input hold needs fewer delay cells (flow reference, section Top
-placement and clock tree). Their seven clock pins are reached at 1.614 to
-1.649 ns at the slow corner, 0.33 to 0.36 ns before the earliest register, and those
-of the coil groups' RAMs at 1.964 to 2.045 ns.
+The limits are 5.1 ns of insertion delay and 0.8 ns of skew. The typical corner
+is not timed flat. At the slow corner strip-8's skew is 0.192 ns within the
+top and 0.072 ns within each coil group. On g160-strip-8 the 130 stream output
+registers are clocked 0.25 ns late on purpose (section Speed grades), so the
+top's own spread is 0.458 ns. The top's own four RAMs take their clock from
+higher up the tree, so that their input hold needs fewer delay cells (flow
+reference, section Top placement and clock tree); on strip-8 their seven clock
+pins are reached at 1.824 to 2.036 ns at the slow corner.
 
 ``axi_clk`` must be ``core_clk`` divided by two at the chip's clock generator,
 with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. Either
 phase of the division is accepted. The block times the transfers between the
 clocks as synchronous paths with both edges at zero at the pins and has no
 synchronizers on them, so the chip's trees to the two pins must be balanced to
-each other. The block's own ``axi_clk`` tree arrives within 0.023 ns of the
-core tree (1.982 against 2.005 ns slow, strip-6), which the crossing paths allow for. The tolerance below is the
-worst slack of the crossing paths, which the chip's misalignment at the pins
-uses up.
+each other. The block's own ``axi_clk`` tree arrives ahead of its core tree, by
+the gap below, which the crossing paths allow for. The tolerance is the worst
+slack of the crossing paths, which the chip's misalignment at the pins uses up.
 
 .. list-table:: ``axi_clk`` edge against the ``core_clk`` edge at the pins (ns)
    :header-rows: 1
 
-   * - Corner
-     - May lag by
-     - May lead by
-     - Run
-   * - ``slow_1p08V_125C``
-     - 0.528
-     - 0.902
-     - strip-6
-   * - ``fast_1p32V_m40C``
-     - 0.208
-     - 0.221
-     - strip-6
+   * - Top
+     - Tree gap, slow (``axi_clk`` earlier)
+     - May lag by, slow / fast
+     - May lead by, slow / fast
+     - View file
+   * - strip-8
+     - 0.105 (2.078 against 2.183)
+     - 0.896 / 0.379
+     - 0.834 / 0.205
+     - ``views/strip-8/nbt_top.sdc``
+   * - g160-strip-8
+     - 0.063 (1.976 against 2.039)
+     - 0.603 / 0.241
+     - 0.575 / 0.171
+     - ``views/g160-strip-8/nbt_top.sdc``
 
-The fast corner binds, so ``axi_clk`` must reach its pin no more than
-0.208 ns after and no more than 0.221 ns before ``core_clk`` reaches its own.
-Both limits are the hold slacks of the crossing paths at the fast corner, whose paths the
-flat check writes to ``hold_paths.rpt``.
+The fast corner binds. For strip-8, ``axi_clk`` must reach its pin no more
+than 0.379 ns after and no more than 0.205 ns before ``core_clk`` reaches its
+own, and for g160-strip-8 no more than 0.241 ns after and 0.171 ns before.
+Both limits are the hold slacks of the crossing paths at the fast corner, whose
+paths the flat check writes to ``hold_paths.rpt``. The tops handed off before
+had other budgets and must not be balanced to these.
 
 Resets
 ------
@@ -712,12 +773,12 @@ each of ``inv_1``, ``nand2_1`` and ``nor2_1``, three each of ``a21oi_1``, ``o21a
      - across the logic band south of the RAMs, the band under the history RAM and the
        groups' pin rows
      - 300 um of each kind (largest 272 um)
-   * - Top (strip-7, ECO 2)
+   * - Top (strip-8), each grade's
      - 32
-     - 832, of which ECO 2 uses 9
+     - 832, none in use
      - along the strip, in the channels between the coil groups and beside the port
        buffers at the die's edges
-     - 400 um of each kind (largest 385 um)
+     - 400 um of each kind (largest 370 um on strip-8, 375 um on g160-strip-8)
 
 Spares are named ``spare_G_KIND_N`` (group, cell kind, copy), their inputs are tied and their
 outputs open, and the hand-off netlists hold them. The spare flop's clock, data and scan
@@ -726,14 +787,12 @@ as ECO 2 does (flow reference, section Metal-only ECO of the top): a synthesis o
 RTL restricted to the spare functions, the changed cones found against the layout's own
 synthesis, each cone cell mapped onto the nearest unused spare of its function, and the
 rewiring proved against the patched synthesis before it is routed. A fix inside a coil group
-would be made on the group's own layout and reach the top through its GDS. The spares in use
-after ECO 2 are listed in ``build/nbt_top_eco2/reports/edit.log``.
+would be made on the group's own layout and reach the top through its GDS.
 
-ECO 2 changes these masks against strip-7 (``make eco2-masks``, run record ECO 2 of the top):
-Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. No base layer (wells,
-active, poly, implants, contacts) and no TopMetal layer changes. The ID register reads
-0x4E42_5411 on ECO 2 and 0x4E42_5401 on every earlier layout (the interface, section
-Register map).
+ECO 2 changed Metal1 to Metal5 and Via1 to Via4 of strip-7 and no base layer (run record ECO 2
+of the top). Strip-8 and g160-strip-8 are new base layers, so their metal revision is 0 and
+their ID reads base-layer revision 3 and 4 (the interface, section Register map). A metal
+revision of either grade would count bits 7:4 up.
 
 Known limitations
 -----------------
@@ -745,8 +804,8 @@ Known limitations
      - Effect at the chip
    * - The top's sign-off runs the kit's main DRC rules and leaves the extra
        rules out. The extra rules were run apart and passed on ECO 1, strip-6
-       (2,438 s), strip-7 (2,545 s), ECO 2 (2,418 s) and grade g160's coil
-       group (530 s) and top (1,974 s). In an earlier top
+       (2,438 s), strip-7 (2,545 s), ECO 2 (2,418 s), grade g160's coil group
+       (530 s) and layout g160's top (1,974 s)@@XDRCINT. In an earlier top
        layout they marked 256 off-grid Metal1 pin shapes inside each coil
        group's history RAM, which come from the kit's own layout of that RAM.
      - A chip DRC run with the extra rules can be expected to pass, or to mark
@@ -771,14 +830,14 @@ Known limitations
        simulation starts from a random state with the reset released.
      - A chip simulation of the RTL must assert ``core_rst_n`` from its first
        cycle.
-   * - The layer RC used before routing estimates 33 of the top's 200 worst
-       setup endpoints more than 0.2 ns off (strip-7), and 2 of the coil
+   * - The layer RC used before routing estimates 29 of the top's 200 worst
+       setup endpoints more than 0.2 ns off (strip-8), and 2 of the coil
        group's (outline-4). Grade g160's layouts have none over.
      - None, since sign-off times the extracted layout.
    * - A spare flop taken into use by a later ECO is not scanned.
      - Its state is not observable by scan test.
    * - Some sign-off mutants survive. The coil group's meet their bar. The
-       top's draws on ECO 2's and grade g160's copies catch 25 of 30 against a bar of 26, with
+       top's draws on the mended copies catch 25 of 30 against a bar of 26@@MUTG, with
        five survivors that no bench run tells apart and no proof has decided.
      - A fault of the kind these mutants make could pass the block's own
        testbench.
