@@ -87,11 +87,11 @@ must not be used with the netlist or GDS of the other.
      - 140 MHz (strip-8, outline-4)
      - g160 (g160-strip-8, g160)
    * - Setup slack at sign-off, top / coil group (ns)
-     - @@S140 / +0.605
-     - @@SG160 / +0.439
+     - +0.439 / +0.605
+     - +0.186 / +0.439
    * - Hold slack at sign-off, top / coil group (ns)
-     - @@H140 / +0.105
-     - @@HG160 / +0.117
+     - +0.155 / +0.105
+     - +0.137 / +0.117
    * - Flat setup and hold slack, slow / fast (ns)
      - +0.470 / +0.105
      - +0.213 / +0.117
@@ -105,11 +105,11 @@ must not be used with the netlist or GDS of the other.
      - 11.5
      - 10.5
    * - Power at ``typ_1p20V_25C``, whole block / each coil group (mW)
-     - @@P140 / 16.88
-     - @@PG160 / 19.34
+     - 97.41 / 16.88
+     - 111.24 / 19.34
    * - Static IR drop, top / coil group
-     - @@IR140 / 0.080%
-     - @@IRG160 / 0.128%
+     - 0.070% / 0.080%
+     - 0.152% / 0.128%
 
 Power grows with the clock, by 160/140 in the switching and internal parts, since the
 workload is the same number of updates per frame. Three things of grade g160's top differ from
@@ -805,7 +805,7 @@ Known limitations
    * - The top's sign-off runs the kit's main DRC rules and leaves the extra
        rules out. The extra rules were run apart and passed on ECO 1, strip-6
        (2,438 s), strip-7 (2,545 s), ECO 2 (2,418 s), grade g160's coil group
-       (530 s) and layout g160's top (1,974 s)@@XDRCINT. In an earlier top
+       (530 s) and layout g160's top (1,974 s), strip-8 (2,657 s) and g160-strip-8 (2,663 s). In an earlier top
        layout they marked 256 off-grid Metal1 pin shapes inside each coil
        group's history RAM, which come from the kit's own layout of that RAM.
      - A chip DRC run with the extra rules can be expected to pass, or to mark
@@ -837,7 +837,7 @@ Known limitations
    * - A spare flop taken into use by a later ECO is not scanned.
      - Its state is not observable by scan test.
    * - Some sign-off mutants survive. The coil group's meet their bar. The
-       top's draws on the mended copies catch 25 of 30 against a bar of 26@@MUTG, with
+       top's draws on the mended copies catch 25 of 30 against a bar of 26, with
        five survivors that no bench run tells apart and no proof has decided.
      - A fault of the kind these mutants make could pass the block's own
        testbench.

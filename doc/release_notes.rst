@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of Yellowlegs-NBT mends two faults of the tops handed off in release 1.6 and lays
+each grade's top out again from the mended RTL. A PHASE or FREQUENCY write could restart an
+update's phasor reads and so stall the sample stream. Now no register write holds off a
+release, and a write that lands after an update has read its tone is shown from the next
+update. An AXI reset just before an ``axi_clk`` edge could give the core a mixed request or a
+configuration word that was never written. Now every register that the core reads, and every
+register that they load from, changes on a clock edge. The 140 MHz grade hands off outline-4
+and strip-8 (ID 0x4E42_5403) and grade g160 its coil group and g160-strip-8 (ID 0x4E42_5404).
+The coil groups are signed off. Both tops pass every check of the sign-off command but the
+top's mutant bar, so they are not signed off. The record is ``runs/mend.rst``, and that of
+``make signoff`` ``runs/release_1_7.rst``.
+
+Changes since release 1.6
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - The frame sequencer's restart of the phasor reads removed, with the loop memory's
+       flush request (``eco/mend/1_stream_release.patch``)
+     - one frame every 64 cycles under any register traffic; the interface gives each tone's
+       read and the ``BVALID`` leads that decide which update shows a write
+     - mend
+   * - The register block's access record, write data and copies of its ready registers
+       cleared by the AXI reset with synchronized assertion, ``core_running`` through its data
+       input (``eco/mend/2_crossing_clear.patch``)
+     - no register read by the other clock domain loads from one cleared from a reset pin
+       (``make check-reset-clears``: 9,791 paths before, none after)
+     - mend
+   * - Register traffic in the bench's offset run, the phasor run's trials on the mended rule
+       (``eco/mend/3_stream_release_case.patch``, ``make check-mend-case``)
+     - fails on the RTL handed off before, passes on the mended copies
+     - mend
+   * - New base layers: strip-8 and g160-strip-8 with the settings of strip-7 and layout g160,
+       the final DEF of g160-strip-8 written in the order of each net's wiring
+     - strip-8 +0.439 / +0.155 ns, 97.41 mW; g160-strip-8 +0.186 / +0.137, 111.24
+     - mend
+   * - ``make signoff``, ``make handoff`` and CI on the new tops; the ECO steps and the rebuild
+       of the earlier layouts run at commit ``de88e37``
+     - one run from an empty build folder (the release record gives its time)
+     - release-1.7
+
 Release 1.6
 -----------
 

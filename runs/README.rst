@@ -786,6 +786,51 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 28,835 and 33,947
      - 424,472 and 670,936
+   * - :doc:`mend <mend>`
+     - ab89c1c
+     - nbt_top
+     - strip-8 of the first mend, GDS, sign-off timing only
+     - 0.425
+     - 0.000
+     - 0.158
+     - 11
+     - 0
+     - 35,016
+     - \-
+   * - :doc:`mend <mend>`
+     - 0739f5c
+     - nbt_top
+     - strip-8, whole sign-off with ``--record`` (failed: mutant bar alone, then a pending row)
+     - 0.439
+     - 0.000
+     - 0.155
+     - 5
+     - 0
+     - 34,839
+     - 657,970
+   * - :doc:`mend <mend>`
+     - 0739f5c
+     - nbt_top
+     - g160-strip-8, GDS, extraction failed on a net that the DEF reader split
+     - flow 0.169
+     - 0.000
+     - flow 0.159
+     - 14
+     - 0
+     - 33,864
+     - \-
+   * - :doc:`mend <mend>`
+     - 7d4c61d
+     - nbt_top
+     - g160-strip-8 with its DEF in wiring order, whole sign-off with ``--record`` (failed:
+       mutant bar alone, then a pending row)
+     - 0.186
+     - 0.000
+     - 0.137
+     - 14
+     - 0
+     - 33,864
+     - 669,791
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1

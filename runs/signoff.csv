@@ -115,6 +115,21 @@ nbt_top_g160,setup_slack_ns,0.196946
 nbt_top_g160,synth_cells,20822
 nbt_top_g160,timed_endpoints,32022
 nbt_top_g160,wire_length_um,4.75822e+06
+nbt_top_g160strip8,bench_frame_cycles,64
+nbt_top_g160strip8,bench_latency_cycles,65
+nbt_top_g160strip8,cell_area_um2,669791
+nbt_top_g160strip8,core_area_um2,1.95656e+06
+nbt_top_g160strip8,die_area_um2,8.00704e+06
+nbt_top_g160strip8,excepted_endpoints,10544
+nbt_top_g160strip8,exceptions,6
+nbt_top_g160strip8,hold_slack_ns,0.137446
+nbt_top_g160strip8,max_delays_ns,46.25
+nbt_top_g160strip8,period_ns,6.25
+nbt_top_g160strip8,power_mw,111.239
+nbt_top_g160strip8,setup_slack_ns,0.186053
+nbt_top_g160strip8,synth_cells,20846
+nbt_top_g160strip8,timed_endpoints,32032
+nbt_top_g160strip8,wire_length_um,4.73502e+06
 nbt_top_strip6,bench_frame_cycles,64
 nbt_top_strip6,bench_latency_cycles,65
 nbt_top_strip6,cell_area_um2,636276
