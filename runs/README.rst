@@ -831,6 +831,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 33,864
      - 669,791
+   * - :doc:`release-1.7 <release_1_7>`
+     - 8777a66
+     - both, make signoff and make ci
+     - GDS of both grades, sign-off of outline-4 and grade g160's coil group (PASS), strip-8
+       and g160-strip-8 (open on the mutant bar), own checks
+     - 0.186
+     - 0.000
+     - 0.137
+     - 14
+     - 0
+     - 28,835 and 33,864
+     - 424,472 and 669,791
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1

@@ -147,7 +147,12 @@ Open, or met only in part:
   top-layer supply pins, so the chip's own grid is not part of it.
 - A core-side register read answered in the first two cycles of a core reset
   can return a mix of old and new bits (the integration reference).
-- @@TIMING
+- `make signoff` took 112 minutes in one run from an empty build folder of a
+  clean clone of `8777a66` (runs/release_1_7.rst): 23 steps passed, the two
+  tops' mutant bars open, and the 140 MHz grade's two layer RC rows failed as
+  listed in `signoff/pending`. CI took 46 minutes from a clean clone of the
+  same commit while `make signoff` shared the machine, over the 20 minutes
+  aimed at; the two tops' mutant draws take 20 of them.
 
 ## Building and testing
 
