@@ -323,3 +323,4 @@ include eco.mk
 include eco2.mk
 include grade.mk
 include mend.mk
+include axi_release.mk
