@@ -15,14 +15,16 @@ CI_STEPS := \
 	ci-platform-test \
 	ci-function-nbt_coil_group \
 	ci-function-nbt_coil_group_g160 \
-	ci-function-nbt_top_strip8 \
-	ci-function-nbt_top_g160strip8 \
+	ci-function-nbt_top_strip9 \
+	ci-function-nbt_top_g160strip9 \
 	ci-random-start \
 	ci-g160-random-start \
 	ci-round-trip \
 	ci-g160-round-trip \
 	ci-mend-case \
 	ci-mend-id-case \
+	ci-axi-release-case \
+	ci-axi-release-id-case \
 	ci-reset-clears \
 	ci-grade-constraints \
 	ci-place \
@@ -66,15 +68,15 @@ ci-function-nbt_coil_group_g160:
 	$(MAKE) g160-source LEVEL=nbt_top
 	signoff run signoff/nbt_coil_group_g160.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/nbt_coil_group_g160
 
-ci-function-nbt_top_strip8 ci-function-nbt_top_g160strip8: ci-function-%:
-	$(MAKE) mend-source LEVEL=nbt_top
+ci-function-nbt_top_strip9 ci-function-nbt_top_g160strip9: ci-function-%:
+	$(MAKE) axi-release-source LEVEL=nbt_top
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/signoff/$*
 
 # top bench from random start states
 RANDOM_START_OUT := $(CI_OUT)/random_start
 RANDOM_START_SEEDS := 1 2 3 7
-RANDOM_START_RUN = +test=resets +period_ns=7.142 +cases=$(MEND_DIR)/140/source/tests/cases
-RANDOM_START_DESIGN := designs/nbt_top_strip8.json
+RANDOM_START_RUN = +test=resets +period_ns=7.142 +cases=$(AXI_RELEASE_DIR)/140/source/tests/cases
+RANDOM_START_DESIGN := designs/nbt_top_strip9.json
 RANDOM_START_SOURCES = $(shell python3 -c 'import json; design = json.load(open("$(RANDOM_START_DESIGN)")); print(" ".join(design["bench"]["files"] + design["files"]))')
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 	sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -85,7 +87,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 	sg13g2_stdcell/verilog/sg13g2_udp.v)
 
 ci-random-start:
-	$(MAKE) mend-source LEVEL=nbt_top
+	$(MAKE) axi-release-source LEVEL=nbt_top
 	rm -rf $(RANDOM_START_OUT)
 	mkdir -p $(RANDOM_START_OUT)
 	test -n "$(RANDOM_START_SOURCES)"
@@ -104,12 +106,12 @@ ci-random-start:
 	done; \
 	exit $$failed
 
-# the same on grade g160's mended copy at its clock, with the copy's cases
+# the same on grade g160's copy at its clock, with the copy's cases
 ci-g160-random-start:
-	$(MAKE) ci-random-start RANDOM_START_DESIGN=designs/nbt_top_g160strip8.json RANDOM_START_OUT=$(RANDOM_START_OUT)_g160 \
-	  RANDOM_START_RUN="+test=resets +period_ns=$(G160_PERIOD_NS) +cases=$(MEND_DIR)/g160/source/tests/cases"
+	$(MAKE) ci-random-start RANDOM_START_DESIGN=designs/nbt_top_g160strip9.json RANDOM_START_OUT=$(RANDOM_START_OUT)_g160 \
+	  RANDOM_START_RUN="+test=resets +period_ns=$(G160_PERIOD_NS) +cases=$(AXI_RELEASE_DIR)/g160/source/tests/cases"
 
-# loop round trip by the residuals, broadcast 24 to 26 cycles late, on both mended copies
+# loop round trip by the residuals, broadcast 24 to 26 cycles late, on the copies handed off
 ci-round-trip ci-g160-round-trip: ci-%:
 	$(MAKE) check-mend-$* LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
@@ -120,6 +122,15 @@ ci-mend-case:
 # the new ID reads fail on the copies handed off before and pass on the mended ones
 ci-mend-id-case:
 	$(MAKE) check-mend-id-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+# the AXI reset released with either synchronizer one edge late fails on the copies of release
+# 1.7 and passes on those of release 1.8
+ci-axi-release-case:
+	$(MAKE) check-axi-release-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+# the new ID reads fail on the copies of release 1.7 and pass on those of release 1.8
+ci-axi-release-id-case:
+	$(MAKE) check-axi-release-id-case LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # clears into registers that the other clock domain reads, on the synthesized tops before and
 # after the mend

@@ -45,15 +45,16 @@ check-mend-case: $(foreach grade,$(MEND_GRADES),$(MEND_DIR)/$(grade)/source/read
 	MEND_CASE_OUT=$(CHECK_OUT)/mend_case_g160 MEND_CASE_THREADS=$(CHECK_THREADS) MEND_CASE_NAME="mend g160 case" \
 	  bash checks/mend_case.sh $(MEND_CASE_PATCH) $(G160_SOURCE) $(MEND_DIR)/g160/source $(G160_PERIOD_NS)
 
-# loop round trip on each mended copy, with the broadcast delays of check-round-trip
+# loop round trip on each copy handed off (release 1.8, axi_release.mk), with the broadcast
+# delays of check-round-trip
 check-mend-round-trip check-mend-g160-round-trip: check-mend-%round-trip:
 	$(eval round_trip_grade := $(if $(filter g160-,$*),g160,140))
 	ROUND_TRIP_OUT=$(CHECK_OUT)/mend_round_trip_$(round_trip_grade) ROUND_TRIP_THREADS=$(CHECK_THREADS) \
-	  ROUND_TRIP_NAME="mend $(round_trip_grade) round trip" ROUND_TRIP_SOURCE=$(MEND_DIR)/$(round_trip_grade)/source \
+	  ROUND_TRIP_NAME="mend $(round_trip_grade) round trip" ROUND_TRIP_SOURCE=$(AXI_RELEASE_DIR)/$(round_trip_grade)/source \
 	  ROUND_TRIP_PERIOD_NS=$(if $(filter g160,$(round_trip_grade)),$(G160_PERIOD_NS),7.142) \
 	  bash checks/round_trip.sh $(ROUND_TRIP_EXPECT)
 
-check-mend-round-trip check-mend-g160-round-trip: $(foreach grade,$(MEND_GRADES),$(MEND_DIR)/$(grade)/source/ready)
+check-mend-round-trip check-mend-g160-round-trip: $(foreach grade,$(MEND_GRADES),$(CURDIR)/build/axi_release/$(grade)/source/ready)
 
 # The new ID reads must stop the registers run on each base copy with the ID case patch alone,
 # and pass on the mended copy, at the grade's clock.
@@ -65,7 +66,7 @@ check-mend-id-case: $(foreach grade,$(MEND_GRADES),$(MEND_DIR)/$(grade)/source/r
 
 # Clears into registers that the other clock domain reads, or into their clock gates' enables,
 # from registers that their own domain's reset clears asynchronously. The synthesized tops laid
-# out before the mend must fail and those of the mended copies pass.
+# out before the mend must fail and those handed off now (release 1.8, axi_release.mk) pass.
 CLEARS_CELL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -80,7 +81,7 @@ check-reset-clears: check-reset-clears-140 check-reset-clears-g160
 
 check-reset-clears-140 check-reset-clears-g160: check-reset-clears-%:
 	$(eval clears_before := $(if $(filter g160,$*),g160,strip-7))
-	$(eval clears_after := $(if $(filter g160,$*),g160-strip-8,strip-8))
+	$(eval clears_after := $(if $(filter g160,$*),g160-strip-9,strip-9))
 	$(eval clears_group := $(if $(filter g160,$*),g160,outline-4))
 	$(eval clears_sdc := $(if $(filter g160,$*),nbt_top_g160,nbt_top))
 	$(LEVEL_MAKE) synth LEVEL=nbt_top LAYOUT=$(clears_before)

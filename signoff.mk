@@ -1,44 +1,45 @@
 signoff_default_goal := $(.DEFAULT_GOAL)
 SIGNOFF_THREADS ?= 8
 
-# Two speed grades are handed off, each a top laid out from its grade's mended copy (mend.mk) on
-# the grade's coil groups: at 140 MHz, strip-8 on outline-4, and at 160 MHz (grade g160),
-# g160-strip-8 on the coil group of layout g160. The ECO steps of ECO 1 and ECO 2 and the rebuild
-# of the layouts released before this one run at commit de88e37.
+# Two speed grades are handed off, each a top laid out from its grade's copy of release 1.8
+# (axi_release.mk) on the grade's coil groups: at 140 MHz, strip-9 on outline-4, and at 160 MHz
+# (grade g160), g160-strip-9 on the coil group of layout g160. The ECO steps of ECO 1 and ECO 2
+# and the rebuild of the layouts released before release 1.7 run at commit de88e37, and the tops
+# of release 1.7 (strip-8 and g160-strip-8) at commit 86738e4.
 HANDOFF_GROUP_LAYOUT := outline-4
-HANDOFF_TOP_LAYOUT := strip-8
-HANDOFF_G160_TOP_LAYOUT := g160-strip-8
+HANDOFF_TOP_LAYOUT := strip-9
+HANDOFF_G160_TOP_LAYOUT := g160-strip-9
 
 SIGNOFF_STEPS_140 := \
 	signoff-outline-4 \
-	signoff-strip-8 \
-	check-flat-strip-8 \
-	check-model-strip-8 \
-	check-scan-strip-8 \
-	check-reset-strip-8 \
+	signoff-strip-9 \
+	check-flat-strip-9 \
+	check-model-strip-9 \
+	check-scan-strip-9 \
+	check-reset-strip-9 \
 	check-reset-clears-140 \
 	check-rc-outline-4 \
 	check-margins-outline-4 \
-	check-rc-strip-8 \
-	check-margins-strip-8 \
+	check-rc-strip-9 \
+	check-margins-strip-9 \
 	check-spares-outline-4 \
-	check-spares-strip-8
+	check-spares-strip-9
 
 SIGNOFF_STEPS_G160 := \
 	signoff-nbt_coil_group-g160 \
-	signoff-g160-strip-8 \
-	check-flat-g160-strip-8 \
-	check-model-g160-strip-8 \
-	check-scan-g160-strip-8 \
-	check-reset-g160-strip-8 \
-	check-interfaces-g160-strip-8 \
+	signoff-g160-strip-9 \
+	check-flat-g160-strip-9 \
+	check-model-g160-strip-9 \
+	check-scan-g160-strip-9 \
+	check-reset-g160-strip-9 \
+	check-interfaces-g160-strip-9 \
 	check-reset-clears-g160 \
 	check-rc-nbt_coil_group-g160 \
 	check-margins-nbt_coil_group-g160 \
-	check-rc-g160-strip-8 \
-	check-margins-g160-strip-8 \
+	check-rc-g160-strip-9 \
+	check-margins-g160-strip-9 \
 	check-spares-nbt_coil_group-g160 \
-	check-spares-g160-strip-8
+	check-spares-g160-strip-9
 
 SIGNOFF_STEPS := $(SIGNOFF_STEPS_140) $(SIGNOFF_STEPS_G160)
 
@@ -83,7 +84,7 @@ LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" PYTHON_EXE="$$PYTHON_EXE" $(MAKE
 # verdict line SIGNOFF PASS.
 # The platform folder is compared with the manifest again here, because make regenerates it
 # only when an input changes and would not see a file changed in place.
-signoff-outline-4 signoff-strip-8 signoff-g160-strip-8: signoff-%:
+signoff-outline-4 signoff-strip-9 signoff-g160-strip-9: signoff-%:
 	python3 flow/platform_manifest.py check $(PLATFORM_DIR) $(PLATFORM_MANIFEST)
 	$(LEVEL_MAKE) final extraction views LEVEL=$(call layout_level,$*) LAYOUT=$*
 	signoff run signoff/$(call layout_name,$*).toml -j $(SIGNOFF_THREADS) > $(call layout_dir,$*)/signoff_run.log 2>&1 || \
@@ -123,24 +124,24 @@ TOP_CHECKS := flat model scan reset interfaces
 TOP_CHECK_STEPS := $(foreach check,$(TOP_CHECKS),$(foreach top,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_G160_TOP_LAYOUT),check-$(check)-$(top)))
 
 $(TOP_CHECK_STEPS):
-	$(eval check_top := $(if $(findstring -g160-strip-8,$@),g160-strip-8,strip-8))
+	$(eval check_top := $(if $(findstring -g160-strip-9,$@),g160-strip-9,strip-9))
 	$(eval check_name := $(patsubst check-%-$(check_top),%,$@))
 	$(LEVEL_MAKE) final extraction views LEVEL=nbt_coil_group LAYOUT=$(call top_group_layout,$(check_top))
 	$(LEVEL_MAKE) final extraction views LEVEL=nbt_top LAYOUT=$(check_top)
 	$(LEVEL_MAKE) $(if $(filter interfaces,$(check_name)),top-interfaces,check-$(check_name)) $(call top_check_settings,$(check_top))
 
 # every logic cell within the reach of a spare of each kind, on the routed layouts
-check-spares-outline-4 check-spares-strip-8 check-spares-g160-strip-8: check-spares-%:
+check-spares-outline-4 check-spares-strip-9 check-spares-g160-strip-9: check-spares-%:
 	$(LEVEL_MAKE) final LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-spares LEVEL=$(call layout_level,$*) LAYOUT=$*
 
 # Both correlation results bind the routed block at each level. The top's groups are timed by
 # their Liberty views, which carry the group's own extracted parasitics.
-check-rc-outline-4 check-rc-strip-8 check-rc-g160-strip-8: check-rc-%:
+check-rc-outline-4 check-rc-strip-9 check-rc-g160-strip-9: check-rc-%:
 	$(LEVEL_MAKE) final extraction LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-rc LEVEL=$(call layout_level,$*) LAYOUT=$*
 
-check-margins-outline-4 check-margins-strip-8 check-margins-g160-strip-8: check-margins-%:
+check-margins-outline-4 check-margins-strip-9 check-margins-g160-strip-9: check-margins-%:
 	$(LEVEL_MAKE) final extraction LEVEL=$(call layout_level,$*) LAYOUT=$*
 	$(LEVEL_MAKE) check-margins LEVEL=$(call layout_level,$*) LAYOUT=$*
 
