@@ -130,6 +130,21 @@ nbt_top_g160strip8,setup_slack_ns,0.186053
 nbt_top_g160strip8,synth_cells,20846
 nbt_top_g160strip8,timed_endpoints,32032
 nbt_top_g160strip8,wire_length_um,4.73502e+06
+nbt_top_g160strip9,bench_frame_cycles,64
+nbt_top_g160strip9,bench_latency_cycles,65
+nbt_top_g160strip9,cell_area_um2,674837
+nbt_top_g160strip9,core_area_um2,1.95656e+06
+nbt_top_g160strip9,die_area_um2,8.00704e+06
+nbt_top_g160strip9,excepted_endpoints,10544
+nbt_top_g160strip9,exceptions,6
+nbt_top_g160strip9,hold_slack_ns,0.137834
+nbt_top_g160strip9,max_delays_ns,46.25
+nbt_top_g160strip9,period_ns,6.25
+nbt_top_g160strip9,power_mw,112.113
+nbt_top_g160strip9,setup_slack_ns,0.173098
+nbt_top_g160strip9,synth_cells,20868
+nbt_top_g160strip9,timed_endpoints,32032
+nbt_top_g160strip9,wire_length_um,4.74548e+06
 nbt_top_strip6,bench_frame_cycles,64
 nbt_top_strip6,bench_latency_cycles,65
 nbt_top_strip6,cell_area_um2,636276
@@ -175,3 +190,18 @@ nbt_top_strip8,setup_slack_ns,0.438701
 nbt_top_strip8,synth_cells,20727
 nbt_top_strip8,timed_endpoints,32032
 nbt_top_strip8,wire_length_um,4.59745e+06
+nbt_top_strip9,bench_frame_cycles,64
+nbt_top_strip9,bench_latency_cycles,65
+nbt_top_strip9,cell_area_um2,657023
+nbt_top_strip9,core_area_um2,1.95656e+06
+nbt_top_strip9,die_area_um2,8.00704e+06
+nbt_top_strip9,excepted_endpoints,10544
+nbt_top_strip9,exceptions,6
+nbt_top_strip9,hold_slack_ns,0.149505
+nbt_top_strip9,max_delays_ns,47.142
+nbt_top_strip9,period_ns,7.142
+nbt_top_strip9,power_mw,97.7576
+nbt_top_strip9,setup_slack_ns,0.540527
+nbt_top_strip9,synth_cells,20727
+nbt_top_strip9,timed_endpoints,32032
+nbt_top_strip9,wire_length_um,4.61901e+06
