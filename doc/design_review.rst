@@ -7,8 +7,8 @@ failing case that they showed, with the fix that the specification now
 carries and the test or run that covers it. A second round of cases came
 from reading the fixed plan against the requirements. Those cases are marked
 R2. Cases marked R3 came from the closure of the signed-off block, R4 from the
-RTL change of grade g160, and R5 from reading the RTL of the handed-off tops
-and its mend.
+RTL change of grade g160, R5 from reading the RTL of the handed-off tops
+and its mend, and R6 from the release of the AXI reset after that mend.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,19 @@ and its mend.
      - Found by reading the mended RTL, since a zero-delay simulation cannot show a tear.
        The bench's resets run, which fails on a ready output high while ``axi_rst_n`` is
        asserted, passes on the mended copies, also from random start states.
+   * - R6-1
+     - ``axi_rst_n`` rises inside the setup window of an ``axi_clk`` edge, and the master
+       holds a read or a write from that edge. After R5-3's fix the ready registers leave
+       reset on one synchronizer of the pin and their copies in the record on another, so
+       either can leave reset one edge first. Ready first, the pins take the access and
+       the record misses it, which is never answered. Record first, the record takes an
+       access that the pins have not, and it is answered twice.
+     - high
+     - The clear's synchronizer takes the AXI reset synchronizer's output instead of the
+       pin, so it always leaves reset two edges later, and the ready registers load 0 until
+       it has. Ready registers and copies then leave reset on one edge. The port is ready
+       two ``axi_clk`` cycles later than before. The two synchronizers of ``core_rst_n``
+       are left as they are, because nothing that they clear acts before the sweep ends.
+     - ``make check-axi-release-case``: with the first flop of either synchronizer held
+       one edge late, 8 of 27 trials fail on the copies of release 1.7 (both orders, reads
+       and writes from E1 and E1+1) and all pass on those of release 1.8.

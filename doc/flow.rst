@@ -171,11 +171,21 @@ signoff rebuilt each of them to its GDS digest in ``views/released_gds.sha256``.
      - top
      - ``make final LEVEL=nbt_top LAYOUT=strip-8``
      - ``build/nbt_top-strip-8``, ``signoff/nbt_top_strip8.toml``
-     - handed off, 140 MHz grade
+     - release 1.7, 140 MHz grade
    * - g160-strip-8
      - top
      - ``make final LEVEL=nbt_top LAYOUT=g160-strip-8``
      - ``build/nbt_top-g160-strip-8``, ``signoff/nbt_top_g160strip8.toml``
+     - release 1.7, grade g160
+   * - strip-9
+     - top
+     - ``make final LEVEL=nbt_top LAYOUT=strip-9``
+     - ``build/nbt_top-strip-9``, ``signoff/nbt_top_strip9.toml``
+     - handed off, 140 MHz grade
+   * - g160-strip-9
+     - top
+     - ``make final LEVEL=nbt_top LAYOUT=g160-strip-9``
+     - ``build/nbt_top-g160-strip-9``, ``signoff/nbt_top_g160strip9.toml``
      - handed off, grade g160
 
 Outline-3 is outline-2 with two repair settings changed (Placement, Clock tree and routing).
@@ -206,6 +216,14 @@ with the patches of ``eco/mend/`` and the grade's ID patch of ``eco/mend/140/`` 
 ``eco/mend/g160/``. Strip-8 includes ``strip-7.mk`` and g160-strip-8 includes ``g160.mk``, and
 each changes only the RTL that it reads, so each keeps the floorplan, trees, spares and repair
 of the top that it replaces.
+Strip-9 and g160-strip-9 are the tops of release 1.8 (``make axi-release-source``,
+``build/axi_release/140/source`` and ``build/axi_release/g160/source``): each grade's mended
+copy with the patches of ``eco/axi_release/`` and the grade's ID patches of
+``eco/axi_release/140/`` or ``eco/axi_release/g160/``. They include the same files as strip-8
+and g160-strip-8 and differ from them only in the RTL that they read. The final DEF of
+g160-strip-8 and g160-strip-9 is written again with each net's statements in the order of its
+wiring (``flow/def_wire_order.py``), because the sign-off command's DEF reader split a spare
+tie net of g160-strip-8 whose statements the router had listed by layer.
 Strip-6 is laid out from ECO 1's patched copy of the RTL (``build/nbt_top_eco1/source/rtl``),
 which its synthesis has ``make eco-source`` write first, so the fix of design review case R3-5
 is in its netlist from synthesis on and no ECO step is needed. It keeps strip-5's outline,
@@ -215,14 +233,14 @@ RAM clock pins (Top placement and clock tree). Its sign-off configuration reads 
 description of the patched copy, as ECO 1's does.
 
 ``signoff.mk`` names what is handed off: at 140 MHz the coil group's layout
-(``HANDOFF_GROUP_LAYOUT``, outline-4) and the top's (``HANDOFF_TOP_LAYOUT``, strip-8), and at
-grade g160 the coil group of layout g160 and the top g160-strip-8
-(``HANDOFF_G160_TOP_LAYOUT``). ``make handoff`` collects outline-4 and strip-8 under the levels'
+(``HANDOFF_GROUP_LAYOUT``, outline-4) and the top's (``HANDOFF_TOP_LAYOUT``, strip-9), and at
+grade g160 the coil group of layout g160 and the top g160-strip-9
+(``HANDOFF_G160_TOP_LAYOUT``). ``make handoff`` collects outline-4 and strip-9 under the levels'
 own names in ``build/handoff/``, and grade g160 in ``build/handoff_g160/``. ``make signoff``
 builds every handed-off layout to its views, runs a whole sign-off of each and the project's
 own checks on them. CI places outline-4, proves its placed netlist against the RTL, checks the
 floorplan and scan targets on it, and runs the early sign-off checks on outline-4's placement
-and on strip-8's synthesized netlist.
+and on strip-9's synthesized netlist. The tops of release 1.7 run at commit 86738e4.
 
 Technology set-up
 -----------------

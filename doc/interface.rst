@@ -319,11 +319,11 @@ that a core reset cancels after it was accepted is answered SLVERR.
 Each new base layout of either grade takes the next base-layer revision, and
 its metal revision is 0. The metal revision is counted up by each revision
 that changes metal layers only. Software tells the grades apart by bits 3:0
-alone, since a metal revision changes bits 7:4 only: base-layer revisions 1
-and 3 are the 140 MHz grade, 2 and 4 grade g160. The register map and every
-other register are the same in every layout. Base-layer revisions 3 and 4
-hold the repaired stream release and AXI reset (section Ordering and
-collisions).
+alone, since a metal revision changes bits 7:4 only: odd base-layer
+revisions are the 140 MHz grade, even ones grade g160. The register map and
+every other register are the same in every layout. Base-layer revisions 3 and
+later hold the repaired stream release, and 5 and later the AXI reset
+release of section Ordering and collisions.
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +346,12 @@ collisions).
    * - Grade g160, strip-8
      - 160 MHz
      - 0x4E42_5404
+   * - 140 MHz grade, strip-9
+     - 140 MHz
+     - 0x4E42_5405
+   * - Grade g160, strip-9
+     - 160 MHz
+     - 0x4E42_5406
 
 The amplitude history of a coil group receives four entries per update of its
 tone (coils 0 to 3 in order), at the pointer, which then advances by four. The
@@ -412,7 +418,11 @@ address and data have both been accepted, in either order.
    * - AXI reset
      - no response for accesses in progress, the port is idle afterwards. A
        core-side write accepted before ``axi_rst_n`` falls, or presented in
-       the two ``axi_clk`` cycles after, can still take effect
+       the two ``axi_clk`` cycles after, can still take effect. After
+       ``axi_rst_n`` rises, ``ARREADY``, ``AWREADY`` and ``WREADY`` stay low
+       until the fifth rising edge of ``axi_clk``, or the sixth when the rise
+       falls inside the setup window of the first, so an access held from
+       the first edge is taken at the sixth or seventh and answered once
    * - Configuration write during an update
      - used from the next update, which samples the configuration at its
        start

@@ -492,13 +492,55 @@ buffer, inverter nor clock gate, on a direction with no register read at all, an
 message while the inputs are read.
 
 ``make check-reset-clears`` synthesizes the tops laid out before the mend (strip-7 and g160)
-and after it (strip-8 and g160-strip-8). It passes only when the first fail on their paths and
-the second pass. Before the mend both list 9,791 paths from 61 asynchronously cleared
+and the tops handed off now (strip-9 and g160-strip-9). It passes only when the first fail on
+their paths and the second pass. Before the mend both list 9,791 paths from 61 asynchronously cleared
 registers of the register block (the access record, the write data and ``core_ready_seen``)
 into the request registers, the configuration registers and the two bank clock gates, and
 ``core_running`` into ``core_ready``. After it both pass, with 34 core registers read by the AXI
-side, 701 AXI registers read by the core and 13 clock gates. The check reads synthesized
+side, 701 AXI registers read by the core and 13 clock gates, on strip-8 and g160-strip-8 in
+release 1.7 and on strip-9 and g160-strip-9 in release 1.8. The check reads synthesized
 netlists only. In a netlist with scan, the scan data pins would count as data inputs.
+
+Reset release
+-------------
+
+A reset pin that rises inside the setup window of a clock edge can leave each of its
+synchronizers' first flops at either value, so two synchronizers of one pin can leave reset one
+edge apart in either order. ``make check-axi-release-case`` runs ``tb/nbt_reset_release_tb.sv``,
+which the case patch ``eco/axi_release/3_axi_release_case.patch`` adds to a copy, in Verilator
+on the RTL of the top (``checks/release_case.sh``). The bench releases each pin 0.1 ns ahead of
+an ``axi_clk`` edge E1 and, for each synchronizer of the pin in turn, holds its first flop at 0
+from E1 to just ahead of its next clock edge, as a flop that went metastable on the rise can
+settle. A run with no held flop gives the order of the same edge. The forces reach inside the
+top, so the bench is not one of the sign-off command's runs and does not run on netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - Access at the pins
+     - Passes when
+   * - AXI reset of 4 ``axi_clk`` cycles, 3 orders, reads and writes, 4 starts (24)
+     - one read of ID or one write of TONE_ENABLE, held from E1, E1+1, E1+2 or E1+3 until
+       taken
+     - exactly one address and data handshake and one response, none before its handshakes,
+       the response OKAY, the read data the ID, the write in TONE_ENABLE, the address taken
+       by E7, and no ready output high while ``axi_rst_n`` is low
+   * - core reset of 4 ``axi_clk`` cycles, 3 orders (3)
+     - one read of FRAME_COUNT held from E1, then a write and a read of a loop word
+     - one handshake and one response with 0 after the sweep, STATUS reads 1, the loop word
+       reads what was written
+
+The check applies the case patch alone to each grade's copy of release 1.7 and expects the
+run to fail in every trial of a held flop with the access from E1, in no trial of the same edge
+or of the core reset, and with no error outside a trial. On the copies of release 1.8 every
+trial must pass. It also fails when the bench file of the release copy differs from the case
+patch's, when a run stops short of its 27 trials, or when a copy does not build. On release
+1.7's copies 8 trials fail at both clocks: with the ready registers first the access is taken
+at the pins and never answered, with the record first it is answered before its handshake and
+again after it. On the copies of release 1.8 all pass, with the address taken at E6, or at E7
+when the reset synchronizer's flop is held. Given release 1.7's copy with the case patch in
+place of a copy of release 1.8, the check fails on its 8 trials (run once by hand).
 
 Released layouts
 ----------------

@@ -173,9 +173,10 @@ and rises only on a clock edge.
      - ``axi_rst_n``
      - ``axi_clk``
      - asynchronous
-     - the port's ready and response registers
+     - the port's ready and response registers, the ready registers also
+       loaded with 0 while ``axi_reset_sync_n`` is low
    * - ``axi_reset_sync_n``
-     - ``axi_rst_n``
+     - ``axi_reset_n``
      - ``axi_clk``
      - synchronous
      - the configuration registers through their data inputs, and the record
@@ -192,6 +193,18 @@ and rises only on a clock edge.
      - ``core_clk``
      - synchronous
      - ``request_seen``, ``answer_toggle`` and ``answer_word``
+
+``axi_reset_sync_n`` follows ``axi_reset_n`` rather than the pin, so it falls
+two ``axi_clk`` edges after the pin, as the pin's own synchronizer would, and
+rises exactly two edges after ``axi_reset_n``. Two synchronizers of one pin
+can leave reset one edge apart in either order, and the ready registers and
+their copies in the record must leave reset on the same edge: the ready
+registers load 0 until ``axi_reset_sync_n`` is high, and from then on both
+load the same grant. The two synchronizers of ``core_rst_n`` both take the pin
+and can leave reset one ``core_clk`` edge apart in either order. The order is
+free there, because nothing that either reset clears acts before the sweep
+has ended, 256 cycles later: the stream ports and every core-side register
+access wait for it.
 
 Either reset pin clears the handshake registers of both sides, each side
 through its own synchronizer, so the toggles are equal when both sides are
@@ -221,7 +234,10 @@ In those two cycles an access that the master presents can still be taken by
 the record and issued, so a core-side write can take effect unanswered. A request that the core had already taken is still answered by the
 core. Because the handshake reset came while the request was open, that
 answer is discarded on the core side, and the next request is taken after
-it.
+it. When the pin rises, ``axi_reset_n`` leaves reset at the second
+``axi_clk`` edge after it, or the third if the first sample is lost, and
+``axi_reset_sync_n`` two edges later. The ready registers load 0 until then,
+so the ready outputs can first rise at the fifth or sixth edge.
 
 In test mode every synchronizer is bypassed and its output equals its raw
 input, so the reset pins control every reset directly and no scan flop drives

@@ -688,7 +688,14 @@ configuration registers, so they are cleared by the AXI reset whose assertion
 is synchronized, at their asynchronous clear but on an ``axi_clk`` edge. Only
 the port's ready and response registers clear as soon as ``axi_rst_n``
 falls, and the record follows copies of the ready registers that clear with
-it.
+it. The synchronizer of that clear takes the AXI reset synchronizer's output
+rather than the pin, so it leaves reset exactly two edges after it, and the
+ready registers load 0 until it has. A ready register and its copy therefore
+leave reset on the same edge, whichever way the first flops of the two
+synchronizers settle when the pin rises close to an edge. The two
+synchronizers of ``core_rst_n`` both take the pin and can leave reset one
+``core_clk`` edge apart in either order, which is harmless because the
+registers that they clear do not act before the sweep has ended.
 
 .. list-table::
    :header-rows: 1
@@ -716,8 +723,11 @@ it.
 
 The minimum covers the two synchronizer stages and the handshake registers of
 the other side, in cycles of the slower clock. The AXI4-Lite port accepts no
-transfer while ``axi_rst_n`` is asserted or synchronized low, and the stream
-ports accept none while the core is in reset or sweeping. An access to a
+transfer while ``axi_rst_n`` is asserted or synchronized low. Its ready
+outputs can first rise at the fifth rising edge of ``axi_clk`` after
+``axi_rst_n`` rises, or at the sixth when the rise falls inside the setup
+window of the first edge. The stream ports accept no transfer while the core
+is in reset or sweeping. An access to a
 core-side resource is not accepted (its address handshake waits) until the
 core-ready flag is seen in the AXI domain. The record of an accepted access is
 kept in registers that only the AXI reset clears, so every accepted access
@@ -837,8 +847,9 @@ register reads base-layer revision 2 (interface, section Register map).
      - 57.2 ns
      - 50 ns
    * - ID register
-     - 0x4E42_5401, 0x4E42_5411 after ECO 2, 0x4E42_5403 from strip-8
-     - 0x4E42_5402, 0x4E42_5404 from strip-8
+     - 0x4E42_5401, 0x4E42_5411 after ECO 2, 0x4E42_5403 from strip-8, 0x4E42_5405
+       from strip-9
+     - 0x4E42_5402, 0x4E42_5404 from strip-8, 0x4E42_5406 from strip-9
    * - Sample input path left inside the block (period less 2.9 ns and 0.21 ns)
      - 4.03 ns
      - 3.14 ns

@@ -1622,6 +1622,28 @@ checked on the synthesized netlists by ``make check-reset-clears`` (own checks r
 section Reset clears), which lists 9,791 paths on the tops laid out before the mend and none
 on those after it.
 
+The copies of release 1.8 (``make axi-release-source``) are the mended copies with the patches
+of ``eco/axi_release/``: the AXI clear's synchronizer fed from the AXI reset synchronizer and
+the ready registers held at 0 until the clear has left reset, a change of the resets run, the
+release case and each grade's base-layer revision of ID (0x4E42_5405 and 0x4E42_5406). The
+order in which two synchronizers of one pin leave reset cannot be shown by the twelve runs,
+which reach nothing inside the top. Its case is a bench of its own,
+``tb/nbt_reset_release_tb.sv`` (``eco/axi_release/3_axi_release_case.patch``), which holds the
+first flop of one synchronizer one edge late, and ``make check-axi-release-case`` (CI step
+``ci-axi-release-case``) runs it on the copies of release 1.7, where 8 of 27 trials fail, and on
+those of release 1.8, where all pass (own checks reference, section Reset release).
+``make check-axi-release-id-case`` runs the registers run with the new ID on both.
+
+The resets run failed once on the 140 MHz copy of release 1.8 before the change to it. Its
+random register traffic ahead of a core reset drew a PHASE write that the master presented
+during the reset. The port held it until the core was ready and then took it, as the
+specification states, and the run then expected the sweep's zero in that word. The run's
+traffic now records every write that the port takes after a reset has ended, and the checks
+after that reset expect its value (``eco/axi_release/2_reset_junk_bench.patch``). The copies of
+release 1.7 pass either way, since their traffic drew no such write. With the change all
+twelve runs pass on both copies of release 1.8 at their clocks, and so do the resets run from
+four random start states and the round-trip check.
+
 The unchanged RTL against itself is proved equivalent in 23 s by the same
 solver. A weakened lemma for mutant 30, which claims the two copies of
 ``update_step`` equal in every cycle, is refuted in frame 9, inside a core
