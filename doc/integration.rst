@@ -9,15 +9,17 @@ register port and 13 scan chains. ``make handoff`` collects its views under
 interface document, and the figures below come from the runs named beside
 them, whose records are in ``runs/``.
 
-The top handed off at 140 MHz is strip-8, laid out with strip-7's floorplan, trees and
-settings on four coil groups of layout outline-4 from the mended RTL of release 1.7, which
-lets no register write hold off the stream and clears the AXI side's access record on a
-clock edge (flow reference, section Layouts). Its pins are those of strip-5, shape for shape,
-so the pin map below stands. Its views, clocks and power below were made from strip-8 and
-outline-4. Where a section still gives figures of an earlier top (strip-6, ECO 2), it names
-it, and those figures were not measured again. The releases before handed off ECO 2 on
-strip-7, strip-6 with outline-3 and ECO 1 on strip-5 with outline-2, whose views stay in
-``views/`` beside the new ones.
+The top handed off at 140 MHz is strip-9, laid out with strip-8's floorplan, trees and
+settings on four coil groups of layout outline-4 from the RTL of release 1.8 (flow reference,
+section Layouts). That RTL is release 1.7's mended RTL with one more fix, to the release of
+the AXI reset. The synchronizer that clears the register port's access record now takes the
+AXI reset synchronizer's output, and the port's ready registers load 0 until that clear has
+left reset, so the port is ready two ``axi_clk`` cycles later than on strip-8 (section Resets).
+Its pins are those of strip-5, shape for shape, so the pin map below stands. Its views, clocks
+and power below were made from strip-9 and outline-4. Where a section still gives figures of
+an earlier top (strip-6, ECO 2, strip-8), it names it, and those figures were not measured
+again. The releases before handed off strip-8, ECO 2 on strip-7, strip-6 with outline-3 and
+ECO 1 on strip-5 with outline-2, whose views stay in ``views/`` beside the new ones.
 
 Views
 -----
@@ -28,20 +30,22 @@ Views
 
    * - File
      - Contents
-   * - ``views/strip-8/nbt_top.lef``
+   * - ``views/strip-9/nbt_top.lef``
      - Abstract. Signal pins on Metal3 (west and east edges) and Metal4 (south edge), ``VDD``
        and ``VSS`` on TopMetal2, obstructions on Metal1 to TopMetal2 over the whole block.
-   * - ``views/strip-8/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``views/strip-9/nbt_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing model, one corner a file: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
        fast (1.32 V, -40 C).
-   * - ``views/strip-8/nbt_top.sdc``
+   * - ``views/strip-9/nbt_top.sdc``
      - Integration SDC, described below.
    * - ``views/outline-4/nbt_coil_group.*``
      - The same views of the coil group of outline-4, whose supply pins are on TopMetal1.
-       Strip-8 reads them as a hardened block. The abstract gives each input pin's gate area
+       Strip-9 reads them as a hardened block. The abstract gives each input pin's gate area
        on every metal layer of the group's wiring of that pin.
-   * - ``views/g160-strip-8/nbt_top.*``, ``views/g160/nbt_coil_group.*``
+   * - ``views/g160-strip-9/nbt_top.*``, ``views/g160/nbt_coil_group.*``
      - The views of grade g160 (section Speed grades).
+   * - ``views/strip-8/nbt_top.*``, ``views/g160-strip-8/nbt_top.*``
+     - The views of release 1.7, the tops of both grades.
    * - ``views/eco2/nbt_top.*``, ``views/strip-7/nbt_top.*``, ``views/g160/nbt_top.*``
      - The views of releases 1.5 and 1.6: ECO 2, strip-7 from which it starts, and the top of
        layout g160.
@@ -54,7 +58,7 @@ Views
      - SHA-256 of every file of the full hand-off.
 
 The LEF and Liberty files are the flow's views of the routed level (``make views``, with
-``LAYOUT=outline-4`` for the coil group and ``LAYOUT=strip-8`` for the top handed off), with
+``LAYOUT=outline-4`` for the coil group and ``LAYOUT=strip-9`` for the top handed off), with
 the first line replaced by one that names the target and the level that made them. The
 sign-off
 configuration of each level compares the committed views with those just built (the
@@ -64,59 +68,60 @@ Speed grades
 ------------
 
 The block comes in two speed grades with the same function, register map, pins and outline
-(the specification, section Speed grades). The 140 MHz grade is strip-8 with outline-4 above.
-Grade g160 runs ``core_clk`` at 6.25 ns and ``axi_clk`` at 12.5 ns. Its top is g160-strip-8,
-laid out with the settings of layout g160 from the grade's mended RTL, on four coil groups of
-layout g160, with its views in ``views/g160-strip-8/`` and ``views/g160/`` and its hand-off
-under ``build/handoff_g160/`` (``make handoff``, manifest ``views/handoff_g160.sha256``). The
-pin shapes of both levels are those of the 140 MHz grade, pin for pin, so one chip floorplan
-takes either grade.
+(the specification, section Speed grades). The 140 MHz grade is strip-9 with outline-4 above.
+Grade g160 runs ``core_clk`` at 6.25 ns and ``axi_clk`` at 12.5 ns. Its top is g160-strip-9,
+laid out with the settings of g160-strip-8 from the grade's RTL of release 1.8, on four coil
+groups of layout g160, with its views in ``views/g160-strip-9/`` and ``views/g160/`` and its
+hand-off under ``build/handoff_g160/`` (``make handoff``, manifest
+``views/handoff_g160.sha256``). The pin shapes of both levels are those of the 140 MHz grade,
+pin for pin, so one chip floorplan takes either grade.
 
-Software tells the grades apart by the ID register: strip-8 reads 0x4E42_5403 and
-g160-strip-8 reads 0x4E42_5404, base-layer revisions 3 and 4, and the earlier layouts read
-0x4E42_5401 or 0x4E42_5411 (140 MHz) and 0x4E42_5402 (g160) (the interface, section Register
-map). The chip's timing tells them apart by the views: each grade's integration SDC sets its
-own periods, and its timing models hold the arcs of its own layout. The views of one grade
-must not be used with the netlist or GDS of the other.
+Software tells the grades apart by the ID register: strip-9 reads 0x4E42_5405 and
+g160-strip-9 reads 0x4E42_5406, base-layer revisions 5 and 6, and the earlier layouts read
+0x4E42_5401, 0x4E42_5411 or 0x4E42_5403 (140 MHz) and 0x4E42_5402 or 0x4E42_5404 (g160) (the
+interface, section Register map). The chip's timing tells them apart by the views: each
+grade's integration SDC sets its own periods, and its timing models hold the arcs of its own
+layout. The views of one grade must not be used with the netlist or GDS of the other.
 
 .. list-table:: The two tops handed off
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - 140 MHz (strip-8, outline-4)
-     - g160 (g160-strip-8, g160)
+     - 140 MHz (strip-9, outline-4)
+     - g160 (g160-strip-9, g160)
    * - Setup slack at sign-off, top / coil group (ns)
-     - +0.439 / +0.605
-     - +0.186 / +0.439
+     - +0.541 / +0.605
+     - +0.173 / +0.439
    * - Hold slack at sign-off, top / coil group (ns)
-     - +0.155 / +0.105
-     - +0.137 / +0.117
+     - +0.150 / +0.105
+     - +0.138 / +0.117
    * - Flat setup and hold slack, slow / fast (ns)
-     - +0.470 / +0.105
-     - +0.213 / +0.117
+     - +0.539 / +0.105
+     - +0.237 / +0.117
    * - ``core_clk`` insertion delay, flat, slow (ns)
-     - 2.134 to 2.427
-     - 1.971 to 2.515
+     - 2.171 to 2.493
+     - 2.002 to 2.475
    * - Skew, flat, slow (ns)
-     - 0.293
-     - 0.545, of which 0.25 ns on purpose (below)
+     - 0.322
+     - 0.473, of which 0.25 ns on purpose (below)
    * - Timing model against flat timing, worst (ps)
-     - 11.5
-     - 10.5
+     - 13.6
+     - 50.2 in one figure, beyond the 50 ps bound (section Timing model), and 20.1 in the
+       rest
    * - Power at ``typ_1p20V_25C``, whole block / each coil group (mW)
-     - 97.41 / 16.88
-     - 111.24 / 19.34
+     - 97.76 / 16.88
+     - 112.11 / 19.34
    * - Static IR drop, top / coil group
-     - 0.070% / 0.080%
-     - 0.152% / 0.128%
+     - 0.083% / 0.080%
+     - 0.189% / 0.128%
 
 Power grows with the clock, by 160/140 in the switching and internal parts, since the
 workload is the same number of updates per frame. Three things of grade g160's top differ from
 the 140 MHz grade where a chip could see them, as they did on layout g160. Its 130 stream output registers are clocked
 0.25 ns after the mean register arrival, for the ``m_axis_tready`` paths, so the skew at
 those ports is larger, within the 0.5 ns that the port budgets allow, and the port budgets
-still count from the mean arrival. Its strip has half the TopMetal1 strap pairs of strip-8
+still count from the mean arrival. Its strip has half the TopMetal1 strap pairs of strip-9
 (pitch 83.36 um), so its own IR drop is higher. Its RAMs' read data registers stand beside the
 RAM pins and the RAM clocks arrive 0.3 to 0.5 ns before them, which leaves more hold to the
 RAM inputs inside the block and none at the block's pins.
@@ -141,21 +146,26 @@ following rules, which a chip's timing must keep:
   modes at the functional periods. Case analysis on these pins does not remove model arcs,
   and the ``scan_in`` arcs stay in functional timing, which is pessimistic only.
 
-Under these rules every figure of the top's slow and fast models lies within 25 ps
-optimistic and 50 ps pessimistic of flat timing of both levels, on strip-8 within 11.5 ps and
-on g160-strip-8 within 10.5 ps (own checks reference, section Timing model against flat
-timing). The top's input ports each have their buffer beside the
+Under these rules each figure of the top's slow and fast models must lie within 25 ps
+optimistic and 50 ps pessimistic of flat timing of both levels (own checks reference, section
+Timing model against flat timing). On strip-9 every figure lies within 13.6 ps at the slow
+corner and 9.3 ps at the fast corner, over 796 figures a corner. On g160-strip-9 the fast model is within 20.1 ps,
+but one of the 796 figures of the slow model is outside the bound. It is the hold of
+``s_axis_tvalid`` against ``core_clk``, 0.9998 ns in the model and 0.9496 ns flat, so the model
+is 50.2 ps pessimistic there. A chip timed with it asks the canceller to hold
+``s_axis_tvalid`` a little longer than the block needs, which is safe. The miss is open and
+listed in ``signoff/pending``. The top's input ports each have their buffer beside the
 pin, because a model lumps the wire between a pin and its first cell into a pin capacitance.
 A chip that drives a port through a long wire should time that wire itself.
 
 Integration SDC
 ---------------
 
-``views/strip-8/nbt_top.sdc`` holds the clocks ``core_clk`` (7.142 ns) and ``axi_clk`` (14.284 ns,
+``views/strip-9/nbt_top.sdc`` holds the clocks ``core_clk`` (7.142 ns) and ``axi_clk`` (14.284 ns,
 ``core_clk`` divided by two with rising edges aligned), each created on its own port, their
 uncertainties and derates, the modes ``func`` and ``shift`` by case analysis on ``scan_en``
 and ``test_mode``, the driver and load, the port budgets and the two reset exceptions.
-``views/g160-strip-8/nbt_top.sdc`` is the same at 6.25 and 12.5 ns. ``make views`` writes each
+``views/g160-strip-9/nbt_top.sdc`` is the same at 6.25 and 12.5 ns. ``make views`` writes each
 from its grade's ``constraints/`` file and changes only the reference of the port delays, so
 the constraints reference applies to it as it stands. Before the file is read,
 ``nbt_sdc_mode`` must be set to ``func`` or ``shift`` and ``nbt_corner`` to ``slow``, ``typ`` or
@@ -196,9 +206,29 @@ extraction as the views.
      - 1.976
      - 1.245
      - 0.847
+   * - strip-9, ``views/strip-9/nbt_top.sdc``
+     - ``core_clk``
+     - 2.192
+     - 1.459
+     - 1.034
+   * - strip-9, ``views/strip-9/nbt_top.sdc``
+     - ``axi_clk``
+     - 2.092
+     - 1.334
+     - 0.922
+   * - g160-strip-9, ``views/g160-strip-9/nbt_top.sdc``
+     - ``core_clk``
+     - 2.046
+     - 1.348
+     - 0.947
+   * - g160-strip-9, ``views/g160-strip-9/nbt_top.sdc``
+     - ``axi_clk``
+     - 1.938
+     - 1.239
+     - 0.857
 
-For example, the canceller may present a sample to strip-8 up to 2.9 + 2.183 = 5.083 ns after
-the ``core_clk`` edge at the block's pin at the slow corner, and must hold it until 1.013 ns
+For example, the canceller may present a sample to strip-9 up to 2.9 + 2.192 = 5.092 ns after
+the ``core_clk`` edge at the block's pin at the slow corner, and must hold it until 1.034 ns
 after that edge at the fast corner. ``make views`` reads each file in both modes at all three
 corners against the routed netlist, and fails on a warning or on a missing clock. ``make
 check-model`` times the slow and fast models against it in the ``func`` mode. The coil
@@ -257,17 +287,17 @@ physical-only cells, so a reader of the SPEF with that netlist drops the diodes'
      - 47,747
      - outline-4
    * - ``nbt_top``
-     - 101,268
-     - 34,847
-     - 25
-     - 66,421
-     - strip-8
+     - 101,472
+     - 35,063
+     - 21
+     - 66,409
+     - strip-9
    * - ``nbt_top``
-     - 98,377
-     - 33,872
-     - 51
-     - 64,505
-     - g160-strip-8
+     - 98,411
+     - 34,283
+     - 52
+     - 64,128
+     - g160-strip-9
 
 The spare cells are in the netlists, since their inputs are tied and so connected.
 
@@ -282,7 +312,7 @@ the netlist lacks or holds as another cell, and on a netlist instance that the D
 leaves unconnected. ``make check-handoff-netlist-faults`` runs the same check on the flow's
 own final netlists and passes only when every corner of both levels fails on the diodes.
 After new final layouts the views of the layouts handed off are copied from
-``build/views/LAYOUT`` to ``views/LAYOUT`` for outline-4, strip-8, g160 and g160-strip-8
+``build/views/LAYOUT`` to ``views/LAYOUT`` for outline-4, strip-9, g160 and g160-strip-9
 (``make update-views`` copies those of the first released layouts only), and then
 
 ::
@@ -391,6 +421,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      -
      -
      - strip-8
+   * - Top's own cells
+     -
+     - 22.02
+     - 8.22
+     - 0.010
+     -
+     -
+     - strip-9
    * - Block
      - 99.58
      -
@@ -423,6 +461,14 @@ the slow or fast corner, so leakage at 125 C in particular is not known.
      - 69.99 with the coil groups
      - 81.2
      - strip-8
+   * - Block
+     - 97.76
+     -
+     -
+     -
+     - 69.99 with the coil groups
+     - 81.5
+     - strip-9
 
 The coil group's figures come from its own testbench's workload run, and the block's from
 the top's workload run, in which each coil group counts with its own run's power.
@@ -475,6 +521,11 @@ the two drops add.
      - 0.069% (0.827 mV)
      - 1.5%
      - strip-8
+   * - Top
+     - 0.075% (0.896 mV)
+     - 0.083% (0.999 mV)
+     - 1.5%
+     - strip-9
    * - Both levels
      - 0.181%
      - 0.198%
@@ -495,14 +546,20 @@ the two drops add.
      - 0.145%
      - 3%
      - outline-4 and strip-8
+   * - Both levels
+     - 0.155%
+     - 0.159%
+     - 3%
+     - outline-4 and strip-9
 
 The specification's 3% limit per rail is shared as 1.5% for each level of
 the block, which on paper leaves nothing for the chip's grid. The measured
-drops are far smaller, so with outline-4 and strip-8 the chip's grid may drop
-up to 2.85% of 1.2 V (34.2 mV) on ``VDD`` and 2.86% (34.3 mV) on ``VSS`` at
-any point of the stripes, at 81.2 mA average current, before the total
-reaches 3%. With outline-4 and ECO 2 the same allowance was 2.83% and 2.84%
-at 81.8 mA. Grade g160's figures are in section Speed grades.
+drops are far smaller, so with outline-4 and strip-9 the chip's grid may drop
+up to 2.85% of 1.2 V (34.1 mV) on ``VDD`` and 2.84% (34.1 mV) on ``VSS`` at
+any point of the stripes, at 81.5 mA average current, before the total
+reaches 3%. With outline-4 and strip-8 the same allowance was 2.85% and
+2.86% at 81.2 mA, and with outline-4 and ECO 2 it was 2.83% and 2.84% at
+81.8 mA. Grade g160's figures are in section Speed grades.
 
 Clocks
 ------
@@ -554,15 +611,43 @@ against the mean.
      - 0.239
      - 0.706 to 0.869
      - 0.937
+   * - strip-9, ``slow_1p08V_125C``
+     - 2.171
+     - 2.248
+     - 2.493
+     - 0.322
+     - 1.762 to 2.242
+     - 2.192
+   * - strip-9, ``fast_1p32V_m40C``
+     - 1.008
+     - 1.065
+     - 1.153
+     - 0.145
+     - 0.859 to 1.104
+     - 1.034
+   * - g160-strip-9, ``slow_1p08V_125C``
+     - 2.002
+     - 2.086
+     - 2.475
+     - 0.473
+     - 1.538 to 1.844
+     - 2.046
+   * - g160-strip-9, ``fast_1p32V_m40C``
+     - 0.927
+     - 0.981
+     - 1.112
+     - 0.185
+     - 0.737 to 0.847
+     - 0.947
 
 The limits are 5.1 ns of insertion delay and 0.8 ns of skew. The typical corner
-is not timed flat. At the slow corner strip-8's skew is 0.192 ns within the
-top and 0.072 ns within each coil group. On g160-strip-8 the 130 stream output
+is not timed flat. At the slow corner strip-9's skew is 0.296 ns within the
+top and 0.072 ns within each coil group. On g160-strip-9 the 130 stream output
 registers are clocked 0.25 ns late on purpose (section Speed grades), so the
-top's own spread is 0.458 ns. The top's own four RAMs take their clock from
+top's own spread is 0.425 ns. The top's own four RAMs take their clock from
 higher up the tree, so that their input hold needs fewer delay cells (flow
-reference, section Top placement and clock tree); on strip-8 their seven clock
-pins are reached at 1.824 to 2.036 ns at the slow corner.
+reference, section Top placement and clock tree). On strip-9 their seven clock
+pins are reached at 1.762 to 1.956 ns at the slow corner.
 
 ``axi_clk`` must be ``core_clk`` divided by two at the chip's clock generator,
 with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. Either
@@ -591,10 +676,20 @@ slack of the crossing paths, which the chip's misalignment at the pins uses up.
      - 0.603 / 0.241
      - 0.575 / 0.171
      - ``views/g160-strip-8/nbt_top.sdc``
+   * - strip-9
+     - 0.100 (2.092 against 2.192)
+     - 0.610 / 0.254
+     - 0.879 / 0.235
+     - ``views/strip-9/nbt_top.sdc``
+   * - g160-strip-9
+     - 0.108 (1.938 against 2.046)
+     - 0.600 / 0.259
+     - 0.608 / 0.202
+     - ``views/g160-strip-9/nbt_top.sdc``
 
-The fast corner binds. For strip-8, ``axi_clk`` must reach its pin no more
-than 0.379 ns after and no more than 0.205 ns before ``core_clk`` reaches its
-own, and for g160-strip-8 no more than 0.241 ns after and 0.171 ns before.
+The fast corner binds. For strip-9, ``axi_clk`` must reach its pin no more
+than 0.254 ns after and no more than 0.235 ns before ``core_clk`` reaches its
+own, and for g160-strip-9 no more than 0.259 ns after and 0.202 ns before.
 Both limits are the hold slacks of the crossing paths at the fast corner, whose
 paths the flat check writes to ``hold_paths.rpt``. The tops handed off before
 had other budgets and must not be balanced to these.
@@ -635,6 +730,13 @@ rising edge (four-state reset check of strip-6, where it was high in the last
 139 of 400 cycles). STATUS.CORE_READY is seen in the AXI domain at the next
 ``axi_clk`` edge. Until then the stream ports accept nothing and a core-side
 register access waits, while AXI-side registers answer at once.
+
+After ``axi_rst_n`` is released the register port's ready outputs first rise
+at the fifth rising edge of ``axi_clk``, or at the sixth when the release
+falls inside the setup window of the first edge (the interface, section
+Ordering and collisions). This is two cycles later than on the tops of
+release 1.7, because the port's ready registers wait for the clear of its
+access record.
 
 Port budgets
 ------------
@@ -773,12 +875,12 @@ each of ``inv_1``, ``nand2_1`` and ``nor2_1``, three each of ``a21oi_1``, ``o21a
      - across the logic band south of the RAMs, the band under the history RAM and the
        groups' pin rows
      - 300 um of each kind (largest 272 um)
-   * - Top (strip-8), each grade's
-     - 32
-     - 832, none in use
+   * - Top (strip-9 and g160-strip-9), each
+     - 29
+     - 754, none in use
      - along the strip, in the channels between the coil groups and beside the port
        buffers at the die's edges
-     - 400 um of each kind (largest 370 um on strip-8, 375 um on g160-strip-8)
+     - 400 um of each kind (largest 362 um on strip-9, 380 um on g160-strip-9)
 
 Spares are named ``spare_G_KIND_N`` (group, cell kind, copy), their inputs are tied and their
 outputs open, and the hand-off netlists hold them. The spare flop's clock, data and scan
@@ -790,8 +892,8 @@ rewiring proved against the patched synthesis before it is routed. A fix inside 
 would be made on the group's own layout and reach the top through its GDS.
 
 ECO 2 changed Metal1 to Metal5 and Via1 to Via4 of strip-7 and no base layer (run record ECO 2
-of the top). Strip-8 and g160-strip-8 are new base layers, so their metal revision is 0 and
-their ID reads base-layer revision 3 and 4 (the interface, section Register map). A metal
+of the top). Strip-9 and g160-strip-9 are new base layers, so their metal revision is 0 and
+their ID reads base-layer revision 5 and 6 (the interface, section Register map). A metal
 revision of either grade would count bits 7:4 up.
 
 Known limitations
@@ -805,7 +907,8 @@ Known limitations
    * - The top's sign-off runs the kit's main DRC rules and leaves the extra
        rules out. The extra rules were run apart and passed on ECO 1, strip-6
        (2,438 s), strip-7 (2,545 s), ECO 2 (2,418 s), grade g160's coil group
-       (530 s) and layout g160's top (1,974 s), strip-8 (2,657 s) and g160-strip-8 (2,663 s). In an earlier top
+       (530 s), layout g160's top (1,974 s), strip-8 (2,657 s), g160-strip-8
+       (2,663 s), strip-9 (2,423 s) and g160-strip-9 (2,362 s). In an earlier top
        layout they marked 256 off-grid Metal1 pin shapes inside each coil
        group's history RAM, which come from the kit's own layout of that RAM.
      - A chip DRC run with the extra rules can be expected to pass, or to mark
@@ -830,20 +933,32 @@ Known limitations
        simulation starts from a random state with the reset released.
      - A chip simulation of the RTL must assert ``core_rst_n`` from its first
        cycle.
-   * - The layer RC used before routing estimates 29 of the top's 200 worst
-       setup endpoints more than 0.2 ns off (strip-8), and 2 of the coil
-       group's (outline-4). Grade g160's layouts have none over.
+   * - The layer RC used before routing estimates 8 of the top's 200 worst
+       setup endpoints more than 0.2 ns off (strip-9, largest
+       ``u_coil_group_3/sample_data[37]`` at 0.929 ns optimistic), and 2 of the
+       coil group's (outline-4). At global route that endpoint is also
+       0.893 ns optimistic on strip-9, beyond the top's stage margin of
+       0.85 ns, though no endpoint that met the margin fails after
+       extraction. Grade g160's layouts have none over, and g160-strip-9
+       keeps every stage margin.
      - None, since sign-off times the extracted layout.
    * - A spare flop taken into use by a later ECO is not scanned.
      - Its state is not observable by scan test.
    * - Some sign-off mutants survive. The coil group's meet their bar. The
-       top's draws on the mended copies catch 25 of 30 against a bar of 26, with
-       five survivors that no bench run tells apart and no proof has decided.
+       top's draws on the copies of release 1.8 catch 25 of 30 against a bar
+       of 26, with five survivors that no bench run tells apart and no proof
+       has decided.
      - A fault of the kind these mutants make could pass the block's own
        testbench.
    * - The cell count is about twice the plan's and the area about 15% over
-       it.
+       it. Strip-9 has 35,055 placed cells, 55 over the goal of its sign-off
+       configuration.
      - None, since the outline is the specification's.
+   * - The slow timing model of g160-strip-9 gives the hold of
+       ``s_axis_tvalid`` 50.2 ps pessimistic, beyond the 50 ps bound (section
+       Timing model).
+     - The chip's timing asks the canceller to hold ``s_axis_tvalid`` about
+       50 ps longer than the block needs.
    * - Power is reported at the typical corner only, the typical corner was
        not timed flat, and a scan capture cycle is not timed.
      - The chip estimates these itself.
