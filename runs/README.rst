@@ -843,6 +843,30 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 28,835 and 33,864
      - 424,472 and 669,791
+   * - :doc:`axi-release <axi_release>`
+     - 7f1e366
+     - nbt_top
+     - strip-9, whole sign-off with ``--record`` (failed: mutant bar and placed-cell goal,
+       then pending rows)
+     - 0.541
+     - 0.000
+     - 0.150
+     - 8
+     - 0
+     - 35,055
+     - 657,023
+   * - :doc:`axi-release <axi_release>`
+     - 7f1e366
+     - nbt_top
+     - g160-strip-9 with its DEF in wiring order, whole sign-off with ``--record`` (failed:
+       mutant bar alone, then a pending row)
+     - 0.173
+     - 0.000
+     - 0.138
+     - 8
+     - 0
+     - 34,275
+     - 674,837
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1
