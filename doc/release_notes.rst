@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 of Yellowlegs-NBT mends the release of the AXI reset in both grades and lays each
+grade's top out again from the mended RTL. After release 1.7 the port's ready registers and
+their copies in the access record left reset on two synchronizers of one pin, so a release
+close to an ``axi_clk`` edge could let the port take an access that it never answered, or
+answer one that it never took. Now the clear's synchronizer follows the AXI reset
+synchronizer and the ready registers stay low until it has left reset, so both leave reset on
+one edge and the port is ready two ``axi_clk`` cycles later. The 140 MHz grade hands off
+outline-4 and strip-9 (ID 0x4E42_5405) and grade g160 its coil group and g160-strip-9 (ID
+0x4E42_5406). The coil groups are signed off. Neither top is signed off: both fail the top's
+mutant bar, and strip-9 also its placed-cell goal. The record is ``runs/axi_release.rst``, and
+that of ``make signoff`` ``runs/release_1_8.rst``.
+
+Changes since release 1.7
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Effect
+     - Run
+   * - The AXI clear's synchronizer fed from the AXI reset synchronizer, the ready registers
+       loaded with 0 until the clear has left reset (``eco/axi_release/1_axi_release.patch``)
+     - a ready register and its copy leave reset on one edge in every order of the
+       synchronizers; the port is ready at the fifth or sixth ``axi_clk`` edge after the
+       release
+     - axi-release
+   * - A bench that holds one synchronizer's first flop one edge late at each reset's release
+       (``eco/axi_release/3_axi_release_case.patch``, ``make check-axi-release-case``)
+     - 8 of 27 trials fail on release 1.7's copies, all pass on the new ones
+     - axi-release
+   * - The resets run keeps the value of a register write that waited out a reset
+       (``eco/axi_release/2_reset_junk_bench.patch``)
+     - the run no longer expects the sweep's zero in a word that such a write set
+     - axi-release
+   * - New base layers: strip-9 and g160-strip-9 with the settings of strip-8 and g160-strip-8
+     - strip-9 +0.541 / +0.150 ns, 97.76 mW; g160-strip-9 +0.173 / +0.138, 112.11
+     - axi-release
+   * - ``make signoff``, ``make handoff`` and CI on the new tops; the tops of release 1.7 run at
+       commit ``86738e4``
+     - one run from an empty build folder (the release record gives its time)
+     - release-1.8
+
 Release 1.7
 -----------
 

@@ -867,6 +867,18 @@ views and are estimates. Later top runs read the views of the routed coil group 
      - 0
      - 34,275
      - 674,837
+   * - :doc:`release-1.8 <release_1_8>`
+     - b093523
+     - both, make signoff and make ci
+     - GDS of both grades, sign-off of outline-4 and grade g160's coil group (PASS), strip-9
+       and g160-strip-9 (open on their pending rows), own checks
+     - 0.173
+     - 0.000
+     - 0.138
+     - 8
+     - 0
+     - 28,835 and 34,275
+     - 424,472 and 674,837
 
 .. image:: nbt_top_eco1_detail.png
    :alt: Cells round ECO 1's four new gates with the wires of their nets, run eco1

@@ -29,7 +29,7 @@ function, register map, pins and outline (the specification, section Speed grade
 - Grade g160: the coil group of layout g160, signed off (`SIGNOFF PASS nbt_coil_group_g160`),
   and the top g160-strip-9, g160-strip-8's layout of the RTL of this release, ID 0x4E42_5406.
   Its whole run fails only the top's mutant bar, a row of `signoff/pending`, so it ends
-  `SIGNOFF OPEN` (31 passed) and the top is not signed off.
+  `SIGNOFF OPEN` (32 passed) and the top is not signed off.
 
 The figures below come from the layouts of commit `7f1e366`, whose whole runs are recorded in
 `runs/signoff.csv`. The tops of release 1.7 (strip-8 and g160-strip-8) build at commit
@@ -168,7 +168,13 @@ Open, or met only in part:
   top-layer supply pins, so the chip's own grid is not part of it.
 - A core-side register read answered in the first two cycles of a core reset
   can return a mix of old and new bits (the integration reference).
-- MAKE_SIGNOFF_LINE
+- `make signoff` took 105 minutes in one run from an empty build folder of a
+  clean clone of `b093523` (runs/release_1_8.rst): 21 steps passed, the two
+  tops' whole runs open on their pending rows, and four own checks failed as
+  listed in `signoff/pending` (the 140 MHz layer RC of both levels, strip-9's
+  stage margin and g160-strip-9's timing model). CI took 43 minutes from a
+  clean clone of the same commit while `make signoff` shared the machine,
+  over the 20 minutes aimed at; the two tops' mutant draws take 19 of them.
 
 ## Building and testing
 
