@@ -51,6 +51,9 @@ wiring order.
 ``.ci/run`` in the other clone, with an empty ``HOME``: 23 passed, 0 failed in 43 minutes,
 sharing the machine with ``make signoff``, over the 20 minutes aimed at. The function runs of
 the two tops take 603 and 530 s, most of it their mutant draws; the release case takes 29 s.
+From a clean clone of ``ae74687``, which adds documents and pending-row text only, ``.ci/run``
+ran again with the machine to itself: 23 passed, 0 failed in 46 minutes (the top's function
+runs 641 and 548 s), so the time over the aim is CI's own and not the shared machine's.
 
 ``make handoff`` in the working build: both manifests PASS (20 files each), the manifest test
 fails on a changed and on a missing SDC as it must, and the hand-off netlists of both levels of

@@ -173,8 +173,9 @@ Open, or met only in part:
   tops' whole runs open on their pending rows, and four own checks failed as
   listed in `signoff/pending` (the 140 MHz layer RC of both levels, strip-9's
   stage margin and g160-strip-9's timing model). CI took 43 minutes from a
-  clean clone of the same commit while `make signoff` shared the machine,
-  over the 20 minutes aimed at; the two tops' mutant draws take 19 of them.
+  clean clone of the same commit while `make signoff` shared the machine, and
+  46 minutes alone from a clean clone of `ae74687`, over the 20 minutes aimed
+  at; the two tops' function runs take about 20 of them.
 
 ## Building and testing
 
