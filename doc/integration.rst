@@ -731,12 +731,10 @@ rising edge (four-state reset check of strip-6, where it was high in the last
 ``axi_clk`` edge. Until then the stream ports accept nothing and a core-side
 register access waits, while AXI-side registers answer at once.
 
-After ``axi_rst_n`` is released the register port's ready outputs first rise
-at the fifth rising edge of ``axi_clk``, or at the sixth when the release
-falls inside the setup window of the first edge (the interface, section
-Ordering and collisions). This is two cycles later than on the tops of
-release 1.7, because the port's ready registers wait for the clear of its
-access record.
+After a release of ``axi_rst_n`` the register port is ready two ``axi_clk``
+cycles later than on the tops of release 1.7, because its ready registers wait
+for the clear of its access record (the interface, section Ordering and
+collisions, gives the edges).
 
 Port budgets
 ------------
