@@ -422,7 +422,9 @@ address and data have both been accepted, in either order.
        ``axi_rst_n`` rises, ``ARREADY``, ``AWREADY`` and ``WREADY`` stay low
        until the fifth rising edge of ``axi_clk``, or the sixth when the rise
        falls inside the setup window of the first, so an access held from
-       the first edge is taken at the sixth or seventh and answered once
+       the first edge is taken at the sixth or seventh edge, a core-side
+       access at the seventh or eighth, because the AXI reset also clears
+       the AXI domain's copy of CORE_READY, and each is answered once
    * - Configuration write during an update
      - used from the next update, which samples the configuration at its
        start

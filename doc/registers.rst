@@ -182,7 +182,9 @@ and rises only on a clock edge.
      - the configuration registers through their data inputs, and the record
        of the access in service, the write data and the record's copies of the
        ready registers at their asynchronous clear, because the request
-       registers and the configuration registers load from them
+       registers and the configuration registers load from them. The AXI
+       domain's copy of CORE_READY (``core_ready_seen``) is cleared with the
+       record
    * - ``axi_handshake_reset_n``
      - ``core_rst_n`` and ``axi_rst_n``
      - ``axi_clk``
@@ -236,8 +238,12 @@ core. Because the handshake reset came while the request was open, that
 answer is discarded on the core side, and the next request is taken after
 it. When the pin rises, ``axi_reset_n`` leaves reset at the second
 ``axi_clk`` edge after it, or the third if the first sample is lost, and
-``axi_reset_sync_n`` two edges later. The ready registers load 0 until then,
-so the ready outputs can first rise at the fifth or sixth edge.
+``axi_reset_sync_n`` two edges later. The ready registers load 0 until then.
+``core_ready_seen`` loads CORE_READY again at the first edge after that reset
+ends, which is also the first edge at which the ready registers can load a
+grant, so a core-side grant comes one edge after an AXI-side one. The edges at
+which a held access is taken are given in the interface, section Ordering and
+collisions, row AXI reset.
 
 In test mode every synchronizer is bypassed and its output equals its raw
 input, so the reset pins control every reset directly and no scan flop drives

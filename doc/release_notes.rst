@@ -29,8 +29,8 @@ Changes since release 1.7
    * - The AXI clear's synchronizer fed from the AXI reset synchronizer, the ready registers
        loaded with 0 until the clear has left reset (``eco/axi_release/1_axi_release.patch``)
      - a ready register and its copy leave reset on one edge in every order of the
-       synchronizers; the port is ready at the fifth or sixth ``axi_clk`` edge after the
-       release
+       synchronizers, and the port takes an access two ``axi_clk`` cycles later than in
+       release 1.7 (the interface, section Ordering and collisions, row AXI reset)
      - axi-release
    * - A bench that holds one synchronizer's first flop one edge late at each reset's release
        (``eco/axi_release/3_axi_release_case.patch``, ``make check-axi-release-case``)

@@ -723,11 +723,10 @@ registers that they clear do not act before the sweep has ended.
 
 The minimum covers the two synchronizer stages and the handshake registers of
 the other side, in cycles of the slower clock. The AXI4-Lite port accepts no
-transfer while ``axi_rst_n`` is asserted or synchronized low. Its ready
-outputs can first rise at the fifth rising edge of ``axi_clk`` after
-``axi_rst_n`` rises, or at the sixth when the rise falls inside the setup
-window of the first edge. The stream ports accept no transfer while the core
-is in reset or sweeping. An access to a
+transfer while ``axi_rst_n`` is asserted or synchronized low. The edges of
+``axi_clk`` at which it takes an access after ``axi_rst_n`` rises are given in
+the interface, section Ordering and collisions, row AXI reset. The stream
+ports accept no transfer while the core is in reset or sweeping. An access to a
 core-side resource is not accepted (its address handshake waits) until the
 core-ready flag is seen in the AXI domain. The record of an accepted access is
 kept in registers that only the AXI reset clears, so every accepted access

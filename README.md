@@ -17,9 +17,9 @@ ready registers and their copies in the access record left reset on two synchron
 same pin, so a release close to an `axi_clk` edge could let the port take an access that it
 never answered, or answer one that it never took. Now the clear's synchronizer follows the
 AXI reset synchronizer, and the ready registers stay low until it has left reset, so the port
-is ready at the fifth or sixth `axi_clk` edge after the release, two cycles later than before
-(the specification, section Resets). The release hands off two speed grades of the same
-function, register map, pins and outline (the specification, section Speed grades):
+takes an access two `axi_clk` cycles later than before (the interface, section Ordering and
+collisions, row AXI reset). The release hands off two speed grades of the same function,
+register map, pins and outline (the specification, section Speed grades):
 
 - The 140 MHz grade: the coil group of layout outline-4, signed off (`SIGNOFF PASS
   nbt_coil_group_outline4`), and the top strip-9, strip-8's layout of the RTL of this release,
