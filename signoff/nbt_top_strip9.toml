@@ -94,6 +94,13 @@ built = "build/views/strip-9/nbt_top.sdc"
 [power]
 mode = "func"
 
+# The main bench serves one register access at a time. This one overlaps them on the register
+# port's channels, with write data held across other answers.
+[[extra_bench]]
+top = "nbt_register_port_tb"
+files = ["tests/nbt_register_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # A loop round trip one cycle over the limit (65 cycles) breaks the bit-exact residuals of every
 # run, as make check-round-trip shows with assertions off. Here the loop memory's window
 # assertion stops each run first.
