@@ -21,6 +21,7 @@ CI_STEPS := \
 	ci-g160-random-start \
 	ci-round-trip \
 	ci-g160-round-trip \
+	ci-write-data-fault \
 	ci-mend-case \
 	ci-mend-id-case \
 	ci-axi-release-case \
@@ -114,6 +115,10 @@ ci-g160-random-start:
 # loop round trip by the residuals, broadcast 24 to 26 cycles late, on the copies handed off
 ci-round-trip ci-g160-round-trip: ci-%:
 	$(MAKE) check-mend-$* LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
+
+# the registers run stops on a register block that loses held write data
+ci-write-data-fault:
+	$(MAKE) check-write-data-fault LEVEL=nbt_top CHECK_THREADS=$(CI_THREADS) CHECK_OUT=$(CURDIR)/$(CI_OUT)
 
 # the stream case fails on the copies handed off before the mend and passes on the mended ones
 ci-mend-case:

@@ -4,7 +4,7 @@ CHECK_OUT ?= $(CURDIR)/build/own_checks
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/nbt_top/orfs/results/ihp-sg13g2/nbt_top/base
 CHECK_GROUP_RESULTS ?= $(CURDIR)/build/nbt_coil_group/orfs/results/ihp-sg13g2/nbt_coil_group/base
 
-.PHONY: check-flat check-flat-faults check-scan check-reset check-round-trip top-cells top-cells-stages top-hold top-trees top-power \
+.PHONY: check-flat check-flat-faults check-scan check-reset check-round-trip check-write-data-fault top-cells top-cells-stages top-hold top-trees top-power \
 	top-interfaces extra-drc extra-drc-group check-grade-constraints
 
 # flat timing across the hierarchy
@@ -276,6 +276,17 @@ ROUND_TRIP_EXPECT := pass:tests/faults/broadcast_delay_24.patch pass:tests/fault
 check-round-trip:
 	ROUND_TRIP_OUT=$(CHECK_OUT)/round_trip ROUND_TRIP_THREADS=$(CHECK_THREADS) \
 	  bash checks/round_trip.sh $(ROUND_TRIP_EXPECT)
+
+# Write data held across another access's answer: the register port bench must stop on a register
+# block that releases it at any answer, on the top's RTL and on the 140 MHz copy handed off.
+WRITE_DATA_FAULT := tests/faults/write_data_release.patch
+WRITE_DATA_BENCH := tests/nbt_register_port_tb.sv nbt_register_port_tb "nothing taken for"
+
+check-write-data-fault: $(CURDIR)/build/axi_release/140/source/ready
+	FAULT_CASE_OUT=$(CHECK_OUT)/write_data_fault FAULT_CASE_THREADS=$(CHECK_THREADS) FAULT_CASE_NAME="write data fault" \
+	  FAULT_CASE_RUN=+seed=1 bash checks/fault_case.sh $(WRITE_DATA_FAULT) $(WRITE_DATA_BENCH)
+	FAULT_CASE_OUT=$(CHECK_OUT)/write_data_fault_140 FAULT_CASE_THREADS=$(CHECK_THREADS) FAULT_CASE_NAME="write data fault, 140 MHz copy" \
+	  FAULT_CASE_RUN=+seed=1 FAULT_CASE_SOURCE=build/axi_release/140/source bash checks/fault_case.sh $(WRITE_DATA_FAULT) $(WRITE_DATA_BENCH)
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(checks_default_goal)
