@@ -11,7 +11,8 @@ the testbench derives its expectation from a rule of the specification,
 listed under Derived expectations. The coil groups are checked where they
 stand, through the residuals and histories that reach the top's ports, and
 the coil group also has a testbench of its own (section Coil group
-testbench).
+testbench), and the register port one that overlaps accesses (section
+Register port testbench).
 
 Testbench
 ---------
@@ -798,6 +799,85 @@ A one-bit change in a gather word of the ``tones`` case, a missing
 routed coil group netlists of the current build, sign-off's gate-level check
 (``--only gatesim``) passes all eight runs from three random start states
 and from all ones.
+
+Register port testbench
+-----------------------
+
+The top's testbench serves one register access at a time, so it never
+presents write data while another access is answered. ``tests/nbt_register_port_tb.sv``
+(module ``nbt_register_port_tb``) instantiates ``nbt_top`` as ``dut`` and
+drives each channel of the register port from its own queue, with the
+clocks, input timing and reset start of the top's testbench. The streams
+stay idle. It checks the rules of the interface (section Ordering and
+collisions) that a write is answered once its address and data have both
+been accepted, in either order, and that the order of a read and a write
+presented together is free. Write data is held from its acceptance until its
+own write is answered (the register block reference, section Accesses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus and checks
+   * - Start
+     - both resets for 16 core cycles, then STATUS read until CORE_READY is
+       set
+   * - Together
+     - a read and a write of DRIFT[9] presented in the same cycle, once
+       after a read and once after a write. The block takes them in turn,
+       so in the second trial the write's data is held while the read is
+       answered. Both answered OKAY, the read with the old or the new word,
+       and the new word read back
+   * - Data first
+     - write data for HISTORY_TONE offered alone and accepted, ID read, then
+       the write's address. The write answered OKAY and its data read back
+   * - Held answer
+     - with ``BREADY`` low a write of HISTORY_TONE is answered, and the next
+       write's data is offered for eight ``axi_clk`` cycles before
+       ``BREADY`` rises. The data accepted, its write answered OKAY once its
+       address follows, and the second value read back
+   * - Random traffic
+     - 300 writes to NOMINAL_FREQUENCY[0] to [7] with random strobes and
+       300 reads of NOMINAL_FREQUENCY[8] to [15], ID and STATUS, each address
+       and data offered after 0 to 6 ``axi_clk`` cycles on its own channel,
+       and ``BREADY`` and ``RREADY`` high in 30% to 90% of the cycles. Every
+       answer OKAY and every read exact, then all 16 words read back against
+       the writes applied in order
+   * - Every cycle
+     - the register port checks of the top's testbench, ``m_axis_tvalid``
+       low, and every access answered with no handshake missing for 600
+       ``axi_clk`` cycles. A run that waits longer stops with BENCH FAIL
+       at once
+
+Its runs are ``+seed=1``, ``+seed=2`` and ``+seed=3``, each of 6,000 to
+8,400 core cycles and under 0.1 s. Seeds 1 to 8 pass on the RTL at 7.142,
+6.25 and 10 ns, from zeros and from random and all-ones start states. It is
+an extra bench of ``signoff/nbt_top.toml``, ``signoff/nbt_top_strip9.toml``
+and ``signoff/nbt_top_g160strip9.toml``, which sign-off runs in its coverage
+and mutant checks. Its bench check runs the top's testbench alone. In
+``signoff run --only lock,design,bench,coverage,mutants`` on both copies
+handed off, its three runs pass, and the default draw still catches 25 of 30
+and 16 of 20 in control logic, because no survivor lies in the register
+port. This testbench has not been run on a netlist.
+
+``tests/faults/write_data_release.patch`` makes the register block release
+held write data at any response handshake, and during a write's answer
+before ``BREADY``, instead of at the handshake of that write's own answer.
+All twelve runs of the top's testbench pass on it. ``make
+check-write-data-fault``, also the CI step ``ci-write-data-fault``, applies
+it to copies of the top's RTL and of the 140 MHz copy handed off, builds this
+testbench with Verilator and ``--no-assert``, and expects the ``+seed=1`` run
+to stop on an access not answered as its first error. On both copies it
+stops at the second together trial::
+
+    ERROR at 11673.6 ns, core cycle 1634: read and write of 10a4 presented together: 3 of 4 writes and 15 of 15 reads answered, nothing taken for 600 AXI cycles
+
+The check took 13 s on six threads. It was seen to fail when given
+``broadcast_delay_24.patch``, on which this testbench passes. On copies of the
+testbench without the second together trial, and without it and the data
+first step, the data first and the held answer steps each stop the run on
+the fault. Without the directed steps the random traffic stops it, after
+about 190 writes.
 
 Sign-off mutants
 ----------------

@@ -102,7 +102,8 @@ Closed: the specification and interface (`doc/`), with the section Speed
 grades and the release and reset rules, the bit-exact reference model and its
 cases, the RTL of both levels and the patches of each grade's copy, the
 self-checking testbenches of the top (twelve runs) and of the coil group
-(eight runs), all passing on the copies of both grades, with the coverage
+(eight runs) and the register port testbench (three runs), all passing on
+the copies of both grades, with the coverage
 bars met at both levels and the mutation bars met in the coil group's draws,
 the tests of the faults mended in releases 1.7 and 1.8 (`make
 check-mend-case`, `make check-reset-clears` and `make
@@ -188,7 +189,8 @@ committed manifest, runs the sign-off command's function checks (design,
 testbench, coverage, mutants) on the coil group at both grades and on both
 grades' copies of the top, the top's bench from random start states and the
 loop round-trip check on both copies (`make check-mend-round-trip`, `make
-check-mend-g160-round-trip`), the cases of releases 1.7 and 1.8 against the
+check-mend-g160-round-trip`), the register port testbench against a register
+block that loses held write data (`make check-write-data-fault`), the cases of releases 1.7 and 1.8 against the
 copies handed off before them (`make check-mend-case`, `make
 check-mend-id-case`, `make check-axi-release-case`, `make
 check-axi-release-id-case`), the check of reset clears on the synthesized
@@ -246,6 +248,8 @@ equivalence tools and their versions are listed in `tools/README.rst`.
 | `tb/` | the self-checking testbenches of the top and of the coil group |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
+| `tests/nbt_register_port_tb.sv` | the register port testbench, an extra bench of the tops' sign-off |
+| `tests/faults/` | faults that the project's own checks must catch |
 | `eco/` | patches of the RTL and bench applied to copies: ECO 1's, ECO 2's in `eco/eco2/`, grade g160's in `eco/g160/`, the mend of release 1.7 in `eco/mend/` and that of release 1.8 in `eco/axi_release/`, with the copies' cases and faults |
 | `tests/mutants/` | the top's surviving mutants as patches of the RTL, with their lemmas |
 | `constraints/` | SDC by level, mode and grade |
